@@ -366,23 +366,33 @@ RESET_N
      - Every receiver is held in reset and its input is ignored. The receive
        edge clocks stay stopped until about 10 reference cycles after RESET_N
        rises.
-     - Each receiver stays in reset until the core domain has started and
-       restored its sequence numbers, then for 64 more core cycles, and then
-       aligns. The first row of each link is number 0.
+     - Each receiver stays in reset until the core domain has restored its
+       sequence numbers and has run for at least 64 core cycles. Words that
+       reach it up to its last link edge in reset are ignored. From its first
+       link edge out of reset it aligns as after a link reset, so a data
+       frame that arrives on that edge, or at any time before the link is up,
+       is not taken and causes no loss. The first row of each link is number
+       0.
    * - Result link
      - The transmit edge clock is stopped and the output registers are held,
        so ``tx_ck`` and ``tx_d`` do not toggle. This lasts until the transmit
        PLL has held lock for 1,024 reference cycles (41 us). The forwarded
        clock then starts, and ``tx_d`` carries zeros for a few reference
        cycles more.
-     - 64 training frames, then idle frames whose up bits are clear until a
-       link is framed. No loss report follows RESET_N.
+     - The first frame is a training frame and starts within one frame time
+       of the framer's first edge out of reset. 64 training frames are sent,
+       then idle frames whose up bits are clear until a link is framed. No
+       loss report follows RESET_N.
    * - QSPI
      - Ignored, and IO is not driven, until the transmit PLL has held lock for
        1,024 reference cycles.
-     - A transaction whose CS_N falls after that is served. Core-domain words
-       are dropped until PORT_STATUS[2] reads 0, which follows the core PLL's
-       lock.
+     - A transaction whose CS_N edge is taken on the port's first register
+       edge out of reset is served, and one taken on the edge before is
+       ignored until CS_N rises. Core-domain words are dropped until
+       PORT_STATUS[2] reads 0, which follows the core PLL's lock. A word
+       pushed on the first register edge after the core's reset ends is
+       dropped and sets PORT_STATUS[8], because the queue reopens about 0.2 us
+       later.
    * - IRQ_N
      - Released.
      - Released, because IRQ_ENABLE is 0.
@@ -390,6 +400,43 @@ RESET_N
      - Driven low.
      - LED 3 rises when both PLL locks are steady, and LED ``l`` when link
        ``l`` is framed.
+
+Each port leaves RESET_N on its own clock, at the first edge at which the
+logic behind it samples its reset low. RESET_N restarts both lock filters, so
+every domain counts 1,024 reference cycles of steady lock again even though the
+PLLs stay locked, and a PLL that locks later moves its ports later. Each reset
+cause clears on the reference edge after its lock filter declares lock, and the
+port's first edge is then as follows.
+
+=====================  ==========================  ======================================
+Port                   Reset behind it             First edge out of RESET_N
+=====================  ==========================  ======================================
+QSPI                   ``reg_rst``, with           the third register edge after the
+                       ``reg_hard_rst``            cause of PLL 1's lock filter clears,
+                                                   because ``reg_rst`` falls on the
+                                                   second
+QSPI, core-domain      ``core_rst``                the first register edge after
+words                                              ``core_rst`` falls, which is on the
+                                                   second core edge after the later of
+                                                   PLL 2's lock and the release of the
+                                                   transmit domain
+Result link            ``tx_rst``, then the        the first transmit edge at which
+                       framer's own two flops      ``tx_sync_rst`` is low, the fifth
+                       (``tx_sync_rst``)           transmit edge after the cause clears,
+                                                   which is one reference cycle after the
+                                                   transmit edge clock is declared ready
+                                                   (12 reference cycles after PLL 1's
+                                                   lock)
+Inbound link ``l``     ``rx_rst`` of the           the third link edge after the core
+                       receiver                    drops the link's reset request, which
+                                                   it does on the core edge after both
+                                                   conditions above are met
+=====================  ==========================  ======================================
+
+The port samples CS_N and SCK through two flops, so a CS_N edge is taken three
+register edges after it reaches the pin. A word at the rx pins reaches the
+receiver two link edges after its last bit, and the receiver samples it on the
+next one.
 
 A PLL that loses lock holds its domains in reset until its lock has been steady
 for 1,024 reference cycles again, and sets IRQ_STATUS[5]. The core PLL holds

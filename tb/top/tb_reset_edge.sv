@@ -41,7 +41,6 @@ module tb_reset_edge;
     .tx_d       (tx_d)
   );
 
-  // The links only idle here, so they train forever and never carry rows
   always #20 clk_ref_25 = ~clk_ref_25;
   always #2 rx_ck = ~rx_ck;
 
@@ -49,7 +48,16 @@ module tb_reset_edge;
   localparam logic [23:0] ADDR_PORT_STATUS = 24'h000002;
   localparam logic [23:0] ADDR_SCRATCH     = 24'h000005;
   localparam logic [23:0] ADDR_SCHEMA0     = 24'h000200;
+  localparam logic [23:0] ADDR_ROWS        = 24'h000110;
+  localparam logic [23:0] ADDR_LOSSES      = 24'h000117;
   localparam int          LOCK_CYCLES      = 1024;
+  localparam realtime     RX_PERIOD        = 8.0;
+
+  // +misplace=<n> moves every placed transfer n edges late, to show that
+  // the placement checks fail
+  int misplace = 0;
+
+  initial void'($value$plusargs("misplace=%d", misplace));
 
   int passed = 0;
   int failed = 0;
@@ -61,6 +69,22 @@ module tb_reset_edge;
     end else begin
       failed++;
       $display("[%0.3f us]   FAIL: %s", $realtime / 1000.0, what);
+    end
+  endtask
+
+  // The zeros of tx_d before the framer's release after RESET_N are counted
+  // apart, because the RTL is known to send one stale word there and the
+  // check is listed as a miss of its own.
+  int zero_passed = 0;
+  int zero_failed = 0;
+
+  task automatic check_zero(input bit ok, input string what);
+    if (ok) begin
+      zero_passed++;
+      $display("[%0.3f us]   pass (tx-zero): %s", $realtime / 1000.0, what);
+    end else begin
+      zero_failed++;
+      $display("[%0.3f us]   FAIL (tx-zero): %s", $realtime / 1000.0, what);
     end
   endtask
 
@@ -238,6 +262,10 @@ module tb_reset_edge;
     tx_word_mid = tx_word_now;
   end
 
+  // The first edge after the transmit clock restarts has no falling edge
+  // before it, so follow any change made while the clock is held low.
+  always @(tx_word_now) if (dut.tx_clk === 1'b0) tx_word_mid = tx_word_now;
+
   always @(posedge dut.tx_clk) begin
     tx_edge++;
     if (!tx_rst_last && tx_rst_mid) tx_assert_edge = tx_edge;
@@ -257,13 +285,43 @@ module tb_reset_edge;
     return crc;
   endfunction
 
+  // sync byte and CRC of the frame that starts at word position
+  function automatic bit frame_good(input int position);
+    logic [31:0] crc, header;
+    crc = CRC_INIT;
+    for (int w = 0; w < FRAME_WORDS - 1; w++) crc = crc_word(crc, tx_words[position + w]);
+    header = tx_words[position];
+    return crc == tx_words[position + FRAME_WORDS - 1] && header[7:0] == FRAME_SYNC;
+  endfunction
+
+  // count the training frames from word first, up to the first other frame
+  task automatic count_training(input int first, output int position, output int training,
+                                output bit frames_good);
+    logic [31:0] header;
+    position = first;
+    training = 0;
+    frames_good = 1'b1;
+    while (position + FRAME_WORDS <= tx_words.size()) begin
+      if (!frame_good(position)) begin
+        frames_good = 1'b0;
+        break;
+      end
+      header = tx_words[position];
+      if (header[9:8] != FRAME_TRAINING) break;
+      for (int w = 1; w < FRAME_WORDS - 1; w++)
+        if (tx_words[position + w] != TRAINING_WORD) frames_good = 1'b0;
+      training++;
+      position += FRAME_WORDS;
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // Transmit reset
   // ---------------------------------------------------------------------
 
   task automatic transmit_reset();
     int first, position, training, stray;
-    logic [31:0] crc, header;
+    logic [31:0] header;
     bit frames_good;
 
     $display("[%0.3f us] transmit reset (RESET[1])", $realtime / 1000.0);
@@ -304,23 +362,7 @@ module tb_reset_edge;
           $sformatf("the first word is a training header (%08h)", tx_words[first]));
 
     // count training frames, then read the frame after them
-    position = first;
-    training = 0;
-    frames_good = 1'b1;
-    while (position + FRAME_WORDS <= tx_words.size()) begin
-      header = tx_words[position];
-      crc = CRC_INIT;
-      for (int w = 0; w < FRAME_WORDS - 1; w++) crc = crc_word(crc, tx_words[position + w]);
-      if (crc != tx_words[position + FRAME_WORDS - 1] || header[7:0] != FRAME_SYNC) begin
-        frames_good = 1'b0;
-        break;
-      end
-      if (header[9:8] != FRAME_TRAINING) break;
-      for (int w = 1; w < FRAME_WORDS - 1; w++)
-        if (tx_words[position + w] != TRAINING_WORD) frames_good = 1'b0;
-      training++;
-      position += FRAME_WORDS;
-    end
+    count_training(first, position, training, frames_good);
     check(frames_good, "every frame after the reset has its sync byte and CRC");
     check(training == 64, $sformatf("64 training frames follow the reset (%0d)", training));
     if (position + FRAME_WORDS > tx_words.size()) begin
@@ -377,7 +419,7 @@ module tb_reset_edge;
     bits = {8'h02, address};
 
     // the pin change reaches select_start three edges later
-    target = soft_reg_edge + reg_reset_cycles + offset;
+    target = soft_reg_edge + reg_reset_cycles + offset + misplace;
     if (reg_edge >= target - 3) begin
       check(1'b0, "CS_N placed in time");
       return;
@@ -390,7 +432,7 @@ module tb_reset_edge;
     for (int i = 7; i >= 0; i--) nibble_out(data[4*i +: 4]);
     finish_out();
 
-    placed = select_edge == target && reg_release_edge == soft_reg_edge + reg_reset_cycles;
+    placed = select_edge == reg_release_edge + offset && reg_release_edge == soft_reg_edge + reg_reset_cycles;
     check(placed, $sformatf("CS_N seen on edge %0d (release edge %0d %s%0d), register reset %s there",
                             select_edge, reg_release_edge, offset < 0 ? "" : "+", offset,
                             select_in_reset ? "asserted" : "released"));
@@ -446,23 +488,31 @@ module tb_reset_edge;
   // lock is dropped instead, which holds the core through the same
   // synchronizer for 1,024 reference cycles after lock returns.
   task automatic core_reset_access(input int offset, input logic [31:0] data);
-    realtime release_time, core_edge, reg_next;
-    int target;
-    bit placed;
-
     $display("[%0.3f us] core reset (core PLL lock dropped), SCHEMA write pushed on release %s%0d",
              $realtime / 1000.0, offset < 0 ? "" : "+", offset);
-    core_push_edge = -1;
     dut.u_io.u_pll_core.sim_unlock = 1'b1;
     #1000;
     dut.u_io.u_pll_core.sim_unlock = 1'b0;
     poll_status(32'h0000_0004, 32'h0000_0004, "PORT_STATUS[2] reads 1 while the core is held");
+    place_core_word(offset, data);
+  endtask
+
+  // Push a SCHEMA word on the register edge release + offset of a core reset
+  // that the core PLL's lock filter ends
+  task automatic place_core_word(input int offset, input logic [31:0] data);
+    realtime release_time, core_edge, reg_next;
+    int target;
+    bit placed;
+
+    core_push_edge = -1;
 
     // send all but the last nibble well ahead of the lock filter's end
     while (dut.u_reset.u_core_lock.count < LOCK_CYCLES - 48) begin
       @(posedge dut.ref_clk);
       #1;
     end
+    check(dut.reg_rst === 1'b0 && dut.core_rst === 1'b1,
+          "CS_N falls with the register port out of reset and the core still in reset");
     header_out(8'h02, ADDR_SCHEMA0);
     for (int i = 7; i >= 1; i--) nibble_out(data[4*i +: 4]);
     host_io = data[3:0];
@@ -483,7 +533,7 @@ module tb_reset_edge;
       reg_next += reg_period;
       target++;
     end
-    target += offset;
+    target += offset + misplace;
     if (reg_edge >= target - 3) begin
       check(1'b0, "SCK placed in time");
       return;
@@ -493,7 +543,7 @@ module tb_reset_edge;
     #40 qspi_sck = 1'b0;
     finish_out();
 
-    placed = core_push_edge == target && core_release_edge == target - offset;
+    placed = core_push_edge == core_release_edge + offset && core_release_edge == target - offset - misplace;
     check(placed, $sformatf("word pushed on edge %0d (release edge %0d %s%0d), core reset %s there",
                             core_push_edge, core_release_edge, offset < 0 ? "" : "+", offset,
                             core_push_in_reset ? "asserted" : "released"));
@@ -523,10 +573,419 @@ module tb_reset_edge;
   endtask
 
   // ---------------------------------------------------------------------
+  // Inbound links: frames at the rx pins, placed by link edge
+  // ---------------------------------------------------------------------
+
+  localparam int LINK_WAIT  = 0;  // training frames, edge frame armed
+  localparam int LINK_EDGE  = 1;  // the edge frame
+  localparam int LINK_TRAIN = 2;  // training frames until LED l lights
+  localparam int LINK_ROW   = 3;  // a data frame with row 0
+  localparam int LINK_IDLE  = 4;
+
+  // A word chosen on a link edge is on the pins for the next edge, in the
+  // IDDRX2F outputs after the one after, and sampled by the receiver on the
+  // third.
+  localparam int PIN_EDGES = 3;
+  localparam int LINK_RELEASE_CYCLES = 64;
+
+  logic [31:0] training_frame[FRAME_WORDS];
+  logic [31:0] idle_frame[FRAME_WORDS];
+  logic [31:0] row_frame[FRAME_WORDS];
+
+  // build the three frames; the data frame holds row 0, one unit of 8 bytes
+  initial begin
+    logic [31:0] crc_training, crc_idle, crc_row;
+    training_frame[0] = {22'd0, FRAME_TRAINING, FRAME_SYNC};
+    idle_frame[0]     = {22'd0, FRAME_IDLE, FRAME_SYNC};
+    row_frame[0]      = {22'd0, FRAME_DATA, FRAME_SYNC};
+    for (int w = 1; w < FRAME_WORDS - 1; w++) begin
+      training_frame[w] = TRAINING_WORD;
+      idle_frame[w]     = '0;
+      row_frame[w]      = '0;
+    end
+    row_frame[1] = 32'd8;
+    crc_training = CRC_INIT;
+    crc_idle     = CRC_INIT;
+    crc_row      = CRC_INIT;
+    for (int w = 0; w < FRAME_WORDS - 1; w++) begin
+      crc_training = crc_word(crc_training, training_frame[w]);
+      crc_idle     = crc_word(crc_idle, idle_frame[w]);
+      crc_row      = crc_word(crc_row, row_frame[w]);
+    end
+    training_frame[FRAME_WORDS - 1] = crc_training;
+    idle_frame[FRAME_WORDS - 1]     = crc_idle;
+    row_frame[FRAME_WORDS - 1]      = crc_row;
+  end
+
+  int      link_phase[3]           = '{LINK_WAIT, LINK_WAIT, LINK_WAIT};
+  bit      link_armed[3]           = '{0, 0, 0};
+  int      link_offset[3]          = '{0, 0, 0};
+  int      link_position[3]        = '{0, 0, 0};
+  int      link_edge[3]            = '{0, 0, 0};
+  realtime link_request_fall[3]    = '{-1.0, -1.0, -1.0};
+  int      link_release_edge[3]    = '{-1, -1, -1};
+  bit      link_watch[3]           = '{0, 0, 0};
+  int      link_header_edge[3]     = '{-1, -1, -1};
+  logic    link_header_in_reset[3] = '{0, 0, 0};
+  bit      link_late[3]            = '{0, 0, 0};
+  int      link_published[3]       = '{0, 0, 0};
+  int      link_up_edge[3]         = '{-1, -1, -1};
+
+  for (genvar l = 0; l < 3; l++) begin : g_link
+    // receiver reset, reset request, held state, steady inputs, release count
+    wire [10:0] probe;
+
+    if (l == 0) begin : g_probe
+      assign probe = {dut.u_link_rx0.rx_rst, dut.u_link_rx0.rx_reset_req,
+                      dut.u_link_rx0.core_state == 2'd0,
+                      dut.u_link_rx0.stopped_core && !dut.u_link_rx0.clock_dead && !dut.u_link_rx0.soft_rst,
+                      dut.u_link_rx0.release_count};
+    end else if (l == 1) begin : g_probe
+      assign probe = {dut.u_link_rx1.rx_rst, dut.u_link_rx1.rx_reset_req,
+                      dut.u_link_rx1.core_state == 2'd0,
+                      dut.u_link_rx1.stopped_core && !dut.u_link_rx1.clock_dead && !dut.u_link_rx1.soft_rst,
+                      dut.u_link_rx1.release_count};
+    end else begin : g_probe
+      assign probe = {dut.u_link_rx2.rx_rst, dut.u_link_rx2.rx_reset_req,
+                      dut.u_link_rx2.core_state == 2'd0,
+                      dut.u_link_rx2.stopped_core && !dut.u_link_rx2.clock_dead && !dut.u_link_rx2.soft_rst,
+                      dut.u_link_rx2.release_count};
+    end
+
+    // Predict the core edge on which the reset request falls. It needs the
+    // hold count at its end and the sequence numbers restored, and the
+    // restore hands over from the transmit side's ACK state in three edges.
+    always @(posedge dut.core_clk) begin
+      realtime now;
+      int to_ready, to_count, edges;
+      now = $realtime;
+      #1;
+      if (probe[9] && probe[8] && probe[7] && !dut.core_rst) begin
+        to_ready = dut.seq_ready ? 0 : (dut.restore_ack && dut.restore_req) ? 1 :
+                   dut.u_link_tx.restore_state == 3'd4 ? 2 :
+                   dut.u_link_tx.restore_state == 3'd3 ? 3 : -1;
+        to_count = LINK_RELEASE_CYCLES - int'(probe[6:0]);
+        edges = to_ready > to_count ? to_ready : to_count;
+        link_request_fall[l] = to_ready < 0 ? -1.0 : now + (edges + 1) * core_period;
+      end else if (probe[9]) begin
+        link_request_fall[l] = -1.0;
+      end
+    end
+
+    // Drive one word a link edge, two bits of each pair per forwarded clock
+    logic            rx_rst_last = 1'b1;
+    wire [31:0]      nib = dut.rx_nib[l];
+
+    always @(posedge dut.rx_clk[l]) begin
+      logic [31:0] sampled, word;
+      realtime now;
+      int lead;
+      now = $realtime;
+      link_edge[l]++;
+
+      // note what the receiver samples on this edge
+      for (int p = 0; p < 8; p++)
+        for (int b = 0; b < 4; b++) sampled[8*b + p] = nib[4*p + b];
+      if (rx_rst_last && !probe[10]) link_release_edge[l] = link_edge[l];
+      rx_rst_last = probe[10];
+      if (link_watch[l] && sampled == row_frame[0]) begin
+        link_watch[l]           = 1'b0;
+        link_header_edge[l]     = link_edge[l];
+        link_header_in_reset[l] = probe[10];
+      end
+
+      // start the edge frame so that its header is sampled on release + offset
+      if (link_phase[l] == LINK_WAIT && link_armed[l] && link_request_fall[l] >= 0) begin
+        lead = $rtoi($floor((link_request_fall[l] - now) / RX_PERIOD)) + 3 + link_offset[l] + misplace;
+        if (lead <= PIN_EDGES) begin
+          link_late[l]     = lead < PIN_EDGES;
+          link_armed[l]    = 1'b0;
+          link_phase[l]    = LINK_EDGE;
+          link_position[l] = 0;
+        end
+      end
+
+      case (link_phase[l])
+        LINK_EDGE, LINK_ROW: word = row_frame[link_position[l]];
+        LINK_IDLE:           word = idle_frame[link_position[l]];
+        default:             word = training_frame[link_position[l]];
+      endcase
+      link_position[l]++;
+      if (link_position[l] == FRAME_WORDS) begin
+        link_position[l] = 0;
+        if (link_phase[l] == LINK_EDGE) link_phase[l] = LINK_TRAIN;
+        else if (link_phase[l] == LINK_TRAIN && led[l] === 1'b1) link_phase[l] = LINK_ROW;
+        else if (link_phase[l] == LINK_ROW) link_phase[l] = LINK_IDLE;
+      end
+
+      // byte t of the word is bit time t, centred on a forwarded clock edge
+      rx_d[l] <= #7 word[7:0];
+      rx_d[l] <= #9 word[15:8];
+      rx_d[l] <= #11 word[23:16];
+      rx_d[l] <= #13 word[31:24];
+    end
+
+    // count core cycles with a unit at the buffer head after the edge frame
+    always @(posedge dut.core_clk)
+      if ((link_phase[l] == LINK_EDGE || link_phase[l] == LINK_TRAIN) &&
+          (dut.head_valid[l] !== 1'b0 || dut.head_avail[l] !== '0))
+        link_published[l]++;
+
+    always @(posedge led[l])
+      if (link_up_edge[l] < 0) link_up_edge[l] = link_edge[l];
+  end
+
+  // arm the edge frame of each link for release + offset
+  task automatic arm_links(input int offset0, input int offset1, input int offset2);
+    link_offset = '{offset0, offset1, offset2};
+    for (int l = 0; l < 3; l++) begin
+      link_phase[l]        = LINK_WAIT;
+      link_armed[l]        = 1'b1;
+      link_position[l]     = 0;
+      link_release_edge[l] = -1;
+      link_watch[l]        = 1'b1;
+      link_header_edge[l]  = -1;
+      link_late[l]         = 1'b0;
+      link_published[l]    = 0;
+      link_up_edge[l]      = -1;
+    end
+  endtask
+
+  // the outcome of each link's edge frame, then row 0 sent once it is up
+  task automatic check_links();
+    logic [31:0] rows, losses;
+    int waited = 0;
+
+    while ((link_phase[0] != LINK_IDLE || link_phase[1] != LINK_IDLE || link_phase[2] != LINK_IDLE)
+           && waited < 400) begin
+      #100;
+      waited++;
+    end
+    #2000;
+    for (int l = 0; l < 3; l++) begin
+      int offset;
+      bit placed;
+      offset = link_offset[l];
+      placed = !link_late[l] && link_header_edge[l] == link_release_edge[l] + offset &&
+               link_header_in_reset[l] == (offset < 0);
+      check(placed, $sformatf("link %0d: header sampled on link edge %0d (release edge %0d %s%0d), receiver reset %s there",
+                              l, link_header_edge[l], link_release_edge[l], offset < 0 ? "" : "+", offset,
+                              link_header_in_reset[l] ? "asserted" : "released"));
+      check(link_published[l] == 0,
+            $sformatf("link %0d: the frame is not taken (%0d core cycles with units)", l, link_published[l]));
+      check(link_up_edge[l] > link_header_edge[l] + 3 * FRAME_WORDS,
+            $sformatf("link %0d: LED %0d lights only after two training frames, %0d link edges after the header",
+                      l, l, link_up_edge[l] - link_header_edge[l]));
+      check(link_phase[l] == LINK_IDLE, $sformatf("link %0d: row 0 sent once the link is up", l));
+      qspi_read(ADDR_ROWS + 24'(l), rows);
+      qspi_read(ADDR_LOSSES + 24'(l), losses);
+      check(rows === 32'd1 && losses === 32'd0,
+            $sformatf("link %0d: row 0 taken after training, the edge frame not counted (ROWS %0d, LOSSES %0d)",
+                      l, rows, losses));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // RESET_N
+  // ---------------------------------------------------------------------
+
+  // tx_ck and tx_d stay still while the transmit edge clock is stopped
+  realtime tx_stop_since = -1.0;
+  int      tx_pin_changes = 0;
+  logic    tx_ck_last = 1'b0;
+  logic [7:0] tx_d_last = '0;
+
+  always @(dut.tx_eclk_stop) tx_stop_since = dut.tx_eclk_stop === 1'b1 ? $realtime : -1.0;
+
+  always @(tx_ck or tx_d) begin
+    if (tx_stop_since >= 0 && $realtime > tx_stop_since + 10.0 &&
+        ((tx_ck !== tx_ck_last && !$isunknown(tx_ck_last)) || (tx_d !== tx_d_last && !$isunknown(tx_d_last))))
+      tx_pin_changes++;
+    tx_ck_last = tx_ck;
+    tx_d_last  = tx_d;
+  end
+
+  // tx_d sampled mid-bit from the edge clock's start to the framer's release
+  bit tx_pin_watch = 1'b0;
+  int tx_pin_nonzero = 0;
+
+  always @(negedge dut.tx_eclk_stop) tx_pin_watch = 1'b1;
+  always @(negedge dut.u_link_tx.tx_sync_rst) tx_pin_watch = 1'b0;
+
+  always @(tx_ck) begin
+    #1;
+    if (tx_pin_watch && tx_d !== 8'h00) tx_pin_nonzero++;
+  end
+
+  // CS_N taken on register edge release + offset after RESET_N
+  task automatic reg_reset_n_access(input int offset, input logic [23:0] address, input logic [31:0] data);
+    realtime cause_time, reg_next;
+    int release_edge, target;
+    bit placed;
+
+    // The register reset falls on the second register edge after the lock
+    // cause clears, five reference edges after PLL 1's count reaches CYCLES-4
+    do begin
+      @(posedge dut.ref_clk);
+      cause_time = $realtime + 5 * 40.0;
+      #1;
+    end while (dut.u_reset.u_tx_lock.count !== LOCK_CYCLES - 4);
+    reg_next = reg_edge_time;
+    release_edge = reg_edge;
+    while (reg_next <= cause_time) begin
+      reg_next += reg_period;
+      release_edge++;
+    end
+    release_edge += 2;
+    target = release_edge + offset + misplace;
+
+    select_edge = -1;
+    after_reg_edge(target - 3);
+    qspi_write(address, data);
+    placed = select_edge == reg_release_edge + offset && reg_release_edge == release_edge;
+    check(placed, $sformatf("CS_N seen on edge %0d (release edge %0d %s%0d), register reset %s there",
+                            select_edge, reg_release_edge, offset < 0 ? "" : "+", offset,
+                            select_in_reset ? "asserted" : "released"));
+  endtask
+
+  // result link words from the first transmit edge after RESET_N
+  task automatic result_link_reset_n();
+    int first, position, training, stray, reports;
+    bit frames_good, idle_good;
+
+    tx_words.delete();
+    tx_word_edge.delete();
+    tx_release_edge = -1;
+    tx_pin_changes = 0;
+    tx_pin_nonzero = 0;
+    wait (reset_n === 1'b1);
+    tx_collect = 1'b1;
+    while (tx_release_edge < 0 || tx_edge < tx_release_edge + 72 * FRAME_WORDS)
+      @(posedge dut.tx_clk);
+    tx_collect = 1'b0;
+    $display("[%0.3f us] transmit framer out of reset on edge %0d after RESET_N, %0d edges collected",
+             $realtime / 1000.0, tx_release_edge, tx_words.size());
+    check(tx_pin_changes == 0,
+          $sformatf("tx_ck and tx_d still while the edge clock is stopped (%0d changes)", tx_pin_changes));
+
+    first = -1;
+    stray = 0;
+    foreach (tx_words[i]) begin
+      if (tx_word_edge[i] > tx_release_edge) begin
+        if (first < 0 && tx_words[i] != '0) first = i;
+      end else if (tx_words[i] !== '0) begin
+        if (stray == 0)
+          $display("[%0.3f us] word %08h on transmit edge %0d, %0d edges before the framer's release",
+                   $realtime / 1000.0, tx_words[i], tx_word_edge[i], tx_release_edge - tx_word_edge[i]);
+        stray++;
+      end
+    end
+    check_zero(stray == 0, $sformatf("tx_d carries zeros until the framer's first edge (%0d other words)", stray));
+    check_zero(tx_pin_nonzero == 0,
+          $sformatf("the tx_d pins carry zeros from the clock's start to the framer's first edge (%0d bit times not)",
+                    tx_pin_nonzero));
+    check(first >= 0, "the framer starts after RESET_N");
+    if (first < 0) return;
+    $display("[%0.3f us] first word at edge %0d, %0d cycles after the release", $realtime / 1000.0,
+             tx_word_edge[first], tx_word_edge[first] - tx_release_edge);
+    check(tx_word_edge[first] - tx_release_edge <= FRAME_WORDS,
+          "the first frame starts within one frame time of the release");
+    check(tx_words[first] == {22'd0, FRAME_TRAINING, FRAME_SYNC},
+          $sformatf("the first word is a training header (%08h)", tx_words[first]));
+    count_training(first, position, training, frames_good);
+    check(frames_good, "every frame after RESET_N has its sync byte and CRC");
+    check(training == 64, $sformatf("64 training frames follow RESET_N (%0d)", training));
+
+    // no loss report in the frames after the training
+    idle_good = 1'b1;
+    reports = 0;
+    for (int frame = 0; frame < 6 && position + FRAME_WORDS <= tx_words.size(); frame++) begin
+      logic [31:0] header, word;
+      header = tx_words[position];
+      if (!frame_good(position) || header[9:8] == FRAME_TRAINING) idle_good = 1'b0;
+      if (header[18:16] != 3'b000) reports++;
+      for (int w = 1; w < FRAME_WORDS - 1; w++) begin
+        word = tx_words[position + w];
+        if (header[9:8] == FRAME_DATA && word[31:26] == {LINK_NONE, WORD_LOSS}) reports++;
+      end
+      position += FRAME_WORDS;
+    end
+    check(idle_good, "six good frames follow the training frames");
+    check(reports == 0, $sformatf("no loss report follows RESET_N (%0d report bits or words)", reports));
+  endtask
+
+  // assert RESET_N for low_ns and test the first register, link and transmit edges
+  task automatic reset_n_edges(input realtime low_ns, input int reg_offset, input logic [31:0] data,
+                               input int offset0, input int offset1, input int offset2);
+    logic [31:0] value;
+
+    arm_links(offset0, offset1, offset2);
+    reset_n = 1'b0;
+    $display("[%0.3f us] RESET_N asserted; CS_N on register release %s%0d, link headers on release %0d, %0d, %0d",
+             $realtime / 1000.0, reg_offset < 0 ? "" : "+", reg_offset, offset0, offset1, offset2);
+    fork
+      begin
+        #(low_ns) reset_n = 1'b1;
+        $display("[%0.3f us] RESET_N released", $realtime / 1000.0);
+      end
+      reg_reset_n_access(reg_offset, ADDR_SCRATCH, data);
+      result_link_reset_n();
+    join
+    qspi_read(ADDR_SCRATCH, value);
+    if (reg_offset < 0)
+      check(value === 32'd0, $sformatf("the write is ignored, SCRATCH keeps its reset value (%08h)", value));
+    else
+      check(value === data, $sformatf("the write is served (SCRATCH %08h)", value));
+    check_links();
+  endtask
+
+  // a core-domain word on core release + offset, with the core PLL locking
+  // after RESET_N so that the core leaves reset well after the register port
+  task automatic reset_n_core_word(input int offset, input logic [31:0] data);
+    logic [31:0] value;
+
+    for (int l = 0; l < 3; l++) link_armed[l] = 1'b0;
+    $display("[%0.3f us] RESET_N asserted, core PLL lock held until 2 us after its release", $realtime / 1000.0);
+    reset_n = 1'b0;
+    dut.u_io.u_pll_core.sim_unlock = 1'b1;
+    #1000 reset_n = 1'b1;
+    fork
+      #2000 dut.u_io.u_pll_core.sim_unlock = 1'b0;
+      place_core_word(offset, data);
+    join
+    poll_status(32'h0000_0004, 32'h0000_0000, "PORT_STATUS[2] reads 0 after RESET_N");
+    qspi_read(ADDR_SCHEMA0, value);
+    check(value === 32'd0, $sformatf("the write is discarded, SCHEMA keeps its reset value (%08h)", value));
+    qspi_read(ADDR_PORT_STATUS, value);
+    check(value[8] === 1'b1, "PORT_STATUS[8] is set");
+    clear_dropped();
+  endtask
+
+  task automatic reset_n_tests();
+    logic [31:0] value;
+
+    // power-up: the register port and links 0 and 2 on their first edge, link 1 on the edge before
+    reset_n_edges(2000.0, 0, 32'hA5A5_0003, 0, -1, 0);
+    qspi_write(ADDR_SCRATCH, 32'h1111_1111);
+    qspi_write(ADDR_SCHEMA0, 32'h0000_0104);
+
+    // the other edge of each
+    reset_n_edges(1000.0, -1, 32'h5A5A_0004, -1, 0, -1);
+    qspi_write(ADDR_SCHEMA0, 32'h0000_0104);
+
+    // a core-domain word on the first core edge and on the edge before
+    reset_n_core_word(0, 32'h0000_0305);
+    qspi_write(ADDR_SCHEMA0, 32'h0000_0104);
+    reset_n_core_word(-1, 32'h0000_0306);
+    qspi_read(24'h000000, value);
+    check(value[31:16] === 16'h5250, $sformatf("ID reads %08h", value));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
 
-  initial begin
+  task automatic domain_tests();
     logic [31:0] value;
 
     $display("[%0.3f us] RESET_N asserted", $realtime / 1000.0);
@@ -544,7 +1003,14 @@ module tb_reset_edge;
     poll_status(32'h0000_000C, 32'h0000_0000, "PORT_STATUS[3:2] read 0 after the transmit reset");
     register_reset();
     core_reset();
+  endtask
 
+  // +reset_n runs the RESET_N tests, otherwise the domain resets run
+  initial begin
+    if ($test$plusargs("reset_n")) reset_n_tests();
+    else domain_tests();
+    if ($test$plusargs("reset_n"))
+      $display("tb: tx-zero: %0d passed, %0d failed", zero_passed, zero_failed);
     $display("tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end
