@@ -73,6 +73,10 @@ First review
        (clock stops while every link is held by XOFF, the lanes slower
        than the links), passed: reports at most 1.79 us after the fault
        against 10 us (``runs/sim/review_tests.md``).
+       ``xoff_hold_a`` and ``xoff_hold_b`` with ``+stop_under_hold``
+       (clock stops while a batch-start is held for a bank being loaded, the
+       bridge 0.8 us slower than its assumed 2 us), passed: 890 to 920 words
+       in the buffer at the loss, reports at most 1.76 us after the fault.
    * - 6
      - A soft reset of the core alone drops about 70 rows in B's lanes and the
        ingest backlog, and nothing reports them because the sequence state was
@@ -149,7 +153,9 @@ Second review
      - Bank control unit test; bank ownership Murphi model;
        ``claim_loss_a`` and ``claim_loss_b`` with ``+claim_probe`` (load
        refused, also after a core reset, then freed by the resent
-       batch-start and by the release bit), passed.
+       batch-start and by the release bit), passed. ``tx_claim_a`` and
+       ``tx_claim_b`` with ``+tx_claim_probe`` (the same with a transmit
+       reset during each claim), passed.
    * - 13
      - A reset of the transmit domain alone empties the result buffer and
        clears the next expected numbers with it, so the results in the buffer
@@ -160,7 +166,9 @@ Second review
        reset also resets the core and is a loss on all links from those
        numbers.
      - ``resets_a``, ``resets_b`` and ``swap_loss_a`` (transmit resets in
-       mid-traffic).
+       mid-traffic); ``tx_claim_a`` and ``tx_claim_b`` (transmit resets while
+       a lost link claims a bank and the other links carry rows, each row
+       returned once or reported lost), passed.
    * - 14
      - A result frame that carries a loss report takes a bit error. The bridge
        drops it, never learns of the loss and keeps sending rows that the

@@ -282,9 +282,9 @@ includes a single error in a check bit.
 Design review tests
 -------------------
 
-Three tests cover findings 2, 5 and 12 of the design review at the top
-level. Each one is a case file run with a testbench option. You run all six
-with ``make sim-review``, or the three of one variant with ``make
+Five tests cover findings 2, 5, 12 and 13 of the design review at the top
+level. Each one is a case file run with a testbench option. You run all ten
+with ``make sim-review``, or the five of one variant with ``make
 sim-review-A`` or ``make sim-review-B``. Without their options the case files
 are ordinary fault cases, and ``make sim-cases`` runs them that way.
 
@@ -301,19 +301,24 @@ Option                     Effect
                            then stops the clock. The bridges react to XOFF 2 us
                            after the header that carries it, the latest that the
                            specification allows.
-``+xoff_delay_ns=<n>``     The bridge's XOFF reaction time (default 0, or 2,000
-                           with ``+stop_under_xoff``).
+``+stop_under_hold``       The links pass their reload marker when the bank opens.
+                           A ``clk`` fault waits until its link has stopped sending
+                           because of XOFF while a bank is open for loading, then
+                           stops the clock one idle frame later.
+``+xoff_delay_ns=<n>``     The bridge's XOFF reaction time (default 0, 2,000 with
+                           ``+stop_under_xoff``, or 2,800 with ``+stop_under_hold``).
 ``+claim_probe``           Register checks around the two clock stops of link 2, as
                            described below.
+``+tx_claim_probe``        The same with a transmit reset during each stop.
 ``+report_bound_ns=<n>``   Lowers the 10 us bound on the time to report, to show
                            that the timer fails. It cannot raise it.
 =========================  =========================================================
 
 In every case the first lost number of a clock or framing fault must not be
 above the first row that was not wholly carried by the frames before the
-fault, because such a row cannot have been dispatched. With ``+word_sweep`` or
-``+stop_under_xoff`` the testbench also requires exactly one new loss report
-for every fault of a link. Every fault of clock or framing is timed from the moment
+fault, because such a row cannot have been dispatched. With ``+word_sweep``,
+``+stop_under_xoff`` or ``+stop_under_hold`` the testbench also requires
+exactly one new loss report for every fault of a link. Every fault of clock or framing is timed from the moment
 it is on the wire (the flipped word or the clock stop) to the end of the
 result frame that carries its report, and the run fails above 10 us. The log
 also gives the time at which the report words passed the pins.
@@ -351,9 +356,42 @@ Both variants pass, and the slowest report was 1.79 us after its clock stop
 
 The result link has no flow control, so no receiver can stall the result path,
 and the specification leaves the result buffer to fill only during training and
-flushes. The test does not hold the dispatcher with a batch-start for a bank
-open for loading, which fills a buffer further but leaves the lanes and the
-copy path idle.
+flushes. A batch-start held for a bank that is being loaded fills a buffer
+further, and the next test covers it.
+
+Loss behind a held batch-start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's flow control budget takes as its worst case a buffer that
+the dispatcher does not read at all, as when a batch-start row is held for a
+bank that is being loaded. ``xoff_hold_a`` and ``xoff_hold_b`` build that
+case. Once the host has opened bank 1 for loading, link 0 sends a batch-start
+for bank 1 and then its rows, so the core holds the link until the commit,
+while links 1 and 2 keep the lanes busy with the slow rows of ``xoff_loss``
+on bank 0. With ``+stop_under_hold`` the testbench lets the links past their
+reload marker as soon as the bank opens, instead of after the commit.
+
+The rows of link 0 fill its ingest buffer past XOFF. A ``clk`` fault waits
+until the bridge has stopped sending because of XOFF while the bank is still
+open, sends one idle frame so that the last data frame is published, and then
+stops the clock for 3 us, a few words further into the next idle frame each
+time. The link retrains, replays its rows behind the batch-start of its report
+and the held batch-start, and fills the buffer again, four times in all
+before the commit. The testbench follows the words in the buffer from the
+stop until the loss empties it, and each stop fails the case when:
+
+- the buffer held fewer than 867 words when it was emptied,
+- the bank had been committed before the loss, or
+- a row of link 0 was dispatched while the bank was open.
+
+The 867 words are the budget's 538 words when XOFF rises and 2.63 us at the
+link's 125 words/us after it. A frame carries 28 payload words in 30, so a
+bridge that keeps to its 2 us figure leaves about 808 words in the buffer
+(B, ``+xoff_delay_ns=2000``). With ``+stop_under_hold`` the bridges therefore react 2.8 us after the
+header that carries XOFF, which is 0.8 us later than the specification
+assumes and within the 3.26 us after which the buffer would overflow. Every
+fault must give one new loss report within 10 us, as in the other XOFF
+case.
 
 Claim of a lost link
 ~~~~~~~~~~~~~~~~~~~~
@@ -384,9 +422,38 @@ bank, and that the commit closes it. Link 2 then resumes with the batch-start
 of its report. The bank control logic is the same in both variants, and B
 runs only to cover its splitter addresses. Both variants pass.
 
-``sim-review-A`` takes about 2 minutes and ``sim-review-B`` about 80 s on a
-built testbench, with the three cases of a variant in parallel. Most of A's
-time is its two initial bank loads.
+Transmit reset during a claim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tx_claim_a`` and ``tx_claim_b`` repeat the claim test with a transmit reset
+(RESET[1]) in place of the core reset, and with links 0 and 1 sending rows
+throughout, so that every reset finds rows in the lanes and in the result
+buffer. With ``+tx_claim_probe`` the testbench checks, while link 2 is stopped
+for 150 us and claims bank 0:
+
+#. The write of bank 0's root splitter is refused, as in the claim test.
+#. After a transmit reset, and with PORT_STATUS[3:2] clear again, the claim is
+   still held and the same write is refused again.
+#. Links 0 and 1 become valid again and still claim bank 1, and link 2 is
+   valid again after its resent batch-start.
+
+During the second stop link 2 claims bank 1. The testbench checks the
+refusal, resets the transmit domain again, checks the refusal once more, waits
+until links 0 and 1 are valid, and then checks that a release of link 0 is
+ignored, that the release of link 2 clears its claim and frees bank 1, and
+that a schema write to bank 1 is accepted and committed. The run fails if the
+probe does not reach its end.
+
+A transmit reset is a loss on all three links, reported from the numbers that
+the transmit domain keeps. The row accounting requires every sent row to end
+in exactly one result or loss report. In every case, not only this one, the
+scoreboard also fails a result for a row that has already returned one, and a
+result for a row that a loss report has covered and that has not been sent
+again since.
+
+``sim-review-A`` takes about 2 minutes and ``sim-review-B`` about 100 s on a
+built testbench, with the five cases of a variant in parallel on four cores.
+Most of A's time is its bank loads.
 
 Accesses at the end of a reset
 ------------------------------
@@ -400,65 +467,333 @@ check the outcome that the Interface gives in its tables of concurrent
 requests and of ports during and after a reset. Each test also checks its
 own placement and fails if the transfer landed on another edge.
 
-``make sim-reset-edge`` runs ``tb/top/tb_reset_edge.sv`` on variant A in
-Icarus. It instantiates ``rp_top`` with the ECP5 models, idles the three
-inbound links and drives the QSPI port itself. The result words are read
-at the fabric side of the result port (``tx_nib``), one word a transmit
-cycle. The link cases run in ``make sim-link`` as part of
+``make sim-reset-edge`` builds ``tb/top/tb_reset_edge.sv`` with ``rp_top``
+and the ECP5 models in Icarus for each variant (``build/reset_edge/A`` and
+``B``, B with ``RP_VARIANT_B``) and runs each build twice at once: the domain
+resets, and with ``+reset_n`` the RESET_N tests. All four runs must end with
+no failure. On the RTL of commit ``ead292d`` the target took 6 min 40 s, and
+the runs 305 s (A, domains), 340 s (B, domains), 354 s (A, RESET_N) and 389 s
+(B, RESET_N), with other simulations sharing the machine. The testbench drives the QSPI port and the rx pins itself, one
+word a link edge, and reads the result words at the fabric side of the result
+port (``tx_nib``), one word a transmit cycle, and the ``tx_d`` pins mid-bit.
+The link cases of the domain resets run in ``make sim-link`` as part of
 ``tb/unit/link/tb_link_rx.sv``.
-
-In the table, *first* is the first edge out of reset and *before* is the
-edge before it, still in reset.
-
-==========  ======================  ======  =============================  ======  ==========================================
-Domain      Port and transfer       Where   Test                           Edge    Outcome checked
-==========  ======================  ======  =============================  ======  ==========================================
-register    QSPI write of SCRATCH   top     ``tb_reset_edge``, register    first   served, SCRATCH reads the new word
-                                            reset (RESET[2])
-register    QSPI write of SCRATCH   top     same                           before  ignored until CS_N rises, SCRATCH kept
-register    QSPI write of SCHEMA    top     same                           first   served, the core-domain word included,
-            (core-domain word)                                                     PORT_STATUS[8] stays 0
-register    QSPI write of SCHEMA    top     same                           before  ignored, SCHEMA kept, PORT_STATUS[8]
-                                                                                   stays 0
-core        QSPI core-domain word   top     ``tb_reset_edge``, core reset  first   dropped, SCHEMA kept, PORT_STATUS[8] set
-            (SCHEMA write)                  by a core PLL lock drop
-core        same                    top     same                           before  dropped, SCHEMA kept, PORT_STATUS[8] set
-core        link head pop           unit    ``tb_link_rx``, core reset     first   ignored, the buffer stays empty
-transmit    result link words       top     ``tb_reset_edge``, transmit    first   zeros during the reset, then 64 training
-                                            reset (RESET[1])                       frames from the first frame slot, then a
-                                                                                   data frame with the loss reports of links
-                                                                                   0, 1 and 2 in order (row 0, no bank)
-link        data frame header on    unit    ``tb_link_rx``, soft reset     first   not taken, no unit published, link down
-            ``rx_nib``                      (``soft_rst``)                         until it has trained again
-link        same                    unit    same                           before  not taken, as above
-==========  ======================  ======  =============================  ======  ==========================================
 
 The register port has no clock of its own, so for it the edge is the
 register-clock edge at which the synchronized chip-select edge
 (``select_start``) or the last data nibble of a word (``core_write``) is
-taken. The pins pass two synchronizer flops, so the testbench changes
-CS_N or SCK three register edges ahead of that edge. For the core domain
-the edge is the first register-clock edge after ``core_rst`` falls. For the
-transmit domain it is the first transmit edge at which the framer's own
-reset (``tx_sync_rst``, two flops after ``tx_rst``) is low, and for a link
-the first link edge at which ``rx_rst`` is low.
+taken. The pins pass two synchronizer flops, so the testbench changes CS_N or
+SCK three register edges ahead of that edge. For the core domain the edge is
+the first register-clock edge after ``core_rst`` falls. For the transmit
+domain it is the first transmit edge at which the framer's own reset
+(``tx_sync_rst``, two flops after ``tx_rst``) is low, and for a link the
+first link edge at which ``rx_rst`` is low, with the word counted as arriving
+on the edge on which the receiver's first flop samples it from the IDDRX2F
+outputs. After RESET_N each of these edges follows the lock filters, as the
+Interface gives in its RESET_N table. The testbench predicts the register and
+core edges from the lock filter's count, and a link's edge from the core
+side's hold count and restore state, and chooses every word three link edges
+ahead, which is the time from the choice to the receiver's sample.
+
+In the table, *first* is the first edge out of reset and *before* is the
+edge before it, still in reset. "reset_n" names the ``+reset_n`` run and
+"domains" the other. Rows marked *not run* have no test at this edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 16 6 17 7 31 10
+
+   * - Domain, reset
+     - Port and transfer
+     - Where
+     - Test
+     - Edge
+     - Outcome checked
+     - Variants
+   * - register, RESET_N
+     - QSPI write of SCRATCH
+     - top
+     - ``tb_reset_edge`` reset_n, power-up
+     - first
+     - served, SCRATCH reads the new word
+     - A, B
+   * - register, RESET_N
+     - QSPI write of SCRATCH
+     - top
+     - ``tb_reset_edge`` reset_n, second RESET_N
+     - before
+     - ignored until CS_N rises, SCRATCH keeps its reset value 0
+     - A, B
+   * - register, RESET[2]
+     - QSPI write of SCRATCH
+     - top
+     - ``tb_reset_edge`` domains
+     - first
+     - served, SCRATCH reads the new word
+     - A, B
+   * - register, RESET[2]
+     - QSPI write of SCRATCH
+     - top
+     - same
+     - before
+     - ignored until CS_N rises, SCRATCH kept
+     - A, B
+   * - register, RESET[2]
+     - QSPI write of SCHEMA (core-domain word)
+     - top
+     - same
+     - first
+     - served, the core-domain word included, PORT_STATUS[8] stays 0
+     - A, B
+   * - register, RESET[2]
+     - same
+     - top
+     - same
+     - before
+     - ignored, SCHEMA kept, PORT_STATUS[8] stays 0
+     - A, B
+   * - register, PLL 1 lock loss
+     - QSPI
+     - 
+     - *not run*
+     - 
+     - 
+     - 
+   * - core, RESET_N
+     - QSPI core-domain word (SCHEMA write)
+     - top
+     - ``tb_reset_edge`` reset_n, core PLL lock held until 2 us after RESET_N
+     - first
+     - dropped, SCHEMA keeps its reset value 0, PORT_STATUS[8] set
+     - A, B
+   * - core, RESET_N
+     - same
+     - top
+     - same
+     - before
+     - dropped, as above
+     - A, B
+   * - core, PLL 2 lock loss
+     - QSPI core-domain word (SCHEMA write)
+     - top
+     - ``tb_reset_edge`` domains
+     - first
+     - dropped, SCHEMA kept, PORT_STATUS[8] set
+     - A, B
+   * - core, PLL 2 lock loss
+     - same
+     - top
+     - same
+     - before
+     - dropped, SCHEMA kept, PORT_STATUS[8] set
+     - A, B
+   * - core, RESET[0]
+     - QSPI core-domain word
+     - 
+     - *not run*, no word fits in the reset (see below)
+     - 
+     - 
+     - 
+   * - core, any core reset
+     - link head pop
+     - unit
+     - ``tb_link_rx``, core reset
+     - first
+     - ignored, the buffer stays empty
+     - A package
+   * - core, RESET[0]
+     - row header at the dispatcher (``head_valid``, ``head_flags[0]``)
+     - top
+     - ``first_cycle_a``, ``first_cycle_b`` with ``+first_cycle``, the link
+       clocks held through the reset
+     - first
+     - not popped (``head_pop`` low) until the buffer is emptied, and each
+       loss report names the row after the last result received
+     - A, B
+   * - core, RESET[0]
+     - same
+     - top
+     - same
+     - before
+     - not popped
+     - A, B
+   * - core, RESET_N
+     - a row reaching the dispatcher
+     - 
+     - *cannot occur*: every receiver is held until after the core has
+       restored its numbers
+     - 
+     - 
+     - 
+   * - core, RESET[1] or PLL 1 lock loss
+     - QSPI core-domain word, link head pop
+     - 
+     - *not run* (the transmit cause reaches ``core_rst`` through the same
+       synchronizer, ``u_core_sync``)
+     - 
+     - 
+     - 
+   * - transmit, RESET_N
+     - result link words
+     - top
+     - ``tb_reset_edge`` reset_n, power-up and second RESET_N
+     - first
+     - ``tx_ck`` and ``tx_d`` still while the edge clock is stopped, zeros
+       until the framer's first edge (``tx_nib`` and pins), the first frame
+       a training frame within one frame time, 64 training frames, six good
+       frames after them with no loss report. **Fails**: one non-zero word
+       before the framer's first edge (see below)
+     - A, B
+   * - transmit, RESET[1]
+     - result link words
+     - top
+     - ``tb_reset_edge`` domains
+     - first
+     - zeros during the reset, then 64 training frames from the first frame
+       slot, then a data frame with the loss reports of links 0, 1 and 2 in
+       order (row 0, no bank)
+     - A, B
+   * - transmit, RESET[1]
+     - result in the result buffer (``one_ready`` of ``rp_link_tx``)
+     - top
+     - ``first_cycle_a``, ``first_cycle_b`` with ``+first_cycle``
+     - first
+     - never read (``pop`` low) until the flush discards it, and each loss
+       report names the row after the last result received
+     - A, B
+   * - transmit, RESET[1]
+     - same
+     - top
+     - same
+     - before
+     - not read
+     - A, B
+   * - transmit, PLL 1 lock loss
+     - result link words
+     - 
+     - *not run*
+     - 
+     - 
+     - 
+   * - link 0, 1 and 2, RESET_N
+     - data frame header (row 0) at the rx pins
+     - top
+     - ``tb_reset_edge`` reset_n: links 0 and 2 at power-up, link 1 at the
+       second RESET_N
+     - first
+     - not taken: no unit at the buffer head, LED ``l`` lights only after two
+       training frames, and after row 0 is sent again ROWS_l reads 1 and
+       LOSSES_l 0
+     - A, B
+   * - link 0, 1 and 2, RESET_N
+     - same
+     - top
+     - same, the other RESET_N of each link
+     - before
+     - not taken, as above
+     - A, B
+   * - link, soft reset (``soft_rst``)
+     - data frame header on ``rx_nib``
+     - unit
+     - ``tb_link_rx``
+     - first
+     - not taken, no unit published, link down until it has trained again
+     - A package
+   * - link, soft reset
+     - same
+     - unit
+     - same
+     - before
+     - not taken, as above
+     - A package
+   * - link 0, 1 and 2, soft reset (CONTROL[8+l])
+     - data frame header on ``rx_nib``, the other two links carrying rows
+     - top
+     - ``first_cycle_a``, ``first_cycle_b`` with ``+first_cycle``
+     - first
+     - not taken: the receiver stays aligning, nothing is published and the
+       link stays down until its bridge trains it, one loss report names the
+       first row not dispatched, and every row of the three links is
+       scored once
+     - A, B
+   * - link 0, 1 and 2, soft reset
+     - same
+     - top
+     - same
+     - before
+     - not taken, as above
+     - A, B
+   * - link, core reset
+     - data frame header
+     - 
+     - *not run* at the top level (the receiver's reset request is the one of
+       the soft reset rows)
+     - 
+     - 
+     - 
 
 Note these limits:
 
 - A soft core reset (RESET[0]) lasts about 0.4 us, and a QSPI write needs
-  1.2 us of SCK after CS_N falls, so no word can be placed in its first
-  cycle. The core test drops the core PLL's lock instead. That reset is
-  released through the same synchronizer (``u_core_sync``), 1,024 reference
-  cycles after lock returns.
-- The link cases run in the unit testbench, because the top-level bridge
-  model cannot align a word to a link edge. All three links are instances
-  of ``rp_link_rx`` with the same reset logic, and the unit testbench runs
-  link 0. The top-level wiring of links 1 and 2 is not tested at this edge.
-- The transmit port has no transfer into it from outside, so its case
-  checks what the result receiver sees, and it has no case for the edge
+  1.2 us of SCK after CS_N, so no word can be placed in its first cycle. The
+  core test drops the core PLL's lock instead. That reset is released through
+  the same synchronizer (``u_core_sync``), 1,024 reference cycles after lock
+  returns. A soft transmit reset is as short, so the core's first cycle after
+  it is not reached from the QSPI port either.
+- With both PLLs locked, the register port leaves RESET_N only about 0.5 us
+  before the core domain, so no QSPI word can reach the core's first cycle.
+  The RESET_N core rows hold the core PLL's lock until 2 us after RESET_N
+  rises, so that the core leaves reset about 3 us after the register port.
+- The transmit port has no transfer into it from outside, so its cases
+  check what the result receiver sees, and they have no case for the edge
   before the release.
-- RESET_N is not tested at its first cycle, and variant B is not run,
-  because the cases above exercise only the shell.
+- The core reset of a link's receiver is not run at the top level at this
+  edge. Its request is the one of the soft reset rows.
+- The lock loss of PLL 1 is not run at the first cycle of any domain.
+- The RESET_N result link rows fail in both variants. The framer's output
+  register (``line`` in ``rp_link_tx``) is cleared only by the synchronous
+  framer reset, and the transmit edge clock and divider stop at once when
+  RESET_N asserts. When the edge clock starts again, the ODDRX2F registers
+  are already out of reset, so the first transmit edge sends the word that
+  was in the output register when the clock stopped. The Interface requires
+  zeros from the start of the forwarded clock. In the second RESET_N of
+  ``make sim-reset-edge`` (RTL of commit ``ead292d``, both variants) the
+  testbench saw ``c0000000`` on the first transmit edge, 29 edges before the
+  framer's release, and one bit time with a non-zero ``tx_d``. At power-up
+  the same slot carries an unknown word in simulation.
+
+Top-level first cycles with traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-first-cycle-A`` and ``sim-first-cycle-B`` run ``first_cycle_a``
+or ``first_cycle_b`` with ``+first_cycle`` on the top-level testbench. Each
+link is reset twice by its soft reset bit while the other two links carry
+rows. At the first reset its bridge places a data frame header on the first
+link edge at which ``rx_rst`` is low, and at the second on the edge before.
+The header carries the number that the receiver restarts from, so a framed
+receiver would take it. To place it, the bridge moves its word boundary onto
+a link clock edge while the link is in reset, and holds its forwarded clock
+at a word boundary for at most about 0.1 us while the reset request falls,
+far inside the 1 us clock monitor.
+
+A soft core reset empties every ingest buffer within about 12 core cycles,
+so no row would wait at the dispatcher's input at its end. During four core
+resets every bridge therefore holds its clock from the end of the RESET
+word until 0.15 us after the reset. During three transmit resets the last
+SCK edge of the RESET word waits until a result lies in the result buffer in
+an idle frame, and the bridges pause their clocks for 27 ns every four
+frames to move the phase at which results arrive. An attempt that finds
+nothing in place is logged, not counted, and still checked, and the test
+fails unless one attempt of each kind is placed or a requested probe did not
+run. With ``+first_cycle`` every loss must come from a reset that the case
+made.
+
+``make sim-first-cycle-plants`` runs the A case with every header one edge
+late (``+first_cycle_shift=1``) and with every expected first lost number
+one too high (``+first_cycle_skew=1``), and passes only when all six
+placement checks and at least six report checks fail. A run takes about 42 s
+(A) and 30 s (B) on a built testbench. The clock holds and pauses are test
+stimulus that a real bridge would not produce.
 
 Four-state run
 ~~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ COVERAGE_CASES_B    ?= $(CI_CASES_B) long_b:check_rate
 define coverage_build
 $(COVERAGE_BUILD)/$(1)/stamp: FORCE
 	@mkdir -p $(COVERAGE_BUILD)/$(1)
-	@cat $$(TB_RTL) $$(TB_MODELS) $$(TB_TOP) mk/tb.mk mk/coverage.mk | sha1sum > $(COVERAGE_BUILD)/$(1)/hash.new
+	@cat $$(TB_RTL) $$(TB_MODELS) $$(TB_TOP) $$(TB_INCLUDES) mk/tb.mk mk/coverage.mk | sha1sum > $(COVERAGE_BUILD)/$(1)/hash.new
 	@if ! cmp -s $(COVERAGE_BUILD)/$(1)/hash.new $(COVERAGE_BUILD)/$(1)/hash || [ ! -x $(COVERAGE_BUILD)/$(1)/Vtb_top ]; then \
 	  echo "coverage: building testbench $(1)"; \
 	  cat $$(TB_RTL) | sha1sum > $(COVERAGE_BUILD)/$(1)/rtl.sha1.new; \

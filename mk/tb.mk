@@ -4,6 +4,7 @@ TB_PACKAGES := rtl/rp_pkg.sv $(wildcard rtl/rp_*_pkg.sv)
 TB_RTL      := $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(wildcard rtl/*.sv))
 TB_MODELS   := tb/ecp5/ecp5_models.v
 TB_TOP      := tb/top/tb_bridge.sv tb/top/tb_top.sv
+TB_INCLUDES := $(wildcard tb/top/*.svh)
 TB_DEFINE_A :=
 TB_DEFINE_B := -DRP_VARIANT_B
 
@@ -15,7 +16,7 @@ VERILATOR_TB_FLAGS := --binary --timing --top-module tb_top --timescale 1ns/1fs 
 define tb_build
 $(BUILD)/tb/$(1)/stamp: FORCE
 	@mkdir -p $(BUILD)/tb/$(1)
-	@cat $$(TB_RTL) $$(TB_MODELS) $$(TB_TOP) mk/tb.mk | sha1sum > $(BUILD)/tb/$(1)/hash.new
+	@cat $$(TB_RTL) $$(TB_MODELS) $$(TB_TOP) $$(TB_INCLUDES) mk/tb.mk | sha1sum > $(BUILD)/tb/$(1)/hash.new
 	@if ! cmp -s $(BUILD)/tb/$(1)/hash.new $(BUILD)/tb/$(1)/hash || [ ! -x $(BUILD)/tb/$(1)/Vtb_top ]; then \
 	  echo "building testbench $(1)"; \
 	  verilator $$(VERILATOR_TB_FLAGS) $$(TB_DEFINE_$(1)) -Mdir $(BUILD)/tb/$(1)/obj \

@@ -65,6 +65,7 @@ module tb_bridge #(
   longint      armed_stops[$];
   int          stops_fired;
   bit          stop_recovering;
+  bit          stop_under_hold;
 
   // statistics
   longint      frames_sent;
@@ -150,6 +151,7 @@ module tb_bridge #(
   task automatic send_word(input logic [31:0] word, input longint stop_ns = 0);
     half_bit = 1.0 * (1.0 + ppm_now() * 1.0e-6);
     for (int t = 0; t < 4; t++) begin
+      while (tb_top.clock_hold[LINK]) #1;
       d = word[8*t +: 8];
       #(half_bit);
       ck = ~ck;
@@ -223,7 +225,7 @@ module tb_bridge #(
       FAULT_CLK: if (word_sweep) begin
         pending_corrupt = FAULT_CLK;
         pending_cut_ns = rec.arg;
-      end else if (stop_under_xoff) begin
+      end else if (stop_under_xoff || stop_under_hold) begin
         armed_stops.push_back(rec.arg);
       end else begin
         tb_top.fault_time[LINK] = $realtime;
@@ -242,11 +244,13 @@ module tb_bridge #(
         $display("[%0.3f us] link %0d: soft reset requested", $realtime / 1000.0, LINK);
         tb_top.faults_made[LINK]++;
         tb_top.link_reset_req[LINK] = 1'b1;
+        void'(tb_top.probe_arm(LINK));
       end
       FAULT_CORE_RESET, FAULT_TX_RESET, FAULT_REG_RESET: begin
         $display("[%0.3f us] link %0d: domain reset %0d requested", $realtime / 1000.0, LINK,
                  rec.fault - FAULT_CORE_RESET);
-        tb_top.domain_reset_req[rec.fault - FAULT_CORE_RESET] = 1'b1;
+        if (!tb_top.first_cycle_domain_reset(rec.fault - FAULT_CORE_RESET, LINK))
+          tb_top.domain_reset_req[rec.fault - FAULT_CORE_RESET] = 1'b1;
       end
       FAULT_CORE_LOCK, FAULT_TX_LOCK: begin
         $display("[%0.3f us] link %0d: PLL lock dropped for %0d ns", $realtime / 1000.0, LINK,
@@ -299,7 +303,7 @@ module tb_bridge #(
           continue;
         end
         if (records[cursor].fault inside {FAULT_CRC, FAULT_SYNC, FAULT_SEQ} ||
-            ((word_sweep || stop_under_xoff) && records[cursor].fault == FAULT_CLK)) begin
+            ((word_sweep || stop_under_xoff || stop_under_hold) && records[cursor].fault == FAULT_CLK)) begin
           run_fault(cursor);
           cursor++;
           continue;
@@ -430,6 +434,13 @@ module tb_bridge #(
     stop_recovering = 1;
   endtask
 
+  // A stop is due once the bridge has stopped for XOFF while a bank loads. The
+  // batch-start at the head is held then, so the buffer stays at its fullest.
+  function automatic bit hold_stop_due();
+    return armed_stops.size() > 0 && tb_top.result_up == 3'b111 && xoff_now() &&
+           tb_top.dut.bank_loading != 2'b00;
+  endfunction
+
   function automatic logic [31:0] records_first_seq();
     foreach (records[i]) if (records[i].kind == REC_ROW) return records[i].seq;
     return 0;
@@ -464,7 +475,13 @@ module tb_bridge #(
     finished = 0;
     word_sweep = $test$plusargs("word_sweep");
     stop_under_xoff = $test$plusargs("stop_under_xoff");
-    if (!$value$plusargs("xoff_delay_ns=%d", xoff_delay_ns)) xoff_delay_ns = stop_under_xoff ? 2000 : 0;
+    stop_under_hold = $test$plusargs("stop_under_hold");
+    // Behind a held batch-start the bridge reacts 0.8 us later than its assumed
+    // 2 us, so that the buffer reaches the 867 words of the flow control budget,
+    // which counts every word of a frame as data. The buffer overflows only
+    // after 3.26 us.
+    if (!$value$plusargs("xoff_delay_ns=%d", xoff_delay_ns))
+      xoff_delay_ns = stop_under_hold ? 2800 : stop_under_xoff ? 2000 : 0;
     flips_done = 0;
     cuts_done = 0;
     stops_fired = 0;
@@ -478,6 +495,12 @@ module tb_bridge #(
     while (!tb_top.links_go) send_idle();
 
     forever begin
+      // place a probe frame at the end of this link's reset
+      if (tb_top.probe_mode[LINK] != 0 && !tb_top.probe_started[LINK] && tb_top.link_rx_arst[LINK]) begin
+        first_cycle_probe();
+        continue;
+      end
+
       if (tb_top.loss_new[LINK]) begin
         tb_top.loss_new[LINK] = 0;
         rewind(tb_top.loss_first[LINK], tb_top.loss_bank_valid[LINK], tb_top.loss_bank[LINK]);
@@ -511,6 +534,16 @@ module tb_bridge #(
           continue;
         end
       end
+      // Stop behind a held batch-start one idle frame after the last data
+      // frame, which is published only when the next header has passed the
+      // receiver
+      if (stop_under_hold && hold_stop_due()) begin
+        send_idle();
+        tb_top.hold_stop(LINK);
+        stop_clock_under_xoff();
+        continue;
+      end
+
       if (unit_index == 0 && cursor < records.size() && records[cursor].kind == REC_FAULT) begin
         if (!records[cursor].done) run_fault(cursor);
         cursor++;
@@ -528,5 +561,7 @@ module tb_bridge #(
       send_data_frame();
     end
   end
+
+`include "tb/top/tb_bridge_first_cycle.svh"
 
 endmodule

@@ -331,6 +331,7 @@ module tb_top;
     int index;
     link = word[31:30];
     index = expect_next[link];
+    check_result_once(link, word);
     if (index >= expect_seq[link].size()) begin
       fail($sformatf("link %0d: extra result %08h", link, word));
       return;
@@ -385,6 +386,7 @@ module tb_top;
       else passed++;
       fault_bound[link] = -1;
     end
+    note_reported_lost(link, first_lost);
     loss_first[link] = first_lost;
     loss_bank_valid[link] = word[9];
     loss_bank[link] = word[8];
@@ -797,6 +799,184 @@ module tb_top;
     $display("[%0.3f us] claim: probe done", $realtime / 1000.0);
   end
 
+  // review tests: loss behind a held batch-start, transmit reset during a claim
+
+  // The flow control budget gives 538 words when XOFF rises and 2.63 us of
+  // sending at 125 words/us after it, so a buffer behind a held batch-start
+  // can reach 867 words. A case whose buffer stays below that at the loss
+  // fails, so that a milder fill cannot pass for this one.
+  localparam int HOLD_FILL_WORDS = 867;
+
+  int          hold_stops[3];
+  bit          hold_armed[3];
+  int          hold_level[3];
+  int          hold_fill_low[3];
+  int          hold_fill_high[3];
+  int          hold_dispatched[3];
+  bit          tx_claim_done;
+  int          reported_sends[longint];
+
+  // rows that a loss report covers, with the sends that it covers
+  function automatic void note_reported_lost(input int link, input logic [31:0] first_lost);
+    longint key;
+    for (int r = first_lost; r <= highest_sent[link] && r < rows_expected[link]; r++) begin
+      key = {32'(link), 32'(r)};
+      if (result_count[key] == 0) reported_sends[key] = sent_count[key];
+    end
+  endfunction
+
+  // A row may return one result, and none after a loss report that covers it
+  // unless it was sent again. Every case keeps its sequence numbers below 2^20.
+  function automatic void check_result_once(input int link, input logic [31:0] word);
+    longint key;
+    key = {32'(link), 32'(word[19:0])};
+    if (!result_count.exists(key)) return;
+    if (result_count[key] != 0)
+      fail($sformatf("link %0d: row %0d returned twice (word %08h)", link, word[19:0], word));
+    else if (reported_sends.exists(key) && reported_sends[key] >= sent_count[key])
+      fail($sformatf("link %0d: row %0d returned after a loss report covered it (word %08h)", link,
+                     word[19:0], word));
+  endfunction
+
+  // Pass the links' reload marker as soon as the bank opens, so that their
+  // batch-starts for it reach the core while the load is in progress
+  initial if ($test$plusargs("stop_under_hold")) begin : early_marker
+    logic [1:0] loading_last;
+    int         reloads;
+    wait (links_go);
+    loading_last = dut.bank_loading;
+    reloads = 0;
+    forever begin
+      @(posedge dut.core_clk);
+      if ((dut.bank_loading & ~loading_last) != 2'b00) begin
+        reloads++;
+        if (host_marker < reloads) host_marker = reloads;
+        $display("[%0.3f us] hold: bank %0d open for loading, links pass marker %0d", $realtime / 1000.0,
+                 dut.bank_loading[1], host_marker);
+        for (int l = 0; l < 3; l++) hold_dispatched[l] = 0;
+      end
+      loading_last = dut.bank_loading;
+    end
+  end
+
+  // called by a bridge when it stops its clock behind a held batch-start
+  function automatic void hold_stop(input int link);
+    hold_stops[link]++;
+    hold_armed[link] = 1;
+    hold_level[link] = 2 * int'(dut.head_avail[link]);
+    $display("[%0.3f us] hold: link %0d stop %0d behind a held batch-start, %0d words published, %0d rows of the link dispatched since the bank opened",
+             $realtime / 1000.0, link, hold_stops[link], hold_level[link], hold_dispatched[link]);
+    if (hold_dispatched[link] != 0)
+      fail($sformatf("link %0d: %0d rows dispatched while its batch-start should be held", link,
+                     hold_dispatched[link]));
+    else passed++;
+  endfunction
+
+  // Follow the fill of a stopped link until the loss empties its buffer. The
+  // loss pulse and the emptied pointers come on the same edge, so the level
+  // of the cycle before is the one that counts.
+  always @(posedge dut.core_clk) begin
+    for (int l = 0; l < 3; l++) begin
+      if (!hold_armed[l]) continue;
+      if (dut.link_loss[l]) begin
+        hold_armed[l] = 0;
+        if (hold_stops[l] == 1 || hold_level[l] < hold_fill_low[l]) hold_fill_low[l] = hold_level[l];
+        if (hold_level[l] > hold_fill_high[l]) hold_fill_high[l] = hold_level[l];
+        $display("[%0.3f us] hold: link %0d held %0d words when the loss emptied its buffer", $realtime / 1000.0,
+                 l, hold_level[l]);
+        if (hold_level[l] < HOLD_FILL_WORDS)
+          fail($sformatf("link %0d: ingest buffer held %0d words at the loss, below %0d", l,
+                         hold_level[l], HOLD_FILL_WORDS));
+        else passed++;
+        if (dut.bank_loading == 2'b00)
+          fail($sformatf("link %0d: the bank was committed before the loss", l));
+        else passed++;
+      end else if (2 * int'(dut.head_avail[l]) > hold_level[l]) begin
+        hold_level[l] = 2 * int'(dut.head_avail[l]);
+      end
+    end
+  end
+
+  // count the rows dispatched while a bank loads
+  always @(posedge dut.core_clk)
+    if (dut.bank_loading != 2'b00)
+      for (int l = 0; l < 3; l++)
+        if (dut.rows_dispatched[l]) hold_dispatched[l]++;
+
+  // transmit reset through the register port, then wait for both domains
+  task automatic transmit_reset();
+    logic [31:0] status;
+    qspi_write(24'h000001, 32'h2);
+    qspi_busy = 1;
+    #1000;
+    qspi_busy = 0;
+    do begin
+      #1000;
+      qspi_read(24'h000002, status);
+    end while (status[3:2] != 2'b00);
+    $display("[%0.3f us] claim: transmit reset over", $realtime / 1000.0);
+  endtask
+
+  initial if ($test$plusargs("tx_claim_probe")) begin : tx_claim_probe
+    logic [31:0] status, schema_word;
+    tx_claim_done = 0;
+    wait (links_go);
+
+    // first stop, claim on bank 0, ended by the resent batch-start
+    wait (clock_stops[2] >= 1);
+    $display("[%0.3f us] claim: link 2 stopped while it claims bank 0", $realtime / 1000.0);
+    poll_status(32'h0, 32'h1 << 12, 20000.0, "link 2 lost");
+    poll_status(32'h0F0, 32'h0F0, 100000.0, "links 0 and 1 moved to bank 1");
+    try_refused_load(2, 0);
+    transmit_reset();
+    try_refused_load(2, 0);
+    poll_status(32'h3 << 10, 32'h3 << 10, 100000.0, "links 0 and 1 valid again after the transmit reset");
+    check_read(BANK_STATUS, 32'h0F0, 32'h0F0, "links 0 and 1 still claim bank 1");
+    poll_status(32'h1 << 12, 32'h1 << 12, 400000.0, "link 2 valid again after its resent batch-start");
+
+    // second stop, claim on bank 1, ended by the host's release
+    wait (clock_stops[2] >= 2);
+    $display("[%0.3f us] claim: link 2 stopped while it claims bank 1", $realtime / 1000.0);
+    poll_status(32'h0, 32'h1 << 12, 20000.0, "link 2 lost");
+    try_refused_load(2, 1);
+    transmit_reset();
+    try_refused_load(2, 1);
+    poll_status(32'h3 << 10, 32'h3 << 10, 100000.0, "links 0 and 1 valid again after the transmit reset");
+    qspi_read(BANK_STATUS, status);
+    qspi_write(CONTROL, 32'h1 << 2);
+    check_read(BANK_STATUS, status, 32'h3 << 4, "release of link 0 ignored while it is valid");
+    qspi_write(CONTROL, 32'h1 << 4);
+    check_read(BANK_STATUS, 32'h0, 32'h3 << 8, "link 2 released, no claim");
+    poll_status(32'h2, 32'h2, 20000.0, "bank 1 free");
+    qspi_read(24'h000220, schema_word);
+    qspi_write(24'h000220, schema_word);
+    check_read(BANK_STATUS, 32'h8, 32'h1_0008, "load of bank 1 accepted, bank open");
+    qspi_write(CONTROL, 32'h2);
+    check_read(BANK_STATUS, 32'h0, 32'h1_0008, "bank 1 committed");
+    tx_claim_done = 1;
+    $display("[%0.3f us] claim: probe done", $realtime / 1000.0);
+  end
+
+  // closing checks of these tests, so that a step that never ran fails
+  task automatic review_extra_checks();
+    if ($test$plusargs("stop_under_hold")) begin
+      check_faults();
+      for (int l = 0; l < 3; l++)
+        if (faults_made[l] != 0) begin
+          if (hold_stops[l] != faults_made[l])
+            fail($sformatf("link %0d: %0d of %0d clock stops behind a held batch-start", l,
+                           hold_stops[l], faults_made[l]));
+          else passed++;
+          $display("[%0.3f us] hold: link %0d stopped %0d times, ingest buffer %0d to %0d words at the losses",
+                   $realtime / 1000.0, l, hold_stops[l], hold_fill_low[l], hold_fill_high[l]);
+        end
+    end
+    if ($test$plusargs("tx_claim_probe")) begin
+      if (!tx_claim_done) fail("the transmit reset probe did not finish");
+      else passed++;
+    end
+  endtask
+
   // report every loss with its cause
   always @(posedge dut.core_clk)
     for (int l = 0; l < 3; l++)
@@ -881,6 +1061,8 @@ module tb_top;
     while (!all_received()) #1000;
     check_counters();
     check_accounting();
+    review_extra_checks();
+    first_cycle_summary();
     if ($test$plusargs("word_sweep") || $test$plusargs("stop_under_xoff")) check_faults();
     report_rates();
     $display("[%0.3f us] result frames %0d, bad %0d, loss reports %0d", $realtime / 1000.0, frames_received,
@@ -891,5 +1073,7 @@ module tb_top;
     $display("tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end
+
+`include "tb/top/tb_first_cycle.svh"
 
 endmodule

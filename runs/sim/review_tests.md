@@ -1,10 +1,10 @@
 # Design review tests
 
-`make sim-review` runs the three top-level tests of review findings 2, 5 and
-12 in both variants, in Verilator 5.046 (`--timing`). The figures below are
-from the RTL of commit `5f72664` with the testbench and case files that add
-this record. Each case ran once per variant and passed. Wall times are with
-the three cases of a variant running in parallel.
+`make sim-review` runs the five top-level tests of review findings 2, 5, 12
+and 13 in both variants, in Verilator 5.046 (`--timing`). The figures of the
+first six rows below are from the RTL of commit `5f72664` with the testbench
+and case files that added them, with the three cases of a variant running in
+parallel. Each case ran once per variant and passed.
 
 | Case | Variant | Option | Checks | Failed | Faults | Slowest report at the pins | Slowest frame checked | Wall time |
 |---|---|---|---|---|---|---|---|---|
@@ -14,6 +14,15 @@ the three cases of a variant running in parallel.
 | xoff_loss_b | B | `+stop_under_xoff` | 30,034 | 0 | 12 | 1.568 us | 1.784 us | 29 s |
 | claim_loss_a | A | `+claim_probe` | 910 | 0 | 2 | 1.561 us | 1.777 us | 105 s |
 | claim_loss_b | B | `+claim_probe` | 910 | 0 | 2 | 1.472 us | 1.688 us | 41 s |
+| xoff_hold_a | A | `+stop_under_hold` | 6,632 | 0 | 4 | 1.547 us | 1.763 us | 57 s |
+| xoff_hold_b | B | `+stop_under_hold` | 6,632 | 0 | 4 | 1.487 us | 1.703 us | 35 s |
+| tx_claim_a | A | `+tx_claim_probe` | 12,440 | 0 | 2 | 1.516 us | 1.732 us | 87 s |
+| tx_claim_b | B | `+tx_claim_probe` | 12,440 | 0 | 2 | 1.523 us | 1.739 us | 47 s |
+
+The last four rows come from the RTL of commit `140064b`, which has the same
+RTL, with the testbench and case files that add them. Those cases ran four at
+a time. The faults of `tx_claim` are the two clock stops of link 2; its four
+transmit resets are domain losses, which are not timed against 10 us.
 
 Times are from the fault on the wire (the flipped word or the clock stop) to
 the second word of the loss report at the result link's pins, and to the end
@@ -76,6 +85,65 @@ In A the three buffers refill at different rates, because one row in sixteen
 is 256 bytes, so the other links held 340 to 648 words when the lost one was
 at its peak. In B every buffer held 528 to 584 words.
 
+## Loss behind a held batch-start
+
+In `xoff_hold_a` and `xoff_hold_b` bank 1 opened for loading at 2909.5 us (A)
+and 1400.9 us (B), link 0 sent its batch-start for bank 1 and the core held it
+until the commit at the end of the splitter burst, about 2.6 ms (A) and 1.3 ms
+(B) later. No row of link 0 was dispatched between the opening and the last
+stop. Each of the four clock stops came 3.1 to 3.4 us
+after the result header that raised XOFF, one idle frame after the bridge had
+stopped sending, and the buffer then held:
+
+| Variant | Words at the loss | Reports at the pins | Slowest frame checked |
+|---|---|---|---|
+| A | 890 to 920 | 1.357 to 1.547 us | 1.763 us |
+| B | 892 to 918 | 1.398 to 1.487 us | 1.703 us |
+
+    [2917.879 us] link 0: clock stopped for 3000 ns under XOFF, 3.22 us after the XOFF header, ingest buffers hold 920, 116 and 100 words
+    [2918.978 us] hold: link 0 held 920 words when the loss emptied its buffer
+    [2919.452 us] link 0: loss report at the pins 1.357 us after the fault, frame checked after 1.573 us
+    [5624.672 us] hold: link 0 stopped 4 times, ingest buffer 890 to 920 words at the losses
+
+The report times are those of the other XOFF case, because the loss empties
+the buffer by setting its read pointer and the held link has no row copy in
+progress. The level of the buffer does not enter the time to report.
+
+The bridges of these cases react 2.8 us after the XOFF header. With the
+specification's 2 us the same case leaves 806 to 808 words in B's buffer
+(run with `+xoff_delay_ns=2000`), below the 867 words of the flow control
+budget. The budget counts all 30 words of a frame as data at 125 words/us,
+while a frame carries 28 payload words and the buffer fills in whole frames.
+The test therefore uses a bridge 0.8 us slower than the assumed figure,
+which fills the buffer past the budget's level while the buffer still has
+104 words of room.
+
+## Transmit reset during a claim
+
+Both variants gave the same register trace. From `tx_claim_a`:
+
+    [5335.597 us] claim: refused bit set, bank not open (000101 = 00010ef0)
+    [5348.157 us] claim: transmit reset over
+    [5354.397 us] claim: link 2 claims bank 0 and is not valid (000101 = 000002f0)
+    [5362.397 us] claim: load refused and counted (00011a = 00000001)
+    [5375.677 us] claim: links 0 and 1 still claim bank 1 (000101 = 00000ef0)
+    [5467.197 us] claim: link 2 valid again after its resent batch-start (BANK_STATUS = 00001ef0)
+    [8185.600 us] claim: link 2 claims bank 1 and is not valid (000101 = 000003a0)
+    [8213.920 us] claim: link 2 released, no claim (000101 = 00000ca2)
+    [8221.600 us] claim: load of bank 1 accepted, bank open (000101 = 00000caa)
+
+Each transmit reset found links 0 and 1 sending. In A their loss reports named
+rows 561 and 563 after the first reset and 3,583 and 3,566 after the second,
+and every row ended in one result or one loss report:
+
+    [8343.552 us] link 0: 6080 rows, 6672 sends, 6080 results, 592 covered by loss reports, 0 wrong
+    [8343.552 us] link 1: 6060 rows, 6661 sends, 6060 results, 601 covered by loss reports, 0 wrong
+    [8343.552 us] link 2: 250 rows, 262 sends, 250 results, 12 covered by loss reports, 0 wrong
+
+Link 2's report after each transmit reset named the same first lost row and
+bank as its clock-stop report (rows 52 and 206 in A), because its rows before
+the stop had all been returned.
+
 ## Claim of a lost link
 
 Both variants gave the same register trace. From `claim_loss_a`:
@@ -107,6 +175,15 @@ outside the work tree and built on their own.
 | every stop found the links under XOFF | `sweep_b` with `+stop_under_xoff`, whose light traffic never raises XOFF | fails: `30 clock stops never found every link under XOFF` |
 | one loss report for each fault | `resets_a` with `+word_sweep`, whose domain resets add reports | fails: `link 0: 1 faults, 3 loss reports` and likewise on links 1 and 2 |
 | lost link keeps its claim | `claim_loss_a`, RTL copy of `rp_bank_ctl.sv` in which a loss clears the claim | 12 failed: bank 0 reads free, the root splitter write is taken and opens bank 0, link 2 never becomes valid again, time-out |
+| buffer level at the loss behind a held batch-start | `xoff_hold_b` with `+xoff_delay_ns=2000` | 4 failed, the first `ingest buffer held 808 words at the loss, below 867` |
+| time to report behind a held batch-start | `xoff_hold_b` with `+report_bound_ns=1000` | 4 failed, the first `loss reported 1.664 us after the fault` |
+| no row of the held link dispatched, level | `xoff_hold_a`, RTL copy of `rp_dispatch.sv` that does not hold a batch-start for a bank being loaded | 805 failed: rows searched in the half-loaded bank (`range 511 error 0, expected range 96`), 79 to 320 rows of link 0 dispatched while the bank was open, 608 to 650 words at the losses |
+| every stop behind a held batch-start fired | a first testbench that never let the links past the reload marker early | fails: `4 clock stops never found every link under XOFF` |
+| claim kept through a transmit reset | `tx_claim_a`, RTL copy of `rp_bank_ctl.sv` in which a core or transmit reset clears the claims | 7 failed: bank 0 reads free after the transmit reset, the write is taken, link 2 never valid again, time-out |
+| probe reaches its end | `short_b` with `+tx_claim_probe`, whose link 2 never stops | fails: `the transmit reset probe did not finish` |
+| no row returned twice | `tx_claim_a`, RTL copy of `rp_link_tx.sv` whose kept numbers lag one frame | 44 failed: `row 557 returned and then reported lost (first lost 557)`, then `row 557 returned twice` for the replayed rows |
+| no row returned twice | `short_a`, testbench copy that hands the 100th result of link 2 to the scoreboard twice | fails: `link 2: row 99 returned twice` and the order check |
+| no result after a loss report that covers the row | `xoff_loss_a`, RTL copy of `rp_dispatch.sv` that reports a first lost number four rows low | 4,277 failed, the first `row 131 returned after a loss report covered it` for rows 131 to 134, then `returned and then reported lost` on every later report |
 
 ## Other cases
 
@@ -134,11 +211,40 @@ cases (`sweep_a` 3,933 checks, `xoff_loss_a` 12,031, `claim_loss_a` 883, and
 the same counts for B except `xoff_loss_b` with 30,031). The rates of
 `long_a` and `long_b` are unchanged (21.873 and 58.340 M rows/s).
 
+## With the cases of xoff_hold and tx_claim
+
+The testbench that adds `+stop_under_hold`, `+tx_claim_probe` and the two
+new scoreboard checks (a second result for a row, and a result for a row that
+a loss report covered and that was not sent again) was run on the CI cases
+and on `make sim-review-A` and `sim-review-B`, with every run held to four
+cores. Every case passed:
+
+| Case | Checks | Failed | Case | Checks | Failed |
+|---|---|---|---|---|---|
+| short_a | 931 | 0 | short_b | 931 | 0 |
+| resets_a | 987 | 0 | resets_b | 987 | 0 |
+| swap_loss_a | 569 | 0 | swap_loss_a, `+drop_loss_frame` | 560 | 0 |
+| lock_a | 1,417 | 0 | model_ce_a | 212 | 0 |
+| sweep_a, `+word_sweep` | 3,936 | 0 | sweep_b, `+word_sweep` | 3,936 | 0 |
+| xoff_loss_a, `+stop_under_xoff` | 12,034 | 0 | xoff_loss_b, `+stop_under_xoff` | 30,034 | 0 |
+| claim_loss_a, `+claim_probe` | 910 | 0 | claim_loss_b, `+claim_probe` | 910 | 0 |
+| xoff_hold_a, `+stop_under_hold` | 6,632 | 0 | xoff_hold_b, `+stop_under_hold` | 6,632 | 0 |
+| tx_claim_a, `+tx_claim_probe` | 12,440 | 0 | tx_claim_b, `+tx_claim_probe` | 12,440 | 0 |
+
+`make sim-review-A` took 128 s and `make sim-review-B` 101 s of wall time on
+a built testbench, against about 2 minutes and 80 s with three cases each.
+Alone, the new cases took 57 s (`xoff_hold_a`), 35 s (`xoff_hold_b`), 87 s
+(`tx_claim_a`) and 47 s (`tx_claim_b`). The `+drop_loss_frame` run has five
+checks fewer than before because its dropped frame held nine results, whose
+checks are skipped.
+
 ## Not run
 
-The dispatcher was not held with a batch-start for a bank open for loading,
-which fills a buffer further (up to about 870 words by the specification's
-XOFF budget) but leaves the lanes and the copy path idle. No stop was placed
-so that a 256-byte copy had just started when the loss was detected, so the
-0.36 us row-copy step of the specification's budget may not have been reached.
-A transmit reset while a link is lost was not run in the claim test.
+No stop was placed so that a 256-byte copy had just started when the loss was
+detected, so the 0.36 us row-copy step of the specification's budget may not
+have been reached. The held link of `xoff_hold` has no copy in progress
+either. That case runs with a bridge 0.8 us slower than the assumed 2 us,
+because a bridge that keeps to 2 us leaves about 808 words in the buffer,
+short of the budget's 867. The whole of `make sim-cases` was not run again
+with the testbench that adds `xoff_hold` and `tx_claim`; the CI cases and the
+review cases were.
