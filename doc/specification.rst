@@ -143,10 +143,19 @@ Code   Type      Bytes    Encoding in the row
 8      DEC128    16       scaled decimal, two's complement, little-endian
 9      STR8      1 + n    1-byte length ``n``, then ``n`` bytes
 10     STR16     2 + n    2-byte little-endian length ``n``, then ``n`` bytes
+11     UUID      16       RFC 4122 byte order (``time_low`` first, most
+                          significant byte first), as in the text form
 =====  ========  =======  ================================================
 
-Codes 11 to 15 are reserved. The scale of a decimal column is fixed for the
-column, so it does not enter the key.
+Codes 12 to 15 are reserved. The scale of a decimal column is fixed for the
+column, so it does not enter the key. A UUID is sent as its 16 bytes in the
+order of its text form, so ``00112233-4455-6677-8899-aabbccddeeff`` is sent as
+bytes ``0x00`` to ``0xFF`` in that order, and it is never byte-swapped.
+
+The UUID type is known to images whose ID register reads version 2 (see the
+Interface document). Release 1.0 images read version 1 and treat code 11 as
+reserved, so every row of a schema with a UUID column returns an error result
+there. A driver must read the version before it loads such a schema.
 
 Sequence numbers
 ~~~~~~~~~~~~~~~~
@@ -225,11 +234,20 @@ FLOAT32, FLOAT64   big-endian bits ``b``; a NaN becomes ``0xFF800001`` or
                    the sign bit is inverted
 STR8, STR16        the 16-bit weight ``W[c][x]`` of each byte ``x``
                    (big-endian), then ``0x0000``
+UUID               the 16 bytes as sent, unchanged
 =================  ========================================================
 
 ``c`` is the key column's collation number. Positive infinity normalizes to
 ``0xFF800000`` (binary32) and ``0xFFF0000000000000`` (binary64), so every NaN
 normalizes to one value above it.
+
+UUIDs are therefore ordered by their 16 bytes compared as unsigned bytes from
+the first, which is the order of their text form and of engines that compare
+UUIDs bytewise (PostgreSQL's ``uuid``). An engine whose UUID order differs
+needs the host bridge to permute the 16 bytes into that engine's order before
+it sends the row, and the splitters must be built from the permuted values. SQL
+Server's ``uniqueidentifier`` is such a type, because it compares its last six
+bytes first.
 
 If the key column is descending, every byte of ``v`` is inverted.
 
@@ -242,7 +260,9 @@ orders.
 
 If the key column is not nullable, the field is ``v`` and the null bit of the
 column is ignored. Four NOT NULL INT32 key columns fill B's key exactly, and
-eight fill A's.
+eight fill A's. A nullable DEC128 or UUID field takes 17 bytes, so as B's first
+key column it loses its last value byte to the truncation, and two values that
+differ only in that byte give the same key.
 
 Collation table
 ~~~~~~~~~~~~~~~

@@ -204,6 +204,54 @@ class Case:
     def _draw_splitters(self, spec: dict, schema: Schema, rng: random.Random) -> list[bytes]:
         if "schema" in spec:
             schema = self.schemas[spec["schema"]]
+        if "keys" in spec:
+            splitters = self._given_splitters(spec, schema)
+        else:
+            splitters = self._sampled_splitters(spec, schema, rng)
+
+        # make duplicates, then disorder
+        for _ in range(spec.get("duplicates", 0)):
+            i = rng.randint(1, tree.SPLITTERS - 1)
+            splitters[i] = splitters[i - 1]
+        for _ in range(spec.get("unsorted", 0)):
+            i, j = rng.sample(range(tree.SPLITTERS), 2)
+            splitters[i], splitters[j] = splitters[j], splitters[i]
+        return splitters
+
+    def _given_splitters(self, spec: dict, schema: Schema) -> list[bytes]:
+        """Splitters from the case file, the rest all ones."""
+        mixed = {"sample", "values", "null_rate"} & set(spec)
+        if mixed:
+            raise CaseError(f"splitter keys cannot be mixed with {', '.join(sorted(mixed))}")
+        given = spec["keys"]
+        if not isinstance(given, list) or len(given) > tree.SPLITTERS:
+            raise CaseError(f"splitter keys must be a list of at most {tree.SPLITTERS}")
+
+        splitters = []
+        for index, entry in enumerate(given):
+            # take a hex string as the whole key
+            if isinstance(entry, str):
+                key = bytes.fromhex(entry)
+                if len(key) != self.key_bytes:
+                    raise CaseError(f"splitter {index}: {len(key)} bytes for a "
+                                    f"{self.key_bytes}-byte key")
+                splitters.append(key)
+                continue
+
+            # build the key of a row with these column values, null for a null column
+            if not isinstance(entry, list) or len(entry) != len(schema.types):
+                raise CaseError(f"splitter {index}: needs one value for each of the "
+                                f"{len(schema.types)} columns of schema {schema.name}")
+            values = [None if value is None else schema.generators[column].python(value)
+                      for column, value in enumerate(entry)]
+            row = rows.encode_row(schema.as_dict(), values, [value is None for value in entry])
+            key, cause = keys.build_key(schema.as_dict(), row, self.collation, self.key_bytes)
+            if cause is not None:
+                raise CaseError(f"splitter {index}: the row gives no key ({cause})")
+            splitters.append(key)
+        return splitters + [b"\xff" * self.key_bytes] * (tree.SPLITTERS - len(splitters))
+
+    def _sampled_splitters(self, spec: dict, schema: Schema, rng: random.Random) -> list[bytes]:
         generators = list(schema.generators)
         for column, values in spec.get("values", {}).items():
             column = int(column)
@@ -222,16 +270,7 @@ class Case:
                 raise CaseError(f"schema {schema.name} cannot give splitters: {cause}")
             sample.append(key)
         sample.sort()
-        splitters = [sample[(i + 1) * count // 512] for i in range(tree.SPLITTERS)]
-
-        # make duplicates, then disorder
-        for _ in range(spec.get("duplicates", 0)):
-            i = rng.randint(1, tree.SPLITTERS - 1)
-            splitters[i] = splitters[i - 1]
-        for _ in range(spec.get("unsorted", 0)):
-            i, j = rng.sample(range(tree.SPLITTERS), 2)
-            splitters[i], splitters[j] = splitters[j], splitters[i]
-        return splitters
+        return [sample[(i + 1) * count // 512] for i in range(tree.SPLITTERS)]
 
     def _plan_injections(self, entries: list, rng: random.Random) -> dict:
         planned = {}

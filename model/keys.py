@@ -1,7 +1,7 @@
 """Key normalization and assembly"""
 
 from .rows import (FIXED_WIDTH, PREFIX_WIDTH, HEADER_BYTES, MAX_ROW_BYTES, MAX_COLUMNS,
-                   FLOAT32, FLOAT64, is_reserved)
+                   FLOAT32, FLOAT64, UUID, is_reserved)
 
 COLLATION_ENTRIES = 4096
 NULL_FIRST = 0x00
@@ -53,6 +53,12 @@ def normalize(type_code: int, value_bytes: bytes, collation: list[int],
         if len(value_bytes) != FIXED_WIDTH[type_code]:
             raise ValueError("float value of the wrong width")
         return _normalize_float(type_code, value_bytes)
+
+    # a UUID compares as its 16 bytes in row order, with no sign to invert
+    if type_code == UUID:
+        if len(value_bytes) != FIXED_WIDTH[UUID]:
+            raise ValueError("UUID value of the wrong width")
+        return bytes(value_bytes)
 
     if type_code in FIXED_WIDTH:
         width = FIXED_WIDTH[type_code]

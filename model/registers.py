@@ -45,8 +45,11 @@ VALID_SHIFT = 10
 REFUSED_BIT = 1 << 16
 
 
+VERSION = 2
+
+
 def id_value(variant: str) -> int:
-    return 0x5250_0000 | (1 << 8) | {"A": 0x0A, "B": 0x0B}[variant.upper()]
+    return 0x5250_0000 | (VERSION << 8) | {"A": 0x0A, "B": 0x0B}[variant.upper()]
 
 
 def claim_code(bank: int | None) -> int:

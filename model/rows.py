@@ -1,5 +1,6 @@
 """Row encoding"""
 
+import re
 import struct
 
 INT8, INT16, INT32, INT64 = 0, 1, 2, 3
@@ -7,16 +8,17 @@ FLOAT32, FLOAT64 = 4, 5
 DATE = 6
 DEC64, DEC128 = 7, 8
 STR8, STR16 = 9, 10
+UUID = 11
 
 TYPE_NAMES = {
     "INT8": INT8, "INT16": INT16, "INT32": INT32, "INT64": INT64,
     "FLOAT32": FLOAT32, "FLOAT64": FLOAT64, "DATE": DATE,
-    "DEC64": DEC64, "DEC128": DEC128, "STR8": STR8, "STR16": STR16,
+    "DEC64": DEC64, "DEC128": DEC128, "STR8": STR8, "STR16": STR16, "UUID": UUID,
 }
 
 FIXED_WIDTH = {
     INT8: 1, INT16: 2, INT32: 4, INT64: 8, FLOAT32: 4, FLOAT64: 8,
-    DATE: 4, DEC64: 8, DEC128: 16,
+    DATE: 4, DEC64: 8, DEC128: 16, UUID: 16,
 }
 PREFIX_WIDTH = {STR8: 1, STR16: 2}
 
@@ -27,8 +29,28 @@ FLAG_CONTROL = 0x01
 FLAG_BATCH_START = 0x02
 
 
+UUID_TEXT = re.compile(r"[0-9a-fA-F]{8}-[0-9a-fA-F]{4}-[0-9a-fA-F]{4}-[0-9a-fA-F]{4}-[0-9a-fA-F]{12}")
+UUID_HALVES = (re.compile(r"[0-9a-fA-F]{8}-[0-9a-fA-F]{4}-[0-9a-fA-F]{4}"),
+               re.compile(r"[0-9a-fA-F]{4}-[0-9a-fA-F]{12}"))
+
+
 def is_reserved(type_code: int) -> bool:
-    return not 0 <= type_code <= STR16
+    return not 0 <= type_code <= UUID
+
+
+def uuid_bytes(text: str) -> bytes:
+    """The 16 row bytes of a UUID in its 8-4-4-4-12 text form."""
+    if not isinstance(text, str) or not UUID_TEXT.fullmatch(text):
+        raise ValueError(f"UUID {text!r} is not in the 8-4-4-4-12 hex form")
+    return bytes.fromhex(text.replace("-", ""))
+
+
+def uuid_half(text: str, half: int) -> bytes:
+    """Bytes 0 to 7 (half 0, text form 8-4-4) or 8 to 15 (half 1, 4-12)."""
+    if not isinstance(text, str) or not UUID_HALVES[half].fullmatch(text):
+        form = ("8-4-4", "4-12")[half]
+        raise ValueError(f"UUID half {text!r} is not in the {form} hex form")
+    return bytes.fromhex(text.replace("-", ""))
 
 
 def type_code(name) -> int:
@@ -53,6 +75,14 @@ def encode_value(type_code: int, python_value) -> bytes:
         if len(python_value) != width:
             raise ValueError(f"raw value of {len(python_value)} bytes for type {type_code}")
         return bytes(python_value)
+
+    # a UUID goes into the row in text order, never byte-swapped
+    if type_code == UUID:
+        if isinstance(python_value, int) and not isinstance(python_value, bool):
+            if not 0 <= python_value < 1 << 128:
+                raise ValueError(f"UUID {python_value} is not a 128-bit number")
+            return python_value.to_bytes(16, "big")
+        return uuid_bytes(python_value)
 
     if type_code in (INT8, INT16, INT32, INT64, DATE, DEC64, DEC128):
         return int(python_value).to_bytes(FIXED_WIDTH[type_code], "little", signed=True)

@@ -3,10 +3,11 @@
 import random
 import struct
 
-from .rows import (INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, DATE, DEC64, DEC128,
-                   FIXED_WIDTH, PREFIX_WIDTH, encode_value, is_reserved)
+from .rows import (INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, DATE, DEC64, DEC128, UUID,
+                   FIXED_WIDTH, PREFIX_WIDTH, encode_value, is_reserved, uuid_half)
 
 _INTEGER_BITS = {INT8: 8, INT16: 16, INT32: 32, INT64: 64, DATE: 32, DEC64: 64, DEC128: 128}
+_UUID_KEYS = {"first", "second", "choices", "pool"}
 
 # Raw bit patterns of the special float values, NaNs of both signs included
 _FLOAT_SPECIALS = {
@@ -47,13 +48,27 @@ class ColumnGenerator:
         self.pool = None
         if is_reserved(type_code) and not width:
             raise ValueError(f"reserved type {type_code} needs a width")
+
+        # fixed halves of a UUID, one list for bytes 0 to 7 and one for 8 to 15
+        self.halves = [None, None]
+        if type_code == UUID:
+            unknown = set(spec) - _UUID_KEYS
+            if unknown:
+                raise ValueError(f"UUID values take no {', '.join(sorted(unknown))}")
+            if "choices" in spec and {"first", "second"} & set(spec):
+                raise ValueError("UUID values take choices or halves, not both")
+            for half, name in enumerate(("first", "second")):
+                if name in spec:
+                    if not spec[name]:
+                        raise ValueError(f"UUID values: empty {name} list")
+                    self.halves[half] = [uuid_half(text, half) for text in spec[name]]
         if "choices" in spec:
-            self.pool = [encode_value(type_code, self._python(c)) for c in spec["choices"]]
+            self.pool = [encode_value(type_code, self.python(c)) for c in spec["choices"]]
         elif "pool" in spec:
             pool_rng = random.Random(pool_seed)
             self.pool = [self._fresh(pool_rng) for _ in range(spec["pool"])]
 
-    def _python(self, value):
+    def python(self, value):
         return _text(value) if self.type_code in PREFIX_WIDTH else value
 
     def __call__(self, rng: random.Random) -> bytes:
@@ -68,6 +83,11 @@ class ColumnGenerator:
         # reserved types get raw bytes
         if is_reserved(code):
             return rng.randbytes(self.width)
+
+        # UUIDs, each half random or from its list
+        if code == UUID:
+            return b"".join(rng.randbytes(8) if choices is None else rng.choice(choices)
+                            for choices in self.halves)
 
         # integers, dates and decimals
         if code in _INTEGER_BITS:

@@ -1,11 +1,12 @@
 # Reference forms for the model tests
 
 import struct
+import uuid
 
-INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, DATE, DEC64, DEC128, STR8, STR16 = range(11)
+INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, DATE, DEC64, DEC128, STR8, STR16, UUID = range(12)
 
 WIDTH = {INT8: 1, INT16: 2, INT32: 4, INT64: 8, FLOAT32: 4, FLOAT64: 8,
-         DATE: 4, DEC64: 8, DEC128: 16}
+         DATE: 4, DEC64: 8, DEC128: 16, UUID: 16}
 PREFIX = {STR8: 1, STR16: 2}
 INTEGER_TYPES = (INT8, INT16, INT32, INT64, DATE, DEC64, DEC128)
 FLOAT_EXPONENT_BITS = {FLOAT32: 8, FLOAT64: 11}
@@ -34,6 +35,8 @@ def schema(column_types, keys):
 # Row encoding
 
 def encode_value(type_code, value):
+    if type_code == UUID:
+        return uuid.UUID(value).bytes if isinstance(value, str) else bytes(value)
     if type_code in PREFIX:
         return len(value).to_bytes(PREFIX[type_code], "little") + bytes(value)
     if type_code == FLOAT32:
@@ -74,6 +77,8 @@ def normalize(type_code, raw, weights, collation=0):
         count = int.from_bytes(raw[:size], "little")
         text = raw[size:size + count]
         return b"".join(weights[256 * collation + x].to_bytes(2, "big") for x in text) + b"\x00\x00"
+    if type_code == UUID:
+        return bytes(raw)
 
     width = WIDTH[type_code]
     bits = 8 * width
@@ -133,7 +138,7 @@ def build_key(column_types, keys, row, weights, key_bytes):
         return None, "short"
     if count > MAX_COLUMNS or count != len(column_types):
         return None, "column_count"
-    if any(type_code > STR16 for type_code in column_types):
+    if any(type_code > UUID for type_code in column_types):
         return None, "reserved_type"
     if any(desc["column"] >= count for desc in keys):
         return None, "key_column"

@@ -287,7 +287,7 @@ def error_cases():
     reserved = [INT32, 12, INT16]
     cases.append(("reserved_non_key", reserved, [ref.key_desc(0)],
                   ref.encode_row([bytes(4), bytes(4), bytes(2)]), "reserved_type"))
-    for code in (11, 15):
+    for code in (12, 15):
         cases.append((f"reserved_{code}", [code], [ref.key_desc(0)],
                       ref.encode_row([bytes(4)]), "reserved_type"))
     cases.append(("key_column_3", GOOD_TYPES, [ref.key_desc(0), ref.key_desc(3)], good_row(),
