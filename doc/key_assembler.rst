@@ -58,10 +58,10 @@ Row check
 The check runs in the cycle after ``row_done``. A row is an error row when
 ``row_info.error`` is set, or when its column count ``N`` is above 16 or
 differs from the schema's, its length ``L`` is below 8 or above 256, one of
-its ``N`` columns has a reserved type code, or a key column index is not
-below ``N``. The header-only parts are evaluated when the header unit is
-written. An error row skips the walker and the sequencer and gives one
-operation, so its result follows after a few cycles.
+its ``N`` columns has a reserved type code (12 to 15), or a key column
+index is not below ``N``. The header-only parts are evaluated when the
+header unit is written. An error row skips the walker and the sequencer
+and gives one operation, so its result follows after a few cycles.
 
 The schema is read from ``schema[bank]`` of the row through ordinary
 single-cycle paths, in the row check and when the walker takes the row, and
@@ -89,7 +89,9 @@ The length prefix is read through a one-hot select over the sixteen lanes
 of both buffers, which is all zero for a fixed-width column. Only the low
 byte of a 16-bit prefix is added. Its high byte matters only when it is not
 zero, so every window byte is reduced to one bit before a separate 32-input
-AND-OR. The step loop holds the RAM read, three LUT levels of AND-OR
+AND-OR. Its lane terms and groups of four are kept as nets, because ABC
+otherwise maps that AND-OR as a chain of up to nine LUTs behind the RAM
+read. The step loop holds the RAM read, three LUT levels of AND-OR
 select and one adder. Behind the adder are the 2:1 select of the address
 registers and one level of the next select's decode, which is registered
 in two halves (``lane_match`` for the buffer and the low two lane bits,
@@ -97,8 +99,10 @@ in two halves (``lane_match`` for the buffer and the low two lane bits,
 select, in parallel with the RAM read, so every path around the loop
 crosses five LUTs and one carry chain. The decode of the next
 step is held in registers one step ahead, and the first two steps of a row
-are decoded in the row check. A walker that steps over two strings a cycle
-was not built: a first version with two dependent length reads and
+are decoded in the row check. That decode compares the step's column with
+``N - 1`` and ``N - 2``, which are registered when the row is taken, so no
+adder sits in front of the compare. A walker that steps over two strings
+a cycle was not built: a first version with two dependent length reads and
 additions in one cycle placed at 53 MHz before any other logic was added.
 
 Yosys moves the address registers into the RAM read ports, so they are
@@ -133,6 +137,8 @@ Column                        Operations
 ============================  ==============================================
 Fixed width up to 8 bytes     1 (marker, if nullable, and value)
 DEC128                        2 (marker and upper 8 bytes, then lower 8)
+UUID                          2 (marker and bytes 0 to 7, then bytes 8
+                              to 15)
 Null in a nullable column     1 (marker only; the zero bytes are already
                               in the cleared key)
 String of ``n`` bytes         ``max(1, ceil(n/2))`` (two weights each; the
@@ -151,7 +157,8 @@ Read        Reads the 16-byte window and picks eight adjacent bytes,
 Normalize   Inverts the sign bit, folds NaN and -0 of floats, inverts a
             descending value, and presents two string bytes to the
             collation table.
-Lookup      Registers the two weights.
+Lookup      Registers the two weights, and reverses the eight value
+            bytes of a UUID operation.
 Fragment    Builds up to nine key bytes: marker, value or weights, and the
             terminator.
 Place       Rotates the fragment to its key position and writes the key
@@ -166,6 +173,23 @@ the operation, together with the low three bits of the last byte's
 position. The read stage then folds the two units into eight lanes,
 reverses them and rotates them in three 2:1 stages. A 16:1 select for each
 output bit would cost about twice as many LUT4s.
+
+A 16-byte column takes two operations of eight bytes. A DEC128 is a
+little-endian integer, so its first operation reads bytes 8 to 15, which
+come out of the read stage most significant byte first, and only that
+operation inverts the sign bit. A UUID is compared as its 16 bytes in row
+order, with no sign inversion. Its first operation reads bytes 0 to 7 and
+its second bytes 8 to 15. The read stage gives both halves last byte
+first, like every value, so the lookup stage reverses them again as it
+registers the value, and the bytes enter the key in row order. Descending
+order, the marker of a nullable column and the truncation at ``KEY_BYTES``
+are the same as for every fixed-width type.
+
+The type of a key column is decoded in the column stage, which registers
+whether the column takes two operations, whether the next one reads the
+upper half, and whether its bytes are reversed. The offset walker sees
+only the width of a UUID, 16 bytes, exactly as for a DEC128, so its step
+loop has no logic for the type.
 
 The key is delivered with the row's last operation. There is no output
 register. ``key`` is driven from ``key_bytes``, which holds while a key

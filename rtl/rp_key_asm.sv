@@ -67,6 +67,7 @@ module rp_key_asm #(parameter int LANE = 0) (
     logic [1:0] kind;
     logic [1:0] width;
     logic [1:0] numeric;
+    logic       forward;
     logic       descending;
     logic       marker;
     logic       null_value;
@@ -83,13 +84,13 @@ module rp_key_asm #(parameter int LANE = 0) (
       TYPE_INT16, TYPE_STR16:                    type_bytes = 5'd2;
       TYPE_INT32, TYPE_FLOAT32, TYPE_DATE:       type_bytes = 5'd4;
       TYPE_INT64, TYPE_FLOAT64, TYPE_DEC64:      type_bytes = 5'd8;
-      TYPE_DEC128:                               type_bytes = 5'd16;
+      TYPE_DEC128, TYPE_UUID:                    type_bytes = 5'd16;
       default:                                   type_bytes = 5'd0;
     endcase
   endfunction
 
   function automatic logic is_reserved(input logic [3:0] code);
-    is_reserved = code[3] && (code[2] || (code[1] && code[0]));
+    is_reserved = code >= 4'd12;
   endfunction
 
   function automatic logic is_string(input logic [3:0] code);
@@ -322,20 +323,20 @@ module rp_key_asm #(parameter int LANE = 0) (
   logic [15:0][3:0]   walk_types_after;
   key_desc_t [KC-1:0] walk_keys;
   logic [4:0]         walk_step_column;
-  logic [4:0]         walk_columns;
+  logic [4:0]         walk_last_one, walk_last_two;
   step_t              step_after;
   step_t              walk_next;
   logic [3:0]         walk_next_column;
   logic [3:0]         walk_next_first_type, walk_next_second_type;
 
-  assign walk_columns = head_columns[walk_buf][4:0];
-
   always_comb
     for (int c = 0; c < 16; c++)
       walk_types_after[c] = c < 15 ? walk_types[c+1] : 4'd0;
 
-  assign step_after  = decode_step(walk_step_column + 5'd1 >= walk_columns,
-                                   walk_step_column + 5'd2 >= walk_columns,
+  // Compare the step column with limits registered at the take, so that
+  // no adder sits in front of the compare
+  assign step_after  = decode_step(walk_step_column >= walk_last_one,
+                                   walk_step_column >= walk_last_two,
                                    walk_types[walk_step_column[3:0]],
                                    walk_types_after[walk_step_column[3:0]]);
 
@@ -460,10 +461,12 @@ module rp_key_asm #(parameter int LANE = 0) (
   step_t       take_start;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][3:0] take_types, take_next_types;
+  logic [4:0]  take_columns;
 
   assign take_start      = prep_start[walk_ptr];
   assign take_types      = prep_types[walk_ptr];
   assign take_next_types = prep_next_types[walk_ptr];
+  assign take_columns    = head_columns[walk_ptr][4:0];
 
   always_ff @(posedge core_clk)
     if (walk_take) begin
@@ -488,6 +491,8 @@ module rp_key_asm #(parameter int LANE = 0) (
       walk_next_first_type  <= take_next_types[0];
       walk_next_second_type <= take_next_types[1];
       walk_step_column      <= prep_step_column[walk_ptr];
+      walk_last_one         <= take_columns - 5'd1;
+      walk_last_two         <= take_columns > 5'd2 ? take_columns - 5'd2 : 5'd0;
     end else if (walk_active) begin
       walk_column           <= walk_next_column;
       walk_offset           <= next_offset;
@@ -594,6 +599,8 @@ module rp_key_asm #(parameter int LANE = 0) (
   logic [1:0]  col_width;
   logic [1:0]  col_numeric;
   logic        col_split;
+  logic        col_upper;
+  logic        col_forward;
   logic        col_second;
   logic        col_descending;
   logic        col_nullable;
@@ -629,6 +636,7 @@ module rp_key_asm #(parameter int LANE = 0) (
     issue_op.kind       = col_kind;
     issue_op.width      = col_width;
     issue_op.numeric    = col_second ? NUM_PLAIN : col_numeric;
+    issue_op.forward    = col_forward;
     issue_op.descending = col_descending;
     issue_op.null_value = col_kind == OP_MARKER;
     issue_op.nulls_last = col_nulls_last;
@@ -639,11 +647,12 @@ module rp_key_asm #(parameter int LANE = 0) (
     issue_done          = 1'b1;
     case (col_kind)
       OP_VALUE: begin
-        // A 16-byte decimal is two operations, the upper half first
+        // A 16-byte value is two operations, the upper half first for a
+        // decimal and the lower half first for a UUID
         issue_op.marker = col_nullable && !col_second;
         issue_bytes     = 5'(issue_op.marker) + (5'd1 << col_width);
         issue_done      = !col_split || col_second;
-        if (col_split && !col_second) issue_read = col_read + 8'd8;
+        if (col_upper) issue_read = col_read + 8'd8;
       end
       OP_STRING: begin
         issue_op.marker     = col_nullable && col_first;
@@ -738,7 +747,9 @@ module rp_key_asm #(parameter int LANE = 0) (
 
       if (fetch_move) begin
         col_kind       <= fetch_null ? OP_MARKER : is_string(fetch_type) ? OP_STRING : OP_VALUE;
-        col_split      <= fetch_type == TYPE_DEC128;
+        col_split      <= fetch_type == TYPE_DEC128 || fetch_type == TYPE_UUID;
+        col_upper      <= fetch_type == TYPE_DEC128;
+        col_forward    <= fetch_type == TYPE_UUID;
         col_second     <= 1'b0;
         col_descending <= fetch_descending;
         col_nullable   <= fetch_nullable;
@@ -758,11 +769,13 @@ module rp_key_asm #(parameter int LANE = 0) (
         case (fetch_type)
           TYPE_FLOAT32: col_numeric <= NUM_FLOAT32;
           TYPE_FLOAT64: col_numeric <= NUM_FLOAT64;
+          TYPE_UUID:    col_numeric <= NUM_PLAIN;
           default:      col_numeric <= NUM_INTEGER;
         endcase
       end else if (col_valid) begin
         col_first  <= 1'b0;
         col_second <= 1'b1;
+        col_upper  <= col_split && !col_upper;
         col_left   <= col_left - LB'(issue_chars);
         if (col_kind == OP_STRING) col_read <= col_read + 8'd2;
       end
@@ -914,9 +927,13 @@ module rp_key_asm #(parameter int LANE = 0) (
     if (core_rst) frag_op <= '0;
     else if (advance) frag_op <= look_op;
 
+  // Reverse a UUID's bytes here, clear of the normalize logic, because the
+  // read stage gives every value last byte first
   always_ff @(posedge core_clk)
     if (advance) begin
-      frag_value   <= look_value;
+      for (int j = 0; j < 8; j++)
+        frag_value[63 - 8*j -: 8] <= look_op.forward ? look_value[8*j +: 8]
+                                                     : look_value[63 - 8*j -: 8];
       frag_weights <= {first_weight, second_weight};
     end
 

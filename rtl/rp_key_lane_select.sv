@@ -67,11 +67,18 @@ module rp_key_lane_select (
     prefix_low = low_group[0] | low_group[1] | low_group[2] | low_group[3];
   end
 
-  // Only a nonzero high byte matters, so reduce each byte before the select
+  // Only a nonzero high byte matters, so reduce each byte before the
+  // select. The lane terms and groups are kept, because ABC otherwise maps
+  // the 32-input AND-OR as a chain of up to nine LUTs behind the RAM read.
+  (* keep *) logic [31:0] high_lane;
+  (* keep *) logic [7:0]  high_group;
+
   always_comb begin
-    prefix_high_set = 1'b0;
     for (int i = 0; i < 32; i++)
-      prefix_high_set |= select[i] && lane_next_set[i];
+      high_lane[i] = select[i] && lane_next_set[i];
+    for (int g = 0; g < 8; g++)
+      high_group[g] = |high_lane[4*g +: 4];
+    prefix_high_set = |high_group;
   end
 
 endmodule

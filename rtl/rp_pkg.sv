@@ -15,6 +15,9 @@ package rp_pkg;
   localparam int LANES      = 4;
 `endif
 
+  // image version, ID register bits 15:8
+  localparam int IMAGE_VERSION = 2;
+
   localparam int KEY_BITS        = KEY_BYTES * 8;
   localparam int CODEWORDS       = KEY_BITS / 64;
   localparam int SPLITTER_BITS   = CODEWORDS * 72;
@@ -63,7 +66,8 @@ package rp_pkg;
     TYPE_DEC64   = 4'd7,
     TYPE_DEC128  = 4'd8,
     TYPE_STR8    = 4'd9,
-    TYPE_STR16   = 4'd10
+    TYPE_STR16   = 4'd10,
+    TYPE_UUID    = 4'd11
   } column_type_e;
 
   // schema of one bank

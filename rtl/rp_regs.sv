@@ -42,7 +42,7 @@ module rp_regs (
 
   localparam logic [23:0] CORE_BASE        = 24'h000100;
 
-  localparam logic [31:0] ID_VALUE  = {16'h5250, 8'h01, 8'(rp_pkg::VARIANT_ID)};
+  localparam logic [31:0] ID_VALUE  = {16'h5250, 8'(rp_pkg::IMAGE_VERSION), 8'(rp_pkg::VARIANT_ID)};
   localparam logic [31:0] NO_ANSWER = 32'hFFFF_FFFF;
 
   // Synchronize the pins
