@@ -317,3 +317,52 @@ netlists and placements and the device's site list.
        table, the keep list matches bracketed instance names, and carry feed
        cells take the region of their chain.
      - ``flow-selftest`` lane-table cases; region use printed in each run.
+
+Review of the UUID column change
+--------------------------------
+
+The UUID column type, added after release 1.0, was reviewed before the
+change was made, with the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - A reuses DEC128's 16-byte move for a UUID, which reads the column's
+       upper 8 bytes first because they are the most significant bytes of a
+       little-endian value. One NOT NULL ascending UUID key column, splitter
+       0 the key of 00000001-0000-0000-0000-000000000000 and every other
+       splitter all ones: the model puts 00000000-0000-0000-0000-000000000001
+       in range 0 and 00000001-0000-0000-0000-000000000000 in range 1, while
+       halves read in the wrong order put both in range 0.
+     - high
+     - A UUID's first operation reads the column's bytes 0 to 7 and its
+       second bytes 8 to 15, each in forward order.
+     - ``uuid_review_a`` (the case itself, with both range numbers
+       checked) and the UUID cases with values that differ in both halves,
+       in A and B.
+   * - 27
+     - Release 1.0 and the UUID image both read version 1 in the ID
+       register, so a driver that loads type 11 into a release 1.0 card gets
+       only error rows and cannot tell why.
+     - low
+     - The ID register's version field reads 2, from a package constant
+       beside the variant code.
+     - The ID read of every top-level case, ``tests/model/test_uuid.py``
+       and the register unit testbench.
+   * - 28
+     - The plan called bytewise order the order of every engine. SQL
+       Server's ``uniqueidentifier`` compares its last six bytes first, so
+       ranges built in that order would come out wrong.
+     - low
+     - The specification states the bytewise order and that the host bridge
+       permutes the bytes for an engine with another order.
+     - The Specification, section on the field of one column (no test;
+       the permutation is the host's).
+

@@ -273,11 +273,51 @@ Case                 Purpose
 ``xoff_loss_b``      ``+stop_under_xoff``
 ``claim_loss_a``,    a lost link's claim against loads of its bank, run with
 ``claim_loss_b``     ``+claim_probe``
+``uuid_keys_a``,     UUID key columns at every key position (1 to 8 in A, 1 to
+``uuid_keys_b``      4 in B) behind strings, in both orders, NOT NULL and with
+                     nulls first and last, with two reloads
+``uuid_review_a``    one NOT NULL ascending UUID key column, splitter 0 the key
+                     of ``00000001-0000-0000-0000-000000000000`` and every other
+                     splitter all ones
+``uuid_swap_a``,     bank swaps with rows in flight between a DEC128 key column
+``uuid_swap_b``      and a UUID in its place, then a reload with a reserved code
+                     (13 in A, 14 in B)
+``uuid_long_a``,     design rows with a UUID key column, 20,000 rows on each
+``uuid_long_b``      link, run with ``+check_rate``
 ===================  ==========================================================
 
 The ECC cases have no faults and no other error rows, so their counts do not
 depend on replays or on whether an error row is searched. A corrected step
 includes a single error in a check bit.
+
+UUID column
+~~~~~~~~~~~
+
+The UUID cases draw their values from lists of halves (``first`` and
+``second`` in the case file), so many keys tie in one half and differ in the
+other, and the byte order of both halves decides the ranges. Every UUID key
+column has a string ahead of it in the row, so its offset changes from row
+to row. ``tests/model/test_uuid.py`` generates each case and checks that its
+expected results match a replay through ``tests/model/reference.py``, that
+the ID read expects version 2, that only the rows of a bank with a reserved
+code are error rows, and that the cases together place a UUID key column at
+every key position in every order and null placement. It also checks that
+``uuid_review_a`` expects range 0 for
+``00000000-0000-0000-0000-000000000001`` and range 1 for
+``00000001-0000-0000-0000-000000000000``, and that UUIDs in ``uuid_keys_b``
+that differ only in their last byte share a range.
+
+The key assembler's unit vectors place a UUID at every key position in every
+order and null placement, and they measure design rows with a UUID key
+column against the lane budget. The short UUID cases run in CI with the
+other top-level cases. You run them alone with ``make sim-uuid-A`` and
+``make sim-uuid-B``, and the design rows at the link rate with ``make
+sim-uuid-rate`` (``make sim-cases`` runs them with ``+check_rate`` too).
+
+At the top level each key position gets one order and null placement, and
+the full cross product runs only in the unit vectors and the model tests.
+The reserved codes reach the top level as 12, 13 and 15 in A and 14 in B;
+the unit vectors take each of 12 to 15 alone in both variants.
 
 Design review tests
 -------------------

@@ -58,8 +58,11 @@ define run_cases
 	@! grep -qv ": tb: [1-9][0-9]* passed, 0 failed" $(3)
 endef
 
-CI_CASES_A := short_a resets_a swap_loss_a swap_loss_a:drop_loss_frame lock_a model_ce_a
-CI_CASES_B := short_b resets_b
+CI_CASES_A := short_a resets_a swap_loss_a swap_loss_a:drop_loss_frame lock_a model_ce_a \
+              uuid_keys_a uuid_review_a uuid_swap_a
+CI_CASES_B := short_b resets_b uuid_keys_b uuid_swap_b
+RATE_CASES := long_a long_b uuid_long_a uuid_long_b
+with_rate   = $(foreach case,$(1),$(if $(filter $(case),$(RATE_CASES)),$(case):check_rate,$(case)))
 TOP_CASES  := $(basename $(notdir $(wildcard tests/cases/*.json)))
 ALL_CASES_A := $(foreach case,$(TOP_CASES),$(if $(filter A,$(shell python3 -c "import json; print(json.load(open('tests/cases/$(case).json'))['variant'].upper())")),$(case)))
 ALL_CASES_B := $(filter-out $(ALL_CASES_A),$(TOP_CASES))
@@ -76,8 +79,8 @@ with_plusargs = $(foreach case,$(2),$(or $(filter $(case):%,$(REVIEW_CASES_$(1))
 
 sim-cases: tb-A tb-B
 	@for case in $(TOP_CASES); do $(MAKE) --no-print-directory vectors CASE=$$case > /dev/null || exit 1; done
-	$(call run_cases,A,$(call with_plusargs,A,$(patsubst long_a,long_a:check_rate,$(ALL_CASES_A))),$(BUILD)/cases/all-A.txt)
-	$(call run_cases,B,$(call with_plusargs,B,$(patsubst long_b,long_b:check_rate,$(ALL_CASES_B))),$(BUILD)/cases/all-B.txt)
+	$(call run_cases,A,$(call with_plusargs,A,$(call with_rate,$(ALL_CASES_A))),$(BUILD)/cases/all-A.txt)
+	$(call run_cases,B,$(call with_plusargs,B,$(call with_rate,$(ALL_CASES_B))),$(BUILD)/cases/all-B.txt)
 
 # four-state run of the top level after reset (Icarus)
 FOUR_STATE_BUILD := $(BUILD)/four_state

@@ -11,10 +11,16 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import keys, rows  # noqa: E402
 from model.rows import (INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, DATE,  # noqa: E402
-                        DEC64, DEC128, STR8, STR16, FIXED_WIDTH)
+                        DEC64, DEC128, STR8, STR16, UUID, FIXED_WIDTH)
 
 KEY_BYTES = {"A": 32, "B": 16}
-ALL_TYPES = [INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, DATE, DEC64, DEC128, STR8, STR16]
+ALL_TYPES = [INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, DATE, DEC64, DEC128, STR8, STR16, UUID]
+
+# UUID halves that differ in their first or last byte and across the sign bit
+UUID_HALVES = [bytes.fromhex(h) for h in (
+    "0000000000000000", "0000000000000001", "0100000000000000", "7fffffffffffffff",
+    "8000000000000000", "80000000000000ff", "fffffffffffffffe", "ffffffffffffffff")]
+
 FLOAT_SPECIALS = {
     FLOAT32: [0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00000,
               0x7F800001, 0xFFFFFFFF, 0x00000001, 0x80000001, 0x7F7FFFFF, 0xFF7FFFFF],
@@ -107,6 +113,10 @@ class Vectors:
             length = rng.randint(0, longest)
             chars = alphabet or bytes(range(256))
             return bytes(rng.choice(chars) for _ in range(length))
+        if type_code == UUID:
+            if rng.random() < 0.5:
+                return rng.randbytes(16)
+            return rng.choice(UUID_HALVES) + rng.choice(UUID_HALVES)
         bits = 8 * FIXED_WIDTH[type_code]
         low, high = -(1 << (bits - 1)), (1 << (bits - 1)) - 1
         return rng.choice([low, high, 0, -1, 1, rng.randint(low, high),
@@ -165,6 +175,31 @@ def cover_random(v: Vectors, count: int) -> None:
         for _ in range(8):
             v.row(bank, v.random_row(bank, null_rate=rng.choice([0.0, 0.2, 0.6]),
                                      short=rng.random() < 0.5))
+
+
+def cover_uuid(v: Vectors) -> None:
+    """UUID key columns at every key position, behind strings and narrow
+    fields, in every order and null placement."""
+    print("gen: UUID at every key position")
+    rng = v.rng
+    placements = [(descending, nullable, nulls_last) for descending in (False, True)
+                  for nullable, nulls_last in ((False, False), (True, False), (True, True))]
+    for position in range(v.key_cols):
+        # strings ahead of the UUIDs in the row, narrow key fields ahead in the key
+        types = [STR16, STR8] + [INT8] * max(position - 1, 0) + [UUID, UUID]
+        ahead = ([key(1)] if position else []) + [key(2 + c) for c in range(position - 1)]
+        first = len(types) - 2
+        for descending, nullable, nulls_last in placements:
+            key_list = ahead + [key(first, descending, nullable, nulls_last),
+                                key(first + 1, not descending, not nullable, nulls_last)]
+            v.schema(position % 2, make_schema(types, key_list[:v.key_cols]))
+            for _ in range(4):
+                values = [bytes(rng.randrange(256) for _ in range(rng.randint(0, 30))),
+                          bytes(rng.choice(b"ab") for _ in range(rng.randint(0, 3)))]
+                values += [rng.randint(-1, 1) for _ in range(position - 1)]
+                values += [v.value(UUID), v.value(UUID)]
+                nulls = [rng.random() < 0.3 for _ in types]
+                v.row(position % 2, rows.encode_row(v.schemas[position % 2], values, nulls))
 
 
 def cover_truncation(v: Vectors) -> None:
@@ -253,7 +288,7 @@ def cover_errors(v: Vectors) -> None:
         v.row(1, bytes(data))
 
     # reserved type codes inside the row, and beyond its column count
-    for reserved in range(11, 16):
+    for reserved in range(12, 16):
         raw = [INT32, reserved, STR8]
         schema = make_schema([INT32, INT32, STR8], [key(0)])
         v.schema(1, schema, raw_types=raw)
@@ -339,6 +374,44 @@ def design_rows(v: Vectors, count: int) -> None:
             assert len(data) == 24
             v.row(0, data)
         v.end_group()
+    design_uuid_rows(v, count)
+
+
+def design_uuid_rows(v: Vectors, count: int) -> None:
+    """Design rows with a UUID key column, behind a string in A."""
+    rng = v.rng
+    if v.variant == "A":
+        types = [STR8, UUID, INT32, DATE, STR8, INT64, INT16]
+        orders = {
+            "design_a_uuid_first": [key(1, False, True), key(0), key(2), key(3, True)],
+            "design_a_uuid_last": [key(c) for c in (0, 2, 3, 5, 6)] + [key(1, True, True, True)],
+        }
+        for name, key_list in orders.items():
+            v.schema(0, make_schema(types, key_list))
+            v.group(name, 16.4)
+            for _ in range(count):
+                first = rng.randint(0, 20)
+                values = [bytes(rng.choice(b"abcdefgh") for _ in range(first)), v.value(UUID),
+                          v.value(INT32), v.value(DATE),
+                          bytes(rng.choice(b"abcdefgh") for _ in range(20 - first)),
+                          v.value(INT64), v.value(INT16)]
+                data = rows.encode_row(v.schemas[0], values, [rng.random() < 0.1 for _ in types])
+                assert len(data) == 64
+                v.row(0, data)
+            v.end_group()
+    else:
+        orders = {
+            "design_b_uuid": [key(0)],
+            "design_b_uuid_nullable": [key(0, True, True, True)],
+        }
+        for name, key_list in orders.items():
+            v.schema(0, make_schema([UUID], key_list))
+            v.group(name, 12.3)
+            for _ in range(count):
+                data = rows.encode_row(v.schemas[0], [v.value(UUID)], [rng.random() < 0.1])
+                assert len(data) == 24
+                v.row(0, data)
+            v.end_group()
 
 
 def worst_rows(v: Vectors, count: int) -> None:
@@ -409,6 +482,7 @@ def main() -> None:
     design_rows(v, args.count)
     worst_rows(v, args.count)
     cover_types(v)
+    cover_uuid(v)
     cover_truncation(v)
     cover_errors(v)
     cover_collation(v)
