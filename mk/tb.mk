@@ -12,19 +12,21 @@ VERILATOR_TB_FLAGS := --binary --timing --top-module tb_top --timescale 1ns/1fs 
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
 	--x-assign unique --x-initial unique -O3 -CFLAGS -O2 -j 4
 
-# build the testbench of one variant when its sources' content changes
+# Build the testbench of one variant when its sources' content changes. Several
+# checks run at once and share the build, so it is made under a lock.
 define tb_build
 $(BUILD)/tb/$(1)/stamp: FORCE
 	@mkdir -p $(BUILD)/tb/$(1)
-	@cat $$(TB_RTL) $$(TB_MODELS) $$(TB_TOP) $$(TB_INCLUDES) mk/tb.mk | sha1sum > $(BUILD)/tb/$(1)/hash.new
-	@if ! cmp -s $(BUILD)/tb/$(1)/hash.new $(BUILD)/tb/$(1)/hash || [ ! -x $(BUILD)/tb/$(1)/Vtb_top ]; then \
+	@exec 9> $(BUILD)/tb/$(1)/lock; flock 9; \
+	cat $$(TB_RTL) $$(TB_MODELS) $$(TB_TOP) $$(TB_INCLUDES) mk/tb.mk | sha1sum > $(BUILD)/tb/$(1)/hash.new; \
+	if ! cmp -s $(BUILD)/tb/$(1)/hash.new $(BUILD)/tb/$(1)/hash || [ ! -x $(BUILD)/tb/$(1)/Vtb_top ]; then \
 	  echo "building testbench $(1)"; \
 	  verilator $$(VERILATOR_TB_FLAGS) $$(TB_DEFINE_$(1)) -Mdir $(BUILD)/tb/$(1)/obj \
 	    $$(TB_RTL) $$(TB_MODELS) $$(TB_TOP) -o ../Vtb_top > $(BUILD)/tb/$(1)/build.log 2>&1 \
 	    || { tail -30 $(BUILD)/tb/$(1)/build.log; exit 1; }; \
 	  mv $(BUILD)/tb/$(1)/hash.new $(BUILD)/tb/$(1)/hash; \
-	fi
-	@touch $$@
+	fi; \
+	touch $$@
 endef
 $(eval $(call tb_build,A))
 $(eval $(call tb_build,B))

@@ -3,12 +3,67 @@
 These runs place a transfer on the first edge of a port's clock at which
 the logic behind the port samples its reset low, and on the edge before it,
 and check the outcome that the Interface gives. They also widen the
-four-state run to every output pin of `rp_top`. The RTL is that of commit
-`5f72664` (unchanged at `7c41a95`), variant A. The test cases and the
+four-state run to every output pin of `rp_top`. The test cases and the
 placement rule are described in `doc/verification.rst` (Accesses at the end
-of a reset).
+of a reset). The first section is the present state, and the release 1.0
+runs (RTL of commit `5f72664`, unchanged at `7c41a95`, variant A only)
+follow it.
 
-## What ran
+## RESET_N, variant B and the top level with traffic
+
+`make sim-reset-edge` now builds both variants and runs, for each, the
+domain resets and, with `+reset_n`, the RESET_N tests, four simulations at
+once. The run below is on the RTL of release 1.0 (unchanged up to commit
+`140064b`), in Icarus 13.0, with other simulations sharing the machine.
+
+| Run | Checks | Failed | Wall time |
+|---|---|---|---|
+| A, domains | 44 | 0 | 306 s |
+| B, domains | 44 | 0 | 331 s |
+| A, RESET_N | 63 | 0 | 356 s |
+| B, RESET_N | 63 | 0 | 365 s |
+| A, RESET_N, `tx_d` zero checks (`reset-edge-tx-zero`) | 4 | 4 | same run |
+| B, RESET_N, `tx_d` zero checks (`reset-edge-tx-zero`) | 4 | 4 | same run |
+
+    A/reset_n: [44.625 us]   pass: CS_N seen on edge 2158 (release edge 2158 +0), register reset released there
+    A/reset_n: [65.096 us]   pass: link 0: header sampled on link edge 5249 (release edge 5249 +0), receiver reset released there
+    A/reset_n: [69.256 us]   pass: link 0: row 0 taken after training, the edge frame not counted (ROWS 1, LOSSES 0)
+    A/reset_n: [69.256 us]   pass: link 1: header sampled on link edge 5248 (release edge 5249  -1), receiver reset asserted there
+    A/reset_n: [140.416 us]   FAIL (tx-zero): tx_d carries zeros until the framer's first edge (1 other words)
+    A/reset_n: [140.416 us]   FAIL (tx-zero): the tx_d pins carry zeros from the clock's start to the framer's first edge (1 bit times not)
+
+The zero checks fail in both variants and are the listed miss
+`reset-edge-tx-zero`. After a second RESET_N the first transmit edge
+carries `c0000000`, 29 edges before the framer's release, because the
+framer's output register (`line` in `rp_link_tx`) is cleared only by the
+synchronous framer reset, while RESET_N stops the transmit edge clock at
+once and the ODDRX2F registers are out of reset when it starts again. At
+power-up the same slot holds an unknown word in simulation; on the device
+the configuration clears it. A scratch copy of the RTL that also clears
+`line` with `tx_hard_rst` passed all 67 checks. The fix was not made
+because this release holds the shell's RTL unchanged.
+
+Each placement check was seen to fail with `+misplace=1`, `-1` and `300`,
+which move every placed transfer, and the outcome checks with scratch
+copies of the RTL or testbench (ECLKSYNCB ignoring STOP, training count
+63, the core PLL not held, the not-taken monitor widened to the row-0
+frame).
+
+`make sim-first-cycle-A` and `-B` run `first_cycle_a` and `first_cycle_b`
+with `+first_cycle` in Verilator 5.046: each link's own soft reset with a
+header on its first edge and on the edge before while the other two links
+carry rows, a row at the dispatcher on the first core edge after RESET[0],
+and a result waiting for the framer on the first transmit edge after
+RESET[1]. On the RTL of release 1.0 each variant passed 4,807 checks with
+none failed, in 42 s (A) and 30 s (B) on a built testbench. Every link probe
+was placed once on each edge, the core reset on 4 of 4 attempts and the
+transmit reset on 3 of 3. `make sim-first-cycle-plants` runs the A case
+with every header one edge late (all six placement checks fail) and with
+wrong expected first lost numbers (the report checks fail).
+
+## Release 1.0 runs
+
+### What ran
 
 | Run | Tool | Testbench | Checks | Failed | Simulated | Wall time |
 |---|---|---|---|---|---|---|
@@ -86,13 +141,14 @@ because the reopening handshake sets both pointers to one value before the
 core reads. The discard check was therefore shown to fail with a
 testbench fault instead, a word pushed long after the queue has reopened.
 
-## Not checked
+## Not checked at release 1.0
 
 - The first cycle after a soft core reset (RESET[0]) at the QSPI port,
   which no QSPI word can reach. The core case uses a core PLL lock drop.
 - Links 1 and 2 at the top level, and any link at the top level, because
-  the bridge model cannot align a word to a link edge.
-- RESET_N at its first cycle, and variant B.
+  the bridge model could not align a word to a link edge (run since, see
+  the first section).
+- RESET_N at its first cycle, and variant B (run since).
 
 The three runs were repeated on the working tree with the changes to
 `rp_key_asm`, `rp_link_rx`, `rp_merge` and `rp_top` that were in progress
