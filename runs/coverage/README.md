@@ -130,3 +130,25 @@ The same `make coverage` was run again on an export of commit `a9a32af`,
 whose RTL is that of release 1.0 (`9813ed4`): every case passed, and 2,048
 of 2,074 lines were covered (98.7%), the same lines as before;
 `coverage_check: PASS line coverage 98.7% against 90%`.
+
+## With the UUID type
+
+`make coverage` was run again on a `git archive` of commit `026d1dd`, which
+has the UUID type in the key assembler and the five short UUID cases among
+the CI cases. Every case passed (A: the six cases above and `uuid_review_a`,
+`uuid_keys_a`, `uuid_swap_a`, `long_a`; B: `short_b`, `resets_b`,
+`uuid_keys_b`, `uuid_swap_b`, `long_b`).
+
+| | Lines | Covered | Percent | Excluded |
+|---|---|---|---|---|
+| `rp_key_asm.sv` | 435 | 431 | 99.1 | 0 |
+| `rp_key_lane_select.sv` | 27 | 27 | 100.0 | 0 |
+| **Total** | **2,085** | **2,060** | **98.8** | **24** |
+
+The other files are unchanged from the table above. Every new line of the
+key assembler is reached: the column-stage decode that sets `col_split`,
+`col_upper` and `col_forward` (130,456 hits), the UUID class without a sign
+inversion (991), the byte reversal of the lookup stage, and the registered
+`N - 1` and `N - 2` of the walker. Four lines of `rp_key_asm.sv` stay
+unreached: the `else` branch that holds the extraction's read addresses while
+the key output stalls (three lines) and the `default` of the buffer state.
