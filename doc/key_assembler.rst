@@ -286,35 +286,35 @@ Resources
 ---------
 
 The figures are out of context at 120 MHz with the commands of the run
-record ``runs/ooc/rp_key_asm.md``, and come from its section "One LUT level
-out of the step loop".
+record ``runs/ooc/rp_key_asm.md``. Those with the UUID type come from
+``runs/ooc/rp_key_asm_uuid.md``, which also holds the release 1.0 baseline
+against which the type was allowed to add a tenth at most.
 
-=======  ======  =====  ========  ====  ======  ======  ======
-Variant  LUTs    FFs    LUT RAMs  EBRs  Seed 1  Seed 2  Seed 3
-=======  ======  =====  ========  ====  ======  ======  ======
-A        4,235   1,121  132       4     121.85  125.61  122.50
-B        3,683   946    108       4     122.28  120.31  122.12
-=======  ======  =====  ========  ====  ======  ======  ======
+=======  =========  ======  =====  ========  ====  ======  ======  ======
+Variant  Version    LUTs    FFs    LUT RAMs  EBRs  Seed 1  Seed 2  Seed 3
+=======  =========  ======  =====  ========  ====  ======  ======  ======
+A        1.0        4,235   1,121  132       4     121.85  125.61  122.50
+A        UUID       4,279   1,135  132       4     121.92  125.55  120.38
+B        1.0        3,683   946    108       4     122.28  120.31  122.12
+B        UUID       3,711   960    108       4     123.84  121.86  121.42
+=======  =========  ======  =====  ========  ====  ======  ======  ======
 
 Clock figures are in MHz. LUTs are nextpnr's ``TRELLIS_COMB`` count, which
 includes the LUTs of the LUT RAMs. The row buffers take 68 of the LUT RAMs
 in both variants: 16 DPR16X4 for each bank of a buffer and two for its
 copied prefix bytes. Before the cut described in the record's section
-"Cutting B to its 128-bit key", A had 5,083 LUTs and B 4,457.
+"Cutting B to its 128-bit key", A had 5,083 LUTs and B 4,457. The UUID type
+adds 1.0 % of LUTs and 1.2 % of flip-flops in A, and 0.8 % and 1.5 % in B.
 
-Both variants meet 120 MHz on all three seeds, but with little margin. B
-meets it on seed 2 by 0.02 ns, on the decode of the next step into
-``walk_next``. A's worst path on seeds 1 and 3 is the step loop through
-the address registers, with about 6.2 ns of its 8.2 ns in routing. Timing
-therefore still depends on placement in both variants.
+Both variants meet 120 MHz on all three seeds, but with little margin. A
+meets it on seed 3 by 0.03 ns, on the step loop through the address
+registers, with most of the path in routing. Timing therefore still
+depends on placement in both variants.
 
 A is within its guide of 5,500 LUTs. B is still above its estimate of 2,600
 LUTs. Its largest remaining parts do not shrink with the key: the key
 placement rotation, the read stage, the fragment and normalize stages and
-the row checks. In the whole of variant B after packing, the eight lanes
-take 6,350 LUTs less than before the cut (47,120 against 53,470 LUTs). That
-design was not placed and routed for the record, so its core clock after
-the cut is not known.
+the row checks.
 
 Testing
 -------
