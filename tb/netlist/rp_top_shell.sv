@@ -29,6 +29,11 @@ module rp_top
   logic [2:0][10:0]      head_avail;
   logic [LANES-1:0]      lane_free;
 
+  // Read only by the held batch-start review test, which the netlist run
+  // does not run, so they are not brought out of the netlist.
+  logic [1:0]            bank_loading    = '0;
+  logic [2:0]            rows_dispatched = '0;
+
   // The probe ports are nets of the flat netlist renamed to outputs before
   // it was written, so that every probe is the synthesized net itself.
   rp_top_netlist u_netlist (
