@@ -757,8 +757,25 @@ module tb_top;
     check_read(BANK_STATUS, 32'h0, 32'h1_0000, "refused bit cleared");
   endtask
 
-  initial if ($test$plusargs("claim_probe")) begin : claim_probe
+  // release link 2's claim, which a valid link 0 cannot release, then load
+  // and commit bank 1 again
+  task automatic release_claim_and_load();
     logic [31:0] status, schema_word;
+    qspi_read(BANK_STATUS, status);
+    qspi_write(CONTROL, 32'h1 << 2);
+    check_read(BANK_STATUS, status, 32'h3 << 4, "release of link 0 ignored while it is valid");
+    qspi_write(CONTROL, 32'h1 << 4);
+    check_read(BANK_STATUS, 32'h0, 32'h3 << 8, "link 2 released, no claim");
+    poll_status(32'h2, 32'h2, 20000.0, "bank 1 free");
+    qspi_read(24'h000220, schema_word);
+    qspi_write(24'h000220, schema_word);
+    check_read(BANK_STATUS, 32'h8, 32'h1_0008, "load of bank 1 accepted, bank open");
+    qspi_write(CONTROL, 32'h2);
+    check_read(BANK_STATUS, 32'h0, 32'h1_0008, "bank 1 committed");
+  endtask
+
+  initial if ($test$plusargs("claim_probe")) begin : claim_probe
+    logic [31:0] status;
     wait (links_go);
 
     // first stop, claim on bank 0
@@ -785,17 +802,7 @@ module tb_top;
     $display("[%0.3f us] claim: link 2 stopped while it claims bank 1", $realtime / 1000.0);
     poll_status(32'h0, 32'h1 << 12, 20000.0, "link 2 lost");
     try_refused_load(2, 1);
-    qspi_read(BANK_STATUS, status);
-    qspi_write(CONTROL, 32'h1 << 2);
-    check_read(BANK_STATUS, status, 32'h3 << 4, "release of link 0 ignored while it is valid");
-    qspi_write(CONTROL, 32'h1 << 4);
-    check_read(BANK_STATUS, 32'h0, 32'h3 << 8, "link 2 released, no claim");
-    poll_status(32'h2, 32'h2, 20000.0, "bank 1 free");
-    qspi_read(24'h000220, schema_word);
-    qspi_write(24'h000220, schema_word);
-    check_read(BANK_STATUS, 32'h8, 32'h1_0008, "load of bank 1 accepted, bank open");
-    qspi_write(CONTROL, 32'h2);
-    check_read(BANK_STATUS, 32'h0, 32'h1_0008, "bank 1 committed");
+    release_claim_and_load();
     $display("[%0.3f us] claim: probe done", $realtime / 1000.0);
   end
 
@@ -918,7 +925,6 @@ module tb_top;
   endtask
 
   initial if ($test$plusargs("tx_claim_probe")) begin : tx_claim_probe
-    logic [31:0] status, schema_word;
     tx_claim_done = 0;
     wait (links_go);
 
@@ -942,17 +948,7 @@ module tb_top;
     transmit_reset();
     try_refused_load(2, 1);
     poll_status(32'h3 << 10, 32'h3 << 10, 100000.0, "links 0 and 1 valid again after the transmit reset");
-    qspi_read(BANK_STATUS, status);
-    qspi_write(CONTROL, 32'h1 << 2);
-    check_read(BANK_STATUS, status, 32'h3 << 4, "release of link 0 ignored while it is valid");
-    qspi_write(CONTROL, 32'h1 << 4);
-    check_read(BANK_STATUS, 32'h0, 32'h3 << 8, "link 2 released, no claim");
-    poll_status(32'h2, 32'h2, 20000.0, "bank 1 free");
-    qspi_read(24'h000220, schema_word);
-    qspi_write(24'h000220, schema_word);
-    check_read(BANK_STATUS, 32'h8, 32'h1_0008, "load of bank 1 accepted, bank open");
-    qspi_write(CONTROL, 32'h2);
-    check_read(BANK_STATUS, 32'h0, 32'h1_0008, "bank 1 committed");
+    release_claim_and_load();
     tx_claim_done = 1;
     $display("[%0.3f us] claim: probe done", $realtime / 1000.0);
   end
