@@ -1,4 +1,136 @@
-# Release 1.0
+# Releases
+
+## Release 1.1
+
+Release 1.1 is commit `8f510c3`. It adds the UUID column type to both key
+assemblers and the first-cycle and design review tests that release 1.0
+left open. The runs below were made on a clone of it (`git clone`, no
+`build/`), each make call under `env -i` with only PATH, PYENV_ROOT, an empty
+HOME and TMPDIR=/tmp, two at a time: `make fullsize-seeds` then `make
+fullsize`, beside `make test` then `make sim-cases`. Yosys 0.69, nextpnr-ecp5
+0.11.1, Verilator 5.046, Icarus 13.0. Every call passed.
+
+| Call | Result | Wall time |
+|---|---|---|
+| `make test` | 28 checks passed, 0 failed, 1 listed miss failed as listed (`reset-edge-tx-zero`) | 662 s |
+| `make sim-cases` | 37 cases, every one passed | 654 s |
+| `make fullsize-seeds` | 8 runs, every one passed | 2,617 s |
+| `make fullsize` | the committed seed's runs found done, passed | 8 s |
+
+### Shell unchanged
+
+Against release 1.0 (`git diff 9813ed4 8f510c3`), `flow/` has no change at
+all: the shell regions (`flow/regions.txt`), the lane tables, the pins
+(`flow/pinplan.csv`, `flow/rp_pins.lpf`), the clock targets, the seeds and
+routers and the synthesis script are as they were. In `rtl/` four files
+changed:
+
+```
+ rtl/rp_key_asm.sv         | 39 ++++++++++++++++++++++++++++-----------
+ rtl/rp_key_lane_select.sv | 13 ++++++++++---
+ rtl/rp_pkg.sv             |  6 +++++-
+ rtl/rp_regs.sv            |  2 +-
+```
+
+The first two are inside the lanes. `rp_pkg.sv` gains the constant
+`IMAGE_VERSION = 2` and the enum value `TYPE_UUID = 4'd11`, and the only
+line that changed in the shell is the ID value of the register port:
+
+```
+-  localparam logic [31:0] ID_VALUE  = {16'h5250, 8'h01, 8'(rp_pkg::VARIANT_ID)};
++  localparam logic [31:0] ID_VALUE  = {16'h5250, 8'(rp_pkg::IMAGE_VERSION), 8'(rp_pkg::VARIANT_ID)};
+```
+
+### Full size
+
+Every run met every clock, hold too, kept every cell of the shell and of
+every lane in its region, passed the I/O and crossing checks and packed its
+bitstream. Figures are nextpnr's, in MHz.
+
+| Variant | Seed | core_clk | rx_clk[0] | rx_clk[1] | rx_clk[2] | tx_clk | reg_clk | ref_clk | Hold | Wall (s) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| A | 1 (committed) | 105.29 | 195.81 | 178.70 | 189.04 | 182.52 | 164.10 | 316.96 | 0 | 1,482 |
+| A | 2 | 103.16 | 189.29 | 189.36 | 185.53 | 186.36 | 166.25 | 332.56 | 0 | 1,545 |
+| A | 3 | 104.50 | 199.76 | 183.86 | 193.31 | 182.82 | 157.33 | 327.55 | 0 | 1,416 |
+| A | 4 | 102.65 | 186.46 | 183.65 | 184.50 | 185.53 | 161.71 | 337.84 | 0 | 1,513 |
+| B | 1 (committed) | 102.95 | 195.81 | 198.29 | 192.46 | 186.36 | 151.26 | 331.79 | 0 | 1,975 |
+| B | 2 | 96.18 | 195.62 | 187.72 | 178.32 | 186.43 | 161.19 | 329.27 | 0 | 2,025 |
+| B | 3 | 91.08 | 194.10 | 187.41 | 179.57 | 184.09 | 166.17 | 317.26 | 0 | 1,925 |
+| B | 4 | 97.71 | 183.49 | 197.63 | 183.65 | 189.04 | 156.57 | 321.34 | 0 | 2,036 |
+
+The smallest margin of a shell clock is 2.39 ns (B, rx_clk[2], seed 2)
+and 2.40 ns (A, rx_clk[1], seed 1), against 2.51 ns at release 1.0. B's
+seed 3 keeps only 0.13 ns on the core clock (10.98 ns against 11.11 ns),
+the smallest margin of any run; the committed seed keeps 1.40 ns.
+
+| | A, seed 1 | B, seed 1 |
+|---|---|---|
+| LUTs | 34,521 (1.0: 34,265) | 48,075 (1.0: 47,586) |
+| FFs | 24,346 (1.0: 24,290) | 28,097 (1.0: 27,985) |
+| EBRs | 91 | 107 |
+
+Lane region fill, comb cells of the region's LUT sites, seed 1:
+
+| Lane | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| A | 46.9 % | 55.7 % | 42.8 % | 60.2 % | | | | |
+| B | 75.5 % | 70.2 % | 83.5 % | 89.3 % | 89.3 % | 87.4 % | 73.5 % | 65.6 % |
+
+B's lanes 3 and 4 went from 88 % to 89.3 %.
+
+The worst core paths:
+
+```
+A seed 1  9.50 ns (2.19 logic, 7.30 routing)  u_link_rx2.link_ok -> u_dispatch -> u_bank.link_valid (CE)
+B seed 1  9.71 ns (2.12 logic, 7.59 routing)  u_core_regs schema types -> g_lane[7] row check -> prep_next LUT RAM
+B seed 3 10.98 ns (2.38 logic, 8.60 routing)  u_core_regs.state -> u_dispatch -> u_bank.link_valid (CE)
+```
+
+As at release 1.0, the worst path of the weakest seed is a shell path into
+the bank controller's `link_valid` enable. B's seed 1 ends in lane 7's row
+check, which reads the schema's type codes from the core registers at the
+other end of the die.
+
+The crossing check passed on all eight runs (59 crossings each). The
+smallest margin is 2.26 ns in A (register clock to the QSPI data output,
+3.74 ns against 6 ns, seed 1) and 2.64 ns in B (the reference clock's reset
+release into rx_clk[1], 5.36 ns against 8 ns, seed 3).
+
+Placement pictures of the committed seed: `runs/fullsize/A-release-1.1.png`
+and `runs/fullsize/B-release-1.1.png`.
+
+### Key assembler out of context
+
+From `runs/ooc/rp_key_asm_uuid.md` (baseline on a clean export of
+`9813ed4`, after on one of `1928a29`, whose RTL is that of the release):
+
+| Variant | LUTs 1.0 | LUTs 1.1 | FFs 1.0 | FFs 1.1 | MHz 1.1, seeds 1 to 3 |
+|---|---|---|---|---|---|
+| A | 4,235 | 4,279 (+1.0 %) | 1,121 | 1,135 (+1.2 %) | 121.92, 125.55, 120.38 |
+| B | 3,683 | 3,711 (+0.8 %) | 946 | 960 (+1.5 %) | 123.84, 121.86, 121.42 |
+
+### Simulation
+
+The long cases at the design rows: `long_a` and `uuid_long_a` 21.874 M
+rows/s, `long_b` and `uuid_long_b` 58.340 M rows/s, 1.400 GB/s of rows.
+`notnull_int_a` is taken at 30.025 M rows/s of 30.578 M offered (known
+issue 3). The design review tests, the first-cycle cases and the UUID cases
+passed in both variants.
+
+Line coverage (`make coverage` on `026d1dd`, the release RTL) is 98.8 %,
+2,060 of 2,085 lines, and every new line of the key assembler is reached
+(`runs/coverage/README.md`).
+
+### Not run on the release commit
+
+The netlist smoke test (`make netlist-smoke-A`, `-B`) and line coverage are
+outside these four calls; their runs are in `runs/netlist/README.md` and
+`runs/coverage/README.md`. The netlist testbench did not build on the
+release commit, because the held batch-start review test reads two nets
+that the netlist does not bring out; the shell fix came in a later commit
+(`tb/netlist/rp_top_shell.sv`).
+
+## Release 1.0
 
 Release 1.0 is commit `9813ed4`. The runs below were made on a clone of it
 (`git clone`, no `build/`), each make call under `env -i` with only PATH,
@@ -13,7 +145,7 @@ test log still begins with the traceback of that first run's checker, which
 lost its log folder when `build/` was deleted; the second run's output
 follows it.
 
-## Full size
+### Full size
 
 `make fullsize-seeds` ran all eight runs at once and passed in 2,502 s,
 synthesis included; `make fullsize` then found the committed seed's runs
@@ -64,7 +196,7 @@ flop through the collation check in A (9.76 ns, 7.39 ns routing), from lane
 3's `row_ready` through the dispatcher's grant in B (10.48 ns, 8.29 ns
 routing, 2.67 ns of it on `row_ready[3]` from (83,72) to (61,47)).
 
-## Crossings
+### Crossings
 
 `flow/check_crossings.py` passed on all eight runs (59 crossings each).
 The smallest margin was 2.16 ns in A (register clock to the QSPI data
@@ -79,7 +211,7 @@ Gray pointers of seed 1, routed delay and skew against the 8 ns bound:
 | core `write_gray` into tx | 1.18, 0.47 | 1.42, 0.73 |
 | tx `read_gray` into core | 1.42, 0.72 | 1.19, 0.48 |
 
-## Tests
+### Tests
 
 `make test` (the CI set) passed 24 checks, 0 failed, in 634 s, beside the
 eight place-and-route runs. `make sim-cases` passed every one of the 23
@@ -99,7 +231,7 @@ The other cases (short, resets, swap_loss, lock, model_ce, ecc, errors,
 oversize, worst_asm) passed with 0 failed as well; the log of each case is
 in the run's `build/cases/`.
 
-## Not run or not passing at this release
+### Not run or not passing at this release
 
 - The netlist smoke test (`make netlist-smoke-A`, `-B`) is not part of
   these runs. It failed on the release RTL at first (its write step left the
