@@ -360,3 +360,34 @@ controller (see the release record); no lane path limits either variant.
 
 ![placement of variant A, release run, seed 1](A-release.png)
 ![placement of variant B, release run, seed 1](B-release.png)
+
+## Run 9: the UUID type, on a working copy
+
+Before release 1.1, `make fullsize-seeds` ran on a copy of the working tree
+with the UUID type and both walker changes that keep it at 120 MHz out of
+context, to learn early whether the type moves the full-size timing. Its
+key assembler differs from the release's in one comment only, and both
+variants' synthesized netlists are identical to the release's. All eight
+runs passed every clock, hold, region, I/O and crossing check:
+
+| Variant | core_clk on seeds 1, 2, 3, 4 (MHz, target 90) | Smallest shell margin |
+|---|---|---|
+| A | 105.29, 103.16, 104.50, 102.65 | 2.40 ns (rx_clk[1], seed 1) |
+| B | 102.95, 96.18, 91.08, 97.71 | 2.39 ns (rx_clk[2], seed 2) |
+
+The placer's estimates (A 83.27 to 88.43 MHz, B 80.29 to 84.71 MHz) were as
+low as those of run 8, and routing again gained 10 to 20 %. B's lane 3 and
+4 regions went from 88 % to 89.3 % full. A second run on the final commit
+of the UUID work was stopped after its synthesis, because the release runs
+below repeat it.
+
+## Release 1.1 runs
+
+Commit `8f510c3`, from a clean clone with no environment settings: the same
+eight figures as run 9 to the last digit, every check passed (`runs/release/README.md`). B's
+seed 3 keeps 0.13 ns on the core clock, on a shell path from the core
+registers' state into the bank controller's `link_valid` enable (10.98 ns,
+8.60 ns of it routing); the committed seed keeps 1.40 ns.
+
+![placement of variant A, release 1.1, seed 1](A-release-1.1.png)
+![placement of variant B, release 1.1, seed 1](B-release-1.1.png)
