@@ -513,9 +513,10 @@ and the ECP5 models in Icarus for each variant (``build/reset_edge/A`` and
 resets, and with ``+reset_n`` the RESET_N tests. All four runs must end with
 no failure. On the RTL of commit ``ead292d`` the target took 6 min 40 s, and
 the runs 305 s (A, domains), 340 s (B, domains), 354 s (A, RESET_N) and 389 s
-(B, RESET_N), with other simulations sharing the machine. The testbench drives the QSPI port and the rx pins itself, one
-word a link edge, and reads the result words at the fabric side of the result
-port (``tx_nib``), one word a transmit cycle, and the ``tx_d`` pins mid-bit.
+(B, RESET_N), with other simulations sharing the machine. The testbench
+drives the QSPI port and the rx pins itself, one word a link edge, and reads
+the result words at the fabric side of the result port (``tx_nib``), one word
+a transmit cycle, and the ``tx_d`` pins mid-bit.
 The link cases of the domain resets run in ``make sim-link`` as part of
 ``tb/unit/link/tb_link_rx.sv``.
 
@@ -800,7 +801,11 @@ Note these limits:
   ``make sim-reset-edge`` (RTL of commit ``ead292d``, both variants) the
   testbench saw ``c0000000`` on the first transmit edge, 29 edges before the
   framer's release, and one bit time with a non-zero ``tx_d``. At power-up
-  the same slot carries an unknown word in simulation.
+  the same slot carries an unknown word in simulation. The two zero checks
+  are counted apart (``tb: tx-zero:``) and judged by ``make
+  sim-reset-edge-tx-zero``, which reads the RESET_N logs of ``make
+  sim-reset-edge`` and is listed in ``tests/known_misses.txt``, so the other
+  checks of those runs still have to pass.
 
 Top-level first cycles with traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
