@@ -101,6 +101,25 @@ and rates included, apart from Verilator's own closing lines, so every
 event that the testbench logs came at the same time from the netlist as
 from the RTL.
 
+## Release 1.1
+
+Both smoke tests were run again on a `git archive` of commit `026d1dd`,
+whose RTL is that of release 1.1 (the UUID type), with the netlist shell of
+commit `67e218d`. On the release commit itself the netlist testbench did
+not build: the held batch-start review test reads `bank_loading` and
+`rows_dispatched` inside `rp_top`, which the netlist does not bring out, and
+Verilator stopped on the eight references. That test does not run on the
+netlist, so the shell now ties the two nets to zero.
+
+| Variant | Case | Checks | Failed | Testbench build | Simulation |
+|---|---|---|---|---|---|
+| A | `netlist_a` | 201 | 0 | 895 s | 162 s |
+| B | `netlist_b` | 201 | 0 | 950 s | 241 s |
+
+The logs match the RTL runs of the same cases in the release's `make
+sim-cases` line for line, apart from Verilator's closing time and memory
+lines.
+
 ## Ring comparison
 
 The ring testbench drives a 25 MHz reference, 125 MHz receive clocks and
