@@ -56,7 +56,7 @@ variants in Verilator, the first-cycle reset tests of both variants and the
 four-state run in Icarus, the planted bugs, and synthesizes and packs both
 variants. It ends with one line of counts. Checks that are known to fail
 are listed in `tests/known_misses.txt` with a reason; they still run and are
-reported as listed misses. On this machine CI takes about 11 to 14 minutes.
+reported as listed misses. On this machine CI takes about 12 minutes.
 
 Other targets:
 
@@ -148,11 +148,15 @@ top-level testbench (review tests rerun, passing).
 - The top-level testbench covers 98.8 % of the RTL's lines (2,060 of 2,085,
   release RTL, `runs/coverage/README.md`), every new line of the key
   assembler among them.
+- The smoke test on the synthesized netlist passes on both variants (201
+  checks each, release RTL, logs matching the RTL's,
+  `runs/netlist/README.md`), and CI compares the I/O ring's netlist with its
+  RTL (`make netlist-ring`).
 - The hand-off documents: pin and bank plan with generated, checked tables,
   clock and reset plan, crossing table, floorplan, external timing budgets.
 - CI (`.ci/run`) passes 28 checks, nine planted bugs among them, with one
-  listed miss, in 13.6 minutes on a clean clone of `026d1dd` with an empty
-  HOME beside a coverage run; the release clone's `make test` took 11.0
+  listed miss failing as listed, in 11.8 minutes on a clean clone of
+  `d603649` with an empty HOME; the release clone's `make test` took 11.0
   minutes.
 
 ### Open
