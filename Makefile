@@ -3,6 +3,12 @@
 BUILD ?= build
 VARIANTS := A B
 
+# $(call content,name,files) names a stamp that is rewritten only when the
+# content of the files changes, so that a stage depending on it reruns on new
+# content and never on the dates of a fresh checkout (mk/stamps.mk)
+STAMP_DIR := $(BUILD)/stamps
+content = $(eval STAMP_FILES_$(1) := $(2))$(STAMP_DIR)/$(1).stamp
+
 .PHONY: all help
 all: help
 

@@ -26,7 +26,7 @@ sim-core: core-tb-A core-tb-B core-reset-A core-reset-B
 # Build the testbench once per variant
 .PRECIOUS: $(CORE_BUILD)/tb_%/Vtb_core
 
-$(CORE_BUILD)/tb_%/Vtb_core: $(CORE_RTL) $(CORE_TB)/tb_core.sv $(CORE_TB)/lint.vlt
+$(CORE_BUILD)/tb_%/Vtb_core: $(call content,core_tb,$(CORE_RTL) $(CORE_TB)/tb_core.sv $(CORE_TB)/lint.vlt)
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps $(core_vdefine_$*) --top-module tb_core \
 	  -Mdir $(@D)/obj -o ../Vtb_core $(CORE_TB)/lint.vlt $(CORE_RTL) $(CORE_TB)/tb_core.sv > $(@D)/build.log

@@ -19,12 +19,12 @@ sim-key-asm: sim-key-asm-A sim-key-asm-B
 sim-key-asm-icarus: sim-key-asm-icarus-A sim-key-asm-icarus-B
 
 # Vectors from the bit-exact model
-$(KEY_ASM_BUILD)/%/vectors.txt: tb/unit/key_asm/gen_vectors.py $(wildcard model/*.py)
+$(KEY_ASM_BUILD)/%/vectors.txt: $(call content,key_asm_vectors,tb/unit/key_asm/gen_vectors.py $(wildcard model/*.py))
 	@mkdir -p $(@D)
 	python3 tb/unit/key_asm/gen_vectors.py --variant $* --seed $(KEY_ASM_SEED) --out $@
 
 # Verilator build and run; a run passes only on its final "N passed, 0 failed"
-$(KEY_ASM_BUILD)/%/Vtb: $(KEY_ASM_RTL) $(KEY_ASM_TB)
+$(KEY_ASM_BUILD)/%/Vtb: $(call content,key_asm_tb,$(KEY_ASM_RTL) $(KEY_ASM_TB))
 	@mkdir -p $(@D)
 	@echo "key_asm: building the variant $* testbench"
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(KEY_ASM_DEFINE_$*) \
@@ -63,7 +63,7 @@ $(eval $(call key_asm_sim,A))
 $(eval $(call key_asm_sim,B))
 
 # Icarus build and run of the same vectors
-$(KEY_ASM_BUILD)/%/tb.vvp: $(KEY_ASM_RTL) $(KEY_ASM_TB)
+$(KEY_ASM_BUILD)/%/tb.vvp: $(call content,key_asm_tb,$(KEY_ASM_RTL) $(KEY_ASM_TB))
 	@mkdir -p $(@D)
 	iverilog -g2012 $(KEY_ASM_DEFINE_$*) -o $@ $(KEY_ASM_RTL) $(KEY_ASM_TB) \
 	  > $(@D)/icarus-build.log 2>&1 || { grep -v "sorry: constant selects" $(@D)/icarus-build.log; exit 1; }

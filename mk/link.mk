@@ -13,11 +13,11 @@ lint-link:
 	verilator --lint-only -Wall $(LINK_TB)/lint.vlt $(LINK_RX_RTL) --top-module rp_link_rx
 	verilator --lint-only -Wall $(LINK_TB)/lint.vlt $(LINK_TX_RTL) --top-module rp_link_tx
 
-$(LINK_BUILD)/rx/Vtb_link_rx: $(LINK_RX_RTL) $(LINK_TB)/tb_link_rx.sv
+$(LINK_BUILD)/rx/Vtb_link_rx: $(call content,link_rx_tb,$(LINK_RX_RTL) $(LINK_TB)/tb_link_rx.sv)
 	@mkdir -p $(LINK_BUILD)/rx
 	verilator $(LINK_VFLAGS) -Mdir $(LINK_BUILD)/rx $(LINK_RX_RTL) $(LINK_TB)/tb_link_rx.sv --top-module tb_link_rx
 
-$(LINK_BUILD)/tx/Vtb_link_tx: $(LINK_TX_RTL) $(LINK_TB)/tb_link_tx.sv
+$(LINK_BUILD)/tx/Vtb_link_tx: $(call content,link_tx_tb,$(LINK_TX_RTL) $(LINK_TB)/tb_link_tx.sv)
 	@mkdir -p $(LINK_BUILD)/tx
 	verilator $(LINK_VFLAGS) -Mdir $(LINK_BUILD)/tx $(LINK_TX_RTL) $(LINK_TB)/tb_link_tx.sv --top-module tb_link_tx
 

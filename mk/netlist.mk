@@ -46,7 +46,7 @@ define netlist_variant
 # Write the netlist as Verilog, with the top renamed for the shell. The
 # region instances that synthesis kept whole are flattened into the top, so
 # that their nets carry the same names as in the RTL hierarchy.
-$(NETLIST_BUILD)/$(1)/write.stamp: $(NETLIST_JSON_$(1)) tb/netlist/model_params.py tb/netlist/check_pads.py tb/netlist/io_cells.v $(NETLIST_MODELS) mk/netlist.mk
+$(NETLIST_BUILD)/$(1)/write.stamp: $(NETLIST_JSON_$(1)) $(call content,netlist_write,tb/netlist/model_params.py tb/netlist/check_pads.py tb/netlist/io_cells.v $(NETLIST_MODELS) mk/netlist.mk)
 	@mkdir -p $(NETLIST_BUILD)/$(1)
 	@echo "netlist: writing variant $(1) from $(NETLIST_JSON_$(1))"
 	python3 tb/netlist/model_params.py $(NETLIST_JSON_$(1)) $(NETLIST_MODELS) $(NETLIST_CELLS) \
@@ -63,7 +63,8 @@ $(NETLIST_BUILD)/$(1)/write.stamp: $(NETLIST_JSON_$(1)) tb/netlist/model_params.
 $(NETLIST_BUILD)/$(1)/rp_top_netlist.v: $(NETLIST_BUILD)/$(1)/write.stamp ;
 
 # build the testbench around the netlist
-$(NETLIST_BUILD)/$(1)/Vtb_top: $(NETLIST_BUILD)/$(1)/rp_top_netlist.v $(NETLIST_TB) $(NETLIST_MODELS) rtl/rp_pkg.sv
+$(NETLIST_BUILD)/$(1)/Vtb_top: $(NETLIST_BUILD)/$(1)/rp_top_netlist.v \
+    $(call content,netlist_tb,$(NETLIST_TB) $(wildcard tb/top/*.svh) $(NETLIST_MODELS) rtl/rp_pkg.sv)
 	@echo "netlist: building testbench $(1)"
 	@start=$$$$(date +%s); \
 	verilator $$(VERILATOR_TB_FLAGS) -CFLAGS $(NETLIST_CFLAGS) -j $(NETLIST_JOBS) -DNO_INCLUDES -Wno-SPECIFYIGN $$(TB_DEFINE_$(1)) -Mdir $(NETLIST_BUILD)/$(1)/obj \
@@ -96,20 +97,20 @@ netlist-smoke-A netlist-smoke-B: netlist-smoke-%: $(NETLIST_BUILD)/%/Vtb_top
 NETLIST_RING     := $(NETLIST_BUILD)/ring
 NETLIST_RING_RTL := rtl/rp_sync.sv rtl/rp_reset_ctl.sv rtl/rp_io_ring.sv flow/ioring/rp_ioring_top.sv
 
-$(NETLIST_RING)/rp_top.json: $(NETLIST_RING_RTL) flow/synth.tcl
+$(NETLIST_RING)/rp_top.json: $(call content,netlist_ring_rtl,$(NETLIST_RING_RTL) flow/synth.tcl)
 	@mkdir -p $(@D)
 	@echo "netlist: synthesizing the I/O ring"
 	RP_TOP=rp_top RP_JSON=$@ RP_SOURCES="$(NETLIST_RING_RTL)" RP_DEFINES="" RP_KEEP="" \
 	  TMPDIR=/tmp yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
-$(NETLIST_RING)/rp_top_netlist.v: $(NETLIST_RING)/rp_top.json tb/netlist/model_params.py tb/netlist/check_pads.py \
-    tb/netlist/io_cells.v $(NETLIST_MODELS) mk/netlist.mk
+$(NETLIST_RING)/rp_top_netlist.v: $(NETLIST_RING)/rp_top.json $(call content,netlist_write,tb/netlist/model_params.py tb/netlist/check_pads.py tb/netlist/io_cells.v $(NETLIST_MODELS) mk/netlist.mk)
 	python3 tb/netlist/model_params.py $< $(NETLIST_MODELS) $(NETLIST_CELLS) -o $(@D)/params.ys
 	TMPDIR=/tmp yosys -q -l $(@D)/write.log -p "$(call netlist_write,$<,$(@D),)"
 	python3 tb/netlist/check_pads.py $@.new
 	mv $@.new $@
 
-$(NETLIST_RING)/Vtb_ring_compare: $(NETLIST_RING)/rp_top_netlist.v $(NETLIST_RING_RTL) $(NETLIST_MODELS) tb/netlist/tb_ring_compare.sv
+$(NETLIST_RING)/Vtb_ring_compare: $(NETLIST_RING)/rp_top_netlist.v \
+    $(call content,netlist_ring_tb,$(NETLIST_RING_RTL) $(NETLIST_MODELS) tb/netlist/tb_ring_compare.sv)
 	@echo "netlist: building the I/O ring comparison"
 	verilator --binary --timing --top-module tb_ring_compare --timescale 1ns/1fs \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DNO_INCLUDES \

@@ -17,7 +17,7 @@ lint-regs:
 	  verilator --lint-only -Wall $$define $(REGS_TB)/lint.vlt $(REGS_CORE) --top-module rp_core_regs || exit 1; \
 	done
 
-$(REGS_BUILD)/sim-%/Vtb_regs: $(REGS_RTL) $(REGS_TB)/tb_regs.sv
+$(REGS_BUILD)/sim-%/Vtb_regs: $(call content,regs_tb,$(REGS_RTL) $(REGS_TB)/tb_regs.sv)
 	@mkdir -p $(@D)
 	verilator $(REGS_VFLAGS) $(if $(filter B,$*),-DRP_VARIANT_B) -Mdir $(@D) \
 	  $(REGS_RTL) $(REGS_TB)/tb_regs.sv --top-module tb_regs > $(@D)/build.log 2>&1 \
@@ -30,7 +30,7 @@ sim-regs: $(REGS_BUILD)/sim-A/Vtb_regs $(REGS_BUILD)/sim-B/Vtb_regs
 	python3 $(REGS_TB)/summary.py $(REGS_BUILD)/sim-A.log $(REGS_BUILD)/sim-B.log
 
 # The same testbench in Icarus, four-state
-$(REGS_BUILD)/icarus-%/tb_regs.vvp: $(REGS_RTL) $(REGS_TB)/tb_regs.sv
+$(REGS_BUILD)/icarus-%/tb_regs.vvp: $(call content,regs_tb,$(REGS_RTL) $(REGS_TB)/tb_regs.sv)
 	@mkdir -p $(@D)
 	@rm -f $@
 	iverilog -g2012 $(if $(filter B,$*),-DRP_VARIANT_B) -o $@ -s tb_regs $(REGS_RTL) $(REGS_TB)/tb_regs.sv \

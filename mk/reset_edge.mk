@@ -7,7 +7,7 @@ RESET_EDGE_LOCK    := exec 9> $(RESET_EDGE_BUILD)/lock; flock 9
 
 .PHONY: sim-reset-edge sim-reset-edge-tx-zero reset-edge-sims
 
-$(RESET_EDGE_BUILD)/%/sim: $(RESET_EDGE_INPUTS)
+$(RESET_EDGE_BUILD)/%/sim: $(call content,reset_edge,$(RESET_EDGE_INPUTS))
 	@mkdir -p $(@D)
 	iverilog -g2012 $(if $(filter B,$*),-DRP_VARIANT_B) -o $@ -s tb_reset_edge $(TB_RTL) $(TB_MODELS) \
 	  tb/top/tb_reset_edge.sv \

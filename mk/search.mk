@@ -17,7 +17,7 @@ lint-search:
 # Build one variant's testbench, write its vectors from the model and run it.
 # The run passes only on a closing "N passed, 0 failed" line with N above zero.
 define search_sim
-$(SEARCH_BUILD)/$(1)/Vtb_search: $(SEARCH_RTL) $(SEARCH_TB)/tb_search.sv $(SEARCH_TB)/lint.vlt
+$(SEARCH_BUILD)/$(1)/Vtb_search: $(call content,search_tb,$(SEARCH_RTL) $(SEARCH_TB)/tb_search.sv $(SEARCH_TB)/lint.vlt)
 	@mkdir -p $(SEARCH_BUILD)/$(1)
 	verilator $(SEARCH_VFLAGS) $(SEARCH_DEFINE_$(1)) -Mdir $(SEARCH_BUILD)/$(1)/obj -o ../Vtb_search \
 	  $(SEARCH_TB)/lint.vlt $(SEARCH_RTL) $(SEARCH_TB)/tb_search.sv --top-module tb_search \
@@ -52,7 +52,7 @@ lint-lane:
 	verilator --lint-only -Wall --timescale 1ns/1ps -DRP_VARIANT_B $(SEARCH_TB)/lint.vlt $(LANE_RTL) --top-module rp_lane
 
 define lane_sim
-$(SEARCH_BUILD)/lane/$(1)/Vtb_lane: $(LANE_RTL) $(LANE_TB)/tb_lane.sv
+$(SEARCH_BUILD)/lane/$(1)/Vtb_lane: $(call content,lane_tb,$(LANE_RTL) $(LANE_TB)/tb_lane.sv)
 	@mkdir -p $(SEARCH_BUILD)/lane/$(1)
 	verilator $(SEARCH_VFLAGS) $(SEARCH_DEFINE_$(1)) -Mdir $(SEARCH_BUILD)/lane/$(1)/obj -o ../Vtb_lane \
 	  $(SEARCH_TB)/lint.vlt $(LANE_RTL) $(LANE_TB)/tb_lane.sv --top-module tb_lane \
