@@ -145,3 +145,9 @@ checks every result, the error counts and the last uncorrectable address,
 and it reports cycles per row. Back to back, 2,000 rows take 9.02 cycles per
 row. The same run also checks the SECDED functions against the model on
 7,000 random words and on all 256 syndromes.
+
+``sim-lane`` sends rows through a whole lane, from the key assembler to the
+search, with vectors from ``tb/unit/lane/gen_vectors.py``. Its phases are
+mixed types with gaps and stalls, a corrected root codeword, design rows
+back to back, and two UUID key columns behind a string after bank 0 is
+loaded again. Every result is checked against the model.

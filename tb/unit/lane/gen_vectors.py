@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT))
 from model import keys, rows, secded, tree  # noqa: E402
 from model.case import Bank                 # noqa: E402
 from model.rows import (INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, DATE,  # noqa: E402
-                        DEC64, DEC128, STR8, STR16, FIXED_WIDTH)
+                        DEC64, DEC128, STR8, STR16, UUID, FIXED_WIDTH)
 
 KEY_BYTES = {"A": 32, "B": 16}
 
@@ -120,6 +120,9 @@ class Writer:
             return struct.pack("<d", rng.choice([rng.uniform(-1e6, 1e6), 0.0, -0.0]))
         if type_code in (STR8, STR16):
             return bytes(rng.choice(b"abcxyz") for _ in range(rng.randint(0, 6)))
+        if type_code == UUID:
+            halves = [bytes(8), bytes(7) + b"\x01", b"\x80" + bytes(7), b"\xff" * 8]
+            return rng.choice(halves) + rng.choice(halves)
         bits = 8 * FIXED_WIDTH[type_code]
         low, high = -(1 << (bits - 1)), (1 << (bits - 1)) - 1
         return rng.choice([max(low, min(high, rng.randint(-300, 300))), rng.randint(low, high)])
@@ -183,6 +186,18 @@ def generate(variant: str, seed: int) -> Writer:
     out.phase("design-rows")
     for _ in range(400):
         out.row(1, out.random_row(1))
+    out.drain()
+
+    # UUID key columns behind a string, loaded into bank 0 after the drain
+    out.phase("uuid")
+    out.setting(20, 30)
+    uuid_keys = [key_desc(1), key_desc(3, descending=True, nullable=True)]
+    if wide:
+        uuid_keys += [key_desc(0), key_desc(2, nullable=True, nulls_last=True)]
+    out.schema(0, make_schema([STR8, UUID, INT16, UUID], uuid_keys))
+    out.splitters(0, spread_splitters(out, 0, tree.SPLITTERS))
+    for _ in range(200):
+        out.row(0, out.random_row(0))
     out.drain()
     out.lines.append("E")
     return out

@@ -189,4 +189,4 @@ Each item is open, with its reason. One CI check fails as listed in
 | 12 | Planted bugs | No row plants a fault in the routed timing check itself; M09 covers a clock constraint. |
 | 13 | Coverage and the netlist test | Line coverage only, which shows which code ran, not that its results were checked; `rp_secded_pkg.sv` is not measured. The netlist smoke test runs one short case a variant, outside CI (an 11 to 40 minute Verilator build). |
 | 14 | Stale word after RESET_N | Listed miss `reset-edge-tx-zero`: after a second RESET_N the first transmit edge carries `c0000000`, 29 edges before the framer's release, where the Interface requires zeros. `rp_link_tx` clears its output register only with the synchronous framer reset while RESET_N stops the edge clock at once. Clearing it with `tx_hard_rst` as well passed every reset-edge check in a scratch copy; it is a shell change, which this release does not make. |
-| 15 | UUID tests | At the top level each key position has one order and null placement; the full cross product runs in the key assembler's unit vectors and the model tests. The reserved codes reach the top level as 12, 13 and 15 in A and 14 in B. The lane unit testbench has no UUID column. A host whose engine orders UUIDs otherwise must permute the bytes itself. |
+| 15 | UUID tests | At the top level each key position has one order and null placement; the full cross product runs in the key assembler's unit vectors and the model tests. The reserved codes reach the top level as 12, 13 and 15 in A and 14 in B. The lane unit testbench has one UUID phase (two UUID key columns behind a string, 200 rows). A host whose engine orders UUIDs otherwise must permute the bytes itself. |
