@@ -56,7 +56,7 @@ variants in Verilator, the first-cycle reset tests of both variants and the
 four-state run in Icarus, the planted bugs, and synthesizes and packs both
 variants. It ends with one line of counts. Checks that are known to fail
 are listed in `tests/known_misses.txt` with a reason; they still run and are
-reported as listed misses. On this machine CI takes about 12 minutes.
+reported as listed misses. On this machine CI takes about 12 to 13 minutes.
 
 Other targets:
 
@@ -155,8 +155,8 @@ top-level testbench (review tests rerun, passing).
 - The hand-off documents: pin and bank plan with generated, checked tables,
   clock and reset plan, crossing table, floorplan, external timing budgets.
 - CI (`.ci/run`) passes 28 checks, nine planted bugs among them, with one
-  listed miss failing as listed, in 11.8 minutes on a clean clone of
-  `d603649` with an empty HOME; the release clone's `make test` took 11.0
+  listed miss failing as listed, in 12.5 minutes on a clean clone of
+  `cecb8eb` with an empty HOME; the release clone's `make test` took 11.0
   minutes.
 
 ### Open
