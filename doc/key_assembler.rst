@@ -242,15 +242,37 @@ the last operation stay below ``KEY_BYTES``, so ``o`` is at most 14 for A
 
 A buffer is held from the first write of a row until the read stage has
 taken the row's last operation, which is ``u + s + o + 6`` cycles when no
-stage waits. Since there are two buffers, with ``key_ready`` high the
-sustained rate is
+stage waits. The ``ROW_BUFFERS`` buffers of ``rp_pkg`` (3 in A, 2 in B) are
+used in rotation, so with ``key_ready`` high, and a row written in the cycle
+its buffer frees, as the unit testbench does, the sustained rate is
 
-    cycles per row = max(u, s, o + 2, (u + s + o + 6) / 2)
+    cycles per row = max(u, s, o + 2, (u + s + o + 6) / ROW_BUFFERS)
+
+In ``rp_top`` a freed buffer is written again three cycles later at the
+earliest, because the lane registers ``row_ready`` and the dispatcher's first
+write lands two cycles after its grant. For the same reason the next row into
+a lane is written three cycles after the last write of the row before. A
+buffer is therefore taken again ``u + s + o + 9`` cycles after the first write
+of its row, and a lane's key assembler takes a row every
+
+    cycles per row = max(u + 3, s, o + 2, (u + s + o + 9) / ROW_BUFFERS)
+
+The specification's "Rate envelope" section applies this bound to every row
+length and schema, and gives the rows at which the lanes keep up with three
+full links in tables that ``model/envelope.py`` generates.
+
+A's design row is at most 64 bytes with eight key columns (INT32, STR8 of 5
+to 8 bytes, INT64, DATE, STR8, FLOAT64, DEC64 and INT16, some nullable and
+some descending), so ``u`` is 7 or 8, ``s`` is 5 and ``o`` is at most 8. It
+takes at most 11 cycles against 16.46. B's design row is 24 bytes with four
+NOT NULL INT32 key columns (``u`` 3, ``s`` 2, ``o`` 4), and takes 9 cycles
+against 12.34, set by its two buffers.
 
 The table gives the ranges of ``u``, ``s`` and ``o`` in each group of 64
-rows of the unit test, the bound averaged over the group, and the rate that
-``make sim-key-asm`` measures with rows written back to back and
-``key_ready`` high.
+rows of the unit test, the unit bound averaged over the group, and the rate
+that ``make sim-key-asm`` measures with rows written back to back and
+``key_ready`` high. Its Bound and Measured columns are from release 1.1,
+which had two buffers in both variants, and are to be rerun with A's three.
 
 ====================================  =====  ==  =====  =====  ========
 Rows                                  u      s   o      Bound  Measured
@@ -269,18 +291,11 @@ Two strings of 60 to 120 bytes (A)    18-31  2   8      24.80  25.05
 Rows of 256 bytes                     32     2   2-5    32.00  32.00
 ====================================  =====  ==  =====  =====  ========
 
-A's design row is at most 64 bytes with eight key columns (INT32, STR8 of 5
-to 8 bytes, INT64, DATE, STR8, FLOAT64, DEC64 and INT16, some nullable and
-some descending), so ``u`` is 7 or 8 and ``s`` is 5. Its 16.4 cycles per
-row hold whenever ``u + s + o <= 26`` and ``o <= 14``, which covers every
-key order of that row, since its ``o`` is at most 9. B's design row is 24
-bytes with four NOT NULL INT32 key columns (``u`` 3, ``s`` 2, ``o`` 4), and
-its 12.3 cycles hold whenever ``u + s + o <= 18`` and ``o <= 10``.
-
-The rates above 16.4 are rows with sixteen strings, where the walker takes
-one string a cycle, and rows whose key is built from many narrow columns
-and a string, where the sequencer's two weights a cycle set the pace. Rows
-longer than about 20 units are limited by the dispatcher's write.
+B's rows of sixteen strings are set by its two buffers. With three buffers
+A's are set by the walker, which takes one string a cycle, at 16 cycles. Rows
+whose key is built from many narrow columns and a string are set by the
+sequencer's two weights a cycle (``o + 2``), and long rows by the
+dispatcher's write.
 
 Resources
 ---------
