@@ -2,6 +2,7 @@
 """Key assembler test vectors"""
 
 import argparse
+import math
 import os
 import random
 import struct
@@ -11,9 +12,14 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import keys, rows  # noqa: E402
 from model.rows import (INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, DATE,  # noqa: E402
-                        DEC64, DEC128, STR8, STR16, UUID, FIXED_WIDTH)
+                        DEC64, DEC128, STR8, STR16, UUID, FIXED_WIDTH, PREFIX_WIDTH)
 
 KEY_BYTES = {"A": 32, "B": 16}
+LANES = {"A": 4, "B": 8}
+ROW_BUFFERS = {"A": 3, "B": 2}
+CORE_HZ = 90e6
+ROWS_BYTES_PER_S = 1.4e9
+PREDICTION_TOLERANCE = 3
 ALL_TYPES = [INT8, INT16, INT32, INT64, FLOAT32, FLOAT64, DATE, DEC64, DEC128, STR8, STR16, UUID]
 
 # UUID halves that differ in their first or last byte and across the sign bit
@@ -31,11 +37,75 @@ FLOAT_SPECIALS = {
 }
 
 
+def walker_steps(types) -> int:
+    """One step a column, taking the next column too when it is fixed-width."""
+    steps, column = 0, 0
+    while column < len(types):
+        steps += 1
+        column += 2 if column + 1 < len(types) and types[column + 1] in FIXED_WIDTH else 1
+    return steps
+
+
+def key_operations(schema: dict, data: bytes, key_bytes: int) -> int:
+    """Sequencer operations, up to the one that fills the key."""
+    types = schema["column_types"]
+    spans = keys.walk(types, data, int.from_bytes(data[0:2], "little"))
+    nulls = int.from_bytes(data[4:6], "little")
+    filled = operations = 0
+    for desc in schema["keys"][:key_bytes // 4]:
+        column = desc["column"]
+        type_code = types[column]
+        marker = 1 if desc["nullable"] else 0
+
+        # key bytes that each operation of the column adds
+        if marker and nulls >> column & 1:
+            sizes = [1 + FIXED_WIDTH.get(type_code, 0)]
+        elif type_code in PREFIX_WIDTH:
+            chars = spans[column][1] - PREFIX_WIDTH[type_code]
+            sizes = [2 * min(2, chars - 2 * op) for op in range(max(1, math.ceil(chars / 2)))]
+            sizes[0] += marker
+            sizes[-1] += 2
+        elif FIXED_WIDTH[type_code] == 16:
+            sizes = [marker + 8, 8]
+        else:
+            sizes = [marker + FIXED_WIDTH[type_code]]
+
+        for size in sizes:
+            operations += 1
+            filled += size
+            if filled >= key_bytes:
+                return operations
+    return max(operations, 1)
+
+
+def row_figures(schema: dict, data: bytes, key_bytes: int, error: bool) -> tuple[int, int, int]:
+    """Units u, walker steps s and operations o of a row; an error row takes
+    no step and one operation."""
+    units = len(rows.units(data))
+    if error:
+        return units, 0, 1
+    return units, walker_steps(schema["column_types"]), key_operations(schema, data, key_bytes)
+
+
+def cycle_bound(u: int, s: int, o: int, buffers: int, refill: bool) -> float:
+    """Cycles a row of one lane; the dispatcher's refill adds three cycles to
+    the write and to every buffer's hold."""
+    extra = 3 if refill else 0
+    return max(u + extra, s, o + 2, (u + s + o + 6 + extra) / buffers)
+
+
+def lane_budget(variant: str, length: int) -> float:
+    """Cycles a row of one lane that three full links leave at a row length."""
+    return CORE_HZ * LANES[variant] * 8 * math.ceil(length / 8) / ROWS_BYTES_PER_S
+
+
 class Vectors:
     """Writes the records that the testbench reads."""
 
-    def __init__(self, variant: str, seed: int):
+    def __init__(self, variant: str, seed: int, refill: bool):
         self.variant = variant
+        self.refill = refill
+        self.buffers = ROW_BUFFERS[variant]
         self.key_bytes = KEY_BYTES[variant]
         self.key_cols = self.key_bytes // 4
         self.rng = random.Random(seed)
@@ -44,6 +114,8 @@ class Vectors:
         self.schemas = [None, None]
         self.rows = 0
         self.errors = 0
+        self.group_name = None
+        self.group_figures = []
 
     # Records
     def schema(self, bank: int, schema: dict, raw_types=None) -> None:
@@ -67,13 +139,33 @@ class Vectors:
         self.lines.append("C %x %x" % (entry, weight))
 
     def timing(self, gap: int, stall: int, late: int) -> None:
-        self.lines.append("T %d %d %d" % (gap, stall, late))
+        self.lines.append("T %d %d %d %d" % (gap, stall, late, int(self.refill)))
 
-    def group(self, name: str, limit: float = 0.0) -> None:
-        self.lines.append("G %s %d" % (name, round(limit * 100)))
+    def group(self, name: str, budget_length: int = 0) -> None:
+        self.group_name = name
+        self.group_budget = lane_budget(self.variant, budget_length) if budget_length else 0.0
+        self.group_figures = []
+        self.lines.append("G %s" % name)
 
-    def end_group(self) -> None:
-        self.lines.append("H")
+    def end_group(self, figures=None) -> None:
+        """Close a group with its figures, its mean bound and its budget. A
+        group whose rows share one u, s and o has one bound, which its rate
+        must meet within the tolerance."""
+        found = self.group_figures
+        if figures is not None:
+            assert all(f == figures for f in found), f"{self.group_name}: rows are not {figures}"
+        bound = sum(cycle_bound(*f, self.buffers, self.refill) for f in found) / len(found)
+        ranges = [(min(f[i] for f in found), max(f[i] for f in found)) for i in range(3)]
+        tolerance = PREDICTION_TOLERANCE if len(set(found)) == 1 else 0
+        self.lines.append("H %d %d %d %d %d %d %d %d %d" % (
+            round(self.group_budget * 100), round(bound * 100), tolerance,
+            *(value for pair in ranges for value in pair)))
+        summary = ", ".join("%s %s" % (name, low if low == high else "%d-%d" % (low, high))
+                            for name, (low, high) in zip("uso", ranges))
+        print(f"gen: group {self.group_name}: {summary}, bound {bound:.2f}"
+              + (f", budget {self.group_budget:.2f}" if self.group_budget else "")
+              + (f", checked within {tolerance} %" if tolerance else ""))
+        self.group_name = None
 
     def reset(self) -> None:
         self.lines.append("Z")
@@ -91,6 +183,8 @@ class Vectors:
         self.lines += ["U %016x" % u for u in unit_list]
         value = int.from_bytes(key, "big") if key is not None else 0
         self.lines.append("X %x %0*x" % (int(cause is not None), 2 * self.key_bytes, value))
+        if self.group_name is not None:
+            self.group_figures.append(row_figures(schema, data, self.key_bytes, cause is not None))
         self.rows += 1
         self.errors += cause is not None
 
@@ -355,7 +449,7 @@ def design_rows(v: Vectors, count: int) -> None:
         for name, order in orders.items():
             key_list = [key(c, c in (2, 5), c in (0, 1, 3, 6), c == 3) for c in order]
             v.schema(0, make_schema(types, key_list))
-            v.group(name, 16.4)
+            v.group(name, budget_length=64)
             for _ in range(count):
                 values = [v.value(t) if t not in (STR8,) else
                           bytes(rng.choice(alphabet) for _ in range(rng.randint(5, 8)))
@@ -368,7 +462,7 @@ def design_rows(v: Vectors, count: int) -> None:
     else:
         types = [INT32] * 4
         v.schema(0, make_schema(types, [key(c) for c in range(4)]))
-        v.group("design_b", 12.3)
+        v.group("design_b", budget_length=24)
         for _ in range(count):
             data = rows.encode_row(v.schemas[0], [v.value(INT32) for _ in types], [False] * 4)
             assert len(data) == 24
@@ -388,7 +482,7 @@ def design_uuid_rows(v: Vectors, count: int) -> None:
         }
         for name, key_list in orders.items():
             v.schema(0, make_schema(types, key_list))
-            v.group(name, 16.4)
+            v.group(name, budget_length=64)
             for _ in range(count):
                 first = rng.randint(0, 20)
                 values = [bytes(rng.choice(b"abcdefgh") for _ in range(first)), v.value(UUID),
@@ -406,7 +500,7 @@ def design_uuid_rows(v: Vectors, count: int) -> None:
         }
         for name, key_list in orders.items():
             v.schema(0, make_schema([UUID], key_list))
-            v.group(name, 12.3)
+            v.group(name, budget_length=24)
             for _ in range(count):
                 data = rows.encode_row(v.schemas[0], [v.value(UUID)], [rng.random() < 0.1])
                 assert len(data) == 24
@@ -470,17 +564,117 @@ def worst_rows(v: Vectors, count: int) -> None:
     v.end_group()
 
 
+def fill(rng, total: int, slots: int) -> list[int]:
+    """Split total bytes at random among slots."""
+    cuts = sorted(rng.randint(0, total) for _ in range(slots - 1))
+    return [high - low for low, high in zip([0] + cuts, cuts + [total])]
+
+
+def text(rng, length: int) -> bytes:
+    return bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(length))
+
+
+def line_rate_rows(v: Vectors, count: int) -> None:
+    """Rows at the design lengths that the stages take fast enough but two
+    buffers do not, and B's rows at and past the edge of its envelope."""
+    print("gen: line-rate rows")
+    rng = v.rng
+    if v.variant == "A":
+        # sixteen short strings, eight of them NOT NULL keys of at most one
+        # character, so that seven keys stay below 32 bytes
+        types = [STR8, STR16] * 8
+        key_columns = rng.sample(range(16), 8)
+        v.schema(0, make_schema(types, [key(c, rng.random() < 0.5) for c in key_columns]))
+        v.group("sixteen_strings_a", budget_length=64)
+        for _ in range(count):
+            lengths = [0] * 16
+            for c in key_columns:
+                lengths[c] = rng.randint(0, 1)
+            others = [c for c in range(16) if c not in key_columns]
+            for c, length in zip(others, fill(rng, 32 - sum(lengths), len(others))):
+                lengths[c] = length
+            data = rows.encode_row(v.schemas[0], [text(rng, n) for n in lengths], [False] * 16)
+            assert len(data) == 64
+            v.row(0, data)
+        v.end_group((8, 16, 8))
+
+        # seven null keys of a byte each, then a 14-character key string whose
+        # seventh operation fills the key
+        types = [STR8] * 16
+        key_columns = rng.sample(range(16), 8)
+        key_list = [key(c, rng.random() < 0.5, True, rng.random() < 0.5) for c in key_columns[:7]]
+        key_list.append(key(key_columns[7], rng.random() < 0.5))
+        v.schema(0, make_schema(types, key_list))
+        v.group("worst_64_a", budget_length=64)
+        for _ in range(count):
+            lengths = [0] * 16
+            lengths[key_columns[7]] = 14
+            others = [c for c in range(16) if c not in key_columns]
+            for c, length in zip(others, fill(rng, 26, len(others))):
+                lengths[c] = length
+            nulls = [c in key_columns[:7] for c in range(16)]
+            data = rows.encode_row(v.schemas[0], [text(rng, n) for n in lengths], nulls)
+            assert len(data) == 64
+            v.row(0, data)
+        v.end_group((8, 16, 14))
+
+        # eight NOT NULL INT32 keys in 40 bytes
+        order = rng.sample(range(8), 8)
+        v.schema(0, make_schema([INT32] * 8, [key(c, rng.random() < 0.5) for c in order]))
+        v.group("int32_40_a", budget_length=40)
+        for _ in range(count):
+            data = rows.encode_row(v.schemas[0], [v.value(INT32) for _ in range(8)],
+                                   [rng.random() < 0.2 for _ in range(8)])
+            assert len(data) == 40
+            v.row(0, data)
+        v.end_group((5, 4, 8))
+    else:
+        # an INT8 key, then seven strings of which three are keys, in 24 bytes
+        types = [INT8] + [STR8] * 7
+        key_list = [key(0, True), key(2), key(4, True), key(7)]
+        v.schema(0, make_schema(types, key_list))
+
+        # key strings of up to two characters, one operation each: s + o = 12
+        v.group("edge_24_b", budget_length=24)
+        for _ in range(count):
+            lengths = [rng.randint(0, 2) for _ in range(3)]
+            rest = fill(rng, 8 - sum(lengths), 4)
+            values = [rng.randint(-128, 127), text(rng, rest[0]), text(rng, lengths[0]),
+                      text(rng, rest[1]), text(rng, lengths[1]), text(rng, rest[2]),
+                      text(rng, rest[3]), text(rng, lengths[2])]
+            data = rows.encode_row(v.schemas[0], values, [rng.random() < 0.2 for _ in types])
+            assert len(data) == 24
+            v.row(0, data)
+        v.end_group((3, 8, 4))
+
+        # key strings of five, none and three characters, or three, none and
+        # five: s + o = 14, outside the envelope
+        v.group("review_24_b")
+        for _ in range(count):
+            lengths = rng.choice([(5, 0, 3), (3, 0, 5)])
+            values = [rng.randint(-128, 127), b"", text(rng, lengths[0]), b"",
+                      text(rng, lengths[1]), b"", b"", text(rng, lengths[2])]
+            data = rows.encode_row(v.schemas[0], values, [rng.random() < 0.2 for _ in types])
+            assert len(data) == 24
+            v.row(0, data)
+        v.end_group((3, 8, 6))
+
+
 def main() -> None:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--variant", choices=["A", "B"], required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=64, help="rows in each measured group")
+    parser.add_argument("--unit-writes", action="store_true",
+                        help="write each row in the cycle its buffer frees, not as the dispatcher does")
     args = parser.parse_args()
 
-    v = Vectors(args.variant, args.seed)
+    v = Vectors(args.variant, args.seed, refill=not args.unit_writes)
+    v.timing(0, 0, 0)
     design_rows(v, args.count)
     worst_rows(v, args.count)
+    line_rate_rows(v, args.count)
     cover_types(v)
     cover_uuid(v)
     cover_truncation(v)

@@ -133,16 +133,22 @@ module tb_key_asm;
   reg [8*40:1] group_name;
   int          write_gap = 0;
   int          late_done = 0;
+  logic        refill = 1'b0;
   int          group_first = 0;
-  int          group_limit = 0;
   logic [63:0] units [32];
+
+  // Registered row_ready, as the lane gives it to the dispatcher
+  logic   ready_seen = 1'b0;
+  longint last_grant = -1000;
+
+  always @(posedge clk) ready_seen <= !rst && row_ready;
 
   // Every record leaves the reader at a falling edge, so a row can follow
   // the previous one in the next cycle
   task automatic send_row(input logic bank, input logic error, input int count);
     int wait_cycles;
     wait_cycles = 0;
-    while (!row_ready) begin
+    while (refill ? !(ready_seen && cycle >= last_grant + 4) : !row_ready) begin
       @(negedge clk);
       wait_cycles++;
       if (wait_cycles > WATCHDOG) begin
@@ -150,6 +156,19 @@ module tb_key_asm;
         failed++;
         $display("tb: %0d passed, %0d failed", passed, failed);
         $finish;
+      end
+    end
+
+    // Write as the dispatcher does. Its grant needs the registered
+    // row_ready, and its first write lands two cycles later. The rotation
+    // returns to a lane after four starts at the soonest (A has four lanes,
+    // B eight), which keeps a one-unit row from taking a stale row_ready.
+    if (refill) begin
+      last_grant = cycle;
+      repeat (2) @(negedge clk);
+      if (!row_ready) begin
+        $display("tb: FAIL row_ready low at the first write after a grant, cycle %0d", cycle);
+        failed++;
       end
     end
     for (int u = 0; u < count; u++) begin
@@ -177,42 +196,80 @@ module tb_key_asm;
     end
   endtask
 
+  // Print a range of figures
+  function automatic string span_text(input int low, input int high);
+    string text;
+    if (low == high) text = $sformatf("%0d", low);
+    else text = $sformatf("%0d-%0d", low, high);
+    return text;
+  endfunction
+
   // Report the sustained rate of a group of rows written back to back, from
-  // the fifth key of the group on
-  task automatic end_group();
+  // the fifth key of the group on, and check it against the lane budget and
+  // the predicted bound. Figures in hundredths of a cycle.
+  task automatic end_group(input int budget, input int bound, input int tolerance,
+                           input int u_low, input int u_high, input int s_low, input int s_high,
+                           input int o_low, input int o_high);
     int     rows;
     int     first;
     int     span;
     real    per_row;
+    real    error_pct;
+    string  figures;
+    string  verdict;
+    logic   bad;
     drain();
     rows  = expected - group_first;
     first = group_first + 4;
-    if (rows < 8) begin
+    if (rows < 16) begin
       $display("tb: FAIL group %0s has only %0d rows", group_name, rows);
       failed++;
       return;
     end
-    // Rows alternate between the two buffers, so measure whole pairs
-    span    = (expected - 1 - first) / 2 * 2;
+
+    // Rows rotate over two or three buffers, so measure whole turns of both
+    span    = (expected - 1 - first) / 6 * 6;
     per_row = real'(out_cycle[(first + span) % DEPTH] - out_cycle[first % DEPTH]) / real'(span);
-    if (group_limit > 0 && per_row * 100.0 > real'(group_limit)) begin
-      $display("tb: FAIL group %0s: %0.2f cycles per row over %0d rows, limit %0.2f",
-               group_name, per_row, rows, real'(group_limit) / 100.0);
+    figures = $sformatf("u %0s, s %0s, o %0s, bound %0.2f", span_text(u_low, u_high),
+                        span_text(s_low, s_high), span_text(o_low, o_high), real'(bound) / 100.0);
+    if (!refill) figures = {figures, " with unit writes"};
+    verdict = "";
+    bad     = 1'b0;
+
+    if (budget > 0) begin
+      verdict = {verdict, $sformatf(", budget %0.2f", real'(budget) / 100.0)};
+      if (per_row * 100.0 > real'(budget)) begin
+        verdict = {verdict, " exceeded"};
+        bad = 1'b1;
+      end
+    end
+
+    // Both ways: a rate better than the bound means the bound is wrong too
+    if (tolerance > 0) begin
+      error_pct = (per_row * 100.0 - real'(bound)) / real'(bound) * 100.0;
+      verdict = {verdict, $sformatf(", %0.1f%% from the bound, tolerance %0d%%", error_pct,
+                                     tolerance)};
+      if (error_pct > real'(tolerance) || error_pct < -real'(tolerance)) begin
+        verdict = {verdict, " exceeded"};
+        bad = 1'b1;
+      end
+    end
+
+    if (bad) begin
+      $display("tb: FAIL group %0s: %0.2f cycles per row over %0d rows (%0s)%0s", group_name,
+               per_row, rows, figures, verdict);
       failed++;
     end else begin
-      if (group_limit > 0) begin
-        $display("tb: group %0s: %0.2f cycles per row over %0d rows, limit %0.2f", group_name,
-                 per_row, rows, real'(group_limit) / 100.0);
-        passed++;
-      end else begin
-        $display("tb: group %0s: %0.2f cycles per row over %0d rows", group_name, per_row, rows);
-      end
+      $display("tb: group %0s: %0.2f cycles per row over %0d rows (%0s)%0s", group_name, per_row,
+               rows, figures, verdict);
+      if (budget > 0 || tolerance > 0) passed++;
     end
   endtask
 
   initial begin
     string path;
-    int    bank, columns, keys, info_error, count, gap, stall, late, entry, weight, error_flag;
+    int    bank, columns, keys, info_error, count, gap, stall, late, dispatch, entry, weight;
+    int    error_flag, budget, bound, tolerance, u_low, u_high, s_low, s_high, o_low, o_high;
     logic [63:0] unit;
     logic [KEY_BITS-1:0] value;
     logic [10:0] desc;
@@ -278,19 +335,32 @@ module tb_key_asm;
         @(negedge clk);
         col_we <= 1'b0;
       end else if (token == "T") begin
-        status = $fscanf(fd, "%d %d %d", gap, stall, late);
+        status = $fscanf(fd, "%d %d %d %d", gap, stall, late, dispatch);
+        if (status != 4) begin
+          $display("tb: FAIL bad timing record");
+          failed++;
+        end
         drain();
         write_gap  = gap;
         stall_rate = stall;
         late_done  = late;
-        $display("tb: write gaps %0d%%, key_ready low %0d%%, late row_done %0d%%", gap, stall, late);
+        refill     = dispatch != 0;
+        $display("tb: write gaps %0d%%, key_ready low %0d%%, late row_done %0d%%, rows written %0s",
+                 gap, stall, late, refill ? "as the dispatcher does" : "as the buffer frees");
       end else if (token == "G") begin
-        status = $fscanf(fd, "%s %d", group_name, group_limit);
+        status = $fscanf(fd, "%s", group_name);
         drain();
         group_first = expected;
         $display("tb: group %0s", group_name);
       end else if (token == "H") begin
-        end_group();
+        status = $fscanf(fd, "%d %d %d %d %d %d %d %d %d", budget, bound, tolerance,
+                         u_low, u_high, s_low, s_high, o_low, o_high);
+        if (status != 9) begin
+          $display("tb: FAIL bad group record for %0s", group_name);
+          failed++;
+        end else begin
+          end_group(budget, bound, tolerance, u_low, u_high, s_low, s_high, o_low, o_high);
+        end
       end else if (token == "Z") begin
         // Reset in mid-traffic; rows in the lane are lost
         @(negedge clk);
@@ -298,6 +368,7 @@ module tb_key_asm;
         repeat (3) @(negedge clk);
         rst <= 1'b0;
         seen = expected;
+        last_grant = -1000;
         $display("tb: reset at cycle %0d", cycle);
       end else if (token == "R") begin
         status = $fscanf(fd, "%h %h %h", bank, info_error, count);
