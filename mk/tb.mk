@@ -63,9 +63,16 @@ endef
 
 CI_CASES_A := short_a resets_a swap_loss_a swap_loss_a:drop_loss_frame lock_a model_ce_a \
               uuid_keys_a uuid_review_a uuid_swap_a
-CI_CASES_B := short_b resets_b uuid_keys_b uuid_swap_b
-RATE_CASES := long_a long_b uuid_long_a uuid_long_b
-with_rate   = $(foreach case,$(1),$(if $(filter $(case),$(RATE_CASES)),$(case):check_rate,$(case)))
+CI_CASES_B := short_b resets_b uuid_keys_b uuid_swap_b rate_edge_short_b:check_rate
+RATE_CASES := long_a long_b uuid_long_a uuid_long_b notnull_int_a notnull_int_b \
+              rate_strings_a rate_worst_a rate_int_short_a rate_edge_b rate_edge_short_b \
+              rate_worst40_b
+
+# A case whose rate the lanes set, outside the envelope, gives its predicted
+# rate in the case file ("predicted_rate": rows_per_s and a relative tolerance)
+# and runs with +predict_rate instead of +check_rate
+predicted_rate = $(shell python3 -c "import json; p = json.load(open('tests/cases/$(1).json')).get('predicted_rate'); print('' if p is None else 'predict_rate=%s,%s' % (p.get('rows_per_s'), p.get('tolerance')))")
+with_rate   = $(foreach case,$(1),$(if $(filter $(case),$(RATE_CASES)),$(case):check_rate,$(case)$(addprefix :,$(call predicted_rate,$(case)))))
 TOP_CASES  := $(basename $(notdir $(wildcard tests/cases/*.json)))
 ALL_CASES_A := $(foreach case,$(TOP_CASES),$(if $(filter A,$(shell python3 -c "import json; print(json.load(open('tests/cases/$(case).json'))['variant'].upper())")),$(case)))
 ALL_CASES_B := $(filter-out $(ALL_CASES_A),$(TOP_CASES))
@@ -84,6 +91,43 @@ sim-cases: tb-A tb-B
 	@for case in $(TOP_CASES); do $(MAKE) --no-print-directory vectors CASE=$$case > /dev/null || exit 1; done
 	$(call run_cases,A,$(call with_plusargs,A,$(call with_rate,$(ALL_CASES_A))),$(BUILD)/cases/all-A.txt)
 	$(call run_cases,B,$(call with_plusargs,B,$(call with_rate,$(ALL_CASES_B))),$(BUILD)/cases/all-B.txt)
+
+# the rate cases alone, and the predicted ones, one variant at a time
+RATE_RUN_A = $(call with_rate,$(filter $(ALL_CASES_A),$(RATE_CASES) $(PREDICTED_CASES)))
+RATE_RUN_B = $(call with_rate,$(filter $(ALL_CASES_B),$(RATE_CASES) $(PREDICTED_CASES)))
+PREDICTED_CASES = $(foreach case,$(TOP_CASES),$(if $(call predicted_rate,$(case)),$(case)))
+
+.PHONY: sim-rates
+sim-rates: tb-A tb-B
+	@for item in $(RATE_RUN_A) $(RATE_RUN_B); do \
+	  $(MAKE) --no-print-directory vectors CASE=$${item%%:*} > /dev/null || exit 1; done
+	$(call run_cases,A,$(RATE_RUN_A),$(BUILD)/cases/rates-A.txt)
+	$(call run_cases,B,$(RATE_RUN_B),$(BUILD)/cases/rates-B.txt)
+
+# The rate checks must fail on bad inputs: a link slowed by pauses, rows that
+# the lanes take below the link rate, and the edge rows held to the prediction
+# of the slower rows
+RATE_BAD_PREDICTION := +predict_rate=5.5385e7,0.03
+rate_bad_run = $(BUILD)/tb/B/Vtb_top +case=$(BUILD)/cases/$(1) +timeout_us=60000 $(2) \
+	> $(BUILD)/cases/$(1)/$(3).log 2>&1
+rate_bad_expect = if grep -q "FAIL $(3)" $(BUILD)/cases/$(1)/$(2).log; then \
+	  echo "caught in $(1): $$(grep -m1 "FAIL $(3)" $(BUILD)/cases/$(1)/$(2).log)"; \
+	else echo "MISSED in $(1): no FAIL line matching '$(3)'"; exit 1; fi
+
+.PHONY: sim-rate-bad
+sim-rate-bad: tb-B
+	@for case in rate_slow_b rate_review_b rate_edge_short_b; do \
+	  $(MAKE) --no-print-directory vectors CASE=$$case > /dev/null || exit 1; done
+	@echo "rate checks on bad inputs: rate_slow_b, rate_review_b, rate_edge_short_b"
+	@$(call rate_bad_run,rate_slow_b,+check_rate,bad-check) & \
+	 $(call rate_bad_run,rate_review_b,+check_rate,bad-check) & \
+	 $(call rate_bad_run,rate_edge_short_b,$(RATE_BAD_PREDICTION),bad-predict) & \
+	 wait
+	@$(call rate_bad_expect,rate_slow_b,bad-check,link 2 results .* below 466.7 MB/s)
+	@$(call rate_bad_expect,rate_slow_b,bad-check,results .* GB/s of rows. below 1.4 GB/s)
+	@$(call rate_bad_expect,rate_review_b,bad-check,results .* GB/s of rows. below 1.4 GB/s)
+	@$(call rate_bad_expect,rate_review_b,bad-check,results .* behind the offered)
+	@$(call rate_bad_expect,rate_edge_short_b,bad-predict,results .* predicted 55.385 M rows/s)
 
 # four-state run of the top level after reset (Icarus)
 FOUR_STATE_BUILD := $(BUILD)/four_state

@@ -87,6 +87,7 @@ module tb_top;
   longint      frames_bad;
   realtime     first_result[3];
   realtime     last_result[3];
+  longint      results_seen[3];
   string       case_dir;
   bit          drop_loss_frame;
   int          dropped_results;
@@ -282,8 +283,39 @@ module tb_top;
     for (int t = 0; t < 4; t++) next_byte(word[8*t +: 8]);
   endtask
 
+  // Rates come from least-squares fits of arrival time against the count of
+  // results, and of send time against the count of rows sent, each over all
+  // three links. An end point alone carries up to a frame (240 ns) of jitter,
+  // 0.5 % of a 50 us window.
+  typedef struct {
+    longint  count;
+    realtime origin;
+    real     sum_time;
+    real     sum_index_time;
+  } rate_fit_t;
+  rate_fit_t result_fit;
+  rate_fit_t sent_fit;
+
+  function automatic rate_fit_t fit_add(input rate_fit_t fit, input realtime now);
+    if (fit.count == 0) fit.origin = now;
+    fit.sum_time += now - fit.origin;
+    fit.sum_index_time += fit.count * (now - fit.origin);
+    fit.count++;
+    return fit;
+  endfunction
+
+  // rows per second, the inverse of the fitted time per row
+  function automatic real fit_rate(input rate_fit_t fit);
+    real n, covariance, variance;
+    n = fit.count;
+    covariance = fit.sum_index_time - (n - 1.0) / 2.0 * fit.sum_time;
+    variance = n * (n * n - 1.0) / 12.0;
+    return covariance > 0.0 ? 1.0e9 * variance / covariance : 0.0;
+  endfunction
+
   // called by the bridges
   function automatic void row_sent(input int link, input logic [31:0] seq);
+    sent_fit = fit_add(sent_fit, $realtime);
     if (seq >= rows_expected[link]) begin
       fail($sformatf("link %0d: row %0d sent but not expected", link, seq));
       return;
@@ -348,8 +380,10 @@ module tb_top;
     else
       passed++;
     result_count[{32'(link), 32'(index)}]++;
-    if (index == 0) first_result[link] = $realtime;
+    if (results_seen[link] == 0) first_result[link] = $realtime;
     last_result[link] = $realtime;
+    results_seen[link]++;
+    result_fit = fit_add(result_fit, $realtime);
     expect_next[link]++;
     if (expect_next[link] % 1000 == 0)
       $display("[%0.3f us] link %0d: %0d of %0d results checked", $realtime / 1000.0, link, expect_next[link],
@@ -649,44 +683,124 @@ module tb_top;
     return 1;
   endfunction
 
-  // rates: results against what the bridges offered
-  task automatic report_rates();
-    real results, rows, bytes, rate, offered, offered_bytes;
-    results = 0.0;
-    offered = 0.0;
-    offered_bytes = 0.0;
-    for (int l = 0; l < 3; l++) begin
-      if (expect_seq[l].size() < 2 || last_result[l] <= first_result[l]) continue;
-      rate = (expect_seq[l].size() - 1) / ((last_result[l] - first_result[l]) * 1.0e-9);
-      results += rate;
-      case (l)
-        0: begin rows = u_bridge0.rows_sent; bytes = u_bridge0.row_bytes_sent;
-                 rows = (rows - 1) / ((u_bridge0.last_row_time - u_bridge0.first_row_time) * 1.0e-9);
-                 bytes = bytes / ((u_bridge0.last_row_time - u_bridge0.first_row_time) * 1.0e-9); end
-        1: begin rows = u_bridge1.rows_sent; bytes = u_bridge1.row_bytes_sent;
-                 rows = (rows - 1) / ((u_bridge1.last_row_time - u_bridge1.first_row_time) * 1.0e-9);
-                 bytes = bytes / ((u_bridge1.last_row_time - u_bridge1.first_row_time) * 1.0e-9); end
-        default: begin rows = u_bridge2.rows_sent; bytes = u_bridge2.row_bytes_sent;
-                 rows = (rows - 1) / ((u_bridge2.last_row_time - u_bridge2.first_row_time) * 1.0e-9);
-                 bytes = bytes / ((u_bridge2.last_row_time - u_bridge2.first_row_time) * 1.0e-9); end
-      endcase
-      offered += rows;
-      offered_bytes += bytes;
-      $display("rate: link %0d results %0.3f M rows/s, offered %0.3f M rows/s (%0.1f MB/s of rows)",
-               l, rate / 1.0e6, rows / 1.0e6, bytes / 1.0e6);
-    end
-    $display("rate: XOFF seen on links %03b", xoff_seen);
-    $display("rate: total results %0.3f M rows/s, offered %0.3f M rows/s, %0.4f GB/s of rows",
-             results / 1.0e6, offered / 1.0e6, offered_bytes / 1.0e9);
+  // read what one bridge sent: rows, bytes, and the times of its first and last row
+  task automatic bridge_sent(input int link, output longint rows, output longint bytes,
+                             output realtime first, output realtime last);
+    case (link)
+      0: begin rows = u_bridge0.rows_sent; bytes = u_bridge0.row_bytes_sent;
+               first = u_bridge0.first_row_time; last = u_bridge0.last_row_time; end
+      1: begin rows = u_bridge1.rows_sent; bytes = u_bridge1.row_bytes_sent;
+               first = u_bridge1.first_row_time; last = u_bridge1.last_row_time; end
+      default: begin rows = u_bridge2.rows_sent; bytes = u_bridge2.row_bytes_sent;
+               first = u_bridge2.first_row_time; last = u_bridge2.last_row_time; end
+    endcase
+  endtask
 
-    // the links must carry 1.4 GB/s of rows and every offered row must be taken
+  // Rates over one window for all links, from the first result of any link
+  // to the last, and over one window from the first row that any bridge sent
+  // to the last. A link's own first and last result would overstate the sum
+  // when the links carry different counts and the lanes set the pace.
+  localparam real LINK_ROW_RATE = 1.4e9 / 3.0;
+
+  task automatic report_rates();
+    longint  results, sent, sent_bytes, rows, bytes;
+    realtime start, stop, sent_start, sent_stop, first, last;
+    real     total, total_bytes, offered, offered_bytes;
+    real     link_rate[3], link_bytes[3], row_size[3];
+    real     predicted, tolerance;
+    string   prediction;
+    bit      counted, equal_counts;
+
+    // find the window of the results
+    results = 0;
+    counted = 0;
+    for (int l = 0; l < 3; l++) begin
+      if (results_seen[l] == 0) continue;
+      if (!counted || first_result[l] < start) start = first_result[l];
+      if (!counted || last_result[l] > stop) stop = last_result[l];
+      counted = 1;
+      results += results_seen[l];
+    end
+
+    // find the window of the rows sent
+    sent = 0;
+    sent_bytes = 0;
+    counted = 0;
+    for (int l = 0; l < 3; l++) begin
+      bridge_sent(l, rows, bytes, first, last);
+      row_size[l] = rows > 0 ? real'(bytes) / rows : 0.0;
+      if (rows == 0) continue;
+      if (!counted || first < sent_start) sent_start = first;
+      if (!counted || last > sent_stop) sent_stop = last;
+      counted = 1;
+      sent += rows;
+      sent_bytes += bytes;
+    end
+
+    total = results >= 2 ? fit_rate(result_fit) : 0.0;
+    offered = sent >= 2 ? fit_rate(sent_fit) : 0.0;
+    if (total <= 0.0 || offered <= 0.0) begin
+      $display("rate: total results not measured (%0d results, %0d rows sent)", results, sent);
+      if ($test$plusargs("check_rate") || $test$plusargs("predict_rate"))
+        fail("the rate cannot be measured without two results and two rows sent");
+      return;
+    end
+
+    // give each link its share of the results in the common window
+    total_bytes = 0.0;
+    for (int l = 0; l < 3; l++) begin
+      link_rate[l] = total * results_seen[l] / results;
+      link_bytes[l] = link_rate[l] * row_size[l];
+      total_bytes += link_bytes[l];
+    end
+    offered_bytes = offered * sent_bytes / sent;
+
+    $display("rate: results from %0.3f to %0.3f us, rows sent from %0.3f to %0.3f us",
+             start / 1000.0, stop / 1000.0, sent_start / 1000.0, sent_stop / 1000.0);
+    $display("rate: end points %0.3f M rows/s of results, %0.3f M rows/s offered",
+             (results - 1) / ((stop - start) * 1.0e-3), (sent - 1) / ((sent_stop - sent_start) * 1.0e-3));
+    for (int l = 0; l < 3; l++)
+      $display("rate: link %0d %0d results, %0.3f M rows/s, %0.1f MB/s of %0.1f-byte rows",
+               l, results_seen[l], link_rate[l] / 1.0e6, link_bytes[l] / 1.0e6, row_size[l]);
+    $display("rate: XOFF seen on links %03b", xoff_seen);
+    $display("rate: total results %0.3f M rows/s, %0.4f GB/s of rows, offered %0.3f M rows/s, %0.4f GB/s of rows",
+             total / 1.0e6, total_bytes / 1.0e9, offered / 1.0e6, offered_bytes / 1.0e9);
+
+    // require the same number of rows on every link
+    equal_counts = rows_expected[0] == rows_expected[1] && rows_expected[1] == rows_expected[2];
+    if ($test$plusargs("check_rate") || $test$plusargs("predict_rate")) begin
+      if (equal_counts) passed++;
+      else fail($sformatf("a rate case needs equal row counts, the links carry %0d, %0d and %0d",
+                          rows_expected[0], rows_expected[1], rows_expected[2]));
+    end
+
+    // require 1.4 GB/s of rows, a third on each link, and results that keep
+    // up with what the bridges offered
     if ($test$plusargs("check_rate")) begin
-      if (offered_bytes >= 0.999 * 1.4e9) passed++;
-      else fail($sformatf("bridges offered %0.4f GB/s of rows, below 1.4 GB/s",
-                          offered_bytes / 1.0e9));
-      if (results >= 0.999 * offered) passed++;
-      else fail($sformatf("results %0.3f M rows/s below the offered %0.3f M rows/s",
-                          results / 1.0e6, offered / 1.0e6));
+      if (total_bytes >= 0.999 * 1.4e9) passed++;
+      else fail($sformatf("results %0.4f GB/s of rows, below 1.4 GB/s", total_bytes / 1.0e9));
+      for (int l = 0; l < 3; l++)
+        if (link_bytes[l] >= 0.999 * LINK_ROW_RATE) passed++;
+        else fail($sformatf("link %0d results %0.1f MB/s of rows, below %0.1f MB/s", l,
+                            link_bytes[l] / 1.0e6, LINK_ROW_RATE / 1.0e6));
+      if (total >= 0.999 * offered) passed++;
+      else fail($sformatf("results %0.3f M rows/s behind the offered %0.3f M rows/s",
+                          total / 1.0e6, offered / 1.0e6));
+    end
+
+    // compare a rate that the lanes set with its prediction (rows/s,tolerance)
+    if ($value$plusargs("predict_rate=%s", prediction)) begin
+      if ($sscanf(prediction, "%f,%f", predicted, tolerance) != 2 || predicted <= 0.0 ||
+          tolerance <= 0.0)
+        fail($sformatf("cannot read +predict_rate=%s", prediction));
+      else begin
+        $display("rate: predicted %0.3f M rows/s, within %0.1f %%, measured %0.3f M rows/s, %0.2f %% off",
+                 predicted / 1.0e6, 100.0 * tolerance, total / 1.0e6,
+                 100.0 * (total - predicted) / predicted);
+        if (total >= (1.0 - tolerance) * predicted && total <= (1.0 + tolerance) * predicted) passed++;
+        else fail($sformatf("results %0.3f M rows/s, predicted %0.3f M rows/s within %0.1f %%",
+                            total / 1.0e6, predicted / 1.0e6, 100.0 * tolerance));
+      end
     end
   endtask
 
@@ -1002,6 +1116,8 @@ module tb_top;
     dropped_results = 0;
     passed = 0;
     failed = 0;
+    result_fit = '{count: 0, origin: 0.0, sum_time: 0.0, sum_index_time: 0.0};
+    sent_fit = result_fit;
     worst_report = 0;
     reports = 0;
     host_marker = -1;
@@ -1018,6 +1134,7 @@ module tb_top;
       fault_time[l] = 0;
       domain_loss_time[l] = -1.0e9;
       expect_next[l] = 0;
+      results_seen[l] = 0;
       xoff_header_time[l] = 0;
       xoff_last_time[l] = 0;
       fault_bound[l] = -1;
