@@ -499,7 +499,7 @@ module tb_top;
         end
         next_word(expected_crc);
         frames_received++;
-        if (header[7:0] != 8'hBC || crc != expected_crc) begin
+        if (header[7:0] != 8'hBC || crc != expected_crc || frame_paused(header_time)) begin
           frames_bad++;
           $display("[%0.3f us] result link: bad frame (header %08h), realigning", $realtime / 1000.0, header);
           result_link_up = 0;
@@ -1176,6 +1176,7 @@ module tb_top;
     check_accounting();
     review_extra_checks();
     first_cycle_summary();
+    tx_lock_summary();
     if ($test$plusargs("word_sweep") || $test$plusargs("stop_under_xoff")) check_faults();
     report_rates();
     $display("[%0.3f us] result frames %0d, bad %0d, loss reports %0d", $realtime / 1000.0, frames_received,
@@ -1188,5 +1189,6 @@ module tb_top;
   end
 
 `include "tb/top/tb_first_cycle.svh"
+`include "tb/top/tb_tx_lock.svh"
 
 endmodule
