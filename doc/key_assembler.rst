@@ -7,17 +7,20 @@ result for the rows of its "Error rows" section that the lane checks. It
 sits in ``rp_lane`` between the dispatcher's row port and the key queue,
 with exactly the row-side ports of ``rp_lane`` and the key interface of
 ``doc/microarchitecture.rst``. One source serves both variants: the key width
-(``KEY_BYTES``) and the number of key columns (``KEY_COLS``) come from
-``rp_pkg``.
+(``KEY_BYTES``), the number of key columns (``KEY_COLS``) and the number of
+row buffers (``ROW_BUFFERS``, 3 in A and 2 in B) come from ``rp_pkg``.
 
 A row passes five stages in order. Each stage holds one row, so rows
-overlap between stages but never pass each other.
+overlap between stages but never pass each other. Every stage takes the
+buffers in the same rotation (0, 1, ... ``ROW_BUFFERS - 1``), and each buffer
+keeps its own header, ``row_info`` and walker results.
 
 ==============  =============================================================
 Stage           Work
 ==============  =============================================================
-Row buffer      Takes the dispatcher's 8-byte units into one of two 256-byte
-                buffers and keeps the header and ``row_info`` with it.
+Row buffer      Takes the dispatcher's 8-byte units into the next of its
+                256-byte buffers and keeps the header and ``row_info`` with
+                it.
 Row check       Checks the column count, the row length, reserved type codes
                 and key column indices against the bank's schema.
 Offset walker   Walks the columns in order, reads each string's length
@@ -33,24 +36,46 @@ Extraction      A pipeline of five stages that reads the bytes of an
 Row buffers
 -----------
 
-Each buffer holds 32 units in LUT RAM (``rp_key_rowbuf``), in an even and an
+A buffer holds 32 units in LUT RAM (``rp_key_rowbuf``), in an even and an
 odd bank, so that any two adjacent units can be read in one cycle. A read
 returns a 16-byte window in which stream byte ``p`` is at byte ``p[3:0]``,
-so no reader needs to swap the banks. Byte 0 of every even unit is kept once
-more, one pair lower, for a 2-byte length prefix that starts on the last
-byte of the walker's window. No EBR is used for rows.
+so no reader needs to swap the banks. No EBR is used for rows.
 
-The walker and the extraction read the same RAMs. They never hold the same
-buffer at once, so each bank of each buffer has one address register
-(``even_address``, ``odd_address``), which follows the walker while that
-buffer is walked and the extraction otherwise. The walker sees both
-buffers' windows at once. The extraction's window is the one of its buffer
-(``read_buf``), taken through a 2:1 select.
+The walker reads two slots, each with its own address register per bank
+(``even_address``, ``odd_address``). Byte 0 of every even unit is kept once
+more in a slot, one pair lower, for a 2-byte length prefix that starts on
+the last byte of the walker's window. How the slots relate to the buffers
+depends on ``ROW_BUFFERS``:
+
+=======  ===================================================================
+Buffers  Layout
+=======  ===================================================================
+2 (B)    The slots are the buffers. The walker and the extraction never hold
+         the same buffer at once, so they read the same RAMs, and each
+         address register follows the walker while its buffer is walked
+         and the extraction otherwise. The extraction's window is the one
+         of its buffer (``read_buf``), taken through a 2:1 select.
+3 (A)    The walker has a copy of the row of its own, written together with
+         the buffer. Rows take the two slots in turn. The extraction reads
+         three buffers without head bytes, through one pair of address
+         registers (``read_even``, ``read_odd``) and a 3:1 select.
+=======  ===================================================================
+
+The copy keeps the walker's step loop as short as with two buffers, because
+its prefix select still covers 32 lanes (see "Offset walker"). It costs
+LUT RAM: A's rows take 164 DPR16X4 (34 for each slot and 32 for each
+buffer), where three shared buffers would take 102.
 
 ``row_ready`` is high while the buffer for the next row is empty, and is low
-during reset. It falls in the cycle after the first write of a row.
-``row_done`` must come with or after the last write, and every row, error
-rows included, has at least its header unit.
+during reset. It falls in the cycle after the first write of a row. With
+three buffers it is also low until the row two places before the next one
+has left the walker, because that row holds the next row's slot. When no
+stage waits, a slot is free again ``u + s + 3`` cycles after its row's
+first write, where ``u`` is the row's units and ``s`` the walker's steps,
+or 3 cycles for a row that the walker skips. ``row_done`` must come with or
+after the last write, and every row, error rows included, has at least its
+header unit. ``row_ready`` never falls except after a write to the lane, so
+a registered copy of it, as in ``rp_lane``, is safe.
 
 Row check
 ---------
@@ -61,7 +86,16 @@ differs from the schema's, its length ``L`` is below 8 or above 256, one of
 its ``N`` columns has a reserved type code (12 to 15), or a key column
 index is not below ``N``. The header-only parts are evaluated when the
 header unit is written. An error row skips the walker and the sequencer
-and gives one operation, so its result follows after a few cycles.
+and gives one operation, so its result follows after a few cycles. A row
+that the dispatcher cuts to its header unit (a row longer than 256 bytes or
+shorter than 8) is an error row by its length, and it releases its buffer
+like any other error row.
+
+The check always runs in the cycle after ``row_done``, and the next row's
+header cannot be written before that cycle ends. The check therefore reads
+the last row's header and ``row_info`` from registers of their own
+(``last_columns``, ``last_in_row``, ``last_bad``, ``last_bank``,
+``last_error``), with no select by buffer.
 
 The schema is read from ``schema[bank]`` of the row through ordinary
 single-cycle paths, in the row check and when the walker takes the row, and
@@ -85,32 +119,37 @@ folded into per-bank offsets. The walker adds them as it goes, which costs
 nothing when a fixed column follows another column and needs no table of
 offsets, whose multiplexers cost about 1,100 LUTs in a first version.
 
-The length prefix is read through a one-hot select over the sixteen lanes
-of both buffers, which is all zero for a fixed-width column. Only the low
+The length prefix is read through a one-hot select over the sixteen lanes of
+both walker slots, which is all zero for a fixed-width column. Only the low
 byte of a 16-bit prefix is added. Its high byte matters only when it is not
 zero, so every window byte is reduced to one bit before a separate 32-input
 AND-OR. Its lane terms and groups of four are kept as nets, because ABC
 otherwise maps that AND-OR as a chain of up to nine LUTs behind the RAM
-read. The step loop holds the RAM read, three LUT levels of AND-OR
-select and one adder. Behind the adder are the 2:1 select of the address
-registers and one level of the next select's decode, which is registered
-in two halves (``lane_match`` for the buffer and the low two lane bits,
-``lane_high`` for the high two). Their AND is formed in front of the byte
-select, in parallel with the RAM read, so every path around the loop
-crosses five LUTs and one carry chain. The decode of the next
-step is held in registers one step ahead, and the first two steps of a row
-are decoded in the row check. That decode compares the step's column with
-``N - 1`` and ``N - 2``, which are registered when the row is taken, so no
-adder sits in front of the compare. A walker that steps over two strings
-a cycle was not built: a first version with two dependent length reads and
-additions in one cycle placed at 53 MHz before any other logic was added.
+read. The step loop holds the RAM read, three LUT levels of AND-OR select
+and one adder. Behind the adder are one level of the next select's decode,
+which is registered in two halves (``lane_match`` for the slot and the low
+two lane bits, ``lane_high`` for the high two), and with two buffers the 2:1
+select of the address registers. The AND of the halves is formed in front of
+the byte select, in parallel with the RAM read, so every path around the
+loop crosses at most five LUTs and one carry chain. A select over the 48
+lanes of three buffers would take a fourth AND-OR level, one more LUT in the
+loop, and placed at 103 to 112 MHz. The decode of the next step is held in
+registers one step ahead, and the first two steps of a row are decoded in
+the row check. That decode compares the step's column with ``N - 1`` and
+``N - 2``, which are registered when the row is taken, so no adder sits in
+front of the compare. A walker that steps over two strings a cycle was not built:
+a first version with two dependent length reads and additions in one cycle
+placed at 53 MHz before any other logic was added.
 
-Yosys moves the address registers into the RAM read ports, so they are
-built with no enable and no reset. A registered one-hot ``walk_on`` picks
-the walker's next pair for the buffer being walked. Every other address
-register takes the extraction's next address, or its held copy in
-``read_even`` and ``read_odd`` while the extraction stalls, or zero for the
-buffer that the walker takes in that cycle. The first step's offset is
+A registered one-hot ``walk_on`` picks the walker's next pair for the slot
+being walked. With two buffers, Yosys moves the address registers into the
+RAM read ports, so they are built with no enable and no reset, and every
+other address register takes the extraction's next address, or its held
+copy in ``read_even`` and ``read_odd`` while the extraction stalls, or zero
+for the buffer that the walker takes in that cycle. With three buffers a
+slot's address registers take the walker's next pair while the slot is
+walked and are cleared by a synchronous reset otherwise, so no LUT sits
+between the adder and these registers. The first step's offset is
 selected in front of the last adder of ``walk_far``, so taking a row adds no
 LUT behind that carry chain.
 
@@ -288,7 +327,9 @@ Resources
 The figures are out of context at 120 MHz with the commands of the run
 record ``runs/ooc/rp_key_asm.md``. Those with the UUID type come from
 ``runs/ooc/rp_key_asm_uuid.md``, which also holds the release 1.0 baseline
-against which the type was allowed to add a tenth at most.
+against which the type was allowed to add a tenth at most. Those of release
+1.2, with three row buffers in A, come from
+``runs/ooc/rp_key_asm_buffers.md`` (``make ooc-key-asm-seeds``).
 
 =======  =========  ======  =====  ========  ====  ======  ======  ======
 Variant  Version    LUTs    FFs    LUT RAMs  EBRs  Seed 1  Seed 2  Seed 3
@@ -297,24 +338,30 @@ A        1.0        4,235   1,121  132       4     121.85  125.61  122.50
 A        UUID       4,279   1,135  132       4     121.92  125.55  120.38
 B        1.0        3,683   946    108       4     122.28  120.31  122.12
 B        UUID       3,711   960    108       4     123.84  121.86  121.42
+A        1.2        4,984   1,158  227       4     128.21  127.31  123.93
+B        1.2        3,694   966    106       4     121.94  122.41  120.28
 =======  =========  ======  =====  ========  ====  ======  ======  ======
 
 Clock figures are in MHz. LUTs are nextpnr's ``TRELLIS_COMB`` count, which
-includes the LUTs of the LUT RAMs. The row buffers take 68 of the LUT RAMs
-in both variants: 16 DPR16X4 for each bank of a buffer and two for its
-copied prefix bytes. Before the cut described in the record's section
-"Cutting B to its 128-bit key", A had 5,083 LUTs and B 4,457. The UUID type
+includes the LUTs of the LUT RAMs. In release 1.1 the row buffers take 68
+of the LUT RAMs in both variants: 16 DPR16X4 for each bank of a buffer and
+two for its copied prefix bytes. In release 1.2 they take 164 in A (the
+walker's two slots and three buffers) and still 68 in B. Before the cut
+described in the record's section "Cutting B to its 128-bit key", A had
+5,083 LUTs and B 4,457. The UUID type
 adds 1.0 % of LUTs and 1.2 % of flip-flops in A, and 0.8 % and 1.5 % in B.
 
-Both variants meet 120 MHz on all three seeds, but with little margin. A
-meets it on seed 3 by 0.03 ns, on the step loop through the address
-registers, with most of the path in routing. Timing therefore still
-depends on placement in both variants.
+Both variants meet 120 MHz on all three seeds. In release 1.2, A's worst
+seed keeps 0.26 ns, on the step loop, which no longer has a LUT behind its
+adder. B's step loop is that of release 1.1, and its worst seed keeps only
+0.02 ns, with most of the path in routing. Seeds 4 to 6, which the record
+also lists, miss the clock once in each variant, by 0.04 ns in A and
+0.02 ns in B. Timing therefore still depends on placement.
 
-A is within its guide of 5,500 LUTs. B is still above its estimate of 2,600
-LUTs. Its largest remaining parts do not shrink with the key: the key
-placement rotation, the read stage, the fragment and normalize stages and
-the row checks.
+A is within its guide of 5,500 LUTs with three buffers. B is still above its
+estimate of 2,600 LUTs. Its largest remaining parts do not shrink with the
+key: the key placement rotation, the read stage, the fragment and normalize
+stages and the row checks.
 
 Testing
 -------

@@ -8,11 +8,12 @@ KEY_ASM_DEFINE_A :=
 KEY_ASM_DEFINE_B := -DRP_VARIANT_B
 KEY_ASM_SEED     ?= 1
 KEY_ASM_CLK      ?= 120
+KEY_ASM_PNR_SEED ?= 1
 KEY_ASM_LATTICE   = $(shell yosys-config --datdir)/lattice
 
 .PHONY: sim-key-asm sim-key-asm-A sim-key-asm-B sim-key-asm-icarus \
         sim-key-asm-icarus-A sim-key-asm-icarus-B lint-key-asm \
-        ooc-key-asm ooc-key-asm-A ooc-key-asm-B
+        ooc-key-asm ooc-key-asm-A ooc-key-asm-B ooc-key-asm-seeds
 
 sim-key-asm: sim-key-asm-A sim-key-asm-B
 
@@ -44,17 +45,12 @@ sim-key-asm-icarus-$(1): $(KEY_ASM_BUILD)/$(1)/tb.vvp $(KEY_ASM_BUILD)/$(1)/vect
 	  | tee $(KEY_ASM_BUILD)/$(1)/icarus.log
 	@grep -q "^tb: [1-9][0-9]* passed, 0 failed" $(KEY_ASM_BUILD)/$(1)/icarus.log
 
-ooc-key-asm-$(1): $(KEY_ASM_RTL)
-	@mkdir -p $(KEY_ASM_BUILD)/ooc-$(1)
-	@echo "key_asm: synthesizing variant $(1)"
-	yosys -q -l $(KEY_ASM_BUILD)/ooc-$(1)/synth.log -p "read_slang --allow-lib-module-redef \
-	  -v $(KEY_ASM_LATTICE)/cells_sim_ecp5.v -I $(KEY_ASM_LATTICE) $(KEY_ASM_DEFINE_$(1)) $(KEY_ASM_RTL) \
-	  --top rp_key_asm; synth_ecp5 -nowidelut -top rp_key_asm -json $(KEY_ASM_BUILD)/ooc-$(1)/netlist.json; \
-	  tee -o $(KEY_ASM_BUILD)/ooc-$(1)/stat.txt stat"
-	@echo "key_asm: placing and routing variant $(1) at $(KEY_ASM_CLK) MHz"
+ooc-key-asm-$(1): $(KEY_ASM_BUILD)/ooc-$(1)/netlist.json
+	@echo "key_asm: placing and routing variant $(1) at $(KEY_ASM_CLK) MHz, seed $(KEY_ASM_PNR_SEED)"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-	  --json $(KEY_ASM_BUILD)/ooc-$(1)/netlist.json --freq $(KEY_ASM_CLK) --placer static --seed 1 \
-	  --threads 1 --report $(KEY_ASM_BUILD)/ooc-$(1)/report.json -l $(KEY_ASM_BUILD)/ooc-$(1)/pnr.log \
+	  --json $(KEY_ASM_BUILD)/ooc-$(1)/netlist.json --freq $(KEY_ASM_CLK) --placer static \
+	  --seed $(KEY_ASM_PNR_SEED) --threads 1 --report $(KEY_ASM_BUILD)/ooc-$(1)/report.json \
+	  -l $(KEY_ASM_BUILD)/ooc-$(1)/pnr.log \
 	  > /dev/null 2>&1 || { grep -E "Max frequency|ERROR" $(KEY_ASM_BUILD)/ooc-$(1)/pnr.log | tail -3; exit 1; }
 	@grep -E "TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:|DP16KD:|Max frequency" \
 	  $(KEY_ASM_BUILD)/ooc-$(1)/pnr.log | tail -5
@@ -78,3 +74,34 @@ lint-key-asm:
 # Out-of-context timing. DP16KD is declared in Yosys's simulation library,
 # which is read as a library file; nextpnr fails the run below the clock.
 ooc-key-asm: ooc-key-asm-A ooc-key-asm-B
+
+$(KEY_ASM_BUILD)/ooc-%/netlist.json: $(call content,key_asm_rtl,$(KEY_ASM_RTL))
+	@mkdir -p $(@D)
+	@echo "key_asm: synthesizing variant $*"
+	yosys -q -l $(@D)/synth.log -p "read_slang --allow-lib-module-redef \
+	  -v $(KEY_ASM_LATTICE)/cells_sim_ecp5.v -I $(KEY_ASM_LATTICE) $(KEY_ASM_DEFINE_$*) $(KEY_ASM_RTL) \
+	  --top rp_key_asm; synth_ecp5 -nowidelut -top rp_key_asm -json $@; tee -o $(@D)/stat.txt stat"
+
+# Seeds 1 to 3 of both variants at once. Every run is listed, and the
+# target fails unless each variant meets the clock on two seeds or more.
+KEY_ASM_SEEDS ?= 1 2 3
+
+ooc-key-asm-seeds: $(KEY_ASM_BUILD)/ooc-A/netlist.json $(KEY_ASM_BUILD)/ooc-B/netlist.json
+	@echo "key_asm: placing seeds $(KEY_ASM_SEEDS) of both variants at $(KEY_ASM_CLK) MHz"
+	@for v in A B; do for s in $(KEY_ASM_SEEDS); do \
+	  rm -f $(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.log $(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.rc; \
+	  { nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+	      --json $(KEY_ASM_BUILD)/ooc-$$v/netlist.json --freq $(KEY_ASM_CLK) --placer static \
+	      --seed $$s --threads 1 --report $(KEY_ASM_BUILD)/ooc-$$v/report-seed$$s.json \
+	      -l $(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.log > /dev/null 2>&1; \
+	    echo $$? > $(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.rc; } & \
+	done; done; wait
+	@status=0; for v in A B; do met=0; for s in $(KEY_ASM_SEEDS); do \
+	  log=$(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.log; \
+	  mhz=$$(grep "Max frequency for clock 'core_clk'" $$log 2>/dev/null | tail -1 | awk '{print $$7}'); \
+	  if [ -z "$$mhz" ]; then echo "key_asm: variant $$v seed $$s: no result"; \
+	  elif [ "$$(cat $(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.rc 2>/dev/null)" = 0 ] && ! grep -q "^ERROR" $$log; then met=$$((met + 1)); \
+	    echo "key_asm: variant $$v seed $$s: $$mhz MHz, met"; \
+	  else echo "key_asm: variant $$v seed $$s: $$mhz MHz, missed"; fi; \
+	done; echo "key_asm: variant $$v meets $(KEY_ASM_CLK) MHz on $$met of $(words $(KEY_ASM_SEEDS)) seeds"; \
+	  [ $$met -ge 2 ] || status=1; done; exit $$status

@@ -36,6 +36,16 @@ module rp_key_asm #(parameter int LANE = 0) (
   localparam int CHARS = KB / 2;
   localparam int LB    = $clog2(CHARS + 1);
 
+  // Row buffers, used in rotation by every stage
+  localparam int NB = ROW_BUFFERS;
+  localparam int BB = $clog2(NB);
+
+  function automatic logic [BB-1:0] next_buffer(input logic [BB-1:0] b);
+    next_buffer = '0;
+    for (int i = 0; i < NB - 1; i++)
+      if (b == BB'(i)) next_buffer = BB'(i + 1);
+  endfunction
+
   // Buffer states, in the order a row passes them
   localparam logic [2:0] EMPTY      = 3'd0;
   localparam logic [2:0] FILLING    = 3'd1;
@@ -133,27 +143,38 @@ module rp_key_asm #(parameter int LANE = 0) (
   // ---------------------------------------------------------------------
   // Row buffers
 
-  logic [2:0]  buf_state [2];
-  logic        wbuf;
+  logic [2:0]  buf_state [NB];
+  logic [BB-1:0] wbuf;
   logic        accept;
-  logic [15:0] head_length [2];
-  logic [7:0]  head_columns [2];
-  logic [15:0] head_nulls [2];
-  logic [15:0] head_in_row [2];
-  logic        head_bad [2];
-  logic        info_bank [2];
-  logic        info_error [2];
+  logic [15:0] head_length [NB];
+  logic [7:0]  head_columns [NB];
+  logic [15:0] head_nulls [NB];
+  logic        info_bank [NB];
+  logic [7:0]  last_columns;
+  logic [15:0] last_in_row;
+  logic        last_bad;
+  logic        last_bank;
+  logic        last_error;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      wbuf   <= 1'b0;
+      wbuf   <= '0;
       accept <= 1'b0;
     end else begin
       accept <= 1'b1;
-      if (row_done) wbuf <= !wbuf;
+      if (row_done) wbuf <= next_buffer(wbuf);
     end
 
-  assign row_ready = accept && buf_state[wbuf] == EMPTY;
+  // The walker reads two slots. With two buffers a slot is a buffer. With
+  // more, the walker has its own copy of the row in two slots, which rows
+  // take in turn, so a row may be written only once the row two places
+  // before it has been walked.
+  logic        wslot;
+  logic        take_slot;
+  logic        walk_slot;
+  logic        slot_free;
+
+  assign row_ready = accept && buf_state[wbuf] == EMPTY && slot_free;
 
   // Keep the header and the row's bank with its buffer, and make the checks
   // that need the header alone. A column count above 16 is an error row,
@@ -163,32 +184,43 @@ module rp_key_asm #(parameter int LANE = 0) (
       head_length[wbuf]  <= row_wdata[15:0];
       head_columns[wbuf] <= row_wdata[23:16];
       head_nulls[wbuf]   <= row_wdata[47:32];
-      head_in_row[wbuf]  <= ~(16'hFFFF << row_wdata[20:16]);
-      head_bad[wbuf]     <= row_wdata[23:16] > 8'd16 || row_wdata[15:0] < 16'd8
-                         || row_wdata[15:0] > 16'd256;
     end
 
   always_ff @(posedge core_clk)
-    if (row_done) begin
-      info_bank[wbuf]  <= row_info.bank;
-      info_error[wbuf] <= row_info.error;
+    if (row_done) info_bank[wbuf] <= row_info.bank;
+
+  // Keep the last row's header and row_info once more for the row check.
+  // A row is always checked in the cycle after its row_done, before the
+  // next row's header can land, so the check needs no select by buffer.
+  always_ff @(posedge core_clk) begin
+    if (row_we && row_waddr == 5'd0) begin
+      last_columns <= row_wdata[23:16];
+      last_in_row  <= ~(16'hFFFF << row_wdata[20:16]);
+      last_bad     <= row_wdata[23:16] > 8'd16 || row_wdata[15:0] < 16'd8
+                   || row_wdata[15:0] > 16'd256;
     end
+    if (row_done) begin
+      last_bank  <= row_info.bank;
+      last_error <= row_info.error;
+    end
+  end
 
   // Walker and extractor read ports
   logic         walk_active;
-  logic         walk_buf;
+  logic [BB-1:0] walk_buf;
   logic [9:0]   walk_offset;
   logic [1:0][3:0] even_address, odd_address;
   logic [255:0] walk_window;
   logic [15:0]  walk_spill;
-  logic         read_buf;
+  logic [BB-1:0] read_buf;
   logic [3:0]   read_even, read_odd;
   logic [127:0] read_window;
 
-  rp_key_rowbuf u_rowbuf (
+  rp_key_rowbuf #(.BUFFERS(NB)) u_rowbuf (
     .clk         (core_clk),
     .we          (row_we),
     .wbuf        (wbuf),
+    .wslot       (wslot),
     .waddr       (row_waddr),
     .wdata       (row_wdata),
     .even_pair   (even_address),
@@ -196,21 +228,23 @@ module rp_key_asm #(parameter int LANE = 0) (
     .walk_window (walk_window),
     .walk_spill  (walk_spill),
     .read_buf    (read_buf),
+    .read_even   (read_even),
+    .read_odd    (read_odd),
     .read_window (read_window)
   );
 
   // ---------------------------------------------------------------------
   // Row checks on the header and the bank's schema
 
-  logic        prep_ptr;
+  logic [BB-1:0] prep_ptr;
   logic        prep_launch;
-  logic        prep_error [2];
+  logic        prep_error [NB];
 
   assign prep_launch = buf_state[prep_ptr] == FULL;
 
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) prep_ptr <= 1'b0;
-    else if (prep_launch) prep_ptr <= !prep_ptr;
+    if (core_rst) prep_ptr <= '0;
+    else if (prep_launch) prep_ptr <= next_buffer(prep_ptr);
 
   schema_t     check_schema;
   logic [15:0][3:0]   check_types;
@@ -218,10 +252,10 @@ module rp_key_asm #(parameter int LANE = 0) (
   logic [15:0] check_in_row;
   logic        check_error;
 
-  assign check_schema  = schema[info_bank[prep_ptr]];
+  assign check_schema  = schema[last_bank];
   assign check_types   = check_schema.column_type;
   assign check_keys    = check_schema.key;
-  assign check_in_row  = head_in_row[prep_ptr];
+  assign check_in_row  = last_in_row;
 
   logic [15:0]   check_reserved;
   logic [KC-1:0] check_outside;
@@ -234,9 +268,9 @@ module rp_key_asm #(parameter int LANE = 0) (
                       && !check_in_row[check_keys[k].column];
   end
 
-  assign check_error = info_error[prep_ptr]
-                    || head_bad[prep_ptr]
-                    || head_columns[prep_ptr][4:0] != check_schema.column_count
+  assign check_error = last_error
+                    || last_bad
+                    || last_columns[4:0] != check_schema.column_count
                     || |(check_in_row & check_reserved)
                     || |check_outside;
 
@@ -245,7 +279,7 @@ module rp_key_asm #(parameter int LANE = 0) (
   logic [7:0]  check_columns;
   step_t       check_start, check_second, check_third;
 
-  assign check_columns = head_columns[prep_ptr];
+  assign check_columns = last_columns;
   assign check_start   = decode_step(check_columns <= 8'd1, check_columns <= 8'd2,
                                      check_types[0], check_types[1]);
   assign check_second  = decode_step(check_columns <= 8'd2, check_columns <= 8'd3,
@@ -253,15 +287,15 @@ module rp_key_asm #(parameter int LANE = 0) (
   assign check_third   = decode_step(check_columns <= 8'd3, check_columns <= 8'd4,
                                      check_types[2], check_types[3]);
 
-  logic        prep_skip [2];
-  step_t       prep_start [2];
-  step_t       prep_next [2];
-  logic [3:0]  prep_next_column [2];
-  logic [4:0]  prep_step_column [2];
-  logic [1:0][3:0] prep_types [2];
-  logic [1:0][3:0] prep_next_types [2];
-  logic [9:0]  prep_far [2];
-  logic [1:0]  prep_var;
+  logic        prep_skip [NB];
+  step_t       prep_start [NB];
+  step_t       prep_next [NB];
+  logic [3:0]  prep_next_column [NB];
+  logic [4:0]  prep_step_column [NB];
+  logic [1:0][3:0] prep_types [NB];
+  logic [1:0][3:0] prep_next_types [NB];
+  logic [9:0]  prep_far [NB];
+  logic [NB-1:0] prep_var;
 
   always_ff @(posedge core_clk)
     if (prep_launch) begin
@@ -289,7 +323,7 @@ module rp_key_asm #(parameter int LANE = 0) (
   // one too when that has a fixed width, so the only length it reads is
   // the current column's prefix.
 
-  logic        walk_ptr;
+  logic [BB-1:0] walk_ptr;
   logic        walk_take;
   logic        walk_skip;
   logic        walk_finish;
@@ -305,16 +339,50 @@ module rp_key_asm #(parameter int LANE = 0) (
   logic [3:0]  walk_first_type;
   logic [3:0]  walk_second_type;
 
-  logic [7:0]  found_offset [2][KC];
-  logic [LB-1:0] found_length [2][KC];
-  logic [3:0]  found_type [2][KC];
-  logic        found_error [2];
+  logic [7:0]  found_offset [NB][KC];
+  logic [LB-1:0] found_length [NB][KC];
+  logic [3:0]  found_type [NB][KC];
+  logic        found_error [NB];
 
   // A row is taken when the walker is idle or in its last step, and needs
   // no step if it is an error row or has no columns
   assign walk_finish = walk_active && walk_last;
   assign walk_take   = (!walk_active || walk_finish) && buf_state[walk_ptr] == PREPARED;
   assign walk_skip   = prep_skip[walk_ptr];
+
+  if (NB == 2) begin : g_buffer_slots
+    assign wslot     = wbuf;
+    assign take_slot = walk_ptr;
+    assign walk_slot = walk_buf;
+    assign slot_free = 1'b1;
+  end else begin : g_copy_slots
+    logic [BB-1:0] behind;
+    logic [2:0]    behind_state;
+
+    // Take the slots in turn, in writing and in walking
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) begin
+        wslot     <= 1'b0;
+        take_slot <= 1'b0;
+      end else begin
+        if (row_done) wslot <= !wslot;
+        if (walk_take) take_slot <= !take_slot;
+      end
+
+    always_ff @(posedge core_clk)
+      if (walk_take) walk_slot <= take_slot;
+
+    // Free the slot once its last row has left the walker. WALKED comes
+    // one cycle after the last step, the slot's last read.
+    always_comb begin
+      behind = wbuf;
+      for (int i = 0; i < NB - 2; i++) behind = next_buffer(behind);
+    end
+
+    assign behind_state = buf_state[behind];
+    assign slot_free    = behind_state == EMPTY || behind_state == WALKED
+                       || behind_state == EXTRACTING;
+  end
 
   // The walker keeps the decode of the current step and of the next one in
   // registers, and decodes the step after that from walk_step_column, so
@@ -341,8 +409,8 @@ module rp_key_asm #(parameter int LANE = 0) (
                                    walk_types_after[walk_step_column[3:0]]);
 
   // Read the length prefix through a one-hot select over the lanes of both
-  // buffers, all zero for a fixed-width column, so that such a column reads
-  // a zero length
+  // walker slots, all zero for a fixed-width column, so that such a column
+  // reads a zero length
   logic [7:0]  prefix_low;
   logic        prefix_high_set;
   logic [7:0]  prefix_length;
@@ -357,10 +425,10 @@ module rp_key_asm #(parameter int LANE = 0) (
     .window      (walk_window),
     .spill       (walk_spill),
     .load        (walk_take),
-    .load_buffer (prep_var[walk_ptr] ? 2'b01 << walk_ptr : 2'b00),
+    .load_buffer (prep_var[walk_ptr] ? 2'b01 << take_slot : 2'b00),
     .step        (walk_active),
     .step_var    (walk_next.is_var),
-    .step_buf    (walk_buf),
+    .step_buf    (walk_slot),
     .step_lane   (next_offset[3:0]),
     .prefix_low  (prefix_low),
     .prefix_high_set (prefix_high_set)
@@ -386,41 +454,53 @@ module rp_key_asm #(parameter int LANE = 0) (
   assign far_length  = walk_take ? 8'd0 : prefix_length;
   assign far_next    = far_base + 10'(far_length);
 
-  // Each bank of each buffer has its own address register. It follows the
-  // walker while that buffer is walked and the extraction otherwise, which
-  // never holds the same buffer. Yosys moves these registers into the RAM
-  // read ports, so they are given no enable or reset, and the extraction
-  // keeps its own copy in read_even and read_odd. That leaves one 2:1 LUT
-  // behind the adder of the step loop.
   logic [3:0]  issue_even, issue_odd;
   logic [1:0]  walk_on;
-  (* keep *) logic [1:0][3:0] even_other, odd_other;
 
-  always_comb
-    for (int b = 0; b < 2; b++)
-      if (walk_take && walk_ptr == 1'(b)) begin
-        even_other[b] = 4'd0;
-        odd_other[b]  = 4'd0;
-      end else if (advance) begin
-        even_other[b] = issue_even;
-        odd_other[b]  = issue_odd;
-      end else begin
-        even_other[b] = read_even;
-        odd_other[b]  = read_odd;
+  if (NB == 2) begin : g_shared_address
+    // Each bank of each buffer has its own address register. It follows
+    // the walker while that buffer is walked and the extraction otherwise,
+    // which never holds the same buffer. Yosys moves these registers into
+    // the RAM read ports, so they are given no enable or reset, and the
+    // extraction keeps its own copy in read_even and read_odd. That leaves
+    // one 2:1 LUT behind the adder of the step loop.
+    (* keep *) logic [1:0][3:0] even_other, odd_other;
+
+    always_comb
+      for (int b = 0; b < 2; b++)
+        if (walk_take && take_slot == 1'(b)) begin
+          even_other[b] = 4'd0;
+          odd_other[b]  = 4'd0;
+        end else if (advance) begin
+          even_other[b] = issue_even;
+          odd_other[b]  = issue_odd;
+        end else begin
+          even_other[b] = read_even;
+          odd_other[b]  = read_odd;
+        end
+
+    always_ff @(posedge core_clk)
+      for (int b = 0; b < 2; b++) begin
+        even_address[b] <= walk_on[b] ? next_offset[7:4] : even_other[b];
+        odd_address[b]  <= walk_on[b] ? next_offset[7:4] : odd_other[b];
       end
-
-  always_ff @(posedge core_clk)
-    for (int b = 0; b < 2; b++) begin
-      even_address[b] <= walk_on[b] ? next_offset[7:4] : even_other[b];
-      odd_address[b]  <= walk_on[b] ? next_offset[7:4] : odd_other[b];
-    end
+  end else begin : g_walk_address
+    // The walker's slots have their own read ports, so a slot's address
+    // follows the walker while it is walked and is cleared otherwise, a
+    // synchronous reset with no LUT behind the adder
+    always_ff @(posedge core_clk)
+      for (int b = 0; b < 2; b++) begin
+        even_address[b] <= walk_on[b] ? next_offset[7:4] : 4'd0;
+        odd_address[b]  <= walk_on[b] ? next_offset[7:4] : 4'd0;
+      end
+  end
 
   // The end of a step, and a long 16-bit length, are checked one cycle
   // later, so the last step is recorded in the cycle after it
   logic        walk_long;
   logic        walk_beyond;
   logic        walk_record;
-  logic        record_buf;
+  logic [BB-1:0] record_buf;
   logic        record_past;
   logic        record_long;
   logic [9:0]  record_end;
@@ -430,16 +510,16 @@ module rp_key_asm #(parameter int LANE = 0) (
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      walk_ptr    <= 1'b0;
+      walk_ptr    <= '0;
       walk_active <= 1'b0;
       walk_on     <= 2'b00;
       walk_record <= 1'b0;
     end else begin
       walk_record <= walk_finish;
       if (walk_take) begin
-        walk_ptr    <= !walk_ptr;
+        walk_ptr    <= next_buffer(walk_ptr);
         walk_active <= !walk_skip;
-        walk_on     <= walk_skip ? 2'b00 : 2'b01 << walk_ptr;
+        walk_on     <= walk_skip ? 2'b00 : 2'b01 << take_slot;
       end else if (walk_finish) begin
         walk_active <= 1'b0;
         walk_on     <= 2'b00;
@@ -517,7 +597,7 @@ module rp_key_asm #(parameter int LANE = 0) (
   // as the walker passes it. The values are registered first and written to
   // the tables in the next cycle.
   logic          hold_valid;
-  logic          hold_buf;
+  logic [BB-1:0] hold_buf;
   logic [KC-1:0] hold_first, hold_second;
   logic [7:0]    hold_offset, hold_mid, hold_length;
   logic [3:0]    hold_first_type, hold_second_type;
@@ -559,10 +639,10 @@ module rp_key_asm #(parameter int LANE = 0) (
   // ---------------------------------------------------------------------
   // Sequencer: key columns in key order, one operation a cycle
 
-  logic        seq_ptr;
+  logic [BB-1:0] seq_ptr;
   logic        seq_take;
   logic        seq_active;
-  logic        seq_buf;
+  logic [BB-1:0] seq_buf;
   logic        seq_bank;
   logic [3:0]  seq_count;
   logic [3:0]  fetch_index;
@@ -696,7 +776,7 @@ module rp_key_asm #(parameter int LANE = 0) (
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      seq_ptr     <= 1'b0;
+      seq_ptr     <= '0;
       seq_active  <= 1'b0;
       fetch_valid <= 1'b0;
       col_valid   <= 1'b0;
@@ -718,7 +798,7 @@ module rp_key_asm #(parameter int LANE = 0) (
       end
 
       if (seq_take) begin
-        seq_ptr <= !seq_ptr;
+        seq_ptr <= next_buffer(seq_ptr);
         if (take_short) begin
           read_op.valid <= 1'b1;
           read_op.first <= 1'b1;
@@ -1056,19 +1136,19 @@ module rp_key_asm #(parameter int LANE = 0) (
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      buf_state[0] <= EMPTY;
-      buf_state[1] <= EMPTY;
+      for (int b = 0; b < NB; b++)
+        buf_state[b] <= EMPTY;
     end else begin
-      for (int b = 0; b < 2; b++)
+      for (int b = 0; b < NB; b++)
         case (buf_state[b])
-          EMPTY:      if (row_done && wbuf == 1'(b)) buf_state[b] <= FULL;
-                      else if (row_we && wbuf == 1'(b)) buf_state[b] <= FILLING;
-          FILLING:    if (row_done && wbuf == 1'(b)) buf_state[b] <= FULL;
-          FULL:       if (prep_launch && prep_ptr == 1'(b)) buf_state[b] <= PREPARED;
-          PREPARED:   if (walk_take && walk_ptr == 1'(b)) buf_state[b] <= walk_skip ? WALKED : WALKING;
-          WALKING:    if (walk_record && record_buf == 1'(b)) buf_state[b] <= WALKED;
-          WALKED:     if (seq_take && seq_ptr == 1'(b)) buf_state[b] <= EXTRACTING;
-          EXTRACTING: if (release_buf && read_buf == 1'(b)) buf_state[b] <= EMPTY;
+          EMPTY:      if (row_done && wbuf == BB'(b)) buf_state[b] <= FULL;
+                      else if (row_we && wbuf == BB'(b)) buf_state[b] <= FILLING;
+          FILLING:    if (row_done && wbuf == BB'(b)) buf_state[b] <= FULL;
+          FULL:       if (prep_launch && prep_ptr == BB'(b)) buf_state[b] <= PREPARED;
+          PREPARED:   if (walk_take && walk_ptr == BB'(b)) buf_state[b] <= walk_skip ? WALKED : WALKING;
+          WALKING:    if (walk_record && record_buf == BB'(b)) buf_state[b] <= WALKED;
+          WALKED:     if (seq_take && seq_ptr == BB'(b)) buf_state[b] <= EXTRACTING;
+          EXTRACTING: if (release_buf && read_buf == BB'(b)) buf_state[b] <= EMPTY;
           default:    buf_state[b] <= EMPTY;
         endcase
     end

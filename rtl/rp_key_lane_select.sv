@@ -19,7 +19,7 @@ module rp_key_lane_select (
 
   // Register the next step's select in two halves, so that one LUT level
   // sits behind the adder and one in front of the byte select, beside the
-  // RAM read. The first half matches the buffer and the low two lane bits,
+  // RAM read. The first half matches the slot and the low two lane bits,
   // the second decodes the high two. A load reads lane 8, the first byte
   // after the header unit. The enables are kept so that every bit of the
   // first half stays one LUT4 behind the adder.
@@ -41,7 +41,7 @@ module rp_key_lane_select (
   end
 
   // Combine the halves into a one-hot select over the sixteen lanes of
-  // both buffers, all zero for a fixed-width column
+  // both walker slots, all zero for a fixed-width column
   (* keep *) logic [31:0] select;
 
   always_comb

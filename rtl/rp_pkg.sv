@@ -8,11 +8,13 @@ package rp_pkg;
   localparam int KEY_BYTES  = 16;
   localparam int KEY_COLS   = 4;
   localparam int LANES      = 8;
+  localparam int ROW_BUFFERS = 2;
 `else
   localparam int VARIANT_ID = 'h0A;
   localparam int KEY_BYTES  = 32;
   localparam int KEY_COLS   = 8;
   localparam int LANES      = 4;
+  localparam int ROW_BUFFERS = 3;
 `endif
 
   // image version, ID register bits 15:8
