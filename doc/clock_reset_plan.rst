@@ -157,7 +157,8 @@ link ``l``  ``rx_hard_rst[l]``,    hard: RESET_N. Domain: every loss of the   ha
                                                                               passed, link clock running
                                                                               and sequence numbers restored
 transmit    ``tx_hard_rst``,       hard: RESET_N. Domain: PLL 1 lock loss,    transmit edge clock ready
-            ``tx_rst``             RESET[1]
+            ``tx_rst``             RESET[1]. The output word also has a
+                                   clear of its own (`Transmit side`_)
 core        ``core_hard_rst``,     hard: RESET_N. Domain: PLL 2 lock loss,    PLL 2 lock steady and the
             ``core_rst``           RESET[0], every transmit reset             transmit domain released
 register    ``reg_hard_rst``,      hard: RESET_N. Domain: PLL 1 lock loss,    PLL 1 lock steady
@@ -205,8 +206,9 @@ does this:
 Lock lost       Effect
 ==============  ========================================================
 PLL 1           stops the transmit edge clock, resets the transmit
-                divider and ODDRX2F, and resets the transmit, core and
-                register domains, which lose all three links
+                divider and ODDRX2F, clears the framer's output word,
+                and resets the transmit, core and register domains,
+                which lose all three links
 PLL 2           resets the core domain, which loses all three links
 ==============  ========================================================
 
@@ -214,6 +216,148 @@ The hard resets are not asserted again, so the state that only RESET_N
 clears survives a lock loss. When the lock is steady again, the domains are
 released in the order above. IRQ_STATUS[5] is set by either loss. The
 filtered locks read in PORT_STATUS[1:0] and light LED 3.
+
+Transmit side
+~~~~~~~~~~~~~
+
+The result link has six reset nets. ``tx_eclk_stop`` and ``tx_ddr_rst``
+come from the edge clock sequence on ``ref_clk``, and the other four are
+released on ``tx_clk``. The framer's own reset (``tx_sync_rst``) is
+synchronous, because its flops steer the kept numbers and the read pointer,
+which must keep their values through a transmit reset, so it needs transmit
+edges to land. Every cause that stops the edge clock raises ``tx_ddr_rst`` on
+the same reference edge, and ``tx_ddr_rst`` clears the output word and the
+CRC flags at once through ``tx_stop_rst``. Nothing that was in flight when
+the clock stopped is sent or committed after it starts again.
+
+=================  ====================================  ==============================  ==============================
+Net                Registers                             Asserted                        Released
+=================  ====================================  ==============================  ==============================
+``tx_eclk_stop``   ECLKSYNCB ``u_tx_eclk_sync``, which   from a ``ref_clk`` flop, at     in step 8 of the start
+                   stops ``tx_eclk`` and ``tx_clk``      once by RESET_N, otherwise on   sequence, on ``ref_clk``
+                                                         the reference edge after the
+                                                         lock filter drops
+``tx_ddr_rst``     CLKDIVF ``u_tx_clk_div``, the nine    as ``tx_eclk_stop``, on the     in step 4, on ``ref_clk``,
+                   ODDRX2F, ``tx_stop_chain`` in         same reference edge             with the edge clock stopped
+                   ``rp_link_tx``
+``tx_stop_rst``    ``line``, ``crc_out``, ``crc_line``,  asynchronously by               after the third ``tx_clk``
+                   ``crc_sent``                          ``tx_ddr_rst``, with no         edge once the edge clock
+                                                         transmit edge                   runs
+``tx_hard_rst``    ``kept_seq``, ``kept_bank``, the      asynchronously by               after the second ``tx_clk``
+                   read pointer, the copy of the write   ``tx_hard_cause``, a            edge once the transmit edge
+                   pointer, the synchronizers of the     ``ref_clk`` flop that only      clock is declared ready
+                   core side's state, and it sets        RESET_N sets
+                   ``tx_rst_chain``
+``tx_rst``         the input of ``tx_rst_chain``         asynchronously by the           after the second ``tx_clk``
+                                                         transmit cause (flops on        edge once the cause clears
+                                                         ``ref_clk`` and ``reg_clk``)
+``tx_sync_rst``    the framer, ``crc``, ``out_word``,    synchronously, on the second    on the second ``tx_clk`` edge
+                   ``line``, ``crc_out``, ``crc_line``,  ``tx_clk`` edge after           after ``tx_rst`` falls
+                   the result count and the flush        ``tx_rst`` rises, or at once
+                   state, and an edge later it reloads   with ``tx_hard_rst``
+                   the working copy of the kept
+                   numbers
+=================  ====================================  ==============================  ==============================
+
+``tx_sync_rst`` leaves ``crc_sent`` alone. A CRC word that the serializer
+has taken goes out whole while the clock runs, so its frame must still be
+committed. The core side of ``rp_link_tx`` has
+``core_hard_rst`` and ``core_rst`` as described under Resets above.
+
+Each cause asserts these nets as follows. The lock loss times are counted in
+reference edges from the fall of PLL 1's LOCK output: its synchronizer takes
+two edges, the filter drops on the third, and the stop comes on the fourth.
+
+===============  =======================  ===============  =====================  =========================
+Cause            ``tx_eclk_stop``,        ``tx_hard_rst``  ``tx_rst``             ``tx_sync_rst``
+                 ``tx_ddr_rst``,
+                 ``tx_stop_rst``
+===============  =======================  ===============  =====================  =========================
+RESET_N          at once                  at once          at once                at once, the chain is set
+                                                                                  by ``tx_hard_rst``
+PLL 1 lock loss  on the fourth reference  no               on the fifth           on the second transmit
+                 edge                                      reference edge         edge after the restart
+PLL 2 lock loss  no                       no               no                     no
+RESET[1]         no                       no               for the 16 register    on the second transmit
+                                                           cycles of the stretch  edge after ``tx_rst``
+RESET[0]         no                       no               no                     no
+===============  =======================  ===============  =====================  =========================
+
+A lock loss of PLL 2 and a core soft reset leave the transmit side running.
+The core reset that they cause makes the framer flush the result buffer: it
+stops reading, waits for two committed frames, moves its read pointer to the
+write pointer and answers, and the core side then takes the kept numbers and
+queues a loss report for each link.
+
+A frame is committed, which copies the working numbers into ``kept_seq`` and
+``kept_bank``, on the transmit edge after the one on which the serializer
+takes its CRC word. The working copy takes the number of each result a
+cycle after the result leaves ``word_c``, and the high part of the number a
+cycle later, so the commit holds exactly the frame's results and none of the
+next frame's. This is where the CRC word has
+been on the pins for two of its four bit times, because an ODDRX2F drives a
+word in the four bit times that start half a transmit cycle after it takes
+the word (simulation models of ``tb/ecp5``).
+
+Order of events at a stop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lock loss of PLL 1 runs as follows. RESET_N is the same, except that every
+reset asserts at once and ``tx_hard_rst`` also clears the kept numbers, so
+no loss report follows.
+
+#. ``tx_ddr_rst`` and ``tx_eclk_stop`` rise on one reference edge.
+   ``tx_ddr_rst`` holds the divider in reset, so ``tx_clk`` stops at once,
+   resets the ODDRX2F, so ``tx_d`` and ``tx_ck`` go low, and sets
+   ``tx_stop_chain``, which clears ``line`` and the CRC flags without a
+   transmit edge.
+#. One reference cycle later the transmit cause rises and ``tx_rst``
+   asserts. ``tx_rst_chain`` cannot take it while the clock is stopped.
+#. When the lock is steady again, ``tx_ddr_rst`` falls in step 4 and the
+   edge clock starts in step 8.
+#. On the first two transmit edges the framer runs from its old state, but
+   ``tx_stop_rst`` holds ``line`` at zero, so the serializer takes only zeros,
+   and holds the CRC flags low, so no frame is committed. A pop in these two
+   edges moves the read pointer, and a result word in the pipeline moves the
+   working copy. Neither matters, because the core restore that follows
+   flushes the buffer and the working copy is reloaded from the kept numbers.
+#. The second edge sets ``tx_sync_rst``, and on the third edge both resets
+   act. From the fourth edge ``tx_sync_rst`` alone holds the framer, until
+   two transmit edges after ``tx_rst`` falls. The framer's first edge out of
+   reset is the 30th after the start, and it sends training frames.
+
+Where the stop lands in a frame decides whether the frame counts:
+
+==============================================  ================================================
+Stop                                            Outcome
+==============================================  ================================================
+the CRC word is in ``out_word`` or ``line``     it is never sent, the frame is not committed,
+(``crc_out`` or ``crc_line`` high)              and the loss reports cover its rows
+the serializer has taken the CRC word, and the  ``crc_sent`` is cleared, the CRC word is cut in
+commit edge has not come                        the serializer, and the frame is not committed
+the commit edge has passed                      the frame is committed, and its CRC word is
+                                                still on the pins for about 4 ns
+a header or payload word is in flight           the frame is cut and not committed
+==============================================  ================================================
+
+The third row is a window that no transmit edge can close, because the stop
+is asynchronous to ``tx_clk``. In the simulation models the CRC word's last
+bit time starts 2 ns after the commit edge and is sampled by the
+testbench's receiver 1 ns later, so a stop in these 3 ns of every 240 ns
+frame cuts a frame that is already committed. Its rows are then lost with no
+report. A bridge with a longer receive latency widens the window by that
+latency.
+
+A transmit soft reset runs with the clock. ``tx_sync_rst`` lands on the
+second transmit edge after ``tx_rst`` and zeros ``line`` from that edge. A
+CRC word that is still in ``out_word`` or ``line`` is dropped with its frame,
+and one that the serializer has already taken goes out whole and is
+committed an edge later, because ``crc_sent`` is not on ``tx_sync_rst``.
+
+A stop during a flush resets the flush state with ``tx_sync_rst``. The core
+reset that the stop causes starts a new restore after the release, which
+waits for two new commits, so a frame cut by the stop is never counted as
+one of them.
 
 Clock crossings
 ---------------
@@ -235,3 +379,13 @@ testbench (cases ``resets_a``, ``resets_b`` and ``lock_a`` in
 ``runs/sim/README.md``) with simulation models of the ECP5 primitives, not
 with the silicon behaviour of ECLKSYNCB, CLKDIVF and EHXPLLL. The PLL
 settings were not run through the vendor's tools.
+
+The transmitter's unit testbench (``make sim-link``) stops the transmit
+clock with ``tx_ddr_rst``, as a lock loss of PLL 1 does, after each of the
+30 words of a data frame, once with the clock stopped high and once low. It
+requires zeros from the restart to the framer's release and kept numbers that
+match the frames it received whole, counting a frame only if an edge followed
+the one that took its CRC word. The zeros after RESET_N at the pins are
+checked by ``make sim-reset-edge-tx-zero``. No test places a stop in the
+last bit times of a CRC word at the pins, so the 3 ns window above is derived
+from the models, not run.

@@ -144,6 +144,8 @@ tx_clk             core_clk     ``kept_seq``, ``kept_bank`` to              stea
                                 ``restore_seq``, ``restore_bank``
 ref_clk, reg_clk   tx_clk       transmit reset cause to ``u_tx_sync``       reset         8.00 ns
 ref_clk            tx_clk       ``tx_hard_cause`` to ``u_tx_hard_sync``     reset         8.00 ns
+ref_clk            tx_clk       ``tx_ddr_rst`` to ``tx_stop_chain`` in      reset         8.00 ns
+                                ``rp_link_tx``
 ref_clk            tx_clk       ``tx_ddr_rst`` to the ODDRX2F resets        start         80 ns
 ref_clk, reg_clk   core_clk     core reset cause to ``u_core_sync``         reset         11.11 ns
 ref_clk            core_clk     ``core_hard_cause`` to                      reset         11.11 ns
@@ -189,6 +191,9 @@ crossing, because ``tx_rst`` is already synchronized to ``tx_clk``. In the
 same way, the PLL locks reach ``u_status_sync`` in ``rp_regs`` already
 synchronized to ``reg_clk`` by ``u_lock_status``, so only ``u_lock_status``
 is listed.
+``tx_ddr_rst`` into ``tx_stop_chain`` is a crossing, because the chain is set
+straight from the reference domain to clear the framer's output word as the
+edge clock stops.
 
 Running the check
 -----------------
@@ -246,7 +251,9 @@ chains in their regions, so its placement is not that of run 6. It missed
 its core clock, at 78.80 MHz against 90, and its crossings are routed all
 the same. The check passed on both runs. The figures are the
 largest data path of each crossing in ns, with the three links in order,
-and the skew rows give the spread of arrival times across a Gray bus.
+and the skew rows give the spread of arrival times across a Gray bus. These
+runs predate the row for ``tx_ddr_rst`` into ``tx_stop_chain``, which has no
+figure here.
 
 =====================================  ===============  ===========  =======  ================  ================
 Crossing                               Source           Destination  Bound    A                 B

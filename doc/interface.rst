@@ -444,6 +444,15 @@ for 1,024 reference cycles again, and sets IRQ_STATUS[5]. The core PLL holds
 the core. The transmit PLL, which also gives the register clock, holds the
 transmit, core and register domains and stops the transmit edge clock.
 
+When the transmit PLL loses lock, ``tx_ck`` stops and ``tx_d`` goes low on the
+fourth reference edge after its LOCK output falls, which cuts the frame in
+flight. A frame counts as sent if the edge clock ran to the start of the
+third bit time of its CRC word. Otherwise its rows are covered by the loss
+reports that follow, as after a transmit reset, and a frame cut in the last
+two bit times of its CRC word is lost without a report. When the clock starts
+again, ``tx_d`` carries zeros until the framer's first edge out of reset, and
+the framer then starts as after a transmit reset.
+
 Link
 ~~~~
 

@@ -23,6 +23,7 @@ module rp_link_tx
   input  logic                       tx_clk,
   input  logic                       tx_hard_rst,
   input  logic                       tx_rst,
+  input  logic                       tx_ddr_rst,
   output logic [7:0][3:0]            tx_nib
 );
 
@@ -279,6 +280,19 @@ module rp_link_tx
 
   assign tx_sync_rst = tx_rst_chain[1];
 
+  // Clear the output word and the CRC flags as soon as the output registers
+  // are reset. The edge clock stops with them, so the framer's own reset
+  // cannot land until the clock runs again. The clear lasts three edges after
+  // a restart, one past the edge on which tx_sync_rst takes over.
+  (* async_reg = "true" *) logic [2:0] tx_stop_chain;
+  logic                               tx_stop_rst;
+
+  always_ff @(posedge tx_clk or posedge tx_ddr_rst)
+    if (tx_ddr_rst) tx_stop_chain <= '1;
+    else            tx_stop_chain <= {tx_stop_chain[1:0], 1'b0};
+
+  assign tx_stop_rst = tx_stop_chain[2];
+
   // Synchronize the core side's state
   ptr_t       write_gray_tx;
   logic       flush_req_tx;
@@ -330,6 +344,7 @@ module rp_link_tx
   logic [31:0]      word_b;
   logic [31:0]      word_c;
   word_kind_e       kind_c;
+  bank_tag_t        bank_c;
   logic [31:0]      data_term;
   logic [31:0]      data_step;
   logic [31:0]      crc_term;
@@ -339,6 +354,7 @@ module rp_link_tx
   logic [31:0]      crc_first;
   logic [31:0]      out_word;
   logic             crc_out;
+  logic             crc_line;
   logic             crc_sent;
   logic [31:0]      line;
 
@@ -481,6 +497,7 @@ module rp_link_tx
     end else begin
       word_c    <= word_b;
       kind_c    <= kind_a;
+      bank_c    <= bank_a;
       data_term <= data_step;
     end
 
@@ -491,16 +508,32 @@ module rp_link_tx
     if (tx_sync_rst) begin
       crc      <= CRC_INIT;
       out_word <= '0;
-      crc_out  <= 1'b0;
-      crc_sent <= 1'b0;
-      line     <= '0;
     end else begin
       crc      <= kind_c == KIND_HEADER ? crc_first : crc_step;
       out_word <= kind_c == KIND_CRC ? crc : word_c;
+    end
+
+  always_ff @(posedge tx_clk or posedge tx_stop_rst)
+    if (tx_stop_rst) begin
+      crc_out  <= 1'b0;
+      crc_line <= 1'b0;
+      line     <= '0;
+    end else if (tx_sync_rst) begin
+      crc_out  <= 1'b0;
+      crc_line <= 1'b0;
+      line     <= '0;
+    end else begin
       crc_out  <= kind_c == KIND_CRC;
-      crc_sent <= crc_out;
+      crc_line <= crc_out;
       line     <= out_word;
     end
+
+  // Mark the CRC word sent one edge after the serializer takes it, so that a
+  // stop which cuts it in the serializer drops the frame. The framer's reset
+  // leaves this flag alone, because a word already taken goes out in full.
+  always_ff @(posedge tx_clk or posedge tx_stop_rst)
+    if (tx_stop_rst) crc_sent <= 1'b0;
+    else             crc_sent <= crc_line;
 
   // Word bit 8*t+p goes out on pair p in bit time t
   for (genvar p = 0; p < 8; p++) begin : g_pair
@@ -509,8 +542,9 @@ module rp_link_tx
     end
   end
 
-  // Sequence numbers sent, committed once the CRC word has left the
-  // output register. A reset before then drops the frame and its numbers.
+  // Sequence numbers sent, committed once the CRC word is sent. A framer
+  // reset before the word leaves the output register, or a stop before the
+  // commit, drops the frame and its numbers.
   logic [2:0][31:0] work_seq;
   bank_tag_t [2:0]  work_bank;
   logic             work_stale;
@@ -522,14 +556,15 @@ module rp_link_tx
     work_stale <= tx_sync_rst;
 
   // Update the numbers a stage behind the output word to keep the adders
-  // off the framer path; the commit still sees exactly the frame's results
+  // off the framer path. The commit, an edge after the serializer takes the
+  // CRC word, sees exactly the frame's results and none of the next frame's.
   always_ff @(posedge tx_clk)
     if (tx_sync_rst) begin
       result_sent <= '0;
     end else begin
-      result_sent <= kind_a == KIND_RESULT ? 3'b001 << result_a[31:30] : 3'b000;
-      result_seq  <= result_a[19:0];
-      result_bank <= bank_a;
+      result_sent <= kind_c == KIND_RESULT ? 3'b001 << word_c[31:30] : 3'b000;
+      result_seq  <= word_c[19:0];
+      result_bank <= bank_c;
     end
 
   // Rebuild the full number from its low 20 bits; a smaller low part

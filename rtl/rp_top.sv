@@ -461,6 +461,7 @@ module rp_top
     .tx_clk        (tx_clk),
     .tx_hard_rst   (tx_hard_rst),
     .tx_rst        (tx_rst),
+    .tx_ddr_rst    (tx_ddr_rst),
     .tx_nib        (tx_nib)
   );
 

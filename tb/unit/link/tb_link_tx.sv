@@ -20,6 +20,7 @@ module tb_link_tx;
   logic             core_rst = 1'b1;
   logic             tx_hard_rst = 1'b1;
   logic             tx_rst = 1'b1;
+  logic             tx_ddr_rst = 1'b1;
   logic             res_we = 1'b0;
   logic [31:0]      res_word = '0;
   bank_tag_t        res_bank = '0;
@@ -297,7 +298,27 @@ module tb_link_tx;
     end
   endtask
 
+  // A frame counts on the edge after its CRC word, when the transmitter
+  // commits it. A stop before that edge cuts the CRC word in the serializer.
+  bit frame_due = 1'b0;
+
+  // Words from a restart to the framer's first edge out of reset
+  bit zero_watch = 1'b0;
+  bit zero_reset_seen = 1'b0;
+  int zero_words = 0;
+  int zero_misses = 0;
+
   always @(posedge tx_clk) begin
+    if (frame_due) take_frame();
+    frame_due = 1'b0;
+
+    if (zero_watch) begin
+      zero_words++;
+      if (gather(tx_nib) != '0) zero_misses++;
+      if (dut.tx_sync_rst) zero_reset_seen = 1'b1;
+      else if (zero_reset_seen) zero_watch = 1'b0;
+    end
+
     window.push_back(gather(tx_nib));
     if (window.size() > 30) void'(window.pop_front());
     if (window.size() == 30) begin
@@ -306,7 +327,7 @@ module tb_link_tx;
         if (frame_pos == 30) begin
           frame_pos = 0;
           if (frame_good()) begin
-            take_frame();
+            frame_due = 1'b1;
           end else begin
             bad_frames++;
             check(allow_bad, "frame CRC");
@@ -317,7 +338,7 @@ module tb_link_tx;
       if (!locked && window[0] == {22'd0, FRAME_TRAINING, FRAME_SYNC} && frame_good()) begin
         locked    = 1'b1;
         frame_pos = 0;
-        take_frame();
+        frame_due = 1'b1;
       end
       if (frame_pos == 1) frame_time = $realtime;
     end
@@ -389,6 +410,55 @@ module tb_link_tx;
     allow_bad     = 1'b0;
   endtask
 
+  // Stop the transmit clock and reset the output registers, as a lock loss
+  // of PLL 1 does, just after the serializer has taken the given word of a
+  // data frame, and restart it with the reset controller's timing
+  task automatic lock_loss(input int position, input realtime phase);
+    int header;
+    do begin
+      @(posedge tx_clk);
+      #0.5;
+      header = frame_pos == 0 ? 0 : 30 - frame_pos;
+    end while (!locked || frame_pos != (position + 1) % 30 || window[header][9:8] != FRAME_DATA);
+    #(phase - 0.5);
+    $display("%t lock loss after word %0d, %0.1f ns after its edge", $realtime, position, phase);
+    tx_ddr_rst = 1'b1;
+    tx_running = 1'b0;
+    frame_due  = 1'b0;
+
+    // the transmit and core resets follow one reference cycle later
+    #40;
+    in_core_reset = 1'b1;
+    allow_bad     = 1'b1;
+    core_rst      = 1'b1;
+    tx_rst        = 1'b1;
+
+    // release the output registers, start the clock, then end the resets
+    #960;
+    tx_ddr_rst = 1'b0;
+    #160;
+    zero_watch      = 1'b1;
+    zero_reset_seen = 1'b0;
+    zero_words      = 0;
+    zero_misses     = 0;
+    tx_running      = 1'b1;
+    #200;
+    @(negedge core_clk);
+    core_rst = 1'b0;
+    tx_rst   = 1'b0;
+    wait (!zero_watch);
+    check(zero_misses == 0 && zero_words > 20,
+          $sformatf("zeros from the restart to the framer's release (%0d of %0d words not)",
+                    zero_misses, zero_words));
+
+    restore(1'b0);
+    in_core_reset = 1'b0;
+    allow_bad     = 1'b0;
+    resume(0);
+    resume(1);
+    resume(2);
+  endtask
+
   initial begin
     $timeformat(-6, 2, " us", 9);
     for (int l = 0; l < 3; l++) begin
@@ -409,6 +479,7 @@ module tb_link_tx;
     // Reset; the transmit side comes out first
     $display("%t reset", $realtime);
     core_cycles(5);
+    tx_ddr_rst  = 1'b0;
     tx_hard_rst = 1'b0;
     tx_rst      = 1'b0;
     core_cycles(20);
@@ -482,6 +553,21 @@ module tb_link_tx;
     check(result_errors == 0, "every result in order");
     check(bad_frames == 1, $sformatf("one cut frame at the transmit reset (%0d)", bad_frames));
     check(kept_seq[2] > 32'h0010_0000, "link 2 passed the 20-bit wrap");
+
+    // Lock losses at every word of a data frame, with the clock stopped high
+    // and low
+    $display("%t lock losses", $realtime);
+    merge_on   = 1'b1;
+    merge_rate = 95;
+    for (int position = 0; position < 30; position++) begin
+      lock_loss(position, 1.0);
+      lock_loss(position, 5.0);
+    end
+    merge_on = 1'b0;
+    core_cycles(3000);
+    for (int l = 0; l < 3; l++)
+      check(check_seq[l] == merge_seq[l], $sformatf("every result of link %0d sent after the lock losses", l));
+    check(result_errors == 0, "every result in order after the lock losses");
     $display("%0d frames (%0d result, %0d idle), %0d results, %0d written, reports %0d %0d %0d",
              frames, result_frames, idle_frames, results_seen, written,
              reports_seen[0], reports_seen[1], reports_seen[2]);
