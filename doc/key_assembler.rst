@@ -281,20 +281,32 @@ the last operation stay below ``KEY_BYTES``, so ``o`` is at most 14 for A
 
 A buffer is held from the first write of a row until the read stage has
 taken the row's last operation, which is ``u + s + o + 6`` cycles when no
-stage waits. The ``ROW_BUFFERS`` buffers of ``rp_pkg`` (3 in A, 2 in B) are
-used in rotation, so with ``key_ready`` high, and a row written in the cycle
-its buffer frees, as the unit testbench does, the sustained rate is
+stage waits. With three buffers a row also holds a walker slot, from its first
+write until its buffer is walked. The row is checked in the cycle after its
+last write and taken by the walker one cycle later, and its buffer is marked
+walked two cycles after its last step, so the slot is held ``u + s + 3``
+cycles. The ``ROW_BUFFERS`` buffers of ``rp_pkg`` (3 in A, 2 in B) are used
+in rotation and the slots in turn, so with ``key_ready`` high, and a row
+written in the cycle its buffer and slot free, the sustained rate is
 
-    cycles per row = max(u, s, o + 2, (u + s + o + 6) / ROW_BUFFERS)
+    cycles per row = max(u, s, o + 2, (u + s + o + 6) / ROW_BUFFERS, (u + s + 3) / 2)
 
-In ``rp_top`` a freed buffer is written again three cycles later at the
-earliest, because the lane registers ``row_ready`` and the dispatcher's first
-write lands two cycles after its grant. For the same reason the next row into
-a lane is written three cycles after the last write of the row before. A
-buffer is therefore taken again ``u + s + o + 9`` cycles after the first write
-of its row, and a lane's key assembler takes a row every
+The slot term applies only with three buffers. With two, the slots are the
+buffers, and the buffer term covers them.
 
-    cycles per row = max(u + 3, s, o + 2, (u + s + o + 9) / ROW_BUFFERS)
+In ``rp_top`` a freed buffer or slot is written again three cycles later at
+the earliest, because the lane registers ``row_ready`` and the dispatcher's
+first write lands two cycles after its grant. For the same reason the next
+row into a lane is written three cycles after the last write of the row
+before. A buffer is therefore taken again ``u + s + o + 9`` cycles after the
+first write of its row, and a slot ``u + s + 6`` cycles after it, and a lane's
+key assembler takes a row every
+
+    cycles per row = max(u + 3, s, o + 2, (u + s + o + 9) / ROW_BUFFERS, (u + s + 6) / 2)
+
+again with the slot term in A only. It sets the rate when a short row has
+almost as many steps as its budget allows. A 40-byte row with ``s`` 9 takes
+10 cycles, one more than its steps, and one with ``s`` 10 takes 10.5.
 
 The specification's "Rate envelope" section applies this bound to every row
 length and schema, and gives the rows at which the lanes keep up with three
@@ -307,34 +319,59 @@ takes at most 11 cycles against 16.46. B's design row is 24 bytes with four
 NOT NULL INT32 key columns (``u`` 3, ``s`` 2, ``o`` 4), and takes 9 cycles
 against 12.34, set by its two buffers.
 
-The table gives the ranges of ``u``, ``s`` and ``o`` in each group of 64
-rows of the unit test, the unit bound averaged over the group, and the rate
-that ``make sim-key-asm`` measures with rows written back to back and
-``key_ready`` high. Its Bound and Measured columns are from release 1.1,
-which had two buffers in both variants, and are to be rerun with A's three.
+The table gives the ranges of ``u``, ``s`` and ``o`` in each group of 64 rows
+of the unit test, the bound averaged over the group, the lane budget where
+the group has a design length, and the rate that ``make sim-key-asm``
+measures with ``key_ready`` high and rows written as the dispatcher writes
+them. The figures are of release 1.2, with three buffers in A, from the run
+record ``runs/sim/key_asm_rates.md``. Icarus gives the same figures.
 
-====================================  =====  ==  =====  =====  ========
-Rows                                  u      s   o      Bound  Measured
-====================================  =====  ==  =====  =====  ========
-A design row, fixed columns first     7-8    5   5      11.80  11.78
-A design row, strings first           7-8    5   7-8    13.13  13.14
-A design row, in row order            7-8    5   6-8    12.70  12.69
-B design row                          3      2   4      7.50   7.50
-A, 14 short strings ahead of 2 keys   6-9    15  2      15.20  15.33
-B, 14 short strings ahead of 2 keys   6-8    15  2      15.17  15.28
-A, 16 short strings, 8 string keys    6-9    16  6-8    18.28  18.31
-B, 16 short strings, 4 string keys    6-9    16  3-5    16.56  16.67
-A, 7 INT8 then a 40-byte string       7      5   14     16.00  16.00
-B, 3 INT8 then a 40-byte string       7      3   7      11.50  11.50
-Two strings of 60 to 120 bytes (A)    18-31  2   8      24.80  25.05
-Rows of 256 bytes                     32     2   2-5    32.00  32.00
-====================================  =====  ==  =====  =====  ========
+=======  ==========================  =====  ==  =====  =====  ======  ========
+Variant  Group                       u      s   o      Bound  Budget  Measured
+=======  ==========================  =====  ==  =====  =====  ======  ========
+A        design_a_fixed_first        7-8    5   5      10.59  16.46   10.59
+A        design_a_strings_first      7-8    5   7-8    10.66  16.46   10.67
+A        design_a_row_order          7-8    5   6-8    10.58  16.46   10.54
+A        design_a_uuid_first         8      4   5-6    11.00  16.46   11.00
+A        design_a_uuid_last          8      4   6-8    11.00  16.46   11.00
+A        worst_short_strings_ahead   6-9    15  2      15.00          15.00
+A        worst_sixteen_strings       6-9    16  6-9    16.00          15.98
+A        worst_long_strings          18-31  2   8      27.66          27.30
+A        worst_narrow_then_string    7      5   14     16.00          16.00
+A        worst_full_rows             32     2   5      35.00          35.00
+A        sixteen_strings_a           8      16  8      16.00  16.46   16.00
+A        worst_64_a                  8      16  14     16.00  16.46   16.00
+A        int32_40_a                  5      4   8      10.00  10.29   10.00
+A        slots_40_a                  5      9   2      10.00  10.29   10.00
+A        slots_outside_40_a          5      10  2      10.50          10.50
+B        design_b                    3      2   4      9.00   12.34   9.00
+B        design_b_uuid               3      1   2      7.50   12.34   7.50
+B        design_b_uuid_nullable      3      1   1-2    7.45   12.34   7.44
+B        worst_short_strings_ahead   6-8    15  2      16.69          16.67
+B        worst_sixteen_strings       6-8    16  3-5    18.05          18.04
+B        worst_long_strings          19-30  2   4      28.38          28.20
+B        worst_narrow_then_string    7      3   7      13.00          13.00
+B        worst_full_rows             32     2   2      35.00          35.00
+B        edge_24_b                   3      8   4      12.00  12.34   12.00
+B        review_24_b                 3      8   6      13.00          13.00
+=======  ==========================  =====  ==  =====  =====  ======  ========
+
+The ``design_`` groups hold the design rows, with a UUID key column in those
+named ``uuid``. The ``worst_`` groups have 14 short
+strings ahead of two keys, 16 short strings with the first key columns among
+them, two strings of 60 to 120 bytes, narrow columns ahead of a 40-byte
+string, and rows of 256 bytes. ``sixteen_strings_a`` has eight string keys of
+at most one character, ``worst_64_a`` seven null key markers and a
+14-character key, and ``int32_40_a`` eight INT32 keys. The two ``slots_``
+groups have nine or ten strings in 40 bytes with two keys of up to two
+characters. B's ``edge_24_b`` and ``review_24_b`` have an INT8 key and seven
+strings, three of them keys, at ``s + o`` 12 and 14.
 
 B's rows of sixteen strings are set by its two buffers. With three buffers
 A's are set by the walker, which takes one string a cycle, at 16 cycles. Rows
 whose key is built from many narrow columns and a string are set by the
-sequencer's two weights a cycle (``o + 2``), and long rows by the
-dispatcher's write.
+sequencer's two weights a cycle (``o + 2``), long rows by the dispatcher's
+write, and A's 40-byte rows of nine or ten strings by the walker's slots.
 
 Resources
 ---------
@@ -385,5 +422,11 @@ You run the unit testbench for both variants with ``make sim-key-asm``. The
 vectors come from the bit-exact model through
 ``tb/unit/key_asm/gen_vectors.py``, and the testbench compares every key and
 error flag and measures the rate of the groups of rows in the table above.
-The design row groups fail if they exceed 16.4 (A) or 12.3 (B) cycles per
-row. ``make sim-key-asm-icarus`` runs the same vectors in Icarus.
+Rows are written as the dispatcher writes them, with the first write three
+cycles after ``row_ready`` rises. A group of a design length fails if its rate is
+above the lane budget (16.46 cycles at 64 bytes and 10.29 at 40 bytes in A,
+12.34 at 24 bytes in B). A group whose rows share one ``u``, ``s`` and ``o``
+fails if its rate differs from the top-level bound by more than 3 %, either
+way. ``gen_vectors.py --unit-writes`` writes each row in the cycle its buffer
+frees instead, against the unit bound. ``make sim-key-asm-icarus`` runs the
+same vectors in Icarus.

@@ -386,15 +386,18 @@ Cycles a row
 A lane with ``ROW_BUFFERS`` row buffers in its key assembler (3 in A, 2 in B,
 from ``rp_pkg``) takes a row every
 
-    cycles = max(u + 3, s, o + 2, (u + s + o + 9) / ROW_BUFFERS, 9)
+    cycles = max(u + 3, s, o + 2, (u + s + o + 9) / ROW_BUFFERS, (u + s + 6) / 2, 9)
 
 core cycles, where ``s`` is the walker's steps and ``o`` the sequencer's
-operations of the row. The first four terms are the key assembler's, as its
+operations of the row. The first five terms are the key assembler's, as its
 unit note derives them: the dispatcher's writes and the refill of a buffer,
-the walker, the sequencer, and the time for which a row holds its buffer. The
-last is the search. In the tables below the five terms are called write,
-walker, sequencer, buffers and search. A row found in error takes no step and
-one operation.
+the walker, the sequencer, the time for which a row holds its buffer, and the
+time for which it holds one of the walker's two slots. The slot term applies
+only with more than two buffers. A's walker reads a copy of the row in two
+slots of its own, which rows take in turn, while B's walker reads its two
+buffers and the buffer term covers it. The last term is the search. In the
+tables below the six terms are called write, walker, sequencer, buffers, slots
+and search. A row found in error takes no step and one operation.
 
 The walker takes the columns in row order. Each step covers one column, and
 the next one as well when that one has a fixed width, so every string column
@@ -435,7 +438,10 @@ A keeps up with every row of 57 to 256 bytes, and B with every row of 33 to
 256 bytes. Below those lengths a row keeps up while its ``s`` and ``o`` meet
 the limits in the column "Keeps up" of the tables below. A's 40-byte rows of
 eight NOT NULL INT32 key columns (``s`` 4, ``o`` 8) are inside its limits and
-take 10 cycles against 10.29. B's 24-byte rows keep up exactly while
+take 10 cycles against 10.29. At 33 to 40 bytes the walker's slots hold A to
+9 steps, because ``(u + s + 6) / 2`` must stay within 10.29 with ``u`` 5.
+Nine string columns with two short string keys (``s`` 9, ``o`` 2) keep up at
+10 cycles, and ten take 10.5. B's 24-byte rows keep up exactly while
 ``s + o <= 12``, which holds for its design row and for an INT8 key column
 followed by seven string columns of which three are short keys (``s`` 8,
 ``o`` 4, 12 cycles). No row of 32 bytes or less keeps up in A, and none of 16
@@ -458,14 +464,16 @@ Length      Budget  Keeps up                       s   o   Worst key  Cycles  Li
 ==========  ======  =============================  ==  ==  =========  ======  ==========================  ====
 17 to 24    6.17    no row                         16  8   8 M        16.00   walker                      0.54
 25 to 32    8.23    no row                         16  11  7 M, S7    16.00   walker                      0.72
-33 to 40    10.29   s <= 10, o <= 8, s + o <= 16   16  14  7 M, S13   16.00   walker, sequencer           0.90
+33 to 40    10.29   s <= 9, o <= 8, s + o <= 16    16  14  7 M, S13   16.00   walker, sequencer           0.90
 41 to 48    12.34   s <= 12, o <= 10, s + o <= 22  16  14  7 M, S13   16.00   walker, sequencer           1.08
 49 to 56    14.40   s <= 14, o <= 12, s + o <= 27  16  14  7 M, S13   16.00   walker, sequencer           1.26
 57 to 64    16.46   every row                      16  14  7 M, S13   16.00   walker, sequencer           1.40
 65 to 72    18.51   every row                      16  14  7 M, S13   16.00   walker, sequencer, buffers  1.40
 73 to 80    20.57   every row                      16  14  7 M, S13   16.33   buffers                     1.40
-113 to 120  30.86   every row                      16  14  7 M, S13   18.00   write, buffers              1.40
-121 to 128  32.91   every row                      16  14  7 M, S13   19.00   write                       1.40
+89 to 96    24.69   every row                      16  14  7 M, S13   17.00   buffers, slots              1.40
+97 to 104   26.74   every row                      16  14  7 M, S13   17.50   slots                       1.40
+121 to 128  32.91   every row                      16  14  7 M, S13   19.00   write, slots                1.40
+129 to 136  34.97   every row                      16  14  7 M, S13   20.00   write                       1.40
 249 to 256  65.83   every row                      16  14  7 M, S13   35.00   write                       1.40
 ==========  ======  =============================  ==  ==  =========  ======  ==========================  ====
 
@@ -490,7 +498,8 @@ A's worst row from 33 bytes on is sixteen string columns with a key of seven
 null markers and a string of 13 or more characters (``s`` 16, ``o`` 14). B's
 from 25 bytes on is sixteen string columns with three null markers and a
 string of 7 or more characters (``s`` 16, ``o`` 7). From 57 bytes (A) and
-33 bytes (B) these rows keep up too.
+33 bytes (B) these rows keep up too. From 89 to 128 bytes the slots set A's
+worst row, alone or together with another term, well inside the budget.
 
 Rows outside the envelope
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,8 +509,10 @@ than its budget of cycles cannot reach the link rate with any number of
 buffers. Sixteen string columns take 16 cycles, which is 1.08 GB/s at 24
 bytes in B and 0.90 GB/s at 40 bytes in A. Other rows outside the envelope
 are set by the buffers, such as B's 24-byte row of an INT8 key column followed
-by seven string columns, three of them keys, which takes 13 cycles. The
-table gives that row and others of interest, inside and outside the envelope.
+by seven string columns, three of them keys, which takes 13 cycles, or by A's
+walker slots, such as a 40-byte row of ten string columns, which takes 10.5
+cycles. The table gives these rows and others of interest, inside and outside
+the envelope.
 
 .. BEGIN named rows table, generated by model/envelope.py; do not edit by hand
 
@@ -513,6 +524,8 @@ B  design row, four NOT NULL INT32 keys                         24     3  2   4 
 A  eight NOT NULL INT32 keys                                    40     5  4   8   10.00   10.29   1.40
 A  sixteen strings, eight 1-character string keys               64     8  16  8   16.00   16.46   1.40
 A  INT8, fifteen strings, seven null markers, 14-character key  64     8  16  14  16.00   16.46   1.40
+A  nine strings, two 2-character string keys                    40     5  9   2   10.00   10.29   1.40
+A  ten strings, two 2-character string keys                     40     5  10  2   10.50   10.29   1.37
 B  INT8, seven strings, three string keys                       24     3  8   6   13.00   12.34   1.33
 B  INT8, seven strings, three short string keys                 24     3  8   4   12.00   12.34   1.40
 =  ===========================================================  =====  =  ==  ==  ======  ======  ====

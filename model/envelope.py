@@ -65,14 +65,23 @@ def budget(variant: Variant, length: int) -> Fraction:
 
 # Cycle bounds
 
+def slot_cycles(u: int, s: int, buffers: int, refill: int = 3) -> Fraction:
+    """With more than two buffers the walker reads a copy of the row in two
+    slots of its own, and a row waits for the row two places before it to
+    leave the walker. No slot term with two buffers."""
+    return Fraction(u + s + 3 + refill, 2) if buffers > 2 else Fraction(0)
+
+
 def key_asm_cycles(u: int, s: int, o: int, buffers: int) -> Fraction:
     """Top level, where a freed buffer is written again three cycles later."""
-    return max(Fraction(u + 3), Fraction(s), Fraction(o + 2), Fraction(u + s + o + 9, buffers))
+    return max(Fraction(u + 3), Fraction(s), Fraction(o + 2), Fraction(u + s + o + 9, buffers),
+               slot_cycles(u, s, buffers))
 
 
 def unit_cycles(u: int, s: int, o: int, buffers: int) -> Fraction:
     """Unit testbench, which writes a row in the cycle its buffer frees."""
-    return max(Fraction(u), Fraction(s), Fraction(o + 2), Fraction(u + s + o + 6, buffers))
+    return max(Fraction(u), Fraction(s), Fraction(o + 2), Fraction(u + s + o + 6, buffers),
+               slot_cycles(u, s, buffers, refill=0))
 
 
 def lane_cycles(variant: Variant, u: int, s: int, o: int, buffers: int | None = None) -> Fraction:
@@ -81,7 +90,10 @@ def lane_cycles(variant: Variant, u: int, s: int, o: int, buffers: int | None = 
 
 def limited_by(variant: Variant, u: int, s: int, o: int) -> str:
     terms = {"write": u + 3, "walker": s, "sequencer": o + 2,
-             "buffers": Fraction(u + s + o + 9, variant.row_buffers), "search": SEARCH_CYCLES}
+             "buffers": Fraction(u + s + o + 9, variant.row_buffers)}
+    if variant.row_buffers > 2:
+        terms["slots"] = slot_cycles(u, s, variant.row_buffers)
+    terms["search"] = SEARCH_CYCLES
     top = max(terms.values())
     return ", ".join(name for name, value in terms.items() if value == top)
 
@@ -272,7 +284,10 @@ def limits(variant: Variant, length: int) -> dict | None:
     cycles = budget(variant, length)
     if u + 3 > cycles or SEARCH_CYCLES > cycles:
         return None
-    return {"s": math.floor(cycles), "o": math.floor(cycles - 2),
+    steps_limit = math.floor(cycles)
+    if variant.row_buffers > 2:
+        steps_limit = min(steps_limit, math.floor(2 * cycles - u - 6))
+    return {"s": steps_limit, "o": math.floor(cycles - 2),
             "s + o": math.floor(variant.row_buffers * cycles - u - 9)}
 
 
@@ -394,6 +409,13 @@ def named_rows() -> list[tuple[str, str, dict, bytes]]:
     values = [0] + [b""] * 7 + [b"abcdefghijklmn"] + [b""] * 7
     named.append(("A", "INT8, fifteen strings, seven null markers, 14-character key", schema,
                   padded(schema, values, [False] + [True] * 7 + [False] * 8, 64)))
+
+    # short rows of A, set by the walker's slots
+    for count, word in ((9, "nine"), (10, "ten")):
+        schema = schema_of([S] * count, [(0, False), (1, False)])
+        values = [b"ab", b"ab"] + [b""] * (count - 2)
+        named.append(("A", f"{word} strings, two 2-character string keys", schema,
+                      padded(schema, values, [False] * count, 40)))
 
     # short rows of B
     schema = schema_of([rows.INT8] + [S] * 7, [(0, False), (1, False), (2, False), (3, False)])

@@ -54,6 +54,7 @@ def test_package_constants():
         assert found["KEY_BYTES"] == variant.key_bytes
         assert found["KEY_COLS"] == variant.key_columns
         assert found["LANES"] == variant.lanes
+        assert found["ROW_BUFFERS"] == variant.row_buffers
 
 
 def test_hand_worked_rows():
@@ -99,6 +100,56 @@ def test_unit_bound():
     assert envelope.unit_cycles(8, 16, 8, 2) == 19
     assert envelope.unit_cycles(7, 5, 14, 2) == 16
     assert envelope.unit_cycles(3, 2, 4, 2) == Fraction(15, 2)
+
+    # A slot is free u + s + 3 cycles after the first write with unit writes
+    assert envelope.unit_cycles(8, 9, 2, 3) == 10
+    assert envelope.unit_cycles(5, 10, 2, 3) == 10
+
+
+def test_walker_slots():
+    # A, 40 bytes: ten strings, two 2-character string keys
+    schema = schema_of([rows.STR8] * 10, [(0, False), (1, False)])
+    row = row_of(schema, [b"ab", b"ab"] + [b""] * 8, [False] * 10, 40)
+    assert envelope.row_shape(A, schema, row) == (5, 10, 2)
+    assert envelope.slot_cycles(5, 10, 3) == Fraction(21, 2)
+    assert envelope.key_asm_cycles(5, 10, 2, 3) == Fraction(21, 2)
+    assert envelope.lane_cycles(A, 5, 10, 2) == Fraction(21, 2)
+    assert envelope.limited_by(A, 5, 10, 2) == "slots"
+    assert envelope.lane_cycles(A, 5, 10, 2) > envelope.budget(A, 40)
+
+    # the same with nine strings keeps up
+    schema = schema_of([rows.STR8] * 9, [(0, False), (1, False)])
+    row = row_of(schema, [b"ab", b"ab"] + [b""] * 7, [False] * 9, 40)
+    assert envelope.row_shape(A, schema, row) == (5, 9, 2)
+    assert envelope.lane_cycles(A, 5, 9, 2) == 10
+    assert envelope.limited_by(A, 5, 9, 2) == "slots"
+    assert envelope.lane_cycles(A, 5, 9, 2) <= envelope.budget(A, 40)
+
+    # B's walker reads its two buffers, so it has no slot term
+    assert envelope.slot_cycles(5, 10, 2) == 0
+    assert envelope.key_asm_cycles(5, 10, 2, 2) == 13
+    assert "slots" not in envelope.limited_by(B, 3, 16, 4)
+
+    # the eight INT32 rows at 40 bytes stay set by the sequencer
+    assert envelope.slot_cycles(5, 4, 3) == Fraction(15, 2)
+    assert envelope.limited_by(A, 5, 4, 8) == "sequencer"
+
+
+@pytest.mark.parametrize("variant", [A, B], ids=["A", "B"])
+def test_limits_follow_the_bound(variant):
+    checked = 0
+    for length in range(8, 257, 8):
+        bounds = envelope.limits(variant, length)
+        if bounds is None:
+            continue
+        u = envelope.units(length)
+        for s in range(rows.MAX_COLUMNS + 1):
+            for o in range(1, 15):
+                keeps_up = envelope.lane_cycles(variant, u, s, o) <= envelope.budget(variant, length)
+                inside = s <= bounds["s"] and o <= bounds["o"] and s + o <= bounds["s + o"]
+                assert keeps_up == inside, (length, s, o)
+                checked += 1
+    assert checked > 0
 
 
 def test_error_rows_take_one_operation():
@@ -254,6 +305,11 @@ def test_envelope_claims():
     assert envelope.condition(A, shared["A"], 56) != "every row"
     assert envelope.condition(A, shared["A"], 32) == "no row"
     assert envelope.lane_cycles(A, 5, 4, 8) <= envelope.budget(A, 40)
+
+    # A from 33 to 56 bytes, where the walker's slots cut s at 40 bytes
+    assert envelope.condition(A, shared["A"], 40) == "s <= 9, o <= 8, s + o <= 16"
+    assert envelope.condition(A, shared["A"], 48) == "s <= 12, o <= 10, s + o <= 22"
+    assert envelope.condition(A, shared["A"], 56) == "s <= 14, o <= 12, s + o <= 27"
 
     # B: every row from 33 bytes, and at 24 bytes exactly while s + o <= 12
     for length in range(40, 257, 8):

@@ -89,9 +89,15 @@ def row_figures(schema: dict, data: bytes, key_bytes: int, error: bool) -> tuple
 
 def cycle_bound(u: int, s: int, o: int, buffers: int, refill: bool) -> float:
     """Cycles a row of one lane; the dispatcher's refill adds three cycles to
-    the write and to every buffer's hold."""
+    the write, to every buffer's hold and to every walker slot's hold."""
     extra = 3 if refill else 0
-    return max(u + extra, s, o + 2, (u + s + o + 6 + extra) / buffers)
+    terms = [u + extra, s, o + 2, (u + s + o + 6 + extra) / buffers]
+
+    # With more than two buffers a row waits for the row two places before
+    # it to leave the walker, whose slot it takes
+    if buffers > 2:
+        terms.append((u + s + 3 + extra) / 2)
+    return max(terms)
 
 
 def lane_budget(variant: str, length: int) -> float:
@@ -628,6 +634,29 @@ def line_rate_rows(v: Vectors, count: int) -> None:
             assert len(data) == 40
             v.row(0, data)
         v.end_group((5, 4, 8))
+
+        # nine or ten strings in 40 bytes, two of them keys of up to two
+        # characters, so that the walker's two slots set the rate, inside the
+        # envelope at s 9 and outside it at s 10
+        for columns, name, budget_length in ((9, "slots_40_a", 40), (10, "slots_outside_40_a", 0)):
+            types = [rng.choice([STR8, STR8, STR16]) for _ in range(columns)]
+            key_columns = rng.sample(range(columns), 2)
+            v.schema(0, make_schema(types, [key(c, rng.random() < 0.5, rng.random() < 0.5)
+                                            for c in key_columns]))
+            v.group(name, budget_length=budget_length)
+            room = 32 - sum(PREFIX_WIDTH[t] for t in types)
+            for _ in range(count):
+                lengths = [0] * columns
+                for c in key_columns:
+                    lengths[c] = rng.randint(0, 2)
+                others = [c for c in range(columns) if c not in key_columns]
+                for c, length in zip(others, fill(rng, room - sum(lengths), len(others))):
+                    lengths[c] = length
+                nulls = [c in key_columns and rng.random() < 0.2 for c in range(columns)]
+                data = rows.encode_row(v.schemas[0], [text(rng, n) for n in lengths], nulls)
+                assert len(data) == 40
+                v.row(0, data)
+            v.end_group((5, columns, 2))
     else:
         # an INT8 key, then seven strings of which three are keys, in 24 bytes
         types = [INT8] + [STR8] * 7
