@@ -251,9 +251,7 @@ chains in their regions, so its placement is not that of run 6. It missed
 its core clock, at 78.80 MHz against 90, and its crossings are routed all
 the same. The check passed on both runs. The figures are the
 largest data path of each crossing in ns, with the three links in order,
-and the skew rows give the spread of arrival times across a Gray bus. These
-runs predate the row for ``tx_ddr_rst`` into ``tx_stop_chain``, which has no
-figure here.
+and the skew rows give the spread of arrival times across a Gray bus.
 
 =====================================  ===============  ===========  =======  ================  ================
 Crossing                               Source           Destination  Bound    A                 B
@@ -323,6 +321,12 @@ release runs (commit ``9813ed4``, seeds 1 to 4 of both variants,
 (the reset release from the reference clock into rx_clk[1], 5.45 ns against
 8 ns). No Gray pointer was routed in more than 1.42 ns or with more than
 0.73 ns of skew, against 8 ns.
+
+The row for ``tx_ddr_rst`` into ``tx_stop_chain`` is later than all of these
+runs, so the results table has no figure for it. It was checked on a routed
+full-size run of variant A with seed 1, in which the check passed on all 60
+crossings and the row's three sinks reach 1.40 ns against 8.00 ns. No
+full-size figure of variant B has been taken for it yet.
 
 Verification
 ------------

@@ -72,10 +72,11 @@ three buffers it is also low until the row two places before the next one
 has left the walker, because that row holds the next row's slot. When no
 stage waits, a slot is free again ``u + s + 3`` cycles after its row's
 first write, where ``u`` is the row's units and ``s`` the walker's steps,
-or 3 cycles for a row that the walker skips. ``row_done`` must come with or
-after the last write, and every row, error rows included, has at least its
-header unit. ``row_ready`` never falls except after a write to the lane, so
-a registered copy of it, as in ``rp_lane``, is safe.
+or ``u + 2`` cycles for a row that the walker skips (an error row or a row
+with no columns). ``row_done`` must come with or after the last write, and
+every row, error rows included, has at least its header unit. ``row_ready``
+never falls except after a write to the lane, so a registered copy of it, as
+in ``rp_lane``, is safe.
 
 Row check
 ---------

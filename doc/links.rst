@@ -199,9 +199,12 @@ Kept sequence numbers
 For each link the transmit side keeps the number after its last result sent
 in a complete frame, with that result's bank tag. Only ``tx_hard_rst``
 clears these registers. A working copy follows every result word sent, and
-the kept registers take it when the frame's CRC word enters the output
-serializer. A transmit reset before then drops the frame and reloads the
-working copy from the kept registers.
+the kept registers take it one transmit cycle after the frame's CRC word
+enters the output serializer. A transmit reset before the CRC word leaves
+the output register, or a stop of the edge clock before the commit, drops
+the frame, and the working copy is reloaded from the kept registers. The
+Clock and reset plan, section Order of events at a stop, gives the outcome
+of a stop at each point of a frame.
 
 A result word holds only bits 19:0 of its number. The full number is rebuilt
 from the working copy: the high 12 bits rise when the low part wraps, which is

@@ -372,8 +372,9 @@ module rp_key_asm #(parameter int LANE = 0) (
     always_ff @(posedge core_clk)
       if (walk_take) walk_slot <= take_slot;
 
-    // Free the slot once its last row has left the walker. WALKED comes
-    // one cycle after the last step, the slot's last read.
+    // Free the slot once its last row has left the walker. The last step is
+    // the slot's last read, walk_record comes a cycle later, and the state is
+    // WALKED from the cycle after that.
     always_comb begin
       behind = wbuf;
       for (int i = 0; i < NB - 2; i++) behind = next_buffer(behind);

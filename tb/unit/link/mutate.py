@@ -10,7 +10,7 @@ import sys
 
 COMMON = ["rtl/rp_pkg.sv", "rtl/rp_cdc.sv", "rtl/rp_crc32.sv", "rtl/rp_link_ram.sv"]
 
-# name, unit, file, text, replacement
+# name, unit, file, text, replacement (a tuple of each for a fault on several lines)
 MUTANTS = [
     ("rx-no-crc-check", "rx", "rtl/rp_link_rx.sv",
      "crc_bad     <= rx_word != crc;", "crc_bad     <= 1'b0;"),
@@ -43,7 +43,10 @@ MUTANTS = [
     ("tx-kept-never-committed", "tx", "rtl/rp_link_tx.sv",
      "    end else if (crc_sent) begin", "    end else if (1'b0) begin"),
     ("tx-no-full-margin", "tx", "rtl/rp_link_tx.sv",
-     ">= ptr_t'(DEPTH - FULL_MARGIN)", ">= ptr_t'(DEPTH + 8)"),
+     ("(write_ptr - read_ptr_core) >= ptr_t'(DEPTH - FULL_MARGIN)",
+      "(write_inc - read_ptr_core) >= ptr_t'(DEPTH - FULL_MARGIN)"),
+     ("(write_ptr - read_ptr_core) >= ptr_t'(DEPTH + 8)",
+      "(write_inc - read_ptr_core) >= ptr_t'(DEPTH + 8)")),
     ("tx-short-training", "tx", "rtl/rp_link_tx.sv",
      "localparam int TRAINING_FRAMES = 64;", "localparam int TRAINING_FRAMES = 32;"),
     ("tx-no-flush", "tx", "rtl/rp_link_tx.sv",
@@ -66,10 +69,16 @@ def run_mutant(build, name, unit, path, text, replacement):
     for source in sources:
         shutil.copy(source, folder / source)
     target = folder / path
-    original = target.read_text()
-    if original.count(text) != 1:
-        return f"fault text found {original.count(text)} times"
-    target.write_text(original.replace(text, replacement))
+    mutated = target.read_text()
+    texts = [text] if isinstance(text, str) else list(text)
+    replacements = [replacement] if isinstance(replacement, str) else list(replacement)
+    if len(texts) != len(replacements):
+        return "fault texts and replacements differ in number"
+    for old, new in zip(texts, replacements):
+        if mutated.count(old) != 1:
+            return f"fault text found {mutated.count(old)} times"
+        mutated = mutated.replace(old, new)
+    target.write_text(mutated)
 
     top = f"tb_link_{unit}"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "2",

@@ -63,6 +63,50 @@ numbers, which still happens on the edge where the CRC word enters the
 output serializer, and the unit testbench checks the kept numbers at every
 restore.
 
+## Stop clear
+
+The RTL of `01fbaf5` clears `line`, `crc_out`, `crc_line` and `crc_sent`
+asynchronously from `tx_ddr_rst` through `tx_stop_chain`, and commits a frame
+one edge after the serializer takes its CRC word. The working copy now
+follows `word_c`, which carries its own bank tag (`bank_c`). The same
+command was run on the sources of `165d25f`, whose `rp_link_tx.sv` is that of
+`01fbaf5`, with seed 1 and again with `FLOW_SEED=101` and `FLOW_SEED=202`.
+
+| RTL | LUT4 equivalents | Flip-flops | tx_clk Fmax, seeds 1, 101, 202 | core_clk Fmax, seeds 1, 101, 202 |
+|---|---|---|---|---|
+| `8b54ddf`, the table above | 1,082 (860 LUT4, 111 CCU2C) | 1,136 | 185.91, 173.67, 172.38 MHz | 152.23, 154.25, 149.72 MHz |
+| `f1d2e63`, precomputed write outcomes | 1,109 (867 LUT4, 121 CCU2C) | 1,137 | not placed | not placed |
+| `01fbaf5`, stop clear | 1,147 (905 LUT4, 121 CCU2C) | 1,143 | 189.61, 183.28, 188.79 MHz | 166.11, 173.64, 171.64 MHz |
+
+    check_timing: rp_link_tx out of context: 2 clocks, 4 reported paths
+      PASS  core_clk                           166.11 MHz  target  120.00 MHz
+      PASS  tx_clk                             189.61 MHz  target  167.00 MHz
+      hold: the log reports no hold violation
+      cross-domain paths: 2
+        posedge core_clk -> posedge tx_clk: 1.37 ns (mailbox_bank_TRELLIS_FF_Q_1 -> report_bank_tx_TRELLIS_FF_Q_1)
+        posedge tx_clk -> posedge core_clk: 1.49 ns (kept_seq_TRELLIS_FF_Q_68 -> restore_seq_TRELLIS_FF_Q_94)
+
+The `f1d2e63` row was synthesized only, with the other sources of `165d25f`,
+to split the growth between the two changes. The same synthesis of the
+`8b54ddf` file gives the 1,082 LUT4 equivalents and 1,136 flip-flops of the
+first table again.
+
+The stop clear adds 38 LUT4s and 6 flip-flops. Of the LUT4s, 34 sit in front
+of `line`, `crc_out` and `crc_line`. An ECP5 flip-flop takes its LSR either
+synchronously or asynchronously, so once `tx_stop_rst` holds these flops
+asynchronously, the framer reset is built as a LUT on each data input. The
+flip-flops are the three of `tx_stop_chain`, `crc_line` and the two of
+`bank_c`. The new cells are on no worst path. On seeds 1 and 202 the
+transmit side's worst path is still the RAM's clock-to-output into
+`result_a` (4.26 ns of 5.27 ns on seed 1), and on seed 101 it is the data
+part of the CRC step. On all three seeds the core side's worst path starts at
+the write pointer's increment, and both clocks are faster than in the record
+above. The unit is now 1,147 LUT4 equivalents against the 900 of the size
+guide.
+
+Note that the commit has moved since run 8 of the table above, from the edge
+on which the serializer takes the CRC word to the edge after it.
+
 ## Not checked
 
 Only variant A was run (the variant does not enter this unit). The unit is not yet timed in the full design
