@@ -374,3 +374,153 @@ change was made, with the same method.
      - The Specification, section on the field of one column (no test;
        the permutation is the host's).
 
+
+Review of release 1.2
+---------------------
+
+The change that gives A a third row buffer for the full link rate at every
+row shape, and the fix of the result link's reset, were reviewed before they
+were made, with the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The lane bound was taken from the unit testbench, which writes a row
+       in the cycle a buffer frees. At the top level the lane registers
+       ``row_ready`` and the dispatcher's first write lands two cycles after
+       its grant. B at 24 bytes, an INT8 key column then seven string
+       columns of which three are keys (u 3, s 8, o 6): the buffer is
+       refilled only at cycle 26, so two buffers give 13.0 cycles against
+       12.34 and eight lanes take 1.33 GB/s, inside an envelope of
+       s + o <= 14.
+     - high
+     - The bound is max(u + 3, s, o + 2, (u + s + o + 9) / ROW_BUFFERS), and
+       B's envelope at 24 bytes is s + o <= 12. The unit testbench writes
+       rows with the dispatcher's timing.
+     - Unit groups ``review_24_b`` (13.00 cycles) and ``edge_24_b``
+       (12.00); top-level cases ``rate_review_b`` (checked against its
+       predicted 55.385 M rows/s) and ``rate_edge_b``, ``rate_edge_short_b``
+       with ``+check_rate``.
+   * - 30
+     - The top-level rate check summed each link's rate over that link's own
+       first and last result. The 40-byte case sent 900, 900 and 600 rows
+       while the lanes set the pace, so the sum was 1.08 times the true
+       rate (30.03 M rows/s reported, 27.69 M taken), and a three-link case
+       with unequal counts could pass the 1.4 GB/s check at 1.29 GB/s.
+     - high
+     - Results and offered rows are measured over one window common to all
+       links, each link is checked against 466.7 MB/s, the results may not
+       fall behind the offered rows, and every rate case sends the same
+       number of rows on every link.
+     - ``make sim-rate-bad`` (three bad inputs that must fail) and every
+       rate case of ``make sim-cases`` (``runs/sim/rates.md``).
+   * - 31
+     - A third buffer in the walker's one-hot prefix select makes it 48
+       lanes, one more LUT level in a step loop that kept 0.03 ns at 120 MHz.
+     - high
+     - The plan's fix, one window selected by a registered one-hot pointer,
+       is the same 48-term AND-OR and missed 120 MHz on every seed
+       (103.50 to 111.53 MHz). The walker reads a copy of the row in two
+       slots of its own instead, with its own address registers, and the
+       extraction reads three buffers.
+     - ``runs/ooc/rp_key_asm_buffers.md``, attempts 1 to 3, seeds 1 to 3.
+   * - 32
+     - The reset fix of the result link missed a PLL 1 lock loss. The edge
+       clock stops a reference cycle before the transmit reset rises, and the
+       hard transmit reset is not raised, so on relock the first edge sends
+       the old word, and a frame stopped at its CRC word is committed about
+       41 us after its body. A bridge that drops it loses up to 28 results
+       that no loss report covers.
+     - high
+     - ``tx_ddr_rst``, which every cause that stops the edge clock raises on
+       the same reference edge, clears the line register and the CRC flags
+       at once through ``tx_stop_rst``, and a frame is committed an edge
+       after the serializer takes its CRC word.
+     - TX_LOCK_TESTS; the transmitter unit testbench's 60 stops, one after
+       each word of a frame with the clock stopped high and low;
+       ``make sim-reset-edge-tx-zero``.
+   * - 33
+     - The plan's figures were off: the worst A row holds its buffer 44
+       cycles and is refilled by 47, and the sixteen-string row takes 20.5
+       cycles at the top level with two buffers, not the unit testbench's
+       18.3.
+     - low
+     - The figures are computed by ``model/envelope.py`` and stated in the
+       specification's rate envelope.
+     - ``tests/model/test_envelope.py``; unit group ``sixteen_strings_a``
+       and top-level case ``rate_strings_a`` on two buffers (20.50 cycles,
+       17.561 M rows/s).
+   * - 34
+     - B's key assembler was to be left unplaced out of context because it
+       keeps two buffers, but its source is shared with A, and an unrelated
+       edit once moved B's seed 2 to 112.66 MHz.
+     - low
+     - B is placed out of context again on seeds 1 to 3.
+     - ``runs/ooc/rp_key_asm_buffers.md``.
+
+Findings of the release 1.2 work
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - The lane bound left out the search, which takes 9 cycles for every
+       row. No row of 32 bytes or less keeps up in A (8.23 cycles at 32
+       bytes), and none of 16 bytes or less in B.
+     - medium
+     - The bound has a term of 9 cycles, and the envelope starts at 57 bytes
+       in A for every schema (33 to 56 bytes within stated limits) and at 33
+       bytes in B.
+     - ``tests/model/test_envelope.py``; the specification's rate envelope.
+   * - 36
+     - With the walker copy a slot is held u + s + 6 cycles at the top
+       level, so a three-buffer lane is also bound by (u + s + 6) / 2. A
+       40-byte row with 10 walker steps takes 10.50 cycles against 10.29.
+     - medium
+     - The term is in the bound, and A's envelope at 33 to 40 bytes is
+       s <= 9. It never binds from 57 bytes.
+     - Unit groups ``slots_40_a`` (10.00) and ``slots_outside_40_a``
+       (10.50); ``tests/model/test_envelope.py``.
+   * - 37
+     - The end points of a rate window can each be a frame (240 ns) off,
+       about 0.5 % of a 50 us window, more than the 0.1 % that the rate check
+       allows.
+     - low
+     - Each rate is the least-squares slope of arrival time against the
+       running count over all links, and the 40-byte cases send 2,000 rows a
+       link.
+     - ``runs/sim/rates.md``.
+   * - 38
+     - In the first three-buffer netlist the row check selected the row's
+       bank and header by a 3:1 select on ``prep_ptr`` ahead of the schema
+       select, eight LUT levels to ``check_error`` (113.51 MHz out of
+       context).
+     - low
+     - A row is always checked in the cycle after its ``row_done``, so the
+       check reads the last row's header and ``row_info`` from registers of
+       their own.
+     - ``runs/ooc/rp_key_asm_buffers.md``, attempt 3; a monitor run of the
+       unit testbench (every check in the cycle after ``row_done``).
+   * - 39
+     - The edge-clock stop is asynchronous to ``tx_clk``. A stop in the
+       last bit time of a CRC word, after the commit edge, cuts a frame that
+       is already committed (3 ns of every 240 ns frame in the simulation
+       models), and its rows are lost with no report.
+     - medium
+     - None in the shell: no transmit edge can close the window. It is
+       stated in the clock and reset plan and in the README's known issues.
+     - Derived from the models, not run.
