@@ -144,6 +144,8 @@ tx_clk             core_clk     ``kept_seq``, ``kept_bank`` to              stea
                                 ``restore_seq``, ``restore_bank``
 ref_clk, reg_clk   tx_clk       transmit reset cause to ``u_tx_sync``       reset         8.00 ns
 ref_clk            tx_clk       ``tx_hard_cause`` to ``u_tx_hard_sync``     reset         8.00 ns
+ref_clk            tx_clk       ``tx_ddr_rst`` to ``tx_stop_chain`` in      reset         8.00 ns
+                                ``rp_link_tx``
 ref_clk            tx_clk       ``tx_ddr_rst`` to the ODDRX2F resets        start         80 ns
 ref_clk, reg_clk   core_clk     core reset cause to ``u_core_sync``         reset         11.11 ns
 ref_clk            core_clk     ``core_hard_cause`` to                      reset         11.11 ns
@@ -189,6 +191,9 @@ crossing, because ``tx_rst`` is already synchronized to ``tx_clk``. In the
 same way, the PLL locks reach ``u_status_sync`` in ``rp_regs`` already
 synchronized to ``reg_clk`` by ``u_lock_status``, so only ``u_lock_status``
 is listed.
+``tx_ddr_rst`` into ``tx_stop_chain`` is a crossing, because the chain is set
+straight from the reference domain to clear the framer's output word as the
+edge clock stops.
 
 Running the check
 -----------------
@@ -316,6 +321,12 @@ release runs (commit ``9813ed4``, seeds 1 to 4 of both variants,
 (the reset release from the reference clock into rx_clk[1], 5.45 ns against
 8 ns). No Gray pointer was routed in more than 1.42 ns or with more than
 0.73 ns of skew, against 8 ns.
+
+The row for ``tx_ddr_rst`` into ``tx_stop_chain`` is later than all of these
+runs, so the results table has no figure for it. It was checked on a routed
+full-size run of variant A with seed 1, in which the check passed on all 60
+crossings and the row's three sinks reach 1.40 ns against 8.00 ns. No
+full-size figure of variant B has been taken for it yet.
 
 Verification
 ------------
