@@ -1177,6 +1177,7 @@ module tb_top;
     review_extra_checks();
     first_cycle_summary();
     tx_lock_summary();
+    buffer_probe_summary();
     if ($test$plusargs("word_sweep") || $test$plusargs("stop_under_xoff")) check_faults();
     report_rates();
     $display("[%0.3f us] result frames %0d, bad %0d, loss reports %0d", $realtime / 1000.0, frames_received,
@@ -1190,5 +1191,6 @@ module tb_top;
 
 `include "tb/top/tb_first_cycle.svh"
 `include "tb/top/tb_tx_lock.svh"
+`include "tb/top/tb_buffer_probe.svh"
 
 endmodule

@@ -248,3 +248,29 @@ because a bridge that keeps to 2 us leaves about 808 words in the buffer,
 short of the budget's 867. The whole of `make sim-cases` was not run again
 with the testbench that adds `xoff_hold` and `tx_claim`; the CI cases and the
 review cases were.
+
+## xoff_loss_a with three row buffers in A
+
+With A's third row buffer the lanes take the rows of `xoff_loss_a` (sixteen
+strings of up to two characters, one row in sixteen 256 bytes long) at
+16.58 M rows/s against 16.87 M offered, so XOFF no longer holds every link at
+once when the bridges stop their clocks:
+
+    FAIL link 0: 2 clock stops never found every link under XOFF
+    FAIL link 1: 2 clock stops never found every link under XOFF
+    FAIL link 2: 2 clock stops never found every link under XOFF
+    tb: 12019 passed, 3 failed
+
+The case's rows must hold the lanes below the link rate, which three buffers
+undo for the longer rows. The strings are now at most one character long,
+so the rows stay walker-bound at 16 cycles while the links offer more of
+them. A run with empty strings passed too; the one-character version was
+kept because it still gives the keys more than one value.
+
+| Strings | Results, M rows/s | Offered, M rows/s | Checks | Failed | Slowest report at the pins | Slowest frame checked |
+|---|---|---|---|---|---|---|
+| 0 to 2 characters | 16.583 | 16.874 | 12,019 | 3 | 1.814 us | |
+| 0 to 1 character | 16.793 | 17.775 | 12,034 | 0 | 1.816 us | 2.032 us |
+
+These runs used the three-buffer RTL of the release 1.2 work (merge
+`2c242bc`) with the top-level testbench of that commit.
