@@ -57,8 +57,10 @@ comments and no blank lines, and the last record of every file is ``E``.
    wrong header number), ``clk <ns>`` (stop the forwarded clock for ``ns``
    nanoseconds, decimal), ``pause <ns>`` (idle frames for ``ns``
    nanoseconds, decimal), ``reset`` (set the link's soft reset bit),
-   ``wait <n>`` (send idle frames until the host stream has passed its
-   marker ``n``, decimal).
+   ``core_reset``, ``tx_reset`` and ``reg_reset`` (have the host write
+   RESET[0], RESET[1] or RESET[2] and wait until the domains are out of
+   reset), ``wait <n>`` (send idle frames until the host stream has passed
+   its marker ``n``, decimal).
 
 ``expect<l>.txt``
    ``X <seq> <range> <error>`` for every data row of link ``l`` in sequence
@@ -90,19 +92,22 @@ folder is rebuilt only when the hash of its case file and the model's
 sources has changed (the hash is kept in ``build/cases/<name>/hash``).
 ``python3 -m model gen <case.json> -o <folder>`` writes a folder directly.
 
-================  ============================================================
-Key               Content
-================  ============================================================
-``seed``          integer
-``variant``       ``"A"`` or ``"B"``
-``collations``    collation tables to write, see below
-``schemas``       named schemas, each with ``columns`` and ``keys``
-``loads``         bank loads in host order
-``links``         up to three lists of link items, link 0 first
-``histogram``     ``true`` to check both histograms at the end; allowed only
-                  in a case without error rows
-``description``   free text
-================  ============================================================
+====================  ========================================================
+Key                   Content
+====================  ========================================================
+``seed``              integer
+``variant``           ``"A"`` or ``"B"``
+``collations``        collation tables to write, see below
+``schemas``           named schemas, each with ``columns`` and ``keys``
+``loads``             bank loads in host order
+``links``             up to three lists of link items, link 0 first
+``histogram``         ``true`` to check both histograms at the end; allowed
+                      only in a case without error rows
+``predicted_rate``    ``{"rows_per_s": r, "tolerance": t}``, the rate that
+                      the lanes set in a case outside the envelope (see
+                      `Row rates`_), which the model ignores
+``description``       free text
+====================  ========================================================
 
 Collations
 ~~~~~~~~~~
@@ -239,52 +244,92 @@ because the expected results would then depend on timing.
 Cases
 ~~~~~
 
-===================  ==========================================================
-Case                 Purpose
-===================  ==========================================================
-``short_a``,         CI cases: about 300 rows on each link, both banks, a swap
-``short_b``          to bank 1 and back after bank 0 is reloaded, pauses, a
-                     CRC fault on link 0 and a clock stop on link 1, mixed
-                     types with collations, every order and null placement,
-                     row errors including 257 and 5,000 bytes, rows before
-                     any batch-start
-``long_a``           design row of A: 64-byte rows, eight key columns of
-                     mixed types, 20,000 rows on each link
-``long_b``           design row of B: 24-byte rows, four NOT NULL INT32 key
-                     columns, 20,000 rows on each link
-``notnull_int_a``,   eight (A) or four (B) NOT NULL INT32 key columns whose
-``notnull_int_b``    row keys differ from the splitters only in the last
-                     column
-``worst_asm_a``,     sixteen string columns, twelve short ones ahead of the
-``worst_asm_b``      key and long key strings cut by the key width
-``oversize``         rows from 257 to 5,000 bytes among normal rows and rows
-                     of exactly 256 bytes
-``ecc_a``,           every single-bit position of a codeword and some double
-``ecc_b``            errors in stored splitters, with ECC_CORRECTED and
-                     ECC_FATAL predicted, and a reload of one bank
-``errors``           every cause of an error row, with three reloads that
-                     install a reserved type, a bad key column index and a
-                     good schema again
-``netlist_a``,       the netlist run: one bank, about 60 rows on each link
-``netlist_b``        with three error rows, and a CRC fault on link 0
-``sweep_a``,         a fault at every word position of a data frame, run with
-``sweep_b``          ``+word_sweep`` (see `Design review tests`_)
-``xoff_loss_a``,     clock stops while every link is held by XOFF, run with
-``xoff_loss_b``      ``+stop_under_xoff``
-``claim_loss_a``,    a lost link's claim against loads of its bank, run with
-``claim_loss_b``     ``+claim_probe``
-``uuid_keys_a``,     UUID key columns at every key position (1 to 8 in A, 1 to
-``uuid_keys_b``      4 in B) behind strings, in both orders, NOT NULL and with
-                     nulls first and last, with two reloads
-``uuid_review_a``    one NOT NULL ascending UUID key column, splitter 0 the key
-                     of ``00000001-0000-0000-0000-000000000000`` and every other
-                     splitter all ones
-``uuid_swap_a``,     bank swaps with rows in flight between a DEC128 key column
-``uuid_swap_b``      and a UUID in its place, then a reload with a reserved code
-                     (13 in A, 14 in B)
-``uuid_long_a``,     design rows with a UUID key column, 20,000 rows on each
-``uuid_long_b``      link, run with ``+check_rate``
-===================  ==========================================================
+=========================  ====================================================
+Case                       Purpose
+=========================  ====================================================
+``short_a``,               CI cases: about 300 rows on each link, both banks, a
+``short_b``                swap to bank 1 and back after bank 0 is reloaded,
+                           pauses, a CRC fault on link 0 and a clock stop on
+                           link 1, mixed types with collations, every order
+                           and null placement, row errors including 257 and
+                           5,000 bytes, rows before any batch-start
+``long_a``                 design row of A: 64-byte rows, eight key columns of
+                           mixed types, 20,000 rows on each link
+``long_b``                 design row of B: 24-byte rows, four NOT NULL INT32
+                           key columns, 20,000 rows on each link
+``notnull_int_a``,         eight (A, 40 bytes) or four (B, 24 bytes) NOT NULL
+``notnull_int_b``          INT32 key columns whose row keys differ from the
+                           splitters only in the last column, 2,000 rows on
+                           each link, run with ``+check_rate``
+``worst_asm_a``,           sixteen string columns, twelve short ones ahead of
+``worst_asm_b``            the key and long key strings cut by the key width
+``oversize``               rows from 257 to 5,000 bytes among normal rows and
+                           rows of exactly 256 bytes
+``ecc_a``,                 every single-bit position of a codeword and some
+``ecc_b``                  double errors in stored splitters, with
+                           ECC_CORRECTED and ECC_FATAL predicted, and a reload
+                           of one bank
+``errors``                 every cause of an error row, with three reloads that
+                           install a reserved type, a bad key column index and
+                           a good schema again
+``resets_a``,              a reset of each domain alone in mid-traffic (core,
+``resets_b``               one link, transmit and register), with bank swaps
+                           around them
+``swap_loss_a``            losses and resets right after bank swaps, so that a
+                           replay from the wrong batch-start would search rows
+                           in the wrong bank, also run with
+                           ``+drop_loss_frame``
+``lock_a``                 the core PLL's lock and then the transmit PLL's lost
+                           in mid-traffic
+``model_ce_a``             the protocol models' counterexamples as traffic: a
+                           frame with the first batch-start lost, a clock stop
+                           between a row and the next batch-start, a core reset
+                           with a row of the new bank in a lane
+``netlist_a``,             the netlist run: one bank, about 60 rows on each
+``netlist_b``              link with three error rows, and a CRC fault on
+                           link 0
+``sweep_a``,               a fault at every word position of a data frame, run
+``sweep_b``                with ``+word_sweep`` (see `Design review tests`_)
+``xoff_loss_a``,           clock stops while every link is held by XOFF, run
+``xoff_loss_b``            with ``+stop_under_xoff``
+``xoff_hold_a``,           clock stops while a link is held by XOFF behind a
+``xoff_hold_b``            batch-start for a bank being loaded, run with
+                           ``+stop_under_hold``
+``claim_loss_a``,          a lost link's claim against loads of its bank, run
+``claim_loss_b``           with ``+claim_probe``
+``tx_claim_a``,            the claim test with a transmit reset during each
+``tx_claim_b``             clock stop, run with ``+tx_claim_probe``
+``three_buffers_reset_a``  three core resets while the lanes' row buffers hold
+                           rows, run with ``+expect_full_buffers``
+``first_cycle_a``,         a transfer on the first edge out of a reset and on
+``first_cycle_b``          the edge before, with traffic, run with
+                           ``+first_cycle`` (see `Top-level first cycles with
+                           traffic`_)
+``tx_lock_a``,             a lock loss of PLL 1 with results in flight, run
+``tx_lock_b``              with ``+tx_lock`` (see `Transmit PLL lock loss with
+                           results in flight`_)
+``uuid_keys_a``,           UUID key columns at every key position (1 to 8 in A,
+``uuid_keys_b``            1 to 4 in B) behind strings, in both orders, NOT
+                           NULL and with nulls first and last, with two reloads
+``uuid_review_a``          one NOT NULL ascending UUID key column, splitter 0
+                           the key of ``00000001-0000-0000-0000-000000000000``
+                           and every other splitter all ones
+``uuid_swap_a``,           bank swaps with rows in flight between a DEC128 key
+``uuid_swap_b``            column and a UUID in its place, then a reload with a
+                           reserved code (13 in A, 14 in B)
+``uuid_long_a``,           design rows with a UUID key column, 20,000 rows on
+``uuid_long_b``            each link, run with ``+check_rate``
+``rate_strings_a``,        rows of one length and shape at the link rate, with
+``rate_worst_a``,          the same number of rows on every link (see
+``rate_int_short_a``,      `Row rates`_)
+``rate_edge_b``,
+``rate_edge_short_b``,
+``rate_worst40_b``,
+``rate_review_b``
+``rate_slow_b``            a bad input for the rate check: the rows of
+                           ``rate_edge_short_b`` with link 2 paused for 1 us
+                           after every 200 rows
+=========================  ====================================================
 
 The ECC cases have no faults and no other error rows, so their counts do not
 depend on replays or on whether an error row is searched. A corrected step
@@ -319,14 +364,138 @@ the full cross product runs only in the unit vectors and the model tests.
 The reserved codes reach the top level as 12, 13 and 15 in A and 14 in B;
 the unit vectors take each of 12 to 15 alone in both variants.
 
+Row rates
+---------
+
+The top-level testbench measures the rate of every case over one window
+common to the three links. Results are timed from the first result of any
+link to the last, and the rows that the bridges offer from the first row
+that any bridge sends to the last. Each rate is the inverse of a
+least-squares fit of arrival (or send) time against the running count over
+all links, because a single end point can be a frame (240 ns) off. Each link
+is given its share of the results in the window. The figures are printed on
+the log's ``rate:`` lines.
+
+Two options judge the rate:
+
+``+check_rate``
+   The case fails unless every link carries the same number of rows, the
+   results reach 1.4 GB/s of rows, every link's results reach 466.7 MB/s
+   of rows, and the result rate keeps up with the rate of rows offered.
+   Each limit allows 0.1 % below it.
+``+predict_rate=<rows/s>,<tolerance>``
+   For a case whose rate the lanes set. The case fails unless every link
+   carries the same number of rows and the results are within the relative
+   tolerance of the prediction, either way. An option that cannot be read
+   also fails the case.
+
+A rate case sends the same number of rows on every link, and every row has
+exactly the stated length (fixed column sizes, or ``pad_to``). The cases
+listed in ``RATE_CASES`` of ``mk/tb.mk`` run with ``+check_rate``, and a
+case with ``predicted_rate`` runs with ``+predict_rate``. ``make
+sim-rates`` runs these cases alone and ``make sim-cases`` runs them with
+the others. The CI runs ``rate_int_short_a`` and ``rate_edge_short_b``
+with ``+check_rate``.
+
+=====================  =======  ======  =  ==  ===  ===========  ==========================
+Case                   Variant  Length  u  s   o    Rows a link  Check
+=====================  =======  ======  =  ==  ===  ===========  ==========================
+``long_a``             A        64      8  5   8    20,000       ``+check_rate``
+``uuid_long_a``        A        64      8  5   4-7  20,000       ``+check_rate``
+``rate_strings_a``     A        64      8  16  8    6,000        ``+check_rate``
+``rate_worst_a``       A        64      8  16  14   6,000        ``+check_rate``
+``notnull_int_a``      A        40      5  4   8    2,000        ``+check_rate``
+``rate_int_short_a``   A        40      5  4   8    1,500        ``+check_rate``, in CI
+``long_b``             B        24      3  2   4    20,000       ``+check_rate``
+``uuid_long_b``        B        24      3  1   1-2  20,000       ``+check_rate``
+``notnull_int_b``      B        24      3  2   4    2,000        ``+check_rate``
+``rate_edge_b``        B        24      3  8   4    20,000       ``+check_rate``
+``rate_edge_short_b``  B        24      3  8   4    2,000        ``+check_rate``, in CI
+``rate_worst40_b``     B        40      5  16  7    12,000       ``+check_rate``
+``rate_review_b``      B        24      3  8   6    3,000        55.385 M rows/s within 3 %
+=====================  =======  ======  =  ==  ===  ===========  ==========================
+
+Here ``u`` is the row's 8-byte units, ``s`` the walker's steps and ``o``
+the sequencer's operations, counted row by row from the generated vectors.
+The specification's "Rate envelope" gives the lane bound that follows from
+them and each variant's envelope. Every case but ``rate_review_b`` lies
+inside its variant's envelope, the A cases only with A's three row buffers.
+``rate_strings_a`` has sixteen string columns with eight one-character
+string keys. ``rate_worst_a`` is A's worst 64-byte row, seven nullable key
+strings that are always null ahead of a 14-character key string, whose last
+operation fills the key. ``rate_edge_b`` has an INT8 key column and seven
+strings, three of them keys of up to two characters, at ``s + o`` 12.
+``rate_review_b`` has the same columns with keys of one, zero and five
+characters, just outside B's envelope. ``rate_worst40_b`` is B's worst
+40-byte row, three null key strings ahead of a 7-character key string. The
+two-buffer baseline and the common window against release 1.1's measure are
+in ``runs/sim/rates.md``.
+
+``make sim-rate-bad`` runs three bad inputs on B, and passes only when each
+one fails its check:
+
+=====================  ================================  ========================================
+Case                   Option                            Checks that must fail
+=====================  ================================  ========================================
+``rate_slow_b``        ``+check_rate``                   link 2 below 466.7 MB/s, and the total
+                                                         below 1.4 GB/s
+``rate_review_b``      ``+check_rate``                   the total below 1.4 GB/s, and the
+                                                         results behind the offered rows
+``rate_edge_short_b``  ``+predict_rate=5.5385e7,0.03``   the prediction, which is that of
+                                                         ``rate_review_b``
+=====================  ================================  ========================================
+
+Note that the per-link check cannot fail alone. With equal counts every link
+gets a third of one window, so a slowed link fails every link and the
+total. It catches a link that carries fewer rows than the others.
+
+Lane rates in the unit testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-key-asm`` also measures the rate of each group of 64 rows in the
+key assembler's unit testbench, with ``key_ready`` held high. Rows are
+written as the dispatcher writes them: the grant waits for a registered
+copy of ``row_ready``, the first write follows two cycles later, and a grant
+returns to a lane after four starts at the soonest. The testbench fails if
+``row_ready`` is low at a row's first write. ``tb/unit/key_asm/gen_vectors.py``
+works out ``u``, ``s`` and ``o`` of every row from its schema and gives each
+group the mean of its rows' top-level bounds, with ``ROW_BUFFERS`` buffers
+and the walker-slot term in A only. The testbench prints both beside the
+measured rate and applies two checks:
+
+======  ===========================================  ==========================
+Check   Groups                                       Fails when
+======  ===========================================  ==========================
+Budget  rows of a design length: A at 64 bytes       the rate is above the
+        (16.46 cycles) and 40 bytes (10.29), B at    budget
+        24 bytes inside its envelope (12.34)
+Bound   every group whose rows share one ``u``,      the rate differs from the
+        ``s`` and ``o``                              bound by more than 3 %,
+                                                     either way
+======  ===========================================  ==========================
+
+Groups of mixed rows are printed against their mean bound and not checked
+against it, because the buffers smooth out the differences between rows.
+The groups built for given figures (``sixteen_strings_a``, ``worst_64_a``,
+``int32_40_a``, ``slots_40_a``, ``slots_outside_40_a``, ``edge_24_b`` and
+``review_24_b``) also assert their ``u``, ``s`` and ``o`` in the generator.
+``review_24_b`` lies outside B's envelope and is checked against its bound
+only, as is ``slots_outside_40_a`` in A. ``gen_vectors.py --unit-writes``
+writes each row in the cycle its buffer frees instead, against the unit
+bound, and ``make sim-key-asm-icarus`` runs the same vectors in Icarus. The
+groups are listed in the key assembler note (Cycles per row), and their
+figures on two and three buffers in ``runs/sim/key_asm_rates.md``.
+
 Design review tests
 -------------------
 
 Five tests cover findings 2, 5, 12 and 13 of the design review at the top
-level. Each one is a case file run with a testbench option. You run all ten
-with ``make sim-review``, or the five of one variant with ``make
-sim-review-A`` or ``make sim-review-B``. Without their options the case files
-are ordinary fault cases, and ``make sim-cases`` runs them that way.
+level, in both variants, and a sixth runs core resets on A's three row
+buffers. Each one is a case file run with a testbench option. You run all
+eleven with ``make sim-review``, or those of one variant with ``make
+sim-review-A`` (six) or ``make sim-review-B`` (five). ``make sim-cases``
+gives each of these cases its option too. Without it a case is an ordinary
+fault case.
 
 =========================  =========================================================
 Option                     Effect
@@ -350,6 +519,8 @@ Option                     Effect
 ``+claim_probe``           Register checks around the two clock stops of link 2, as
                            described below.
 ``+tx_claim_probe``        The same with a transmit reset during each stop.
+``+expect_full_buffers``   The row buffer states of every lane in the cycle before
+                           each core reset in traffic, as described below.
 ``+report_bound_ns=<n>``   Lowers the 10 us bound on the time to report, to show
                            that the timer fails. It cannot raise it.
 =========================  =========================================================
@@ -380,10 +551,13 @@ Loss under XOFF
 
 ``xoff_loss_a`` and ``xoff_loss_b`` use the rows that the lanes take most
 slowly for their size: sixteen string columns, so the offset walker takes
-sixteen steps. In A the rows are 24 to 56 bytes with eight string keys, and
-one row in sixteen is padded to 256 bytes by a long non-key string, so that a
-copy of 32 units can be in progress when the loss is taken. In B the rows are
-24 bytes, because any longer row lets the eight lanes keep up with the link.
+sixteen steps. In A the rows are 25 to 40 bytes with eight string keys, and
+one row in sixteen carries a long non-key string (29 or 30 units), so that a
+long copy can be in progress when the loss is taken. A's strings are at most
+one character long, because its three row buffers take rows with longer
+strings almost at the link rate, and XOFF would then not hold every link at
+once. In B the rows are 24 bytes, because any longer row lets the eight lanes
+keep up with the link.
 The lanes take fewer rows than the links offer, so every ingest buffer
 fills up to XOFF. Each link stops its clock four times for 3 us, in turn,
 each time when its bridge has just stopped sending because of XOFF, which is
@@ -391,7 +565,8 @@ when its buffer holds the most. Before each stop every link is idled for
 8 us, so that the three buffers refill together. A link counts as held when
 the last result header carried its XOFF bit or did so within the last 2 us.
 The log gives the words in each ingest buffer at the stop.
-Both variants pass, and the slowest report was 1.79 us after its clock stop
+Both variants pass. The slowest report ended 1.78 us after its clock stop in
+B and 2.03 us after it in A with three row buffers
 (``runs/sim/review_tests.md``).
 
 The result link has no flow control, so no receiver can stall the result path,
@@ -491,9 +666,35 @@ scoreboard also fails a result for a row that has already returned one, and a
 result for a row that a loss report has covered and that has not been sent
 again since.
 
-``sim-review-A`` takes about 2 minutes and ``sim-review-B`` about 100 s on a
-built testbench, with the five cases of a variant in parallel on four cores.
-Most of A's time is its bank loads.
+Core resets with full row buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``three_buffers_reset_a`` sends rows of sixteen short strings with eight
+string keys (24 to 56 bytes) on all three links. Each row takes 16 walker
+steps, more than the links' rows leave a lane, so the lanes set the pace,
+XOFF holds the rest and the row buffers are seldom empty. Each link asks for
+one core reset in mid-traffic (a ``core_reset`` item). The scoreboard
+requires every row to end in one result or under one loss report, as in
+every case.
+
+With ``+expect_full_buffers`` the testbench reads the state of every row
+buffer of every lane (``buf_state`` of ``rp_key_asm``, 0 for empty) on each
+falling core clock edge. A core reset counts as in traffic when a row has
+been written into a lane since the previous one. For each such reset the
+log gives the states of the cycle before it, and the case fails unless
+every one found a lane whose buffers all held a row, or if there was no
+such reset. The option needs the RTL testbench, and the netlist testbench
+fails a case that gives it. The probe was seen to fail on ``resets_a``,
+whose first core reset found no full lane (``runs/sim/key_asm_rates.md``,
+which ran it from a copy of the testbench on two buffers).
+
+Run times
+~~~~~~~~~
+
+With five cases in each variant, run in parallel on four cores,
+``sim-review-A`` took about 2 minutes and ``sim-review-B`` about 100 s on a
+built testbench (``runs/sim/review_tests.md``). Most of A's time is its bank
+loads. ``three_buffers_reset_a`` was not part of that run.
 
 Accesses at the end of a reset
 ------------------------------
@@ -682,8 +883,7 @@ edge before it, still in reset. "reset_n" names the ``+reset_n`` run and
      - ``tx_ck`` and ``tx_d`` still while the edge clock is stopped, zeros
        until the framer's first edge (``tx_nib`` and pins), the first frame
        a training frame within one frame time, 64 training frames, six good
-       frames after them with no loss report. **Fails**: one non-zero word
-       before the framer's first edge (see below)
+       frames after them with no loss report
      - A, B
    * - transmit, RESET[1]
      - result link words
@@ -710,12 +910,17 @@ edge before it, still in reset. "reset_n" names the ``+reset_n`` run and
      - not read
      - A, B
    * - transmit, PLL 1 lock loss
-     - result link words
-     - 
-     - *not run*
-     - 
-     - 
-     - 
+     - result link words, with results in flight
+     - top
+     - ``tx_lock_a``, ``tx_lock_b`` with ``+tx_lock`` (see `Transmit PLL lock
+       loss with results in flight`_)
+     - the stop, after word 0, 15, 25 or 28 of a data frame
+     - the frame cut at the word asked for, zeros on ``tx_d`` from the
+       restart to the first training header, 64 training frames, then a
+       data frame with the loss bits of all three links, and each link's
+       report naming the row after its last result received in a whole
+       frame
+     - A, B
    * - link 0, 1 and 2, RESET_N
      - data frame header (row 0) at the rx pins
      - top
@@ -790,22 +995,20 @@ Note these limits:
   before the release.
 - The core reset of a link's receiver is not run at the top level at this
   edge. Its request is the one of the soft reset rows.
-- The lock loss of PLL 1 is not run at the first cycle of any domain.
-- The RESET_N result link rows fail in both variants. The framer's output
-  register (``line`` in ``rp_link_tx``) is cleared only by the synchronous
-  framer reset, and the transmit edge clock and divider stop at once when
-  RESET_N asserts. When the edge clock starts again, the ODDRX2F registers
-  are already out of reset, so the first transmit edge sends the word that
-  was in the output register when the clock stopped. The Interface requires
-  zeros from the start of the forwarded clock. In the second RESET_N of
-  ``make sim-reset-edge`` (RTL of commit ``ead292d``, both variants) the
-  testbench saw ``c0000000`` on the first transmit edge, 29 edges before the
-  framer's release, and one bit time with a non-zero ``tx_d``. At power-up
-  the same slot carries an unknown word in simulation. The two zero checks
-  are counted apart (``tb: tx-zero:``) and judged by ``make
-  sim-reset-edge-tx-zero``, which reads the RESET_N logs of ``make
-  sim-reset-edge`` and is listed in ``tests/known_misses.txt``, so the other
-  checks of those runs still have to pass.
+- The lock loss of PLL 1 is not run at the first cycle of any domain. Its
+  test places the stop of the edge clock at four words of a result frame
+  instead (see `Transmit PLL lock loss with results in flight`_).
+- The zero checks of the RESET_N result link rows are counted apart
+  (``tb: tx-zero:``) and judged by ``make sim-reset-edge-tx-zero``, which
+  reads the RESET_N logs of ``make sim-reset-edge`` or runs those two
+  simulations itself. On the RTL of release 1.1 they failed in both
+  variants, with ``c0000000`` on the first transmit edge after a second
+  RESET_N, 29 edges before the framer's release (``runs/sim/reset_edge.md``).
+  The framer's output register (``line`` in ``rp_link_tx``) was cleared only
+  by the synchronous framer reset, which needs a transmit edge. It is now
+  also cleared by ``tx_stop_rst``, which ``tx_ddr_rst`` asserts with no
+  transmit edge whenever the edge clock stops (clock and reset plan,
+  "Transmit side"), and the check runs in CI as an ordinary check.
 
 Top-level first cycles with traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -839,6 +1042,75 @@ one too high (``+first_cycle_skew=1``), and passes only when all six
 placement checks and at least six report checks fail. A run takes about 42 s
 (A) and 30 s (B) on a built testbench. The clock holds and pauses are test
 stimulus that a real bridge would not produce.
+
+Transmit PLL lock loss with results in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-tx-lock`` drops the lock of PLL 1 for 1 us in a top-level run of
+``tx_lock_a`` or ``tx_lock_b``. In these cases three links stream 500 rows
+each of 40 and 48 bytes into one bank, at a rate that leaves some result
+frames idle. Once every link has 100 results back, the testbench drops the
+lock so that the edge clock stops inside a result data frame, after the
+word that ``+tx_lock`` names:
+
+===============  =====================  ======================================
+``+tx_lock=``    Frame cut after        CRC word at the stop
+===============  =====================  ======================================
+``header``       the header (word 0)    not yet reached
+``payload``      payload word 15        not yet reached
+``crc``          payload word 25        in ``out_word`` or ``line``, not yet
+                                        taken by the serializer
+``crc-cut``      payload word 28        taken by the serializer, not yet on
+                                        the pins
+===============  =====================  ======================================
+
+A drop raised 1 ns after a reference edge stops the edge clock on the
+fourth reference edge, 20 transmit edges later, and the last word to leave
+the pins whole is the framer's word index on the first of these edges plus
+14. A frame lasts exactly six reference cycles, so after
+RESET_N the framer is on word 1 mod 5 at every reference edge and a stop can
+cut a frame only after word 0, 5, 10, 15, 20 or 25. For ``crc-cut`` the
+test first writes RESET[1] with its release on the register edge halfway
+between two reference edges, which starts the frames two words later. A
+header is placed only behind an idle frame in which a result already waits,
+so that its frame is a data frame.
+
+The test reads the cut at the pins and fails unless the frame was cut after
+the word asked for and was a data frame, with results in it when the cut
+comes after a payload word. After the relock it requires, at the pins:
+
+- zeros on ``tx_d`` from the first transmit edge up to the first training
+  header,
+- 64 good training frames, then a data frame with the loss bits of all three
+  links,
+- for each link a loss report naming the row after the last result received
+  in a whole frame, in bank 0.
+
+The result receiver drops a frame in which ``tx_ck`` paused for more than
+100 ns, as a bridge would, so a frame whose tail leaves after the relock
+counts as lost. The scoreboard then fails every row that neither returned
+nor lies under a loss report. A run whose missing rows cannot come back ends
+20 us after every stream has been sent, with the row accounting, instead of
+at the time-out.
+
+``make sim-tx-lock-<position>`` runs one position in both variants, and each
+is a CI check (``tx-lock-header`` and so on). ``make sim-tx-lock`` runs the
+four positions of A and then those of B. Two options serve an RTL that cuts
+the frame at another time: ``+tx_lock_lead=<n>`` replaces the 14 above, and
+``+tx_lock_word=<n>`` sets the word to cut after. ``make
+sim-tx-lock-plants`` runs A's ``payload`` with ``+tx_lock_shift=1``, which
+drops the lock one reference cycle late and moves the cut five words on, and
+passes only when the placement check fails. The option ``+tx_lock`` needs
+the RTL testbench.
+
+On the RTL of release 1.1 all eight runs failed with their placement checks
+passing: every position sent three stale words after the relock, and at
+``crc`` and ``crc-cut`` the rows of the cut frame were neither returned nor
+reported (``runs/sim/reset_edge.md``). The clock and reset plan ("Order of
+events at a stop") gives the outcome of a stop at each point of a frame. A
+stop in the last bit times of a CRC word, after its frame is committed, is
+not placed by any test, and neither is a drop during a transmit or core
+reset.
 
 Four-state run
 ~~~~~~~~~~~~~~
