@@ -443,7 +443,7 @@ were made, with the same method.
        the same reference edge, clears the line register and the CRC flags
        at once through ``tx_stop_rst``, and a frame is committed an edge
        after the serializer takes its CRC word.
-     - `make sim-tx-lock` (A and B, the stop after the header, payload
+     - ``make sim-tx-lock`` (A and B, the stop after the header, payload
        word 15, payload word 25 and the CRC word; all eight failed on
        release 1.1 and pass); the transmitter unit testbench's 60 stops, one after
        each word of a frame with the clock stopped high and low;

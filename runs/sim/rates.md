@@ -171,3 +171,30 @@ case files, six simulations at a time:
 The full-length cases took 109 to 156 s of wall time each, mostly the two bank loads
 and the histogram reads. `make sim-cases` as a whole, the netlist smoke test,
 coverage and the rest of `make test` were not run with this change.
+
+## Three row buffers in A, release 1.2
+
+`make sim-cases` on a clean clone of the release commit `896790b` (release
+run, `runs/release/README.md`) ran every case with the common-window
+measure. Every A rate case now passes `+check_rate`, and the figures of B
+are those of the baseline:
+
+| Case | L | u s o | Two buffers, M rows/s (GB/s) | Three buffers in A, M rows/s (GB/s) | Per link, MB/s | Check |
+|---|---|---|---|---|---|---|
+| long_a | 64 | 8 5 8 | 21.874 (1.4000) | 21.874 (1.3999) | 466.6 | pass |
+| uuid_long_a | 64 | 8 5 4-7 | 21.874 (1.3999) | 21.874 (1.3999) | 466.6 | pass |
+| rate_strings_a | 64 | 8 16 8 | 17.561 (1.1239) | 21.874 (1.4000) | 466.7 | pass |
+| rate_worst_a | 64 | 8 16 14 | 15.319 (0.9804) | 21.874 (1.3999) | 466.6 | pass |
+| notnull_int_a | 40 | 5 4 8 | 27.692 (1.1077) | 35.002 (1.4001) | 466.7 | pass |
+| rate_int_short_a | 40 | 5 4 8 | 27.692 (1.1077) | 35.009 (1.4004) | 466.8 | pass |
+| long_b | 24 | 3 2 4 | 58.329 (1.3999) | 58.329 (1.3999) | 466.6 | pass |
+| notnull_int_b | 24 | 3 2 4 | 58.310 (1.3994) | 58.310 (1.3994) | 466.5 | pass |
+| rate_edge_b | 24 | 3 8 4 | 58.331 (1.3999) | 58.331 (1.3999) | 466.6 | pass |
+| rate_worst40_b | 40 | 5 16 7 | 34.999 (1.3999) | 34.999 (1.3999) | 466.6 | pass |
+| rate_review_b | 24 | 3 8 6 | 55.384 (1.3292) | 55.384 (1.3292) | 443.1 | prediction 55.385 met |
+
+The bound predicted 16, 16 and 10 cycles a row for the three A cases with
+three buffers, inside their budgets of 16.46, 16.46 and 10.29, so the links
+set the rate. The per-link figures are each link's share of the common
+window. All 49 cases of `make sim-cases` passed, in 1,335 s beside the
+full-size runs.

@@ -176,6 +176,34 @@ existing cases `lock_a`, `resets_a`, `first_cycle_a` (with
 `lock_a` and `first_cycle_a` with the same counts as before (1,417 and
 4,807 checks).
 
+### With the stop clear, release 1.2
+
+The stop clear (`tx_stop_rst`, set by `tx_ddr_rst` on the reference edge
+that stops the clock) and the commit an edge after the serializer takes the
+CRC word are in the RTL of release 1.2 (commit `896790b`). Its `make test`
+on a clean clone (`runs/release/README.md`) ran the five checks of this
+test beside the full-size runs, and every one passed:
+
+| Run | Cut after word | Results in the cut frame | Checks passed | Failed |
+|---|---|---|---|---|
+| A, header | 0 | 0 | 1,513 | 0 |
+| A, payload | 15 | 5 | 1,513 | 0 |
+| A, crc | 25 | 8 | 1,513 | 0 |
+| A, crc-cut | 28 | 16 | 1,513 | 0 |
+| B, header | 0 | 0 | 1,513 | 0 |
+| B, payload | 15 | 14 | 1,513 | 0 |
+| B, crc | 25 | 15 | 1,513 | 0 |
+| B, crc-cut | 28 | 16 | 1,513 | 0 |
+
+In every run the pins stop 0.159 us after the drop and stay still for
+52.208 us, and the serializer then takes 33 zero words and no other word
+before the first training header, followed by 64 training frames. The
+placement of the drop is unchanged by the fix, because the clear asserts on
+the same reference edge as the stop. `tx-lock-plants` failed its placement
+check as it must (`the frame was cut after word 20`), and
+`reset-edge-tx-zero` passed in A and B (4 checks each), so it left
+`tests/known_misses.txt`.
+
 ### Scratch copies of the RTL
 
 Two fixes were tried on scratch copies of the RTL, variant A only, to see
