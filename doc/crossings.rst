@@ -322,11 +322,13 @@ release runs (commit ``9813ed4``, seeds 1 to 4 of both variants,
 8 ns). No Gray pointer was routed in more than 1.42 ns or with more than
 0.73 ns of skew, against 8 ns.
 
-The row for ``tx_ddr_rst`` into ``tx_stop_chain`` is later than all of these
-runs, so the results table has no figure for it. It was checked on a routed
-full-size run of variant A with seed 1, in which the check passed on all 60
-crossings and the row's three sinks reach 1.40 ns against 8.00 ns. No
-full-size figure of variant B has been taken for it yet.
+In the release 1.2 runs (commit ``896790b``, seeds 1 to 4 of both variants,
+``runs/release/README.md``) the check passed on all 60 crossings of all eight
+runs. The smallest margin was 2.36 ns in A (the QSPI data output, 3.64 ns
+against 6 ns) and 2.55 ns in B (the reset release from the reference clock
+into rx_clk[1]). The new row for ``tx_ddr_rst`` into ``tx_stop_chain`` reached
+its three sinks in 0.94 to 1.65 ns in A and 1.39 to 1.96 ns in B, against
+8.00 ns.
 
 Verification
 ------------

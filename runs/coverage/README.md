@@ -152,3 +152,32 @@ inversion (991), the byte reversal of the lookup stage, and the registered
 `N - 1` and `N - 2` of the walker. Four lines of `rp_key_asm.sv` stay
 unreached: the `else` branch that holds the extraction's read addresses while
 the key output stalls (three lines) and the `default` of the buffer state.
+
+## Release 1.2
+
+`make coverage` was run on a `git archive` of the release commit `896790b`
+(three row buffers in A, the result link's stop clear), with no environment
+settings, beside the release runs. Every case passed: A's CI cases
+(`resets_a`, `swap_loss_a` with and without `+drop_loss_frame`, `short_a`,
+`model_ce_a`, `lock_a`, `uuid_review_a`, `uuid_keys_a`, `uuid_swap_a` and the
+new `rate_int_short_a` with `+check_rate`) and `long_a`, and B's (`resets_b`,
+`short_b`, `uuid_swap_b`, `uuid_keys_b`, the new `rate_edge_short_b`) and
+`long_b`. It took 1,886 s of wall time.
+
+| | Lines | Covered | Percent | Excluded |
+|---|---|---|---|---|
+| `rp_key_asm.sv` | 459 | 455 | 99.1 | 0 |
+| `rp_key_rowbuf.sv` | 11 | 11 | 100.0 | 0 |
+| `rp_key_lane_select.sv` | 27 | 27 | 100.0 | 0 |
+| `rp_link_tx.sv` | 274 | 274 | 100.0 | 0 |
+| **Total** | **2,127** | **2,102** | **98.8** | **24** |
+
+`coverage_check: PASS line coverage 98.8% against 90%`. Every line that the
+three-buffer change added to the key assembler and the row buffers is
+reached, the walker slots and the extraction's three buffers of A among
+them, and every line of the stop clear in `rp_link_tx.sv`. The four
+unreached lines of `rp_key_asm.sv` are those of release 1.1, moved into the
+two-buffer branch of the walker's address select: the `else` branch that
+holds the extraction's read addresses while the key output stalls (three
+lines) and the `default` of the buffer state. The other 21 unreached lines
+are in files that this release does not change (`build/coverage/uncovered.txt`).

@@ -391,3 +391,34 @@ registers' state into the bank controller's `link_valid` enable (10.98 ns,
 
 ![placement of variant A, release 1.1, seed 1](A-release-1.1.png)
 ![placement of variant B, release 1.1, seed 1](B-release-1.1.png)
+
+## Run 10: three row buffers in A and the stop clear, on a working copy
+
+Before release 1.2, `make fullsize-seeds` ran on an export of the merge of
+A's three-buffer key assembler and the result link's stop clear (the two
+branches' RTL as released), to learn early whether either moves the
+full-size timing. All eight runs passed every clock, hold, region, I/O and
+crossing check:
+
+| Variant | core_clk on seeds 1, 2, 3, 4 (MHz, target 90) | Smallest shell margin |
+|---|---|---|
+| A | 103.91, 97.15, 102.51, 94.39 | 2.63 ns (tx_clk, seed 1) |
+| B | 95.80, 100.06, 94.57, 102.53 | 2.51 ns (rx_clk[2], seed 4) |
+
+The placer's estimates were A 86.35 to 88.63 MHz and B 82.72 to 86.26 MHz,
+and routing gained 8 to 23 %. The worst core paths of the slowest seeds are
+shell paths, as at release 1.1: in A's seed 4 from the core registers'
+`accepted` flag to their write check, in B's seed 3 from the dispatcher's
+look-ahead flags to its control-row decode. No lane path limits either
+variant. A grew from 34,521 to 37,538 LUTs (seed 1), most of it the walker
+copy of each lane's key assembler, and B went from 48,075 to 47,745.
+
+## Release 1.2 runs
+
+Commit `896790b`, from a clean clone with no environment settings: the same
+eight figures as run 10 to the last digit, every check passed
+(`runs/release/README.md`). The committed seeds keep 1.49 ns (A) and
+0.67 ns (B) on the core clock.
+
+![placement of variant A, release 1.2, seed 1](A-release-1.2.png)
+![placement of variant B, release 1.2, seed 1](B-release-1.2.png)

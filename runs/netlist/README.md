@@ -120,6 +120,25 @@ The logs match the RTL runs of the same cases in the release's `make
 sim-cases` line for line, apart from Verilator's closing time and memory
 lines.
 
+## Release 1.2
+
+Both smoke tests were run on a `git archive` of the release commit
+`896790b` itself, with no environment settings, beside the release runs
+(`make -j2 netlist-smoke-A netlist-smoke-B`, 3,494 s in all). The netlist
+testbench built on the release commit: the PLL 1 lock loss test and the
+buffer probe, which read nets inside `rp_top`, are left out of it under
+`NO_INCLUDES` and fail with a clear message if asked for.
+
+| Variant | Case | Checks | Failed | Testbench build | Simulation |
+|---|---|---|---|---|---|
+| A | `netlist_a` | 201 | 0 | 2,404 s | 214 s |
+| B | `netlist_b` | 201 | 0 | 2,861 s | 140 s |
+
+The logs match the RTL runs of the same cases in the release's `make
+sim-cases` line for line, apart from Verilator's closing lines. The builds
+were slower than at release 1.1 because they shared the machine with the
+eight full-size runs and the release's simulations.
+
 ## Ring comparison
 
 The ring testbench drives a 25 MHz reference, 125 MHz receive clocks and

@@ -1,5 +1,104 @@
 # Releases
 
+## Release 1.2
+
+Release 1.2 is commit `896790b`. It gives A's key assembler a third row
+buffer (with a two-slot copy of the row for the walker), states each
+variant's rate envelope, measures row rates over one window common to all
+links, and clears the result link's output word and CRC flags with the
+edge-clock stop. The runs below were made on a clone of it (`git clone`, no
+`build/`), each make call under `env -i` with only PATH, PYENV_ROOT, an empty
+HOME and TMPDIR=/tmp, two at a time: `make fullsize-seeds` then `make
+fullsize`, beside `make test` then `make sim-cases`. `make coverage` and
+`make netlist-smoke-A netlist-smoke-B` ran at the same time on a `git
+archive` of the same commit, in the same way. Yosys 0.69, nextpnr-ecp5
+0.11.1, Verilator 5.046, Icarus 13.0. Every call passed.
+
+| Call | Result | Wall time |
+|---|---|---|
+| `make test` | 35 checks passed, 0 failed, no listed miss | 1,095 s |
+| `make sim-cases` | 49 cases, every one passed, the rate cases with `+check_rate` or `+predict_rate` | 1,335 s |
+| `make fullsize-seeds` | 8 runs, every one passed | 3,348 s |
+| `make fullsize` | the committed seed's runs found done, passed | 12 s |
+| `make coverage` | 98.8 % of lines (2,102 of 2,127) against 90 % | 1,886 s |
+| `make netlist-smoke-A`, `netlist-smoke-B` | 201 checks each, 0 failed, logs matching the RTL runs | 3,494 s |
+
+### Shell
+
+Against release 1.1 (`git diff 8f510c3 896790b -- rtl flow`) the shell's RTL
+changes only in the result link: `rp_link_tx.sv` gains the stop clear and the
+later commit, and `rp_top.sv` connects `tx_ddr_rst` to it:
+
+```
+ flow/crossings.txt        |   1 +
+ rtl/rp_key_asm.sv         | 265 ++++++++++++++++++++++++++++++----------------
+ rtl/rp_key_lane_select.sv |   4 +-
+ rtl/rp_key_rowbuf.sv      |  72 +++++++++----
+ rtl/rp_link_tx.sv         |  55 ++++++++--
+ rtl/rp_pkg.sv             |   2 +
+ rtl/rp_top.sv             |   1 +
+```
+
+The key assembler files are inside the lanes, and `rp_pkg.sv` gains the
+constant `ROW_BUFFERS`, which only the key assembler reads. In `flow/` the
+only change is one row of the crossing table, for the new reset release
+from the reference clock into the transmit domain. The regions, lane
+tables, pins, clock targets, seeds, routers and the synthesis script are as
+they were.
+
+### Full size
+
+Every run met every clock, hold too, kept every cell of the shell and of
+every lane in its region, passed the I/O and crossing checks and packed its
+bitstream. Figures are nextpnr's, in MHz.
+
+| Variant | Seed | core_clk | rx_clk[0] | rx_clk[1] | rx_clk[2] | tx_clk | reg_clk | ref_clk | Hold | Wall (s) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| A | 1 (committed) | 103.91 | 203.54 | 191.17 | 186.99 | 186.32 | 155.13 | 331.35 | 0 | 1,765 |
+| A | 2 | 97.15 | 199.28 | 199.12 | 203.46 | 193.84 | 157.16 | 304.04 | 0 | 1,881 |
+| A | 3 | 102.51 | 189.86 | 194.02 | 195.66 | 189.93 | 166.56 | 333.00 | 0 | 1,882 |
+| A | 4 | 94.39 | 193.95 | 192.94 | 199.28 | 195.20 | 165.10 | 312.99 | 0 | 1,980 |
+| B | 1 (committed) | 95.80 | 197.86 | 191.31 | 198.26 | 185.25 | 161.60 | 312.11 | 0 | 2,334 |
+| B | 2 | 100.06 | 192.64 | 199.76 | 189.57 | 191.64 | 159.13 | 327.55 | 0 | 2,478 |
+| B | 3 | 94.57 | 194.78 | 191.94 | 195.08 | 186.36 | 155.84 | 296.21 | 0 | 2,387 |
+| B | 4 | 102.53 | 202.02 | 201.21 | 182.22 | 182.35 | 157.18 | 319.80 | 0 | 2,340 |
+
+The smallest margin of a shell clock is 2.51 ns (B, rx_clk[2], seed 4) and
+2.63 ns (A, tx_clk, seed 1), against 2.39 ns at release 1.1. The smallest
+core margins are 0.52 ns (A, seed 4) and 0.54 ns (B, seed 3), both on shell
+paths (the core registers' write check in A, the dispatcher's control-row
+decode in B); B's committed seed keeps 0.67 ns, A's 1.49 ns. The crossing
+check's smallest margin is 2.36 ns in A and 2.55 ns in B.
+
+| | A, seed 1 | B, seed 1 |
+|---|---|---|
+| LUTs | 37,538 (1.1: 34,521) | 47,745 (1.1: 48,075) |
+| FFs | 24,444 (1.1: 24,346) | 28,151 (1.1: 28,097) |
+| EBRs | 91 | 107 |
+
+Lane region fill, TRELLIS_COMB and TRELLIS_RAMW cells of the lane over its
+region's LUT sites, seed 1, with release 1.1 counted the same way:
+
+| Lane | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| A, 1.2 | 53.2 % | 63.1 % | 48.7 % | 68.4 % | | | | |
+| A, 1.1 | 46.5 % | 55.3 % | 42.5 % | 59.7 % | | | | |
+| B, 1.2 | 74.1 % | 68.8 % | 81.9 % | 87.6 % | 87.6 % | 85.8 % | 72.1 % | 64.3 % |
+| B, 1.1 | 74.9 % | 69.6 % | 82.8 % | 88.6 % | 88.6 % | 86.7 % | 72.9 % | 65.0 % |
+
+The release 1.1 section below counted the lanes in another way and gives
+figures 0.3 to 0.7 points higher. The eight runs repeat run 10 of
+`runs/fullsize/README.md` to the last digit.
+
+### Rates
+
+Every rate case of `make sim-cases` passed its check over one common window
+(`runs/sim/rates.md`): A 21.874 M rows/s at 64 bytes for the design rows,
+sixteen string columns and the worst 64-byte row, and 35.002 M rows/s for
+the 40-byte eight-INT32 rows; B 58.33 M rows/s at 24 bytes and 35.00 M at 40
+bytes; 1.400 GB/s of rows and 466.6 to 466.8 MB/s on each link. B's review
+row outside its envelope took 55.384 M rows/s against the predicted 55.385 M.
+
 ## Release 1.1
 
 Release 1.1 is commit `8f510c3`. It adds the UUID column type to both key
