@@ -144,7 +144,7 @@ commits change records and documents only.
 - The hand-off documents: pin and bank plan, clock and reset plan (with a
   table of which reset reaches which transmit register for each cause),
   crossing table, floorplan, external timing budgets.
-- CI (`.ci/run`) runs 35 checks, eight planted bugs among them, with no
+- CI (`.ci/run`) runs 35 checks, nine planted bugs among them, with no
   listed miss; the release clone's `make test` passed all 35 in 18.3 minutes
   beside the eight full-size runs.
 
