@@ -213,7 +213,8 @@ From `runs/ooc/rp_key_asm_uuid.md` (baseline on a clean export of
 The long cases at the design rows: `long_a` and `uuid_long_a` 21.874 M
 rows/s, `long_b` and `uuid_long_b` 58.340 M rows/s, 1.400 GB/s of rows.
 `notnull_int_a` is taken at 30.025 M rows/s of 30.578 M offered (known
-issue 3). The design review tests, the first-cycle cases and the UUID cases
+issue 3), a figure that the per-link windows of that measure overstate; over
+one common window the same RTL takes 27.692 M rows/s (`runs/sim/rates.md`). The design review tests, the first-cycle cases and the UUID cases
 passed in both variants.
 
 Line coverage (`make coverage` on `026d1dd`, the release RTL) is 98.8 %,
