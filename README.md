@@ -57,7 +57,7 @@ inputs, the first-cycle reset tests of both variants and the
 four-state run in Icarus, the planted bugs, and synthesizes and packs both
 variants. It ends with one line of counts. Checks that are known to fail
 are listed in `tests/known_misses.txt` with a reason; they still run and are
-reported as listed misses. On this machine CI takes about 12 to 13 minutes.
+reported as listed misses. On this machine CI takes about 16 minutes.
 
 Other targets:
 
@@ -144,9 +144,10 @@ commits change records and documents only.
 - The hand-off documents: pin and bank plan, clock and reset plan (with a
   table of which reset reaches which transmit register for each cause),
   crossing table, floorplan, external timing budgets.
-- CI (`.ci/run`) runs 35 checks, nine planted bugs among them, with no
-  listed miss; the release clone's `make test` passed all 35 in 18.3 minutes
-  beside the eight full-size runs.
+- CI (`.ci/run`) passes 35 checks, nine planted bugs among them, with no
+  listed miss, in 15.7 minutes on a clean clone of `2c963af` with an empty
+  HOME; the release clone's `make test` passed all 35 in 18.3 minutes beside
+  the eight full-size runs.
 
 ### Open
 
