@@ -496,7 +496,9 @@ Findings of the release 1.2 work
      - The term is in the bound, and A's envelope at 33 to 40 bytes is
        s <= 9. It never binds from 57 bytes.
      - Unit groups ``slots_40_a`` (10.00) and ``slots_outside_40_a``
-       (10.50); ``tests/model/test_envelope.py``.
+       (10.50); top-level cases ``rate_slots_a`` (at the link rate) and
+       ``rate_slots_outside_a`` (34.284 M rows/s against 34.286 M
+       predicted); ``tests/model/test_envelope.py``.
    * - 37
      - The end points of a rate window can each be a frame (240 ns) off,
        about 0.5 % of a 50 us window, more than the 0.1 % that the rate check

@@ -325,7 +325,9 @@ Case                       Purpose
 ``rate_edge_b``,
 ``rate_edge_short_b``,
 ``rate_worst40_b``,
-``rate_review_b``
+``rate_review_b``,
+``rate_slots_a``,
+``rate_slots_outside_a``
 ``rate_slow_b``            a bad input for the rate check: the rows of
                            ``rate_edge_short_b`` with link 2 paused for 1 us
                            after every 200 rows
@@ -397,29 +399,35 @@ sim-rates`` runs these cases alone and ``make sim-cases`` runs them with
 the others. The CI runs ``rate_int_short_a`` and ``rate_edge_short_b``
 with ``+check_rate``.
 
-=====================  =======  ======  =  ==  ===  ===========  ==========================
-Case                   Variant  Length  u  s   o    Rows a link  Check
-=====================  =======  ======  =  ==  ===  ===========  ==========================
-``long_a``             A        64      8  5   8    20,000       ``+check_rate``
-``uuid_long_a``        A        64      8  5   4-7  20,000       ``+check_rate``
-``rate_strings_a``     A        64      8  16  8    6,000        ``+check_rate``
-``rate_worst_a``       A        64      8  16  14   6,000        ``+check_rate``
-``notnull_int_a``      A        40      5  4   8    2,000        ``+check_rate``
-``rate_int_short_a``   A        40      5  4   8    1,500        ``+check_rate``, in CI
-``long_b``             B        24      3  2   4    20,000       ``+check_rate``
-``uuid_long_b``        B        24      3  1   1-2  20,000       ``+check_rate``
-``notnull_int_b``      B        24      3  2   4    2,000        ``+check_rate``
-``rate_edge_b``        B        24      3  8   4    20,000       ``+check_rate``
-``rate_edge_short_b``  B        24      3  8   4    2,000        ``+check_rate``, in CI
-``rate_worst40_b``     B        40      5  16  7    12,000       ``+check_rate``
-``rate_review_b``      B        24      3  8   6    3,000        55.385 M rows/s within 3 %
-=====================  =======  ======  =  ==  ===  ===========  ==========================
+========================  =======  ======  =  ==  ===  ===========  ==========================
+Case                      Variant  Length  u  s   o    Rows a link  Check
+========================  =======  ======  =  ==  ===  ===========  ==========================
+``long_a``                A        64      8  5   8    20,000       ``+check_rate``
+``uuid_long_a``           A        64      8  5   4-7  20,000       ``+check_rate``
+``rate_strings_a``        A        64      8  16  8    6,000        ``+check_rate``
+``rate_worst_a``          A        64      8  16  14   6,000        ``+check_rate``
+``notnull_int_a``         A        40      5  4   8    2,000        ``+check_rate``
+``rate_int_short_a``      A        40      5  4   8    1,500        ``+check_rate``, in CI
+``rate_slots_a``          A        40      5  9   2    2,000        ``+check_rate``
+``rate_slots_outside_a``  A        40      5  10  2    2,000        34.286 M rows/s within 3 %
+``long_b``                B        24      3  2   4    20,000       ``+check_rate``
+``uuid_long_b``           B        24      3  1   1-2  20,000       ``+check_rate``
+``notnull_int_b``         B        24      3  2   4    2,000        ``+check_rate``
+``rate_edge_b``           B        24      3  8   4    20,000       ``+check_rate``
+``rate_edge_short_b``     B        24      3  8   4    2,000        ``+check_rate``, in CI
+``rate_worst40_b``        B        40      5  16  7    12,000       ``+check_rate``
+``rate_review_b``         B        24      3  8   6    3,000        55.385 M rows/s within 3 %
+========================  =======  ======  =  ==  ===  ===========  ==========================
 
 Here ``u`` is the row's 8-byte units, ``s`` the walker's steps and ``o``
 the sequencer's operations, counted row by row from the generated vectors.
 The specification's "Rate envelope" gives the lane bound that follows from
-them and each variant's envelope. Every case but ``rate_review_b`` lies
-inside its variant's envelope, the A cases only with A's three row buffers.
+them and each variant's envelope. Every case but ``rate_review_b`` and
+``rate_slots_outside_a`` lies inside its variant's envelope, the A cases only
+with A's three row buffers. ``rate_slots_a`` and ``rate_slots_outside_a``
+have nine and ten strings of one or two characters with two string keys, so
+that the walker slots of A's three-buffer lanes set the bound, at 10 and 10.5
+cycles a row.
 ``rate_strings_a`` has sixteen string columns with eight one-character
 string keys. ``rate_worst_a`` is A's worst 64-byte row, seven nullable key
 strings that are always null ahead of a 14-character key string, whose last

@@ -66,7 +66,7 @@ CI_CASES_A := short_a resets_a swap_loss_a swap_loss_a:drop_loss_frame lock_a mo
 CI_CASES_B := short_b resets_b uuid_keys_b uuid_swap_b rate_edge_short_b:check_rate
 RATE_CASES := long_a long_b uuid_long_a uuid_long_b notnull_int_a notnull_int_b \
               rate_strings_a rate_worst_a rate_int_short_a rate_edge_b rate_edge_short_b \
-              rate_worst40_b
+              rate_worst40_b rate_slots_a
 
 # A case whose rate the lanes set, outside the envelope, gives its predicted
 # rate in the case file ("predicted_rate": rows_per_s and a relative tolerance)

@@ -97,7 +97,10 @@ commit with `build/` empty and no environment settings: `make test`, `make
 sim-cases`, `make fullsize-seeds` and `make fullsize`, and on a clean export
 of it `make coverage`, `make netlist-smoke-A` and `make netlist-smoke-B`
 (`runs/release/README.md`, which also keeps releases 1.1 and 1.0). Later
-commits change records and documents only.
+commits change records and documents, and add two top-level rate cases in
+which A's walker slots set the rate (`rate_slots_a` at the link rate,
+`rate_slots_outside_a` at 34.284 M rows/s against 34.286 M predicted,
+`runs/sim/rates.md`), run on the release RTL.
 
 ### Met
 
@@ -182,4 +185,3 @@ Each item is open, with its reason. No CI check is a listed miss
 | 13 | Coverage and the netlist test | Line coverage only, which shows which code ran, not that its results were checked; `rp_secded_pkg.sv` is not measured. The netlist smoke test runs one short case a variant, outside CI (a long Verilator build); the PLL 1 lock loss test and the buffer probe need the RTL testbench. |
 | 14 | Stop in the last bit time of a CRC word | The edge-clock stop is asynchronous to `tx_clk`. A stop after the commit edge and before the CRC word's last bit has left the pins cuts a frame that is already committed (3 ns of every 240 ns frame in the simulation models; a bridge with longer receive latency widens it), and its rows are lost with no report. No transmit edge can close it (`doc/clock_reset_plan.rst`, design review finding 39). Derived from the models, not run at the pins. |
 | 15 | UUID tests | At the top level each key position has one order and null placement; the full cross product runs in the key assembler's unit vectors and the model tests. The reserved codes reach the top level as 12, 13 and 15 in A and 14 in B. The lane unit testbench has one UUID phase (two UUID key columns behind a string, 200 rows). A host whose engine orders UUIDs otherwise must permute the bytes itself. |
-| 16 | Top-level rate of the walker-slot term | The bound's (u + s + 6) / 2 term of A's three-buffer lanes is measured in the key assembler's unit testbench with the dispatcher's write timing (`slots_40_a`, `slots_outside_40_a`), not at the top level. |

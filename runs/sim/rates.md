@@ -198,3 +198,20 @@ three buffers, inside their budgets of 16.46, 16.46 and 10.29, so the links
 set the rate. The per-link figures are each link's share of the common
 window. All 49 cases of `make sim-cases` passed, in 1,335 s beside the
 full-size runs.
+
+## The walker-slot term at the top level
+
+Two A cases put the walker slots of the three-buffer lanes in charge: 40-byte
+rows of nine and of ten strings of one or two characters with two string
+keys (u 5, o 2). The bound's slot term (u + s + 6) / 2 gives 10 cycles for
+nine strings, inside the budget of 10.29, and 10.5 for ten, outside it. They
+were run on the release RTL (`896790b`) with the testbench of `04784f8` and
+the two new case files, 2,000 rows on each link:
+
+| Case | s | Bound, cycles | Predicted | Measured, M rows/s (GB/s) | Per link, MB/s | Check |
+|---|---|---|---|---|---|---|
+| rate_slots_a | 9 | 10.0 | link rate, 35.0 M rows/s | 34.990 (1.3996) | 466.5 | `+check_rate` passes, 7,040 checks |
+| rate_slots_outside_a | 10 | 10.5 | 34.286 M rows/s | 34.284 (1.3714) | 457.1 | `+predict_rate` within 3 %, -0.01 % off, 7,036 checks |
+
+The top level therefore shows the term that the unit groups `slots_40_a`
+and `slots_outside_40_a` measure.
