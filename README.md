@@ -138,8 +138,9 @@ which A's walker slots set the rate (`rate_slots_a` at the link rate,
 - Every clock crossing of the top level is listed (60 rows in
   `flow/crossings.txt`) and bounded in the routed delays of every full-size
   run by `flow/check_crossings.py`.
-- Every loss is reported within 10 us (at most 2.03 us at the pins in the
-  review tests, `runs/sim/review_tests.md`).
+- Every loss is reported within 10 us (at most 1.82 us at the pins, and
+  2.03 us until the receiver has checked the frame, in the review tests,
+  `runs/sim/review_tests.md`).
 - The top-level testbench covers 98.8 % (2,102 of 2,127, release RTL) of the RTL's lines, every new
   key assembler line among them (`runs/coverage/README.md`).
 - The smoke test on the synthesized netlist passes on the release commit in
