@@ -142,8 +142,9 @@ histogram counts (see `What each reset clears`_).
 ==========  ===============  ======  ==========  ==============================================
 Address     Name             Access  Reset       Fields
 ==========  ===============  ======  ==========  ==============================================
-0x000000    ID               RO      see fields  [31:16] ``0x5250``, [15:8] version 2
-                                                 (release 1.0 reads 1), [7:0] ``0x0A``
+0x000000    ID               RO      see fields  [31:16] ``0x5250``, [15:8] version 3
+                                                 (1 release 1.0, 2 releases 1.1
+                                                 and 1.2), [7:0] ``0x0A``
                                                  (A) or ``0x0B`` (B)
 0x000001    RESET            WO      0           [0] core, [1] transmit, [2] register;
                                                  writing 1 resets that domain

@@ -168,10 +168,12 @@ Framer
 
 After a transmit reset the framer sends 64 training frames. Their header is
 the plain training header, with no state bits, so the bridge can find it as
-the inbound receivers do. After that, each frame is a result frame if a
-result is waiting or a loss report is pending, and an idle frame otherwise.
-The header of idle and result frames carries the synchronized ``xoff`` and
-``link_up`` inputs and the pending bits of the frame's own reports.
+the inbound receivers do. After that it sends blocks of eight frames. At
+positions 0 to 5 a frame is a result frame if a result is waiting or a loss
+report is pending, and an idle frame otherwise. Positions 6 and 7 are parity
+frames. Every header after training carries the synchronized ``xoff`` and
+``link_up`` inputs, the pending bits of the frame's own reports and the
+frame's position.
 
 A result frame carries the pending reports first, in link order, then one
 result a word while the buffer has one, and pad words after that. New report
@@ -181,6 +183,66 @@ always agree.
 The framer resets synchronously, from a two-flop copy of ``tx_rst``, because
 its flops steer the kept numbers and the read pointer, which live through a
 transmit reset.
+
+Parity accumulators
+~~~~~~~~~~~~~~~~~~~
+
+Each group has a 28-word accumulator, and both are held in one 64 x 32
+distributed RAM addressed by group and payload word. Every payload word of a
+frame at positions 0 to 5 is written into its group's accumulator at the
+stage where the word is final (``word_c``, after the result buffer's word has
+been selected). The group's first frame (position 0 or 1) writes the word
+itself and the other two write the XOR of the word and the accumulator. A
+block cut by a reset therefore leaves nothing that the next block reads, and
+the RAM needs no reset. A parity frame reads its group's words in the cycle
+in which each word is chosen, in place of a pad word. The accumulator of a
+group is last written two cycles before the parity frame's header is chosen,
+and the next block's first write comes two cycles after the last parity word
+is read, so the one read port is never needed twice in a cycle.
+
+Pop and commit pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The framer chooses word ``w`` of a frame in the cycle in which
+``word_index`` is ``w``. Counted from the cycle ``n`` in which a result is
+popped:
+
+=====  ==============================================================
+Cycle  Event
+=====  ==============================================================
+n      pop: the result slot is open, no report is left to send, a
+       result is ready and no flush is in progress
+n+1    ``kind_a`` marks the word as a result and ``result_a`` holds it
+n+2    ``word_c`` holds the result
+n+3    ``result_sent`` and the low 20 bits of the number are registered
+n+4    the low part of the working copy holds the number after it
+n+5    the high part of the working copy holds it as well
+=====  ==============================================================
+
+Counted from the cycle ``m`` in which the CRC word of the parity frame at
+position 7 is chosen (``word_index`` 29):
+
+=====  ==============================================================
+Cycle  Event
+=====  ==============================================================
+m+1    header of the next block's frame 0 chosen
+m+2    ``kind_c`` holds the CRC word; the first result of the next
+       block can be popped
+m+3    the CRC word is in ``out_word``
+m+4    the CRC word is in ``line``, which the serializer takes
+m+5    ``crc_sent`` and the block-end flag are set
+m+6    the kept numbers hold the working copy of cycle m+5
+=====  ==============================================================
+
+A result popped in cycle ``m+2`` reaches the working copy in cycle ``m+6``,
+so the commit takes exactly the block's results and none of the next
+block's.
+
+The framer keeps two flags. ``open_current`` is set by a pop and moves into
+``open_previous`` when the header of a block's frame 0 is chosen.
+``open_previous`` is cleared by the commit in cycle ``m+6``. A transmit reset
+clears both, because it drops every result that was not committed and
+reloads the working copy.
 
 Loss reports
 ~~~~~~~~~~~~
@@ -196,19 +258,21 @@ frame end. The exchange repeats about once a frame.
 Kept sequence numbers
 ~~~~~~~~~~~~~~~~~~~~~
 
-For each link the transmit side keeps the number after its last result sent
-in a complete frame, with that result's bank tag. Only ``tx_hard_rst``
-clears these registers. A working copy follows every result word sent, and
-the kept registers take it one transmit cycle after the frame's CRC word
-enters the output serializer. A transmit reset before the CRC word leaves
-the output register, or a stop of the edge clock before the commit, drops
-the frame, and the working copy is reloaded from the kept registers. The
-Clock and reset plan, section Order of events at a stop, gives the outcome
-of a stop at each point of a frame.
+For each link the transmit side keeps the number after its last result in a
+committed block, with that result's bank tag. Only ``tx_hard_rst`` clears
+these registers. A working copy follows every result word sent, and the kept
+registers take it one transmit cycle after the CRC word of the block's
+parity frame at position 7 enters the output serializer. A transmit reset
+before that word leaves the output register, or a stop of the edge clock
+before the commit, drops the block, and the working copy is reloaded from the
+kept registers. The Clock and reset plan, section Order of events at a stop,
+gives the outcome of a stop at each point of a frame.
 
 A result word holds only bits 19:0 of its number. The full number is rebuilt
 from the working copy: the high 12 bits rise when the low part wraps, which is
 when the result's low part is below the expected one or equals ``0xFFFFF``.
+A working copy that runs ahead of the kept numbers would take a replayed
+result for a wrap, which is why the flush reloads it.
 
 Restore
 ~~~~~~~
@@ -218,9 +282,11 @@ of the result link then:
 
 #. waits four cycles for its last write to reach the transmit side and asks
    for a flush,
-#. lets the transmit side stop reading, wait for two frame ends (the frame in
-   flight may hold results read before the request), set its read pointer to
-   the synchronized write pointer and answer,
+#. lets the transmit side stop reading (``flushing``), wait until neither
+   ``open_current`` nor ``open_previous`` is set, which is the commit of the
+   block that holds the last result read before the flush, set its read
+   pointer to the synchronized write pointer, reload the working copy from
+   the kept numbers and answer (the flush load),
 #. waits four cycles for the read pointer's copy to settle, captures the kept
    numbers into ``restore_seq`` and queues a loss report for every link from
    them, except after RESET_N,
@@ -228,7 +294,11 @@ of the result link then:
    after ``restore_req`` falls.
 
 ``restore_seq`` is steady from before ``restore_ack`` rises until the next
-restore.
+restore. The wait in step 2 lasts until the end of the block in progress, at
+most eight frames and the commit pipeline (about 1.95 us). Waiting instead
+for the next commit after the flush request returns numbers that lag the
+working copy when the request comes between a pop in a block's frame 0 and
+the commit of the block before it (cycles ``m+2`` to ``m+5`` above).
 
 Crossings
 ---------

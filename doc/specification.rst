@@ -79,8 +79,9 @@ Rates
 
 A link carries 8 pairs at 500 Mb/s, which is 500 MB/s. A frame carries 28
 payload words in 30, so a link delivers 466.7 MB/s of rows and the three links
-1.400 GB/s. The result link has the same framing, so 466.7 MB/s of it is left
-for result words. One result word of 4 bytes is returned for each row.
+1.400 GB/s. The result link has the same framing, and six frames of every
+eight carry results (see `Blocks and parity frames`_), so 350 MB/s of it is
+left for result words. One result word of 4 bytes is returned for each row.
 
 =========================================  ============  ============
 Figure                                     A             B
@@ -90,7 +91,7 @@ rows/s on three links (1.400 GB/s / row)   21.9 M        58.3 M
 rows/s on one lane                         5.47 M        7.29 M
 core cycles per row per lane at 90 MHz     16.46         12.34
 result words                               87.5 MB/s     233.3 MB/s
-share of the result link's 466.7 MB/s      19 %          50 %
+share of the result link's 350 MB/s        25 %          67 %
 =========================================  ============  ============
 
 Rows
@@ -152,8 +153,8 @@ column, so it does not enter the key. A UUID is sent as its 16 bytes in the
 order of its text form, so ``00112233-4455-6677-8899-aabbccddeeff`` is sent as
 bytes ``0x00`` to ``0xFF`` in that order, and it is never byte-swapped.
 
-The UUID type is known to images whose ID register reads version 2 (see the
-Interface document). Release 1.0 images read version 1 and treat code 11 as
+The UUID type is known to images whose ID register reads version 2 or later
+(see the Interface document). Release 1.0 images read version 1 and treat code 11 as
 reserved, so every row of a schema with a UUID column returns an error result
 there. A driver must read the version before it loads such a schema.
 
@@ -649,22 +650,33 @@ free, and a clear requested at another time is refused like a write. A core
 reset abandons a clear in progress, so ranges that the clear had not reached
 keep their counts, and the host clears the bank again.
 
+The merge counts a row when its result enters the result buffer. After a
+core or transmit reset (not RESET_N) the rows whose results were still in
+the result buffer or in a block that had not been committed are replayed and
+counted a second time. That is up to one block of results (168) and the
+results waiting in the buffer, per reset. Read the counts after the traffic
+of a batch has finished if they must be exact, and clear the bank again after
+a reset.
+
 Result link
 -----------
 
 The outbound link uses the same physical layer and frame format. Its header
-carries the state of each inbound link in every frame, idle frames included.
+carries the state of each inbound link in every frame, parity and idle frames
+included.
 
 ======  ============  ===============================================
 Bits    Field         Value
 ======  ============  ===============================================
 7:0     sync          ``0xBC``
-9:8     type          0 training, 1 idle, 2 result
+9:8     type          0 training, 1 idle, 2 result, 3 parity
 12:10   xoff          bit ``l`` set while link ``l`` must pause
 15:13   up            bit ``l`` set while link ``l`` is aligned and framed
 18:16   loss          bit ``l`` set while a loss report of link ``l`` is
                       pending
-31:19   reserved      zero
+21:19   position      position of the frame in its block, 0 to 7; 0 in
+                      training frames
+31:22   reserved      zero
 ======  ============  ===============================================
 
 After a reset of the transmit domain the link sends 64 training frames
@@ -672,6 +684,35 @@ before any other frame.
 
 The payload of a result frame holds result words, loss reports and pad
 words. An idle frame holds pad words only.
+
+Blocks and parity frames
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the training frames the link sends blocks of eight frames, and the
+first frame after training is at position 0. Positions 0 to 5 are result or
+idle frames and positions 6 and 7 are parity frames. The frames at positions
+0, 2 and 4 form group 0, and the frames at 1, 3 and 5 form group 1. Payload
+word ``i`` of the parity frame at position ``6 + g`` is the XOR of payload
+word ``i`` of the three frames of group ``g``, idle frames included. A parity
+frame carries no result and no loss report, and its CRC covers its own header
+and payload like that of any other frame.
+
+The bridge can therefore rebuild the payload of one frame of a group that
+fails its CRC from the other two frames and the parity frame. Two adjacent
+frames are always in different groups, so two adjacent bad frames are also
+rebuilt. The rebuilt frame's header is not known, and the bridge does not
+need it. A block that a transmit reset cuts is not finished, and the first
+frame after the training frames starts a new block.
+
+Results are committed per block. The transmit domain's kept numbers (see
+`Link loss`_) move to the last results of a block one transmit cycle after
+the serializer takes the CRC word of the block's parity frame at position 7.
+A block's results are sent before that, so after a reset the bridge can hold
+results of rows that it must replay, and it drops them as duplicates.
+
+Images whose ID register reads version 3 or later send blocks and parity
+frames. Earlier images send no parity frames, leave bits 21:19 zero and
+commit after every result frame.
 
 Result word
 ~~~~~~~~~~~
@@ -729,11 +770,18 @@ result buffer        34 bits: result word, bank   1,024  1,020   84     168
 
 The last two columns give the rows in flight. The dispatch-order FIFO is one
 EBR of 512 x 36 and holds three times B's rows in flight, so it never
-holds back dispatch. The merge makes at most one result a core cycle, 90 M/s.
-The result link sends 28 result words a frame, or 22 when three loss reports
-are in it, which is 116.7 M or 91.7 M words/s, so the result buffer does not
-grow in operation. It fills only while the framer sends training frames or
-flushes, and both happen only with the core in reset. Its depth is what two
+holds back dispatch.
+
+Six frames of every eight carry results, so the result link sends at most
+87.5 M result words/s (28 a frame), 81.25 M with one loss report in each
+frame and 75 M with two. Results come at most as fast as rows are searched,
+which is 80 M rows/s in B (eight lanes, nine core cycles a row at 90 MHz)
+and 40 M rows/s in A. A pending report means that its link is down, and one
+link alone carries at most 58.3 M rows/s (466.7 MB/s of 8-byte rows). The
+result buffer therefore does not grow in operation. At B's design row
+(58.3 M rows/s) about 28 results wait while the two parity frames are sent.
+The buffer fills only while the framer sends training frames or flushes, and
+both happen only with the core in reset. Its depth is what two
 EBRs give, six times B's rows in flight.
 
 Link loss
@@ -758,24 +806,72 @@ so a second loss before the resent batch-start still names the bank. It overtake
 queued, so results of rows before the first lost one can follow it.
 
 When the core or transmit domain is reset, the first lost number of each link
-is the number after its last result sent in a complete result frame, and the
-bank is the one that governed that result. The transmit domain keeps both in
-registers that only RESET_N clears and updates them when a result frame ends.
-The result buffer, the lanes and the ingest buffers are emptied and every link
-retrains.
+is the number after its last result in a committed block (see `Blocks and
+parity frames`_), and the bank is the one that governed that result. The
+transmit domain keeps both in registers that only RESET_N clears and updates
+them when a block is committed. The result buffer, the lanes and the ingest
+buffers are emptied and every link retrains. The rows of a block that was not
+committed are replayed, even where the bridge has received their results.
 
 The bridge keeps every row and control row after the last row whose result it
-has received. On a loss report it retrains the link, sends the batch-start row
-for the reported bank (nothing if none), and then replays, in their original
-order, every row and control row that followed row ``F-1``, where ``F`` is
-the first lost number. Its first data frame after retraining carries ``F`` in
-its header. The reported bank is the one that governed row ``F-1`` or a later
-one set by control rows between ``F-1`` and ``F``, which the replay repeats,
-so every replayed row is searched in the bank that governed it.
+has received in a committed block. On a loss report it retrains the link,
+sends the batch-start row for the reported bank (nothing if none), and then
+replays, in their original order, every row and control row that followed
+row ``F-1``, where ``F`` is the first lost number. Its first data frame after
+retraining carries ``F`` in its header. The reported bank is the one that
+governed row ``F-1`` or a later one set by control rows between ``F-1`` and
+``F``, which the replay repeats, so every replayed row is searched in the
+bank that governed it.
 
-A result frame that the bridge receives with a bad CRC loses the results in
-it. The bridge sees this by the CRC and by the gap in the result words'
-sequence field. Rerunning those rows is left to the host.
+Result link at the bridge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge must follow these rules on the result link:
+
+#. It counts frames from the training frames and keeps that count through a
+   frame with a bad CRC, bad sync byte or bad header, because the result link
+   retrains only after a transmit reset. A frame's position is the count
+   modulo 8 from the first frame after training, and a good header's
+   position field must match it.
+#. It trusts a training header only in a frame with a good CRC. Training
+   frames with a good CRC after a block has started mean that the transmit
+   domain was reset, and the count starts again after them.
+#. It rebuilds one bad frame of a group from the group's other two frames
+   and its parity frame. A bad frame that cannot be rebuilt (two bad frames
+   in one group, or a bad frame and its group's bad parity frame) loses its
+   results, which the bridge sees by the CRC and by the gap in the result
+   words' sequence field. Rerunning those rows is left to the host.
+#. It delivers the results of a block in frame order, a rebuilt frame in its
+   place, so the results of each link stay in the order of its rows.
+#. It frees a block's rows, and declares the rows of a frame that cannot be
+   rebuilt lost, only when the block's commit is certain: when the parity
+   frame at position 7 arrives with a good CRC, or when any frame of the next
+   block arrives. If training frames follow instead, the block may not have
+   been committed, so the bridge keeps its rows and replays from each
+   reported first lost number.
+#. It drops a result as a duplicate when ``(seq - next) mod 2^20 >= 2^19``,
+   where ``seq`` is the result's sequence field and ``next`` is the low 20
+   bits of the bridge's own 32-bit count of the next result it expects on
+   that link. B wraps the 20-bit field every 54 ms on each link, so a plain
+   compare would fail.
+#. After training frames that carry no loss bits, the transmit domain was
+   reset by RESET_N, which clears the kept numbers and sends no reports. The
+   bridge then drops the rows that it holds and starts its counts again, as
+   after a power-up.
+
+The bridge holds the results of a block until its last frame has arrived or
+been rebuilt, so results reach the host up to one block (1.92 us) later than
+they reach the pins.
+
+A result frame that cannot be rebuilt is the only way left to lose a result.
+At a bit error ratio of 1e-12 the result link's 4 Gb/s carry a bit error
+about every 250 s, and two independent errors fall in one group far less
+often than once in a thousand years. A burst longer than one frame is such a
+case. A stop of the transmit edge clock in the last bit time of a frame cuts
+either a frame of a block that is not committed, whose rows are then
+replayed, or the parity frame at position 7 of a block whose data frames
+have all arrived, so it loses a result only when a bit error hits the same
+block.
 
 The other links are not affected by a loss.
 
@@ -794,19 +890,27 @@ toggle period and synchronizer     0.07 us   the link domain toggles every 4 lin
 current row finishes its copy      0.36 us   a 256-byte row is 32 units, one a cycle
 buffer emptied, loss taken         0.09 us   4 settle cycles and the registers of the
                                              receiver, dispatcher and result link
-report reaches a frame             0.48 us   the transmit side takes the pending
+report reaches a frame             0.96 us   the transmit side takes the pending
                                              reports once a frame and sends them in
-                                             the next frame
+                                             the next result frame, which
+                                             is two parity frames later when the
+                                             reports are taken at the end of
+                                             position 5
 report leaves the pins             0.05 us   payload words 1 and 2, output registers
-total                              2.05 us
+total                              2.53 us
 =================================  ========  =========================================
 
 A framing fault is found at the header after the faulty frame, at most one
-frame (0.24 us) and a synchronizer after it, so its total is 1.25 us. The stop
-of the link domain (about 0.06 us) runs alongside the row copy. Every result
-frame repeats the report until the link resumes, so the report still arrives
-within the limit when 33 frames in a row (7.95 us at 0.24 us a frame) are lost
-to bit errors. The limit applies to a loss of clock or framing. After a core
+frame (0.24 us) and a synchronizer after it, so its total is 1.73 us. The stop
+of the link domain (about 0.06 us) runs alongside the row copy. Every frame at
+positions 0 to 5 is a result frame while a report is pending and repeats the
+report until the link resumes, and parity frames do not carry it. When ``k`` frames in a row are lost to bit errors from the
+first frame that carries the report, the next copy leaves at most ``k + 2``
+frames later, if the run ends just before a pair of parity frames. The report
+therefore still arrives within the limit when 29 frames in a row are lost
+(2.53 us + 31 x 0.24 us = 9.97 us). A lost frame that the bridge rebuilds
+from its group is not counted, but the bridge has its report only at the end
+of the group's parity frame, so the count above does not rely on it. The limit applies to a loss of clock or framing. After a core
 reset the reports follow the restore, and after a transmit reset they follow
 its training frames (15.4 us).
 
@@ -945,7 +1049,8 @@ emptied and lasts at least 64 core cycles.
        histogram counts, the splitter words already written
    * - transmit
      - RESET[1], transmit PLL lock loss
-     - framer and the reports it holds, and the core as above
+     - framer, the reports it holds and the block in progress (its parity
+       accumulators are rewritten by the next block), and the core as above
      - each link's next expected sequence number and bank, the loss event
        counts, the result buffer pointers
    * - register
@@ -954,11 +1059,15 @@ emptied and lasts at least 64 core cycles.
      - register-domain registers
 
 After a core reset the dispatcher asks the transmit side for the kept numbers.
-The transmit side waits for two frame ends, so that no result read before the
-reset is still on its way, flushes the result buffer, queues a loss report for
-each link and returns the numbers. The dispatcher loads its sequence counters
-from them, and each receiver restarts from its number. After a reset of any one
-domain, every row has been either returned or reported lost.
+The transmit side stops reading the result buffer and waits for the commit of
+the block that holds the last result it read, so that the numbers it returns
+cover every result already sent. It then flushes the result buffer, reloads
+its working copy of the numbers from the kept ones, queues a loss report for
+each link and returns the numbers. The wait is at most one block and the
+commit pipeline (about 2 us). The dispatcher loads its sequence counters from
+the numbers, and each receiver restarts from its number. After a reset of any
+one domain other than RESET_N, every row has been either returned or reported
+lost, and the bridge drops the duplicates of replayed rows.
 
 Protocol models
 ---------------
