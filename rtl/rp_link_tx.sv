@@ -325,13 +325,17 @@ module rp_link_tx
   logic [4:0]       word_index;
   logic             last_word;
   frame_type_e      frame_type;
+  logic [2:0]       block_pos;
+  logic [2:0]       frame_pos;
   logic [6:0]       training_left;
   logic [2:0]       report_mask;
   logic             report_half;
   logic [1:0]       report_link;
   logic             result_ready;
   logic             flushing;
-  logic [1:0]       flush_commits;
+  logic             open_current;
+  logic             open_previous;
+  logic             flush_load;
   logic [2:0]       report_pending;
   logic [2:0][7:0]  report_count_tx;
   logic [2:0][31:0] report_seq_tx;
@@ -356,6 +360,12 @@ module rp_link_tx
   logic             crc_out;
   logic             crc_line;
   logic             crc_sent;
+  logic             end_a;
+  logic             end_c;
+  logic             end_out;
+  logic             end_line;
+  logic             end_sent;
+  logic             commit;
   logic [31:0]      line;
 
   assign last_word = word_index == 5'(FRAME_WORDS - 1);
@@ -384,6 +394,27 @@ module rp_link_tx
     end
   end
 
+  // Parity accumulators, one 28-word group each, addressed by word index.
+  // A group's first frame writes its words, so a block cut by a reset
+  // leaves nothing behind and the RAM needs no reset.
+  logic [31:0] parity_acc [64];
+  logic [5:0]  acc_addr_a;
+  logic [5:0]  acc_addr_c;
+  logic        acc_write_a;
+  logic        acc_write_c;
+  logic        acc_first_a;
+  logic        acc_first_c;
+  logic [5:0]  acc_read_addr;
+  logic [31:0] acc_q;
+
+  // Data frames write at the word_c stage and parity frames read as they
+  // choose their words; the two never fall in one cycle
+  assign acc_read_addr = frame_type == FRAME_PARITY ? {frame_pos[0], word_index} : acc_addr_c;
+  assign acc_q         = parity_acc[acc_read_addr];
+
+  always_ff @(posedge tx_clk)
+    if (acc_write_c) parity_acc[acc_addr_c] <= acc_first_c ? word_c : word_c ^ acc_q;
+
   // Choose the next word. A result slot is a payload word of a data
   // frame, known a cycle ahead so that the pop is short to the RAM.
   logic        result_slot;
@@ -403,18 +434,23 @@ module rp_link_tx
       kind_next = KIND_HEADER;
       if (training_left != 0)
         type_next = FRAME_TRAINING;
+      else if (block_pos[2:1] == 2'b11)
+        type_next = FRAME_PARITY;
       else if ((result_ready && !flushing) || report_pending != 0)
         type_next = FRAME_DATA;
       else
         type_next = FRAME_IDLE;
       word_next = type_next == FRAME_TRAINING ? TRAINING_HEADER
-                  : {13'd0, report_pending, up_tx, xoff_tx, type_next, FRAME_SYNC};
+                  : {10'd0, block_pos, report_pending, up_tx, xoff_tx, type_next, FRAME_SYNC};
 
     end else if (last_word) begin
       kind_next = KIND_CRC;
 
     end else if (frame_type == FRAME_TRAINING) begin
       word_next = TRAINING_WORD;
+
+    end else if (frame_type == FRAME_PARITY) begin
+      word_next = acc_q;
 
     end else if (frame_type == FRAME_DATA) begin
       if (report_mask != 0) begin
@@ -431,6 +467,12 @@ module rp_link_tx
       word_index      <= '0;
       result_slot     <= 1'b0;
       frame_type      <= FRAME_TRAINING;
+      block_pos       <= '0;
+      frame_pos       <= '0;
+      open_current    <= 1'b0;
+      open_previous   <= 1'b0;
+      acc_write_a     <= 1'b0;
+      end_a           <= 1'b0;
       training_left   <= 7'(TRAINING_FRAMES);
       report_mask     <= '0;
       report_half     <= 1'b0;
@@ -447,6 +489,28 @@ module rp_link_tx
       frame_type  <= type_next;
       word_a      <= word_next;
       kind_a      <= kind_next;
+
+      // Count block positions from the first frame after training
+      if (word_index == 0 && type_next != FRAME_TRAINING) begin
+        frame_pos <= block_pos;
+        block_pos <= block_pos + 1'b1;
+      end
+
+      // Mark the payload words that go into a group's parity
+      acc_write_a <= (frame_type == FRAME_DATA || frame_type == FRAME_IDLE) && word_index != 0 && !last_word;
+      acc_first_a <= frame_pos[2:1] == 2'b00;
+      acc_addr_a  <= {frame_pos[0], word_index};
+      end_a       <= last_word && frame_type == FRAME_PARITY && frame_pos[0];
+
+      // Track results popped and not yet committed. The block before this one
+      // commits a few cycles into its frame 0, after pops of this block begin.
+      if (word_index == 0 && type_next != FRAME_TRAINING && block_pos == 0) begin
+        open_previous <= open_current;
+        open_current  <= 1'b0;
+      end else if (pop) begin
+        open_current <= 1'b1;
+      end
+      if (commit) open_previous <= 1'b0;
 
       if (word_index == 0) begin
         report_mask <= type_next == FRAME_DATA ? report_pending : '0;
@@ -491,14 +555,20 @@ module rp_link_tx
 
   always_ff @(posedge tx_clk)
     if (tx_sync_rst) begin
-      word_c    <= '0;
-      kind_c    <= KIND_PAYLOAD;
-      data_term <= '0;
+      word_c      <= '0;
+      kind_c      <= KIND_PAYLOAD;
+      data_term   <= '0;
+      acc_write_c <= 1'b0;
+      end_c       <= 1'b0;
     end else begin
-      word_c    <= word_b;
-      kind_c    <= kind_a;
-      bank_c    <= bank_a;
-      data_term <= data_step;
+      word_c      <= word_b;
+      kind_c      <= kind_a;
+      bank_c      <= bank_a;
+      data_term   <= data_step;
+      acc_write_c <= acc_write_a;
+      acc_first_c <= acc_first_a;
+      acc_addr_c  <= acc_addr_a;
+      end_c       <= end_a;
     end
 
   assign crc_step  = crc_term ^ data_term;
@@ -517,23 +587,36 @@ module rp_link_tx
     if (tx_stop_rst) begin
       crc_out  <= 1'b0;
       crc_line <= 1'b0;
+      end_out  <= 1'b0;
+      end_line <= 1'b0;
       line     <= '0;
     end else if (tx_sync_rst) begin
       crc_out  <= 1'b0;
       crc_line <= 1'b0;
+      end_out  <= 1'b0;
+      end_line <= 1'b0;
       line     <= '0;
     end else begin
       crc_out  <= kind_c == KIND_CRC;
       crc_line <= crc_out;
+      end_out  <= end_c;
+      end_line <= end_out;
       line     <= out_word;
     end
 
   // Mark the CRC word sent one edge after the serializer takes it, so that a
-  // stop which cuts it in the serializer drops the frame. The framer's reset
-  // leaves this flag alone, because a word already taken goes out in full.
+  // stop which cuts it in the serializer drops the block. The framer's reset
+  // leaves these flags alone, because a word already taken goes out in full.
   always_ff @(posedge tx_clk or posedge tx_stop_rst)
-    if (tx_stop_rst) crc_sent <= 1'b0;
-    else             crc_sent <= crc_line;
+    if (tx_stop_rst) begin
+      crc_sent <= 1'b0;
+      end_sent <= 1'b0;
+    end else begin
+      crc_sent <= crc_line;
+      end_sent <= end_line;
+    end
+
+  assign commit = crc_sent && end_sent;
 
   // Word bit 8*t+p goes out on pair p in bit time t
   for (genvar p = 0; p < 8; p++) begin : g_pair
@@ -542,9 +625,9 @@ module rp_link_tx
     end
   end
 
-  // Sequence numbers sent, committed once the CRC word is sent. A framer
-  // reset before the word leaves the output register, or a stop before the
-  // commit, drops the frame and its numbers.
+  // Sequence numbers sent, committed once the CRC word of the block's last
+  // parity frame is sent. A framer reset before that word leaves the output
+  // register, or a stop before the commit, drops the block and its numbers.
   logic [2:0][31:0] work_seq;
   bank_tag_t [2:0]  work_bank;
   logic             work_stale;
@@ -557,7 +640,7 @@ module rp_link_tx
 
   // Update the numbers a stage behind the output word to keep the adders
   // off the framer path. The commit, an edge after the serializer takes the
-  // CRC word, sees exactly the frame's results and none of the next frame's.
+  // CRC word, sees exactly the block's results and none of the next block's.
   always_ff @(posedge tx_clk)
     if (tx_sync_rst) begin
       result_sent <= '0;
@@ -569,11 +652,13 @@ module rp_link_tx
 
   // Rebuild the full number from its low 20 bits; a smaller low part
   // wrapped. The high part follows a cycle later, still before the commit.
+  // The flush reloads the copy so that it never runs ahead of the kept
+  // numbers that the restore returns.
   for (genvar l = 0; l < 3; l++) begin : g_work
     logic wrap;
 
     always_ff @(posedge tx_clk)
-      if (work_stale) begin
+      if (work_stale || flush_load) begin
         work_seq[l]  <= kept_seq[l];
         work_bank[l] <= kept_bank[l];
         wrap         <= 1'b0;
@@ -591,23 +676,22 @@ module rp_link_tx
     if (tx_hard_rst) begin
       kept_seq  <= '0;
       kept_bank <= '0;
-    end else if (crc_sent) begin
+    end else if (commit) begin
       kept_seq  <= work_seq;
       kept_bank <= work_bank;
     end
 
-  // Read port and flush. The flush waits for two frame ends, because the
-  // frame in flight when it starts may hold results read before it.
+  // Read port and flush. The flush waits until every result read before it
+  // has been committed with its block.
   // Keep the incremented pointer and both fill tests in registers, so the
   // pop decision only steers muxes
   ptr_t write_ptr_tx;
   ptr_t read_ptr_inc;
   ptr_t read_fill;
-  logic flush_load;
   logic one_ready;
   logic two_ready;
 
-  assign flush_load = flushing && !flush_done && flush_commits == 2'd2;
+  assign flush_load = flushing && !flush_done && !open_current && !open_previous;
   assign read_next  = flush_load ? write_ptr_tx : pop ? read_ptr_inc : read_ptr;
   assign read_fill  = write_ptr_tx - read_ptr;
   assign one_ready  = read_fill != 0;
@@ -629,20 +713,16 @@ module rp_link_tx
 
   always_ff @(posedge tx_clk)
     if (tx_sync_rst) begin
-      result_ready  <= 1'b0;
-      flushing      <= 1'b0;
-      flush_done    <= 1'b0;
-      flush_commits <= '0;
+      result_ready <= 1'b0;
+      flushing     <= 1'b0;
+      flush_done   <= 1'b0;
     end else begin
       result_ready <= !flush_load && (pop ? two_ready : one_ready);
       if (!flush_req_tx) begin
-        flushing      <= 1'b0;
-        flush_done    <= 1'b0;
-        flush_commits <= '0;
+        flushing   <= 1'b0;
+        flush_done <= 1'b0;
       end else begin
         flushing <= 1'b1;
-        if (flushing && crc_sent && flush_commits != 2'd2)
-          flush_commits <= flush_commits + 1'b1;
         if (flush_load) flush_done <= 1'b1;
       end
     end

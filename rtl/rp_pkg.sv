@@ -18,7 +18,7 @@ package rp_pkg;
 `endif
 
   // image version, ID register bits 15:8
-  localparam int IMAGE_VERSION = 2;
+  localparam int IMAGE_VERSION = 3;
 
   localparam int KEY_BITS        = KEY_BYTES * 8;
   localparam int CODEWORDS       = KEY_BITS / 64;
@@ -50,6 +50,10 @@ package rp_pkg;
     FRAME_DATA     = 2'd2,
     FRAME_RESERVED = 2'd3
   } frame_type_e;
+
+  // The result link's parity frames take the type that inbound links reserve
+  localparam frame_type_e FRAME_PARITY = FRAME_RESERVED;
+  localparam int          BLOCK_FRAMES = 8;
 
   // ingest buffer and flow control
   localparam int INGEST_WORDS    = 1024;
