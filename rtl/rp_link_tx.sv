@@ -394,10 +394,16 @@ module rp_link_tx
     end
   end
 
+  logic        result_slot;
+  logic        pop;
+  logic [31:0] word_next;
+  word_kind_e  kind_next;
+  frame_type_e type_next;
+
   // Parity accumulators, one 28-word group each, addressed by word index.
   // A group's first frame writes its words, so a block cut by a reset
   // leaves nothing behind and the RAM needs no reset.
-  logic [31:0] parity_acc [64];
+  (* ram_style = "distributed" *) logic [31:0] parity_acc [64];
   logic [5:0]  acc_addr_a;
   logic [5:0]  acc_addr_c;
   logic        acc_write_a;
@@ -405,24 +411,35 @@ module rp_link_tx
   logic        acc_first_a;
   logic        acc_first_c;
   logic [5:0]  acc_read_addr;
-  logic [31:0] acc_q;
+  logic [31:0] acc_word;
+  logic        parity_ahead;
+  logic [5:0]  parity_addr;
 
-  // Data frames write at the word_c stage and parity frames read as they
-  // choose their words; the two never fall in one cycle
-  assign acc_read_addr = frame_type == FRAME_PARITY ? {frame_pos[0], word_index} : acc_addr_c;
-  assign acc_q         = parity_acc[acc_read_addr];
+  // Look two words ahead for a parity word. The read port serves a data
+  // word one stage after its choice and a parity word one cycle before its
+  // choice, and a parity frame's reads never meet a data word's.
+  always_comb begin
+    parity_ahead = frame_type == FRAME_PARITY && word_index != 0 && word_index < 5'(FRAME_WORDS - 3);
+    parity_addr  = {frame_pos[0], word_index + 5'd2};
+    if (word_index == 0) begin
+      parity_ahead = type_next == FRAME_PARITY;
+      parity_addr  = {block_pos[0], 5'd2};
+    end else if (last_word) begin
+      parity_ahead = training_left == 0 && block_pos[2:1] == 2'b11;
+      parity_addr  = {block_pos[0], 5'd1};
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    acc_read_addr <= parity_ahead ? parity_addr : {frame_pos[0], word_index};
+    acc_word      <= parity_acc[acc_read_addr];
+  end
 
   always_ff @(posedge tx_clk)
-    if (acc_write_c) parity_acc[acc_addr_c] <= acc_first_c ? word_c : word_c ^ acc_q;
+    if (acc_write_c) parity_acc[acc_addr_c] <= acc_first_c ? word_c : word_c ^ acc_word;
 
   // Choose the next word. A result slot is a payload word of a data
   // frame, known a cycle ahead so that the pop is short to the RAM.
-  logic        result_slot;
-  logic        pop;
-  logic [31:0] word_next;
-  word_kind_e  kind_next;
-  frame_type_e type_next;
-
   assign pop = result_slot && report_mask == 0 && result_ready && !flushing;
 
   always_comb begin
@@ -450,7 +467,7 @@ module rp_link_tx
       word_next = TRAINING_WORD;
 
     end else if (frame_type == FRAME_PARITY) begin
-      word_next = acc_q;
+      word_next = acc_word;
 
     end else if (frame_type == FRAME_DATA) begin
       if (report_mask != 0) begin
