@@ -394,7 +394,8 @@ module rp_link_tx
     end
   end
 
-  logic        result_slot;
+  logic        slot_open;
+  logic [2:0]  mask_next;
   logic        pop;
   logic [31:0] word_next;
   word_kind_e  kind_next;
@@ -438,9 +439,18 @@ module rp_link_tx
   always_ff @(posedge tx_clk)
     if (acc_write_c) parity_acc[acc_addr_c] <= acc_first_c ? word_c : word_c ^ acc_word;
 
-  // Choose the next word. A result slot is a payload word of a data
-  // frame, known a cycle ahead so that the pop is short to the RAM.
-  assign pop = result_slot && report_mask == 0 && result_ready && !flushing;
+  // Choose the next word. An open slot is a payload word of a data frame
+  // with no report left to send and no flush, known a cycle ahead so that
+  // the pop is short to the RAM.
+  assign pop = slot_open && result_ready;
+
+  always_comb begin
+    mask_next = report_mask;
+    if (word_index == 0)
+      mask_next = type_next == FRAME_DATA ? report_pending : '0;
+    else if (report_mask != 0 && !last_word && report_half)
+      mask_next = report_mask & ~(3'b001 << report_link);
+  end
 
   always_comb begin
     type_next = frame_type;
@@ -482,7 +492,7 @@ module rp_link_tx
   always_ff @(posedge tx_clk)
     if (tx_sync_rst) begin
       word_index      <= '0;
-      result_slot     <= 1'b0;
+      slot_open       <= 1'b0;
       frame_type      <= FRAME_TRAINING;
       block_pos       <= '0;
       frame_pos       <= '0;
@@ -502,7 +512,9 @@ module rp_link_tx
       report_bank_tx  <= '0;
     end else begin
       word_index  <= last_word ? '0 : word_index + 1'b1;
-      result_slot <= word_index < 5'(FRAME_WORDS - 2) && type_next == FRAME_DATA;
+      slot_open   <= word_index < 5'(FRAME_WORDS - 2) && type_next == FRAME_DATA && mask_next == 0
+                     && !flush_req_tx;
+      report_mask <= mask_next;
       frame_type  <= type_next;
       word_a      <= word_next;
       kind_a      <= kind_next;
@@ -530,12 +542,10 @@ module rp_link_tx
       if (commit) open_previous <= 1'b0;
 
       if (word_index == 0) begin
-        report_mask <= type_next == FRAME_DATA ? report_pending : '0;
         report_half <= 1'b0;
         if (type_next == FRAME_TRAINING) training_left <= training_left - 1'b1;
       end else if (report_mask != 0 && !last_word) begin
         report_half <= !report_half;
-        if (report_half) report_mask <= report_mask & ~(3'b001 << report_link);
       end
 
       // Take new reports only between frames, so a frame stays consistent
