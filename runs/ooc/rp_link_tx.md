@@ -107,6 +107,53 @@ guide.
 Note that the commit has moved since run 8 of the table above, from the edge
 on which the serializer takes the CRC word to the edge after it.
 
+## Parity frames and per-block commit
+
+The RTL of `9464ec0` adds the two 28-word parity accumulators in a 64 x 32
+distributed RAM, the block position, the per-block commit and the flush that
+waits for the open flags. The same command, seeds 1, 101 and 202:
+
+| RTL | LUT4 equivalents | Flip-flops | DPR16X4 | tx_clk Fmax, seeds 1, 101, 202 | core_clk Fmax, seeds 1, 101, 202 |
+|---|---|---|---|---|---|
+| `01fbaf5`, stop clear (above) | 1,147 | 1,143 | 0 | 189.61, 183.28, 188.79 MHz | 166.11, 173.64, 171.64 MHz |
+| `d3b51b3`, read-modify-write in one cycle | 1,335 | 1,173 | 32 | 158.88, 162.73, 166.72 MHz | 169.78, 176.93, 179.44 MHz |
+| `6deac92`, registered read address and word, `ram_style` distributed | 1,342 | 1,211 | 32 | 175.99, 162.13, 170.77 MHz | 177.59, 171.20, 169.41 MHz |
+| `9464ec0`, open slot precomputed | 1,348 (1,102 LUT4, 123 CCU2C) | 1,211 | 32 | 184.20, 186.57, 175.72 MHz | 166.03, 172.06, 181.26 MHz |
+
+    check_timing: rp_link_tx out of context: 2 clocks, 4 reported paths
+      PASS  core_clk                           166.03 MHz  target  120.00 MHz
+      PASS  tx_clk                             184.20 MHz  target  167.00 MHz
+      hold: the log reports no hold violation
+      cross-domain paths: 2
+        posedge core_clk -> posedge tx_clk: 1.25 ns (write_gray_TRELLIS_FF_Q -> u_write_sync.meta_TRELLIS_FF_Q_5)
+        posedge tx_clk -> posedge core_clk: 1.27 ns (kept_seq_TRELLIS_FF_Q_5 -> restore_seq_TRELLIS_FF_Q_20)
+
+The first version read the accumulator with an address selected in the same
+cycle, between the parity frame's word index and the data word's stage, so
+the worst path ran from `frame_type` through the address select, the RAM and
+its 4:1 read select to the write data (6.29 ns on seed 1). The read address
+is now a register chosen a cycle early, and the RAM's word is registered
+(`acc_word`): a data word reads its accumulator word one stage after its
+choice and writes the sum at `word_c`, and a parity word is read a cycle
+before its choice. With the read registered, Yosys put the array into a
+DP16KD, whose 4.26 ns clock-to-output into the word select missed again
+(148.52 MHz); `ram_style = "distributed"` keeps it in 32 DPR16X4.
+
+The worst path of `6deac92` on seeds 1 and 101 was the existing pop into
+the result buffer's read address: three LUT levels for `report_mask == 0`
+and `pop` ahead of the read pointer select, 4.70 ns of it routing in the
+larger unit. `slot_open` now holds `result_slot`, the next report mask and
+the flush request a cycle early, so `pop` is one gate. Yosys `equiv_make`,
+`equiv_simple -seq 3` and `equiv_induct -seq 3` prove the framer of
+`9464ec0` equivalent to that of `6deac92` (39,052 equivalence cells, all
+proven, with both RAMs mapped to flip-flops). The worst transmit paths are
+now the CRC data term (seeds 1 and 202) and the result buffer's
+clock-to-output (seed 101), as in release 1.2.
+
+The accumulators add 201 LUT4 equivalents and 68 flip-flops against the
+stop-clear row, and 32 DPR16X4 (each a slice pair for the RAM and its
+write port).
+
 ## Not checked
 
 Only variant A was run (the variant does not enter this unit). The unit is not yet timed in the full design
