@@ -241,7 +241,7 @@ Net                Registers                             Asserted               
                    ODDRX2F, ``tx_stop_chain`` in         same reference edge             with the edge clock stopped
                    ``rp_link_tx``
 ``tx_stop_rst``    ``line``, ``crc_out``, ``crc_line``,  asynchronously by               after the third ``tx_clk``
-                   ``crc_sent``                          ``tx_ddr_rst``, with no         edge once the edge clock
+                   ``crc_sent`` and the block-end flags  ``tx_ddr_rst``, with no         edge once the edge clock
                                                          transmit edge                   runs
 ``tx_hard_rst``    ``kept_seq``, ``kept_bank``, the      asynchronously by               after the second ``tx_clk``
                    read pointer, the copy of the write   ``tx_hard_cause``, a            edge once the transmit edge
@@ -259,9 +259,9 @@ Net                Registers                             Asserted               
                    numbers
 =================  ====================================  ==============================  ==============================
 
-``tx_sync_rst`` leaves ``crc_sent`` alone. A CRC word that the serializer
-has taken goes out whole while the clock runs, so its frame must still be
-committed. The core side of ``rp_link_tx`` has
+``tx_sync_rst`` leaves ``crc_sent`` and ``end_sent`` alone. A CRC word that
+the serializer has taken goes out whole while the clock runs, so a block that
+ends with it must still be committed. The core side of ``rp_link_tx`` has
 ``core_hard_rst`` and ``core_rst`` as described under Resets above.
 
 Each cause asserts these nets as follows. The lock loss times are counted in
@@ -285,16 +285,18 @@ RESET[0]         no                       no               no                   
 
 A lock loss of PLL 2 and a core soft reset leave the transmit side running.
 The core reset that they cause makes the framer flush the result buffer: it
-stops reading, waits for two committed frames, moves its read pointer to the
-write pointer and answers, and the core side then takes the kept numbers and
-queues a loss report for each link.
+stops reading, waits for the commit of the block that holds the last result
+it read, moves its read pointer to the write pointer, reloads its working
+copy of the numbers and answers, and the core side then takes the kept
+numbers and queues a loss report for each link.
 
-A frame is committed, which copies the working numbers into ``kept_seq`` and
+A block is committed, which copies the working numbers into ``kept_seq`` and
 ``kept_bank``, on the transmit edge after the one on which the serializer
-takes its CRC word. The working copy takes the number of each result a
-cycle after the result leaves ``word_c``, and the high part of the number a
-cycle later, so the commit holds exactly the frame's results and none of the
-next frame's. This is where the CRC word has
+takes the CRC word of the block's parity frame at position 7. The working
+copy takes the number of each result a cycle after the result leaves
+``word_c``, and the high part of the number a cycle later, so the commit
+holds exactly the block's results and none of the next block's. This is
+where the CRC word has
 been on the pins for two of its four bit times, because an ODDRX2F drives a
 word in the four bit times that start half a transmit cycle after it takes
 the word (simulation models of ``tb/ecp5``).
@@ -317,7 +319,7 @@ no loss report follows.
    edge clock starts in step 8.
 #. On the first two transmit edges the framer runs from its old state, but
    ``tx_stop_rst`` holds ``line`` at zero, so the serializer takes only zeros,
-   and holds the CRC flags low, so no frame is committed. A pop in these two
+   and holds the CRC and block-end flags low, so no block is committed. A pop in these two
    edges moves the read pointer, and a result word in the pipeline moves the
    working copy. Neither matters, because the core restore that follows
    flushes the buffer and the working copy is reloaded from the kept numbers.
@@ -326,27 +328,30 @@ no loss report follows.
    two transmit edges after ``tx_rst`` falls. The framer's first edge out of
    reset is the 30th after the start, and it sends training frames.
 
-Where the stop lands in a frame decides whether the frame counts:
+Where the stop lands decides whether the block counts. A stop in any frame
+but the parity frame at position 7 cuts a block that is not committed, and
+its rows are replayed. In the parity frame at position 7:
 
 ==============================================  ================================================
 Stop                                            Outcome
 ==============================================  ================================================
-the CRC word is in ``out_word`` or ``line``     it is never sent, the frame is not committed,
+the CRC word is in ``out_word`` or ``line``     it is never sent, the block is not committed,
 (``crc_out`` or ``crc_line`` high)              and the loss reports cover its rows
 the serializer has taken the CRC word, and the  ``crc_sent`` is cleared, the CRC word is cut in
-commit edge has not come                        the serializer, and the frame is not committed
-the commit edge has passed                      the frame is committed, and its CRC word is
+commit edge has not come                        the serializer, and the block is not committed
+the commit edge has passed                      the block is committed, and the CRC word is
                                                 still on the pins for about 4 ns
-a header or payload word is in flight           the frame is cut and not committed
+a header or payload word is in flight           the parity frame is cut and the block is not
+                                                committed
 ==============================================  ================================================
 
 The third row is a window that no transmit edge can close, because the stop
 is asynchronous to ``tx_clk``. In the simulation models the CRC word's last
 bit time starts 2 ns after the commit edge and is sampled by the
-testbench's receiver 1 ns later, so a stop in these 3 ns of every 240 ns
-frame cuts a frame that is already committed. Its rows are then lost with no
-report. A bridge with a longer receive latency widens the window by that
-latency.
+testbench's receiver 1 ns later, so a stop in these 3 ns of every block cuts
+the parity frame of a committed block. The bridge then has every data frame
+of the block, and only the group 1 parity is missing, so no result is lost
+unless a bit error hit the same block.
 
 A transmit soft reset runs with the clock. ``tx_sync_rst`` lands on the
 second transmit edge after ``tx_rst`` and zeros ``line`` from that edge. A
@@ -354,10 +359,10 @@ CRC word that is still in ``out_word`` or ``line`` is dropped with its frame,
 and one that the serializer has already taken goes out whole and is
 committed an edge later, because ``crc_sent`` is not on ``tx_sync_rst``.
 
-A stop during a flush resets the flush state with ``tx_sync_rst``. The core
-reset that the stop causes starts a new restore after the release, which
-waits for two new commits, so a frame cut by the stop is never counted as
-one of them.
+A stop during a flush resets the flush state with ``tx_sync_rst``, which
+also clears the flags of results read and not committed, because the working
+copy is reloaded. The core reset that the stop causes starts a new restore
+after the release, which finds nothing read and loads at once.
 
 Clock crossings
 ---------------

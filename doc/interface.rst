@@ -508,18 +508,19 @@ Core
    * - Inbound links
      - All three links are lost at once and their frames are ignored.
      - Each receiver is released once the core has restored its sequence
-       numbers from the transmit domain, which waits for two result frame
-       ends, and no sooner than 64 core cycles after it was emptied. It then
+       numbers from the transmit domain, which waits for the commit of the
+       block that holds the last result it read (at most about 2 us), and
+       no sooner than 64 core cycles after it was emptied. It then
        trains as after a link reset. The first data frame of each link must
        carry its reported first lost number.
    * - Result link
-     - Frames go on. Results already in the result buffer are still sent
-       until the transmit side starts to flush it, shortly after the reset
-       ends. The rest are discarded. Up and xoff bits clear.
-     - Every frame carries a loss report for each of the three links until
-       the link resumes. Its first lost number is the one after the link's
-       last result sent in a complete frame, and its bank is the bank of that
-       result (none if there was no such result).
+     - Frames and blocks go on. Results already in the result buffer are
+       still sent until the transmit side starts to flush it, shortly after
+       the reset ends. The rest are discarded. Up and xoff bits clear.
+     - Every result frame carries a loss report for each of the three links
+       until the link resumes. Its first lost number is the one after the
+       link's last result in a committed block, and its bank is the bank of
+       that result (none if there was no such result).
    * - QSPI
      - Register-domain registers are served. PORT_STATUS[2] reads 1.
        Core-domain words are dropped and set PORT_STATUS[8].
@@ -550,9 +551,11 @@ transmit domain is in reset.
    * - Result link
      - ``tx_ck`` keeps running and ``tx_d`` carries zeros. The frame being
        sent when the reset asserts is cut, so the bridge sees a bad CRC. The
-       rows of that frame are covered by the loss reports that follow.
-     - 64 training frames (15.4 us), then every frame carries a loss report
-       for each of the three links, as after a core reset.
+       block in progress is not committed, and its rows are covered by the
+       loss reports that follow.
+     - 64 training frames (15.4 us), then a new block at position 0, and
+       every result frame carries a loss report for each of the three links,
+       as after a core reset.
 
 Register
 ~~~~~~~~

@@ -295,7 +295,11 @@ of the result link then:
 
 ``restore_seq`` is steady from before ``restore_ack`` rises until the next
 restore. The wait in step 2 lasts until the end of the block in progress, at
-most eight frames and the commit pipeline (about 1.95 us). Waiting instead
+most eight frames and the commit pipeline (244 transmit cycles, 1.95 us).
+While the flush is held, frames at positions 0 to 5 are result frames only
+if a report is pending, and idle otherwise. The load is decided from the
+cycle after the request is seen, because a pop in the request's own cycle
+sets ``open_current`` only on the next edge. Waiting instead
 for the next commit after the flush request returns numbers that lag the
 working copy when the request comes between a pop in a block's frame 0 and
 the commit of the block before it (cycles ``m+2`` to ``m+5`` above).

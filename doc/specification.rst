@@ -1064,7 +1064,7 @@ the block that holds the last result it read, so that the numbers it returns
 cover every result already sent. It then flushes the result buffer, reloads
 its working copy of the numbers from the kept ones, queues a loss report for
 each link and returns the numbers. The wait is at most one block and the
-commit pipeline (about 2 us). The dispatcher loads its sequence counters from
+commit pipeline (1.95 us). The dispatcher loads its sequence counters from
 the numbers, and each receiver restarts from its number. After a reset of any
 one domain other than RESET_N, every row has been either returned or reported
 lost, and the bridge drops the duplicates of replayed rows.
