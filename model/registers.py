@@ -45,7 +45,7 @@ VALID_SHIFT = 10
 REFUSED_BIT = 1 << 16
 
 
-VERSION = 2
+VERSION = 3
 
 
 def id_value(variant: str) -> int:

@@ -343,10 +343,10 @@ def test_uuid_column_past_end(identity):
 
 
 @pytest.mark.parametrize("variant,code", [("A", 0x0A), ("B", 0x0B)])
-def test_id_reads_version_2(variant, code):
+def test_id_reads_version_3(variant, code):
     value = registers.id_value(variant)
-    assert value >> 8 & 0xFF == 2
-    assert value == 0x52500200 | code
+    assert value >> 8 & 0xFF == 3
+    assert value == 0x52500300 | code
 
 
 # Case files of the type
@@ -408,11 +408,12 @@ def data_rows(folder):
     return found
 
 
-def test_case_reads_version_2(uuid_case):
+def test_case_reads_version_2_or_later(uuid_case):
     name, source, folder = uuid_case
     first = read_records(folder / "host.txt")[0].split()
     assert first[:2] == ["R", "000000"]
-    assert int(first[2], 16) >> 8 & 0xFF == 2, f"{name}: ID read expects {first[2]}"
+    assert int(first[2], 16) >> 8 & 0xFF >= 2, f"{name}: ID read expects {first[2]}"
+    assert int(first[2], 16) >> 8 & 0xFF == registers.VERSION, f"{name}: ID read expects {first[2]}"
 
 
 def test_case_expect_matches_replay(uuid_case):

@@ -63,6 +63,16 @@ module tb_key_asm;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  function automatic void fail(input string message);
+    $display("tb: FAIL %0s at cycle %0d", message, cycle);
+    failed++;
+  endfunction
+
+  // Row check timing of the one instance
+`define ROW_CHECK_ASM(lane) u_dut
+`define ROW_CHECK_LANES 1
+`include "tb/top/tb_row_check.svh"
+
   // Check every key taken
   logic [KEY_BITS-1:0] held_key;
   logic                held_valid = 1'b0;
@@ -401,6 +411,7 @@ module tb_key_asm;
 
     drain();
     repeat (20) @(negedge clk);
+    row_check_summary();
     $display("tb: %0d rows, %0d records", expected, records);
     $display("tb: %0d passed, %0d failed", passed, failed);
     $finish;
