@@ -842,13 +842,20 @@ The bridge must follow these rules on the result link:
    results, which the bridge sees by the CRC and by the gap in the result
    words' sequence field. Rerunning those rows is left to the host.
 #. It delivers the results of a block in frame order, a rebuilt frame in its
-   place, so the results of each link stay in the order of its rows.
+   place. Results that follow a bad frame wait until that frame has been
+   rebuilt or declared lost, so the results of each link stay in the order
+   of its rows.
 #. It frees a block's rows, and declares the rows of a frame that cannot be
    rebuilt lost, only when the block's commit is certain: when the parity
-   frame at position 7 arrives with a good CRC, or when any frame of the next
-   block arrives. If training frames follow instead, the block may not have
-   been committed, so the bridge keeps its rows and replays from each
-   reported first lost number.
+   frame at position 7 arrives with a good CRC, or when a frame of the next
+   block arrives with a good CRC. A bad frame is not enough, because it can
+   be the first training frame. If training frames follow instead, the block
+   may not have been committed. The bridge then delivers the block's results
+   up to the first frame that it lacks, drops the rest and keeps the rows.
+   The first lost number ``F`` that each link reports after the training
+   decides the rest: the rows from ``F`` on are replayed, and the rows below
+   ``F`` that the bridge has no result for were in a committed frame that
+   could not be rebuilt, and are declared lost.
 #. It drops a result as a duplicate when ``(seq - next) mod 2^20 >= 2^19``,
    where ``seq`` is the result's sequence field and ``next`` is the low 20
    bits of the bridge's own 32-bit count of the next result it expects on
@@ -1074,18 +1081,36 @@ Protocol models
 
 Two Murphi models in ``model/murphi/`` check the loss and resend rules and
 the bank ownership rules. ``make model`` runs them with rumur, and
-``make model-negative`` runs 18 copies that each break one rule and must
+``make model-negative`` runs 27 copies that each break one rule and must
 report its error. The run record is ``runs/model/README.md``.
 
 The link loss model has the bridge, one or two inbound links, a two-entry
 ingest buffer, the dispatcher with claims and valid flags, one lane, a
-two-entry result buffer and the result link. Faults come at any time within
-a budget: two link losses (a clock stop or a bad CRC), one core reset and one
-corrupted result frame that carries a loss report. It checks that every row
-ends with one result, that results keep their order per link, that every
-result is computed in the bank that the bridge's stream gives the row, and
-that the work can always finish. A message that a state does not expect is
-an error.
+two-entry result buffer and the result link. The result link sends blocks of
+two data frames of each group followed by one parity frame of each group,
+with one group or two interleaved, and each data frame carries one result or
+none. The transmit side moves a working copy of the numbers with every result
+sent and the kept numbers when the last parity frame is sent. After a core
+reset the links stay down until the block that holds the last result sent is
+committed, and the reports then carry the kept numbers. A transmit reset
+drops the block in progress, reloads the working copy, resets the core and
+sends training frames. It can land between two frames or inside one, which the
+bridge then sees with a bad CRC, so it reaches every block position, including
+the last parity frame after all data frames have arrived and the gap after the
+serializer took the last CRC word but before the bridge saw it.
+
+The bridge counts frames through bad ones, rebuilds one bad data frame of a
+group from a good parity frame, delivers results in frame order, frees rows
+only once a block's commit is certain and drops duplicates against its own
+count with a 2-bit field that wraps between the two rows of each link. Faults
+come at any time within a budget: inbound link losses (a clock stop or a bad
+CRC), core resets, transmit resets and bit errors on any result link frame,
+training frames included. It checks that every row ends with exactly one
+delivered result or a loss that the bridge declares for a frame that could not
+be rebuilt, that results keep their order per link, that every result is
+computed in the bank that the bridge's stream gives the row, that no report
+names a row the bridge has freed, and that the work can always finish. A
+message that a state does not expect is an error.
 
 The bank ownership model takes one rule per core clock cycle. It has two link
 heads, the dispatcher, one lane that reads its bank and the collation table in
@@ -1116,14 +1141,33 @@ The models settled these rules, which the design follows:
   as a framing fault lets two reports in flight raise losses without end.
 - A batch-start and a release bit on one link in one cycle leave the link
   valid with the new claim.
+- The bridge frees a block's rows when the block's last parity frame arrives
+  with a good CRC or when a frame of the next block arrives with a good CRC.
+  Freeing the rows of a group once its data frames have arrived good fails
+  when a transmit reset cuts the parity frame. A frame with a bad CRC at the
+  next block's first position is not enough either, because a stop that cuts
+  the last parity frame can be followed by a training frame with a bit error.
+- The bridge drops a result as a duplicate by the modular compare against its
+  own count. Without the drop a row is returned twice after a transmit reset,
+  and a plain compare of the field drops a new result across the wrap.
+- Results that follow a frame that cannot be rebuilt are held until the
+  block's commit is certain, and the lost frame's rows are declared then. If
+  training frames come first, the held results are dropped, the replay sends
+  them again, and the first report of each link after the training gives the
+  rows below its first lost number that the bridge lacks, which are declared
+  lost. Delivering them at the end of the block moves the bridge's count past
+  the lost frame, so the replayed rows of that frame are dropped as duplicates
+  and never end.
 
 The models leave out timing (the 1 us clock monitor, the 10 us report bound
-and the XOFF headroom), frames with more than one row, more than one lane,
-the third link, a reset of the transmit domain alone (which acts like a core
-reset with whole frames), resets of the core and register domains in the bank
-model, more than one loss per bank model run, and event counts above eight.
-The top-level cases cover what the models leave out at the cost of not being
-exhaustive.
+and the XOFF headroom), frames with more than one row or result, groups of
+three data frames, more than one lane, the third link, RESET_N, the restore
+handshake cycle by cycle, loss reports that the bridge could take from a
+rebuilt frame (it waits for the next copy), resets of the core and register
+domains in the bank model, more than one loss per bank model run, and event
+counts above eight. No run combines two bit errors with an inbound link loss
+and a core reset, which exceeds the state budget. The top-level cases cover
+what the models leave out at the cost of not being exhaustive.
 
 A stale loss report can cost extra retrains. When a report reaches the bridge
 after the link has moved on to a newer loss, the bridge replays under an old

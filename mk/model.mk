@@ -5,6 +5,8 @@ MURPHI_EDITS := $(MURPHI)/negative
 MURPHI_CHECK := MURPHI_BUILD=$(BUILD)/murphi sh $(MURPHI)/check.sh
 MURPHI_WRONG_BANK := row computed in a bank other than the one governing it
 MURPHI_SEARCHED := row searched in a bank being written or open for loading
+MURPHI_FREED := bridge cannot replay a row it has freed
+MURPHI_TRANSMIT := LOSS_FAULTS=0 RESET_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=2
 
 .PHONY: model model-negative
 
@@ -16,12 +18,21 @@ model:
 	$(MURPHI_CHECK) $(MURPHI)/link_loss.m link_loss_one_batch pass STREAM=1
 	$(MURPHI_CHECK) $(MURPHI)/link_loss.m link_loss_two_links pass \
 	    LINK_COUNT=2 CHANNEL_DEPTH=1 LOSS_FAULTS=1
+	$(MURPHI_CHECK) $(MURPHI)/link_loss.m link_loss_transmit_reset pass \
+	    LOSS_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=2
+	$(MURPHI_CHECK) $(MURPHI)/link_loss.m link_loss_transmit_reset_and_loss pass \
+	    LOSS_FAULTS=1 RESET_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=1
+	$(MURPHI_CHECK) $(MURPHI)/link_loss.m link_loss_two_groups pass \
+	    GROUPS=2 $(MURPHI_TRANSMIT)
+	$(MURPHI_CHECK) $(MURPHI)/link_loss.m link_loss_two_links_transmit_reset pass \
+	    LINK_COUNT=2 CHANNEL_DEPTH=1 LOSS_FAULTS=0 RESET_FAULTS=0 \
+	    TRANSMIT_RESETS=1 BIT_ERRORS=1
 	$(MURPHI_CHECK) $(MURPHI)/bank_own.m bank_own pass
 	$(MURPHI_CHECK) $(MURPHI)/bank_own.m bank_own_long_loader pass \
 	    WRITE_DELAY=4 COLLATION_RULE=2 COMMIT_DRAIN=1 LOSS_FAULTS=0
 	@cat $(BUILD)/murphi/summary.txt
 
-# Each run below must report its error. The first seven are gaps in the
+# Each run below must report its error. The first nine are gaps in the
 # written rules, and the rest break one rule of the models each.
 model-negative:
 	@mkdir -p $(BUILD)/murphi
@@ -32,10 +43,15 @@ model-negative:
 	$(MURPHI_CHECK) $(MURPHI)/link_loss.m replay_from_first_lost_after_start \
 	    "$(MURPHI_WRONG_BANK)" HOST_RULE=0 $(MURPHI_EDITS)/reports_name_a_bank.sed
 	$(MURPHI_CHECK) $(MURPHI)/link_loss.m replay_from_first_lost_after_reset \
-	    "$(MURPHI_WRONG_BANK)" HOST_RULE=0 LOSS_FAULTS=0 CORRUPT_FAULTS=0 \
+	    "$(MURPHI_WRONG_BANK)" HOST_RULE=0 LOSS_FAULTS=0 BIT_ERRORS=0 \
 	    $(MURPHI_EDITS)/reports_name_a_bank.sed
 	$(MURPHI_CHECK) $(MURPHI)/link_loss.m report_bank_only_while_valid \
 	    "$(MURPHI_WRONG_BANK)" STREAM=1 $(MURPHI_EDITS)/report_bank_only_while_valid.sed
+	$(MURPHI_CHECK) $(MURPHI)/link_loss.m free_on_any_next_frame \
+	    "$(MURPHI_FREED)" FREE_RULE=2 $(MURPHI_TRANSMIT)
+	$(MURPHI_CHECK) $(MURPHI)/link_loss.m deliver_past_lost_frame \
+	    'invariant "every row ends once the work is done" failed' \
+	    HELD_RULE=0 $(MURPHI_TRANSMIT)
 	$(MURPHI_CHECK) $(MURPHI)/bank_own.m collation_without_race_rule \
 	    "$(MURPHI_SEARCHED)" COLLATION_RULE=0
 	$(MURPHI_CHECK) $(MURPHI)/bank_own.m collation_without_hold \
@@ -55,7 +71,7 @@ model-negative:
 	    $(MURPHI_EDITS)/no_header_check.sed
 	$(MURPHI_CHECK) $(MURPHI)/link_loss.m report_sent_once \
 	    'invariant "every row ends once the work is done" failed' \
-	    $(MURPHI_EDITS)/report_sent_once.sed
+	    BIT_ERRORS=1 $(MURPHI_EDITS)/report_sent_once.sed
 	$(MURPHI_CHECK) $(MURPHI)/link_loss.m idle_frames_without_xoff \
 	    "deadlock" $(MURPHI_EDITS)/idle_frames_without_xoff.sed
 	$(MURPHI_CHECK) $(MURPHI)/link_loss.m training_while_up_is_loss \
@@ -64,6 +80,13 @@ model-negative:
 	$(MURPHI_CHECK) $(MURPHI)/link_loss.m newest_result_first \
 	    "results out of order on a link" RESET_FAULTS=0 \
 	    $(MURPHI_EDITS)/newest_result_first.sed
+	$(MURPHI_CHECK) $(MURPHI)/link_loss.m free_group_with_good_data \
+	    "$(MURPHI_FREED)" FREE_RULE=0 $(MURPHI_TRANSMIT)
+	$(MURPHI_CHECK) $(MURPHI)/link_loss.m no_duplicate_drop \
+	    "row returned twice" DUPLICATE_RULE=0 $(MURPHI_TRANSMIT)
+	$(MURPHI_CHECK) $(MURPHI)/link_loss.m duplicate_plain_compare \
+	    "result dropped as a duplicate of a row not returned" \
+	    DUPLICATE_RULE=2 $(MURPHI_TRANSMIT)
 	$(MURPHI_CHECK) $(MURPHI)/bank_own.m start_ignores_check \
 	    "write accepted to a bank that a link claims" \
 	    $(MURPHI_EDITS)/start_ignores_check.sed

@@ -22,11 +22,37 @@ const
 
   LOSS_FAULTS: 2;
   RESET_FAULTS: 1;
-  CORRUPT_FAULTS: 1;
+  TRANSMIT_RESETS: 0;
+  BIT_ERRORS: 0;
+
+  -- A block is two data frames of each group, then one parity frame of each
+  -- group. Frame p belongs to group p mod GROUPS.
+  GROUPS: 1;
+  DATA_FRAMES: 2 * GROUPS;
+  BLOCK_FRAMES: 3 * GROUPS;
+
+  -- The result word carries the row number plus SEQ_BASE, modulo SEQ_WRAP
+  -- (2^k with k = 2), so row 1 of each link crosses the wrap.
+  SEQ_WRAP: 4;
+  SEQ_BASE: 3;
 
   -- After sending the batch-start named in a loss report, the bridge replays
   -- from the first lost row (0) or from the item after the row before it (1).
   HOST_RULE: 1;
+
+  -- The bridge frees a block's rows when its last parity frame arrives good
+  -- or a good frame of the next block arrives (1), when the data frames of a
+  -- group have arrived good (0), or when the next frame arrives at all (2).
+  FREE_RULE: 1;
+
+  -- The bridge drops a result whose field lies in the half window behind its
+  -- count (1), drops nothing (0), or drops a field below its count's (2).
+  DUPLICATE_RULE: 1;
+
+  -- Results behind a frame that cannot be rebuilt wait for the block's
+  -- commit, and training drops them (1), or they leave at the end of the
+  -- block with the others (0).
+  HELD_RULE: 1;
 
 type
   LinkId: 0..LINK_COUNT-1;
@@ -38,6 +64,12 @@ type
   ItemKind: enum { BATCH_START, DATA_ROW };
   WireKind: enum { TRAINING, DATA };
   Outcome: enum { OPEN, RETURNED, DROPPED };
+  FrameKind: enum { TRAINING_FRAME, RESULT_FRAME, PARITY_FRAME };
+  SlotState: enum { AWAITED, GOOD, BAD };
+  Position: 0..BLOCK_FRAMES-1;
+  DataPosition: 0..DATA_FRAMES-1;
+  Group: 0..GROUPS-1;
+  Field: 0..SEQ_WRAP-1;
 
   -- The row number is a check field only. The dispatcher numbers rows by count.
   Item: record
@@ -65,8 +97,11 @@ type
     bank: Bank;
   end;
 
+  -- A bad frame keeps its result for the rebuild, and nothing the bridge could read.
   ResultFrame: record
-    corrupted: boolean;
+    kind: FrameKind;
+    bad: boolean;
+    position: Position;
     has_result: boolean;
     result: Result;
     report: array[LinkId] of Report;
@@ -81,10 +116,22 @@ type
     owed_bank: Bank;
     seen: EventCount;
     xoff: boolean;
+    expected: Seq;
+    freed: Seq;
+    block_end: Seq;
+    after_training: boolean;
 
     -- checker state
     sent: array[RowId] of boolean;
     outcome: array[RowId] of Outcome;
+    in_lost_frame: array[RowId] of boolean;
+    in_cut_block: array[RowId] of boolean;
+  end;
+
+  Slot: record
+    state: SlotState;
+    has_result: boolean;
+    result: Result;
   end;
 
   WireQueue: record
@@ -115,13 +162,24 @@ var
   lane_fill: 0..LANE_DEPTH;
   result_buffer: array[0..RESULT_DEPTH-1] of Result;
   result_fill: 0..RESULT_DEPTH;
+  working: array[LinkId] of Seq;
+  working_bank: array[LinkId] of Bank;
   kept: array[LinkId] of Seq;
   kept_bank: array[LinkId] of Bank;
+  restoring: boolean;
+  tx_training: boolean;
+  tx_position: Position;
   channel: array[0..CHANNEL_DEPTH-1] of ResultFrame;
   channel_fill: 0..CHANNEL_DEPTH;
+  rx_position: Position;
+  slot: array[DataPosition] of Slot;
+  awaiting_commit: boolean;
+  held: array[DataPosition] of Result;
+  held_fill: 0..DATA_FRAMES;
   losses_left: 0..LOSS_FAULTS;
   resets_left: 0..RESET_FAULTS;
-  corrupts_left: 0..CORRUPT_FAULTS;
+  transmit_resets_left: 0..TRANSMIT_RESETS;
+  bit_errors_left: 0..BIT_ERRORS;
 
 
 -- Host streams
@@ -261,17 +319,39 @@ begin
   link[l].valid := false;
 end;
 
-procedure ResetCore();
+function BlockOpen(): boolean;
+begin
+  return exists l: LinkId do working[l] != kept[l] end;
+end;
+
+procedure Restore();
 begin
   for l: LinkId do
     link[l].next := kept[l];
     DeclareLoss(l);
     link[l].bank := kept_bank[l];
   end;
+  restoring := false;
+end;
+
+-- The links stay down until the transmit side has committed the block that
+-- holds the last result it sent, and only then are the kept numbers reported.
+procedure ResetCore();
+begin
+  for l: LinkId do
+    link[l].up := false;
+    undefine link[l].expect;
+    EmptyIngest(l);
+    link[l].valid := false;
+  end;
   undefine lane;
   lane_fill := 0;
   undefine result_buffer;
   result_fill := 0;
+  restoring := true;
+  if !BlockOpen() then
+    Restore();
+  end;
 end;
 
 function DataOnWire(l: LinkId): 0..WIRE_DEPTH;
@@ -374,7 +454,7 @@ end;
 ruleset l: LinkId do
 
   rule "link takes training"
-    wire[l].fill > 0 & wire[l].frame[0].kind = TRAINING
+    wire[l].fill > 0 & wire[l].frame[0].kind = TRAINING & !restoring
   ==>
   begin
     PopWire(l);
@@ -543,13 +623,18 @@ begin
   return exists l: LinkId do link[l].pending end;
 end;
 
+function Readable(frame: ResultFrame): boolean;
+begin
+  return !frame.bad & frame.kind != TRAINING_FRAME;
+end;
+
 function HostXoffAfterChannel(l: LinkId): boolean;
 var view: boolean;
 begin
   view := host[l].xoff;
   for i: 0..CHANNEL_DEPTH-1 do
     if i < channel_fill then
-      if !channel[i].corrupted then
+      if Readable(channel[i]) then
         view := channel[i].xoff[l];
       end;
     end;
@@ -558,11 +643,12 @@ begin
 end;
 
 -- Idle frames go out continuously in the design. Only those that can change
--- what the bridge knows are modelled, to keep the state count down.
+-- what the bridge knows are modelled, to keep the state count down, and a
+-- block once started is always finished.
 function UpInChannel(l: LinkId): boolean;
 begin
   return exists i: 0..CHANNEL_DEPTH-1 do
-    i < channel_fill & !channel[i].corrupted & channel[i].up[l]
+    i < channel_fill & Readable(channel[i]) & channel[i].up[l]
   end;
 end;
 
@@ -571,7 +657,8 @@ begin
   return result_fill > 0
        | AnyReport()
        | exists l: LinkId do HostXoffAfterChannel(l) != link[l].xoff end
-       | exists l: LinkId do host[l].training & link[l].up & !UpInChannel(l) end;
+       | exists l: LinkId do host[l].training & link[l].up & !UpInChannel(l) end
+       | awaiting_commit;
 end;
 
 function OldestResult(): 0..RESULT_DEPTH-1;
@@ -583,7 +670,9 @@ function ComposeFrame(): ResultFrame;
 var frame: ResultFrame;
 begin
   undefine frame;
-  frame.corrupted := false;
+  frame.kind := RESULT_FRAME;
+  frame.bad := false;
+  frame.position := tx_position;
   for l: LinkId do
     frame.xoff[l] := link[l].xoff;
     frame.up[l] := link[l].up;
@@ -601,7 +690,7 @@ begin
   return frame;
 end;
 
--- Remove the result that a frame carried and record it as sent.
+-- Remove the result that a frame carried and move the working copy past it.
 procedure FrameCompleted(frame: ResultFrame);
 begin
   if frame.has_result then
@@ -612,34 +701,134 @@ begin
     end;
     undefine result_buffer[result_fill-1];
     result_fill := result_fill - 1;
-    kept[frame.result.link] := frame.result.row + 1;
-    kept_bank[frame.result.link] := frame.result.bank;
+    working[frame.result.link] := frame.result.row + 1;
+    working_bank[frame.result.link] := frame.result.bank;
   end;
 end;
 
-rule "transmit result frame"
-  channel_fill < CHANNEL_DEPTH & FrameWorthSending()
-==>
-var frame: ResultFrame;
+procedure PushChannel(frame: ResultFrame; bad: boolean);
+var sent: ResultFrame;
 begin
-  frame := ComposeFrame();
-  channel[channel_fill] := frame;
+  sent := frame;
+  if bad then
+    bit_errors_left := bit_errors_left - 1;
+    sent.bad := true;
+    undefine sent.report;
+    undefine sent.xoff;
+    undefine sent.up;
+  end;
+  channel[channel_fill] := sent;
   channel_fill := channel_fill + 1;
-  FrameCompleted(frame);
 end;
 
--- A corrupted frame still occupies the link, and the bridge sees only its bad CRC.
-rule "transmit result frame that is corrupted on the wire"
-  channel_fill < CHANNEL_DEPTH & corrupts_left > 0 & AnyReport()
-==>
-var frame: ResultFrame;
+procedure NextPosition();
 begin
-  corrupts_left := corrupts_left - 1;
-  frame := ComposeFrame();
-  FrameCompleted(frame);
-  frame.corrupted := true;
-  channel[channel_fill] := frame;
-  channel_fill := channel_fill + 1;
+  if tx_position = BLOCK_FRAMES - 1 then
+    tx_position := 0;
+  else
+    tx_position := tx_position + 1;
+  end;
+end;
+
+ruleset bad: boolean do
+
+  rule "transmit training frame"
+    tx_training & channel_fill < CHANNEL_DEPTH & (!bad | bit_errors_left > 0)
+  ==>
+  var frame: ResultFrame;
+  begin
+    undefine frame;
+    frame.kind := TRAINING_FRAME;
+    frame.bad := false;
+    frame.has_result := false;
+    PushChannel(frame, bad);
+
+    -- One good frame stands for the 64 training frames.
+    if !bad then
+      tx_training := false;
+    end;
+  end;
+
+  rule "transmit result frame"
+    !tx_training & channel_fill < CHANNEL_DEPTH & tx_position < DATA_FRAMES
+    & (tx_position != 0 | FrameWorthSending())
+    & (!bad | bit_errors_left > 0)
+  ==>
+  var frame: ResultFrame;
+  begin
+    frame := ComposeFrame();
+    FrameCompleted(frame);
+    PushChannel(frame, bad);
+    NextPosition();
+  end;
+
+  -- The kept numbers move when the serializer takes the last CRC word.
+  rule "transmit parity frame"
+    !tx_training & channel_fill < CHANNEL_DEPTH & tx_position >= DATA_FRAMES
+    & (!bad | bit_errors_left > 0)
+  ==>
+  var frame: ResultFrame;
+  begin
+    undefine frame;
+    frame.kind := PARITY_FRAME;
+    frame.bad := false;
+    frame.position := tx_position;
+    frame.has_result := false;
+    for l: LinkId do
+      frame.xoff[l] := link[l].xoff;
+      frame.up[l] := link[l].up;
+      frame.report[l].present := false;
+    end;
+    PushChannel(frame, bad);
+
+    if tx_position = BLOCK_FRAMES - 1 then
+      for l: LinkId do
+        kept[l] := working[l];
+        kept_bank[l] := working_bank[l];
+      end;
+      if restoring & !BlockOpen() then
+        Restore();
+      end;
+    end;
+    NextPosition();
+  end;
+
+end;
+
+-- A reset or stop that lands inside a frame leaves the bridge a frame with a
+-- bad CRC. One that lands between frames leaves none.
+ruleset cut: boolean do
+
+  rule "transmit domain resets"
+    transmit_resets_left > 0
+    & (!cut | (!tx_training & channel_fill < CHANNEL_DEPTH))
+  ==>
+  var frame: ResultFrame;
+  begin
+    transmit_resets_left := transmit_resets_left - 1;
+    if cut then
+      undefine frame;
+      if tx_position < DATA_FRAMES then
+        frame.kind := RESULT_FRAME;
+      else
+        frame.kind := PARITY_FRAME;
+      end;
+      frame.bad := true;
+      frame.position := tx_position;
+      frame.has_result := false;
+      channel[channel_fill] := frame;
+      channel_fill := channel_fill + 1;
+    end;
+
+    tx_training := true;
+    tx_position := 0;
+    for l: LinkId do
+      working[l] := kept[l];
+      working_bank[l] := kept_bank[l];
+    end;
+    ResetCore();
+  end;
+
 end;
 
 
@@ -647,58 +836,12 @@ end;
 
 function Returned(l: LinkId; r: RowId): boolean;
 begin
-  return host[l].outcome[r] != OPEN;
-end;
-
-function DuplicateResult(frame: ResultFrame): boolean;
-begin
-  return frame.has_result & Returned(frame.result.link, frame.result.row);
-end;
-
-function UnsentResult(frame: ResultFrame): boolean;
-begin
-  return frame.has_result & !host[frame.result.link].sent[frame.result.row];
-end;
-
-function ResultOutOfOrder(frame: ResultFrame): boolean;
-begin
-  return frame.has_result
-       & exists r: RowId do
-           r > frame.result.row & Returned(frame.result.link, r)
-         end;
-end;
-
-function WrongBank(frame: ResultFrame): boolean;
-begin
-  return frame.has_result
-       & frame.result.bank != Governing(frame.result.link, frame.result.row);
+  return host[l].outcome[r] = RETURNED;
 end;
 
 function NewReport(frame: ResultFrame; l: LinkId): boolean;
 begin
   return frame.report[l].present & frame.report[l].count > host[l].seen;
-end;
-
-function StaleReport(frame: ResultFrame): boolean;
-begin
-  return exists l: LinkId do
-    frame.report[l].present & frame.report[l].count < host[l].seen
-  end;
-end;
-
--- A new report must never name as lost a row whose result has arrived.
-function ReportsReturnedRow(frame: ResultFrame): boolean;
-begin
-  return exists l: LinkId do
-    NewReport(frame, l)
-    & exists r: RowId do r >= frame.report[l].first & Returned(l, r) end
-  end;
-end;
-
-function FrameProblem(frame: ResultFrame): boolean;
-begin
-  return !frame.corrupted & (DuplicateResult(frame) | UnsentResult(frame) | ResultOutOfOrder(frame)
-       | WrongBank(frame) | StaleReport(frame) | ReportsReturnedRow(frame));
 end;
 
 function ReplayStart(l: LinkId; first: Seq): ItemPos;
@@ -711,8 +854,236 @@ begin
   return PositionOfRow(l, first - 1) + 1;
 end;
 
+procedure DeclareLost(l: LinkId; r: RowId);
+begin
+  if !host[l].in_lost_frame[r] & !host[l].in_cut_block[r] then
+    error "row declared lost although its frame was not lost";
+  end;
+  if host[l].outcome[r] = RETURNED then
+    error "row both returned and declared lost";
+  end;
+  host[l].outcome[r] := DROPPED;
+  host[l].in_lost_frame[r] := false;
+  host[l].in_cut_block[r] := false;
+end;
+
+procedure Deliver(result: Result);
+var
+  l: LinkId;
+  field: Field;
+  distance: Field;
+  duplicate: boolean;
+begin
+  l := result.link;
+  field := (result.row + SEQ_BASE) % SEQ_WRAP;
+  distance := (field + SEQ_WRAP - (host[l].expected + SEQ_BASE) % SEQ_WRAP) % SEQ_WRAP;
+  if DUPLICATE_RULE = 1 then
+    duplicate := distance >= SEQ_WRAP / 2;
+  elsif DUPLICATE_RULE = 2 then
+    duplicate := field < (host[l].expected + SEQ_BASE) % SEQ_WRAP;
+  else
+    duplicate := false;
+  end;
+
+  if duplicate then
+    if !Returned(l, result.row) then
+      error "result dropped as a duplicate of a row not returned";
+    end;
+  else
+    if !host[l].sent[result.row] then
+      error "result for a row that was never sent";
+    end;
+    if Returned(l, result.row) then
+      error "row returned twice";
+    end;
+    if host[l].outcome[result.row] = DROPPED then
+      error "row both returned and declared lost";
+    end;
+    if exists r: RowId do r > result.row & Returned(l, r) end then
+      error "results out of order on a link";
+    end;
+    if result.bank != Governing(l, result.row) then
+      error "row computed in a bank other than the one governing it";
+    end;
+    if host[l].expected + distance != result.row then
+      error "bridge rebuilt the wrong sequence number";
+    end;
+    if HELD_RULE = 1 then
+      for r: RowId do
+        if r >= host[l].expected & r < result.row & host[l].outcome[r] = OPEN then
+          if !host[l].in_lost_frame[r] & !host[l].in_cut_block[r] then
+            error "results out of order on a link";
+          end;
+          DeclareLost(l, r);
+        end;
+      end;
+    end;
+    host[l].outcome[result.row] := RETURNED;
+    host[l].in_lost_frame[result.row] := false;
+    host[l].in_cut_block[result.row] := false;
+    host[l].expected := result.row + 1;
+  end;
+end;
+
+procedure Free(l: LinkId; r: RowId);
+begin
+  if host[l].freed <= r then
+    host[l].freed := r + 1;
+  end;
+end;
+
+-- The block's commit is certain, so its rows are freed, the results held
+-- behind a lost frame are delivered and the lost frames' rows declared lost.
+procedure CommitCertain();
+begin
+  for i: DataPosition do
+    if i < held_fill then
+      Deliver(held[i]);
+    end;
+  end;
+  undefine held;
+  held_fill := 0;
+
+  for l: LinkId do
+    for r: RowId do
+      if host[l].in_lost_frame[r] then
+        DeclareLost(l, r);
+      end;
+      if r < host[l].block_end then
+        Free(l, r);
+      end;
+    end;
+    host[l].block_end := 0;
+  end;
+  awaiting_commit := false;
+end;
+
+-- The block's results leave in frame order. A frame that cannot be rebuilt
+-- is lost, and with HELD_RULE=1 the results behind it wait for the commit.
+procedure EndBlock(last_good: boolean);
+var lost_seen: boolean;
+begin
+  lost_seen := false;
+  for i: DataPosition do
+    if slot[i].has_result then
+      if host[slot[i].result.link].block_end <= slot[i].result.row then
+        host[slot[i].result.link].block_end := slot[i].result.row + 1;
+      end;
+    end;
+    -- A lost frame that held only a duplicate leaves no gap to declare.
+    if slot[i].state = BAD then
+      lost_seen := true;
+      if slot[i].has_result then
+        if !Returned(slot[i].result.link, slot[i].result.row) then
+          host[slot[i].result.link].in_lost_frame[slot[i].result.row] := true;
+        end;
+      end;
+    elsif slot[i].has_result then
+      if lost_seen & HELD_RULE = 1 then
+        held[held_fill] := slot[i].result;
+        held_fill := held_fill + 1;
+      else
+        Deliver(slot[i].result);
+      end;
+    end;
+  end;
+  for i: DataPosition do
+    slot[i].state := AWAITED;
+    slot[i].has_result := false;
+    undefine slot[i].result;
+  end;
+
+  if last_good then
+    CommitCertain();
+  else
+    awaiting_commit := true;
+  end;
+end;
+
+function BadInGroup(g: Group): 0..DATA_FRAMES;
+var count: 0..DATA_FRAMES;
+begin
+  count := 0;
+  for i: DataPosition do
+    if i % GROUPS = g & slot[i].state = BAD then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- The first plan freed a group's rows once its data frames had all arrived good.
+procedure FreeGoodGroup(g: Group);
+begin
+  if forall i: DataPosition do i % GROUPS != g | slot[i].state = GOOD end then
+    for i: DataPosition do
+      if i % GROUPS = g & slot[i].has_result then
+        Free(slot[i].result.link, slot[i].result.row);
+      end;
+    end;
+  end;
+end;
+
+-- Count one frame of the block, good or bad, at the bridge's position.
+procedure CountFrame(frame: ResultFrame; good: boolean);
+var
+  p: Position;
+  g: Group;
+begin
+  p := rx_position;
+  if awaiting_commit & (good | FREE_RULE = 2) then
+    CommitCertain();
+  end;
+
+  if p < DATA_FRAMES then
+    if good then
+      slot[p].state := GOOD;
+    else
+      slot[p].state := BAD;
+    end;
+    slot[p].has_result := frame.has_result;
+    if frame.has_result then
+      slot[p].result := frame.result;
+    end;
+    if FREE_RULE = 0 & p + GROUPS >= DATA_FRAMES then
+      FreeGoodGroup(p % GROUPS);
+    end;
+  else
+    g := p - DATA_FRAMES;
+    if good & BadInGroup(g) = 1 then
+      for i: DataPosition do
+        if i % GROUPS = g & slot[i].state = BAD then
+          slot[i].state := GOOD;
+        end;
+      end;
+    end;
+  end;
+
+  if p = BLOCK_FRAMES - 1 then
+    EndBlock(good);
+    rx_position := 0;
+  else
+    rx_position := p + 1;
+  end;
+end;
+
 procedure TakeReport(l: LinkId; report: Report);
 begin
+  if report.first < host[l].freed then
+    error "bridge cannot replay a row it has freed";
+  end;
+
+  -- The first report after training gives the commit of the block that
+  -- training cut, and the rows below it that the bridge lacks were lost.
+  if host[l].after_training then
+    for r: RowId do
+      if r >= host[l].expected & r < report.first & host[l].outcome[r] = OPEN then
+        DeclareLost(l, r);
+      end;
+    end;
+  end;
+  host[l].after_training := false;
+
   host[l].seen := report.count;
   host[l].training := true;
   host[l].pos := ReplayStart(l, report.first);
@@ -736,18 +1107,33 @@ begin
   channel_fill := channel_fill - 1;
 end;
 
-rule "host takes result frame"
-  channel_fill > 0 & !channel[0].corrupted & !FrameProblem(channel[0])
+rule "bridge takes a result or parity frame"
+  channel_fill > 0 & Readable(channel[0])
 ==>
 var frame: ResultFrame;
 begin
   frame := channel[0];
   PopChannel();
+  if frame.position != rx_position then
+    error "bridge lost count of the block positions";
+  end;
 
   -- Take a new report before the up bit, since the link may have retrained
   -- already for the loss that the report names.
   for l: LinkId do
     host[l].xoff := frame.xoff[l];
+    if frame.report[l].present then
+      if frame.report[l].count < host[l].seen then
+        error "loss-event count went backwards";
+      end;
+      if NewReport(frame, l) then
+        if exists r: RowId do
+             r >= frame.report[l].first & r < kept[l] & Returned(l, r)
+           end then
+          error "row both returned and reported lost";
+        end;
+      end;
+    end;
     if NewReport(frame, l) then
       TakeReport(l, frame.report[l]);
     end;
@@ -756,65 +1142,55 @@ begin
     end;
   end;
 
-  if frame.has_result then
-    host[frame.result.link].outcome[frame.result.row] := RETURNED;
-  end;
+  CountFrame(frame, true);
 end;
 
--- Rerunning a row whose result was lost in a bad frame is outside the link
--- protocol, so the row is marked as ended by the loss.
-rule "host discards result frame with bad CRC"
-  channel_fill > 0 & channel[0].corrupted
+-- A bad frame, training or not, is counted as the next frame of the block.
+rule "bridge counts a frame with a bad CRC"
+  channel_fill > 0 & channel[0].bad
 ==>
 var frame: ResultFrame;
 begin
   frame := channel[0];
   PopChannel();
-  if frame.has_result then
-    host[frame.result.link].outcome[frame.result.row] := DROPPED;
+  CountFrame(frame, false);
+end;
+
+-- Training after a block has started means a transmit reset, and the block's
+-- commit is not known. Its rows are kept for the replay.
+rule "bridge takes training"
+  channel_fill > 0 & channel[0].kind = TRAINING_FRAME & !channel[0].bad
+==>
+begin
+  PopChannel();
+  for i: DataPosition do
+    slot[i].state := AWAITED;
+    slot[i].has_result := false;
+    undefine slot[i].result;
   end;
-end;
+  awaiting_commit := false;
+  rx_position := 0;
 
-rule "host receives a second result for a row"
-  channel_fill > 0 & !channel[0].corrupted & DuplicateResult(channel[0])
-==>
-begin
-  error "row returned twice";
-end;
+  -- Drop the results held behind a lost frame. The replay sends them again
+  -- unless the block was committed, and then they are lost with it.
+  for i: DataPosition do
+    if i < held_fill & HELD_RULE = 1 then
+      host[held[i].link].in_cut_block[held[i].row] := true;
+    end;
+  end;
+  undefine held;
+  held_fill := 0;
 
-rule "host receives a result for a row it never sent"
-  channel_fill > 0 & !channel[0].corrupted & UnsentResult(channel[0])
-==>
-begin
-  error "result for a row that was never sent";
-end;
-
-rule "host receives results out of order"
-  channel_fill > 0 & !channel[0].corrupted & ResultOutOfOrder(channel[0])
-==>
-begin
-  error "results out of order on a link";
-end;
-
-rule "host receives a result from the wrong bank"
-  channel_fill > 0 & !channel[0].corrupted & WrongBank(channel[0])
-==>
-begin
-  error "row computed in a bank other than the one governing it";
-end;
-
-rule "host receives an older loss event"
-  channel_fill > 0 & !channel[0].corrupted & StaleReport(channel[0])
-==>
-begin
-  error "loss-event count went backwards";
-end;
-
-rule "host is told a returned row was lost"
-  channel_fill > 0 & !channel[0].corrupted & ReportsReturnedRow(channel[0])
-==>
-begin
-  error "row both returned and reported lost";
+  for l: LinkId do
+    host[l].block_end := 0;
+    for r: RowId do
+      if host[l].in_lost_frame[r] & HELD_RULE = 1 then
+        host[l].in_cut_block[r] := true;
+      end;
+      host[l].in_lost_frame[r] := false;
+    end;
+    host[l].after_training := exists r: RowId do host[l].in_cut_block[r] end;
+  end;
 end;
 
 
@@ -830,8 +1206,11 @@ end;
 function WorkDone(): boolean;
 begin
   return lane_fill = 0 & result_fill = 0 & channel_fill = 0
+       & !restoring & !tx_training & tx_position = 0
+       & rx_position = 0 & !awaiting_commit & held_fill = 0
        & forall l: LinkId do
            host[l].pos = ItemsIn(l) & !host[l].training & !host[l].owed
+           & !exists r: RowId do host[l].in_lost_frame[r] | host[l].in_cut_block[r] end
            & wire[l].fill = 0 & link[l].fill = 0
            & (!link[l].pending | link[l].first = RowsIn(l))
          end;
@@ -859,9 +1238,15 @@ begin
     undefine host[l].owed_bank;
     host[l].seen := 0;
     host[l].xoff := false;
+    host[l].expected := 0;
+    host[l].freed := 0;
+    host[l].block_end := 0;
+    host[l].after_training := false;
     for r: RowId do
       host[l].sent[r] := false;
       host[l].outcome[r] := OPEN;
+      host[l].in_lost_frame[r] := false;
+      host[l].in_cut_block[r] := false;
     end;
 
     undefine wire[l].frame;
@@ -880,6 +1265,8 @@ begin
     undefine link[l].first;
     undefine link[l].bank;
 
+    working[l] := 0;
+    working_bank[l] := NO_BANK;
     kept[l] := 0;
     kept_bank[l] := NO_BANK;
   end;
@@ -888,10 +1275,23 @@ begin
   lane_fill := 0;
   undefine result_buffer;
   result_fill := 0;
+  restoring := false;
+  tx_training := false;
+  tx_position := 0;
   undefine channel;
   channel_fill := 0;
+  rx_position := 0;
+  for i: DataPosition do
+    slot[i].state := AWAITED;
+    slot[i].has_result := false;
+    undefine slot[i].result;
+  end;
+  awaiting_commit := false;
+  undefine held;
+  held_fill := 0;
 
   losses_left := LOSS_FAULTS;
   resets_left := RESET_FAULTS;
-  corrupts_left := CORRUPT_FAULTS;
+  transmit_resets_left := TRANSMIT_RESETS;
+  bit_errors_left := BIT_ERRORS;
 end;

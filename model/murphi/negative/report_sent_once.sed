@@ -1,4 +1,4 @@
-/^  FrameCompleted(frame);$/a\
+/^    FrameCompleted(frame);$/a\
   for l: LinkId do\
     link[l].pending := false;\
     undefine link[l].first;\

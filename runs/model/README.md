@@ -1,6 +1,6 @@
 # Protocol model runs
 
-Two Murphi models check the protocol rules of the specification before the RTL depends on them. `model/murphi/link_loss.m` follows rows, batch-starts, loss reports and replays between the bridge and the FPGA. `model/murphi/bank_own.m` steps the dispatcher, one lane, the merge and the loader one core clock cycle at a time, with the claim, valid, in-flight and loading tables. You run them with `make model`, which must pass, and `make model-negative`, in which every run must report its error.
+Two Murphi models check the protocol rules of the specification before the RTL depends on them. `model/murphi/link_loss.m` follows rows, batch-starts, loss reports and replays between the bridge and the FPGA, and the result link's blocks, parity frames and per-block commit with the bridge's rules for them. `model/murphi/bank_own.m` steps the dispatcher, one lane, the merge and the loader one core clock cycle at a time, with the claim, valid, in-flight and loading tables. You run them with `make model`, which must pass, and `make model-negative`, in which every run must report its error.
 
 Every run goes through `model/murphi/check.sh`. It copies the model to `build/murphi/`, sets the constants named on its command line, applies any sed edit from `model/murphi/negative/`, generates the verifier with `rumur --deadlock-detection stuck`, compiles it with `cc -std=c11 -O2 -mcx16 ... -lpthread` and runs it under `timeout 300`. A passing run needs exit status 0, "No error found" and a state count in the output. A negative run needs exit status 1 and the expected error text. A missing tool, a constant or edit that does not apply, a time-out, a crash or a missing state count fails the run. Passing runs use two threads and negative runs one, so that a negative run always reports the same error.
 
@@ -12,17 +12,23 @@ The runs used rumur v2025.02.02-1 (Debian package 2025.02.02-1) and GCC 12.4.0. 
 
 | Run | Configuration | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
-| link_loss | one link, stream BS0, row 0, BS1, row 1 | 1,777,515 | 5,153,903 | 52 s | passed |
-| link_loss_one_batch | `STREAM=1`, stream BS0, row 0, row 1 | 669,645 | 1,907,152 | 17 s | passed |
-| link_loss_two_links | `LINK_COUNT=2 CHANNEL_DEPTH=1 LOSS_FAULTS=1`, BS and one row on each link | 1,386,677 | 4,899,942 | 54 s | passed |
-| bank_own | loader write delay 2, race refusal for collation writes | 85,952 | 3,950,588 | 75 s | passed |
-| bank_own_long_loader | `WRITE_DELAY=4 COLLATION_RULE=2 COMMIT_DRAIN=1 LOSS_FAULTS=0` | 117,312 | 2,709,592 | 77 s | passed |
+| link_loss | one link, stream BS0, row 0, BS1, row 1, two link losses, one core reset | 1,812,734 | 5,302,086 | 48 s | passed |
+| link_loss_one_batch | `STREAM=1`, stream BS0, row 0, row 1 | 680,708 | 1,949,618 | 16 s | passed |
+| link_loss_two_links | `LINK_COUNT=2 CHANNEL_DEPTH=1 LOSS_FAULTS=1`, BS and one row on each link | 1,498,457 | 5,198,193 | 44 s | passed |
+| link_loss_transmit_reset | `LOSS_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=2`, with the core reset | 2,482,371 | 7,007,607 | 72 s | passed |
+| link_loss_transmit_reset_and_loss | `LOSS_FAULTS=1 RESET_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=1` | 1,960,785 | 5,554,611 | 52 s | passed |
+| link_loss_two_groups | `GROUPS=2`, blocks of six frames, one transmit reset, two bit errors | 656,817 | 1,729,413 | 17 s | passed |
+| link_loss_two_links_transmit_reset | `LINK_COUNT=2 CHANNEL_DEPTH=1`, one transmit reset, one bit error | 498,968 | 1,586,072 | 14 s | passed |
+| bank_own | loader write delay 2, a loader check holds the batch-start | 85,440 | 3,355,916 | 69 s | passed |
+| bank_own_long_loader | `WRITE_DELAY=4 COLLATION_RULE=2 COMMIT_DRAIN=1 LOSS_FAULTS=0` | 117,312 | 2,448,244 | 72 s | passed |
 
-The link model checks the resend rule as the specification now states it (the bridge sends the batch-start for the reported bank, then replays everything after row `F-1`). The bank model at its committed write delay depends on one rule that the specification does not state, the refusal of a collation write in a cycle in which a batch-start is dispatched (CE-4). The last run depends on two more (CE-4b and CE-5).
+`make model` took 10 min 56 s of wall-clock time, 412 s of it in the verifiers, while `make model-negative` ran beside it on one more core. A run with one link loss, one core reset, one transmit reset and one bit error together (`LOSS_FAULTS=1 TRANSMIT_RESETS=1 BIT_ERRORS=1`) also passed, with 18,350,000 states in about 500 s on one thread, and is left out of `make model` for its time. The default configuration with one bit error (`BIT_ERRORS=1`) passed with 7,383,254 states in 233 s before the last changes to the bridge's rules and was not run again.
+
+The link model checks the resend rule as the specification now states it (the bridge sends the batch-start for the reported bank, then replays everything after row `F-1`). The bank model at its committed write delay depends on one rule that the specification does not state, the refusal of a collation write in a cycle in which a batch-start is dispatched (CE-4). The last run depends on two more (CE-4b and CE-5). The result link runs depend on two bridge rules that differ from the specification's text (CE-8 and CE-9).
 
 ## Counterexamples
 
-Seven runs of `make model-negative` reproduce rules that fail. Each is to become a top-level test (see the table at the end of this section).
+Nine runs of `make model-negative` reproduce rules that fail. Each is to become a top-level test (see the table at the end of this section).
 
 ### Replay from the first lost row (CE-1 to CE-3)
 
@@ -99,6 +105,34 @@ At delays of three cycles or less the commit as written passes (three cycles wit
 
 `rp_core_regs` today registers `spl_we` and `col_we` once after the check, a delay of one cycle. At that delay even the collation rule as written passes (`WRITE_DELAY=1 COLLATION_RULE=0`: 43,072 states in 38 s).
 
+### Result link blocks (CE-7 to CE-9)
+
+The model's block is two data frames and one parity frame (`GROUPS=1`), or four data frames in two interleaved groups and two parity frames (`GROUPS=2`), and each data frame carries one result or none. The kept numbers move when the last parity frame is sent. A transmit reset lands between two frames or inside one, and a frame it cuts reaches the bridge with a bad CRC. The result word carries the row number plus 3, modulo 4, so row 1 of each link crosses the wrap. Each trace below has one link and the stream BS0, row 0, BS1, row 1 with both rows dispatched and merged.
+
+CE-7 (`free_group_with_good_data`, `FREE_RULE=0`). The bridge frees a group's rows once its data frames have arrived good, as in the first plan (message "bridge cannot replay a row it has freed").
+
+1. Row 0 leaves in frame 0 and frame 1 is idle. The transmit domain resets before the parity frame.
+2. The bridge has both data frames good and frees row 0. Training follows.
+3. The report after training names first lost 0, which the bridge no longer holds.
+
+CE-8 (`free_on_any_next_frame`, `FREE_RULE=2`). The bridge takes a frame with a bad CRC at the next block's first position as proof of the commit, which is how "when any frame of the next block arrives" reads (same message).
+
+1. Row 0 leaves in frame 0, and a stop cuts the parity frame. The bridge counts the bad parity frame and delivers row 0.
+2. The first training frame has a bit error. The bridge counts it as frame 0 of the next block and frees row 0.
+3. The good training frame and the report naming first lost 0 follow.
+
+The committed model takes only a frame with a good CRC as proof.
+
+CE-9 (`deliver_past_lost_frame`, `HELD_RULE=0`). The bridge delivers the block at its end as the specification says, results after a frame that cannot be rebuilt included (message `invariant "every row ends once the work is done" failed`).
+
+1. Row 0 leaves in frame 0 and row 1 in frame 1, which has a bit error. The parity frame also has a bit error, so frame 1 cannot be rebuilt. The transmit domain resets after the serializer took the parity frame's CRC word, so the block is committed.
+2. The bridge delivers row 0. The commit is not certain, so it does not declare row 1 lost.
+3. Training follows, the bridge keeps its rows, and the report names first lost 2. Row 1 is never replayed, never delivered and never declared lost.
+
+With one bit error the same edit fails in the other way (`HELD_RULE=0 TRANSMIT_RESETS=1 BIT_ERRORS=1`, message "result dropped as a duplicate of a row not returned"). Row 0's frame is bad, row 1 is delivered, and a stop cuts the parity frame. The block is not committed, so rows 0 and 1 are replayed, but the bridge's count has moved past row 0 and its replayed result is dropped as a duplicate.
+
+The committed model (`HELD_RULE=1`) delivers a block at its end only up to its first frame that cannot be rebuilt. The rest waits for the commit to be certain, and the lost frame's rows are declared then. When training comes first, the bridge drops the results it holds and takes the first report of each link after training as the commit: the rows below its first lost number that the bridge lacks are declared lost, and the others come back in the replay. A gap in the sequence field of a delivered result also declares the rows in it lost. The specification's rules 4 and 5 of the bridge should say this.
+
 ### Test cases
 
 | Case | Stimulus | Expected |
@@ -111,35 +145,45 @@ At delays of three cycles or less the commit as written passes (three cycles wit
 | CE-4b | Write a collation entry in the cycle before a waiting batch-start is dispatched. | The first row of the batch sees the new entry. |
 | CE-5 | Commit a bank right after its last splitter write, with a batch-start for that bank waiting. | The first row of the batch sees the new splitter. |
 | W-1 | Two loss events on one link before the bridge reads the first report (a clock stop, then a core reset). | Extra retrains, and no row lost or returned twice. |
+| CE-7 | Send one block of results with good data frames and reset the transmit domain inside the last parity frame. | The bridge keeps the rows and replays from the reported number. |
+| CE-8 | Stop the transmit edge clock inside the last parity frame and corrupt the first training frame. | The bridge keeps the block's rows and replays them. |
+| CE-9 | Corrupt a data frame and its group's parity frame, then reset the transmit domain after the last parity frame. Repeat with the reset cutting the last parity frame. | The lost rows are declared lost once the report after training arrives, or are delivered after the replay. |
 
 ## Negative runs
 
-Each run edits or reconfigures one rule and must report the given error. All 22 reported it.
+Each run edits or reconfigures one rule and must report the given error. All 27 reported it. The result link runs use `LOSS_FAULTS=0 RESET_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=2`.
 
 | Run | Change | Reported | States | Time |
 |---|---|---|---|---|
-| replay_from_first_lost | CE-1, `HOST_RULE=0` | row computed in a bank other than the one governing it | 9,181 | 0 s |
-| replay_from_first_lost_after_start | CE-2, `HOST_RULE=0`, reports naming a bank | row computed in a bank other than the one governing it | 41,852 | 0 s |
-| replay_from_first_lost_after_reset | CE-3, `HOST_RULE=0`, core reset only | row computed in a bank other than the one governing it | 758 | 0 s |
-| report_bank_only_while_valid | CE-6, the report names the claim only while valid | row computed in a bank other than the one governing it | 106,674 | 2 s |
-| collation_without_race_rule | CE-4, `COLLATION_RULE=0` | row searched in a bank being written or open for loading | 27,480 | 6 s |
-| collation_without_hold | CE-4b, `WRITE_DELAY=3` | row searched in a bank being written or open for loading | 34,464 | 4 s |
-| commit_without_drain | CE-5, `WRITE_DELAY=4 COLLATION_RULE=2` | row searched in a bank being written or open for loading | 94,048 | 9 s |
-| no_batch_start_resend | the bridge sends no batch-start (`STREAM=1`) | row computed in a bank other than the one governing it | 55,130 | 1 s |
-| reset_reports_from_dispatcher | a core reset reports from the dispatch count instead of the kept numbers | invariant "every row ends once the work is done" | 9,686 | 0 s |
-| reset_reports_whole_stream | a core reset reports every row as lost | row both returned and reported lost | 5,091 | 0 s |
-| no_header_check | the link accepts any header row number | row dispatched under the wrong sequence number | 179,990 | 3 s |
-| report_sent_once | a loss report is not repeated | invariant "every row ends once the work is done" | 1,255 | 0 s |
-| idle_frames_without_xoff | no idle frame is sent for an XOFF change | deadlock | 46,135 | 0 s |
-| training_while_up_is_loss | a training frame on a link that is up is a framing failure | loss events exceed the model bound | 172,977 | 2 s |
-| newest_result_first | the transmitter takes the newest result first (`RESET_FAULTS=0`) | results out of order on a link | 9,467 | 0 s |
-| loader_wins_race | the loader ignores a batch-start dispatched in the same cycle | write accepted to a bank that a link claims | 9,743 | 0 s |
-| free_ignores_lost_claims | a claim with its valid flag clear does not keep the bank busy | write accepted to a bank that a link claims | 20,192 | 6 s |
-| start_not_held | a batch-start is not held while its bank is open for loading | write accepted to a bank that a link claims | 15,193 | 1 s |
-| counter_not_kept | no in-flight counter | row searched in a bank being written or open for loading | 67,660 | 31 s |
-| race_refusal_unreported | the write refused by the race leaves the sticky bit clear | invariant "a refused write is reported" | 1,154 | 0 s |
-| release_beats_batch_start | a release wins over a batch-start in the same cycle | invariant "a valid link holds a claim" | 44,896 | 13 s |
-| commit_waits_for_start | a commit waits while a batch-start for its bank is held | liveness "a held batch-start can always be dispatched" | 85,952 | 132 s |
+| replay_from_first_lost | CE-1, `HOST_RULE=0` | row computed in a bank other than the one governing it | 38,481 | 1 s |
+| replay_from_first_lost_after_start | CE-2, `HOST_RULE=0`, reports naming a bank | row computed in a bank other than the one governing it | 80,430 | 1 s |
+| replay_from_first_lost_after_reset | CE-3, `HOST_RULE=0`, core reset only | row computed in a bank other than the one governing it | 3,478 | 0 s |
+| report_bank_only_while_valid | CE-6, the report names the claim only while valid | row computed in a bank other than the one governing it | 159,629 | 2 s |
+| free_on_any_next_frame | CE-8, `FREE_RULE=2` | bridge cannot replay a row it has freed | 31,836 | 1 s |
+| deliver_past_lost_frame | CE-9, `HELD_RULE=0` | invariant "every row ends once the work is done" | 52,801 | 0 s |
+| collation_without_race_rule | CE-4, `COLLATION_RULE=0` | row searched in a bank being written or open for loading | 25,604 | 5 s |
+| collation_without_hold | CE-4b, `WRITE_DELAY=3` | row searched in a bank being written or open for loading | 30,272 | 4 s |
+| commit_without_drain | CE-5, `WRITE_DELAY=4 COLLATION_RULE=2` | row searched in a bank being written or open for loading | 88,096 | 8 s |
+| no_batch_start_resend | the bridge sends no batch-start (`STREAM=1`) | row computed in a bank other than the one governing it | 95,788 | 1 s |
+| reset_reports_from_dispatcher | a core reset reports from the dispatch count instead of the kept numbers | invariant "every row ends once the work is done" | 6,462 | 0 s |
+| reset_reports_whole_stream | a core reset reports every row as lost | row both returned and reported lost | 13,229 | 0 s |
+| no_header_check | the link accepts any header row number | row dispatched under the wrong sequence number | 115,127 | 2 s |
+| report_sent_once | a loss report is not repeated (`BIT_ERRORS=1`) | invariant "every row ends once the work is done" | 18,430 | 1 s |
+| idle_frames_without_xoff | no idle frame is sent for an XOFF change | deadlock | 15,306 | 1 s |
+| training_while_up_is_loss | a training frame on a link that is up is a framing failure | loss events exceed the model bound | 81,627 | 1 s |
+| newest_result_first | the transmitter takes the newest result first (`RESET_FAULTS=0`) | results out of order on a link | 12,604 | 0 s |
+| free_group_with_good_data | CE-7, `FREE_RULE=0` | bridge cannot replay a row it has freed | 17,065 | 0 s |
+| no_duplicate_drop | `DUPLICATE_RULE=0` | row returned twice | 129,683 | 2 s |
+| duplicate_plain_compare | `DUPLICATE_RULE=2`, the field compared without the wrap | result dropped as a duplicate of a row not returned | 47,346 | 1 s |
+| start_ignores_check | a batch-start passes a loader check of its bank | write accepted to a bank that a link claims | 8,495 | 1 s |
+| free_ignores_lost_claims | a claim with its valid flag clear does not keep the bank busy | write accepted to a bank that a link claims | 17,328 | 3 s |
+| start_not_held | a batch-start is not held while its bank is open for loading | write accepted to a bank that a link claims | 11,233 | 1 s |
+| counter_not_kept | no in-flight counter | row searched in a bank being written or open for loading | 65,860 | 22 s |
+| race_refusal_unreported | the write refused by the race leaves the sticky bit clear | invariant "a refused write is reported" | 41,413 | 13 s |
+| release_beats_batch_start | a release wins over a batch-start in the same cycle | invariant "a valid link holds a claim" | 37,984 | 11 s |
+| commit_waits_for_start | a commit waits while a batch-start for its bank is held | liveness "a held batch-start can always be dispatched" | 85,440 | 116 s |
+
+`no_duplicate_drop` fails on a stop that cuts the parity frame of a block whose results were delivered: the replay returns row 0 again. `duplicate_plain_compare` fails on a block whose frame 0 (row 0) and parity frame are bad. The bridge holds row 1 until the next block's first frame, and then drops it although it is new, because its field 0 lies below the field 3 of the bridge's count. `report_sent_once` needs a bit error now, because the one corrupted frame of the earlier model was a lost frame and a single bad frame is now rebuilt (the bridge takes no report from a rebuilt frame).
 
 The checks in `check.sh` were seen to fail with rumur left off the PATH (also through `make model`, which stops at `rumur --version`), with an unknown constant, with an edit that changes nothing, with a 2 s limit, with a missing model, with a broken model expected to pass, with a passing model expected to fail, and with a model that reports a different error than expected. `make model` with the models taken from a copy in which the link accepts any header row number stopped at the first run with an error.
 
@@ -147,47 +191,63 @@ The checks in `check.sh` were seen to fail with rumur left off the PATH (also th
 
 ### What it checks
 
-The bridge sends its stream of batch-starts and data rows, one per frame, each frame with the header row number of the specification. Frames cross a wire of two frames to the link, which checks the header against its row count and writes good frames into a two-entry ingest buffer. The dispatcher numbers rows by count, takes batch-starts into the claim and valid flag, and sends rows through one lane into a two-entry result buffer. The transmitter builds result frames of one result each, with every pending loss report and the XOFF and up bits of every link in the header. The bridge reads those frames, trains a link until a header shows it up, and on every new loss event sends the batch-start for the reported bank and replays everything after row `F-1`.
+The bridge sends its stream of batch-starts and data rows, one per frame, each frame with the header row number of the specification. Frames cross a wire of two frames to the link, which checks the header against its row count and writes good frames into a two-entry ingest buffer. The dispatcher numbers rows by count, takes batch-starts into the claim and valid flag, and sends rows through one lane into a two-entry result buffer.
 
-Faults are injected at any time within a budget: two link losses (a clock stop, or a frame that fails its CRC), one reset of the core domain, and one corrupted result frame carrying a loss report. A data frame whose header does not match the row count is a loss of its own, outside the budget.
+The transmit side sends blocks of two data frames of each group and then one parity frame of each group (three frames with `GROUPS=1`, six with `GROUPS=2`). A data frame carries at most one result and every pending loss report, and every frame after training carries the XOFF and up bits of every link and its position. A working copy of each link's number follows every result sent, and the kept numbers take it when the last parity frame is sent. After a core reset the links stay down until the block that holds the last result sent is committed, and the reports then carry the kept numbers. A transmit reset drops the block in progress, reloads the working copy, resets the core and sends training frames (one good training frame stands for the 64). It lands between two frames or inside one, which then reaches the bridge with a bad CRC.
 
-A row ends when the bridge holds its result, or when the frame that carried its result failed its CRC (rerunning that row is outside the link protocol). A loss report does not end a row, because the bridge replays it. The host's work is done when the bridge has sent its whole stream and owes no training or batch-start, nothing is on a wire, in an ingest buffer, in the lane, in the result buffer or on the result link, and no pending report names a row of the stream.
+The bridge counts frames from the training frames through bad ones, checks the position of every good frame against its count, rebuilds one bad data frame of a group whose parity frame is good, and delivers a block's results in frame order at its end. It frees a block's rows when the last parity frame is good or a good frame of the next block arrives, and otherwise keeps them through training. It drops a result as a duplicate when `(field - next) mod 4 >= 2` against its own count, and takes reports only from good frames.
+
+Faults are injected at any time within a budget: link losses (a clock stop, or a frame that fails its CRC), core resets, transmit resets and bit errors on result link frames of any kind, training frames included. A data frame whose header does not match the row count is a loss of its own, outside the budget.
+
+A row ends when the bridge delivers its result, or when the bridge declares it lost, which the model allows only for a row whose result was in a frame that could not be rebuilt. The host's work is done when the bridge has sent its whole stream and owes no training or batch-start, nothing is on a wire, in an ingest buffer, in the lane, in the result buffer or on the result link, the transmit side is between blocks and not restoring, the bridge holds no block, and no pending report names a row of the stream.
 
 | Check | Kind |
 |---|---|
 | Every row ends once the work is done | invariant |
 | The work can always finish | liveness (a finished state is reachable from every state) |
 | No state is stuck short of the finished state | deadlock detection |
-| A second result for a row (including one whose result frame was lost) | error rule |
-| A result for a row the bridge never sent | error rule |
-| A result for a row older than one already returned on that link | error rule |
-| A result computed in a bank other than the one the bridge's stream gives the row | error rule |
-| A new loss report naming a row that has been returned | error rule |
-| A loss-event count lower than one already seen | error rule |
-| A row dispatched under a number other than its place in the stream | error rule |
-| A frame reaching a full ingest buffer although the bridge obeyed XOFF | error rule |
+| A second delivered result for a row | error |
+| A result dropped as a duplicate whose row was not delivered | error |
+| A result for a row the bridge never sent | error |
+| A result for a row older than one already delivered on that link, or ahead of an open row that was not lost | error |
+| A result computed in a bank other than the one the bridge's stream gives the row | error |
+| A row declared lost whose frame was not lost, or declared lost and delivered | error |
+| A sequence number rebuilt from the field other than the row's | error |
+| A good result link frame at a position other than the bridge's count | error |
+| A loss report naming a row the bridge has freed | error |
+| A new loss report naming a row delivered in a committed block | error |
+| A loss-event count lower than one already seen | error |
+| A row dispatched under a number other than its place in the stream | error |
+| A frame reaching a full ingest buffer although the bridge obeyed XOFF | error |
 
 ### Decisions taken in the model
 
 - A training frame that arrives while the link is up is ignored. The run `training_while_up_is_loss` shows that treating it as a framing failure lets two reports in flight raise losses without end.
 - The bridge sends training frames after every new loss event until it reads a header with the link's up bit set. It takes a new report in a header before that header's up bit, because the link may already have retrained for that loss.
 - A link that is down raises no further loss until it has retrained, except through a core reset.
-- The bank in a loss report is the link's claim at the loss, valid or not (CE-6). After a core reset it is the bank of the last result sent in a complete frame, or none.
+- The bank in a loss report is the link's claim at the loss, valid or not (CE-6). After a core reset it is the bank of the last result in a committed block, or none.
 - The bridge takes a report as new when its event count differs from the last one it took, and then trains and replays even if it has replayed from the same number before.
 - A report whose first lost number lies past the last row of the stream is harmless and stays pending until the next data frame.
 - The bridge reacts to XOFF in time. The model states this as a guard on sending (the frames on the wire and in the ingest buffer never exceed its two entries), so an overflow is an error of the model rather than a loss.
+- Only a frame with a good CRC at the next block's position proves a block's commit (CE-8).
+- Results after a frame that cannot be rebuilt wait for the block's commit, and training drops them. The first report of each link after that training settles the rows below its first lost number that the bridge lacks (CE-9).
+- The checker marks a row lost when its frame could not be rebuilt. The bridge in the design sees such a row only by the gap in the sequence field or by the report, and the model declares it at the same points.
+- Idle frames are sent only when they change what the bridge knows, when a report or result waits, or when the bridge waits for a block's commit. A block once started is always finished.
 
 ### What it leaves out
 
 - Timing. The 1 us clock monitor, the 10 us reporting limit and the XOFF headroom of 486 words are not checked, and XOFF has no hysteresis at two entries.
-- Frames with more than one row, rows that cross frames, error rows other than those of a link without a valid bank, and control rows other than batch-start.
-- A reset of the transmit domain alone and the 64 training frames after it. With whole frames it acts as a core reset. A frame cut off in mid-transmission is not modelled, nor is the restore handshake of the kept numbers. Soft resets of a link domain are covered by the link losses.
-- Corrupted result frames without a loss report, which behave the same way.
+- Frames with more than one row or more than one result, rows that cross frames, error rows other than those of a link without a valid bank, and control rows other than batch-start.
+- Groups of three data frames. The model's groups have two.
+- The pop and commit pipeline and the restore handshake cycle by cycle. The model's flush is the wait for the commit of the open block.
+- Reports taken from a rebuilt frame. The bridge waits for the next copy, which the specification allows.
+- RESET_N and the bridge's restart after training with no loss bits.
+- Soft resets of a link domain, which the link losses cover.
 - More than one lane, the dispatch-order FIFO and the third link.
 - Streams in which a batch-start follows the first lost row and is dispatched before a core reset. Then the claim and the kept bank differ, and only the kept bank is correct. That case needs three rows and was not run.
-- Idle frames that change nothing the bridge knows, which only repeat states.
 - Loss-event counts above eight, so the 8-bit count never wraps.
 - Held batch-starts and the loader, which the bank model covers.
+- Two bit errors together with a link loss and a core reset in one run. The largest combined run (one of each fault) passed outside `make model`.
 
 ## Bank ownership model
 
@@ -234,6 +294,8 @@ One rule is one core clock cycle. Its inputs are the item arriving at each of tw
 
 ## Weaknesses
 
+- The bridge's rule for a block that training cuts after a lost frame (CE-9) rests on the first report of each link after the training. That report can be cleared before it is sent, when the link resumes on a replay that the bridge started for an earlier event with the same first lost number. With the report taken as proof on every training, the model found that a later link loss report then declares rows lost that were only in flight (one link loss, one core reset, one transmit reset and one bit error). The committed model takes the report as proof only after a training that left rows unsettled, and no run with up to one fault of each kind fails, but a run with two bit errors, a link loss and a core reset together was not made.
+- The model's bridge sees the lost rows of a frame through the checker's record of the frame's contents, while the design's bridge sees them only by the gap in the sequence field or by the report after training. Where neither comes (the last rows of a stream after a committed but uncertain block), the model still needs the report.
 - W-1. A stale loss report costs further losses. A report can reach the bridge after the link has already moved to a newer event with the same or a lower first lost number. The bridge then replays under an old header number, the link sees a mismatch and raises another loss, and the chain repeats while reports overlap. In the shortest case (`EVENT_MAX=2 LOSS_FAULTS=1`) the link clock stops after row 0 is dispatched (event 1, first lost 1), the bridge trains and the link comes up, and a core reset follows (event 2, first lost 0) while a header showing event 1 and the link up is on its way. The bridge leaves training on that header and sends BS0 under row number 1, and the link, which expects row 0, raises event 3. Nothing is lost or returned twice, but the link retrains more often than needed. In the committed run three injected losses reach eight loss events (at `EVENT_MAX=7` the bound is hit). A remedy would be for the bridge to carry the event count it answers in the first data frame after retraining, so that the link discards frames that answer an older event instead of declaring a loss. The frame header has no spare bits for it, and the remedy is not modelled.
 - Both models are untimed, so they say nothing about the 10 us limit or the XOFF headroom.
 - The link model with two links had to drop to one injected link loss and a one-frame result link to finish in time.
