@@ -159,9 +159,12 @@ Result buffer
 
 The result buffer holds 1,024 entries of a 32-bit result word and its 2-bit
 bank tag in two block RAMs. ``res_full`` is registered and rises when four
-or fewer entries are free, so a writer that acts on it up to three cycles late
-still never overflows. It is also high from a core reset until the restore
-handshake has emptied the buffer.
+or fewer entries are free. A write is taken whenever the port is open, also
+with ``res_full`` high, so a writer that acts on ``res_full`` up to three
+cycles late never overflows and loses nothing. The merge acts on it in the
+same cycle, so it fills the buffer to 1,020 entries. The port is closed, and
+``res_full`` high, from a core reset until the restore handshake has emptied
+the buffer, and a write is refused while it is closed.
 
 Framer
 ~~~~~~
@@ -347,10 +350,8 @@ Verification
 
 ``make sim-link`` runs the training-frame check and both unit testbenches
 in Verilator, and ``make sim-link-icarus`` runs the testbenches again in
-Icarus with four-state values. ``make mutate-link`` plants each fault of a
-fixed list in a copy of the RTL and fails unless a testbench catches it.
-``make ooc-link`` times each unit alone, and the figures are kept in
-``runs/ooc``.
+Icarus with four-state values. ``make ooc-link`` times each unit alone, and
+the figures are kept in ``runs/ooc``.
 
 The receiver testbench drives ``rx_nib`` from a bit-level bridge model with a
 per-pair delay. It trains with skews of up to three bit times, one
@@ -364,15 +365,94 @@ to the ``loss`` pulse, and follows the bridge's resend rule. In every cycle
 the units published may not exceed those of the frames sent without a fault,
 and a pop in the first cycle after a core reset must be ignored.
 
-The transmitter testbench decodes ``tx_nib`` back into frames, checks every
-CRC and header, and checks the results in order per link, the loss reports
-in every frame while pending and their clearing, 64 training frames after
-each transmit reset, the restore handshake with the kept numbers against the
-frames decoded, a write in the first cycle after a core reset, a stalled
-transmit clock that fills the buffer, and a link whose numbers pass a 20-bit
-wrap.
+The transmitter testbench decodes ``tx_nib`` back into frames and checks the
+CRC and header of every frame. After each training run it expects positions
+0 to 7 in order in bits 21:19, result or idle frames at positions 0 to 5,
+parity frames at 6 and 7, and zero in bits 31:22. Every payload word of a
+parity frame must equal the XOR of the same word of its group's three frames
+as decoded, and the loss bits of a parity frame must follow the pending
+reports. In the result frames it checks the results in order per link, the
+loss reports in every frame while pending, and their clearing.
+
+From the frames it decodes, the testbench keeps each link's number after its
+last result in the last block whose parity frame at position 7 was taken by
+the serializer and followed by one more transmit edge. Every restore must
+return these numbers. After a core reset alone every result sent must lie in
+a committed block. After a transmit reset or a stop at most one block of
+results (168) may have been sent beyond them, and the replayed results must
+follow on. After every transmit reset and lock loss it expects exactly one cut
+frame, 64 training frames and a first block whose two parity frames are
+right.
+
+The merge model writes only while ``res_full`` is low as it saw it
+``merge_lag`` cycles earlier. A write that arrives while ``res_full`` is high
+is refused by the port, which the model reports as a failure and then sends
+again, so that later checks still see the whole stream. A lost or
+overwritten entry shows as a wrong result at the pins.
+
+Each phase reports its own failure count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Phase
+     - Stimulus and checks
+   * - reset
+     - RESET_N release and the first restore
+   * - results
+     - results at 60 % and 95 % of the core cycles, link 2 from just below a
+       20-bit wrap
+   * - loss reports
+     - reports of one and two links, repeated until resumed
+   * - core and transmit reset
+     - one of each in mid-traffic, and a write in the first cycle after each
+   * - buffer full
+     - transmit clock stopped with the buffer empty. The buffer must take
+       exactly 1,020 results before ``res_full`` holds the merge off.
+   * - late merge
+     - the same with ``merge_lag`` 3, in which no write may be refused or lost
+   * - drain
+     - every result sent, in order
+   * - restores in a block
+     - a core reset behind a backlog of about 450 results, with the restore
+       requested after word 10 of every position, after every word of
+       position 7 and after words 0 to 9 of position 0
+   * - transmit resets in a block
+     - RESET[1] after word 14 of every position, words 25 to 29 of position 7
+       and words 0 and 1 of position 0
+   * - lock losses in data frames
+     - a PLL 1 lock loss after every word of a result frame, 1 ns and 5 ns
+       after its edge
+   * - lock losses in a block
+     - a lock loss after word 14 of every position, and after words 27 to 29
+       of position 7 and word 0 of position 0 at both phases
+
+The restore requests are placed by the words seen at the pins, which the
+framer sees about ten transmit cycles later. The sweep over position 7 is
+therefore what puts a flush request between a pop of frame 0 and the
+previous block's commit. The testbench counts such requests from
+``flushing``, ``open_current`` and ``open_previous`` and fails if there are
+none.
+
+The late-merge phase fails on the current RTL. The write port refuses every
+write while ``res_full`` is high, so the four entries left free when it rises
+protect a writer that acts on it late from an overflow but not from losing
+its writes. The margin itself is checked by the count of 1,020 in the
+buffer-full phase.
+
+``make mutate-link`` plants each fault of a fixed list in a copy of the RTL
+and fails unless a testbench catches it. It first runs both testbenches on
+the unmutated RTL. A mutant of the transmitter is caught when it fails a
+phase that passes unmutated, and a mutant of the receiver when its run fails
+while the unmutated one passes. A mutant that does not build, or whose fault
+text is not found exactly once, counts as a miss. You can run single mutants
+by name, for example ``python3 tb/unit/link/mutate.py --build
+build/link/mutants tx-flush-next-commit``.
 
 Not covered: a result sequence with a gap across the 20-bit wrap (the
 low-part compare), variant B (the units do not depend on the variant), a
 link clock that restarts within nanoseconds of the reset assertion in the
-clock-loss path, and both units next to the rest of the design.
+clock-loss path, a stop in the last bit time of a committed frame (the
+transmitter testbench samples whole words), and both units next to the rest
+of the design.

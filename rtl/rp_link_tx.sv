@@ -107,7 +107,9 @@ module rp_link_tx
   assign full_hold  = !write_open || (write_ptr - read_ptr_core) >= ptr_t'(DEPTH - FULL_MARGIN);
   assign full_write = !write_open || (write_inc - read_ptr_core) >= ptr_t'(DEPTH - FULL_MARGIN);
 
-  assign accept     = res_we && !res_full;
+  // Take a write whenever the port is open, also after res_full has risen,
+  // so that a writer acting on res_full up to three cycles late loses nothing
+  assign accept     = res_we && write_open;
   assign write_next = accept ? write_inc : write_ptr;
 
   always_ff @(posedge core_clk or posedge core_hard_rst)

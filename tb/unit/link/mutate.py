@@ -2,6 +2,7 @@
 """Plant faults in copies of the link RTL and check that the testbenches catch each."""
 
 import argparse
+import concurrent.futures
 import pathlib
 import re
 import shutil
@@ -41,7 +42,7 @@ MUTANTS = [
      "        end else if (resumed[l]) begin\n          pending[l] <= 1'b0;",
      "        end else if (resumed[l] || mailbox_ack) begin\n          pending[l] <= 1'b0;"),
     ("tx-kept-never-committed", "tx", "rtl/rp_link_tx.sv",
-     "    end else if (crc_sent) begin", "    end else if (1'b0) begin"),
+     "    end else if (commit) begin", "    end else if (1'b0) begin"),
     ("tx-no-full-margin", "tx", "rtl/rp_link_tx.sv",
      ("(write_ptr - read_ptr_core) >= ptr_t'(DEPTH - FULL_MARGIN)",
       "(write_inc - read_ptr_core) >= ptr_t'(DEPTH - FULL_MARGIN)"),
@@ -58,16 +59,36 @@ MUTANTS = [
     ("tx-no-wrap", "tx", "rtl/rp_link_tx.sv",
      "(result_seq < work_seq[l][19:0] || result_seq == 20'hF_FFFF)",
      "(result_seq < work_seq[l][19:0])"),
+    ("tx-parity-first-xors", "tx", "rtl/rp_link_tx.sv",
+     "parity_acc[acc_addr_c] <= acc_first_c ? word_c : word_c ^ acc_word;",
+     "parity_acc[acc_addr_c] <= word_c ^ acc_word;"),
+    ("tx-flush-next-commit", "tx", "rtl/rp_link_tx.sv",
+     "assign flush_load = flushing && !flush_done && !open_current && !open_previous;",
+     "assign flush_load = flushing && !flush_done && commit;"),
+    ("tx-commit-every-frame", "tx", "rtl/rp_link_tx.sv",
+     "assign commit = crc_sent && end_sent;", "assign commit = crc_sent;"),
+    ("tx-commit-first-parity", "tx", "rtl/rp_link_tx.sv",
+     "end_a       <= last_word && frame_type == FRAME_PARITY && frame_pos[0];",
+     "end_a       <= last_word && frame_type == FRAME_PARITY && !frame_pos[0];"),
+    ("tx-position-off-by-one", "tx", "rtl/rp_link_tx.sv",
+     "{10'd0, block_pos, report_pending, up_tx, xoff_tx, type_next, FRAME_SYNC}",
+     "{10'd0, 3'(block_pos + 1'b1), report_pending, up_tx, xoff_tx, type_next, FRAME_SYNC}"),
+    ("tx-full-margin-1", "tx", "rtl/rp_link_tx.sv",
+     "localparam int FULL_MARGIN     = 4;", "localparam int FULL_MARGIN     = 1;"),
+    ("tx-full-margin-0", "tx", "rtl/rp_link_tx.sv",
+     "localparam int FULL_MARGIN     = 4;", "localparam int FULL_MARGIN     = 0;"),
 ]
 
 
-def run_mutant(build, name, unit, path, text, replacement):
-    folder = build / name
+def plant(folder, unit, path, text, replacement):
+    """Copy the unit's sources into folder and plant the fault; an error text or None."""
     shutil.rmtree(folder, ignore_errors=True)
     (folder / "rtl").mkdir(parents=True)
     sources = COMMON + [f"rtl/rp_link_{unit}.sv"]
     for source in sources:
         shutil.copy(source, folder / source)
+    if path is None:
+        return None
     target = folder / path
     mutated = target.read_text()
     texts = [text] if isinstance(text, str) else list(text)
@@ -79,7 +100,15 @@ def run_mutant(build, name, unit, path, text, replacement):
             return f"fault text found {mutated.count(old)} times"
         mutated = mutated.replace(old, new)
     target.write_text(mutated)
+    return None
 
+
+def simulate(folder, unit):
+    """Build and run a testbench on the sources in folder.
+
+    Returns a dictionary with the state ("ran", "build", "time-out" or
+    "no result line"), the failures and the failures of each phase."""
+    sources = COMMON + [f"rtl/rp_link_{unit}.sv"]
     top = f"tb_link_{unit}"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "2",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Mdir", str(folder / "obj"),
@@ -87,35 +116,84 @@ def run_mutant(build, name, unit, path, text, replacement):
                f"tb/unit/link/{top}.sv", "--top-module", top]
     built = subprocess.run(command, capture_output=True, text=True)
     if built.returncode != 0:
-        return "does not build"
+        return {"state": "build"}
     try:
         ran = subprocess.run([str(folder / "obj" / f"V{top}")], capture_output=True, text=True,
                              timeout=600)
     except subprocess.TimeoutExpired:
-        return "caught (time-out)"
+        return {"state": "time-out"}
+    (folder / "sim.log").write_text(ran.stdout)
     closing = re.findall(r"^(\d+) passed, (\d+) failed$", ran.stdout, re.M)
     if not closing:
-        return "caught (no result line)"
-    failed = int(closing[-1][1])
-    return f"caught ({failed} failed)" if failed else "survived"
+        return {"state": "no result line"}
+    phases = {name: int(count)
+              for name, count in re.findall(r"^phase (.+): (\d+) failed$", ran.stdout, re.M)}
+    return {"state": "ran", "failed": int(closing[-1][1]), "phases": phases}
+
+
+# A mutant is caught when it fails a check that the unmutated RTL passes:
+# in a phase that passes unmutated, or anywhere if the unmutated run passes.
+def judge(base, result):
+    if result["state"] == "build":
+        return "does not build"
+    if result["state"] != "ran":
+        return f"caught ({result['state']})"
+    if result["phases"] and base["phases"]:
+        new = [name for name, count in result["phases"].items()
+               if count and not base["phases"].get(name, 0)]
+        if new:
+            return f"caught ({result['failed']} failed, in {', '.join(new)})"
+        if result["failed"]:
+            return "survived (fails only in phases that fail unmutated)"
+        return "survived"
+    if base["failed"]:
+        return "not judged (the unmutated run fails)"
+    return f"caught ({result['failed']} failed)" if result["failed"] else "survived"
+
+
+def run_mutant(build, bases, name, unit, path, text, replacement):
+    folder = build / name
+    error = plant(folder, unit, path, text, replacement)
+    if error:
+        return error
+    return judge(bases[unit], simulate(folder, unit))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/link/mutants")
+    parser.add_argument("--jobs", type=int, default=2, help="mutants built at once, two threads each")
     parser.add_argument("names", nargs="*", help="run only these mutants")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
+    chosen = [mutant for mutant in MUTANTS if not args.names or mutant[0] in args.names]
+    units = sorted({mutant[1] for mutant in chosen})
+
+    # Run each testbench on the unmutated RTL first
+    bases = {}
+    for unit in units:
+        print(f"unmutated {unit} ...", flush=True)
+        plant(build / f"unmutated-{unit}", unit, None, None, None)
+        bases[unit] = simulate(build / f"unmutated-{unit}", unit)
+        if bases[unit]["state"] != "ran":
+            print(f"unmutated {unit}: {bases[unit]['state']}, no mutant can be judged")
+            return 1
+        failing = [name for name, count in bases[unit]["phases"].items() if count]
+        print(f"unmutated {unit}: {bases[unit]['failed']} failed"
+              + (f" (phases {', '.join(failing)})" if failing else ""), flush=True)
+
     misses = 0
-    for name, unit, path, text, replacement in MUTANTS:
-        if args.names and name not in args.names:
-            continue
-        print(f"mutant {name} ...", flush=True)
-        outcome = run_mutant(build, name, unit, path, text, replacement)
-        print(f"mutant {name}: {outcome}", flush=True)
-        if not outcome.startswith("caught"):
-            misses += 1
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        running = {}
+        for mutant in chosen:
+            print(f"mutant {mutant[0]} ...", flush=True)
+            running[pool.submit(run_mutant, build, bases, *mutant)] = mutant[0]
+        for done in concurrent.futures.as_completed(running):
+            outcome = done.result()
+            print(f"mutant {running[done]}: {outcome}", flush=True)
+            if not outcome.startswith("caught"):
+                misses += 1
     print(f"{misses} mutants not caught")
     return 1 if misses else 0
 

@@ -38,16 +38,60 @@ module tb_link_tx;
 
   rp_link_tx dut (.*);
 
-  // Results
+  // Results, counted per phase so that a mutant run can be judged phase by phase
+  localparam int PHASE_RESET          = 0;
+  localparam int PHASE_RESULTS        = 1;
+  localparam int PHASE_REPORTS        = 2;
+  localparam int PHASE_RESETS         = 3;
+  localparam int PHASE_FULL           = 4;
+  localparam int PHASE_LATE_MERGE     = 5;
+  localparam int PHASE_DRAIN          = 6;
+  localparam int PHASE_BLOCK_RESTORES = 7;
+  localparam int PHASE_BLOCK_RESETS   = 8;
+  localparam int PHASE_LOCK_LOSSES    = 9;
+  localparam int PHASE_BLOCK_STOPS    = 10;
+  localparam int PHASE_END            = 11;
+  localparam int PHASES               = 12;
+
+  function automatic string phase_name(input int index);
+    case (index)
+      PHASE_RESET:          return "reset";
+      PHASE_RESULTS:        return "results";
+      PHASE_REPORTS:        return "loss reports";
+      PHASE_RESETS:         return "core and transmit reset";
+      PHASE_FULL:           return "buffer full";
+      PHASE_LATE_MERGE:     return "late merge";
+      PHASE_DRAIN:          return "drain";
+      PHASE_BLOCK_RESTORES: return "restores in a block";
+      PHASE_BLOCK_RESETS:   return "transmit resets in a block";
+      PHASE_LOCK_LOSSES:    return "lock losses in data frames";
+      PHASE_BLOCK_STOPS:    return "lock losses in a block";
+      default:              return "end";
+    endcase
+  endfunction
+
   int passed = 0;
   int failed = 0;
+  int phase = PHASE_RESET;
+  int phase_failed[PHASES];
 
   task automatic check(input bit ok, input string what);
     if (ok) passed++;
     else begin
       failed++;
+      phase_failed[phase]++;
       $display("%t FAIL %s", $realtime, what);
     end
+  endtask
+
+  task automatic begin_phase(input int index);
+    phase = index;
+    $display("%t %0s", $realtime, phase_name(index));
+  endtask
+
+  task automatic report_phases();
+    for (int p = 0; p < PHASES; p++)
+      $display("phase %0s: %0d failed", phase_name(p), phase_failed[p]);
   endtask
 
   function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] data);
@@ -57,7 +101,7 @@ module tb_link_tx;
   endfunction
 
   // ---------------------------------------------------------------------
-  // Merge: writes results while res_full is low
+  // Merge: writes while res_full, as seen merge_lag cycles ago, is low
   // ---------------------------------------------------------------------
 
   typedef struct packed {
@@ -75,35 +119,45 @@ module tb_link_tx;
   bank_tag_t    merge_bank[3];
   bit           merge_on = 1'b0;
   int           merge_rate = 60;
+  int           merge_lag = 0;
   bit           in_core_reset = 1'b1;
   int           written = 0;
+  int           accepted = 0;
+  int           refused = 0;
   int           full_cycles = 0;
+  logic [2:0]   full_history = '1;
 
   always @(negedge core_clk) begin
     int link;
-    link = $urandom_range(0, 2);
+    bit stopped;
+    link    = $urandom_range(0, 2);
+    stopped = merge_lag == 0 ? res_full : full_history[merge_lag - 1];
+    full_history = {full_history[1:0], res_full};
     #1;
     res_we <= 1'b0;
-    if (merge_on && !in_core_reset && $urandom_range(0, 99) < merge_rate) begin
-      res_we   <= 1'b1;
-      res_word <= {2'(link), 1'($urandom_range(0, 1)), 9'($urandom), merge_seq[link][19:0]};
-      res_bank <= merge_bank[link];
-    end
-  end
-
-  always @(posedge core_clk) begin
-    if (res_full) full_cycles++;
-    if (res_we && !res_full) begin
-      int      link;
+    if (!in_core_reset && merge_on && !stopped && $urandom_range(0, 99) < merge_rate) begin
       result_t entry;
-      link      = int'(res_word[31:30]);
       entry.seq  = merge_seq[link];
-      entry.word = res_word;
-      entry.bank = res_bank;
+      entry.word = {2'(link), 1'($urandom_range(0, 1)), 9'($urandom), merge_seq[link][19:0]};
+      entry.bank = merge_bank[link];
       queued[link][merge_seq[link] % RING] = entry;
       merge_seq[link]++;
       if ($urandom_range(0, 49) == 0) merge_bank[link] = bank_tag_t'($urandom_range(2, 3));
       written++;
+      res_we   <= 1'b1;
+      res_word <= entry.word;
+      res_bank <= entry.bank;
+    end
+  end
+
+  // Count each write by the port's rule: taken whenever the port is open,
+  // also with res_full high. A write that a reset refuses is replayed after
+  // the restore and is not an error.
+  always @(posedge core_clk) begin
+    if (res_full) full_cycles++;
+    if (res_we && !in_core_reset) begin
+      accepted++;
+      if (res_full) refused++;
     end
   end
 
@@ -153,6 +207,12 @@ module tb_link_tx;
     resumed[link] = 1'b0;
   endtask
 
+  task automatic resume_all();
+    resume(0);
+    resume(1);
+    resume(2);
+  endtask
+
   task automatic set_state(input logic [2:0] new_xoff, input logic [2:0] new_up);
     @(negedge core_clk);
     xoff          = new_xoff;
@@ -164,12 +224,16 @@ module tb_link_tx;
   // Decoder: reframes the serial words and checks every frame
   // ---------------------------------------------------------------------
 
+  localparam logic [31:0] PAD = 32'hC000_0000;
+  localparam int BLOCK_RESULTS = 6 * PAYLOAD_WORDS;
+
   logic [31:0] window[$];
   bit          locked = 1'b0;
   int          frame_pos = 0;
   int          frames = 0;
   int          result_frames = 0;
   int          idle_frames = 0;
+  int          parity_frames = 0;
   int          training_run = 0;
   int          training_runs[$];
   int          bad_frames = 0;
@@ -177,9 +241,30 @@ module tb_link_tx;
   int          results_seen = 0;
   int          result_errors = 0;
   int          reports_seen[3];
+  realtime     frame_time;
+
+  // Numbers after the last result decoded, and after the last result of the
+  // last committed block
+  logic [31:0] work_seq[3];
+  bank_tag_t   work_bank[3];
   logic [31:0] kept_seq[3];
   bank_tag_t   kept_bank[3];
-  realtime     frame_time;
+
+  // Block state as decoded
+  int          block_next = 0;
+  logic [31:0] block_payload[6][PAYLOAD_WORDS + 1];
+  bit          block_parity_bad = 1'b0;
+  bit          first_block = 1'b0;
+  int          blocks_committed = 0;
+  int          parity_words = 0;
+  int          parity_errors = 0;
+  int          first_blocks = 0;
+  int          first_commits = 0;
+
+  // Frame on the pins: word just received, its frame's type and position
+  int          now_word = -1;
+  int          now_pos = -1;
+  logic [1:0]  now_kind = FRAME_TRAINING;
 
   function automatic logic [31:0] gather(input logic [31:0] nibbles);
     logic [31:0] word;
@@ -204,13 +289,53 @@ module tb_link_tx;
     return pend && head[23:16] == count && head[9:8] == bank && seq == first;
   endfunction
 
+  // Forget the block in progress; its results are not committed
+  function automatic void drop_block();
+    block_next       = 0;
+    block_parity_bad = 1'b0;
+    for (int l = 0; l < 3; l++) begin
+      work_seq[l]  = kept_seq[l];
+      work_bank[l] = kept_bank[l];
+    end
+  endfunction
+
+  task automatic check_parity(input int group, input logic [31:0] header);
+    int          wrong = 0;
+    logic [31:0] expected;
+
+    parity_frames++;
+    for (int i = 1; i <= PAYLOAD_WORDS; i++) begin
+      expected = block_payload[group][i] ^ block_payload[group + 2][i]
+                 ^ block_payload[group + 4][i];
+      parity_words++;
+      if (window[i] != expected) begin
+        if (wrong == 0)
+          $display("%t parity frame %0d word %0d: %h, expected %h", $realtime, 6 + group, i,
+                   window[i], expected);
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("parity frame %0d: %0d of 28 words wrong", 6 + group, wrong));
+    if (wrong != 0) begin
+      block_parity_bad = 1'b1;
+      parity_errors++;
+    end
+
+    for (int l = 0; l < 3; l++)
+      if (frame_time - report_changed[l] > 1us)
+        check(header[16 + l] == report_pending[l],
+              $sformatf("loss bit of link %0d in a parity frame", l));
+      else
+        check(header[16 + l] == report_pending[l] || header[16 + l] == old_pending[l],
+              $sformatf("loss bit of link %0d in a parity frame while it changes", l));
+  endtask
+
   task automatic take_frame();
     logic [31:0] header = window[0];
     logic [1:0]  kind = header[9:8];
+    int          position = int'(header[21:19]);
     bit          present[3];
     bit          results_begun = 1'b0;
-    logic [31:0] frame_kept[3];
-    bank_tag_t   frame_bank[3];
     int          w = 1;
     int          link;
     logic [31:0] word;
@@ -223,26 +348,49 @@ module tb_link_tx;
       training_run++;
       check(header == {22'd0, FRAME_TRAINING, FRAME_SYNC}, "training header");
       for (int i = 1; i < 29; i++) check(window[i] == TRAINING_WORD, "training word");
+      drop_block();
+      first_block = 1'b1;
       return;
     end
     if (training_run != 0) training_runs.push_back(training_run);
     training_run = 0;
 
-    check(kind == FRAME_IDLE || kind == FRAME_DATA, "frame type");
-    check(header[31:19] == 0, "reserved header bits");
+    check(header[31:22] == 0, "reserved header bits");
+    check(position == block_next,
+          $sformatf("block position %0d, expected %0d", position, block_next));
     if (frame_time - state_changed > 1us)
       check(header[12:10] == xoff && header[15:13] == link_up, "xoff and up bits");
 
-    for (int l = 0; l < 3; l++) begin
-      present[l]    = 1'b0;
-      frame_kept[l] = kept_seq[l];
-      frame_bank[l] = kept_bank[l];
+    // Parity frames, and the commit at the end of the block
+    if (block_next >= 6) begin
+      check(kind == FRAME_PARITY,
+            $sformatf("type %0d at position %0d, expected parity", kind, block_next));
+      check_parity(block_next - 6, header);
+      if (block_next == 7) begin
+        for (int l = 0; l < 3; l++) begin
+          kept_seq[l]  = work_seq[l];
+          kept_bank[l] = work_bank[l];
+        end
+        blocks_committed++;
+        if (first_block) first_commits++;
+        if (first_block && !block_parity_bad) first_blocks++;
+        first_block      = 1'b0;
+        block_parity_bad = 1'b0;
+          end
+      block_next = (block_next + 1) % BLOCK_FRAMES;
+      return;
     end
+
+    check(kind == FRAME_IDLE || kind == FRAME_DATA,
+          $sformatf("type %0d at position %0d, expected idle or result", kind, block_next));
+    for (int i = 1; i <= PAYLOAD_WORDS; i++) block_payload[block_next][i] = window[i];
+    block_next++;
+    for (int l = 0; l < 3; l++) present[l] = 1'b0;
 
     if (kind == FRAME_IDLE) begin
       idle_frames++;
-      for (int i = 1; i < 29; i++) check(window[i] == 32'hC000_0000, "idle frame holds pad");
-    end else begin
+      for (int i = 1; i < 29; i++) check(window[i] == PAD, "idle frame holds pad");
+    end else if (kind == FRAME_DATA) begin
       result_frames++;
       while (w < 29) begin
         word = window[w];
@@ -265,7 +413,7 @@ module tb_link_tx;
           w += 2;
         end else if (word[31:30] == LINK_NONE) begin
           results_begun = 1'b1;
-          check(word == 32'hC000_0000, "pad word");
+          check(word == PAD, "pad word");
           w++;
         end else begin
           link = int'(word[31:30]);
@@ -280,8 +428,8 @@ module tb_link_tx;
               result_errors++;
               check(1'b0, $sformatf("result %h, expected %h", word, entry.word));
             end
-            frame_kept[link] = check_seq[link] + 1;
-            frame_bank[link] = entry.bank;
+            work_seq[link]  = check_seq[link] + 1;
+            work_bank[link] = entry.bank;
             check_seq[link]++;
           end
           w++;
@@ -293,8 +441,6 @@ module tb_link_tx;
       check(header[16 + l] == present[l], "loss bit matches the reports");
       if (frame_time - report_changed[l] > 1us)
         check(present[l] == report_pending[l], $sformatf("report of link %0d repeats while pending", l));
-      kept_seq[l]  = frame_kept[l];
-      kept_bank[l] = frame_bank[l];
     end
   endtask
 
@@ -309,6 +455,8 @@ module tb_link_tx;
   int zero_misses = 0;
 
   always @(posedge tx_clk) begin
+    logic [31:0] head;
+
     if (frame_due) take_frame();
     frame_due = 1'b0;
 
@@ -332,6 +480,7 @@ module tb_link_tx;
             bad_frames++;
             check(allow_bad, "frame CRC");
             locked = 1'b0;
+            drop_block();
           end
         end
       end
@@ -342,19 +491,72 @@ module tb_link_tx;
       end
       if (frame_pos == 1) frame_time = $realtime;
     end
+
+    now_word = -1;
+    if (locked) begin
+      head     = window[frame_pos == 0 ? 0 : 30 - frame_pos];
+      now_word = frame_pos == 0 ? 29 : frame_pos - 1;
+      now_kind = head[9:8];
+      now_pos  = int'(head[21:19]);
+    end
+  end
+
+  // Flush requests that find a pop of the block's frame 0 ahead of the
+  // previous block's commit
+  int flush_requests = 0;
+  int window_hits = 0;
+  bit flushing_seen = 1'b0;
+
+  always @(posedge tx_clk) begin
+    if (dut.flushing && !flushing_seen) begin
+      flush_requests++;
+      if (dut.open_current && dut.open_previous) window_hits++;
+    end
+    flushing_seen = dut.flushing;
   end
 
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
 
+  int replayed = 0;
+  int commits_at_request = 0;
+
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
 
-  // Restore after a core reset, as the dispatcher does
-  task automatic restore(input bit after_hard);
+  // Wait until the given word of a frame has been received, at a block
+  // position or, for position -1, in any result frame
+  task automatic wait_word(input int position, input int word);
     int guard = 0;
+    do begin
+      @(posedge tx_clk);
+      #0.5;
+      guard++;
+    end while (guard < 40000
+               && !(now_word == word && now_kind != FRAME_TRAINING
+                    && (position < 0 ? now_kind == FRAME_DATA : now_pos == position)));
+    check(guard < 40000, $sformatf("word %0d at position %0d received", word, position));
+  endtask
+
+  task automatic wait_drained(input int limit);
+    int guard = 0;
+    while (guard < limit && (check_seq[0] != merge_seq[0] || check_seq[1] != merge_seq[1]
+                             || check_seq[2] != merge_seq[2])) begin
+      core_cycles(1);
+      guard++;
+    end
+    check(guard < limit, "buffer drained");
+  endtask
+
+  // Restore after a core reset, as the dispatcher does. After a core reset
+  // alone every result sent must be committed; after a transmit reset or a
+  // stop the results of the block that was cut are sent again.
+  task automatic restore(input bit after_hard, input bit cut);
+    int          guard = 0;
+    int          taken;
+    logic [31:0] ahead;
     @(negedge core_clk);
     restore_req = 1'b1;
     while (!restore_ack && guard < 20000) begin
@@ -362,15 +564,36 @@ module tb_link_tx;
       guard++;
     end
     check(restore_ack, "restore acknowledged");
+
+    // Let the decoder take the frame on the pins, which can still hold
+    // results read before the flush
+    taken = frames;
+    guard = 0;
+    while (frames == taken && guard < 1000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    check(frames != taken, "a frame decoded after the restore");
     @(negedge core_clk);
     for (int l = 0; l < 3; l++) begin
       check(restore_seq[l] == kept_seq[l],
             $sformatf("kept number of link %0d: %h, decoded %h", l, restore_seq[l], kept_seq[l]));
-      check(check_seq[l] == restore_seq[l],
-            $sformatf("results of link %0d from %h to %h neither sent nor lost", l,
-                      check_seq[l], restore_seq[l]));
+      ahead = check_seq[l] - restore_seq[l];
+      if (cut) begin
+        check(ahead <= BLOCK_RESULTS,
+              $sformatf("link %0d: %0d results sent after its kept number %h", l, ahead,
+                        restore_seq[l]));
+        replayed += int'(ahead);
+      end else begin
+        check(ahead == 0,
+              $sformatf("results of link %0d from %h to %h sent but not committed", l,
+                        restore_seq[l], check_seq[l]));
+      end
       merge_seq[l] = restore_seq[l];
       check_seq[l] = restore_seq[l];
+      kept_seq[l]  = restore_seq[l];
+      work_seq[l]  = restore_seq[l];
+      work_bank[l] = kept_bank[l];
       if (!after_hard) begin
         report_change(l);
         report_pending[l] = 1'b1;
@@ -387,7 +610,27 @@ module tb_link_tx;
              restore_seq[2]);
   endtask
 
-  task automatic core_reset(input bit with_tx);
+  // Wait for the first block after training, check both its parity frames
+  // and that exactly one frame was cut before the training
+  task automatic after_training(input int cut_before, input int first_before,
+                                input int commits_before);
+    int guard = 0;
+    while (first_commits == commits_before && guard < 5000) begin
+      core_cycles(1);
+      guard++;
+    end
+    check(first_blocks == first_before + 1, "parity of the first block after training");
+    check(bad_frames == cut_before + 1,
+          $sformatf("one cut frame (%0d)", bad_frames - cut_before));
+  endtask
+
+  // Core reset, with the transmit domain or alone. The restore is requested
+  // when the decoder has received the given word of a frame at the given
+  // block position, or at once for position -1.
+  task automatic core_reset(input bit with_tx, input int position, input int word);
+    int cut_before   = bad_frames;
+    int first_before = first_blocks;
+    int commits_before = first_commits;
     $display("%t %0s reset", $realtime, with_tx ? "transmit" : "core");
     @(negedge core_clk);
     in_core_reset = 1'b1;
@@ -405,23 +648,67 @@ module tb_link_tx;
     check(res_full, "no write taken in the first cycle after reset");
     @(negedge core_clk);
     release res_we;
-    restore(1'b0);
+    if (position >= 0) wait_word(position, word);
+    commits_at_request = blocks_committed;
+    restore(1'b0, with_tx);
     in_core_reset = 1'b0;
     allow_bad     = 1'b0;
+    if (with_tx) after_training(cut_before, first_before, commits_before);
+  endtask
+
+  // Fill the buffer with a backlog, so that results are popped in every
+  // frame while a core reset and its restore run
+  task automatic backlog();
+    merge_rate = 100;
+    merge_on   = 1'b1;
+    core_cycles(50);
+    tx_running = 1'b0;
+    core_cycles(450);
+    tx_running = 1'b1;
+    core_cycles(50);
+  endtask
+
+  // Core reset with its restore requested at a point of a block
+  task automatic restore_at(input int position, input int word);
+    int hits = window_hits;
+    $display("%t restore requested at word %0d of position %0d", $realtime, word, position);
+    backlog();
+    core_reset(1'b0, position, word);
+    $display("%t %0d blocks committed during the flush%0s", $realtime,
+             blocks_committed - commits_at_request,
+             window_hits != hits ? ", pop in frame 0 ahead of the commit" : "");
+    resume_all();
+    core_cycles(200);
+  endtask
+
+  // Transmit reset at a point of a block
+  task automatic transmit_reset_at(input int position, input int word);
+    int commits;
+    merge_rate = 95;
+    merge_on   = 1'b1;
+    core_cycles(400);
+    wait_word(position, word);
+    commits = blocks_committed;
+    $display("%t transmit reset after word %0d of position %0d", $realtime, word, position);
+    core_reset(1'b1, -1, 0);
+    $display("%t block %0s", $realtime, blocks_committed > commits + 1 ? "committed before the cut"
+             : "cut");
+    resume_all();
   endtask
 
   // Stop the transmit clock and reset the output registers, as a lock loss
   // of PLL 1 does, just after the serializer has taken the given word of a
-  // data frame, and restart it with the reset controller's timing
-  task automatic lock_loss(input int position, input realtime phase);
-    int header;
-    do begin
-      @(posedge tx_clk);
-      #0.5;
-      header = frame_pos == 0 ? 0 : 30 - frame_pos;
-    end while (!locked || frame_pos != (position + 1) % 30 || window[header][9:8] != FRAME_DATA);
+  // frame, and restart it with the reset controller's timing
+  task automatic lock_loss(input int position, input int word, input realtime phase);
+    int cut_before   = bad_frames;
+    int first_before = first_blocks;
+    int commits_before = first_commits;
+    int commits;
+    wait_word(position, word);
+    commits = blocks_committed;
     #(phase - 0.5);
-    $display("%t lock loss after word %0d, %0.1f ns after its edge", $realtime, position, phase);
+    $display("%t lock loss after word %0d of position %0d, %0.1f ns after its edge", $realtime,
+             word, position, phase);
     tx_ddr_rst = 1'b1;
     tx_running = 1'b0;
     frame_due  = 1'b0;
@@ -451,15 +738,20 @@ module tb_link_tx;
           $sformatf("zeros from the restart to the framer's release (%0d of %0d words not)",
                     zero_misses, zero_words));
 
-    restore(1'b0);
+    restore(1'b0, 1'b1);
     in_core_reset = 1'b0;
     allow_bad     = 1'b0;
-    resume(0);
-    resume(1);
-    resume(2);
+    after_training(cut_before, first_before, commits_before);
+    if (position >= 0)
+      $display("%t block %0s", $realtime, blocks_committed > commits + 1
+               ? "committed before the stop" : "cut");
+    resume_all();
   endtask
 
   initial begin
+    int start;
+    int taken;
+
     $timeformat(-6, 2, " us", 9);
     for (int l = 0; l < 3; l++) begin
       merge_seq[l]      = 0;
@@ -473,11 +765,14 @@ module tb_link_tx;
       reports_seen[l]   = 0;
       kept_seq[l]       = '0;
       kept_bank[l]      = '0;
+      work_seq[l]       = '0;
+      work_bank[l]      = '0;
       report_change(l);
     end
+    for (int p = 0; p < PHASES; p++) phase_failed[p] = 0;
 
     // Reset; the transmit side comes out first
-    $display("%t reset", $realtime);
+    begin_phase(PHASE_RESET);
     core_cycles(5);
     tx_ddr_rst  = 1'b0;
     tx_hard_rst = 1'b0;
@@ -487,13 +782,15 @@ module tb_link_tx;
     core_rst      = 1'b0;
     @(negedge core_clk);
     check(res_full && !restore_ack && loss_pending == 0, "outputs idle after reset");
-    restore(1'b1);
+    restore(1'b1, 1'b0);
     in_core_reset = 1'b0;
 
     // Results at full rate; link 2 starts just below a 20-bit wrap
-    $display("%t results", $realtime);
+    begin_phase(PHASE_RESULTS);
     merge_seq[2] = 32'h000F_FF00;
     check_seq[2] = 32'h000F_FF00;
+    work_seq[2]  = 32'h000F_FF00;
+    kept_seq[2]  = 32'h000F_FF00;
     merge_on     = 1'b1;
     core_cycles(3000);
     set_state(3'b010, 3'b111);
@@ -501,7 +798,7 @@ module tb_link_tx;
     core_cycles(3000);
 
     // Loss reports: one link, then two, each repeated until resumed
-    $display("%t loss reports", $realtime);
+    begin_phase(PHASE_REPORTS);
     lose(1, 32'h0000_1234, 2'b10);
     core_cycles(800);
     lose(0, 32'h00AB_CDEF, 2'b00);
@@ -512,41 +809,63 @@ module tb_link_tx;
     lose(1, 32'h0000_1300, 2'b11);
     set_state(3'b101, 3'b011);
     core_cycles(800);
-    resume(0);
-    resume(1);
-    resume(2);
+    resume_all();
     core_cycles(800);
     check(loss_pending == 0, "reports clear once resumed");
 
     // Core reset alone, then a transmit reset, both in mid-traffic
-    core_reset(1'b0);
+    begin_phase(PHASE_RESETS);
+    core_reset(1'b0, -1, 0);
     core_cycles(1500);
-    resume(0);
-    resume(1);
-    resume(2);
+    resume_all();
     core_cycles(500);
-    core_reset(1'b1);
+    core_reset(1'b1, -1, 0);
     core_cycles(3000);
     check(training_runs.size() >= 2 && training_runs[0] == 64 && training_runs[$] == 64,
           "64 training frames after each transmit reset");
-    resume(0);
-    resume(1);
-    resume(2);
+    resume_all();
 
-    // Stall the transmit clock until the buffer fills
-    $display("%t buffer full", $realtime);
-    merge_rate = 100;
-    full_cycles = 0;
-    core_cycles(10);
+    // Stall the transmit clock with the buffer empty until it fills
+    begin_phase(PHASE_FULL);
+    merge_on = 1'b0;
+    wait_drained(5000);
     tx_running = 1'b0;
+    core_cycles(10);
+    start       = accepted;
+    full_cycles = 0;
+    merge_rate  = 100;
+    merge_on    = 1'b1;
     core_cycles(1400);
     check(full_cycles > 200, "res_full rises while the buffer cannot drain");
+    check(accepted - start == 1020,
+          $sformatf("buffer takes 1,020 results before res_full (%0d)", accepted - start));
     tx_running = 1'b1;
     core_cycles(3000);
 
-    // Drain
-    $display("%t drain", $realtime);
+    // The same with a merge that sees res_full three cycles late
+    begin_phase(PHASE_LATE_MERGE);
     merge_on = 1'b0;
+    wait_drained(5000);
+    tx_running = 1'b0;
+    core_cycles(10);
+    start       = refused;
+    taken       = accepted;
+    full_cycles = 0;
+    merge_lag   = 3;
+    merge_on    = 1'b1;
+    core_cycles(1400);
+    check(full_cycles > 200, "res_full rises for the late merge");
+    check(accepted - taken == 1020 + merge_lag && refused - start == merge_lag,
+          $sformatf("late merge: %0d writes taken, %0d of them after res_full rose", accepted - taken,
+                    refused - start));
+    $display("%t %0d writes taken, %0d after res_full rose", $realtime, accepted - taken, refused - start);
+    merge_on   = 1'b0;
+    tx_running = 1'b1;
+    wait_drained(5000);
+    merge_lag = 0;
+
+    // Drain
+    begin_phase(PHASE_DRAIN);
     core_cycles(3000);
     for (int l = 0; l < 3; l++)
       check(check_seq[l] == merge_seq[l], $sformatf("every result of link %0d sent", l));
@@ -554,31 +873,77 @@ module tb_link_tx;
     check(bad_frames == 1, $sformatf("one cut frame at the transmit reset (%0d)", bad_frames));
     check(kept_seq[2] > 32'h0010_0000, "link 2 passed the 20-bit wrap");
 
-    // Lock losses at every word of a data frame, with the clock stopped high
+    // Restores requested at each position of a block, and at every word
+    // around the end of a block, where the flush can meet a pop of frame 0
+    // ahead of the previous block's commit
+    begin_phase(PHASE_BLOCK_RESTORES);
+    start = window_hits;
+    for (int position = 0; position < 8; position++) restore_at(position, 10);
+    for (int word = 0; word < 30; word++) restore_at(7, word);
+    for (int word = 0; word < 10; word++) restore_at(0, word);
+    check(window_hits > start,
+          $sformatf("flush requests between a pop in frame 0 and the commit (%0d)",
+                    window_hits - start));
+
+    // Transmit resets at each position of a block and around the CRC word
+    // of its last parity frame
+    begin_phase(PHASE_BLOCK_RESETS);
+    for (int position = 0; position < 8; position++) transmit_reset_at(position, 14);
+    for (int word = 25; word < 30; word++) transmit_reset_at(7, word);
+    transmit_reset_at(0, 0);
+    transmit_reset_at(0, 1);
+
+    // Lock losses at every word of a result frame, with the clock stopped high
     // and low
-    $display("%t lock losses", $realtime);
+    begin_phase(PHASE_LOCK_LOSSES);
     merge_on   = 1'b1;
     merge_rate = 95;
-    for (int position = 0; position < 30; position++) begin
-      lock_loss(position, 1.0);
-      lock_loss(position, 5.0);
+    for (int word = 0; word < 30; word++) begin
+      lock_loss(-1, word, 1.0);
+      lock_loss(-1, word, 5.0);
     end
+
+    // Lock losses at each position of a block and at the CRC word of its
+    // last parity frame
+    begin_phase(PHASE_BLOCK_STOPS);
+    for (int position = 0; position < 8; position++) lock_loss(position, 14, 1.0);
+    for (int word = 27; word < 30; word++) begin
+      lock_loss(7, word, 1.0);
+      lock_loss(7, word, 5.0);
+    end
+    lock_loss(0, 0, 1.0);
+    lock_loss(0, 0, 5.0);
+
+    begin_phase(PHASE_END);
     merge_on = 1'b0;
     core_cycles(3000);
     for (int l = 0; l < 3; l++)
-      check(check_seq[l] == merge_seq[l], $sformatf("every result of link %0d sent after the lock losses", l));
-    check(result_errors == 0, "every result in order after the lock losses");
-    $display("%0d frames (%0d result, %0d idle), %0d results, %0d written, reports %0d %0d %0d",
-             frames, result_frames, idle_frames, results_seen, written,
-             reports_seen[0], reports_seen[1], reports_seen[2]);
+      check(check_seq[l] == merge_seq[l], $sformatf("every result of link %0d sent at the end", l));
+    check(result_errors == 0, "every result in order at the end");
+    start = 0;
+    foreach (training_runs[i]) if (training_runs[i] != 64) start++;
+    check(start == 0, $sformatf("64 training frames after every transmit reset and stop (%0d runs, %0d not)",
+                                training_runs.size(), start));
+    $display("%0d frames (%0d result, %0d idle, %0d parity), %0d blocks committed",
+             frames, result_frames, idle_frames, parity_frames, blocks_committed);
+    $display("%0d parity words checked, %0d first blocks after training", parity_words,
+             first_blocks);
+    $display("%0d results, %0d written, %0d accepted, %0d taken with res_full high, %0d replayed",
+             results_seen, written, accepted, refused, replayed);
+    $display("%0d flush requests, %0d between a pop in frame 0 and the commit", flush_requests,
+             window_hits);
+    $display("reports %0d %0d %0d", reports_seen[0], reports_seen[1], reports_seen[2]);
 
+    report_phases();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #20ms;
+    #40ms;
     $display("time-out");
+    phase_failed[phase]++;
+    report_phases();
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
   end
