@@ -422,3 +422,28 @@ eight figures as run 10 to the last digit, every check passed
 
 ![placement of variant A, release 1.2, seed 1](A-release-1.2.png)
 ![placement of variant B, release 1.2, seed 1](B-release-1.2.png)
+
+## Run 11: parity frames on the result link, on a clean clone
+
+`make fullsize-seeds` on a clean clone of `9464ec0` (the transmitter with
+parity frames, per-block commit and the precomputed result slot), with no
+environment settings, beside the top-level simulations of the same work (load
+average about 20 on 15 cores, 4,053 s in all). All eight runs passed every
+clock, hold, region, I/O and crossing check:
+
+| Variant | core_clk on seeds 1, 2, 3, 4 (MHz, target 90) | tx_clk on seeds 1, 2, 3, 4 (MHz, target 125) | Smallest shell margin |
+|---|---|---|---|
+| A | 103.32, 101.81, 104.65, 103.79 | 174.61, 185.12, 176.83, 184.84 | 2.27 ns (tx_clk, seed 1) |
+| B | 99.20, 92.96, 95.33, 97.87 | 193.24, 178.00, 178.06, 184.84 | 2.36 ns (rx_clk[1], seed 2) |
+
+The transmitter region, (108,10)-(124,44), holds 1,543 LUT4 cells and 32
+RAM write ports of `u_link_tx` in 4,352 LUT sites (36.2 %) and 1,211
+flip-flops, in both variants. A grew from 37,538 to 38,031 LUTs (seed 1) and
+B from 47,745 to 48,149. B's seed 2 keeps 0.37 ns on the core clock, on a
+path from lane 3's `row_ready` to the dispatcher's order FIFO check (3.06 ns
+of routing across the die in its first net), which this release does not
+touch; at release 1.2 that seed reached 100.06 MHz. The placer's estimates
+were 87.94 to 94.10 MHz (A) and 81.06 to 84.94 MHz (B).
+
+The result buffer's write port changed after this run (every write taken
+while the port is open), so the release runs below are on other netlists.
