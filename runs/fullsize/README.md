@@ -447,3 +447,22 @@ were 87.94 to 94.10 MHz (A) and 81.06 to 84.94 MHz (B).
 
 The result buffer's write port changed after this run (every write taken
 while the port is open), so the release runs below are on other netlists.
+
+## Run 12: the result buffer's open write port, on a clean clone
+
+`make fullsize-seeds` on a clean clone of `1c51d53` (RTL of `ec995ef`, the
+result buffer taking every write while its port is open), with no
+environment settings and nothing else running, 915 s in all (548 to 748 s a
+run). All eight
+runs passed every clock, hold, region, I/O and crossing check:
+
+| Variant | core_clk on seeds 1, 2, 3, 4 (MHz, target 90) | tx_clk on seeds 1, 2, 3, 4 (MHz, target 125) | Smallest shell margin | Smallest core margin |
+|---|---|---|---|---|
+| A | 104.24, 99.28, 99.59, 107.19 | 177.87, 179.18, 187.58, 179.57 | 2.38 ns (tx_clk, seed 1) | 1.04 ns (seed 2) |
+| B | 98.55, 101.25, 95.70, 96.30 | 182.88, 186.36, 174.16, 171.64 | 2.17 ns (tx_clk, seed 4) | 0.66 ns (seed 3) |
+
+The transmitter region holds 1,535 LUT4 cells (A) and 1,544 (B) with 32 RAM
+write ports of `u_link_tx` in its 4,352 LUT sites (36.0 % and 36.2 %), none
+outside it, and 1,211 flip-flops. A has 37,915 LUTs and B 48,150 (seed 1).
+B's seed 2, which kept 0.37 ns in run 11, reaches 101.25 MHz on this
+netlist.
