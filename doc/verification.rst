@@ -278,7 +278,11 @@ Case                       Purpose
 ``swap_loss_a``            losses and resets right after bank swaps, so that a
                            replay from the wrong batch-start would search rows
                            in the wrong bank, also run with
-                           ``+drop_loss_frame``
+                           ``+bad_loss_frame``
+``bridge_a``,              design rows in one bank, 1,500 (A) or 4,000 (B) on
+``bridge_b``               each link, for bit errors on the result link and
+                           aimed transmit resets (see `Result link bridge
+                           model`_)
 ``lock_a``                 the core PLL's lock and then the transmit PLL's lost
                            in mid-traffic
 ``model_ce_a``             the protocol models' counterexamples as traffic: a
@@ -346,7 +350,7 @@ other, and the byte order of both halves decides the ranges. Every UUID key
 column has a string ahead of it in the row, so its offset changes from row
 to row. ``tests/model/test_uuid.py`` generates each case and checks that its
 expected results match a replay through ``tests/model/reference.py``, that
-the ID read expects version 2, that only the rows of a bank with a reserved
+the ID read expects version 3 (the UUID type needs 2 or later), that only the rows of a bank with a reserved
 code are error rows, and that the cases together place a UUID key column at
 every key position in every order and null placement. It also checks that
 ``uuid_review_a`` expects range 0 for
@@ -493,6 +497,40 @@ writes each row in the cycle its buffer frees instead, against the unit
 bound, and ``make sim-key-asm-icarus`` runs the same vectors in Icarus. The
 groups are listed in the key assembler note (Cycles per row), and their
 figures on two and three buffers in ``runs/sim/key_asm_rates.md``.
+
+Key assembler row check
+-----------------------
+
+The row check of ``rp_key_asm`` reads the last row's header and ``row_info``
+from the ``last_*`` registers, with no select by buffer, which is right only
+while every row is checked in the cycle after its ``row_done``.
+``tb/top/tb_row_check.svh`` asserts that rule in the key assembler's unit
+testbench and in every lane of the top-level testbench. In the cycle after
+each ``row_done`` the check must launch (``prep_launch``) on the row's buffer,
+and ``last_columns``, ``last_in_row``, ``last_bad``, ``last_bank`` and
+``last_error`` must match the header unit and the ``row_info`` that the
+checker took from the row port itself. A check with no ``row_done`` in the
+cycle before fails, and so does a lane that never checked a row. Every run
+prints the rows checked in each lane. The top level prints them as the last
+result arrives, ahead of the closing checks.
+
+``make sim-row-check-plant`` builds the unit testbench of A on copies of
+``rp_key_asm`` with one fault planted by
+``tb/unit/key_asm/plant_row_check.py``, and fails unless the assertion
+reports each of these runs:
+
+=============  ================================================================
+Run            Fault
+=============  ================================================================
+late-check     The check launches one cycle late.
+stale-columns  ``last_columns`` is loaded from the buffer's header at
+               ``row_done``, which misses a header written in that cycle.
+no rows        The clean testbench reads a vector file with no rows.
+=============  ================================================================
+
+Note that the key comparisons of the unit testbench pass with both planted
+faults, so only the assertion finds them. The rows that take a stale column
+count in the unit vectors are error rows by their ``row_info`` anyway.
 
 Design review tests
 -------------------
@@ -1080,8 +1118,9 @@ RESET_N the framer is on word 1 mod 5 at every reference edge and a stop can
 cut a frame only after word 0, 5, 10, 15, 20 or 25. For ``crc-cut`` the
 test first writes RESET[1] with its release on the register edge halfway
 between two reference edges, which starts the frames two words later. A
-header is placed only behind an idle frame in which a result already waits,
-so that its frame is a data frame.
+header is placed only behind an idle frame in which a result already waits
+and which is not at block position 5, so that its frame is a data frame and
+not a parity frame.
 
 The test reads the cut at the pins and fails unless the frame was cut after
 the word asked for and was a data frame, with results in it when the cut
@@ -1091,12 +1130,20 @@ comes after a payload word. After the relock it requires, at the pins:
   header,
 - 64 good training frames, then a data frame with the loss bits of all three
   links,
-- for each link a loss report naming the row after the last result received
-  in a whole frame, in bank 0.
+- for each link a loss report naming the row after its last result in a
+  committed block, in bank 0.
 
-The result receiver drops a frame in which ``tx_ck`` paused for more than
-100 ns, as a bridge would, so a frame whose tail leaves after the relock
-counts as lost. The scoreboard then fails every row that neither returned
+A block counts as committed when its parity frame at position 7 has left the
+pins whole. Every cut frame here is a data frame, so its block is never
+committed, and the results of the block's earlier frames are replayed
+although they arrived whole. The run prints how many there were. In release
+1.2, which committed each frame, the report had to name the row after the
+last result of the last whole frame, and the ``crc`` and ``crc-cut`` cuts
+differed from the others only in where the CRC word was held.
+
+The bridge model counts a frame in which ``tx_ck`` paused for more than
+100 ns as bad, as a bridge would, so a frame whose tail leaves after the
+relock counts as lost. The scoreboard then fails every row that neither returned
 nor lies under a loss report. A run whose missing rows cannot come back ends
 20 us after every stream has been sent, with the row accounting, instead of
 at the time-out.
@@ -1116,9 +1163,223 @@ passing: every position sent three stale words after the relock, and at
 ``crc`` and ``crc-cut`` the rows of the cut frame were neither returned nor
 reported (``runs/sim/reset_edge.md``). The clock and reset plan ("Order of
 events at a stop") gives the outcome of a stop at each point of a frame. A
-stop in the last bit times of a CRC word, after its frame is committed, is
-not placed by any test, and neither is a drop during a transmit or core
-reset.
+stop in the last bit time of the CRC word of position 7, after its block is
+committed, is placed by ``make sim-block-resets-tx-lock`` (see below). A drop
+during a transmit or core reset is not placed by any test.
+
+Result link bridge model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level testbench receives the result link through a model of the
+host bridge in ``tb/top/tb_result_bridge.svh``, written from the rules in the
+specification (Result link at the bridge). It samples ``tx_d`` on both edges
+of ``tx_ck``, takes its framing from a good training frame at any byte, and
+then counts frames through bad ones. A training frame is trusted only with a
+good CRC, so a bad header never moves the framing. After training the count
+gives each frame its block position, and a good header must carry the same
+position and the type that the position allows.
+
+The model keeps the eight frames of a block. When the parity frame of a
+group arrives it rebuilds one bad frame of the group, acts on the loss
+reports of the rebuilt payload, and checks the parity of a group whose four
+frames are all good. When the frame at position 7 arrives, good or bad, the
+results of positions 0 to 5 are delivered in frame order up to the first
+frame that the model lacks. The block's commit is certain when that frame is
+good, or later at the next good frame of the next block. The model then
+delivers the rest of the block, declares the rows of a frame that could not
+be rebuilt lost (they show as a gap in the sequence field), and frees the
+block's rows. A bad frame after the parity frame is no proof of the commit,
+because a transmit reset can cut it.
+
+A good training frame after a block has started ends that block, whether it
+was cut or its commit was not yet certain. Its results are delivered up to
+its first missing frame, the rest are dropped, and its rows are kept. The
+first lost row that each link reports after the training decides the rows
+that the model lacks: those from the reported row on come again with the
+replay, and those below it were committed in a frame that could not be
+rebuilt and are declared lost. Replayed results are dropped as duplicates by
+the rule
+``(seq - next) mod 2^20 >= 2^19``. When the first good header after a
+training run has no loss bits, the run followed RESET_N and the counts start
+at zero. Loss reports and the header bits of good frames are acted on as
+soon as the frame has arrived, so the time to report is still measured at
+the pins, and the rate fits use the time at which each result reached the
+pins.
+
+The scoreboard requires every row to end in exactly one result, in order and
+with the right range and error flag, or in a loss declared by the bridge.
+Every send of a row must be a result, a send covered by a loss report, a
+dropped duplicate or a loss of the bridge. A row may be returned and then
+reported lost only while the bridge still keeps it, and its next result must
+then come as a duplicate, identical to the first. A report that names a row
+below the rows the bridge has freed fails. The rows lost by the bridge must
+be exactly the results of the frames that could not be rebuilt, as the
+injector saw them before it changed them, and every rebuilt frame must equal
+the frame that was sent.
+
+Other testbench files use the names listed at the top of the model file:
+the position of the last frame, the frames since training, the position cut
+by the last training run, the counts of bad, rebuilt and unrebuildable
+frames, duplicates and rows lost, and the injector.
+
+Bit errors
+^^^^^^^^^^
+
+The injector flips bits of a frame as it was sampled from ``tx_d``, before
+the CRC check, and keeps the frame as it was sent. A request names the
+block position, the word (0 the header, 1 to 28 the payload, 29 the CRC, or
+every word) and a mask. ``bridge_corrupt(position, word, mask,
+after_training)`` takes the next frame at that position after the next
+training run or from now on, and ``bridge_corrupt_after(position, word, mask,
+start)`` the next one after a given time. The options below add patterns,
+random errors and aimed transmit resets.
+
+===========================  ===========================================================
+Option                       Effect
+===========================  ===========================================================
+``+bridge_case=positions``   one bad frame at each position 0 to 7, in the header,
+                             payload word 14 and the CRC word, one every second block
+                             (24 frames); 18 data frames must be rebuilt and no group
+                             lost
+``+bridge_case=pairs``       a bad parity frame alone at 6 and at 7, two adjacent bad
+                             frames across every boundary from 0|1 to 6|7 and 7|0 of
+                             the next block, and one frame with every bit inverted; 13
+                             frames must be rebuilt and no group lost
+``+bridge_case=groups``      two bad data frames in group 0 and in group 1, a bad data
+                             frame with its group's bad parity frame, and two bad data
+                             frames with a bad parity frame; four groups must be lost,
+                             with exactly their rows
+``+bridge_case=random``      one random frame in 50 after training gets one or two bit
+                             errors, and at least 50 frames must be hit
+``+bridge_case=aim``         four transmit resets (RESET[1]) aimed at the parity frame
+                             at position 7, after one that measures the time from the
+                             RESET word to the framer's reset; each must cut position 7,
+                             at least one duplicate must be dropped and no row lost.
+                             ``+bridge_aim_reset=<n>`` and ``+bridge_aim_position=<p>``
+                             change the count and the position
+``+bad_loss_frame``          the first result frame with a loss report gets the report
+                             and its header's loss bit flipped; the frame must be
+                             rebuilt with the report and no row lost
+``+bridge_seed=<n>``         seed of the random errors
+``+bridge_plant=<fault>``    a planted bridge fault, see below
+===========================  ===========================================================
+
+``make sim-bridge-A`` and ``make sim-bridge-B`` run the first four cases on
+``bridge_a`` and ``bridge_b``, and A also runs ``swap_loss_a`` with
+``+bad_loss_frame``. ``make sim-bridge-long`` runs ``long_a`` and ``long_b``
+with random errors.
+
+Planted bridges
+^^^^^^^^^^^^^^^
+
+``make sim-bridge-plants`` runs two planted bridges in both variants and
+passes only when each one fails its check. ``make sim-bridge-plants-checks``
+plants three more faults in A, one for each of the checks that the first two
+do not reach.
+
+======================  ==============================  =========================================
+Fault                   Run                             Check that must fail
+======================  ==============================  =========================================
+``free_at_training``    aimed resets at position 3      a report names a row below the freed rows
+``no_duplicate_drop``   aimed resets at position 7      a result out of order
+``bad_rebuild``         ``+bridge_case=positions``      the rebuilt frame against the frame sent
+``skip_after_lost``     ``+bridge_case=groups``         the rows lost against the frames lost
+``count_skew``          ``+bridge_case=positions``      the position field against the count
+======================  ==============================  =========================================
+
+Resets at each block position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-block-resets-<kind>`` places one kind of reset or lock loss at
+each position of a block of the result link, in a top-level run of
+``block_resets_a`` and one of ``block_resets_b``. In these cases three links
+stream 5,000 rows each of 40 and 48 bytes into one bank at the link rate,
+which keeps about a third of the result link busy, so results are in flight
+at every position. The testbench lets the run settle between placements:
+the framer out of training and flush, no loss bits, every link up and 30
+new results of each link at the pins.
+
+==================  ==================================  ========================================
+``+block_resets=``  Cause                               Where it lands
+==================  ==================================  ========================================
+``core``            RESET[0] through the register port  the first cycle of the framer's flush
+``tx``              RESET[1] through the register port  the first cycle of ``tx_sync_rst``
+``tx-lock``         PLL 1 lock dropped for 1 us         the stop of the edge clock
+``core-lock``       PLL 2 lock dropped for 1 us         the first cycle of the framer's flush
+==================  ==================================  ========================================
+
+A placement is aimed from the framer's word index and block position on a
+reference edge. The time to the landing is a fixed number of transmit edges,
+which the first placement of a run measures, wherever it lands, and the
+others use. The core
+clock comes back to the same phase of the reference every fifth reference
+edge, so a start is taken only on one class of reference edges, and a
+register write starts 25 ns after that edge. A PLL 1 drop stops the edge
+clock 14 words later, as in the lock loss test above. The landing is judged
+at the pins from the position field of the frame that the pins carry then. A
+transmit reset or stop must cut a result frame with results in it, or a
+parity frame. A core reset stops new results before the flush begins, so its
+frame is often idle, and the run prints the results of the block still to
+be committed instead. A missed target is tried again up to three times, and
+a placement that lands on another position not yet placed counts there.
+
+Two placements are added to the eight positions:
+
+- ``core``: RESET[0] whose flush begins in words 2 to 5 of a block's frame
+  0, after a result has been popped in that frame and before the previous
+  block's commit (both open flags set). This is the window in which a flush
+  that waited only for the next commit would return numbers that lag the
+  working copy. When no reference edge of the class in use lands there, the
+  start moves to the next class of reference edges, and after five classes
+  to a write 8 ns later, and the first placement from each new start
+  measures its lead. The target has ten tries.
+- ``tx-lock``: a stop in the last bit time of the CRC word of the parity
+  frame at position 7, after the commit edge. In the simulation models every
+  stop lands on a word boundary of the pins, because the reference edges keep
+  one phase of ``tx_clk``, so the test holds ``tx_eclk_stop`` and
+  ``tx_ddr_rst`` low past the reference edge with ``force`` and raises them
+  2.5 ns after the commit edge. The block is committed and its CRC word is
+  cut.
+
+After each placement the bridge model's injector makes one frame bad in the
+first block after the training (transmit kinds) or in the first block whose
+frame 0 starts after the flush has loaded (core kinds). The bad frame is the
+first frame of the group that the placement cut (position ``p mod 2``, and 2
+and 3 after placements at 6 and 7), which after training carries the loss
+reports. The word is in turn payload word 1, the header, the CRC word and
+payload word 14. The test then requires:
+
+- the bridge rebuilds the frame, no group is lost, and no row is lost by the
+  bridge,
+- each link's next loss report names the row after its last result in a
+  committed block, in bank 0, as read at the pins,
+- the bridge model's scoreboard: every row delivered once and in order, or
+  replayed after a report.
+
+At the pins a block is committed when its parity frame at position 7 ends
+with a good CRC, or when the pins stop after the edge that starts the third
+bit time of that frame's CRC word, which is the commit edge. Results of the
+report's own block that came before the report count only if that block is
+committed later, so the judgement waits for the end of that block. A run
+ends its placements with a closing line, and the make target fails a run
+without it, so a stream that runs out before the last placement fails.
+
+``make sim-block-resets-A`` and ``make sim-block-resets-B`` run the four
+kinds of one variant at once, and ``make sim-block-resets`` runs both.
+``+block_targets=<list>`` limits a run to some positions, with ``extra`` for
+the added placement.
+
+``make sim-block-resets-plants`` builds two planted copies of the
+transmitter and passes only when each fails a report check:
+
+===============  ==========================================  =========================
+Fault            Run                                         Check that must fail
+===============  ==========================================  =========================
+``next-commit``  the flush loads after the next commit that  ``core``, commit window
+                 follows its request
+``every-frame``  the kept numbers are committed after every  ``tx`` at position 3
+                 frame
+===============  ==========================================  =========================
 
 Four-state run
 ~~~~~~~~~~~~~~

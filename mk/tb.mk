@@ -61,7 +61,7 @@ define run_cases
 	@! grep -qv ": tb: [1-9][0-9]* passed, 0 failed" $(3)
 endef
 
-CI_CASES_A := short_a resets_a swap_loss_a swap_loss_a:drop_loss_frame lock_a model_ce_a \
+CI_CASES_A := short_a resets_a swap_loss_a swap_loss_a:bad_loss_frame lock_a model_ce_a \
               uuid_keys_a uuid_review_a uuid_swap_a rate_int_short_a:check_rate
 CI_CASES_B := short_b resets_b uuid_keys_b uuid_swap_b rate_edge_short_b:check_rate
 RATE_CASES := long_a long_b uuid_long_a uuid_long_b notnull_int_a notnull_int_b \

@@ -15,7 +15,7 @@ define tx_lock_runs
 	  ( variant=$${run%/*}; position=$${run#*/}; dir=$(BUILD)/cases/tx_lock_$$(echo $$variant | tr AB ab); \
 	    start=$$(date +%s); \
 	    $(BUILD)/tb/$$variant/Vtb_top +case=$$dir +tx_lock=$$position +timeout_us=$(TX_LOCK_TIMEOUT_US) 2>&1 \
-	      | tee $$dir/$$position.log | grep --line-buffered "tx lock: \(placed\|PLL\|the stop\|zero\|transmit reset\)\|FAIL" \
+	      | tee $$dir/$$position.log | grep --line-buffered "tx lock: \(placed\|PLL\|the stop\|zero\|transmit reset\|link [0-2] report\)\|FAIL" \
 	      | sed -u "s|^|$$run: |"; \
 	    echo "$$run: $$(grep '^tb:' $$dir/$$position.log || echo 'tb: no result line'), $$(( $$(date +%s) - start )) s" >> $(2) ) & \
 	done; wait

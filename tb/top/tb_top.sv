@@ -89,8 +89,6 @@ module tb_top;
   realtime     last_result[3];
   longint      results_seen[3];
   string       case_dir;
-  bit          drop_loss_frame;
-  int          dropped_results;
   string       variant;
 
   // row accounting
@@ -255,33 +253,7 @@ module tb_top;
     end
   end
 
-  // result link receiver
-  logic [7:0] rx_byte;
-  logic [7:0] byte_queue[$];
-
-  always @(tx_ck) begin
-    #1.0;
-    byte_queue.push_back(tx_d);
-  end
-
-  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] word);
-    logic [31:0] c;
-    c = crc;
-    for (int i = 31; i >= 0; i--) begin
-      if (c[31] ^ word[i]) c = (c << 1) ^ 32'h04C1_1DB7;
-      else c = c << 1;
-    end
-    return c;
-  endfunction
-
-  task automatic next_byte(output logic [7:0] value);
-    while (byte_queue.size() == 0) @(tx_ck);
-    value = byte_queue.pop_front();
-  endtask
-
-  task automatic next_word(output logic [31:0] word);
-    for (int t = 0; t < 4; t++) next_byte(word[8*t +: 8]);
-  endtask
+`include "tb/top/tb_result_bridge.svh"
 
   // Rates come from least-squares fits of arrival time against the count of
   // results, and of send time against the count of rows sent, each over all
@@ -328,37 +300,52 @@ module tb_top;
     longint key;
     for (int r = first_lost; r <= highest_sent[link]; r++) begin
       key = {32'(link), 32'(r)};
-      lost_count[key] += sent_count[key] - result_count[key] - lost_count[key];
+      lost_count[key] += sent_count[key] - result_count[key] - lost_count[key] -
+                         (dup_count.exists(key) ? dup_count[key] : 0);
     end
   endfunction
 
+  // Every row ends in one result or in a loss of the bridge, and every
+  // send is a result, a send covered by a loss report, a dropped duplicate
+  // or a loss of the bridge
   task automatic check_accounting();
-    int bad, sends, results, lost;
+    int bad, sends, results, lost, duplicates, bridge_lost;
+    int row_results, row_lost, row_duplicates, row_bridge_lost;
     longint key;
     for (int l = 0; l < 3; l++) begin
       bad = 0;
       sends = 0;
       results = 0;
       lost = 0;
+      duplicates = 0;
+      bridge_lost = 0;
       for (int r = 0; r < rows_expected[l]; r++) begin
         key = {32'(l), 32'(r)};
+        row_results = result_count[key];
+        row_lost = lost_count[key];
+        row_duplicates = dup_count.exists(key) ? dup_count[key] : 0;
+        row_bridge_lost = bridge_lost_count.exists(key) ? bridge_lost_count[key] : 0;
         sends += sent_count[key];
-        results += result_count[key];
-        lost += lost_count[key];
-        if (result_count[key] != 1 || sent_count[key] != result_count[key] + lost_count[key]) begin
+        results += row_results;
+        lost += row_lost;
+        duplicates += row_duplicates;
+        bridge_lost += row_bridge_lost;
+        if (row_results + row_bridge_lost != 1 ||
+            sent_count[key] != row_results + row_lost + row_duplicates + row_bridge_lost) begin
           bad++;
           if (bad <= 5)
-            fail($sformatf("link %0d row %0d: sent %0d times, %0d results, %0d loss reports", l, r,
-                           sent_count[key], result_count[key], lost_count[key]));
+            fail($sformatf("link %0d row %0d: sent %0d times, %0d results, %0d loss reports, %0d duplicates, %0d lost by the bridge",
+                           l, r, sent_count[key], row_results, row_lost, row_duplicates, row_bridge_lost));
         end
       end
       if (bad == 0) passed++;
-      $display("[%0.3f us] link %0d: %0d rows, %0d sends, %0d results, %0d covered by loss reports, %0d wrong",
-               $realtime / 1000.0, l, rows_expected[l], sends, results, lost, bad);
+      $display("[%0.3f us] link %0d: %0d rows, %0d sends, %0d results, %0d covered by loss reports, %0d duplicates dropped, %0d lost by the bridge, %0d wrong",
+               $realtime / 1000.0, l, rows_expected[l], sends, results, lost, duplicates, bridge_lost, bad);
     end
   endtask
 
-  task automatic handle_result(input logic [31:0] word);
+  // a result as the bridge delivers it, timed at the pins
+  task automatic handle_result(input logic [31:0] word, input realtime pin_time);
     int link;
     int index;
     link = word[31:30];
@@ -380,10 +367,10 @@ module tb_top;
     else
       passed++;
     result_count[{32'(link), 32'(index)}]++;
-    if (results_seen[link] == 0) first_result[link] = $realtime;
-    last_result[link] = $realtime;
+    if (results_seen[link] == 0) first_result[link] = pin_time;
+    last_result[link] = pin_time;
     results_seen[link]++;
-    result_fit = fit_add(result_fit, $realtime);
+    result_fit = fit_add(result_fit, pin_time);
     expect_next[link]++;
     if (expect_next[link] % 1000 == 0)
       $display("[%0.3f us] link %0d: %0d of %0d results checked", $realtime / 1000.0, link, expect_next[link],
@@ -391,7 +378,7 @@ module tb_top;
   endtask
 
   task automatic handle_loss(input logic [31:0] word, input logic [31:0] first_lost,
-                             input realtime word_time);
+                             input realtime word_time, input realtime check_time);
     int link;
     int count;
     link = word[25:24];
@@ -405,14 +392,24 @@ module tb_top;
     reports++;
     new_reports[link]++;
 
-    // a row cannot be both returned and reported lost, and a row that was not
-    // wholly in the frames before the fault cannot have been dispatched
-    for (int r = first_lost; r <= highest_sent[link] && r < rows_expected[link]; r++)
-      if (result_count[{32'(link), 32'(r)}] != 0) begin
-        fail($sformatf("link %0d: row %0d returned and then reported lost (first lost %0d)", link, r,
-                       first_lost));
-        break;
-      end
+    // A row returned in a block whose commit was not certain may be
+    // reported lost, and its replayed result must then come as a duplicate.
+    // The bridge's check fails a report below the rows it has freed.
+    bridge_report(link, first_lost);
+    begin
+      int returned;
+      returned = 0;
+      for (int r = first_lost; r <= highest_sent[link] && r < rows_expected[link]; r++)
+        if (result_count[{32'(link), 32'(r)}] != 0) begin
+          returned_then_reported[{32'(link), 32'(r)}] = 1;
+          returned++;
+        end
+      if (returned != 0)
+        $display("[%0.3f us] link %0d: %0d rows from %0d returned before the report, their replay must come as duplicates",
+                 $realtime / 1000.0, link, returned, first_lost);
+    end
+
+    // a row that was not wholly in the frames before the fault cannot have been dispatched
     if (fault_bound[link] >= 0) begin
       if (longint'(first_lost) > fault_bound[link])
         fail($sformatf("link %0d: first lost row %0d is past row %0d, which was not wholly received",
@@ -434,122 +431,19 @@ module tb_top;
       fault_time[link] = 0;
     end
     if (fault_time[link] > 0) begin
-      if ($realtime - fault_time[link] > worst_report) worst_report = $realtime - fault_time[link];
+      if (check_time - fault_time[link] > worst_report) worst_report = check_time - fault_time[link];
       $display("[%0.3f us] link %0d: loss report at the pins %0.3f us after the fault, frame checked after %0.3f us",
                $realtime / 1000.0, link, (word_time - fault_time[link]) / 1000.0,
-               ($realtime - fault_time[link]) / 1000.0);
-      if ($realtime - fault_time[link] > report_bound_ns)
+               (check_time - fault_time[link]) / 1000.0);
+      if (check_time - fault_time[link] > report_bound_ns)
         fail($sformatf("link %0d: loss reported %0.3f us after the fault", link,
-                       ($realtime - fault_time[link]) / 1000.0));
+                       (check_time - fault_time[link]) / 1000.0));
       else passed++;
       fault_time[link] = 0;
     end
     $display("[%0.3f us] link %0d: loss report %0d, first lost row %0d, bank %s", $realtime / 1000.0, link, count,
              first_lost, word[9] ? (word[8] ? "1" : "0") : "none");
   endtask
-
-  initial begin : receiver
-    logic [31:0] word;
-    logic [31:0] header;
-    logic [31:0] payload[28];
-    logic [31:0] crc;
-    logic [31:0] expected_crc;
-    logic [7:0] value;
-    int run;
-    realtime header_time;
-    realtime word_times[28];
-
-    result_link_up = 0;
-    result_up = '0;
-    result_xoff = '0;
-    xoff_seen = '0;
-    result_loss = '0;
-    frames_received = 0;
-    frames_bad = 0;
-
-    forever begin
-      // find the word boundary from the training pattern
-      run = 0;
-      while (run < 8) begin
-        next_byte(value);
-        if (value == 8'hFF) begin
-          next_byte(value);
-          if (value != 8'h00) begin run = 0; continue; end
-          next_byte(value);
-          if (value != 8'h00) begin run = 0; continue; end
-          next_byte(value);
-          if (value != 8'h00) begin run = 0; continue; end
-          run++;
-        end else if (run > 0) begin
-          run = 0;
-        end
-      end
-
-      // find a training frame header
-      do next_word(word); while (!(word[7:0] == 8'hBC && word[9:8] == 2'd0));
-      header = word;
-      header_time = $realtime;
-
-      forever begin
-        crc = crc_word(32'hFFFF_FFFF, header);
-        for (int i = 0; i < 28; i++) begin
-          next_word(payload[i]);
-          word_times[i] = $realtime;
-          crc = crc_word(crc, payload[i]);
-        end
-        next_word(expected_crc);
-        frames_received++;
-        if (header[7:0] != 8'hBC || crc != expected_crc || frame_paused(header_time)) begin
-          frames_bad++;
-          $display("[%0.3f us] result link: bad frame (header %08h), realigning", $realtime / 1000.0, header);
-          result_link_up = 0;
-          break;
-        end
-        // drop the first frame that carries a loss report, as a bit error would
-        if (drop_loss_frame && header[9:8] == 2'd2 && payload[0][31:26] == 6'b11_0001) begin
-          drop_loss_frame = 0;
-          frames_bad++;
-          $display("[%0.3f us] result link: dropping a frame with a loss report", $realtime / 1000.0);
-
-          // the bridge would see the gap and rerun these rows, so skip them
-          for (int i = 0; i < 28; i++)
-            if (payload[i][31:30] != 2'd3) begin
-              result_count[{32'(payload[i][31:30]), 32'(expect_next[payload[i][31:30]])}]++;
-              expect_next[payload[i][31:30]]++;
-              dropped_results++;
-            end else if (payload[i][29:26] == 4'd1) begin
-              i++;
-            end
-          $display("[%0.3f us] result link: %0d results lost with the frame", $realtime / 1000.0,
-                   dropped_results);
-          next_word(header);
-          header_time = $realtime;
-          continue;
-        end
-        if (!result_link_up) $display("[%0.3f us] result link: framed", $realtime / 1000.0);
-        result_link_up = 1;
-        for (int l = 0; l < 3; l++) begin
-          if (header[10+l] && !result_xoff[l]) xoff_header_time[l] = header_time;
-          if (header[10+l]) xoff_last_time[l] = $realtime;
-        end
-        result_xoff = header[12:10];
-        xoff_seen |= header[12:10];
-        result_up = header[15:13];
-        result_loss = header[18:16];
-        if (header[9:8] == 2'd2)
-          for (int i = 0; i < 28; i++) begin
-            word = payload[i];
-            if (word[31:30] != 2'd3) handle_result(word);
-            else if (word[29:26] == 4'd1 && i < 27) begin
-              handle_loss(word, payload[i+1], word_times[i+1]);
-              i++;
-            end else if (word[29:26] != 4'd0) fail($sformatf("unknown word %08h", word));
-          end
-        next_word(header);
-        header_time = $realtime;
-      end
-    end
-  end
 
   // host register traffic
   task automatic run_host();
@@ -1104,7 +998,6 @@ module tb_top;
 
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=<dir>");
     if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 20000;
-    drop_loss_frame = $test$plusargs("drop_loss_frame");
 
     // the bound on the time to report can be lowered, never raised
     report_bound_ns = 10000.0;
@@ -1113,7 +1006,6 @@ module tb_top;
     stop_turn = 0;
     stop_busy = 0;
     gather_until = -1.0e9;
-    dropped_results = 0;
     passed = 0;
     failed = 0;
     result_fit = '{count: 0, origin: 0.0, sum_time: 0.0, sum_index_time: 0.0};
@@ -1171,9 +1063,14 @@ module tb_top;
     $display("[%0.3f us] result link up", $realtime / 1000.0);
     run_host();
     host_done = 1;
-    while (!all_received()) #1000;
+    while (!all_received() || aimed_resets < aim_count + (aim_count > 0 ? 1 : 0)) begin
+      #1000;
+      bridge_watch_end();
+    end
     check_counters();
     check_accounting();
+    bridge_summary();
+    aimed_summary();
     review_extra_checks();
     first_cycle_summary();
     tx_lock_summary();
@@ -1190,7 +1087,9 @@ module tb_top;
   end
 
 `include "tb/top/tb_first_cycle.svh"
+`include "tb/top/tb_block_resets.svh"
 `include "tb/top/tb_tx_lock.svh"
 `include "tb/top/tb_buffer_probe.svh"
+`include "tb/top/tb_row_check.svh"
 
 endmodule

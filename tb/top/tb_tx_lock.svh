@@ -137,8 +137,8 @@
                $realtime / 1000.0, cut_word, cut_header, cut_results, cut_bytes);
     if (cut_word == lock_target && cut_header[9:8] == FRAME_DATA && (lock_target == 0 || cut_results > 0)) begin
       passed++;
-      $display("[%0.3f us] tx lock: placed after %s of a result data frame", $realtime / 1000.0,
-               lock_target_name());
+      $display("[%0.3f us] tx lock: placed after %s of a result data frame at block position %0d", $realtime / 1000.0,
+               lock_target_name(), cut_header[21:19]);
     end else begin
       fail($sformatf("the frame was cut after word %0d of a frame of type %0d with %0d results, wanted after %s of a data frame with results",
                      cut_word, cut_header[9:8], cut_results, lock_target_name()));
@@ -217,7 +217,9 @@
   endtask
 
   // The report after the lock loss must name the row after the link's last
-  // result received in a complete frame, and bank 0, the case's only bank.
+  // result in a committed block, and bank 0, the case's only bank. The cut
+  // frame is a data frame, so its block is not committed, and the results
+  // of the block's earlier frames are replayed although they arrived whole.
   for (genvar l = 0; l < 3; l++) begin : g_lock_report
     initial forever begin
       string bank;
@@ -226,14 +228,14 @@
       lock_reports[l]++;
       if (!loss_bank_valid[l]) bank = "none";
       else bank = loss_bank[l] ? "1" : "0";
-      $display("[%0.3f us] tx lock: link %0d report names row %0d, bank %s, after %0d results received",
-               $realtime / 1000.0, l, loss_first[l], bank, expect_next[l]);
-      if (loss_first[l] > expect_next[l])
-        fail($sformatf("link %0d: rows %0d to %0d neither returned nor covered by the report, which names row %0d",
-                       l, expect_next[l], loss_first[l] - 1, loss_first[l]));
-      else if (loss_first[l] < expect_next[l])
-        fail($sformatf("link %0d: the report names row %0d, but rows up to %0d were returned",
-                       l, loss_first[l], expect_next[l] - 1));
+      $display("[%0.3f us] tx lock: link %0d report names row %0d, bank %s, the last committed block ends before row %0d, %0d results of the cut block arrived whole",
+               $realtime / 1000.0, l, loss_first[l], bank, pins_committed[l], pins_dropped_results[l]);
+      if (loss_first[l] > pins_committed[l])
+        fail($sformatf("link %0d: the report names row %0d, but the last committed block ends before row %0d, so rows %0d to %0d are neither committed nor covered",
+                       l, loss_first[l], pins_committed[l], pins_committed[l], loss_first[l] - 1));
+      else if (loss_first[l] < pins_committed[l])
+        fail($sformatf("link %0d: the report names row %0d, but rows up to %0d were in committed blocks",
+                       l, loss_first[l], pins_committed[l] - 1));
       else if (!loss_bank_valid[l] || loss_bank[l])
         fail($sformatf("link %0d: the report names no bank or bank 1, every result was in bank 0", l));
       else passed++;
@@ -243,8 +245,8 @@
 `ifndef NO_INCLUDES
   // Place the drop from the framer's word index on a reference edge, which
   // falls between two transmit edges. A header is placed only behind an
-  // idle frame in which a result waits, so that its frame is certain to be
-  // a data frame.
+  // idle frame in which a result waits and which is not at position 5, so
+  // that the next frame is certain to be a data frame and not a parity frame.
   always @(posedge clk_ref_25) begin
     int index;
     bit same_frame, ready, frame_good;
@@ -261,7 +263,8 @@
       end
       same_frame = index + lock_lead < FRAME_WORDS;
       frame_good = same_frame ? dut.u_link_tx.frame_type == FRAME_DATA
-                              : dut.u_link_tx.frame_type == FRAME_IDLE && dut.u_link_tx.one_ready;
+                              : dut.u_link_tx.frame_type == FRAME_IDLE && dut.u_link_tx.one_ready &&
+                                dut.u_link_tx.frame_pos != 3'd5;
       if (ready && frame_good && (index + lock_lead) % FRAME_WORDS == lock_target) begin
         lock_armed = 0;
         lock_start_word = index;
