@@ -215,3 +215,56 @@ the two new case files, 2,000 rows on each link:
 
 The top level therefore shows the term that the unit groups `slots_40_a`
 and `slots_outside_40_a` measure.
+
+## Release 1.3 (parity frames)
+
+The result link now sends blocks of eight frames with parity frames at
+positions 6 and 7, so it carries at most 87.5 M result words/s, or 81.25 M
+with a loss report in every frame. Each row returns one result word, so the
+most that a rate case asks of the result link is B's 58.33 M rows/s, two
+thirds of 87.5 M. `make sim-rates` was run on the RTL of commit `1c51d53`
+(the parity-frame `rp_link_tx`) with the testbench of `a01a85a`, which
+passes the results through a model of the bridge and times each one at the
+pins. For the 1.2 column the same target was rerun on a clone of the release
+commit `896790b`. That commit has no walker-slot cases, so their 1.2 figures
+are those of the section above. Every case passes on both, and the per-link
+figures are the same on both.
+
+| Case | Check | 1.2, M rows/s (GB/s) | 1.3, M rows/s (GB/s) | Per link, MB/s | Share of 87.5 M result words/s | 1.3 |
+|---|---|---|---|---|---|---|
+| long_a | `+check_rate` | 21.874 (1.3999) | 21.874 (1.3999) | 466.6 | 25.0 % | pass |
+| uuid_long_a | `+check_rate` | 21.874 (1.3999) | 21.874 (1.3999) | 466.6 | 25.0 % | pass |
+| rate_strings_a | `+check_rate` | 21.874 (1.4000) | 21.876 (1.4000) | 466.7 | 25.0 % | pass |
+| rate_worst_a | `+check_rate` | 21.874 (1.3999) | 21.873 (1.3999) | 466.6 | 25.0 % | pass |
+| notnull_int_a | `+check_rate` | 35.002 (1.4001) | 35.001 (1.4000) | 466.7 | 40.0 % | pass |
+| rate_int_short_a | `+check_rate` | 35.009 (1.4004) | 35.007 (1.4003) | 466.8 | 40.0 % | pass |
+| rate_slots_a | `+check_rate` | 34.990 (1.3996) | 34.987 (1.3995) | 466.5 | 40.0 % | pass |
+| rate_slots_outside_a | prediction 34.286 M | 34.284 (1.3714) | 34.286 (1.3714) | 457.1 | 39.2 % | met, 0.00 % off |
+| long_b | `+check_rate` | 58.329 (1.3999) | 58.329 (1.3999) | 466.6 | 66.7 % | pass |
+| uuid_long_b | `+check_rate` | 58.330 (1.3999) | 58.331 (1.3999) | 466.6 | 66.7 % | pass |
+| notnull_int_b | `+check_rate` | 58.310 (1.3994) | 58.311 (1.3995) | 466.5 | 66.6 % | pass |
+| rate_edge_b | `+check_rate` | 58.331 (1.3999) | 58.331 (1.3999) | 466.6 | 66.7 % | pass |
+| rate_edge_short_b | `+check_rate` | 58.329 (1.3999) | 58.320 (1.3997) | 466.6 | 66.7 % | pass |
+| rate_worst40_b | `+check_rate` | 34.999 (1.3999) | 34.998 (1.3999) | 466.6 | 40.0 % | pass |
+| rate_review_b | prediction 55.385 M | 55.384 (1.3292) | 55.382 (1.3292) | 443.1 | 63.3 % | met, 0.01 % off |
+
+No case moved by more than 0.02 %, so the parity frames do not hold back
+any rate case. The largest change is in `rate_edge_short_b`, whose window
+is only 103 us. Results now leave in six frames followed by a gap of two, so
+an end point can be off by up to two frames (0.48 us), and the case's end
+points gave 58.089 M rows/s of results against 58.401 M on 1.2. The fit
+gave 58.320 M (1.3997 GB/s), above the check's limit of 1.3986 GB/s.
+
+None of these cases carries a loss report, so the 81.25 M words/s of a
+result link with a report in every frame was not exercised. B's design row
+would take 71.8 % of it. The testbench adds six checks to each case in A and
+ten in B (`long_a` 61,046 against 61,040).
+
+| Command | Result |
+|---|---|
+| `make BUILD=... sim-rates` on `1c51d53` with the testbench of `a01a85a` | 15 of 15 pass, 276 s |
+| `make BUILD=... sim-rates` on a clone of `896790b` | 13 of 13 pass, 293 s |
+
+Both runs were held to four CPUs (`taskset`) on testbenches that were
+already built, and the wall times are therefore not those of an unloaded
+run. `make sim-rate-bad` was not run on the parity-frame RTL.

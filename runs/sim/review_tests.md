@@ -274,3 +274,68 @@ kept because it still gives the keys more than one value.
 
 These runs used the three-buffer RTL of the release 1.2 work (merge
 `2c242bc`) with the top-level testbench of that commit.
+
+## Release 1.3 (parity frames)
+
+On the parity-frame result link a pending report waits for the next result
+frame, which comes after the two parity frames when the report is taken at
+the end of position 5. `make sim-review-A sim-review-B` was run with `-j2`
+on the RTL of commit `1c51d53` (the parity-frame `rp_link_tx`) with the
+testbench of `a01a85a`, and again on a clone of the release commit `896790b`
+for the 1.2 column. Every case passed on both. The 1.2 rerun gives the same
+slowest report as the record above for that release, 1.816 us at the pins
+and 2.032 us to the checked frame, both in `xoff_loss_a`.
+
+| Case | Timed faults | Checks, 1.2 | Checks, 1.3 | At the pins, 1.2 | At the pins, 1.3 | Frame checked, 1.2 | Frame checked, 1.3 |
+|---|---|---|---|---|---|---|---|
+| sweep_a | 63 | 3,936 | 4,005 | 1.592 us | 1.981 us | 1.792 us | 2.197 us |
+| sweep_b | 63 | 3,936 | 4,009 | 1.587 us | 2.082 us | 1.787 us | 2.282 us |
+| xoff_loss_a | 12 | 12,034 | 12,052 | 1.816 us | 1.976 us | 2.032 us | 2.192 us |
+| xoff_loss_b | 12 | 30,034 | 30,056 | 1.568 us | 2.006 us | 1.784 us | 2.222 us |
+| claim_loss_a | 2 | 910 | 921 | 1.561 us | 1.800 us | 1.777 us | 2.016 us |
+| claim_loss_b | 2 | 910 | 925 | 1.472 us | 1.551 us | 1.688 us | 1.767 us |
+| xoff_hold_a | 4 | 6,632 | 6,642 | 1.548 us | 1.836 us | 1.764 us | 2.052 us |
+| xoff_hold_b | 4 | 6,632 | 6,646 | 1.487 us | 1.486 us | 1.703 us | 1.702 us |
+| tx_claim_a | 2 | 12,440 | 12,484 | 1.516 us | 1.995 us | 1.732 us | 2.211 us |
+| tx_claim_b | 2 | 12,440 | 12,532 | 1.523 us | 1.522 us | 1.739 us | 1.738 us |
+| three_buffers_reset_a | none | 1,808 | 1,823 | | | | |
+
+The slowest report at the pins rose from 1.816 us to 2.082 us (`sweep_b`,
+a clock stop), and the slowest checked frame from 2.032 us to 2.282 us.
+
+Each timed report was split at the receiver's `loss` output, which the log
+shows as `loss taken` once the ingest buffer has been emptied. The part
+after it is the specification's "report reaches a frame" and "report leaves
+the pins" (0.96 and 0.05 us). It grew by about two frames, the parity
+frames, and came within 0.03 us of the derived figure. The worst of each
+step over all cases is:
+
+| Step | Specification | 1.2 | 1.3 |
+|---|---|---|---|
+| clock stop to loss taken (monitor, synchronizer, row copy, emptying) | 1.52 us | 1.352 us | 1.149 us |
+| loss taken to the report at the pins | 1.01 us | 0.503 us | 0.980 us |
+| clock stop to the report at the pins | 2.53 us | 1.816 us | 2.082 us |
+| framing fault (flipped bit) to the report at the pins | 1.73 us | 0.896 us | 1.266 us |
+| fault to the end of the checked frame | not derived | 2.032 us | 2.282 us |
+| report after 29 lost result frames in a row | 9.97 us | not measured | not measured |
+
+The two largest steps did not fall on one fault. In 1.3 the slowest
+clock-stop path before the loss was 1.149 us, so the 0.36 us copy of a
+256-byte row was not reached in full, as on 1.2. The measured worst cases of
+the two steps add up to 2.13 us on 1.3, and to 2.33 us with 1.2's slowest
+path before the loss, both under the derived 2.53 us.
+
+These tests put no bit errors on the result link, so every report reached
+the bridge in the first frame that carried it. Neither the repeat of a
+pending report in the following result frames nor the 9.97 us after 29 lost
+frames is measured by them. The only case in the testbench that corrupts a
+frame with a loss report is `swap_loss_a` with `+bad_loss_frame`, whose
+frame the bridge rebuilds from its group. No case is set up to lose a run of
+frames that carry a report.
+
+| Command | Result |
+|---|---|
+| `make -j2 BUILD=... sim-review-A sim-review-B` on `1c51d53` with the testbench of `a01a85a` | 11 of 11 pass, 147 s |
+| the same on a clone of `896790b` | 11 of 11 pass, 157 s |
+
+Both runs were held to four CPUs on testbenches that were already built.
