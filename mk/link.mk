@@ -7,7 +7,7 @@ LINK_RX_RTL := $(LINK_COMMON) rtl/rp_link_rx.sv
 LINK_TX_RTL := $(LINK_COMMON) rtl/rp_link_tx.sv
 LINK_VFLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: lint-link sim-link sim-link-icarus mutate-link ooc-link
+.PHONY: lint-link sim-link sim-link-icarus mutate-link mutate-link-ci ooc-link
 
 lint-link:
 	verilator --lint-only -Wall $(LINK_TB)/lint.vlt $(LINK_RX_RTL) --top-module rp_link_rx
@@ -43,6 +43,13 @@ sim-link-icarus:
 # Planted faults, each of which a testbench must catch (about 15 minutes)
 mutate-link:
 	python3 $(LINK_TB)/mutate.py --build $(LINK_BUILD)/mutants
+
+# The framer faults that CI keeps planted: a group's first frame that XORs
+# into the stale accumulator, a flush that returns after the next commit,
+# and a commit after every frame instead of after a block's last parity frame
+LINK_CI_MUTANTS := tx-parity-first-xors tx-flush-next-commit tx-commit-every-frame
+mutate-link-ci:
+	python3 $(LINK_TB)/mutate.py --build $(LINK_BUILD)/ci-mutants --jobs 3 $(LINK_CI_MUTANTS)
 
 # Link side at 167 MHz and core side at 120 MHz, through the flow's ooc target
 ooc-link:

@@ -167,6 +167,10 @@ def main():
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
+    unknown = sorted(set(args.names) - {mutant[0] for mutant in MUTANTS})
+    if unknown:
+        print(f"no such mutants: {', '.join(unknown)}")
+        return 1
     chosen = [mutant for mutant in MUTANTS if not args.names or mutant[0] in args.names]
     units = sorted({mutant[1] for mutant in chosen})
 
