@@ -552,7 +552,7 @@ module tb_regs;
     logic [31:0] value;
     $display("regs: register-domain registers");
 
-    expect_read(24'h000000, {16'h5250, 8'h02, 8'(VARIANT_ID)}, "ID");
+    expect_read(24'h000000, {16'h5250, 8'h03, 8'(VARIANT_ID)}, "ID");
     expect_read(24'h000002, 32'h0000_0003, "PORT_STATUS after reset");
 
     write1(24'h000005, 32'hDEAD_BEEF);
@@ -562,7 +562,7 @@ module tb_regs;
                     32'h0000_0000, 32'h1234_5678, 32'hFFFF_FFFF};
     qspi_write(24'h000000);
     qspi_read(24'h000000, 8);
-    check(read_words[0] === {16'h5250, 8'h02, 8'(VARIANT_ID)}, "burst read ID");
+    check(read_words[0] === {16'h5250, 8'h03, 8'(VARIANT_ID)}, "burst read ID");
     check(read_words[1] === 32'h0, "burst read RESET reads zero");
     check(read_words[2] === 32'h0000_0003, "burst write leaves PORT_STATUS");
     check(read_words[3] === 32'h0000_0015, "burst IRQ_ENABLE");
