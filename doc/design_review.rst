@@ -528,3 +528,263 @@ Findings of the release 1.2 work
      - None in the shell: no transmit edge can close the window. It is
        stated in the clock and reset plan and in the README's known issues.
      - Derived from the models, not run.
+
+Review of release 1.3
+---------------------
+
+The parity frames of the result link, the per-block commit and the bridge's
+rules were reviewed before they were made, with the same method. The design
+reviewed had groups of three data frames and one parity frame. Blocks of
+eight frames with two interleaved groups came from finding 45.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - A group carries link 0's rows 5000 to 5083 in three good data frames,
+       and RESET[1] or a PLL 1 lock loss cuts its parity frame at word 10.
+       A bridge that frees a group's rows once its data frames are good
+       delivers the 84 results and drops the rows, but the group is never
+       committed and the loss report names row 5000. The bridge cannot
+       replay it, a frame headed 5084 fails the link's count check, and the
+       link retrains without end.
+     - high
+     - The bridge frees a block's rows only once the commit is certain (see
+       finding 52). Otherwise it keeps them and replays from each reported
+       first lost number.
+     - ``make model`` (transmit resets at every point of a block, for
+       example ``link_loss_transmit_reset`` and ``link_loss_two_groups``);
+       negative run ``free_group_with_good_data``; ``make
+       sim-block-resets-A`` and ``sim-block-resets-B`` (each kind at
+       positions 0 to 7, every report judged against the blocks committed
+       at the pins); case ``aim`` of ``make sim-bridge-A`` and
+       ``sim-bridge-B``; ``make sim-tx-lock``.
+   * - 41
+     - RESET[0] sets the flush request on word 2 of a block's frame 0, after
+       word 1 popped link 0's result for row 5084, while the previous
+       block's commit lands at word 4. A flush that returns after that
+       commit gives 5084 while the working copy holds 5085. The replayed
+       5084 then looks like a wrap, the next commit stores 2^20 + 5085, and
+       a later reset reports a row that the bridge never sent.
+     - high
+     - The flush waits for the commit of the block that holds the last
+       result popped before it took effect (``open_current`` and
+       ``open_previous``), and the working copy is reloaded from the kept
+       numbers at the flush load.
+     - ``tests/model/test_framer_pipeline.py``, the flush request in every
+       cycle of the window (``runs/model/framer_pipeline.md``); the
+       transmitter unit testbench's 48 restores in a block (``make
+       sim-link``) and mutant ``tx-flush-next-commit``; kind ``core`` of
+       ``make sim-block-resets-A`` and ``-B`` with the placement in the
+       commit window; ``make sim-block-resets-plants`` (``next-commit``).
+   * - 42
+     - RESET[1] at word 14 of a group's second frame leaves half a sum in
+       the 28-word XOR accumulator, which has no reset, and the first group
+       after training carries a wrong parity frame. If that group's first
+       frame, which holds the loss reports, fails its CRC, the bridge
+       rebuilds wrong reports and no CRC catches them.
+     - high
+     - A group's first frame (position 0 or 1) writes its words into the
+       accumulator instead of XORing them in.
+     - Transmitter unit testbench: every parity word against the decoded
+       frames, and both parity frames of the first block after every
+       transmit reset and lock loss (93 first blocks); mutant
+       ``tx-parity-first-xors``. ``make sim-block-resets-A`` and ``-B``: one
+       bad frame, the first of the cut group, in the first block after each
+       placement, which must be rebuilt.
+   * - 43
+     - A bad result header could make the bridge hunt for framing, although
+       the result link trains only after a transmit reset, and a bad frame
+       taken for a training frame restarts the frame count.
+     - low
+     - The bridge keeps its frame count through a bad CRC, sync byte or
+       header, and trusts a training header only in a frame with a good CRC
+       (the specification's rules 1 and 2 of the result link at the
+       bridge).
+     - ``make model`` (bit errors on frames of every kind, training frames
+       included); case ``positions`` of ``make sim-bridge-A`` and ``-B`` (a
+       bad header at every position). The top-level injector never changes
+       a training frame.
+   * - 44
+     - B wraps a result's 20-bit sequence field every 54 ms on each link, so
+       a bridge that finds duplicates by a plain compare of the field drops
+       new results after the wrap.
+     - low
+     - A result is a duplicate when ``(seq - next) mod 2^20 >= 2^19``
+       against the bridge's own 32-bit count for the link.
+     - ``make model``, whose result field wraps modulo 4 with row 1 across
+       the wrap; negative runs ``duplicate_plain_compare`` and
+       ``no_duplicate_drop``; ``make sim-bridge-plants``
+       (``no_duplicate_drop``). No top-level case reaches the 20-bit wrap.
+   * - 45
+     - With groups of three data frames and one parity frame, three of every
+       four frame boundaries fell inside a group, so a burst across one of
+       them lost two frames of a group.
+     - low
+     - Blocks of eight frames hold two interleaved groups, the even and the
+       odd positions 0 to 5, with their parity frames at 6 and 7. The
+       overhead is the same, and any two adjacent frames are rebuilt.
+     - Case ``pairs`` of ``make sim-bridge-A`` and ``-B`` (two adjacent bad
+       frames across every boundary, 13 frames rebuilt);
+       ``link_loss_two_groups``; the transmitter unit testbench's check of
+       positions and parity words.
+   * - 46
+     - The rate figures of the result link were wrong. The merge never
+       delivers 90 M results/s, because the search caps B at 80 M rows/s,
+       and one loss report in every frame leaves 81.25 M words/s.
+     - low
+     - The specification's rates are derived again. The result link sends
+       87.5 M result words/s, 81.25 M with one report in each frame and
+       75 M with two, and the result buffer does not grow in operation.
+     - Derived, not run.
+   * - 47
+     - A report can now wait behind two parity frames, so the claim of how
+       many lost frames in a row the report survives no longer held as
+       counted.
+     - low
+     - The budget gives 2.53 us, and the report still arrives within 10 us
+       when 29 frames in a row are lost (2.53 us + 31 x 0.24 us = 9.97 us).
+     - Derived, not run.
+   * - 48
+     - RESET_N clears the kept numbers and sends no loss reports, so the
+       target that every row is delivered or replayed cannot hold across it.
+     - low
+     - The target covers RESET[0], RESET[1] and lock losses. After training
+       frames with no loss bits the bridge drops the rows it holds and
+       starts its counts again.
+     - The top-level bridge model restarts its counts on such a header and
+       fails if results were still due, which every top-level case passes
+       through once after configuration. RESET_N in mid-traffic is not run.
+   * - 49
+     - The specification said that the UUID type needs version 2, which an
+       image of version 3 does not read.
+     - low
+     - The UUID type needs version 2 or later.
+     - The specification, section Columns; ``tests/model/test_uuid.py``
+       (``test_case_reads_version_2_or_later``).
+   * - 50
+     - Replayed rows that were merged before a reset are counted twice in
+       the range histogram, and with the per-block commit that window grows
+       from one frame to one block.
+     - low
+     - Stated with the histogram caveats (up to 168 results and the
+       results waiting in the buffer, per reset).
+     - The specification, section Range histogram. Derived, not run.
+
+Findings of the release 1.3 work
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - Release 1.2 changed the result link's commit but kept version 2 in
+       the ID register, so a host could not tell it from release 1.1.
+     - low
+     - The ID register reads version 3 (``IMAGE_VERSION``), and the UUID
+       type needs version 2 or later.
+     - ``tests/model/test_uuid.py`` (``test_id_reads_version_3`` and
+       ``test_case_reads_version_2_or_later``); the ID read of every
+       top-level case.
+   * - 52
+     - The bridge's rule freed a block's rows when any frame of the next
+       block arrived. A stop cuts the parity frame at position 7 and the
+       first training frame takes a bit error. The bridge counts that frame
+       as frame 0 of the next block and frees the rows, and the report after
+       training names a row that it no longer holds.
+     - high
+     - Only a good CRC of a later frame proves the commit, on the parity
+       frame at position 7 or on a frame of the next block.
+     - Negative run ``free_on_any_next_frame`` (``make model-negative``).
+       No top-level test makes a training frame bad.
+   * - 53
+     - Rows 0 and 1 leave in frames 0 and 1 of a block. Frame 1 and its
+       group's parity frame take bit errors, and RESET[1] comes after the
+       commit. A bridge that delivers the block at its end moves its count
+       past the lost frame, and the report after training names row 2, so
+       row 1 is never replayed, delivered or declared lost.
+     - high
+     - Results after the first frame that the bridge lacks wait until the
+       commit is certain, and training drops them. The first report of each
+       link after training declares the rows below its first lost number
+       that the bridge lacks lost, and the rest come back in the replay.
+     - Negative run ``deliver_past_lost_frame`` (``make model-negative``);
+       case ``groups`` of ``make sim-bridge-A`` and ``-B``.
+   * - 54
+     - The Links document gave a writer that acts on ``res_full`` up to
+       three cycles late a safe margin of four entries. The result buffer
+       refused every write while ``res_full`` was high, so such a writer
+       was kept from an overflow but lost its late writes.
+     - low
+     - The buffer takes every write while its port is open (``accept =
+       res_we && write_open``).
+     - Transmitter unit testbench: a merge that writes up to three cycles
+       after ``res_full`` may not lose a write, and a 1,020-entry fill.
+       Mutants ``tx-full-margin-0`` and ``tx-full-margin-1`` fail both
+       (``make mutate-link``).
+   * - 55
+     - The parity accumulator's read-modify-write in one cycle missed the
+       transmit clock out of context, 158.88, 162.73 and 166.72 MHz against
+       167 MHz on seeds 1, 101 and 202 (``d3b51b3``).
+     - medium
+     - The read address and the RAM's word are registered, and the
+       accumulators are kept in distributed RAM. Seed 101 still reached only
+       162.13 MHz until the open result slot was computed a cycle ahead
+       (184.20, 186.57 and 175.72 MHz at ``9464ec0``).
+     - ``runs/ooc/rp_link_tx.md``; full-size runs 11 and 12
+       (``runs/fullsize``).
+   * - 56
+     - A flush that returns at the next commit after its request fails
+       with the reload too. The cycle model fails 36 of 4,370 placements,
+       each with the request in cycles ``m+2`` to ``m+5`` after a pop in
+       frame 0, and block 1's commit then stores 2^20 more than the result.
+     - high
+     - The flush waits for the commit of the block that holds the last
+       result popped, as in finding 41.
+     - ``tests/model/test_framer_pipeline.py``
+       (``runs/model/framer_pipeline.md``); mutant
+       ``tx-flush-next-commit``; ``make sim-block-resets-plants``
+       (``next-commit``).
+   * - 57
+     - ``make sim-link-icarus`` stops before it simulates, because Icarus
+       13.0 rejects lines 218 and 269 of ``tb_link_rx.sv`` ("Array index
+       expressions must be constant here"). Release 1.2 fails the same way,
+       and its transmitter testbench at line 422 too.
+     - low
+     - None. The transmitter testbench of ``a01a85a`` builds in Icarus and
+       passes (241,390 passed, 0 failed) when the target's ``iverilog`` and
+       ``vvp`` commands are run for it by hand.
+     - ``make sim-link-icarus`` (fails at ``a01a85a``); ``make sim-link``
+       runs both testbenches in Verilator.
+   * - 58
+     - The first version of the top-level bridge model counted the rows
+       that it delivered from a block cut by training as freed at the next
+       block's commit, so a report naming a row of that block failed. This
+       was a fault of the testbench, found by case ``aim`` of ``make
+       sim-bridge-A`` and by kind ``tx-lock`` of ``make
+       sim-block-resets-A``.
+     - low
+     - The rows of the cut block stay kept until each link's report
+       decides them.
+     - ``make sim-bridge-plants`` (``free_at_training``, resets aimed at
+       position 3, A and B).
+   * - 59
+     - The register port's unit testbench still expected version 2 in the
+       ID register after the image moved to version 3 (``d3b51b3``), so
+       ``make sim-regs`` failed 4 of 430 checks and ``make test`` failed.
+     - low
+     - The testbench expects version 3, as the interface gives
+       (``32d7369``).
+     - ``make sim-regs`` in ``make test``.
