@@ -448,7 +448,11 @@ phase that passes unmutated, and a mutant of the receiver when its run fails
 while the unmutated one passes. A mutant that does not build, or whose fault
 text is not found exactly once, counts as a miss. You can run single mutants
 by name, for example ``python3 tb/unit/link/mutate.py --build
-build/link/mutants tx-flush-next-commit``.
+build/link/mutants tx-flush-next-commit``; a name that is not in the list
+fails the run. The full list takes about 15 minutes and runs outside CI.
+``make mutate-link-ci`` runs three of them in CI: ``tx-parity-first-xors``
+(a group's first frame XORs into the stale accumulator),
+``tx-flush-next-commit`` and ``tx-commit-every-frame``.
 
 Not covered: a result sequence with a gap across the 20-bit wrap (the
 low-part compare), variant B (the units do not depend on the variant), a

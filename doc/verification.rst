@@ -1266,8 +1266,9 @@ Option                       Effect
 
 ``make sim-bridge-A`` and ``make sim-bridge-B`` run the first four cases on
 ``bridge_a`` and ``bridge_b``, and A also runs ``swap_loss_a`` with
-``+bad_loss_frame``. ``make sim-bridge-long`` runs ``long_a`` and ``long_b``
-with random errors.
+``+bad_loss_frame``; both are CI checks (``bridge-A``, ``bridge-B``). ``make
+sim-bridge-long`` runs ``long_a`` and ``long_b`` with random errors, outside
+CI.
 
 Planted bridges
 ^^^^^^^^^^^^^^^
@@ -1275,7 +1276,8 @@ Planted bridges
 ``make sim-bridge-plants`` runs two planted bridges in both variants and
 passes only when each one fails its check. ``make sim-bridge-plants-checks``
 plants three more faults in A, one for each of the checks that the first two
-do not reach.
+do not reach; its runs end at 4,000 us, after the check that must fail. Both
+are CI checks (``bridge-plants``, ``bridge-plants-checks``).
 
 ======================  ==============================  =========================================
 Fault                   Run                             Check that must fail
@@ -1365,12 +1367,17 @@ ends its placements with a closing line, and the make target fails a run
 without it, so a stream that runs out before the last placement fails.
 
 ``make sim-block-resets-A`` and ``make sim-block-resets-B`` run the four
-kinds of one variant at once, and ``make sim-block-resets`` runs both.
+kinds of one variant at once, and ``make sim-block-resets`` runs both. The
+two are CI checks (``block-resets-A``, ``block-resets-B``).
 ``+block_targets=<list>`` limits a run to some positions, with ``extra`` for
 the added placement.
 
 ``make sim-block-resets-plants`` builds two planted copies of the
-transmitter and passes only when each fails a report check:
+transmitter and passes only when each fails a report check. It is kept out of
+CI, because its two extra testbench builds take about ten minutes there; the
+same two faults are planted in the transmitter's unit testbench in CI
+(``link-plants``, ``make mutate-link-ci``: ``tx-flush-next-commit`` and
+``tx-commit-every-frame``, with ``tx-parity-first-xors``).
 
 ===============  ==========================================  =========================
 Fault            Run                                         Check that must fail

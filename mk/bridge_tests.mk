@@ -25,7 +25,7 @@ sim-bridge-long: tb-A tb-B
 # A bridge that frees the rows of a block cut by training must fail the
 # check of the report against the freed rows, and a bridge without the
 # duplicate drop must fail on the replay of a block cut in its parity frame
-bridge_plant_run = $(BUILD)/tb/$(1)/Vtb_top +case=$(BUILD)/cases/$(2) +timeout_us=60000 $(3) \
+bridge_plant_run = $(BUILD)/tb/$(1)/Vtb_top +case=$(BUILD)/cases/$(2) +timeout_us=$(or $(5),60000) $(3) \
 	> $(BUILD)/cases/$(2)/$(4).log 2>&1
 bridge_plant_expect = if grep -q "FAIL .*$(3)" $(BUILD)/cases/$(1)/$(2).log; then \
 	  echo "caught in $(1) $(2): $$(grep -m1 "FAIL .*$(3)" $(BUILD)/cases/$(1)/$(2).log)"; \
@@ -44,14 +44,18 @@ sim-bridge-plants: tb-A tb-B
 	@$(call bridge_plant_expect,bridge_b,plant-free,but the bridge freed the rows below)
 	@$(call bridge_plant_expect,bridge_b,plant-duplicate,result for row .* expected row)
 
-# three more planted bridges in A, one for each remaining check
+# three more planted bridges in A, one for each remaining check. Each one's
+# check fails by 3,300 us of the run; a planted bridge may never finish the
+# case (a skewed count keeps every result held, and the run's memory grows
+# to tens of GB by 60 ms), so these runs end at 4,000 us.
+BRIDGE_PLANT_CHECKS_US := 4000
 .PHONY: sim-bridge-plants-checks
 sim-bridge-plants-checks: tb-A
 	@$(MAKE) --no-print-directory vectors CASE=bridge_a > /dev/null
 	@echo "bridge checks on planted bridges: bad_rebuild, skip_after_lost, count_skew"
-	@$(call bridge_plant_run,A,bridge_a,+bridge_case=positions +bridge_plant=bad_rebuild,plant-rebuild) & \
-	 $(call bridge_plant_run,A,bridge_a,+bridge_case=groups +bridge_plant=skip_after_lost,plant-lost) & \
-	 $(call bridge_plant_run,A,bridge_a,+bridge_case=positions +bridge_plant=count_skew,plant-count) & \
+	@$(call bridge_plant_run,A,bridge_a,+bridge_case=positions +bridge_plant=bad_rebuild,plant-rebuild,$(BRIDGE_PLANT_CHECKS_US)) & \
+	 $(call bridge_plant_run,A,bridge_a,+bridge_case=groups +bridge_plant=skip_after_lost,plant-lost,$(BRIDGE_PLANT_CHECKS_US)) & \
+	 $(call bridge_plant_run,A,bridge_a,+bridge_case=positions +bridge_plant=count_skew,plant-count,$(BRIDGE_PLANT_CHECKS_US)) & \
 	 wait
 	@$(call bridge_plant_expect,bridge_a,plant-rebuild,differs from the frame sent)
 	@$(call bridge_plant_expect,bridge_a,plant-rebuild,parity word)

@@ -146,20 +146,21 @@
     end
 
     // A link reset reports the first row not dispatched, which the receiver
-    // restarts from. After a core or transmit reset it is the row after the last
-    // result that the bridge has received.
+    // restarts from. After a core or transmit reset it is the row after the
+    // link's last result in a committed block at the pins: results that the
+    // bridge received from a block cut by training are replayed.
     initial forever begin
       logic [31:0] expected;
       @(loss_count[l]);
       if (!first_cycle || loss_count[l] < 0) continue;
       if (restore_check[l]) begin
         restore_check[l] = 0;
-        expected = 32'(expect_next[l] + first_cycle_skew);
+        expected = 32'(pins_committed[l] + first_cycle_skew);
         if (loss_first[l] == expected) passed++;
-        else fail($sformatf("link %0d: first lost row %0d after a domain reset, expected %0d (%0d results received)",
+        else fail($sformatf("link %0d: first lost row %0d after a domain reset, expected %0d, the row after the last result in a committed block (%0d results received)",
                             l, loss_first[l], expected, expect_next[l]));
-        $display("[%0.3f us] first cycle: link %0d report after the domain reset names row %0d, %0d results received",
-                 $realtime / 1000.0, l, loss_first[l], expect_next[l]);
+        $display("[%0.3f us] first cycle: link %0d report after the domain reset names row %0d, the last committed block ends before row %0d, %0d results received",
+                 $realtime / 1000.0, l, loss_first[l], pins_committed[l], expect_next[l]);
       end else if (probe_first_lost[l] != '1) begin
         expected = probe_first_lost[l] + 32'(first_cycle_skew);
         probe_first_lost[l] = '1;

@@ -877,6 +877,13 @@
   task automatic declare_lost(input int link, input logic [31:0] first, input logic [31:0] count);
     $display("[%0.3f us] result bridge: link %0d rows %0d to %0d lost with a frame that could not be rebuilt",
              $realtime / 1000.0, link, first, first + count - 1);
+    // only rows that were sent can be lost; a wrong count (a planted bridge
+    // can make one) would otherwise add up to 2^19 rows a call
+    if (longint'(first) + longint'(count) > longint'(highest_sent[link]) + 1) begin
+      fail($sformatf("link %0d: the bridge declares rows %0d to %0d lost, but row %0d is the last one sent", link,
+                     first, first + count - 1, highest_sent[link]));
+      return;
+    end
     for (logic [31:0] r = first; r < first + count; r++) begin
       bridge_lost_count[{32'(link), r}]++;
       bridge_rows_lost++;

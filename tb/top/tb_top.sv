@@ -298,7 +298,7 @@ module tb_top;
 
   function automatic void rows_lost(input int link, input logic [31:0] first_lost);
     longint key;
-    for (int r = first_lost; r <= highest_sent[link]; r++) begin
+    for (longint r = longint'(first_lost); r <= highest_sent[link]; r++) begin
       key = {32'(link), 32'(r)};
       lost_count[key] += sent_count[key] - result_count[key] - lost_count[key] -
                          (dup_count.exists(key) ? dup_count[key] : 0);
@@ -399,7 +399,9 @@ module tb_top;
     begin
       int returned;
       returned = 0;
-      for (int r = first_lost; r <= highest_sent[link] && r < rows_expected[link]; r++)
+      // longint, so that a report past 2^31 (a wrong rebuild can make one)
+      // does not start the loop below row 0
+      for (longint r = longint'(first_lost); r <= highest_sent[link] && r < rows_expected[link]; r++)
         if (result_count[{32'(link), 32'(r)}] != 0) begin
           returned_then_reported[{32'(link), 32'(r)}] = 1;
           returned++;
@@ -834,7 +836,9 @@ module tb_top;
   // rows that a loss report covers, with the sends that it covers
   function automatic void note_reported_lost(input int link, input logic [31:0] first_lost);
     longint key;
-    for (int r = first_lost; r <= highest_sent[link] && r < rows_expected[link]; r++) begin
+    // longint, so that a report past 2^31 (a wrong rebuild can make one)
+    // does not start the loop below row 0
+    for (longint r = longint'(first_lost); r <= highest_sent[link] && r < rows_expected[link]; r++) begin
       key = {32'(link), 32'(r)};
       if (result_count[key] == 0) reported_sends[key] = sent_count[key];
     end
