@@ -788,3 +788,25 @@ Findings of the release 1.3 work
      - The testbench expects version 3, as the interface gives
        (``32d7369``).
      - ``make sim-regs`` in ``make test``.
+   * - 60
+     - The first-cycle test judged the report after a domain reset against
+       the last result that the bridge received. With the per-block commit a
+       block cut by training can deliver results that are replayed, so
+       ``first_cycle_b`` failed two checks (row 1544 reported, 1546
+       expected) although the design was right.
+     - low
+     - The test judges the report against the link's last result in a
+       committed block at the pins, as the block-position tests do.
+     - ``make sim-first-cycle-A`` and ``-B`` in ``make test``;
+       ``make sim-first-cycle-plants`` (a report one row too high).
+   * - 61
+     - A planted bridge with a wrong rebuild made a loss report name row
+       3,221,225,472. Two loops of the top-level testbench over the reported
+       rows started there as a signed 32-bit number, below row 0, and added
+       an associative-array entry a row, so the planted runs grew to 11 to
+       46 GB of memory instead of ending.
+     - medium
+     - The loops count in 64 bits, the bridge model declares only rows that
+       were sent lost, and the planted bridge runs end at 4,000 us.
+     - ``make sim-bridge-plants-checks`` in ``make test``
+       (``runs/sim/bridge.md``).

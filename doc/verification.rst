@@ -896,7 +896,8 @@ edge before it, still in reset. "reset_n" names the ``+reset_n`` run and
        clocks held through the reset
      - first
      - not popped (``head_pop`` low) until the buffer is emptied, and each
-       loss report names the row after the last result received
+       loss report names the row after the link's last result in a
+       committed block at the pins
      - A, B
    * - core, RESET[0]
      - same
@@ -946,7 +947,8 @@ edge before it, still in reset. "reset_n" names the ``+reset_n`` run and
      - ``first_cycle_a``, ``first_cycle_b`` with ``+first_cycle``
      - first
      - never read (``pop`` low) until the flush discards it, and each loss
-       report names the row after the last result received
+       report names the row after the link's last result in a committed
+       block at the pins
      - A, B
    * - transmit, RESET[1]
      - same

@@ -24,7 +24,7 @@ The runs used rumur v2025.02.02-1 (Debian package 2025.02.02-1) and GCC 12.4.0. 
 
 `make model` took 10 min 56 s of wall-clock time, 412 s of it in the verifiers, while `make model-negative` ran beside it on one more core. A run with one link loss, one core reset, one transmit reset and one bit error together (`LOSS_FAULTS=1 TRANSMIT_RESETS=1 BIT_ERRORS=1`) also passed, with 18,350,000 states in about 500 s on one thread, and is left out of `make model` for its time. The default configuration with one bit error (`BIT_ERRORS=1`) passed with 7,383,254 states in 233 s before the last changes to the bridge's rules and was not run again.
 
-The link model checks the resend rule as the specification now states it (the bridge sends the batch-start for the reported bank, then replays everything after row `F-1`). The bank model at its committed write delay depends on one rule that the specification does not state, the refusal of a collation write in a cycle in which a batch-start is dispatched (CE-4). The last run depends on two more (CE-4b and CE-5). The result link runs depend on two bridge rules that differ from the specification's text (CE-8 and CE-9).
+The link model checks the resend rule as the specification now states it (the bridge sends the batch-start for the reported bank, then replays everything after row `F-1`). The bank model at its committed write delay depends on one rule that the specification does not state, the refusal of a collation write in a cycle in which a batch-start is dispatched (CE-4). The last run depends on two more (CE-4b and CE-5). The result link runs depend on the bridge's rules 4 and 5, which the specification was corrected to after CE-8 and CE-9.
 
 ## Counterexamples
 
@@ -131,7 +131,7 @@ CE-9 (`deliver_past_lost_frame`, `HELD_RULE=0`). The bridge delivers the block a
 
 With one bit error the same edit fails in the other way (`HELD_RULE=0 TRANSMIT_RESETS=1 BIT_ERRORS=1`, message "result dropped as a duplicate of a row not returned"). Row 0's frame is bad, row 1 is delivered, and a stop cuts the parity frame. The block is not committed, so rows 0 and 1 are replayed, but the bridge's count has moved past row 0 and its replayed result is dropped as a duplicate.
 
-The committed model (`HELD_RULE=1`) delivers a block at its end only up to its first frame that cannot be rebuilt. The rest waits for the commit to be certain, and the lost frame's rows are declared then. When training comes first, the bridge drops the results it holds and takes the first report of each link after training as the commit: the rows below its first lost number that the bridge lacks are declared lost, and the others come back in the replay. A gap in the sequence field of a delivered result also declares the rows in it lost. The specification's rules 4 and 5 of the bridge should say this.
+The committed model (`HELD_RULE=1`) delivers a block at its end only up to its first frame that cannot be rebuilt. The rest waits for the commit to be certain, and the lost frame's rows are declared then. When training comes first, the bridge drops the results it holds and takes the first report of each link after training as the commit: the rows below its first lost number that the bridge lacks are declared lost, and the others come back in the replay. A gap in the sequence field of a delivered result also declares the rows in it lost. The specification's rules 4 and 5 of the bridge now say this (section Result link at the bridge).
 
 ### Test cases
 

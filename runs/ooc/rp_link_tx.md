@@ -154,6 +154,27 @@ The accumulators add 201 LUT4 equivalents and 68 flip-flops against the
 stop-clear row, and 32 DPR16X4 (each a slice pair for the RAM and its
 write port).
 
+## Release 1.3 RTL
+
+The RTL of release 1.3 (`ef420e7`, the transmitter as at `ec995ef`, where the
+result buffer takes every write while its port is open) was run with the
+same command on seeds 1, 101 and 202, on a `git archive` of that commit
+beside the release's other runs (`runs/release/README.md`):
+
+| RTL | LUT4 equivalents | Flip-flops | DPR16X4 | tx_clk Fmax, seeds 1, 101, 202 | core_clk Fmax, seeds 1, 101, 202 |
+|---|---|---|---|---|---|
+| `ef420e7`, release 1.3 | 1,349 (1,103 LUT4, 123 CCU2C) | 1,211 | 32 | 168.78, 174.92, 179.50 MHz | 168.46, 168.07, 164.39 MHz |
+
+Every seed meets 167 MHz, a third faster than the 125 MHz transmit clock,
+and hold. Seed 1 keeps only 0.06 ns (168.78 MHz against 184.20 MHz at
+`9464ec0`): the change of `ec995ef` is on the core side, but it moves the
+placement of the whole unit. The worst transmit path on seed 202 runs from
+`report_mask` through six LUT levels of the output word select
+(`word_next`) into `word_a`, 1.48 ns of logic and 4.10 ns of routing; the
+log of seeds 1 and 101 was overwritten by the next seed and was not read.
+At full size the transmit clock reaches 171.64 to 187.58 MHz (run 12 of
+`runs/fullsize/README.md`).
+
 ## Not checked
 
 Only variant A was run (the variant does not enter this unit). The unit is not yet timed in the full design
