@@ -181,3 +181,32 @@ two-buffer branch of the walker's address select: the `else` branch that
 holds the extraction's read addresses while the key output stalls (three
 lines) and the `default` of the buffer state. The other 21 unreached lines
 are in files that this release does not change (`build/coverage/uncovered.txt`).
+
+## Release 1.3
+
+`make coverage` was run on a `git archive` of the release commit `ef420e7`
+(parity frames and the per-block commit in `rp_link_tx.sv`), with no
+environment settings, beside the release runs. Every case passed: A's
+`swap_loss_a` with and without `+bad_loss_frame` (which replaces
+`+drop_loss_frame` in the CI cases: the frame with the loss report is now
+rebuilt), `resets_a`, `short_a`, `uuid_review_a`, `model_ce_a`, `lock_a`,
+`rate_int_short_a` with `+check_rate`, `uuid_keys_a`, `uuid_swap_a` and
+`long_a`, and B's `resets_b`, `short_b`, `rate_edge_short_b`, `uuid_swap_b`,
+`uuid_keys_b` and `long_b`. It took 2,059 s of wall time.
+
+| | Lines | Covered | Percent |
+|---|---|---|---|
+| `rp_link_tx.sv` | 329 | 329 | 100.0 |
+| **Total** | **2,182** | **2,157** | **98.9** |
+
+`coverage_check: PASS line coverage 98.9% against 90%`. Every line of the
+transmitter is reached, the parity accumulators, the position field, the
+per-block commit and the flush's open flags among them. The 25 unreached
+lines are those of release 1.2 (`build/coverage/uncovered.txt`), in files
+that this release does not change. A line counts as covered when any point
+on it is reached, so a one-line `if` whose branch is never taken still
+counts: line 696 of `rp_link_tx.sv`, the 20-bit wrap of the working copy,
+counts as covered although no top-level case wraps (the transmitter's unit
+testbench takes it, mutant `tx-no-wrap`). The bridge and block-position
+cases are not in the coverage list.
+

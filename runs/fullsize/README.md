@@ -466,3 +466,12 @@ write ports of `u_link_tx` in its 4,352 LUT sites (36.0 % and 36.2 %), none
 outside it, and 1,211 flip-flops. A has 37,915 LUTs and B 48,150 (seed 1).
 B's seed 2, which kept 0.37 ns in run 11, reaches 101.25 MHz on this
 netlist.
+
+## Release 1.3 run
+
+`make fullsize-seeds` on a clean clone of the release commit `ef420e7`,
+whose RTL and flow equal those of run 12, beside the release's simulations,
+coverage and netlist builds: 2,938 s in all (1,573 to 2,152 s a run). All
+eight runs passed every check and repeat run 12 to the last digit
+(`runs/release/README.md`, section Release 1.3). The placements of seed 1
+are `A-release-1.3.png` and `B-release-1.3.png`.

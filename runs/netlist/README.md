@@ -139,6 +139,28 @@ sim-cases` line for line, apart from Verilator's closing lines. The builds
 were slower than at release 1.1 because they shared the machine with the
 eight full-size runs and the release's simulations.
 
+## Release 1.3
+
+Both smoke tests were run on a `git archive` of the release commit
+`ef420e7` itself, with no environment settings, beside the release runs
+(`make netlist-smoke-A netlist-smoke-B`, 3,233 s in all). The result link of
+the netlist sends blocks with parity frames, and the testbench's bridge model
+checked every group against its parity frame (1,550 groups in B) and found
+no bad frame.
+
+| Variant | Case | Checks | Failed | Testbench build | Simulation |
+|---|---|---|---|---|---|
+| A | `netlist_a` | 204 | 0 | about 1,190 s | 210 s |
+| B | `netlist_b` | 204 | 0 | about 1,070 s | 100 s |
+
+The build times are taken from the file times of the netlist and the
+testbench. The logs match the RTL runs of the same cases in the release's
+`make sim-cases` line for line, apart from Verilator's closing lines and the
+key assembler's row check assertion, which reads nets inside the lanes and
+is left out of the netlist testbench under `NO_INCLUDES`: the RTL runs pass
+208 (A) and 212 (B) checks, the four and eight more being one row check line
+a lane.
+
 ## Ring comparison
 
 The ring testbench drives a 25 MHz reference, 125 MHz receive clocks and

@@ -1,5 +1,108 @@
 # Releases
 
+## Release 1.3
+
+Release 1.3 is commit `ef420e7`. It adds parity frames to the result link
+(blocks of eight frames, two interleaved groups of three data frames, two
+parity frames at positions 6 and 7, the block position in every header), moves
+the kept sequence numbers to a commit at the end of each block, makes the
+flush of a core reset wait for the commit of the block that holds the last
+result popped, and reads version 3 in the ID register. The runs below were
+made on a clone of it (`git clone`, no `build/`), each make call under
+`env -i` with only PATH, PYENV_ROOT, an empty HOME and TMPDIR=/tmp, in two
+chains at once: `make fullsize-seeds` then `make fullsize`, beside `make
+test`, `make sim-cases`, `make sim-bridge-long` and `make
+sim-block-resets-plants`. `make coverage`, `make netlist-smoke-A
+netlist-smoke-B` and the transmitter out of context on seeds 1, 101 and 202
+(`make ooc UNIT=rp_link_tx CLK=167 CLKS="tx_clk:167 core_clk:120"
+FLOW_SEED=...`) ran at the same time on a `git archive` of the same commit,
+in the same way. Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus
+13.0. Every call passed.
+
+| Call | Result | Wall time |
+|---|---|---|
+| `make test` | 44 checks passed, 0 failed, no listed miss | 1,942 s |
+| `make sim-cases` | 55 cases, every one passed, the rate cases with `+check_rate` or `+predict_rate` | 1,083 s |
+| `make sim-bridge-long` | `long_a` and `long_b` with random bit errors, both passed | 191 s |
+| `make sim-block-resets-plants` | both planted transmitters caught | 92 s |
+| `make fullsize-seeds` | 8 runs, every one passed | 2,938 s |
+| `make fullsize` | the committed seed's runs found done, passed | 24 s |
+| `make coverage` | 98.9 % of lines (2,157 of 2,182) against 90 % | 2,059 s |
+| `make netlist-smoke-A`, `netlist-smoke-B` | 204 checks each, 0 failed, logs matching the RTL runs but for the row check lines | 3,233 s |
+| `make ooc UNIT=rp_link_tx ...`, seeds 1, 101, 202 | tx_clk 168.78, 174.92, 179.50 MHz against 167; core_clk 168.46, 168.07, 164.39 MHz against 120 | 60, 78, 83 s |
+
+`make test` ran `block-resets-plants` as a check at this commit (834 s of
+its 1,942 s, beside the full-size runs); the next commit moves it out of CI,
+and it ran again here as its own call after `make sim-bridge-long`.
+
+### Shell
+
+Against release 1.2 (`git diff 896790b ef420e7 -- rtl flow`) the RTL
+changes only in the result link and the version constant, and `flow/` does
+not change:
+
+```
+ rtl/rp_link_tx.sv | 191 ++++++++++++++++++++++++++++++++++++++++++------------
+ rtl/rp_pkg.sv     |   6 +-
+```
+
+`rp_pkg.sv` sets `IMAGE_VERSION` to 3 and adds `FRAME_PARITY` (the frame
+type that inbound links reserve) and `BLOCK_FRAMES`. The regions, lane
+tables, pins, clock targets, seeds, routers and the synthesis script are as
+they were.
+
+### Full size
+
+Every run met every clock, hold too, kept every cell of the shell and of
+every lane in its region, passed the I/O and crossing checks and packed its
+bitstream. Figures are nextpnr's, in MHz.
+
+| Variant | Seed | core_clk | rx_clk[0] | rx_clk[1] | rx_clk[2] | tx_clk | reg_clk | ref_clk | Hold | Wall (s) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| A | 1 (committed) | 104.24 | 188.22 | 202.47 | 183.99 | 177.87 | 156.79 | 296.74 | 0 | 1,599 |
+| A | 2 | 99.28 | 181.39 | 191.28 | 197.04 | 179.18 | 166.17 | 294.90 | 0 | 1,680 |
+| A | 3 | 99.59 | 192.38 | 197.90 | 192.27 | 187.58 | 156.42 | 328.52 | 0 | 1,636 |
+| A | 4 | 107.19 | 192.75 | 184.03 | 193.87 | 179.57 | 166.33 | 324.46 | 0 | 1,573 |
+| B | 1 (committed) | 98.55 | 193.42 | 201.09 | 189.97 | 182.88 | 157.04 | 305.44 | 0 | 2,104 |
+| B | 2 | 101.25 | 191.39 | 188.25 | 186.67 | 186.36 | 172.29 | 320.41 | 0 | 2,152 |
+| B | 3 | 95.70 | 194.33 | 188.86 | 191.09 | 174.16 | 160.28 | 307.88 | 0 | 2,107 |
+| B | 4 | 96.30 | 193.80 | 201.25 | 200.72 | 171.64 | 167.08 | 316.16 | 0 | 2,050 |
+
+The eight runs repeat run 12 of `runs/fullsize/README.md` to the last digit.
+The smallest margin of a shell clock is 2.38 ns in A (tx_clk, seed 1) and
+2.17 ns in B (tx_clk, seed 4), against 2.63 and 2.51 ns at release 1.2. The
+smallest core margins are 1.04 ns (A, seed 2) and 0.66 ns (B, seed 3),
+against 0.52 and 0.54 ns at release 1.2; the committed seeds keep 1.52 ns
+(A) and 0.96 ns (B). The crossing check's smallest margin is 2.09 ns in A
+(seed 2) and 2.60 ns in B (seed 1).
+
+| | A, seed 1 | B, seed 1 |
+|---|---|---|
+| LUTs | 37,915 (1.2: 37,538) | 48,150 (1.2: 47,745) |
+| FFs | 24,512 (1.2: 24,444) | 28,219 (1.2: 28,151) |
+| EBRs | 91 | 107 |
+
+The transmitter's region (X108 to X124, Y10 to Y44, 4,352 LUT sites) holds
+1,535 TRELLIS_COMB and 32 TRELLIS_RAMW cells of `u_link_tx` in A (36.0 %)
+and 1,544 and 32 in B (36.2 %), with 1,211 flip-flops and none of its cells
+outside, counted from seed 1's routed netlist. The placements of seed 1 are
+`runs/fullsize/A-release-1.3.png` and `B-release-1.3.png`.
+
+### Result link
+
+`runs/sim/bridge.md` has the bridge cases, the random bit errors of
+`make sim-bridge-long`, the resets and lock losses at each block position
+and the planted faults of this run. Rates and report times with parity
+frames were measured on the same RTL before the release commit
+(`runs/sim/rates.md` and `runs/sim/review_tests.md`, section Release 1.3):
+the release's `make sim-cases` ran the same rate cases with their checks,
+and every one passed.
+
+### Coverage and netlist
+
+`runs/coverage/README.md` and `runs/netlist/README.md`, sections Release
+1.3.
+
 ## Release 1.2
 
 Release 1.2 is commit `896790b`. It gives A's key assembler a third row

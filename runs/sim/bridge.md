@@ -34,7 +34,23 @@ cut by the aimed resets included. In `groups` the rows of the four groups
 that could not be rebuilt are reported lost by the bridge, nothing is
 delivered twice or wrong, and every other row is delivered once, in order.
 
-@@LONG@@
+## Random bit errors in the long cases
+
+`make sim-bridge-long` runs `long_a` and `long_b` at the link rate with one
+frame in 50 after training given one or two random bit errors. The bridge
+model counts the groups that could not be rebuilt, and the scoreboard
+requires the rows that the bridge reports lost to be exactly the rows of the
+frames in those groups, and every other row delivered once, in order.
+
+| Case | Frames | Bad | Rebuilt | Groups lost | Rows lost by the bridge | Rows in the lost frames | Checks | Rate |
+|---|---|---|---|---|---|---|---|---|
+| `long_a` | 43,653 | 913 (99 result frames) | 674 | 27 | 49 | 49 | 61,667 passed | 21.854 M rows/s of 21.874 offered |
+| `long_b` | 24,221 | 514 (66 result frames) | 387 | 16 | 139 | 139 | 61,294 passed | 58.141 M rows/s of 58.330 offered |
+
+Every rebuilt frame was checked word by word against the frame sent. The
+error rate is far above any real link's, so that groups with two bad frames
+occur. The cause of the small shortfall in the result rate was not
+analysed.
 
 ## Resets and lock losses at each block position
 
@@ -72,8 +88,8 @@ Each must fail the check named; the make target fails if it does not.
 | `sim-bridge-plants-checks`, A | `bad_rebuild` | the rebuilt frame against the frame sent, and a parity word against its group |
 | `sim-bridge-plants-checks`, A | `skip_after_lost` | "row 48: lost by the bridge, but not in a frame that could not be rebuilt" |
 | `sim-bridge-plants-checks`, A | `count_skew` | the header's position field against the frame count |
-| `mutate-link-ci` (unit testbench) | `tx-parity-first-xors`, `tx-flush-next-commit`, `tx-commit-every-frame` | @@MUTANTS@@ |
-| `sim-block-resets-plants` | the flush after the next commit; a commit after every frame | @@BLOCKPLANTS@@ |
+| `mutate-link-ci` (unit testbench) | `tx-parity-first-xors`, `tx-flush-next-commit`, `tx-commit-every-frame` | caught: 997, 10 and 416 checks fail, against 0 unmutated (`tx-flush-next-commit` in the phase of 48 restores in a block) |
+| `sim-block-resets-plants` | the flush after the next commit; a commit after every frame | next-commit: "the report names row 216, the row after the last result in a committed block is 217" (core, commit window); every-frame: "the report names row 156, ... is 142" (transmit reset at position 3) |
 
 ## Faults of the testbench found on the way
 
