@@ -52,12 +52,15 @@ It runs the model tests, lints both variants, checks the pin tables, the
 clock targets and the region tables, runs the flow checkers on good and bad
 inputs, the unit testbenches, the short top-level cases, the design
 review's top-level tests, the first-cycle tests with traffic and the PLL 1
-lock loss tests of both variants in Verilator, the rate checks on bad
-inputs, the first-cycle reset tests of both variants and the
-four-state run in Icarus, the planted bugs, and synthesizes and packs both
-variants. It ends with one line of counts. Checks that are known to fail
-are listed in `tests/known_misses.txt` with a reason; they still run and are
-reported as listed misses. On this machine CI takes about 16 minutes.
+lock loss tests of both variants in Verilator, the result link's bridge
+cases with bit errors and its resets and lock losses at each block position
+in both variants, the rate checks on bad inputs, the first-cycle reset tests
+of both variants and the four-state run in Icarus, the planted bugs (among
+them planted bridges and three planted framers), and synthesizes and packs
+both variants. It ends with one line of counts. Checks that are known to
+fail are listed in `tests/known_misses.txt` with a reason; they still run
+and are reported as listed misses. The CI time is in the release section
+below.
 
 Other targets:
 
@@ -69,6 +72,12 @@ Other targets:
 | `make sim-reset-edge` | the first-cycle reset tests of both variants (Icarus) |
 | `make sim-tx-lock` | a PLL 1 lock loss with results in flight, at four word positions of a result frame, both variants |
 | `make sim-rates`, `sim-rate-bad` | the rate cases with their checks; the rate checks on three bad inputs |
+| `make sim-bridge-A`, `sim-bridge-B` | the result link's bit-error cases through the top-level bridge model (in CI) |
+| `make sim-bridge-long` | random bit errors in `long_a` and `long_b` (outside CI) |
+| `make sim-bridge-plants`, `sim-bridge-plants-checks` | planted bridge faults, each of which must fail its check (in CI) |
+| `make sim-block-resets-A`, `sim-block-resets-B` | RESET[0], RESET[1] and both lock losses at each block position of the result link (in CI) |
+| `make sim-block-resets-plants` | two planted transmitters at the top level (outside CI) |
+| `make mutate-link`, `mutate-link-ci` | faults planted in the link units, all of them (outside CI) or three framer faults (in CI) |
 | `make ooc-key-asm` | the key assembler of both variants out of context at 120 MHz |
 | `make ooc-key-asm-seeds` | the same on seeds 1 to 3 at once; fails unless each variant meets the clock on two |
 | `make fullsize` | full place and route of both variants on the committed seed, all checks, bitstreams |
@@ -85,81 +94,130 @@ regions of each variant are read from `flow/pnr_settings.txt`, and the
 environment does not change them. A full-size run takes 25 to 35 minutes on
 one core; `make fullsize-seeds` runs its eight at once.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `896790b`. It gives A's key assembler a third row
-buffer, so that A takes rows at the full link rate for every schema of 57 to
-256 bytes and for its 40-byte eight-INT32 rows, states each variant's rate
-envelope in the specification, measures row rates over one window common to
-all links, and fixes the result link's restart after RESET_N and after a
-lock loss of PLL 1. Its figures come from runs made on a clean clone of that
-commit with `build/` empty and no environment settings: `make test`, `make
-sim-cases`, `make fullsize-seeds` and `make fullsize`, and on a clean export
-of it `make coverage`, `make netlist-smoke-A` and `make netlist-smoke-B`
-(`runs/release/README.md`, which also keeps releases 1.1 and 1.0). Later
-commits change records and documents, and add two top-level rate cases in
-which A's walker slots set the rate (`rate_slots_a` at the link rate,
-`rate_slots_outside_a` at 34.284 M rows/s against 34.286 M predicted,
-`runs/sim/rates.md`), run on the release RTL.
+Release 1.3 is commit `ef420e7`. It adds parity frames to the result link,
+so that a result frame lost to a bit error is rebuilt at the bridge, and
+moves the link's commit to the end of a block of eight frames. After
+training the link sends blocks of eight frames: positions 0 to 5 carry
+results or idle words in two interleaved groups (the even and the odd
+positions), positions 6 and 7 are parity frames (header type 3), each the
+word-by-word XOR of its group's three payloads, and every header gives its
+block position in bits 21:19. The kept sequence numbers move only when a
+block's second parity frame has been sent, and the flush of a core reset
+waits for the commit of the block that holds the last result popped. The
+ID register reads version 3. The specification (sections Result link, Blocks
+and parity frames, Buffer depths, Link loss, Result link at the bridge, Time
+to report and Resets) gives the bridge's rules, the rates, the buffer depths,
+the time to report and the reset tables. Its
+figures come from runs made on a clean clone of that commit with `build/`
+empty and no environment settings: `make test`, `make sim-cases`, `make
+sim-bridge-long`, `make sim-block-resets-plants`, `make fullsize-seeds` and
+`make fullsize`, and on a clean export of it `make coverage`, `make
+netlist-smoke-A`, `make netlist-smoke-B` and the transmitter out of context
+(`runs/release/README.md`, which also keeps releases 1.2, 1.1 and 1.0).
+Later commits change records and documents, take `sim-block-resets-plants`
+out of CI and run CI's checks eight at once, longest first; the RTL, the
+testbenches and `flow/` are those of the release.
 
 ### Met
 
 - Both variants close on the device from the committed flow with no
   override: every clock, hold too, on the committed seed and on all three
-  others (seeds 1 to 4). A's core clock reaches 94.39 to 103.91 MHz and B's
-  94.57 to 102.53 MHz against 90; the link, transmit and register clocks keep at
-  least 2.51 ns of margin beside either core. Every port is on
-  its planned pin and I/O standard, the shell and every lane stay in their
-  regions, every bitstream packs. A: 37,538 LUTs, 24,444 FFs, 91 EBRs; B: 47,745 LUTs, 28,151 FFs, 107 EBRs (seed 1).
-- The shell's RTL differs from release 1.1 only in the result link fix:
-  `rp_link_tx.sv` and one port connection in `rp_top.sv`. Regions, pins and
-  clock targets are unchanged; `flow/` gains one row of the crossing table,
-  for the new reset release (`runs/release/README.md`).
-- Rate envelope: the specification derives the rows that three full links
-  offer at each length, the lane bound with `ROW_BUFFERS` (3 in A, 2 in B)
-  and each variant's envelope, generated and checked by `model/envelope.py`.
-  At the top level, over one common window, with the links full
-  (`make sim-cases`, release run): A takes 21.874 M rows/s (1.400 GB/s) at 64 bytes for its design rows, for sixteen string columns with eight string keys (`rate_strings_a`) and for its worst 64-byte row (`rate_worst_a`), which took 17.561 and 15.319 M rows/s with two buffers, and 35.002 M rows/s for the 40-byte eight-INT32 rows (`notnull_int_a`, 27.692 M with two buffers). B takes 58.33 M rows/s at 24 bytes for its design row and at the edge of its envelope (`rate_edge_b`), and 35.00 M at 40 bytes for its worst row. Every link carries 466.6 to 466.8 MB/s of rows in these cases (`runs/sim/rates.md`).
-- A's key assembler meets 120 MHz out of context on all of seeds 1 to 3
-  (128.21, 127.31 and 123.93 MHz) and B's too (121.94, 122.41 and 120.28 MHz),
-  with no EBR added (`runs/ooc/rp_key_asm_buffers.md`). The plan's shared
-  three-buffer select missed on every seed (103.50 to 111.53 MHz), so the
-  walker reads a two-slot copy of the row.
-- The result link sends zeros from the first edge after RESET_N and after a
-  PLL 1 relock until the framer's release, and a frame cut by a stop is not
-  committed, so its rows are covered by the loss reports. `make sim-tx-lock`
-  drops PLL 1's lock at a header, a payload word, payload word 25 and the
-  CRC word of a result frame in both variants: all eight runs failed on
-  release 1.1's RTL and pass (`runs/sim/reset_edge.md`).
-  `reset-edge-tx-zero` passes and is no longer a listed miss.
-- Every row ends in one result or one loss report in every top-level case,
-  also with a core reset while a lane's three buffers hold rows
-  (`three_buffers_reset_a` with the buffer probe, 3 of 3 resets).
-- Every clock crossing of the top level is listed (60 rows in
-  `flow/crossings.txt`) and bounded in the routed delays of every full-size
-  run by `flow/check_crossings.py`.
-- Every loss is reported within 10 us (at most 1.82 us at the pins, and
-  2.03 us until the receiver has checked the frame, in the review tests,
-  `runs/sim/review_tests.md`).
-- The top-level testbench covers 98.8 % (2,102 of 2,127, release RTL) of the RTL's lines, every new
-  key assembler line among them (`runs/coverage/README.md`).
+  others (seeds 1 to 4, `make fullsize-seeds`, release run). A's core clock
+  reaches 99.28 to 107.19 MHz and B's 95.70 to 101.25 MHz against 90; the
+  link, transmit and register clocks keep at least 2.17 ns of margin beside
+  either core, and the transmit clock reaches 171.64 to 187.58 MHz against
+  125. Every port is on its planned pin and I/O standard, the shell and
+  every lane stay in their regions, every bitstream packs. The transmitter's
+  region is 36.0 % (A) and 36.2 % (B) full. A: 37,915 LUTs, 24,512 FFs, 91
+  EBRs; B: 48,150 LUTs, 28,219 FFs, 107 EBRs (seed 1).
+- The shell's RTL differs from release 1.2 only in the result link and the
+  version constant: `rp_link_tx.sv` and `rp_pkg.sv` (`git diff 896790b
+  ef420e7 -- rtl flow`). Regions, pins, clock targets and everything in
+  `flow/` are unchanged.
+- One bad frame in a group, a bad parity frame alone and two adjacent bad
+  frames across every boundary of a block (7|0 included) lose nothing: every
+  row is delivered once, in order, in both variants (`make sim-bridge-A`,
+  `sim-bridge-B`, 18 frames rebuilt at positions 0 to 7 with the error in
+  the header, a payload word and the CRC word, 13 in the pairs case, each
+  checked word by word against the frame sent, `runs/sim/bridge.md`). A frame
+  that carries a loss report is rebuilt with it. Two bad frames in one group
+  lose exactly their rows, which the bridge reports lost (41 rows in A, 139
+  in B), and nothing is delivered twice or wrong. Random bit errors in the long
+  cases hit 913 frames in A and 514 in B; the bridge rebuilt 674 and 387,
+  and the 27 and 16 groups that it could not rebuild lost exactly the rows
+  of their frames, as the scoreboard counted (`make sim-bridge-long`).
+- RESET[0], RESET[1], a PLL 1 lock loss and a core PLL lock loss at each
+  block position 0 to 7, with one bad frame rebuilt in the first block after
+  each, and two more placements (a flush requested in the commit window of
+  frame 0; a stop in the last bit time of position 7's CRC word after the
+  commit edge): every report names the row after the last committed result,
+  and every row is delivered once, in order, or replayed (68 placements, 204
+  reports judged, `make sim-block-resets-A`, `-B`, `runs/sim/bridge.md`).
+- The cycle model of the framer's pop, commit and flush passes 4,370
+  placements of the flush request, one in every cycle of the window between
+  a pop and its block's commit, and the flush of the first plan (return after
+  the next commit) fails 36 (`runs/model/framer_pipeline.md`). The link loss
+  model with the per-block commit, transmit resets alone, stops at each
+  block position and the duplicate drop passes, and fails with the first
+  plan's bridge rule (`free_group_with_good_data`) and with four other wrong
+  rules of the bridge (`free_on_any_next_frame`, `deliver_past_lost_frame`,
+  `no_duplicate_drop`, `duplicate_plain_compare`; `runs/model/README.md`,
+  run at `9335b04`, and the models have not changed since).
+- The transmitter's unit testbench checks every parity word against its
+  group, the position field, the per-block commit over 48 restores, 16
+  transmit resets and 76 stops, and a merge that writes for three cycles after
+  `res_full` (margins 0 and 1 fail); 28 of 28 mutants are caught (`make
+  mutate-link`, at `ec995ef`). CI keeps three planted framers (a first frame
+  that XORs into the stale accumulator, a flush after the next commit, a
+  commit after every frame) and five planted bridges, a bridge that frees
+  rows before the commit among them.
+- The transmitter meets 167 MHz, a third faster than its 125 MHz clock, out
+  of context on all three seeds: 168.78, 174.92 and 179.50 MHz (release RTL,
+  `runs/ooc/rp_link_tx.md`).
+- Every rate case of release 1.2 passes its `+check_rate` or
+  `+predict_rate` check with parity frames, 15 of 15, within 0.02 % of
+  release 1.2's rates: A 21.873 to 21.876 M rows/s at 64 bytes and 34.987 to
+  35.009 M at 40 bytes, B 58.311 to 58.331 M rows/s (`make sim-rates` on the
+  release RTL, `runs/sim/rates.md`).
+- Time to report a loss: derived again as 2.53 us at the pins (specification,
+  section Time to report); measured at most 2.082 us at the pins (1.816 us at
+  release 1.2) and 2.282 us until the receiver has checked the frame, in the
+  11 review cases (`runs/sim/review_tests.md`, release RTL).
+- The key assembler's row check rule (a row is checked in the cycle after
+  its `row_done`) is a simulation assertion in the unit and top-level
+  testbenches, with two planted faults caught in CI (`row-check-plant`).
+- The top-level testbench covers 98.9 % of the RTL's lines (2,157 of 2,182,
+  release commit), every line of `rp_link_tx.sv` among them
+  (`runs/coverage/README.md`).
 - The smoke test on the synthesized netlist passes on the release commit in
-  both variants (201 checks each, logs matching the RTL runs, `runs/netlist/README.md`).
-- The hand-off documents: pin and bank plan, clock and reset plan (with a
-  table of which reset reaches which transmit register for each cause),
-  crossing table, floorplan, external timing budgets.
-- CI (`.ci/run`) passes 35 checks, nine planted bugs among them, with no
-  listed miss, in 15.7 minutes on a clean clone of `2c963af` with an empty
-  HOME; the release clone's `make test` passed all 35 in 18.3 minutes beside
-  the eight full-size runs.
+  both variants (204 checks each, logs matching the RTL runs apart from the
+  row check lines that the netlist testbench leaves out,
+  `runs/netlist/README.md`).
+- Carried over from release 1.2 and not changed by this release: the rate
+  envelope of each variant (`model/envelope.py`), the key assembler out of
+  context, every clock crossing listed and bounded in every full-size run
+  (60 rows of `flow/crossings.txt`), and the hand-off documents (pin and
+  bank plan, clock and reset plan, crossing table, floorplan, external timing
+  budgets).
+- CI (`.ci/run`) passes 43 checks with no listed miss in 12.8 minutes (768 s,
+  the longest check `top-A` at 637 s) on a clean clone of `d659dc1` with an
+  empty HOME and nothing else running. Among them are three planted framers,
+  five planted bridges and nine planted bugs of earlier releases. The
+  release clone's `make test` (`ef420e7`, 44 checks with
+  `block-resets-plants`) passed all 44 in 32.4 minutes beside the eight
+  full-size runs, coverage and the netlist builds.
 
 ### Open
 
+- Two bad frames in one group lose their rows, which the bridge reports lost
+  and the host reruns (known issue 7).
+- Rows merged before a reset and replayed are counted twice in the range
+  histogram, up to a block of results per reset (known issue 16).
+- Some claims of the result link are derived and not run (known issue 17).
 - Rows outside each variant's rate envelope stay below the link rate, and
   flow control holds them (known issue 2).
-- A stop of the transmit edge clock in the last bit time of a CRC word,
-  after the frame's commit, loses the frame's rows without a report; no
-  transmit edge can close that window (known issue 14).
 - The data sheet's grade-8 switching table was not found, so the link
   budgets stay on assumed figures (known issue 1).
 - The items below.
@@ -174,15 +232,20 @@ Each item is open, with its reason. No CI check is a listed miss
 | 1 | External timing budgets | The data sheet's grade-8 External Switching Characteristics were searched for and not found; the link budgets use the high-speed I/O application note's examples, marked as assumed (margins 0.255 ns in, 0.240 ns out), and the QSPI port-to-host margin in the late case is 2.06 ns on assumed buffer delays (`doc/timing_budget.rst`). |
 | 2 | Rows outside the rate envelope | The walker takes one string column a cycle, so a row with more string columns than its budget of cycles cannot reach the link rate with any number of buffers, and flow control holds it. A keeps up with every row from 57 bytes, B with every row from 33 bytes; below that each variant keeps up within the limits that the specification's rate envelope gives (B at 24 bytes while s + o <= 12). Outside it, for example, B's 24-byte row of an INT8 key column and seven string columns with three string keys takes 13.0 cycles (55.38 M rows/s, 1.33 GB/s, `rate_review_b`), and sixteen string columns take 16 cycles (1.08 GB/s at 24 bytes in B, 0.90 GB/s at 40 bytes in A). The envelope is derived from the lane bound by `model/envelope.py` for rows of one shape; for one schema whose string lengths vary it is an estimate. A two-a-cycle walker placed at 53 MHz (release 1.0). |
 | 3 | 40-byte eight-INT32 rows in A | Release 1.1 took them at 27.692 M rows/s (1.108 GB/s) against 35.0 M offered, not the 30.03 M that its per-link windows reported (`runs/sim/rates.md`). With three buffers: 35.002 M rows/s, 1.400 GB/s, at the link rate (release 1.2 run); the issue is closed and kept here for the corrected figure. |
-| 4 | Sizes | A's key assembler is 4,984 LUTs out of context against 4,279 at release 1.1 (+16.5 %), most of it the walker's two-slot copy of the row (164 LUT RAMs against 68); the plan's shared three buffers (4,915 LUTs) missed 120 MHz. B's key assembler is 3,694 LUTs against the 2,600 of the estimate, and B is 47,745 LUTs in all against 45,000 (seed 1). B's lanes fill 64.3 % to 87.6 % of their regions' LUT sites. |
-| 5 | Margins | Out of context B's key assembler meets 120 MHz on seed 3 by 0.02 ns (120.28 MHz), on release 1.1's step loop; A's worst of seeds 1 to 3 keeps 0.26 ns, and seeds 4 to 6 were each missed once by less than 0.05 ns in one variant (`runs/ooc/rp_key_asm_buffers.md`). At full size the smallest core margin is 0.52 ns (A, seed 4, 94.39 MHz) and 0.54 ns (B, seed 3, 94.57 MHz), both on shell paths; the committed seeds keep 1.49 ns (A) and 0.67 ns (B). Timing in both depends on placement. |
+| 4 | Sizes | A's key assembler is 4,984 LUTs out of context against 4,279 at release 1.1 (+16.5 %), most of it the walker's two-slot copy of the row (164 LUT RAMs against 68); the plan's shared three buffers (4,915 LUTs) missed 120 MHz. B's key assembler is 3,694 LUTs against the 2,600 of the estimate, and B is 48,150 LUTs in all against 45,000 (seed 1, release 1.3; 47,745 at release 1.2), of which the parity frames add about 200 LUT4 equivalents and 32 LUT RAMs to the transmitter. B's lanes fill 64.3 % to 87.6 % of their regions' LUT sites (release 1.2 count; the lanes did not change). |
+| 5 | Margins | Out of context B's key assembler meets 120 MHz on seed 3 by 0.02 ns (120.28 MHz), on release 1.1's step loop; A's worst of seeds 1 to 3 keeps 0.26 ns, and seeds 4 to 6 were each missed once by less than 0.05 ns in one variant (`runs/ooc/rp_key_asm_buffers.md`). At full size (release 1.3 run) the smallest core margin is 1.04 ns (A, seed 2, 99.28 MHz) and 0.66 ns (B, seed 3, 95.70 MHz); the committed seeds keep 1.52 ns (A) and 0.96 ns (B). At release 1.2 they were 0.52 and 0.54 ns, so timing in both depends on placement. Out of context the transmitter keeps 0.06 ns on seed 1 (168.78 MHz against 167), and 171.64 MHz is its lowest transmit clock at full size. |
 | 6 | Stale loss reports | A report that reaches the bridge after a newer loss costs extra retrains (found by the link loss model); nothing is lost or returned twice. The frame header has no spare bits to carry the event count back. |
-| 7 | Result frames lost to bit errors | Lose their result words; the bridge sees the gap and the host reruns the rows. The link protocol has no resend for results. |
+| 7 | Result frames lost to bit errors | Closed at release 1.3 with a residual. Each block of eight result frames carries two parity frames, and the bridge rebuilds one bad frame in each of the two interleaved groups, so one bad frame, two adjacent bad frames and a bad parity frame lose nothing (`make sim-bridge-A`, `sim-bridge-B`). Residual: two bad frames in one group (positions 0, 2, 4, 6 or 1, 3, 5, 7) cannot be rebuilt; the bridge declares the rows of the bad data frames lost and the host reruns them (case `groups`). With independent bit errors at a ratio of 1e-12 that is about once in 5,000 years of traffic (4.17 M frames/s, 1.04 M groups/s, 6 p^2 per group with p = 9.6e-10); a burst of up to 961 bits touches at most two adjacent frames and is rebuilt, a longer one may not be. |
 | 8 | Counters across a core reset | LOSSES_0..2 and the loss interrupt count link losses only; the losses of a core or transmit reset are seen in the loss reports. Histogram counts survive RESET_N. |
 | 9 | First-cycle rows not run | The lock loss of PLL 1 at the first cycle of a domain (it runs in traffic at four word positions of a result frame, `make sim-tx-lock`); a QSPI word in the core's first cycle after a soft core or transmit reset, which is shorter than a QSPI write (the core rows drop the core PLL's lock instead); the core reset of a link's receiver at the top level (its request is that of the soft reset rows, which run); the link rows of the receiver's unit testbench use the A package only. The core and transmit placements at the top level hold or pause the bridges' clocks and retry until a row or result is in place. |
 | 10 | Review tests | All run and pass. To fill the ingest buffer to about 870 words behind a held batch-start, the test's bridge answers XOFF after 2.8 us instead of the 2 us that the specification assumes; a bridge that keeps to 2 us fills it to about 808 words, because a frame carries 28 payload words of 30. The budget's 0.36 us row-copy step is not reached in that test. `xoff_loss_a` sends strings of at most one character since A has three buffers, to keep its rows below the link rate (`runs/sim/review_tests.md`). |
 | 11 | Crossings not timed by the router | Crossings through RAM contents (ingest buffers, result buffer, loader queue) and from the PLL lock outputs have no timed path in nextpnr and are checked only for presence; the crossing table's patterns rely on Yosys's flip-flop names, and a rename fails the check. |
-| 12 | Planted bugs | No row plants a fault in the routed timing check itself; M09 covers a clock constraint. The transmitter's unit testbench does not check the result buffer's full margin: its merge model stops writing in the cycle `res_full` rises, so a margin of 0 or 1 passes (`tx-no-full-margin` is caught only because the buffer overflows). |
-| 13 | Coverage and the netlist test | Line coverage only, which shows which code ran, not that its results were checked; `rp_secded_pkg.sv` is not measured. The netlist smoke test runs one short case a variant, outside CI (a long Verilator build); the PLL 1 lock loss test and the buffer probe need the RTL testbench. |
-| 14 | Stop in the last bit time of a CRC word | The edge-clock stop is asynchronous to `tx_clk`. A stop after the commit edge and before the CRC word's last bit has left the pins cuts a frame that is already committed (3 ns of every 240 ns frame in the simulation models; a bridge with longer receive latency widens it), and its rows are lost with no report. No transmit edge can close it (`doc/clock_reset_plan.rst`, design review finding 39). Derived from the models, not run at the pins. |
+| 12 | Planted bugs | No row plants a fault in the routed timing check itself; M09 covers a clock constraint. The transmitter's merge model now writes for up to three cycles after `res_full`, so margins of 0 and 1 fail (mutants `tx-full-margin-0` and `tx-full-margin-1`, `make mutate-link`); that part is closed at release 1.3. |
+| 13 | Coverage and the netlist test | Line coverage only, which shows which code ran, not that its results were checked; `rp_secded_pkg.sv` is not measured. The netlist smoke test runs one short case a variant, outside CI (a long Verilator build); the PLL 1 lock loss test, the buffer probe and the key assembler's row check assertion need the RTL testbench. |
+| 14 | Stop in the last bit time of a CRC word | Closed at release 1.3. The kept numbers move only at the end of a block's second parity frame, so a stop that cuts a committed frame cuts a parity frame whose data frames arrived whole; the bridge delivers them and the report after training names the row after the block. Kind `tx-lock` of `make sim-block-resets-A` and `-B` places such a stop 2.5 ns after the commit edge of position 7, with a `force` on the stop, because in the simulation models every stop lands on a word boundary. A bridge must apply the freeing rule of the specification (a good CRC of a later frame proves the commit); a bridge that frees at the data frames loses rows here. |
 | 15 | UUID tests | At the top level each key position has one order and null placement; the full cross product runs in the key assembler's unit vectors and the model tests. The reserved codes reach the top level as 12, 13 and 15 in A and 14 in B. The lane unit testbench has one UUID phase (two UUID key columns behind a string, 200 rows). A host whose engine orders UUIDs otherwise must permute the bytes itself. |
+| 16 | Histogram counts of replayed rows | Rows merged before a core or transmit reset and replayed after it are counted twice in the range histogram. With the per-block commit that is up to one block of results (168) and the results waiting in the result buffer, per reset (specification, section Range histogram). Derived, not run. |
+| 17 | Result link claims not run | Derived and not measured: the report still arriving within 10 us when 29 result frames in a row are lost (2.53 us + 31 x 0.24 us = 9.97 us), and the bridge dropping the rows it holds after training with no loss bits on a RESET_N in mid-traffic (every top-level case passes through that header once after configuration). Not exercised at the top level: one loss report in every result frame (81.25 M words/s), a training frame with a bit error, and the 20-bit sequence wrap at the bridge (the link loss model covers the last two, `make model`). |
+| 18 | Icarus build of the link receiver's testbench | `make sim-link-icarus` stops before it simulates, because Icarus 13.0 rejects lines 218 and 269 of `tb/unit/link/tb_link_rx.sv` ("Array index expressions must be constant here"); release 1.2 fails the same way. The transmitter's testbench builds in Icarus and passes when its two commands are run by hand (241,390 passed, 0 failed). `make sim-link` runs both testbenches in Verilator, in CI. |
+| 19 | Line coverage of one-line branches | A line counts as covered when any point on it is reached, so a one-line `if` counts once its condition is evaluated, whether or not its branch was taken. For example line 696 of `rp_link_tx.sv`, the 20-bit wrap, counts as covered at the top level, where no case wraps; the transmitter's unit testbench takes that branch (mutant `tx-no-wrap`). |
+| 20 | Planted transmitters at the top level | `make sim-block-resets-plants` (the flush after the next commit, a commit after every frame, each failing a top-level report check) builds two extra testbenches and runs outside CI; the same two faults are planted in the transmitter's unit testbench in CI (`link-plants`). |

@@ -6,10 +6,11 @@ RTL commit and the tools of its runs.
 | Record | Runs |
 |---|---|
 | `README.md` | every case of `make sim-cases` on the RTL of commit `2d6bcda`, with rates measured the release 1.1 way, and the rates over one common window from `rates.md` |
-| `rates.md` | row rates over one common window against the release 1.1 measure, the rate cases on two row buffers (RTL of `210ad27`), and `make sim-rate-bad` |
+| `rates.md` | row rates over one common window against the release 1.1 measure, the rate cases on two row buffers (RTL of `210ad27`), and `make sim-rate-bad`, and the rate cases with parity frames (release 1.3 RTL) |
 | `key_asm_rates.md` | the key assembler's unit rate groups on two row buffers (`210ad27`) and with three in A (`5ad7963`), and the core resets of `three_buffers_reset_a` with a probe of the row buffers |
 | `reset_edge.md` | accesses on the first cycle after each reset, the first-cycle tests with traffic, and the lock loss of PLL 1 with results in flight on the RTL of release 1.1 |
-| `review_tests.md` | the design review tests at the top level, and `xoff_loss_a` on A's three row buffers |
+| `review_tests.md` | the design review tests at the top level, and `xoff_loss_a` on A's three row buffers, and the loss-report times with parity frames (release 1.3 RTL) |
+| `bridge.md` | the result link's bit-error cases through the bridge model, random bit errors in the long cases, resets and lock losses at each block position, and the planted bridges and transmitters (release 1.3 run, `ef420e7`) |
 
 Line coverage, the smoke test on the synthesized netlist and the release
 runs of `make test` and `make sim-cases` have records of their own in
