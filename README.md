@@ -224,7 +224,7 @@ testbenches and `flow/` are those of the release.
 
 ## Known issues
 
-Each item is open, with its reason. No CI check is a listed miss
+Each item is open, with its reason, or closed and kept for its figures and residuals (3, 7, 12 in part, 14). No CI check is a listed miss
 (`tests/known_misses.txt` is empty).
 
 | # | Issue | Status and reason |
