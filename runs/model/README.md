@@ -26,6 +26,14 @@ The runs used rumur v2025.02.02-1 (Debian package 2025.02.02-1) and GCC 12.4.0. 
 
 The link model checks the resend rule as the specification now states it (the bridge sends the batch-start for the reported bank, then replays everything after row `F-1`). The bank model at its committed write delay depends on one rule that the specification does not state, the refusal of a collation write in a cycle in which a batch-start is dispatched (CE-4). The last run depends on two more (CE-4b and CE-5). The result link runs depend on the bridge's rules 4 and 5, which the specification was corrected to after CE-8 and CE-9.
 
+### Release 1.3 confirmation
+
+On a `git archive` of `8533c3b`, whose models equal those of the release
+commit `ef420e7`, with no environment settings and rumur v2025.02.02-1:
+`make model` passed all nine runs in 508 s, each with the state and rule
+counts of the table above, and `make model-negative` reported the expected
+error in all 27 runs in 547 s, the two calls side by side.
+
 ## Counterexamples
 
 Nine runs of `make model-negative` reproduce rules that fail. Each is to become a top-level test (see the table at the end of this section).
