@@ -164,7 +164,8 @@ testbenches and `flow/` are those of the release.
   plan's bridge rule (`free_group_with_good_data`) and with four other wrong
   rules of the bridge (`free_on_any_next_frame`, `deliver_past_lost_frame`,
   `no_duplicate_drop`, `duplicate_plain_compare`; `runs/model/README.md`,
-  run at `9335b04`, and the models have not changed since).
+  run at `9335b04` and again on the release's unchanged models: `make model`
+  9 of 9, `make model-negative` 27 of 27).
 - The transmitter's unit testbench checks every parity word against its
   group, the position field, the per-block commit over 48 restores, 16
   transmit resets and 76 stops, and a merge that writes for three cycles after
