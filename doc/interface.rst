@@ -142,10 +142,10 @@ histogram counts (see `What each reset clears`_).
 ==========  ===============  ======  ==========  ==============================================
 Address     Name             Access  Reset       Fields
 ==========  ===============  ======  ==========  ==============================================
-0x000000    ID               RO      see fields  [31:16] ``0x5250``, [15:8] version 3
+0x000000    ID               RO      see fields  [31:16] ``0x5250``, [15:8] version 4
                                                  (1 release 1.0, 2 releases 1.1
-                                                 and 1.2), [7:0] ``0x0A``
-                                                 (A) or ``0x0B`` (B)
+                                                 and 1.2, 3 release 1.3), [7:0]
+                                                 ``0x0A`` (A) or ``0x0B`` (B)
 0x000001    RESET            WO      0           [0] core, [1] transmit, [2] register;
                                                  writing 1 resets that domain
 0x000002    PORT_STATUS      RO      0           [0] core PLL locked, [1] transmit PLL
@@ -156,7 +156,8 @@ Address     Name             Access  Reset       Fields
 0x000003    IRQ_ENABLE       RW      0           one bit a source, as in IRQ_STATUS
 0x000004    IRQ_STATUS       RW1C    0           [2:0] loss on link 0 to 2, [3] refused
                                                  write, [4] uncorrectable splitter error,
-                                                 [5] PLL lock lost
+                                                 [5] PLL lock lost, [6] block RAM parity
+                                                 error
 0x000005    SCRATCH          RW      0           32 bits
 0x000100    CONTROL          WO      0           [0] commit bank 0, [1] commit bank 1,
                                                  [4:2] release link 0 to 2, [6:5] clear
@@ -167,12 +168,22 @@ Address     Name             Access  Reset       Fields
                                                  loading, [9:4] claim of links 0 to 2, two
                                                  bits each (0 none, 2 bank 0, 3 bank 1),
                                                  [12:10] valid of links 0 to 2, [16]
-                                                 refused (sticky)
+                                                 refused (sticky), [18:17] load of bank
+                                                 0, 1 broken
 0x000102    LINK_STATUS      RO      0           [2:0] up, [5:3] dispatching, [8:6] xoff,
                                                  [11:9] loss pending
 0x000103    INJECT           RW      0           [6:0] bit A, [7] enable A, [14:8] bit B,
                                                  [15] enable B, [17:16] codeword; applied
                                                  to the next splitter stored, then cleared
+0x000104    PARITY_INJECT    RW      0           [6:0] bit, [12:8] RAM code; applied to
+                                                 the next word written to that RAM, then
+                                                 cleared
+0x000105    PARITY_STATUS    RO      0           [2:0] ingest buffer of link 0 to 2
+                                                 failed, [3] dispatch-order FIFO failed,
+                                                 [4] result buffer failed, [9:8]
+                                                 histogram error of bank 0, 1
+0x000106    PARITY_LAST      RO      0           [15:0] address, [20:16] RAM code, [31]
+                                                 set once an error has been recorded
 0x000110    ROWS_0..2        RO      0           rows dispatched on link 0 to 2 (3 words)
 0x000113    ERROR_ROWS       RO      0           results with the error flag
 0x000114    ECC_CORRECTED    RO      0           search steps with a corrected codeword
@@ -180,6 +191,10 @@ Address     Name             Access  Reset       Fields
 0x000116    ECC_FATAL_ADDR   RO      0           [8:0] node, [9] bank of the last one
 0x000117    LOSSES_0..2      RO      0           loss events of link 0 to 2 (3 words)
 0x00011A    REFUSED          RO      0           refused writes
+0x000120    PARITY_COUNT     RO      0           parity errors, 7 words: collation table
+                                                 (all lanes), ingest buffer of link 0 to
+                                                 2, dispatch-order FIFO, result buffer,
+                                                 histogram
 0x000200    SCHEMA           RW      0           bank ``b`` at ``0x000200 + 0x20*b``;
                                                  see below
 0x010000    SPLITTER         WO      0           bank ``b``, sorted index ``i``, word ``w``
@@ -248,7 +263,14 @@ SCHEMA                                     RESET_N only
 link claims (BANK_STATUS[9:4])             RESET_N, and a link's release bit
                                            while its valid flag is clear
 counters, REFUSED, BANK_STATUS[16],        RESET_N and CONTROL[7]
-ECC_FATAL_ADDR
+ECC_FATAL_ADDR, PARITY_COUNT,
+PARITY_LAST, PARITY_STATUS[4:0]
+PARITY_STATUS[9:8]                         RESET_N, and CONTROL[6:5] for the
+                                           bank cleared
+BANK_STATUS[18:17]                         RESET_N, and an accepted write of
+                                           the bank's schema word 0
+PARITY_INJECT                              RESET_N, and the write that applies
+                                           it
 INJECT                                     RESET_N, and the splitter store that
                                            applies it
 valid flags, in-flight counters, open      RESET_N and every core or transmit

@@ -182,6 +182,8 @@ these holds:
   columns, or a key column index not below ``N``.
 - Its link has no valid bank (see `Banks`_).
 - A splitter read during its search had an uncorrectable error.
+- A collation entry that it read failed its parity check (see `Block RAM
+  parity`_).
 
 Bytes between the end of the last column and ``L`` are ignored. A row with
 several of these faults returns one error result, and only the error flag is
@@ -613,6 +615,10 @@ stored in every lane when its last word arrives. A one-shot error injection
 register flips up to two chosen bits of one codeword of the next splitter
 stored, so that the SECDED path can be tested in place.
 
+A core reset, or a dropped loader word, while a bank is open for loading
+breaks the bank's load, and its commit is refused until the bank is written
+again from its first word (see `Broken loads`_).
+
 Load time
 ~~~~~~~~~
 
@@ -648,7 +654,9 @@ and rows without a valid bank are not counted. Counts saturate at
 ``0xFFFFFFFF``. The host can clear a bank's counts only while the bank is
 free, and a clear requested at another time is refused like a write. A core
 reset abandons a clear in progress, so ranges that the clear had not reached
-keep their counts, and the host clears the bank again.
+keep their counts, and the host clears the bank again. A count that fails
+its parity check sets the bank's histogram error bit, which the clear resets
+(see `Block RAM parity`_).
 
 The merge counts a row when its result enters the result buffer. After a
 core or transmit reset (not RESET_N) the rows whose results were still in
@@ -680,7 +688,8 @@ Bits    Field         Value
 ======  ============  ===============================================
 
 After a reset of the transmit domain the link sends 64 training frames
-before any other frame.
+before any other frame, or 4 after a reset that a result buffer parity error
+caused (see `Block RAM parity`_).
 
 The payload of a result frame holds result words, loss reports and pad
 words. An idle frame holds pad words only.
@@ -762,10 +771,10 @@ reserved at admission and the four credits of the link to the merge. At most
 ===================  ===========================  =====  ======  =====  =====
 Buffer               Entry                        Depth  Usable  A      B
 ===================  ===========================  =====  ======  =====  =====
-dispatch-order FIFO  36 bits: link, sequence      512    510     84     168
-                     number, bank tag
-result buffer        34 bits: result word, bank   1,024  1,020   84     168
-                     tag
+dispatch-order FIFO  25 bits: link, sequence      512    510     84     168
+                     bits 19:0, bank tag, parity
+result buffer        35 bits: result word, bank   1,024  1,020   84     168
+                     tag, parity
 ===================  ===========================  =====  ======  =====  =====
 
 The last two columns give the rows in flight. The dispatch-order FIFO is one
@@ -793,6 +802,8 @@ A link is lost when:
 - a frame has a bad sync byte, a reserved type or a bad CRC,
 - a data frame header does not match the link's row count,
 - a frame does not fit into the ingest buffer,
+- a unit of its ingest buffer fails its parity check (see `Block RAM
+  parity`_),
 - its domain is reset by its soft reset bit, or
 - the core or transmit domain is reset, which loses all three links.
 
@@ -921,6 +932,30 @@ of the group's parity frame, so the count above does not rely on it. The limit a
 reset the reports follow the restore, and after a transmit reset they follow
 its training frames (15.4 us).
 
+A parity error can restart the image while a report is due. A restart by the
+dispatch-order FIFO resets the core only. The core side keeps its pending
+reports through a core reset and the framer keeps sending them, so the report
+is not delayed. A restart by the result buffer resets the transmit domain,
+which drops the reports that the framer holds, and they leave again after the
+short training:
+
+=================================  ========  =========================================
+Step after the restart starts      Time      Figure
+=================================  ========  =========================================
+verdict and request                0.02 us   the check register and the request flop
+request held, core and transmit    0.26 us   32 transmit cycles, then the domains'
+domains in reset                             synchronizers
+restore                            0.21 us   runs during the training, which no longer
+                                             waits for a commit
+training                           0.96 us   4 frames
+report leaves the pins             0.05 us   payload words 1 and 2, output registers
+total                              1.29 us
+=================================  ========  =========================================
+
+The restore ends within the training, so the report is in the first frame
+after it. A restart just before the report would have left (2.53 us) gives
+3.82 us, within the 10 us limit.
+
 Flow control
 ~~~~~~~~~~~~
 
@@ -951,6 +986,167 @@ margin                                          1.26 us
 The bridge can therefore take up to 3.26 us to react before the buffer
 overflows, which is a loss of the link. XOFF clears below 384 words, a
 hysteresis of 128 words.
+
+Block RAM parity
+----------------
+
+Every block RAM that holds rows, results, table entries or counts carries
+parity in spare bits of its word, so the check costs no EBR. The splitters
+keep their SECDED code. Parity is even: each parity bit is the XOR of the
+data bits that it covers, so an all-zero word is a good word. It is written
+with every word, the collation table's configuration image and the
+histogram's clear sweep included, and it is checked where the word is read.
+
+The response to an error depends on the kind of RAM. The collation table
+holds entries that stay wrong until the host reloads them, so a row that
+reads a bad entry returns an error result, as a row whose splitter search
+meets an uncorrectable word does. The queues hold each word once, so they
+never return a wrong result or an error result: the rows concerned are
+replayed through the existing loss, core-reset and transmit-reset paths, and
+the bridge drops the duplicates. A histogram count is updated as read and
+the bank's error bit is set.
+
+=====================  =====  =====  ====================================  =========================================
+RAM                    EBRs   EBRs   Word (bit numbers as for injection)    On an error
+                       A      B
+=====================  =====  =====  ====================================  =========================================
+collation table, one   16     32     [15:0] weight, [16] parity of bits    the row returns an error result
+copy a lane                          7:0, [17] parity of bits 15:8
+ingest buffer, even    3      3      [31:0] word, [34:32] flags, [35]      loss of the link
+words, one a link                    parity
+ingest buffer, odd     3      3      [67:36] word, [68] parity             loss of the link
+words, one a link
+dispatch-order FIFO    1      1      [19:0] sequence bits 19:0, [21:20]    core reset
+                                     link, [22] bank, [23] bank valid,
+                                     [24] parity
+result buffer          2      2      [31:0] result word, [32] bank, [33]   transmit reset
+                                     bank valid, [34] parity
+range histogram, one   1      1      [31:0] count, [32] parity             count kept as read, bank error bit set
+a bank
+=====================  =====  =====  ====================================  =========================================
+
+Collation table
+~~~~~~~~~~~~~~~
+
+A lane reads two entries a cycle, and it also reads them during numeric
+operations, idle cycles and past the end of a string with an odd length. An
+entry counts as read by a row only for a string operation and only for a
+character within the operation's count: the first entry when the count is 1
+or 2, the second when it is 2. A failed check on an entry so read sets the
+row's error flag before the row's key leaves the key assembler, so the search
+result is never merged. Reads that do not count are not checked. With an
+entry injected in one lane, only the rows that go to that lane and read it
+return error results. With the entry injected in every lane, every row whose
+string operations read it returns an error result, which the bit-exact model
+predicts.
+
+Ingest buffers
+~~~~~~~~~~~~~~
+
+A unit is checked as it enters the dispatcher's head slot of its link, and a
+bad unit takes the link down as a bad CRC would. The unit is never granted,
+nor is any later unit of the link, whether or not its row is complete, so a
+flipped length bit cannot stall the link. The first lost number is:
+
+- the bad unit's row, if the row's copy into a lane has started. The copy
+  completes, and the merge drops that row's result.
+- otherwise the first row of the link whose copy has not started.
+
+The receiver restarts from the first lost number and the bridge replays from
+it, in the bank that the link claims.
+
+Dispatch-order FIFO
+~~~~~~~~~~~~~~~~~~~
+
+An entry holds the row's link, sequence bits 19:0 and bank tag, which is all
+that the merge uses. It is checked as it leaves the RAM, and the verdict is
+kept with the entry. A bad entry never fires, so the merge writes no result
+for it or for any later entry. The core-reset path then runs as for RESET[0],
+and every link replays from its last committed block.
+
+Result buffer
+~~~~~~~~~~~~~
+
+A result word is checked before it reaches the output register. From a bad
+word on, the framer inverts the CRC word of every frame it ends, so that
+frame and the parity frames of its block reach the bridge with a bad CRC.
+The block is never committed, and the transmit-reset path runs as for
+RESET[1], which resets the core as well. The serializer and the edge clock
+keep running, and the link sends 4 training frames (0.96 us) instead of 64
+before its next block. The bridge therefore sees a block that training ends,
+and keeps and replays its rows as after any transmit reset.
+
+Range histogram
+~~~~~~~~~~~~~~~
+
+A count is checked when it is read, for an update or by the host. A bad count
+is used as read, written back with good parity, and sets the error bit of its
+bank in PARITY_STATUS. Clearing the bank clears the bit. Counts of a bank
+whose bit is set are not trustworthy until the bank has been cleared.
+
+Pointers and failed RAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset caused by a queue error leaves that queue's pointers where they were.
+The dispatch-order FIFO, whose pointers a core reset used to clear, sets its
+read pointer to its write pointer instead. Each pass therefore moves past a
+bad word, and a bit stuck in a queue's EBR costs a restart each time the
+write pointer comes back to it (512 entries in the FIFO, 1,024 in the result
+buffer, 512 units in an ingest buffer): traffic continues, slower. An error
+at the same address as the previous error of the same queue sets the queue's
+failed bit in PARITY_STATUS, which tells the host that the EBR has failed.
+
+Broken loads
+~~~~~~~~~~~~
+
+A core reset, or a loader word dropped, while a bank is open for loading
+marks the bank's load as broken. The reset can otherwise leave the bank with
+old or half-written splitters, and the next write would reopen it so that a
+commit accepted them. A commit of a bank whose load is broken is refused
+(REFUSED, BANK_STATUS[16], IRQ_STATUS[3]) and leaves the bank open. The mark
+is cleared by an accepted write of the bank's schema word 0, which is the
+first word of a load, so the host must write the bank again from its first
+word. The hazard exists without parity errors, on RESET[0] and on a core PLL
+lock loss.
+
+Counters, last error and injection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each RAM kind has an error counter (the collation table's counts every
+lane), and PARITY_LAST keeps the RAM code and address of the last error. Any
+parity error sets IRQ_STATUS[6]. PARITY_INJECT names one RAM by its code and
+one bit of its word, flips that bit in the next word written there, and then
+reads zero again, as INJECT does for the splitters. The collation table's
+next word is the host's next accepted collation write, an ingest buffer's is
+the next unit that its receiver writes, and a histogram bank's is the next
+count written to it.
+
+========  ==================================================================
+Code      RAM
+========  ==================================================================
+0         none
+1         collation table, every lane
+2         dispatch-order FIFO
+3         result buffer
+4, 5      range histogram of bank 0, 1
+8 + l     ingest buffer of link ``l`` (bits 0 to 35 even word, 36 to 68 odd)
+16 + n    collation table of lane ``n``, 0 to 3 (A) or 0 to 7 (B)
+========  ==================================================================
+
+The address in PARITY_LAST is the collation entry ``256*c + x``, the ingest
+unit's address with bit 9 set for an even-word error and bit 10 for an
+odd-word error, the FIFO entry's address, the result buffer address, or the
+histogram range.
+
+What parity does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parity finds one flipped bit in a word, and any odd number. Two flipped bits
+in one word pass unseen. The LUT RAMs carry no check: the key assembler's
+row buffers, the transmitter's parity accumulators, the merge's result slots,
+the search queues and the loader queue. Upsets of the device's configuration
+memory are not checked by this image. The bit counts of each are given in
+the microarchitecture document.
 
 Clock targets
 -------------
@@ -1048,14 +1244,17 @@ emptied and lasts at least 64 core cycles.
      - the link's claim, and its row count, which restarts at the first lost
        number
    * - core
-     - RESET[0], core PLL lock loss, every transmit reset
+     - RESET[0], core PLL lock loss, every transmit reset, a dispatch-order
+       FIFO parity error
      - lanes, dispatcher, merge, ingest buffers, result buffer (flushed by the
        transmit side), valid flags, in-flight counters, open-for-loading
        flags, loader queue words not yet run
-     - claims, schemas, counters, INJECT, splitters, collation table,
-       histogram counts, the splitter words already written
+     - claims, schemas, counters, INJECT, PARITY_INJECT, parity status,
+       broken-load marks, splitters, collation table, histogram counts, the
+       splitter words already written, the dispatch-order FIFO's pointers
+       (its read pointer is set to its write pointer)
    * - transmit
-     - RESET[1], transmit PLL lock loss
+     - RESET[1], transmit PLL lock loss, a result buffer parity error
      - framer, the reports it holds and the block in progress (its parity
        accumulators are rewritten by the next block), and the core as above
      - each link's next expected sequence number and bank, the loss event
