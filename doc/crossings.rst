@@ -124,10 +124,12 @@ Source             Destination  Signal and its first flop                   Mech
 =================  ===========  ==========================================  ============  ========
 rx_clk[l]          core_clk     ``pub_gray`` to ``u_pub_sync``              gray          8.00 ns
 rx_clk[l]          core_clk     toggle, stopped, framed, failed, data       sync          8.00 ns
-                                seen and cause to ``u_state_sync``
+                                seen, cause and injection acknowledge to
+                                ``u_state_sync``
 rx_clk[l]          core_clk     ingest buffer ``u_even``, ``u_odd``         untimed
 core_clk           rx_clk[l]    ``read_gray`` to ``u_read_sync``            gray          8.00 ns
-core_clk           rx_clk[l]    ``core_run`` to ``u_run_sync``              sync          8.00 ns
+core_clk           rx_clk[l]    ``core_run``, injection request and bit     sync          8.00 ns
+                                to ``u_run_sync``
 core_clk           rx_clk[l]    ``rx_reset_req`` to ``rx_reset_chain``      reset         8.00 ns
 core_clk           rx_clk[l]    ``seq_start`` to ``row_count``              steady        480 ns
 ref_clk            rx_clk[l]    ``rx_hard_cause`` to ``g_rx_hard[l]``       reset         8.00 ns
@@ -142,12 +144,17 @@ tx_clk             core_clk     ``flush_done``, ``mailbox_req`` to          sync
                                 ``u_core_handshake_sync``
 tx_clk             core_clk     ``kept_seq``, ``kept_bank`` to              steady        66.67 ns
                                 ``restore_seq``, ``restore_bank``
+tx_clk             core_clk     result buffer parity error toggle to        sync          11.11 ns
+                                ``u_error_sync``
+tx_clk             core_clk     ``error_address`` to                        steady        22.22 ns
+                                ``result_error_addr``
 ref_clk, reg_clk   tx_clk       transmit reset cause to ``u_tx_sync``       reset         8.00 ns
 ref_clk            tx_clk       ``tx_hard_cause`` to ``u_tx_hard_sync``     reset         8.00 ns
 ref_clk            tx_clk       ``tx_ddr_rst`` to ``tx_stop_chain`` in      reset         8.00 ns
                                 ``rp_link_tx``
 ref_clk            tx_clk       ``tx_ddr_rst`` to the ODDRX2F resets        start         80 ns
-ref_clk, reg_clk   core_clk     core reset cause to ``u_core_sync``         reset         11.11 ns
+ref_clk, reg_clk,  core_clk     core reset cause to ``u_core_sync``         reset         11.11 ns
+tx_clk
 ref_clk            core_clk     ``core_hard_cause`` to                      reset         11.11 ns
                                 ``u_core_hard_sync``
 reg_clk            core_clk     queue ``write_gray`` to                     gray          11.11 ns
@@ -162,6 +169,10 @@ core_clk           reg_clk      ``rsp_req`` to ``u_rsp_sync``               sync
 core_clk           reg_clk      ``rsp_hold`` to ``rsp_word``                handshake     40.00 ns
 core_clk           reg_clk      interrupt requests to ``u_request_sync``    sync          20.00 ns
 reg_clk            core_clk     interrupt acknowledges to ``u_ack_sync``    sync          11.11 ns
+reg_clk            core_clk     dropped loader word requests to             sync          11.11 ns
+                                ``u_drop_event.u_request_sync``
+core_clk           reg_clk      dropped loader word acknowledges to         sync          20.00 ns
+                                ``u_drop_event.u_ack_sync``
 core_clk, tx_clk   reg_clk      ``core_rst``, ``tx_rst`` to                 sync          20.00 ns
                                 ``u_status_sync``
 ref_clk            reg_clk      filtered locks to ``u_lock_status``         sync          20.00 ns
@@ -183,9 +194,15 @@ frames (60 link cycles) at least, which gives 480 ns. The kept numbers are
 steady from the time the transmit side raises ``flush_done``. The core side
 takes them after two cycles to synchronize ``flush_done`` and four cycles of
 ``SETTLE_CYCLES``, which gives six core cycles (66.67 ns).
+The address of a bad result word is written before its toggle flips and is
+held until the framer restarts, which a second error cannot precede. The core
+side takes it in the cycle after the synchronized toggle changes, two core
+cycles (22.22 ns) after the flip.
 
 A reset cause that combines flops of ``ref_clk`` and ``reg_clk`` (core,
-transmit and register resets) has one row with both sources.
+transmit and register resets) has one row with both sources. The core reset
+cause also holds the transmit domain's stretched parity request, so its row
+adds ``tx_clk``; the core's own parity request is in the core domain.
 ``tx_rst`` into the framer's own two-flop chain in ``rp_link_tx`` is not a
 crossing, because ``tx_rst`` is already synchronized to ``tx_clk``. In the
 same way, the PLL locks reach ``u_status_sync`` in ``rp_regs`` already

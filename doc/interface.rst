@@ -161,9 +161,10 @@ Address     Name             Access  Reset       Fields
 0x000005    SCRATCH          RW      0           32 bits
 0x000100    CONTROL          WO      0           [0] commit bank 0, [1] commit bank 1,
                                                  [4:2] release link 0 to 2, [6:5] clear
-                                                 histogram of bank 0, 1, [7] clear counters
-                                                 and the refused bit, [10:8] soft reset of
-                                                 link 0 to 2
+                                                 histogram and its error bit of bank 0, 1,
+                                                 [7] clear counters, the refused bit,
+                                                 PARITY_LAST and PARITY_STATUS[4:0],
+                                                 [10:8] soft reset of link 0 to 2
 0x000101    BANK_STATUS      RO      0x00000003  [1:0] bank free, [3:2] bank open for
                                                  loading, [9:4] claim of links 0 to 2, two
                                                  bits each (0 none, 2 bank 0, 3 bank 1),
@@ -249,7 +250,36 @@ HISTOGRAM   the count                    is ignored
 
 A refused write raises REFUSED, sets BANK_STATUS[16] and IRQ_STATUS[3], and
 writes nothing. A histogram clear of a bank that is not free is refused in the
-same way, once for each bank named.
+same way, once for each bank named, and so is a commit of a bank whose load is
+broken (BANK_STATUS[18:17]). A refused commit leaves the bank open.
+
+Parity registers
+~~~~~~~~~~~~~~~~
+
+PARITY_INJECT reads back its bit in [6:0] and its RAM code in [12:8], with
+the other bits zero, until the RAM named takes the injection, and reads zero
+from then on. A write whose code names no RAM of the image, or whose bit lies
+beyond that RAM's word as the Specification numbers it under Block RAM
+parity, is stored as zero and injects nothing. A new write replaces an
+injection that has not been taken.
+
+The seven PARITY_COUNT words count the collation table of every lane
+(``0x000120``), the ingest buffers of links 0 to 2 (``0x000121`` to
+``0x000123``), the dispatch-order FIFO (``0x000124``), the result buffer
+(``0x000125``) and both histogram banks (``0x000126``). PARITY_LAST gives a
+collation error the code of its lane (16 + ``n``), never code 1. When several
+RAMs or lanes report an error in one core cycle, each error is counted and
+PARITY_LAST keeps the one with the lowest code.
+
+A failed bit in PARITY_STATUS[4:0] is set by an error at the same address as
+the previous error of the same queue. For an ingest buffer the address is the
+unit, and at least one of the two words must be bad both times, because the
+even and the odd words are in different EBRs. After CONTROL[7] the next error
+of a queue has no previous error. Every parity error sets IRQ_STATUS[6].
+
+A bank's load is marked broken (BANK_STATUS[18:17]) when a core reset starts
+while the bank is open for loading, or when a core-domain write is dropped
+(PORT_STATUS[8]) while it is open. A dropped read marks nothing.
 
 What each reset clears
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -341,6 +371,16 @@ resets as follows.
        count.
    * - IRQ_STATUS or PORT_STATUS[8] cleared as a new event arrives
      - The event wins and the bit stays set.
+   * - A PARITY_INJECT write as its RAM takes the old injection
+     - The old injection is used once, and the register holds the new value
+       after the write. If the new value names the same RAM, that RAM's
+       answer for the old word can clear it, so read the register back after
+       the write. It reads zero once an injection has been used.
+   * - CONTROL[6:5] as a histogram parity error of the same bank arrives
+     - The error wins, and PARITY_STATUS[9:8] keeps the bank's bit set.
+   * - A commit written after a dropped core-domain write
+     - The drop reaches the core within 0.1 us, before any later word of the
+       host, so the commit of a bank that was open is refused.
    * - CONTROL[7] as counted events arrive
      - The clear wins. Events that reach the counters in the cycle of the
        clear are lost, and so is a refusal caused by the same CONTROL write.

@@ -197,13 +197,13 @@ Read        Reads the 16-byte window and picks eight adjacent bytes,
 Normalize   Inverts the sign bit, folds NaN and -0 of floats, inverts a
             descending value, and presents two string bytes to the
             collation table.
-Lookup      Registers the two weights, and reverses the eight value
-            bytes of a UUID operation.
+Lookup      Registers the two weights with their parity bits, and
+            reverses the eight value bytes of a UUID operation.
 Fragment    Builds up to nine key bytes: marker, value or weights, and the
-            terminator.
+            terminator. Checks the parity of the two weights beside them.
 Place       Rotates the fragment to its key position and writes the key
             bytes it covers into ``key_bytes``. The first operation of a
-            row clears the rest.
+            row clears the rest, and the row's error flags are collected.
 ==========  ================================================================
 
 Each byte lane of the window holds exactly one of the eight bytes that an
@@ -241,9 +241,12 @@ high. ``rp_lane`` loads its key queue entry in every cycle that
 ``key_ready`` is high, and takes the entry's valid bit from ``key_valid`` in
 the same cycle, so a key loaded while ``key_valid`` is low is never used.
 
-The key of an error row is all zero. While a key waits, every register of
-the sequencer and the extraction pipeline holds, the collation EBRs
-included, so nothing is lost. The walker and the row check keep running.
+The key of a row that the row check or ``row_info`` marks in error is all
+zero. A row with a collation parity error keeps the bytes placed before and
+after the failed operation, which only ``key_error`` makes harmless. While a
+key waits, every register of the sequencer and the extraction pipeline
+holds, the collation EBRs included, so nothing is lost. The walker and the
+row check keep running.
 
 Collation table
 ---------------
@@ -252,9 +255,68 @@ The table is four DP16KD in 18-bit mode (``rp_key_coll``). EBR ``e`` holds
 collations ``4e`` to ``4e+3``, so both lookups of an operation use one EBR:
 port A looks up the first byte and port B the second, each at address
 ``256*(c mod 4) + x``. The INITVAL parameters give every entry ``x + 1``
-after configuration. A write with ``col_we`` goes through port A of the EBR
-that ``col_addr[11:10]`` selects. Writes must arrive only while the lane
+after configuration. A write with ``col_we`` stores ``col_word`` unchanged
+through port A of the EBR that ``col_addr[11:10]`` selects. Writes must arrive only while the lane
 holds no row, since port A then serves the lookups of that row.
+
+Collation parity
+----------------
+
+Each entry is stored as an 18-bit word, with the weight in bits 15:0, the
+even parity of weight bits 7:0 in bit 16 and that of bits 15:8 in bit 17.
+The loader in ``rp_core_regs`` forms the whole word once for every lane, so
+the lane holds no parity or injection logic on its write side.
+``rp_key_coll`` computes the same bits for the INITVAL image, so the table
+reads as good straight after configuration. Without them the image would
+fail on every entry whose weight has an odd byte, ``0x0001`` for a start.
+
+The two words are checked in the fragment stage, from registered copies of
+their parity bits, beside the fragment logic. Nothing of the check feeds
+``advance`` or the walker. A read counts only in a string operation and
+only for a character within the operation's count: port A when the
+operation has one or two characters, port B when it has two. The ports also
+read during value operations, idle cycles and past the end of a string of
+odd length, and those reads are never checked. A character whose weights
+fall past ``KEY_BYTES`` still counts when its operation reads it, which
+happens for the second character of the operation that fills the key.
+
+A failed read sets the operation's error flag as it enters the place
+stage. The place stage keeps an OR of the flags of the row's operations
+(``row_failed``), so an entry read by the first, a middle or the last
+operation of a row sets ``key_error`` with the row's key. ``rp_search``
+then returns an error result without a search, and the row is never
+merged with a range.
+
+``coll_error`` is a pulse in the cycle after a failed operation leaves the
+fragment stage. An operation leaves that stage once, however long
+``key_ready`` holds it, so each failed operation gives exactly one pulse.
+When both of its reads fail, the pulse carries port A's entry. You therefore
+see one event for an operation that reads one bad entry twice (a string such
+as ``"aa"``), and the count of events is the count of failed operations,
+not of failed reads.
+
+Note that a stall always finds the fragment stage empty, because the
+operations of two rows are at least two cycles apart and a stall begins
+when a row's last operation has been placed. The next row's first
+operation can wait in the lookup stage, which is why the check is not
+taken from the EBR outputs there.
+
+=========================  =========  ========================================================
+Port                       Direction  Use
+=========================  =========  ========================================================
+``col_we``                 in         write ``col_word`` at ``col_addr``, this lane's bit of
+                                      the loader's vector
+``col_addr[11:0]``         in         entry ``256*c + x``
+``col_word[17:0]``         in         stored word, parity bits included
+``coll_error``             out        one-cycle pulse for each failed operation
+``coll_error_addr[11:0]``  out        entry ``256*c + x`` of the first failed read, valid
+                                      with ``coll_error``
+=========================  =========  ========================================================
+
+An injected error reaches the lane as a ``col_word`` with one bit inverted,
+where bits 0 to 15 are weight bits and 16 and 17 the parity bits. The entry
+fails its check until the next ordinary write to it. ``rp_lane`` passes the
+five ports through.
 
 Cycles per row
 --------------
@@ -382,7 +444,9 @@ record ``runs/ooc/rp_key_asm.md``. Those with the UUID type come from
 ``runs/ooc/rp_key_asm_uuid.md``, which also holds the release 1.0 baseline
 against which the type was allowed to add a tenth at most. Those of release
 1.2, with three row buffers in A, come from
-``runs/ooc/rp_key_asm_buffers.md`` (``make ooc-key-asm-seeds``).
+``runs/ooc/rp_key_asm_buffers.md`` (``make ooc-key-asm-seeds``), and those
+of release 1.4, with the collation parity check, from the section "Release
+1.4" of ``runs/ooc/rp_key_asm.md``.
 
 =======  =========  ======  =====  ========  ====  ======  ======  ======
 Variant  Version    LUTs    FFs    LUT RAMs  EBRs  Seed 1  Seed 2  Seed 3
@@ -393,6 +457,8 @@ B        1.0        3,683   946    108       4     122.28  120.31  122.12
 B        UUID       3,711   960    108       4     123.84  121.86  121.42
 A        1.2        4,984   1,158  227       4     128.21  127.31  123.93
 B        1.2        3,694   966    106       4     121.94  122.41  120.28
+A        1.4        5,078   1,216  227       4     125.50  120.55  128.21
+B        1.4        3,763   1,024  106       4     121.80  122.85  128.32
 =======  =========  ======  =====  ========  ====  ======  ======  ======
 
 Clock figures are in MHz. LUTs are nextpnr's ``TRELLIS_COMB`` count, which
@@ -410,6 +476,10 @@ adder. B's step loop is that of release 1.1, and its worst seed keeps only
 0.02 ns, with most of the path in routing. Seeds 4 to 6, which the record
 also lists, miss the clock once in each variant, by 0.04 ns in A and
 0.02 ns in B. Timing therefore still depends on placement.
+
+In release 1.4 the parity check adds 94 LUTs and 58 flip-flops in A, 69
+LUTs and 58 flip-flops in B, and no EBR. Every seed still meets 120 MHz, A's
+seed 2 by 0.04 ns on the walker's step loop, which the check does not touch.
 
 A is within its guide of 5,500 LUTs with three buffers. B is still above its
 estimate of 2,600 LUTs. Its largest remaining parts do not shrink with the
@@ -431,3 +501,36 @@ fails if its rate differs from the top-level bound by more than 3 %, either
 way. ``gen_vectors.py --unit-writes`` writes each row in the cycle its buffer
 frees instead, against the unit bound. ``make sim-key-asm-icarus`` runs the
 same vectors in Icarus.
+
+The collation parity cases come first and last. Before any entry is
+written, every entry of all 16 collations is read through both ports in
+string keys, and no row may fail. At the end, one entry at a time is written
+with a bit inverted (weight bits, both parity bits and every EBR) and rows
+are sent that read it at every place of a string, in the first, a middle and
+the last operation of a row, and in the operation that fills the key.
+Other rows pass the entry without reading it: integer, UUID and DEC128
+values made of the entry's byte in its collation, the byte after an odd,
+empty or null string, a string that is not a key column, and a character
+past the filled key. The testbench compares every row's error flag with the
+model's key and the rows that read the entry, and after each case the list
+of ``coll_error`` events, count and addresses, with the one that
+``gen_vectors.py`` predicts. The cases run with ``key_ready`` low 0, 50 and
+90 % of the time, and without stalls again after the entry is written back.
+Two bad entries read by one operation, and entry 0, which idle cycles and
+zero values read, are tested the same way.
+
+``make sim-key-asm-parity-plant`` builds the testbench on copies of the key
+assembler with one fault planted in each and requires each to fail with its
+own FAIL line:
+
+=======================  =========================================================
+Plant                    Fault
+=======================  =========================================================
+``any-operation``        every operation's first read counts, values included
+``second-past-end``      port B counts past the end of an odd string
+``last-operation-only``  only the row's last operation sets ``key_error``
+``check-at-lookup``      the check is taken from the EBR outputs in the lookup
+                         stage in every cycle, so it repeats while a stall holds
+                         an operation there
+``no-image-parity``      the configuration image has no parity bits
+=======================  =========================================================

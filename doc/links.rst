@@ -58,15 +58,22 @@ not move the row state, so a row can continue after them.
 
 The buffer holds 512 units in two 512 x 36 block RAMs, one for the even and
 one for the odd word of each unit, so the core side reads a whole unit in
-one cycle. The flags go with the even word:
+one cycle. The flags go with the even word, and each word carries an even
+parity bit:
 
-=======  ==========  ==========================================
-Bit      Flag        Set on
-=======  ==========  ==========================================
-32       first       the header unit of a row
-33       last        the last unit of a row, or an oversize header
-34       oversize    the header unit of a row longer than 256 bytes
-=======  ==========  ==========================================
+=====  =====  ==========  ==============================================
+Word   Bit    Field       Value
+=====  =====  ==========  ==============================================
+even   31:0   word        payload word 1, 3, ... of the frame
+even   32     first       set on the header unit of a row
+even   33     last        set on the last unit of a row, or an oversize
+                          header
+even   34     oversize    set on the header unit of a row longer than 256
+                          bytes
+even   35     parity      XOR of bits 34:0
+odd    31:0   word        payload word 2, 4, ... of the frame
+odd    32     parity      XOR of bits 31:0
+=====  =====  ==========  ==============================================
 
 The link side keeps a write pointer, a published target and a published
 pointer. A good data frame moves the target to the write pointer in the next
@@ -77,9 +84,11 @@ never published, so the core side never sees a partial or corrupt frame.
 The core side shows the unit at its read pointer from a queue of registers.
 A fetch pointer reads the RAM ahead of the read pointer and appends each unit
 to the queue, which holds up to three units, so the block RAM's output starts
-no path into the dispatcher. ``head_data`` and ``head_flags`` belong to the
-unit that ``head_valid`` and ``head_avail`` describe, and you can pop one unit
-every cycle. ``head_avail`` counts the published units from the head on.
+no path into the dispatcher. ``head_data``, ``head_flags``, ``head_parity``
+(the stored parity bits, odd word in bit 1) and ``head_addr`` (the unit's
+buffer address, which is the read pointer) belong to the unit that
+``head_valid`` and ``head_avail`` describe, and you can pop one unit every
+cycle. ``head_avail`` counts the published units from the head on.
 
 The dispatcher's ``head_pop`` arrives late in the cycle, after a round trip
 across the die, so it only selects. Both outcomes of a pop are computed from
@@ -92,12 +101,45 @@ written, and the link is lost with cause overflow one word later. ``xoff``
 follows the published units: it rises at 256 units (512 words) and falls
 below 192 units (384 words).
 
+Parity and injection
+~~~~~~~~~~~~~~~~~~~~
+
+The link side registers the parity of each received word beside the word
+itself, a cycle before the word is written, and adds the parity of the flags
+to the even word's bit. No parity logic is in a loop of the receive state
+machine. The receiver does not check the parity. The dispatcher checks each
+unit as it takes it and pulses ``parity_loss`` when a bad unit reaches its
+head slot (see the Dispatch and merge document). The receiver registers the
+pulse and takes the link down like a bad CRC, with loss cause 9. The core
+side ignores the pulse while the link is already down.
+
+While ``inject_arm`` is high, the receiver flips bit ``inject_bit`` of the
+next unit that it writes into the buffer. Bits 0 to 35 are the even word and
+36 to 68 the odd word, parity bits included, as in the table above. The arm
+and the bit must be held until ``inject_done`` pulses. Another unit is
+flipped only after the arm has fallen and risen again.
+
+The request is a four-phase handshake. The core side raises a request flop
+one cycle after ``inject_arm``, and the request and ``inject_bit`` cross in
+the same synchronizer as the run request, so the bit is never later than the
+request. The link side decodes the bit into flip masks one cycle after the
+request arrives, flips the unit whose even word is written next, and raises
+its acknowledge with that write. The odd word follows in the next cycle. The
+acknowledge crosses back with the link state, and ``inject_done`` pulses in
+the cycle after it is seen. The request and the acknowledge are cleared only
+by the hard resets, so a loss or a core reset during a request neither
+cancels it nor makes it flip a second unit. The flipped unit is the next one
+written, which need not be the next one published. If its frame then fails,
+the unit is never read.
+
 Loss sequence
 ~~~~~~~~~~~~~
 
 A loss is detected in the core domain: a link-side fault arrives through a
-synchronizer, and soft reset, core reset and the clock monitor are core-side
-inputs. The sequence is:
+synchronizer, and soft reset, core reset, the clock monitor and
+``parity_loss`` are core-side inputs. The loss causes are 1 clock stop, 2
+sync, 3 reserved type, 4 CRC, 5 sequence, 6 overflow, 7 soft reset, 8 core
+reset and 9 ingest parity. The sequence is:
 
 #. ``link_ok`` falls in the cycle of detection, and the core side drops its
    run request to the link side.
@@ -157,8 +199,10 @@ Result link
 Result buffer
 ~~~~~~~~~~~~~
 
-The result buffer holds 1,024 entries of a 32-bit result word and its 2-bit
-bank tag in two block RAMs. ``res_full`` is registered and rises when four
+The result buffer holds 1,024 entries in two block RAMs. An entry is the
+32-bit result word in bits 31:0, its 2-bit bank tag in bits 33:32 and even
+parity over both in bit 34, which is computed as the word is written.
+``res_full`` is registered and rises when four
 or fewer entries are free. A write is taken whenever the port is open, also
 with ``res_full`` high, so a writer that acts on ``res_full`` up to three
 cycles late never overflows and loses nothing. The merge acts on it in the
@@ -169,7 +213,9 @@ the buffer, and a write is refused while it is closed.
 Framer
 ~~~~~~
 
-After a transmit reset the framer sends 64 training frames. Their header is
+After a transmit reset the framer sends 64 training frames, or 4 after a
+reset that a result buffer parity error caused (see `Result buffer
+parity`_). Their header is
 the plain training header, with no state bits, so the bridge can find it as
 the inbound receivers do. After that it sends blocks of eight frames. At
 positions 0 to 5 a frame is a result frame if a result is waiting or a loss
@@ -246,6 +292,54 @@ The framer keeps two flags. ``open_current`` is set by a pop and moves into
 ``open_previous`` is cleared by the commit in cycle ``m+6``. A transmit reset
 clears both, because it drops every result that was not committed and
 reloads the working copy.
+
+Result buffer parity
+~~~~~~~~~~~~~~~~~~~~
+
+The framer checks every word that it pops in the register stage beside the
+data path, after ``result_a`` and ``bank_a`` have been registered from the
+RAM and before the word reaches ``out_word``. Counted from the cycle ``n`` in
+which the word is popped:
+
+=====  ==============================================================
+Cycle  Event
+=====  ==============================================================
+n+1    ``result_a`` holds the word, and its parity is computed
+n+2    ``result_bad`` holds the verdict. For payload word 28 this is
+       the cycle of the next header decision.
+n+3    ``crc_invert`` is set and ``parity_tx_req`` pulses. For payload
+       word 28 this is the cycle in which ``kind_c`` holds the frame's
+       CRC word, which enters ``out_word`` inverted at the next edge.
+=====  ==============================================================
+
+Payload word 28, the last one, is therefore the latest word whose error
+still inverts its own frame's CRC, with no cycle to spare. From a bad word
+on, every CRC word that the framer ends a frame with is inverted until the
+framer's reset, so the bad frame and every later frame of its block, the
+parity frames included, reach the bridge with a bad CRC. The block-end flag
+of the commit pipeline is cleared at the same stage (``end_out`` takes
+``end_c`` only while ``crc_invert`` is low), so a block whose CRC word at
+position 7 left inverted is never committed. The block before commits as
+usual. Its last CRC word is in ``kind_c`` in cycle ``m+2`` of the commit
+table above, and the earliest pop of the next block, in the same cycle, sets
+``crc_invert`` only in ``m+5``.
+
+``parity_tx_req`` pulses once for each framer reset. The reset controller
+stretches it into a transmit reset, which also resets the core, while the
+serializer and the edge clock keep running. The flag that shortens the
+training to 4 frames is set with the request. Only ``tx_hard_rst`` and the
+first cycle after the framer's reset clear it, so it shortens exactly one
+training. The buffer pointers live through the transmit and core resets, and
+the restore's flush sets the read pointer to the write pointer, so the next
+pass starts after the bad entry. A bit stuck in the RAM fails again only
+when the write pointer comes back to its address, 1,024 results later.
+
+The core side gets a ``result_error`` pulse with the entry's address in
+``result_error_addr``. The pulse can come while ``core_rst`` is high,
+because the same request resets the core. While ``result_inject_arm`` is
+high, the next word accepted has bit ``inject_bit`` (0 to 34) of its entry
+flipped, and ``result_inject_done`` pulses. Another word is flipped only
+after the arm has fallen and risen again.
 
 Loss reports
 ~~~~~~~~~~~~
@@ -326,8 +420,11 @@ Signal                      Direction     Mechanism
                                           jump at the empty lands while the link
                                           side is held
 ``core_run``, stopped       both          level handshake, two-flop synchronizers
+injection request and bit   core to rx    with ``core_run`` in one synchronizer; the
+                                          bit is steady while the request is high
 toggle, framed, failed,     rx to core    two-flop synchronizers; the cause is set
-data seen, cause                          a cycle before the failed flag
+data seen, cause and                      a cycle before the failed flag
+injection acknowledge
 ``seq_start``               core to rx    steady from the release until the next
                                           loss; the link side loads it until it
                                           is framed, two frames later at least
@@ -341,6 +438,9 @@ flush request and done      both          four-phase handshake
 mailbox request and ack     both          four-phase handshake; the mailbox is
                                           steady while the acknowledge is high
 kept numbers                tx to core    steady while the flush is held
+result error toggle and     tx to core    toggle through a two-flop synchronizer;
+address                                   the address is steady from the toggle
+                                          until the framer has restarted
 ``xoff``, ``link_up``       core to tx    two-flop synchronizers
 ``tx_rst``                  into tx       two-flop chain to a synchronous reset
 ==========================  ============  ==========================================
@@ -365,6 +465,22 @@ to the ``loss`` pulse, and follows the bridge's resend rule. In every cycle
 the units published may not exceed those of the frames sent without a fault,
 and a pop in the first cycle after a core reset must be ignored.
 
+Every unit popped is compared with the row stream as stored, parity bits
+included, and must equal the RAM word at ``head_addr``, which must follow the
+address of the unit before. The testbench's dispatcher checks the parity of
+the head unit as the dispatcher does. At a bad unit it stops starting rows
+and pulses ``parity_loss``. A bad unit inside a row is popped a cycle later
+with the rest of the row, and the row's number becomes the first lost one.
+Four injections are made, each with the bridge paused so that the flipped
+unit is the first one written after the request: bit 20 of the even word and
+the odd word's parity bit (68) in a row header, and bit 46 of the odd word
+and the even word's parity bit (35) in a continuation unit. Each must flip
+that bit and no other, in the first unit written after the request and
+before ``inject_done``, give one ``inject_done`` pulse, a loss with cause 9
+and a link that comes up again and carries the replayed rows in order. For
+bit 46 the arm is held high until the link has carried 40 rows again, and no
+other unit may be flipped.
+
 The transmitter testbench decodes ``tx_nib`` back into frames and checks the
 CRC and header of every frame. After each training run it expects positions
 0 to 7 in order in bits 21:19, result or idle frames at positions 0 to 5,
@@ -384,11 +500,25 @@ follow on. After every transmit reset and lock loss it expects exactly one cut
 frame, 64 training frames and a first block whose two parity frames are
 right.
 
+For a result buffer parity error the testbench empties the buffer, holds the
+transmit clock at word 24 of the frame before the target frame and writes the
+results for that frame with the injected one at the chosen payload word, so
+that the framer pops it there. It checks the stored entries (good parity on
+each, and the one flipped bit), then follows the frames at the framer's
+alignment through the bad ones, as the bridge counts them. The frame with the
+bad word and every later frame up to the reset must end with the inverse of
+their CRC, no frame may pass its CRC before the training, ``parity_tx_req``
+must pulse once and ``result_error`` once with the entry's address. The
+testbench stands in for the reset controller and resets the transmit domain
+after the request. The restore must then return the numbers of the blocks
+decoded, which the block before the bad one has moved, and exactly 4
+training frames must follow.
+
 The merge model writes only while ``res_full`` is low as it saw it
 ``merge_lag`` cycles earlier. A write that arrives while ``res_full`` is high
-is refused by the port, which the model reports as a failure and then sends
-again, so that later checks still see the whole stream. A lost or
-overwritten entry shows as a wrong result at the pins.
+is still taken, by the port's rule, and counted. A write that a reset refuses
+is sent again after the restore. A lost or overwritten entry shows as a wrong
+result at the pins.
 
 Each phase reports its own failure count:
 
@@ -427,6 +557,13 @@ Each phase reports its own failure count:
    * - lock losses in a block
      - a lock loss after word 14 of every position, and after words 27 to 29
        of position 7 and word 0 of position 0 at both phases
+   * - result buffer parity
+     - an error in payload words 1 and 28 of position 0 and 14 and 28 of
+       position 5 with the reset after the bad frame, in word 28 of position 5
+       with the reset three frames later (both parity frames end inverted),
+       in word 28 of position 3 with the reset four cycles after the request,
+       at the same address on the write pointer's next pass, and a later
+       RESET[1], which must train for 64 frames again
 
 The restore requests are placed by the words seen at the pins, which the
 framer sees about ten transmit cycles later. The sweep over position 7 is
@@ -435,11 +572,10 @@ previous block's commit. The testbench counts such requests from
 ``flushing``, ``open_current`` and ``open_previous`` and fails if there are
 none.
 
-The late-merge phase fails on the current RTL. The write port refuses every
-write while ``res_full`` is high, so the four entries left free when it rises
-protect a writer that acts on it late from an overflow but not from losing
-its writes. The margin itself is checked by the count of 1,020 in the
-buffer-full phase.
+The late-merge phase checks that a writer that acts on ``res_full`` three
+cycles late loses nothing. The port takes every write while it is open, and
+the four entries left free when ``res_full`` rises hold the late writes. The
+margin itself is checked by the count of 1,020 in the buffer-full phase.
 
 ``make mutate-link`` plants each fault of a fixed list in a copy of the RTL
 and fails unless a testbench catches it. It first runs both testbenches on
@@ -454,9 +590,28 @@ fails the run. The full list takes about 15 minutes and runs outside CI.
 (a group's first frame XORs into the stale accumulator),
 ``tx-flush-next-commit`` and ``tx-commit-every-frame``.
 
+Eight of the transmitter's mutants break the result buffer's parity
+response:
+
+=================================  =============================================
+Mutant                             Fault
+=================================  =============================================
+``tx-parity-verdict-ignored``      the popped word is never judged bad
+``tx-parity-crc-not-inverted``     the CRC words leave unchanged after the error
+``tx-parity-commit-not-gated``     a block whose last CRC left inverted commits
+``tx-parity-long-training``        64 training frames after a parity reset
+``tx-parity-address-late``         the address of the next word is reported
+``tx-parity-short-training-kept``  the short training is never cleared
+``tx-parity-gate-at-commit``       the commit is gated at its own edge, which
+                                   drops the block before the bad one
+``tx-parity-inject-repeats``       a held arm flips more than one word
+=================================  =============================================
+
 Not covered: a result sequence with a gap across the 20-bit wrap (the
 low-part compare), variant B (the units do not depend on the variant), a
 link clock that restarts within nanoseconds of the reset assertion in the
 clock-loss path, a stop in the last bit time of a committed frame (the
-transmitter testbench samples whole words), and both units next to the rest
+transmitter testbench samples whole words), an injected unit in a frame that
+then fails its CRC, the reset controller's own delay after ``parity_tx_req``
+(the transmitter testbench stands in for it), and both units next to the rest
 of the design.

@@ -66,7 +66,13 @@ its header unit alone, flagged oversize, which is also its last unit.
      output logic [63:0]     head_data,      // byte 0 in [7:0]
      output logic [2:0]      head_flags,     // [0] first, [1] last, [2] oversize
      output logic [10:0]     head_avail,     // published units, head included
-     input  logic            head_pop
+     input  logic            head_pop,
+     output logic [1:0]      head_parity,    // {odd word, even word} as stored
+     output logic [8:0]      head_addr,      // buffer address of the head unit
+     input  logic            parity_loss,    // pulse, loses the link, cause 9
+     input  logic            inject_arm,     // level until inject_done
+     input  logic [6:0]      inject_bit,
+     output logic            inject_done     // pulse
    );
 
 ``link_ok`` is a register and falls in the cycle after a loss is detected. The receiver then waits
@@ -78,7 +84,7 @@ link is down. ``resumed`` is pulsed when the first data frame after a start
 or restart is accepted.
 
 Loss causes: 1 clock stop, 2 sync, 3 reserved type, 4 CRC, 5 sequence, 6
-overflow, 7 soft reset, 8 core reset.
+overflow, 7 soft reset, 8 core reset, 9 ingest buffer parity.
 
 Dispatcher to lanes
 -------------------
@@ -95,9 +101,9 @@ Dispatcher to lanes
      input  logic                      row_done,
      input  rp_pkg::row_info_t         row_info,
      input  rp_pkg::schema_t [1:0]     schema,
-     input  logic                      col_we,
+     input  logic                      col_we,        // this lane's enable
      input  logic [11:0]               col_addr,
-     input  logic [15:0]               col_data,
+     input  logic [17:0]               col_word,      // weight and its parity
      input  logic                      spl_we,
      input  logic                      spl_bank,
      input  logic [8:0]                spl_node,
@@ -108,7 +114,9 @@ Dispatcher to lanes
      output logic                      res_error,
      output logic                      ecc_corrected,
      output logic                      ecc_fatal,
-     output logic [9:0]                ecc_fatal_addr   // {bank, node}
+     output logic [9:0]                ecc_fatal_addr,  // {bank, node}
+     output logic                      coll_error,      // collation parity
+     output logic [11:0]               coll_error_addr
    );
 
 The dispatcher starts a row into a lane only while ``row_ready`` is high, and
@@ -141,7 +149,10 @@ low, so you must not sample it in that time.
 
 The loader writes a whole encoded splitter in one cycle (``spl_data`` holds
 codeword ``k`` in bits ``72k+71 : 72k``, check bits on top). A collation
-write is one entry a cycle. Both are broadcast to every lane. Collation
+write is one entry a cycle, with the weight's parity bits already added.
+Splitters are broadcast to every lane, and a collation write goes to the
+lanes that its per-lane enable names, which is every lane unless an injection
+into one lane splits the write over two cycles. Collation
 writes arrive only while no rows are in the lanes.
 
 Dispatcher and merge
@@ -153,11 +164,9 @@ dispatcher and produce no entry.
 
 .. code-block:: systemverilog
 
-   typedef struct packed {
-     logic [1:0]          link;
-     logic [31:0]         seq;
-     rp_pkg::bank_tag_t   bank;
-   } order_entry_t;      // in rp_dispatch and rp_merge, declared locally
+   // order_data[23:0] from rp_dispatch to rp_merge
+   //   [19:0] sequence bits 19:0, [21:20] link, [22] bank, [23] bank valid
+   // the merge adds the parity bit in [24] as it writes the FIFO
 
 The merge pops the lanes' result queues in the dispatch rotation, builds the
 result word, writes it with the row's bank tag into the result buffer,
@@ -323,4 +332,59 @@ control pulses, and reads the histogram through this port:
    );
 
 Core events that can raise an interrupt cross to the register domain as
-pulses on ``irq_event[5:0]`` (same bits as IRQ_STATUS).
+pulses on ``irq_event[6:0]`` (same bits as IRQ_STATUS; bit 5 is raised in
+the register domain).
+
+Block RAM parity
+----------------
+
+Each checker reports an error as a one-cycle pulse in the core domain with
+the address of the bad word, and ``rp_parity_regs`` (instance ``u_parity``)
+counts it, records it in PARITY_LAST, sets the failed and histogram bits and
+raises ``irq_event[6]`` through ``rp_core_regs``. ``u_parity`` has no
+placement region, so synthesis flattens it into ``rp_top`` and the placer
+puts its cells wherever there is room, outside the full region of
+``u_core_regs``.
+The transmit side's errors are crossed into the core domain inside
+``rp_link_tx``.
+
+=======================  ======================  ===============================  =====================
+Checker                  Error pulse             Address                          Response request
+=======================  ======================  ===============================  =====================
+key assembler, per lane  ``coll_error``          ``coll_error_addr[11:0]``        none (error result)
+dispatcher, per link     ``ingest_error[l]``     ``ingest_error_addr[l][10:0]``   ``parity_loss[l]``
+merge                    ``order_error``         ``order_error_addr[8:0]``        ``parity_core_req``
+transmitter              ``result_error``        ``result_error_addr[9:0]``       ``parity_tx_req``
+histogram                ``hist_error``          ``hist_error_bank``,             none
+                                                 ``hist_error_addr[8:0]``
+=======================  ======================  ===============================  =====================
+
+``parity_core_req`` and ``parity_tx_req`` are pulses in the core and
+transmit domains. ``rp_reset_ctl`` holds each for 32 cycles of its clock in a
+flop that only that domain's hard reset clears, and adds it to the cause of
+the core or transmit reset.
+
+The injection register in ``rp_core_regs`` drives one arm level for each
+target with the shared ``inject_bit[6:0]``. The target flips that bit of the
+next word that it writes and answers with a one-cycle ``*_inject_done``
+pulse, and the register then reads zero. The collation table has no answer
+port, because ``rp_core_regs`` writes it and applies the flip itself.
+
+The ingest buffer's check is made as a unit enters the dispatcher's slots,
+and the dispatcher acts on it when the unit becomes the link's head. When the
+bad unit belongs to a row that is being written into a lane, the dispatcher
+asks the merge to drop that row's result with ``drop_valid[l]`` and
+``drop_seq[l][19:0]``, and the merge answers with ``drop_done[l]``.
+
+Storage without a check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized netlists of release 1.3 hold 979 (A) and 943 (B) LUT RAM
+cells of 16 x 4 bits, 62,656 and 60,352 bit cells. Most of them are the key
+assemblers' row buffers (40,960 bits in A, 34,816 in B). The rest are the
+transmitter's parity accumulators (2,048 bits), the loader queue (912), the
+search result queues (320 in A, 640 in B), the merge's result slots (160 and
+320) and the key assemblers' small tables. None of them carries a check, and
+neither do the flip-flops. The configuration memory of the LFE5U-85F holds
+13,294 frames of 1,136 bits (15,101,984 bits, from the Project Trellis
+device database), which this image does not scrub or check.

@@ -166,12 +166,16 @@ queue entry, LUT RAM to head register  reg to core     read two core cycles afte
 ``rsp_hold`` to ``rsp_word``           core to reg     taken two register cycles after   below 40 ns
                                                        ``rsp_req`` is seen
 ``irq_event`` requests and acks        both            four-phase handshake per bit
+dropped loader write                   reg to core     four-phase handshake
 ``core_rst``, ``tx_rst``, PLL locks    to reg          levels, two flops
 =====================================  ==============  ================================  ===================
 
 An interrupt event that arrives while the previous one of the same bit is
 still crossing is kept and crosses after it, so a burst of events gives at
-least one register-domain event and never none.
+least one register-domain event and never none. A dropped core-domain write
+crosses the other way in the same cell (``rp_regs_event``) and reaches the
+core as ``load_dropped`` about 0.1 us later, well before any later word of
+the host can be run.
 
 Core registers and loaders
 --------------------------
@@ -215,6 +219,74 @@ report an uncorrectable error in one cycle, ECC_FATAL_ADDR keeps the address
 of the lowest lane. The counters, the refused bit, INJECT and both schemas are
 kept through a core reset and cleared by RESET_N and, except the schemas and
 INJECT, by CONTROL bit 7.
+
+Parity registers
+~~~~~~~~~~~~~~~~
+
+A PARITY_INJECT write is decoded once, into the shared ``inject_bit`` and one
+arm level for its target. A queue or histogram target flips that bit of the
+next word it writes and answers with its ``*_inject_done`` pulse, which clears
+the register. Only the armed target's answer counts, so a late answer from a
+target that the host has since replaced cannot clear the new injection. The
+collation table has no answer of its own: the register applies to the next
+accepted collation write and clears itself in the cycle that write starts. A
+code that names no RAM of the image, or a bit beyond the RAM's word, is
+stored as zero, so that the collation flip, which uses ``inject_bit[4:0]``,
+never aliases a higher bit.
+
+The loader forms the stored collation word ``col_word`` once for all lanes,
+as ``{parity of weight[15:8], parity of weight[7:0], weight}``, and each lane
+writes it unchanged when its bit of ``col_we`` is set. An accepted write is
+sent as follows:
+
+==================  ======  ==================================================
+Injection armed     Cycles  Lanes written
+==================  ======  ==================================================
+none                1       every lane, clean word
+code 1              1       every lane, ``inject_bit`` inverted
+code 16 + n         2       lane ``n`` with ``inject_bit`` inverted, then every
+                            other lane with the clean word
+==================  ======  ==================================================
+
+The loader takes no request in the second cycle, and the collation check
+with the bank controller is made once, before the first.
+
+The error counters and status are held in ``rp_parity_regs`` (instance
+``u_parity`` of ``rp_top``), beside ``rp_core_regs`` and outside its
+placement region, because the core register region had no room left for
+them. ``rp_core_regs`` passes it the CONTROL bit 7 pulse, the accepted
+histogram clears and the registered offset of a control block read.
+``u_parity`` answers with ``parity_word``, which is zero for every offset
+other than PARITY_STATUS, PARITY_LAST and PARITY_COUNT, and ``rp_core_regs``
+ORs it into the read data in the same cycle, so a read takes as long as
+before.
+
+Every error pulse is registered first. In the next cycle the collation pulses
+of all lanes are summed, and PARITY_LAST takes the error with the lowest RAM
+code, which for the collation table is the lowest lane. The counters,
+PARITY_LAST and the failed bits are updated a cycle later. A FIFO or result
+buffer error arrives together with its request for a core or transmit reset,
+which asserts one cycle later. These stages, the ``irq_event`` registers and
+the core side of the event crossing therefore take only the hard reset, so
+that the error is counted and its interrupt raised through the reset it
+causes. ``irq_event[6]`` is the summed event register of ``u_parity``
+(``parity_event``), so it rises in the same cycle as the other event bits
+would for an input of the same cycle. Each queue keeps
+the address of its own previous error for the failed-bit compare, and
+CONTROL bit 7 forgets it. The histogram bits are set by ``hist_error`` and
+reset by the ``hist_clear`` pulse of the bank, and a set in the cycle of the
+clear wins.
+
+Broken loads
+~~~~~~~~~~~~
+
+The bank controller clears its loading flags as soon as a core reset
+asserts, so ``rp_core_regs`` keeps its own copy of them on the hard reset.
+The copy follows ``bank_loading`` and ``commit``, and a two-flop synchronized
+view of ``core_rst`` clears it. When that view rises, or ``load_dropped``
+arrives, every bank in the copy is marked broken. A commit is sent only for
+banks without the mark, and each bank refused counts one refusal. An accepted
+schema word 0 removes the mark. The marks are kept through core resets.
 
 Bank load time
 --------------
@@ -286,7 +358,9 @@ Port                Direction  Width   Meaning
 ``core_clk``        in         1       core clock
 ``core_hard_rst``   in         1       RESET_N only; queue pointers
 ``core_rst``        in         1       every core-domain reset, also shown as a level
-``irq_event``       in         6       core-domain pulses, bits of IRQ_STATUS
+``irq_event``       in         7       core-domain pulses, bits of IRQ_STATUS
+``load_dropped``    out        1       core-domain pulse, a core-domain write or
+                                       queued word was dropped
 ``req_valid``       out        1       core domain, request offered
 ``req_ready``       in         1       core domain, request taken
 ``req_write``       out        1       core domain
@@ -353,10 +427,62 @@ Port                    Direction  Width                Meaning
 ``spl_bank``            out        1
 ``spl_node``            out        9
 ``spl_data``            out        ``SPLITTER_BITS``    codeword ``k`` in bits ``72k+71:72k``
-``col_we``              out        1                    pulse, to every lane
-``col_addr``            out        12
-``col_data``            out        16
-``irq_event``           out        6                    to ``rp_regs``; bit 5 is always 0
+``col_we``              out        LANES                pulse, one bit to each lane
+``col_addr``            out        12                   to every lane
+``col_word``            out        18                   to every lane, parity bits included
+``load_dropped``        in         1                    pulse from ``rp_regs``, marks open
+                                                        banks broken
+``inject_bit``          out        7                    PARITY_INJECT bits 6:0, to every
+                                                        target
+``ingest_inject_arm``   out        3                    level, codes 8 to 10
+``ingest_inject_done``  in         3                    pulse, clears PARITY_INJECT
+``order_inject_arm``    out        1                    level, code 2
+``order_inject_done``   in         1                    pulse, clears PARITY_INJECT
+``result_inject_arm``   out        1                    level, code 3
+``result_inject_done``  in         1                    pulse, clears PARITY_INJECT
+``hist_inject_arm``     out        2                    level, codes 4 and 5
+``hist_inject_done``    in         2                    pulse, clears PARITY_INJECT
+``clear_counters``      out        1                    pulse, CONTROL bit 7, to ``u_parity``
+``control_offset``      out        8                    registered offset of the control block
+                                                        access, to ``u_parity``
+``parity_word``         in         32                   from ``u_parity``, ORed into a control
+                                                        block read
+``parity_event``        in         1                    from ``u_parity``, driven out as
+                                                        ``irq_event[6]``
+``irq_event``           out        7                    to ``rp_regs``; bit 5 is always 0
+======================  =========  ===================  =====================================
+
+``rp_parity_regs``
+~~~~~~~~~~~~~~~~~~
+
+All ports are in the core domain, and every register takes only
+``core_hard_rst``. The error ports carry the names of the checkers in
+``doc/microarchitecture.rst``.
+
+======================  =========  ===================  =====================================
+Port                    Direction  Width                Meaning
+======================  =========  ===================  =====================================
+``core_clk``            in         1
+``core_hard_rst``       in         1                    RESET_N only, taken synchronously
+``clear_counters``      in         1                    pulse, clears PARITY_COUNT,
+                                                        PARITY_LAST and the failed bits
+``hist_clear``          in         2                    accepted histogram clear per bank,
+                                                        clears its PARITY_STATUS bit
+``control_offset``      in         8                    offset of the control block read
+``parity_word``         out        32                   read data, zero for offsets other
+                                                        than 0x05, 0x06 and 0x20 to 0x26
+``coll_error``          in         LANES                pulses, PARITY_COUNT word 0
+``coll_error_addr``     in         LANES x 12           entry ``256*c + x`` per lane
+``ingest_error``        in         3                    pulses, PARITY_COUNT words 1 to 3
+``ingest_error_addr``   in         3 x 11               unit, even word bad, odd word bad
+``order_error``         in         1                    pulse, PARITY_COUNT word 4
+``order_error_addr``    in         9
+``result_error``        in         1                    pulse, PARITY_COUNT word 5
+``result_error_addr``   in         10
+``hist_error``          in         1                    pulse, PARITY_COUNT word 6
+``hist_error_bank``     in         1
+``hist_error_addr``     in         9
+``parity_event``        out        1                    registered pulse, ``irq_event[6]``
 ======================  =========  ===================  =====================================
 
 Verification
@@ -373,6 +499,14 @@ against its own SECDED reference and node mapping, INJECT, refusals,
 collation weight 0, interrupts, a late read and a full queue, a
 register-domain reset and a core reset in mid-burst, accesses during a core
 reset and in the first cycle after each reset ends, and 60 bursts cut by
-random resets of either domain or both. Throughout, it checks that each Gray
+random resets of either domain or both. For the parity registers it arms
+and clears every RAM code, checks that codes and bits outside the image are
+stored as zero, counts every checker, checks PARITY_LAST when several RAMs
+or lanes fail in one cycle, sets each failed bit on a repeated address and
+not on another one, sets and clears the histogram bits, and checks
+CONTROL bit 7 and interrupt bit 6. A bank load is broken by a core reset and
+by writes dropped at a full queue, its commit is refused and counted, and
+schema word 0 clears the mark, while a late read or a write dropped with no
+bank open marks nothing. Throughout, it checks that each Gray
 pointer moves one bit at a time and that the read data holds the host's
 setup time.

@@ -1048,9 +1048,12 @@ bad unit takes the link down as a bad CRC would. The unit is never granted,
 nor is any later unit of the link, whether or not its row is complete, so a
 flipped length bit cannot stall the link. The first lost number is:
 
-- the bad unit's row, if the row's copy into a lane has started. The copy
+- the bad unit's row, if its units are being written into a lane. The copy
   completes, and the merge drops that row's result.
-- otherwise the first row of the link whose copy has not started.
+- otherwise the first row of the link whose copy has not started. This
+  includes a bad unit of a row whose units are discarded (a control row, or a
+  row that returns an error result without being searched), which changes no
+  result.
 
 The receiver restarts from the first lost number and the bridge replays from
 it, in the bank that the link claims.
@@ -1113,7 +1116,10 @@ Counters, last error and injection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each RAM kind has an error counter (the collation table's counts every
-lane), and PARITY_LAST keeps the RAM code and address of the last error. Any
+lane), and PARITY_LAST keeps the RAM code and address of the last error. The
+collation counter counts one for each key operation with a failed counted
+read, so a row can count more than once, and when both of an operation's
+reads fail the address is the first character's entry. Any
 parity error sets IRQ_STATUS[6]. PARITY_INJECT names one RAM by its code and
 one bit of its word, flips that bit in the next word written there, and then
 reads zero again, as INJECT does for the splitters. The collation table's

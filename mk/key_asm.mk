@@ -82,20 +82,22 @@ $(KEY_ASM_BUILD)/ooc-%/netlist.json: $(call content,key_asm_rtl,$(KEY_ASM_RTL))
 	  -v $(KEY_ASM_LATTICE)/cells_sim_ecp5.v -I $(KEY_ASM_LATTICE) $(KEY_ASM_DEFINE_$*) $(KEY_ASM_RTL) \
 	  --top rp_key_asm; synth_ecp5 -nowidelut -top rp_key_asm -json $@; tee -o $(@D)/stat.txt stat"
 
-# Seeds 1 to 3 of both variants at once. Every run is listed, and the
-# target fails unless each variant meets the clock on two seeds or more.
+# Seeds 1 to 3 of both variants, at most KEY_ASM_JOBS placements at a time.
+# Every run is listed, and the target fails unless each variant meets the
+# clock on two seeds or more.
 KEY_ASM_SEEDS ?= 1 2 3
+KEY_ASM_JOBS  ?= 4
 
 ooc-key-asm-seeds: $(KEY_ASM_BUILD)/ooc-A/netlist.json $(KEY_ASM_BUILD)/ooc-B/netlist.json
-	@echo "key_asm: placing seeds $(KEY_ASM_SEEDS) of both variants at $(KEY_ASM_CLK) MHz"
-	@for v in A B; do for s in $(KEY_ASM_SEEDS); do \
-	  rm -f $(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.log $(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.rc; \
-	  { nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-	      --json $(KEY_ASM_BUILD)/ooc-$$v/netlist.json --freq $(KEY_ASM_CLK) --placer static \
-	      --seed $$s --threads 1 --report $(KEY_ASM_BUILD)/ooc-$$v/report-seed$$s.json \
-	      -l $(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.log > /dev/null 2>&1; \
-	    echo $$? > $(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.rc; } & \
-	done; done; wait
+	@echo "key_asm: placing seeds $(KEY_ASM_SEEDS) of both variants at $(KEY_ASM_CLK) MHz, $(KEY_ASM_JOBS) at a time"
+	@for v in A B; do for s in $(KEY_ASM_SEEDS); do echo "$$v $$s"; done; done \
+	| xargs -P $(KEY_ASM_JOBS) -L 1 sh -c 'v=$$0; s=$$1; dir=$(KEY_ASM_BUILD)/ooc-$$v; \
+	  rm -f $$dir/pnr-seed$$s.log $$dir/pnr-seed$$s.rc; \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+	    --json $$dir/netlist.json --freq $(KEY_ASM_CLK) --placer static \
+	    --seed $$s --threads 1 --report $$dir/report-seed$$s.json \
+	    -l $$dir/pnr-seed$$s.log > /dev/null 2>&1; \
+	  echo $$? > $$dir/pnr-seed$$s.rc; echo "key_asm: variant $$v seed $$s placed"'
 	@status=0; for v in A B; do met=0; for s in $(KEY_ASM_SEEDS); do \
 	  log=$(KEY_ASM_BUILD)/ooc-$$v/pnr-seed$$s.log; \
 	  mhz=$$(grep "Max frequency for clock 'core_clk'" $$log 2>/dev/null | tail -1 | awk '{print $$7}'); \
@@ -105,3 +107,48 @@ ooc-key-asm-seeds: $(KEY_ASM_BUILD)/ooc-A/netlist.json $(KEY_ASM_BUILD)/ooc-B/ne
 	  else echo "key_asm: variant $$v seed $$s: $$mhz MHz, missed"; fi; \
 	done; echo "key_asm: variant $$v meets $(KEY_ASM_CLK) MHz on $$met of $(words $(KEY_ASM_SEEDS)) seeds"; \
 	  [ $$met -ge 2 ] || status=1; done; exit $$status
+
+# Collation parity: every planted fault must fail the unit testbench of
+# variant A with the FAIL line given for it
+KEY_ASM_PLANTS := any-operation second-past-end last-operation-only check-at-lookup \
+                  no-image-parity
+KEY_ASM_PLANT_RTL := rtl/rp_pkg.sv rtl/rp_key_rowbuf.sv rtl/rp_key_lane_select.sv
+KEY_ASM_PLANT_FAIL_any-operation       := FAIL row .* error 1 .* expected error 0
+KEY_ASM_PLANT_FAIL_second-past-end     := FAIL row .* error 1 .* expected error 0
+KEY_ASM_PLANT_FAIL_last-operation-only := FAIL row .* error 0 .* expected error 1
+KEY_ASM_PLANT_FAIL_check-at-lookup     := FAIL [0-9]* collation parity events, expected
+KEY_ASM_PLANT_FAIL_no-image-parity     := FAIL row .* error 1 .* expected error 0
+
+.PHONY: sim-key-asm-parity-plant
+
+# A static pattern, so that the testbench rule above never takes these
+KEY_ASM_PLANT_BINS := $(addprefix $(KEY_ASM_BUILD)/plant-,$(addsuffix /Vtb,$(KEY_ASM_PLANTS)))
+
+$(KEY_ASM_PLANT_BINS): $(KEY_ASM_BUILD)/plant-%/Vtb: \
+  $(call content,key_asm_plant,$(KEY_ASM_RTL) $(KEY_ASM_TB) tb/top/tb_row_check.svh \
+                               tb/unit/key_asm/plant_parity.py)
+	@mkdir -p $(@D)
+	python3 tb/unit/key_asm/plant_parity.py $* --out $(@D)
+	@echo "key_asm: building the variant A testbench with $* planted"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_key_asm -Mdir $(@D)/obj -o ../Vtb -j 2 \
+	  $(KEY_ASM_PLANT_RTL) $(@D)/rp_key_coll.sv $(@D)/rp_key_asm.sv $(KEY_ASM_TB) \
+	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+# $(call key_asm_plant_expect,plant)
+define key_asm_plant_expect
+	@log=$(KEY_ASM_BUILD)/plant-$(1)/sim.log; \
+	if grep -q '$(KEY_ASM_PLANT_FAIL_$(1))' $$log && grep -q "^tb: [0-9]* passed, [1-9][0-9]* failed" $$log; then \
+	  echo "key_asm: $(1): caught, $$(grep -m1 '$(KEY_ASM_PLANT_FAIL_$(1))' $$log | sed 's/^tb: //')"; \
+	  echo "key_asm: $(1): $$(grep '^tb: [0-9]* passed' $$log)"; \
+	else echo "key_asm: $(1): MISSED, no FAIL line matching '$(KEY_ASM_PLANT_FAIL_$(1))'"; exit 1; fi
+
+endef
+
+sim-key-asm-parity-plant: $(KEY_ASM_PLANT_BINS) $(KEY_ASM_BUILD)/A/vectors.txt
+	@for plant in $(KEY_ASM_PLANTS); do \
+	  echo "key_asm: running $$plant"; \
+	  timeout 900 $(KEY_ASM_BUILD)/plant-$$plant/Vtb +vectors=$(KEY_ASM_BUILD)/A/vectors.txt \
+	    > $(KEY_ASM_BUILD)/plant-$$plant/sim.log 2>&1; \
+	done
+	$(foreach plant,$(KEY_ASM_PLANTS),$(call key_asm_plant_expect,$(plant)))

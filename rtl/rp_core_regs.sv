@@ -49,11 +49,28 @@ module rp_core_regs (
   output logic                             spl_bank,
   output logic [8:0]                       spl_node,
   output logic [rp_pkg::SPLITTER_BITS-1:0] spl_data,
-  output logic                             col_we,
+  output logic [rp_pkg::LANES-1:0]         col_we,
   output logic [11:0]                      col_addr,
-  output logic [15:0]                      col_data,
+  output logic [17:0]                      col_word,
 
-  output logic [5:0]                       irq_event
+  input  logic                             load_dropped,
+
+  output logic [6:0]                       inject_bit,
+  output logic [2:0]                       ingest_inject_arm,
+  input  logic [2:0]                       ingest_inject_done,
+  output logic                             order_inject_arm,
+  input  logic                             order_inject_done,
+  output logic                             result_inject_arm,
+  input  logic                             result_inject_done,
+  output logic [1:0]                       hist_inject_arm,
+  input  logic [1:0]                       hist_inject_done,
+
+  output logic                             clear_counters,
+  output logic [7:0]                       control_offset,
+  input  logic [31:0]                      parity_word,
+  input  logic                             parity_event,
+
+  output logic [6:0]                       irq_event
 );
 
   import rp_pkg::*;
@@ -67,6 +84,7 @@ module rp_core_regs (
   localparam logic [7:0] REG_BANK_STATUS    = 8'h01;
   localparam logic [7:0] REG_LINK_STATUS    = 8'h02;
   localparam logic [7:0] REG_INJECT         = 8'h03;
+  localparam logic [7:0] REG_PARITY_INJECT  = 8'h04;
   localparam logic [7:0] REG_ROWS           = 8'h10;
   localparam logic [7:0] REG_ERROR_ROWS     = 8'h13;
   localparam logic [7:0] REG_ECC_CORRECTED  = 8'h14;
@@ -74,6 +92,14 @@ module rp_core_regs (
   localparam logic [7:0] REG_ECC_FATAL_ADDR = 8'h16;
   localparam logic [7:0] REG_LOSSES         = 8'h17;
   localparam logic [7:0] REG_REFUSED        = 8'h1A;
+
+  // Block RAM codes of PARITY_INJECT
+  localparam logic [4:0] RAM_COLLATION_ALL = 5'd1;
+  localparam logic [4:0] RAM_ORDER         = 5'd2;
+  localparam logic [4:0] RAM_RESULT        = 5'd3;
+  localparam logic [4:0] RAM_HISTOGRAM     = 5'd4;
+  localparam logic [4:0] RAM_INGEST        = 5'd8;
+  localparam logic [4:0] RAM_COLLATION     = 5'd16;
 
   // Map sorted index i to its node, 2**(8-z) + (j >> (z+1)) for rank
   // j = i + 1 with z trailing zeros
@@ -95,6 +121,7 @@ module rp_core_regs (
     STATE_ENCODE,
     STATE_CHECK,
     STATE_WRITE,
+    STATE_SPREAD,
     STATE_HISTOGRAM
   } state_e;
 
@@ -160,6 +187,9 @@ module rp_core_regs (
   logic [9:0]       fatal_addr;
   logic             refused;
   logic [17:0]      inject;
+  logic [4:0]       parity_code;
+  logic [LANES-1:0] col_armed;
+  logic [1:0]       broken;
 
   // Schema registers, each key column as {collation, nulls last, nullable,
   // descending, column} to match key_desc_t
@@ -222,26 +252,31 @@ module rp_core_regs (
   end
 
   // Read back the control block
+  // The parity registers answer from u_parity, which returns zero for every
+  // other offset.
   logic [31:0] control_word;
+
+  assign control_offset = control_reg;
 
   always_comb begin
     case (control_reg)
-      REG_BANK_STATUS:        control_word = {15'd0, refused, 3'd0, link_valid, claim,
-                                              bank_loading, bank_free};
-      REG_LINK_STATUS:        control_word = {20'd0, loss_pending, xoff, dispatching, link_up};
-      REG_INJECT:             control_word = {14'd0, inject};
-      REG_ROWS:               control_word = rows_count[0];
-      REG_ROWS + 8'd1:        control_word = rows_count[1];
-      REG_ROWS + 8'd2:        control_word = rows_count[2];
-      REG_ERROR_ROWS:         control_word = error_count;
-      REG_ECC_CORRECTED:      control_word = corrected_count;
-      REG_ECC_FATAL:          control_word = fatal_count;
-      REG_ECC_FATAL_ADDR:     control_word = {22'd0, fatal_addr};
-      REG_LOSSES:             control_word = loss_count[0];
-      REG_LOSSES + 8'd1:      control_word = loss_count[1];
-      REG_LOSSES + 8'd2:      control_word = loss_count[2];
-      REG_REFUSED:            control_word = refused_count;
-      default:                control_word = '0;
+      REG_BANK_STATUS:         control_word = {13'd0, broken, refused, 3'd0, link_valid, claim,
+                                               bank_loading, bank_free};
+      REG_LINK_STATUS:         control_word = {20'd0, loss_pending, xoff, dispatching, link_up};
+      REG_INJECT:              control_word = {14'd0, inject};
+      REG_PARITY_INJECT:       control_word = {19'd0, parity_code, 1'b0, inject_bit};
+      REG_ROWS:                control_word = rows_count[0];
+      REG_ROWS + 8'd1:         control_word = rows_count[1];
+      REG_ROWS + 8'd2:         control_word = rows_count[2];
+      REG_ERROR_ROWS:          control_word = error_count;
+      REG_ECC_CORRECTED:       control_word = corrected_count;
+      REG_ECC_FATAL:           control_word = fatal_count;
+      REG_ECC_FATAL_ADDR:      control_word = {22'd0, fatal_addr};
+      REG_LOSSES:              control_word = loss_count[0];
+      REG_LOSSES + 8'd1:       control_word = loss_count[1];
+      REG_LOSSES + 8'd2:       control_word = loss_count[2];
+      REG_REFUSED:             control_word = refused_count;
+      default:                 control_word = '0;
     endcase
   end
 
@@ -262,23 +297,36 @@ module rp_core_regs (
   );
 
   // Count the refusals of this cycle
-  logic [1:0] refuse;
+  // A commit of a bank whose load is broken is refused like a histogram clear
+  // of a bank in use, once for each bank named.
+  logic [2:0] refuse;
   logic       control_write;
   logic [1:0] clear_refused;
+  logic [1:0] commit_refused;
 
-  assign control_write = state == STATE_EXEC && op_write && in_control &&
-                         control_reg == REG_CONTROL;
-  assign clear_refused = control_write ? op_wdata[6:5] & ~bank_free : 2'b00;
+  assign control_write  = state == STATE_EXEC && op_write && in_control &&
+                          control_reg == REG_CONTROL;
+  assign clear_refused  = control_write ? op_wdata[6:5] & ~bank_free : 2'b00;
+  assign commit_refused = control_write ? op_wdata[1:0] & broken : 2'b00;
 
   always_comb begin
     refuse = '0;
     if (control_write)
-      refuse = 2'($countones(clear_refused));
+      refuse = 3'($countones({clear_refused, commit_refused}));
     else if (state == STATE_EXEC && op_write && in_collation && op_wdata[15:0] == '0)
-      refuse = 2'd1;
+      refuse = 3'd1;
     else if (state == STATE_WRITE && !accepted_q)
-      refuse = 2'd1;
+      refuse = 3'd1;
   end
+
+  // Form the stored collation word
+  // A lane injection is written in two cycles, the flipped word to the armed
+  // lane first, because the armed lanes are cleared in that cycle.
+  logic [17:0] clean_word;
+  logic [17:0] flip_mask;
+
+  assign clean_word = {^op_wdata[15:8], ^op_wdata[7:0], op_wdata[15:0]};
+  assign flip_mask  = 18'd1 << inject_bit[4:0];
 
   // Sequence the requests
   always_ff @(posedge core_clk or posedge core_rst) begin
@@ -298,9 +346,9 @@ module rp_core_regs (
       spl_we        <= 1'b0;
       spl_bank      <= 1'b0;
       spl_node      <= '0;
-      col_we        <= 1'b0;
+      col_we        <= '0;
       col_addr      <= '0;
-      col_data      <= '0;
+      col_word      <= '0;
       commit        <= '0;
       link_release  <= '0;
       hist_clear    <= '0;
@@ -309,7 +357,7 @@ module rp_core_regs (
       rsp_valid     <= 1'b0;
       read_req      <= 1'b0;
       spl_we        <= 1'b0;
-      col_we        <= 1'b0;
+      col_we        <= '0;
       commit        <= '0;
       link_release  <= '0;
       hist_clear    <= '0;
@@ -334,11 +382,11 @@ module rp_core_regs (
               state      <= STATE_HISTOGRAM;
             end else begin
               rsp_valid <= 1'b1;
-              rsp_data  <= in_control ? control_word :
+              rsp_data  <= in_control ? control_word | parity_word :
                            in_schema  ? schema_word  : '0;
             end
           end else if (control_write) begin
-            commit        <= op_wdata[1:0];
+            commit        <= op_wdata[1:0] & ~broken;
             link_release  <= op_wdata[4:2];
             hist_clear    <= op_wdata[6:5] & bank_free;
             link_soft_rst <= op_wdata[10:8];
@@ -371,10 +419,23 @@ module rp_core_regs (
           state <= STATE_IDLE;
           if (write_now && check_kind == CHECK_SPLITTER) spl_we <= 1'b1;
           if (write_now && check_kind == CHECK_COLLATION) begin
-            col_we   <= 1'b1;
             col_addr <= op_addr[11:0];
-            col_data <= op_wdata[15:0];
+            if (col_armed == '0) begin
+              col_we   <= '1;
+              col_word <= clean_word;
+            end else begin
+              col_we   <= col_armed;
+              col_word <= clean_word ^ flip_mask;
+              if (~col_armed != '0) state <= STATE_SPREAD;
+            end
           end
+        end
+
+        // Write the clean word to the lanes that the injection left out
+        STATE_SPREAD: begin
+          col_we   <= ~col_we;
+          col_word <= clean_word;
+          state    <= STATE_IDLE;
         end
 
         default:
@@ -397,6 +458,76 @@ module rp_core_regs (
       inject <= '0;
   end
 
+  // Hold the parity injection until its RAM takes it
+  // A write that names no RAM of this image, or a bit beyond the RAM's word,
+  // is stored as zero, so that no injection is left waiting that never applies.
+  logic             parity_inject_write;
+  logic [4:0]       write_code;
+  logic [6:0]       write_bit;
+  logic             write_named;
+  logic             collation_applied;
+  logic             parity_applied;
+
+  assign parity_inject_write = state == STATE_EXEC && op_write && in_control &&
+                               control_reg == REG_PARITY_INJECT;
+  assign write_code          = op_wdata[12:8];
+  assign write_bit           = op_wdata[6:0];
+
+  always_comb begin
+    if (write_code == RAM_COLLATION_ALL ||
+        (write_code >= RAM_COLLATION && write_code < RAM_COLLATION + 5'(LANES)))
+      write_named = write_bit < 7'd18;
+    else if (write_code == RAM_ORDER)
+      write_named = write_bit < 7'd25;
+    else if (write_code == RAM_RESULT)
+      write_named = write_bit < 7'd35;
+    else if (write_code == RAM_HISTOGRAM || write_code == RAM_HISTOGRAM + 5'd1)
+      write_named = write_bit < 7'd33;
+    else if (write_code >= RAM_INGEST && write_code < RAM_INGEST + 5'd3)
+      write_named = write_bit < 7'd69;
+    else
+      write_named = 1'b0;
+  end
+
+  assign collation_applied = write_now && check_kind == CHECK_COLLATION && col_armed != '0;
+  assign parity_applied    = collation_applied ||
+                             (ingest_inject_done & ingest_inject_arm) != '0 ||
+                             (order_inject_done && order_inject_arm) ||
+                             (result_inject_done && result_inject_arm) ||
+                             (hist_inject_done & hist_inject_arm) != '0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_hard_rst) begin
+      parity_code       <= '0;
+      inject_bit        <= '0;
+      col_armed         <= '0;
+      ingest_inject_arm <= '0;
+      order_inject_arm  <= 1'b0;
+      result_inject_arm <= 1'b0;
+      hist_inject_arm   <= '0;
+    end else if (parity_inject_write) begin
+      parity_code <= write_named ? write_code : '0;
+      inject_bit  <= write_named ? write_bit  : '0;
+      for (int lane = 0; lane < LANES; lane++)
+        col_armed[lane] <= write_named && (write_code == RAM_COLLATION_ALL ||
+                                           write_code == RAM_COLLATION + 5'(lane));
+      for (int l = 0; l < 3; l++)
+        ingest_inject_arm[l] <= write_named && write_code == RAM_INGEST + 5'(l);
+      order_inject_arm  <= write_named && write_code == RAM_ORDER;
+      result_inject_arm <= write_named && write_code == RAM_RESULT;
+      for (int b = 0; b < 2; b++)
+        hist_inject_arm[b] <= write_named && write_code == RAM_HISTOGRAM + 5'(b);
+    end else if (parity_applied) begin
+      parity_code       <= '0;
+      inject_bit        <= '0;
+      col_armed         <= '0;
+      ingest_inject_arm <= '0;
+      order_inject_arm  <= 1'b0;
+      result_inject_arm <= 1'b0;
+      hist_inject_arm   <= '0;
+    end
+  end
+
   // Register the counted events
   logic [2:0]                      rows_q, lost_q;
   logic                            error_q;
@@ -405,8 +536,7 @@ module rp_core_regs (
   logic [LANE_COUNT_BITS-1:0]      corrected_sum, fatal_sum;
   logic                            fatal_seen;
   logic [9:0]                      fatal_pick;
-  logic [1:0]                      refuse_q;
-  logic                            clear_counters;
+  logic [2:0]                      refuse_q;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -466,10 +596,47 @@ module rp_core_regs (
     end
   end
 
-  // Raise interrupt events, bit 5 left to the register domain
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) irq_event <= '0;
-    else          irq_event <= {1'b0, |fatal_q, |refuse, link_lost};
+  // Mark broken loads
+  // The bank controller drops its loading flags at once when a core reset
+  // asserts, so a copy that only that reset's synchronized view clears tells
+  // which banks were open when it began.
+  logic       reset_seen;
+  logic [1:0] open_copy;
+
+  rp_cdc_bits u_reset_seen (
+    .clk (core_clk),
+    .rst (core_hard_rst),
+    .d   (core_rst),
+    .q   (reset_seen)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_hard_rst) begin
+      open_copy <= '0;
+      broken    <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (reset_seen || commit[b]) open_copy[b] <= 1'b0;
+        else if (bank_loading[b])    open_copy[b] <= 1'b1;
+
+        if (open_copy[b] && (reset_seen || load_dropped))
+          broken[b] <= 1'b1;
+        else if (schema_we && check_bank == b[0] && schema_field == 5'd0)
+          broken[b] <= 1'b0;
+      end
+    end
   end
+
+  // Raise interrupt events, bit 5 left to the register domain
+  // The hard reset alone clears them, so that a parity event survives the
+  // reset it causes. Bit 6 comes registered from u_parity.
+  logic [5:0] irq_low;
+
+  always_ff @(posedge core_clk) begin
+    if (core_hard_rst) irq_low <= '0;
+    else               irq_low <= {1'b0, |fatal_q, |refuse, link_lost};
+  end
+
+  assign irq_event = {parity_event, irq_low};
 
 endmodule

@@ -10,6 +10,8 @@ module rp_dispatch (
   input  logic [2:0][63:0]                      head_data,
   input  logic [2:0][2:0]                       head_flags,
   input  logic [2:0][10:0]                      head_avail,
+  input  logic [2:0][1:0]                       head_parity,
+  input  logic [2:0][8:0]                       head_addr,
   output logic [2:0]                            head_pop,
   output logic [2:0]                            copy_busy,
   output logic                                  seq_ready,
@@ -23,8 +25,11 @@ module rp_dispatch (
   output rp_pkg::row_info_t [rp_pkg::LANES-1:0] row_info,
 
   output logic                                  order_we,
-  output logic [35:0]                           order_data,
+  output logic [23:0]                           order_data,
   input  logic                                  order_full,
+  output logic [2:0]                            drop_valid,
+  output logic [2:0][19:0]                      drop_seq,
+  input  logic [2:0]                            drop_done,
 
   output logic                                  batch_start,
   output logic [1:0]                            batch_link,
@@ -48,15 +53,20 @@ module rp_dispatch (
   input  logic [2:0][31:0]                      restore_seq,
 
   output logic [2:0]                            rows_dispatched,
-  output logic [2:0]                            dispatching
+  output logic [2:0]                            dispatching,
+
+  output logic [2:0]                            parity_loss,
+  output logic [2:0]                            ingest_error,
+  output logic [2:0][10:0]                      ingest_error_addr
 );
 
   import rp_pkg::*;
 
+  // The merge needs only the low 20 bits of the number
   typedef struct packed {
-    logic [1:0]  link;
-    logic [31:0] seq;
     bank_tag_t   bank;
+    logic [1:0]  link;
+    logic [19:0] seq;
   } order_entry_t;
 
   // Restore the sequence counters after every reset
@@ -101,9 +111,13 @@ module rp_dispatch (
   logic [2:0]       unit_valid;
   logic [2:0][63:0] unit_data;
   logic [2:0][2:0]  unit_flags;
+  logic [2:0]       unit_header;
+  logic [2:0]       unit_bad;
+  logic [2:0][10:0] unit_fault;
   logic [2:0][5:0]  unit_size;
   logic [2:0]       unit_odd;
   logic [2:0]       unit_complete;
+  logic [2:0]       slot_flush;
 
   for (genvar l = 0; l < 3; l++) begin : g_ahead
     logic [1:0]  held;
@@ -112,8 +126,12 @@ module rp_dispatch (
     logic [15:0] length_in;
     logic        odd_in;
     logic [5:0]  size_in;
+    logic        even_bad_in, odd_bad_in;
     logic [63:0] data0, data1;
     logic [2:0]  flags0, flags1;
+    logic        header0, header1;
+    logic        bad0, bad1;
+    logic [10:0] fault0, fault1;
     logic [5:0]  size0, size1;
     logic        odd0, odd1;
     logic        whole0, whole1;
@@ -143,18 +161,30 @@ module rp_dispatch (
     assign odd_in    = head_flags[l][2] || length_in > 16'(MAX_ROW_BYTES) || length_in < 16'd8;
     assign size_in   = odd_in ? 6'd1 : length_in[8:3] + 6'(|length_in[2:0]);
 
+    // Check the unit's parity as it enters a slot. The verdict is kept with
+    // the unit, and a bad unit never counts as a row header, so the arbiter
+    // reads the verdict from the slot register.
+    assign even_bad_in = ^{head_parity[l][0], head_flags[l], head_data[l][31:0]};
+    assign odd_bad_in  = ^{head_parity[l][1], head_data[l][63:32]};
+
     always_ff @(posedge core_clk) begin
       if (take && !write_slot) begin
-        data0  <= head_data[l];
-        flags0 <= head_flags[l];
-        size0  <= size_in;
-        odd0   <= odd_in;
+        data0   <= head_data[l];
+        flags0  <= head_flags[l];
+        header0 <= head_flags[l][0] && !even_bad_in && !odd_bad_in;
+        bad0    <= even_bad_in || odd_bad_in;
+        fault0  <= {odd_bad_in, even_bad_in, head_addr[l]};
+        size0   <= size_in;
+        odd0    <= odd_in;
       end
       if (take && write_slot) begin
-        data1  <= head_data[l];
-        flags1 <= head_flags[l];
-        size1  <= size_in;
-        odd1   <= odd_in;
+        data1   <= head_data[l];
+        flags1  <= head_flags[l];
+        header1 <= head_flags[l][0] && !even_bad_in && !odd_bad_in;
+        bad1    <= even_bad_in || odd_bad_in;
+        fault1  <= {odd_bad_in, even_bad_in, head_addr[l]};
+        size1   <= size_in;
+        odd1    <= odd_in;
       end
     end
 
@@ -170,12 +200,16 @@ module rp_dispatch (
       else                     whole1 <= whole1 || total1 >= 12'(size1);
     end
 
-    assign head_pop[l]   = take;
-    assign unit_valid[l] = held != 2'd0;
-    assign unit_data[l]  = read_slot ? data1 : data0;
-    assign unit_flags[l] = read_slot ? flags1 : flags0;
-    assign unit_size[l]  = read_slot ? size1 : size0;
-    assign unit_odd[l]   = read_slot ? odd1 : odd0;
+    assign head_pop[l]    = take;
+    assign unit_valid[l]  = held != 2'd0;
+    assign unit_data[l]   = read_slot ? data1 : data0;
+    assign unit_flags[l]  = read_slot ? flags1 : flags0;
+    assign unit_header[l] = read_slot ? header1 : header0;
+    assign unit_bad[l]    = read_slot ? bad1 : bad0;
+    assign unit_fault[l]  = read_slot ? fault1 : fault0;
+    assign unit_size[l]   = read_slot ? size1 : size0;
+    assign unit_odd[l]    = read_slot ? odd1 : odd0;
+    assign slot_flush[l]  = flush;
 
     assign unit_complete[l] = read_slot ? whole1 : whole0;
   end
@@ -184,6 +218,7 @@ module rp_dispatch (
   logic [2:0]      is_control, is_batch, control_bank, row_error;
   logic [2:0][5:0] row_units;
   logic [2:0]      request, stray;
+  logic [2:0]      blocked;
 
   // Banks that a batch-start may not take in this cycle: open for loading,
   // or under a loader check, which wins over a batch-start in the same cycle
@@ -204,7 +239,7 @@ module rp_dispatch (
     assign row_units[l]    = unit_size[l];
 
     assign may_start  = seq_ready && link_ok[l] && !path_active[l] && unit_valid[l] &&
-                        unit_flags[l][0] && unit_complete[l];
+                        unit_header[l] && unit_complete[l] && !blocked[l];
     assign request[l] = may_start && (is_control[l] ?
                         !(is_batch[l] && bank_blocked[control_bank[l]]) : lane_open);
     assign stray[l]   = seq_ready && link_ok[l] && !path_active[l] && unit_valid[l] &&
@@ -240,7 +275,10 @@ module rp_dispatch (
   assign batch_link  = start_link;
   assign batch_bank  = started && control_bank[start_link];
 
-  // Pop and copy units
+  // Pop and copy units. The first bad unit of a row in copy waits one
+  // cycle in the head slot, so that the merge sees the drop two cycles
+  // before the unit reaches the lane.
+  logic [2:0]                halt;
   logic [2:0]                start_data, write, write_done;
   logic [2:0][LANE_BITS-1:0] write_lane;
   logic [2:0][4:0]           write_addr;
@@ -258,7 +296,7 @@ module rp_dispatch (
     assign start_info.error = row_error[l];
     assign start_info.bank  = link_bank[l];
     assign start_data[l]    = grant[l] && !is_control[l];
-    assign carry_on         = path_active[l] && unit_valid[l];
+    assign carry_on         = path_active[l] && unit_valid[l] && !(unit_bad[l] && !halt[l]);
     assign unit_used[l]     = grant[l] || carry_on || stray[l];
     assign write[l]         = start_data[l] || (carry_on && !path_discard[l]);
     assign write_lane[l]    = grant[l] ? next_lane : path_lane[l];
@@ -311,10 +349,14 @@ module rp_dispatch (
   // and record it for the merge, bank control and counters. Numbering a
   // cycle later keeps the grant off the counters' enables, and a start in
   // the next cycle on the same link reads the counter after its increment.
-  logic         start_q;
-  logic [1:0]   start_link_q;
-  bank_tag_t    start_bank_q;
-  order_entry_t entry;
+  logic             start_q;
+  logic [1:0]       start_link_q;
+  bank_tag_t        start_bank_q;
+  logic [31:0]      start_seq;
+  logic [31:0]      next_seq;
+  logic [2:0][31:0] row_seq;
+  logic [2:0]       rewind;
+  order_entry_t     entry;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -328,22 +370,39 @@ module rp_dispatch (
     end
   end
 
-  assign entry = {start_link_q, seq_count[start_link_q], start_bank_q};
+  assign start_seq = seq_count[start_link_q];
+  assign next_seq  = start_seq + 1'b1;
+  assign entry     = {start_bank_q, start_link_q, start_seq[19:0]};
+
+  // Keep each link's last number, which a parity drop rewinds the counter to
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      seq_count <= '0;
+      row_seq   <= '0;
+    end else begin
+      if (restore_req && restore_ack)
+        seq_count <= restore_seq;
+      else
+        for (int l = 0; l < 3; l++) begin
+          if (rewind[l])
+            seq_count[l] <= row_seq[l];
+          else if (start_q && start_link_q == 2'(l))
+            seq_count[l] <= next_seq;
+        end
+
+      for (int l = 0; l < 3; l++)
+        if (start_q && start_link_q == 2'(l)) row_seq[l] <= start_seq;
+    end
+  end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      seq_count       <= '0;
       order_we        <= 1'b0;
       order_data      <= '0;
       dispatch_inc    <= 1'b0;
       dispatch_bank   <= 1'b0;
       rows_dispatched <= '0;
     end else begin
-      if (restore_req && restore_ack)
-        seq_count <= restore_seq;
-      else if (start_q)
-        seq_count[start_link_q] <= seq_count[start_link_q] + 1'b1;
-
       order_we        <= start_q;
       order_data      <= entry;
       dispatch_inc    <= start_q && start_bank_q.valid;
@@ -354,6 +413,50 @@ module rp_dispatch (
 
   assign restart_seq = seq_count;
   assign dispatching = link_ok & {3{seq_ready}};
+
+  // Take the parity verdict when a bad unit reaches the head slot. From the
+  // next cycle no row of the link is granted until the slots have been
+  // flushed by the loss and the merge has dropped any result named below.
+  // A bad unit that the copy path writes into a lane lets the copy finish,
+  // names the row for the merge to drop and rewinds the counter to it, so
+  // the loss report and the receiver's restart both give that row. A unit
+  // that a path discards changes no result, and its row's result can reach
+  // the merge before the unit reaches the head, so it names no row.
+  logic [2:0] head_bad, report, reported, drop_set;
+
+  for (genvar l = 0; l < 3; l++) begin : g_verdict
+    logic halt_next, drop_next;
+
+    assign head_bad[l] = unit_valid[l] && unit_bad[l];
+    assign report[l]   = head_bad[l] && !reported[l];
+    assign drop_set[l] = report[l] && path_active[l] && !path_discard[l];
+    assign halt_next   = !slot_flush[l] && (halt[l] || report[l]);
+    assign drop_next   = drop_set[l] || (drop_valid[l] && !drop_done[l]);
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        halt[l]              <= 1'b0;
+        reported[l]          <= 1'b0;
+        blocked[l]           <= 1'b0;
+        drop_valid[l]        <= 1'b0;
+        rewind[l]            <= 1'b0;
+        parity_loss[l]       <= 1'b0;
+        ingest_error[l]      <= 1'b0;
+        ingest_error_addr[l] <= '0;
+      end else begin
+        halt[l]         <= halt_next;
+        reported[l]     <= (reported[l] || report[l]) && !unit_used[l] && !slot_flush[l];
+        blocked[l]      <= halt_next || drop_next;
+        drop_valid[l]   <= drop_next;
+        rewind[l]       <= drop_set[l];
+        parity_loss[l]  <= report[l];
+        ingest_error[l] <= report[l];
+        if (report[l]) ingest_error_addr[l] <= unit_fault[l];
+      end
+    end
+
+    assign drop_seq[l] = row_seq[l][19:0];
+  end
 
   // Register each link's write, then steer it to its lane
   logic [2:0]                w_we, w_done;

@@ -16,12 +16,14 @@ module rp_key_asm #(parameter int LANE = 0) (
   input  rp_pkg::schema_t [1:0]        schema,
   input  logic                         col_we,
   input  logic [11:0]                  col_addr,
-  input  logic [15:0]                  col_data,
+  input  logic [17:0]                  col_word,
   output logic                         key_valid,
   input  logic                         key_ready,
   output logic [rp_pkg::KEY_BITS-1:0]  key,
   output logic                         key_bank,
-  output logic                         key_error
+  output logic                         key_error,
+  output logic                         coll_error,
+  output logic [11:0]                  coll_error_addr
 );
 
   import rp_pkg::*;
@@ -968,30 +970,35 @@ module rp_key_asm #(parameter int LANE = 0) (
     if (norm_op.descending) norm_ordered = ~norm_ordered;
   end
 
-  logic [15:0] first_weight, second_weight;
+  logic [17:0] first_word, second_word;
 
   rp_key_coll u_coll (
-    .clk           (core_clk),
-    .enable        (advance),
-    .col_we        (col_we),
-    .col_addr      (col_addr),
-    .col_data      (col_data),
-    .collation     (norm_op.collation),
-    .first_char    (norm_bytes[1]),
-    .second_char   (norm_bytes[0]),
-    .first_weight  (first_weight),
-    .second_weight (second_weight)
+    .clk          (core_clk),
+    .enable       (advance),
+    .col_we       (col_we),
+    .col_addr     (col_addr),
+    .col_word     (col_word),
+    .collation    (norm_op.collation),
+    .first_char   (norm_bytes[1]),
+    .second_char  (norm_bytes[0]),
+    .first_word   (first_word),
+    .second_word  (second_word)
   );
 
   op_t         look_op;
   logic [63:0] look_value;
+  logic [1:0][7:0] look_chars;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) look_op <= '0;
     else if (advance) look_op <= norm_op;
 
+  // Keep the bytes looked up, for the address of a failed entry
   always_ff @(posedge core_clk)
-    if (advance) look_value <= norm_ordered;
+    if (advance) begin
+      look_value <= norm_ordered;
+      look_chars <= {norm_bytes[1], norm_bytes[0]};
+    end
 
   // ---------------------------------------------------------------------
   // Lookup stage: register the weights
@@ -1003,6 +1010,8 @@ module rp_key_asm #(parameter int LANE = 0) (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] frag_value;
   logic [31:0] frag_weights;
+  logic [1:0][1:0] frag_parity;
+  logic [1:0][7:0] frag_chars;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) frag_op <= '0;
@@ -1015,8 +1024,40 @@ module rp_key_asm #(parameter int LANE = 0) (
       for (int j = 0; j < 8; j++)
         frag_value[63 - 8*j -: 8] <= look_op.forward ? look_value[8*j +: 8]
                                                      : look_value[63 - 8*j -: 8];
-      frag_weights <= {first_weight, second_weight};
+      frag_weights <= {first_word[15:0], second_word[15:0]};
+      frag_parity  <= {first_word[17:16], second_word[17:16]};
+      frag_chars   <= look_chars;
     end
+
+  // ---------------------------------------------------------------------
+  // Parity of the two entries, checked from registered copies beside the
+  // fragment logic. Only a string operation's characters count, because
+  // the ports also read for values, idle cycles and past an odd string's
+  // end.
+  logic       first_counted, second_counted;
+  logic       first_bad, second_bad;
+  logic       first_failed, second_failed;
+  logic       entry_failed;
+
+  assign first_counted  = frag_op.kind == OP_STRING && frag_op.chars != 2'd0;
+  assign second_counted = frag_op.kind == OP_STRING && frag_op.chars == 2'd2;
+  assign first_bad      = ^{frag_parity[1][1], frag_weights[31:24]}
+                       || ^{frag_parity[1][0], frag_weights[23:16]};
+  assign second_bad     = ^{frag_parity[0][1], frag_weights[15:8]}
+                       || ^{frag_parity[0][0], frag_weights[7:0]};
+  assign first_failed   = first_counted && first_bad;
+  assign second_failed  = second_counted && second_bad;
+  assign entry_failed   = first_failed || second_failed;
+
+  // Report a failed operation once, as it leaves the stage, with the entry
+  // of its first failed character
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) coll_error <= 1'b0;
+    else coll_error <= advance && entry_failed;
+
+  always_ff @(posedge core_clk)
+    if (advance)
+      coll_error_addr <= {frag_op.collation, first_failed ? frag_chars[1] : frag_chars[0]};
 
   // ---------------------------------------------------------------------
   // Fragment stage: marker, value or weights and terminator, as up to nine
@@ -1074,7 +1115,7 @@ module rp_key_asm #(parameter int LANE = 0) (
     if (advance) begin
       place_first <= frag_op.first;
       place_last  <= frag_op.last;
-      place_error <= frag_op.error;
+      place_error <= frag_op.error || entry_failed;
       place_bank  <= frag_op.bank;
       place_pos   <= frag_op.pos[3:0];
       place_mask  <= from_pos & before_end;
@@ -1114,12 +1155,22 @@ module rp_key_asm #(parameter int LANE = 0) (
     else if (advance && place_valid && place_last) out_valid <= 1'b1;
     else if (key_ready) out_valid <= 1'b0;
 
+  // Collect the errors of every operation of a row, so that a failed
+  // entry in its first or a middle operation reaches the key
+  logic row_failed;
+  logic row_error;
+
+  assign row_error = place_error || (row_failed && !place_first);
+
+  always_ff @(posedge core_clk)
+    if (advance && place_valid) row_failed <= row_error;
+
   // Drive the key from the assembly register itself, which holds while a
   // key waits, because the next row's first write needs advance
   always_ff @(posedge core_clk)
     if (advance && place_valid && place_last) begin
       key_bank  <= place_bank;
-      key_error <= place_error;
+      key_error <= row_error;
     end
 
   always_comb

@@ -5,21 +5,26 @@ module rp_key_coll (
   input  logic        enable,
   input  logic        col_we,
   input  logic [11:0] col_addr,
-  input  logic [15:0] col_data,
+  input  logic [17:0] col_word,
   input  logic [3:0]  collation,
   input  logic [7:0]  first_char,
   input  logic [7:0]  second_char,
-  output logic [15:0] first_weight,
-  output logic [15:0] second_weight
+  output logic [17:0] first_word,
+  output logic [17:0] second_word
 );
 
-  // Weight x+1 for entry 256*c+x. Every EBR holds four collations, so the
-  // same sixteen initial rows repeat in every quarter.
+  // Add even parity of each weight byte in bits 17:16, as the loader does
+  function automatic logic [17:0] stored_word(input logic [15:0] weight);
+    return {^weight[15:8], ^weight[7:0], weight};
+  endfunction
+
+  // Weight x+1 for entry 256*c+x, with its parity. Every EBR holds four
+  // collations, so the same sixteen initial rows repeat in every quarter.
   function automatic logic [319:0] initial_weights(input int row);
     logic [319:0] bits;
     bits = '0;
     for (int word = 0; word < 16; word++)
-      bits[20*word +: 18] = 18'((16*row + word) % 256 + 1);
+      bits[20*word +: 18] = stored_word(16'((16*row + word) % 256 + 1));
     return bits;
   endfunction
 
@@ -30,7 +35,7 @@ module rp_key_coll (
 
   assign port_a_addr  = col_we ? {col_addr[9:0], 4'b0011} : {collation[1:0], first_char, 4'b0000};
   assign port_b_addr  = {collation[1:0], second_char, 4'b0000};
-  assign port_a_wdata = {2'b00, col_data};
+  assign port_a_wdata = col_word;
 
   logic [3:0][17:0] port_a_rdata, port_b_rdata;
 
@@ -123,10 +128,10 @@ module rp_key_coll (
 
   always_comb
     case (quarter)
-      2'd0:    {first_weight, second_weight} = {port_a_rdata[0][15:0], port_b_rdata[0][15:0]};
-      2'd1:    {first_weight, second_weight} = {port_a_rdata[1][15:0], port_b_rdata[1][15:0]};
-      2'd2:    {first_weight, second_weight} = {port_a_rdata[2][15:0], port_b_rdata[2][15:0]};
-      default: {first_weight, second_weight} = {port_a_rdata[3][15:0], port_b_rdata[3][15:0]};
+      2'd0:    {first_word, second_word} = {port_a_rdata[0], port_b_rdata[0]};
+      2'd1:    {first_word, second_word} = {port_a_rdata[1], port_b_rdata[1]};
+      2'd2:    {first_word, second_word} = {port_a_rdata[2], port_b_rdata[2]};
+      default: {first_word, second_word} = {port_a_rdata[3], port_b_rdata[3]};
     endcase
 
 endmodule

@@ -12,7 +12,9 @@ module rp_lane #(parameter int LANE = 0) (
   input  rp_pkg::schema_t [1:0]     schema,
   input  logic                      col_we,
   input  logic [11:0]               col_addr,
-  input  logic [15:0]               col_data,
+  input  logic [17:0]               col_word,
+  output logic                      coll_error,
+  output logic [11:0]               coll_error_addr,
   input  logic                      spl_we,
   input  logic                      spl_bank,
   input  logic [8:0]                spl_node,
@@ -45,23 +47,25 @@ module rp_lane #(parameter int LANE = 0) (
     else          row_ready <= buffer_free;
 
   rp_key_asm #(.LANE(LANE)) u_key_asm (
-    .core_clk  (core_clk),
-    .core_rst  (core_rst),
-    .row_ready (buffer_free),
-    .row_we    (row_we),
-    .row_waddr (row_waddr),
-    .row_wdata (row_wdata),
-    .row_done  (row_done),
-    .row_info  (row_info),
-    .schema    (schema),
-    .col_we    (col_we),
-    .col_addr  (col_addr),
-    .col_data  (col_data),
-    .key_valid (key_valid),
-    .key_ready (key_ready),
-    .key       (key),
-    .key_bank  (key_bank),
-    .key_error (key_error)
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .row_ready       (buffer_free),
+    .row_we          (row_we),
+    .row_waddr       (row_waddr),
+    .row_wdata       (row_wdata),
+    .row_done        (row_done),
+    .row_info        (row_info),
+    .schema          (schema),
+    .col_we          (col_we),
+    .col_addr        (col_addr),
+    .col_word        (col_word),
+    .key_valid       (key_valid),
+    .key_ready       (key_ready),
+    .key             (key),
+    .key_bank        (key_bank),
+    .key_error       (key_error),
+    .coll_error      (coll_error),
+    .coll_error_addr (coll_error_addr)
   );
 
   // Key queue of two registers in series, so no entry needs a read multiplexer

@@ -28,7 +28,13 @@ module rp_link_rx
   output logic [63:0]     head_data,
   output logic [2:0]      head_flags,
   output logic [10:0]     head_avail,
-  input  logic            head_pop
+  output logic [1:0]      head_parity,
+  output logic [8:0]      head_addr,
+  input  logic            head_pop,
+  input  logic            parity_loss,
+  input  logic            inject_arm,
+  input  logic [6:0]      inject_bit,
+  output logic            inject_done
 );
 
   localparam int PTR_BITS       = 10;
@@ -49,6 +55,7 @@ module rp_link_rx
   localparam logic [3:0] CAUSE_OVERFLOW = 4'd6;
   localparam logic [3:0] CAUSE_SOFT     = 4'd7;
   localparam logic [3:0] CAUSE_CORE     = 4'd8;
+  localparam logic [3:0] CAUSE_PARITY   = 4'd9;
 
   typedef logic [PTR_BITS-1:0] ptr_t;
 
@@ -76,6 +83,8 @@ module rp_link_rx
   logic        rx_failed;
   logic [3:0]  rx_cause;
   logic        rx_data_seen;
+  logic        inject_req;
+  logic        inject_ack;
 
   // ---------------------------------------------------------------------
   // Receive domain
@@ -94,16 +103,20 @@ module rp_link_rx
 
   assign rx_rst = rx_reset_chain[1];
 
-  // Run request and read pointer from the core side
-  logic run_rx;
-  ptr_t read_gray_rx;
-  ptr_t read_ptr_rx;
+  // Run request, injection request and read pointer from the core side.
+  // The injection bit is steady while the request is high, and it passes
+  // the same two flops so that it is never later than the request.
+  logic       run_rx;
+  logic       inject_req_rx;
+  logic [6:0] inject_bit_rx;
+  ptr_t       read_gray_rx;
+  ptr_t       read_ptr_rx;
 
-  rp_cdc_bits u_run_sync (
+  rp_cdc_bits #(.WIDTH(9)) u_run_sync (
     .clk (rx_clk),
     .rst (rx_hard_rst),
-    .d   (core_run),
-    .q   (run_rx)
+    .d   ({core_run, inject_req, inject_bit}),
+    .q   ({run_rx, inject_req_rx, inject_bit_rx})
   );
 
   rp_cdc_bits #(.WIDTH(PTR_BITS)) u_read_sync (
@@ -149,6 +162,7 @@ module rp_link_rx
   logic [1:0]      cut;
   logic [31:0]     word_next;
   logic [31:0]     rx_word;
+  logic            rx_parity;
 
   for (genvar p = 0; p < 8; p++) begin : g_pair
     assign history[p] = {nib_now[p], nib_last[p]};
@@ -202,6 +216,7 @@ module rp_link_rx
 
   always_ff @(posedge rx_clk) begin
     rx_word         <= word_next;
+    rx_parity       <= ^word_next;
     row_empty       <= word_next[15:0] == 0;
     row_oversize    <= word_next[15:0] > 16'(MAX_ROW_BYTES);
     row_single      <= word_next[15:0] <= 16'd8;
@@ -258,6 +273,8 @@ module rp_link_rx
   logic [8:0]  ram_addr;
   logic [34:0] even_data;
   logic [31:0] odd_data;
+  logic        even_parity;
+  logic        odd_parity;
 
   // Decode the current word
   logic        row_control;
@@ -453,14 +470,63 @@ module rp_link_rx
     if (rx_state != RX_FRAMED) row_count <= seq_start;
     else if (row_start)        row_count <= row_count + 1'b1;
 
-  // Flags go with the even word: first, last, oversize
+  // Decode the injected bit a cycle after the request arrives, so that the
+  // flip masks are settled before the request is acted on. The bit number is
+  // decoded in two parts, eight bits to a group, so that each written bit
+  // needs one LUT for its mask and its flip.
+  logic        inject_armed;
+  logic        flip_ready;
+  logic        even_flip;
+  logic        odd_flip;
+  logic        flip_now;
+  logic [8:0]  flip_group;
+  logic [7:0]  flip_member;
+  logic [35:0] flip_even;
+  logic [32:0] flip_odd;
+
   always_ff @(posedge rx_clk) begin
-    odd_data <= rx_word;
+    for (int i = 0; i < 9; i++) flip_group[i]  <= inject_bit_rx[6:3] == 4'(i);
+    for (int i = 0; i < 8; i++) flip_member[i] <= inject_bit_rx[2:0] == 3'(i);
+  end
+
+  for (genvar i = 0; i < 36; i++) begin : g_flip_even
+    assign flip_even[i] = flip_group[i / 8] && flip_member[i % 8];
+  end
+
+  for (genvar i = 0; i < 33; i++) begin : g_flip_odd
+    assign flip_odd[i] = flip_group[(36 + i) / 8] && flip_member[(36 + i) % 8];
+  end
+
+  assign flip_ready = inject_armed && !inject_ack;
+  assign flip_now   = even_we && !hold && even_flip;
+
+  // Answer once the flipped unit's even word is written; its odd word is
+  // written in the next cycle
+  always_ff @(posedge rx_clk or posedge rx_hard_rst)
+    if (rx_hard_rst) begin
+      inject_armed <= 1'b0;
+      inject_ack   <= 1'b0;
+    end else begin
+      inject_armed <= inject_req_rx;
+      if (!inject_armed) inject_ack <= 1'b0;
+      else if (flip_now) inject_ack <= 1'b1;
+    end
+
+  // Flags go with the even word: first, last, oversize. A word's parity is
+  // that of its data, taken a cycle earlier, and for the even word also
+  // that of the flags, which is odd on the header of an oversize row or of
+  // a row of two units or more, and on the last continuation unit.
+  always_ff @(posedge rx_clk) begin
+    odd_data   <= rx_word;
+    odd_parity <= rx_parity;
+    odd_flip   <= flip_now;
     if (word_index[0]) begin
       ram_addr  <= write_ptr[8:0];
       even_data <= row_idle
                    ? {row_oversize, row_oversize || row_single, 1'b1, rx_word}
                    : {1'b0, row_left == 1, 1'b0, rx_word};
+      even_parity <= rx_parity ^ (row_idle ? row_oversize || !row_single : row_left == 1);
+      even_flip   <= flip_ready;
     end
   end
 
@@ -507,25 +573,25 @@ module rp_link_rx
     end
 
   // Ingest buffer, even and odd words of each unit
-  logic [34:0] even_q;
-  logic [31:0] odd_q;
+  logic [35:0] even_q;
+  logic [32:0] odd_q;
   logic [8:0]  read_addr;
 
-  rp_link_ram #(.DEPTH(UNITS), .WIDTH(35)) u_even (
+  rp_link_ram #(.DEPTH(UNITS), .WIDTH(36)) u_even (
     .write_clk  (rx_clk),
     .write_en   (even_we && !hold),
     .write_addr (ram_addr),
-    .write_data (even_data),
+    .write_data ({even_parity, even_data} ^ (even_flip ? flip_even : '0)),
     .read_clk   (core_clk),
     .read_addr  (read_addr),
     .read_data  (even_q)
   );
 
-  rp_link_ram #(.DEPTH(UNITS), .WIDTH(32)) u_odd (
+  rp_link_ram #(.DEPTH(UNITS), .WIDTH(33)) u_odd (
     .write_clk  (rx_clk),
     .write_en   (odd_we && !hold),
     .write_addr (ram_addr),
-    .write_data (odd_data),
+    .write_data ({odd_parity, odd_data} ^ (odd_flip ? flip_odd : '0)),
     .read_clk   (core_clk),
     .read_addr  (read_addr),
     .read_data  (odd_q)
@@ -545,6 +611,7 @@ module rp_link_rx
   logic       failed_core;
   logic       data_seen_core;
   logic [3:0] cause_core;
+  logic       inject_ack_core;
 
   rp_cdc_bits #(.WIDTH(PTR_BITS)) u_pub_sync (
     .clk (core_clk),
@@ -553,12 +620,31 @@ module rp_link_rx
     .q   (pub_gray_core)
   );
 
-  rp_cdc_bits #(.WIDTH(9)) u_state_sync (
+  rp_cdc_bits #(.WIDTH(10)) u_state_sync (
     .clk (core_clk),
     .rst (core_hard_rst),
-    .d   ({rx_toggle, rx_stopped, rx_framed, rx_failed, rx_data_seen, rx_cause}),
-    .q   ({toggle_core, stopped_core, framed_core, failed_core, data_seen_core, cause_core})
+    .d   ({rx_toggle, rx_stopped, rx_framed, rx_failed, rx_data_seen, rx_cause, inject_ack}),
+    .q   ({toggle_core, stopped_core, framed_core, failed_core, data_seen_core, cause_core,
+           inject_ack_core})
   );
+
+  // Request an injection and answer once the link side has flipped the bit.
+  // The request lives through core resets, as PARITY_INJECT does, and an arm
+  // that stays high after the answer asks for nothing more.
+  logic inject_used;
+
+  always_ff @(posedge core_clk or posedge core_hard_rst)
+    if (core_hard_rst) begin
+      inject_req  <= 1'b0;
+      inject_used <= 1'b0;
+      inject_done <= 1'b0;
+    end else begin
+      inject_done <= inject_req && inject_ack_core;
+      if (inject_ack_core)                 inject_req <= 1'b0;
+      else if (inject_arm && !inject_used) inject_req <= 1'b1;
+      if (!inject_arm)                         inject_used <= 1'b0;
+      else if (inject_req && inject_ack_core)  inject_used <= 1'b1;
+    end
 
   // Watch the link clock
   logic       toggle_last;
@@ -594,7 +680,16 @@ module rp_link_rx
   ptr_t        read_next;
   logic        empty_now;
 
+  // Register the dispatcher's parity verdict, which comes from across the die
+  logic parity_lost;
+  logic lose_link;
+
+  always_ff @(posedge core_clk or posedge core_hard_rst)
+    if (core_hard_rst) parity_lost <= 1'b0;
+    else               parity_lost <= parity_loss;
+
   assign loss_now  = core_rst || soft_rst || failed_core || clock_dead;
+  assign lose_link = loss_now || parity_lost;
 
   assign empty_now = core_state == CORE_DRAIN && settle_count == 3'(SETTLE_CYCLES);
 
@@ -616,12 +711,12 @@ module rp_link_rx
       loss           <= 1'b0;
       resumed        <= 1'b0;
       data_seen_last <= data_seen_core;
-      link_up        <= framed_core && core_state == CORE_RUN && !loss_now;
+      link_up        <= framed_core && core_state == CORE_RUN && !lose_link;
 
       // Register the go-ahead, so that the dispatcher's grant starts at a
       // flop; the drain waits for copy_busy, which covers a row started in
       // the cycle of the loss
-      link_ok        <= core_state == CORE_RUN && !loss_now;
+      link_ok        <= core_state == CORE_RUN && !lose_link;
 
       case (core_state)
 
@@ -642,13 +737,14 @@ module rp_link_rx
 
         CORE_RUN: begin
           if (data_seen_core && !data_seen_last) resumed <= 1'b1;
-          if (loss_now) begin
+          if (lose_link) begin
             core_state   <= CORE_DRAIN;
             core_run     <= 1'b0;
             settle_count <= '0;
             if (core_rst)         loss_cause <= CAUSE_CORE;
             else if (soft_rst)    loss_cause <= CAUSE_SOFT;
             else if (failed_core) loss_cause <= cause_core;
+            else if (parity_lost) loss_cause <= CAUSE_PARITY;
             else                  loss_cause <= CAUSE_CLOCK;
           end
         end
@@ -672,14 +768,15 @@ module rp_link_rx
   // dispatcher sees it, because the block RAM's clock-to-output and the
   // route to the dispatcher would otherwise start the dispatcher's own paths.
   localparam int HEAD_DEPTH = 4;
+  localparam int HEAD_BITS  = 69;
 
-  logic                        pop;
-  logic [9:0]                  avail_next;
-  ptr_t                        fetch_ptr;
-  logic                        fetch;
-  logic                        fetch_pending;
-  logic [2:0]                  head_count;
-  logic [HEAD_DEPTH-1:0][66:0] head_queue;
+  logic                                 pop;
+  logic [9:0]                           avail_next;
+  ptr_t                                 fetch_ptr;
+  logic                                 fetch;
+  logic                                 fetch_pending;
+  logic [2:0]                           head_count;
+  logic [HEAD_DEPTH-1:0][HEAD_BITS-1:0] head_queue;
 
   // Work out both outcomes of a pop from registers. The dispatcher's pop
   // arrives late, after a round trip across the die, so it only selects.
@@ -731,8 +828,8 @@ module rp_link_rx
         head_count    <= '0;
         head_valid    <= 1'b0;
       end else begin
-        logic [2:0]                  count;
-        logic [HEAD_DEPTH-1:0][66:0] queue;
+        logic [2:0]                           count;
+        logic [HEAD_DEPTH-1:0][HEAD_BITS-1:0] queue;
 
         if (fetch) fetch_ptr <= fetch_ptr + 1'b1;
         fetch_pending <= fetch;
@@ -745,7 +842,7 @@ module rp_link_rx
           count = count - 1'b1;
         end
         if (fetch_pending) begin
-          queue[count[1:0]] = {even_q[34:32], odd_q, even_q[31:0]};
+          queue[count[1:0]] = {odd_q[32], even_q[35:32], odd_q[31:0], even_q[31:0]};
           count = count + 1'b1;
         end
         head_queue <= queue;
@@ -754,7 +851,11 @@ module rp_link_rx
       end
     end
 
-  assign head_data  = head_queue[0][63:0];
-  assign head_flags = head_queue[0][66:64];
+  // Unit fields: word, flags and parity {odd, even}. The head unit is the one
+  // at the read pointer, so the pointer gives its address.
+  assign head_data   = head_queue[0][63:0];
+  assign head_flags  = head_queue[0][66:64];
+  assign head_parity = head_queue[0][68:67];
+  assign head_addr   = read_ptr[8:0];
 
 endmodule

@@ -20,11 +20,17 @@ module rp_link_tx
   output logic                       restore_ack,
   output logic [2:0][31:0]           restore_seq,
   output logic [2:0]                 loss_pending,
+  input  logic                       result_inject_arm,
+  input  logic [6:0]                 inject_bit,
+  output logic                       result_inject_done,
+  output logic                       result_error,
+  output logic [9:0]                 result_error_addr,
   input  logic                       tx_clk,
   input  logic                       tx_hard_rst,
   input  logic                       tx_rst,
   input  logic                       tx_ddr_rst,
-  output logic [7:0][3:0]            tx_nib
+  output logic [7:0][3:0]            tx_nib,
+  output logic                       parity_tx_req
 );
 
   localparam int DEPTH           = 1024;
@@ -32,6 +38,8 @@ module rp_link_tx
   localparam int FULL_MARGIN     = 4;
   localparam int SETTLE_CYCLES   = 4;
   localparam int TRAINING_FRAMES = 64;
+  localparam int SHORT_TRAINING  = 4;
+  localparam int WORD_BITS       = 35;
 
   localparam logic [31:0] TRAINING_HEADER = {22'd0, FRAME_TRAINING, FRAME_SYNC};
   localparam logic [31:0] PAD_WORD        = {LINK_NONE, WORD_PAD, 26'd0};
@@ -63,6 +71,8 @@ module rp_link_tx
   bank_tag_t [2:0]      mailbox_bank;
   logic [2:0][31:0]     kept_seq;
   bank_tag_t [2:0]      kept_bank;
+  logic                 error_toggle;
+  logic [9:0]           error_address;
 
   // ---------------------------------------------------------------------
   // Core domain
@@ -128,15 +138,46 @@ module rp_link_tx
     if (core_soft_arst) res_full <= 1'b1;
     else res_full <= accept ? full_write : full_hold;
 
-  logic [33:0] buffer_q;
-  ptr_t        read_ptr;
-  ptr_t        read_next;
+  // Arm an injection for the next word accepted. The used flag holds it off
+  // until the register side drops the arm, which comes a few cycles after done.
+  logic       inject_live;
+  logic       inject_used;
+  logic [7:0] inject_low;
+  logic [4:0] inject_high;
 
-  rp_link_ram #(.DEPTH(DEPTH), .WIDTH(34)) u_buffer (
+  always_ff @(posedge core_clk or posedge core_hard_rst)
+    if (core_hard_rst) begin
+      inject_live        <= 1'b0;
+      inject_used        <= 1'b0;
+      inject_low         <= '0;
+      inject_high        <= '0;
+      result_inject_done <= 1'b0;
+    end else begin
+      inject_live        <= result_inject_arm && !inject_used && !(inject_live && accept);
+      inject_used        <= result_inject_arm && (inject_used || (inject_live && accept));
+      result_inject_done <= inject_live && accept;
+      for (int j = 0; j < 8; j++) inject_low[j] <= inject_bit[2:0] == 3'(j);
+      for (int j = 0; j < 5; j++) inject_high[j] <= inject_bit[6:3] == 4'(j);
+    end
+
+  // Add even parity and flip the injected bit
+  logic [WORD_BITS-1:0] write_word;
+
+  always_comb begin
+    write_word = {^{res_bank, res_word}, res_bank, res_word};
+    for (int i = 0; i < WORD_BITS; i++)
+      write_word[i] = write_word[i] ^ (inject_live && inject_low[i % 8] && inject_high[i / 8]);
+  end
+
+  logic [WORD_BITS-1:0] buffer_q;
+  ptr_t                 read_ptr;
+  ptr_t                 read_next;
+
+  rp_link_ram #(.DEPTH(DEPTH), .WIDTH(WORD_BITS)) u_buffer (
     .write_clk  (core_clk),
     .write_en   (accept),
     .write_addr (write_ptr[9:0]),
-    .write_data ({res_bank, res_word}),
+    .write_data (write_word),
     .read_clk   (tx_clk),
     .read_addr  (read_next[9:0]),
     .read_data  (buffer_q)
@@ -266,6 +307,30 @@ module rp_link_tx
       mailbox_ack <= 1'b0;
     end
 
+  // Take a result buffer error from the transmit side. The error toggles a
+  // level and the address stays put until the framer has restarted, so the
+  // address is steady whenever the synchronized toggle is seen to change.
+  logic error_toggle_core;
+  logic error_seen;
+
+  rp_cdc_bits u_error_sync (
+    .clk (core_clk),
+    .rst (core_hard_rst),
+    .d   (error_toggle),
+    .q   (error_toggle_core)
+  );
+
+  always_ff @(posedge core_clk or posedge core_hard_rst)
+    if (core_hard_rst) begin
+      error_seen        <= 1'b0;
+      result_error      <= 1'b0;
+      result_error_addr <= '0;
+    end else begin
+      error_seen   <= error_toggle_core;
+      result_error <= error_toggle_core != error_seen;
+      if (error_toggle_core != error_seen) result_error_addr <= error_address;
+    end
+
   // ---------------------------------------------------------------------
   // Transmit domain
   // ---------------------------------------------------------------------
@@ -345,8 +410,17 @@ module rp_link_tx
 
   logic [31:0]      word_a;
   word_kind_e       kind_a;
+  logic             pick_a;
   logic [31:0]      result_a;
   bank_tag_t        bank_a;
+  logic             parity_a;
+  logic [9:0]       address_a;
+  logic [9:0]       address_b;
+  logic             result_bad;
+  logic             crc_invert;
+  logic             short_training;
+  logic             crc_c;
+  logic             work_stale;
   logic [31:0]      word_b;
   logic [31:0]      word_c;
   word_kind_e       kind_c;
@@ -502,11 +576,12 @@ module rp_link_tx
       open_previous   <= 1'b0;
       acc_write_a     <= 1'b0;
       end_a           <= 1'b0;
-      training_left   <= 7'(TRAINING_FRAMES);
+      training_left   <= short_training ? 7'(SHORT_TRAINING) : 7'(TRAINING_FRAMES);
       report_mask     <= '0;
       report_half     <= 1'b0;
       word_a          <= '0;
       kind_a          <= KIND_PAYLOAD;
+      pick_a          <= 1'b0;
       mailbox_req     <= 1'b0;
       report_pending  <= '0;
       report_count_tx <= '0;
@@ -520,6 +595,7 @@ module rp_link_tx
       frame_type  <= type_next;
       word_a      <= word_next;
       kind_a      <= kind_next;
+      pick_a      <= kind_next == KIND_RESULT;
 
       // Count block positions from the first frame after training
       if (word_index == 0 && type_next != FRAME_TRAINING) begin
@@ -570,11 +646,15 @@ module rp_link_tx
   // Take the buffer word straight from the RAM into a register, because
   // the RAM's clock-to-output leaves no room for a mux in the same cycle
   always_ff @(posedge tx_clk) begin
-    result_a <= buffer_q[31:0];
-    bank_a   <= buffer_q[33:32];
+    result_a  <= buffer_q[31:0];
+    bank_a    <= buffer_q[33:32];
+    parity_a  <= buffer_q[34];
+    address_a <= read_ptr[9:0];
   end
 
-  assign word_b = kind_a == KIND_RESULT ? result_a : word_a;
+  // Select the buffer word by a flag of its own, a LUT level less than a
+  // decode of kind_a in front of the CRC data term
+  assign word_b = pick_a ? result_a : word_a;
 
   // Split the CRC step into its data part, computed a stage early, and its
   // register part, so the loop is only the register part and one XOR
@@ -586,30 +666,68 @@ module rp_link_tx
     if (tx_sync_rst) begin
       word_c      <= '0;
       kind_c      <= KIND_PAYLOAD;
+      crc_c       <= 1'b0;
       data_term   <= '0;
       acc_write_c <= 1'b0;
       end_c       <= 1'b0;
+      result_bad  <= 1'b0;
     end else begin
       word_c      <= word_b;
       kind_c      <= kind_a;
+      crc_c       <= kind_a == KIND_CRC;
       bank_c      <= bank_a;
       data_term   <= data_step;
       acc_write_c <= acc_write_a;
       acc_first_c <= acc_first_a;
       acc_addr_c  <= acc_addr_a;
       end_c       <= end_a;
+
+      // Check the popped word beside the data path
+      result_bad  <= pick_a && ^{parity_a, bank_a, result_a};
+      address_b   <= address_a;
     end
 
   assign crc_step  = crc_term ^ data_term;
   assign crc_first = crc_start ^ data_term;
 
   always_ff @(posedge tx_clk)
+    work_stale <= tx_sync_rst;
+
+  // Invert every CRC word from a bad result word until the framer's reset,
+  // so that the bad frame and the rest of its block never pass at the bridge
+  always_ff @(posedge tx_clk)
     if (tx_sync_rst) begin
-      crc      <= CRC_INIT;
-      out_word <= '0;
+      crc        <= CRC_INIT;
+      out_word   <= '0;
+      crc_invert <= 1'b0;
     end else begin
-      crc      <= kind_c == KIND_HEADER ? crc_first : crc_step;
-      out_word <= kind_c == KIND_CRC ? crc : word_c;
+      crc        <= kind_c == KIND_HEADER ? crc_first : crc_step;
+      out_word   <= crc_c ? crc ^ {32{crc_invert}} : word_c;
+      crc_invert <= crc_invert || result_bad;
+    end
+
+  // Request the transmit reset once and hand the address to the core side.
+  // Only RESET_N resets these flops, because the short-training flag must
+  // live through the framer's reset. The first cycle after it clears the flag.
+  logic parity_raise;
+
+  assign parity_raise = result_bad && !crc_invert && !tx_sync_rst;
+
+  always_ff @(posedge tx_clk or posedge tx_hard_rst)
+    if (tx_hard_rst) begin
+      parity_tx_req  <= 1'b0;
+      error_toggle   <= 1'b0;
+      error_address  <= '0;
+      short_training <= 1'b0;
+    end else begin
+      parity_tx_req <= parity_raise;
+      if (parity_raise) begin
+        error_toggle   <= !error_toggle;
+        error_address  <= address_b;
+        short_training <= 1'b1;
+      end else if (work_stale && !tx_sync_rst) begin
+        short_training <= 1'b0;
+      end
     end
 
   always_ff @(posedge tx_clk or posedge tx_stop_rst)
@@ -626,9 +744,11 @@ module rp_link_tx
       end_line <= 1'b0;
       line     <= '0;
     end else begin
-      crc_out  <= kind_c == KIND_CRC;
+      crc_out  <= crc_c;
       crc_line <= crc_out;
-      end_out  <= end_c;
+
+      // Never commit a block whose last CRC word left inverted
+      end_out  <= end_c && !crc_invert;
       end_line <= end_out;
       line     <= out_word;
     end
@@ -659,13 +779,9 @@ module rp_link_tx
   // register, or a stop before the commit, drops the block and its numbers.
   logic [2:0][31:0] work_seq;
   bank_tag_t [2:0]  work_bank;
-  logic             work_stale;
   logic [2:0]       result_sent;
   logic [19:0]      result_seq;
   bank_tag_t        result_bank;
-
-  always_ff @(posedge tx_clk)
-    work_stale <= tx_sync_rst;
 
   // Update the numbers a stage behind the output word to keep the adders
   // off the framer path. The commit, an edge after the serializer takes the

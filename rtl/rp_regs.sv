@@ -20,7 +20,8 @@ module rp_regs (
   input  logic        core_clk,
   input  logic        core_hard_rst,
   input  logic        core_rst,
-  input  logic [5:0]  irq_event,
+  input  logic [6:0]  irq_event,
+  output logic        load_dropped,
   output logic        req_valid,
   input  logic        req_ready,
   output logic        req_write,
@@ -227,11 +228,11 @@ module rp_regs (
 
   // Synchronize the status and the core events
   logic [31:0] scratch;
-  logic [5:0]  irq_enable, irq_status;
+  logic [6:0]  irq_enable, irq_status;
   logic        dropped;
   logic        core_in_reset, tx_in_reset;
   logic [1:0]  locked, locked_last;
-  logic [5:0]  core_event;
+  logic [6:0]  core_event;
 
   rp_cdc_bits #(.WIDTH(4)) u_status_sync (
     .clk (reg_clk),
@@ -240,10 +241,12 @@ module rp_regs (
     .q   ({core_in_reset, tx_in_reset, locked})
   );
 
-  rp_regs_event #(.WIDTH(6)) u_event (
+  // Keep core events crossing through a core reset, which a parity error
+  // raises together with its event
+  rp_regs_event #(.WIDTH(7)) u_event (
     .src_clk      (core_clk),
     .src_hard_rst (core_hard_rst),
-    .src_rst      (core_rst),
+    .src_rst      (core_hard_rst),
     .src_event    (irq_event),
     .dst_clk      (reg_clk),
     .dst_hard_rst (reg_hard_rst),
@@ -255,8 +258,8 @@ module rp_regs (
       ADDR_ID:          return ID_VALUE;
       ADDR_PORT_STATUS: return {23'd0, dropped, 4'd0, tx_in_reset,
                                 core_in_reset || !queue_open, locked};
-      ADDR_IRQ_ENABLE:  return {26'd0, irq_enable};
-      ADDR_IRQ_STATUS:  return {26'd0, irq_status};
+      ADDR_IRQ_ENABLE:  return {25'd0, irq_enable};
+      ADDR_IRQ_STATUS:  return {25'd0, irq_status};
       ADDR_SCRATCH:     return scratch;
       default:          return '0;
     endcase
@@ -391,6 +394,7 @@ module rp_regs (
   // A read word counts as dropped only once the host samples its first
   // nibble, because the port fetches one word beyond the end of every read.
   logic word_failed;
+  logic write_dropped;
   logic drop;
 
   always_ff @(posedge reg_clk or posedge reg_rst) begin
@@ -398,18 +402,32 @@ module rp_regs (
     else if (word_start) word_failed <= !fetch_valid || fetch_failed;
   end
 
-  assign drop = (core_write && !(queue_open && !queue_full)) || queue_lost ||
-                (selected && sck_fall && phase == PHASE_READ && count == 3'd1 && word_failed);
+  assign write_dropped = core_write && !(queue_open && !queue_full);
+  assign drop          = write_dropped || queue_lost ||
+                         (selected && sck_fall && phase == PHASE_READ && count == 3'd1 && word_failed);
+
+  // Tell the core of lost loader words
+  // Queue words lost to a closing session may be writes, so they count as
+  // well. A late read changes no bank and is left out.
+  rp_regs_event #(.WIDTH(1)) u_drop_event (
+    .src_clk      (reg_clk),
+    .src_hard_rst (reg_hard_rst),
+    .src_rst      (reg_hard_rst),
+    .src_event    (write_dropped || queue_lost),
+    .dst_clk      (core_clk),
+    .dst_hard_rst (core_hard_rst),
+    .dst_event    (load_dropped)
+  );
 
   // Update the registers
   // Only RESET_N clears them. A lost PLL lock resets this domain, and its
   // event must still show afterwards.
   logic       lock_lost;
-  logic [5:0] status_clear;
+  logic [6:0] status_clear;
   logic       dropped_clear;
 
   assign lock_lost     = |(locked_last & ~locked);
-  assign status_clear  = local_write && address == ADDR_IRQ_STATUS ? word_in[5:0] : 6'd0;
+  assign status_clear  = local_write && address == ADDR_IRQ_STATUS ? word_in[6:0] : 7'd0;
   assign dropped_clear = local_write && address == ADDR_PORT_STATUS && word_in[8];
 
   always_ff @(posedge reg_clk or posedge reg_hard_rst) begin
@@ -422,9 +440,9 @@ module rp_regs (
       irq_n       <= 1'b1;
     end else begin
       if (local_write && address == ADDR_SCRATCH)    scratch    <= word_in;
-      if (local_write && address == ADDR_IRQ_ENABLE) irq_enable <= word_in[5:0];
+      if (local_write && address == ADDR_IRQ_ENABLE) irq_enable <= word_in[6:0];
 
-      irq_status  <= (irq_status & ~status_clear) | core_event | {lock_lost, 5'd0};
+      irq_status  <= (irq_status & ~status_clear) | core_event | {1'b0, lock_lost, 5'd0};
       dropped     <= (dropped && !dropped_clear) || drop;
       locked_last <= locked;
       irq_n       <= !(|(irq_status & irq_enable));

@@ -1,8 +1,9 @@
 // Reset controller
 
 module rp_reset_ctl #(
-  parameter int LOCK_CYCLES = 1024,
-  parameter int SOFT_CYCLES = 16
+  parameter int LOCK_CYCLES   = 1024,
+  parameter int SOFT_CYCLES   = 16,
+  parameter int PARITY_CYCLES = 32
 ) (
   input  logic       reset_n,
   input  logic       ref_clk,
@@ -15,6 +16,8 @@ module rp_reset_ctl #(
   input  logic       soft_rst_core,
   input  logic       soft_rst_tx,
   input  logic       soft_rst_reg,
+  input  logic       parity_core_req,
+  input  logic       parity_tx_req,
 
   output logic       core_hard_rst,
   output logic       tx_hard_rst,
@@ -145,11 +148,24 @@ module rp_reset_ctl #(
     .clk (reg_clk), .rst (reg_hard_rst), .pulse (soft_rst_reg), .hold (reg_soft_hold)
   );
 
+  // Stretch parity requests in their own domains
+  // Only the hard reset clears these stretchers. The domain reset that a
+  // request causes would otherwise cut the request short after two cycles.
+  logic core_parity_hold, tx_parity_hold;
+
+  rp_pulse_stretch #(.CYCLES(PARITY_CYCLES)) u_core_parity (
+    .clk (core_clk), .rst (core_hard_rst), .pulse (parity_core_req), .hold (core_parity_hold)
+  );
+
+  rp_pulse_stretch #(.CYCLES(PARITY_CYCLES)) u_tx_parity (
+    .clk (tx_clk), .rst (tx_hard_rst), .pulse (parity_tx_req), .hold (tx_parity_hold)
+  );
+
   // Domain resets; a transmit reset also resets the core
   logic tx_cause, core_cause, reg_cause;
 
-  assign tx_cause   = tx_hard_cause | tx_clk_down | tx_soft_hold;
-  assign core_cause = core_hard_cause | core_pll_down | core_soft_hold | tx_cause;
+  assign tx_cause   = tx_hard_cause | tx_clk_down | tx_soft_hold | tx_parity_hold;
+  assign core_cause = core_hard_cause | core_pll_down | core_soft_hold | core_parity_hold | tx_cause;
   assign reg_cause  = reg_hard_cause | tx_pll_down | reg_soft_hold;
 
   rp_reset_sync u_core_sync (.clk(core_clk), .arst(core_cause), .rst(core_rst));

@@ -33,6 +33,11 @@ module rp_top (
   logic                 core_rst, tx_rst, reg_rst;
   logic                 core_locked_reg, tx_locked_reg;
   logic                 soft_rst_core, soft_rst_tx, soft_rst_reg;
+  logic                 parity_core_req, parity_tx_req;
+
+  // The ring check has no parity checkers to request resets
+  assign parity_core_req = 1'b0;
+  assign parity_tx_req   = 1'b0;
 
   rp_io_ring u_io (.*);
 

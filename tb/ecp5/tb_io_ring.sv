@@ -48,6 +48,7 @@ module tb_io_ring;
   logic                 core_rst, tx_rst, reg_rst;
   logic                 core_locked_reg, tx_locked_reg;
   logic                 soft_rst_core = 1'b0, soft_rst_tx = 1'b0, soft_rst_reg = 1'b0;
+  logic                 parity_core_req = 1'b0, parity_tx_req = 1'b0;
 
   rp_io_ring u_io_ring (
     .clk_ref_25, .reset_n, .qspi_sck(1'b0), .qspi_cs_n(1'b1), .qspi_io, .irq_n, .led,
@@ -61,7 +62,7 @@ module tb_io_ring;
   rp_reset_ctl u_reset_ctl (
     .reset_n (reset_n_in),
     .ref_clk, .core_clk, .tx_clk, .reg_clk, .rx_clk, .pll_lock_core, .pll_lock_tx,
-    .soft_rst_core, .soft_rst_tx, .soft_rst_reg,
+    .soft_rst_core, .soft_rst_tx, .soft_rst_reg, .parity_core_req, .parity_tx_req,
     .core_hard_rst, .tx_hard_rst, .reg_hard_rst, .rx_hard_rst, .core_rst, .tx_rst, .reg_rst,
     .tx_eclk_stop, .tx_ddr_rst, .rx_eclk_stop, .rx_ddr_rst, .core_locked_reg, .tx_locked_reg
   );
@@ -170,6 +171,41 @@ module tb_io_ring;
     {soft_rst_core, soft_rst_tx, soft_rst_reg} <= 3'b000;
   endtask
 
+  // Pulse a parity request for one cycle of its own clock (0 core, 1 tx)
+  task automatic parity_request(input int domain);
+    wait_clock(domain);
+    if (domain == 0) parity_core_req <= 1'b1;
+    else             parity_tx_req <= 1'b1;
+    wait_clock(domain);
+    {parity_core_req, parity_tx_req} <= 2'b00;
+  endtask
+
+  function automatic logic parity_hold(input int domain);
+    return domain == 0 ? u_reset_ctl.core_parity_hold : u_reset_ctl.tx_parity_hold;
+  endfunction
+
+  // Watch one parity request from its pulse to the end of the reset it causes
+  int  hold_cycles, hold_in_reset;
+  bit  others_in_reset, edge_clock_stopped, hard_in_reset;
+
+  task automatic watch_parity(input int domain);
+    hold_cycles        = 0;
+    hold_in_reset      = 0;
+    others_in_reset    = 1'b0;
+    edge_clock_stopped = 1'b0;
+    hard_in_reset      = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 8 && !parity_hold(domain) && !reset_of(domain); wait_cycles++)
+      wait_clock(domain);
+    while (parity_hold(domain) || reset_of(domain)) begin
+      if (parity_hold(domain)) hold_cycles++;
+      if (parity_hold(domain) && reset_of(domain)) hold_in_reset++;
+      if (reg_rst || (domain == 0 && tx_rst)) others_in_reset = 1'b1;
+      if (tx_eclk_stop || tx_ddr_rst) edge_clock_stopped = 1'b1;
+      if (core_hard_rst || tx_hard_rst || reg_hard_rst) hard_in_reset = 1'b1;
+      wait_clock(domain);
+    end
+  endtask
+
   realtime lock_time, stop_time, ddr_time, tx_clock_time;
   bit      ddr_before_stop = 1'b0;
 
@@ -241,6 +277,43 @@ module tb_io_ring;
     join
     check(cycles >= 16, $sformatf("soft register reset lasts %0d register cycles", cycles));
     check(!reg_hard_rst && !core_rst, "soft register reset leaves the hard reset and the core alone");
+
+    // Parity requests, stretched by flops that the resets they cause leave alone
+    $display("tb_io_ring: parity requests");
+    repeat (10) @(posedge core_clk);
+    fork
+      parity_request(0);
+      watch_parity(0);
+      pulse_length(0, cycles);
+    join
+    check(hold_cycles == 32, $sformatf("core parity request held %0d core cycles", hold_cycles));
+    check(hold_in_reset >= 28, $sformatf("core parity request held through %0d cycles of its own reset",
+                                         hold_in_reset));
+    check(cycles >= 32 && cycles <= 36, $sformatf("parity core reset lasts %0d core cycles", cycles));
+    check(!others_in_reset && !hard_in_reset, "parity core reset leaves transmit, register and hard resets alone");
+    check(!core_rst, "parity core reset released");
+
+    repeat (10) @(posedge tx_clk);
+    core_seen = 1'b0;
+    fork
+      parity_request(1);
+      watch_parity(1);
+      pulse_length(1, cycles);
+      begin
+        wait (tx_rst);
+        #1.0;
+        core_seen = core_rst;
+      end
+    join
+    check(hold_cycles == 32, $sformatf("transmit parity request held %0d transmit cycles", hold_cycles));
+    check(hold_in_reset >= 28, $sformatf("transmit parity request held through %0d cycles of its own reset",
+                                         hold_in_reset));
+    check(cycles >= 32 && cycles <= 36, $sformatf("parity transmit reset lasts %0d transmit cycles", cycles));
+    check(core_seen, "parity transmit reset also resets the core");
+    check(!others_in_reset && !hard_in_reset, "parity transmit reset leaves register and hard resets alone");
+    check(!edge_clock_stopped, "transmit edge clock runs through the parity transmit reset");
+    wait (!core_rst);
+    check(!tx_rst && !core_rst, "parity transmit reset released");
 
     // Loss of lock
     $display("tb_io_ring: loss of lock");

@@ -94,7 +94,7 @@ module tb_four_state;
       check("dispatcher grant", {29'd0, dut.head_pop}, 3);
       check("lane writes", 32'(dut.row_we), rp_pkg::LANES);
       check("result writes", {31'd0, dut.res_we}, 1);
-      check("loader writes", {30'd0, dut.spl_we, dut.col_we}, 2);
+      check("loader writes", 32'({dut.spl_we, dut.col_we}), rp_pkg::LANES + 1);
     end
     $display("[%0.3f us] tx_ck made %0d edges in 6 us", $realtime / 1000.0, tx_ck_edges - edges_before);
     if (tx_ck_edges - edges_before >= 2900) passed++;

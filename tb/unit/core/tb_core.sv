@@ -41,7 +41,7 @@ module tb_core;
 
   // Between the units
   logic        order_we, order_full;
-  logic [35:0] order_data;
+  logic [23:0] order_data;
   logic        batch_start, batch_bank;
   logic [1:0]  batch_link;
   logic        dispatch_inc, dispatch_bank, merge_dec, merge_bank;
@@ -81,8 +81,39 @@ module tb_core;
   logic                  restore_ack = 1'b0;
   logic [2:0][31:0]      restore_seq = '0;
 
+  // Parity, injection and drops
+  logic [2:0][1:0]  head_parity;
+  logic [2:0][8:0]  head_addr = '0;
+  logic [2:0]       parity_loss;
+  logic [2:0]       ingest_error;
+  logic [2:0][10:0] ingest_error_addr;
+  logic [2:0]       disp_drop_valid, drop_valid, drop_done;
+  logic [2:0][19:0] disp_drop_seq, drop_seq;
+  logic [2:0]       force_drop_valid = '0;
+  logic [2:0][19:0] force_drop_seq = '0;
+  logic             order_inject_arm = 1'b0;
+  logic [6:0]       order_inject_bit = '0;
+  logic             order_inject_done;
+  logic             order_error, parity_core_req;
+  logic [8:0]       order_error_addr;
+  logic             hist_error;
+  logic             hist_error_bank;
+  logic [8:0]       hist_error_addr;
+  logic [1:0]       hist_inject_done;
+
   assign link_ok = link_ok_model | early_ok;
   assign loss    = loss_model | loss_force;
+
+  // Receivers give good parity on every unit
+  for (genvar l = 0; l < 3; l++) begin : g_parity
+    assign head_parity[l] = {^head_data[l][63:32], ^{head_flags[l], head_data[l][31:0]}};
+  end
+
+  // A drop forced by the testbench goes to the merge alone
+  for (genvar l = 0; l < 3; l++) begin : g_drop
+    assign drop_valid[l] = disp_drop_valid[l] || force_drop_valid[l];
+    assign drop_seq[l]   = force_drop_valid[l] ? force_drop_seq[l] : disp_drop_seq[l];
+  end
 
   // Fire a loader write check in the same cycle as a batch-start when armed
   assign write_check = drive_write_check;
@@ -91,9 +122,11 @@ module tb_core;
   rp_dispatch u_dispatch (
     .core_clk, .core_rst,
     .link_ok, .loss, .head_valid, .head_data, .head_flags, .head_avail, .head_pop,
+    .head_parity, .head_addr, .parity_loss, .ingest_error, .ingest_error_addr,
     .copy_busy, .seq_ready, .restart_seq,
     .row_ready, .row_we, .row_waddr, .row_wdata, .row_done, .row_info,
     .order_we, .order_data, .order_full,
+    .drop_valid (disp_drop_valid), .drop_seq (disp_drop_seq), .drop_done (drop_done & ~force_drop_valid),
     .batch_start, .batch_link, .batch_bank, .dispatch_inc, .dispatch_bank, .link_lost,
     .link_valid, .link_bank, .claim, .bank_loading,
     .write_check, .write_bank, .collation_check,
@@ -119,9 +152,12 @@ module tb_core;
   end
 
   rp_merge u_merge (
-    .core_clk, .core_rst,
+    .core_clk, .core_hard_rst, .core_rst,
     .order_we, .order_data, .order_full,
+    .order_inject_arm, .inject_bit (order_inject_bit), .order_inject_done,
+    .order_error, .order_error_addr, .parity_core_req,
     .res_push, .res_data, .res_credit,
+    .drop_valid, .drop_seq, .drop_done,
     .res_we, .res_word, .res_bank, .res_full,
     .merge_dec, .merge_bank,
     .count_valid, .count_bank, .count_range,
@@ -142,7 +178,9 @@ module tb_core;
     .count_valid, .count_bank, .count_range,
     .clear (hist_clear),
     .read_req (hist_read_req), .read_bank (hist_read_bank), .read_range (hist_read_range),
-    .read_valid (hist_read_valid), .read_data (hist_read_data)
+    .read_valid (hist_read_valid), .read_data (hist_read_data),
+    .hist_inject_arm (2'b00), .inject_bit (7'd0), .hist_inject_done,
+    .hist_error, .hist_error_bank, .hist_error_addr
   );
 
   // Histogram alone, driven directly
@@ -156,13 +194,22 @@ module tb_core;
   logic [8:0]  alone_read_range = '0;
   logic        alone_read_valid;
   logic [31:0] alone_read_data;
+  logic [1:0]  alone_inject_arm = '0;
+  logic [6:0]  alone_inject_bit = '0;
+  logic [1:0]  alone_inject_done;
+  logic        alone_error;
+  logic        alone_error_bank;
+  logic [8:0]  alone_error_addr;
 
   rp_histogram u_hist_alone (
     .core_clk, .core_rst (alone_rst),
     .count_valid (alone_count), .count_bank (alone_count_bank), .count_range (alone_count_range),
     .clear (alone_clear),
     .read_req (alone_read_req), .read_bank (alone_read_bank), .read_range (alone_read_range),
-    .read_valid (alone_read_valid), .read_data (alone_read_data)
+    .read_valid (alone_read_valid), .read_data (alone_read_data),
+    .hist_inject_arm (alone_inject_arm), .inject_bit (alone_inject_bit),
+    .hist_inject_done (alone_inject_done),
+    .hist_error (alone_error), .hist_error_bank (alone_error_bank), .hist_error_addr (alone_error_addr)
   );
 
   // Test bookkeeping
@@ -199,12 +246,14 @@ module tb_core;
     logic [63:0] data;
   } unit_t;
 
+  // dropped: 1 when the merge is asked to drop the row, 2 once drop_done came
   typedef struct {
     int unsigned seq;
     logic [8:0]  range;
     bit          error;
     bit          bank_valid;
     bit          bank;
+    int          dropped;
   } expect_t;
 
   // Queues are rings of fixed arrays, because this Verilator loses queue
@@ -266,6 +315,11 @@ module tb_core;
 
   function automatic expect_t exp_last(int l);
     return exp_ring[l][(exp_tail[l] - 1) % RING];
+  endfunction
+
+  // Take dropped rows off the front once their drop has been answered
+  function automatic void pop_dropped(int l);
+    while (exp_count(l) != 0 && exp_ring[l][exp_head[l] % RING].dropped == 2) void'(exp_pop(l));
   endfunction
   int unsigned gen_next [3];
   bit          gen_valid [3];
@@ -343,6 +397,41 @@ module tb_core;
   logic [1:0]      ref_loading;
   int              ref_in_flight [2];
 
+  // Dispatch order of every row, for the FIFO parity cases
+  longint unsigned order_count = 0;
+  longint unsigned order_index [3][RING];
+  longint unsigned addr_index [512];
+  longint unsigned last_order_index = 0;
+
+  // FIFO parity: the entry found bad, what the test expects and what was seen
+  bit              parity_expected = 0;
+  bit              stuck_on = 0;
+  int              stuck_bit = 23;
+  bit              bad_pending = 0;
+  longint unsigned bad_index = 0;
+  bit              inject_waiting = 0;
+  bit              injected_valid = 0;
+  longint unsigned injected_index = 0;
+  int              inject_dones = 0;
+  int              order_errors = 0;
+  int              parity_requests = 0;
+  bit              parity_seen = 0;
+  longint unsigned blocked_cycles = 0;
+  bit              blocked_first = 0;
+
+  // Drops asked of the merge: 1 the next row of the link, 2 its next error row,
+  // 3 a decoy that names the next row's number for another link
+  int              drop_arm [3];
+  bit              decoy_active = 0;
+  int              decoy_link, decoy_from;
+  int unsigned     decoy_seq;
+  int              decoys_set = 0;
+  int              decoys_passed = 0;
+  bit              decoy_cancel = 0;
+  int              drops_asked = 0;
+  int              drops_error = 0;
+  int              drops_done = 0;
+
   function automatic int row_units(int length, bit oversize);
     if (oversize || length < 8) return 1;
     return (length + 7) / 8;
@@ -386,6 +475,7 @@ module tb_core;
     e.bank_valid = gen_valid[l];
     e.bank       = gen_bank[l];
     e.error      = oversize || length < 8 || !gen_valid[l];
+    e.dropped    = 0;
     exp_push(l, e);
     gen_next[l]++;
   endfunction
@@ -513,16 +603,122 @@ module tb_core;
       disp_valid[batch_link] = 1'b1;
       disp_bank[batch_link]  = batch_bank;
     end
-    if (rows_dispatched != (order_we ? 3'b001 << order_data[35:34] : 3'b000))
+    if (rows_dispatched != (order_we ? 3'b001 << order_data[21:20] : 3'b000))
       fail($sformatf("rows_dispatched %b with order entry %0d", rows_dispatched, order_we));
     if (order_we) begin
-      l = int'(order_data[35:34]);
-      if (order_data[33:2] != disp_next[l])
-        fail($sformatf("link %0d row dispatched with %0d, expected %0d", l, order_data[33:2], disp_next[l]));
-      disp_next[l] = order_data[33:2] + 1;
+      l = int'(order_data[21:20]);
+      if (order_data[19:0] != disp_next[l][19:0])
+        fail($sformatf("link %0d row dispatched with %0d, expected %0d", l, order_data[19:0], disp_next[l][19:0]));
+      order_step(l, disp_next[l]);
+      disp_next[l]++;
       starts_per_link[l]++;
       starts_total++;
     end
+  endtask
+
+  // Mark the row that the merge is asked to drop, by sequence bits 19:0
+  function automatic bit mark_dropped(int l, logic [19:0] seq, int from, int to);
+    for (int unsigned i = exp_head[l]; i != exp_tail[l]; i++)
+      if (exp_ring[l][i % RING].seq[19:0] == seq && exp_ring[l][i % RING].dropped == from) begin
+        exp_ring[l][i % RING].dropped = to;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic bit has_seq(int l, logic [19:0] seq);
+    for (int unsigned i = exp_head[l]; i != exp_tail[l]; i++)
+      if (exp_ring[l][i % RING].seq[19:0] == seq) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Record each dispatch-order entry and arm the drops asked for
+  task automatic order_step(int l, int unsigned seq);
+    bit is_error;
+
+    order_index[l][seq % RING] = order_count;
+    addr_index[u_merge.write_ptr] = order_count;
+    last_order_index = order_count;
+    order_count++;
+
+    is_error = 1'b0;
+    for (int unsigned i = exp_head[l]; i != exp_tail[l]; i++)
+      if (exp_ring[l][i % RING].seq == seq) is_error = exp_ring[l][i % RING].error;
+    if (drop_arm[l] == 3) begin
+      drop_arm[l] = 0;
+      for (int m = 0; m < 3; m++)
+        if (!decoy_active && m != l && !force_drop_valid[m] && drop_arm[m] == 0 && gen_next[m] > seq &&
+            !has_seq(m, seq[19:0])) begin
+          decoy_active = 1'b1;
+          decoy_link   = m;
+          decoy_from   = l;
+          decoy_seq    = seq;
+          decoys_set++;
+          force_drop_valid[m] <= 1'b1;
+          force_drop_seq[m]   <= seq[19:0];
+        end
+    end
+    if (drop_arm[l] == 1 || (drop_arm[l] == 2 && is_error)) begin
+      if (!mark_dropped(l, seq[19:0], 0, 1)) fail($sformatf("link %0d row %0d to drop has no expectation", l, seq));
+      force_drop_valid[l] <= 1'b1;
+      force_drop_seq[l]   <= seq[19:0];
+      drop_arm[l] = 0;
+      drops_asked++;
+      if (is_error) drops_error++;
+    end
+  endtask
+
+  // The bad entry at the head with its lane's result ready and room to write
+  function automatic bit bad_head_ready();
+    return u_merge.ahead_count != 0 && !u_merge.ahead_good[u_merge.ahead_head] &&
+           u_merge.res_valid[u_merge.merge_lane] && u_merge.out_used != 2'd3;
+  endfunction
+
+  // Follow FIFO injections, parity errors and drops
+  task automatic parity_step();
+    if (order_inject_done) begin
+      inject_dones++;
+      if (!inject_waiting) fail("order_inject_done without an armed injection");
+      injected_index = last_order_index;
+      injected_valid = 1'b1;
+      inject_waiting = 1'b0;
+    end
+
+    if (parity_core_req != order_error) fail("parity_core_req and order_error differ");
+    if (order_error) begin
+      order_errors++;
+      parity_seen = 1'b1;
+      bad_pending = 1'b1;
+      bad_index   = addr_index[order_error_addr];
+      blocked_first = bad_head_ready();
+      if (!parity_expected) fail($sformatf("FIFO parity error at %0d", order_error_addr));
+      else if (stuck_on && order_error_addr != 9'd0)
+        fail($sformatf("FIFO parity error at %0d with a stuck bit in word 0", order_error_addr));
+      else if (!stuck_on && (!injected_valid || bad_index != injected_index))
+        fail($sformatf("FIFO parity error at %0d is not the injected entry", order_error_addr));
+    end
+    if (parity_core_req) parity_requests++;
+
+    if (bad_head_ready()) blocked_cycles++;
+
+    if (decoy_cancel) begin
+      force_drop_valid[decoy_link] <= 1'b0;
+      decoy_active = 1'b0;
+      decoy_cancel = 1'b0;
+    end
+
+    if (hist_error) fail($sformatf("histogram parity error in bank %0d range %0d", hist_error_bank, hist_error_addr));
+    if (parity_loss != 0 || ingest_error != 0) fail("ingest parity error on units with good parity");
+    if (disp_drop_valid != 0) fail("dispatcher asked for a drop with no ingest error");
+
+    for (int l = 0; l < 3; l++)
+      if (drop_done[l]) begin
+        drops_done++;
+        if (!force_drop_valid[l]) fail($sformatf("drop_done for link %0d, no drop asked", l));
+        else if (!mark_dropped(l, force_drop_seq[l], 1, 2))
+          fail($sformatf("drop_done for link %0d, row %0d not waiting", l, force_drop_seq[l]));
+        force_drop_valid[l] <= 1'b0;
+      end
   endtask
 
   function automatic void publish_one(int l);
@@ -591,6 +787,7 @@ module tb_core;
     end
 
     head_valid[l] <= vis_count(l) != 0;
+    head_addr[l]  <= 9'(vis_head[l]);
     head_avail[l] <= vis_count(l) > 2047 ? 11'd2047 : 11'(vis_count(l));
     if (vis_count(l) != 0) begin
       head_data[l]  <= vis_front(l).data;
@@ -631,16 +828,25 @@ module tb_core;
       if (res_full) fail("result written while res_full");
       l = int'(res_word[31:30]);
       results_total++;
+      if (l != 3) pop_dropped(l);
       if (l == 3 || exp_count(l) == 0) begin
         fail($sformatf("unexpected result %h", res_word));
       end else begin
         e = exp_pop(l);
+        if (e.dropped != 0) fail($sformatf("link %0d result %h written for a dropped row", l, res_word));
+        if (bad_pending && order_index[l][e.seq % RING] >= bad_index)
+          fail($sformatf("link %0d row %0d merged, dispatched at or after the bad FIFO entry", l, e.seq));
         if (res_word[19:0] != e.seq[19:0] || res_word[29] != e.error ||
             res_word[28:20] != (e.error ? 9'd0 : e.range) || res_bank.valid != e.bank_valid ||
             (e.bank_valid && res_bank.bank != e.bank))
           fail($sformatf("link %0d result %h bank %b, expected seq %0d range %h error %0d bank %0d%0d",
                          l, res_word, res_bank, e.seq, e.range, e.error, e.bank_valid, e.bank));
         kept_seq[l] = e.seq + 1;
+        if (decoy_active && l == decoy_from && e.seq == decoy_seq) begin
+          force_drop_valid[decoy_link] <= 1'b0;
+          decoy_active = 1'b0;
+          decoys_passed++;
+        end
         if (e.error) error_results++;
         if (!e.error) begin
           if (count_queue.size() == 0) fail("result without a histogram count");
@@ -652,6 +858,8 @@ module tb_core;
         end
       end
     end
+
+    for (int i = 0; i < 3; i++) pop_dropped(i);
 
     for (int i = 0; i < 3; i++) begin
       if (loss_valid[i]) begin
@@ -751,6 +959,10 @@ module tb_core;
       loss_pending[l] = 1'b0;
     end
     count_queue.delete();
+    bad_pending      = 1'b0;
+    force_drop_valid <= '0;
+    decoy_active     = 1'b0;
+    for (int l = 0; l < 3; l++) drop_arm[l] = 0;
     error_pulses  = error_results;
     ref_valid     = '0;
     ref_loading   = '0;
@@ -774,6 +986,7 @@ module tb_core;
         if (copy_busy[l] && !u_dispatch.unit_valid[l] && !head_valid[l])
           fail($sformatf("link %0d row started before all its units were published", l));
       for (int l = 0; l < 3; l++) pop_step(l);
+      parity_step();
       start_step();
       if ($countones(row_we) == 3) triple_copies++;
       bank_step();
@@ -782,6 +995,10 @@ module tb_core;
       for (int l = 0; l < 3; l++) link_step(l);
     end
   end
+
+  // Hold one bit of FIFO word 0 at zero, as a failed EBR cell would
+  always @(negedge core_clk)
+    if (stuck_on) u_merge.order_ram[0][23] = 1'b0;
 
   // Scenario helpers; all stimulus changes at the falling edge
   task automatic cycles(int n);
@@ -901,16 +1118,28 @@ module tb_core;
   task automatic check_counters();
     for (int b = 0; b < 2; b++)
       if (ref_in_flight[b] != 0) fail($sformatf("bank %0d still has %0d rows in flight", b, ref_in_flight[b]));
+    if (count_queue.size() != 0) fail($sformatf("%0d histogram counts without a result", count_queue.size()));
     if (error_pulses != error_results)
       fail($sformatf("%0d error_row pulses for %0d error results", error_pulses, error_results));
   endtask
 
+  // A core reset leaves the FIFO's write pointer and moves the read pointer
+  // to it; a hard reset clears both
   task automatic core_reset(bit hard);
+    logic [8:0] write_before;
+    write_before  = u_merge.write_ptr;
     core_rst      = 1'b1;
     core_hard_rst = hard;
     cycles(5);
     core_hard_rst = 1'b0;
     core_rst      = 1'b0;
+    cycles(1);
+    if (u_merge.read_ptr != u_merge.write_ptr || u_merge.stored != 0)
+      fail($sformatf("FIFO pointers %0d and %0d after a core reset, %0d stored", u_merge.read_ptr,
+                     u_merge.write_ptr, u_merge.stored));
+    if (u_merge.write_ptr != (hard ? 9'd0 : write_before))
+      fail($sformatf("FIFO write pointer %0d after a %s reset, %0d before", u_merge.write_ptr,
+                     hard ? "hard" : "core", write_before));
   endtask
 
   task automatic wait_seq_ready(int limit);
@@ -930,14 +1159,26 @@ module tb_core;
   logic [8:0]      alone_pending_range;
   int              alone_errors = 0;
 
+  // Parity errors seen, as {bank, range}, and injections answered per bank
+  bit              alone_parity_test = 1'b0;
+  bit              alone_loose = 1'b0;
+  logic [9:0]      alone_error_log [$];
+  int              alone_dones [2];
+
   always @(posedge core_clk) begin
     if (alone_rst) begin
       alone_pending = 1'b0;
       alone_expect.delete();
     end else begin
+      if (alone_error) begin
+        if (!alone_parity_test)
+          fail($sformatf("histogram parity error in bank %0d range %0d", alone_error_bank, alone_error_addr));
+        alone_error_log.push_back({alone_error_bank, alone_error_addr});
+      end
+      for (int b = 0; b < 2; b++) if (alone_inject_done[b]) alone_dones[b]++;
       if (alone_read_valid) begin
         if (alone_expect.size() == 0) fail("histogram answered a read not asked");
-        else if (alone_read_data != alone_expect[0]) begin
+        else if (!alone_loose && alone_read_data != alone_expect[0]) begin
           fail($sformatf("histogram read %0d, expected %0d", alone_read_data, alone_expect[0]));
           void'(alone_expect.pop_front());
         end else void'(alone_expect.pop_front());
@@ -982,6 +1223,146 @@ module tb_core;
     cycles(1);
     alone_read_req = 1'b0;
     cycles(8);
+  endtask
+
+  task automatic alone_count_one(bit bank, logic [8:0] range);
+    alone_count       = 1'b1;
+    alone_count_bank  = bank;
+    alone_count_range = range;
+    cycles(1);
+    alone_count = 1'b0;
+    cycles(8);
+  endtask
+
+  // Flip one bit of the next count written to a bank, and follow the flip in
+  // the reference when it is a count bit
+  task automatic alone_inject(bit bank, logic [8:0] range, int bit_index);
+    int dones;
+    dones = alone_dones[bank];
+    alone_inject_bit       = 7'(bit_index);
+    alone_inject_arm[bank] = 1'b1;
+    alone_count_one(bank, range);
+    alone_count_one(bank, range + 9'd1);
+    alone_inject_arm[bank] = 1'b0;
+    if (alone_dones[bank] != dones + 1)
+      fail($sformatf("bank %0d answered %0d injections, expected 1", bank, alone_dones[bank] - dones));
+    if (bit_index < 32) alone_ref[bank][range] ^= 64'(1) << bit_index;
+  endtask
+
+  task automatic expect_alone_errors(string what, int count, bit bank, logic [8:0] range);
+    if (alone_error_log.size() != count)
+      fail($sformatf("%s: %0d histogram parity errors, expected %0d", what, alone_error_log.size(), count));
+    foreach (alone_error_log[i])
+      if (alone_error_log[i] != {bank, range})
+        fail($sformatf("%s: parity error in bank %0d range %0d, expected bank %0d range %0d", what,
+                       alone_error_log[i][9], alone_error_log[i][8:0], bank, range));
+    alone_error_log.delete();
+  endtask
+
+  // Read a bad count while the clear sweep passes it; the read must not write
+  // the old count back over the cleared one
+  task automatic alone_read_in_sweep(logic [8:0] range, int ahead_of_sweep);
+    int n = 0;
+    alone_count_one(1'b0, range);
+    alone_inject(1'b0, range, 32);
+    alone_clear = 2'b01;
+    cycles(1);
+    alone_clear = 2'b00;
+    while (!(u_hist_alone.sweep_active[0] && int'(u_hist_alone.sweep_addr[0]) == int'(range) - ahead_of_sweep) &&
+           n < 600) begin
+      cycles(1);
+      n++;
+    end
+    alone_loose      = 1'b1;
+    alone_read_req   = 1'b1;
+    alone_read_bank  = 1'b0;
+    alone_read_range = range;
+    cycles(1);
+    alone_read_req = 1'b0;
+    while (u_hist_alone.clear_busy[0]) cycles(1);
+    cycles(10);
+    alone_loose = 1'b0;
+    alone_error_log.delete();
+    alone_read(1'b0, range);
+    alone_read(1'b0, range + 9'd1);
+    expect_alone_errors($sformatf("read %0d ahead of the sweep", ahead_of_sweep), 0, 1'b0, range);
+  endtask
+
+  // Bring every link back after a core reset, each with a batch-start for bank 0
+  task automatic recover_links();
+    wait_seq_ready(200);
+    for (int l = 0; l < 3; l++) begin
+      gen_control(l, 1'b1, 1'b0);
+      bring_up(l);
+    end
+  endtask
+
+  // Answer a FIFO parity error as the reset controller does
+  task automatic answer_parity();
+    parity_seen = 1'b0;
+    cycles(3);
+    core_reset(1'b0);
+    recover_links();
+  endtask
+
+  // Inject one FIFO entry in full-rate traffic and follow it to the core reset
+  task automatic fifo_error_case(int bit_index, int length, int service, bit need_first);
+    longint unsigned blocked_before, results_before;
+    int errors_before, dones_before, n;
+
+    parity_expected = 1'b1;
+    full_rate       = 1'b1;
+    auto_length     = length;
+    svc_min = service; svc_max = service;
+    lat_min = 10;      lat_max = 30;
+    for (int l = 0; l < 3; l++) gen_control(l, 1'b1, 1'b0);
+    cycles(1000);
+
+    errors_before    = order_errors;
+    dones_before     = inject_dones;
+    blocked_before   = blocked_cycles;
+    parity_seen      = 1'b0;
+    injected_valid   = 1'b0;
+    inject_waiting   = 1'b1;
+    order_inject_bit = 7'(bit_index);
+    order_inject_arm = 1'b1;
+    n = 0;
+    while (inject_waiting && n < 1000) begin
+      cycles(1);
+      n++;
+    end
+    if (inject_waiting) fail("order_inject_done never came");
+
+    // Hold the arm a few cycles more, as the register block does
+    cycles(3);
+    order_inject_arm = 1'b0;
+    n = 0;
+    while (!parity_seen && n < 2000) begin
+      cycles(1);
+      n++;
+    end
+    if (!parity_seen) fail("no FIFO parity error for the injected entry");
+    cycles(30);
+    $display("  bit %0d: error at entry %0d, blocked %0d cycles at the head with its result ready, from its first cycle %0d",
+             bit_index, order_error_addr, blocked_cycles - blocked_before, blocked_first);
+    if (blocked_cycles == blocked_before) fail("the bad entry never waited at the head with its result ready");
+    if (need_first && !blocked_first) fail("the bad entry was not ready to fire in its first cycle");
+    if (order_errors != errors_before + 1)
+      fail($sformatf("%0d FIFO parity errors, expected 1", order_errors - errors_before));
+    if (inject_dones != dones_before + 1)
+      fail($sformatf("%0d injections answered, expected 1", inject_dones - dones_before));
+
+    answer_parity();
+    results_before = results_total;
+    cycles(2000);
+    $display("  %0d results in 2000 cycles after the core reset", results_total - results_before);
+    if (results_total - results_before < 100) fail("traffic did not resume after the core reset");
+    auto_length = 0;
+    wait_drained(20000);
+    full_rate       = 1'b0;
+    parity_expected = 1'b0;
+    svc_min = 9; svc_max = 9;
+    check_counters();
   endtask
 
   // Rate measurement with three links always full; the target is checked
@@ -1184,6 +1565,28 @@ module tb_core;
     end
     wait_drained(5000);
     if (!bank_free[1]) fail("bank 1 not free");
+
+    // Hold a batch-start behind a load, then check a write in the first cycle
+    // after the commit, when the batch-start could go
+    loader_write(1'b1, accepted);
+    if (!accepted) fail("write to free bank 1 refused");
+    gen_control(1, 1'b1, 1'b1);
+    gen_row(1, 64, 9'd40);
+    cycles(60);
+    if (claim[1] == 2'b11) fail("batch-start taken while bank 1 was open for loading");
+    commit[1] = 1'b1;
+    cycles(1);
+    commit = '0;
+    loader_write(1'b1, accepted);
+    if (!accepted) fail("write in the cycle after the commit refused");
+    if (claim[1] == 2'b11) fail("batch-start taken in the cycle of a write check");
+    pulse_commit(1);
+    cycles(3);
+    if (claim[1] != 2'b11) fail("batch-start not ready when the write check came");
+    gen_control(1, 1'b1, 1'b0);
+    wait_drained(3000);
+    if (!bank_free[1]) fail("bank 1 not free after link 1 moved back");
+
     drive_write_check = 1'b1;
     drive_write_bank  = 1'b1;
     accepted          = 1'b0;
@@ -1337,7 +1740,7 @@ module tb_core;
     alone_random(4000, 2, 90, 5, 1'b0);
     alone_random(4000, 4, 70, 10, 1'b1);
     alone_random(4000, 512, 50, 10, 1'b1);
-    u_hist_alone.counts1[9'd300] = 32'hFFFF_FFFC;
+    u_hist_alone.counts1[9'd300] = {1'b0, 32'hFFFF_FFFC};
     alone_ref[1][300] = 64'hFFFF_FFFC;
     alone_count = 1'b1;
     alone_count_bank = 1'b1;
@@ -1366,8 +1769,8 @@ module tb_core;
       cycles(1);
       alone_count = 1'b0;
       cycles(12);
-      before_400 = u_hist_alone.counts0[9'd400];
-      before_511 = u_hist_alone.counts0[9'd511];
+      before_400 = u_hist_alone.counts0[9'd400][31:0];
+      before_511 = u_hist_alone.counts0[9'd511][31:0];
       alone_clear = 2'b01;
       cycles(1);
       alone_clear = 2'b00;
@@ -1380,10 +1783,148 @@ module tb_core;
       cycles(1);
       alone_count = 1'b0;
       cycles(600);
-      if (u_hist_alone.counts0[9'd511] != before_511) fail("the clear went on after the core reset");
-      if (u_hist_alone.counts0[9'd400] != before_400 + 1)
+      if (u_hist_alone.counts0[9'd511][31:0] != before_511) fail("the clear went on after the core reset");
+      if (u_hist_alone.counts0[9'd400][31:0] != before_400 + 1)
         fail("a count after the core reset was dropped or cleared");
-      for (int r = 0; r < 512; r++) alone_ref[0][r] = 64'(u_hist_alone.counts0[9'(r)]);
+      for (int r = 0; r < 512; r++) alone_ref[0][r] = 64'(u_hist_alone.counts0[9'(r)][31:0]);
+    end
+    end_test();
+
+    // Histogram parity, on the histogram alone
+    begin_test("histogram parity: injection, check, write-back, clear");
+    alone_parity_test = 1'b1;
+    alone_error_log.delete();
+    begin
+      int bit_index;
+      bit_index = int'($urandom_range(0, 31));
+      alone_inject(1'b1, 9'd100, bit_index);
+      expect_alone_errors("injected write", 0, 1'b1, 9'd100);
+      alone_count_one(1'b1, 9'd100);
+      expect_alone_errors($sformatf("count bit %0d flipped", bit_index), 1, 1'b1, 9'd100);
+      alone_read(1'b1, 9'd100);
+      alone_read(1'b1, 9'd101);
+      expect_alone_errors("count after its update", 0, 1'b1, 9'd100);
+
+      alone_inject(1'b0, 9'd200, 32);
+      alone_read(1'b0, 9'd200);
+      expect_alone_errors("host read of a bad parity bit", 1, 1'b0, 9'd200);
+      alone_read(1'b0, 9'd200);
+      expect_alone_errors("host read after the write-back", 0, 1'b0, 9'd200);
+
+      bit_index = int'($urandom_range(0, 31));
+      alone_inject(1'b0, 9'd300, bit_index);
+      alone_count       = 1'b1;
+      alone_count_bank  = 1'b0;
+      alone_count_range = 9'd300;
+      cycles(4);
+      alone_count = 1'b0;
+      cycles(8);
+      expect_alone_errors("four counts in a row on a bad count", 1, 1'b0, 9'd300);
+      alone_read(1'b0, 9'd300);
+      expect_alone_errors("read after four counts", 0, 1'b0, 9'd300);
+
+      alone_inject(1'b0, 9'd400, 5);
+      alone_clear = 2'b01;
+      cycles(1);
+      alone_clear = 2'b00;
+      cycles(530);
+      for (int r = 0; r < 512; r++) alone_read(1'b0, 9'(r));
+      expect_alone_errors("every range after a clear", 0, 1'b0, 9'd0);
+      $display("  flipped count bits %0d and %0d, parity errors reported once each", bit_index, 5);
+
+      for (int ahead_of_sweep = 0; ahead_of_sweep <= 7; ahead_of_sweep++) alone_read_in_sweep(9'd511, ahead_of_sweep);
+      for (int ahead_of_sweep = 0; ahead_of_sweep <= 5; ahead_of_sweep++) alone_read_in_sweep(9'd509, ahead_of_sweep);
+    end
+    alone_parity_test = 1'b0;
+    end_test();
+
+    // FIFO parity errors in full-rate traffic, one merge a cycle in B
+    begin_test("dispatch-order FIFO parity error: no fire, core reset, replay");
+    fifo_error_case(21, LANES == 8 ? 24 : 64, 1, LANES == 8);
+    fifo_error_case(24, LANES == 8 ? 24 : 64, 1, 1'b0);
+    fifo_error_case(int'($urandom_range(0, 24)), LANES == 8 ? 24 : 64, 9, 1'b0);
+    end_test();
+
+    // A bit stuck in word 0 costs one core reset each time the FIFO wraps
+    begin_test("stuck bit in FIFO word 0, traffic continues");
+    begin
+      longint unsigned results_before;
+      int errors_before, n;
+      core_reset(1'b1);
+      stuck_on        = 1'b1;
+      parity_expected = 1'b1;
+      parity_seen     = 1'b0;
+      full_rate       = 1'b1;
+      auto_length     = LANES == 8 ? 24 : 64;
+      svc_min = 9; svc_max = 9; lat_min = 10; lat_max = 30;
+      recover_links();
+      results_before = results_total;
+      errors_before  = order_errors;
+      n = 0;
+      while (results_total - results_before < 3000 && n < 200000) begin
+        if (parity_seen) answer_parity();
+        cycles(1);
+        n++;
+      end
+      stuck_on    = 1'b0;
+      auto_length = 0;
+      n = 0;
+      while (!drained() && n < 20000) begin
+        if (parity_seen) answer_parity();
+        cycles(1);
+        n++;
+      end
+      wait_drained(100);
+      $display("  %0d results with %0d core resets from word 0", results_total - results_before,
+               order_errors - errors_before);
+      if (results_total - results_before < 3000) fail("traffic stopped behind the stuck bit");
+      if (order_errors - errors_before < 3) fail("the stuck word was not met on every pass");
+      full_rate       = 1'b0;
+      parity_expected = 1'b0;
+      check_counters();
+    end
+    end_test();
+
+    // The merge drops the result that it is asked to, and only that one
+    begin_test("drop of a named result");
+    begin
+      int asked_before, done_before, error_before, decoys_before, passed_before, l;
+      asked_before  = drops_asked;
+      decoys_before = decoys_set;
+      passed_before = decoys_passed;
+      error_before = drops_error;
+      done_before  = drops_done;
+      full_percent = 10;
+      svc_min = 3; svc_max = 12; lat_min = 30; lat_max = 90;
+      // Put link 0's numbers ahead of every number that links 1 and 2 will
+      // use, so that a decoy on link 0 names no row of its own
+      for (l = 0; l < 3; l++) gen_control(l, 1'b1, 1'b0);
+      while (gen_next[0] < gen_next[1] + 500 || gen_next[0] < gen_next[2] + 500) gen_row(0, 16, 9'($urandom));
+      wait_drained(20000);
+      for (l = 0; l < 3; l++)
+        for (int i = 0; i < 400; i++) gen_row(l, i % 10 == 9 ? 5 : int'($urandom_range(8, 128)), 9'($urandom));
+      for (int i = 0; i < 400 && (drops_asked - asked_before < 30 || decoys_set - decoys_before < 6); i++) begin
+        cycles(int'($urandom_range(10, 40)));
+        l = i % 4 == 1 ? int'($urandom_range(1, 2)) : int'($urandom_range(0, 2));
+        if (drop_arm[l] == 0 && !force_drop_valid[l]) drop_arm[l] = i % 4 == 0 ? 2 : i % 4 == 1 ? 3 : 1;
+      end
+      for (l = 0; l < 3; l++) drop_arm[l] = 0;
+      wait_drained(50000);
+      if (decoy_active) begin
+        fail("a decoy drop was never passed");
+        decoy_cancel = 1'b1;
+        cycles(2);
+      end
+      full_percent = 0;
+      svc_min = 9; svc_max = 9;
+      $display("  %0d drops asked, %0d of them error rows, %0d answered, %0d rows passed a drop named for another link",
+               drops_asked - asked_before, drops_error - error_before, drops_done - done_before,
+               decoys_passed - passed_before);
+      if (decoys_passed - passed_before < 6) fail("fewer than 6 rows passed a drop named for another link");
+      if (drops_error == error_before) fail("no error row was dropped");
+      if (drops_done - done_before != drops_asked - asked_before) fail("drops asked and answered differ");
+      if (drops_asked - asked_before < 20) fail("fewer than 20 drops were asked");
+      check_counters();
     end
     end_test();
 

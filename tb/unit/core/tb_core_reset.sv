@@ -25,6 +25,11 @@ module tb_core_reset;
   logic [2:0]            link_release = '0;
   logic                  read_req = 1'b0, read_bank = 1'b0;
   logic [8:0]            read_range = '0;
+  logic [2:0][1:0]       head_parity = '0;
+  logic [2:0][8:0]       head_addr = '0;
+  logic                  order_inject_arm = 1'b0;
+  logic [1:0]            hist_inject_arm = '0;
+  logic [6:0]            inject_bit = '0;
 
   // Outputs and links between the units
   logic [2:0]             head_pop, copy_busy, link_lost, loss_valid, rows_dispatched, dispatching;
@@ -36,7 +41,15 @@ module tb_core_reset;
   logic [LANES-1:0][63:0] row_wdata;
   row_info_t [LANES-1:0]  row_info;
   logic                   order_we, order_full;
-  logic [35:0]            order_data;
+  logic [23:0]            order_data;
+  logic [2:0]             parity_loss, ingest_error, drop_valid, drop_done;
+  logic [2:0][10:0]       ingest_error_addr;
+  logic [2:0][19:0]       drop_seq;
+  logic                   order_inject_done, order_error, parity_core_req;
+  logic [8:0]             order_error_addr;
+  logic [1:0]             hist_inject_done;
+  logic                   hist_error, hist_error_bank;
+  logic [8:0]             hist_error_addr;
   logic                   batch_start, batch_bank, dispatch_inc, dispatch_bank;
   logic [1:0]             batch_link;
   logic                   merge_dec, merge_bank, count_valid, count_bank, error_row;
@@ -54,9 +67,10 @@ module tb_core_reset;
   rp_dispatch u_dispatch (
     .core_clk, .core_rst,
     .link_ok, .loss, .head_valid, .head_data, .head_flags, .head_avail, .head_pop,
+    .head_parity, .head_addr, .parity_loss, .ingest_error, .ingest_error_addr,
     .copy_busy, .seq_ready, .restart_seq,
     .row_ready, .row_we, .row_waddr, .row_wdata, .row_done, .row_info,
-    .order_we, .order_data, .order_full,
+    .order_we, .order_data, .order_full, .drop_valid, .drop_seq, .drop_done,
     .batch_start, .batch_link, .batch_bank, .dispatch_inc, .dispatch_bank, .link_lost,
     .link_valid, .link_bank, .bank_loading,
     .loss_valid, .loss_seq, .loss_bank, .restore_req, .restore_ack, .restore_seq,
@@ -81,9 +95,12 @@ module tb_core_reset;
   end
 
   rp_merge u_merge (
-    .core_clk, .core_rst,
+    .core_clk, .core_hard_rst, .core_rst,
     .order_we, .order_data, .order_full,
+    .order_inject_arm, .inject_bit, .order_inject_done,
+    .order_error, .order_error_addr, .parity_core_req,
     .res_push, .res_data, .res_credit,
+    .drop_valid, .drop_seq, .drop_done,
     .res_we, .res_word, .res_bank, .res_full,
     .merge_dec, .merge_bank,
     .count_valid, .count_bank, .count_range,
@@ -103,18 +120,22 @@ module tb_core_reset;
     .core_clk, .core_rst,
     .count_valid, .count_bank, .count_range,
     .clear (hist_clear),
-    .read_req, .read_bank, .read_range, .read_valid, .read_data
+    .read_req, .read_bank, .read_range, .read_valid, .read_data,
+    .hist_inject_arm, .inject_bit, .hist_inject_done,
+    .hist_error, .hist_error_bank, .hist_error_addr
   );
 
   // Every control output as one vector
-  logic [127:0] control;
+  logic [191:0] control;
 
   assign control = {head_pop, copy_busy, link_lost, loss_valid, rows_dispatched, dispatching,
                     seq_ready, restore_req, row_we, row_done, row_waddr, row_info, res_pop,
                     order_we, order_full, batch_start, batch_link, batch_bank, dispatch_inc,
                     dispatch_bank, merge_dec, merge_bank, count_valid, count_bank, count_range,
                     error_row, res_we, res_bank, loss_bank, write_accept, collation_accept,
-                    link_valid, link_bank, bank_free, bank_loading, claim, read_valid};
+                    link_valid, link_bank, bank_free, bank_loading, claim, read_valid,
+                    parity_loss, ingest_error, drop_valid, drop_done, order_inject_done,
+                    order_error, parity_core_req, hist_inject_done, hist_error};
 
   int passed = 0;
   int failed = 0;
@@ -151,12 +172,16 @@ module tb_core_reset;
       passed++;
       $display("  pass: restore handshake");
     end
-    write_check = 1'b1;
-    read_req    = 1'b1;
-    link_ok     = 3'b111;
-    check_known("loader write, histogram read, links up", 1);
-    write_check = 1'b0;
-    read_req    = 1'b0;
+    write_check      = 1'b1;
+    read_req         = 1'b1;
+    link_ok          = 3'b111;
+    order_inject_arm = 1'b1;
+    hist_inject_arm  = 2'b11;
+    check_known("loader write, histogram read, injections armed, links up", 1);
+    write_check      = 1'b0;
+    read_req         = 1'b0;
+    order_inject_arm = 1'b0;
+    hist_inject_arm  = 2'b00;
     check_known("after the accesses", 10);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

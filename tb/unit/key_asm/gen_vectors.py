@@ -78,6 +78,46 @@ def key_operations(schema: dict, data: bytes, key_bytes: int) -> int:
     return max(operations, 1)
 
 
+def collation_reads(schema: dict, data: bytes, key_bytes: int) -> list[list[int]]:
+    """Collation entries that each sequencer operation of a good row reads
+    and checks: a string operation's characters only, up to the operation
+    that fills the key."""
+    types = schema["column_types"]
+    spans = keys.walk(types, data, int.from_bytes(data[0:2], "little"))
+    nulls = int.from_bytes(data[4:6], "little")
+    filled = 0
+    reads = []
+    for desc in schema["keys"][:key_bytes // 4]:
+        column = desc["column"]
+        type_code = types[column]
+        marker = 1 if desc["nullable"] else 0
+
+        # key bytes and entries of each operation of the column
+        if marker and nulls >> column & 1:
+            operations = [(1 + FIXED_WIDTH.get(type_code, 0), [])]
+        elif type_code in PREFIX_WIDTH:
+            offset, size = spans[column]
+            chars = data[offset + PREFIX_WIDTH[type_code]:offset + size]
+            count = max(1, math.ceil(len(chars) / 2))
+            base = 256 * desc["collation"]
+            operations = []
+            for op in range(count):
+                pair = chars[2 * op:2 * op + 2]
+                operations.append((2 * len(pair) + (marker if op == 0 else 0)
+                                   + (2 if op == count - 1 else 0), [base + x for x in pair]))
+        elif FIXED_WIDTH[type_code] == 16:
+            operations = [(marker + 8, []), (8, [])]
+        else:
+            operations = [(marker + FIXED_WIDTH[type_code], [])]
+
+        for size, entries in operations:
+            reads.append(entries)
+            filled += size
+            if filled >= key_bytes:
+                return reads
+    return reads
+
+
 def row_figures(schema: dict, data: bytes, key_bytes: int, error: bool) -> tuple[int, int, int]:
     """Units u, walker steps s and operations o of a row; an error row takes
     no step and one operation."""
@@ -122,6 +162,8 @@ class Vectors:
         self.errors = 0
         self.group_name = None
         self.group_figures = []
+        self.bad_entries = set()
+        self.events = []
 
     # Records
     def schema(self, bank: int, schema: dict, raw_types=None) -> None:
@@ -142,7 +184,21 @@ class Vectors:
 
     def collate(self, entry: int, weight: int) -> None:
         self.collation[entry] = weight
+        self.bad_entries.discard(entry)
         self.lines.append("C %x %x" % (entry, weight))
+
+    def flip(self, entry: int, bit: int, weight: int | None = None) -> None:
+        """Write an entry with one stored bit inverted, weight or parity."""
+        if weight is None:
+            weight = self.collation[entry]
+        self.collation[entry] = weight
+        self.bad_entries.add(entry)
+        self.lines.append("F %x %x %d" % (entry, weight, bit))
+
+    def check_events(self) -> None:
+        """Compare the parity events of the rows since the last check."""
+        self.lines.append("Q %d%s" % (len(self.events), "".join(" %x" % e for e in self.events)))
+        self.events = []
 
     def timing(self, gap: int, stall: int, late: int) -> None:
         self.lines.append("T %d %d %d %d" % (gap, stall, late, int(self.refill)))
@@ -182,6 +238,16 @@ class Vectors:
             key, cause = None, "info"
         else:
             key, cause = keys.build_key(schema, data, self.collation, self.key_bytes)
+
+        # An operation that reads a bad entry fails the row and gives one
+        # event, with the first bad entry that it reads
+        checked = cause
+        if cause is None:
+            for entries in collation_reads(schema, data, self.key_bytes):
+                bad = [e for e in entries if e in self.bad_entries]
+                if bad:
+                    self.events.append(bad[0])
+                    key, cause = None, "parity"
         unit_list = rows.units(data)
         if units is not None:
             unit_list = unit_list[:units]
@@ -190,7 +256,7 @@ class Vectors:
         value = int.from_bytes(key, "big") if key is not None else 0
         self.lines.append("X %x %0*x" % (int(cause is not None), 2 * self.key_bytes, value))
         if self.group_name is not None:
-            self.group_figures.append(row_figures(schema, data, self.key_bytes, cause is not None))
+            self.group_figures.append(row_figures(schema, data, self.key_bytes, checked is not None))
         self.rows += 1
         self.errors += cause is not None
 
@@ -335,6 +401,150 @@ def cover_collation(v: Vectors) -> None:
         v.schema(0, make_schema(types, key_list))
         for _ in range(10):
             v.row(0, v.random_row(0, null_rate=0.2, alphabet=alphabet))
+
+
+def cover_configured_table(v: Vectors) -> None:
+    """Every entry of the table as configured, through both ports, in string
+    keys, which must give no parity error."""
+    print("gen: configured table through both ports")
+    chars = v.key_bytes // 2
+    for number in range(16):
+        bank = number % 2
+        v.schema(bank, make_schema([STR8], [key(0, collation=number)]))
+        for shift in (0, 1):
+            order = bytes((x + shift) % 256 for x in range(256))
+            for start in range(0, 256, chars):
+                v.row(bank, rows.encode_row(v.schemas[bank], [order[start:start + chars]], [False]))
+    assert not v.events
+    v.check_events()
+
+
+def parity_cases(v: Vectors, number: int, x: int) -> None:
+    """Rows that read entry 256*number + x, or pass it without reading it.
+    A row marked as reading it must be an error row while the entry is
+    bad, and no other row may be."""
+    bad = 256 * number + x in v.bad_entries
+
+    def parity_row(bank: int, values: list, nulls: list | None = None, want: bool = False) -> None:
+        data = rows.encode_row(v.schemas[bank], values, nulls or [False] * len(values))
+        errors = v.errors
+        v.row(bank, data)
+        assert (v.errors > errors) == (want and bad), f"parity case {values}: error {v.errors > errors}"
+    chars = v.key_bytes // 2
+    other = (number + 3) % 16
+    filler = bytes(c for c in b"abcdefghijklmnopqrstuvwxyz0123456789" if c != x)
+    bx = bytes([x])
+    word = x * 0x0101010101010101
+
+    def text(length: int, at: int | None = None) -> bytes:
+        body = bytearray(filler[i % len(filler)] for i in range(length))
+        if at is not None:
+            body[at] = x
+        return bytes(body)
+
+    # the character at each place of a string that fills its operations
+    v.schema(0, make_schema([STR8], [key(0, collation=number)]))
+    for place in range(min(8, chars)):
+        parity_row(0, [text(8, place)], want=True)
+    parity_row(0, [text(7, 6)], want=True)
+    parity_row(0, [text(chars, chars - 1)], want=True)
+    parity_row(0, [text(chars + 1, chars)], want=False)
+    parity_row(0, [text(chars + 5, chars + 2)], want=False)
+    parity_row(0, [bx * 2], want=True)
+    parity_row(0, [bx * 5], want=True)
+    parity_row(0, [text(5)], want=False)
+
+    # descending, nullable and 16-bit length strings, in another collation
+    v.schema(1, make_schema([STR16, STR8], [key(0, True, True, False, number),
+                                            key(1, False, True, True, other)][:v.key_cols]))
+    parity_row(1, [bx + text(2), text(3)], want=True)
+    parity_row(1, [text(3), bx + text(2)], want=False)
+    parity_row(1, [b"", bx], want=False)
+    parity_row(1, [text(2), bx], [True, False], want=False)
+
+    # past the end of an odd string, of an empty one and of a null one
+    v.schema(0, make_schema([STR8, INT8, STR8], [key(0, False, True, False, number), key(2)]))
+    for length in (1, 3):
+        parity_row(0, [text(length), x - 256 if x > 127 else x, text(2)], want=False)
+    parity_row(0, [b"", x - 256 if x > 127 else x, text(2)], want=False)
+    parity_row(0, [b"", x - 256 if x > 127 else x, text(2)], [True, False, False], want=False)
+    parity_row(0, [text(3, 2), 0, text(2)], want=True)
+
+    # a string that is not a key column
+    v.schema(1, make_schema([STR8, STR8], [key(1, collation=number)]))
+    parity_row(1, [bx * 6, text(4)], want=False)
+    parity_row(1, [text(6), text(4, 3)], want=True)
+
+    # integers and 16-byte values made of the entry's byte, in its collation
+    signed = word - (1 << 64) if word >> 63 else word
+    types = [INT32, INT16, UUID, INT64, DEC128, DATE, INT8, FLOAT64]
+    v.schema(0, make_schema(types, [key(c, c % 2 == 1, c % 3 == 0, False, number)
+                                    for c in range(v.key_cols)]))
+    values = [signed >> 32, signed >> 48, bx * 16, signed, (word << 64 | word) - (1 << 128)
+              if word >> 63 else word << 64 | word, signed >> 32, signed >> 56, bx * 8]
+    for _ in range(4):
+        parity_row(0, values, want=False)
+
+    # the entry read in the first, a middle and the last operation of a row
+    v.schema(1, make_schema([STR8, INT32, STR8, INT8], [key(0, collation=number), key(1),
+                                                        key(2, collation=number), key(3)]))
+    parity_row(1, [bx + text(1), 7, text(2), 1], want=True)
+    parity_row(1, [text(1) + bx, 7, text(2), 1], want=True)
+    if v.variant == "A":
+        parity_row(1, [text(2), 7, text(4, 2), 1], want=True)
+        parity_row(1, [text(2), 7, text(4, 1), 1], want=True)
+    v.schema(0, make_schema([INT16, STR8], [key(0), key(1, collation=number)]))
+    last = (v.key_bytes - 2) // 2
+    parity_row(0, [3, text(last, last - 1)], want=True)
+    parity_row(0, [3, text(last - 1, last - 2)], want=True)
+    parity_row(0, [3, text(last + 1, last)], want=True)
+    parity_row(0, [3, text(last + 3, last + 2)], want=False)
+
+
+def cover_parity(v: Vectors) -> None:
+    """Entries written with one bit inverted: the rows whose string
+    operations read them are error rows, and no others."""
+    print("gen: collation parity")
+    v.check_events()
+    targets = [(5, ord("q"), 3), (10, 0x00, 16), (15, 0xFF, 17), (0, ord("a"), 8),
+               (3, 0x80, 15), (12, ord("z"), 0)]
+    for stall in (0, 50, 90):
+        v.timing(0, stall, 0)
+        for number, x, bit in targets:
+            entry = 256 * number + x
+            weight = v.collation[entry]
+            v.flip(entry, bit)
+            parity_cases(v, number, x)
+            v.check_events()
+            v.collate(entry, weight)
+            if stall == 0:
+                parity_cases(v, number, x)
+                v.check_events()
+        targets = targets[3:] + targets[:3]
+
+    # two bad entries read in one operation give one event, the first's
+    v.timing(0, 0, 0)
+    first, second = 256 * 7 + ord("m"), 256 * 7 + ord("n")
+    weights = v.collation[first], v.collation[second]
+    v.flip(first, 1)
+    v.flip(second, 9)
+    v.schema(0, make_schema([STR8], [key(0, collation=7)]))
+    for text in (b"mn", b"nm", b"amnb", b"anmb", b"mnmn", b"n"):
+        v.row(0, rows.encode_row(v.schemas[0], [text], [False]))
+    v.check_events()
+    v.collate(first, weights[0])
+    v.collate(second, weights[1])
+
+    # entry 0, which idle cycles and zero values read
+    v.flip(0, 5)
+    v.schema(1, make_schema([INT32, STR8], [key(0), key(1)]))
+    for value in (0, 0, 1, 0):
+        v.row(1, rows.encode_row(v.schemas[1], [value, b"abc"], [False, False]))
+    v.row(1, rows.encode_row(v.schemas[1], [0, b"a\x00"], [False, False]))
+    v.check_events()
+    v.collate(0, 1)
+    v.row(1, rows.encode_row(v.schemas[1], [0, b"a\x00"], [False, False]))
+    v.check_events()
 
 
 def header_only(length: int, columns: int, nulls: int = 0) -> bytes:
@@ -701,6 +911,7 @@ def main() -> None:
 
     v = Vectors(args.variant, args.seed, refill=not args.unit_writes)
     v.timing(0, 0, 0)
+    cover_configured_table(v)
     design_rows(v, args.count)
     worst_rows(v, args.count)
     line_rate_rows(v, args.count)
@@ -712,6 +923,7 @@ def main() -> None:
     cover_random(v, 60)
     cover_timing(v, 40)
     cover_reset(v)
+    cover_parity(v)
     v.write(args.out)
     print(f"gen: variant {args.variant}, {v.rows} rows, {v.errors} error rows, written to {args.out}")
 

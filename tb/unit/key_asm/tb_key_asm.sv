@@ -20,34 +20,43 @@ module tb_key_asm;
   schema_t [1:0]        schema = '0;
   logic                 col_we = 1'b0;
   logic [11:0]          col_addr = '0;
-  logic [15:0]          col_data = '0;
+  logic [17:0]          col_word = '0;
   logic                 key_valid;
   logic                 key_ready = 1'b1;
   logic [KEY_BITS-1:0]  key;
   logic                 key_bank;
   logic                 key_error;
+  logic                 coll_error;
+  logic [11:0]          coll_error_addr;
 
   always #5 clk = !clk;
 
   rp_key_asm u_dut (
-    .core_clk  (clk),
-    .core_rst  (rst),
-    .row_ready (row_ready),
-    .row_we    (row_we),
-    .row_waddr (row_waddr),
-    .row_wdata (row_wdata),
-    .row_done  (row_done),
-    .row_info  (row_info),
-    .schema    (schema),
-    .col_we    (col_we),
-    .col_addr  (col_addr),
-    .col_data  (col_data),
-    .key_valid (key_valid),
-    .key_ready (key_ready),
-    .key       (key),
-    .key_bank  (key_bank),
-    .key_error (key_error)
+    .core_clk        (clk),
+    .core_rst        (rst),
+    .row_ready       (row_ready),
+    .row_we          (row_we),
+    .row_waddr       (row_waddr),
+    .row_wdata       (row_wdata),
+    .row_done        (row_done),
+    .row_info        (row_info),
+    .schema          (schema),
+    .col_we          (col_we),
+    .col_addr        (col_addr),
+    .col_word        (col_word),
+    .key_valid       (key_valid),
+    .key_ready       (key_ready),
+    .key             (key),
+    .key_bank        (key_bank),
+    .key_error       (key_error),
+    .coll_error      (coll_error),
+    .coll_error_addr (coll_error_addr)
   );
+
+  // Stored collation word as the loader forms it
+  function automatic logic [17:0] collation_word(input logic [15:0] weight);
+    return {^weight[15:8], ^weight[7:0], weight};
+  endfunction
 
   // Expected results in row order
   logic [KEY_BITS-1:0] expect_key [DEPTH];
@@ -103,6 +112,18 @@ module tb_key_asm;
     held_valid <= !rst && key_valid && !key_ready;
     held_key   <= key;
   end
+
+  // Record every collation parity event, to be compared at the next Q
+  // record
+  localparam int EVENTS = 4096;
+  logic [11:0] event_addr [EVENTS];
+  int          events = 0;
+
+  always @(posedge clk)
+    if (!rst && coll_error) begin
+      if (events < EVENTS) event_addr[events] = coll_error_addr;
+      events++;
+    end
 
   // Drive key_ready between clock edges
   always @(negedge clk)
@@ -288,6 +309,10 @@ module tb_key_asm;
     logic [15:0][3:0] types_in;
     key_desc_t [KEY_COLS-1:0] keys_in;
     int          records;
+    int          flip, wanted_events;
+    logic [11:0] wanted_addr [EVENTS];
+    logic        mismatch;
+    string       seen_text, wanted_text;
 
     if (!$value$plusargs("vectors=%s", path)) begin
       $display("tb: FAIL no +vectors=<file>");
@@ -341,9 +366,48 @@ module tb_key_asm;
         @(negedge clk);
         col_we   <= 1'b1;
         col_addr <= 12'(entry);
-        col_data <= 16'(weight);
+        col_word <= collation_word(16'(weight));
         @(negedge clk);
         col_we <= 1'b0;
+      end else if (token == "F") begin
+        // Write an entry with one stored bit inverted
+        status = $fscanf(fd, "%h %h %d", entry, weight, flip);
+        drain();
+        @(negedge clk);
+        col_we   <= 1'b1;
+        col_addr <= 12'(entry);
+        col_word <= collation_word(16'(weight)) ^ (18'd1 << flip);
+        @(negedge clk);
+        col_we <= 1'b0;
+        $display("tb: entry %03h written with bit %0d inverted", entry, flip);
+      end else if (token == "Q") begin
+        // Compare the parity events since the last Q record
+        status = $fscanf(fd, "%d", count);
+        drain();
+        repeat (4) @(negedge clk);
+        wanted_events = count;
+        for (int n = 0; n < count; n++) begin
+          status = $fscanf(fd, "%h", entry);
+          wanted_addr[n] = 12'(entry);
+        end
+        mismatch = events != wanted_events;
+        for (int n = 0; n < count && n < events; n++)
+          if (event_addr[n] !== wanted_addr[n]) mismatch = 1'b1;
+        if (mismatch) begin
+          $display("tb: FAIL %0d collation parity events, expected %0d", events, wanted_events);
+          for (int n = 0; n < 16 && (n < events || n < wanted_events); n++) begin
+            seen_text = "none";
+            wanted_text = "none";
+            if (n < events) seen_text = $sformatf("%03h", event_addr[n]);
+            if (n < wanted_events) wanted_text = $sformatf("%03h", wanted_addr[n]);
+            $display("tb:   event %0d: %0s, expected %0s", n, seen_text, wanted_text);
+          end
+          failed++;
+        end else begin
+          $display("tb: %0d collation parity events as expected", events);
+          passed++;
+        end
+        events = 0;
       end else if (token == "T") begin
         status = $fscanf(fd, "%d %d %d %d", gap, stall, late, dispatch);
         if (status != 4) begin

@@ -38,6 +38,8 @@ class Writer:
         self.lines: list[str] = []
         self.corrected = 0
         self.fatal = 0
+        self.bad_entries: set[int] = set()
+        self.events: list[int] = []
 
     def phase(self, name: str) -> None:
         self.lines.append(f"P {name}")
@@ -86,11 +88,48 @@ class Writer:
         model_bank.store()
         self.store(bank, index, codewords)
 
+    def collate(self, entry: int, weight: int) -> None:
+        self.collation[entry] = weight
+        self.bad_entries.discard(entry)
+        self.lines.append(f"C {entry:03x} {weight:04x}")
+
+    def flip(self, entry: int, bit: int) -> None:
+        """Write an entry again with one stored bit inverted."""
+        self.bad_entries.add(entry)
+        self.lines.append(f"F {entry:03x} {self.collation[entry]:04x} {bit}")
+
+    def check_events(self) -> None:
+        last = self.events[-1] if self.events else 0
+        self.lines.append(f"Q {len(self.events)} {last:03x}")
+        self.events = []
+
+    def string_reads(self, bank: int, data: bytes) -> list[list[int]]:
+        """Entries read by the operations of a row whose first key column
+        is a string short enough to be read whole."""
+        schema = self.schemas[bank]
+        desc = schema["keys"][0]
+        column = desc["column"]
+        assert schema["column_types"][column] == STR8
+        nulls = int.from_bytes(data[4:6], "little")
+        if desc["nullable"] and nulls >> column & 1:
+            return []
+        offset, size = keys.walk(schema["column_types"], data, len(data))[column]
+        chars = data[offset + 1:offset + size]
+        assert 2 * len(chars) + 3 <= self.key_bytes
+        base = 256 * desc["collation"]
+        return [[base + x for x in chars[k:k + 2]] for k in range(0, len(chars), 2)]
+
     def row(self, bank: int, data: bytes, info_error: bool = False) -> None:
         if info_error:
             key = None
         else:
             key, _ = keys.build_key(self.schemas[bank], data, self.collation, self.key_bytes)
+        if key is not None and self.bad_entries:
+            for entries in self.string_reads(bank, data):
+                bad = [e for e in entries if e in self.bad_entries]
+                if bad:
+                    self.events.append(bad[0])
+                    key = None
         unit_list = rows.units(data)
         if info_error:
             unit_list = unit_list[:1]
@@ -199,6 +238,26 @@ def generate(variant: str, seed: int) -> Writer:
     for _ in range(200):
         out.row(0, out.random_row(0))
     out.drain()
+
+    # A collation entry with one bit inverted: rows whose string key reads
+    # it return error results until it is written again
+    out.phase("collation-parity")
+    out.setting(10, 30)
+    out.schema(0, make_schema([STR8, INT32, STR8], [key_desc(0, nullable=True), key_desc(1),
+                                                    key_desc(2, collation=3)]))
+    out.splitters(0, spread_splitters(out, 0, tree.SPLITTERS))
+    entry = ord("a")
+    out.flip(entry, 4)
+    for _ in range(150):
+        out.row(0, out.random_row(0))
+    out.drain()
+    out.check_events()
+    out.phase("collation-rewritten")
+    out.collate(entry, out.collation[entry])
+    for _ in range(50):
+        out.row(0, out.random_row(0))
+    out.drain()
+    out.check_events()
     out.lines.append("E")
     return out
 

@@ -25,7 +25,9 @@ module tb_lane;
   schema_t [1:0]            schema = '0;
   logic                     col_we = 1'b0;
   logic [11:0]              col_addr = '0;
-  logic [15:0]              col_data = '0;
+  logic [17:0]              col_word = '0;
+  logic                     coll_error;
+  logic [11:0]              coll_error_addr;
   logic                     spl_we = 1'b0;
   logic                     spl_bank = 1'b0;
   logic [8:0]               spl_node = '0;
@@ -78,10 +80,16 @@ module tb_lane;
 
   int corrected_seen = 0;
   int fatal_seen = 0;
+  int parity_seen = 0;
+  logic [11:0] parity_last = '0;
 
   always @(posedge core_clk) begin
     if (ecc_corrected) corrected_seen++;
     if (ecc_fatal) fatal_seen++;
+    if (!core_rst && coll_error) begin
+      parity_seen++;
+      parity_last = coll_error_addr;
+    end
   end
 
   // Write one row when the lane takes it, one unit a cycle
@@ -130,6 +138,7 @@ module tb_lane;
     string  folder, line, phase;
     int     file;
     int     bank, error, count, want_error, corrected, fatal;
+    int     entry, weight, flip, parity, last;
     int     columns, key_count;
     int     types [16];
     int     descs [8];
@@ -197,6 +206,26 @@ module tb_lane;
           $display("tb_lane: phase %s: %0d rows, %.2f cycles per row from first row to last result",
                    phase, phase_rows,
                    phase_rows == 0 ? 0.0 : real'(last_result_cycle - first_row) / phase_rows);
+        end
+        "C", "F": begin
+          // Write a collation entry, with one stored bit inverted for F
+          flip = 0;
+          void'($sscanf(line.substr(2, line.len() - 1), "%h %h %d", entry, weight, flip));
+          col_we   = 1'b1;
+          col_addr = 12'(entry);
+          col_word = {^weight[15:8], ^weight[7:0], 16'(weight)};
+          if (line[0] == "F") col_word[flip] = !col_word[flip];
+          @(negedge core_clk);
+          col_we = 1'b0;
+        end
+        "Q": begin
+          void'($sscanf(line, "Q %d %h", parity, last));
+          check(parity_seen == parity && (parity == 0 || parity_last == 12'(last)),
+                $sformatf("phase %s: %0d collation parity events, last %03x; expected %0d, last %03x",
+                          phase, parity_seen, parity_last, parity, last));
+          if (parity_seen == parity)
+            $display("tb_lane: phase %s: %0d collation parity events", phase, parity_seen);
+          parity_seen = 0;
         end
         "N": begin
           void'($sscanf(line, "N %d %d", corrected, fatal));

@@ -3,7 +3,7 @@
 module tb_link_rx;
   import rp_pkg::*;
 
-  localparam int ITEMS = 900;
+  localparam int ITEMS = 1500;
 
   // Clocks; the link clock can be stopped
   logic rx_clk = 1'b0;
@@ -26,11 +26,16 @@ module tb_link_rx;
   logic [31:0]     restart_seq = '0;
   logic            copy_busy = 1'b0;
   logic            head_pop = 1'b0;
+  logic            parity_loss = 1'b0;
+  logic            inject_arm = 1'b0;
+  logic [6:0]      inject_bit = '0;
   logic [7:0][3:0] rx_nib = '0;
-  logic            link_up, link_ok, loss, resumed, xoff, head_valid;
+  logic            link_up, link_ok, loss, resumed, xoff, head_valid, inject_done;
   logic [3:0]      loss_cause;
   logic [63:0]     head_data;
   logic [2:0]      head_flags;
+  logic [1:0]      head_parity;
+  logic [8:0]      head_addr;
   logic [10:0]     head_avail;
 
   rp_link_rx #(.LINK(0)) dut (.*);
@@ -116,6 +121,7 @@ module tb_link_rx;
   fault_e      fault = FAULT_NONE;
   bit          ignore_xoff = 1'b0;
   bit          pause_data = 1'b0;
+  int          pause_request = 0;
   int          xoff_timer = 0;
   bit          xoff_seen = 1'b0;
   bit          replay = 1'b0;
@@ -159,7 +165,8 @@ module tb_link_rx;
       frame[0] = {22'(host_count), FRAME_DATA, FRAME_SYNC};
       for (int u = 0; u < 14; u++) begin
         logic [63:0] unit = '0;
-        if (!ended && send_unit == 0 && (send_item >= ITEMS || $urandom_range(0, 99) < 4)) begin
+        if (!ended && send_unit == 0 && (send_item >= ITEMS || $urandom_range(0, 99) < 4 ||
+                                         (pause_request == 1 && u > 0))) begin
           ended = 1'b1;
         end else if (!ended) begin
           unit = units[item_first[send_item] + send_unit];
@@ -174,6 +181,11 @@ module tb_link_rx;
         frame[1 + 2*u] = unit[31:0];
         frame[2 + 2*u] = unit[63:32];
       end
+
+      // Pause before a row header (1) or before a written continuation unit (2)
+      if (pause_request == 1 && send_unit == 0) pause_data = 1'b1;
+      if (pause_request == 2 && send_unit != 0 && !item_oversize[send_item]) pause_data = 1'b1;
+
       case (fault)
         FAULT_SYNC: frame[0][7:0] = 8'hB0;
         FAULT_SEQ:  frame[0][31:10] = frame[0][31:10] + 1'b1;
@@ -214,8 +226,9 @@ module tb_link_rx;
     int first = item_first[resume_item(seq)];
     edge_frame[0] = {22'(seq), FRAME_DATA, FRAME_SYNC};
     for (int w = 1; w < 29; w++) begin
-      int index = first + (w - 1) / 2;
-      edge_frame[w] = index < units.size() ? units[index][32 * ((w - 1) % 2) +: 32] : '0;
+      int          index = first + (w - 1) / 2;
+      logic [63:0] unit = index < units.size() ? units[index] : '0;
+      edge_frame[w] = (w - 1) % 2 == 0 ? unit[31:0] : unit[63:32];
     end
     edge_frame[29] = CRC_INIT;
     for (int w = 0; w < 29; w++) edge_frame[29] = crc_word(edge_frame[29], edge_frame[w]);
@@ -264,9 +277,11 @@ module tb_link_rx;
 
   always @(posedge rx_clk) begin
     logic [31:0] sampled;
+    logic [31:0] nibbles;
     rx_edge++;
+    nibbles = rx_nib;
     for (int p = 0; p < 8; p++)
-      for (int b = 0; b < 4; b++) sampled[8*b + p] = rx_nib[p][b];
+      for (int b = 0; b < 4; b++) sampled[8*b + p] = nibbles[4*p + b];
     if (rx_rst_last && !dut.rx_rst) rx_release = rx_edge;
     if (header_watch && sampled == edge_frame[0]) begin
       header_watch    = 1'b0;
@@ -274,6 +289,32 @@ module tb_link_rx;
       header_in_reset = dut.rx_rst;
     end
     rx_rst_last = dut.rx_rst;
+  end
+
+  // Note when each ingest buffer address was last written, and the first
+  // unit written after an injection request
+  realtime write_time[512];
+  realtime arm_time = 0;
+  realtime done_time = 0;
+  bit      watch_write = 1'b0;
+  int      first_write = -1;
+  int      done_pulses = 0;
+
+  always @(posedge rx_clk) begin
+    if (dut.u_even.write_en) begin
+      write_time[dut.u_even.write_addr] = $realtime;
+      if (watch_write) begin
+        watch_write = 1'b0;
+        first_write = int'(dut.u_even.write_addr);
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (inject_done) begin
+      done_pulses++;
+      done_time = $realtime;
+    end
   end
 
   task automatic set_skew(input int base, input int spread);
@@ -298,26 +339,82 @@ module tb_link_rx;
   int  stall_rate = 10;
   bit  in_reset = 1'b0;
   int  losses = 0;
-  int  loss_seen[16];
+  int  loss_seen[128];
   int  resumes = 0;
   bit  expect_loss = 1'b0;
   int  rows_checked = 0;
   int  unit_errors = 0;
+
+  // Parity state: the link is halted from a bad unit until its loss, and
+  // one flipped bit is expected while an injection is pending
+  bit          halted = 1'b0;
+  bit          flip_pending = 1'b0;
+  logic [68:0] flip_mask = '0;
+  int          flips_seen = 0;
+  int          header_cases = 0;
+  int          row_cases = 0;
+  int          next_addr = -1;
+  int          units_checked = 0;
 
   function automatic int head_units();
     if (head_flags[2]) return 1;
     return (int'(head_data[15:0]) + 7) / 8;
   endfunction
 
-  // Decide the pop in mid-cycle from the current head, like a real dispatcher
+  // Units as stored, bits numbered as for injection
+  function automatic logic [68:0] stored_unit(input logic [63:0] data, input logic [2:0] flags);
+    return {^data[63:32], data[63:32], ^{flags, data[31:0]}, flags, data[31:0]};
+  endfunction
+
+  function automatic logic [68:0] head_stored();
+    return {head_parity[1], head_data[63:32], head_parity[0], head_flags, head_data[31:0]};
+  endfunction
+
+  function automatic bit head_bad();
+    return (^{head_parity[0], head_flags, head_data[31:0]}) || (^{head_parity[1], head_data[63:32]});
+  endfunction
+
+  // The unit the stream expects at the head, as stored
+  function automatic logic [68:0] expected_stored();
+    logic [2:0] flags;
+    flags = {item_oversize[disp_item] && disp_unit == 0,
+             item_oversize[disp_item] || disp_unit == item_units[disp_item] - 1,
+             disp_unit == 0};
+    return stored_unit(units[item_first[disp_item] + disp_unit], flags);
+  endfunction
+
+  // Decide the pop in mid-cycle from the current head, like a real dispatcher.
+  // A bad unit halts the link and asks for the loss. Inside a row it is
+  // copied a cycle later with the rest of the row, and the row's number
+  // becomes the first lost one; a bad header is never taken.
   always @(negedge core_clk) begin
     #1;
-    head_pop  <= 1'b0;
-    copy_busy <= in_row;
-    if (!in_reset && head_valid && $urandom_range(0, 99) >= stall_rate) begin
+    head_pop    <= 1'b0;
+    parity_loss <= 1'b0;
+    copy_busy   <= in_row;
+    if (!in_reset && head_valid && !halted && head_bad()) begin
+      halted = 1'b1;
+      parity_loss <= 1'b1;
+      if (in_row) begin
+        $display("%t bad unit at the head inside a row, address %0d", $realtime, head_addr);
+        disp_count--;
+        row_cases++;
+      end else begin
+        $display("%t bad row header at the head, address %0d", $realtime, head_addr);
+        header_cases++;
+        check(flip_pending && (head_stored() ^ expected_stored()) == flip_mask,
+              "bad header differs from the stream in the injected bit only");
+        check(head_addr == 9'(first_write) && write_time[head_addr] > arm_time &&
+              write_time[head_addr] < done_time,
+              $sformatf("flipped header at %0d is the first written after the request (%0d)",
+                        head_addr, first_write));
+        flip_pending = 1'b0;
+        flips_seen++;
+      end
+    end else if (!in_reset && head_valid && $urandom_range(0, 99) >= stall_rate) begin
       if (in_row)
         head_pop <= !hold_row;
-      else if (!stall && link_ok && head_flags[0] && head_avail >= 11'(head_units()))
+      else if (!stall && !halted && link_ok && head_flags[0] && head_avail >= 11'(head_units()))
         head_pop <= 1'b1;
     end
   end
@@ -340,16 +437,40 @@ module tb_link_rx;
       if (disp_item >= ITEMS) begin
         check(1'b0, "unit beyond the end of the stream");
       end else begin
-        index    = item_first[disp_item] + disp_unit;
-        expected = units[index];
-        flags    = {item_oversize[disp_item] && disp_unit == 0,
-                    item_oversize[disp_item] || disp_unit == item_units[disp_item] - 1,
-                    disp_unit == 0};
-        if (head_data !== expected || head_flags !== flags) begin
+        logic [68:0] stored;
+        logic [68:0] difference;
+        index      = item_first[disp_item] + disp_unit;
+        expected   = units[index];
+        flags      = {item_oversize[disp_item] && disp_unit == 0,
+                      item_oversize[disp_item] || disp_unit == item_units[disp_item] - 1,
+                      disp_unit == 0};
+        stored     = head_stored();
+        difference = stored ^ stored_unit(expected, flags);
+        units_checked++;
+
+        // Compare data, flags and parity bits; the injected unit differs in
+        // its flipped bit, and must have been the first unit written after
+        // the request and before the answer
+        if (difference != '0 && flip_pending && difference == flip_mask) begin
+          flip_pending = 1'b0;
+          flips_seen++;
+          check(head_addr == 9'(first_write) && write_time[head_addr] > arm_time &&
+                write_time[head_addr] < done_time,
+                $sformatf("flipped unit at %0d is the first written after the request (%0d)",
+                          head_addr, first_write));
+        end else if (difference != '0) begin
           unit_errors++;
-          check(1'b0, $sformatf("item %0d unit %0d: %h/%b, expected %h/%b", disp_item,
-                                disp_unit, head_data, head_flags, expected, flags));
+          check(1'b0, $sformatf("item %0d unit %0d: %h/%b/%b, expected %h/%b, parity %b",
+                                disp_item, disp_unit, head_data, head_flags, head_parity,
+                                expected, flags, {^expected[63:32], ^{flags, expected[31:0]}}));
         end
+
+        // The unit was read from the address shown, which follows the last one
+        if (dut.u_even.mem[head_addr] != stored[35:0] || dut.u_odd.mem[head_addr] != stored[68:36])
+          check(1'b0, $sformatf("unit at address %0d differs from the RAM", head_addr));
+        if (next_addr >= 0 && int'(head_addr) != next_addr)
+          check(1'b0, $sformatf("unit address %0d, expected %0d", head_addr, next_addr));
+        next_addr = (int'(head_addr) + 1) % 512;
         in_row = !flags[1];
         disp_unit++;
         if (flags[1]) begin
@@ -366,8 +487,10 @@ module tb_link_rx;
       $display("%t loss, cause %0d, first lost row %0d", $realtime, loss_cause, disp_count);
       check(expect_loss, "loss only when one is caused");
       check(!in_row, "loss pulse only after the row in progress is copied");
-      if (losses < 16) loss_seen[losses] = int'(loss_cause);
+      if (losses < 128) loss_seen[losses] = int'(loss_cause);
       losses++;
+      halted    = 1'b0;
+      next_addr = -1;
       if (loss_cause != 4'd8) begin
         disp_item    = resume_item(disp_count);
         disp_unit    = 0;
@@ -454,6 +577,69 @@ module tb_link_rx;
     expect_cause(cause, what);
     wait_up();
     wait_rows(40);
+  endtask
+
+  // Flip one bit of the next unit written, with the bridge paused before a
+  // row header (where 1) or inside a row (where 2), and follow the loss that
+  // the bad unit causes when it reaches the head. With hold set the arm stays
+  // high until the link has carried rows again, which must flip nothing more.
+  task automatic inject_parity(input int bit_index, input int where, input string what,
+                               input bit hold = 1'b0, input int rows = 40);
+    int losses_before = losses;
+    int pulses_before = done_pulses;
+    int guard = 0;
+    $display("%t parity: %s", $realtime, what);
+
+    // pause the bridge and let its last data frame be written
+    pause_request = where;
+    while (!pause_data && guard < 100000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    check(pause_data, "bridge pauses for the injection");
+    repeat (100) @(posedge rx_clk);
+
+    // request the flip while no unit is written, then resume
+    @(negedge core_clk);
+    flip_mask    = 69'(1) << bit_index;
+    flip_pending = 1'b1;
+    inject_bit   = 7'(bit_index);
+    inject_arm   = 1'b1;
+    arm_time     = $realtime;
+    watch_write  = 1'b1;
+    expect_loss  = 1'b1;
+    core_cycles(30);
+    pause_request = 0;
+    pause_data    = 1'b0;
+
+    // clear the request after the answer, as the register block does
+    guard = 0;
+    while (done_pulses == pulses_before && guard < 20000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    @(negedge core_clk);
+    if (!hold) begin
+      inject_arm = 1'b0;
+      inject_bit = '0;
+    end
+    check(done_pulses == pulses_before + 1, "inject_done answers the request");
+
+    guard = 0;
+    while (losses == losses_before && guard < 20000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    expect_loss = 1'b0;
+    check(losses == losses_before + 1 && loss_seen[losses_before] == 9,
+          $sformatf("%s gives loss cause 9", what));
+    check(!flip_pending, "the flipped unit reached the head");
+    wait_up();
+    wait_rows(rows);
+    @(negedge core_clk);
+    inject_arm = 1'b0;
+    inject_bit = '0;
+    check(done_pulses == pulses_before + 1, "one inject_done pulse for one request");
   endtask
 
   initial begin
@@ -618,16 +804,33 @@ module tb_link_rx;
       wait_rows(40);
     end
 
+    // Parity: a flipped bit in each word and in each parity bit, in a row
+    // header that is never taken and inside a row whose copy has started
+    inject_parity(20, 1, "even word bit 20 of a row header");
+    inject_parity(46, 2, "odd word bit 10 of a continuation unit, arm held", 1'b1);
+    inject_parity(35, 2, "even word parity bit of a continuation unit");
+    inject_parity(68, 1, "odd word parity bit of a row header");
+
+    // every other bit, alternately in a header and inside a row
+    for (int b = 0; b < 69; b++)
+      if (b != 20 && b != 46 && b != 35 && b != 68)
+        inject_parity(b, b % 2 == 0 ? 1 : 2, $sformatf("bit %0d", b), 1'b0, 4);
+    check(header_cases == 34 && row_cases == 35 && flips_seen == 69,
+          $sformatf("bad units: %0d headers, %0d inside rows, %0d flips seen",
+                    header_cases, row_cases, flips_seen));
+
     // Run the rest of the stream with stalls
     $display("%t remaining rows", $realtime);
     stall_rate = 30;
     for (int i = 0; i < 200000 && disp_item < ITEMS; i++) @(posedge core_clk);
     check(disp_item == ITEMS, $sformatf("every row delivered (%0d of %0d)", disp_item, ITEMS));
     check(unit_errors == 0, "every unit matches");
-    check(resumes == 11, $sformatf("resumed once per start (%0d)", resumes));
-    check(losses == 10, $sformatf("ten losses (%0d)", losses));
-    $display("%0d rows checked, %0d data frames, loss at most %0d cycles after the copy",
-             rows_checked, data_frames, drain_worst);
+    check(resumes == 80, $sformatf("resumed once per start (%0d)", resumes));
+    check(losses == 79, $sformatf("79 losses (%0d)", losses));
+    check(done_pulses == 69, $sformatf("69 inject_done pulses (%0d)", done_pulses));
+    $display("%0d rows checked, %0d units checked with their parity and address, %0d data frames,",
+             rows_checked, units_checked, data_frames);
+    $display("loss at most %0d cycles after the copy", drain_worst);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -35,6 +35,12 @@ module tb_link_tx;
   logic [2:0][31:0] restore_seq;
   logic [2:0]       loss_pending;
   logic [7:0][3:0]  tx_nib;
+  logic             result_inject_arm = 1'b0;
+  logic [6:0]       inject_bit = '0;
+  logic             result_inject_done;
+  logic             result_error;
+  logic [9:0]       result_error_addr;
+  logic             parity_tx_req;
 
   rp_link_tx dut (.*);
 
@@ -50,8 +56,9 @@ module tb_link_tx;
   localparam int PHASE_BLOCK_RESETS   = 8;
   localparam int PHASE_LOCK_LOSSES    = 9;
   localparam int PHASE_BLOCK_STOPS    = 10;
-  localparam int PHASE_END            = 11;
-  localparam int PHASES               = 12;
+  localparam int PHASE_PARITY         = 11;
+  localparam int PHASE_END            = 12;
+  localparam int PHASES               = 13;
 
   function automatic string phase_name(input int index);
     case (index)
@@ -66,6 +73,7 @@ module tb_link_tx;
       PHASE_BLOCK_RESETS:   return "transmit resets in a block";
       PHASE_LOCK_LOSSES:    return "lock losses in data frames";
       PHASE_BLOCK_STOPS:    return "lock losses in a block";
+      PHASE_PARITY:         return "result buffer parity";
       default:              return "end";
     endcase
   endfunction
@@ -126,6 +134,9 @@ module tb_link_tx;
   int           refused = 0;
   int           full_cycles = 0;
   logic [2:0]   full_history = '1;
+  int           merge_budget = -1;
+  bit           record_writes = 1'b0;
+  logic [33:0]  recorded[$];
 
   always @(negedge core_clk) begin
     int link;
@@ -135,7 +146,8 @@ module tb_link_tx;
     full_history = {full_history[1:0], res_full};
     #1;
     res_we <= 1'b0;
-    if (!in_core_reset && merge_on && !stopped && $urandom_range(0, 99) < merge_rate) begin
+    if (!in_core_reset && merge_on && !stopped && merge_budget != 0
+        && $urandom_range(0, 99) < merge_rate) begin
       result_t entry;
       entry.seq  = merge_seq[link];
       entry.word = {2'(link), 1'($urandom_range(0, 1)), 9'($urandom), merge_seq[link][19:0]};
@@ -144,6 +156,8 @@ module tb_link_tx;
       merge_seq[link]++;
       if ($urandom_range(0, 49) == 0) merge_bank[link] = bank_tag_t'($urandom_range(2, 3));
       written++;
+      if (merge_budget > 0) merge_budget--;
+      if (record_writes) recorded.push_back({entry.bank, entry.word});
       res_we   <= 1'b1;
       res_word <= entry.word;
       res_bank <= entry.bank;
@@ -448,6 +462,41 @@ module tb_link_tx;
   // commits it. A stop before that edge cuts the CRC word in the serializer.
   bit frame_due = 1'b0;
 
+  // Frames after a result buffer error, followed at the framer's alignment
+  // through bad frames, as the bridge counts them, until training is found
+  bit          parity_watch = 1'b0;
+  bit          tracking = 1'b0;
+  int          track_word = 0;
+  int          track_frames = 0;
+  int          track_good = 0;
+  int          track_inverted = 0;
+  int          track_parity_inverted = 0;
+  int          track_cut = 0;
+  logic [31:0] inverted_frame[30];
+
+  function automatic void track_frame();
+    logic [31:0] crc = CRC_INIT;
+    logic [31:0] header = window[0];
+    for (int w = 0; w < 29; w++) crc = crc_word(crc, window[w]);
+    if (crc == window[29] && header == {22'd0, FRAME_TRAINING, FRAME_SYNC}) begin
+      tracking = 1'b0;
+      return;
+    end
+    track_frames++;
+    if (crc == window[29]) begin
+      track_good++;
+      $display("%t good frame at position %0d after a result buffer error", $realtime,
+               header[21:19]);
+    end else if (crc == ~window[29] && track_cut == 0) begin
+      if (track_inverted == 0)
+        for (int w = 0; w < 30; w++) inverted_frame[w] = window[w];
+      track_inverted++;
+      if (header[9:8] == FRAME_PARITY) track_parity_inverted++;
+    end else begin
+      track_cut++;
+    end
+  endfunction
+
   // Words from a restart to the framer's first edge out of reset
   bit zero_watch = 1'b0;
   bit zero_reset_seen = 1'b0;
@@ -470,6 +519,13 @@ module tb_link_tx;
     window.push_back(gather(tx_nib));
     if (window.size() > 30) void'(window.pop_front());
     if (window.size() == 30) begin
+      if (tracking && !locked) begin
+        track_word++;
+        if (track_word == 30) begin
+          track_word = 0;
+          track_frame();
+        end
+      end
       if (locked) begin
         frame_pos++;
         if (frame_pos == 30) begin
@@ -481,6 +537,11 @@ module tb_link_tx;
             check(allow_bad, "frame CRC");
             locked = 1'b0;
             drop_block();
+            if (parity_watch && !tracking) begin
+              tracking   = 1'b1;
+              track_word = 0;
+              track_frame();
+            end
           end
         end
       end
@@ -488,6 +549,7 @@ module tb_link_tx;
         locked    = 1'b1;
         frame_pos = 0;
         frame_due = 1'b1;
+        tracking  = 1'b0;
       end
       if (frame_pos == 1) frame_time = $realtime;
     end
@@ -499,6 +561,23 @@ module tb_link_tx;
       now_kind = head[9:8];
       now_pos  = int'(head[21:19]);
     end
+  end
+
+  // Parity error outputs of the unit
+  int         parity_requests = 0;
+  int         error_pulses = 0;
+  int         inject_dones = 0;
+  logic [9:0] error_address_seen = '0;
+
+  always @(posedge tx_clk)
+    if (parity_tx_req) parity_requests++;
+
+  always @(posedge core_clk) begin
+    if (result_error) begin
+      error_pulses++;
+      error_address_seen = result_error_addr;
+    end
+    if (result_inject_done) inject_dones++;
   end
 
   // Flush requests that find a pop of the block's frame 0 ahead of the
@@ -538,6 +617,20 @@ module tb_link_tx;
                && !(now_word == word && now_kind != FRAME_TRAINING
                     && (position < 0 ? now_kind == FRAME_DATA : now_pos == position)));
     check(guard < 40000, $sformatf("word %0d at position %0d received", word, position));
+  endtask
+
+  // Wait until the framer itself is at the given word of a frame at the
+  // given block position, after training
+  task automatic wait_framer(input int position, input int word);
+    int guard = 0;
+    do begin
+      @(posedge tx_clk);
+      #0.5;
+      guard++;
+    end while (guard < 20000
+               && !(dut.training_left == 0 && dut.frame_type != FRAME_TRAINING
+                    && int'(dut.frame_pos) == position && int'(dut.word_index) == word));
+    check(guard < 20000, $sformatf("framer at word %0d of position %0d", word, position));
   endtask
 
   task automatic wait_drained(input int limit);
@@ -626,9 +719,11 @@ module tb_link_tx;
 
   // Core reset, with the transmit domain or alone. The restore is requested
   // when the decoder has received the given word of a frame at the given
-  // block position, or at once for position -1.
-  task automatic core_reset(input bit with_tx, input int position, input int word);
-    int cut_before   = bad_frames;
+  // block position, or at once for position -1. The bad frame count is taken
+  // from cut_from when a frame has already been cut.
+  task automatic core_reset(input bit with_tx, input int position, input int word,
+                            input int cut_from = -1);
+    int cut_before   = cut_from < 0 ? bad_frames : cut_from;
     int first_before = first_blocks;
     int commits_before = first_commits;
     $display("%t %0s reset", $realtime, with_tx ? "transmit" : "core");
@@ -745,6 +840,218 @@ module tb_link_tx;
     if (position >= 0)
       $display("%t block %0s", $realtime, blocks_committed > commits + 1
                ? "committed before the stop" : "cut");
+    resume_all();
+  endtask
+
+  // Result buffer parity error in the result popped at the given payload
+  // word of the frame at the given block position. The buffer is emptied and
+  // the transmit clock held at word 24 of the frame before, so that the
+  // framer pops the new words from payload word 1 of the target frame on.
+  // The testbench stands in for the reset controller and resets the transmit
+  // domain `late` frames after the bad frame has left, or at once for -1.
+  int          short_runs = 0;
+  logic [31:0] kept_before[3];
+
+  function automatic void track_start();
+    parity_watch          = 1'b1;
+    tracking              = 1'b0;
+    track_frames          = 0;
+    track_good            = 0;
+    track_inverted        = 0;
+    track_parity_inverted = 0;
+    track_cut             = 0;
+  endfunction
+
+  task automatic arm_injection(input int flip, input int behind);
+    int dones = inject_dones;
+    int guard = 0;
+    inject_bit        = 7'(flip);
+    result_inject_arm = 1'b1;
+    core_cycles(2);
+    merge_budget = behind;
+    while (inject_dones == dones && guard < 200) begin
+      core_cycles(1);
+      guard++;
+    end
+
+    // Hold the arm a few writes longer, as the register side does
+    core_cycles(4);
+    result_inject_arm = 1'b0;
+    guard = 0;
+    while (merge_budget != 0 && guard < 2000) begin
+      core_cycles(1);
+      guard++;
+    end
+    check(inject_dones == dones + 1, $sformatf("one injection done (%0d)", inject_dones - dones));
+  endtask
+
+  // Reset the transmit domain after the request, then check the outcome
+  task automatic parity_reset(input int late, input int cut_from, input int requests_before,
+                              input int errors_before, input int address);
+    int guard = 0;
+    while (parity_requests == requests_before && guard < 4000) begin
+      @(posedge tx_clk);
+      guard++;
+    end
+    check(parity_requests > requests_before, "parity_tx_req raised");
+    $display("%t parity_tx_req, %0d transmit cycles after the words were released", $realtime,
+             guard);
+    guard = 0;
+    if (late >= 0)
+      while (track_frames < 1 + late && guard < 4000) begin
+        @(posedge tx_clk);
+        guard++;
+      end
+    else
+      repeat (4) @(posedge tx_clk);
+    check(guard < 4000, $sformatf("%0d frames after the bad one seen", late));
+    core_reset(1'b1, -1, 0, cut_from);
+    check(training_runs.size() > 0 && training_runs[$] == 4,
+          $sformatf("4 training frames after a parity reset (%0d)",
+                    training_runs.size() > 0 ? training_runs[$] : 0));
+    short_runs++;
+    check(parity_requests == requests_before + 1,
+          $sformatf("parity_tx_req raised once (%0d)", parity_requests - requests_before));
+    check(error_pulses == errors_before + 1 && error_address_seen == 10'(address),
+          $sformatf("result_error %0d times, address %0d, expected once at %0d",
+                    error_pulses - errors_before, error_address_seen, address));
+    check(track_good == 0, $sformatf("no good frame from the bad word until training (%0d)",
+                                     track_good));
+    $display("%t %0d frames from the bad one to training: %0d with the CRC inverted (%0d parity), %0d cut",
+             $realtime, track_frames, track_inverted, track_parity_inverted, track_cut);
+    parity_watch = 1'b0;
+    tracking     = 1'b0;
+  endtask
+
+  task automatic parity_error_at(input int position, input int word, input int flip,
+                                 input int late);
+    int          cut_from;
+    int          requests_before = parity_requests;
+    int          errors_before = error_pulses;
+    int          guard = 0;
+    int          address;
+    int          moved = 0;
+    logic [34:0] expected;
+    logic [31:0] sent;
+
+    if (late < 0)
+      $display("%t parity error at payload word %0d of position %0d, bit %0d, reset at once",
+               $realtime, word, position, flip);
+    else
+      $display("%t parity error at payload word %0d of position %0d, bit %0d, reset %0d frames later",
+               $realtime, word, position, flip, late);
+    check(loss_pending == 0, "no report pending before a parity case");
+
+    // Send results through the block before the bad one, from an empty buffer
+    merge_on = 1'b0;
+    wait_drained(20000);
+    merge_rate   = 60;
+    merge_budget = -1;
+    merge_on     = 1'b1;
+    core_cycles(200);
+    wait_framer(1, 10);
+    for (int l = 0; l < 3; l++) kept_before[l] = kept_seq[l];
+    if (position == 0) begin
+      wait_framer(4, 2);
+    end else begin
+      wait_framer(0, 2);
+      if (position > 3) wait_framer(position - 3, 2);
+    end
+    merge_on = 1'b0;
+
+    // Hold the framer in the frame before the target with the buffer empty
+    wait_framer((position + 7) % 8, 24);
+    tx_running = 1'b0;
+    check(dut.frame_type != FRAME_DATA, "frame before the target carries no results");
+    check(11'(accepted) == dut.write_ptr && dut.write_ptr == dut.read_ptr,
+          $sformatf("buffer empty at the hold (%0d written, pointers %0d and %0d)",
+                    accepted % 2048, dut.write_ptr, dut.read_ptr));
+
+    // Write the words ahead of the bad one, then the injected word and enough
+    // behind it to fill the rest of the frame and two more
+    cut_from = bad_frames;
+    allow_bad = 1'b1;
+    track_start();
+    merge_rate   = 100;
+    merge_budget = word - 1;
+    merge_on     = 1'b1;
+    while (merge_budget != 0 && guard < 200) begin
+      core_cycles(1);
+      guard++;
+    end
+    core_cycles(2);
+    address = accepted % 1024;
+    recorded.delete();
+    record_writes = 1'b1;
+    arm_injection(flip, 1 + PAYLOAD_WORDS - word + 2 * PAYLOAD_WORDS);
+    core_cycles(2);
+    merge_on      = 1'b0;
+    record_writes = 1'b0;
+
+    // Check the stored words: good parity on each but the injected one
+    guard = 0;
+    foreach (recorded[i]) begin
+      expected = {^recorded[i], recorded[i]};
+      if (i == 0) expected[flip] = !expected[flip];
+      if (dut.u_buffer.mem[(address + i) % 1024] != expected) guard++;
+    end
+    check(recorded.size() > 1 && guard == 0,
+          $sformatf("%0d of %0d stored words differ from their parity and injection", guard,
+                    recorded.size()));
+    expected = {^recorded[0], recorded[0]};
+    sent     = expected[31:0];
+    if (flip < 32) sent[flip] = !sent[flip];
+
+    tx_running = 1'b1;
+    parity_reset(late, cut_from, requests_before, errors_before, address);
+
+    // The bad frame, and every later frame up to the reset, end inverted
+    if (late >= 0) begin
+      check(track_inverted >= 1 + late && int'(inverted_frame[0][21:19]) == position
+            && inverted_frame[0][9:8] == FRAME_DATA && inverted_frame[word] == sent,
+            $sformatf("result frame at position %0d with the bad word %h ends with an inverted CRC",
+                      position, sent));
+    end
+    if (position == 5 && late >= 2)
+      check(track_parity_inverted >= 2, $sformatf("both parity frames of the block inverted (%0d)",
+                                                  track_parity_inverted));
+
+    // The block before committed, the bad one not: restore checked the
+    // numbers against the blocks decoded, here checked to have moved
+    for (int l = 0; l < 3; l++) if (kept_seq[l] != kept_before[l]) moved++;
+    check(moved > 0, "the block before the bad one committed");
+    resume_all();
+  endtask
+
+  // A stuck bit: the same address fails again when the write pointer comes
+  // back to it, with traffic in between
+  task automatic parity_again_at(input int address, input int flip);
+    int cut_from;
+    int requests_before = parity_requests;
+    int errors_before = error_pulses;
+    int results_before = results_seen;
+    int guard = 0;
+
+    $display("%t parity error at buffer address %0d again, bit %0d", $realtime, address, flip);
+    merge_rate   = 100;
+    merge_budget = (address - accepted % 1024 + 1024) % 1024;
+    merge_on     = 1'b1;
+    while (merge_budget != 0 && guard < 10000) begin
+      core_cycles(1);
+      guard++;
+    end
+    core_cycles(2);
+    check(accepted % 1024 == address && dut.write_ptr[9:0] == 10'(address),
+          "write pointer back at the failed address");
+    cut_from  = bad_frames;
+    allow_bad = 1'b1;
+    track_start();
+    arm_injection(flip, 20);
+    merge_budget = -1;
+    merge_rate   = 60;
+    parity_reset(-1, cut_from, requests_before, errors_before, address);
+    check(results_seen - results_before > 900,
+          $sformatf("%0d results between the two errors", results_seen - results_before));
     resume_all();
   endtask
 
@@ -914,6 +1221,25 @@ module tb_link_tx;
     lock_loss(0, 0, 1.0);
     lock_loss(0, 0, 5.0);
 
+    // Result buffer parity errors in a result frame at block positions 0, 3
+    // and 5, at its first and last payload words, with the reset at once or
+    // after the block's parity frames; then the same address again, and a
+    // plain transmit reset, which trains for 64 frames again
+    begin_phase(PHASE_PARITY);
+    parity_error_at(0, 1, 3, 0);
+    parity_error_at(0, 28, 34, 0);
+    parity_error_at(5, 14, 20, 0);
+    parity_error_at(5, 28, 32, 3);
+    parity_error_at(3, 28, 31, -1);
+    parity_again_at(int'(error_address_seen), 33);
+    merge_on   = 1'b1;
+    merge_rate = 60;
+    core_cycles(500);
+    core_reset(1'b1, -1, 0);
+    check(training_runs[$] == 64, $sformatf("64 training frames after a later transmit reset (%0d)",
+                                            training_runs[$]));
+    resume_all();
+
     begin_phase(PHASE_END);
     merge_on = 1'b0;
     core_cycles(3000);
@@ -921,9 +1247,13 @@ module tb_link_tx;
       check(check_seq[l] == merge_seq[l], $sformatf("every result of link %0d sent at the end", l));
     check(result_errors == 0, "every result in order at the end");
     start = 0;
-    foreach (training_runs[i]) if (training_runs[i] != 64) start++;
-    check(start == 0, $sformatf("64 training frames after every transmit reset and stop (%0d runs, %0d not)",
-                                training_runs.size(), start));
+    taken = 0;
+    foreach (training_runs[i])
+      if (training_runs[i] == 4) taken++;
+      else if (training_runs[i] != 64) start++;
+    check(start == 0 && taken == short_runs,
+          $sformatf("64 training frames after every transmit reset and stop, 4 after %0d parity resets (%0d runs, %0d of 4, %0d other)",
+                    short_runs, training_runs.size(), taken, start));
     $display("%0d frames (%0d result, %0d idle, %0d parity), %0d blocks committed",
              frames, result_frames, idle_frames, parity_frames, blocks_committed);
     $display("%0d parity words checked, %0d first blocks after training", parity_words,
@@ -933,6 +1263,8 @@ module tb_link_tx;
     $display("%0d flush requests, %0d between a pop in frame 0 and the commit", flush_requests,
              window_hits);
     $display("reports %0d %0d %0d", reports_seen[0], reports_seen[1], reports_seen[2]);
+    $display("%0d parity requests, %0d result errors, %0d injections", parity_requests, error_pulses,
+             inject_dones);
 
     report_phases();
     $display("%0d passed, %0d failed", passed, failed);

@@ -82,7 +82,8 @@ module tb_regs;
 
   // Units under test
   logic        soft_rst_core, soft_rst_tx, soft_rst_reg;
-  logic [5:0]  irq_event;
+  logic [6:0]  irq_event;
+  logic        load_dropped;
   logic        req_valid, req_ready, req_write, rsp_valid;
   logic [23:0] req_addr;
   logic [31:0] req_wdata, rsp_data;
@@ -107,6 +108,7 @@ module tb_regs;
     .core_hard_rst (core_hard_rst),
     .core_rst      (core_rst),
     .irq_event     (irq_event),
+    .load_dropped  (load_dropped),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
     .req_write     (req_write),
@@ -122,7 +124,7 @@ module tb_regs;
   logic [2:0]               link_release, link_soft_rst;
   logic [2:0]               link_valid   = 3'b101;
   logic [1:0]               bank_free    = 2'b11;
-  logic [1:0]               bank_loading = 2'b00;
+  logic [1:0]               bank_loading;
   logic [2:0][1:0]          claim        = {2'd3, 2'd0, 2'd2};
   logic                     read_req, read_bank, read_valid;
   logic [8:0]               read_range;
@@ -138,60 +140,118 @@ module tb_regs;
   logic [LANES-1:0]         ecc_fatal     = '0;
   logic [LANES-1:0][9:0]    ecc_fatal_addr = '0;
   schema_t [1:0]            schema;
-  logic                     spl_we, spl_bank, col_we;
+  logic                     spl_we, spl_bank;
+  logic [LANES-1:0]         col_we;
   logic [8:0]               spl_node;
   logic [SPLITTER_BITS-1:0] spl_data;
   logic [11:0]              col_addr;
-  logic [15:0]              col_data;
+  logic [17:0]              col_word;
+  logic [6:0]               inject_bit;
+  logic [2:0]               ingest_inject_arm;
+  logic [2:0]               ingest_inject_done = '0;
+  logic                     order_inject_arm, result_inject_arm;
+  logic                     order_inject_done  = 1'b0;
+  logic                     result_inject_done = 1'b0;
+  logic [1:0]               hist_inject_arm;
+  logic [1:0]               hist_inject_done   = '0;
+  logic [LANES-1:0]         coll_error         = '0;
+  logic [LANES-1:0][11:0]   coll_error_addr    = '0;
+  logic [2:0]               ingest_error       = '0;
+  logic [2:0][10:0]         ingest_error_addr  = '0;
+  logic                     order_error        = 1'b0;
+  logic [8:0]               order_error_addr   = '0;
+  logic                     result_error       = 1'b0;
+  logic [9:0]               result_error_addr  = '0;
+  logic                     hist_error         = 1'b0;
+  logic                     hist_error_bank    = 1'b0;
+  logic [8:0]               hist_error_addr    = '0;
+  logic                     clear_counters, parity_event;
+  logic [7:0]               control_offset;
+  logic [31:0]              parity_word;
 
   rp_core_regs u_core (
-    .core_clk         (core_clk),
-    .core_hard_rst    (core_hard_rst),
-    .core_rst         (core_rst),
-    .req_valid        (req_valid),
-    .req_ready        (req_ready),
-    .req_write        (req_write),
-    .req_addr         (req_addr),
-    .req_wdata        (req_wdata),
-    .rsp_valid        (rsp_valid),
-    .rsp_data         (rsp_data),
-    .write_check      (write_check),
-    .write_bank       (write_bank),
-    .write_accept     (write_accept),
-    .collation_check  (collation_check),
-    .collation_accept (collation_accept),
-    .commit           (commit),
-    .link_release     (link_release),
-    .link_valid       (link_valid),
-    .bank_free        (bank_free),
-    .bank_loading     (bank_loading),
-    .claim            (claim),
-    .hist_clear       (hist_clear),
-    .read_req         (read_req),
-    .read_bank        (read_bank),
-    .read_range       (read_range),
-    .read_valid       (read_valid),
-    .read_data        (read_data),
-    .link_soft_rst    (link_soft_rst),
-    .link_up          (link_up),
-    .dispatching      (dispatching),
-    .xoff             (xoff),
-    .loss_pending     (loss_pending),
-    .link_lost        (link_lost),
-    .rows_dispatched  (rows_dispatched),
-    .error_row        (error_row),
-    .ecc_corrected    (ecc_corrected),
-    .ecc_fatal        (ecc_fatal),
-    .ecc_fatal_addr   (ecc_fatal_addr),
-    .schema           (schema),
-    .spl_we           (spl_we),
-    .spl_bank         (spl_bank),
-    .spl_node         (spl_node),
-    .spl_data         (spl_data),
-    .col_we           (col_we),
-    .col_addr         (col_addr),
-    .col_data         (col_data),
-    .irq_event        (irq_event)
+    .core_clk           (core_clk),
+    .core_hard_rst      (core_hard_rst),
+    .core_rst           (core_rst),
+    .req_valid          (req_valid),
+    .req_ready          (req_ready),
+    .req_write          (req_write),
+    .req_addr           (req_addr),
+    .req_wdata          (req_wdata),
+    .rsp_valid          (rsp_valid),
+    .rsp_data           (rsp_data),
+    .write_check        (write_check),
+    .write_bank         (write_bank),
+    .write_accept       (write_accept),
+    .collation_check    (collation_check),
+    .collation_accept   (collation_accept),
+    .commit             (commit),
+    .link_release       (link_release),
+    .link_valid         (link_valid),
+    .bank_free          (bank_free),
+    .bank_loading       (bank_loading),
+    .claim              (claim),
+    .hist_clear         (hist_clear),
+    .read_req           (read_req),
+    .read_bank          (read_bank),
+    .read_range         (read_range),
+    .read_valid         (read_valid),
+    .read_data          (read_data),
+    .link_soft_rst      (link_soft_rst),
+    .link_up            (link_up),
+    .dispatching        (dispatching),
+    .xoff               (xoff),
+    .loss_pending       (loss_pending),
+    .link_lost          (link_lost),
+    .rows_dispatched    (rows_dispatched),
+    .error_row          (error_row),
+    .ecc_corrected      (ecc_corrected),
+    .ecc_fatal          (ecc_fatal),
+    .ecc_fatal_addr     (ecc_fatal_addr),
+    .schema             (schema),
+    .spl_we             (spl_we),
+    .spl_bank           (spl_bank),
+    .spl_node           (spl_node),
+    .spl_data           (spl_data),
+    .col_we             (col_we),
+    .col_addr           (col_addr),
+    .col_word           (col_word),
+    .load_dropped       (load_dropped),
+    .inject_bit         (inject_bit),
+    .ingest_inject_arm  (ingest_inject_arm),
+    .ingest_inject_done (ingest_inject_done),
+    .order_inject_arm   (order_inject_arm),
+    .order_inject_done  (order_inject_done),
+    .result_inject_arm  (result_inject_arm),
+    .result_inject_done (result_inject_done),
+    .hist_inject_arm    (hist_inject_arm),
+    .hist_inject_done   (hist_inject_done),
+    .clear_counters     (clear_counters),
+    .control_offset     (control_offset),
+    .parity_word        (parity_word),
+    .parity_event       (parity_event),
+    .irq_event          (irq_event)
+  );
+
+  rp_parity_regs u_parity (
+    .core_clk          (core_clk),
+    .core_hard_rst     (core_hard_rst),
+    .clear_counters    (clear_counters),
+    .hist_clear        (hist_clear),
+    .control_offset    (control_offset),
+    .parity_word       (parity_word),
+    .coll_error        (coll_error),
+    .coll_error_addr   (coll_error_addr),
+    .ingest_error      (ingest_error),
+    .ingest_error_addr (ingest_error_addr),
+    .order_error       (order_error),
+    .order_error_addr  (order_error_addr),
+    .result_error      (result_error),
+    .result_error_addr (result_error_addr),
+    .hist_error        (hist_error),
+    .hist_error_bank   (hist_error_bank),
+    .hist_error_addr   (hist_error_addr),
+    .parity_event      (parity_event)
   );
 
   // Bank controller model: accept or refuse per bank
@@ -200,6 +260,19 @@ module tb_regs;
 
   assign write_accept     = write_check && accept_bank[write_bank];
   assign collation_accept = collation_check && accept_collation;
+
+  // An accepted splitter or schema write opens its bank, and a commit or a
+  // core reset closes it
+  always @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      bank_loading <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (commit[b])                                 bank_loading[b] <= 1'b0;
+        else if (write_accept && write_bank == 1'(b)) bank_loading[b] <= 1'b1;
+      end
+    end
+  end
 
   // Histogram model with a fixed read latency
   int          histogram_latency = 4;
@@ -237,13 +310,101 @@ module tb_regs;
   int              link_reset_count[3];
   int              clear_count[2];
   int              soft_reset_count[3];
+  int              drop_count;
+
+  // Gather the lane writes of each collation write. Every lane must be
+  // written once, in consecutive cycles and at one address, and every
+  // lane whose word has good parity must hold the same word.
+  // A write is kept as a flat vector {addr, lane words, cycles} because
+  // Icarus takes neither a queue of structs nor a variable index into a
+  // struct member.
+  localparam int COLLATION_WRITE_BITS = 12 + 18 * LANES + 2;
+
+  typedef logic [COLLATION_WRITE_BITS-1:0] collation_write_t;
+
+  function automatic logic [11:0] write_addr(input collation_write_t write);
+    return write[COLLATION_WRITE_BITS-1 -: 12];
+  endfunction
+
+  function automatic logic [17:0] write_word(input collation_write_t write, input int lane);
+    return write[2 + 18 * lane +: 18];
+  endfunction
+
+  function automatic logic [1:0] write_cycles(input collation_write_t write);
+    return write[1:0];
+  endfunction
+
+  collation_write_t collation_writes[$];
+  collation_write_t collation_open;
+  logic [LANES-1:0] collation_lanes = '0;
+
+  function automatic logic [17:0] collation_word(input logic [15:0] weight);
+    return {^weight[15:8], ^weight[7:0], weight};
+  endfunction
+
+  task automatic close_collation_write();
+    logic [15:0] weight;
+    bit          found;
+    found  = 0;
+    weight = 16'(write_word(collation_open, 0));
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [17:0] word;
+      word = write_word(collation_open, lane);
+      if (word == collation_word(word[15:0])) begin
+        if (found && word[15:0] != weight)
+          check(0, $sformatf("collation entry %03h: lanes hold different clean words", write_addr(collation_open)));
+        found  = 1;
+        weight = word[15:0];
+      end
+    end
+    collation_writes.push_back(collation_open);
+    collation_log.push_back({write_addr(collation_open), weight});
+    collation_lanes = '0;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (col_we != '0) begin
+      if (collation_lanes == '0) begin
+        collation_open = '0;
+        collation_open[COLLATION_WRITE_BITS-1 -: 12] = col_addr;
+      end else if (col_addr != write_addr(collation_open) || (col_we & collation_lanes) != '0) begin
+        check(0, $sformatf("collation write to %03h overlaps the write to %03h (lanes %b, then %b)",
+                           col_addr, write_addr(collation_open), collation_lanes, col_we));
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        if (col_we[lane]) collation_open[2 + 18 * lane +: 18] = col_word;
+      collation_open[1:0] = collation_open[1:0] + 2'd1;
+      collation_lanes |= col_we;
+      if (collation_lanes == '1) close_collation_write();
+    end else if (collation_lanes != '0) begin
+      check(0, $sformatf("collation write to %03h left lanes %b unwritten",
+                         write_addr(collation_open), ~collation_lanes));
+      collation_lanes = '0;
+    end
+  end
+
+  // Compare one collation write with the words expected in every lane
+  function automatic bit collation_matches(input collation_write_t write, input logic [11:0] entry,
+                                           input logic [15:0] weight, input logic [LANES-1:0] flipped,
+                                           input int bit_index, input int cycles);
+    bit ok;
+    ok = write_addr(write) == entry && int'(write_cycles(write)) == cycles;
+    for (int lane = 0; lane < LANES; lane++)
+      if (write_word(write, lane) != (collation_word(weight) ^ (flipped[lane] ? 18'd1 << bit_index : 18'd0)))
+        ok = 0;
+    if (!ok)
+      for (int lane = 0; lane < LANES; lane++)
+        $display("regs: entry %03h in %0d cycles, lane %0d word %05h (clean %05h)", write_addr(write),
+                 write_cycles(write), lane, write_word(write, lane), collation_word(weight));
+    return ok;
+  endfunction
 
   always @(posedge core_clk) begin
     if (spl_we) begin
       splitter_log.push_back({spl_bank, spl_node, spl_data});
       last_splitter_time = $realtime;
     end
-    if (col_we) collation_log.push_back({col_addr, col_data});
+    if (load_dropped) drop_count++;
     for (int b = 0; b < 2; b++) begin
       if (commit[b])     commit_count[b]++;
       if (hist_clear[b]) clear_count[b]++;
@@ -552,7 +713,7 @@ module tb_regs;
     logic [31:0] value;
     $display("regs: register-domain registers");
 
-    expect_read(24'h000000, {16'h5250, 8'h03, 8'(VARIANT_ID)}, "ID");
+    expect_read(24'h000000, {16'h5250, 8'h04, 8'(VARIANT_ID)}, "ID");
     expect_read(24'h000002, 32'h0000_0003, "PORT_STATUS after reset");
 
     write1(24'h000005, 32'hDEAD_BEEF);
@@ -562,7 +723,7 @@ module tb_regs;
                     32'h0000_0000, 32'h1234_5678, 32'hFFFF_FFFF};
     qspi_write(24'h000000);
     qspi_read(24'h000000, 8);
-    check(read_words[0] === {16'h5250, 8'h03, 8'(VARIANT_ID)}, "burst read ID");
+    check(read_words[0] === {16'h5250, 8'h04, 8'(VARIANT_ID)}, "burst read ID");
     check(read_words[1] === 32'h0, "burst read RESET reads zero");
     check(read_words[2] === 32'h0000_0003, "burst write leaves PORT_STATUS");
     check(read_words[3] === 32'h0000_0015, "burst IRQ_ENABLE");
@@ -574,7 +735,7 @@ module tb_regs;
           "burst write of zero to RESET resets nothing");
 
     write1(24'h000003, 32'hFFFF_FFFF);
-    expect_read(24'h000003, 32'h0000_003F, "IRQ_ENABLE width");
+    expect_read(24'h000003, 32'h0000_007F, "IRQ_ENABLE width");
     write1(24'h000003, 32'h0);
 
     // Unknown command is ignored to the end of the transaction
@@ -614,7 +775,7 @@ module tb_regs;
     logic [31:0] value;
     $display("regs: interrupts");
 
-    write1(24'h000004, 32'h3F);
+    write1(24'h000004, 32'h7F);
     write1(24'h000003, 32'h3F);
     check(irq_n === 1'b1, "irq_n high with no status");
 
@@ -639,7 +800,7 @@ module tb_regs;
     check(value[4], "uncorrectable error event crosses under a steady stream");
     check(irq_n === 1'b0, "irq_n low for the uncorrectable error");
 
-    write1(24'h000004, 32'h3F);
+    write1(24'h000004, 32'h7F);
     write1(24'h000003, 32'h0);
     expect_read(24'h000004, 32'h0, "IRQ_STATUS cleared");
     check(irq_n === 1'b1, "irq_n released");
@@ -663,7 +824,7 @@ module tb_regs;
     wait_reg(40);
     read1(24'h000004, value);
     check(value[4], "second event during a crossing is not lost");
-    write1(24'h000004, 32'h3F);
+    write1(24'h000004, 32'h7F);
     write1(24'h000100, 32'h0000_0080);
   endtask
 
@@ -752,7 +913,7 @@ module tb_regs;
       foreach (read_words[i]) if (read_words[i] != 0) nonzero++;
       check(nonzero == 0, "CONTROL bit 7 clears the counters");
     end
-    write1(24'h000004, 32'h3F);
+    write1(24'h000004, 32'h7F);
 
     // Histogram reads, single and burst
     measure_round_trip = 1;
@@ -780,7 +941,7 @@ module tb_regs;
     check(value[16], "refused histogram clear sets the refused bit");
     bank_free = 2'b11;
     write1(24'h000100, 32'h0000_0080);
-    write1(24'h000004, 32'h3F);
+    write1(24'h000004, 32'h7F);
   endtask
 
   task automatic check_splitter_log(input int first, input int count, input int bank, input string what);
@@ -855,7 +1016,7 @@ module tb_regs;
     expect_read(24'h00011A, 32'h3, "refused schema write is counted");
     accept_bank = 2'b11;
     write1(24'h000100, 32'h0000_0080);
-    write1(24'h000004, 32'h3F);
+    write1(24'h000004, 32'h7F);
   endtask
 
   task automatic test_inject();
@@ -896,7 +1057,7 @@ module tb_regs;
     check(splitter_log.size() == 1 && SPLITTER_BITS'(splitter_log[0]) === expected,
           "INJECT double error in codeword 0");
     write1(24'h000100, 32'h0000_0080);
-    write1(24'h000004, 32'h3F);
+    write1(24'h000004, 32'h7F);
   endtask
 
   task automatic test_collation();
@@ -904,6 +1065,7 @@ module tb_regs;
     $display("regs: collation writes");
 
     collation_log.delete();
+    collation_writes.delete();
     write_words = '{32'hFFFF_0101, 32'h0000_0000, 32'h0000_1234, 32'h0001_0000, 32'h0000_FFFF};
     qspi_write(24'h020FFB);
     wait_reg(10);
@@ -913,6 +1075,8 @@ module tb_regs;
       check(collation_log[0] == {12'hFFB, 16'h0101}, "collation entry FFB");
       check(collation_log[1] == {12'hFFD, 16'h1234}, "collation entry FFD");
       check(collation_log[2] == {12'hFFF, 16'hFFFF}, "collation entry FFF");
+      check(collation_matches(collation_writes[collation_writes.size() - 2], 12'hFFD, 16'h1234,
+                              '0, 0, 1), "entry FFD written to every lane with its parity in one cycle");
     end
     expect_read(24'h00011A, 32'h2, "weight 0 is counted as refused");
 
@@ -925,7 +1089,469 @@ module tb_regs;
     read1(24'h000002, value);
     check(!value[8], "no dropped access in collation writes");
     write1(24'h000100, 32'h0000_0080);
-    write1(24'h000004, 32'h3F);
+    write1(24'h000004, 32'h7F);
+  endtask
+
+  // Parity injection, arms and errors
+  function automatic logic [31:0] parity_inject_word(input int code, input int bit_index);
+    return {19'd0, 5'(code), 1'b0, 7'(bit_index)};
+  endfunction
+
+  // Arms as {histogram 1, histogram 0, result, FIFO, ingest 2, ingest 1, ingest 0}
+  function automatic logic [6:0] arms();
+    return {hist_inject_arm, result_inject_arm, order_inject_arm, ingest_inject_arm};
+  endfunction
+
+  function automatic logic [6:0] arm_of(input int code);
+    case (code)
+      2:       return 7'b0001000;
+      3:       return 7'b0010000;
+      4:       return 7'b0100000;
+      5:       return 7'b1000000;
+      8:       return 7'b0000001;
+      9:       return 7'b0000010;
+      10:      return 7'b0000100;
+      default: return 7'b0000000;
+    endcase
+  endfunction
+
+  task automatic pulse_inject_done(input logic [6:0] done);
+    @(posedge core_clk);
+    {hist_inject_done, result_inject_done, order_inject_done, ingest_inject_done} <= done;
+    @(posedge core_clk);
+    {hist_inject_done, result_inject_done, order_inject_done, ingest_inject_done} <= '0;
+  endtask
+
+  task automatic collation_write(input logic [11:0] entry, input logic [15:0] weight);
+    write1({12'h020, entry}, {16'd0, weight});
+    wait_reg(10);
+  endtask
+
+  task automatic test_parity_inject();
+    int          targets[7] = '{2, 3, 4, 5, 8, 9, 10};
+    int          widths[7]  = '{25, 35, 33, 33, 69, 69, 69};
+    logic [31:0] value;
+    $display("regs: parity injection");
+
+    // Arm each queue and histogram target, answered by its done pulse
+    foreach (targets[i]) begin
+      int code, bit_index;
+      code      = targets[i];
+      bit_index = widths[i] - 1 - i;
+      write1(24'h000104, parity_inject_word(code, bit_index));
+      expect_read(24'h000104, parity_inject_word(code, bit_index),
+                  $sformatf("PARITY_INJECT reads back code %0d", code));
+      check(arms() == arm_of(code) && inject_bit == 7'(bit_index),
+            $sformatf("code %0d arms its target alone (%07b, bit %0d)", code, arms(), inject_bit));
+      pulse_inject_done(~arm_of(code));
+      wait_reg(2);
+      check(arms() == arm_of(code), $sformatf("code %0d kept over the other targets' done", code));
+      pulse_inject_done(arm_of(code));
+      wait_reg(2);
+      check(arms() == '0 && inject_bit == '0, $sformatf("code %0d disarmed by its done", code));
+      expect_read(24'h000104, 32'h0, $sformatf("PARITY_INJECT cleared after code %0d", code));
+    end
+
+    // Every lane, applied to the next accepted collation write only
+    collation_writes.delete();
+    write1(24'h000104, parity_inject_word(1, 17));
+    accept_collation = 1'b0;
+    collation_write(12'h021, 16'h1111);
+    accept_collation = 1'b1;
+    check(collation_writes.size() == 0, "refused collation write stores nothing");
+    expect_read(24'h000104, parity_inject_word(1, 17), "collation injection kept over a refused write");
+    collation_write(12'h022, 16'h2222);
+    collation_write(12'h023, 16'h3333);
+    check(collation_writes.size() == 2, $sformatf("two collation writes stored (%0d)", collation_writes.size()));
+    if (collation_writes.size() == 2) begin
+      check(collation_matches(collation_writes[0], 12'h022, 16'h2222, '1, 17, 1),
+            "code 1 flips bit 17 in every lane in one cycle");
+      check(collation_matches(collation_writes[1], 12'h023, 16'h3333, '0, 0, 1),
+            "collation injection acts once");
+    end
+    expect_read(24'h000104, 32'h0, "PARITY_INJECT cleared by the collation write");
+
+    // Every lane, a weight bit
+    collation_writes.delete();
+    write1(24'h000104, parity_inject_word(1, 6));
+    collation_write(12'h024, 16'h8421);
+    check(collation_writes.size() == 1 &&
+          collation_matches(collation_writes[0], 12'h024, 16'h8421, '1, 6, 1),
+          "code 1 flips weight bit 6 in every lane");
+
+    // One lane at a time, the flipped word and then the clean word to the others
+    for (int lane = 0; lane < LANES; lane++) begin
+      collation_writes.delete();
+      write1(24'h000104, parity_inject_word(16 + lane, (5 * lane + 3) % 18));
+      check(arms() == '0, $sformatf("code %0d arms no queue", 16 + lane));
+      collation_write(12'(12'h040 + lane), 16'h0181);
+      check(collation_writes.size() == 1 &&
+            collation_matches(collation_writes[0], 12'(12'h040 + lane), 16'h0181, LANES'(1 << lane),
+                              (5 * lane + 3) % 18, 2),
+            $sformatf("code %0d flips bit %0d of lane %0d alone", 16 + lane, (5 * lane + 3) % 18, lane));
+      expect_read(24'h000104, 32'h0, $sformatf("PARITY_INJECT cleared after code %0d", 16 + lane));
+      collation_write(12'(12'h048 + lane), 16'h0203);
+      check(collation_writes.size() == 2 &&
+            collation_matches(collation_writes[1], 12'(12'h048 + lane), 16'h0203, '0, 0, 1),
+            $sformatf("write after code %0d is clean", 16 + lane));
+    end
+
+    // Codes that name no RAM, and bits beyond the word, are stored as zero
+    begin
+      int bad_code[13] = '{0, 6, 7, 11, 15, 16 + LANES, 31, 1, 16, 2, 3, 4, 8};
+      int bad_bit[13]  = '{1, 0, 0, 0,  0,  0,          0,  18, 18, 25, 35, 33, 69};
+      int errors;
+      errors = 0;
+      foreach (bad_code[i]) begin
+        write1(24'h000104, parity_inject_word(2, 1));
+        write1(24'h000104, parity_inject_word(bad_code[i], bad_bit[i]) | 32'hFFFF_E080);
+        read1(24'h000104, value);
+        if (value != 0 || arms() != '0) begin
+          $display("regs: code %0d bit %0d read back %08h, arms %07b", bad_code[i], bad_bit[i],
+                   value, arms());
+          errors++;
+        end
+      end
+      collation_writes.delete();
+      collation_write(12'h050, 16'h0202);
+      check(errors == 0 && collation_writes.size() == 1 &&
+            collation_matches(collation_writes[0], 12'h050, 16'h0202, '0, 0, 1),
+            $sformatf("writes naming no RAM or bit are stored as zero (%0d errors)", errors));
+    end
+
+    // The last bit of each word is taken, unused fields read zero
+    write1(24'h000104, parity_inject_word(8, 68) | 32'hFFFF_E080);
+    expect_read(24'h000104, parity_inject_word(8, 68), "ingest bit 68 taken, other fields read zero");
+
+    // Kept through a core reset, then applied
+    reset_core(30);
+    wait_reg(40);
+    expect_read(24'h000104, parity_inject_word(8, 68), "PARITY_INJECT kept through a core reset");
+    check(ingest_inject_arm == 3'b001, "ingest arm kept through a core reset");
+    pulse_inject_done(7'b0000001);
+    wait_reg(2);
+    expect_read(24'h000104, 32'h0, "PARITY_INJECT cleared after the reset");
+  endtask
+
+  task automatic parity_pulse(input int kind, input int index, input logic [11:0] addr);
+    @(posedge core_clk);
+    case (kind)
+      0: begin coll_error[index] <= 1'b1; coll_error_addr[index] <= addr; end
+      1: begin ingest_error[index] <= 1'b1; ingest_error_addr[index] <= 11'(addr); end
+      2: begin order_error <= 1'b1; order_error_addr <= 9'(addr); end
+      3: begin result_error <= 1'b1; result_error_addr <= 10'(addr); end
+      default: begin hist_error <= 1'b1; hist_error_bank <= 1'(index); hist_error_addr <= 9'(addr); end
+    endcase
+    @(posedge core_clk);
+    coll_error   <= '0;
+    ingest_error <= '0;
+    order_error  <= 1'b0;
+    result_error <= 1'b0;
+    hist_error   <= 1'b0;
+  endtask
+
+  task automatic expect_last(input int code, input int addr, input string what);
+    expect_read(24'h000106, {1'b1, 10'd0, 5'(code), 16'(addr)}, what);
+  endtask
+
+  task automatic test_parity_errors();
+    logic [31:0] value;
+    $display("regs: parity counters, last error and status");
+
+    write1(24'h000100, 32'h0000_0080);
+    write1(24'h000004, 32'h7F);
+    qspi_read(24'h000104, 3);
+    check(read_words[1] == 0 && read_words[2] == 0, "PARITY_STATUS and PARITY_LAST start at zero");
+
+    // Every lane at once counts each lane, and the lowest lane is kept
+    @(posedge core_clk);
+    coll_error <= '1;
+    for (int lane = 0; lane < LANES; lane++) coll_error_addr[lane] <= 12'(12'hA00 + 17 * lane);
+    @(posedge core_clk);
+    coll_error <= '0;
+    wait_reg(4);
+    expect_read(24'h000120, LANES, "collation count sums the lanes");
+    expect_last(16, 12'hA00, "PARITY_LAST keeps the lowest lane");
+
+    @(posedge core_clk);
+    coll_error <= LANES'(1 << (LANES - 1)) | LANES'(2);
+    coll_error_addr[1]         <= 12'h123;
+    coll_error_addr[LANES - 1] <= 12'hFFF;
+    @(posedge core_clk);
+    coll_error <= '0;
+    wait_reg(4);
+    expect_last(17, 12'h123, "PARITY_LAST names lane 1 by code 17");
+
+    // Other RAMs, one at a time and together
+    parity_pulse(1, 2, 12'h4AB);
+    expect_last(10, 12'h4AB, "ingest error of link 2");
+    parity_pulse(4, 1, 12'h1C3);
+    expect_last(5, 12'h1C3, "histogram error of bank 1");
+    @(posedge core_clk);
+    coll_error[0]        <= 1'b1;
+    ingest_error         <= 3'b011;
+    ingest_error_addr[0] <= 11'h201;
+    ingest_error_addr[1] <= 11'h202;
+    hist_error           <= 1'b1;
+    hist_error_bank      <= 1'b0;
+    hist_error_addr      <= 9'h003;
+    result_error         <= 1'b1;
+    result_error_addr    <= 10'h3C4;
+    order_error          <= 1'b1;
+    order_error_addr     <= 9'h105;
+    @(posedge core_clk);
+    {coll_error, ingest_error, hist_error, result_error, order_error} <= '0;
+    wait_reg(4);
+    expect_last(2, 12'h105, "FIFO error wins in one cycle with every other RAM");
+    @(posedge core_clk);
+    hist_error      <= 1'b1;
+    hist_error_bank <= 1'b1;
+    hist_error_addr <= 9'h0F0;
+    result_error    <= 1'b1;
+    ingest_error[0] <= 1'b1;
+    @(posedge core_clk);
+    {hist_error, result_error, ingest_error} <= '0;
+    wait_reg(4);
+    expect_last(3, 12'h3C4, "result buffer error wins over histogram and ingest");
+
+    qspi_read(24'h000120, 8);
+    check(read_words[0] == LANES + 3, $sformatf("collation count %0d", read_words[0]));
+    check(read_words[1] == 2 && read_words[2] == 1 && read_words[3] == 1,
+          $sformatf("ingest counts %0d %0d %0d", read_words[1], read_words[2], read_words[3]));
+    check(read_words[4] == 1, $sformatf("FIFO count %0d", read_words[4]));
+    check(read_words[5] == 2, $sformatf("result buffer count %0d", read_words[5]));
+    check(read_words[6] == 3, $sformatf("histogram count %0d", read_words[6]));
+    check(read_words[7] == 0, "0x127 reads zero");
+
+    // Counts and the last error stay through a core reset
+    reset_core(30);
+    wait_reg(40);
+    qspi_read(24'h000120, 7);
+    check(read_words[0] == LANES + 3 && read_words[6] == 3, "parity counts kept through a core reset");
+    expect_last(3, 12'h3C4, "PARITY_LAST kept through a core reset");
+
+    // Failed bits on a repeated address of the same queue
+    write1(24'h000100, 32'h0000_00E0);
+    parity_pulse(1, 0, 12'h210);
+    parity_pulse(1, 0, 12'h410);
+    parity_pulse(1, 0, 12'h411);
+    expect_read(24'h000105, 32'h0, "other word or unit of an ingest buffer is no repeat");
+    parity_pulse(1, 0, 12'h611);
+    expect_read(24'h000105, 32'h1, "ingest unit repeated in its odd word sets bit 0");
+    parity_pulse(1, 1, 12'h233);
+    parity_pulse(1, 2, 12'h233);
+    parity_pulse(2, 0, 12'h1F0);
+    parity_pulse(2, 0, 12'h1F1);
+    parity_pulse(3, 0, 12'h3FF);
+    parity_pulse(3, 0, 12'h000);
+    parity_pulse(3, 0, 12'h3FF);
+    expect_read(24'h000105, 32'h1, "same address in two queues, or after another, is no repeat");
+    parity_pulse(2, 0, 12'h1F1);
+    parity_pulse(1, 2, 12'h633);
+    parity_pulse(3, 0, 12'h3FF);
+    expect_read(24'h000105, 32'h1D, "FIFO, result buffer and ingest 2 repeats set bits 3, 4 and 2");
+
+    // Histogram bits, cleared only by an accepted clear of the bank
+    parity_pulse(4, 1, 12'h1AB);
+    read1(24'h000105, value);
+    check(value == 32'h21D, $sformatf("histogram error sets bit 9 (%08h)", value));
+    bank_free = 2'b01;
+    write1(24'h000100, 32'h0000_0040);
+    wait_reg(10);
+    read1(24'h000105, value);
+    check(value[9], "refused clear of bank 1 keeps its bit");
+    parity_pulse(4, 0, 12'h000);
+    bank_free = 2'b11;
+
+    // CONTROL[7] clears the counts, the last error and the queue bits
+    write1(24'h000100, 32'h0000_0080);
+    qspi_read(24'h000120, 7);
+    begin
+      int nonzero;
+      nonzero = 0;
+      foreach (read_words[i]) if (read_words[i] != 0) nonzero++;
+      check(nonzero == 0, "CONTROL bit 7 clears PARITY_COUNT");
+    end
+    qspi_read(24'h000104, 3);
+    check(read_words[1] == 32'h300, $sformatf("CONTROL bit 7 keeps only the histogram bits (%08h)",
+                                              read_words[1]));
+    check(read_words[2] == 0, "CONTROL bit 7 clears PARITY_LAST");
+    write1(24'h000100, 32'h0000_0040);
+    expect_read(24'h000105, 32'h100, "clear of bank 1 resets bit 9 alone");
+    write1(24'h000100, 32'h0000_0020);
+    expect_read(24'h000105, 32'h0, "clear of bank 0 resets bit 8");
+
+    // A repeat needs two errors after CONTROL[7]
+    parity_pulse(2, 0, 12'h1F1);
+    expect_read(24'h000105, 32'h0, "first FIFO error after CONTROL bit 7 is no repeat");
+
+    // Interrupt bit 6 for any parity error
+    write1(24'h000004, 32'h7F);
+    write1(24'h000003, 32'h40);
+    wait_reg(4);
+    check(irq_n === 1'b1, "irq_n high before a parity error");
+    parity_pulse(0, LANES - 1, 12'h777);
+    wait_reg(20);
+    expect_read(24'h000004, 32'h40, "collation error sets IRQ_STATUS bit 6 alone");
+    check(irq_n === 1'b0, "irq_n low for an enabled parity error");
+    write1(24'h000004, 32'h40);
+    wait_reg(4);
+    check(irq_n === 1'b1, "irq_n released when bit 6 is cleared");
+    parity_pulse(4, 0, 12'h001);
+    wait_reg(20);
+    expect_read(24'h000004, 32'h40, "histogram error sets IRQ_STATUS bit 6");
+    write1(24'h000004, 32'h7F);
+    write1(24'h000003, 32'h0);
+    write1(24'h000100, 32'h0000_0080);
+    write1(24'h000100, 32'h0000_0020);
+
+    // A FIFO or result buffer error and the core reset that it requests,
+    // asserted just after the edge that takes the error. The inputs change
+    // on the falling edge, so that the edge that takes them is known.
+    for (int kind = 2; kind <= 3; kind++) begin
+      string ram_name;
+      if (kind == 2) ram_name = "FIFO";
+      else           ram_name = "result buffer";
+      @(negedge core_clk);
+      if (kind == 2) begin order_error <= 1'b1; order_error_addr <= 9'h0AA; end
+      else begin result_error <= 1'b1; result_error_addr <= 10'h2BB; end
+      @(posedge core_clk);
+      #1;
+      order_error  <= 1'b0;
+      result_error <= 1'b0;
+      reset_core(30);
+      wait_reg(40);
+      qspi_read(24'h000124, 2);
+      check(read_words[kind - 2] == 1, $sformatf("%s error counted through the reset it causes",
+                                                 ram_name));
+      expect_last(kind, kind == 2 ? 12'h0AA : 12'h2BB, "PARITY_LAST set through the reset");
+      expect_read(24'h000004, 32'h40, "IRQ_STATUS bit 6 set through the reset");
+      write1(24'h000004, 32'h7F);
+    end
+    write1(24'h000100, 32'h0000_0080);
+  endtask
+
+  task automatic expect_bank_status(input logic [1:0] broken, input logic [1:0] loading,
+                                    input string what);
+    logic [31:0] value;
+    read1(24'h000101, value);
+    check(value[18:17] == broken && value[3:2] == loading,
+          $sformatf("%s: BANK_STATUS %08h, expected broken %02b and open %02b", what, value,
+                    broken, loading));
+  endtask
+
+  task automatic test_broken_loads();
+    logic [31:0] value;
+    int          commits[2];
+    int          drops;
+    $display("regs: broken loads");
+
+    // Reload word 0 of both banks, marked by the core resets of the tests
+    // above, and close them
+    write1(24'h000200, 32'h0000_0305);
+    write1(24'h000220, 32'h0000_0306);
+    write1(24'h000100, 32'h0000_0003);
+    write1(24'h000100, 32'h0000_0080);
+    write1(24'h000004, 32'h7F);
+    expect_bank_status(2'b00, 2'b00, "both banks committed");
+
+    // A core reset while bank 0 is open
+    write1(24'h000200, 32'h0000_0305);
+    expect_bank_status(2'b00, 2'b01, "schema word 0 opens bank 0");
+    reset_core(30);
+    wait_reg(40);
+    expect_bank_status(2'b01, 2'b00, "core reset marks the open bank 0 alone");
+
+    // The commit is refused and the reopened bank stays open
+    write1(24'h000201, 32'h7654_3210);
+    expect_bank_status(2'b01, 2'b01, "schema word 1 reopens bank 0 and keeps the mark");
+    commits[0] = commit_count[0];
+    commits[1] = commit_count[1];
+    write1(24'h000100, 32'h0000_0001);
+    wait_reg(10);
+    check(commit_count[0] == commits[0], "commit of a broken bank is refused");
+    expect_bank_status(2'b01, 2'b01, "bank 0 stays open after the refused commit");
+    expect_read(24'h00011A, 32'h1, "refused commit is counted");
+    read1(24'h000101, value);
+    check(value[16], "refused commit sets BANK_STATUS bit 16");
+    read1(24'h000004, value);
+    check(value[3], "refused commit sets IRQ_STATUS bit 3");
+    write1(24'h000100, 32'h0000_0003);
+    wait_reg(10);
+    check(commit_count[0] == commits[0] && commit_count[1] == commits[1] + 1,
+          "a commit of both banks passes for the unbroken bank 1 only");
+    expect_read(24'h00011A, 32'h2, "refusal counted once for the broken bank");
+
+    // The mark survives CONTROL[7], another core reset and a refused word 0
+    write1(24'h000100, 32'h0000_0080);
+    reset_core(30);
+    wait_reg(40);
+    expect_bank_status(2'b01, 2'b00, "mark kept through CONTROL bit 7 and a core reset");
+    accept_bank = 2'b10;
+    write1(24'h000200, 32'h0000_0305);
+    accept_bank = 2'b11;
+    expect_bank_status(2'b01, 2'b00, "refused schema word 0 keeps the mark");
+
+    // An accepted schema word 0 clears it, and the commit passes
+    write1(24'h000200, 32'h0000_0305);
+    expect_bank_status(2'b00, 2'b01, "schema word 0 clears the mark");
+    commits[0] = commit_count[0];
+    commits[1] = commit_count[1];
+    write1(24'h000100, 32'h0000_0001);
+    wait_reg(10);
+    check(commit_count[0] == commits[0] + 1, "commit after a new load passes");
+    expect_bank_status(2'b00, 2'b00, "bank 0 closed");
+    reset_core(30);
+    wait_reg(40);
+    expect_bank_status(2'b00, 2'b00, "core reset with no bank open marks nothing");
+
+    // A late read while bank 1 is open marks nothing
+    write1(24'h000220, 32'h0000_0306);
+    expect_bank_status(2'b00, 2'b10, "schema word 0 opens bank 1");
+    drops = drop_count;
+    histogram_latency = 200;
+    read1(24'h030001, value);
+    histogram_latency = 4;
+    read1(24'h000002, value);
+    check(value[8], "late read sets the dropped-access bit");
+    write1(24'h000002, 32'h0000_0100);
+    check(drop_count == drops, "a late read sends no dropped loader word");
+    expect_bank_status(2'b00, 2'b10, "late read leaves bank 1 unmarked");
+
+    // Writes dropped at a full queue mark the open bank 1
+    wait (u_regs.outstanding == 0);
+    histogram_latency = 100000;
+    read1(24'h030001, value);
+    histogram_latency = 4;
+    write_words.delete();
+    for (int i = 0; i < 24; i++) write_words.push_back(32'(i + 1));
+    qspi_write(24'h020300);
+    wait (histogram_countdown == 0);
+    wait_reg(100);
+    check(drop_count > drops, $sformatf("dropped writes reach the core (%0d pulses)", drop_count - drops));
+    expect_bank_status(2'b10, 2'b10, "dropped writes mark the open bank 1");
+    write1(24'h000002, 32'h0000_0100);
+    commits[0] = commit_count[0];
+    commits[1] = commit_count[1];
+    write1(24'h000100, 32'h0000_0002);
+    wait_reg(10);
+    check(commit_count[1] == commits[1], "commit of bank 1 refused after a dropped word");
+
+    // A write dropped while no bank is open marks nothing
+    write1(24'h000220, 32'h0000_0306);
+    write1(24'h000100, 32'h0000_0002);
+    expect_bank_status(2'b00, 2'b00, "bank 1 reloaded from word 0 and committed");
+    fork reset_core(2000); join_none
+    wait_reg(5);
+    drops = drop_count;
+    write1(24'h000103, 32'h0000_0055);
+    wait (!core_rst);
+    wait_reg(40);
+    check(drop_count > drops, "write in a core reset is a dropped loader word");
+    expect_bank_status(2'b00, 2'b00, "dropped write with no bank open marks nothing");
+    write1(24'h000002, 32'h0000_0100);
+    write1(24'h000100, 32'h0000_0080);
+    write1(24'h000004, 32'h7F);
   endtask
 
   task automatic test_register_reset();
@@ -1173,10 +1799,16 @@ module tb_regs;
     reg_hard_rst <= 1'b0;
     reg_rst      <= 1'b0;
     wait_reg(20);
+    // Split the outputs into words of at most 32 bits, because Icarus 13
+    // reports a known concatenation wider than that as unknown
     check(!$isunknown({port_oe, irq_n, soft_rst_core, soft_rst_tx, soft_rst_reg, req_valid,
                        rsp_valid, write_check, collation_check, commit, link_release, hist_clear,
-                       read_req, link_soft_rst, spl_we, col_we, irq_event}),
+                       read_req, link_soft_rst, spl_we}) && !$isunknown({col_we, irq_event}),
           "no unknown control output after reset");
+    check(!$isunknown(load_dropped) && !$isunknown(col_word) && !$isunknown(ingest_inject_arm) &&
+          !$isunknown(order_inject_arm) && !$isunknown(result_inject_arm) &&
+          !$isunknown(hist_inject_arm),
+          "no unknown parity or loader output after reset");
 
     test_register_domain();
     test_interrupts();
@@ -1184,6 +1816,9 @@ module tb_regs;
     test_bank_load();
     test_inject();
     test_collation();
+    test_parity_inject();
+    test_parity_errors();
+    test_broken_loads();
     test_register_reset();
     test_core_reset();
     test_reset_stress(60);

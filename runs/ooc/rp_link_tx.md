@@ -175,6 +175,68 @@ log of seeds 1 and 101 was overwritten by the next seed and was not read.
 At full size the transmit clock reaches 171.64 to 187.58 MHz (run 12 of
 `runs/fullsize/README.md`).
 
+## Release 1.4: result buffer parity
+
+The result buffer's entries grow to 35 bits, with even parity over the
+result word and bank tag written in bit 34. The injection flips one bit of
+the next word accepted, through a gate per bit in front of the RAM's write
+data. The framer checks the popped word beside the data path (`result_bad`,
+from `result_a`, `bank_a` and `parity_a`), inverts every CRC word from then
+on (`crc_invert`), clears the block-end flag beside the inverted CRC word,
+and raises `parity_tx_req`, the error toggle and the short-training flag.
+The same command was run on seeds 1, 101 and 202. `RTL_SOURCES` was set to
+the five files that the unit reads (`rp_pkg`, `rp_cdc`, `rp_crc32`,
+`rp_link_ram`, `rp_link_tx`), because other units of the same checkout were
+being changed at the time. The netlist of `rp_link_tx` does not depend on
+any other file.
+
+    make ooc UNIT=rp_link_tx CLK=167 CLKS="tx_clk:167 core_clk:120" FLOW_SEED=1 \
+      RTL_SOURCES="rtl/rp_pkg.sv rtl/rp_cdc.sv rtl/rp_crc32.sv rtl/rp_link_ram.sv rtl/rp_link_tx.sv"
+
+| RTL | LUT4 equivalents | Flip-flops | DPR16X4 | tx_clk Fmax, seeds 1, 101, 202 | core_clk Fmax, seeds 1, 101, 202 |
+|---|---|---|---|---|---|
+| `ef420e7`, release 1.3 (above) | 1,349 (1,103 LUT4, 123 CCU2C) | 1,211 | 32 | 168.78, 174.92, 179.50 MHz | 168.46, 168.07, 164.39 MHz |
+| parity, word select decoded from `kind_a` | 1,421 (1,175 LUT4, 123 CCU2C) | 1,278 | 32 | 167.20, 183.79, 179.92 MHz | 170.04, 179.76, 168.10 MHz |
+| parity, word select by its own flag (`pick_a`) | 1,426 (1,180 LUT4, 123 CCU2C) | 1,279 | 32 | 177.49, 189.90, 180.73 MHz | 170.79, 175.25, 177.84 MHz |
+
+    check_timing: rp_link_tx out of context: 2 clocks, 4 reported paths
+      PASS  core_clk                           170.79 MHz  target  120.00 MHz
+      PASS  tx_clk                             177.49 MHz  target  167.00 MHz
+      hold: the log reports no hold violation
+      cross-domain paths: 2
+        posedge core_clk -> posedge tx_clk: 1.25 ns (mailbox_seq_TRELLIS_FF_Q_91 -> report_seq_tx_TRELLIS_FF_Q_7)
+        posedge tx_clk -> posedge core_clk: 1.40 ns (kept_seq_TRELLIS_FF_Q_14 -> restore_seq_TRELLIS_FF_Q_21)
+
+Every seed met 167 MHz and hold in both versions, but the first kept only
+0.01 ns on seed 1. Its worst path was the existing one into the CRC data
+term: `kind_a` through a decode LUT into the word select (`word_b`) and three
+levels of the data term, 1.48 ns of logic and 4.51 ns of routing. The check
+added a load to the `kind_a` decode.
+
+    Info:   clk-to-q  0.40  0.40 Source kind_a_TRELLIS_FF_Q_1.Q
+    Info:    routing  0.12  5.98 Net data_step[3] (58,41) -> (58,41)
+
+The word select now reads a flag registered with `kind_a` (`pick_a`, the
+result kind decoded a cycle early), which takes the decode LUT off that
+path, and the check reads the same flag. All three seeds are faster on the
+transmit side than release 1.3. The worst transmit paths are those of
+release 1.3: `report_mask` through the output word select into `word_a`
+(seeds 1 and 202, 1.48 ns of logic and about 4.1 ns of routing) and the
+RAM's 4.26 ns clock-to-output into `result_a` (seed 101). On the core side
+the worst path is still the write pointer into `res_full`. No new cell is
+on a worst path.
+
+Parity adds 77 LUT4 equivalents and 68 flip-flops to release 1.3 (5.7 % and
+5.6 %). A synthesis of the same file without the injection gates gives 1,376
+LUT4 equivalents and 1,266 flip-flops, so the injection costs 50 LUTs (one
+gate per bit and the registered decode of `inject_bit`) and 13 flip-flops,
+and the parity bit, the check, the CRC inversion, the request and the error
+crossing cost 27 LUTs and 55 flip-flops, most of them the 10-bit address
+registers. At the 1,535 to 1,544 LUT4 cells and 32 RAM write ports of run 12
+of `runs/fullsize/README.md`, the transmitter region's 4,352 LUT sites would
+be about 38 % full instead of 36 %. That is an estimate; the full design has
+not been placed with this RTL.
+
 ## Not checked
 
 Only variant A was run (the variant does not enter this unit). The unit is not yet timed in the full design
