@@ -810,3 +810,162 @@ Findings of the release 1.3 work
        were sent lost, and the planted bridge runs end at 4,000 us.
      - ``make sim-bridge-plants-checks`` in ``make test``
        (``runs/sim/bridge.md``).
+
+Review of release 1.4
+---------------------
+
+The plan for parity on the block RAMs was reviewed before the RTL was
+written, with the requirements, the plan and the released specification,
+interface and RTL to read. Five serious faults and four minor ones were
+found, and the plan was fixed before the work started. The last column names
+what has run on the release 1.4 RTL so far; a finding whose top-level test
+has not run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 62
+     - Row F is the last row of a bank 0 batch and a bit of its last unit
+       flips. A verdict joined a cycle late stops grants through the
+       registered ``link_ok`` only two cycles later, so the batch-start for
+       bank 1 behind it is granted, and the replayed F is searched in bank 1.
+     - high
+     - The verdict is taken as a unit enters the dispatcher's slots and kept
+       with it, and a bad head unit halts the link's grants from the next
+       cycle, before any later unit can reach the head.
+     - The dispatcher's cycle argument in ``doc/dispatch.rst``; the
+       receiver's unit testbench injects all 69 bits (``make sim-link``);
+       ``parity_reg_queues_a`` and ``_b``. The placed top-level case for
+       this finding is described under Placed parity errors in
+       ``doc/verification.rst``.
+   * - 63
+     - F+1 waits for a lane while F+2's header is read with a flipped bit.
+       An early verdict names F+2 lost and F+1 is neither returned nor
+       reported. A verdict taken only at the grant stalls on a flipped
+       length bit that makes a row never look complete.
+     - high
+     - The loss is taken when the bad unit reaches the link's head, complete
+       row or not. The first lost number is the bad row if its units are
+       being written into a lane (the merge drops its result), otherwise
+       the first row not started.
+     - As 62.
+   * - 64
+     - At one merge a cycle an entry fires in its first cycle in the
+       read-ahead, so a verdict joined two cycles later comes after the
+       merge wrote a result with a flipped link bit, which the flush then
+       commits.
+     - high
+     - The FIFO word is registered out of the EBR and checked there, the
+       verdict goes into the read-ahead with the entry, and ``fire`` is
+       gated on it.
+     - ``make sim-core`` (injections under one merge a cycle in B, nothing
+       merged at or after the bad entry); mutant of ``fire`` without the
+       verdict in ``tb/unit/core/mutants.py``.
+   * - 65
+     - A bit stuck in FIFO word 0 stops all traffic, because every core
+       reset restarted the FIFO at word 0.
+     - high
+     - A reset that a queue error causes leaves the queue's pointers in
+       place (the FIFO's read pointer is set to its write pointer), and a
+       second error at the same address sets the queue's failed bit.
+     - ``make sim-core`` (3,000 results through 7 resets with a bit stuck
+       at address 0); ``make sim-link`` (a second result buffer error at
+       the same address on the next pass); ``make sim-regs`` (failed bits).
+   * - 66
+     - A parity-triggered core reset during a bank load leaves old or
+       half-written splitters, the next word reopens the bank and its
+       commit is accepted.
+     - high
+     - A core reset or a dropped loader word during a load marks the load
+       broken, and its commit is refused until the bank's schema word 0 is
+       written again.
+     - ``make sim-regs`` and ``sim-regs-icarus``; ``parity_reg_broken_a``
+       and ``_b`` (FIFO and result buffer errors in the middle of a
+       splitter burst with traffic on the other bank).
+   * - 67
+     - The result buffer's response trained for 64 frames and dropped a
+       pending report, so a link loss 1 us earlier would be reported after
+       about 17 us.
+     - medium
+     - The restart keeps the serializer running and trains for 4 frames;
+       the report leaves 1.29 us after the restart (specification, Time to
+       report).
+     - Derived. The transmitter's unit testbench checks the 4 training
+       frames; ``parity_reg_queues_a`` and ``_b`` count one 4-frame
+       training run after the error. The measured report time is under
+       Placed parity errors in ``doc/verification.rst``.
+   * - 68
+     - The collation ports also read on numeric operations, idle cycles and
+       past an odd string's end, so a bad entry for byte 0x00 would turn
+       nearly every integer row of the lane into an error row.
+     - medium
+     - A read counts only for a string operation and a character within
+       its count.
+     - ``make sim-key-asm`` (values, odd strings and idle reads of a bad
+       entry give no error); ``parity_reg_unused_a`` and ``_b``; planted
+       fault P1 of ``make sim-parity-reg-plants``.
+   * - 69
+     - The model cannot know a row's lane, so it cannot predict an entry
+       injected in one lane.
+     - low
+     - The injection can name every lane, which the model predicts, and
+       single-lane cases take each row's lane from the testbench's dispatch
+       monitor.
+     - ``parity_reg_collation_a`` and ``_b`` (every lane),
+       ``parity_reg_lane_a`` and ``_b`` (one lane).
+   * - 70
+     - The collation table's configuration image had no parity bits, so
+       weight 0x0001 would fail after configuration; the histogram's zero
+       counts and clear sweep need good parity too.
+     - low
+     - The image carries parity, and even parity makes a zero count good.
+     - ``make sim-key-asm`` (every entry read before any write, and the
+       planted fault ``no-image-parity``); ``make sim-core`` (a clear
+       leaves 512 good zero counts); ``parity_reg_histogram_a`` and ``_b``.
+
+Findings of the release 1.4 work
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 71
+     - A FIFO error raises its event and its core-reset request in the same
+       cycle. The core registers' event stage took the core reset, so the
+       error was never counted, PARITY_LAST kept its old value and
+       IRQ_STATUS[6] stayed clear. The same held for a result buffer error,
+       which reaches the core while the transmit reset holds the core.
+     - medium
+     - The event registers take only the hard reset.
+     - ``parity_reg_queues_b`` and ``parity_reg_broken_b`` found it;
+       ``make sim-regs`` (a unit check that fails 6 times on the old code).
+   * - 72
+     - The parity logic filled B's lane regions to 89.8 % of their LUT
+       sites and the core register region to 87 %, and the static placer
+       no longer legalized B.
+     - high
+     - The collation write parity and injection moved from the lanes into
+       the core registers (43 LUT4 a lane), and the parity registers into a
+       unit of their own outside the regions. B still does not place.
+     - Open (README known issue 21, ``runs/fullsize/README.md``).
+   * - 73
+     - A bad unit of a discarded row (a control row, or an error row whose
+       later units are dropped) would have set a drop for a result that
+       reaches the merge before the drop, so the drop would never be
+       answered.
+     - low
+     - Such a unit changes no result: the first lost number is the next
+       row and no drop is set (specification, Ingest buffers).
+     - Cycle argument in ``doc/dispatch.rst``; not run at the top level.

@@ -1411,6 +1411,355 @@ Output          Required after reset
 It also checks the dispatcher grants, the lane and result writes and the
 loader writes for unknown bits.
 
+Block RAM parity
+----------------
+
+Parity errors injected through the register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These tests write PARITY_INJECT through the QSPI port of the top-level
+testbench, so every error enters the RAM as the specification's injection
+does, and the responses are judged at the pins and in the registers. A case
+that holds a ``parity`` list, even an empty one, is a parity case. Its host
+stream ends with reads of PARITY_INJECT, PARITY_COUNT, PARITY_STATUS,
+PARITY_LAST and IRQ_STATUS[6], and each load's final BANK_STATUS read also
+requires the broken bit of its bank to be clear.
+
+Each entry of ``parity`` names a RAM with ``ram`` and a bit of its word with
+``bit``, numbered as in the specification's table:
+
+===============  =======================  ==========================================
+``ram``          Keys                     Written to PARITY_INJECT
+===============  =======================  ==========================================
+``collation``    ``entry``, ``lane``      after the collation tables and before
+                 (default every lane),    the loads, followed by a write of the
+                 ``weight`` (default the  entry, which applies it
+                 table's)
+``ingest``       ``link``, ``after``      in traffic, after the result of a row
+``order``        ``after``                in traffic, after the result of a row
+``result``       ``after``                in traffic, after the result of a row
+``histogram``    ``bank``, ``after``      in traffic on that bank
+===============  =======================  ==========================================
+
+``after`` is ``{"link": l, "row": r, "marker": m}``. The host waits for the
+result of row ``r`` of link ``l`` once it has passed marker ``m`` (default
+0, right after ``G``), and the row must lie before the last row that the link
+sends ahead of its next ``wait``. A collation entry needs a case of its own,
+because it must be written while no link claims a bank, and so do histogram
+entries, whose errors are found only when the count is read again.
+
+After a queue injection the host polls until PARITY_INJECT reads 0 and then
+waits 20 us, which covers a bad unit behind a full ingest buffer (8 us). For
+the dispatch-order FIFO and the result buffer it then polls PORT_STATUS[3:2]
+until the restart is over. It checks that the RAM's PARITY_COUNT word has
+risen by one, PARITY_LAST (bit 31, the RAM code, and for an ingest buffer
+bit 9 or 10 of the address), that PARITY_STATUS[4:0] reads 0 and that
+IRQ_STATUS[6] is set, and clears IRQ_STATUS[6]. Single reads after a fixed
+wait let a missing error fail at once instead of at the time-out.
+
+A histogram error is counted once the count is read again, and the host's
+read makes sure of it. A load with ``"histogram_reads": true`` reads every
+count of the bank's previous load, checks the bank's bit in PARITY_STATUS,
+clears the bank, waits 6 us, checks that the bit is clear and reads 512
+zeros. A count whose bit 32 was flipped is still exact, one
+whose bit 31 was flipped is read under the mask ``0x7FFFFFFF``, and with any
+other bit the bank's counts are read unchecked.
+
+A load can also take ``start_after`` (``{"link": l, "row": r}``), so that a
+reload starts while the other bank carries rows, and ``break``
+(``{"ram": "order"`` or ``"result", "bit": b, "splitters": n}``). A broken
+load writes the schema and ``n`` splitters, injects the error, and checks
+BANK_STATUS[18:17] once the restart is over. It then writes the next
+splitter, which opens the bank again, commits, and requires REFUSED to rise,
+BANK_STATUS[16] and the open bit to be set and IRQ_STATUS[3] to be set. It
+does the same with the splitter after that, so that only a write of schema
+word 0 can clear the mark, then clears the refusals with CONTROL[7] and
+writes the whole bank from schema word 0. That commit must be accepted
+before the links pass the marker.
+
+Prediction of collation errors
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The model lists the entries that each string operation of a row reads,
+following the operations of the key assembler note: a string of ``n`` bytes
+takes ``max(1, ceil(n/2))`` operations of up to two characters, a null in a
+nullable column takes none, and the operations end with the one that fills
+the key. An operation that reads the injected entry fails once, even when
+both of its characters read it, so a row can add more than one to the
+collation count. With the entry injected in every lane, such a row is an
+error row that is not searched and not counted in the histogram, and
+``counters.txt`` gives ``N PARITY_COLLATION <count>``. The model writes
+``parity.txt`` into the case folder:
+
+=============================  ============================================
+Record                         Meaning
+=============================  ============================================
+``I <code> <entry>``           the collation injection (hex)
+``Y <link> <seq> <failed>``    a row that reads the entry, and its failed
+                               operations (hex)
+``C <link> parity <n>``        losses of the link by an ingest error
+``C <link> reset <n>``         losses by a core or transmit reset, in a
+                               case without faults
+``S <n>``                      training runs of 4 frames, in a case
+                               without faults
+``E``                          end
+=============================  ============================================
+
+With the entry injected in one lane, the expected results are the normal
+ones, and the testbench decides. Its dispatch monitor pairs each row start
+in a lane (``row_we`` at address 0) with the link of the start that
+``rows_dispatched`` reports, in order, and numbers the rows of each link. A
+row of the ``Y`` list that went to the injected lane must return an error
+result, and one that went to another lane its normal range. ERROR_ROWS and
+PARITY_COLLATION are raised by the rows and failed operations of that lane.
+The numbering holds only without losses, so the model refuses a one-lane
+case with faults, and the testbench fails one in which a link was lost. It
+also fails unless rows of the lane and of other lanes read the entry.
+
+At the end of a case the testbench reads PARITY_LAST and IRQ_STATUS for a
+collation injection. After an error PARITY_LAST must carry bit 31, the entry
+and the code of a lane (16 + ``n``), which for a one-lane case is the
+injected lane. The testbench also counts the losses of each cause, as in
+``C``, and times every training run at the pins. After the first, which the
+bridge's framing can cut, each run must be 64 frames long, or 4 after a
+result buffer error, as in ``S``.
+
+Cases
+^^^^^
+
+Each case runs in both variants, ``_a`` and ``_b``.
+
+==========================  =========================================================
+Case                        Content
+==========================  =========================================================
+``parity_reg_collation``    entry ``0x163`` (collation 1, byte ``c``) in every lane,
+                            bit 3 (A) or parity bit 16 (B); string keys in
+                            collations 1 and 2, ``c`` also in a numeric key, in a
+                            non-key string, past odd strings and past the key's end
+``parity_reg_lane``         the same rows with the entry in lane 2 (A, bit 7) or
+                            lane 5 (B, parity bit 17)
+``parity_reg_unused``       entry 0 (collation 0, byte ``0x00``) in every lane,
+                            which no string reads, with integer keys and odd strings
+                            followed by zero bytes; collation 2 as configured and
+                            collation 3 written by the host; the counts read after
+                            the bank's clear and at the end
+``parity_reg_histogram``    a count of bank 0 with parity bit 32 flipped and one of
+                            bank 1 with bit 31, each in traffic on its bank; the
+                            counts read before bank 0 is loaded again, after its
+                            clear and at the end
+``parity_reg_queues``       six errors in traffic: the ingest buffer of each link in
+                            even and odd words (data, flag and parity bits), the
+                            dispatch-order FIFO and the result buffer
+``parity_reg_broken``       a dispatch-order FIFO error (A) or a result buffer error
+                            (B) after four splitters of a reload of bank 1, with
+                            rows on bank 0; the next batch on bank 1 must get the
+                            ranges of the new splitters
+==========================  =========================================================
+
+Every case reads the ID register first and expects version 4. The queue and
+broken-load cases rely on the scoreboard and the bridge model, which are on
+in every run: every row must end in one result, in order, with its range
+and no error flag, or be replayed after a loss report.
+
+``make sim-parity-reg-A`` and ``make sim-parity-reg-B`` run the cases of one
+variant, four at a time, and ``make sim-parity-reg-ci`` runs
+``parity_reg_lane_b`` and ``parity_reg_queues_b``. ``make sim-cases`` runs
+them with every other case. On a built testbench a case takes 23 to 45 s,
+the broken loads and the unused entry 35 to 80 s and the histogram cases
+112 s (B) and 154 s (A), most of it in bank loads and count reads.
+
+``make sim-parity-reg-bad`` copies the vectors of B's cases, changes what the
+model told the testbench, and passes only when each run fails its check:
+
+=====================  ================================  ================================
+Run                    Change                            Check that must fail
+=====================  ================================  ================================
+``wrong-entry``        the host injects entry ``0x164``  the scoreboard: rows that read
+                       in place of ``0x163``             ``c`` return their range
+``wrong-lane``         ``I`` names lane 4                the lane rule of the scoreboard
+``wrong-last``         ``I`` names entry ``0x164``       PARITY_LAST
+``wrong-losses``       one parity loss on link 1         the losses of each cause
+``wrong-training``     one short training run            the training runs
+``used-entry``         the host injects entry            the scoreboard: rows that read
+                       ``0x041``, which the case's       ``A`` return error results
+                       strings read
+``wrong-count``        a collation count of 1            PARITY_COLLATION
+``wrong-queue-count``  a FIFO count of 2                 the count after a queue error
+``not-broken``         BANK_STATUS[18] expected clear    the broken bit after the restart
+                       after the restart
+=====================  ================================  ================================
+
+``make sim-parity-reg-plants`` plants three faults in copies of the tree with
+the planted bug runner (``tests/mutation/run.py`` and a table that the target
+writes into its build folder). Each copy must fail ``make
+sim-parity-reg-plant-check``, which runs ``parity_reg_unused_b``,
+``parity_reg_collation_b`` and ``parity_reg_histogram_b`` and passes on an
+unchanged copy.
+
+====  ======================  ===============================================
+Row   File                    Fault
+====  ======================  ===============================================
+P1    ``rp_key_asm.sv``       the second character's read counts whenever the
+                              operation is a string one, so the byte past an
+                              odd string's end is checked
+P2    ``rp_key_asm.sv``       a failed first character does not fail the
+                              operation
+P3    ``rp_histogram.sv``     a bad count is never reported
+====  ======================  ===============================================
+
+Placed parity errors
+~~~~~~~~~~~~~~~~~~~~
+
+These tests place a parity error at a chosen word and moment, where the
+injection register only takes the next word written. The testbench flips a
+stored bit of the RAM array through the hierarchy (``mem`` of the ingest
+buffers' and the result buffer's ``rp_link_ram``, ``order_ram`` of
+``rp_merge``), or keeps a bit stuck by setting it again on every core clock
+cycle after a write has cleared it. The code is in
+``tb/top/tb_parity_place.svh``, and you choose what to place with
+``+parity_place=<kind>`` on the cases ``parity_place_a`` and
+``parity_place_b``. The netlist testbench has no RAM arrays to reach and
+fails the option.
+
+In both cases bank 0 holds one INT32 key column, so its rows are two units
+long. Bank 1 holds rows of four or five columns in A, and in B sixteen
+strings, four keys of at most one character and twelve empty ones, rows of 24
+to 32 bytes that B's lanes take slowly, which keeps its eight lanes busy. A row searched in the wrong bank therefore returns an error
+or another range. Link 0 changes banks every 100 or 180 rows and sends a run
+of 40 one-unit short rows inside each batch of bank 0, link 1 stops its clock
+for 3 us five times, and link 2 pauses for 25 us after each batch.
+
+An ingest unit is found by its content. The testbench watches the write
+port of the link's two RAMs and flips the unit once the units written match
+the end of the row before it and the row's units up to the one wanted. The
+flip lands before the frame that holds the unit is published, so the unit
+cannot have been read. A FIFO entry or a result word is flipped in the
+cycle after its write, or, where a read is aimed at, one cycle before the
+read that takes it.
+
+=========================  ========================================================  =========
+``+parity_place=``         Placed                                                    Wanted
+=========================  ========================================================  =========
+``ingest-last``            the last unit of the last row of a link 0 batch, the      2
+                           batch-start for the other bank right behind it (in the
+                           slot behind the head or at the receiver's head when the
+                           verdict is taken)
+``ingest-wait``            the header of the row behind a one-unit row of link 0,    2
+                           20 or more rows into a run of short rows, while that
+                           row waits for a lane with the bad header in the slot
+                           behind it
+``ingest-length``          a length bit of the last row before a pause on link 2,    2
+                           which makes the row longer than the units that follow,
+                           so that it does not look complete at the head slot
+``fifo-run``               the FIFO entry behind four prefetched entries whose       2
+                           head waits for its lane while the next four lanes have
+                           results, so that it reaches the head in its first cycle
+                           in the prefetch, behind a merge in the cycle before,
+                           with its own result ready (B)
+``fifo-wrap``              the first FIFO entry written after the write pointer      2
+                           wraps to 0
+``result-positions``       a result word popped at position 0, at position 5, and    3
+                           at payload word 28 of a result frame
+``loss-restart``           the first result word popped from 0.9 us after each       2 of 5
+                           clock stop of link 1 (up to 1.2 us counts)
+``during-core``            a result word popped while RESET[0] holds the core in     2
+                           reset, before the flush
+``during-tx``              upsets in every FIFO entry and every unread result word   2
+                           that RESET[1] abandons, made while the domains are in
+                           reset
+``during-retrain``         the first unit that link 1 writes after it has trained    3
+                           again, twice, and a FIFO entry read while link 1 is down
+``stuck-fifo``             bit 19 of FIFO word 0 stuck at 1 for the whole run        1
+``stuck-result``           bit 19 of result buffer word 5 stuck at 1                 1
+=========================  ========================================================  =========
+
+A placement that misses its target is judged like any other and tried
+again, up to six times (sixteen for ``fifo-run``), and ``+parity_place_tries``
+changes that. The run fails unless the wanted number is placed, and a run
+that ends before its placements are done fails too.
+
+Every placement is judged on the scoreboard of the bridge model (every row
+delivered once, in order, or replayed, and no wrong or error result for a
+queue error) and on these checks:
+
+- an ingest error takes its link down, and the bridge's next report of the
+  link names the row of the bad unit if its copy had started, otherwise the
+  first row whose copy had not started, with the bank of the batch,
+- a length error is taken within 50 ns of the bad header reaching the head
+  slot, where its row does not look complete,
+- a FIFO error is taken on the bad entry, no entry at or behind it fires,
+  the core reset follows within 2 us, and every link reports,
+- a result word leaves the pins in a frame that fails its CRC, no later
+  frame of its block passes, every link reports, and after
+  ``result-positions`` 4 training frames follow,
+- the RAM's PARITY_COUNT word rises by one, PARITY_LAST gives its code and
+  address (for an ingest unit with bit 9 or 10), and IRQ_STATUS[6] is set.
+  At the end of the run every PARITY_COUNT word has risen by exactly the
+  errors placed in its RAM,
+- after ``during-tx`` no counter has moved and exactly one training run
+  followed,
+- after a stuck bit the RAM's counter has risen at least twice, PARITY_LAST
+  names the word, and the RAM's failed bit is set in PARITY_STATUS.
+
+For ``loss-restart`` the testbench measures the time from the clock stop to
+the link's report at the pins (its first lost number in a frame with a good
+CRC) and to the bridge's acceptance of the report. It prints both beside
+the figure that the specification's parity restart table derives, the time
+from the stop to the verdict plus 1.29 us, and the worst case of 3.82 us,
+and it fails above 10 us (``+report_bound_ns`` lowers the bound).
+
+``make sim-parity-place-ci`` runs ``ingest-last`` in both variants,
+``fifo-run`` and ``loss-restart`` in B and ``result-positions`` in A, four
+at a time, and is a CI check (``parity-place``). ``make sim-parity-place-A``
+and ``sim-parity-place-B`` run every kind of one variant, and ``make
+sim-parity-place`` runs both. Each run must end with a pass count, no
+failure and its closing line.
+
+Bad inputs
+^^^^^^^^^^
+
+``make sim-parity-place-bad`` runs the testbench's own checks on bad inputs
+and passes only when each fails:
+
+=============================  ========================================  =====================================
+Run                            Option                                    Check that must fail
+=============================  ========================================  =====================================
+``ingest-last`` (A)            ``+parity_place_skew=1``, every expected  the report of finding 1
+                               first lost number one too high
+``ingest-last`` (A)            ``+parity_place_shift=1``, the row        the placements placed
+                               before the batch's last row
+``ingest-wait`` (A)            ``+parity_place_skew=1``                  the report of finding 2
+``result-positions`` (A)       ``+parity_place_shift=1``, the pop one    the placements placed
+                               word later
+``loss-restart`` (B)           ``+report_bound_ns=1500``                 the time to report
+=============================  ========================================  =====================================
+
+Planted faults
+^^^^^^^^^^^^^^
+
+``make sim-parity-plants`` plants the faults of
+``tests/mutation/parity_plants.txt`` in one copy of the RTL, each behind a
+switch (``+parity_plant=<id>``), builds one testbench of B on it, and runs
+each fault's case with its switch and each case once without. The faults
+marked for CI run by default and the target is a CI check
+(``parity-plants``). ``PARITY_PLANTS`` names others.
+
+======================  ============================================  ====================  ============================
+Fault                   Change                                        Run                   Check that must fail
+======================  ============================================  ====================  ============================
+``ingest-unchecked``    the dispatcher ignores both parity bits of    ``ingest-last``       the ingest verdict
+                        an ingest unit
+``ingest-late``         the head slot's verdict lags its unit by a    ``ingest-last``       the report of finding 1
+                        cycle
+``fifo-unchecked``      the FIFO entry's check always passes          ``fifo-run``          the FIFO verdict
+``fifo-fires``          a FIFO entry with bad parity may fire         ``fifo-run``          no entry fired at or behind
+                                                                                            the bad one
+``result-unchecked``    the framer never finds a bad result word      ``result-positions``  the result buffer verdict
+                        (outside CI)
+``fifo-read-kept``      a core reset leaves the FIFO's read pointer   ``during-tx``         no error from the abandoned
+                        behind (outside CI)                                                 entries
+======================  ============================================  ====================  ============================
+
 Line coverage
 -------------
 

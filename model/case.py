@@ -8,6 +8,7 @@ from . import keys, registers, rows, secded, tree
 from .values import ColumnGenerator, max_size
 
 KEY_BYTES = {"A": 32, "B": 16}
+LANES = {"A": 4, "B": 8}
 LINKS = 3
 CODE_BITS = 72
 FAULTS_WITH_TIME = {"clk", "pause", "core_lock", "tx_lock"}
@@ -16,6 +17,19 @@ ROW_ERRORS = ("oversize", "short", "column_count", "past_end")
 SCHEMA_ERRORS = ("reserved_type", "key_column")
 SAMPLE_ROWS = 4096
 RANGES = 512
+
+# RAM code, highest bit and PARITY_COUNT word of each injection kind
+PARITY_RAMS = {
+    "collation": (registers.CODE_COLLATION, 17, registers.COUNT_COLLATION),
+    "order": (registers.CODE_ORDER, 24, registers.COUNT_ORDER),
+    "result": (registers.CODE_RESULT, 34, registers.COUNT_RESULT),
+    "histogram": (registers.CODE_HISTOGRAM, 32, registers.COUNT_HISTOGRAM),
+    "ingest": (registers.CODE_INGEST, 68, registers.COUNT_INGEST),
+}
+EVEN_WORD_BITS = 36
+COUNT_WORDS = 7
+ERROR_SETTLE_NS = 20000
+CLEAR_SWEEP_NS = 6000
 
 
 class CaseError(Exception):
@@ -79,6 +93,7 @@ class Bank:
     injections: dict[int, tuple[int, list[int]]]
     decoded: list[tuple[bytes, bool, bool]] = field(default_factory=list)
     histogram: list[int] = field(default_factory=lambda: [0] * RANGES)
+    histogram_bits: list[int] = field(default_factory=list)
 
     def store(self) -> None:
         stored = [[]] * (tree.SPLITTERS + 1)
@@ -107,6 +122,9 @@ class Bank:
 class Load:
     bank: Bank
     marker: int | None
+    start_after: tuple[int, int] | None = None
+    broken: dict | None = None
+    histogram_reads: bool = False
 
 
 @dataclass
@@ -117,6 +135,9 @@ class Link:
     last_seq: int | None = None
     ecc_corrected: int = 0
     ecc_fatal: int = 0
+    segment_starts: list = field(default_factory=lambda: [0])
+    collation_rows: list = field(default_factory=list)
+    faults: int = 0
 
 
 class Case:
@@ -134,6 +155,15 @@ class Case:
         self.collation_numbers = []
         for entry in spec.get("collations", []):
             self._collation(entry)
+
+        # parity injections, which also turn on the parity checks
+        self.lanes = LANES[self.variant]
+        self.parity_checks = "parity" in spec
+        self.collation_injection = None
+        self.parity_injections = []
+        self.collation_count = 0
+        for entry in spec.get("parity", []):
+            self._parity_entry(entry)
 
         self.schemas = {n: Schema(n, s, self.seed, self.key_bytes)
                         for n, s in spec.get("schemas", {}).items()}
@@ -160,6 +190,7 @@ class Case:
         self.ecc_fatal = sum(link.ecc_fatal for link in self.links)
         if self.check_histogram and self.error_rows:
             raise CaseError("histogram checks need a case without error rows")
+        self._check_parity_plan()
         self.host = self._host()
 
     # collation tables
@@ -199,7 +230,21 @@ class Case:
         injections = self._plan_injections(entry.get("inject", []), rng)
         bank = Bank(number, schema, splitters, injections)
         bank.store()
-        return Load(bank, entry.get("marker"))
+        start_after = entry.get("start_after")
+        if start_after is not None:
+            start_after = (start_after["link"], start_after["row"])
+        broken = entry.get("break")
+        if broken is not None:
+            if broken.get("ram") not in ("order", "result"):
+                raise CaseError(f"load {index}: a load is broken by an order or result error")
+            if not 0 <= broken["bit"] <= PARITY_RAMS[broken["ram"]][1]:
+                raise CaseError(f"load {index}: bit {broken['bit']} is not in the word")
+            if not 1 <= broken.get("splitters", 4) <= tree.SPLITTERS - 2:
+                raise CaseError(f"load {index}: splitters before the break out of range")
+            if entry.get("marker") is None:
+                raise CaseError(f"load {index}: only a reload can be broken")
+        return Load(bank, entry.get("marker"), start_after, broken,
+                    bool(entry.get("histogram_reads", False)))
 
     def _draw_splitters(self, spec: dict, schema: Schema, rng: random.Random) -> list[bytes]:
         if "schema" in spec:
@@ -348,6 +393,7 @@ class Case:
                                     f"before marker {marker}")
                 link.waits[marker] = (seq - 1 if seq else None,
                                       None if current is None else current.number)
+                link.segment_starts.append(seq)
                 view[reload.bank.number] = reload.bank
                 passed = marker
                 link.records.append(("F", "wait", marker))
@@ -359,13 +405,15 @@ class Case:
                     raise CaseError(f"link {number}: unknown fault {kind!r}")
                 if kind in FAULTS_WITH_TIME and "ns" not in item:
                     raise CaseError(f"link {number}: fault {kind} needs ns")
+                if kind != "pause":
+                    link.faults += 1
                 link.records.append(("F", kind, item.get("ns", 0)))
 
             # data rows
             elif "rows" in item:
                 for row in self._segment(number, item, current, rng):
                     link.records.append(("R", seq, rows.units(row)))
-                    link.expected.append((seq,) + self._result(link, row, current))
+                    link.expected.append((seq,) + self._result(link, seq, row, current))
                     seq += 1
                     rows_since_batch += 1
             else:
@@ -466,7 +514,7 @@ class Case:
         cut = offset + rng.randint(0, size - 1)
         return cut.to_bytes(2, "little") + bytes(row[2:cut])
 
-    def _result(self, link: Link, row: bytes, current: Bank | None) -> tuple[int, int]:
+    def _result(self, link: Link, seq: int, row: bytes, current: Bank | None) -> tuple[int, int]:
         if current is None:
             self.causes["no_bank"] = self.causes.get("no_bank", 0) + 1
             return 0, 1
@@ -474,6 +522,19 @@ class Case:
         if cause is not None:
             self.causes[cause] = self.causes.get(cause, 0) + 1
             return 0, 1
+
+        # A row that reads an entry injected in every lane is an error row
+        # before its search. With one lane, the testbench decides by the lane.
+        injected = self.collation_injection
+        if injected is not None:
+            reads = keys.collation_reads(current.schema.as_dict(), row, self.key_bytes)
+            failed = keys.failed_operations(reads, {injected["entry"]})
+            if failed:
+                link.collation_rows.append((seq, failed))
+                if injected["lane"] is None:
+                    self.collation_count += failed
+                    self.causes["collation_parity"] = self.causes.get("collation_parity", 0) + 1
+                    return 0, 1
         range_index, corrected, fatal = current.search(key)
         link.ecc_corrected += corrected
         link.ecc_fatal += fatal
@@ -483,38 +544,143 @@ class Case:
         current.histogram[range_index] += 1
         return range_index, 0
 
+    # parity injections
+
+    def _parity_entry(self, entry: dict) -> None:
+        ram = entry.get("ram")
+        if ram not in PARITY_RAMS:
+            raise CaseError(f"parity: unknown RAM {ram!r}")
+        code, top, count_word = PARITY_RAMS[ram]
+        bit = entry["bit"]
+        if not 0 <= bit <= top:
+            raise CaseError(f"parity: bit {bit} is not in a {ram} word")
+
+        # collation entries are written before the banks, so they need no wait
+        if ram == "collation":
+            if self.collation_injection is not None:
+                raise CaseError("parity: one collation injection a case")
+            number = entry["entry"]
+            if not 0 <= number < keys.COLLATION_ENTRIES:
+                raise CaseError(f"parity: collation entry {number}")
+            lane = entry.get("lane")
+            if lane is not None:
+                if not 0 <= lane < self.lanes:
+                    raise CaseError(f"parity: variant {self.variant} has no lane {lane}")
+                code = registers.CODE_LANE_COLLATION + lane
+            weight = entry.get("weight", self.collation[number])
+            if not 1 <= weight <= 0xFFFF:
+                raise CaseError("parity: collation weights must be 1 to 0xFFFF")
+            self.collation[number] = weight
+            self.collation_injection = {"code": code, "entry": number, "bit": bit,
+                                        "weight": weight, "lane": lane}
+            return
+
+        if ram == "ingest":
+            if not 0 <= entry["link"] < LINKS:
+                raise CaseError(f"parity: no link {entry['link']}")
+            code += entry["link"]
+            count_word += entry["link"]
+        if ram == "histogram":
+            if entry["bank"] not in (0, 1):
+                raise CaseError(f"parity: no bank {entry['bank']}")
+            code += entry["bank"]
+        after = entry["after"]
+        self.parity_injections.append({
+            "ram": ram, "code": code, "bit": bit, "count_word": count_word,
+            "link": after["link"], "row": after["row"], "marker": after.get("marker", 0),
+            "bank": entry.get("bank")})
+
+    def _check_parity_plan(self) -> None:
+        kinds = {injection["ram"] for injection in self.parity_injections}
+        broken = [load for load in self.loads if load.broken is not None]
+        faults = sum(link.faults for link in self.links)
+        if self.collation_injection is not None and (kinds or broken):
+            raise CaseError("parity: a collation injection needs a case of its own")
+        if "histogram" in kinds and (kinds != {"histogram"} or broken):
+            raise CaseError("parity: histogram injections need a case of their own")
+
+        # a single lane gives results that only the testbench can tell
+        if self.collation_injection is not None and self.collation_injection["lane"] is not None:
+            if self.check_histogram or any(load.bank.injections for load in self.loads):
+                raise CaseError("parity: one lane's collation error cannot be predicted with "
+                                "histogram or splitter checks")
+            if faults:
+                raise CaseError("parity: the lanes of a one-lane collation case are known only "
+                                "without faults")
+
+        # replays count rows twice in the histogram
+        replays = faults or (kinds - {"histogram"}) or broken
+        if replays and (self.check_histogram or any(load.histogram_reads for load in self.loads)):
+            raise CaseError("parity: histogram reads need a case without replays")
+
+        # every wait must fall before the link's marker that follows it
+        for injection in self.parity_injections:
+            self._check_wait(injection["link"], injection["row"], injection["marker"], "parity")
+        for load in self.loads:
+            if load.start_after is not None:
+                if load.marker is None:
+                    raise CaseError("start_after needs a reload")
+                self._check_wait(*load.start_after, load.marker - 1, "start_after")
+
+    def _check_wait(self, number: int, row: int, marker: int, what: str) -> None:
+        if not 0 <= number < LINKS:
+            raise CaseError(f"{what}: no link {number}")
+        link = self.links[number]
+        starts = link.segment_starts + [len(link.expected)]
+        if not 0 <= marker < len(link.segment_starts):
+            raise CaseError(f"{what}: link {number} has no marker {marker}")
+        if not starts[marker] <= row < starts[marker + 1] - 1:
+            raise CaseError(f"{what}: row {row} of link {number} is not before the last row "
+                            f"between markers {marker} and {marker + 1}")
+
     # host register traffic
 
     def _host(self) -> list:
         host = [("R", registers.ID, registers.id_value(self.variant), 0xFFFFFFFF)]
+        self.counts = [0] * COUNT_WORDS
+        self.refused = 0
+        self.parity_irq = False
+        self.parity_last = None
+        self.histogram_undetected = 0
+        self.histogram_error = [False, False]
+        self.resident = {}
 
         # collation tables while no bank is claimed
         for number in self.collation_numbers:
             base = 256 * number
             host.append(("B", registers.collation_address(base), self.collation[base:base + 256]))
+        if self.collation_injection is not None:
+            host += self._collation_injection_traffic()
 
         # initial loads
         for load in self.loads:
             if load.marker is None:
-                host += self._load_traffic(load.bank)
+                host += self._load_traffic(load)
         host.append(("G",))
+        host += self._injections_at(0)
 
         # reloads once the bank is free
         for load in self.loads:
             if load.marker is None:
                 continue
-            claims = []
-            for number, link in enumerate(self.links):
-                last_seq, bank = link.waits[load.marker]
-                if last_seq is not None:
-                    host.append(("W", number, last_seq))
-                claims.append(bank)
-            host.append(("R", registers.BANK_STATUS, registers.claim_field(claims),
-                         registers.CLAIM_MASK))
+            if load.start_after is not None:
+                host.append(("W",) + load.start_after)
+            else:
+                claims = []
+                for number, link in enumerate(self.links):
+                    last_seq, bank = link.waits[load.marker]
+                    if last_seq is not None:
+                        host.append(("W", number, last_seq))
+                    claims.append(bank)
+                host.append(("R", registers.BANK_STATUS, registers.claim_field(claims),
+                             registers.CLAIM_MASK))
             free = registers.BANK_FREE[load.bank.number]
             host.append(("P", registers.BANK_STATUS, free, free))
-            host += self._load_traffic(load.bank)
+            if load.broken is not None:
+                host += self._broken_load(load)
+            host += self._load_traffic(load)
             host.append(("M", load.marker))
+            host += self._injections_at(load.marker)
 
         # final checks
         for number, link in enumerate(self.links):
@@ -522,18 +688,29 @@ class Case:
                 host.append(("W", number, link.last_seq))
         host.append(("R", registers.BANK_STATUS, 0, registers.REFUSED_BIT))
         if self.check_histogram:
-            final = {}
-            for load in self.loads:
-                final[load.bank.number] = load.bank
-            for number, bank in sorted(final.items()):
-                for range_index, count in enumerate(bank.histogram):
-                    host.append(("R", registers.histogram_address(number, range_index),
-                                 count, 0xFFFFFFFF))
+            for number, bank in sorted(self.resident.items()):
+                host += self._histogram_reads(bank)
+        if self.parity_checks:
+            host += self._parity_final()
         return host
 
-    def _load_traffic(self, bank: Bank) -> list:
+    def _load_traffic(self, load: Load) -> list:
+        bank = load.bank
         number = bank.number
-        traffic = [("B", registers.CONTROL, [registers.CLEAR_HISTOGRAM[number]])]
+        traffic = []
+
+        # read the counts of the bank's last load, which finds a bad count
+        previous = self.resident.get(number)
+        if load.histogram_reads and previous is not None:
+            traffic += self._histogram_reads(previous)
+        traffic.append(("B", registers.CONTROL, [registers.CLEAR_HISTOGRAM[number]]))
+        if load.histogram_reads:
+            self.histogram_error[number] = False
+            traffic.append(("T", CLEAR_SWEEP_NS))
+            traffic.append(self._histogram_status(number))
+            traffic += [("R", registers.histogram_address(number, r), 0, 0xFFFFFFFF)
+                        for r in range(RANGES)]
+        self.resident[number] = bank
 
         # schema words
         words = registers.schema_words(bank.schema.as_dict())
@@ -560,8 +737,161 @@ class Case:
 
         # commit and check
         traffic.append(("B", registers.CONTROL, [registers.COMMIT[number]]))
-        traffic.append(("R", registers.BANK_STATUS, 0,
-                        registers.REFUSED_BIT | registers.BANK_OPEN[number]))
+        closed = registers.REFUSED_BIT | registers.BANK_OPEN[number]
+        if self.parity_checks:
+            closed |= 1 << (registers.BROKEN_SHIFT + number)
+        traffic.append(("R", registers.BANK_STATUS, 0, closed))
+        return traffic
+
+    def _splitter_burst(self, bank: Bank, first: int, count: int) -> tuple:
+        words = []
+        for splitter in bank.splitters[first:first + count]:
+            words += registers.splitter_words(splitter)
+        return ("B", registers.splitter_address(bank.number, first, 0, self.key_bytes), words)
+
+    def _broken_load(self, load: Load) -> list:
+        """A load cut by a restart, two refused commits, and the clear of
+        the refusals. The load that follows writes the bank from word 0."""
+        bank = load.bank
+        number = bank.number
+        code, _, count_word = PARITY_RAMS[load.broken["ram"]]
+        before = load.broken.get("splitters", 4)
+        broken = 1 << (registers.BROKEN_SHIFT + number)
+        open_bit = registers.BANK_OPEN[number]
+
+        # open the bank and break its load with a restart
+        words = registers.schema_words(bank.schema.as_dict())
+        traffic = [("B", registers.CONTROL, [registers.CLEAR_HISTOGRAM[number]]),
+                   ("B", registers.schema_address(number, 0), [words[n] for n in range(3)]),
+                   self._splitter_burst(bank, 0, before)]
+        traffic += self._queue_injection(code, load.broken["bit"], count_word)
+        traffic.append(("R", registers.BANK_STATUS, broken, broken))
+
+        # a splitter reopens the bank, and neither it nor a later one clears the mark
+        for index in (before, before + 1):
+            traffic.append(self._splitter_burst(bank, index, 1))
+            traffic.append(("B", registers.CONTROL, [registers.COMMIT[number]]))
+            self.refused += 1
+            traffic.append(("R", registers.REFUSED, self.refused, 0xFFFFFFFF))
+            status = registers.REFUSED_BIT | open_bit | broken
+            traffic.append(("R", registers.BANK_STATUS, status, status))
+            traffic.append(("R", registers.IRQ_STATUS, registers.IRQ_REFUSED, registers.IRQ_REFUSED))
+
+        # clear the refusals, which clears the parity counters too
+        traffic.append(("B", registers.CONTROL, [registers.CLEAR_COUNTERS]))
+        traffic.append(("B", registers.IRQ_STATUS, [registers.IRQ_REFUSED | registers.IRQ_PARITY]))
+        self.counts = [0] * COUNT_WORDS
+        self.refused = 0
+        self.parity_last = None
+        self.parity_irq = False
+        traffic.append(("R", registers.REFUSED, 0, 0xFFFFFFFF))
+        traffic.append(("R", registers.BANK_STATUS, broken, registers.REFUSED_BIT | broken))
+        return traffic
+
+    def _collation_injection_traffic(self) -> list:
+        injected = self.collation_injection
+        word = registers.parity_inject_word(injected["code"], injected["bit"])
+        return [("B", registers.PARITY_INJECT, [word]),
+                ("R", registers.PARITY_INJECT, word, 0xFFFFFFFF),
+                ("B", registers.collation_address(injected["entry"]), [injected["weight"]]),
+                ("R", registers.PARITY_INJECT, 0, 0xFFFFFFFF),
+                ("R", registers.parity_count_address(registers.COUNT_COLLATION), 0, 0xFFFFFFFF),
+                ("R", registers.IRQ_STATUS, 0, registers.IRQ_PARITY)]
+
+    def _injections_at(self, marker: int) -> list:
+        traffic = []
+        for injection in self.parity_injections:
+            if injection["marker"] != marker:
+                continue
+            traffic.append(("W", injection["link"], injection["row"]))
+            if injection["ram"] == "histogram":
+                word = registers.parity_inject_word(injection["code"], injection["bit"])
+                traffic += [("B", registers.PARITY_INJECT, [word]),
+                            ("P", registers.PARITY_INJECT, 0, 0xFFFFFFFF)]
+                self.resident[injection["bank"]].histogram_bits.append(injection["bit"])
+                self.histogram_undetected += 1
+                continue
+            traffic += self._queue_injection(injection["code"], injection["bit"],
+                                             injection["count_word"])
+        return traffic
+
+    def _queue_injection(self, code: int, bit: int, count_word: int) -> list:
+        """Inject, wait until the word has been written and read and the
+        image runs again, and check the count, the last error and the
+        interrupt. A bad word waits at most a full ingest buffer (8 us)."""
+        word = registers.parity_inject_word(code, bit)
+        self.counts[count_word] += 1
+        traffic = [("B", registers.PARITY_INJECT, [word]),
+                   ("P", registers.PARITY_INJECT, 0, 0xFFFFFFFF),
+                   ("T", ERROR_SETTLE_NS)]
+
+        # the order and result errors restart the core
+        if code in (registers.CODE_ORDER, registers.CODE_RESULT):
+            traffic.append(("P", registers.PORT_STATUS, 0,
+                            registers.CORE_DOWN | registers.TRANSMIT_DOWN))
+        traffic.append(("R", registers.parity_count_address(count_word), self.counts[count_word],
+                        0xFFFFFFFF))
+
+        last = registers.LAST_RECORDED | code << registers.LAST_CODE_SHIFT
+        mask = registers.LAST_RECORDED | 0x1F << registers.LAST_CODE_SHIFT
+        if code >= registers.CODE_INGEST:
+            last |= registers.INGEST_EVEN_BAD if bit < EVEN_WORD_BITS else registers.INGEST_ODD_BAD
+            mask |= registers.INGEST_EVEN_BAD | registers.INGEST_ODD_BAD
+        self.parity_last = (last, mask)
+        traffic += [("R", registers.PARITY_LAST, last, mask),
+                    ("R", registers.PARITY_STATUS, 0, registers.FAILED_MASK),
+                    ("R", registers.IRQ_STATUS, registers.IRQ_PARITY, registers.IRQ_PARITY),
+                    ("B", registers.IRQ_STATUS, [registers.IRQ_PARITY])]
+        return traffic
+
+    def _histogram_reads(self, bank: Bank) -> list:
+        """Read every count of a bank. A count whose bit 31 or 32 was
+        injected is still known, under a mask, and one with another bit is
+        read but not checked."""
+        mask = 0xFFFFFFFF
+        for bit in bank.histogram_bits:
+            mask &= 0x7FFFFFFF if bit == 31 else 0xFFFFFFFF if bit == 32 else 0
+        traffic = [("R", registers.histogram_address(bank.number, r), count, mask)
+                   for r, count in enumerate(bank.histogram)]
+
+        # each bad count is found by now, and written back good
+        if bank.histogram_bits:
+            found = len(bank.histogram_bits)
+            bank.histogram_bits = []
+            self.histogram_undetected -= found
+            self.counts[registers.COUNT_HISTOGRAM] += found
+            self.histogram_error[bank.number] = True
+            self.parity_irq = True
+            self.parity_last = (registers.LAST_RECORDED | registers.CODE_HISTOGRAM << registers.LAST_CODE_SHIFT,
+                                registers.LAST_RECORDED | 0x1E << registers.LAST_CODE_SHIFT)
+            traffic.append(self._histogram_status(bank.number))
+        return traffic
+
+    def _histogram_status(self, number: int) -> tuple:
+        bit = 1 << (registers.HISTOGRAM_ERROR_SHIFT + number)
+        return ("R", registers.PARITY_STATUS, bit if self.histogram_error[number] else 0, bit)
+
+    def _parity_final(self) -> list:
+        traffic = [("R", registers.PARITY_INJECT, 0, 0xFFFFFFFF)]
+        for word in range(COUNT_WORDS):
+            if word == registers.COUNT_COLLATION and self.collation_injection is not None:
+                continue
+            if word == registers.COUNT_HISTOGRAM and self.histogram_undetected:
+                continue
+            traffic.append(("R", registers.parity_count_address(word), self.counts[word], 0xFFFFFFFF))
+
+        status = sum(1 << (registers.HISTOGRAM_ERROR_SHIFT + b) for b in (0, 1) if self.histogram_error[b])
+        mask = registers.FAILED_MASK
+        if not self.histogram_undetected:
+            mask |= 3 << registers.HISTOGRAM_ERROR_SHIFT
+        traffic.append(("R", registers.PARITY_STATUS, status, mask))
+
+        # the testbench judges a collation error, whose lane it knows
+        if self.collation_injection is None and not self.histogram_undetected:
+            last, mask = self.parity_last or (0, 0xFFFFFFFF)
+            traffic.append(("R", registers.PARITY_LAST, last, mask))
+            traffic.append(("R", registers.IRQ_STATUS, registers.IRQ_PARITY if self.parity_irq else 0,
+                            registers.IRQ_PARITY))
         return traffic
 
 

@@ -147,3 +147,58 @@ def build_key(schema: dict, row: bytes, collation: list[int],
         if len(key) >= key_bytes:
             break
     return bytes(key[:key_bytes]).ljust(key_bytes, b"\x00"), None
+
+
+def collation_reads(schema: dict, row: bytes, key_bytes: int) -> list[tuple[int, ...]] | None:
+    """Collation entries that each string operation of a row reads, or None
+    for an error row.
+
+    An operation reads the entries of the characters within its count only:
+    a string of n bytes takes max(1, ceil(n/2)) operations of up to two
+    characters, and the operations stop with the one that fills the key."""
+    _, cause = build_key(schema, row, identity_collation(), key_bytes)
+    if cause is not None:
+        return None
+
+    keys = schema["keys"][:key_bytes // 4]
+    types = schema["column_types"][:schema["column_count"]]
+    spans = walk(types, row, int.from_bytes(row[0:2], "little"))
+    null_bitmap = int.from_bytes(row[4:6], "little")
+    operations = []
+    position = 0
+    for desc in keys:
+        column = desc["column"]
+        type_code = types[column]
+        nullable = desc.get("nullable", False)
+        marker = 1 if nullable else 0
+        is_null = bool((null_bitmap >> column) & 1)
+
+        # fixed columns and nulls only move the key position
+        if type_code not in PREFIX_WIDTH or (nullable and is_null):
+            position += len(field(desc, type_code, row[spans[column][0]:sum(spans[column])],
+                                  is_null, identity_collation()))
+            if position >= key_bytes:
+                break
+            continue
+
+        # string operations, two characters each
+        offset, size = spans[column]
+        prefix = PREFIX_WIDTH[type_code]
+        text = row[offset + prefix:offset + size]
+        count = max(1, -(-len(text) // 2))
+        base = 256 * desc.get("collation", 0)
+        for index in range(count):
+            characters = text[2 * index:2 * index + 2]
+            operations.append(tuple(base + x for x in characters))
+            position += (marker if index == 0 else 0) + 2 * len(characters)
+            position += 2 if index == count - 1 else 0
+            if position >= key_bytes:
+                return operations
+    return operations
+
+
+def failed_operations(reads: list[tuple[int, ...]] | None, bad_entries) -> int:
+    """Operations with at least one counted read of a bad entry."""
+    if not reads:
+        return 0
+    return sum(1 for operation in reads if any(entry in bad_entries for entry in operation))

@@ -10,6 +10,9 @@ CONTROL = 0x000100
 BANK_STATUS = 0x000101
 LINK_STATUS = 0x000102
 INJECT = 0x000103
+PARITY_INJECT = 0x000104
+PARITY_STATUS = 0x000105
+PARITY_LAST = 0x000106
 ROWS = 0x000110
 ERROR_ROWS = 0x000113
 ECC_CORRECTED = 0x000114
@@ -17,6 +20,7 @@ ECC_FATAL = 0x000115
 ECC_FATAL_ADDR = 0x000116
 LOSSES = 0x000117
 REFUSED = 0x00011A
+PARITY_COUNT = 0x000120
 SCHEMA = 0x000200
 SPLITTER = 0x010000
 COLLATION = 0x020000
@@ -43,9 +47,40 @@ CLAIM_NONE = 0
 CLAIM_MASK = 0x3F << CLAIM_SHIFT
 VALID_SHIFT = 10
 REFUSED_BIT = 1 << 16
+BROKEN_SHIFT = 17
 
+# IRQ_STATUS bits
+IRQ_REFUSED = 1 << 3
+IRQ_PARITY = 1 << 6
 
-VERSION = 3
+# PORT_STATUS bits
+CORE_DOWN = 1 << 2
+TRANSMIT_DOWN = 1 << 3
+
+# PARITY_STATUS, PARITY_LAST and PARITY_COUNT fields
+FAILED_MASK = 0x1F
+HISTOGRAM_ERROR_SHIFT = 8
+LAST_RECORDED = 1 << 31
+LAST_CODE_SHIFT = 16
+INGEST_EVEN_BAD = 1 << 9
+INGEST_ODD_BAD = 1 << 10
+
+# RAM codes of PARITY_INJECT and PARITY_LAST
+CODE_COLLATION = 1
+CODE_ORDER = 2
+CODE_RESULT = 3
+CODE_HISTOGRAM = 4
+CODE_INGEST = 8
+CODE_LANE_COLLATION = 16
+
+# PARITY_COUNT words
+COUNT_COLLATION = 0
+COUNT_INGEST = 1
+COUNT_ORDER = 4
+COUNT_RESULT = 5
+COUNT_HISTOGRAM = 6
+
+VERSION = 4
 
 
 def id_value(variant: str) -> int:
@@ -105,3 +140,11 @@ def inject_word(codeword: int, bit_a: int | None, bit_b: int | None = None) -> i
     if bit_b is not None:
         word |= ((bit_b & 0x7F) << 8) | 0x8000
     return word
+
+
+def parity_inject_word(code: int, bit: int) -> int:
+    return ((code & 0x1F) << 8) | (bit & 0x7F)
+
+
+def parity_count_address(word: int) -> int:
+    return PARITY_COUNT + word

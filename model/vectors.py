@@ -2,6 +2,7 @@
 
 import os
 
+from . import registers
 from .case import Case
 
 
@@ -20,6 +21,8 @@ def _host_lines(case: Case) -> list[str]:
             lines.append(f"W {record[1]} {record[2]:x}")
         elif code == "M":
             lines.append(f"M {record[1]}")
+        elif code == "T":
+            lines.append(f"T {record[1]}")
         elif code == "G":
             lines.append("G")
         else:
@@ -45,6 +48,31 @@ def _link_lines(link) -> list[str]:
     return lines
 
 
+def _parity_lines(case: Case) -> list[str]:
+    lines = []
+    injected = case.collation_injection
+    if injected is not None:
+        lines.append(f"I {injected['code']:x} {injected['entry']:x}")
+        for number, link in enumerate(case.links):
+            lines += [f"Y {number} {seq:x} {failed:x}" for seq, failed in link.collation_rows]
+
+    # restarts that the queue errors cause, where no fault adds its own
+    if not case.parity_checks:
+        return lines
+    rams = [injection["ram"] for injection in case.parity_injections]
+    rams += [load.broken["ram"] for load in case.loads if load.broken is not None]
+    quiet = not any(link.faults for link in case.links)
+    for number in range(len(case.links)):
+        losses = sum(1 for injection in case.parity_injections
+                     if injection["ram"] == "ingest" and injection["code"] == registers.CODE_INGEST + number)
+        lines.append(f"C {number} parity {losses}")
+        if quiet:
+            lines.append(f"C {number} reset {rams.count('result') + rams.count('order')}")
+    if quiet:
+        lines.append(f"S {rams.count('result')}")
+    return lines
+
+
 def write(case: Case, folder: str) -> list[tuple[str, int]]:
     """Write every vector file of a case and return (name, records)."""
     os.makedirs(folder, exist_ok=True)
@@ -62,6 +90,9 @@ def write(case: Case, folder: str) -> list[tuple[str, int]]:
         f"N ECC_FATAL {case.ecc_fatal:x}",
         f"N ERROR_ROWS {case.error_rows:x}",
     ]
+    if case.collation_injection is not None:
+        files["counters.txt"].append(f"N PARITY_COLLATION {case.collation_count:x}")
+    files["parity.txt"] = _parity_lines(case)
 
     written = []
     for name, lines in files.items():

@@ -348,6 +348,8 @@ module tb_top;
   task automatic handle_result(input logic [31:0] word, input realtime pin_time);
     int link;
     int index;
+    logic want_error;
+    logic [8:0] want_range;
     link = word[31:30];
     index = expect_next[link];
     check_result_once(link, word);
@@ -360,10 +362,12 @@ module tb_top;
                      word[19:0], expect_seq[link][index], word));
       return;
     end
-    if (word[29] !== expect_error[link][index] || word[28:20] !== expect_range[link][index])
+    want_error = expect_error[link][index];
+    want_range = expect_range[link][index];
+    collation_outcome(link, index, want_error, want_range);
+    if (word[29] !== want_error || word[28:20] !== want_range)
       fail($sformatf("link %0d row %0d: range %0d error %0d, expected range %0d error %0d",
-                     link, expect_seq[link][index], word[28:20], word[29],
-                     expect_range[link][index], expect_error[link][index]));
+                     link, expect_seq[link][index], word[28:20], word[29], want_range, want_error));
     else
       passed++;
     result_count[{32'(link), 32'(index)}]++;
@@ -537,8 +541,10 @@ module tb_top;
         "ERROR_ROWS":    address = 24'h000113;
         "ECC_CORRECTED": address = 24'h000114;
         "ECC_FATAL":     address = 24'h000115;
+        "PARITY_COLLATION": address = 24'h000120;
         default: $fatal(1, "unknown counter %s", name);
       endcase
+      expected += collation_counter_extra(name);
       if (reports != 0) begin
         $display("[%0.3f us] counter %s not checked: rows were replayed after a loss", $realtime / 1000.0, name);
         continue;
@@ -985,6 +991,203 @@ module tb_top;
     end
   endtask
 
+  // parity errors injected through PARITY_INJECT
+
+  localparam logic [23:0] PARITY_LAST     = 24'h000106;
+  localparam int          LONG_TRAINING   = 64;
+  localparam int          SHORT_TRAINING  = 4;
+  localparam int          CAUSE_RESET     = 8;
+  localparam int          CAUSE_PARITY    = 9;
+
+  typedef struct {
+    int link;
+    int cause;
+    int count;
+  } loss_expect_t;
+
+  bit           parity_case;
+  int           collation_code;
+  int           collation_entry;
+  int           collation_lane = -1;
+  int           collation_reads[longint];
+  loss_expect_t loss_expect[$];
+  int           losses_by_cause[3][16];
+  int           short_training_expect = -1;
+  int           training_frames_now;
+  int           training_runs[$];
+
+  // dispatch monitor
+  int           lane_of[longint];
+  int           lane_starts[$];
+  int           link_starts[$];
+  int           dispatched[3];
+  bit           monitor_unsure;
+  int           lane_hits;
+  int           lane_hit_operations;
+  int           other_lane_hits;
+
+  // read what the model predicts beyond the results
+  task automatic load_parity();
+    int fd, code, link, count;
+    string tag, path, kind;
+    logic [31:0] value, entry, seq;
+    path = {case_dir, "/parity.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", path);
+    forever begin
+      code = $fscanf(fd, "%s", tag);
+      if (code != 1) $fatal(1, "%s ends without E", path);
+      if (tag == "E") break;
+      parity_case = 1;
+      case (tag)
+        "I": begin
+          code = $fscanf(fd, "%h %h", value, entry);
+          if (code != 2) $fatal(1, "%s: bad I record", path);
+          collation_code = value;
+          collation_entry = entry;
+          collation_lane = value >= 16 ? int'(value) - 16 : -1;
+        end
+        "Y": begin
+          code = $fscanf(fd, "%d %h %h", link, seq, value);
+          if (code != 3) $fatal(1, "%s: bad Y record", path);
+          collation_reads[{32'(link), seq}] = value;
+        end
+        "C": begin
+          code = $fscanf(fd, "%d %s %d", link, kind, count);
+          if (code != 3 || (kind != "parity" && kind != "reset")) $fatal(1, "%s: bad C record", path);
+          loss_expect.push_back('{link: link, cause: kind == "parity" ? CAUSE_PARITY : CAUSE_RESET,
+                                  count: count});
+        end
+        "S": begin
+          code = $fscanf(fd, "%d", count);
+          if (code != 1) $fatal(1, "%s: bad S record", path);
+          short_training_expect = count;
+        end
+        default: $fatal(1, "%s: unknown record %s", path, tag);
+      endcase
+    end
+    $fclose(fd);
+    if (collation_code != 0)
+      $display("[%0.3f us] parity: collation entry %03h injected in %s, read by %0d rows", $realtime / 1000.0,
+               collation_entry, collation_lane < 0 ? "every lane" : $sformatf("lane %0d", collation_lane),
+               collation_reads.size());
+  endtask
+
+  // Pair each row start in a lane with the link of the start that the
+  // dispatcher reports, in order, and number the rows of each link. The
+  // numbering holds only while no link is lost.
+  always @(posedge dut.core_clk) begin
+    for (int k = 0; k < LANES; k++)
+      if (dut.row_we[k] && dut.row_waddr[k] == 5'd0) lane_starts.push_back(k);
+    for (int l = 0; l < 3; l++)
+      if (dut.rows_dispatched[l]) link_starts.push_back(l);
+    while (lane_starts.size() != 0 && link_starts.size() != 0) begin
+      int l;
+      l = link_starts.pop_front();
+      lane_of[{32'(l), 32'(dispatched[l])}] = lane_starts.pop_front();
+      dispatched[l]++;
+    end
+    for (int l = 0; l < 3; l++)
+      if (dut.link_loss[l]) begin
+        losses_by_cause[l][dut.loss_cause[l]]++;
+        monitor_unsure = 1;
+      end
+  end
+
+  // A row that reads an entry injected in one lane is an error row only
+  // in that lane
+  function automatic void collation_outcome(input int link, input int index, inout logic want_error,
+                                            inout logic [8:0] want_range);
+    longint key;
+    if (collation_lane < 0) return;
+    key = {32'(link), 32'(index)};
+    if (!collation_reads.exists(key)) return;
+    if (!lane_of.exists(key)) begin
+      fail($sformatf("link %0d row %0d: the dispatch monitor saw no lane for it", link, index));
+      return;
+    end
+    if (lane_of[key] == collation_lane) begin
+      want_error = 1;
+      want_range = 0;
+      lane_hits++;
+      lane_hit_operations += collation_reads[key];
+    end else begin
+      other_lane_hits++;
+    end
+  endfunction
+
+  // counts that depend on the lanes, added to the model's
+  function automatic int collation_counter_extra(input string name);
+    if (collation_lane < 0) return 0;
+    if (name == "ERROR_ROWS") return lane_hits;
+    if (name == "PARITY_COLLATION") return lane_hit_operations;
+    return 0;
+  endfunction
+
+  // length of each training run at the pins
+  always @(bridge_frame_seen)
+    if (in_training) begin
+      training_frames_now++;
+    end else if (training_frames_now != 0) begin
+      training_runs.push_back(training_frames_now);
+      training_frames_now = 0;
+    end
+
+  task automatic parity_summary();
+    logic [31:0] value;
+    bit          errors, code_ok;
+    int          short_runs;
+    if (!parity_case) return;
+
+    // collation: last error, interrupt, and both sides of the lane rule
+    if (collation_code != 0) begin
+      errors = collation_lane < 0 ? collation_reads.size() != 0 : lane_hits != 0;
+      qspi_read(PARITY_LAST, value);
+      code_ok = collation_lane < 0 ? value[20:16] >= 5'd16 && value[20:16] < 5'(16 + LANES)
+                                   : value[20:16] == 5'(16 + collation_lane);
+      if (errors ? !(value[31] && value[15:0] == 16'(collation_entry) && code_ok) : value != 0)
+        fail($sformatf("PARITY_LAST reads %08h after %0s collation error", value, errors ? "a" : "no"));
+      else passed++;
+      $display("[%0.3f us] parity: PARITY_LAST %08h, RAM code %0d", $realtime / 1000.0, value, value[20:16]);
+      qspi_read(IRQ_STATUS, value);
+      if (value[6] !== errors) fail($sformatf("IRQ_STATUS reads %08h, parity bit expected %0d", value, errors));
+      else passed++;
+      if (collation_lane >= 0) begin
+        if (monitor_unsure) fail("a link was lost, so the dispatch monitor cannot number the rows");
+        if (lane_hits == 0) fail($sformatf("no row of lane %0d read the injected entry", collation_lane));
+        if (other_lane_hits == 0) fail("no row of another lane read the injected entry");
+        if (!monitor_unsure && lane_hits != 0 && other_lane_hits != 0) passed++;
+        $display("[%0.3f us] parity: %0d rows of lane %0d read the entry (%0d operations), %0d rows of other lanes",
+                 $realtime / 1000.0, lane_hits, collation_lane, lane_hit_operations, other_lane_hits);
+      end
+    end
+
+    // losses of each cause
+    foreach (loss_expect[i]) begin
+      if (losses_by_cause[loss_expect[i].link][loss_expect[i].cause] != loss_expect[i].count)
+        fail($sformatf("link %0d: %0d losses of cause %0d, expected %0d", loss_expect[i].link,
+                       losses_by_cause[loss_expect[i].link][loss_expect[i].cause], loss_expect[i].cause,
+                       loss_expect[i].count));
+      else passed++;
+    end
+
+    // The first run is cut by the bridge's framing. Each later one is 64
+    // frames, or 4 after a result buffer error.
+    if (short_training_expect >= 0) begin
+      short_runs = 0;
+      for (int i = 1; i < training_runs.size(); i++)
+        if (training_runs[i] == SHORT_TRAINING) short_runs++;
+        else if (training_runs[i] != LONG_TRAINING)
+          fail($sformatf("training run %0d of %0d frames", i, training_runs[i]));
+      if (short_runs != short_training_expect)
+        fail($sformatf("%0d training runs of %0d frames, expected %0d", short_runs, SHORT_TRAINING,
+                       short_training_expect));
+      else passed++;
+      $display("[%0.3f us] parity: %0d training runs after the first, %0d of them short", $realtime / 1000.0,
+               training_runs.size() > 0 ? training_runs.size() - 1 : 0, short_runs);
+    end
+  endtask
+
   // report every loss with its cause
   always @(posedge dut.core_clk)
     for (int l = 0; l < 3; l++)
@@ -1041,6 +1244,7 @@ module tb_top;
       rows_expected[l] = 0;
       load_expect(l);
     end
+    load_parity();
     u_bridge0.load({case_dir, "/link0.txt"});
     u_bridge1.load({case_dir, "/link1.txt"});
     u_bridge2.load({case_dir, "/link2.txt"});
@@ -1073,12 +1277,14 @@ module tb_top;
     end
     check_counters();
     check_accounting();
+    parity_summary();
     bridge_summary();
     aimed_summary();
     review_extra_checks();
     first_cycle_summary();
     tx_lock_summary();
     buffer_probe_summary();
+    parity_place_summary();
     if ($test$plusargs("word_sweep") || $test$plusargs("stop_under_xoff")) check_faults();
     report_rates();
     $display("[%0.3f us] result frames %0d, bad %0d, loss reports %0d", $realtime / 1000.0, frames_received,
@@ -1095,5 +1301,6 @@ module tb_top;
 `include "tb/top/tb_tx_lock.svh"
 `include "tb/top/tb_buffer_probe.svh"
 `include "tb/top/tb_row_check.svh"
+`include "tb/top/tb_parity_place.svh"
 
 endmodule

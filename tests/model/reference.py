@@ -253,3 +253,44 @@ def order_mismatches(encoded, expected_compare, labels):
             if got != want:
                 mismatches.append(f"{labels[i]!r} vs {labels[j]!r}: key order {got}, expected {want}")
     return mismatches
+
+
+# Collation reads
+
+def collation_operations(column_types, keys, row, key_bytes):
+    """Entries that each string operation reads, in key order, or None for an
+    error row. Every key column is planned as operations of its key bytes,
+    and the plan is cut after the operation that reaches the key's end."""
+    _, cause = build_key(column_types, keys, row, identity_weights(), key_bytes)
+    if cause is not None:
+        return None
+    length, _, _, null_bitmap = struct.unpack_from("<HBBH", row)
+    spans = column_spans(column_types, row, length)
+
+    plan = []
+    for desc in keys[:key_bytes // 4]:
+        column = desc["column"]
+        type_code = column_types[column]
+        offset, size = spans[column]
+        is_null = bool(null_bitmap >> column & 1)
+        if type_code in PREFIX and not (desc["nullable"] and is_null):
+            text = row[offset + PREFIX[type_code]:offset + size]
+            pieces = [text[i:i + 2] for i in range(0, len(text), 2)] or [b""]
+            for i, piece in enumerate(pieces):
+                width = 2 * len(piece)
+                width += 1 if desc["nullable"] and i == 0 else 0
+                width += 2 if i == len(pieces) - 1 else 0
+                plan.append((width, tuple(256 * desc["collation"] + x for x in piece)))
+        else:
+            width = len(field(desc, type_code, row[offset:offset + size], is_null, identity_weights()))
+            plan.append((width, None))
+
+    reads = []
+    filled = 0
+    for width, entries in plan:
+        if filled >= key_bytes:
+            break
+        if entries is not None:
+            reads.append(entries)
+        filled += width
+    return reads

@@ -37,7 +37,7 @@ LINK_RECORDS = {
     "E": r"E",
 }
 EXPECT_RECORD = r"X ([0-9a-fA-F]+) ([0-9a-fA-F]{3}) ([01])"
-COUNTER_RECORD = r"N (ECC_CORRECTED|ECC_FATAL|ERROR_ROWS) ([0-9a-fA-F]+)"
+COUNTER_RECORD = r"N (ECC_CORRECTED|ECC_FATAL|ERROR_ROWS|PARITY_COLLATION) ([0-9a-fA-F]+)"
 
 
 # Generation and parsing

@@ -1,0 +1,90 @@
+# Parity errors placed in the queues at the top level, and planted parity faults
+
+PARITY_PLACE_KINDS_A := ingest-last ingest-wait ingest-length fifo-wrap result-positions \
+                        loss-restart during-core during-tx during-retrain stuck-fifo stuck-result
+PARITY_PLACE_KINDS_B := $(PARITY_PLACE_KINDS_A) fifo-run
+PARITY_PLACE_CI    := A/ingest-last B/ingest-last B/fifo-run A/result-positions B/loss-restart
+PARITY_PLACE_JOBS  ?= 4
+PARITY_PLACE_TIMEOUT_US := 20000
+
+.PHONY: sim-parity-place sim-parity-place-A sim-parity-place-B sim-parity-place-ci sim-parity-place-bad \
+	sim-parity-plants parity-place-vectors
+
+parity-place-vectors:
+	@$(MAKE) --no-print-directory vectors CASE=parity_place_a > /dev/null
+	@$(MAKE) --no-print-directory vectors CASE=parity_place_b > /dev/null
+
+# Run variant/kind pairs, PARITY_PLACE_JOBS at a time, each with its own log,
+# and print the placement lines tagged with the run as they come. Each run
+# adds its result line, its closing line and its wall time to the summary.
+# $(call parity_place_runs,A/kind ...,summary,testbench folder or empty,plusargs,log suffix)
+define parity_place_runs
+	@rm -f $(2)
+	@for run in $(1); do echo $$run; done | xargs -P $(PARITY_PLACE_JOBS) -I{} sh -c '\
+	  run={}; variant=$${run%/*}; kind=$${run#*/}; dir=$(BUILD)/cases/parity_place_$$(echo $$variant | tr AB ab); \
+	  log=$$dir/$$kind$(5).log; start=$$(date +%s); \
+	  $(or $(3),$(BUILD)/tb/$$variant)/Vtb_top +case=$$dir +parity_place=$$kind +timeout_us=$(PARITY_PLACE_TIMEOUT_US) $(4) 2>&1 \
+	    | tee $$log | grep --line-buffered "parity place: \(placed\|missed\|finding 6: link\|.* done,\)\|FAIL" \
+	    | sed -u "s|^|$$run: |"; \
+	  echo "$$run: $$(grep "^tb:" $$log || echo "tb: no result line"), $$(grep -c "parity place: .* closed" $$log) closing line, $$(( $$(date +%s) - start )) s" >> $(2)'
+endef
+
+# every run must end with a pass count, no failure and its closing line
+define parity_place_judge
+	@sort $(1)
+	@! grep -qv ": tb: [1-9][0-9]* passed, 0 failed, 1 closing line," $(1)
+endef
+
+# the short placed cases of CI
+sim-parity-place-ci: tb-A tb-B parity-place-vectors
+	$(call parity_place_runs,$(PARITY_PLACE_CI),$(BUILD)/cases/parity-place-ci.txt)
+	$(call parity_place_judge,$(BUILD)/cases/parity-place-ci.txt)
+
+# every kind in one variant, outside CI; fifo-run needs B's eight lanes
+sim-parity-place: sim-parity-place-A sim-parity-place-B
+
+sim-parity-place-A sim-parity-place-B: sim-parity-place-%: tb-% parity-place-vectors
+	$(call parity_place_runs,$(addprefix $*/,$(PARITY_PLACE_KINDS_$*)),$(BUILD)/cases/parity-place-$*.txt)
+	$(call parity_place_judge,$(BUILD)/cases/parity-place-$*.txt)
+
+# Bad inputs for the testbench's own checks. Each run must fail with the
+# line given: a report expected one row off, aims moved off their target,
+# and the report bound lowered below the measured time.
+PARITY_BAD_RUNS := \
+	A/ingest-last:+parity_place_skew=1:finding.1,.row.*expected.row \
+	A/ingest-last:+parity_place_shift=1:ingest-last:.[01].of.2.placements.placed \
+	A/ingest-wait:+parity_place_skew=1:finding.2,.row.*expected.row \
+	A/result-positions:+parity_place_shift=1:result-positions:.[0-2].of.3.placements.placed \
+	B/loss-restart:+report_bound_ns=1500:finding.6:.report.of.link.1.at.the.bridge
+
+sim-parity-place-bad: tb-A tb-B parity-place-vectors
+	@rm -f $(BUILD)/cases/parity-place-bad.txt
+	@for item in $(PARITY_BAD_RUNS); do echo "$$item"; done | xargs -P $(PARITY_PLACE_JOBS) -I{} sh -c '\
+	  item="{}"; run=$${item%%:*}; rest=$${item#*:}; args=$${rest%%:*}; pattern=$${rest#*:}; \
+	  variant=$${run%/*}; kind=$${run#*/}; dir=$(BUILD)/cases/parity_place_$$(echo $$variant | tr AB ab); \
+	  log=$$dir/$$kind-bad-$$(echo $$args | tr -c "a-z0-9\n" "_").log; \
+	  $(BUILD)/tb/$$variant/Vtb_top +case=$$dir +parity_place=$$kind +timeout_us=$(PARITY_PLACE_TIMEOUT_US) $$args > $$log 2>&1; \
+	  line=$$(grep -m1 "FAIL .*$$pattern" $$log); \
+	  if [ -n "$$line" ]; then echo "caught $$run $$args: $$line"; \
+	  else echo "MISSED $$run $$args: no FAIL line matching $$pattern"; echo "$$run $$args" >> $(BUILD)/cases/parity-place-bad.txt; fi'
+	@! test -s $(BUILD)/cases/parity-place-bad.txt
+
+# Planted parity faults in one copy of the RTL, each switched on by its own
+# plusarg (tests/mutation/parity_plants.txt), so that one testbench build
+# serves them all. The copy without a switch must pass the same runs.
+PARITY_PLANT_DIR := $(BUILD)/parity_plants
+PARITY_PLANTS    ?= $(shell python3 tests/mutation/parity_plants.py list --ci)
+
+sim-parity-plants: parity-place-vectors
+	@python3 tests/mutation/parity_plants.py plant --out $(PARITY_PLANT_DIR)/rtl
+	@mkdir -p $(PARITY_PLANT_DIR)/B
+	@cat $(PARITY_PLANT_DIR)/rtl/*.sv $(TB_MODELS) $(TB_TOP) $(TB_INCLUDES) mk/tb.mk | sha1sum > $(PARITY_PLANT_DIR)/B/hash.new
+	@if ! cmp -s $(PARITY_PLANT_DIR)/B/hash.new $(PARITY_PLANT_DIR)/B/hash || [ ! -x $(PARITY_PLANT_DIR)/B/Vtb_top ]; then \
+	  echo "sim-parity-plants: building the planted testbench of B"; \
+	  verilator $(VERILATOR_TB_FLAGS) $(TB_DEFINE_B) -Mdir $(PARITY_PLANT_DIR)/B/obj \
+	    $(addprefix $(PARITY_PLANT_DIR)/,$(TB_RTL)) $(TB_MODELS) $(TB_TOP) -o ../Vtb_top \
+	    > $(PARITY_PLANT_DIR)/B/build.log 2>&1 || { tail -30 $(PARITY_PLANT_DIR)/B/build.log; exit 1; }; \
+	  mv $(PARITY_PLANT_DIR)/B/hash.new $(PARITY_PLANT_DIR)/B/hash; \
+	fi
+	@python3 tests/mutation/parity_plants.py run --testbench $(PARITY_PLANT_DIR)/B/Vtb_top \
+	  --cases $(BUILD)/cases --logs $(PARITY_PLANT_DIR) --jobs $(PARITY_PLACE_JOBS) $(PARITY_PLANTS)

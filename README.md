@@ -94,6 +94,53 @@ regions of each variant are read from `flow/pnr_settings.txt`, and the
 environment does not change them. A full-size run takes 25 to 35 minutes on
 one core; `make fullsize-seeds` runs its eight at once.
 
+## Release 1.4, in progress
+
+Release 1.4 puts a parity check on every block RAM that had none (the
+collation table, the ingest buffers, the dispatch-order FIFO, the result
+buffer and the range histogram), with the responses that the specification
+gives in its section Block RAM parity: a row that reads a bad collation
+entry returns an error result, a queue error is never returned as a wrong or
+an error result but replayed through the link-loss, core-reset and
+transmit-reset paths, and a bad histogram count sets its bank's error bit. A
+core reset or a dropped loader word during a bank load marks the load as
+broken, and its commit is refused until the bank is written again from its
+schema word 0. The ID register reads version 4, and the parity registers are
+PARITY_INJECT, PARITY_STATUS, PARITY_LAST and PARITY_COUNT
+(`doc/interface.rst`). It is not released: variant B does not place yet.
+The figures below come from the working tree of commit `b4b00b7` and its
+successors of this release (the last commit of the README), run one at a
+time, not from a release run.
+
+### Met so far
+
+- Variant A closes at full size on the committed seed: core clock 100.74 MHz
+  against 90, every other clock, hold, regions, I/O and 64 crossings passing,
+  39,945 LUTs, 25,892 FFs and 91 EBRs (`runs/fullsize/README.md`, Release
+  1.4 work). B keeps 107 EBRs.
+- The key assembler meets 120 MHz out of context on seeds 1 to 3 of both
+  variants (A 125.50, 120.55, 128.21 MHz; B 121.80, 122.85, 128.32 MHz) and
+  the transmitter meets 167 MHz on seeds 1, 101 and 202 (177.49, 189.90,
+  180.73 MHz) (`runs/ooc/rp_key_asm.md`, `runs/ooc/rp_link_tx.md`).
+- The unit testbenches pass with the parity checks of each unit and their
+  planted faults: `make sim-link` (also in Icarus, `make sim-link-icarus`,
+  252,966 checks), `sim-core`, `sim-regs`, `sim-regs-parity-plant`,
+  `sim-key-asm`, `sim-key-asm-parity-plant`, `sim-lane`, `sim-ecp5`.
+- The twelve top-level cases `parity_reg_*` (collation entry in every lane
+  and in one lane, an unused entry with integer keys, both histogram banks,
+  each queue RAM through PARITY_INJECT in traffic, and the broken load) pass
+  in both variants with the bridge model and the scoreboard on, and their
+  checks fail on nine bad inputs and three planted faults
+  (`doc/verification.rst`, Block RAM parity).
+
+### Open
+
+- Variant B does not place: nextpnr's static placer no longer legalizes it,
+  whose lane regions are fuller than at release 1.3 (known issue 21).
+- `make fullsize-seeds`, the rates and report times on the release RTL, the
+  release run from a clean checkout, coverage and the netlist smoke test on
+  the release commit are not run.
+
 ## Release 1.3
 
 Release 1.3 is commit `ef420e7`. It adds parity frames to the result link,
@@ -225,7 +272,7 @@ testbenches and `flow/` are those of the release.
 
 ## Known issues
 
-Each item is open, with its reason, or closed and kept for its figures and residuals (3, 7, 12 in part, 14). No CI check is a listed miss
+Each item is open, with its reason, or closed and kept for its figures and residuals (3, 7, 12 in part, 14, 18). No CI check is a listed miss
 (`tests/known_misses.txt` is empty).
 
 | # | Issue | Status and reason |
@@ -247,6 +294,7 @@ Each item is open, with its reason, or closed and kept for its figures and resid
 | 15 | UUID tests | At the top level each key position has one order and null placement; the full cross product runs in the key assembler's unit vectors and the model tests. The reserved codes reach the top level as 12, 13 and 15 in A and 14 in B. The lane unit testbench has one UUID phase (two UUID key columns behind a string, 200 rows). A host whose engine orders UUIDs otherwise must permute the bytes itself. |
 | 16 | Histogram counts of replayed rows | Rows merged before a core or transmit reset and replayed after it are counted twice in the range histogram. With the per-block commit that is up to one block of results (168) and the results waiting in the result buffer, per reset (specification, section Range histogram). Derived, not run. |
 | 17 | Result link claims not run | Derived and not measured: the report still arriving within 10 us when 29 result frames in a row are lost (2.53 us + 31 x 0.24 us = 9.97 us), and the bridge dropping the rows it holds after training with no loss bits on a RESET_N in mid-traffic (every top-level case passes through that header once after configuration). Not exercised at the top level: one loss report in every result frame (81.25 M words/s), a training frame with a bit error, and the 20-bit sequence wrap at the bridge (the link loss model covers the last two, `make model`). |
-| 18 | Icarus build of the link receiver's testbench | `make sim-link-icarus` stops before it simulates, because Icarus 13.0 rejects lines 218 and 269 of `tb/unit/link/tb_link_rx.sv` ("Array index expressions must be constant here"); release 1.2 fails the same way. The transmitter's testbench builds in Icarus and passes when its two commands are run by hand (241,390 passed, 0 failed). `make sim-link` runs both testbenches in Verilator, in CI. |
+| 18 | Icarus build of the link receiver's testbench | Closed with release 1.4's work: the receiver's testbench no longer uses the two lines that Icarus 13.0 rejected, and `make sim-link-icarus` builds and passes both link testbenches (252,966 passed, 0 failed, on the RTL and testbenches of `b4b00b7`). |
 | 19 | Line coverage of one-line branches | A line counts as covered when any point on it is reached, so a one-line `if` counts once its condition is evaluated, whether or not its branch was taken. For example line 696 of `rp_link_tx.sv`, the 20-bit wrap, counts as covered at the top level, where no case wraps; the transmitter's unit testbench takes that branch (mutant `tx-no-wrap`). |
 | 20 | Planted transmitters at the top level | `make sim-block-resets-plants` (the flush after the next commit, a commit after every frame, each failing a top-level report check) builds two extra testbenches and runs outside CI; the same two faults are planted in the transmitter's unit testbench in CI (`link-plants`). |
+| 21 | Variant B does not place on the release 1.4 RTL | nextpnr's static placer leaves its global stage only once the cell overlap falls below about 20 %; release 1.3's B reached 17.9 %, the parity RTL stays at 22 to 27 % on every seed tried (1 to 4). B's lanes fill 88.9 % of the LUT sites of lanes 3 and 4 against 88.3 % at release 1.3, after the collation table's write parity and injection and the parity registers were moved out of the regions. The heap placer legalizes B but reaches 82.72 MHz against 90. The regions are not to change, so the lanes must shrink below release 1.3's fill (`runs/fullsize/README.md`, Release 1.4 work). |

@@ -475,3 +475,43 @@ coverage and netlist builds: 2,938 s in all (1,573 to 2,152 s a run). All
 eight runs passed every check and repeat run 12 to the last digit
 (`runs/release/README.md`, section Release 1.3). The placements of seed 1
 are `A-release-1.3.png` and `B-release-1.3.png`.
+
+## Release 1.4 work: parity on the block RAMs, on working copies
+
+Seed 1 of each variant with `make pnr-A` and `make pnr-B`, on exports of the
+working tree while the parity RTL was written: the first before the
+collation write parity and the parity registers left the lanes and
+`rp_core_regs`, the last on the RTL of `b4b00b7`. Several other jobs ran on
+the machine at the same time.
+
+| Run | Variant | LUTs | FFs | EBRs | core_clk | Result |
+|---|---|---|---|---|---|---|
+| first | A | 38,838 (synth) | 25,896 | 91 | 108.25 | every clock met; crossing check failed on the two new transmitter crossings, added to `flow/crossings.txt` after it |
+| last | A | 39,945 | 25,892 | 91 | 100.74 | every clock and hold met, regions, I/O and 64 crossings pass, 1,595 s |
+| first | B | 38,550 LUT4 (synth) | 29,896 | 107 | none | the static placer did not legalize: COMB overlap stayed at 22 to 27 % for over 5,000 iterations, stopped at the 75-minute time-out |
+| last | B | | 29,892 | 107 | none | the same, 24.6 % after 1,771 iterations, stopped by hand |
+
+Release 1.3's B netlist, placed again the same way on the same day, left
+the static placer's global stage after 549 iterations at 17.9 % overlap, and
+A leaves it after about 500 iterations at 10 %. The placer seems to need the
+overlap below about 20 %, which B no longer reaches. B's lane regions are the
+densest on the die: release 1.3 filled 4,508 of 5,104 LUT sites in lanes 3
+and 4 (88.3 %), the first 1.4 netlist 4,584 (89.8 %), and 4,538 (88.9 %)
+after the collation table's write parity and injection moved from the lanes
+into `rp_core_regs`. A density map of the placer (`--static-dump-density`)
+shows the overflow along the region edges of every lane and of the shell,
+not in one region.
+
+Runs made to find the cause, each on B seed 1:
+
+| Change | Result |
+|---|---|
+| `u_core_regs` region widened over the dispatcher's (test only, not kept) | still 26 % after 695 iterations, so the register region (88 % full then) is not the cause alone |
+| `--placer heap` (test only, not kept) | legal in 6 minutes, but core_clk 82.72 MHz against 90 |
+| seeds 2, 3 and 4 | 22 to 23 % after 500 iterations, like seed 1 |
+| parity registers in their own unit outside the regions (`rp_core_regs` region down to 61 %) | 24.6 % after 1,771 iterations |
+
+B is therefore not closed on the release 1.4 RTL. The lanes must come back
+below release 1.3's fill, or the shell must leave them room, before B can
+be placed with the static placer. The placement picture of the last A run
+is `A-1.4-work.png`.
