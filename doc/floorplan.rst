@@ -43,8 +43,11 @@ Instance                           Rectangle           Why it is there
 =================================  ==================  ===============================================
 
 ``make region-table-check`` (in CI) fails when an instance of the top level
-other than the I/O ring, the reset controller, the lanes and the histogram
-has no shell region.
+other than the I/O ring, the reset controller, the lanes, the histogram and
+the parity registers has no shell region. The parity registers
+(``u_parity``) take error events from every part of the core and are read
+only by the register port, so they are placed freely, which also keeps them
+out of the full core register region.
 
 Lane regions
 ------------

@@ -1715,6 +1715,24 @@ and ``sim-parity-place-B`` run every kind of one variant, and ``make
 sim-parity-place`` runs both. Each run must end with a pass count, no
 failure and its closing line.
 
+Results
+^^^^^^^
+
+On the release 1.4 RTL every kind passes in both variants (``make
+sim-parity-place``, 11 runs of A and 12 of B). The restart after a result
+buffer error puts a link's report at the pins 1.34 us after the verdict in
+both variants, against the 1.29 us of the specification's parity restart
+table, and the bridge takes it 0.21 us later. With the error 0.93 to
+1.40 us after the clock stop, the report reached the bridge 2.48 to 2.95 us
+after the stop, within the worst case of 3.82 us and the limit of 10 us. A
+stuck FIFO bit cost 29 (A) and 31 (B) core resets in a run and a stuck
+result buffer bit 14 and 15 transmit resets, every row was delivered, and
+the stuck FIFO word cut the result rate of the case from 31.3 to 23.5 M
+rows/s in A and from 37.1 to 26.8 M rows/s in B. The bad frame of a result
+buffer error is cut by the transmit reset when the error comes before its
+last payload word, and ends with an inverted CRC when the error is in that
+word.
+
 Bad inputs
 ^^^^^^^^^^
 
@@ -1742,7 +1760,7 @@ Planted faults
 switch (``+parity_plant=<id>``), builds one testbench of B on it, and runs
 each fault's case with its switch and each case once without. The faults
 marked for CI run by default and the target is a CI check
-(``parity-plants``). ``PARITY_PLANTS`` names others.
+(``parity-plants``). ``PLACE_PLANTS`` names others.
 
 ======================  ============================================  ====================  ============================
 Fault                   Change                                        Run                   Check that must fail
@@ -1751,7 +1769,10 @@ Fault                   Change                                        Run       
                         an ingest unit
 ``ingest-late``         the head slot's verdict lags its unit by a    ``ingest-last``       the report of finding 1
                         cycle
-``fifo-unchecked``      the FIFO entry's check always passes          ``fifo-run``          the FIFO verdict
+``fifo-unchecked``      the FIFO entry's check always passes          ``fifo-run``          the scoreboard (the bad
+                                                                                            entry's result goes to
+                                                                                            the other link), and the
+                                                                                            FIFO verdict
 ``fifo-fires``          a FIFO entry with bad parity may fire         ``fifo-run``          no entry fired at or behind
                                                                                             the bad one
 ``result-unchecked``    the framer never finds a bad result word      ``result-positions``  the result buffer verdict

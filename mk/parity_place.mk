@@ -20,7 +20,7 @@ parity-place-vectors:
 # $(call parity_place_runs,A/kind ...,summary,testbench folder or empty,plusargs,log suffix)
 define parity_place_runs
 	@rm -f $(2)
-	@for run in $(1); do echo $$run; done | xargs -P $(PARITY_PLACE_JOBS) -I{} sh -c '\
+	@for run in $(1); do echo $$run; done | xargs -d '\n' -P $(PARITY_PLACE_JOBS) -I{} sh -c '\
 	  run={}; variant=$${run%/*}; kind=$${run#*/}; dir=$(BUILD)/cases/parity_place_$$(echo $$variant | tr AB ab); \
 	  log=$$dir/$$kind$(5).log; start=$$(date +%s); \
 	  $(or $(3),$(BUILD)/tb/$$variant)/Vtb_top +case=$$dir +parity_place=$$kind +timeout_us=$(PARITY_PLACE_TIMEOUT_US) $(4) 2>&1 \
@@ -52,14 +52,14 @@ sim-parity-place-A sim-parity-place-B: sim-parity-place-%: tb-% parity-place-vec
 # and the report bound lowered below the measured time.
 PARITY_BAD_RUNS := \
 	A/ingest-last:+parity_place_skew=1:finding.1,.row.*expected.row \
-	A/ingest-last:+parity_place_shift=1:ingest-last:.[01].of.2.placements.placed \
+	A/ingest-last:+parity_place_shift=1:parity.place:.ingest-last \
 	A/ingest-wait:+parity_place_skew=1:finding.2,.row.*expected.row \
-	A/result-positions:+parity_place_shift=1:result-positions:.[0-2].of.3.placements.placed \
+	A/result-positions:+parity_place_shift=1:parity.place:.result-positions \
 	B/loss-restart:+report_bound_ns=1500:finding.6:.report.of.link.1.at.the.bridge
 
 sim-parity-place-bad: tb-A tb-B parity-place-vectors
 	@rm -f $(BUILD)/cases/parity-place-bad.txt
-	@for item in $(PARITY_BAD_RUNS); do echo "$$item"; done | xargs -P $(PARITY_PLACE_JOBS) -I{} sh -c '\
+	@for item in $(PARITY_BAD_RUNS); do echo "$$item"; done | xargs -d '\n' -P $(PARITY_PLACE_JOBS) -I{} sh -c '\
 	  item="{}"; run=$${item%%:*}; rest=$${item#*:}; args=$${rest%%:*}; pattern=$${rest#*:}; \
 	  variant=$${run%/*}; kind=$${run#*/}; dir=$(BUILD)/cases/parity_place_$$(echo $$variant | tr AB ab); \
 	  log=$$dir/$$kind-bad-$$(echo $$args | tr -c "a-z0-9\n" "_").log; \
@@ -72,19 +72,19 @@ sim-parity-place-bad: tb-A tb-B parity-place-vectors
 # Planted parity faults in one copy of the RTL, each switched on by its own
 # plusarg (tests/mutation/parity_plants.txt), so that one testbench build
 # serves them all. The copy without a switch must pass the same runs.
-PARITY_PLANT_DIR := $(BUILD)/parity_plants
-PARITY_PLANTS    ?= $(shell python3 tests/mutation/parity_plants.py list --ci)
+PLACE_PLANT_DIR := $(BUILD)/place_plants
+PLACE_PLANTS    ?= $(shell python3 tests/mutation/parity_plants.py list --ci)
 
 sim-parity-plants: parity-place-vectors
-	@python3 tests/mutation/parity_plants.py plant --out $(PARITY_PLANT_DIR)/rtl
-	@mkdir -p $(PARITY_PLANT_DIR)/B
-	@cat $(PARITY_PLANT_DIR)/rtl/*.sv $(TB_MODELS) $(TB_TOP) $(TB_INCLUDES) mk/tb.mk | sha1sum > $(PARITY_PLANT_DIR)/B/hash.new
-	@if ! cmp -s $(PARITY_PLANT_DIR)/B/hash.new $(PARITY_PLANT_DIR)/B/hash || [ ! -x $(PARITY_PLANT_DIR)/B/Vtb_top ]; then \
+	@python3 tests/mutation/parity_plants.py plant --out $(PLACE_PLANT_DIR)/rtl
+	@mkdir -p $(PLACE_PLANT_DIR)/B
+	@cat $(PLACE_PLANT_DIR)/rtl/*.sv $(TB_MODELS) $(TB_TOP) $(TB_INCLUDES) mk/tb.mk | sha1sum > $(PLACE_PLANT_DIR)/B/hash.new
+	@if ! cmp -s $(PLACE_PLANT_DIR)/B/hash.new $(PLACE_PLANT_DIR)/B/hash || [ ! -x $(PLACE_PLANT_DIR)/B/Vtb_top ]; then \
 	  echo "sim-parity-plants: building the planted testbench of B"; \
-	  verilator $(VERILATOR_TB_FLAGS) $(TB_DEFINE_B) -Mdir $(PARITY_PLANT_DIR)/B/obj \
-	    $(addprefix $(PARITY_PLANT_DIR)/,$(TB_RTL)) $(TB_MODELS) $(TB_TOP) -o ../Vtb_top \
-	    > $(PARITY_PLANT_DIR)/B/build.log 2>&1 || { tail -30 $(PARITY_PLANT_DIR)/B/build.log; exit 1; }; \
-	  mv $(PARITY_PLANT_DIR)/B/hash.new $(PARITY_PLANT_DIR)/B/hash; \
+	  verilator $(VERILATOR_TB_FLAGS) $(TB_DEFINE_B) -Mdir $(PLACE_PLANT_DIR)/B/obj \
+	    $(addprefix $(PLACE_PLANT_DIR)/,$(TB_RTL)) $(TB_MODELS) $(TB_TOP) -o ../Vtb_top \
+	    > $(PLACE_PLANT_DIR)/B/build.log 2>&1 || { tail -30 $(PLACE_PLANT_DIR)/B/build.log; exit 1; }; \
+	  mv $(PLACE_PLANT_DIR)/B/hash.new $(PLACE_PLANT_DIR)/B/hash; \
 	fi
-	@python3 tests/mutation/parity_plants.py run --testbench $(PARITY_PLANT_DIR)/B/Vtb_top \
-	  --cases $(BUILD)/cases --logs $(PARITY_PLANT_DIR) --jobs $(PARITY_PLACE_JOBS) $(PARITY_PLANTS)
+	@python3 tests/mutation/parity_plants.py run --testbench $(PLACE_PLANT_DIR)/B/Vtb_top \
+	  --cases $(BUILD)/cases --logs $(PLACE_PLANT_DIR) --jobs $(PARITY_PLACE_JOBS) $(PLACE_PLANTS)

@@ -65,7 +65,7 @@ sim-parity-reg-bad: tb-B
 
 # Planted faults, each in a copy of the tree through the planted bug runner.
 # Each must fail sim-parity-reg-plant-check, which passes on an unchanged copy.
-PARITY_PLANTS      := $(BUILD)/parity_plants
+PARITY_REG_PLANT_DIR := $(BUILD)/parity_reg_plants
 PARITY_PLANT_CASES := parity_reg_unused_b parity_reg_collation_b parity_reg_histogram_b
 
 .PHONY: sim-parity-reg-plant-check sim-parity-reg-plants
@@ -77,10 +77,10 @@ parity_plant = printf '%s\n' 'id:         $(1)' 'file:       $(2)' 'anchor:     
 	'operator:   $(4)' 'replace:    $(5)' 'check:      make sim-parity-reg-plant-check' ''
 
 sim-parity-reg-plants:
-	@mkdir -p $(PARITY_PLANTS)
+	@mkdir -p $(PARITY_REG_PLANT_DIR)
 	@{ $(call parity_plant,P1,rtl/rp_key_asm.sv,assign second_counted = frag_op.kind == OP_STRING && frag_op.chars == 2'"'"'d2;,drop-term,assign second_counted = frag_op.kind == OP_STRING;); \
 	   $(call parity_plant,P2,rtl/rp_key_asm.sv,assign entry_failed   = first_failed || second_failed;,drop-term,assign entry_failed   = second_failed;); \
 	   $(call parity_plant,P3,rtl/rp_histogram.sv,hist_error <= ram_bad;,stuck-at-old,hist_error <= hist_error;); \
-	 } > $(PARITY_PLANTS)/table.txt
-	python3 tests/mutation/run.py --table $(PARITY_PLANTS)/table.txt --build $(PARITY_PLANTS) \
+	 } > $(PARITY_REG_PLANT_DIR)/table.txt
+	python3 tests/mutation/run.py --table $(PARITY_REG_PLANT_DIR)/table.txt --build $(PARITY_REG_PLANT_DIR) \
 	  --jobs 2 --cores 4 --timeout 2400

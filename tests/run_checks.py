@@ -59,7 +59,7 @@ def run(name, command, log_dir, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--list", default="tests/checks.txt")
-    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--jobs", type=int, default=10)
     parser.add_argument("--timeout", type=int, default=3000)
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
