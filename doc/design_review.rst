@@ -839,11 +839,12 @@ has not run says so.
      - The verdict is taken as a unit enters the dispatcher's slots and kept
        with it, and a bad head unit halts the link's grants from the next
        cycle, before any later unit can reach the head.
-     - The dispatcher's cycle argument in ``doc/dispatch.rst``; the
+     - Kind ``ingest-last`` of ``make sim-parity-place-A`` and ``-B`` (in
+       CI), which fails with row 380 in bank 0 reported where row 379 in
+       bank 1 is due when the verdict is planted a cycle late
+       (``ingest-late`` of ``make sim-parity-plants``, in CI); the
        receiver's unit testbench injects all 69 bits (``make sim-link``);
-       ``parity_reg_queues_a`` and ``_b``. The placed top-level case for
-       this finding is described under Placed parity errors in
-       ``doc/verification.rst``.
+       ``parity_reg_queues_a`` and ``_b``.
    * - 63
      - F+1 waits for a lane while F+2's header is read with a flipped bit.
        An early verdict names F+2 lost and F+1 is neither returned nor
@@ -854,7 +855,10 @@ has not run says so.
        row or not. The first lost number is the bad row if its units are
        being written into a lane (the merge drops its result), otherwise
        the first row not started.
-     - As 62.
+     - Kinds ``ingest-wait`` (a bad header behind a row that waits for a
+       lane) and ``ingest-length`` (a length bit of the last row of a batch)
+       of ``make sim-parity-place-A`` and ``-B``; planted fault
+       ``ingest-unchecked`` (in CI).
    * - 64
      - At one merge a cycle an entry fires in its first cycle in the
        read-ahead, so a verdict joined two cycles later comes after the
@@ -864,9 +868,11 @@ has not run says so.
      - The FIFO word is registered out of the EBR and checked there, the
        verdict goes into the read-ahead with the entry, and ``fire`` is
        gated on it.
-     - ``make sim-core`` (injections under one merge a cycle in B, nothing
-       merged at or after the bad entry); mutant of ``fire`` without the
-       verdict in ``tb/unit/core/mutants.py``.
+     - Kind ``fifo-run`` of ``make sim-parity-place-B`` (in CI, the bad
+       entry at the head in its first cycle behind a merge); planted faults
+       ``fifo-fires`` and ``fifo-unchecked`` (in CI); ``make sim-core``
+       (injections under one merge a cycle in B) and its mutant of ``fire``
+       without the verdict.
    * - 65
      - A bit stuck in FIFO word 0 stops all traffic, because every core
        reset restarted the FIFO at word 0.
@@ -874,9 +880,12 @@ has not run says so.
      - A reset that a queue error causes leaves the queue's pointers in
        place (the FIFO's read pointer is set to its write pointer), and a
        second error at the same address sets the queue's failed bit.
-     - ``make sim-core`` (3,000 results through 7 resets with a bit stuck
-       at address 0); ``make sim-link`` (a second result buffer error at
-       the same address on the next pass); ``make sim-regs`` (failed bits).
+     - Kinds ``stuck-fifo`` and ``stuck-result`` of ``make
+       sim-parity-place-A`` and ``-B``: every row delivered through 29 to
+       31 core resets or 14 to 15 transmit resets, the failed bit set, the
+       stuck FIFO word lowering the case's result rate from 37.1 to 26.8 M
+       rows/s in B; ``make sim-core`` (a bit stuck at address 0); ``make
+       sim-link``; ``make sim-regs``.
    * - 66
      - A parity-triggered core reset during a bank load leaves old or
        half-written splitters, the next word reopens the bank and its
@@ -894,12 +903,14 @@ has not run says so.
        about 17 us.
      - medium
      - The restart keeps the serializer running and trains for 4 frames;
-       the report leaves 1.29 us after the restart (specification, Time to
+       the report leaves 1.34 us after the restart (specification, Time to
        report).
-     - Derived. The transmitter's unit testbench checks the 4 training
-       frames; ``parity_reg_queues_a`` and ``_b`` count one 4-frame
-       training run after the error. The measured report time is under
-       Placed parity errors in ``doc/verification.rst``.
+     - Kind ``loss-restart`` of ``make sim-parity-place-A`` and ``-B`` (in
+       CI for B): a link loss and a result buffer error 0.93 to 1.40 us
+       apart, report at the bridge 2.48 to 2.95 us after the loss, 1.34 us
+       from the error to the pins; the derivation missed the framer's reset
+       chain (0.05 us) until this run. The transmitter's unit testbench
+       checks the 4 training frames.
    * - 68
      - The collation ports also read on numeric operations, idle cycles and
        past an odd string's end, so a bad entry for byte 0x00 would turn
@@ -969,3 +980,12 @@ Findings of the release 1.4 work
      - Such a unit changes no result: the first lost number is the next
        row and no drop is set (specification, Ingest buffers).
      - Cycle argument in ``doc/dispatch.rst``; not run at the top level.
+   * - 74
+     - When a stopped link clock starts again, the receiver writes one stale
+       unit into its ingest buffer before the link is held (seen in kind
+       ``during-retrain`` in B, link 1, address 416).
+     - low
+     - None needed: the unit is never published or read, and the next
+       frame overwrites it. A parity upset of that word is therefore never
+       seen either.
+     - Kind ``during-retrain`` of ``make sim-parity-place-A`` and ``-B``.

@@ -943,18 +943,21 @@ short training:
 Step after the restart starts      Time      Figure
 =================================  ========  =========================================
 verdict and request                0.02 us   the check register and the request flop
+framer reset                       0.05 us   6 transmit cycles: the stretch flop, the
+                                             reset synchronizer and the framer's own
+                                             two-flop chain
 request held, core and transmit    0.26 us   32 transmit cycles, then the domains'
 domains in reset                             synchronizers
 restore                            0.21 us   runs during the training, which no longer
                                              waits for a commit
 training                           0.96 us   4 frames
 report leaves the pins             0.05 us   payload words 1 and 2, output registers
-total                              1.29 us
+total                              1.34 us
 =================================  ========  =========================================
 
 The restore ends within the training, so the report is in the first frame
 after it. A restart just before the report would have left (2.53 us) gives
-3.82 us, within the 10 us limit.
+3.87 us, within the 10 us limit.
 
 Flow control
 ~~~~~~~~~~~~

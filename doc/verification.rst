@@ -1705,7 +1705,7 @@ For ``loss-restart`` the testbench measures the time from the clock stop to
 the link's report at the pins (its first lost number in a frame with a good
 CRC) and to the bridge's acceptance of the report. It prints both beside
 the figure that the specification's parity restart table derives, the time
-from the stop to the verdict plus 1.29 us, and the worst case of 3.82 us,
+from the stop to the verdict plus 1.34 us, and the worst case of 3.87 us,
 and it fails above 10 us (``+report_bound_ns`` lowers the bound).
 
 ``make sim-parity-place-ci`` runs ``ingest-last`` in both variants,
@@ -1721,10 +1721,11 @@ Results
 On the release 1.4 RTL every kind passes in both variants (``make
 sim-parity-place``, 11 runs of A and 12 of B). The restart after a result
 buffer error puts a link's report at the pins 1.34 us after the verdict in
-both variants, against the 1.29 us of the specification's parity restart
-table, and the bridge takes it 0.21 us later. With the error 0.93 to
+both variants. The specification's parity restart table gave 1.29 us when
+this was first run, because it left out the 0.05 us of the framer's reset
+chain; it now gives 1.34 us. The bridge takes the report 0.21 us later. With the error 0.93 to
 1.40 us after the clock stop, the report reached the bridge 2.48 to 2.95 us
-after the stop, within the worst case of 3.82 us and the limit of 10 us. A
+after the stop, within the worst case of 3.87 us and the limit of 10 us. A
 stuck FIFO bit cost 29 (A) and 31 (B) core resets in a run and a stuck
 result buffer bit 14 and 15 transmit resets, every row was delivered, and
 the stuck FIFO word cut the result rate of the case from 31.3 to 23.5 M

@@ -1154,10 +1154,10 @@
   // Finding 6: a link loss and a result buffer error 1 us apart
 
   // Derived from the specification's parity restart table: the report
-  // leaves 1.29 us after the restart starts, so at 1.0 us + 1.29 us after the
-  // stop, and a restart just before the report would have left gives 3.82 us.
-  localparam realtime PP_RESTART_NS = 1290.0;
-  localparam realtime PP_RESTART_WORST_NS = 3820.0;
+  // leaves 1.34 us after the restart starts, so at 1.0 us + 1.34 us after the
+  // stop, and a restart just before the report would have left gives 3.87 us.
+  localparam realtime PP_RESTART_NS = 1340.0;
+  localparam realtime PP_RESTART_WORST_NS = 3870.0;
 
   task automatic pp_run_loss_restart(input int link);
     realtime stop_time, spacing, pins, bridge, give_up, lead;

@@ -132,6 +132,15 @@ time, not from a release run.
   in both variants with the bridge model and the scoreboard on, and their
   checks fail on nine bad inputs and three planted faults
   (`doc/verification.rst`, Block RAM parity).
+- Placed errors at the top level pass in both variants (`make
+  sim-parity-place`, 11 kinds in A and 12 in B): the design review's
+  findings 1 to 4 and 6, a FIFO error after its pointer wraps, result words
+  at block positions 0 and 5 and at the last payload word, errors during a
+  core reset, a transmit reset and a link's retraining, and stuck bits in
+  the FIFO and the result buffer with traffic going on. A loss report due
+  during a result buffer restart reached the bridge 2.48 to 2.95 us after
+  the loss. Six planted parity faults (four in CI) and five bad inputs are
+  caught.
 
 ### Open
 
