@@ -141,6 +141,11 @@ time, not from a release run.
   during a result buffer restart reached the bridge 2.48 to 2.95 us after
   the loss. Six planted parity faults (four in CI) and five bad inputs are
   caught.
+- CI (`make test` through `.ci/run`, empty HOME, clean clone of `5d661e7`):
+  49 checks pass in 1,075 s (17.9 minutes), ten at once, longest first. It
+  now holds the short parity cases, four planted parity faults, the planted
+  collation write faults of the core registers and of the key assembler,
+  and the link testbenches in Icarus.
 
 ### Open
 
