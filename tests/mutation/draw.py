@@ -16,10 +16,10 @@ SEED = 1
 # Files to draw from, each with the fastest CI check that runs it
 GROUPS = {
     "design": {
-        "rtl/rp_dispatch.sv": "make sim-core",
-        "rtl/rp_bank_ctl.sv": "make sim-core",
-        "rtl/rp_merge.sv": "make sim-core",
-        "rtl/rp_histogram.sv": "make sim-core",
+        "rtl/rp_dispatch.sv": "make sim-core CORE_SEEDS=1",
+        "rtl/rp_bank_ctl.sv": "make sim-core CORE_SEEDS=1",
+        "rtl/rp_merge.sv": "make sim-core CORE_SEEDS=1",
+        "rtl/rp_histogram.sv": "make sim-core CORE_SEEDS=1",
         "rtl/rp_link_rx.sv": "make sim-link",
         "rtl/rp_link_tx.sv": "make sim-link",
         "rtl/rp_regs.sv": "make sim-regs",

@@ -142,3 +142,24 @@ committed (`3f6cfca`) before its first run.
 The routed timing check (`flow/check_timing.py`) now also judges every
 clock against the table, so the same fault fails a full-size run; no row
 plants a fault in the timing check itself.
+
+## Fourth run: the reference run of `sim-core` under load
+
+CI failed once on `5d291dc` (1,101 s, exit 2) with only the planted-bug
+check red. Every row was caught, but the unchanged reference run of `make
+sim-core` failed, so rows M01, M02 and M04 could not count. The log of that
+reference run did not survive the clean checkout. The runner kills a check
+after 420 s, and the reference runs on four processors shared with the nine
+other CI checks. On the same machine alone it took 267 s (three seeds in each
+variant) and the mutant rows ran about 1.7 times slower in CI than alone, so
+the reference most likely ran out of time. The testbench itself gives the
+same result on every Verilator seed (30 tried with `+verilator+seed+N`).
+
+The three rows now run `make sim-core CORE_SEEDS=1`. Every row was caught by
+seed 1 before, and `tests/mutation/draw.py` gives the same command to new
+rows on these files.
+
+| Run | Reference `sim-core` | Rows caught | Wall time |
+|---|---|---|---|
+| CI on `5d291dc` | failed (three seeds) | 9, three not counted | 665 s |
+| alone, one seed | passes, 181 s | 9 of 9 | 321 s |
