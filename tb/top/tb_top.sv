@@ -1285,6 +1285,9 @@ module tb_top;
     tx_lock_summary();
     buffer_probe_summary();
     parity_place_summary();
+    host_reset_summary();
+    report_runs_summary();
+    wrap_summary();
     if ($test$plusargs("word_sweep") || $test$plusargs("stop_under_xoff")) check_faults();
     report_rates();
     $display("[%0.3f us] result frames %0d, bad %0d, loss reports %0d", $realtime / 1000.0, frames_received,
@@ -1302,5 +1305,8 @@ module tb_top;
 `include "tb/top/tb_buffer_probe.svh"
 `include "tb/top/tb_row_check.svh"
 `include "tb/top/tb_parity_place.svh"
+`include "tb/top/tb_host_reset.svh"
+`include "tb/top/tb_report_runs.svh"
+`include "tb/top/tb_wrap.svh"
 
 endmodule
