@@ -35,7 +35,8 @@ Instance                           Rectangle           Why it is there
 ``u_link_rx1``                     2 48 18 92          beside link 1's pins in the left banks
 ``u_link_rx2``                     108 48 124 92       beside link 2's pins in the right banks
 ``u_link_tx``                      108 10 124 44       beside the result link's pins in the right banks
-``u_regs``                         72 2 106 24         beside the QSPI pins in the top banks
+``u_regs``, ``u_histogram``,      72 2 106 24         beside the QSPI pins in the top banks
+``u_parity``
 ``u_dispatch``, ``u_merge``,       48 36 78 58         the centre, the same distance from all links
 ``u_bank``                                             and lanes
 ``u_core_regs``                    48 59 78 69         below the centre, beside the dispatcher and
@@ -43,11 +44,17 @@ Instance                           Rectangle           Why it is there
 =================================  ==================  ===============================================
 
 ``make region-table-check`` (in CI) fails when an instance of the top level
-other than the I/O ring, the reset controller, the lanes, the histogram and
-the parity registers has no shell region. The parity registers
-(``u_parity``) take error events from every part of the core and are read
-only by the register port, so they are placed freely, which also keeps them
-out of the full core register region.
+other than the I/O ring, the reset controller and the lanes has no shell
+region.
+
+The histogram and the parity registers share the register port's rectangle,
+which is otherwise about 12 % full. Both were placed freely at first. With
+the parity registers, about 1,000 free comb cells then spread among B's
+dense lane regions, and nextpnr's static placer no longer brought the
+overlap of its spreading below 20 %, where it legalizes
+(``runs/fullsize/README.md``). The parity
+registers and the histogram now sit far from the lanes and the merge that
+feed them, and the full-size runs time those paths with the rest.
 
 Lane regions
 ------------

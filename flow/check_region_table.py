@@ -13,7 +13,7 @@ from region_table import prefixes_of, read_table  # noqa: E402
 # The I/O ring sits at the pins, and the core (the lanes with their result
 # senders, the histogram and the parity registers) has the lane tables or
 # fills the rest of the die
-UNCONSTRAINED = {"u_io", "u_reset", "u_lane", "u_send", "u_histogram", "u_parity"}
+UNCONSTRAINED = {"u_io", "u_reset", "u_lane", "u_send"}
 DIE = (0, 0, 125, 94)
 
 

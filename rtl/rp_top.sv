@@ -589,8 +589,6 @@ module rp_top
   );
 
   // parity registers
-  // u_parity has no placement region, so that its cells can go outside the
-  // full region of u_core_regs.
   logic        clear_counters;
   logic [7:0]  control_offset;
   logic [31:0] parity_word;
