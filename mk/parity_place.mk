@@ -48,25 +48,43 @@ sim-parity-place-A sim-parity-place-B: sim-parity-place-%: tb-% parity-place-vec
 	$(call parity_place_judge,$(BUILD)/cases/parity-place-$*.txt)
 
 # Bad inputs for the testbench's own checks. Each run must fail with the
-# line given: a report expected one row off, aims moved off their target,
-# and the report bound lowered below the measured time.
+# line given, and every failure of the run must be that check (or match the
+# second pattern after an @): a report expected one row off, aims moved off
+# their target, the report bound lowered below the measured time, and
+# +parity_place_off, which moves one check's expectation or observation by
+# one.
 PARITY_BAD_RUNS := \
 	A/ingest-last:+parity_place_skew=1:finding.1,.row.*expected.row \
 	A/ingest-last:+parity_place_shift=1:parity.place:.ingest-last \
 	A/ingest-wait:+parity_place_skew=1:finding.2,.row.*expected.row \
 	A/result-positions:+parity_place_shift=1:parity.place:.result-positions \
-	B/loss-restart:+report_bound_ns=1500:finding.6:.report.of.link.1.at.the.bridge
+	B/loss-restart:+report_bound_ns=1500:finding.6:.report.of.link.1.at.the.bridge@link.1:.loss.reported.*after.the.fault \
+	B/result-positions:+parity_place_off=training:training.frames.followed,.5.expected \
+	B/result-positions:+parity_place_off=block:later.frames.of.its.block.passed.their.CRC \
+	B/during-tx:+parity_place_off=runs:RESET.1.:.*training.runs,.2.expected \
+	B/stuck-fifo:+parity_place_off=status:finding.4:.PARITY_STATUS.*expected.the.failed.bit.4.alone \
+	B/stuck-result:+parity_place_off=last:finding.4:.PARITY_LAST.*names.code.3.address.6 \
+	B/ingest-last:+parity_place_off=counts:PARITY_COUNT.words.rose.by.*expected
 
 sim-parity-place-bad: tb-A tb-B parity-place-vectors
 	@rm -f $(BUILD)/cases/parity-place-bad.txt
 	@for item in $(PARITY_BAD_RUNS); do echo "$$item"; done | xargs -d '\n' -P $(PARITY_PLACE_JOBS) -I{} sh -c '\
 	  item="{}"; run=$${item%%:*}; rest=$${item#*:}; args=$${rest%%:*}; pattern=$${rest#*:}; \
+	  also=$${pattern#*@}; pattern=$${pattern%%@*}; \
 	  variant=$${run%/*}; kind=$${run#*/}; dir=$(BUILD)/cases/parity_place_$$(echo $$variant | tr AB ab); \
 	  log=$$dir/$$kind-bad-$$(echo $$args | tr -c "a-z0-9\n" "_").log; \
+	  echo "running $$run $$args"; \
 	  $(BUILD)/tb/$$variant/Vtb_top +case=$$dir +parity_place=$$kind +timeout_us=$(PARITY_PLACE_TIMEOUT_US) $$args > $$log 2>&1; \
 	  line=$$(grep -m1 "FAIL .*$$pattern" $$log); \
-	  if [ -n "$$line" ]; then echo "caught $$run $$args: $$line"; \
-	  else echo "MISSED $$run $$args: no FAIL line matching $$pattern"; echo "$$run $$args" >> $(BUILD)/cases/parity-place-bad.txt; fi'
+	  failures=$$(sed -n "s/^tb: [0-9]* passed, \([0-9]*\) failed.*/\1/p" $$log); \
+	  matched=$$(grep "FAIL " $$log | grep -c -e "$$pattern" -e "$$also"); \
+	  if [ -n "$$line" ] && [ "$$matched" = "$$failures" ]; then \
+	    echo "caught $$run $$args: $$line ($$matched of $$failures failures)"; \
+	  else \
+	    if [ -n "$$line" ]; then echo "MISSED $$run $$args: $$matched of $${failures:-no} failures match $$pattern"; \
+	    else echo "MISSED $$run $$args: no FAIL line matching $$pattern"; fi; \
+	    echo "$$run $$args" >> $(BUILD)/cases/parity-place-bad.txt; \
+	  fi'
 	@! test -s $(BUILD)/cases/parity-place-bad.txt
 
 # Planted parity faults in one copy of the RTL, each switched on by its own

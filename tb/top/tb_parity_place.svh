@@ -13,6 +13,7 @@
   int          pp_shift;
   int          pp_skew;
   int          pp_tries;
+  string       pp_off;
 
   // placements
   int          pp_fired;
@@ -509,14 +510,15 @@
   // their start time, because the queue drops its oldest frame as new ones
   // come.
   task automatic pp_result_landing(input realtime flip_time, input logic [31:0] wire_word, output int position,
-                                   output int word, output int crc_state, output bit block_failed,
+                                   output int word, output int crc_state, output int later, output int later_good,
                                    output int training);
     realtime give_up, landing_start;
     int index;
     position = -1;
     word = -1;
     crc_state = -1;
-    block_failed = 0;
+    later = 0;
+    later_good = 0;
     training = -1;
     give_up = $realtime + 30000.0;
     index = -1;
@@ -535,13 +537,15 @@
     crc_state = pp_frames[index].crc_state;
     landing_start = pp_frames[index].start;
 
-    // wait for the training that ends the block
+    // Judge the frames of the block after the landing. +parity_place_off=block
+    // runs the scan one frame too far, into the first training frame.
     while ($realtime < give_up && pp_frames[pp_frames.size() - 1].frame_type != FRAME_TRAINING) #200;
-    block_failed = 1;
     for (int f = 0; f < pp_frames.size(); f++) begin
-      if (pp_frames[f].start < landing_start) continue;
+      if (pp_frames[f].start <= landing_start) continue;
+      if (pp_frames[f].frame_type == FRAME_TRAINING && pp_off != "block") break;
+      later++;
+      if (pp_frames[f].crc_state == 0) later_good++;
       if (pp_frames[f].frame_type == FRAME_TRAINING) break;
-      if (pp_frames[f].crc_state == 0) block_failed = 0;
     end
 
     // wait for the first frame after the training
@@ -594,19 +598,23 @@
     if (pp_irq[6]) qspi_write(PP_IRQ_STATUS, 32'h40);
   endtask
 
-  // every counter against the errors placed in the run
+  // Compare every counter with the errors placed in the run.
+  // +parity_place_off=counts expects one error more in the placement's RAM.
   task automatic pp_check_all_counts();
     bit same;
+    int wanted[7];
     pp_read_registers();
     same = 1;
-    for (int i = 0; i < 7; i++) if (pp_counts[i] != pp_counts_start[i] + 32'(pp_errors_placed[i])) same = 0;
-    pp_check(same, $sformatf("PARITY_COUNT words %0d %0d %0d %0d %0d %0d %0d, errors placed %0d %0d %0d %0d %0d %0d %0d",
+    for (int i = 0; i < 7; i++) begin
+      wanted[i] = pp_errors_placed[i] + (pp_off == "counts" && i == pp_counter ? 1 : 0);
+      if (pp_counts[i] != pp_counts_start[i] + 32'(wanted[i])) same = 0;
+    end
+    pp_check(same, $sformatf("PARITY_COUNT words rose by %0d %0d %0d %0d %0d %0d %0d, expected %0d %0d %0d %0d %0d %0d %0d",
                              pp_counts[0] - pp_counts_start[0], pp_counts[1] - pp_counts_start[1],
                              pp_counts[2] - pp_counts_start[2], pp_counts[3] - pp_counts_start[3],
                              pp_counts[4] - pp_counts_start[4], pp_counts[5] - pp_counts_start[5],
-                             pp_counts[6] - pp_counts_start[6], pp_errors_placed[0], pp_errors_placed[1],
-                             pp_errors_placed[2], pp_errors_placed[3], pp_errors_placed[4], pp_errors_placed[5],
-                             pp_errors_placed[6]));
+                             pp_counts[6] - pp_counts_start[6], wanted[0], wanted[1], wanted[2], wanted[3],
+                             wanted[4], wanted[5], wanted[6]));
   endtask
 
   // the next report that the bridge accepts for a link, with its time
@@ -1096,19 +1104,22 @@
 
   task automatic pp_result_response(input longint base[3], input string what, input bit expect_short,
                                     output int position, output int word);
-    int crc_state, training;
-    bit block_failed;
+    int crc_state, later, later_good, training, training_wanted;
     realtime give_up;
     give_up = $realtime + 20000.0;
     while (pp_result_verdict_time < pp_pop_time && $realtime < give_up) #10;
     pp_check(pp_result_verdict_time >= pp_pop_time, $sformatf("%s: result buffer verdict", what));
-    pp_result_landing(pp_pop_time, pp_pop_wire, position, word, crc_state, block_failed, training);
+    pp_result_landing(pp_pop_time, pp_pop_wire, position, word, crc_state, later, later_good, training);
     pp_note($sformatf("%s: the bad word left the pins at position %0d, payload word %0d, its frame %s", what, position,
                       word, crc_state == 0 ? "with a good CRC" : crc_state == 1 ? "with an inverted CRC" : "cut"));
-    pp_check(position >= 0 && crc_state != 0 && block_failed,
-             $sformatf("%s: its frame and the rest of its block failed their CRC", what));
+    pp_check(position >= 0 && crc_state != 0, $sformatf("%s: its frame failed its CRC", what));
+    pp_check(position >= 0 && later_good == 0,
+             $sformatf("%s: %0d of the %0d later frames of its block passed their CRC, none expected", what,
+                       later_good, later));
+    training_wanted = pp_off == "training" ? 5 : 4;
     if (expect_short)
-      pp_check(training == 4, $sformatf("%s: %0d training frames followed, 4 expected", what, training));
+      pp_check(training == training_wanted,
+               $sformatf("%s: %0d training frames followed, %0d expected", what, training, training_wanted));
     pp_expect_all_reports(base, what);
     pp_check_registers(PP_COUNT_RESULT, PP_CODE_RESULT, pp_pop_address, what);
   endtask
@@ -1280,7 +1291,7 @@
 
   task automatic pp_run_during_tx();
     bit ready, same;
-    int fifo_flips, result_flips, runs_before;
+    int fifo_flips, result_flips, runs_before, runs_wanted;
     logic [31:0] counts[7];
     realtime give_up;
     pp_wanted = 2;
@@ -1318,8 +1329,10 @@
       pp_placement_result(fifo_flips > 0 && result_flips > 0,
                           $sformatf("RESET[1] with %0d FIFO and %0d result buffer upsets", fifo_flips, result_flips));
       pp_check(same, "RESET[1]: no parity error from the entries the reset abandoned");
-      pp_check(pp_training_runs.size() == runs_before + 1,
-               $sformatf("RESET[1]: %0d training runs, one expected", pp_training_runs.size() - runs_before));
+      runs_wanted = pp_off == "runs" ? 2 : 1;
+      pp_check(pp_training_runs.size() == runs_before + runs_wanted,
+               $sformatf("RESET[1]: %0d training runs, %0d expected", pp_training_runs.size() - runs_before,
+                         runs_wanted));
     end
   endtask
 
@@ -1414,6 +1427,8 @@
     code = fifo ? PP_CODE_FIFO : PP_CODE_RESULT;
     address = fifo ? 0 : 5;
     failed_bit = fifo ? 3 : 4;
+    if (pp_off == "status") failed_bit++;
+    if (pp_off == "last") address++;
     pp_stuck_fifo = -1;
     pp_stuck_result = -1;
     pp_read_registers();
@@ -1423,8 +1438,8 @@
     pp_check(pp_counts[counter] - pp_counts_before[counter] >= 2,
              $sformatf("finding 4: %0d errors of the stuck word, two or more expected",
                        pp_counts[counter] - pp_counts_before[counter]));
-    pp_check(pp_status[failed_bit], $sformatf("finding 4: PARITY_STATUS %08h has the failed bit %0d", pp_status,
-                                               failed_bit));
+    pp_check(pp_status == 32'h1 << failed_bit,
+             $sformatf("finding 4: PARITY_STATUS %08h, expected the failed bit %0d alone", pp_status, failed_bit));
     pp_check(pp_last[31] && int'(pp_last[20:16]) == code && int'(pp_last[15:0]) == address,
              $sformatf("finding 4: PARITY_LAST %08h names code %0d address %0d", pp_last, code, address));
   endtask
@@ -1435,6 +1450,9 @@
     pp_test = $value$plusargs("parity_place=%s", pp_kind);
     if (!$value$plusargs("parity_place_shift=%d", pp_shift)) pp_shift = 0;
     if (!$value$plusargs("parity_place_skew=%d", pp_skew)) pp_skew = 0;
+    if (!$value$plusargs("parity_place_off=%s", pp_off)) pp_off = "";
+    if (!(pp_off inside {"", "training", "block", "runs", "status", "last", "counts"}))
+      $fatal(1, "+parity_place_off=%s: unknown check", pp_off);
     if (!$value$plusargs("parity_place_tries=%d", pp_tries))
       pp_tries = pp_kind == "fifo-run" || pp_kind == "ingest-wait" ? 12 : 6;
     if (pp_test) begin

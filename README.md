@@ -312,4 +312,4 @@ Each item is open, with its reason, or closed and kept for its figures and resid
 | 19 | Line coverage of one-line branches | A line counts as covered when any point on it is reached, so a one-line `if` counts once its condition is evaluated, whether or not its branch was taken. For example line 696 of `rp_link_tx.sv`, the 20-bit wrap, counts as covered at the top level, where no case wraps; the transmitter's unit testbench takes that branch (mutant `tx-no-wrap`). |
 | 20 | Planted transmitters at the top level | `make sim-block-resets-plants` (the flush after the next commit, a commit after every frame, each failing a top-level report check) builds two extra testbenches and runs outside CI; the same two faults are planted in the transmitter's unit testbench in CI (`link-plants`). |
 | 21 | Variant B does not place on the release 1.4 RTL | nextpnr's static placer leaves its global stage only once the cell overlap falls below about 20 %; release 1.3's B reached 17.9 %, the parity RTL stays at 22 to 27 % on every seed tried (1 to 4). B's lanes fill 88.9 % of the LUT sites of lanes 3 and 4 against 88.3 % at release 1.3, after the collation table's write parity and injection and the parity registers were moved out of the regions. The heap placer legalizes B but reaches 82.72 MHz against 90. The regions are not to change, so the lanes must shrink below release 1.3's fill (`runs/fullsize/README.md`, Release 1.4 work). |
-| 22 | Parity checks not yet seen failing | Of the placed parity tests, the checks that 4 training frames follow a result buffer error, that no later frame of its block passes its CRC, that exactly one training run follows in `during-tx`, the stuck-bit status and last-error checks and the end-of-run counter sum have passed on every run but no bad input has made them fail yet (`doc/verification.rst`, Placed parity errors). The rate cases were not rerun on the release 1.4 RTL, whose merge has one more pipeline stage. |
+| 22 | Placed parity checks on bad inputs, rate cases not rerun | The placed parity checks that no bad input had made fail are now each seen failing alone in `make sim-parity-place-bad` (11 runs, all caught), with `+parity_place_off` set to expect 5 training frames after a result buffer error, to run the scan of its block on into the training, to expect two training runs in `during-tx`, to expect another failed bit or the next address after a stuck bit, and to expect one more error in the end-of-run counts. Without the option every kind passes (`make sim-parity-place`, 11 runs of A and 12 of B). The check that no later frame of the block passes has a frame to judge only after an error in the last payload word, since the transmit reset cuts the bad frame of an earlier error, and after a stuck bit PARITY_STATUS must now hold the RAM's failed bit alone (`doc/verification.rst`, Placed parity errors). The rate cases were not rerun on the release 1.4 RTL, whose merge has one more pipeline stage. |
