@@ -122,7 +122,8 @@ module rp_core_regs (
     STATE_CHECK,
     STATE_WRITE,
     STATE_SPREAD,
-    STATE_HISTOGRAM
+    STATE_HISTOGRAM,
+    STATE_READ
   } state_e;
 
   typedef enum logic [1:0] {
@@ -253,7 +254,8 @@ module rp_core_regs (
 
   // Read back the control block
   // The parity registers answer from u_parity, which returns zero for every
-  // other offset.
+  // other offset. Its word is registered there, because u_parity sits in the
+  // register port's rectangle, so a control read takes one more cycle.
   logic [31:0] control_word;
 
   assign control_offset = control_reg;
@@ -380,10 +382,11 @@ module rp_core_regs (
               read_bank  <= op_addr[9];
               read_range <= op_addr[8:0];
               state      <= STATE_HISTOGRAM;
+            end else if (in_control) begin
+              state <= STATE_READ;
             end else begin
               rsp_valid <= 1'b1;
-              rsp_data  <= in_control ? control_word | parity_word :
-                           in_schema  ? schema_word  : '0;
+              rsp_data  <= in_schema ? schema_word : '0;
             end
           end else if (control_write) begin
             commit        <= op_wdata[1:0] & ~broken;
@@ -429,6 +432,13 @@ module rp_core_regs (
               if (~col_armed != '0) state <= STATE_SPREAD;
             end
           end
+        end
+
+        // Answer a control read once u_parity has registered its word
+        STATE_READ: begin
+          rsp_valid <= 1'b1;
+          rsp_data  <= control_word | parity_word;
+          state     <= STATE_IDLE;
         end
 
         // Write the clean word to the lanes that the injection left out

@@ -206,21 +206,20 @@ module rp_parity_regs (
     end
   end
 
-  // Read back
-  always_comb begin
+  // Read back, registered for the path to u_core_regs
+  always_ff @(posedge core_clk)
     case (control_offset)
-      REG_PARITY_STATUS:       parity_word = {22'd0, hist_failed, 3'd0, queue_failed};
-      REG_PARITY_LAST:         parity_word = {parity_recorded, 10'd0, parity_last_code,
-                                              parity_last_addr};
-      REG_PARITY_COUNT:        parity_word = parity_count[0];
-      REG_PARITY_COUNT + 8'd1: parity_word = parity_count[1];
-      REG_PARITY_COUNT + 8'd2: parity_word = parity_count[2];
-      REG_PARITY_COUNT + 8'd3: parity_word = parity_count[3];
-      REG_PARITY_COUNT + 8'd4: parity_word = parity_count[4];
-      REG_PARITY_COUNT + 8'd5: parity_word = parity_count[5];
-      REG_PARITY_COUNT + 8'd6: parity_word = parity_count[6];
-      default:                 parity_word = '0;
+      REG_PARITY_STATUS:       parity_word <= {22'd0, hist_failed, 3'd0, queue_failed};
+      REG_PARITY_LAST:         parity_word <= {parity_recorded, 10'd0, parity_last_code,
+                                               parity_last_addr};
+      REG_PARITY_COUNT:        parity_word <= parity_count[0];
+      REG_PARITY_COUNT + 8'd1: parity_word <= parity_count[1];
+      REG_PARITY_COUNT + 8'd2: parity_word <= parity_count[2];
+      REG_PARITY_COUNT + 8'd3: parity_word <= parity_count[3];
+      REG_PARITY_COUNT + 8'd4: parity_word <= parity_count[4];
+      REG_PARITY_COUNT + 8'd5: parity_word <= parity_count[5];
+      REG_PARITY_COUNT + 8'd6: parity_word <= parity_count[6];
+      default:                 parity_word <= '0;
     endcase
-  end
 
 endmodule
