@@ -56,6 +56,18 @@ overlap of its spreading below 20 %, where it legalizes
 registers and the histogram now sit far from the lanes and the merge that
 feed them, and the full-size runs time those paths with the rest.
 
+The histogram's row is marked ``logic``, so its two block RAMs are placed
+freely. With them held to the rectangle, B's placement stopped making
+progress on every seed after the tenth iteration of nextpnr's annealing
+refinement, and it ran on once they were free (``runs/fullsize/README.md``).
+Stack samples of the stalled runs all fell in the loop that draws a random
+site for a move. That loop retries until a small window around the cell,
+clamped to the bounding box of its region, yields a site of the cell's kind
+in its region. Block RAM sites lie in a few rows only, so a constrained
+block RAM that the static placer left outside its region can find the
+window empty for good. The cell itself was not identified, but the
+histogram's were the only block RAMs newly held to a region.
+
 Lane regions
 ------------
 

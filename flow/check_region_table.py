@@ -37,8 +37,8 @@ def check_shell(top, table):
     regions = {}
     failed = False
     for row in rows:
-        if row[0] in regions or row[5] is not None:
-            print(f"  FAIL {row[0]}: a shell region is one plain rectangle")
+        if row[0] in regions or row[5] == "ebr":
+            print(f"  FAIL {row[0]}: a shell region is one rectangle of every site or of logic sites")
             failed = True
         regions[row[0]] = row
     for name in shell:

@@ -8,7 +8,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from region_table import covers, prefixes_of, read_table  # noqa: E402
+from region_table import covers, describe, holds, prefixes_of, read_table  # noqa: E402
 
 BEL_NAME = re.compile(r"^X(\d+)/Y(\d+)/")
 
@@ -45,10 +45,13 @@ def main():
         print(f"check_regions: {routed}, {len(cells)} cells")
         for prefix in prefixes_of(rows):
             shape = [row for row in rows if row[0] == prefix]
-            where = " + ".join(f"({r[1]},{r[2]})-({r[3]},{r[4]}){' ebr' if r[5] else ''}" for r in shape)
-            inside = outside = 0
+            where = describe(shape)
+            inside = outside = free = 0
             for name, cell in cells.items():
                 if not name.startswith(prefix + "."):
+                    continue
+                if not holds(shape, cell.get("type", "")):
+                    free += 1
                     continue
                 bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
                 match = BEL_NAME.match(bel)
@@ -72,7 +75,7 @@ def main():
                 print(f"  FAIL {prefix}: {outside} of {inside + outside} cells outside")
                 failures += 1
             else:
-                print(f"  PASS {prefix}: {inside} cells inside {where}")
+                print(f"  PASS {prefix}: {inside} cells inside {where}{f', {free} free' if free else ''}")
 
     if failures:
         print(f"check_regions: FAIL, {failures} regions broken")

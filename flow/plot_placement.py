@@ -55,7 +55,7 @@ def read_table(path):
         for line in handle:
             words = line.split("#", 1)[0].split()
             if len(words) in (5, 6):
-                rows.append((words[0], *(int(word) for word in words[1:5]), len(words) == 6))
+                rows.append((words[0], *(int(word) for word in words[1:5]), len(words) == 6 and words[5] == "ebr"))
     return rows
 
 

@@ -5,7 +5,7 @@ import sys
 
 # Share the table reader with the other region scripts
 sys.path.insert(0, os.environ.get("RP_FLOW_DIR", "flow"))
-from region_table import covers, prefixes_of, read_table  # noqa: E402
+from region_table import covers, holds, prefixes_of, read_table  # noqa: E402
 
 
 def param(cell, key):
@@ -114,7 +114,7 @@ for prefix in prefixes:
         cell = ctx.cells[name]
         if not cell.bel:
             raise RuntimeError(f"region_fixup: {name} is not placed")
-        if not inside(ctx.getBelLocation(cell.bel), shape, cell.type):
+        if holds(shape, cell.type) and not inside(ctx.getBelLocation(cell.bel), shape, cell.type):
             strays.append((prefix, name, shape))
     print(f"region_fixup: {prefix}, {count} cells")
 print(f"region_fixup: {len(strays)} cells outside their regions")

@@ -6,7 +6,7 @@ import sys
 
 # Share the table reader with the other region scripts
 sys.path.insert(0, os.environ.get("RP_FLOW_DIR", "flow"))
-from region_table import covers, prefixes_of, read_table  # noqa: E402
+from region_table import covers, describe, holds, prefixes_of, read_table  # noqa: E402
 
 
 def param(cell, key):
@@ -81,7 +81,7 @@ print(f"regions: {added} carry cells join their chain's region, {len(pending)} s
 KINDS = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD")
 region_name = {prefix: "region_" + re.sub(r"[^A-Za-z0-9]", "_", prefix) for prefix in prefixes}
 for prefix in prefixes:
-    plain = [row for row in rows if row[0] == prefix and row[5] is None]
+    plain = [row for row in rows if row[0] == prefix and row[5] != "ebr"]
     if not plain:
         raise RuntimeError(f"regions: {prefix} has no rectangle of every site kind")
     ctx.createRectangularRegion(region_name[prefix], *plain[0][1:5])
@@ -95,6 +95,14 @@ for bel in ctx.getBels():
             if kind in KINDS:
                 sites[prefix][kind] += 1
 
+# Leave free the cells of a kind that no row of their region takes
+free = {prefix: 0 for prefix in prefixes}
+for name in list(owner):
+    prefix = owner[name]
+    if not holds([row for row in rows if row[0] == prefix], ctx.cells[name].type):
+        del owner[name]
+        free[prefix] += 1
+
 # Constrain the cells and check that each region can hold its own
 demand = {prefix: dict.fromkeys(KINDS, 0) for prefix in prefixes}
 for name, prefix in owner.items():
@@ -107,8 +115,8 @@ for prefix in prefixes:
         if cell_prefix == prefix:
             ctx.constrainCellToRegion(name, region_name[prefix])
     use = ", ".join(f"{kind} {demand[prefix][kind]}/{sites[prefix][kind]}" for kind in KINDS)
-    shape = " + ".join(f"({r[1]},{r[2]})-({r[3]},{r[4]}){' ebr' if r[5] else ''}" for r in rows if r[0] == prefix)
-    print(f"regions: {prefix} -> {shape}, {use}")
+    shape = describe([row for row in rows if row[0] == prefix])
+    print(f"regions: {prefix} -> {shape}, {use}{f', {free[prefix]} cells free' if free[prefix] else ''}")
     for kind in KINDS:
         if demand[prefix][kind] > sites[prefix][kind]:
             over.append(f"{prefix} needs {demand[prefix][kind]} {kind} sites and has {sites[prefix][kind]}")
