@@ -35,8 +35,8 @@ Instance                           Rectangle           Why it is there
 ``u_link_rx1``                     2 48 18 92          beside link 1's pins in the left banks
 ``u_link_rx2``                     108 48 124 92       beside link 2's pins in the right banks
 ``u_link_tx``                      108 10 124 44       beside the result link's pins in the right banks
-``u_regs``, ``u_histogram``,      72 2 106 24         beside the QSPI pins in the top banks
-``u_parity``
+``u_regs``, ``u_histogram``,       72 2 106 24         beside the QSPI pins in the top banks (the
+``u_parity``                                           histogram's row is marked ``logic``)
 ``u_dispatch``, ``u_merge``,       48 36 78 58         the centre, the same distance from all links
 ``u_bank``                                             and lanes
 ``u_core_regs``                    48 59 78 69         below the centre, beside the dispatcher and
