@@ -50,14 +50,14 @@ def movable(cell):
     return cell.belStrength in (STRENGTH_WEAK, STRENGTH_STRONG) and not in_cluster(cell)
 
 
-def in_any_region(name, prefixes):
-    return any(name.startswith(prefix + ".") for prefix in prefixes)
+def in_any_region(cell, shapes):
+    return any(cell.name.startswith(prefix + ".") and holds(shape, cell.type) for prefix, shape in shapes.items())
 
 
 # Take a site inside the region that is free, or that holds a movable cell
 # of no region, which then takes the old site. A swap moves two cells, so its
 # distance counts twice. Both tiles must stay legal.
-def move_inside(cell, shape, bels, prefixes):
+def move_inside(cell, shape, bels, shapes):
     old_bel = cell.bel
     old = ctx.getBelLocation(old_bel)
     strength = cell.belStrength
@@ -72,7 +72,7 @@ def move_inside(cell, shape, bels, prefixes):
     for cost, occupied, distance, y, x, z, bel in candidates:
         other = ctx.getBoundBelCell(bel) if occupied else None
         if occupied:
-            if other is None or in_any_region(other.name, prefixes) or not movable(other):
+            if other is None or in_any_region(other, shapes) or not movable(other):
                 continue
             if not ctx.isValidBelForCellType(other.type, old_bel):
                 continue
@@ -97,6 +97,7 @@ rows = []
 for table in tables:
     rows += read_table(table)
 prefixes = prefixes_of(rows)
+shapes = {prefix: [row for row in rows if row[0] == prefix] for prefix in prefixes}
 print(f"region_fixup: checking {len(prefixes)} regions from {' '.join(tables)}")
 
 # Find the cells that the placer left outside their regions
@@ -138,7 +139,7 @@ for prefix, name, shape in strays:
     if cell.belStrength not in (STRENGTH_WEAK, STRENGTH_STRONG):
         failures.append(f"{name} at {old_bel} is fixed ({cell.belStrength})")
         continue
-    bel, other, detail = move_inside(cell, shape, bels, prefixes)
+    bel, other, detail = move_inside(cell, shape, bels, shapes)
     if bel is None:
         failures.append(f"{name} at {old_bel}: none of {detail} {cell.type} sites of {prefix} can take it")
         continue
