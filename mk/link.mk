@@ -21,12 +21,20 @@ $(LINK_BUILD)/tx/Vtb_link_tx: $(call content,link_tx_tb,$(LINK_TX_RTL) $(LINK_TB
 	@mkdir -p $(LINK_BUILD)/tx
 	verilator $(LINK_VFLAGS) -Mdir $(LINK_BUILD)/tx $(LINK_TX_RTL) $(LINK_TB)/tb_link_tx.sv --top-module tb_link_tx
 
+# The receiver's testbench again with the package of variant B
+$(LINK_BUILD)/rx_b/Vtb_link_rx: $(call content,link_rx_tb,$(LINK_RX_RTL) $(LINK_TB)/tb_link_rx.sv)
+	@mkdir -p $(LINK_BUILD)/rx_b
+	verilator $(LINK_VFLAGS) -DRP_VARIANT_B -Mdir $(LINK_BUILD)/rx_b $(LINK_RX_RTL) $(LINK_TB)/tb_link_rx.sv \
+	  --top-module tb_link_rx
+
 # Each testbench ends with "N passed, N failed"; a missing line is a failure
-sim-link: $(LINK_BUILD)/rx/Vtb_link_rx $(LINK_BUILD)/tx/Vtb_link_tx
+sim-link: $(LINK_BUILD)/rx/Vtb_link_rx $(LINK_BUILD)/rx_b/Vtb_link_rx $(LINK_BUILD)/tx/Vtb_link_tx
 	python3 $(LINK_TB)/check_training.py | tee $(LINK_BUILD)/training.log
 	$(LINK_BUILD)/rx/Vtb_link_rx | tee $(LINK_BUILD)/rx.log
+	$(LINK_BUILD)/rx_b/Vtb_link_rx | tee $(LINK_BUILD)/rx_b.log
 	$(LINK_BUILD)/tx/Vtb_link_tx | tee $(LINK_BUILD)/tx.log
-	python3 $(LINK_TB)/summary.py $(LINK_BUILD)/training.log $(LINK_BUILD)/rx.log $(LINK_BUILD)/tx.log
+	python3 $(LINK_TB)/summary.py $(LINK_BUILD)/training.log $(LINK_BUILD)/rx.log $(LINK_BUILD)/rx_b.log \
+	  $(LINK_BUILD)/tx.log
 
 # The same testbenches with four-state values
 sim-link-icarus:

@@ -446,6 +446,23 @@ module tb_bridge #(
     return 0;
   endfunction
 
+  // RESET_N: drop the stream, train, and send the batch in folder once the
+  // host has passed marker
+  task automatic restart(input string folder, input int marker);
+    records.delete();
+    unit_store.delete();
+    load($sformatf("%s/link%0d.txt", folder, LINK));
+    cursor = 0;
+    unit_index = 0;
+    next_seq = records_first_seq();
+    inject_bank_valid = 0;
+    pending_corrupt = -1;
+    finished = 0;
+    $display("[%0.3f us] link %0d: batch dropped for RESET_N, training", $realtime / 1000.0, LINK);
+    train();
+    while (tb_top.host_marker < marker) send_idle();
+  endtask
+
   // train until the result link reports this link up
   task automatic train();
     int sent;
@@ -498,6 +515,12 @@ module tb_bridge #(
       // place a probe frame at the end of this link's reset
       if (tb_top.probe_mode[LINK] != 0 && !tb_top.probe_started[LINK] && tb_top.link_rx_arst[LINK]) begin
         first_cycle_probe();
+        continue;
+      end
+
+      if (tb_top.host_restart[LINK]) begin
+        tb_top.host_restart[LINK] = 0;
+        restart(tb_top.host_next_folder, tb_top.host_next_marker);
         continue;
       end
 

@@ -57,7 +57,7 @@
     repeat (3) probe_byte(8'h00, link_edge);
 
     // idle until the release is a few core cycles away
-    while (tb_top.link_rx_arst[LINK] && tb_top.link_release_count[LINK] < 7'd56) probe_word('0);
+    while (tb_top.link_rx_arst[LINK] && !tb_top.link_release_near[LINK]) probe_word('0);
     if (!tb_top.link_rx_arst[LINK]) begin
       tb_top.fail($sformatf("link %0d: released before the probe could be placed", LINK));
       tb_top.probe_mode[LINK] = 0;

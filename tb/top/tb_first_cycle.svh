@@ -2,8 +2,10 @@
 
   // options
   bit          first_cycle;
+  bit          first_cycle_probes;
   int          first_cycle_shift;
   int          first_cycle_skew;
+  int          probe_lock_count;
 
   // link probes, shared with the bridges
   int          probe_mode[3];
@@ -15,6 +17,10 @@
   int          probes_placed[3][2];
   int          probes_run[3][2];
   bit          soft_reset_due[3];
+  bit          probe_core[3];
+  int          core_probes[3];
+  int          core_placed[3][2];
+  int          core_run[3][2];
 
   // link internals, read by the bridges as well
   logic [2:0]           link_rx_clk;
@@ -25,6 +31,7 @@
   logic [2:0][31:0]     link_seq_start;
   logic [2:0][1:0]      link_rx_state;
   logic [2:0][9:0]      link_pub_ptr;
+  logic [2:0]           link_release_near;
 
   // core and transmit resets placed by the testbench
   int          domain_link;
@@ -54,6 +61,7 @@
     probe_mode[link] = probe_resets[link] % 2 == 0 ? 1 : 2;
     probe_resets[link]++;
     probe_started[link] = 0;
+    probe_core[link] = 0;
     $display("[%0.3f us] first cycle: link %0d probe armed for the %s", $realtime / 1000.0, link,
              edge_name(probe_mode[link]));
     return 1;
@@ -75,9 +83,17 @@
   assign link_rx_rst        = {dut.u_link_rx2.rx_rst, dut.u_link_rx1.rx_rst, dut.u_link_rx0.rx_rst};
   assign link_release_count = {dut.u_link_rx2.release_count, dut.u_link_rx1.release_count,
                                dut.u_link_rx0.release_count};
-  assign link_seq_start     = {dut.u_link_rx2.seq_start, dut.u_link_rx1.seq_start, dut.u_link_rx0.seq_start};
+  // The receiver copies the dispatcher's restart number a core cycle late,
+  // and after a core reset the restore can land a cycle before the release
+  assign link_seq_start     = dut.restart_seq;
   assign link_rx_state      = {dut.u_link_rx2.rx_state, dut.u_link_rx1.rx_state, dut.u_link_rx0.rx_state};
   assign link_pub_ptr       = {dut.u_link_rx2.pub_ptr, dut.u_link_rx1.pub_ptr, dut.u_link_rx0.pub_ptr};
+
+  // After a core reset the receiver also waits for the core and for the
+  // numbers that the transmit domain restores
+  for (genvar l = 0; l < 3; l++) begin : g_release_near
+    assign link_release_near[l] = link_release_count[l] >= 7'd56 && !dut.core_rst && dut.seq_ready;
+  end
 
   // Each link probe: find the release edge and the edge that sampled the probe
   // header, then watch the receiver until the bridge replays after its report.
@@ -109,12 +125,18 @@
         // judge the placement once both edges are known
         if (header_edge >= 0 && release_edge >= 0) begin
           mode = probe_mode[l];
-          probes_run[l][mode-1]++;
+          if (probe_core[l]) core_run[l][mode-1]++;
+          else probes_run[l][mode-1]++;
           if (header_edge - release_edge == (mode == 1 ? 0 : -1) && header_in_reset == (mode == 2)) begin
             passed++;
-            probes_placed[l][mode-1]++;
-            $display("[%0.3f us] first cycle: link %0d data frame header (%08h) sampled on the %s, edge %0d, release edge %0d",
-                     $realtime / 1000.0, l, probe_header[l], edge_name(mode), header_edge, release_edge);
+            if (probe_core[l]) core_placed[l][mode-1]++;
+            else probes_placed[l][mode-1]++;
+            $display("[%0.3f us] first cycle: link %0d data frame header (%08h) sampled on the %s after its %s, edge %0d, release edge %0d",
+                     $realtime / 1000.0, l, probe_header[l], edge_name(mode),
+                     probe_core[l] ? "core reset" : "soft reset", header_edge, release_edge);
+          end else if (probe_core[l]) begin
+            fail($sformatf("link %0d: core reset probe for the %s sampled on edge %0d, release edge %0d, rx_rst %0b",
+                           l, edge_name(mode), header_edge, release_edge, header_in_reset));
           end else begin
             fail($sformatf("link %0d: probe for the %s sampled on edge %0d, release edge %0d, rx_rst %0b",
                            l, edge_name(mode), header_edge, release_edge, header_in_reset));
@@ -378,17 +400,227 @@
     return 1;
   endfunction
 
+  // Core and transmit resets with probes (+first_cycle_probes)
+  localparam int          PROBE_LOCK_COUNT           = 6;
+  localparam int          PROBE_LOCK_TRAINING        = 64;
+  localparam logic [31:0] PROBE_LOCK_TRAINING_HEADER = {22'd0, FRAME_TRAINING, FRAME_SYNC};
+
+  bit          probe_lock_armed;
+  bit          probe_lock_fired;
+  bit          probe_lock_stopped;
+  bit          probe_lock_seen_reset;
+  int          probe_lock_first_edges;
+  realtime     probe_lock_shift_ns;
+  int          probe_lock_runs;
+  int          probe_lock_placed;
+  int          probe_lock_restarts_good;
+
+  // result link pins after the restart
+  int          probe_lock_pin_state;
+  realtime     probe_lock_pin_edge;
+  int          probe_lock_pin_bytes;
+  int          probe_lock_pin_index;
+  logic [31:0] probe_lock_pin_word;
+  int          probe_lock_zero_words;
+  int          probe_lock_other_words;
+  int          probe_lock_training_seen;
+
+  // RESET[0] with a probe frame on the requesting link at the end of its
+  // receiver's reset, which follows the core's restore of its numbers
+  task automatic core_reset_probe(input int link);
+    logic [31:0] status;
+    probe_mode[link] = core_probes[link] % 2 == 0 ? 1 : 2;
+    core_probes[link]++;
+    probe_started[link] = 0;
+    probe_core[link] = 1;
+    for (int l = 0; l < 3; l++) restore_check[l] = 1;
+    domain_reset_time = $realtime;
+    $display("[%0.3f us] first cycle: core reset, link %0d probe armed for the %s of its receiver", $realtime / 1000.0,
+             link, edge_name(probe_mode[link]));
+    qspi_write(24'h000001, 32'h1);
+    qspi_busy = 1;
+    #1000;
+    qspi_busy = 0;
+    do begin
+      #1000;
+      qspi_read(24'h000002, status);
+    end while (status[3:2] != 2'b00);
+    $display("[%0.3f us] first cycle: core reset over", $realtime / 1000.0);
+  endtask
+
+`ifndef NO_INCLUDES
+  // RESET[1], and a lock loss of PLL 1 whose stop of the transmit edge clock
+  // comes right after the framer's first edge out of that reset.
+  //
+  // The transmit stretcher holds the reset until a register edge H, and the
+  // framer's first edge out of reset is 36 ns after H when H is a reference
+  // edge (two synchronizer edges at 4 and 12 ns, the framer's two at 20 and
+  // 28 ns). A drop 1 ns after reference edge E stops the edge clock on the
+  // fourth reference edge, E + 160 ns, whose last transmit edge is 4 ns
+  // earlier. The drop therefore goes 1 ns after the register edge at which
+  // the stretcher's count reads 6 (H - 120 ns), when that edge is a
+  // reference edge. When it is not, the next attempt starts its RESET word
+  // 20 ns later, which moves H by one register cycle.
+  task automatic probe_lock_reset(input int link);
+    logic [31:0] data, status;
+    data = 32'h2;
+    for (int l = 0; l < 3; l++) restore_check[l] = 1;
+    qspi_acquire();
+    @(posedge clk_ref_25);
+    #(5.0 + probe_lock_shift_ns);
+    domain_reset_time = $realtime;
+    probe_lock_fired = 0;
+    probe_lock_stopped = 0;
+    probe_lock_seen_reset = 0;
+    probe_lock_first_edges = 0;
+    probe_lock_armed = 1;
+    probe_lock_runs++;
+    $display("[%0.3f us] first cycle: transmit reset %0d with a PLL 1 lock probe, RESET word started %0.0f ns after a reference edge",
+             $realtime / 1000.0, probe_lock_runs, 5.0 + probe_lock_shift_ns);
+    qspi_header(8'h02, 24'h000001);
+    for (int i = 7; i >= 0; i--) qspi_nibble_out(data[4*i +: 4]);
+    qspi_end();
+    wait (!probe_lock_armed);
+
+    // wait for the lock to return and for the first data frame after the
+    // training, so that the next reset does not cut the restart under test
+    if (probe_lock_fired) begin
+      realtime give_up;
+      wait (probe_lock_stopped);
+      wait (dut.u_reset.tx_lock_ok);
+      give_up = $realtime + 200000.0;
+      while (probe_lock_pin_state != 0 && $realtime < give_up) #1000;
+      if (probe_lock_pin_state != 0) fail("no data frame within 200 us of the relock of PLL 1");
+    end
+    #1000;
+    qspi_busy = 0;
+    do begin
+      #1000;
+      qspi_read(24'h000002, status);
+    end while (status[3:2] !== 2'b00);
+    $display("[%0.3f us] first cycle: transmit reset %0d over", $realtime / 1000.0, probe_lock_runs);
+  endtask
+
+  always @(posedge dut.reg_clk)
+    if (probe_lock_armed && dut.u_reset.u_tx_soft.hold && int'(dut.u_reset.u_tx_soft.count) == probe_lock_count) begin
+      realtime phase;
+      probe_lock_armed = 0;
+      phase = $realtime - 20.0 - 40.0 * $floor(($realtime - 20.0) / 40.0);
+      if (phase > 0.5 && phase < 39.5) begin
+        probe_lock_shift_ns = probe_lock_shift_ns == 0.0 ? 20.0 : 0.0;
+        $display("[%0.3f us] first cycle: the transmit reset ends %0.0f ns off a reference edge, lock probe not placed, the next RESET word starts %0.0f ns later",
+                 $realtime / 1000.0, phase, probe_lock_shift_ns);
+      end else begin
+        probe_lock_fired = 1;
+        #1.0;
+        $display("[%0.3f us] first cycle: PLL 1 lock dropped, the transmit reset ends in %0d register cycles",
+                 $realtime / 1000.0, probe_lock_count);
+        dut.u_io.u_pll_tx.sim_unlock = 1'b1;
+        #1000.0;
+        dut.u_io.u_pll_tx.sim_unlock = 1'b0;
+      end
+    end
+
+  // count the framer's edges out of reset until the edge clock stops
+  always @(posedge dut.tx_clk)
+    if (probe_lock_fired && !probe_lock_stopped) begin
+      if (dut.u_link_tx.tx_sync_rst) probe_lock_seen_reset = 1;
+      else if (probe_lock_seen_reset) probe_lock_first_edges++;
+    end
+
+  always @(posedge dut.tx_eclk_stop)
+    if (probe_lock_fired && !probe_lock_stopped) begin
+      probe_lock_stopped = 1;
+      probe_lock_pin_state = 1;
+      probe_lock_pin_edge = $realtime;
+      probe_lock_zero_words = 0;
+      probe_lock_other_words = 0;
+      probe_lock_training_seen = 0;
+      if (probe_lock_seen_reset && probe_lock_first_edges == 1) begin
+        probe_lock_placed++;
+        passed++;
+        $display("[%0.3f us] first cycle: the transmit edge clock stopped after the framer's first edge out of reset",
+                 $realtime / 1000.0);
+      end else begin
+        fail($sformatf("the lock loss stopped the transmit edge clock after %0d edges out of reset (reset seen %0b), wanted 1",
+                       probe_lock_first_edges, probe_lock_seen_reset));
+      end
+    end
+
+  // After the restart the pins carry zero words up to the first training
+  // header, then the training frames, then a data frame that carries every
+  // link's loss bit. Edges of the output cells' reset carry no byte.
+  always @(tx_ck)
+    if (probe_lock_pin_state != 0 && !dut.tx_ddr_rst) begin
+      if (probe_lock_pin_state == 1 && $realtime - probe_lock_pin_edge > 100.0) begin
+        probe_lock_pin_state = 2;
+        probe_lock_pin_bytes = 0;
+      end
+      probe_lock_pin_edge = $realtime;
+      #1.0;
+      if (probe_lock_pin_state >= 2) begin
+        probe_lock_pin_word[8*probe_lock_pin_bytes +: 8] = tx_d;
+        probe_lock_pin_bytes++;
+        if (probe_lock_pin_bytes == 4) begin
+          probe_lock_pin_bytes = 0;
+          probe_lock_pin_take(probe_lock_pin_word);
+        end
+      end
+    end
+
+  task automatic probe_lock_pin_take(input logic [31:0] word);
+    int expected;
+    if (probe_lock_pin_state == 2) begin
+      if (word == PROBE_LOCK_TRAINING_HEADER) begin
+        probe_lock_pin_state = 3;
+        probe_lock_pin_index = 0;
+      end else if (word == '0) begin
+        probe_lock_zero_words++;
+        return;
+      end else begin
+        probe_lock_other_words++;
+        return;
+      end
+    end
+    if (probe_lock_pin_index == 0) begin
+      if (word[9:8] == FRAME_TRAINING) begin
+        probe_lock_training_seen++;
+      end else begin
+        probe_lock_pin_state = 0;
+        expected = PROBE_LOCK_TRAINING + first_cycle_skew;
+        $display("[%0.3f us] first cycle: after the restart %0d zero words, %0d other words, %0d training frames, then header %08h",
+                 $realtime / 1000.0, probe_lock_zero_words, probe_lock_other_words, probe_lock_training_seen, word);
+        if (probe_lock_other_words == 0 && probe_lock_training_seen == expected && word[9:8] == FRAME_DATA &&
+            word[18:16] == 3'b111) begin
+          probe_lock_restarts_good++;
+          passed++;
+        end else begin
+          fail($sformatf("after the lock loss: %0d other words before the training, %0d training frames (expected %0d), then header %08h",
+                         probe_lock_other_words, probe_lock_training_seen, expected, word));
+        end
+      end
+    end
+    probe_lock_pin_index = (probe_lock_pin_index + 1) % FRAME_WORDS;
+  endtask
+`endif
+
   initial forever begin
     int request;
     wait (domain_requests.size() > 0);
     request = domain_requests[0];
     domain_link = request % 4;
-    timed_reset_write(request / 4, request % 4);
+    if (!first_cycle_probes) timed_reset_write(request / 4, request % 4);
+    else if (request / 4 == 0) core_reset_probe(request % 4);
+`ifndef NO_INCLUDES
+    else probe_lock_reset(request % 4);
+`endif
     void'(domain_requests.pop_front());
   end
 
   initial begin
     first_cycle = $test$plusargs("first_cycle");
+    first_cycle_probes = $test$plusargs("first_cycle_probes");
+    if (!$value$plusargs("first_cycle_lock_count=%d", probe_lock_count)) probe_lock_count = PROBE_LOCK_COUNT;
     if (!$value$plusargs("first_cycle_shift=%d", first_cycle_shift)) first_cycle_shift = 0;
     if (!$value$plusargs("first_cycle_skew=%d", first_cycle_skew)) first_cycle_skew = 0;
     domain_link = -1;
@@ -401,6 +633,8 @@
       clock_hold[l] = 0;
       soft_reset_due[l] = 0;
       restore_check[l] = 0;
+      probe_core[l] = 0;
+      core_probes[l] = 0;
     end
   end
 
@@ -413,12 +647,30 @@
                  l, edge_name(mode), probes_placed[l][mode-1], probes_run[l][mode-1]);
         if (probes_placed[l][mode-1] == 0) fail($sformatf("link %0d: no probe placed on the %s", l, edge_name(mode)));
       end
-    $display("first cycle: core reset, row at the dispatcher on the first edge: %0d placed of %0d",
-             dispatch_placed, dispatch_runs);
-    $display("first cycle: transmit reset, result at the framer on the first edge: %0d placed of %0d",
-             framer_placed, framer_runs);
-    if (dispatch_placed == 0) fail("no core reset placed a row at the dispatcher");
-    if (framer_placed == 0) fail("no transmit reset placed a result at the framer");
+    if (first_cycle_probes) begin
+      for (int l = 0; l < 3; l++)
+        if (core_probes[l] != 0)
+          for (int mode = 1; mode <= 2; mode++) begin
+            $display("first cycle: link %0d core reset, header on the %s: %0d placed of %0d",
+                     l, edge_name(mode), core_placed[l][mode-1], core_run[l][mode-1]);
+            if (core_placed[l][mode-1] == 0)
+              fail($sformatf("link %0d: no core reset probe placed on the %s", l, edge_name(mode)));
+          end
+      if (core_probes[0] + core_probes[1] + core_probes[2] == 0) fail("no core reset probe was asked for");
+      $display("first cycle: PLL 1 lock loss on the first transmit edge after RESET[1]: %0d placed of %0d, %0d clean restarts",
+               probe_lock_placed, probe_lock_runs, probe_lock_restarts_good);
+      if (probe_lock_placed == 0) fail("no PLL 1 lock loss placed on the first transmit edge after RESET[1]");
+      else if (probe_lock_restarts_good != probe_lock_placed)
+        fail($sformatf("%0d clean restarts of the result link after %0d placed lock losses", probe_lock_restarts_good,
+                       probe_lock_placed));
+    end else begin
+      $display("first cycle: core reset, row at the dispatcher on the first edge: %0d placed of %0d",
+               dispatch_placed, dispatch_runs);
+      $display("first cycle: transmit reset, result at the framer on the first edge: %0d placed of %0d",
+               framer_placed, framer_runs);
+      if (dispatch_placed == 0) fail("no core reset placed a row at the dispatcher");
+      if (framer_placed == 0) fail("no transmit reset placed a result at the framer");
+    end
     if (dispatch_watch || framer_watch) fail("a first-cycle row or result was still being watched at the end");
     for (int l = 0; l < 3; l++)
       if (probe_mode[l] != 0) fail($sformatf("link %0d: a probe was armed and never placed", l));

@@ -105,7 +105,6 @@
   bit          block_lost[8];
   logic [31:0] block_payload[8][28];
   realtime     block_times[8][28];
-  realtime     block_end[8];
   bit          block_truth[8];
   logic [31:0] block_true_payload[8][28];
 
@@ -540,7 +539,7 @@
     // position field against the count
     if (good) begin
       field = int'(header[21:19]);
-      if (field != position && good_since_training == 0) begin
+      if (field != position && good_since_training == 0 && bridge_plant != "no_header_resync") begin
         $display("[%0.3f us] result bridge: first good header after training gives position %0d, the count %0d; count set from the header",
                  $realtime / 1000.0, field, position);
         bridge_frames = field + 1;
@@ -561,7 +560,6 @@
     block_good[position] = good;
     block_payload[position] = payload;
     block_times[position] = times;
-    block_end[position] = frame_word_times[29];
     block_truth[position] = injected;
     for (int i = 0; i < 28; i++) block_true_payload[position][i] = truth[i+1];
     if (injected && truth[0][9:8] == FRAME_DATA && position < 6) begin
@@ -570,6 +568,7 @@
       if (result_words(true_payload) > 0) corrupted_with_results++;
     end
 
+    if (!good && bridge_plant == "hunt_on_bad_frame") bridge_aligned = 0;
     if (!good && bad_run_start < 0) bad_run_start = position;
     if (good) bad_run_start = -1;
     if (!good) begin
@@ -669,7 +668,8 @@
         else passed++;
       end
       if (sum[0][31:26] == 6'b11_0001) report_frames_rebuilt++;
-      take_reports(sum, block_times[bad], block_end[bad], 1);
+      // a rebuilt report is known only now, at the end of the parity frame
+      take_reports(sum, block_times[bad], $realtime, 1);
       return;
     end
 
@@ -813,7 +813,12 @@
         break;
       end
       delivered += result_words(block_payload[p]);
-      deliver_frame(p);
+      if (bridge_plant == "late_cut_block") hold_frame(p);
+      else deliver_frame(p);
+    end
+    if (bridge_plant == "late_cut_block") begin
+      uncertain = 1;
+      return;
     end
     for (int p = cut; p < 6; p++) begin
       if (!block_received[p]) continue;
@@ -832,20 +837,27 @@
              $realtime / 1000.0, delivered, dropped);
   endtask
 
-  // RESET_N: the bridge's counts start again
+  // RESET_N: the bridge drops every row that it holds and its counts start
+  // again, unless a planted bridge keeps them
   task automatic bridge_power_up();
-    for (int l = 0; l < 3; l++) begin
-      if (expect_next[l] != 0)
+    for (int l = 0; l < 3; l++)
+      if (expect_next[l] != 0 && !host_reset_pending)
         fail($sformatf("link %0d: training without loss bits after %0d results", l, expect_next[l]));
-      held_waits_report[l] = 0;
-      bridge_next[l] = 0;
-      bridge_freed[l] = 0;
+    if (bridge_plant != "keep_rows") begin
+      for (int l = 0; l < 3; l++) begin
+        held_waits_report[l] = 0;
+        bridge_next[l] = 0;
+        bridge_freed[l] = 0;
+        gap_allowed[l] = 0;
+        block_top_valid[l] = 0;
+      end
+      if (bridge_plant != "late_cut_block") held.delete();
+      held_truth.delete();
+      uncertain = 0;
     end
-    held.delete();
-    held_truth.delete();
-    uncertain = 0;
     $display("[%0.3f us] result bridge: first header after training has no loss bits, counts start at zero",
              $realtime / 1000.0);
+    host_reset_power_up();
   endtask
 
   // in order, a duplicate, or after the gap of a frame that was not rebuilt
@@ -860,6 +872,7 @@
     block_top[link] = full + 1;
     block_top_valid[link] = 1;
 
+    if (bridge_plant == "plain_duplicate") ahead[19] = word[19:0] < bridge_next[link][19:0];
     if (ahead[19] && bridge_plant != "no_duplicate_drop") begin
       bridge_duplicate(link, full, word);
       return;

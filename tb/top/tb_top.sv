@@ -109,7 +109,9 @@ module tb_top;
     if (failed <= 20) $display("[%0.3f us] FAIL %s", $realtime / 1000.0, message);
   endfunction
 
-  // read the expected results
+  // Read the expected results. They are gathered in plain queues and
+  // stored once, because Verilator copies a whole queue of an array on
+  // every push, which makes a load of 2^20 rows take most of an hour.
   task automatic load_expect(input int link);
     int fd, code;
     string tag;
@@ -117,6 +119,9 @@ module tb_top;
     logic [8:0] range_index;
     logic error;
     string path;
+    logic [31:0] seqs[$];
+    logic [8:0] ranges[$];
+    logic errors[$];
     path = {case_dir, $sformatf("/expect%0d.txt", link)};
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", path);
@@ -127,16 +132,19 @@ module tb_top;
       if (tag != "X") $fatal(1, "%s: unknown record %s", path, tag);
       code = $fscanf(fd, "%h %h %h", seq, range_index, error);
       if (code != 3) $fatal(1, "%s: bad X record", path);
-      if (seq != expect_seq[link].size()) $fatal(1, "%s: row %0d out of order", path, seq);
-      expect_seq[link].push_back(seq);
-      expect_range[link].push_back(range_index);
-      expect_error[link].push_back(error);
+      if (seq != seqs.size()) $fatal(1, "%s: row %0d out of order", path, seq);
+      seqs.push_back(seq);
+      ranges.push_back(range_index);
+      errors.push_back(error);
       sent_count[{32'(link), seq}] = 0;
       result_count[{32'(link), seq}] = 0;
       lost_count[{32'(link), seq}] = 0;
       rows_expected[link]++;
     end
     $fclose(fd);
+    expect_seq[link] = seqs;
+    expect_range[link] = ranges;
+    expect_error[link] = errors;
     $display("[%0.3f us] link %0d: %0d rows expected", $realtime / 1000.0, link, expect_seq[link].size());
   endtask
 
@@ -268,6 +276,10 @@ module tb_top;
   rate_fit_t result_fit;
   rate_fit_t sent_fit;
 
+  // links that the rate checks count (+rate_links=<mask>, all three by default)
+  logic [2:0] rate_links;
+  initial if (!$value$plusargs("rate_links=%b", rate_links)) rate_links = 3'b111;
+
   function automatic rate_fit_t fit_add(input rate_fit_t fit, input realtime now);
     if (fit.count == 0) fit.origin = now;
     fit.sum_time += now - fit.origin;
@@ -287,7 +299,7 @@ module tb_top;
 
   // called by the bridges
   function automatic void row_sent(input int link, input logic [31:0] seq);
-    sent_fit = fit_add(sent_fit, $realtime);
+    if (rate_links[link]) sent_fit = fit_add(sent_fit, $realtime);
     if (seq >= rows_expected[link]) begin
       fail($sformatf("link %0d: row %0d sent but not expected", link, seq));
       return;
@@ -352,6 +364,7 @@ module tb_top;
     logic [8:0] want_range;
     link = word[31:30];
     index = expect_next[link];
+    host_reset_result(link, pin_time);
     check_result_once(link, word);
     if (index >= expect_seq[link].size()) begin
       fail($sformatf("link %0d: extra result %08h", link, word));
@@ -374,7 +387,7 @@ module tb_top;
     if (results_seen[link] == 0) first_result[link] = pin_time;
     last_result[link] = pin_time;
     results_seen[link]++;
-    result_fit = fit_add(result_fit, pin_time);
+    if (rate_links[link]) result_fit = fit_add(result_fit, pin_time);
     expect_next[link]++;
     if (expect_next[link] % 1000 == 0)
       $display("[%0.3f us] link %0d: %0d of %0d results checked", $realtime / 1000.0, link, expect_next[link],
@@ -617,7 +630,7 @@ module tb_top;
     results = 0;
     counted = 0;
     for (int l = 0; l < 3; l++) begin
-      if (results_seen[l] == 0) continue;
+      if (results_seen[l] == 0 || !rate_links[l]) continue;
       if (!counted || first_result[l] < start) start = first_result[l];
       if (!counted || last_result[l] > stop) stop = last_result[l];
       counted = 1;
@@ -631,7 +644,7 @@ module tb_top;
     for (int l = 0; l < 3; l++) begin
       bridge_sent(l, rows, bytes, first, last);
       row_size[l] = rows > 0 ? real'(bytes) / rows : 0.0;
-      if (rows == 0) continue;
+      if (rows == 0 || !rate_links[l]) continue;
       if (!counted || first < sent_start) sent_start = first;
       if (!counted || last > sent_stop) sent_stop = last;
       counted = 1;
@@ -651,7 +664,7 @@ module tb_top;
     // give each link its share of the results in the common window
     total_bytes = 0.0;
     for (int l = 0; l < 3; l++) begin
-      link_rate[l] = total * results_seen[l] / results;
+      link_rate[l] = rate_links[l] ? total * results_seen[l] / results : 0.0;
       link_bytes[l] = link_rate[l] * row_size[l];
       total_bytes += link_bytes[l];
     end
@@ -669,7 +682,10 @@ module tb_top;
              total / 1.0e6, total_bytes / 1.0e9, offered / 1.0e6, offered_bytes / 1.0e9);
 
     // require the same number of rows on every link
-    equal_counts = rows_expected[0] == rows_expected[1] && rows_expected[1] == rows_expected[2];
+    equal_counts = 1;
+    for (int l = 1; l < 3; l++)
+      for (int m = 0; m < l; m++)
+        if (rate_links[l] && rate_links[m] && rows_expected[l] != rows_expected[m]) equal_counts = 0;
     if ($test$plusargs("check_rate") || $test$plusargs("predict_rate")) begin
       if (equal_counts) passed++;
       else fail($sformatf("a rate case needs equal row counts, the links carry %0d, %0d and %0d",
@@ -679,10 +695,12 @@ module tb_top;
     // require 1.4 GB/s of rows, a third on each link, and results that keep
     // up with what the bridges offered
     if ($test$plusargs("check_rate")) begin
-      if (total_bytes >= 0.999 * 1.4e9) passed++;
-      else fail($sformatf("results %0.4f GB/s of rows, below 1.4 GB/s", total_bytes / 1.0e9));
+      if (total_bytes >= 0.999 * LINK_ROW_RATE * $countones(rate_links)) passed++;
+      else fail($sformatf("results %0.4f GB/s of rows, below %0.1f GB/s", total_bytes / 1.0e9,
+                          LINK_ROW_RATE * $countones(rate_links) / 1.0e9));
       for (int l = 0; l < 3; l++)
-        if (link_bytes[l] >= 0.999 * LINK_ROW_RATE) passed++;
+        if (!rate_links[l]) continue;
+        else if (link_bytes[l] >= 0.999 * LINK_ROW_RATE) passed++;
         else fail($sformatf("link %0d results %0.1f MB/s of rows, below %0.1f MB/s", l,
                             link_bytes[l] / 1.0e6, LINK_ROW_RATE / 1.0e6));
       if (total >= 0.999 * offered) passed++;
@@ -851,10 +869,13 @@ module tb_top;
   endfunction
 
   // A row may return one result, and none after a loss report that covers it
-  // unless it was sent again. Every case keeps its sequence numbers below 2^20.
+  // unless it was sent again. The word carries bits 19:0 of the row, so the
+  // row is the one nearest to the scoreboard's count with those bits.
   function automatic void check_result_once(input int link, input logic [31:0] word);
     longint key;
-    key = {32'(link), 32'(word[19:0])};
+    logic signed [19:0] ahead;
+    ahead = word[19:0] - 20'(expect_next[link]);
+    key = {32'(link), 32'(longint'(expect_next[link]) + longint'(ahead))};
     if (!result_count.exists(key)) return;
     if (result_count[key] != 0)
       fail($sformatf("link %0d: row %0d returned twice (word %08h)", link, word[19:0], word));
@@ -1271,7 +1292,7 @@ module tb_top;
     $display("[%0.3f us] result link up", $realtime / 1000.0);
     run_host();
     host_done = 1;
-    while (!all_received() || aimed_resets < aim_count + (aim_count > 0 ? 1 : 0)) begin
+    while (!all_received() || aimed_resets < aim_count + (aim_count > 0 ? 1 : 0) || host_reset_busy()) begin
       #1000;
       bridge_watch_end();
     end

@@ -649,7 +649,7 @@ module tb_link_rx;
     $timeformat(-6, 2, " us", 9);
     build_items();
     set_skew(0, 0);
-    $display("%t reset", $realtime);
+    $display("%t reset, package of variant %s", $realtime, VARIANT_ID == 'h0B ? "B" : "A");
     core_cycles(5);
     rx_hard_rst   = 1'b0;
     core_hard_rst = 1'b0;
@@ -831,6 +831,32 @@ module tb_link_rx;
     $display("%0d rows checked, %0d units checked with their parity and address, %0d data frames,",
              rows_checked, units_checked, data_frames);
     $display("loss at most %0d cycles after the copy", drain_worst);
+
+    // Soft reset while the link is held after a loss. The second request
+    // must restart the hold and cause no loss of its own.
+    $display("%t soft reset while the link is held", $realtime);
+    losses_before = losses;
+    @(negedge core_clk);
+    soft_rst = 1'b1;
+    @(negedge core_clk);
+    soft_rst = 1'b0;
+    expect_cause(7, "soft reset");
+    core_cycles(20);
+    check(dut.rx_reset_req && !link_ok, "link held 20 cycles after the loss");
+    @(negedge core_clk);
+    soft_rst = 1'b1;
+    @(negedge core_clk);
+    soft_rst = 1'b0;
+    peak = 0;
+    while (dut.rx_reset_req && peak < 1000) begin
+      @(posedge core_clk);
+      peak++;
+    end
+    $display("%t link released %0d cycles after the second soft reset", $realtime, peak);
+    check(peak >= 64 && peak < 80,
+          $sformatf("hold restarted by the second soft reset (%0d cycles after it)", peak));
+    wait_up();
+    check(losses == losses_before + 1, "one loss for a soft reset inside the hold");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
