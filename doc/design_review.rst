@@ -969,8 +969,9 @@ Findings of the release 1.4 work
      - high
      - The collation write parity and injection moved from the lanes into
        the core registers (43 LUT4 a lane), and the parity registers into a
-       unit of their own outside the regions. B still does not place.
-     - Open (README known issue 21, ``runs/fullsize/README.md``).
+       unit of their own outside the regions. That did not suffice: the
+       cause was the free cells (finding 75).
+     - Closed by finding 75 (README known issue 21).
    * - 73
      - A bad unit of a discarded row (a control row, or an error row whose
        later units are dropped) would have set a drop for a result that
@@ -989,3 +990,45 @@ Findings of the release 1.4 work
        frame overwrites it. A parity upset of that word is therefore never
        seen either.
      - Kind ``during-retrain`` of ``make sim-parity-place-A`` and ``-B``.
+   * - 75
+     - The parity registers, placed freely, joined the histogram's free
+       cells among B's dense lane regions, and the static placer's overlap
+       stayed at 21 to 27 %, above the 20 % at which it legalizes.
+     - high
+     - Both units share the register port's rectangle; no rectangle
+       changed.
+     - Trials and ``make fullsize-seeds`` in ``runs/fullsize/README.md``,
+       Release 1.4: B placed again.
+   * - 76
+     - With the parity registers in the register port's rectangle, a
+       control read crossed the die twice in one core cycle (from
+       ``u_core_regs`` to ``u_parity``'s multiplexer and back) and failed
+       core_clk on every A seed.
+     - high
+     - ``u_parity`` registers its read word and a control read waits one
+       cycle.
+     - ``make sim-regs``; ``make fullsize-seeds`` (A 103.49 to 107.28 MHz).
+   * - 77
+     - nextpnr's annealing refinement stalled on B after its tenth
+       iteration, first on every seed with the histogram's block RAMs held
+       to a region, then on two of four seeds.
+     - medium
+     - The histogram's row is marked ``logic``, which leaves its block RAMs
+       free. The remaining stalls are not explained.
+     - Open (README known issue 23).
+   * - 78
+     - The specification's rules for the result link at the bridge counted
+       frames from the end of the good training frames, so a bad last
+       training frame put a bridge one frame ahead.
+     - medium
+     - The bridge takes its count from the first good header after
+       training (specification, Result link at the bridge).
+     - ``make sim-host-reset``, planted bridge ``no_header_resync``.
+   * - 79
+     - The specification gave about 28 results waiting in the result buffer
+       during two parity frames at B's design row; up to 47 were seen with
+       all three links at that row, because results come in bursts.
+     - low
+     - The specification gives both figures; the buffer has 1,020 usable
+       entries.
+     - ``make sim-report-runs`` and ``long_b`` (``runs/sim/report_runs.md``).

@@ -788,7 +788,11 @@ which is 80 M rows/s in B (eight lanes, nine core cycles a row at 90 MHz)
 and 40 M rows/s in A. A pending report means that its link is down, and one
 link alone carries at most 58.3 M rows/s (466.7 MB/s of 8-byte rows). The
 result buffer therefore does not grow in operation. At B's design row
-(58.3 M rows/s) about 28 results wait while the two parity frames are sent.
+(58.3 M rows/s) about 28 results arrive at the mean rate while the two parity
+frames are sent. The lanes return results in bursts of up to one a core
+cycle, so a parity window can take more, and up to 47 results were seen
+waiting with all three links at B's design row (``runs/sim/report_runs.md``),
+of the buffer's 1,020 usable entries.
 The buffer fills only while the framer sends training frames or flushes, and
 both happen only with the core in reset. Its depth is what two
 EBRs give, six times B's rows in flight.
@@ -846,7 +850,10 @@ The bridge must follow these rules on the result link:
    position field must match it.
 #. It trusts a training header only in a frame with a good CRC. Training
    frames with a good CRC after a block has started mean that the transmit
-   domain was reset, and the count starts again after them.
+   domain was reset, and the count starts again after them. Because the last
+   training frame can itself arrive with a bad CRC, the bridge takes its
+   count from the position field of the first good data header after
+   training, not from the end of the good training frames.
 #. It rebuilds one bad frame of a group from the group's other two frames
    and its parity frame. A bad frame that cannot be rebuilt (two bad frames
    in one group, or a bad frame and its group's bad parity frame) loses its

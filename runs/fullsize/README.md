@@ -511,7 +511,119 @@ Runs made to find the cause, each on B seed 1:
 | seeds 2, 3 and 4 | 22 to 23 % after 500 iterations, like seed 1 |
 | parity registers in their own unit outside the regions (`rp_core_regs` region down to 61 %) | 24.6 % after 1,771 iterations |
 
-B is therefore not closed on the release 1.4 RTL. The lanes must come back
-below release 1.3's fill, or the shell must leave them room, before B can
-be placed with the static placer. The placement picture of the last A run
-is `A-1.4-work.png`.
+B was therefore not closed on that RTL. The lanes seemed to need to come
+back below release 1.3's fill; the section below gives the real cause, the
+free cells, and the fix.
+
+## Release 1.4: B placed again
+
+### Why B stopped placing
+
+nextpnr-ecp5 0.11.1's static placer spreads the cells until the overlap of
+its logic groups falls below 10 %, or below 20 % with no new lowest value for
+50 iterations, and only then legalizes. The second rule is not in the public
+source of the placer. It was read from the comparisons of the installed
+binary (0.1, 0.2 and the iteration of the lowest value plus 50), and it
+matches every log: A leaves at about 10 %, release 1.3's B left at 17.9 %
+after 50 iterations near 18 %, and release 1.4's B never went below 21 %.
+
+A density dump (`--static-dump-density`, B seed 1) of release 1.3 and of the
+netlist of `b4b00b7` at iteration 500 splits the overflow (comb area above
+one tile's capacity, in percent of all comb area) by the region that holds
+the tile:
+
+| Tiles of | Release 1.3 | `b4b00b7` |
+|---|---|---|
+| g_lane[5] | 2.09 | 2.66 |
+| g_lane[3] | 2.15 | 2.47 |
+| u_regs rectangle | 1.66 | 2.17 |
+| g_lane[1] | 1.37 | 2.01 |
+| g_lane[7] | 1.29 | 1.94 |
+| no region | 0.72 | 1.19 |
+| g_lane[6] | 0.70 | 1.02 |
+| every other region | 7.34 | 7.63 |
+| all | 17.3 | 21.1 |
+
+Most of the overflow sits on region edges, and it grew in the lanes with room
+(1 and 7) as much as in the full ones (3 and 5), so the 30 comb cells more in
+each lane do not explain it alone. The free cells grew: the parity registers
+(`u_parity`, 493 comb cells) joined the histogram (469) and the reset
+controller outside every region.
+
+Trials on the netlist of `b4b00b7`, spreading stage only, each stopped once
+the placer legalized or some 100 iterations past 550:
+
+| Trial | Seeds | Overlap near iteration 550 | Legalized |
+|---|---|---|---|
+| unchanged | 1 to 4 | 21.5 to 23 % | none |
+| `--no-tmdriv` | 1 | 21.3 % | no |
+| `--placer sa` | 1 | initial placement stuck at 74,000 of 81,321 cells for 25 minutes | no, stopped |
+| lane block RAMs in a nextpnr region of their own, so that the lane logic's region spans its own rectangles only | 1, 2, 3 | 23.6 to 24.5 % | none |
+| `u_parity` in the dispatcher's rectangle | 2, 3 | 22.7, 22.6 % | none |
+| `u_parity` in the register port's rectangle | 1, 2, 3 | 19.9, 21.4, 21.4 % | seed 1 |
+| `u_parity` and `u_histogram` in the register port's rectangle | 1, 2, 3 | 19.1, 19.0, 18.9 % | all three |
+
+The last trial was kept (`ce81012`): both units share the rectangle of
+`u_regs`, which was 12 % full. No rectangle moved or changed size.
+
+### Two faults the new floorplan showed
+
+`make fullsize-seeds` on a clean export of `ce81012`, eight runs at once
+beside the top-level simulations (load average 18 to 26 on 15 cores):
+
+- Every A seed missed core_clk: 88.45, 84.81, 88.10 and 89.21 MHz. The
+  worst path on each ran from `u_core_regs.op_addr` through the read
+  multiplexer of `u_parity` and back into `u_core_regs`'s response register,
+  with 2.6 and 2.4 ns of routing across the die:
+
+  ```
+  routing  2.63  3.03 Net control_offset[6] (75,59) -> (76,19)
+  routing  2.38  8.65 Net parity_word[4] (74,17) -> (74,62)
+  ```
+
+  `63fe60c` registers the read word in `u_parity`, and a control read waits
+  one cycle for it (`make sim-regs`, 708 passed). On a clean export of
+  `63fe60c` A met every clock on all four seeds (core_clk 108.90, 103.99,
+  106.28 and 102.60 MHz, 40,043 LUTs, 1,761 to 1,933 s).
+- Every B seed placed (spreading left at 18.5 to 19.2 %), then its
+  annealing refinement stopped making progress after its tenth iteration,
+  on both netlists, for 45 minutes until the runs were stopped. Stack
+  samples (gdb) all fell in the refinement's loop that draws a random site
+  for a move, which retries until a small window around the cell yields a
+  site of the cell's kind in its region. The histogram's two block RAMs
+  were the only block RAMs newly held to a region. With them left free
+  (trial on `63fe60c`, seeds 1 and 2), the refinement ran on past iteration
+  25. `4d30106` lets a region row be marked `logic`, which leaves the unit's
+  block RAMs free, and marks the histogram's row so.
+
+### Release 1.4 runs
+
+`make fullsize-seeds` on a clean export of `ba55ced` (RTL of `63fe60c`,
+flow of `ba55ced`), beside the release's simulations (load average 17 to
+26 on 15 cores). The netlists were synthesized from an empty build folder
+on the same RTL for a first attempt on `67909a4`, whose runs were stopped
+when the region repair below was found, and reused because their inputs
+did not change.
+
+| Variant | Seed | core_clk | tx_clk | rx_clk[0] | rx_clk[1] | rx_clk[2] | reg_clk | Hold | Regions, I/O, 64 crossings | Wall (s) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| A | 1 | 107.28 | 190.04 | 195.69 | 189.54 | 195.69 | 154.39 | 0 | pass | 1,598 |
+| A | 2 | 105.12 | 185.56 | 194.17 | 188.32 | 197.20 | 163.19 | 0 | pass | 1,660 |
+| A | 3 | 106.63 | 186.32 | 193.69 | 189.14 | 200.88 | 149.57 | 0 | pass | 1,600 |
+| A | 4 | 103.49 | 178.60 | 196.81 | 187.41 | 189.79 | 147.15 | 0 | pass | 1,404 |
+| B | 1 | 100.58 | 181.79 | 193.42 | 200.44 | 196.50 | 155.52 | 0 | pass | 2,279 |
+| B | 2 | stalled | | | | | | | | time-out, 4,500 |
+| B | 3 | stalled | | | | | | | | time-out, 4,500 |
+| B | 4 | 102.70 | 187.23 | 195.12 | 189.43 | 192.98 | 148.06 | 0 | pass | 2,617 |
+
+Targets are 90 MHz for core_clk, 125 for tx_clk and the receive clocks and
+50 for reg_clk. A has 40,041 LUTs, 25,925 FFs and 91 EBRs (release 1.3:
+37,915, 24,369 and 91); B has 50,469 LUTs, 29,925 FFs and 107 EBRs (48,150,
+28,144 and 107). The committed seed (1) and one other close in both
+variants. B's seeds 2 and 3 stalled in the annealing refinement after its
+tenth iteration, like every B seed before the histogram's block RAMs were
+freed: stack samples of seed 2 again fell in the loop that draws a random
+site. So the histogram was not the only cell that can meet an empty window,
+and which cell does was not found. Any B seed may stall this way; seeds 1
+and 4 did not on this netlist.
+The placements of seed 1 are `A-1.4.png` and `B-1.4.png`.

@@ -268,3 +268,33 @@ ten in B (`long_a` 61,046 against 61,040).
 Both runs were held to four CPUs (`taskset`) on testbenches that were
 already built, and the wall times are therefore not those of an unloaded
 run. `make sim-rate-bad` was not run on the parity-frame RTL.
+
+## Release 1.4: parity on the block RAMs
+
+The merge of release 1.4 gained a pipeline stage (the parity pick) and the
+ingest, FIFO and result buffer paths gained their parity verdicts. `make
+sim-rates` ran on a clean export of `ba55ced` (RTL of `63fe60c`), niced
+beside eight full-size runs, with the testbenches built from that export:
+15 of 15 cases pass, every `+check_rate` and both predictions.
+
+| Case | Check | Results, M rows/s (GB/s) | Release 1.3 |
+|---|---|---|---|
+| long_a | `+check_rate` | 21.874 (1.4000) | 21.874 (1.3999) |
+| uuid_long_a | `+check_rate` | 21.874 (1.4000) | 21.874 (1.3999) |
+| notnull_int_a | `+check_rate` | 34.997 (1.3999) | 35.001 (1.4000) |
+| rate_int_short_a | `+check_rate` | 34.996 (1.3998) | 35.007 (1.4003) |
+| rate_slots_a | `+check_rate` | 34.996 (1.3998) | 34.987 (1.3995) |
+| rate_strings_a | `+check_rate` | 21.874 (1.4000) | 21.876 (1.4000) |
+| rate_worst_a | `+check_rate` | 21.873 (1.3998) | 21.873 (1.3999) |
+| rate_slots_outside_a | prediction 34.286 M | 34.286 (1.3714) | 34.286 (1.3714) |
+| long_b | `+check_rate` | 58.327 (1.3998) | 58.329 (1.3999) |
+| uuid_long_b | `+check_rate` | 58.329 (1.3999) | 58.331 (1.3999) |
+| notnull_int_b | `+check_rate` | 58.313 (1.3995) | 58.311 (1.3995) |
+| rate_edge_b | `+check_rate` | 58.330 (1.3999) | 58.331 (1.3999) |
+| rate_edge_short_b | `+check_rate` | 58.338 (1.4001) | 58.320 (1.3997) |
+| rate_worst40_b | `+check_rate` | 34.997 (1.3999) | 34.998 (1.3999) |
+| rate_review_b | prediction 55.385 M | 55.387 (1.3293) | 55.382 (1.3292) |
+
+No case moved by more than 0.04 %, so the extra merge stage and the parity
+verdicts hold back no rate case. `make sim-rate-bad` runs in CI on every
+commit.
