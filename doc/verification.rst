@@ -335,6 +335,13 @@ Case                       Purpose
 ``rate_slow_b``            a bad input for the rate check: the rows of
                            ``rate_edge_short_b`` with link 2 paused for 1 us
                            after every 200 rows
+``wrap_b``                 1,051,576 design rows of B on link 0, so that its
+                           20-bit result field wraps, and 200,000 on links 1
+                           and 2 from 50 ms on, run with ``+wrap`` (see
+                           `Sequence wrap`_)
+``wrap_short_b``           the same schema with 7,000 rows on link 0 and 8,000
+                           on links 1 and 2 from 100 us on, for the wrap
+                           test's steps at a small row number
 =========================  ====================================================
 
 The ECC cases have no faults and no other error rows, so their counts do not
@@ -888,7 +895,7 @@ edge before it, still in reset. "reset_n" names the ``+reset_n`` run and
      - ``tb_link_rx``, core reset
      - first
      - ignored, the buffer stays empty
-     - A package
+     - A and B packages
    * - core, RESET[0]
      - row header at the dispatcher (``head_valid``, ``head_flags[0]``)
      - top
@@ -969,6 +976,24 @@ edge before it, still in reset. "reset_n" names the ``+reset_n`` run and
        report naming the row after its last result received in a whole
        frame
      - A, B
+   * - transmit, RESET[1] in traffic, then PLL 1 lock loss
+     - the stop of the transmit edge clock
+     - top
+     - ``first_cycle_a``, ``first_cycle_b`` with ``+first_cycle_probes``
+     - first (the framer's first edge out of the reset is the last edge
+       before the stop)
+     - zeros on ``tx_d`` from the restart to the first training header, 64
+       training frames, then a data frame with the loss bits of all three
+       links, and each link's report naming the row after its last result
+       in a committed block at the pins
+     - A, B
+   * - transmit, RESET[1], then PLL 1 lock loss
+     - same
+     - 
+     - *cannot be placed*, see below
+     - before
+     - 
+     - 
    * - link 0, 1 and 2, RESET_N
      - data frame header (row 0) at the rx pins
      - top
@@ -992,14 +1017,14 @@ edge before it, still in reset. "reset_n" names the ``+reset_n`` run and
      - ``tb_link_rx``
      - first
      - not taken, no unit published, link down until it has trained again
-     - A package
+     - A and B packages
    * - link, soft reset
      - same
      - unit
      - same
      - before
      - not taken, as above
-     - A package
+     - A and B packages
    * - link 0, 1 and 2, soft reset (CONTROL[8+l])
      - data frame header on ``rx_nib``, the other two links carrying rows
      - top
@@ -1017,23 +1042,40 @@ edge before it, still in reset. "reset_n" names the ``+reset_n`` run and
      - before
      - not taken, as above
      - A, B
-   * - link, core reset
-     - data frame header
-     - 
-     - *not run* at the top level (the receiver's reset request is the one of
-       the soft reset rows)
-     - 
-     - 
-     - 
+   * - link 1, core reset (RESET[0] in mid-traffic)
+     - data frame header on ``rx_nib`` with the restored number, the other
+       two links carrying rows
+     - top
+     - ``first_cycle_a``, ``first_cycle_b`` with ``+first_cycle_probes``
+     - first
+     - not taken: the receiver stays aligning and publishes nothing until
+       its bridge trains it, and each link's report names the row after its
+       last result in a committed block at the pins
+     - A, B
+   * - link 1, core reset
+     - same
+     - top
+     - same
+     - before
+     - not taken, as above
+     - A, B
 
 Note these limits:
 
-- A soft core reset (RESET[0]) lasts about 0.4 us, and a QSPI write needs
-  1.2 us of SCK after CS_N, so no word can be placed in its first cycle. The
-  core test drops the core PLL's lock instead. That reset is released through
-  the same synchronizer (``u_core_sync``), 1,024 reference cycles after lock
-  returns. A soft transmit reset is as short, so the core's first cycle after
-  it is not reached from the QSPI port either.
+- No QSPI word can be placed in the core's first cycle after a soft core
+  reset. The register port takes the RESET word three register edges
+  (60 ns) after its last SCK edge, the stretcher holds the reset for 16
+  register cycles (320 ns), and ``core_rst`` falls two core edges (22 ns)
+  later, so the core's first cycle comes about 0.4 us after that SCK edge.
+  The address after RESET is PORT_STATUS, a register-domain word, so the
+  next core-domain word needs a transaction of its own: command, address
+  and data are 16 nibbles, 1.28 us of SCK at 12.5 MHz after CS_N falls. A
+  core-domain word queued before the RESET word is dropped by the reset.
+  The core test drops the core PLL's lock instead. That reset is released
+  through the same synchronizer (``u_core_sync``), 1,024 reference cycles
+  after lock returns. A soft transmit reset also resets the core and is as
+  short, so the core's first cycle after it is not reached from the QSPI
+  port either.
 - With both PLLs locked, the register port leaves RESET_N only about 0.5 us
   before the core domain, so no QSPI word can reach the core's first cycle.
   The RESET_N core rows hold the core PLL's lock until 2 us after RESET_N
@@ -1041,11 +1083,22 @@ Note these limits:
 - The transmit port has no transfer into it from outside, so its cases
   check what the result receiver sees, and they have no case for the edge
   before the release.
-- The core reset of a link's receiver is not run at the top level at this
-  edge. Its request is the one of the soft reset rows.
-- The lock loss of PLL 1 is not run at the first cycle of any domain. Its
-  test places the stop of the edge clock at four words of a result frame
-  instead (see `Transmit PLL lock loss with results in flight`_).
+- A lock loss of PLL 1 acts on the transmit domain by stopping its edge
+  clock on a reference edge, so the last transmit edge before the stop is
+  always the one 4 ns before a reference edge (transmit edges fall at 4,
+  12, 20, 28 and 36 ns after each reference edge). After RESET[1] the
+  framer's first edge out of reset comes 36 ns after a reference edge when
+  the stretcher releases on a register edge that is also a reference edge,
+  and 12 ns after one when it releases on the other register edge. The
+  first edge can therefore be the last one before a stop, and the test
+  places it there, but the edge before it (28 or 4 ns after a reference
+  edge) never can. The nearest stops leave the framer two or five edges
+  before its release.
+- The lock loss of PLL 1 is not run at the first cycle of the register
+  domain, which it also resets, nor at the core's first cycle after the
+  reset that it causes. Its test in traffic places the stop of the edge
+  clock at four words of a result frame (see `Transmit PLL lock loss with
+  results in flight`_).
 - The zero checks of the RESET_N result link rows are counted apart
   (``tb: tx-zero:``) and judged by ``make sim-reset-edge-tx-zero``, which
   reads the RESET_N logs of ``make sim-reset-edge`` or runs those two
@@ -1090,6 +1143,32 @@ one too high (``+first_cycle_skew=1``), and passes only when all six
 placement checks and at least six report checks fail. A run takes about 42 s
 (A) and 30 s (B) on a built testbench. The clock holds and pauses are test
 stimulus that a real bridge would not produce.
+
+``make sim-first-cycle-probes-A`` and ``-B`` run the same cases with
+``+first_cycle_probes``, which changes what the core and transmit resets
+of the case do. Each of link 1's four core resets is a plain RESET[0] in
+mid-traffic, and its bridge places a data frame header at the end of its
+receiver's reset, on the first edge out of it and on the edge before, as
+for the soft resets. After a core reset that reset also waits for the core
+and for the numbers that the transmit domain restores, so the header
+carries the restored number and is placed once both have arrived. Each of
+link 2's three transmit resets is a RESET[1] whose reset ends on a register
+edge that is also a reference edge, with the lock of PLL 1 dropped 1 ns
+after the register edge three reference cycles earlier. The stop of the
+transmit edge clock then comes right after the framer's first edge out of
+the reset, and the test counts those edges (it must be one). When the
+register edge falls between two reference edges the attempt is logged as
+not placed, and the next RESET word starts 20 ns later. After each relock
+the pins must carry zero words up to a training header, 64 training frames
+and a data frame with every link's loss bit, and every report must name the
+row after the link's last result in a committed block. A run took 60 s (A)
+and 22 s (B) on a built testbench (``runs/sim/wrap.md``).
+
+``make sim-first-cycle-probe-plants`` runs the A case with every header one
+edge late, with the lock dropped a register cycle later
+(``+first_cycle_lock_count=5``) and with one more training frame expected
+(``+first_cycle_skew=1``), and passes only when the four core reset
+probes, a lock placement and a restart check fail.
 
 Transmit PLL lock loss with results in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1389,6 +1468,227 @@ Fault            Run                                         Check that must fai
 ``every-frame``  the kept numbers are committed after every  ``tx`` at position 3
                  frame
 ===============  ==========================================  =========================
+
+RESET_N in traffic and bit errors in the result link's training
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-host-reset`` asserts RESET_N in mid-traffic and places single bit
+errors in the result link's training, in one top-level run of each variant
+with ``+host_reset=<list>`` (``tb/top/tb_host_reset.svh``). The runs use the
+cases ``host_reset_a`` and ``host_reset_b``, in which three links send design
+rows into bank 0 at the link rate: 3,000 rows of 64 bytes on each link in A
+and 8,000 rows of 24 bytes in B. Bank 1 holds splitters for the same columns
+with the first key column's order inverted, so that a row falls in another
+range in each bank.
+
+RESET_N in mid-traffic
+^^^^^^^^^^^^^^^^^^^^^^
+
+A host that asserts RESET_N drops the batch that it was sending and starts a
+new one from sequence number 0 once the image is up again, and the testbench
+does the same. Before each RESET_N it writes SCRATCH, IRQ_ENABLE and INJECT
+and reads eight histogram counts of the bank in use. It holds RESET_N low for
+1 us at the placement and points every link's bridge at the next batch, which
+the bridge sends after its training, batch-start first. The batches alternate
+between the case's own rows in bank 0 and the rows of ``host_reset_a_next``
+or ``host_reset_b_next`` in bank 1. Those case files load the same splitters,
+and their host traffic is not run. The batch after the last RESET_N runs to
+its end.
+
+======================  =============================================  =============================================
+``+host_reset=``        RESET_N asserted                               Placed when
+======================  =============================================  =============================================
+``frame``               at word 14 of a result frame at position 2 to  the pins stop between words 8 and 20 of a
+                        5 that holds results                           result frame with results in it
+``parity``              at word 14 of a parity frame                   the pins stop between words 8 and 20 of a
+                                                                       parity frame
+``inbound-training``    0.5 us after every link's bridge has taken     every bridge has taken its report and trains,
+                        the loss report of a RESET[0] and started      and no header shows its link up yet
+                        its training
+``result-training``     at word 14 of the eighth training frame        the pins carry a training frame and the
+                        after a RESET[1]                               bridge model keeps its rows for the reports
+======================  =============================================  =============================================
+
+The bridge model applies the specification's rule for training without loss
+bits (Result link at the bridge) at the first good header after the
+training: it drops the results and rows that it holds, clears its counts,
+its freed rows and its gap flags, and the scoreboard turns to the next
+batch. The results of the block that the reset cut are delivered up to its
+first missing frame when the training starts, because until that header a
+bridge cannot tell RESET_N from a transmit reset. Those results reached the
+pins before the reset, and the run prints how many there were. After each
+RESET_N the test requires:
+
+- a good header without loss bits within 300 us, at which the bridge model
+  holds no result or row of the earlier batch and its counts are zero,
+- no result from the pins after the reset delivered before that header, and
+  no result from the pins before the reset delivered after it,
+- the registers below at their reset values, read before the host writes
+  anything, IRQ_N released, and the eight histogram counts not zero and not
+  below their values before the reset,
+- every row of the new batch delivered once and in order, up to the next
+  RESET_N or to its end.
+
+==================================================  =======================================
+Register                                            Value read after RESET_N
+==================================================  =======================================
+ID                                                  ``0x5250``, version 4, the variant
+PORT_STATUS[8] and [3:0]                            ``0x003``, both PLLs locked
+IRQ_ENABLE, IRQ_STATUS, SCRATCH                     0
+BANK_STATUS                                         ``0x00000003``
+LINK_STATUS[11:6]                                   0
+INJECT, PARITY_INJECT, PARITY_STATUS, PARITY_LAST   0
+ROWS_0..2 to REFUSED, PARITY_COUNT                  0
+SCHEMA words of both banks                          0
+==================================================  =======================================
+
+LINK_STATUS[5:0] follow the links, which are up by then. The test then
+writes both schemas back, commits both banks (the splitters keep their
+values) and releases the next batch.
+
+Bit errors after a transmit reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The other four placements write RESET[1] in mid-traffic and force one bit of
+``tx_d`` for one bit time at the pins, so that the bridge model sees the frame
+with the error and nothing tells it where the error was:
+
+======================  ========================================================
+``+host_reset=``        Bit error
+======================  ========================================================
+``training-first``      payload word 14 of the first training frame
+``training-middle``     payload word 1 of training frame 32
+``training-last``       the CRC word of training frame 64, the last one
+``header``              bit 9 of the header of the first frame after the
+                        training, which holds the loss reports; the bit turns
+                        its type into the training type
+======================  ========================================================
+
+The flipped frame must be the one aimed at, with a bad CRC at the pins.
+Within 100 us every link's loss report must then reach the bridge, every link
+must be up again with 30 new results, no group or row may be lost by the
+bridge, and for ``header`` the bad frame must be rebuilt with its reports.
+For 16 good frames after the training the bridge model's count must equal the
+position field at the pins. The scoreboard requires every row delivered
+exactly once, and the run fails if the bridge loses any row.
+
+A bit error in the last training frame makes a bridge count that frame as
+the first frame after the training, one frame ahead of the image. The bridge
+model takes its count from the first good header after a training run, which
+the specification's rule on counting frames does not state; with that step
+removed (``no_header_resync`` below) the run fails.
+
+Bad inputs and run times
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``+host_reset_late`` aims every placement late: RESET_N 16 words later, or
+20 us later in a training, and each bit error one frame later.
+``+host_reset_bad=<input>`` and ``+bridge_plant=<fault>`` give the other bad
+inputs, and ``+host_reset_stop`` ends a run at its first failure. ``make
+sim-host-reset-bad`` runs them, in B, with the kept rows in A as well, and
+passes only when each fails its check.
+
+=======================================  ===================  ==============================================
+Bad input                                Placements           Check that must fail
+=======================================  ===================  ==============================================
+``+host_reset_late``                     the four RESET_N     each placement
+``+host_reset_late``                     the four bit errors  each placement
+``+bridge_plant=keep_rows``              ``frame``            the bridge holds nothing of the earlier batch
+``+bridge_plant=late_cut_block``         ``frame``            no result from before the reset after the
+                                                              header
+``+host_reset_bad=late-check``           ``frame``            the registers, read with the next batch running
+``+host_reset_bad=histogram-clear``      ``frame``            the histogram counts kept
+``+host_reset_bad=tx-reset``             ``frame``            the header without loss bits, after a RESET[1]
+                                                              written instead of RESET_N
+``+bridge_plant=hunt_on_bad_frame``      ``header``           every link's report at the bridge
+``+bridge_plant=no_header_resync``       ``training-last``    the bridge's count against the pins
+``+host_reset_bad=second-error``         ``header``           no group or row lost by the bridge
+=======================================  ===================  ==============================================
+
+``keep_rows`` skips the rule at the header without loss bits.
+``late_cut_block`` holds the cut block's results past the training and
+delivers them with the next block. ``hunt_on_bad_frame`` drops the framing at
+a bad frame and waits for a training frame, which never comes after the first
+frame. ``second-error`` also flips the header of position 2, so that group 0
+cannot be rebuilt.
+
+On a built testbench a run took 96 to 130 s in A, most of it the two bank
+loads, and 59 to 96 s in B, with other simulations sharing the machine.
+``make sim-host-reset-ci`` runs B alone, and the bad inputs take about 290 s
+three at a time. The figures are in ``runs/sim/host_reset.md``.
+
+Sequence wrap
+~~~~~~~~~~~~~
+
+A result word carries bits 19:0 of its row's number, and in B a link at the
+design row wraps that field every 54 ms. ``make sim-wrap`` runs ``wrap_b``
+on the top-level testbench of B with ``+wrap``. Link 0 sends 1,051,576
+design rows (2^20 + 3,000) at the link rate, and links 1 and 2 send 200,000
+rows each from 50 ms on, so that all three links carry rows around link 0's
+wrap. Every row is sent, framed, searched and returned. No count in the
+design or in the testbench is set or preloaded.
+
+The testbench places three resets by link 0's results at the bridge, and
+judges each by link 0's next loss report:
+
+=========================  ==========================================  ====================================================
+Step                       Placed                                      Report of link 0
+=========================  ==========================================  ====================================================
+RESET[0] before the wrap   at 2^20 - 600 results                       names a row from 2^20 - 1,000 to 2^20 - 1
+RESET[1] across the wrap   the RESET word's last SCK edge waits for    names a row below 2^20 while the bridge has counted
+                           the end of the frame that carries row       past it, so that the replay repeats rows from both
+                           2^20, once link 0 has 2^20 - 200 results    sides of the wrap
+RESET[0] after the wrap    at 2^20 + 300 results                       names a row from 2^20 to 2^20 + 999
+=========================  ==========================================  ====================================================
+
+A core reset makes no duplicates, because its flush waits for the commit of
+the block that holds the last result popped. The transmit reset reaches the
+framer about 0.17 us after its last SCK edge, inside the frame that follows,
+so the block is cut before its commit. The bridge then holds results from
+both sides of the wrap, and the replay that the report asks for repeats
+them, so it is the step that exercises the duplicate drop across the wrap.
+
+At the end the test requires that each step ran to its report, that links 1
+and 2 were between their first and last result at each step, that link 0
+dropped duplicates both below row 2^20 and from it on, and that link 0
+delivered more than 2^20 results. The scoreboard's own checks hold as in
+every case: each row of each link ends in exactly one result, in order and
+with its range and error flag, and each send is a result, a send covered by
+a report or a dropped duplicate. The scoreboard takes the row of a result
+as the one nearest to its count whose bits 19:0 match the word.
+
+====================  =========================================================
+Option                Effect
+====================  =========================================================
+``+wrap``             the three steps and their checks
+``+wrap_at=<row>``    the steps around another row of link 0 (the wrap check
+                      still asks for more than 2^20 results)
+``+wrap_shift=<n>``   both core resets ``n`` rows further from the wrap point
+``+wrap_aim_late``    the transmit reset a block later, after the commit of
+                      the block that holds the wrap point
+====================  =========================================================
+
+The targets are:
+
+- ``make sim-wrap``, the full run, outside CI.
+- ``make sim-wrap-plant``, the same run with a bridge whose duplicate drop
+  compares the 20-bit fields plainly (``+bridge_plant=plain_duplicate``,
+  a duplicate when ``seq < next``). It must fail with a result out of order
+  once the replay crosses the wrap.
+- ``make sim-wrap-short``, ``wrap_short_b`` with the steps around row 4,000
+  (``+wrap_at=4000``). Its link never wraps, so the wrap check must fail and
+  every other check must pass.
+- ``make sim-wrap-bad``, four bad inputs on ``wrap_short_b``, each of which
+  must fail its check: ``+wrap_shift=1500`` (both core reset windows),
+  ``+wrap_aim_late`` (the transmit reset's report and the duplicates across
+  the wrap point), ``+wrap_at=1000`` (links 1 and 2 carry no rows yet) and
+  ``+wrap_at=9000`` (no step runs).
+
+Note that the transmit reset needs one of link 0's 64 rows before the wrap
+point in the block that carries row 2^20. If a block boundary falls exactly
+between rows 2^20 - 1 and 2^20, no duplicate can cross the wrap, and the run
+fails with that cause in its log. The run is deterministic, so it fails the
+same way every time until the RTL or the case changes its timing.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -1690,7 +1990,8 @@ queue error) and on these checks:
 - a FIFO error is taken on the bad entry, no entry at or behind it fires,
   the core reset follows within 2 us, and every link reports,
 - a result word leaves the pins in a frame that fails its CRC, no later
-  frame of its block passes, every link reports, and after
+  frame of its block passes its CRC before the training (the testbench
+  prints how many it judged), every link reports, and after
   ``result-positions`` 4 training frames follow,
 - the RAM's PARITY_COUNT word rises by one, PARITY_LAST gives its code and
   address (for an ingest unit with bit 9 or 10), and IRQ_STATUS[6] is set.
@@ -1699,7 +2000,8 @@ queue error) and on these checks:
 - after ``during-tx`` no counter has moved and exactly one training run
   followed,
 - after a stuck bit the RAM's counter has risen at least twice, PARITY_LAST
-  names the word, and the RAM's failed bit is set in PARITY_STATUS.
+  names the word, and PARITY_STATUS holds the RAM's failed bit and no other
+  bit.
 
 For ``loss-restart`` the testbench measures the time from the clock stop to
 the link's report at the pins (its first lost number in a frame with a good
@@ -1732,13 +2034,18 @@ the stuck FIFO word cut the result rate of the case from 31.3 to 23.5 M
 rows/s in A and from 37.1 to 26.8 M rows/s in B. The bad frame of a result
 buffer error is cut by the transmit reset when the error comes before its
 last payload word, and ends with an inverted CRC when the error is in that
-word.
+word. Only then does a later frame of the block reach the pins (the parity
+frame at position 6, cut by the reset), so in the other placements the
+check that no later frame passes has no frame to judge.
 
 Bad inputs
 ^^^^^^^^^^
 
 ``make sim-parity-place-bad`` runs the testbench's own checks on bad inputs
-and passes only when each fails:
+and passes only when each run fails with the line given and every failure
+of the run is that check. The lowered report bound also fails the bridge's
+own time to report, which that run allows. ``+parity_place_off=<check>``
+moves what one check expects or observes by one:
 
 =============================  ========================================  =====================================
 Run                            Option                                    Check that must fail
@@ -1751,7 +2058,25 @@ Run                            Option                                    Check t
 ``result-positions`` (A)       ``+parity_place_shift=1``, the pop one    the placements placed
                                word later
 ``loss-restart`` (B)           ``+report_bound_ns=1500``                 the time to report
+``result-positions`` (B)       ``+parity_place_off=training``, 5         the 4 training frames after a result
+                               training frames expected                  buffer error
+``result-positions`` (B)       ``+parity_place_off=block``, the scan of  no later frame of the block passes
+                               the block runs on into the first
+                               training frame
+``during-tx`` (B)              ``+parity_place_off=runs``, two training  exactly one training run after
+                               runs expected                             RESET[1]
+``stuck-fifo`` (B)             ``+parity_place_off=status``, the result  PARITY_STATUS after a stuck bit
+                               buffer's failed bit expected
+``stuck-result`` (B)           ``+parity_place_off=last``, the word      PARITY_LAST after a stuck bit
+                               after the stuck one expected
+``ingest-last`` (B)            ``+parity_place_off=counts``, one error   the counters at the end of the run
+                               more expected in the ingest buffer
 =============================  ========================================  =====================================
+
+On the release 1.4 RTL every run fails with its check alone, for example
+``RESET[1]: 1 training runs, 2 expected`` at both placements and
+``PARITY_STATUS 00000008, expected the failed bit 4 alone``, and every kind
+passes without the options.
 
 Planted faults
 ^^^^^^^^^^^^^^
@@ -1782,32 +2107,162 @@ Fault                   Change                                        Run       
                         behind (outside CI)                                                 entries
 ======================  ============================================  ====================  ============================
 
-Line coverage
--------------
+Loss report runs
+----------------
+
+The specification derives the time to report a loss (section Time to
+report) and the result buffer's fill (section Buffer depths) from the RTL's
+steps. These runs measure both at the top level, in both variants, on the
+cases ``report_runs_lost_a``, ``report_runs_lost_b``,
+``report_runs_busy_a`` and ``report_runs_busy_b``. The code is in
+``tb/top/tb_report_runs.svh`` and needs the RTL testbench.
+
+Lost result frames
+~~~~~~~~~~~~~~~~~~
+
+With ``+report_lost=<k>`` the testbench stops the clock of link 0 at 32
+placements spread 60 ns apart over a block of the result link, counted from
+the cycle in which the framer chooses the header of position 0. Link 0
+streams design rows at the link rate, and links 1 and 2 send 100 rows (B)
+or 60 rows (A) at a time with pauses. For each placement the testbench
+watches the pins for the first result frame header with link 0's loss bit
+and has the bridge model's injector flip one bit in that frame and in each
+of the k - 1 frames that follow it on the wire, parity frames included, as
+the specification counts them. The clock stays stopped until a frame with
+the new report has reached the bridge with a good CRC. The link then
+retrains and replays, and the next placement waits until link 0 is up with
+20 replayed results back.
+
+Each placement must meet these checks:
+
+- exactly k frames reach the bridge bad, and the report comes k frames or
+  more after the first frame that carried it,
+- the report's first lost number is at the pins within 2.53 us of the
+  stop, or within 2.53 us + (k + 2) x 0.24 us when k frames are lost, the
+  specification's figures,
+- the frame that carries it has been checked at the bridge within 10 us of
+  the stop, the limit that ``+report_bound_ns`` can lower.
+
+The run prints each placement's times: the loss taken in the core, the
+first frame with the report at the pins and its block position, the frame
+that arrives good, the report at the pins and at the bridge, and the time
+at which the bridge first knew the report, which is earlier when a frame
+was rebuilt from its group. A rebuilt report counts from the end of the
+parity frame that rebuilt it. Rows in frames that could not be rebuilt are
+lost by the bridge, and the scoreboard requires them to be exactly the rows
+of those frames. ``+report_phases=<n>`` sets the number of placements.
+
+Report in every frame
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``+report_busy`` every link of the case sends the same number of
+design rows at the link rate, and link 0 stops its clock for 205 us after
+its first rows (1,500 in B, 560 in A). The run uses ``+check_rate`` with
+``+rate_links=110``, which restricts the rate checks to links 1 and 2: each
+must return 466.7 MB/s of rows, both together 0.933 GB/s, and the results
+must keep up with the rows offered on those links. The testbench then
+requires:
+
+- every frame at positions 0 to 5, from the first one with link 0's report
+  until the loss bit falls, to be a result frame that carries the report
+  with the same event count and first lost number, as sent at the pins,
+- the report to be in frames for at least 200 us,
+- the result buffer to hold at most 28 results while the report is
+  pending, the specification's figure for B's design row, where the fill is
+  the write pointer less the read pointer at every core and transmit edge,
+- the loss bit to fall after link 0 has retrained, and every row of link 0
+  to be delivered once, in order, after the replay.
+
+The run also prints the largest fill outside the window, when all three
+links run.
+
+Targets and bad inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-report-runs`` runs k = 0, 1, 2, 8, 16 and 29 and the busy run in
+both variants, three at a time (``REPORT_RUNS_JOBS``), outside CI. ``make
+sim-report-runs-A`` and ``-B`` run one variant. ``make sim-report-runs-ci``
+runs B with k = 29 over four placements. ``make sim-report-runs-bad`` runs
+the bad inputs below and passes only when each run fails with its line.
+
+===========================  ==========  ==================================================
+Bad input                    Run         Check that must fail
+===========================  ==========  ==================================================
+``+report_lost_shift=1``     B, k = 2    the report after its first frame and the count of
+                                         bad frames, since the corruption starts a frame late
+``+report_bound_ns=8000``    B, k = 29   the report at the bridge
+``+report_derived_ns=3000``  A, k = 8    the report at the pins against the derived time
+``+report_busy_skew=1``      B, busy     the report in every result frame, expected one row
+                                         off
+``+report_fill_bound=10``    B, busy     the result buffer's fill
+``+report_busy_ns=300000``   A, busy     the time with the report in every frame
+``+rate_links=111``          A, busy     the rate of link 0, counted although it stops for
+                                         205 us
+===========================  ==========  ==================================================
+
+The figures are in ``runs/sim/report_runs.md``.
+
+Coverage
+--------
 
 ``make coverage`` builds the top-level testbench of each variant again with
-Verilator's ``--coverage-line`` in a folder of its own
-(``build/coverage/A`` and ``B``), runs the CI cases and ``long_a`` and
-``long_b`` on it, and then runs ``make coverage-check``. That target merges
-the data files of the listed cases with ``verilator_coverage``, writes an
-annotated copy of the sources to ``build/coverage/annotated`` and calls
-``tests/coverage_check.py``, which fails below 90 % of the RTL's lines.
+Verilator's ``--coverage-line`` in a folder of its own (``build/coverage/A``
+and ``B``) and runs on it ``long_a`` and ``long_b`` with ``+check_rate``, the
+CI cases and every parity test (the ``parity_reg`` cases and each kind of
+``sim-parity-place``), so that every line of the parity checks and their
+responses is reached. ``make coverage-units`` then builds the unit
+testbenches of the link receiver (with the package of A and of B), the link
+transmitter and the core (A and B, seeds 1 to 3) with the same option and
+runs them. Last, ``make coverage-check`` and ``make coverage-check-bad`` run.
 
-A line counts when Verilator has placed a line or branch point on it, which
-is the case for procedural code only. Continuous assignments and instance
-ports carry no points, so ``rp_top.sv``, ``rp_io_ring.sv`` and ``rp_pkg.sv``
-have no lines. A line is covered when any point on it was reached in any
-instance of either variant. The check also fails when a data file is
-missing, unparsable or older than its testbench, when the RTL has changed
-since the coverage build, and when an RTL file with procedural code has no
-points.
+Verilator places a coverage point on each block of procedural code and on
+each arm of a branch: the ``if`` and the ``else`` of an ``if`` (also when no
+``else`` is written), each arm of an ``if``/``else if`` chain, each case item
+and both arms of ``?:``, also in a continuous assignment. A point keeps one
+count for all instances and parameter sets of its module.
+``coverage-check`` merges the data files with ``verilator_coverage``, writes
+an annotated copy of the sources to ``build/coverage/annotated`` and calls
+``tests/coverage_check.py``, which reports lines and points for the RTL and
+for each file and judges them as follows:
+
+- Lines. A line counts when a point lies on it and is covered when any of
+  its points was reached at the top level. The check fails below 90 % of
+  the RTL's lines. The unit testbenches do not count towards this figure.
+- Points. Every point of ``rp_link_rx.sv``, ``rp_link_tx.sv``,
+  ``rp_dispatch.sv``, ``rp_merge.sv`` and ``rp_reset_ctl.sv`` must be
+  reached at the top level or in a unit testbench, or be listed in
+  ``tests/coverage_point_exclusions.txt``. The points of the other files are
+  reported and not judged.
+
+The check also fails when a data file is missing, cannot be parsed or is
+older than its testbench, when the RTL has changed since a build, when an
+RTL file with procedural code or a judged file has no points, and on a point
+of a kind that it does not know. Continuous assignments without ``?:`` and
+instance ports carry no points, so ``rp_top.sv``, ``rp_io_ring.sv`` and
+``rp_pkg.sv`` have none.
 
 A line is left out only through ``tests/coverage_exclusions.txt``, which
 gives the file, the stripped text of the line (or ``function <name>`` for a
-whole function) and the reason. An entry that names no instrumented line,
-or a line that was reached, fails the check. Because the long cases take
-minutes, the coverage run is kept out of CI. The figures are in
-``runs/coverage/README.md``.
+whole function) and the reason. A point is left out only through
+``tests/coverage_point_exclusions.txt``, which gives the file, the stripped
+text of the point's line, Verilator's kind of the point and the reason. An
+entry that names no instrumented line or point, or one that was reached,
+fails the check, so you must remove an entry once a test reaches it.
+
+``make coverage-check-bad`` builds ten bad inputs from the merged data of the
+last check and fails unless the check refuses each with its own message: a
+zeroed point of ``rp_merge.sv`` without the unit data, an entry for a
+reached point, an entry that names no point, an entry of an unknown kind,
+an entry in a file that is not judged, a garbled record, a point of an
+unknown kind, the data without ``rp_merge.sv``, a judged unit that does not
+exist and a unit data file that does not exist.
+``make coverage-plant-rx-hold`` runs the receiver's testbench on a copy
+whose hold ignores a soft reset and fails unless the test written for that
+point catches it.
+
+The full run takes about 45 minutes, so coverage is kept out of CI. A
+reached point shows that code ran, not that its result was checked. The
+figures are in ``runs/coverage/README.md``.
 
 Netlist run
 -----------

@@ -70,6 +70,11 @@ Other targets:
 | `make sim-cases` | every case of `tests/cases/`, the long ones at full rate |
 | `make sim-review`, `sim-first-cycle`, `sim-uuid` | the design review tests, the first-cycle tests with traffic, the short UUID cases |
 | `make sim-reset-edge` | the first-cycle reset tests of both variants (Icarus) |
+| `make sim-parity-reg-A`, `-B`, `sim-parity-place`, `sim-parity-place-bad` | the parity cases through PARITY_INJECT, the placed parity errors in both variants, and the placed checks on bad inputs (outside CI; short runs in CI) |
+| `make sim-host-reset`, `sim-host-reset-bad` | RESET_N in mid-traffic and bit errors in the result link's training, both variants, and their checks on bad inputs |
+| `make sim-report-runs`, `sim-report-runs-bad` | the loss report after 1 to 29 lost result frames and a report in every frame at rate, and their checks on bad inputs |
+| `make sim-wrap`, `sim-wrap-plant`, `sim-wrap-bad` | more than 2^20 rows across B's sequence wrap (32 minutes), the same with a plain duplicate compare, and short bad inputs |
+| `make sim-first-cycle-probes`, `sim-first-cycle-probe-plants` | a receiver's core reset and PLL 1's lock loss at their first cycles, and the probes on bad inputs |
 | `make sim-tx-lock` | a PLL 1 lock loss with results in flight, at four word positions of a result frame, both variants |
 | `make sim-rates`, `sim-rate-bad` | the rate cases with their checks; the rate checks on three bad inputs |
 | `make sim-bridge-A`, `sim-bridge-B` | the result link's bit-error cases through the top-level bridge model (in CI) |
@@ -82,7 +87,7 @@ Other targets:
 | `make ooc-key-asm-seeds` | the same on seeds 1 to 3 at once; fails unless each variant meets the clock on two |
 | `make fullsize` | full place and route of both variants on the committed seed, all checks, bitstreams |
 | `make fullsize-seeds` | the committed seed and three others for each variant, all eight at once, with a table of every run |
-| `make coverage` | line coverage of the RTL by the top-level testbench (outside CI) |
+| `make coverage` | line and branch coverage of the RTL by the top-level and unit testbenches, judged against the exclusion lists (outside CI, about 45 minutes) |
 | `make netlist-smoke-A`, `netlist-smoke-B` | a short case on the synthesized netlist (outside CI) |
 | `make model` | the two Murphi models with rumur (outside CI) |
 | `make ioring` | the I/O ring and clocking placed alone |
@@ -107,25 +112,35 @@ core reset or a dropped loader word during a bank load marks the load as
 broken, and its commit is refused until the bank is written again from its
 schema word 0. The ID register reads version 4, and the parity registers are
 PARITY_INJECT, PARITY_STATUS, PARITY_LAST and PARITY_COUNT
-(`doc/interface.rst`). It is not released: variant B does not place yet.
-The figures below come from the working tree of commit `b4b00b7` and its
-successors of this release (the last commit of the README), run one at a
-time, not from a release run.
+(`doc/interface.rst`). It is not released yet: the release run from a clean
+checkout has not been made. The figures below come from the commits named
+with each, run one at a time beside other work, not from a release run.
 
 ### Met so far
 
-- Variant A closes at full size on the committed seed: core clock 100.74 MHz
-  against 90, every other clock, hold, regions, I/O and 64 crossings passing,
-  39,945 LUTs, 25,892 FFs and 91 EBRs (`runs/fullsize/README.md`, Release
-  1.4 work). B keeps 107 EBRs.
+- `make fullsize-seeds` on a clean export of `ba55ced` (RTL of `63fe60c`):
+  A meets every clock and hold on seeds 1 to 4 (core_clk 107.28, 105.12,
+  106.63 and 103.49 MHz against 90), B on the committed seed 1 and on seed 4
+  (100.58 and 102.70 MHz), with regions, I/O and 64 crossings passing. A has
+  40,041 LUTs, 25,925 FFs and 91 EBRs, B 50,469 LUTs, 29,925 FFs and 107
+  EBRs, the EBR counts of release 1.3 (`runs/fullsize/README.md`, Release
+  1.4 runs; placements `A-1.4.png` and `B-1.4.png`). No rectangle of the
+  floorplan changed: the histogram and the new parity registers share the
+  register port's rectangle, which let B's static placement legalize again
+  (`doc/floorplan.rst`), and a control read waits one cycle for the parity
+  registers' registered word.
+- Every rate case of release 1.3 passes its `+check_rate` or `+predict_rate`
+  check on the release 1.4 RTL, none moved by more than 0.04 % (`make
+  sim-rates` on `ba55ced`, `runs/sim/rates.md`).
 - The key assembler meets 120 MHz out of context on seeds 1 to 3 of both
   variants (A 125.50, 120.55, 128.21 MHz; B 121.80, 122.85, 128.32 MHz) and
   the transmitter meets 167 MHz on seeds 1, 101 and 202 (177.49, 189.90,
   180.73 MHz) (`runs/ooc/rp_key_asm.md`, `runs/ooc/rp_link_tx.md`).
 - The unit testbenches pass with the parity checks of each unit and their
   planted faults: `make sim-link` (also in Icarus, `make sim-link-icarus`,
-  252,966 checks), `sim-core`, `sim-regs`, `sim-regs-parity-plant`,
-  `sim-key-asm`, `sim-key-asm-parity-plant`, `sim-lane`, `sim-ecp5`.
+  and the receiver in the B package too), `sim-core`, `sim-regs`,
+  `sim-regs-parity-plant`, `sim-key-asm`, `sim-key-asm-parity-plant`,
+  `sim-lane`, `sim-ecp5`.
 - The twelve top-level cases `parity_reg_*` (collation entry in every lane
   and in one lane, an unused entry with integer keys, both histogram banks,
   each queue RAM through PARITY_INJECT in traffic, and the broken load) pass
@@ -139,21 +154,32 @@ time, not from a release run.
   core reset, a transmit reset and a link's retraining, and stuck bits in
   the FIFO and the result buffer with traffic going on. A loss report due
   during a result buffer restart reached the bridge 2.48 to 2.95 us after
-  the loss. Six planted parity faults (four in CI) and five bad inputs are
-  caught.
-- CI (`make test` through `.ci/run`, empty HOME, clean clone of `5d661e7`):
-  49 checks pass in 1,075 s (17.9 minutes), ten at once, longest first. It
-  now holds the short parity cases, four planted parity faults, the planted
-  collation write faults of the core registers and of the key assembler,
-  and the link testbenches in Icarus.
+  the loss. Six planted parity faults (four in CI) and eleven bad inputs are
+  caught, each failing one check alone.
+- The result link's and the resets' derived claims run at the top level:
+  RESET_N in mid-traffic at four points, bit errors in the result link's
+  training and first header, the loss report after 1 to 29 lost frames (9.00
+  us at the pins for 29, derived 9.97 us), a report in every frame for 205
+  us at rate, more than 2^20 rows across B's sequence wrap with core and
+  transmit resets, and first-cycle probes of a receiver's core reset and of
+  PLL 1's lock loss (known issues 9 and 17, `runs/sim/`). The specification
+  gained the bridge's rule to take its frame count from the first good
+  header after training, and the result buffer's peak of 47 results seen at
+  B's design row beside its mean-rate figure of 28.
+- Line and branch coverage on the RTL of `ba55ced`: the top level reaches
+  2,544 of 2,562 lines (99.3 %) and 1,523 of 1,563 points (97.4 %), every
+  point of the five units of known issue 19 is reached, and every new parity
+  check line is reached (`make coverage`, 2,683 s, `runs/coverage/README.md`).
+  Three parity points are reached by the register block's unit testbench
+  only, which is not measured.
 
 ### Open
 
-- Variant B does not place: nextpnr's static placer no longer legalizes it,
-  whose lane regions are fuller than at release 1.3 (known issue 21).
-- `make fullsize-seeds`, the rates and report times on the release RTL, the
-  release run from a clean checkout, coverage and the netlist smoke test on
-  the release commit are not run.
+- B's seeds 2 and 3 stall in nextpnr's annealing refinement (known issue
+  23); the target asks for the committed seed and one other, which B meets.
+- The release run from a clean checkout (`make test`, `make sim-cases`,
+  `make fullsize-seeds`, `make fullsize`, coverage and the netlist smoke test
+  on the release commit itself) has not been made.
 
 ## Release 1.3
 
@@ -286,7 +312,7 @@ testbenches and `flow/` are those of the release.
 
 ## Known issues
 
-Each item is open, with its reason, or closed and kept for its figures and residuals (3, 7, 12 in part, 14, 18). No CI check is a listed miss
+Each item is open, with its reason, or closed and kept for its figures and residuals (3, 7, 12 in part, 14, 18, 19, 21, 22). No CI check is a listed miss
 (`tests/known_misses.txt` is empty).
 
 | # | Issue | Status and reason |
@@ -299,17 +325,18 @@ Each item is open, with its reason, or closed and kept for its figures and resid
 | 6 | Stale loss reports | A report that reaches the bridge after a newer loss costs extra retrains (found by the link loss model); nothing is lost or returned twice. The frame header has no spare bits to carry the event count back. |
 | 7 | Result frames lost to bit errors | Closed at release 1.3 with a residual. Each block of eight result frames carries two parity frames, and the bridge rebuilds one bad frame in each of the two interleaved groups, so one bad frame, two adjacent bad frames and a bad parity frame lose nothing (`make sim-bridge-A`, `sim-bridge-B`). Residual: two bad frames in one group (positions 0, 2, 4, 6 or 1, 3, 5, 7) cannot be rebuilt; the bridge declares the rows of the bad data frames lost and the host reruns them (case `groups`). With independent bit errors at a ratio of 1e-12 that is about once in 5,000 years of traffic (4.17 M frames/s, 1.04 M groups/s, 6 p^2 per group with p = 9.6e-10); a burst of up to 961 bits touches at most two adjacent frames and is rebuilt, a longer one may not be. |
 | 8 | Counters across a core reset | LOSSES_0..2 and the loss interrupt count link losses only; the losses of a core or transmit reset are seen in the loss reports. Histogram counts survive RESET_N. |
-| 9 | First-cycle rows not run | The lock loss of PLL 1 at the first cycle of a domain (it runs in traffic at four word positions of a result frame, `make sim-tx-lock`); a QSPI word in the core's first cycle after a soft core or transmit reset, which is shorter than a QSPI write (the core rows drop the core PLL's lock instead); the core reset of a link's receiver at the top level (its request is that of the soft reset rows, which run); the link rows of the receiver's unit testbench use the A package only. The core and transmit placements at the top level hold or pause the bridges' clocks and retry until a row or result is in place. |
+| 9 | First-cycle rows not run | Run since release 1.4's work (`make sim-first-cycle-probes-A`, `-B`, `runs/sim/wrap.md`): a data frame header on the first link edge out of a receiver's reset after a core reset in mid-traffic, and on the edge before; a PLL 1 lock loss whose stop of the transmit edge clock comes right after the framer's first edge out of RESET[1]; the link rows of the receiver's unit testbench in the B package (`make sim-link`). Still not run: a QSPI word in the core's first cycle after a soft core or transmit reset, which no word can reach (the core's first cycle comes about 0.4 us after the RESET word's last SCK edge, a new core-domain word 1.28 us after its CS_N falls at the earliest; `doc/verification.rst`, Accesses at the end of a reset), so the core rows drop the core PLL's lock instead; a PLL 1 stop on the framer's last edge in reset, which cannot be placed because the edge clock stops only 4 ns before a reference edge; and a PLL 1 lock loss at the first cycle of the register domain or of the core. The core and transmit placements at the top level hold or pause the bridges' clocks and retry until a row or result is in place. |
 | 10 | Review tests | All run and pass. To fill the ingest buffer to about 870 words behind a held batch-start, the test's bridge answers XOFF after 2.8 us instead of the 2 us that the specification assumes; a bridge that keeps to 2 us fills it to about 808 words, because a frame carries 28 payload words of 30. The budget's 0.36 us row-copy step is not reached in that test. `xoff_loss_a` sends strings of at most one character since A has three buffers, to keep its rows below the link rate (`runs/sim/review_tests.md`). |
 | 11 | Crossings not timed by the router | Crossings through RAM contents (ingest buffers, result buffer, loader queue) and from the PLL lock outputs have no timed path in nextpnr and are checked only for presence; the crossing table's patterns rely on Yosys's flip-flop names, and a rename fails the check. |
 | 12 | Planted bugs | No row plants a fault in the routed timing check itself; M09 covers a clock constraint. The transmitter's merge model now writes for up to three cycles after `res_full`, so margins of 0 and 1 fail (mutants `tx-full-margin-0` and `tx-full-margin-1`, `make mutate-link`); that part is closed at release 1.3. |
-| 13 | Coverage and the netlist test | Line coverage only, which shows which code ran, not that its results were checked; `rp_secded_pkg.sv` is not measured. The netlist smoke test runs one short case a variant, outside CI (a long Verilator build); the PLL 1 lock loss test, the buffer probe and the key assembler's row check assertion need the RTL testbench. |
+| 13 | Coverage and the netlist test | Line and branch (block) coverage only, which shows which code ran, not that its results were checked, and counts a point once for every instance of a unit; expressions, toggles and state arcs are not measured; `rp_secded_pkg.sv` is not measured. The netlist smoke test runs one short case a variant, outside CI (a long Verilator build); the PLL 1 lock loss test, the buffer probe and the key assembler's row check assertion need the RTL testbench. |
 | 14 | Stop in the last bit time of a CRC word | Closed at release 1.3. The kept numbers move only at the end of a block's second parity frame, so a stop that cuts a committed frame cuts a parity frame whose data frames arrived whole; the bridge delivers them and the report after training names the row after the block. Kind `tx-lock` of `make sim-block-resets-A` and `-B` places such a stop 2.5 ns after the commit edge of position 7, with a `force` on the stop, because in the simulation models every stop lands on a word boundary. A bridge must apply the freeing rule of the specification (a good CRC of a later frame proves the commit); a bridge that frees at the data frames loses rows here. |
 | 15 | UUID tests | At the top level each key position has one order and null placement; the full cross product runs in the key assembler's unit vectors and the model tests. The reserved codes reach the top level as 12, 13 and 15 in A and 14 in B. The lane unit testbench has one UUID phase (two UUID key columns behind a string, 200 rows). A host whose engine orders UUIDs otherwise must permute the bytes itself. |
 | 16 | Histogram counts of replayed rows | Rows merged before a core or transmit reset and replayed after it are counted twice in the range histogram. With the per-block commit that is up to one block of results (168) and the results waiting in the result buffer, per reset (specification, section Range histogram). Derived, not run. |
-| 17 | Result link claims not run | Derived and not measured: the report still arriving within 10 us when 29 result frames in a row are lost (2.53 us + 31 x 0.24 us = 9.97 us), and the bridge dropping the rows it holds after training with no loss bits on a RESET_N in mid-traffic (every top-level case passes through that header once after configuration). Not exercised at the top level: one loss report in every result frame (81.25 M words/s), a training frame with a bit error, and the 20-bit sequence wrap at the bridge (the link loss model covers the last two, `make model`). |
+| 17 | Result link claims, now run | Run at the top level in both variants (`make sim-report-runs`, `runs/sim/report_runs.md`): with 29 frames in a row lost from the first one that carries a loss report, the report reached the pins at most 9.00 us after the clock stop and passed the bridge's CRC check at most 9.22 us after it (derived 9.97 us at the pins), and a report rode in every result frame for 205 us while links 1 and 2 kept 466.7 MB/s each and the result buffer held at most 24 results (B, against the specification's 28). Not placed there: a loss during the copy of a 256-byte row (0.36 us of the derivation); the placements lie 60 ns apart. With all three links at B's design row the result buffer held up to 47 results; the specification gave only the 28 that arrive at the mean rate during the two parity frames and now gives both figures (section Buffer depths). RESET_N in mid-traffic and bit errors in the result link's training now run in both variants (`make sim-host-reset`, `runs/sim/host_reset.md`): RESET_N in a result frame, in a parity frame, during the inbound links' training after a RESET[0] and during the result link's training after a RESET[1], each followed by a training without loss bits at which the bridge model holds nothing of the earlier batch, the registers at their reset values, the histogram counts kept and the new batch delivered once and in order from row 0; and one bit error in the first, the 32nd and the last training frame after a RESET[1] and in the header of the first frame after it, each with every report received and every row delivered once. Not run: RESET_N at other points of a word or during the training after configuration, a second RESET_N during that training, and two bit errors in one training run. The bridge model takes its frame count from the first good header after training; the specification's rules for the result link at the bridge did not state this, so a bridge that kept to them counted a bad last training frame as the first frame after training and stayed one frame ahead, and the rule is now in the specification (Result link at the bridge). The 20-bit sequence wrap now runs at the top level in B (`make sim-wrap`, outside CI, 32 minutes, `runs/sim/wrap.md`): 1,051,576 rows on link 0 with core resets whose reports named rows 532 before and 339 after the wrap and a transmit reset whose replay the bridge dropped as duplicates on both sides of it, every row delivered once and in order. It is not run in A (about 144 ms of simulated time). |
 | 18 | Icarus build of the link receiver's testbench | Closed with release 1.4's work: the receiver's testbench no longer uses the two lines that Icarus 13.0 rejected, and `make sim-link-icarus` builds and passes both link testbenches (252,966 passed, 0 failed, on the RTL and testbenches of `b4b00b7`). |
-| 19 | Line coverage of one-line branches | A line counts as covered when any point on it is reached, so a one-line `if` counts once its condition is evaluated, whether or not its branch was taken. For example line 696 of `rp_link_tx.sv`, the 20-bit wrap, counts as covered at the top level, where no case wraps; the transmitter's unit testbench takes that branch (mutant `tx-no-wrap`). |
+| 19 | Line coverage of one-line branches | Closed with release 1.4's work. `make coverage` reports Verilator's points beside the lines, each arm of an `if`, case or `?:` a point of its own, for the RTL and for each file, and every point of `rp_link_rx`, `rp_link_tx`, `rp_dispatch`, `rp_merge` and `rp_reset_ctl` must be reached, at the top level or in a unit testbench, or be listed with its reason (`tests/coverage_point_exclusions.txt`, empty). On the RTL of `ba55ced` the top level reaches 1,523 of 1,563 points (97.4 %) and 2,544 of 2,562 lines (99.3 %), with every parity test in the list. Two points of those files are reached by the receiver's unit testbench only: an ingest buffer overflow, and a link soft reset while the receiver holds the link after a loss, for which that testbench has a new test. The 36 points reached by no test are in other files (`runs/coverage/README.md`). A reached point shows that code ran, not that it was checked: at the top level the transmitter's 20-bit wrap branch is taken only by a result whose sequence field a stuck result buffer bit has flipped, in a block that is never committed; the transmitter's unit testbench takes the real wrap. |
 | 20 | Planted transmitters at the top level | `make sim-block-resets-plants` (the flush after the next commit, a commit after every frame, each failing a top-level report check) builds two extra testbenches and runs outside CI; the same two faults are planted in the transmitter's unit testbench in CI (`link-plants`). |
-| 21 | Variant B does not place on the release 1.4 RTL | nextpnr's static placer leaves its global stage only once the cell overlap falls below about 20 %; release 1.3's B reached 17.9 %, the parity RTL stays at 22 to 27 % on every seed tried (1 to 4). B's lanes fill 88.9 % of the LUT sites of lanes 3 and 4 against 88.3 % at release 1.3, after the collation table's write parity and injection and the parity registers were moved out of the regions. The heap placer legalizes B but reaches 82.72 MHz against 90. The regions are not to change, so the lanes must shrink below release 1.3's fill (`runs/fullsize/README.md`, Release 1.4 work). |
-| 22 | Placed parity checks on bad inputs, rate cases not rerun | The placed parity checks that no bad input had made fail are now each seen failing alone in `make sim-parity-place-bad` (11 runs, all caught), with `+parity_place_off` set to expect 5 training frames after a result buffer error, to run the scan of its block on into the training, to expect two training runs in `during-tx`, to expect another failed bit or the next address after a stuck bit, and to expect one more error in the end-of-run counts. Without the option every kind passes (`make sim-parity-place`, 11 runs of A and 12 of B). The check that no later frame of the block passes has a frame to judge only after an error in the last payload word, since the transmit reset cuts the bad frame of an earlier error, and after a stuck bit PARITY_STATUS must now hold the RAM's failed bit alone (`doc/verification.rst`, Placed parity errors). The rate cases were not rerun on the release 1.4 RTL, whose merge has one more pipeline stage. |
+| 21 | Variant B did not place on the release 1.4 RTL | Closed. nextpnr's static placer legalizes only once the overlap falls below 10 %, or below 20 % with no new lowest value for 50 iterations; B stayed at 21 to 27 %. The cause was the free cells, not the lanes' fill: the new parity registers (493 comb cells) joined the histogram outside every region. Both now share the register port's rectangle (12 % full before), no rectangle changed, and B leaves the spreading at 18.5 to 19.2 % on four seeds. Control reads now wait one cycle for `u_parity`'s registered word, because the round trip from `u_core_regs` failed core_clk on every A seed (84.81 to 89.21 MHz). `make fullsize-seeds` on `ba55ced`: A closes on seeds 1 to 4 (core_clk 107.28, 105.12, 106.63, 103.49 MHz), B on seeds 1 and 4 (100.58, 102.70 MHz), and B's seeds 2 and 3 stall (known issue 23). Trials and reports in `runs/fullsize/README.md`, Release 1.4: B placed again. |
+| 22 | Placed parity checks on bad inputs, rate cases rerun | The placed parity checks that no bad input had made fail are now each seen failing alone in `make sim-parity-place-bad` (11 runs, all caught), with `+parity_place_off` set to expect 5 training frames after a result buffer error, to run the scan of its block on into the training, to expect two training runs in `during-tx`, to expect another failed bit or the next address after a stuck bit, and to expect one more error in the end-of-run counts. Without the option every kind passes (`make sim-parity-place`, 11 runs of A and 12 of B). The check that no later frame of the block passes has a frame to judge only after an error in the last payload word, since the transmit reset cuts the bad frame of an earlier error, and after a stuck bit PARITY_STATUS must now hold the RAM's failed bit alone (`doc/verification.rst`, Placed parity errors). The rate cases of release 1.3 pass on the release 1.4 RTL (`make sim-rates` on `ba55ced`, 15 of 15, none moved by more than 0.04 %, `runs/sim/rates.md`); the item is closed. |
+| 23 | B's placement can stall in nextpnr's refinement | On two of four B seeds of the release 1.4 netlist (2 and 3) the annealing refinement after the static placer made no progress after its tenth iteration until the 4,500 s time-out. Stack samples fell in the loop that draws a random site for a move of a region-constrained cell, which retries until a small window around the cell, clamped to its region's bounding box, yields a site of its kind in its region, and can therefore spin for a cell left outside its region where no such site is near. The histogram's block RAMs, first held to the register port's rectangle, stalled every seed and are now free; the cell behind the remaining stalls was not found. The committed seed of B (1) and seed 4 pass. |
