@@ -320,8 +320,8 @@ Each item is open, with its reason, or closed and kept for its figures and resid
 | 1 | External timing budgets | The data sheet's grade-8 External Switching Characteristics were searched for and not found; the link budgets use the high-speed I/O application note's examples, marked as assumed (margins 0.255 ns in, 0.240 ns out), and the QSPI port-to-host margin in the late case is 2.06 ns on assumed buffer delays (`doc/timing_budget.rst`). |
 | 2 | Rows outside the rate envelope | The walker takes one string column a cycle, so a row with more string columns than its budget of cycles cannot reach the link rate with any number of buffers, and flow control holds it. A keeps up with every row from 57 bytes, B with every row from 33 bytes; below that each variant keeps up within the limits that the specification's rate envelope gives (B at 24 bytes while s + o <= 12). Outside it, for example, B's 24-byte row of an INT8 key column and seven string columns with three string keys takes 13.0 cycles (55.38 M rows/s, 1.33 GB/s, `rate_review_b`), and sixteen string columns take 16 cycles (1.08 GB/s at 24 bytes in B, 0.90 GB/s at 40 bytes in A). The envelope is derived from the lane bound by `model/envelope.py` for rows of one shape; for one schema whose string lengths vary it is an estimate. A two-a-cycle walker placed at 53 MHz (release 1.0). |
 | 3 | 40-byte eight-INT32 rows in A | Release 1.1 took them at 27.692 M rows/s (1.108 GB/s) against 35.0 M offered, not the 30.03 M that its per-link windows reported (`runs/sim/rates.md`). With three buffers: 35.002 M rows/s, 1.400 GB/s, at the link rate (release 1.2 run); the issue is closed and kept here for the corrected figure. |
-| 4 | Sizes | A's key assembler is 4,984 LUTs out of context against 4,279 at release 1.1 (+16.5 %), most of it the walker's two-slot copy of the row (164 LUT RAMs against 68); the plan's shared three buffers (4,915 LUTs) missed 120 MHz. B's key assembler is 3,694 LUTs against the 2,600 of the estimate, and B is 48,150 LUTs in all against 45,000 (seed 1, release 1.3; 47,745 at release 1.2), of which the parity frames add about 200 LUT4 equivalents and 32 LUT RAMs to the transmitter. B's lanes fill 64.3 % to 87.6 % of their regions' LUT sites (release 1.2 count; the lanes did not change). |
-| 5 | Margins | Out of context B's key assembler meets 120 MHz on seed 3 by 0.02 ns (120.28 MHz), on release 1.1's step loop; A's worst of seeds 1 to 3 keeps 0.26 ns, and seeds 4 to 6 were each missed once by less than 0.05 ns in one variant (`runs/ooc/rp_key_asm_buffers.md`). At full size (release 1.3 run) the smallest core margin is 1.04 ns (A, seed 2, 99.28 MHz) and 0.66 ns (B, seed 3, 95.70 MHz); the committed seeds keep 1.52 ns (A) and 0.96 ns (B). At release 1.2 they were 0.52 and 0.54 ns, so timing in both depends on placement. Out of context the transmitter keeps 0.06 ns on seed 1 (168.78 MHz against 167), and 171.64 MHz is its lowest transmit clock at full size. |
+| 4 | Sizes | A's key assembler is 4,984 LUTs out of context against 4,279 at release 1.1 (+16.5 %), most of it the walker's two-slot copy of the row (164 LUT RAMs against 68); the plan's shared three buffers (4,915 LUTs) missed 120 MHz. B's key assembler is 3,694 LUTs against the 2,600 of the estimate, and B is 48,150 LUTs in all against 45,000 (seed 1, release 1.3; 47,745 at release 1.2), of which the parity frames add about 200 LUT4 equivalents and 32 LUT RAMs to the transmitter. B's lanes fill 64.3 % to 87.6 % of their regions' LUT sites (release 1.2 count; the lanes did not change). The parity of release 1.4 brings A to 40,041 LUTs and B to 50,469 (seed 1 of `ba55ced`), and the register port to about 2,800 LUT4 equivalents against a 2,000 guide. |
+| 5 | Margins | Out of context B's key assembler meets 120 MHz on seed 3 by 0.02 ns (120.28 MHz), on release 1.1's step loop; A's worst of seeds 1 to 3 keeps 0.26 ns, and seeds 4 to 6 were each missed once by less than 0.05 ns in one variant (`runs/ooc/rp_key_asm_buffers.md`). At full size (release 1.3 run) the smallest core margin is 1.04 ns (A, seed 2, 99.28 MHz) and 0.66 ns (B, seed 3, 95.70 MHz); the committed seeds keep 1.52 ns (A) and 0.96 ns (B). At release 1.2 they were 0.52 and 0.54 ns, so timing in both depends on placement. On the release 1.4 netlists (`ba55ced`) the committed seeds keep 1.79 ns (A, 107.28 MHz) and 1.17 ns (B, 100.58 MHz). Out of context the transmitter keeps 0.06 ns on seed 1 (168.78 MHz against 167), and 171.64 MHz is its lowest transmit clock at full size. |
 | 6 | Stale loss reports | A report that reaches the bridge after a newer loss costs extra retrains (found by the link loss model); nothing is lost or returned twice. The frame header has no spare bits to carry the event count back. |
 | 7 | Result frames lost to bit errors | Closed at release 1.3 with a residual. Each block of eight result frames carries two parity frames, and the bridge rebuilds one bad frame in each of the two interleaved groups, so one bad frame, two adjacent bad frames and a bad parity frame lose nothing (`make sim-bridge-A`, `sim-bridge-B`). Residual: two bad frames in one group (positions 0, 2, 4, 6 or 1, 3, 5, 7) cannot be rebuilt; the bridge declares the rows of the bad data frames lost and the host reruns them (case `groups`). With independent bit errors at a ratio of 1e-12 that is about once in 5,000 years of traffic (4.17 M frames/s, 1.04 M groups/s, 6 p^2 per group with p = 9.6e-10); a burst of up to 961 bits touches at most two adjacent frames and is rebuilt, a longer one may not be. |
 | 8 | Counters across a core reset | LOSSES_0..2 and the loss interrupt count link losses only; the losses of a core or transmit reset are seen in the loss reports. Histogram counts survive RESET_N. |
