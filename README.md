@@ -172,6 +172,11 @@ with each, run one at a time beside other work, not from a release run.
   check line is reached (`make coverage`, 2,683 s, `runs/coverage/README.md`).
   Three parity points are reached by the register block's unit testbench
   only, which is not measured.
+- CI (`make test` through `.ci/run`, empty HOME, clean clone of `de448a9`,
+  machine otherwise idle): 52 checks pass with no listed miss in 1,017 s
+  (17.0 minutes), ten at once. The same run beside eight full-size runs
+  took 23.2 minutes. It now also holds the short host reset, sequence wrap
+  and lost-frame report runs.
 
 ### Open
 
