@@ -11,6 +11,9 @@ RTL commit and the tools of its runs.
 | `reset_edge.md` | accesses on the first cycle after each reset, the first-cycle tests with traffic, and the lock loss of PLL 1 with results in flight on the RTL of release 1.1 |
 | `review_tests.md` | the design review tests at the top level, and `xoff_loss_a` on A's three row buffers, and the loss-report times with parity frames (release 1.3 RTL) |
 | `bridge.md` | the result link's bit-error cases through the bridge model, random bit errors in the long cases, resets and lock losses at each block position, and the planted bridges and transmitters (release 1.3 run, `ef420e7`) |
+| `host_reset.md` | RESET_N in mid-traffic at four points and bit errors in the result link's training and first header, both variants (release 1.4 RTL) |
+| `report_runs.md` | the loss report after 1 to 29 lost result frames and a report in every frame for 205 us at rate (RTL of `63fe60c`) |
+| `wrap.md` | more than 2^20 rows across B's sequence wrap with core and transmit resets, and the first-cycle probes (release 1.4 RTL) |
 
 Line coverage, the smoke test on the synthesized netlist and the release
 runs of `make test` and `make sim-cases` have records of their own in
