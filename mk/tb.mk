@@ -74,7 +74,9 @@ RATE_CASES := long_a long_b uuid_long_a uuid_long_b notnull_int_a notnull_int_b 
 predicted_rate = $(shell python3 -c "import json; p = json.load(open('tests/cases/$(1).json')).get('predicted_rate'); print('' if p is None else 'predict_rate=%s,%s' % (p.get('rows_per_s'), p.get('tolerance')))")
 with_rate   = $(foreach case,$(1),$(if $(filter $(case),$(RATE_CASES)),$(case):check_rate,$(case)$(addprefix :,$(call predicted_rate,$(case)))))
 TOP_CASES  := $(basename $(notdir $(wildcard tests/cases/*.json)))
-ALL_CASES_A := $(foreach case,$(TOP_CASES),$(if $(filter A,$(shell python3 -c "import json; print(json.load(open('tests/cases/$(case).json'))['variant'].upper())")),$(case)))
+# one python3 call for every case file: a call per case made each make call
+# (one per case in sim-cases) spend about 20 s reading the makefiles
+ALL_CASES_A := $(shell python3 -c "import json, sys; print(' '.join(c for c in sys.argv[1:] if json.load(open('tests/cases/%s.json' % c))['variant'].upper() == 'A'))" $(TOP_CASES))
 ALL_CASES_B := $(filter-out $(ALL_CASES_A),$(TOP_CASES))
 
 .PHONY: sim-ci-A sim-ci-B sim-cases
@@ -87,10 +89,16 @@ sim-ci-A sim-ci-B: sim-ci-%: tb-%
 # give each review case the option that its test needs
 with_plusargs = $(foreach case,$(2),$(or $(filter $(case):%,$(REVIEW_CASES_$(1))),$(case)))
 
+# wrap_b needs more than the 60 ms limit of run_cases and the +wrap steps;
+# make sim-wrap runs it
+OWN_TARGET_CASES := wrap_b
+SIM_CASES_A := $(filter-out $(OWN_TARGET_CASES),$(ALL_CASES_A))
+SIM_CASES_B := $(filter-out $(OWN_TARGET_CASES),$(ALL_CASES_B))
+
 sim-cases: tb-A tb-B
-	@for case in $(TOP_CASES); do $(MAKE) --no-print-directory vectors CASE=$$case > /dev/null || exit 1; done
-	$(call run_cases,A,$(call with_plusargs,A,$(call with_rate,$(ALL_CASES_A))),$(BUILD)/cases/all-A.txt)
-	$(call run_cases,B,$(call with_plusargs,B,$(call with_rate,$(ALL_CASES_B))),$(BUILD)/cases/all-B.txt)
+	@for case in $(SIM_CASES_A) $(SIM_CASES_B); do $(MAKE) --no-print-directory vectors CASE=$$case > /dev/null || exit 1; done
+	$(call run_cases,A,$(call with_plusargs,A,$(call with_rate,$(SIM_CASES_A))),$(BUILD)/cases/all-A.txt)
+	$(call run_cases,B,$(call with_plusargs,B,$(call with_rate,$(SIM_CASES_B))),$(BUILD)/cases/all-B.txt)
 
 # the rate cases alone, and the predicted ones, one variant at a time
 RATE_RUN_A = $(call with_rate,$(filter $(ALL_CASES_A),$(RATE_CASES) $(PREDICTED_CASES)))

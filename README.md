@@ -67,7 +67,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make sim-top CASE=short_a` | one top-level case (model vectors, Verilator build, run) |
-| `make sim-cases` | every case of `tests/cases/`, the long ones at full rate |
+| `make sim-cases` | every case of `tests/cases/` but `wrap_b` (`make sim-wrap`), the long ones at full rate |
 | `make sim-review`, `sim-first-cycle`, `sim-uuid` | the design review tests, the first-cycle tests with traffic, the short UUID cases |
 | `make sim-reset-edge` | the first-cycle reset tests of both variants (Icarus) |
 | `make sim-parity-reg-A`, `-B`, `sim-parity-place`, `sim-parity-place-bad` | the parity cases through PARITY_INJECT, the placed parity errors in both variants, and the placed checks on bad inputs (outside CI; short runs in CI) |
