@@ -618,8 +618,8 @@ did not change.
 
 Targets are 90 MHz for core_clk, 125 for tx_clk and the receive clocks and
 50 for reg_clk. A has 40,041 LUTs, 25,925 FFs and 91 EBRs (release 1.3:
-37,915, 24,369 and 91); B has 50,469 LUTs, 29,925 FFs and 107 EBRs (48,150,
-28,144 and 107). The committed seed (1) and one other close in both
+37,915, 24,512 and 91); B has 50,469 LUTs, 29,925 FFs and 107 EBRs (48,150,
+28,219 and 107). The committed seed (1) and one other close in both
 variants. B's seeds 2 and 3 stalled in the annealing refinement after its
 tenth iteration, like every B seed before the histogram's block RAMs were
 freed: stack samples of seed 2 again fell in the loop that draws a random
@@ -627,3 +627,40 @@ site. So the histogram was not the only cell that can meet an empty window,
 and which cell does was not found. Any B seed may stall this way; seeds 1
 and 4 did not on this netlist.
 The placements of seed 1 are `A-1.4.png` and `B-1.4.png`.
+
+### The stalled cells found
+
+On the release run (clone of `1f06ab7`, same netlists and flow as the runs
+above, and the same figures to the last digit) B's seeds 2 and 3 stalled
+again after iteration 10. gdb was attached to seed 2's process four times
+and to seed 3's five times. The stripped binary's refinement loop keeps the cell it is moving in
+a stack slot (`0x38(%rsp)`) that the code reads for the cell's region
+(offset `0x138`) and location (`0x128`); the cell's name was read through
+the context's string table. Every sample that stopped inside the draw (all
+four of seed 2, three of seed 3; the other two stopped elsewhere in the same
+loop) named the same cell:
+
+| Seed | Cell | Kind | Location | Lane 5's rectangles for its kind |
+|---|---|---|---|---|
+| 2 | `g_lane[5].u_lane.u_search.splitter_ram.0.7` | DP16KD | X78 Y22 | X72-107 Y25-35, X79-107 Y36-45, EBR row X80-107 Y22 |
+| 3 | `g_lane[5].u_lane.u_search.ram_word_TRELLIS_FF_Q_72` | TRELLIS_FF | X91 Y23 | X72-107 Y25-35, X79-107 Y36-45 |
+
+Both cells sit inside the bounding box of lane 5's region (X72-107,
+Y22-45) and outside its rectangles: the block RAM in lane 6's block RAM
+strip, the flip-flop in row 23, which belongs to the register port's
+rectangle. The annealer's draw clamps the cell's location to that bounding
+box and draws from a window of one tile around it at the end of the
+annealing (the loop draws from three values, 2 x 1 + 1); every site in that
+window is outside lane 5's region (X77-79 on row 22 for the block RAM; rows
+22 to 24 for the flip-flop, row 22 taking only block RAMs), so the draw
+never ends. The static placer's legalization evidently allows a cell
+anywhere in its region's bounding box; its source was not read, so that is
+inferred from these two cells. Seeds 1 and 4 pass because no cell of theirs
+was left in such a pocket once the window had shrunk.
+
+Every region of more than one rectangle has such pockets: B's lanes 5 and 6
+(an L or a block RAM row beside the register port) and A's lanes 2 and 3.
+A fix is a floorplan whose regions are their own bounding boxes for each
+site kind, or a region repair that runs between the static placer and the
+refinement, which nextpnr 0.11.1 gives no hook for. Neither was tried in
+this release; README known issue 23 keeps it.
