@@ -818,8 +818,9 @@ The plan for parity on the block RAMs was reviewed before the RTL was
 written, with the requirements, the plan and the released specification,
 interface and RTL to read. Five serious faults and four minor ones were
 found, and the plan was fixed before the work started. The last column names
-what has run on the release 1.4 RTL so far; a finding whose top-level test
-has not run says so.
+the tests and runs that cover each finding; every one of them ran on the
+release 1.4 RTL, and the top-level ones passed in the release run of
+``1f06ab7`` (``runs/release/README.md``, Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -1014,8 +1015,13 @@ Findings of the release 1.4 work
        to a region, then on two of four seeds.
      - medium
      - The histogram's row is marked ``logic``, which leaves its block RAMs
-       free. The remaining stalls are not explained.
-     - Open (README known issue 23).
+       free. The remaining stalls each hang on one lane 5 cell that the
+       static placer left inside the bounding box of lane 5's region but
+       outside its rectangles, where the refinement's one-tile window holds
+       no site of the region (found with gdb on the release run). Regions
+       without such pockets are the fix; not made.
+     - Open (README known issue 23; ``runs/fullsize/README.md``, The
+       stalled cells found).
    * - 78
      - The specification's rules for the result link at the bridge counted
        frames from the end of the good training frames, so a bad last

@@ -99,92 +99,82 @@ regions of each variant are read from `flow/pnr_settings.txt`, and the
 environment does not change them. A full-size run takes 25 to 35 minutes on
 one core; `make fullsize-seeds` runs its eight at once.
 
-## Release 1.4, in progress
+## Release 1.4
 
-Release 1.4 puts a parity check on every block RAM that had none (the
-collation table, the ingest buffers, the dispatch-order FIFO, the result
-buffer and the range histogram), with the responses that the specification
-gives in its section Block RAM parity: a row that reads a bad collation
-entry returns an error result, a queue error is never returned as a wrong or
-an error result but replayed through the link-loss, core-reset and
-transmit-reset paths, and a bad histogram count sets its bank's error bit. A
-core reset or a dropped loader word during a bank load marks the load as
-broken, and its commit is refused until the bank is written again from its
-schema word 0. The ID register reads version 4, and the parity registers are
-PARITY_INJECT, PARITY_STATUS, PARITY_LAST and PARITY_COUNT
-(`doc/interface.rst`). It is not released yet: the release run from a clean
-checkout has not been made. The figures below come from the commits named
-with each, run one at a time beside other work, not from a release run.
+Release 1.4 is commit `1f06ab7`. It puts a parity check on every block RAM
+that had none (the collation table, the ingest buffers, the dispatch-order
+FIFO, the result buffer and the range histogram), with the responses that
+the specification gives in its section Block RAM parity: a row that reads a
+bad collation entry returns an error result, a queue error is never
+returned as a wrong or an error result but replayed through the link-loss,
+core-reset and transmit-reset paths, and a bad histogram count sets its
+bank's error bit. A core reset or a dropped loader word during a bank load
+marks the load as broken, and its commit is refused until the bank is
+written again from its schema word 0. The ID register reads version 4, and
+the parity registers are PARITY_INJECT, PARITY_STATUS, PARITY_LAST and
+PARITY_COUNT (`doc/interface.rst`). The figures below come from the release
+run on a clean clone and a clean export of `1f06ab7`, with `build/` empty
+and only PATH, PYENV_ROOT, an empty HOME and TMPDIR set
+(`runs/release/README.md`, Release 1.4), unless another commit is named.
+Later commits change records and documents only.
 
-### Met so far
+### Met
 
-- `make fullsize-seeds` on a clean export of `ba55ced` (RTL of `63fe60c`):
-  A meets every clock and hold on seeds 1 to 4 (core_clk 107.28, 105.12,
-  106.63 and 103.49 MHz against 90), B on the committed seed 1 and on seed 4
-  (100.58 and 102.70 MHz), with regions, I/O and 64 crossings passing. A has
-  40,041 LUTs, 25,925 FFs and 91 EBRs, B 50,469 LUTs, 29,925 FFs and 107
-  EBRs, the EBR counts of release 1.3 (`runs/fullsize/README.md`, Release
-  1.4 runs; placements `A-1.4.png` and `B-1.4.png`). No rectangle of the
-  floorplan changed: the histogram and the new parity registers share the
-  register port's rectangle, which let B's static placement legalize again
-  (`doc/floorplan.rst`), and a control read waits one cycle for the parity
-  registers' registered word.
-- Every rate case of release 1.3 passes its `+check_rate` or `+predict_rate`
-  check on the release 1.4 RTL, none moved by more than 0.04 % (`make
-  sim-rates` on `ba55ced`, `runs/sim/rates.md`).
-- The key assembler meets 120 MHz out of context on seeds 1 to 3 of both
-  variants (A 125.50, 120.55, 128.21 MHz; B 121.80, 122.85, 128.32 MHz) and
-  the transmitter meets 167 MHz on seeds 1, 101 and 202 (177.49, 189.90,
-  180.73 MHz) (`runs/ooc/rp_key_asm.md`, `runs/ooc/rp_link_tx.md`).
-- The unit testbenches pass with the parity checks of each unit and their
-  planted faults: `make sim-link` (also in Icarus, `make sim-link-icarus`,
-  and the receiver in the B package too), `sim-core`, `sim-regs`,
-  `sim-regs-parity-plant`, `sim-key-asm`, `sim-key-asm-parity-plant`,
-  `sim-lane`, `sim-ecp5`.
-- The twelve top-level cases `parity_reg_*` (collation entry in every lane
-  and in one lane, an unused entry with integer keys, both histogram banks,
-  each queue RAM through PARITY_INJECT in traffic, and the broken load) pass
-  in both variants with the bridge model and the scoreboard on, and their
-  checks fail on nine bad inputs and three planted faults
-  (`doc/verification.rst`, Block RAM parity).
-- Placed errors at the top level pass in both variants (`make
-  sim-parity-place`, 11 kinds in A and 12 in B): the design review's
-  findings 1 to 4 and 6, a FIFO error after its pointer wraps, result words
-  at block positions 0 and 5 and at the last payload word, errors during a
-  core reset, a transmit reset and a link's retraining, and stuck bits in
-  the FIFO and the result buffer with traffic going on. A loss report due
-  during a result buffer restart reached the bridge 2.48 to 2.95 us after
-  the loss. Six planted parity faults (four in CI) and eleven bad inputs are
-  caught, each failing one check alone.
+- Both variants close on the device from the committed flow: every clock,
+  hold too, on the committed seed and on at least one of three others
+  (`make fullsize-seeds`). A meets them on seeds 1 to 4 (core_clk 107.28,
+  105.12, 106.63 and 103.49 MHz against 90), B on the committed seed 1 and
+  on seed 4 (100.58 and 102.70 MHz); B's seeds 2 and 3 stalled in placement
+  and are reported as such (known issue 23). The shell clocks keep at least
+  2.40 ns (A) and 2.50 ns (B), every port is on its planned pin and I/O
+  standard, the shell and every lane stay in their regions, 64 crossings
+  pass and every bitstream packs. A: 40,041 LUTs, 25,925 FFs, 91 EBRs; B:
+  50,469 LUTs, 29,925 FFs, 107 EBRs (seed 1), the EBR counts of release
+  1.3. Placements: `runs/fullsize/A-1.4.png`, `B-1.4.png`.
+- The RTL differs from release 1.3 in the parity, its responses, the
+  loader's broken-load mark, the registers and the version; pins, clock
+  targets, lane tables and every rectangle of the floorplan are unchanged.
+  The histogram and the new parity registers take rows in the register
+  port's rectangle (`doc/floorplan.rst`), and a control read waits one
+  cycle for the parity registers' registered word.
+- `make test` (52 checks, 1,497 s beside the other runs), `make sim-cases`
+  (78 cases, every rate case with `+check_rate` or `+predict_rate`), `make
+  sim-wrap` (1,451,698 checks across B's sequence wrap) and the netlist
+  smoke test (204 checks in each variant) pass on the release commit.
+- Every block RAM parity test of `doc/verification.rst` (Block RAM parity,
+  Placed parity errors) passes in both variants: the twelve `parity_reg_*`
+  cases through PARITY_INJECT in traffic (collation entry in every lane and
+  in one lane, an unused entry with integer keys, both histogram banks,
+  each queue RAM, the broken load), the placed errors of the design
+  review's findings and the limits (11 kinds in A, 12 in B), stuck bits in
+  the FIFO and the result buffer with traffic going on, and the planted
+  parity faults in CI. A loss report due during a result buffer restart
+  reached the bridge 2.48 to 2.95 us after the loss.
+- Rates: every rate case of release 1.3 passes its check on the release RTL,
+  none moved by more than 0.04 % (`runs/sim/rates.md`, measured on
+  `ba55ced`, whose RTL is the release's).
+- The key assembler meets 120 MHz out of context on seeds 1 to 3 in A
+  (129.27, 125.08, 124.27 MHz) and on seeds 1 and 3 in B (123.96, 124.15;
+  seed 2 119.76); the transmitter meets 167 MHz on seeds 1, 101 and 202
+  (177.49, 189.90, 180.73 MHz).
+- Line coverage 99.3 % (2,544 of 2,562) against 90 %, every new check line
+  reached; 97.4 % of branch points (`make coverage`,
+  `runs/coverage/README.md`).
 - The result link's and the resets' derived claims run at the top level:
   RESET_N in mid-traffic at four points, bit errors in the result link's
-  training and first header, the loss report after 1 to 29 lost frames (9.00
-  us at the pins for 29, derived 9.97 us), a report in every frame for 205
-  us at rate, more than 2^20 rows across B's sequence wrap with core and
-  transmit resets, and first-cycle probes of a receiver's core reset and of
-  PLL 1's lock loss (known issues 9 and 17, `runs/sim/`). The specification
-  gained the bridge's rule to take its frame count from the first good
-  header after training, and the result buffer's peak of 47 results seen at
-  B's design row beside its mean-rate figure of 28.
-- Line and branch coverage on the RTL of `ba55ced`: the top level reaches
-  2,544 of 2,562 lines (99.3 %) and 1,523 of 1,563 points (97.4 %), every
-  point of the five units of known issue 19 is reached, and every new parity
-  check line is reached (`make coverage`, 2,683 s, `runs/coverage/README.md`).
-  Three parity points are reached by the register block's unit testbench
-  only, which is not measured.
+  training, the loss report after 1 to 29 lost frames (9.00 us at the pins
+  for 29, derived 9.97 us), a report in every frame for 205 us at rate, and
+  first-cycle probes (`runs/sim/`, on `ba55ced`).
 - CI (`make test` through `.ci/run`, empty HOME, clean clone of `de448a9`,
-  machine otherwise idle): 52 checks pass with no listed miss in 1,017 s
-  (17.0 minutes), ten at once. The same run beside eight full-size runs
-  took 23.2 minutes. It now also holds the short host reset, sequence wrap
-  and lost-frame report runs.
+  machine otherwise idle): 52 checks in 1,017 s (17.0 minutes); 23.2 minutes
+  beside eight full-size runs.
 
 ### Open
 
-- B's seeds 2 and 3 stall in nextpnr's annealing refinement (known issue
-  23); the target asks for the committed seed and one other, which B meets.
-- The release run from a clean checkout (`make test`, `make sim-cases`,
-  `make fullsize-seeds`, `make fullsize`, coverage and the netlist smoke test
-  on the release commit itself) has not been made.
+- B's seeds 2 and 3 stall in nextpnr's annealing refinement on a lane 5
+  cell that the static placer left in a pocket of its region's bounding box
+  (known issue 23). The target asks for the committed seed and one other,
+  which B meets; a floorplan without such pockets is the fix, not made.
 
 ## Release 1.3
 
@@ -344,4 +334,4 @@ Each item is open, with its reason, or closed and kept for its figures and resid
 | 20 | Planted transmitters at the top level | `make sim-block-resets-plants` (the flush after the next commit, a commit after every frame, each failing a top-level report check) builds two extra testbenches and runs outside CI; the same two faults are planted in the transmitter's unit testbench in CI (`link-plants`). |
 | 21 | Variant B did not place on the release 1.4 RTL | Closed. nextpnr's static placer legalizes only once the overlap falls below 10 %, or below 20 % with no new lowest value for 50 iterations; B stayed at 21 to 27 %. The cause was the free cells, not the lanes' fill: the new parity registers (493 comb cells) joined the histogram outside every region. Both now share the register port's rectangle (12 % full before), no rectangle changed, and B leaves the spreading at 18.5 to 19.2 % on four seeds. Control reads now wait one cycle for `u_parity`'s registered word, because the round trip from `u_core_regs` failed core_clk on every A seed (84.81 to 89.21 MHz). `make fullsize-seeds` on `ba55ced`: A closes on seeds 1 to 4 (core_clk 107.28, 105.12, 106.63, 103.49 MHz), B on seeds 1 and 4 (100.58, 102.70 MHz), and B's seeds 2 and 3 stall (known issue 23). Trials and reports in `runs/fullsize/README.md`, Release 1.4: B placed again. |
 | 22 | Placed parity checks on bad inputs, rate cases rerun | The placed parity checks that no bad input had made fail are now each seen failing alone in `make sim-parity-place-bad` (11 runs, all caught), with `+parity_place_off` set to expect 5 training frames after a result buffer error, to run the scan of its block on into the training, to expect two training runs in `during-tx`, to expect another failed bit or the next address after a stuck bit, and to expect one more error in the end-of-run counts. Without the option every kind passes (`make sim-parity-place`, 11 runs of A and 12 of B). The check that no later frame of the block passes has a frame to judge only after an error in the last payload word, since the transmit reset cuts the bad frame of an earlier error, and after a stuck bit PARITY_STATUS must now hold the RAM's failed bit alone (`doc/verification.rst`, Placed parity errors). The rate cases of release 1.3 pass on the release 1.4 RTL (`make sim-rates` on `ba55ced`, 15 of 15, none moved by more than 0.04 %, `runs/sim/rates.md`); the item is closed. |
-| 23 | B's placement can stall in nextpnr's refinement | On two of four B seeds of the release 1.4 netlist (2 and 3) the annealing refinement after the static placer made no progress after its tenth iteration until the 4,500 s time-out. Stack samples fell in the loop that draws a random site for a move of a region-constrained cell, which retries until a small window around the cell, clamped to its region's bounding box, yields a site of its kind in its region, and can therefore spin for a cell left outside its region where no such site is near. The histogram's block RAMs, first held to the register port's rectangle, stalled every seed and are now free; the cell behind the remaining stalls was not found. The committed seed of B (1) and seed 4 pass. |
+| 23 | B's placement can stall in nextpnr's refinement | On two of four B seeds of the release 1.4 netlist (2 and 3, release run and the run on `ba55ced` alike) the annealing refinement after the static placer makes no progress after its tenth iteration until the 4,500 s time-out, so `make fullsize-seeds` takes 91 minutes and reports those two seeds as stalled. Cause, found with gdb on the release run's processes: each stalls on one lane 5 cell that the static placer left inside the bounding box of lane 5's region but outside its rectangles, the block RAM `g_lane[5].u_lane.u_search.splitter_ram.0.7` at X78 Y22 (lane 6's block RAM row) on seed 2 and the flip-flop `g_lane[5].u_lane.u_search.ram_word_TRELLIS_FF_Q_72` at X91 Y23 (the register port's rows) on seed 3. The refinement draws a new site from a window of one tile around the cell, clamped to the bounding box, and retries until the site is in the region; no site of the cell's kind in that window is, so it never ends. Every region of more than one rectangle has such pockets (B's lanes 5 and 6, A's lanes 2 and 3); any seed may stall where a cell is left in one. The committed seed of B (1) and seed 4 pass, which meets the target. Fix, not made: regions that are their own bounding box for each site kind, or a region repair between the static placer and the refinement (`runs/fullsize/README.md`, The stalled cells found). |

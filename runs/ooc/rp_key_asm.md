@@ -465,3 +465,30 @@ place stage) are never the worst path, but their slack was not listed
 separately. `col_flip`, `col_flip_bit` and the event outputs are ports,
 whose paths are not timed out of context. Seeds above 3 and the full
 device were not placed with this netlist.
+
+### Release run
+
+`make ooc-key-asm-seeds` on a clean export of the release commit `1f06ab7`
+(empty `build/`, `env -i`, beside the release's other runs): A meets 120
+MHz on seeds 1 to 3, B on seeds 1 and 3, which is the target of two of
+three.
+
+```
+key_asm: variant A seed 1: 129.27 MHz, met
+key_asm: variant A seed 2: 125.08 MHz, met
+key_asm: variant A seed 3: 124.27 MHz, met
+key_asm: variant A meets 120 MHz on 3 of 3 seeds
+key_asm: variant B seed 1: 123.96 MHz, met
+key_asm: variant B seed 2: 119.76 MHz, missed
+key_asm: variant B seed 3: 124.15 MHz, met
+key_asm: variant B meets 120 MHz on 2 of 3 seeds
+```
+
+These differ from the table above because the netlist does: nextpnr counts
+5,053 `TRELLIS_COMB` in A and 3,719 in B (above: 5,078 and 3,763), Yosys
+3,361 LUT4s in A (above: 3,386), with the same 1,216 and 1,024 flip-flops.
+Synthesis of the unit from a clean export of `b4b00b7`, the commit that
+added the table, gives 3,361 LUT4s as well, and no source of the unit has
+changed since, so the table above was made from a netlist that the
+committed sources do not give again; which one was not found. The release
+figures are the ones that stand. B's seed 2 misses by 0.02 ns.

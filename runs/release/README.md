@@ -1,5 +1,140 @@
 # Releases
 
+## Release 1.4
+
+Release 1.4 is commit `1f06ab7`. It adds a parity check to every block RAM
+that had none (the collation tables, the ingest buffers, the dispatch-order
+FIFO, the result buffer and the range histogram) with the responses of the
+specification's section Block RAM parity, marks a bank load broken on a core
+reset or a dropped loader word, adds the parity registers and reads version
+4 in the ID register. The runs below were made on a clone of it (`git
+clone`, no `build/`), each make call under `env -i` with only PATH,
+PYENV_ROOT, an empty HOME and TMPDIR=/tmp, in two chains at once: `make
+fullsize-seeds` then `make fullsize`, beside `make test`, `make sim-cases`
+and `make sim-wrap`. `make coverage`, `make netlist-smoke-A
+netlist-smoke-B`, `make ooc-key-asm-seeds` and the transmitter out of
+context on seeds 1, 101 and 202 (`make ooc UNIT=rp_link_tx CLK=167
+CLKS="tx_clk:167 core_clk:120" FLOW_SEED=...`) ran at the same time on a
+`git archive` of the same commit, in the same way; the load average was 18
+to 32 on 15 cores. Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus
+13.0. Every call returned 0; `make fullsize-seeds` did so with B's seeds 2
+and 3 stopped by the 4,500 s time-out (below).
+
+| Call | Result | Wall time |
+|---|---|---|
+| `make test` | 52 checks passed, 0 failed, no listed miss | 1,497 s |
+| `make sim-cases` | 78 cases (42 A, 36 B), every one passed, the 15 rate cases with `+check_rate` or `+predict_rate` | 1,136 s |
+| `make sim-wrap` | `wrap_b`: 1,451,698 checks passed, 0 failed, across B's 20-bit sequence wrap with two core resets and a transmit reset | 987 s |
+| `make fullsize-seeds` | A: 4 of 4 runs passed; B: seeds 1 and 4 passed, seeds 2 and 3 stopped by the time-out in nextpnr's refinement | 5,449 s |
+| `make fullsize` | the committed seed's runs found done, passed | 2 s |
+| `make coverage` | 99.3 % of lines (2,544 of 2,562) against 90 %; 97.4 % of points (1,523 of 1,563); every unreached point of the five judged units listed (none); ten bad inputs caught | 3,855 s |
+| `make netlist-smoke-A`, `netlist-smoke-B` | 204 checks each, 0 failed | 3,851 s |
+| `make ooc-key-asm-seeds` | A 129.27, 125.08, 124.27 MHz; B 123.96, 119.76, 124.15 MHz against 120: A on 3 of 3 seeds, B on 2 of 3 | 279 s |
+| `make ooc UNIT=rp_link_tx ...`, seeds 1, 101, 202 | tx_clk 177.49, 189.90, 180.73 MHz against 167; core_clk 170.79, 175.25, 177.84 MHz against 120 | 84, 48, 93 s |
+
+A trial of `make sim-cases` on the commit before the release failed in
+`wrap_b` alone: run without its `+wrap` steps, under the 60 ms limit of the
+case runner, it timed out at 60 ms with 1,386,937 checks passed. The
+release commit leaves `wrap_b` to `make sim-wrap` (80 ms, with its steps),
+which passed above, and reads every case's variant in one `python3` call: a
+make call read the makefiles in 17 s before, one per case, and 0.4 s after.
+
+### Shell
+
+Against release 1.3 (`git diff ef420e7 1f06ab7 -- rtl flow`, 23 files,
+1,670 lines added and 482 removed) the RTL changes in the parity of the
+RAM wrappers' users, their responses, the loader's broken-load mark, the
+registers and the version: `rp_link_rx.sv`, `rp_dispatch.sv`,
+`rp_merge.sv`, `rp_link_tx.sv`, `rp_histogram.sv`, `rp_key_coll.sv`,
+`rp_key_asm.sv`, `rp_lane.sv`, `rp_regs.sv`, `rp_core_regs.sv`,
+`rp_reset_ctl.sv`, `rp_top.sv`, the new `rp_parity_regs.sv`, and
+`rp_pkg.sv`, whose only change is `IMAGE_VERSION` 3 to 4. Pins
+(`rp_pins.lpf`, `pinplan.csv`), clock targets, lane tables, seeds, routers
+and the synthesis script do not change. No rectangle of `regions.txt`
+changes; it gains rows that put `u_histogram` (block RAMs left free) and
+`u_parity` in the register port's rectangle, and the region scripts and
+checkers learn that row kind. `crossings.txt` gains four rows (the result
+buffer's error toggle and address, the dropped-loader-word request and
+acknowledge), and seven rows change: the receivers' state and run
+synchronizers (three each) name the parity injection handshake, and the
+core reset row gains `tx_clk` as a source for the result buffer's parity
+request.
+
+### Full size
+
+Figures are nextpnr's, in MHz. Every run that finished met every clock,
+hold too, kept every cell of the shell and of every lane in its region,
+passed the I/O and 64-crossing checks and packed its bitstream.
+
+| Variant | Seed | core_clk | rx_clk[0] | rx_clk[1] | rx_clk[2] | tx_clk | reg_clk | ref_clk | Hold | Wall (s) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| A | 1 (committed) | 107.28 | 195.69 | 189.54 | 195.69 | 190.04 | 154.39 | 330.03 | 0 | 2,269 |
+| A | 2 | 105.12 | 194.17 | 188.32 | 197.20 | 185.56 | 163.19 | 333.67 | 0 | 2,376 |
+| A | 3 | 106.63 | 193.69 | 189.14 | 200.88 | 186.32 | 149.57 | 332.67 | 0 | 2,273 |
+| A | 4 | 103.49 | 196.81 | 187.41 | 189.79 | 178.60 | 147.15 | 304.23 | 0 | 2,145 |
+| B | 1 (committed) | 100.58 | 193.42 | 200.44 | 196.50 | 181.79 | 155.52 | 324.89 | 0 | 2,890 |
+| B | 2 | stalled | | | | | | | | time-out, 4,500 |
+| B | 3 | stalled | | | | | | | | time-out, 4,500 |
+| B | 4 | 102.70 | 195.12 | 189.43 | 192.98 | 187.23 | 148.06 | 337.27 | 0 | 3,224 |
+
+The six finished runs repeat the runs on `ba55ced` (`runs/fullsize/README.md`,
+Release 1.4 runs) to the last digit, and the placement pictures of seed 1
+are byte for byte `runs/fullsize/A-1.4.png` and `B-1.4.png`; the RTL and
+`flow/` did not change between the two commits. The target (every clock on
+the committed seed and on at least one of three others) is met in both
+variants; B's seeds 2 and 3 are reported as stalled, not as closed. Each
+stalled in nextpnr's annealing refinement after its tenth iteration on a
+lane 5 cell that the static placer left inside the bounding box of its
+region but outside its rectangles (`runs/fullsize/README.md`, The stalled
+cells found; README known issue 23).
+
+The smallest margin of a shell clock is 2.40 ns in A (tx_clk, seed 4) and
+2.50 ns in B (tx_clk, seed 1), against 2.38 and 2.17 ns at release 1.3. The
+smallest core margins are 1.45 ns (A, seed 4) and 1.17 ns (B, seed 1),
+against 1.04 and 0.66 ns at release 1.3; the committed seeds keep 1.79 ns
+(A) and 1.17 ns (B).
+
+| | A, seed 1 | B, seed 1 |
+|---|---|---|
+| LUTs | 40,041 (1.3: 37,915) | 50,469 (1.3: 48,150) |
+| FFs | 25,925 (1.3: 24,512) | 29,925 (1.3: 28,219) |
+| EBRs | 91 (1.3: 91) | 107 (1.3: 107) |
+
+### Parity, rates and report times
+
+The parity tests of the specification's section Block RAM parity ran in
+the release's `make test` (`parity-reg`, `parity-place`, `parity-plants`,
+`key-asm-parity-plants`, `regs-parity-plants`, the unit testbenches) and in
+`make sim-cases`, which holds every `parity_reg_*` case and runs each
+`parity_place_*` case once without a placed error. Every placed kind (11 in
+A, 12 in B, the `make sim-parity-place` set) ran with its `+parity_place`
+option on the release's RTL inside `make coverage`, on its coverage build,
+and all 23 passed. After the chains above had ended, `make
+sim-parity-place` (the 23 runs on the simulation build, 23 passed with
+their closing line, 441 s) and `make sim-parity-place-bad` (11 bad inputs,
+each caught, 205 s) ran on the same clone in the same way. In the
+`loss-restart` kind (ten placements in the two variants, the result
+buffer's error 0.93 to 1.40 us after a link's clock stop) the loss report
+left the pins 2.27 to 2.74 us after the stop and reached the bridge 2.48 to
+2.95 us after it, each within 0.01 us of its derived time (the error's
+offset plus 1.34 us), against a derived worst case of 3.87 us and the
+requirement of 10 us (`doc/verification.rst`, Placed parity errors). `make
+sim-parity-reg-plants` (3 planted faults, each caught, 1,619 s) and `make
+sim-regs-icarus` (153 s) passed on the same clone afterwards too, so every
+test that `doc/design_review.rst` names for the nine findings of the
+release 1.4 review has run on the release commit. The rate cases passed their checks in the release's `make
+sim-cases`; their figures beside release 1.3's are in `runs/sim/rates.md`,
+section Release 1.4, measured on `ba55ced`. The report times are in
+`runs/sim/report_runs.md` and `runs/sim/host_reset.md`.
+
+### Coverage and netlist
+
+`runs/coverage/README.md` has the coverage record of `ba55ced`, which the
+release run repeats to the line and the point (2,544 of 2,562 lines, 1,523
+of 1,563 points). The netlist smoke test passed 204 checks in each variant,
+with the netlist testbenches built in 1,811 s (A) and 875 s (B) and run in
+372 s and 104 s.
+
 ## Release 1.3
 
 Release 1.3 is commit `ef420e7`. It adds parity frames to the result link
