@@ -141,7 +141,10 @@ only and clears the state that a domain reset must keep, such as the
 pointers of the asynchronous buffers and the sequence numbers that the
 transmit domain keeps for each link. The domain reset (``*_rst``) clears the
 rest and also has the causes below. Every cause is registered in the reset
-controller, so no glitch of the decoding logic reaches a reset. The effect of
+controller, so no glitch of the decoding logic reaches a reset. The core
+and register domains are the exceptions to the asynchronous assertion: their
+domain resets assert on an edge of their own clock, as described under
+`Core side`_. The effect of
 a reset of each domain alone is given in the Specification, section Resets,
 and what you see at the ports in the Interface, section Ports during and
 after a reset.
@@ -213,9 +216,82 @@ PLL 2           resets the core domain, which loses all three links
 ==============  ========================================================
 
 The hard resets are not asserted again, so the state that only RESET_N
-clears survives a lock loss. When the lock is steady again, the domains are
+clears survives a lock loss. A lock loss of PLL 2 reaches the core reset
+through its synchronizer only (`Core side`_). When the lock is steady again, the domains are
 released in the order above. IRQ_STATUS[5] is set by either loss. The
 filtered locks read in PORT_STATUS[1:0] and light LED 3.
+
+Core side
+~~~~~~~~~
+
+The core keeps state through a core reset that flops cleared by that reset
+write: the result buffer's write pointer, the splitter and collation RAMs,
+the histogram counts, the counters and the interrupt events. A clear that
+lands inside the setup window of a write edge could leave such state torn,
+for example a write pointer with some bits stepped, or a splitter codeword
+written to a node whose address was half cleared. Both core resets are
+therefore asserted on a core clock edge, and the flops that steer kept state
+take them as synchronous clears.
+
+``u_core_hard_sync`` and ``u_core_sync`` (``rp_edge_reset_sync``) take the
+hard cause and the core cause through a flop named ``meta`` and assert and
+release ``core_hard_rst`` and ``core_rst`` on the second core edge after the
+cause changes. ``core_rst`` also takes the first stage of the hard reset, so
+it never asserts later than ``core_hard_rst``. RESET_N sets both at once, two
+reference cycles after ``core_hard_cause`` rises (``core_board_wait``), which
+only acts if the core clock has not done so already, that is while it is
+stopped. A lock loss of PLL 2 has no such path. If the core clock stops, no
+state changes until it runs again, and the reset then asserts on its second
+edge and holds until the lock has been steady for 1,024 reference cycles. If
+it keeps running out of lock, the reset asserts on its edges as for a soft
+reset, and only the clock's own irregular edges can disturb kept state.
+
+The register reset ``reg_rst`` is built the same way (``u_reg_sync``), with
+its own ``reg_board_wait`` for RESET_N. A lock loss of PLL 1, which makes
+``reg_clk``, would otherwise clear the QSPI decode between two register
+edges and could tear SCRATCH, IRQ_ENABLE, IRQ_STATUS, the event requests and
+the soft-reset stretchers, which only the hard reset clears.
+
+==========================================  ===================================  ==========================
+Flops that steer kept state                 Kept state                           Reset
+==========================================  ===================================  ==========================
+``u_merge``: ``out_count``, ``out_head``,   result buffer write pointer and      ``core_rst``, synchronous
+``out_entry``                               words
+``u_link_tx``: ``res_full``,                result buffer write pointer, loss    ``core_rst`` or
+``write_open``, ``restore_state`` and the   reports, restored numbers            ``core_hard_rst``,
+restore flags                                                                    synchronous
+``u_merge``: ``count_valid``,               histogram counts, ERROR_ROWS         ``core_hard_rst``,
+``count_bank``, ``count_range``,                                                 synchronous
+``error_row``
+``u_histogram``: stages 1 to 6, the error   histogram counts                     ``core_hard_rst``,
+report and the injection flags                                                   synchronous
+``u_histogram``: ``clear_busy``,            histogram counts                     ``core_rst``, synchronous
+``sweep_active``, ``sweep_addr``,
+``read_pending``
+``u_core_regs`` request sequencer,          splitter and collation RAMs,         ``core_rst``, synchronous
+``spl_we``, ``spl_bank``, ``spl_node``,     schemas, claims, parity injection,
+``col_we``, ``col_addr``, ``col_word``,     INJECT, broken-load marks
+``commit``, ``link_release``,
+``hist_clear``, ``link_soft_rst``
+``u_core_regs``: ``rows_q``, ``lost_q``,    ROWS, LOSSES, ECC counters,          ``core_rst``, synchronous
+``corrected_q``, ``fatal_q``,               IRQ_STATUS
+``fatal_addr_q``
+``u_core_regs``: ``error_q``,               counters, REFUSED, IRQ_STATUS        ``core_hard_rst``,
+``corrected_sum``, ``fatal_sum``,                                                synchronous
+``fatal_seen``, ``fatal_pick``,
+``refuse_q``, ``clear_counters``,
+``irq_low``
+``u_merge``: ``inject_taken``,              PARITY_INJECT, parity counters       ``core_rst``, synchronous
+``order_inject_done``, ``order_error``,
+``order_error_addr``, ``parity_core_req``
+==========================================  ===================================  ==========================
+
+The merge counts a result in the edge that writes it to the result buffer,
+and only the hard reset clears the count on its way to the histogram and the
+counters, so a result in the buffer is counted whatever core or transmit
+reset follows. LOSSES and IRQ_STATUS[2:0] both take ``lost_q``, which the
+core reset holds clear, so the losses that a core reset causes raise
+neither.
 
 Transmit side
 ~~~~~~~~~~~~~
@@ -225,10 +301,14 @@ come from the edge clock sequence on ``ref_clk``, and the other four are
 released on ``tx_clk``. The framer's own reset (``tx_sync_rst``) is
 synchronous, because its flops steer the kept numbers and the read pointer,
 which must keep their values through a transmit reset, so it needs transmit
-edges to land. Every cause that stops the edge clock raises ``tx_ddr_rst`` on
-the same reference edge, and ``tx_ddr_rst`` clears the output word and the
-CRC flags at once through ``tx_stop_rst``. Nothing that was in flight when
-the clock stopped is sent or committed after it starts again.
+edges to land. A lock loss of PLL 1 stops the edge clock first and raises
+``tx_ddr_rst`` one reference cycle later, and ``tx_ddr_rst`` clears the output
+word and the CRC flags through ``tx_stop_rst``. That clear is asynchronous,
+but it lands a reference cycle (40 ns) after the stop, with no transmit edge
+near, so it never tears the commit of the kept numbers that the CRC flags
+enable. Nothing that was in flight
+when the clock stopped is sent or committed after it starts again. RESET_N
+raises both nets at once, because its hard reset clears the kept numbers.
 
 =================  ====================================  ==============================  ==============================
 Net                Registers                             Asserted                        Released
@@ -237,9 +317,10 @@ Net                Registers                             Asserted               
                    stops ``tx_eclk`` and ``tx_clk``      once by RESET_N, otherwise on   sequence, on ``ref_clk``
                                                          the reference edge after the
                                                          lock filter drops
-``tx_ddr_rst``     CLKDIVF ``u_tx_clk_div``, the nine    as ``tx_eclk_stop``, on the     in step 4, on ``ref_clk``,
-                   ODDRX2F, ``tx_stop_chain`` in         same reference edge             with the edge clock stopped
-                   ``rp_link_tx``
+``tx_ddr_rst``     CLKDIVF ``u_tx_clk_div``, the nine    from a ``ref_clk`` flop, at     in step 4, on ``ref_clk``,
+                   ODDRX2F, ``tx_stop_chain`` in         once by RESET_N, otherwise on   with the edge clock stopped
+                   ``rp_link_tx``                        the reference edge after
+                                                         ``tx_eclk_stop``
 ``tx_stop_rst``    ``line``, ``crc_out``, ``crc_line``,  asynchronously by               after the third ``tx_clk``
                    ``crc_sent`` and the block-end flags  ``tx_ddr_rst``, with no         edge once the edge clock
                                                          transmit edge                   runs
@@ -275,8 +356,9 @@ Cause            ``tx_eclk_stop``,        ``tx_hard_rst``  ``tx_rst``           
 ===============  =======================  ===============  =====================  =========================
 RESET_N          at once                  at once          at once                at once, the chain is set
                                                                                   by ``tx_hard_rst``
-PLL 1 lock loss  on the fourth reference  no               on the fifth           on the second transmit
-                 edge                                      reference edge         edge after the restart
+PLL 1 lock loss  ``tx_eclk_stop`` on the   no               on the fifth           on the second transmit
+                 fourth reference edge,                    reference edge         edge after the restart
+                 the others on the fifth
 PLL 2 lock loss  no                       no               no                     no
 RESET[1]         no                       no               for the 16 register    on the second transmit
                                                            cycles of the stretch  edge after ``tx_rst``
@@ -308,13 +390,14 @@ A lock loss of PLL 1 runs as follows. RESET_N is the same, except that every
 reset asserts at once and ``tx_hard_rst`` also clears the kept numbers, so
 no loss report follows.
 
-#. ``tx_ddr_rst`` and ``tx_eclk_stop`` rise on one reference edge.
-   ``tx_ddr_rst`` holds the divider in reset, so ``tx_clk`` stops at once,
-   resets the ODDRX2F, so ``tx_d`` and ``tx_ck`` go low, and sets
-   ``tx_stop_chain``, which clears ``line`` and the CRC flags without a
-   transmit edge.
-#. One reference cycle later the transmit cause rises and ``tx_rst``
-   asserts. ``tx_rst_chain`` cannot take it while the clock is stopped.
+#. ``tx_eclk_stop`` rises. ECLKSYNCB stops ``tx_eclk`` on its next low
+   phase, so ``tx_clk`` and ``tx_ck`` stop within one edge clock cycle.
+#. One reference cycle later ``tx_ddr_rst`` rises. It holds the divider in
+   reset, resets the ODDRX2F, so ``tx_d`` and ``tx_ck`` go low, and sets
+   ``tx_stop_chain``, which clears ``line`` and the CRC flags with no
+   transmit edge near. The transmit cause rises on the same edge and
+   ``tx_rst`` asserts. ``tx_rst_chain`` cannot take it while the clock is
+   stopped.
 #. When the lock is steady again, ``tx_ddr_rst`` falls in step 4 and the
    edge clock starts in step 8.
 #. On the first two transmit edges the framer runs from its old state, but
@@ -337,8 +420,9 @@ Stop                                            Outcome
 ==============================================  ================================================
 the CRC word is in ``out_word`` or ``line``     it is never sent, the block is not committed,
 (``crc_out`` or ``crc_line`` high)              and the loss reports cover its rows
-the serializer has taken the CRC word, and the  ``crc_sent`` is cleared, the CRC word is cut in
-commit edge has not come                        the serializer, and the block is not committed
+the serializer has taken the CRC word, and the  ``crc_sent`` is cleared a reference cycle later,
+commit edge has not come                        the CRC word is cut in the serializer, and the
+                                                block is not committed
 the commit edge has passed                      the block is committed, and the CRC word is
                                                 still on the pins for about 4 ns
 a header or payload word is in flight           the parity frame is cut and the block is not
@@ -386,7 +470,8 @@ with the silicon behaviour of ECLKSYNCB, CLKDIVF and EHXPLLL. The PLL
 settings were not run through the vendor's tools.
 
 The transmitter's unit testbench (``make sim-link``) stops the transmit
-clock with ``tx_ddr_rst``, as a lock loss of PLL 1 does, after each of the
+clock and raises ``tx_ddr_rst`` a reference cycle later, as a lock loss of
+PLL 1 does, after each of the
 30 words of a data frame, once with the clock stopped high and once low. It
 requires zeros from the restart to the framer's release and kept numbers that
 match the frames it received whole, counting a frame only if an edge followed

@@ -75,7 +75,11 @@ has two destination periods. A steady value has as many cycles as the
 protocol waits before it is sampled, which each row states.
 
 The reset synchronizers are asserted at once and released through their own
-chain, so their inputs need no bound for the reset to work. The check still
+chain, so their inputs need no bound for the reset to work. The two core
+reset synchronizers are the exception: they take their causes through a
+first flop on ``core_clk`` and assert on the clock (Clock and reset plan,
+section Core side), so those causes are synchronized flags. Only RESET_N
+sets them at once, two reference cycles later. The check still
 holds them to one destination period, so that a reset routed far out of its
 way shows up.
 
@@ -88,10 +92,12 @@ keeps the two releases in order.
 The QSPI pins are sampled in the register domain. The register port budget
 (Timing budget, section Register port) assumes 2 ns of input buffer and
 routing skew between SCK, CS_N and IO at their first flops, and the check
-holds the pins to that skew. The output data and enable are held to the
-6 ns clock-to-pin figure of the same budget. The figure from nextpnr stops at
-the I/O cell and does not include the output buffer, so a pass here does not
-prove the whole 6 ns. The status lights and IRQ_N have no timing of their
+holds the pins to that skew. It also holds the path from a pin cell to the
+first flop to 3.50 ns and the path from a register-domain flop to the IO
+pin cells to 4.50 ns, the two figures on which the budget's late case
+rests. Their sum must stay below 9 ns, or the host's sampling edge is
+missed. The figure from nextpnr stops at the I/O cell and does not include
+the output buffer, which the budget adds as an assumed figure. The status lights and IRQ_N have no timing of their
 own and are held to one period of their clock.
 
 Untimed crossings
@@ -153,10 +159,12 @@ ref_clk            tx_clk       ``tx_hard_cause`` to ``u_tx_hard_sync``     rese
 ref_clk            tx_clk       ``tx_ddr_rst`` to ``tx_stop_chain`` in      reset         8.00 ns
                                 ``rp_link_tx``
 ref_clk            tx_clk       ``tx_ddr_rst`` to the ODDRX2F resets        start         80 ns
-ref_clk, reg_clk,  core_clk     core reset cause to ``u_core_sync``         reset         11.11 ns
+ref_clk, reg_clk,  core_clk     core reset cause to ``u_core_sync``         sync          11.11 ns
 tx_clk
-ref_clk            core_clk     ``core_hard_cause`` to                      reset         11.11 ns
+ref_clk            core_clk     ``core_hard_cause`` to                      sync          11.11 ns
                                 ``u_core_hard_sync``
+ref_clk            core_clk     ``core_board_wait`` to both core reset      reset         11.11 ns
+                                synchronizers
 reg_clk            core_clk     queue ``write_gray`` to                     gray          11.11 ns
                                 ``u_write_ptr_sync``
 reg_clk            core_clk     queue entries in LUT RAM                    untimed
@@ -176,13 +184,14 @@ core_clk           reg_clk      dropped loader word acknowledges to         sync
 core_clk, tx_clk   reg_clk      ``core_rst``, ``tx_rst`` to                 sync          20.00 ns
                                 ``u_status_sync``
 ref_clk            reg_clk      filtered locks to ``u_lock_status``         sync          20.00 ns
-ref_clk, reg_clk   reg_clk      register reset cause to ``u_reg_sync``      reset         20.00 ns
+ref_clk, reg_clk   reg_clk      register reset cause to ``u_reg_sync``      sync          20.00 ns
+ref_clk            reg_clk      RESET_N into ``u_reg_sync``                 reset         20.00 ns
 ref_clk            reg_clk      ``reg_hard_cause`` to ``u_reg_hard_sync``   reset         20.00 ns
-async              reg_clk      QSPI SCK, CS_N, IO to ``pin_meta``          pins          20.00 ns
+async              reg_clk      QSPI SCK, CS_N, IO to ``pin_meta``          pins          3.50 ns
 async              ref_clk      RESET_N to ``u_ref_rst_sync``               reset         40.00 ns
 async              ref_clk      PLL locks to the lock filters               untimed
 ref_clk            async        edge clock stops and divider resets         start         80 ns
-reg_clk            async        QSPI IO data and enable                     output        6.00 ns
+reg_clk            async        QSPI IO data and enable                     output        4.50 ns
 reg_clk            async        IRQ_N and the lock light                    output        20.00 ns
 core_clk           async        link lights                                 output        11.11 ns
 =================  ===========  ==========================================  ============  ========
@@ -211,6 +220,20 @@ is listed.
 ``tx_ddr_rst`` into ``tx_stop_chain`` is a crossing, because the chain is set
 straight from the reference domain to clear the framer's output word as the
 edge clock stops.
+
+A reset that is asserted from another clock must not steer state that
+survives it, because the clear can land inside the setup window of an edge
+and leave the kept value torn. No flop that such a reset clears may reach the
+data, clock enable or synchronous reset of a flop of its own clock that the
+reset does not clear, or the write enable, address or data of a RAM written on
+that clock, through combinational logic or through register stages that load
+on every edge. The board reset is exempt because it clears all kept state.
+A PLL lock loss is not, because the clock still runs when the lock output
+falls, or is stopped at its divider by a separate route.
+``make reset-steering-A`` and ``reset-steering-B`` run
+``flow/check_reset_steering.py`` on the synthesized netlist, and
+``flow/reset_steering_exceptions.txt`` gives the reason for every path that a
+protocol keeps safe.
 
 Running the check
 -----------------

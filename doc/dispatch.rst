@@ -39,7 +39,8 @@ A link asks for a start when all of these hold:
   one unit for an oversize row or a row shorter than 8 bytes,
 - for a data row, the next lane in the rotation has ``row_ready`` high and
   is not being written, and the dispatch-order FIFO is not full,
-- for a batch-start row, its bank is not open for loading.
+- for a batch-start row, its bank is not open for loading and its load is
+  not broken (``bank_broken`` from the register block).
 
 One start is granted a cycle, round robin. Priority begins at the link after
 the one granted last, so a link that always has a row waits at most two
@@ -368,10 +369,25 @@ Banks
 -----
 
 Bank control applies the rules of the specification's Banks and Loading
-sections. Claims are cleared only by ``core_hard_rst``. Valid flags,
-in-flight counts and loading flags are cleared by ``core_rst``. A bank is
-free when no link claims it and its in-flight count is zero. The checks of
-loader writes use the state at the start of the cycle. Where two events meet
+sections. Claims, batch-start marks and replay holds are cleared only by
+``core_hard_rst``, and the restore (``restore_req`` and ``restore_ack``) sets
+each claim to ``restore_bank``. Valid flags, in-flight counts, settle counts
+and loading flags are cleared by ``core_rst``. A bank is free when no link
+claims it, its in-flight and settle counts are zero, no replay hold is set
+and, until the restore, it was not busy when the reset came. A write to a
+broken bank is accepted whatever its claims. The checks of loader writes use
+the state at the start of the cycle.
+
+A batch-start's mark (16 bits of the number of the row after it, its place
+and its bank) is taken in the cycle of its grant, with the claim, from
+``batch_seq``, which the dispatcher forms from its registered counters and
+the row being numbered in that cycle, so the grant adds only the enable. The
+first batch-start after a loss or restore whose report named a bank is the
+bridge's lead and is not marked. A hold ends in the cycle after the
+batch-start that passes it, from registers. A count of the rows since the
+mark, which saturates at 4,095, tells a mark older than any replay, because
+fewer than 2,000 rows of a link lie between its kept number and its next
+row (the dispatch-order FIFO, the result buffer and two blocks). Where two events meet
 in one cycle, the outcome is this:
 
 ==================================================  ====================================
@@ -393,7 +409,9 @@ dispatch and merge of one bank                      in-flight count unchanged
 
 The port list of ``rp_bank_ctl`` is the one in the Microarchitecture
 document, section Loader and banks, except that the release input is named
-``link_release``, because ``release`` is a SystemVerilog keyword. The
+``link_release``, because ``release`` is a SystemVerilog keyword, and that it
+also takes ``rows_dispatched``, ``seq_ready``, ``batch_seq``, the restore
+handshake with ``restore_seq`` and ``restore_bank``, and ``bank_broken``. The
 in-flight counters are 10 bits wide. They count at most the 512 FIFO
 entries, four entries read ahead, the merge's pick stage and two rows in
 the dispatcher's stages.

@@ -91,8 +91,9 @@ Register port
 The host port is QSPI at 3.3 V: SCK, CS_N and IO0 to IO3. SCK runs at up to
 12.5 MHz with high and low times of at least 40 ns. The port samples SCK in
 the 50 MHz register domain, so it has no clock domain of its own. CS_N must
-fall at least 40 ns before the first rising edge of SCK and stay high for at
-least 40 ns between transactions, so that the port sees every edge of it.
+fall at least 40 ns before the first rising edge of SCK. Between transactions
+it must stay high for at least 40 ns after a write and 100 ns after a read, so
+that the port sees every edge of it and has released IO.
 
 Transactions
 ~~~~~~~~~~~~
@@ -114,8 +115,8 @@ data       8 a word   32-bit words, the address rising by one per word
 A write takes effect for each complete word. A partial word at the end of a
 transaction is discarded. On a read, the port drives each nibble after the
 falling edge of SCK that ends the previous nibble, and the host samples it on
-the next falling edge. The port releases IO when CS_N rises. Any other
-command is ignored until CS_N rises.
+the next falling edge. The port releases IO within 100 ns of CS_N rising.
+Any other command is ignored until CS_N rises.
 
 The port fetches the words of a read one word ahead. A word in the register
 domain is ready at once. A word in the core domain travels through the loader
@@ -142,7 +143,7 @@ histogram counts (see `What each reset clears`_).
 ==========  ===============  ======  ==========  ==============================================
 Address     Name             Access  Reset       Fields
 ==========  ===============  ======  ==========  ==============================================
-0x000000    ID               RO      see fields  [31:16] ``0x5250``, [15:8] version 4
+0x000000    ID               RO      see fields  [31:16] ``0x5250``, [15:8] version 5
                                                  (1 release 1.0, 2 releases 1.1
                                                  and 1.2, 3 release 1.3), [7:0]
                                                  ``0x0A`` (A) or ``0x0B`` (B)
@@ -172,10 +173,16 @@ Address     Name             Access  Reset       Fields
                                                  refused (sticky), [18:17] load of bank
                                                  0, 1 broken
 0x000102    LINK_STATUS      RO      0           [2:0] up, [5:3] dispatching, [8:6] xoff,
-                                                 [11:9] loss pending
+                                                 [11:9] loss pending. Dispatching is set
+                                                 from the release of the link's receiver
+                                                 after a reset or a loss until its next
+                                                 loss, whether or not the link is framed
 0x000103    INJECT           RW      0           [6:0] bit A, [7] enable A, [14:8] bit B,
                                                  [15] enable B, [17:16] codeword; applied
-                                                 to the next splitter stored, then cleared
+                                                 to the next splitter stored, then cleared.
+                                                 A bit named as both A and B is flipped
+                                                 once. Bits 72 to 127, and codewords 2 and
+                                                 3 in B, flip nothing
 0x000104    PARITY_INJECT    RW      0           [6:0] bit, [12:8] RAM code; applied to
                                                  the next word written to that RAM, then
                                                  cleared
@@ -185,7 +192,9 @@ Address     Name             Access  Reset       Fields
                                                  histogram error of bank 0, 1
 0x000106    PARITY_LAST      RO      0           [15:0] address, [20:16] RAM code, [31]
                                                  set once an error has been recorded
-0x000110    ROWS_0..2        RO      0           rows dispatched on link 0 to 2 (3 words)
+0x000110    ROWS_0..2        RO      0           data rows dispatched on link 0 to 2, error
+                                                 rows and replayed rows included, control
+                                                 rows not (3 words)
 0x000113    ERROR_ROWS       RO      0           results with the error flag
 0x000114    ECC_CORRECTED    RO      0           search steps with a corrected codeword
 0x000115    ECC_FATAL        RO      0           search steps with an uncorrectable one
@@ -236,10 +245,11 @@ Region      A read returns               A write
 ==========  ===========================  =====================================
 RESET       0                            resets the domains whose bits are 1
 CONTROL     0                            pulses the actions whose bits are 1
-SCHEMA      the stored word, or 0 at     is checked against the bank as a
-            offsets 3 to 7 and from      loader write, but offsets 3 to 7
-            ``8 + KEY_COLS`` on          and from ``8 + KEY_COLS`` on are
-                                         ignored
+SCHEMA      the stored fields of the     is checked against the bank as a
+            schema table, with every     loader write, but offsets 3 to 7
+            other bit 0, or 0 at         and from ``8 + KEY_COLS`` on are
+            offsets 3 to 7 and from      ignored
+            ``8 + KEY_COLS`` on
 SPLITTER    0                            is held in the loader, and the last
                                          word of a splitter is checked against
                                          the bank (index 511 is ignored)
@@ -291,7 +301,10 @@ SCRATCH, IRQ_ENABLE, IRQ_STATUS,           RESET_N only
 PORT_STATUS[8]
 SCHEMA                                     RESET_N only
 link claims (BANK_STATUS[9:4])             RESET_N, and a link's release bit
-                                           while its valid flag is clear
+                                           while its valid flag is clear. The
+                                           restore after a core or transmit
+                                           reset sets each claim to the bank of
+                                           the link's report
 counters, REFUSED, BANK_STATUS[16],        RESET_N and CONTROL[7]
 ECC_FATAL_ADDR, PARITY_COUNT,
 PARITY_LAST, PARITY_STATUS[4:0]
@@ -328,13 +341,29 @@ resets as follows.
      - Outcome
    * - A loader write and a search on one bank
      - They never meet. A splitter or schema write is accepted only while its
-       bank is free (no link claims it and no row of it is in flight) or open
-       for loading, and a batch-start row naming a bank open for loading is
-       held at the head of its link until the bank is committed. A write to a
-       bank with a claim or with rows in flight is refused.
+       bank is free, open for loading or broken, and a batch-start row naming
+       a bank open for loading or broken is held at the head of its link until
+       the bank is committed. A bank is free when no link claims it, no row of
+       it is in flight, 2,047 core cycles (22.7 us) have passed since its last
+       result entered the result buffer, and no link holds both banks for a
+       replay (next row). A write to any other bank is refused. A broken bank
+       takes writes whatever claims it, because its contents are lost
+       already, and stays broken until you write its schema word 0.
+   * - A loader write and the replay after a core or transmit reset
+     - The write is refused if the replay can reach its bank. From the reset
+       to the restore of the sequence numbers, a bank that had rows in flight
+       or results less than 2,047 core cycles old is not free. At the restore
+       each link's claim moves to the bank of its report. A link whose last
+       batch-start from the host lies at or after its first lost number holds
+       both banks until it has taken that batch-start again, so neither bank
+       is free until then. Releasing the link ends its hold. The bridge's
+       leading batch-start after a report does not count, and a batch-start
+       directly after another one of the same link (no data row between)
+       gives the first one's bank no protection during a replay.
    * - A collation write during traffic
-     - Accepted only in a cycle in which no link claims a bank, both in-flight
-       counters are zero and no batch-start is granted. Otherwise it is
+     - Accepted only in a cycle in which no link claims a bank, neither bank
+       has rows in flight or recent results, no link holds the banks for a
+       replay and no batch-start is granted. Otherwise it is
        refused. Claims last past the end of a batch, so after the first
        batch-start a collation write is refused until every claim has been
        released. Rows of a link without a claim may be in the lanes, but they

@@ -215,14 +215,16 @@ Framer
 
 After a transmit reset the framer sends 64 training frames, or 4 after a
 reset that a result buffer parity error caused (see `Result buffer
-parity`_). Their header is
-the plain training header, with no state bits, so the bridge can find it as
-the inbound receivers do. After that it sends blocks of eight frames. At
+parity`_). After that it sends blocks of eight frames. At
 positions 0 to 5 a frame is a result frame if a result is waiting or a loss
 report is pending, and an idle frame otherwise. Positions 6 and 7 are parity
-frames. Every header after training carries the synchronized ``xoff`` and
-``link_up`` inputs, the pending bits of the frame's own reports and the
-frame's position.
+frames. Every header, training frames included, carries the synchronized
+``xoff`` and ``link_up`` inputs, the pending bits of the frame's own reports
+and the frame's position, which is 0 in training frames. The framer's reset
+empties its copy of the pending reports, which it takes again between
+frames, so the first training frames after a reset can carry no loss bits.
+The bridge therefore finds a training header by its sync byte, its type and
+its zero position and reserved bits, and trusts it only with a good CRC.
 
 A result frame carries the pending reports first, in link order, then one
 result a word while the buffer has one, and pad words after that. New report
@@ -484,7 +486,11 @@ other unit may be flipped.
 The transmitter testbench decodes ``tx_nib`` back into frames and checks the
 CRC and header of every frame. After each training run it expects positions
 0 to 7 in order in bits 21:19, result or idle frames at positions 0 to 5,
-parity frames at 6 and 7, and zero in bits 31:22. Every payload word of a
+parity frames at 6 and 7, and zero in bits 31:22. A training header must
+carry the ``xoff`` and ``up`` inputs and the pending reports' loss bits like
+any other header (none allowed in the first two frames of a run), and the
+last training frame after a transmit reset or a stop must carry all three,
+from the reports that the restore queued. Every payload word of a
 parity frame must equal the XOR of the same word of its group's three frames
 as decoded, and the loss bits of a parity frame must follow the pending
 reports. In the result frames it checks the results in order per link, the

@@ -20,8 +20,9 @@ Instance            Module           Contents
 ``u_link_tx``       rp_link_tx       result buffer, loss reports, framer,
                                      kept sequence numbers
 ``u_dispatch``      rp_dispatch      row starts, copy paths, sequence counters
-``u_bank``          rp_bank_ctl      claims, valid flags, in-flight counters,
-                                     loading flags, write checks
+``u_bank``          rp_bank_ctl      claims, valid flags, in-flight and settle
+                                     counters, batch-start marks, replay
+                                     holds, loading flags, write checks
 ``u_merge``         rp_merge         dispatch-order FIFO, in-order merge
 ``u_histogram``     rp_histogram     range counts per bank
 ``u_regs``          rp_regs          QSPI port, register-domain registers,
@@ -243,6 +244,7 @@ Result link
      input  logic                       restore_req,
      output logic                       restore_ack,
      output logic [2:0][31:0]           restore_seq,
+     output rp_pkg::bank_tag_t [2:0]    restore_bank,
      output logic [2:0]                 loss_pending,
      input  logic                       tx_clk,
      input  logic                       tx_hard_rst,
@@ -253,45 +255,63 @@ Result link
 After every core reset the dispatcher raises ``restore_req`` and keeps it
 high until ``restore_ack``. The transmit side then empties the result buffer,
 queues a loss report for every link from its kept numbers (except after
-RESET_N, when nothing was lost), and returns the kept numbers on
-``restore_seq``, steady while ``restore_ack`` is high. The dispatcher loads
-its sequence counters from them and raises ``seq_ready`` to the receivers.
+RESET_N, when nothing was lost), and returns the kept numbers and banks on
+``restore_seq`` and ``restore_bank``, steady while ``restore_ack`` is high.
+The dispatcher loads its sequence counters from the numbers and raises
+``seq_ready`` to the receivers, and the bank control sets the claims from the
+banks.
 
 Loader and banks
 ----------------
 
 .. code-block:: systemverilog
 
-   module rp_bank_ctl (
-     input  logic             core_clk,
-     input  logic             core_hard_rst,   // claims
-     input  logic             core_rst,
-     input  logic             batch_start,     // from the dispatcher
-     input  logic [1:0]       batch_link,
-     input  logic             batch_bank,
-     input  logic             dispatch_inc,    // a data row with a valid bank
-     input  logic             dispatch_bank,
-     input  logic             merge_dec,
-     input  logic             merge_bank,
-     input  logic [2:0]       link_lost,       // pulses, clear valid
-     input  logic             write_check,     // from the loader
-     input  logic             write_bank,
-     output logic             write_accept,    // same cycle, registered state only
-     input  logic             collation_check,
-     output logic             collation_accept,
-     input  logic [1:0]       commit,
-     input  logic [2:0]       release,
-     output logic [2:0]       link_valid,
-     output logic [2:0]       link_bank,
-     output logic [1:0]       bank_free,
-     output logic [1:0]       bank_loading,
-     output logic [2:0][1:0]  claim            // 0 none, 2 bank 0, 3 bank 1
+   module rp_bank_ctl #(
+     parameter int IN_FLIGHT_BITS = 10,
+     parameter int SETTLE_BITS    = 11,   // settle count from 2,047
+     parameter int MARK_BITS      = 16,   // row number bits of a mark
+     parameter int RECENT_BITS    = 12    // rows since a mark, saturating
+   ) (
+     input  logic                  core_clk,
+     input  logic                  core_hard_rst,    // claims, marks, holds
+     input  logic                  core_rst,
+     input  logic                  batch_start,      // from the dispatcher
+     input  logic [1:0]            batch_link,
+     input  logic                  batch_bank,
+     input  logic                  dispatch_inc,     // a data row with a valid bank
+     input  logic                  dispatch_bank,
+     input  logic                  merge_dec,
+     input  logic                  merge_bank,
+     input  logic [2:0]            link_lost,        // pulses, clear valid
+     input  logic [2:0]            rows_dispatched,  // pulse per data row
+     input  logic                  seq_ready,
+     input  logic [2:0][31:0]      batch_seq,        // number of each link's next row
+     input  logic                  restore_req,      // restore handshake
+     input  logic                  restore_ack,
+     input  logic [2:0][31:0]      restore_seq,      // from rp_link_tx
+     input  logic [2:0][1:0]       restore_bank,     // coded as claim
+     input  logic [1:0]            bank_broken,      // from rp_core_regs
+     input  logic                  write_check,      // from the loader
+     input  logic                  write_bank,
+     output logic                  write_accept,     // same cycle, registered state only
+     input  logic                  collation_check,
+     output logic                  collation_accept,
+     input  logic [1:0]            commit,
+     input  logic [2:0]            link_release,
+     output logic [2:0]            link_valid,
+     output logic [2:0]            link_bank,
+     output logic [1:0]            bank_free,
+     output logic [1:0]            bank_loading,
+     output logic [2:0][1:0]       claim             // 0 none, 2 bank 0, 3 bank 1
    );
 
-The dispatcher holds a batch-start for a bank whose ``bank_loading`` bit is
-set, for the bank of an active ``write_check`` and, while ``collation_check``
-is high, for every bank. ``write_accept`` and ``collation_accept`` depend on
-the registered claims, counters and loading flags only.
+The dispatcher holds a batch-start for a bank whose ``bank_loading`` or
+``bank_broken`` bit is set, for the bank of an active ``write_check`` and,
+while ``collation_check`` is high, for every bank. The restore sets each claim
+to ``restore_bank``, and ``batch_seq`` and ``rows_dispatched`` feed the
+batch-start marks behind the replay holds. ``write_accept`` and
+``collation_accept`` depend on registered state only (claims, replay holds,
+in-flight and settle counters, loading flags and broken marks).
 
 Register domain to core
 -----------------------

@@ -69,9 +69,11 @@ least 20 ns of hold against an assumed requirement of 2 ns.
 
 CS_N must fall at least 40 ns before the first rising edge of SCK, must rise
 no sooner than the falling edge after the last rising edge, and must stay high
-for at least 100 ns between transactions (assumed host figures). The port
-releases IO within three register cycles of seeing CS_N high, and the 100 ns
-keeps that clear of the host driving the next command.
+for at least 40 ns after a write and 100 ns after a read (assumed host
+figures). The port drops ``qspi_io_oe`` on the third register edge after CS_N
+reaches the first synchronizer flop, so IO is released about 70 ns after CS_N
+rises at the pin, or 90 ns when that flop resolves late, which the 100 ns
+keeps clear of the host driving the next command.
 
 Transactions
 ------------

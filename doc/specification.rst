@@ -582,32 +582,62 @@ link without stopping traffic.
 
 Each link has a claim (none, bank 0 or bank 1) and a valid flag. RESET_N
 gives every link claim none. An accepted batch-start row sets the claim to its
-bank and sets valid. A loss clears valid and keeps the claim, through a core
-or transmit reset too, until the next batch-start row of that link is
-accepted, or until the host sets the link's release bit, which is honoured
-only while valid is clear. A data row on a link whose valid flag is clear
-returns an error result.
+bank and sets valid. A loss clears valid and keeps the claim until the next
+batch-start row of that link is accepted, or until the host sets the link's
+release bit, which is honoured only while valid is clear. A core or transmit
+reset keeps the claim too, and the restore that follows sets it to the bank of
+the link's report (see `Link loss`_), which governs the first row that the
+link replays. A data row on a link whose valid flag is clear returns an error
+result.
 
 Each bank has an in-flight counter, raised when a row of that bank is
-dispatched and lowered when its result is merged. A bank is free when no link
-claims it and its in-flight counter is zero.
+dispatched and lowered when its result is merged, and a settle counter, which
+starts at 2,047 core cycles when a result of the bank is merged and counts
+down. A bank is free when no link claims it, its in-flight and settle counters
+are zero, and no link holds the banks for a replay.
+
+The settle counter keeps a bank busy until the block that holds its last
+result has been committed, because a core or transmit reset before that
+commit rolls the link back into the bank's rows. A merged result waits behind
+at most 1,019 others in the result buffer, the result link sends at least 22
+results in each of the six result frames of a block (three loss reports
+pending), and the result's block is committed at its end, so the commit comes
+within 8 blocks (15.4 us). The 2,047 cycles are 22.7 us at 90 MHz.
+
+A core or transmit reset empties the lanes and clears the in-flight and
+settle counters, while the replay that follows can reach rows of either bank.
+From the reset to the restore, a bank whose in-flight or settle counter was
+not zero when the reset came is not free. At the restore, a link holds both
+banks if its last batch-start from the host lies at or after its restored
+first lost number, because the bridge replays that batch-start and the rows
+around it. The batch-start is known by the number of the row after it and its
+place among the batch-starts with that number, counted from the last loss or
+restore. The leading batch-start that the bridge sends after a report does not
+count. The hold ends when the link takes that batch-start again, and the
+claim then covers its bank, or when the host releases the link. Send at least
+one data row between two batch-starts of a link. A batch-start directly after
+another one can leave the first one's bank unprotected while a replay repeats
+them.
 
 Loading
 ~~~~~~~
 
 The loader accepts a splitter or schema write to a bank only if the bank is
-free or already open for loading. The first accepted write opens the bank.
-A write of the bank's commit bit closes it. A write to a bank that is neither
-free nor open is refused: nothing is written, the refused-write counter is
-raised and the sticky refused bit is set. In a cycle in which a write to bank
+free, already open for loading or broken (see `Broken loads`_). The first
+accepted write opens the bank.
+A write of the bank's commit bit closes it. A commit of a bank that is not
+open changes nothing and is refused only if the bank's load is broken. A write
+to a bank that is neither free nor open is refused: nothing is written, the
+refused-write counter is raised and the sticky refused bit is set. In a cycle in which a write to bank
 ``b`` is checked, a batch-start row for ``b`` is held, so the write is decided
 on the claims and counters of that cycle and the batch-start is granted no
 earlier than the next cycle. A batch-start row that names a bank open for
-loading is held at the head of its link, which stalls, until the bank is
-committed.
+loading or broken is held at the head of its link, which stalls, until the
+bank is committed. The held row claims nothing, so the load goes on.
 
-A collation write is accepted only while no link claims a bank and both
-in-flight counters are zero. Otherwise it is refused in the same way. Every
+A collation write is accepted only while no link claims a bank, both
+in-flight and both settle counters are zero and no link holds the banks for a
+replay. Otherwise it is refused in the same way. Every
 batch-start row is held in a cycle in which a collation write is checked.
 
 A splitter is written by sorted index, one 32-bit word at a time, and is
@@ -616,8 +646,9 @@ register flips up to two chosen bits of one codeword of the next splitter
 stored, so that the SECDED path can be tested in place.
 
 A core reset, or a dropped loader word, while a bank is open for loading
-breaks the bank's load, and its commit is refused until the bank is written
-again from its first word (see `Broken loads`_).
+breaks the bank's load. Its commit is refused, and every batch-start for it is
+held, until the bank is written again from its first word and committed (see
+`Broken loads`_).
 
 Load time
 ~~~~~~~~~
@@ -670,8 +701,8 @@ Result link
 -----------
 
 The outbound link uses the same physical layer and frame format. Its header
-carries the state of each inbound link in every frame, parity and idle frames
-included.
+carries the state of each inbound link in every frame, training, parity and
+idle frames included.
 
 ======  ============  ===============================================
 Bits    Field         Value
@@ -748,7 +779,10 @@ Word    Layout
 pad     bits 31:30 = 3, bits 29:26 = 0, the rest zero
 loss    bits 31:30 = 3, bits 29:26 = 1, bits 25:24 link, bits 23:16
         loss-event count of that link, bit 9 bank valid, bit 8 bank; the
-        next word is the full 32-bit first lost sequence number
+        next word is the full 32-bit first lost sequence number. The count
+        is 1 for the first loss after RESET_N and rises by one for every
+        later loss of the link, a core or transmit reset counting as one
+        loss of each link, modulo 256
 ======  =================================================================
 
 A loss report is two words and is placed at the start of a frame's payload.
@@ -817,8 +851,11 @@ buffer is then emptied, so the first lost number is the first row of the link
 that was not dispatched. Rows already in the lanes are returned normally. The
 loss report names the first lost number and the bank that the link claims
 when the loss is taken, or none. The claim is used rather than the valid flag,
-so a second loss before the resent batch-start still names the bank. It overtakes the results that are
-queued, so results of rows before the first lost one can follow it.
+so a second loss before the resent batch-start still names the bank. After a
+core or transmit reset the claim is the reported bank until the replay's first
+batch-start, so every later loss names the bank that governs its first lost
+row. The report overtakes the results that are queued, so results of rows
+before the first lost one can follow it.
 
 When the core or transmit domain is reset, the first lost number of each link
 is the number after its last result in a committed block (see `Blocks and
@@ -1119,8 +1156,13 @@ commit accepted them. A commit of a bank whose load is broken is refused
 (REFUSED, BANK_STATUS[16], IRQ_STATUS[3]) and leaves the bank open. The mark
 is cleared by an accepted write of the bank's schema word 0, which is the
 first word of a load, so the host must write the bank again from its first
-word. The hazard exists without parity errors, on RESET[0] and on a core PLL
-lock loss.
+word. A core reset clears the open flag, so the mark holds every batch-start
+for the bank until the bank has been written again and committed, also one
+that was held before the reset or arrives after it. A broken bank takes
+loader writes whatever claims it, because no batch-start for it is granted and
+its contents are lost already. A link's claim on it after a restore therefore
+does not block the reload. The hazard exists without parity errors, on
+RESET[0] and on a core PLL lock loss.
 
 Counters, last error and injection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1263,9 +1305,9 @@ emptied and lasts at least 64 core cycles.
      - RESET[0], core PLL lock loss, every transmit reset, a dispatch-order
        FIFO parity error
      - lanes, dispatcher, merge, ingest buffers, result buffer (flushed by the
-       transmit side), valid flags, in-flight counters, open-for-loading
-       flags, loader queue words not yet run
-     - claims, schemas, counters, INJECT, PARITY_INJECT, parity status,
+       transmit side), valid flags, in-flight and settle counters,
+       open-for-loading flags, loader queue words not yet run
+     - claims (moved at the restore, see `Banks`_), replay holds, schemas, counters, INJECT, PARITY_INJECT, parity status,
        broken-load marks, splitters, collation table, histogram counts, the
        splitter words already written, the dispatch-order FIFO's pointers
        (its read pointer is set to its write pointer)
@@ -1294,10 +1336,10 @@ lost, and the bridge drops the duplicates of replayed rows.
 Protocol models
 ---------------
 
-Two Murphi models in ``model/murphi/`` check the loss and resend rules and
-the bank ownership rules. ``make model`` runs them with rumur, and
-``make model-negative`` runs 27 copies that each break one rule and must
-report its error. The run record is ``runs/model/README.md``.
+Three Murphi models in ``model/murphi/`` check the loss and resend rules and
+the bank ownership rules, the last in two parts. ``make model`` runs them with
+rumur, and ``make model-negative`` runs 32 copies that each break one rule and
+must report its error. The run record is ``runs/model/README.md``.
 
 The link loss model has the bridge, one or two inbound links, a two-entry
 ingest buffer, the dispatcher with claims and valid flags, one lane, a
@@ -1335,6 +1377,20 @@ a bank that is open for loading or that a write reaches in that cycle, that no
 write is accepted to a claimed bank, that every refused write is reported, and
 that every bank can be loaded again.
 
+The bank reset model (``bank_reset.m``) takes one event per rule. It has one
+link with a stream of up to five items (seven in a longer run) or two links of
+three, the bridge's replay with its leading batch-start, the claims, valid
+flags, marks and holds, one lane, merged and committed results, commits of
+blocks, loads, broken marks, two losses and two core resets, each followed by
+a restore that the host's writes and commits can precede. A bank's contents
+change when a load opens it. The model checks that every row is searched in
+the bank that the host's stream gives it, that no row is searched in a bank
+loaded again after the row's batch-start was first taken, that no row is
+searched in a bank that is open or broken, that the dispatcher tells the
+bridge's leading batch-start from the host's, and that every stream can be
+delivered. It takes the settle counter as ending at the commit, which the
+bound under `Banks`_ gives.
+
 The models settled these rules, which the design follows:
 
 - The bridge replays every row and control row after row ``F-1``, not from
@@ -1342,6 +1398,22 @@ The models settled these rules, which the design follows:
   wrong bank after a loss before the first batch-start, after a loss between
   a row and the next batch-start, and after a core reset.
 - The loss report names the link's claim even while its valid flag is clear.
+- The restore sets each link's claim to its reported bank. Keeping the claim
+  named the wrong bank in a second loss before the replay.
+- A link whose last batch-start lies at or after its restored number holds
+  both banks until it takes that batch-start again, and a bank busy at the
+  reset stays busy until the restore. Without the hold a load between the
+  restore and the replay changed a bank that replayed rows read.
+- A bank stays busy until its last result is committed. Freeing it at the
+  merge let a load change it before a reset rolled back into its rows.
+- A batch-start for a broken bank is held, and the bank takes writes whatever
+  claims it. Holding only on the open flag searched rows in a broken bank
+  after a reset, and refusing the writes left a claimed broken bank unloadable.
+- The place of a batch-start among those with its row number counts from the
+  last loss or restore, and the bridge's leading batch-start is not counted,
+  since the replay sends the others again. The model assumes a data row
+  between two batch-starts of a link; with two batch-starts in a row a replay
+  after a plain loss moved the claim off the first one's bank.
 - A batch-start is held in a cycle in which a loader write to its bank, or
   any collation write, is checked. An earlier form of the rule, in which the
   batch-start won and the write was refused, made the check depend on the
@@ -1379,8 +1451,9 @@ and the XOFF headroom), frames with more than one row or result, groups of
 three data frames, more than one lane, the third link, RESET_N, the restore
 handshake cycle by cycle, loss reports that the bridge could take from a
 rebuilt frame (it waits for the next copy), resets of the core and register
-domains in the bank model, more than one loss per bank model run, and event
-counts above eight. No run combines two bit errors with an inbound link loss
+domains and more than one loss in the cycle-level bank model, release bits,
+the settle counter's time and the hold's row count in the bank reset model,
+and event counts above eight. No run combines two bit errors with an inbound link loss
 and a core reset, which exceeds the state budget. The top-level cases cover
 what the models leave out at the cost of not being exhaustive.
 

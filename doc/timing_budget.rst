@@ -120,12 +120,14 @@ one register cycle after its first flip-flop sees SCK fall, and the host
 samples it on the following falling edge.
 
 Every pin of the port is LVCMOS33 in bank 1, so the input buffer delay is
-common to SCK and IO and only the routing differs. The longest path from a
-pin cell to a register-domain flip-flop in run 6 is 2.79 ns (A, ``qspi_cs_n``)
-and 2.42 ns (B), which bounds the skew. The longest path from a
-register-domain flip-flop to a pin cell is 4.15 ns (A) and 4.00 ns (B). It
-ends at ``led[3]``, and as the longest of all register-domain output paths it
-bounds the paths to ``qspi_io`` and ``irq_n``.
+common to SCK and IO and only the routing differs. The crossing check of
+every place-and-route run (Clock crossings) bounds the path from a pin cell
+to the first register-domain flip-flop at 3.50 ns, the skew between those
+paths at 2.00 ns and the path from a register-domain flip-flop to an IO pin
+cell at 4.50 ns. The tables below use these bounds, so a run that passes the
+check meets them. The routed figures of the release runs are in
+``runs/release/README.md``. Figures marked assumed were not read from a data
+sheet or measured.
 
 Host to port
 ~~~~~~~~~~~~
@@ -136,19 +138,35 @@ Item                                            Time      Source
 SCK low or high                                 40 ns     Interface, Register port
 host changes IO after SCK falls                 0-10 ns   assumed
 board skew between SCK and IO                   1 ns      assumed
-routing skew from the pins to the first         2.79 ns   run 6, longest path (buffers of one
+routing skew from the pins to the first         2.00 ns   crossing bound (buffers of one
 flip-flops                                                standard in one bank assumed equal)
 latest sample of IO after SCK rises             20 ns     one register cycle
-setup margin (40 - 10 - 1 - 2.79)               26.21 ns
-hold margin (40 - 20 - 1 - 2.79)                16.21 ns
+setup margin (40 - 10 - 1 - 2.00)               27.00 ns
+hold margin (40 - 20 - 1 - 2.00)                17.00 ns
 ==============================================  ========  ===================================
 
 A sample that goes metastable on the SCK edge resolves to the old or the new
 level. If old, the edge is seen one register cycle later, and IO is still
 steady then, which is what the hold margin covers. CS_N is sampled in the same
 way, so it must fall at least 40 ns before the first rising edge of SCK and
-stay high for at least 40 ns between transactions. Two register cycles then
-always see it.
+stay high for at least 40 ns after a write, which two register cycles always
+see. After a read it must stay high for at least 100 ns, because the port
+drops its output enable on the third register edge after CS_N reaches the
+first flip-flop, and the host may drive IO as soon as CS_N falls.
+
+==============================================  ========  ===================================
+CS_N rise to IO released                        Time      Source
+==============================================  ========  ===================================
+LVCMOS33 input buffer                           1 ns      assumed
+pin cell to the first flip-flop                 3.50 ns   crossing bound
+wait for the register clock edge                20 ns     50 MHz
+first flip-flop resolves late                   20 ns     one register cycle
+second flip-flop and output enable register     40 ns     RTL, two register cycles
+output enable register to the pin cell          4.50 ns   crossing bound
+LVCMOS33 output buffer disable                  3 ns      assumed
+total, IO released at the pin                   92.00 ns
+margin against 100 ns                           8.00 ns
+==============================================  ========  ===================================
 
 Port to host
 ~~~~~~~~~~~~
@@ -157,24 +175,25 @@ Port to host
 Item                                            Time      Source
 ==============================================  ========  ===================================
 SCK from the host to the FPGA pin               1 ns      assumed
-LVCMOS33 input buffer                           1 ns      assumed, data sheet not read
-pin cell to the first flip-flop                 2.79 ns   run 6, longest path
+LVCMOS33 input buffer                           1 ns      assumed
+pin cell to the first flip-flop                 3.50 ns   crossing bound
 wait for the register clock edge                20 ns     50 MHz
 output register loads a cycle later             20 ns     RTL (``sck_fall_early``)
-output register to the pin cell                 4.15 ns   run 6, longest path
-clock insertion and LVCMOS33 output buffer at   3 ns      assumed, data sheet not read
+output register to the pin cell                 4.50 ns   crossing bound
+clock insertion and LVCMOS33 output buffer at   3 ns      assumed
 8 mA
 FPGA pin to the host                            1 ns      assumed
 host setup                                      5 ns      assumed
-total                                           57.94 ns
+total                                           59.00 ns
 host samples on the next falling edge           80 ns     12.5 MHz
-margin (80 - 57.94)                             22.06 ns
+margin (80 - 59.00)                             21.00 ns
 ==============================================  ========  ===================================
 
 If the first flip-flop resolves late, the synchronized edge loads the same
-nibble one register cycle later, at 77.94 ns, which leaves 2.06 ns. This is
-the tightest margin of the port, and it rests on the two assumed buffer
-delays. The nibble is never changed sooner than one register cycle after the
+nibble one register cycle later, at 79.00 ns, which leaves 1.00 ns. This is
+the tightest margin of the port. It rests on the assumed buffer, board and
+host figures, and on the sum of the two routing bounds, which must stay below
+9 ns. The nibble is never changed sooner than one register cycle after the
 falling edge on which the host samples it, so the host has at least 20 ns of
 hold against an assumed hold requirement of 2 ns.
 
@@ -218,7 +237,7 @@ Item                                            Time      Source
 last rising SCK edge of the IRQ_STATUS word,    1 ns      assumed
 host to the FPGA pin
 LVCMOS33 input buffer                           1 ns      assumed, data sheet not read
-pin cell to the first flip-flop                 2.79 ns   run 6, longest path
+pin cell to the first flip-flop                 3.50 ns   crossing bound
 wait for the register clock edge, resolving     40 ns     two register cycles
 late
 second synchronizer stage                       20 ns     RTL
@@ -228,7 +247,7 @@ register to the pin cell                        4.15 ns   run 6, longest path
 output buffer turns off                         3 ns      assumed, data sheet not read
 pull-up charges the pin to 2.0 V (4.7 kohm,     131 ns    assumed board and host
 30 pF, 3.3 V)
-total                                           243 ns
+total                                           244 ns
 ==============================================  ========  ===================================
 
 Wait at least 0.25 us after the last rising SCK edge of the word that clears
@@ -251,8 +270,8 @@ What was checked
 ----------------
 
 Nothing in this budget was measured or simulated. The figures are arithmetic
-on the technical note's examples, on routed path delays of run 6 and on
-assumed figures. nextpnr times the IDDRX2F and ODDRX2F outputs like
+on the technical note's examples, on routed path delays of run 6, on the
+register port's crossing bounds and on assumed figures. nextpnr times the IDDRX2F and ODDRX2F outputs like
 flip-flops inside the device but does not check a window at the pins, and the
 vendor's I/O timing analysis is not used. The routed paths of run 6 are the
 longest of each clock pair as nextpnr reports them, so the shortest paths,

@@ -1532,7 +1532,7 @@ RESET_N the test requires:
 ==================================================  =======================================
 Register                                            Value read after RESET_N
 ==================================================  =======================================
-ID                                                  ``0x5250``, version 4, the variant
+ID                                                  ``0x5250``, version 5, the variant
 PORT_STATUS[8] and [3:0]                            ``0x003``, both PLLs locked
 IRQ_ENABLE, IRQ_STATUS, SCRATCH                     0
 BANK_STATUS                                         ``0x00000003``
@@ -1856,7 +1856,7 @@ Case                        Content
                             ranges of the new splitters
 ==========================  =========================================================
 
-Every case reads the ID register first and expects version 4. The queue and
+Every case reads the ID register first and expects version 5. The queue and
 broken-load cases rely on the scoreboard and the bridge model, which are on
 in every run: every row must end in one result, in order, with its range
 and no error flag, or be replayed after a loss report.
@@ -2201,6 +2201,311 @@ Bad input                    Run         Check that must fail
 ===========================  ==========  ==================================================
 
 The figures are in ``runs/sim/report_runs.md``.
+
+Resets and kept state
+---------------------
+
+A core or transmit reset keeps the counters, the claims, the broken marks and
+the kept numbers, and the result link reports every loss that it makes. The
+tests below check these rules at the pins, in the unit testbenches, in a
+protocol model and in the synthesized netlist.
+
+Training headers, interrupts and counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-reset-counts-A`` and ``sim-reset-counts-B`` run the four kinds of
+``tb/top/tb_reset_counts.svh`` on the top-level testbench of one variant, each
+in its own run with ``+reset_counts=<kind>``, all four at once. A run takes
+the register port when the links start and keeps it until its test is done.
+The option needs the RTL testbench.
+
+============  ====================================  ===========================================================
+Kind          Case                                  Stimulus
+============  ====================================  ===========================================================
+``train``     ``reset_counts_train_a``, ``_b``      RESET = 0x2 3 us after the links start, then, each once
+                                                    every link has 40 new results, a 1 us lock loss of PLL 1,
+                                                    a result buffer parity error (PARITY_INJECT ``0x305``) and
+                                                    RESET = 0x1, all with rows outstanding
+``irq-core``  ``reset_counts_irq_a``, ``_b``        RESET = 0x1 with the links up and idle and IRQ_ENABLE =
+                                                    0x7, then a 3 us clock stop of link 2
+``irq-tx``    ``reset_counts_irq_a``, ``_b``        the same with RESET = 0x2
+``rounds``    ``reset_counts_rounds_a``, ``_b``     16 rounds of 30 good and 30 error rows on each link, with
+                                                    RESET = 0x1 in each round
+============  ====================================  ===========================================================
+
+With ``train`` the testbench frames the result link at the pins on every good
+training frame, whatever its header carries, and compares the loss bits of
+every good header with the reports pending in the core (``loss_pending``) when
+the frame started. A header is judged only when the pending reports had not
+changed for 0.5 us, the Interface's time from a loss to the first frame with
+its bit, and the log counts the frames left unjudged. A wrong bit in a data
+or parity frame fails at once. The run also fails when:
+
+- a training frame carries other loss bits than the reports pending,
+- the training runs are not 64, 64 and 4 frames long, or a run of 64 has no
+  frame judged while reports were pending,
+- a training run carries no loss bit at all. The failure gives the rows that
+  each bridge then holds, which a bridge following rule 7 (specification,
+  "Result link at the bridge") would drop, and the log gives how many of
+  them the next reports ask for again,
+- RESET = 0x1 starts a training run, or its reports show in no header of the
+  frames that go on.
+
+With ``irq-core`` and ``irq-tx`` each link sends four rows without a bank,
+which return error results, so the links are up and idle when the test
+starts. IRQ_STATUS must read 0 20 us after the reset, the IRQ_N driver must
+stay released throughout, and LOSSES_0 to LOSSES_2 must keep their values.
+10 us after the clock stop IRQ_STATUS must read ``0x4``, IRQ_N must be driven
+low and LOSSES_2 alone must have risen by one, and a write of IRQ_STATUS[2]
+must release IRQ_N.
+
+In the ``rounds`` cases every splitter of bank 0 is the lowest INT32 key, so
+every good row lands in range 511, and the error rows are 1 to 7 bytes long.
+Each round ends with an 8 us pause. A round's rows count as queued when every
+bridge has put the round's first row in a frame. The testbench lands RESET =
+0x1 0.2 us after that in the first round and 1.7 us after it in the last, in
+even steps, and fails a landing more than 100 ns off its aim. Once every round
+has drained and 5 us more have passed, it reads HISTOGRAM bank 0 range 511
+and ERROR_ROWS. Each count must equal the good or error results that entered
+the result buffer at the write port of ``rp_link_tx``, must not be below the
+results delivered and the duplicates that the bridge dropped, and must not be
+above the sends of those rows.
+
+``make sim-reset-counts-<kind>`` runs one kind in both variants, and ``make
+sim-reset-counts`` runs both variants. Every run must end with a pass count,
+no failure and its closing line within 5,000 us. Both variant targets are CI
+checks (``reset-counts-A``, ``reset-counts-B``). With the four runs at once a
+variant took about 30 s (A) and 20 s (B) on a built testbench.
+
+Bank claims and held batch-starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-bank-resets-A`` and ``sim-bank-resets-B`` run the four tests of
+``tb/top/tb_bank_resets.svh`` (``+bank_resets=<test>``), each once with a core
+reset (``+bank_reset=core``, RESET[0]) and once with a transmit reset
+(``+bank_reset=tx``, RESET[1]), so eight runs of one variant at once. The
+option needs the RTL testbench, and a run fails if its test has not finished
+when the run ends.
+
+In ``bank_claim_a`` and ``bank_claim_b`` bank 0 puts every key in range 255
+and bank 1 every key in range 511. Link 0 sends rows 0 to 119 on bank 1, then
+a batch-start for bank 0 and its rows. The testbench sends the RESET word up
+to its last nibble and clocks that nibble in on the grant of the batch-start
+for bank 0, so the reset lands a few core cycles later, before the block that
+holds bank 1's last results is committed. The first report must name a row
+from 1 to 119, which shows the placement, and bank 1. In ``bank_hold_a`` and
+``bank_hold_b`` link 0 sends rows 0 to 9 on bank 0, idles for 80 us and then
+sends a batch-start for bank 1 and rows 10 to 15. Before those rows the
+testbench opens bank 1 with a new root splitter that would put every key in
+range 255.
+
+================  ==============  ==============================================================
+``+bank_resets``  Case            Test
+================  ==============  ==============================================================
+``second-loss``   ``bank_claim``  CONTROL[8] 2 us after the first report gives a second loss of
+                                  link 0 before the bridge replays. The second report must name
+                                  the bank that governs its first lost row, and link 0's first
+                                  124 rows must be answered.
+``early-load``    ``bank_claim``  Right after the reset no bank may be free or open. A load of
+                                  bank 1's next batch is tried every 2 us, with a write of bank
+                                  0's schema at the first try. Every write must be refused and
+                                  bank 0 must stay not free until link 0's replay has passed its
+                                  batch-start for bank 0. At least one load must be tried before
+                                  the replay, and one must be accepted and committed after that.
+``held-start``    ``bank_hold``   The batch-start must be held for 5 us after the six rows are
+                                  sent, with bank 1 open, and the reset comes then.
+``late-start``    ``bank_hold``   The reset comes while link 0 idles, so the batch-start first
+                                  arrives after it.
+================  ==============  ==============================================================
+
+In both ``bank_hold`` tests BANK_STATUS[18] must mark bank 1 broken after the
+reset. 15 us after link 0 has sent the batch-start and its rows, no row may be
+answered and link 0 may not be valid on bank 1. The testbench then writes bank
+1 again from schema word 0, which must be accepted and clear the mark, writes
+the case's own root splitter and commits. The rows must stay held until the
+commit, and the scoreboard then requires range 511 for each of them.
+
+``make sim-bank-resets`` runs both variants. Every run must end with a pass
+count, no failure and its closing line within 20,000 us. ``sim-bank-resets-B``
+is a CI check (``bank-resets-B``), and ``sim-bank-resets-A`` runs outside CI.
+The bank control, the dispatcher and the register block have no code that
+depends on the variant, and A's runs take longer. With the eight runs at once
+a variant took about 30 to 55 s (B) and 65 to 90 s (A) on a built testbench.
+
+Unit tests
+~~~~~~~~~~
+
+The unit testbenches check the same rules at the ports of their units. Each
+target is a CI check.
+
+================================  ===================  =========================================================
+Testbench                         Target               Checks
+================================  ===================  =========================================================
+``tb/unit/core/tb_core.sv``       ``make sim-core``    Every result written to the result buffer is matched, in
+                                                       order, by its histogram count (bank and range) or its
+                                                       error pulse, through core resets too. Only the hard
+                                                       reset may drop one. The core reset test lands right
+                                                       after three good results in a row were written, while
+                                                       their counts are in the histogram's pipeline, and the
+                                                       counts read back must equal the reference exactly.
+
+                                                       A count that enters the histogram one cycle before a
+                                                       core reset is in the count RAM after it.
+
+                                                       The result buffer write, the count and error pulses, the
+                                                       histogram's stage-4 write and its clear sweep change
+                                                       only on a core clock edge. The testbench asserts its
+                                                       core resets between edges.
+
+                                                       A core reset comes after link 0 has taken a batch-start
+                                                       for bank 0, with its last bank 1 results merged but not
+                                                       committed. After the restore link 0 claims bank 1 and
+                                                       holds both banks, writes to both are refused, a second
+                                                       loss names bank 1, the replayed batch-start for bank 0
+                                                       ends the hold, and bank 1 is free once the settle time
+                                                       of its last merge has passed.
+
+                                                       A batch-start held for the open bank 1 through a core
+                                                       reset that breaks the load is not granted while the
+                                                       bank is broken nor before the reload is committed, and
+                                                       the reload is accepted despite the claims.
+
+                                                       The bank reference has the settle count, the replay
+                                                       holds and the broken marks, and a batch-start for a
+                                                       broken bank fails.
+``tb/unit/regs/tb_regs.sv``       ``make sim-regs``    Losses of all three links during a core reset leave
+                                                       IRQ_STATUS[2:0] clear, IRQ_N high and LOSSES unchanged.
+                                                       A loss outside a reset sets its IRQ_STATUS bit, drives
+                                                       IRQ_N low and raises its LOSSES counter.
+
+                                                       Rows, error rows and ECC steps taken on the edge before a
+                                                       core reset, and an error result written during it, are
+                                                       counted (ROWS, ERROR_ROWS, ECC_CORRECTED, ECC_FATAL,
+                                                       ECC_FATAL_ADDR, IRQ_STATUS[4]).
+
+                                                       Splitter and collation writes, link releases, the
+                                                       histogram clear, link soft resets and interrupt events
+                                                       change only on a core clock edge.
+``tb/unit/link/tb_link_tx.sv``    ``make sim-link``    A training header fixes only the sync byte, the type and
+                                                       bits 31:19. Its loss bits must equal the reports pending
+                                                       (or their last value within 1 us of a change), and its
+                                                       xoff and up bits the inputs held for 1 us. The first two
+                                                       frames of a run may carry no loss bits, because the
+                                                       framer's reset empties its copy of the reports.
+
+                                                       The last training frame after a transmit reset or a lock
+                                                       loss carries loss bits ``111``.
+
+                                                       A write on the edge on which a core reset is first seen
+                                                       is taken, because the port closes synchronously.
+``tb/ecp5/tb_io_ring.sv``         ``make sim-ecp5``    At a lock loss of PLL 1 ``tx_ddr_rst`` rises a reference
+                                                       cycle after ``tx_eclk_stop``, with no transmit edge in
+                                                       the 30 ns before it.
+
+                                                       RESET_N asserts the transmit, register hard and receive
+                                                       resets within 1 ns, and the core and register resets on
+                                                       their clock edges or two reference cycles later.
+================================  ===================  =========================================================
+
+Bank reset model
+~~~~~~~~~~~~~~~~
+
+``model/murphi/bank_reset.m`` models the claims, marks and replay holds of the
+dispatcher across losses and core resets, with the bridge's replay, loads and
+broken marks (specification, "Protocol models"). ``make model`` runs it with
+one link and a stream of five items, with a stream of seven, and with two
+links of three items, one loss and one reset. ``make model-negative`` runs five copies with rules turned off, and
+each must report its error:
+
+==============================  =======================================  ==============================================
+Run                             Rules off                                Error
+==============================  =======================================  ==============================================
+``reset_rules_of_release_1_4``  all four below                           any of the errors below
+``restore_keeps_claim``         the claim's move at the restore          row searched in a bank other than the one
+                                                                         governing it
+``no_replay_hold``              the replay hold                          row searched in a bank reloaded after its
+                                                                         batch-start
+``free_at_merge``               the settle count (free once merged)      row searched in a bank reloaded after its
+                                                                         batch-start
+``start_ignores_broken``        the hold of a batch-start for a broken   row searched in a bank open for loading or
+                                bank                                     broken
+==============================  =======================================  ==============================================
+
+Both targets run outside CI.
+
+Reset steering check
+~~~~~~~~~~~~~~~~~~~~
+
+A reset that a flop of another clock asserts can land inside the setup window
+of an edge, so it must not clear a flop that steers state which survives the
+reset (clock crossings, "Crossing table"). ``flow/check_reset_steering.py``
+reads the synthesized JSON netlist and finds every flop cleared
+asynchronously by such a reset. The board reset is recognized from the
+netlist and exempt, and a PLL lock loss is not. From each cleared flop the
+check follows the output through LUTs, carry chains, LUT RAM reads and
+register stages that load on every edge. It reports a flop of the same clock
+that holds state and that the reset does not clear, and the write enable,
+address or data of a RAM written on that clock. A flop with no reset at all
+is taken as datapath (``--all-flops`` counts it too). The check prints the
+reset nets with the clocks that assert them, one ``VIOLATION`` line for each
+reset and kept flop or RAM port, and a closing count line.
+
+``flow/reset_steering_exceptions.txt`` holds a row, with its written reason,
+for each path that an order of events keeps safe: the receiver's pointers,
+publish flags and ingest buffer writes at a link reset, the commit of the
+kept numbers at a PLL 1 lock loss, and a receiver's PARITY_INJECT
+acknowledge. A row names the reset with the flops that assert it, the
+clearing flop, and the kept flop or RAM with the pins that it may steer. An
+unknown cell type, a missing netlist, a row without its reason and a row that
+excuses nothing fail the check, so you must remove a row once its path is
+gone.
+
+``make reset-steering-A`` and ``reset-steering-B`` run the check on the
+netlist of ``make synth-A`` or ``synth-B`` and write
+``build/flow/<variant>/check-reset-steering.txt``. A check takes 11 to 13 s.
+Both are CI checks (``reset-steering-A``, ``reset-steering-B``), and every
+place and route run also runs the check and fails on it. The record is
+``runs/netlist/reset_steering.md``.
+
+``make flow-selftest`` writes ``tests/cases/flow/reset_steering.v`` as a JSON
+netlist with Yosys, clean and with each planted fault, and runs the check on
+it with the exception files beside it:
+
+=================================================================  ======================
+Input                                                              Expected
+=================================================================  ======================
+clean design                                                       pass
+a kept pointer enabled by a flop of the core reset                 fail, one violation
+RAM writes steered by a flop of the core reset                     fail, two violations,
+                                                                   one through a
+                                                                   register stage
+commit flags cleared from the reference clock, as at a clock stop  fail, one violation
+an unknown cell type on a steering path                            fail
+the planted pointer with a row for it                              pass, one pair excused
+a row that excuses nothing                                         fail
+a row without its reason                                           fail
+no netlist file                                                    fail
+=================================================================  ======================
+
+Limits
+~~~~~~
+
+Note these limits:
+
+- The up and xoff bits of training frames are judged only in the
+  transmitter's unit testbench. At the top level ``train`` judges the loss
+  bits alone.
+- A lock loss of PLL 2 that stops the core clock is argued in the clock and
+  reset plan ("Core side") and not simulated, because the PLL model keeps its
+  clock running when it drops its lock.
+- The reset steering check sees the netlist's structure only. It cannot see
+  timing or a protocol guard that orders two signals in time, so such a path
+  needs an exception row, and each row rests on its written argument. The
+  order behind the PLL 1 row is asserted by ``tb_io_ring``.
+- A bank's settle time, 2,047 core cycles after its last merge, is a timing
+  bound on the commit of the block that holds its last result (specification,
+  "Banks"), not an exact commit signal. The bank reset model takes the settle
+  count as ending at the commit.
 
 Coverage
 --------

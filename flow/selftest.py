@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Flow checker self-test"""
 
+import json
 import os
 import subprocess
 import sys
@@ -36,9 +37,57 @@ def crossings(report, table):
     return ["flow/check_crossings.py", "--report", case(report), "--table", case(table)]
 
 
+def register_port_case(scratch, name, pin_delay, output_delay):
+    """Write a report with the given QSPI pin and output paths, and a table
+    with the committed QSPI rows, for the budget's bounds"""
+    with open(case("crossings_pass.json")) as handle:
+        report = json.load(handle)
+    for net in report["detailed_net_timings"]:
+        if net["driver"] == "u_regs.qspi_cs_n_LUT4_D":
+            net["endpoints"][0]["delay"] = [pin_delay, pin_delay]
+    report["detailed_net_timings"].append(
+        {"driver": "u_regs.qspi_io_oe_TRELLIS_FF_Q", "event": "posedge $glbnet$reg_clk", "net": "qspi_io_oe",
+         "port": "Q", "endpoints": [{"cell": "u_io.g_qspi[0].u_buf", "delay": [output_delay, output_delay],
+                                     "event": "<async>", "port": "T"}]})
+    report_path = os.path.join(scratch, f"crossings_{name}.json")
+    with open(report_path, "w") as handle:
+        json.dump(report, handle)
+
+    with open("flow/crossings.txt") as handle:
+        committed = [line for line in handle if "pin_meta" in line or "g_qspi" in line]
+    with open(case("crossings_pass.txt")) as handle:
+        rows = [line for line in handle if "pin_meta" not in line]
+    table_path = os.path.join(scratch, "crossings_register_port.txt")
+    with open(table_path, "w") as handle:
+        handle.writelines(rows + committed)
+    return ["flow/check_crossings.py", "--report", report_path, "--table", table_path]
+
+
+def steering_netlist(scratch, define):
+    """Write the reset steering case, with one planted hazard, as a JSON netlist"""
+    path = os.path.join(scratch, f"reset_steering_{define.lower()}.json")
+    script = f"read_verilog -D {define} {case('reset_steering.v')}; hierarchy -top top; write_json {path}"
+    try:
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    except OSError as error:
+        print(f"  FAIL  reset steering netlist {define}: {error}")
+        return None
+    if result.returncode != 0:
+        print(f"  FAIL  reset steering netlist {define}: yosys exit {result.returncode}")
+        return None
+    return path
+
+
+def steering(netlist, exceptions=None):
+    command = ["flow/check_reset_steering.py", "--netlist", netlist]
+    return command + (["--exceptions", case(exceptions)] if exceptions else [])
+
+
 def main():
     scratch = tempfile.mkdtemp(prefix="flow-selftest-")
     png = os.path.join(scratch, "placement.png")
+    netlists = {define: steering_netlist(scratch, define)
+                for define in ("CLEAN", "PLANT_FLOP", "PLANT_RAM", "PLANT_STOP", "PLANT_UNKNOWN")}
     checks = [
         ("pin plan as committed", ["flow/pinplan.py", "--plan", "flow/pinplan.csv"], 0),
         ("pin plan with four broken rules", ["flow/pinplan.py", "--plan", case("pinplan_bad.csv")], 1),
@@ -88,18 +137,42 @@ def main():
         ("a report without detailed net timings", crossings("crossings_nodetail.json", "crossings_pass.txt"), 1),
         ("a report sink without its delay", crossings("crossings_unparsed.json", "crossings_pass.txt"), 1),
         ("crossing report file missing", crossings("no_such_report.json", "crossings_pass.txt"), 1),
+        ("QSPI paths within the committed bounds", register_port_case(scratch, "port_pass", 2.8, 3.5), 0),
+        ("QSPI input path of 8 ns against the committed bound",
+         register_port_case(scratch, "port_slow_input", 8.0, 3.5), 1, "routed 8.00 ns exceeds its bound"),
+        ("QSPI output path of 6 ns against the committed bound",
+         register_port_case(scratch, "port_slow_output", 2.8, 6.0), 1, "routed 6.00 ns exceeds its bound"),
     ]
+    steering_checks = [
+        ("reset steering of a clean design", "CLEAN", None, 0, "PASS, 0 violations"),
+        ("a kept pointer enabled by a flop of the core reset", "PLANT_FLOP", None, 1,
+         "VIOLATION core_rst (from reg_clk) clears valid, which steers pointer (CE)"),
+        ("RAM writes steered by a flop of the core reset", "PLANT_RAM", None, 1,
+         "which steers RAM u_ram port A (enable, through 1 register stage)"),
+        ("kept flops committed by flags cleared from the reference clock", "PLANT_STOP", None, 1,
+         "VIOLATION stop_rst (from ref_clk) clears crc_sent, end_sent, which steers kept (CE)"),
+        ("an unknown cell type on a steering path", "PLANT_UNKNOWN", None, 1, "unparsed cell type MYSTERY (u_mystery)"),
+        ("a planted hazard that an exception row explains", "PLANT_FLOP", "reset_steering_excused.txt", 0,
+         "1 pairs excused"),
+        ("an exception row that explains nothing", "CLEAN", "reset_steering_unused.txt", 1, "UNUSED exception row"),
+        ("an exception row without its reason", "CLEAN", "reset_steering_noreason.txt", 1, "a written reason"),
+    ]
+    checks += [(title, steering(netlists[define], exceptions), expected, text)
+               for title, define, exceptions, expected, text in steering_checks if netlists[define]]
+    checks.append(("reset steering netlist missing", steering(case("no_such_netlist.json")), 1, "cannot read"))
 
-    passed = failed = 0
-    for title, command, expected in checks:
+    passed = 0
+    failed = sum(path is None for path in netlists.values())
+    for title, command, expected, *text in checks:
         result = subprocess.run([PYTHON] + command, capture_output=True, text=True)
         code = 0 if result.returncode == 0 else 1
-        if code == expected:
+        if code == expected and all(line in result.stdout for line in text):
             passed += 1
             print(f"  pass  {title} (exit {result.returncode})")
         else:
             failed += 1
-            print(f"  FAIL  {title}: exit {result.returncode}, expected {'success' if expected == 0 else 'failure'}")
+            print(f"  FAIL  {title}: exit {result.returncode}, expected {'success' if expected == 0 else 'failure'}"
+                  + (f" with '{text[0]}'" if text else ""))
             print("        " + "\n        ".join((result.stdout + result.stderr).strip().splitlines()[-8:]))
     print(f"flow selftest: {passed} passed, {failed} failed")
     return 1 if failed else 0

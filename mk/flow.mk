@@ -104,7 +104,7 @@ pack-B: $(FLOW_BUILD)/B/pack.ok
 # Place and route of one variant on one seed, in <variant>/seed-<n>
 define pnr_rules
 $(FLOW_BUILD)/$(1)/seed-%/pnr.hash: $(FLOW_BUILD)/$(1)/rp_top.json FORCE
-	$$(call content_stamp,$$@,$(FLOW_BUILD)/$(1)/rp_top.json $(FLOW_LPF) flow/regions.py flow/region_fixup.py $(REGION_TABLE) $(LANE_TABLE_$(1)) flow/clock_targets.txt flow/check_timing.py flow/crossings.txt flow/check_crossings.py,pnr $(1) seed $$* router $(PNR_ROUTER_$(1)))
+	$$(call content_stamp,$$@,$(FLOW_BUILD)/$(1)/rp_top.json $(FLOW_LPF) flow/regions.py flow/region_fixup.py $(REGION_TABLE) $(LANE_TABLE_$(1)) flow/clock_targets.txt flow/check_timing.py flow/crossings.txt flow/check_crossings.py flow/check_reset_steering.py flow/reset_steering_exceptions.txt,pnr $(1) seed $$* router $(PNR_ROUTER_$(1)))
 
 $(FLOW_BUILD)/$(1)/seed-%/pnr.ok: $(FLOW_BUILD)/$(1)/seed-%/pnr.hash
 	@echo "flow: placing and routing variant $(1), seed $$*"
@@ -129,6 +129,9 @@ $(FLOW_BUILD)/$(1)/seed-%/pnr.ok: $(FLOW_BUILD)/$(1)/seed-%/pnr.hash
 	 $(PYTHON) flow/check_crossings.py --report $$(@D)/report.json --table flow/crossings.txt \
 	  --title "variant $(1), seed $$*" > $$(@D)/check-crossings.txt 2>&1 || status=1; \
 	 tail -3 $$(@D)/check-crossings.txt; \
+	 $(PYTHON) flow/check_reset_steering.py --netlist $(FLOW_BUILD)/$(1)/rp_top.json \
+	  --exceptions flow/reset_steering_exceptions.txt --title "variant $(1)" > $$(@D)/check-reset-steering.txt 2>&1 || status=1; \
+	 tail -1 $$(@D)/check-reset-steering.txt; \
 	 test $$$$status = 0
 	ecppack --compress $$(@D)/rp_top.config $$(@D)/rp_top.bit
 	cp $$(@D)/summary.txt $(FLOW_BUILD)/summary-$(1)-seed-$$*.txt

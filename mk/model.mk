@@ -5,6 +5,7 @@ MURPHI_EDITS := $(MURPHI)/negative
 MURPHI_CHECK := MURPHI_BUILD=$(BUILD)/murphi sh $(MURPHI)/check.sh
 MURPHI_WRONG_BANK := row computed in a bank other than the one governing it
 MURPHI_SEARCHED := row searched in a bank being written or open for loading
+MURPHI_STALE := row searched in a bank reloaded after its batch-start
 MURPHI_FREED := bridge cannot replay a row it has freed
 MURPHI_TRANSMIT := LOSS_FAULTS=0 RESET_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=2
 
@@ -30,6 +31,10 @@ model:
 	$(MURPHI_CHECK) $(MURPHI)/bank_own.m bank_own pass
 	$(MURPHI_CHECK) $(MURPHI)/bank_own.m bank_own_long_loader pass \
 	    WRITE_DELAY=4 COLLATION_RULE=2 COMMIT_DRAIN=1 LOSS_FAULTS=0
+	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m bank_reset pass
+	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m bank_reset_long_stream pass STREAM=7
+	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m bank_reset_two_links pass \
+	    LINK_COUNT=2 STREAM=3 LOSS_FAULTS=1 RESET_FAULTS=1
 	@cat $(BUILD)/murphi/summary.txt
 
 # Each run below must report its error. The first nine are gaps in the
@@ -107,4 +112,12 @@ model-negative:
 	$(MURPHI_CHECK) $(MURPHI)/bank_own.m commit_waits_for_start \
 	    'liveness property "a held batch-start can always be dispatched" violated' \
 	    $(MURPHI_EDITS)/commit_waits_for_start.sed
+	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m reset_rules_of_release_1_4 \
+	    "row searched in a bank" RESTORE_CLAIM=0 REPLAY_HOLD=0 SETTLE_RULE=0 BROKEN_HOLD=0
+	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m restore_keeps_claim \
+	    "row searched in a bank other than the one governing it" RESTORE_CLAIM=0
+	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m no_replay_hold "$(MURPHI_STALE)" REPLAY_HOLD=0
+	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m free_at_merge "$(MURPHI_STALE)" SETTLE_RULE=0
+	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m start_ignores_broken \
+	    'invariant "row searched in a bank open for loading or broken" failed' BROKEN_HOLD=0
 	@cat $(BUILD)/murphi/summary.txt

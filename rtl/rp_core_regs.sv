@@ -24,6 +24,7 @@ module rp_core_regs (
   input  logic [1:0]                       bank_free,
   input  logic [1:0]                       bank_loading,
   input  logic [2:0][1:0]                  claim,
+  output logic [1:0]                       bank_broken,
 
   output logic [1:0]                       hist_clear,
   output logic                             read_req,
@@ -331,7 +332,11 @@ module rp_core_regs (
   assign flip_mask  = 18'd1 << inject_bit[4:0];
 
   // Sequence the requests
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  // The core reset clears the sequencer on a core clock edge, because it
+  // writes the splitter and collation RAMs, the schemas and the registers
+  // kept through that reset, and an asynchronous clear between two edges
+  // could tear a write.
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       state         <= STATE_IDLE;
       check_kind    <= CHECK_SCHEMA;
@@ -548,14 +553,30 @@ module rp_core_regs (
   logic [9:0]                      fatal_pick;
   logic [2:0]                      refuse_q;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  // The first stage takes events from units that a core reset clears, and
+  // drops the losses that the reset itself causes. Every stage clears on a
+  // core clock edge, because it steers the counters and IRQ_STATUS, which
+  // are kept through that reset. A result's error flag comes from the result
+  // buffer write, and only the hard reset clears it on its way.
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      rows_q         <= '0;
-      lost_q         <= '0;
+      rows_q       <= '0;
+      lost_q       <= '0;
+      corrected_q  <= '0;
+      fatal_q      <= '0;
+      fatal_addr_q <= '0;
+    end else begin
+      rows_q       <= rows_dispatched;
+      lost_q       <= link_lost;
+      corrected_q  <= ecc_corrected;
+      fatal_q      <= ecc_fatal;
+      fatal_addr_q <= ecc_fatal_addr;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_hard_rst) begin
       error_q        <= 1'b0;
-      corrected_q    <= '0;
-      fatal_q        <= '0;
-      fatal_addr_q   <= '0;
       corrected_sum  <= '0;
       fatal_sum      <= '0;
       fatal_seen     <= 1'b0;
@@ -563,12 +584,7 @@ module rp_core_regs (
       refuse_q       <= '0;
       clear_counters <= 1'b0;
     end else begin
-      rows_q         <= rows_dispatched;
-      lost_q         <= link_lost;
       error_q        <= error_row;
-      corrected_q    <= ecc_corrected;
-      fatal_q        <= ecc_fatal;
-      fatal_addr_q   <= ecc_fatal_addr;
       corrected_sum  <= LANE_COUNT_BITS'($countones(corrected_q));
       fatal_sum      <= LANE_COUNT_BITS'($countones(fatal_q));
       fatal_seen     <= |fatal_q;
@@ -639,14 +655,17 @@ module rp_core_regs (
 
   // Raise interrupt events, bit 5 left to the register domain
   // The hard reset alone clears them, so that a parity event survives the
-  // reset it causes. Bit 6 comes registered from u_parity.
+  // reset it causes. Each takes the same events as its counter, so the
+  // losses of a core reset raise neither. Bit 6 comes registered from
+  // u_parity.
   logic [5:0] irq_low;
 
   always_ff @(posedge core_clk) begin
     if (core_hard_rst) irq_low <= '0;
-    else               irq_low <= {1'b0, |fatal_q, |refuse, link_lost};
+    else               irq_low <= {1'b0, |fatal_q, |refuse, lost_q};
   end
 
   assign irq_event = {parity_event, irq_low};
+  assign bank_broken = broken;
 
 endmodule

@@ -16,6 +16,7 @@ module rp_dispatch (
   output logic [2:0]                            copy_busy,
   output logic                                  seq_ready,
   output logic [2:0][31:0]                      restart_seq,
+  output logic [2:0][31:0]                      batch_seq,
 
   input  logic [rp_pkg::LANES-1:0]              row_ready,
   output logic [rp_pkg::LANES-1:0]              row_we,
@@ -41,6 +42,7 @@ module rp_dispatch (
   input  logic [2:0][1:0]                       claim,
   input  logic [2:0]                            link_bank,
   input  logic [1:0]                            bank_loading,
+  input  logic [1:0]                            bank_broken,
   input  logic                                  write_check,
   input  logic                                  write_bank,
   input  logic                                  collation_check,
@@ -221,11 +223,13 @@ module rp_dispatch (
   logic [2:0]      blocked;
 
   // Banks that a batch-start may not take in this cycle: open for loading,
-  // or under a loader check, which wins over a batch-start in the same cycle
+  // broken, or under a loader check, which wins over a batch-start in the
+  // same cycle. A core reset clears the loading flags, so the broken mark
+  // holds the batch-start until the bank is loaded again and committed.
   logic [1:0] bank_blocked;
 
   for (genvar b = 0; b < 2; b++) begin : g_blocked
-    assign bank_blocked[b] = bank_loading[b] || collation_check ||
+    assign bank_blocked[b] = bank_loading[b] || bank_broken[b] || collation_check ||
                              (write_check && write_bank == b[0]);
   end
 
@@ -412,6 +416,12 @@ module rp_dispatch (
   end
 
   assign restart_seq = seq_count;
+
+  // Give the number of each link's next row for a batch-start granted in
+  // this cycle, counting the row numbered in this cycle
+  for (genvar l = 0; l < 3; l++) begin : g_batch_seq
+    assign batch_seq[l] = start_q && start_link_q == 2'(l) ? next_seq : seq_count[l];
+  end
   assign dispatching = link_ok & {3{seq_ready}};
 
   // Take the parity verdict when a bad unit reaches the head slot. From the

@@ -2,6 +2,7 @@
 
 module rp_histogram (
   input  logic        core_clk,
+  input  logic        core_hard_rst,
   input  logic        core_rst,
   input  logic        count_valid,
   input  logic        count_bank,
@@ -40,6 +41,11 @@ module rp_histogram (
 
   // Pipeline stages: 1 read, 2 RAM output, 3 check and add, 4 write, 5 and 6
   // hold recent writes that a read may not have seen
+  // Only the hard reset clears the stages, so that a count taken as its
+  // result entered the result buffer is written whatever core reset follows.
+  // The core reset clears the host read and the clear sweep. Every reset
+  // here is synchronous, because the stages and the sweep write the counts,
+  // which a core reset keeps.
   logic        s1_valid, s1_read, s1_bank;
   logic [8:0]  s1_addr;
   logic        s2_valid, s2_read, s2_bank, s2_open;
@@ -65,7 +71,7 @@ module rp_histogram (
   assign count_take = count_valid && !clear_busy[count_bank];
   assign read_take  = read_pending && !count_take;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       read_pending       <= 1'b0;
       read_pending_bank  <= 1'b0;
@@ -80,8 +86,8 @@ module rp_histogram (
   end
 
   // Stage 1
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk) begin
+    if (core_hard_rst) begin
       s1_valid <= 1'b0;
       s1_read  <= 1'b0;
       s1_bank  <= 1'b0;
@@ -124,8 +130,8 @@ module rp_histogram (
   // or zeroes the range after it.
   assign write_back = ram_bad && s3_read && s3_open;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk) begin
+    if (core_hard_rst) begin
       hist_error      <= 1'b0;
       hist_error_bank <= 1'b0;
       hist_error_addr <= '0;
@@ -144,8 +150,8 @@ module rp_histogram (
   assign s2_count = s2_valid && !s2_read;
   assign s3_count = s3_valid && !s3_read;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk) begin
+    if (core_hard_rst) begin
       s2_valid <= 1'b0;
       s2_read  <= 1'b0;
       s2_bank  <= 1'b0;
@@ -190,8 +196,8 @@ module rp_histogram (
   end
 
   // Stage 4 writes, 5 and 6 keep the last two writes
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk) begin
+    if (core_hard_rst) begin
       s4_we     <= 1'b0;
       s4_update <= 1'b0;
       s4_read   <= 1'b0;
@@ -231,7 +237,7 @@ module rp_histogram (
                              (s4_we && s4_bank == b);
   end
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       clear_busy   <= '0;
       sweep_active <= '0;
@@ -268,8 +274,8 @@ module rp_histogram (
   // Both banks take the same write data, since stage 4 writes one of them
   assign inject_mask = |inject_now ? 33'd1 << inject_bit : '0;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk) begin
+    if (core_hard_rst) begin
       inject_taken     <= '0;
       hist_inject_done <= '0;
     end else begin

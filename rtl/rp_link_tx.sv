@@ -19,6 +19,7 @@ module rp_link_tx
   input  logic                       restore_req,
   output logic                       restore_ack,
   output logic [2:0][31:0]           restore_seq,
+  output rp_pkg::bank_tag_t [2:0]    restore_bank,
   output logic [2:0]                 loss_pending,
   input  logic                       result_inject_arm,
   input  logic [6:0]                 inject_bit,
@@ -41,7 +42,6 @@ module rp_link_tx
   localparam int SHORT_TRAINING  = 4;
   localparam int WORD_BITS       = 35;
 
-  localparam logic [31:0] TRAINING_HEADER = {22'd0, FRAME_TRAINING, FRAME_SYNC};
   localparam logic [31:0] PAD_WORD        = {LINK_NONE, WORD_PAD, 26'd0};
 
   typedef logic [PTR_BITS-1:0] ptr_t;
@@ -78,9 +78,9 @@ module rp_link_tx
   // Core domain
   // ---------------------------------------------------------------------
 
-  logic core_soft_arst;
+  logic core_either_rst;
 
-  assign core_soft_arst = core_hard_rst | core_rst;
+  assign core_either_rst = core_hard_rst | core_rst;
 
   // Synchronize the transmit side's state
   ptr_t read_gray_core;
@@ -134,8 +134,10 @@ module rp_link_tx
     end
 
   // Leave room for three writes issued after res_full rises
-  always_ff @(posedge core_clk or posedge core_soft_arst)
-    if (core_soft_arst) res_full <= 1'b1;
+  // res_full and the restore below, which opens the port, clear on a core
+  // clock edge, because they decide whether write_ptr moves.
+  always_ff @(posedge core_clk)
+    if (core_either_rst) res_full <= 1'b1;
     else res_full <= accept ? full_write : full_hold;
 
   // Arm an injection for the next word accepted. The used flag holds it off
@@ -196,10 +198,9 @@ module rp_link_tx
   logic [2:0]     settle_count;
   logic           hard_start;
   logic           restore_queue;
-  bank_tag_t [2:0] restore_bank;
 
-  always_ff @(posedge core_clk or posedge core_soft_arst)
-    if (core_soft_arst) begin
+  always_ff @(posedge core_clk)
+    if (core_either_rst) begin
       restore_state <= RESTORE_IDLE;
       settle_count  <= '0;
       flush_req     <= 1'b0;
@@ -348,9 +349,11 @@ module rp_link_tx
   assign tx_sync_rst = tx_rst_chain[1];
 
   // Clear the output word and the CRC flags as soon as the output registers
-  // are reset. The edge clock stops with them, so the framer's own reset
-  // cannot land until the clock runs again. The clear lasts three edges after
-  // a restart, one past the edge on which tx_sync_rst takes over.
+  // are reset. The reset controller stops the edge clock a reference cycle
+  // before it raises tx_ddr_rst, so this clear lands between transmit edges
+  // and never tears the commit of the kept numbers, and the framer's own
+  // reset cannot land until the clock runs again. The clear lasts three
+  // edges after a restart, one past the edge on which tx_sync_rst takes over.
   (* async_reg = "true" *) logic [2:0] tx_stop_chain;
   logic                               tx_stop_rst;
 
@@ -517,7 +520,8 @@ module rp_link_tx
 
   // Choose the next word. An open slot is a payload word of a data frame
   // with no report left to send and no flush, known a cycle ahead so that
-  // the pop is short to the RAM.
+  // the pop is short to the RAM. At a header the slot is decoded from the
+  // frame type's inputs directly, which keeps the type mux off that path.
   assign pop = slot_open && result_ready;
 
   always_comb begin
@@ -543,8 +547,10 @@ module rp_link_tx
         type_next = FRAME_DATA;
       else
         type_next = FRAME_IDLE;
-      word_next = type_next == FRAME_TRAINING ? TRAINING_HEADER
-                  : {10'd0, block_pos, report_pending, up_tx, xoff_tx, type_next, FRAME_SYNC};
+
+      // Send the links' state in every header, training frames included.
+      // The block position counts only after training, so it is zero there.
+      word_next = {10'd0, block_pos, report_pending, up_tx, xoff_tx, type_next, FRAME_SYNC};
 
     end else if (last_word) begin
       kind_next = KIND_CRC;
@@ -589,8 +595,10 @@ module rp_link_tx
       report_bank_tx  <= '0;
     end else begin
       word_index  <= last_word ? '0 : word_index + 1'b1;
-      slot_open   <= word_index < 5'(FRAME_WORDS - 2) && type_next == FRAME_DATA && mask_next == 0
-                     && !flush_req_tx;
+      slot_open   <= !flush_req_tx && (word_index == 0
+                     ? training_left == 0 && block_pos[2:1] != 2'b11 && result_ready && !flushing
+                       && report_pending == 0
+                     : word_index < 5'(FRAME_WORDS - 2) && frame_type == FRAME_DATA && mask_next == 0);
       report_mask <= mask_next;
       frame_type  <= type_next;
       word_a      <= word_next;

@@ -63,7 +63,10 @@ module rp_merge #(
   assign write_word  = {^order_data, order_data} ^ inject_mask;
 
   // Flip one entry only, however long the arm stays up
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  // This block and the error report below clear on a core clock edge,
+  // because their outputs clear the injection and count the error in
+  // registers that a core reset keeps.
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       inject_taken      <= 1'b0;
       order_inject_done <= 1'b0;
@@ -181,7 +184,7 @@ module rp_merge #(
   end
 
   // Report the first bad entry once, up to the core reset that follows
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       order_bad        <= 1'b0;
       order_error      <= 1'b0;
@@ -287,26 +290,16 @@ module rp_merge #(
   assign keep      = pick_valid && !dropped;
   assign word      = {pick.link, row_error, row_error ? 9'd0 : pick_range, pick.seq};
 
-  // Report each merged row to bank control, histogram and counters
+  // Report each merged row to bank control
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      merge_dec   <= 1'b0;
-      merge_bank  <= 1'b0;
-      count_valid <= 1'b0;
-      count_bank  <= 1'b0;
-      count_range <= '0;
-      error_row   <= 1'b0;
-      drop_done   <= '0;
+      merge_dec  <= 1'b0;
+      merge_bank <= 1'b0;
+      drop_done  <= '0;
     end else begin
-      merge_dec   <= pick_valid && pick.bank.valid;
-      count_valid <= keep && !row_error;
-      error_row   <= keep && row_error;
-      drop_done   <= drop_hit;
-      if (pick_valid) begin
-        merge_bank  <= pick.bank.bank;
-        count_bank  <= pick.bank.bank;
-        count_range <= pick_range;
-      end
+      merge_dec  <= pick_valid && pick.bank.valid;
+      drop_done  <= drop_hit;
+      if (pick_valid) merge_bank <= pick.bank.bank;
     end
   end
 
@@ -326,17 +319,46 @@ module rp_merge #(
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      out_used  <= '0;
+      out_used <= '0;
+      out_tail <= '0;
+    end else begin
+      out_used <= out_used + 2'(fire) - 2'(res_we) - 2'(dropped);
+      if (keep) out_tail <= out_tail == 2'd2 ? 2'd0 : out_tail + 1'b1;
+    end
+  end
+
+  // Clear the write side on a core clock edge. It decides whether the result
+  // buffer's write pointer, which a core reset keeps, moves, so an
+  // asynchronous clear between two edges could tear that pointer.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
       out_count <= '0;
       out_head  <= '0;
-      out_tail  <= '0;
       out_entry <= '0;
     end else begin
-      out_used  <= out_used + 2'(fire) - 2'(res_we) - 2'(dropped);
       out_count <= out_count + 2'(keep) - 2'(res_we);
-      if (keep)   out_tail <= out_tail == 2'd2 ? 2'd0 : out_tail + 1'b1;
       if (res_we) out_head <= out_head == 2'd2 ? 2'd0 : out_head + 1'b1;
       if (keep)   out_entry[out_tail] <= {pick.bank, word};
+    end
+  end
+
+  // Count each result in the edge that writes it to the result buffer
+  // A row is counted when its result enters the buffer, from which it is
+  // sent whatever reset follows. Only the hard reset clears these flops and
+  // the histogram and counters behind them, so that no such count is lost.
+  always_ff @(posedge core_clk) begin
+    if (core_hard_rst) begin
+      count_valid <= 1'b0;
+      count_bank  <= 1'b0;
+      count_range <= '0;
+      error_row   <= 1'b0;
+    end else begin
+      count_valid <= res_we && !out_first[29];
+      error_row   <= res_we && out_first[29];
+      if (res_we) begin
+        count_bank  <= out_first[32];
+        count_range <= out_first[28:20];
+      end
     end
   end
 

@@ -66,14 +66,17 @@ module rp_reset_ctl #(
   end
 
   // Stop the edge clock first and release the divider while it is stopped, so
-  // the divided clock starts in phase with the edge clock
+  // the divided clock starts in phase with the edge clock.
+  // At a lock loss tx_ddr_rst rises a reference cycle after the stop. It
+  // clears the framer's commit flags asynchronously, and tx_clk must have
+  // stopped by then, or the clear could tear the kept numbers.
   always_ff @(posedge ref_clk or posedge ref_rst) begin
     if (ref_rst) begin
       tx_ddr_rst   <= 1'b1;
       tx_eclk_stop <= 1'b1;
       tx_clk_ready <= 1'b0;
     end else begin
-      tx_ddr_rst   <= !tx_lock_ok || tx_step < SEQ_DDR_RELEASE;
+      tx_ddr_rst   <= tx_eclk_stop && (!tx_lock_ok || tx_step < SEQ_DDR_RELEASE);
       tx_eclk_stop <= !tx_lock_ok || tx_step < SEQ_STOP_RELEASE;
       tx_clk_ready <= tx_lock_ok && tx_step == SEQ_DONE;
     end
@@ -124,8 +127,7 @@ module rp_reset_ctl #(
     end
   end
 
-  // Hard resets
-  rp_reset_sync u_core_hard_sync (.clk(core_clk), .arst(core_hard_cause), .rst(core_hard_rst));
+  // Hard resets; the core's comes below
   rp_reset_sync u_tx_hard_sync   (.clk(tx_clk),   .arst(tx_hard_cause),   .rst(tx_hard_rst));
   rp_reset_sync u_reg_hard_sync  (.clk(reg_clk),  .arst(reg_hard_cause),  .rst(reg_hard_rst));
 
@@ -168,9 +170,55 @@ module rp_reset_ctl #(
   assign core_cause = core_hard_cause | core_pll_down | core_soft_hold | core_parity_hold | tx_cause;
   assign reg_cause  = reg_hard_cause | tx_pll_down | reg_soft_hold;
 
-  rp_reset_sync u_core_sync (.clk(core_clk), .arst(core_cause), .rst(core_rst));
   rp_reset_sync u_tx_sync   (.clk(tx_clk),   .arst(tx_cause),   .rst(tx_rst));
-  rp_reset_sync u_reg_sync  (.clk(reg_clk),  .arst(reg_cause),  .rst(reg_rst));
+
+  // Register reset, asserted and released on register clock edges
+  // A lock loss of PLL 1 would otherwise clear the port's decode between two
+  // edges and tear the registers that only the hard reset clears. RESET_N
+  // sets it asynchronously two reference cycles later, as for the core.
+  logic [1:0] reg_board_wait;
+
+  always_ff @(posedge ref_clk or negedge reg_hard_cause)
+    if (!reg_hard_cause) reg_board_wait <= '0;
+    else                 reg_board_wait <= {reg_board_wait[0], 1'b1};
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  rp_edge_reset_sync u_reg_sync (
+    .clk (reg_clk), .board (reg_board_wait[1]), .cause (reg_cause), .also (1'b0),
+    .first (), .rst (reg_rst)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Core resets, asserted and released on core clock edges
+  // Flops that steer the state a core reset keeps (the result buffer's write
+  // pointer, the splitter, collation and histogram RAMs, the counters) take
+  // these resets synchronously, so a reset asserted between two edges would
+  // tear that state. Every cause is therefore synchronized first. RESET_N
+  // also sets both resets asynchronously two reference cycles later, which
+  // only acts while the core clock is stopped. A lock loss of PLL 2 has no
+  // such path: a stopped core clock changes no state, and the reset lands on
+  // its second edge once it runs again.
+  logic [1:0] core_board_wait;
+  logic       core_hard_meta;
+
+  // The wait clears with the cause, so it never delays a release
+  always_ff @(posedge ref_clk or negedge core_hard_cause)
+    if (!core_hard_cause) core_board_wait <= '0;
+    else                  core_board_wait <= {core_board_wait[0], 1'b1};
+
+  rp_edge_reset_sync u_core_hard_sync (
+    .clk (core_clk), .board (core_board_wait[1]), .cause (core_hard_cause), .also (1'b0),
+    .first (core_hard_meta), .rst (core_hard_rst)
+  );
+
+  // Take the hard reset's first stage too, so that the core reset never
+  // asserts later than the hard reset
+  /* verilator lint_off PINCONNECTEMPTY */
+  rp_edge_reset_sync u_core_sync (
+    .clk (core_clk), .board (core_board_wait[1]), .cause (core_cause), .also (core_hard_meta),
+    .first (), .rst (core_rst)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Lock status for the register file
   rp_sync_bit #(.WIDTH(2)) u_lock_status (
@@ -238,5 +286,32 @@ module rp_pulse_stretch #(
       hold  <= 1'b0;
     end
   end
+
+endmodule
+
+// Reset synchronizer that asserts and releases on the clock; the board
+// input sets it at once
+module rp_edge_reset_sync (
+  input  logic clk,
+  input  logic board,
+  input  logic cause,
+  input  logic also,
+  output logic first,
+  output logic rst
+);
+
+  (* keep, async_reg = "true" *) logic meta;
+
+  always_ff @(posedge clk or posedge board) begin
+    if (board) begin
+      meta <= 1'b1;
+      rst  <= 1'b1;
+    end else begin
+      meta <= cause;
+      rst  <= meta | also;
+    end
+  end
+
+  assign first = meta;
 
 endmodule

@@ -271,6 +271,9 @@ module rp_top
   logic                        restore_req;
   logic                        restore_ack;
   logic [2:0][31:0]            restore_seq;
+  bank_tag_t [2:0]             restore_bank;
+  logic [2:0][31:0]            batch_seq;
+  logic [1:0]                  bank_broken;
   logic [2:0]                  rows_dispatched;
   logic [2:0]                  dispatching;
   logic                        write_check;
@@ -297,6 +300,7 @@ module rp_top
     .copy_busy         (copy_busy),
     .seq_ready         (seq_ready),
     .restart_seq       (restart_seq),
+    .batch_seq         (batch_seq),
     .row_ready         (row_ready),
     .row_we            (row_we),
     .row_waddr         (row_waddr),
@@ -319,6 +323,7 @@ module rp_top
     .link_bank         (link_bank),
     .claim             (claim),
     .bank_loading      (bank_loading),
+    .bank_broken       (bank_broken),
     .write_check       (write_check),
     .write_bank        (write_bank),
     .collation_check   (collation_check),
@@ -355,6 +360,14 @@ module rp_top
     .merge_dec        (merge_dec),
     .merge_bank       (merge_bank),
     .link_lost        (link_lost),
+    .rows_dispatched  (rows_dispatched),
+    .seq_ready        (seq_ready),
+    .batch_seq        (batch_seq),
+    .restore_req      (restore_req),
+    .restore_ack      (restore_ack),
+    .restore_seq      (restore_seq),
+    .restore_bank     (restore_bank),
+    .bank_broken      (bank_broken),
     .write_check      (write_check),
     .write_bank       (write_bank),
     .write_accept     (write_accept),
@@ -491,6 +504,7 @@ module rp_top
 
   rp_histogram u_histogram (
     .core_clk         (core_clk),
+    .core_hard_rst    (core_hard_rst),
     .core_rst         (core_rst),
     .count_valid      (count_valid),
     .count_bank       (count_bank),
@@ -533,6 +547,7 @@ module rp_top
     .restore_req        (restore_req),
     .restore_ack        (restore_ack),
     .restore_seq        (restore_seq),
+    .restore_bank       (restore_bank),
     .loss_pending       (loss_pending),
     .result_inject_arm  (result_inject_arm),
     .inject_bit         (inject_bit),
@@ -616,6 +631,7 @@ module rp_top
     .bank_free          (bank_free),
     .bank_loading       (bank_loading),
     .claim              (claim),
+    .bank_broken        (bank_broken),
     .hist_clear         (hist_clear),
     .read_req           (read_req),
     .read_bank          (read_bank),

@@ -216,6 +216,19 @@ module tb_io_ring;
     ddr_before_stop = ddr_time > 0.0 && ddr_time < stop_time;
   end
 
+  // Order of the stop at a lock loss of PLL 1: the last transmit edge before
+  // tx_ddr_rst, which clears the framer's commit flags asynchronously
+  bit      unlock_watch = 1'b0;
+  realtime unlock_stop_time = -1.0, unlock_ddr_time = -1.0, last_tx_edge = -1.0, ddr_edge_gap = -1.0;
+
+  always @(posedge tx_clk) last_tx_edge = $realtime;
+  always @(posedge tx_eclk_stop) if (unlock_watch) unlock_stop_time = $realtime;
+  always @(posedge tx_ddr_rst)
+    if (unlock_watch) begin
+      unlock_ddr_time = $realtime;
+      ddr_edge_gap    = $realtime - last_tx_edge;
+    end
+
   initial begin
     int      cycles, offset;
     bit      core_seen;
@@ -225,10 +238,14 @@ module tb_io_ring;
     for (int i = 0; i < BITS; i++) pattern[i] = $urandom_range(1, 0);
     ddr_time = 0.0;
 
-    // Board reset
+    // Board reset; the core resets follow two reference cycles later
     #100.0;
-    check(core_hard_rst && tx_hard_rst && reg_hard_rst && rx_hard_rst == 3'b111,
-          "every hard reset is asserted while RESET_N is low");
+    check(tx_hard_rst && reg_hard_rst && rx_hard_rst == 3'b111,
+          "the transmit, register and receive hard resets are asserted while RESET_N is low");
+    repeat (3) @(posedge ref_clk);
+    #1.0;
+    check(core_hard_rst && core_rst && reg_rst,
+          "the core and register resets are asserted within three reference cycles while RESET_N is low");
     check(tx_eclk_stop && tx_ddr_rst, "transmit edge clock stopped and divider reset before lock");
     reset_n = 1'b1;
 
@@ -262,6 +279,7 @@ module tb_io_ring;
       pulse_length(1, cycles);
       begin
         wait (tx_rst);
+        repeat (3) @(posedge core_clk);
         #1.0;
         core_seen = core_rst;
       end
@@ -301,6 +319,7 @@ module tb_io_ring;
       pulse_length(1, cycles);
       begin
         wait (tx_rst);
+        repeat (3) @(posedge core_clk);
         #1.0;
         core_seen = core_rst;
       end
@@ -323,9 +342,16 @@ module tb_io_ring;
     check(core_rst && !tx_rst && !reg_rst, "PLL 2 unlock resets only the core");
     u_io_ring.u_pll_core.sim_unlock = 1'b0;
     wait (!core_rst);
+    unlock_watch = 1'b1;
     u_io_ring.u_pll_tx.sim_unlock = 1'b1;
     #400.0;
+    unlock_watch = 1'b0;
     check(tx_rst && core_rst && reg_rst && tx_eclk_stop, "PLL 1 unlock resets transmit, core and register domains");
+    $display("tb_io_ring: PLL 1 unlock: tx_eclk_stop at %.1f ns, tx_ddr_rst %.1f ns later, last transmit edge %.1f ns before it",
+             unlock_stop_time, unlock_ddr_time - unlock_stop_time, ddr_edge_gap);
+    check(unlock_stop_time > 0.0 && unlock_ddr_time - unlock_stop_time > 39.0,
+          "PLL 1 unlock raises tx_ddr_rst a reference cycle after tx_eclk_stop");
+    check(ddr_edge_gap > 30.0, "no transmit edge within 30 ns before tx_ddr_rst at a PLL 1 unlock");
     check(!tx_hard_rst && !core_hard_rst && !reg_hard_rst, "an unlock leaves the hard resets alone");
     u_io_ring.u_pll_tx.sim_unlock = 1'b0;
     wait (!tx_rst && !core_rst && !reg_rst);
@@ -354,13 +380,18 @@ module tb_io_ring;
     check(offset >= 0 && tx_clock_stream[offset] == 1'b1,
           "tx_ck is high during bit 0 of each nibble, so it rises with the nibble");
 
-    // Board reset asserts at once
+    // Board reset asserts at once, the core and register resets on their
+    // clock edges or two reference cycles later
     $display("tb_io_ring: board reset");
     #3.0;
     reset_n = 1'b0;
     #1.0;
-    check(core_hard_rst && tx_hard_rst && reg_hard_rst && rx_hard_rst == 3'b111 && core_rst && tx_rst && reg_rst,
-          "RESET_N asserts every reset within 1 ns, without a clock edge");
+    check(tx_hard_rst && reg_hard_rst && rx_hard_rst == 3'b111 && tx_rst,
+          "RESET_N asserts the transmit, register hard and receive resets within 1 ns, without a clock edge");
+    repeat (2) @(posedge ref_clk);
+    #1.0;
+    check(core_hard_rst && core_rst && reg_rst,
+          "RESET_N asserts the core and register resets within two reference cycles");
 
     $display("tb_io_ring: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_io_ring: FAIL");

@@ -81,7 +81,7 @@
   task automatic pins_take_word(input logic [31:0] word);
     // frame on a training header
     if (pins_index < 0) begin
-      if (word != {22'd0, FRAME_TRAINING, FRAME_SYNC}) return;
+      if (!is_training_header(word)) return;
       pins_index = 0;
     end
 

@@ -571,7 +571,7 @@
   task automatic probe_lock_pin_take(input logic [31:0] word);
     int expected;
     if (probe_lock_pin_state == 2) begin
-      if (word == PROBE_LOCK_TRAINING_HEADER) begin
+      if (word[9:0] == PROBE_LOCK_TRAINING_HEADER[9:0] && word[31:19] == '0) begin
         probe_lock_pin_state = 3;
         probe_lock_pin_index = 0;
       end else if (word == '0) begin

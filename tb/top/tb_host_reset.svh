@@ -114,11 +114,14 @@
   int          host_land_training;
   int          host_land_since;
 
-  localparam logic [31:0] HOST_TRAINING_HEADER = {22'd0, FRAME_TRAINING, FRAME_SYNC};
+  // a training header carries the links' state bits and position 0
+  function automatic bit host_is_training(input logic [31:0] header);
+    return header[9:0] == {FRAME_TRAINING, FRAME_SYNC} && header[31:19] == '0;
+  endfunction
 
-  function automatic logic [31:0] host_training_crc();
+  function automatic logic [31:0] host_training_crc(input logic [31:0] header);
     logic [31:0] crc;
-    crc = crc_word(CRC_INIT, HOST_TRAINING_HEADER);
+    crc = crc_word(CRC_INIT, header);
     for (int i = 1; i < 29; i++) crc = crc_word(crc, TRAINING_WORD);
     return crc;
   endfunction
@@ -182,7 +185,7 @@
     // A result word can equal a training header, so the header frames the
     // sampler only after zeros or after another training frame.
     if (host_index < 0) begin
-      if (word != HOST_TRAINING_HEADER || !(previous == '0 || previous == host_training_crc())) return;
+      if (!host_is_training(word) || !(previous == '0 || previous == host_training_crc(word))) return;
       host_index = 0;
     end
     truth = word ^ host_masks[host_index];
@@ -195,7 +198,7 @@
       host_header = word;
       host_crc = crc_word(CRC_INIT, word);
       host_results = 0;
-      if (truth == HOST_TRAINING_HEADER) begin
+      if (host_is_training(truth)) begin
         host_run++;
         host_since = 0;
         host_training = host_run;
@@ -266,7 +269,7 @@
   endfunction
 
   function automatic string host_frame_name(input logic [31:0] header);
-    if (header == HOST_TRAINING_HEADER) return "training frame";
+    if (host_is_training(header)) return "training frame";
     case (header[9:8])
       FRAME_DATA:   return $sformatf("result frame at position %0d", host_position(header));
       FRAME_IDLE:   return $sformatf("idle frame at position %0d", host_position(header));
@@ -604,7 +607,7 @@
     end
     if (place == "result-training") begin
       truth = host_header ^ host_masks[0];
-      hit = truth == HOST_TRAINING_HEADER && in_training && held_waits_report[0] && held_waits_report[1] &&
+      hit = host_is_training(truth) && in_training && held_waits_report[0] && held_waits_report[1] &&
             held_waits_report[2];
       landing = $sformatf("the pins were on the %s, %0d training frames after RESET[1], the bridge waiting for the reports of links %0d%0d%0d",
                           host_frame_name(truth), host_run, held_waits_report[2], held_waits_report[1],
@@ -754,9 +757,9 @@
       landing = $sformatf("the bit error hit the header of the %s, frame %0d after the training, loss bits %03b",
                           host_frame_name(host_land_header), host_land_since, host_land_header[18:16]);
     end else begin
-      hit = host_land_header == HOST_TRAINING_HEADER && host_land_training == host_flip_training - (host_late ? 1 : 0) &&
+      hit = host_is_training(host_land_header) && host_land_training == host_flip_training - (host_late ? 1 : 0) &&
             !host_land_good;
-      landing = host_land_header == HOST_TRAINING_HEADER
+      landing = host_is_training(host_land_header)
               ? $sformatf("the bit error hit word %0d of training frame %0d", host_flip_word, host_land_training)
               : $sformatf("the bit error hit word %0d of the %s", host_flip_word, host_frame_name(host_land_header));
     end

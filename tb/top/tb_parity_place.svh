@@ -448,7 +448,7 @@
 
   task automatic pp_pins_take(input logic [31:0] word);
     if (pp_pins_index < 0) begin
-      if (word != TRAINING_HEADER) return;
+      if (!is_training_header(word)) return;
       pp_pins_index = 0;
     end
     pp_pins_times[pp_pins_index] = $realtime;

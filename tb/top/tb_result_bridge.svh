@@ -80,6 +80,7 @@
 
   // framing and counts
   bit          in_training = 0;
+  string       training_loss_bits = "";
   bit          bridge_aligned = 0;
   int          good_since_training = 0;
   bit          first_header_due = 0;
@@ -243,11 +244,17 @@
     bridge_take_byte(tx_d);
   end
 
+  function automatic bit is_training_header(input logic [31:0] word);
+    return word[9:0] == {FRAME_TRAINING, FRAME_SYNC} && word[31:19] == '0;
+  endfunction
+
   function automatic bit window_is_training();
+    logic [31:0] words[30];
     if (window_count < 120) return 0;
-    for (int i = 0; i < 120; i++)
+    for (int i = 4; i < 116; i++)
       if (window[(window_head + i) % 120] != training_bytes[i]) return 0;
-    return 1;
+    for (int i = 0; i < 120; i++) words[i / 4][8 * (i % 4) +: 8] = window[(window_head + i) % 120];
+    return is_training_header(words[0]) && frame_crc(words) == words[29];
   endfunction
 
   task automatic bridge_take_byte(input logic [7:0] value);
@@ -268,7 +275,7 @@
     end
 
     // set the framing on a good training frame at any byte
-    if (!frame_done && value == training_bytes[119] && window_is_training()) begin
+    if (!frame_done && window_is_training()) begin
       if (!bridge_aligned)
         $display("[%0.3f us] result link: framed on a training frame", $realtime / 1000.0);
       else
@@ -276,7 +283,7 @@
                  $realtime / 1000.0, frame_fill);
       bridge_aligned = 1;
       frame_fill = 0;
-      for (int i = 0; i < 120; i++) frame_raw[i] = training_bytes[i];
+      for (int i = 0; i < 120; i++) frame_raw[i] = window[(window_head + i) % 120];
       for (int i = 0; i < 30; i++) frame_word_times[i] = $realtime;
       bridge_take_frame();
     end
@@ -486,10 +493,12 @@
       truth[i] = {frame_raw[4*i+3], frame_raw[4*i+2], frame_raw[4*i+1], frame_raw[4*i]};
     words = truth;
     frames_received++;
-    training = words[0] == TRAINING_HEADER && frame_crc(words) == words[29];
+    training = is_training_header(words[0]) && frame_crc(words) == words[29];
 
     // a good training frame restarts the count
     if (training) begin
+      if (!in_training) training_loss_bits = "";
+      training_loss_bits = {training_loss_bits, $sformatf(" %b", words[0][18:16])};
       for (int i = 1; i < 29; i++)
         if (words[i] != 32'h0000_00FF) fail($sformatf("training frame payload word %0d is %08h", i, words[i]));
       if (!in_training) begin
@@ -517,6 +526,8 @@
     block_start = position == 0;
     injected = inject(position, block_start, words);
     if (in_training) begin
+      $display("[%0.3f us] result bridge: training run ended, loss bits of its good frames:%s", $realtime / 1000.0,
+               training_loss_bits);
       in_training = 0;
       training_ends++;
       first_header_due = 1;

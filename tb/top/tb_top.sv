@@ -1329,5 +1329,7 @@ module tb_top;
 `include "tb/top/tb_host_reset.svh"
 `include "tb/top/tb_report_runs.svh"
 `include "tb/top/tb_wrap.svh"
+`include "tb/top/tb_reset_counts.svh"
+`include "tb/top/tb_bank_resets.svh"
 
 endmodule

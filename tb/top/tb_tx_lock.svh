@@ -148,7 +148,7 @@
   task automatic pin_take_word(input logic [31:0] word);
     // frame on a training header, counting the words before it after a restart
     if (pin_index < 0) begin
-      if (word == {22'd0, FRAME_TRAINING, FRAME_SYNC}) begin
+      if (is_training_header(word)) begin
         pin_index = 0;
         if (restart_zeros) restart_checked();
       end else begin

@@ -80,6 +80,9 @@ module tb_core;
   logic                  restore_req;
   logic                  restore_ack = 1'b0;
   logic [2:0][31:0]      restore_seq = '0;
+  bank_tag_t [2:0]       restore_bank = '0;
+  logic [2:0][31:0]      batch_seq;
+  logic [1:0]            bank_broken = '0;
 
   // Parity, injection and drops
   logic [2:0][1:0]  head_parity;
@@ -123,12 +126,12 @@ module tb_core;
     .core_clk, .core_rst,
     .link_ok, .loss, .head_valid, .head_data, .head_flags, .head_avail, .head_pop,
     .head_parity, .head_addr, .parity_loss, .ingest_error, .ingest_error_addr,
-    .copy_busy, .seq_ready, .restart_seq,
+    .copy_busy, .seq_ready, .restart_seq, .batch_seq,
     .row_ready, .row_we, .row_waddr, .row_wdata, .row_done, .row_info,
     .order_we, .order_data, .order_full,
     .drop_valid (disp_drop_valid), .drop_seq (disp_drop_seq), .drop_done (drop_done & ~force_drop_valid),
     .batch_start, .batch_link, .batch_bank, .dispatch_inc, .dispatch_bank, .link_lost,
-    .link_valid, .link_bank, .claim, .bank_loading,
+    .link_valid, .link_bank, .claim, .bank_loading, .bank_broken,
     .write_check, .write_bank, .collation_check,
     .loss_valid, .loss_seq, .loss_bank, .restore_req, .restore_ack, .restore_seq,
     .rows_dispatched, .dispatching
@@ -168,13 +171,15 @@ module tb_core;
     .core_clk, .core_hard_rst, .core_rst,
     .batch_start, .batch_link, .batch_bank,
     .dispatch_inc, .dispatch_bank, .merge_dec, .merge_bank,
-    .link_lost, .write_check, .write_bank, .write_accept,
+    .link_lost, .rows_dispatched, .seq_ready, .batch_seq,
+    .restore_req, .restore_ack, .restore_seq, .restore_bank, .bank_broken,
+    .write_check, .write_bank, .write_accept,
     .collation_check, .collation_accept, .commit, .link_release,
     .link_valid, .link_bank, .bank_free, .bank_loading, .claim
   );
 
   rp_histogram u_histogram (
-    .core_clk, .core_rst,
+    .core_clk, .core_hard_rst, .core_rst,
     .count_valid, .count_bank, .count_range,
     .clear (hist_clear),
     .read_req (hist_read_req), .read_bank (hist_read_bank), .read_range (hist_read_range),
@@ -184,6 +189,7 @@ module tb_core;
   );
 
   // Histogram alone, driven directly
+  logic        alone_hard_rst = 1'b1;
   logic        alone_rst = 1'b1;
   logic        alone_count = 1'b0;
   logic        alone_count_bank = 1'b0;
@@ -202,7 +208,7 @@ module tb_core;
   logic [8:0]  alone_error_addr;
 
   rp_histogram u_hist_alone (
-    .core_clk, .core_rst (alone_rst),
+    .core_clk, .core_hard_rst (alone_hard_rst), .core_rst (alone_rst),
     .count_valid (alone_count), .count_bank (alone_count_bank), .count_range (alone_count_range),
     .clear (alone_clear),
     .read_req (alone_read_req), .read_bank (alone_read_bank), .read_range (alone_read_range),
@@ -328,6 +334,8 @@ module tb_core;
   bit          disp_valid [3];
   bit          disp_bank [3];
   int unsigned kept_seq [3];
+  bank_tag_t   kept_bank [3];
+  bit          commit_hold = 0;
   int unsigned row_counter = 0;
 
   // Link model: 0 down, 1 up, 2 losing, 3 loss pulse
@@ -379,13 +387,16 @@ module tb_core;
   longint unsigned results_total = 0;
   longint unsigned error_results = 0;
   longint unsigned error_pulses = 0;
+  longint unsigned errors_written = 0;
   longint unsigned inc_count [2];
   longint unsigned dec_count [2];
 
   // Histogram reference
   longint unsigned hist_ref [2][512];
   typedef struct { bit bank; logic [8:0] range; } count_t;
-  count_t count_queue [$];
+  typedef struct { bit error; bit bank; logic [8:0] range; } written_t;
+  written_t written_queue [$];
+  written_t counted_queue [$];
   count_t count_last [3];
   bit     count_last_valid [3];
   longint unsigned hit_distance [4];
@@ -396,6 +407,25 @@ module tb_core;
   logic [2:0]      ref_valid;
   logic [1:0]      ref_loading;
   int              ref_in_flight [2];
+
+  // Settle time after a merge, the batch-start marks and the replay holds
+  localparam int SETTLE = 2047;
+  int              ref_settle [2];
+  int unsigned     ref_mark_seq [3];
+  int              ref_mark_place [3];
+  int              ref_rows_since [3];
+  bit              ref_hold [3];
+  bit              ref_hold_bank [3];
+  int unsigned     ref_hold_seq [3];
+  int              ref_hold_place [3];
+  bit              ref_passed [3];
+  bit              ref_lead_due [3];
+  int              ref_count_place [3];
+  bit              ref_mark_bank [3];
+  bit              ref_busy_kept [2];
+  int unsigned     ref_granted [3];
+  int              holds_started = 0;
+  int              holds_passed = 0;
 
   // Dispatch order of every row, for the FIFO parity cases
   longint unsigned order_count = 0;
@@ -799,7 +829,6 @@ module tb_core;
   task automatic result_step();
     int      l;
     expect_t e;
-    count_t  c;
 
     for (int d = 1; d <= 3; d++)
       if (count_valid && count_last_valid[d-1] && count_last[d-1].bank == count_bank &&
@@ -814,13 +843,6 @@ module tb_core;
     count_last_valid[0]   = count_valid;
     if (order_full) order_full_seen = 1'b1;
 
-    if (count_valid) begin
-      c.bank  = count_bank;
-      c.range = count_range;
-      count_queue.push_back(c);
-      hist_ref[count_bank][count_range]++;
-    end
-    if (error_row) error_pulses++;
     if (merge_dec) dec_count[merge_bank]++;
     if (dispatch_inc) inc_count[dispatch_bank]++;
 
@@ -841,21 +863,16 @@ module tb_core;
             (e.bank_valid && res_bank.bank != e.bank))
           fail($sformatf("link %0d result %h bank %b, expected seq %0d range %h error %0d bank %0d%0d",
                          l, res_word, res_bank, e.seq, e.range, e.error, e.bank_valid, e.bank));
-        kept_seq[l] = e.seq + 1;
+        if (!commit_hold) begin
+          kept_seq[l]  = e.seq + 1;
+          kept_bank[l] = res_bank;
+        end
         if (decoy_active && l == decoy_from && e.seq == decoy_seq) begin
           force_drop_valid[decoy_link] <= 1'b0;
           decoy_active = 1'b0;
           decoys_passed++;
         end
         if (e.error) error_results++;
-        if (!e.error) begin
-          if (count_queue.size() == 0) fail("result without a histogram count");
-          else begin
-            c = count_queue.pop_front();
-            if (c.bank != e.bank || c.range != e.range)
-              fail($sformatf("histogram counted bank %0d range %h for range %h", c.bank, c.range, e.range));
-          end
-        end
       end
     end
 
@@ -888,7 +905,10 @@ module tb_core;
       if (restore_timer < 0) restore_timer = restore_delay;
       else if (restore_timer == 0) begin
         restore_ack <= 1'b1;
-        for (int i = 0; i < 3; i++) restore_seq[i] <= kept_seq[i];
+        for (int i = 0; i < 3; i++) begin
+          restore_seq[i]  <= kept_seq[i];
+          restore_bank[i] <= kept_bank[i];
+        end
         restore_timer = -1;
       end else restore_timer--;
     end else if (!restore_req) begin
@@ -898,15 +918,20 @@ module tb_core;
 
   // Bank control reference, compared before each update
   task automatic bank_step();
-    logic [1:0] claimed, free;
-    bit         accept, collation;
+    logic [1:0] claimed, free, busy;
+    bit         accept, collation, held, restore;
+    int unsigned seq;
+    int          place;
 
     claimed = '0;
     for (int l = 0; l < 3; l++) if (ref_claim[l][1]) claimed[ref_claim[l][0]] = 1'b1;
-    for (int b = 0; b < 2; b++) free[b] = !claimed[b] && ref_in_flight[b] == 0;
-    accept = write_check && (free[write_bank] || ref_loading[write_bank]);
-    collation = collation_check && claimed == 2'b00 &&
-                ref_in_flight[0] == 0 && ref_in_flight[1] == 0;
+    held = ref_hold[0] || ref_hold[1] || ref_hold[2];
+    for (int b = 0; b < 2; b++) begin
+      busy[b] = ref_in_flight[b] != 0 || ref_settle[b] != 0 || (ref_busy_kept[b] && !seq_ready);
+      free[b] = !claimed[b] && !held && !busy[b];
+    end
+    accept = write_check && (free[write_bank] || ref_loading[write_bank] || bank_broken[write_bank]);
+    collation = collation_check && claimed == 2'b00 && !held && busy == 2'b00;
     if (batch_start && ((write_check && write_bank == batch_bank) || collation_check))
       fail("batch-start dispatched under a loader check of its bank");
 
@@ -918,10 +943,61 @@ module tb_core;
     for (int l = 0; l < 3; l++)
       if (link_bank[l] != ref_claim[l][0]) fail("link_bank differs from claim");
     if (batch_start && bank_loading[batch_bank]) fail("batch-start for a bank open for loading");
+    if (batch_start && bank_broken[batch_bank]) fail("batch-start for a bank whose load is broken");
+
+    // Start, end or keep each replay hold; a hold ends a cycle after the
+    // batch-start that passes its mark
+    restore = restore_req && restore_ack;
+    for (int l = 0; l < 3; l++) begin
+      if (link_release[l] && !ref_valid[l]) begin
+        ref_hold[l] = 1'b0;
+      end else if (restore && !ref_hold[l]) begin
+        ref_hold[l]       = ref_rows_since[l] < 4095 && ref_mark_seq[l] >= restore_seq[l];
+        ref_hold_bank[l]  = ref_mark_bank[l];
+        ref_hold_seq[l]   = ref_mark_seq[l];
+        ref_hold_place[l] = ref_mark_place[l];
+        if (ref_hold[l]) holds_started++;
+      end else if (ref_passed[l]) begin
+        if (ref_hold[l]) holds_passed++;
+        ref_hold[l] = 1'b0;
+      end
+      ref_passed[l] = 1'b0;
+      if (restore) ref_granted[l] = restore_seq[l];
+    end
+    if (seq_ready)
+      for (int b = 0; b < 2; b++) ref_busy_kept[b] = ref_in_flight[b] != 0 || ref_settle[b] != 0;
+
+    // Mark each batch-start of the host's stream by the rows granted before
+    // it on its link; the first after a report with a bank is the bridge's
+    for (int l = 0; l < 3; l++) begin
+      bit lead;
+      lead = ref_lead_due[l];
+      if (restore)          ref_lead_due[l] = restore_bank[l].valid;
+      else if (link_lost[l]) ref_lead_due[l] = ref_claim[l][1];
+      else if (batch_start && int'(batch_link) == l) ref_lead_due[l] = 1'b0;
+      if (batch_start && int'(batch_link) == l && !lead) begin
+        seq   = ref_granted[l];
+        place = seq != ref_mark_seq[l] ? 1 : ref_count_place[l] == 3 ? 3 : ref_count_place[l] + 1;
+        ref_mark_seq[l]    = seq;
+        ref_mark_place[l]  = place;
+        ref_mark_bank[l]   = batch_bank;
+        ref_count_place[l] = place;
+        ref_rows_since[l]  = 0;
+        ref_passed[l] = batch_bank == ref_hold_bank[l] &&
+                        (seq > ref_hold_seq[l] || (seq == ref_hold_seq[l] && place >= ref_hold_place[l]));
+      end else if (link_release[l] && !ref_valid[l]) begin
+        ref_rows_since[l] = 4095;
+      end else if (rows_dispatched[l] && ref_rows_since[l] < 4095) begin
+        ref_rows_since[l]++;
+      end
+      if (restore || link_lost[l]) ref_count_place[l] = 0;
+      if (u_dispatch.start_data[l]) ref_granted[l]++;
+    end
 
     for (int l = 0; l < 3; l++) begin
       if (batch_start && int'(batch_link) == l) ref_claim[l] = {1'b1, batch_bank};
       else if (link_release[l] && !ref_valid[l]) ref_claim[l] = 2'b00;
+      else if (restore) ref_claim[l] = {restore_bank[l].valid, restore_bank[l].bank};
       if (link_lost[l]) ref_valid[l] = 1'b0;
       else if (batch_start && int'(batch_link) == l) ref_valid[l] = 1'b1;
     end
@@ -929,6 +1005,8 @@ module tb_core;
       if (dispatch_inc && dispatch_bank == b[0]) ref_in_flight[b]++;
       if (merge_dec && merge_bank == b[0]) ref_in_flight[b]--;
       if (ref_in_flight[b] < 0) fail($sformatf("bank %0d in-flight count below zero", b));
+      if (merge_dec && merge_bank == b[0]) ref_settle[b] = SETTLE;
+      else if (ref_settle[b] > 0) ref_settle[b]--;
       if (commit[b]) ref_loading[b] = 1'b0;
       else if (accept && write_bank == b[0]) ref_loading[b] = 1'b1;
     end
@@ -958,19 +1036,94 @@ module tb_core;
       link_state[l] = 0;
       loss_pending[l] = 1'b0;
     end
-    count_queue.delete();
     bad_pending      = 1'b0;
     force_drop_valid <= '0;
     decoy_active     = 1'b0;
     for (int l = 0; l < 3; l++) drop_arm[l] = 0;
-    error_pulses  = error_results;
     ref_valid     = '0;
     ref_loading   = '0;
     ref_in_flight = '{0, 0};
+    ref_settle    = '{0, 0};
     restore_timer = -1;
     restore_ack   <= 1'b0;
-    if (core_hard_rst) ref_claim = '0;
+    for (int l = 0; l < 3; l++) ref_passed[l] = 1'b0;
+    if (core_hard_rst) begin
+      ref_claim = '0;
+      for (int l = 0; l < 3; l++) begin
+        ref_hold[l]       = 1'b0;
+        ref_mark_seq[l]   = 0;
+        ref_mark_place[l] = 0;
+        ref_mark_bank[l]  = 1'b0;
+        ref_count_place[l] = 0;
+        ref_lead_due[l]   = 1'b0;
+        ref_rows_since[l] = 4095;
+        kept_bank[l]      = '0;
+      end
+      ref_busy_kept = '{0, 0};
+    end
   endtask
+
+  // Match every result written to the result buffer with its count or
+  // error pulse, through core resets too: only the hard reset may lose a
+  // count. A result with the error flag gives an error pulse, any other a
+  // histogram count of its bank and range.
+  task automatic match_counts();
+    written_t w, c;
+    while (written_queue.size() != 0 && counted_queue.size() != 0) begin
+      w = written_queue.pop_front();
+      c = counted_queue.pop_front();
+      if (w.error != c.error || (!w.error && (w.bank != c.bank || w.range != c.range)))
+        fail($sformatf("result written with error %0d bank %0d range %h counted as error %0d bank %0d range %h",
+                       w.error, w.bank, w.range, c.error, c.bank, c.range));
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    written_t w;
+    if (core_hard_rst) begin
+      written_queue.delete();
+      counted_queue.delete();
+    end else begin
+      if (count_valid && error_row) fail("count and error pulse for one result");
+      if (count_valid || error_row) begin
+        w.error = error_row;
+        w.bank  = count_bank;
+        w.range = count_range;
+        counted_queue.push_back(w);
+        if (count_valid) hist_ref[count_bank][count_range]++;
+        else error_pulses++;
+      end
+      if (res_we) begin
+        w.error = res_word[29];
+        w.bank  = res_bank.bank;
+        w.range = res_word[28:20];
+        written_queue.push_back(w);
+        if (res_word[29]) errors_written++;
+      end
+      match_counts();
+      if (written_queue.size() > 2)
+        fail($sformatf("%0d results written without a count", written_queue.size()));
+    end
+  end
+
+  // The write ports of state that a core reset keeps (the result buffer,
+  // the count RAMs and the counts on their way) change only on a clock edge,
+  // also when a reset asserts between edges as it does here
+  realtime core_edge_time = 0.0;
+  int      off_edge_changes = 0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  always @(res_we, res_word, res_bank, count_valid, count_bank, count_range, error_row,
+           u_histogram.s4_we, u_histogram.s4_bank, u_histogram.s4_addr, u_histogram.s4_data,
+           u_histogram.sweep_active, u_histogram.sweep_addr[0], u_histogram.sweep_addr[1],
+           u_hist_alone.s4_we, u_hist_alone.s4_bank, u_hist_alone.s4_addr, u_hist_alone.s4_data,
+           u_hist_alone.sweep_active, u_hist_alone.sweep_addr[0], u_hist_alone.sweep_addr[1])
+    if ($realtime > 0.0 && $realtime != core_edge_time) begin
+      if (off_edge_changes < 4) fail($sformatf("a kept-state write port changed between clock edges at %.3f ns",
+                                               $realtime));
+      off_edge_changes++;
+    end
 
   // Run the models once a cycle
   always @(posedge core_clk) begin
@@ -1021,6 +1174,16 @@ module tb_core;
       fail($sformatf("not drained after %0d cycles: %0d %0d %0d rows outstanding", limit,
                      exp_count(0), exp_count(1), exp_count(2)));
     cycles(8);
+  endtask
+
+  // Wait out the settle time of a bank's last merge
+  task automatic wait_free(int b, int limit, string what);
+    int n = 0;
+    while (!bank_free[b] && n < limit) begin
+      cycles(1);
+      n++;
+    end
+    if (!bank_free[b]) fail(what);
   endtask
 
   task automatic bring_up(int l);
@@ -1098,29 +1261,14 @@ module tb_core;
     $display("  histogram read back, %0d of 1024 counts differ", bad);
   endtask
 
-  // Take the counts as read after a core reset, which may drop the few counts
-  // that were inside the histogram pipeline
-  task automatic resync_histogram();
-    logic [31:0] data;
-    longint unsigned lost = 0;
-    for (int b = 0; b < 2; b++)
-      for (int r = 0; r < 512; r++) begin
-        read_histogram(b[0], 9'(r), data);
-        if (64'(data) > hist_ref[b][r]) fail($sformatf("bank %0d range %0d counts %0d, above %0d", b, r,
-                                                       data, hist_ref[b][r]));
-        else lost += hist_ref[b][r] - 64'(data);
-        hist_ref[b][r] = 64'(data);
-      end
-    $display("  %0d counts lost in the reset", lost);
-    if (lost > 4) fail("more counts lost than the histogram pipeline holds");
-  endtask
-
   task automatic check_counters();
     for (int b = 0; b < 2; b++)
       if (ref_in_flight[b] != 0) fail($sformatf("bank %0d still has %0d rows in flight", b, ref_in_flight[b]));
-    if (count_queue.size() != 0) fail($sformatf("%0d histogram counts without a result", count_queue.size()));
-    if (error_pulses != error_results)
-      fail($sformatf("%0d error_row pulses for %0d error results", error_pulses, error_results));
+    if (counted_queue.size() != 0) fail($sformatf("%0d counts without a result written", counted_queue.size()));
+    if (written_queue.size() != 0)
+      fail($sformatf("%0d results written without a count", written_queue.size()));
+    if (error_pulses != errors_written)
+      fail($sformatf("%0d error_row pulses for %0d error results written", error_pulses, errors_written));
   endtask
 
   // A core reset leaves the FIFO's write pointer and moves the read pointer
@@ -1564,7 +1712,7 @@ module tb_core;
       gen_mix(l, 20);
     end
     wait_drained(5000);
-    if (!bank_free[1]) fail("bank 1 not free");
+    wait_free(1, SETTLE + 10, "bank 1 not free");
 
     // Hold a batch-start behind a load, then check a write in the first cycle
     // after the commit, when the batch-start could go
@@ -1585,7 +1733,7 @@ module tb_core;
     if (claim[1] != 2'b11) fail("batch-start not ready when the write check came");
     gen_control(1, 1'b1, 1'b0);
     wait_drained(3000);
-    if (!bank_free[1]) fail("bank 1 not free after link 1 moved back");
+    wait_free(1, SETTLE + 10, "bank 1 not free after link 1 moved back");
 
     drive_write_check = 1'b1;
     drive_write_bank  = 1'b1;
@@ -1658,6 +1806,20 @@ module tb_core;
     restore_delay = 40;
     claim_before = claim;
     lo = longint'(loss_count[1]);
+    // Reset after three good results in a row were written, so that counts
+    // of results already in the buffer are in the histogram's pipeline
+    begin
+      int run;
+      int waited;
+      run = 0;
+      waited = 0;
+      while (run < 3 && waited < 5000) begin
+        cycles(1);
+        waited++;
+        run = res_we && !res_word[29] ? run + 1 : 0;
+      end
+      if (run < 3) fail("no run of three good results written before the core reset");
+    end
     core_reset(1'b0);
     if (claim != claim_before) fail("claims lost in a core reset");
     if (link_valid != 0) fail("valid flags kept through a core reset");
@@ -1668,7 +1830,7 @@ module tb_core;
     wait_seq_ready(200);
     cycles(3);
     if (longint'(loss_count[1]) != lo) fail("loss before the restore was forwarded");
-    resync_histogram();
+    check_histogram("after the core reset");
     for (int l = 0; l < 3; l++) begin
       if (restart_seq[l] != kept_seq[l]) fail($sformatf("link %0d restarts at %0d, kept %0d", l,
                                                    restart_seq[l], kept_seq[l]));
@@ -1683,6 +1845,128 @@ module tb_core;
     end_test();
 
     // Back-to-back counts of one range
+    begin_test("core reset: claim and hold follow the restored number");
+    begin
+      int unsigned first;
+      int          passed_before;
+
+      // Results of the last bank 1 rows are merged but not committed when
+      // batch-start(0) has been taken and the core reset comes
+      for (int l = 1; l < 3; l++) gen_control(l, 1'b1, 1'b0);
+      gen_control(0, 1'b1, 1'b1);
+      for (int i = 0; i < 20; i++) gen_row(0, 64, 9'd7);
+      wait_drained(5000);
+      commit_hold = 1'b1;
+      first = kept_seq[0];
+      for (int i = 0; i < 6; i++) gen_row(0, 64, 9'd8);
+      gen_control(0, 1'b1, 1'b0);
+      for (int i = 0; i < 4; i++) gen_row(0, 64, 9'd9);
+      wait_drained(5000);
+      if (claim[0] != 2'b10) fail("link 0 did not take bank 0 before the reset");
+      core_reset(1'b0);
+      wait_seq_ready(400);
+      commit_hold = 1'b0;
+      cycles(3);
+      if (restart_seq[0] != first) fail($sformatf("link 0 restarts at %0d, expected %0d", restart_seq[0], first));
+      if (claim[0] != 2'b11) fail($sformatf("link 0 claims %b after the restore, expected bank 1", claim[0]));
+
+      // Release the other links, so that only link 0's replay keeps the banks
+      pulse_release(1);
+      pulse_release(2);
+      cycles(2);
+      if (bank_free != 2'b00) fail($sformatf("banks free %b while link 0's replay can reach both", bank_free));
+      if (!u_bank.hold_q[0]) fail("no hold on link 0, whose batch-start(0) lies past its restored number");
+      loader_write(1'b1, accepted);
+      if (accepted) fail("write to bank 1 accepted before link 0's replay passed its rows");
+      loader_write(1'b0, accepted);
+      if (accepted) fail("write to bank 0 accepted before link 0's replay took batch-start(0) again");
+
+      // A second loss before the replay names the restored bank
+      loss_pending[0]      = 1'b1;
+      loss_expect_seq[0]   = first;
+      loss_expect_valid[0] = 1'b1;
+      loss_expect_bank[0]  = 1'b1;
+      loss_timer[0]        = 0;
+      loss_seen[0]         = 1'b0;
+      loss_force           = 3'b001;
+      cycles(1);
+      loss_force = 3'b000;
+      cycles(6);
+      if (!loss_seen[0]) fail("second loss of link 0 not reported");
+
+      // Replay as the bridge does, and see the hold end at batch-start(0)
+      passed_before = holds_passed;
+      gen_control(0, 1'b1, 1'b1);
+      for (int i = 0; i < 6; i++) gen_row(0, 64, 9'd8);
+      gen_control(0, 1'b1, 1'b0);
+      for (int i = 0; i < 4; i++) gen_row(0, 64, 9'd9);
+      for (int l = 1; l < 3; l++) gen_control(l, 1'b1, 1'b0);
+      for (int l = 0; l < 3; l++) bring_up(l);
+      wait_drained(20000);
+      if (u_bank.hold_q[0] || holds_passed <= passed_before)
+        fail("link 0's hold did not end at its replayed batch-start(0)");
+      wait_free(1, SETTLE + 10, "bank 1 not free after link 0's replay passed it");
+      $display("  %0d holds started, %0d ended by a replayed batch-start", holds_started, holds_passed);
+    end
+    end_test();
+
+    begin_test("broken load: batch-start held through a core reset until reloaded");
+    begin
+      int passed_before;
+
+      // Link 1's last committed result is in bank 1, then it moves to bank 0
+      // with no rows, and bank 1 opens for loading
+      gen_control(1, 1'b1, 1'b1);
+      for (int i = 0; i < 5; i++) gen_row(1, 64, 9'd11);
+      gen_control(1, 1'b1, 1'b0);
+      wait_drained(5000);
+      wait_free(1, SETTLE + 10, "bank 1 not free before its reload");
+      loader_write(1'b1, accepted);
+      if (!accepted) fail("write to free bank 1 refused");
+      gen_control(1, 1'b1, 1'b1);
+      for (int i = 0; i < 6; i++) gen_row(1, 64, 9'd12);
+      cycles(100);
+      if (claim[1] != 2'b10) fail("batch-start(1) not held while bank 1 is open");
+
+      // The reset breaks the load, as the register block marks it
+      core_reset(1'b0);
+      bank_broken = 2'b10;
+      wait_seq_ready(400);
+      cycles(3);
+      if (claim[1] != 2'b11) fail($sformatf("link 1 claims %b after the restore, expected bank 1", claim[1]));
+      if (bank_free != 2'b00) fail($sformatf("banks free %b while link 1's replay can reach both", bank_free));
+      if (!u_bank.hold_q[1]) fail("no hold on link 1, whose batch-start(0) lies at its restored number");
+
+      // The bridge leads with batch-start(1), which arrives after the reset
+      passed_before = holds_passed;
+      gen_control(1, 1'b1, 1'b1);
+      gen_control(1, 1'b1, 1'b0);
+      gen_control(1, 1'b1, 1'b1);
+      for (int i = 0; i < 6; i++) gen_row(1, 64, 9'd12);
+      for (int l = 0; l < 3; l += 2) gen_control(l, 1'b1, 1'b0);
+      for (int l = 0; l < 3; l++) bring_up(l);
+      cycles(400);
+      if (link_valid[1] || exp_count(1) != 6) fail("batch-start for the broken bank 1 granted after the reset");
+
+      // Reload from schema word 0, which clears the mark, then commit
+      loader_write(1'b1, accepted);
+      if (!accepted) fail("reload of the broken bank 1 refused by the claims on it");
+      bank_broken = 2'b00;
+      cycles(100);
+      if (link_valid[1]) fail("batch-start(1) granted before the reload was committed");
+      pulse_commit(1);
+      wait_drained(20000);
+      if (claim[1] != 2'b11) fail("link 1 did not take bank 1 after the commit");
+      if (u_bank.hold_q[1] || holds_passed <= passed_before)
+        fail("link 1's hold did not end at its replayed batch-start(0)");
+
+      // Leave every link on bank 1, as the tests below expect
+      for (int l = 0; l < 3; l++) gen_control(l, 1'b1, 1'b1);
+      wait_drained(5000);
+      wait_free(0, SETTLE + 10, "bank 0 not free after every link moved to bank 1");
+    end
+    end_test();
+
     begin_test("histogram forwarding and read-back");
     lat_min = 1; lat_max = 3; svc_min = 1; svc_max = 2;
     full_percent = 100;
@@ -1728,6 +2012,7 @@ module tb_core;
     // Histogram alone
     begin_test("histogram alone: forwarding, reads, saturation, clear");
     cycles(2);
+    alone_hard_rst = 1'b0;
     alone_rst = 1'b0;
     alone_count = 1'b1;
     alone_count_range = 9'd4;
@@ -1762,7 +2047,7 @@ module tb_core;
     // reached keep their counts, and counting resumes at once
     begin_test("histogram: core reset during a clear");
     begin
-      logic [31:0] before_400, before_511;
+      logic [31:0] before_400, before_511, before_b1;
       alone_count_bank = 1'b0;
       alone_count_range = 9'd511;
       alone_count = 1'b1;
@@ -1775,6 +2060,14 @@ module tb_core;
       cycles(1);
       alone_clear = 2'b00;
       cycles(20);
+      before_b1 = u_hist_alone.counts1[9'd401][31:0];
+      alone_count_bank = 1'b1;
+      alone_count_range = 9'd401;
+      alone_count = 1'b1;
+      cycles(1);
+      alone_count = 1'b0;
+      alone_count_bank = 1'b0;
+      cycles(1);
       alone_rst = 1'b1;
       cycles(2);
       alone_rst = 1'b0;
@@ -1786,6 +2079,8 @@ module tb_core;
       if (u_hist_alone.counts0[9'd511][31:0] != before_511) fail("the clear went on after the core reset");
       if (u_hist_alone.counts0[9'd400][31:0] != before_400 + 1)
         fail("a count after the core reset was dropped or cleared");
+      if (u_hist_alone.counts1[9'd401][31:0] != before_b1 + 1)
+        fail("a count inside the pipeline at the core reset was lost");
       for (int r = 0; r < 512; r++) alone_ref[0][r] = 64'(u_hist_alone.counts0[9'(r)][31:0]);
     end
     end_test();
@@ -1903,8 +2198,12 @@ module tb_core;
       wait_drained(20000);
       for (l = 0; l < 3; l++)
         for (int i = 0; i < 400; i++) gen_row(l, i % 10 == 9 ? 5 : int'($urandom_range(8, 128)), 9'($urandom));
-      for (int i = 0; i < 400 && (drops_asked - asked_before < 30 || decoys_set - decoys_before < 6); i++) begin
+      for (int i = 0; i < 1000 && (drops_asked - asked_before < 30 || decoys_set - decoys_before < 6); i++) begin
         cycles(int'($urandom_range(10, 40)));
+        // Top every link up alike, so that link 0 stays ahead of the others
+        if (exp_count(0) < 20 && exp_count(1) < 20 && exp_count(2) < 20)
+          for (l = 0; l < 3; l++)
+            for (int k = 0; k < 100; k++) gen_row(l, k % 10 == 9 ? 5 : int'($urandom_range(8, 128)), 9'($urandom));
         l = i % 4 == 1 ? int'($urandom_range(1, 2)) : int'($urandom_range(0, 2));
         if (drop_arm[l] == 0 && !force_drop_valid[l]) drop_arm[l] = i % 4 == 0 ? 2 : i % 4 == 1 ? 3 : 1;
       end

@@ -20,6 +20,8 @@ module tb_core_reset;
   logic [LANES-1:0][8:0] res_range = '0;
   logic                  res_full = 1'b0, restore_ack = 1'b0;
   logic [2:0][31:0]      restore_seq = '0;
+  bank_tag_t [2:0]       restore_bank = '0;
+  logic [1:0]            bank_broken = '0;
   logic                  write_check = 1'b0, write_bank = 1'b0, collation_check = 1'b0;
   logic [1:0]            commit = '0, hist_clear = '0;
   logic [2:0]            link_release = '0;
@@ -34,7 +36,7 @@ module tb_core_reset;
   // Outputs and links between the units
   logic [2:0]             head_pop, copy_busy, link_lost, loss_valid, rows_dispatched, dispatching;
   logic                   seq_ready, restore_req;
-  logic [2:0][31:0]       restart_seq, loss_seq;
+  logic [2:0][31:0]       restart_seq, loss_seq, batch_seq;
   bank_tag_t [2:0]        loss_bank;
   logic [LANES-1:0]       row_we, row_done, res_pop;
   logic [LANES-1:0][4:0]  row_waddr;
@@ -68,11 +70,12 @@ module tb_core_reset;
     .core_clk, .core_rst,
     .link_ok, .loss, .head_valid, .head_data, .head_flags, .head_avail, .head_pop,
     .head_parity, .head_addr, .parity_loss, .ingest_error, .ingest_error_addr,
-    .copy_busy, .seq_ready, .restart_seq,
+    .copy_busy, .seq_ready, .restart_seq, .batch_seq,
     .row_ready, .row_we, .row_waddr, .row_wdata, .row_done, .row_info,
     .order_we, .order_data, .order_full, .drop_valid, .drop_seq, .drop_done,
     .batch_start, .batch_link, .batch_bank, .dispatch_inc, .dispatch_bank, .link_lost,
-    .link_valid, .link_bank, .bank_loading,
+    .link_valid, .link_bank, .claim, .bank_loading, .bank_broken,
+    .write_check, .write_bank, .collation_check,
     .loss_valid, .loss_seq, .loss_bank, .restore_req, .restore_ack, .restore_seq,
     .rows_dispatched, .dispatching
   );
@@ -111,13 +114,15 @@ module tb_core_reset;
     .core_clk, .core_hard_rst, .core_rst,
     .batch_start, .batch_link, .batch_bank,
     .dispatch_inc, .dispatch_bank, .merge_dec, .merge_bank,
-    .link_lost, .write_check, .write_bank, .write_accept,
+    .link_lost, .rows_dispatched, .seq_ready, .batch_seq,
+    .restore_req, .restore_ack, .restore_seq, .restore_bank, .bank_broken,
+    .write_check, .write_bank, .write_accept,
     .collation_check, .collation_accept, .commit, .link_release,
     .link_valid, .link_bank, .bank_free, .bank_loading, .claim
   );
 
   rp_histogram u_histogram (
-    .core_clk, .core_rst,
+    .core_clk, .core_hard_rst, .core_rst,
     .count_valid, .count_bank, .count_range,
     .clear (hist_clear),
     .read_req, .read_bank, .read_range, .read_valid, .read_data,

@@ -33,6 +33,7 @@ module tb_link_tx;
   logic             restore_req = 1'b0;
   logic             res_full, restore_ack;
   logic [2:0][31:0] restore_seq;
+  bank_tag_t [2:0]  restore_bank;
   logic [2:0]       loss_pending;
   logic [7:0][3:0]  tx_nib;
   logic             result_inject_arm = 1'b0;
@@ -165,14 +166,18 @@ module tb_link_tx;
   end
 
   // Count each write by the port's rule: taken whenever the port is open,
-  // also with res_full high. A write that a reset refuses is replayed after
-  // the restore and is not an error.
+  // also with res_full high. The core reset closes the port synchronously,
+  // so the edge on which it is first seen still takes a write. A write that
+  // a reset refuses is replayed after the restore and is not an error.
+  bit reset_taken = 1'b0;
+
   always @(posedge core_clk) begin
     if (res_full) full_cycles++;
-    if (res_we && !in_core_reset) begin
+    if (res_we && (!in_core_reset || !reset_taken)) begin
       accepted++;
       if (res_full) refused++;
     end
+    reset_taken = in_core_reset && (reset_taken || core_rst);
   end
 
   // ---------------------------------------------------------------------
@@ -288,6 +293,12 @@ module tb_link_tx;
     return word;
   endfunction
 
+  // A training header carries the links' state, so only the sync byte, the
+  // type, the position and the reserved bits are fixed
+  function automatic bit training_header(input logic [31:0] word);
+    return word[7:0] == FRAME_SYNC && word[9:8] == FRAME_TRAINING && word[31:19] == '0;
+  endfunction
+
   function automatic bit frame_good();
     logic [31:0] crc = CRC_INIT;
     for (int w = 0; w < 29; w++) crc = crc_word(crc, window[w]);
@@ -344,6 +355,41 @@ module tb_link_tx;
               $sformatf("loss bit of link %0d in a parity frame while it changes", l));
   endtask
 
+  // Training frames carry the same state bits as any other frame. The
+  // framer's reset empties its copy of the reports, which it takes again at
+  // the end of the first frame, so the first two frames of a run may carry
+  // no loss bits.
+  int          training_loss_frames = 0;
+  logic [2:0]  training_loss[$];
+  logic [2:0]  last_training_loss = '0;
+
+  task automatic check_training_state(input logic [31:0] header);
+    logic [2:0] expected;
+    logic [2:0] previous;
+    bit         stable = 1'b1;
+
+    for (int l = 0; l < 3; l++) begin
+      expected[l] = report_pending[l];
+      previous[l] = old_pending[l];
+      if (frame_time - report_changed[l] <= 1us) stable = 1'b0;
+    end
+    training_loss.push_back(header[18:16]);
+    if (header[18:16] != 0) training_loss_frames++;
+    if (training_run <= 2 && header[18:16] == 0)
+      return;
+    if (stable)
+      check(header[18:16] == expected,
+            $sformatf("training frame %0d carries loss bits %b, expected %b", training_run,
+                      header[18:16], expected));
+    else
+      check(header[18:16] == expected || header[18:16] == previous,
+            $sformatf("training frame %0d carries loss bits %b while they change, expected %b or %b",
+                      training_run, header[18:16], expected, previous));
+    if (frame_time - state_changed > 1us)
+      check(header[12:10] == xoff && header[15:13] == link_up,
+            $sformatf("xoff and up bits in training frame %0d", training_run));
+  endtask
+
   task automatic take_frame();
     logic [31:0] header = window[0];
     logic [1:0]  kind = header[9:8];
@@ -360,14 +406,27 @@ module tb_link_tx;
 
     if (kind == FRAME_TRAINING) begin
       training_run++;
-      check(header == {22'd0, FRAME_TRAINING, FRAME_SYNC}, "training header");
+      check(training_header(header), $sformatf("training header %h", header));
+      check_training_state(header);
       for (int i = 1; i < 29; i++) check(window[i] == TRAINING_WORD, "training word");
       drop_block();
       first_block = 1'b1;
       return;
     end
-    if (training_run != 0) training_runs.push_back(training_run);
+    if (training_run != 0) begin
+      int first = 0;
+      while (first < training_loss.size() && training_loss[first] != 3'b111) first++;
+      training_runs.push_back(training_run);
+      last_training_loss = training_loss[$];
+      if (first < training_loss.size())
+        $display("%t %0d training frames, all three loss bits from frame %0d", $realtime,
+                 training_run, first + 1);
+      else
+        $display("%t %0d training frames, loss bits %b in the last", $realtime, training_run,
+                 last_training_loss);
+    end
     training_run = 0;
+    training_loss.delete();
 
     check(header[31:22] == 0, "reserved header bits");
     check(position == block_next,
@@ -478,7 +537,7 @@ module tb_link_tx;
     logic [31:0] crc = CRC_INIT;
     logic [31:0] header = window[0];
     for (int w = 0; w < 29; w++) crc = crc_word(crc, window[w]);
-    if (crc == window[29] && header == {22'd0, FRAME_TRAINING, FRAME_SYNC}) begin
+    if (crc == window[29] && training_header(header)) begin
       tracking = 1'b0;
       return;
     end
@@ -545,7 +604,7 @@ module tb_link_tx;
           end
         end
       end
-      if (!locked && window[0] == {22'd0, FRAME_TRAINING, FRAME_SYNC} && frame_good()) begin
+      if (!locked && training_header(window[0]) && frame_good()) begin
         locked    = 1'b1;
         frame_pos = 0;
         frame_due = 1'b1;
@@ -703,6 +762,14 @@ module tb_link_tx;
              restore_seq[2]);
   endtask
 
+  // The restore queues a report for every link during the training, so the
+  // last training frame carries all three loss bits
+  task automatic check_last_training();
+    check(last_training_loss == 3'b111,
+          $sformatf("last of %0d training frames carries loss bits %b, expected 111",
+                    training_runs.size() > 0 ? training_runs[$] : 0, last_training_loss));
+  endtask
+
   // Wait for the first block after training, check both its parity frames
   // and that exactly one frame was cut before the training
   task automatic after_training(input int cut_before, input int first_before,
@@ -748,7 +815,10 @@ module tb_link_tx;
     restore(1'b0, with_tx);
     in_core_reset = 1'b0;
     allow_bad     = 1'b0;
-    if (with_tx) after_training(cut_before, first_before, commits_before);
+    if (with_tx) begin
+      after_training(cut_before, first_before, commits_before);
+      check_last_training();
+    end
   endtask
 
   // Fill the buffer with a backlog, so that results are popped in every
@@ -791,9 +861,10 @@ module tb_link_tx;
     resume_all();
   endtask
 
-  // Stop the transmit clock and reset the output registers, as a lock loss
-  // of PLL 1 does, just after the serializer has taken the given word of a
-  // frame, and restart it with the reset controller's timing
+  // Stop the transmit clock, and reset the output registers a reference
+  // cycle later, as a lock loss of PLL 1 does, just after the serializer has
+  // taken the given word of a frame, and restart it with the reset
+  // controller's timing
   task automatic lock_loss(input int position, input int word, input realtime phase);
     int cut_before   = bad_frames;
     int first_before = first_blocks;
@@ -804,12 +875,13 @@ module tb_link_tx;
     #(phase - 0.5);
     $display("%t lock loss after word %0d of position %0d, %0.1f ns after its edge", $realtime,
              word, position, phase);
-    tx_ddr_rst = 1'b1;
     tx_running = 1'b0;
     frame_due  = 1'b0;
 
-    // the transmit and core resets follow one reference cycle later
+    // the output register reset and the transmit and core resets follow one
+    // reference cycle later
     #40;
+    tx_ddr_rst    = 1'b1;
     in_core_reset = 1'b1;
     allow_bad     = 1'b1;
     core_rst      = 1'b1;
@@ -837,6 +909,7 @@ module tb_link_tx;
     in_core_reset = 1'b0;
     allow_bad     = 1'b0;
     after_training(cut_before, first_before, commits_before);
+    check_last_training();
     if (position >= 0)
       $display("%t block %0s", $realtime, blocks_committed > commits + 1
                ? "committed before the stop" : "cut");
@@ -1258,6 +1331,7 @@ module tb_link_tx;
              frames, result_frames, idle_frames, parity_frames, blocks_committed);
     $display("%0d parity words checked, %0d first blocks after training", parity_words,
              first_blocks);
+    $display("%0d training frames with loss bits", training_loss_frames);
     $display("%0d results, %0d written, %0d accepted, %0d taken with res_full high, %0d replayed",
              results_seen, written, accepted, refused, replayed);
     $display("%0d flush requests, %0d between a pop in frame 0 and the commit", flush_requests,

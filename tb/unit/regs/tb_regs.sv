@@ -708,12 +708,27 @@ module tb_regs;
     link_lost <= '0;
   endtask
 
+  // The write ports of state that a core reset keeps change only on a core
+  // clock edge, also when a reset asserts between edges
+  realtime core_edge_time = 0.0;
+  int      off_edge_changes = 0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  always @(spl_we, spl_bank, spl_node, col_we, col_addr, col_word, link_release, hist_clear,
+           link_soft_rst, irq_event)
+    if ($realtime > 0.0 && $realtime != core_edge_time) begin
+      if (off_edge_changes < 4) $display("regs: FAIL kept-state write port changed between core edges at %.3f ns",
+                                         $realtime);
+      off_edge_changes++;
+    end
+
   // Tests
   task automatic test_register_domain();
     logic [31:0] value;
     $display("regs: register-domain registers");
 
-    expect_read(24'h000000, {16'h5250, 8'h04, 8'(VARIANT_ID)}, "ID");
+    expect_read(24'h000000, {16'h5250, 8'(IMAGE_VERSION), 8'(VARIANT_ID)}, "ID");
     expect_read(24'h000002, 32'h0000_0003, "PORT_STATUS after reset");
 
     write1(24'h000005, 32'hDEAD_BEEF);
@@ -723,7 +738,7 @@ module tb_regs;
                     32'h0000_0000, 32'h1234_5678, 32'hFFFF_FFFF};
     qspi_write(24'h000000);
     qspi_read(24'h000000, 8);
-    check(read_words[0] === {16'h5250, 8'h04, 8'(VARIANT_ID)}, "burst read ID");
+    check(read_words[0] === {16'h5250, 8'(IMAGE_VERSION), 8'(VARIANT_ID)}, "burst read ID");
     check(read_words[1] === 32'h0, "burst read RESET reads zero");
     check(read_words[2] === 32'h0000_0003, "burst write leaves PORT_STATUS");
     check(read_words[3] === 32'h0000_0015, "burst IRQ_ENABLE");
@@ -1704,6 +1719,80 @@ module tb_regs;
     write1(24'h000103, 32'h0);
   endtask
 
+  // Losses that a core reset makes raise neither LOSSES nor IRQ_STATUS, and
+  // events taken before the reset or from the result buffer during it are
+  // all counted
+  task automatic test_core_reset_counts();
+    logic [31:0] start_count [11];
+    logic [31:0] value;
+    $display("regs: counters and interrupts around a core reset");
+
+    write1(24'h000004, 32'h7F);
+    write1(24'h000003, 32'h07);
+    qspi_read(24'h000110, 11);
+    foreach (start_count[i]) start_count[i] = read_words[i];
+
+    // Losses of all three links while the core is in reset
+    fork reset_core(100); join_none
+    #1;
+    repeat (10) @(posedge core_clk);
+    pulse_lost(3'b111);
+    wait (!core_rst);
+    wait_reg(40);
+    read1(24'h000004, value);
+    check(value[2:0] == 3'b000, $sformatf("losses of a core reset leave IRQ_STATUS[2:0] clear (%02h)", value));
+    check(irq_n === 1'b1, "losses of a core reset leave IRQ_N high");
+    qspi_read(24'h000117, 3);
+    check(read_words[0] == start_count[7] && read_words[1] == start_count[8] && read_words[2] == start_count[9],
+          "losses of a core reset leave LOSSES unchanged");
+
+    // Events taken on the edge before a core reset asserts, between edges,
+    // and an error result written to the result buffer during the reset
+    @(posedge core_clk);
+    rows_dispatched   <= 3'b111;
+    error_row         <= 1'b1;
+    ecc_corrected     <= LANES'(1);
+    ecc_fatal         <= LANES'(2);
+    ecc_fatal_addr[1] <= 10'h2C3;
+    wait (u_core.rows_q == 3'b111);
+    #3;
+    rows_dispatched = '0;
+    error_row       = 1'b0;
+    ecc_corrected   = '0;
+    ecc_fatal       = '0;
+    fork reset_core(60); join_none
+    #1;
+    repeat (5) @(posedge core_clk);
+    error_row <= 1'b1;
+    @(posedge core_clk);
+    error_row <= 1'b0;
+    wait (!core_rst);
+    wait_reg(40);
+    qspi_read(24'h000110, 11);
+    check(read_words[0] == start_count[0] + 1 && read_words[1] == start_count[1] + 1 && read_words[2] == start_count[2] + 1,
+          "ROWS counts the rows taken before a core reset");
+    check(read_words[3] == start_count[3] + 2,
+          $sformatf("ERROR_ROWS counts the error results around a core reset (%0d more)", read_words[3] - start_count[3]));
+    check(read_words[4] == start_count[4] + 1, "ECC_CORRECTED counts the step taken before a core reset");
+    check(read_words[5] == start_count[5] + 1, "ECC_FATAL counts the step taken before a core reset");
+    check(read_words[6] == 32'h2C3, "ECC_FATAL_ADDR keeps the step taken before a core reset");
+    read1(24'h000004, value);
+    check(value[4], "the uncorrectable error before a core reset reaches IRQ_STATUS");
+
+    // A loss outside a reset raises both
+    pulse_lost(3'b010);
+    wait_reg(20);
+    read1(24'h000004, value);
+    check(value[2:0] == 3'b010, $sformatf("a link loss raises its IRQ_STATUS bit (%02h)", value));
+    check(irq_n === 1'b0, "a link loss drives IRQ_N low");
+    read1(24'h000118, value);
+    check(value == start_count[8] + 1, "a link loss raises its LOSSES counter");
+
+    write1(24'h000003, 32'h0);
+    write1(24'h000004, 32'h7F);
+    write1(24'h000100, 32'h0000_0080);
+  endtask
+
   task automatic test_reset_stress(input int rounds);
     logic [31:0] value;
     int          stored, kind, errors, total;
@@ -1821,9 +1910,12 @@ module tb_regs;
     test_broken_loads();
     test_register_reset();
     test_core_reset();
+    test_core_reset_counts();
     test_reset_stress(60);
     test_queue_full();
 
+    check(off_edge_changes == 0,
+          $sformatf("kept-state write ports changed only on core edges (%0d changes between)", off_edge_changes));
     check(pointer_errors == 0, $sformatf("Gray pointers moved one bit at a time (%0d errors)", pointer_errors));
     check(setup_errors == 0, $sformatf("read data held the host's setup time (%0d errors)", setup_errors));
     check(contention == 0, $sformatf("no IO contention (%0d cycles)", contention));

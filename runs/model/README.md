@@ -1,6 +1,6 @@
 # Protocol model runs
 
-Two Murphi models check the protocol rules of the specification before the RTL depends on them. `model/murphi/link_loss.m` follows rows, batch-starts, loss reports and replays between the bridge and the FPGA, and the result link's blocks, parity frames and per-block commit with the bridge's rules for them. `model/murphi/bank_own.m` steps the dispatcher, one lane, the merge and the loader one core clock cycle at a time, with the claim, valid, in-flight and loading tables. You run them with `make model`, which must pass, and `make model-negative`, in which every run must report its error.
+Three Murphi models check the protocol rules of the specification before the RTL depends on them. `model/murphi/link_loss.m` follows rows, batch-starts, loss reports and replays between the bridge and the FPGA, and the result link's blocks, parity frames and per-block commit with the bridge's rules for them. `model/murphi/bank_own.m` steps the dispatcher, one lane, the merge and the loader one core clock cycle at a time, with the claim, valid, in-flight and loading tables. `model/murphi/bank_reset.m` follows the claims, batch-start marks and replay holds through losses, core resets and restores, with loads and broken marks. You run them with `make model`, which must pass, and `make model-negative`, in which every run must report its error.
 
 Every run goes through `model/murphi/check.sh`. It copies the model to `build/murphi/`, sets the constants named on its command line, applies any sed edit from `model/murphi/negative/`, generates the verifier with `rumur --deadlock-detection stuck`, compiles it with `cc -std=c11 -O2 -mcx16 ... -lpthread` and runs it under `timeout 300`. A passing run needs exit status 0, "No error found" and a state count in the output. A negative run needs exit status 1 and the expected error text. A missing tool, a constant or edit that does not apply, a time-out, a crash or a missing state count fails the run. Passing runs use two threads and negative runs one, so that a negative run always reports the same error.
 
@@ -8,21 +8,21 @@ Rumur has no command-line option that undefines fields. The models set every fie
 
 ## Results
 
-The runs used rumur v2025.02.02-1 (Debian package 2025.02.02-1) and GCC 12.4.0. Times are wall-clock seconds of the verifier, including the liveness pass. Each compile adds 5 to 15 s.
+The runs used rumur v2025.02.02-1 (Debian package 2025.02.02-1) and GCC 12.4.0, on the working tree before the release commit. Times are wall-clock seconds of the verifier, including the liveness pass. Each compile adds 5 to 15 s. The runs of the bank reset model are listed in its own section below.
 
 | Run | Configuration | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
-| link_loss | one link, stream BS0, row 0, BS1, row 1, two link losses, one core reset | 1,812,734 | 5,302,086 | 48 s | passed |
-| link_loss_one_batch | `STREAM=1`, stream BS0, row 0, row 1 | 680,708 | 1,949,618 | 16 s | passed |
-| link_loss_two_links | `LINK_COUNT=2 CHANNEL_DEPTH=1 LOSS_FAULTS=1`, BS and one row on each link | 1,498,457 | 5,198,193 | 44 s | passed |
-| link_loss_transmit_reset | `LOSS_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=2`, with the core reset | 2,482,371 | 7,007,607 | 72 s | passed |
-| link_loss_transmit_reset_and_loss | `LOSS_FAULTS=1 RESET_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=1` | 1,960,785 | 5,554,611 | 52 s | passed |
-| link_loss_two_groups | `GROUPS=2`, blocks of six frames, one transmit reset, two bit errors | 656,817 | 1,729,413 | 17 s | passed |
-| link_loss_two_links_transmit_reset | `LINK_COUNT=2 CHANNEL_DEPTH=1`, one transmit reset, one bit error | 498,968 | 1,586,072 | 14 s | passed |
-| bank_own | loader write delay 2, a loader check holds the batch-start | 85,440 | 3,355,916 | 69 s | passed |
-| bank_own_long_loader | `WRITE_DELAY=4 COLLATION_RULE=2 COMMIT_DRAIN=1 LOSS_FAULTS=0` | 117,312 | 2,448,244 | 72 s | passed |
+| link_loss | one link, stream BS0, row 0, BS1, row 1, two link losses, one core reset | 1,812,734 | 5,302,086 | 32 s | passed |
+| link_loss_one_batch | `STREAM=1`, stream BS0, row 0, row 1 | 680,708 | 1,949,618 | 11 s | passed |
+| link_loss_two_links | `LINK_COUNT=2 CHANNEL_DEPTH=1 LOSS_FAULTS=1`, BS and one row on each link | 1,498,457 | 5,198,193 | 32 s | passed |
+| link_loss_transmit_reset | `LOSS_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=2`, with the core reset | 2,482,371 | 7,007,607 | 56 s | passed |
+| link_loss_transmit_reset_and_loss | `LOSS_FAULTS=1 RESET_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=1` | 1,960,785 | 5,554,611 | 39 s | passed |
+| link_loss_two_groups | `GROUPS=2`, blocks of six frames, one transmit reset, two bit errors | 656,817 | 1,729,413 | 10 s | passed |
+| link_loss_two_links_transmit_reset | `LINK_COUNT=2 CHANNEL_DEPTH=1`, one transmit reset, one bit error | 498,968 | 1,586,072 | 11 s | passed |
+| bank_own | loader write delay 2, a loader check holds the batch-start | 85,440 | 3,355,916 | 48 s | passed |
+| bank_own_long_loader | `WRITE_DELAY=4 COLLATION_RULE=2 COMMIT_DRAIN=1 LOSS_FAULTS=0` | 117,312 | 2,448,244 | 52 s | passed |
 
-`make model` took 10 min 56 s of wall-clock time, 412 s of it in the verifiers, while `make model-negative` ran beside it on one more core. A run with one link loss, one core reset, one transmit reset and one bit error together (`LOSS_FAULTS=1 TRANSMIT_RESETS=1 BIT_ERRORS=1`) also passed, with 18,350,000 states in about 500 s on one thread, and is left out of `make model` for its time. The default configuration with one bit error (`BIT_ERRORS=1`) passed with 7,383,254 states in 233 s before the last changes to the bridge's rules and was not run again.
+`make model` passed all 12 runs in 6 min 56 s of wall-clock time, 316 s of it in the verifiers, while `make model-negative` ran beside it, both under `nice`, and reported the expected error in all 32 runs in 6 min 17 s (138 s in the verifiers). The nine runs above gave the same state and rule counts as before, and the 27 older negative runs the same state counts, so only their times changed. A run with one link loss, one core reset, one transmit reset and one bit error together (`LOSS_FAULTS=1 TRANSMIT_RESETS=1 BIT_ERRORS=1`) also passed, with 18,350,000 states in about 500 s on one thread, and is left out of `make model` for its time. The default configuration with one bit error (`BIT_ERRORS=1`) passed with 7,383,254 states in 233 s before the last changes to the bridge's rules and was not run again.
 
 The link model checks the resend rule as the specification now states it (the bridge sends the batch-start for the reported bank, then replays everything after row `F-1`). The bank model at its committed write delay depends on one rule that the specification does not state, the refusal of a collation write in a cycle in which a batch-start is dispatched (CE-4). The last run depends on two more (CE-4b and CE-5). The result link runs depend on the bridge's rules 4 and 5, which the specification was corrected to after CE-8 and CE-9.
 
@@ -159,37 +159,42 @@ The committed model (`HELD_RULE=1`) delivers a block at its end only up to its f
 
 ## Negative runs
 
-Each run edits or reconfigures one rule and must report the given error. All 27 reported it. The result link runs use `LOSS_FAULTS=0 RESET_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=2`.
+Each run edits or reconfigures one rule and must report the given error (`reset_rules_of_release_1_4` turns off four at once). All 32 reported it. The result link runs use `LOSS_FAULTS=0 RESET_FAULTS=0 TRANSMIT_RESETS=1 BIT_ERRORS=2`.
 
 | Run | Change | Reported | States | Time |
 |---|---|---|---|---|
 | replay_from_first_lost | CE-1, `HOST_RULE=0` | row computed in a bank other than the one governing it | 38,481 | 1 s |
 | replay_from_first_lost_after_start | CE-2, `HOST_RULE=0`, reports naming a bank | row computed in a bank other than the one governing it | 80,430 | 1 s |
 | replay_from_first_lost_after_reset | CE-3, `HOST_RULE=0`, core reset only | row computed in a bank other than the one governing it | 3,478 | 0 s |
-| report_bank_only_while_valid | CE-6, the report names the claim only while valid | row computed in a bank other than the one governing it | 159,629 | 2 s |
+| report_bank_only_while_valid | CE-6, the report names the claim only while valid | row computed in a bank other than the one governing it | 159,629 | 1 s |
 | free_on_any_next_frame | CE-8, `FREE_RULE=2` | bridge cannot replay a row it has freed | 31,836 | 1 s |
-| deliver_past_lost_frame | CE-9, `HELD_RULE=0` | invariant "every row ends once the work is done" | 52,801 | 0 s |
-| collation_without_race_rule | CE-4, `COLLATION_RULE=0` | row searched in a bank being written or open for loading | 25,604 | 5 s |
-| collation_without_hold | CE-4b, `WRITE_DELAY=3` | row searched in a bank being written or open for loading | 30,272 | 4 s |
-| commit_without_drain | CE-5, `WRITE_DELAY=4 COLLATION_RULE=2` | row searched in a bank being written or open for loading | 88,096 | 8 s |
+| deliver_past_lost_frame | CE-9, `HELD_RULE=0` | invariant "every row ends once the work is done" | 52,801 | 1 s |
+| collation_without_race_rule | CE-4, `COLLATION_RULE=0` | row searched in a bank being written or open for loading | 25,604 | 3 s |
+| collation_without_hold | CE-4b, `WRITE_DELAY=3` | row searched in a bank being written or open for loading | 30,272 | 2 s |
+| commit_without_drain | CE-5, `WRITE_DELAY=4 COLLATION_RULE=2` | row searched in a bank being written or open for loading | 88,096 | 5 s |
 | no_batch_start_resend | the bridge sends no batch-start (`STREAM=1`) | row computed in a bank other than the one governing it | 95,788 | 1 s |
 | reset_reports_from_dispatcher | a core reset reports from the dispatch count instead of the kept numbers | invariant "every row ends once the work is done" | 6,462 | 0 s |
-| reset_reports_whole_stream | a core reset reports every row as lost | row both returned and reported lost | 13,229 | 0 s |
-| no_header_check | the link accepts any header row number | row dispatched under the wrong sequence number | 115,127 | 2 s |
-| report_sent_once | a loss report is not repeated (`BIT_ERRORS=1`) | invariant "every row ends once the work is done" | 18,430 | 1 s |
-| idle_frames_without_xoff | no idle frame is sent for an XOFF change | deadlock | 15,306 | 1 s |
-| training_while_up_is_loss | a training frame on a link that is up is a framing failure | loss events exceed the model bound | 81,627 | 1 s |
+| reset_reports_whole_stream | a core reset reports every row as lost | row both returned and reported lost | 13,229 | 1 s |
+| no_header_check | the link accepts any header row number | row dispatched under the wrong sequence number | 115,127 | 1 s |
+| report_sent_once | a loss report is not repeated (`BIT_ERRORS=1`) | invariant "every row ends once the work is done" | 18,430 | 0 s |
+| idle_frames_without_xoff | no idle frame is sent for an XOFF change | deadlock | 15,306 | 0 s |
+| training_while_up_is_loss | a training frame on a link that is up is a framing failure | loss events exceed the model bound | 81,627 | 0 s |
 | newest_result_first | the transmitter takes the newest result first (`RESET_FAULTS=0`) | results out of order on a link | 12,604 | 0 s |
 | free_group_with_good_data | CE-7, `FREE_RULE=0` | bridge cannot replay a row it has freed | 17,065 | 0 s |
-| no_duplicate_drop | `DUPLICATE_RULE=0` | row returned twice | 129,683 | 2 s |
-| duplicate_plain_compare | `DUPLICATE_RULE=2`, the field compared without the wrap | result dropped as a duplicate of a row not returned | 47,346 | 1 s |
+| no_duplicate_drop | `DUPLICATE_RULE=0` | row returned twice | 129,683 | 1 s |
+| duplicate_plain_compare | `DUPLICATE_RULE=2`, the field compared without the wrap | result dropped as a duplicate of a row not returned | 47,346 | 0 s |
 | start_ignores_check | a batch-start passes a loader check of its bank | write accepted to a bank that a link claims | 8,495 | 1 s |
 | free_ignores_lost_claims | a claim with its valid flag clear does not keep the bank busy | write accepted to a bank that a link claims | 17,328 | 3 s |
 | start_not_held | a batch-start is not held while its bank is open for loading | write accepted to a bank that a link claims | 11,233 | 1 s |
-| counter_not_kept | no in-flight counter | row searched in a bank being written or open for loading | 65,860 | 22 s |
-| race_refusal_unreported | the write refused by the race leaves the sticky bit clear | invariant "a refused write is reported" | 41,413 | 13 s |
-| release_beats_batch_start | a release wins over a batch-start in the same cycle | invariant "a valid link holds a claim" | 37,984 | 11 s |
-| commit_waits_for_start | a commit waits while a batch-start for its bank is held | liveness "a held batch-start can always be dispatched" | 85,440 | 116 s |
+| counter_not_kept | no in-flight counter | row searched in a bank being written or open for loading | 65,860 | 16 s |
+| race_refusal_unreported | the write refused by the race leaves the sticky bit clear | invariant "a refused write is reported" | 41,413 | 7 s |
+| release_beats_batch_start | a release wins over a batch-start in the same cycle | invariant "a valid link holds a claim" | 37,984 | 7 s |
+| commit_waits_for_start | a commit waits while a batch-start for its bank is held | liveness "a held batch-start can always be dispatched" | 85,440 | 83 s |
+| reset_rules_of_release_1_4 | `RESTORE_CLAIM=0 REPLAY_HOLD=0 SETTLE_RULE=0 BROKEN_HOLD=0`, the reset rules of release 1.4 | invariant "row searched in a bank open for loading or broken" | 5,019 | 1 s |
+| restore_keeps_claim | `RESTORE_CLAIM=0`, the claim stays at the restore | row searched in a bank other than the one governing it | 14,202 | 0 s |
+| no_replay_hold | `REPLAY_HOLD=0`, no replay hold and no busy bank kept to the restore | row searched in a bank reloaded after its batch-start | 17,425 | 0 s |
+| free_at_merge | `SETTLE_RULE=0`, a bank is free once its results are merged | row searched in a bank reloaded after its batch-start | 70,580 | 0 s |
+| start_ignores_broken | `BROKEN_HOLD=0`, only the open flag holds a batch-start | invariant "row searched in a bank open for loading or broken" | 5,012 | 0 s |
 
 `no_duplicate_drop` fails on a stop that cuts the parity frame of a block whose results were delivered: the replay returns row 0 again. `duplicate_plain_compare` fails on a block whose frame 0 (row 0) and parity frame are bad. The bridge holds row 1 until the next block's first frame, and then drops it although it is new, because its field 0 lies below the field 3 of the bridge's count. `report_sent_once` needs a bit error now, because the one corrupted frame of the earlier model was a lost frame and a single bad frame is now rebuilt (the bridge takes no report from a rebuilt frame).
 
@@ -299,6 +304,50 @@ One rule is one core clock cycle. Its inputs are the item arriving at each of tw
 - More than one lane, the copy time of a row, and more than one row waiting for the lane.
 - Backpressure from the merge and the result buffer.
 - More than one loss per run.
+
+## Bank reset model
+
+### What it checks
+
+`model/murphi/bank_reset.m` takes one event per rule: the host sends a data row or a batch-start, writes or commits a bank, the dispatcher grants a batch-start or a data row, the lane's result is merged, a block is committed, a link is lost, the core is reset (a transmit reset acts on the banks in the same way), or the restore follows a reset. The host sends at least one data row between two batch-starts of a link. After a loss or a restore the bridge sends its leading batch-start for the reported bank, if the report names one, and replays everything after row `F-1`.
+
+Each link has its claim, valid flag, the mark of its last batch-start from the host (bank, row number and place) and its replay hold. Each bank has a loading flag, a broken mark, an in-flight count and a flag for a merged result whose block is not yet committed, which stands for the settle counter. A load changes a bank's contents when it opens the bank, so every batch-start for that bank taken before it becomes stale. Every accepted write is taken as the first word of a load and clears the broken mark. A core reset breaks an open load, empties the lane and clears the counters. The restore rolls each link back to its kept number, sets the claims and holds, and reports the kept numbers and banks to the bridge.
+
+| Check | Kind |
+|---|---|
+| A row is searched in the bank that the host's stream gives it, and with the valid flag clear when no batch-start precedes it | assertion at dispatch |
+| No row is searched in a bank loaded again after its batch-start was first taken | assertion at dispatch |
+| No row is searched in a bank that is open for loading or broken | invariant |
+| No write is accepted to a bank that a row in the lane searches | assertion at acceptance |
+| The dispatcher tells the bridge's leading batch-start from the host's | assertion at grant |
+| Every link can deliver its stream | liveness |
+| No state is stuck short of the finished state | deadlock detection |
+
+### Runs
+
+| Run | Configuration | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| bank_reset | one link, stream of five items, two link losses, two core resets | 170,896 | 773,969 | 1 s | passed |
+| bank_reset_long_stream | `STREAM=7` | 1,320,758 | 5,858,214 | 13 s | passed |
+| bank_reset_two_links | `LINK_COUNT=2 STREAM=3 LOSS_FAULTS=1 RESET_FAULTS=1` | 917,140 | 4,687,548 | 11 s | passed |
+
+The five negative runs (see Negative runs) turn the rules off through the model's constants. Their traces are short:
+
+- `restore_keeps_claim` ("row searched in a bank other than the one governing it"). Row 0 is dispatched with no bank, and BS0 is taken. A core reset comes before row 0's block is committed, so the restore reports first lost 0 with no bank, but the claim stays at bank 0. The link is lost before the replay, its report names bank 0, and the bridge's leading BS0 sends the replayed row 0 to bank 0, although no batch-start governs it.
+- `no_replay_hold` ("row searched in a bank reloaded after its batch-start"). BS0 is taken, and a core reset comes before row 0 is dispatched. The restore sets the claim to the kept bank, none, and the host loads and commits bank 0 before the replay. The replayed BS0 is taken, and row 0 searches the reloaded bank.
+- `free_at_merge` (same message). BS0, row 0 and BS1 are taken, and row 0's result is merged, so bank 0 is free and the host reloads it. A core reset before row 0's block is committed makes the bridge replay BS0 and row 0, which searches the reloaded bank.
+- `start_ignores_broken` (`invariant "row searched in a bank open for loading or broken" failed`). The host opens bank 0 after BS0 and row 0 are sent, and a core reset breaks the load and clears the open flag. After the restore BS0 is granted and row 0 searches the broken bank. `reset_rules_of_release_1_4` meets this trace first.
+
+### What it leaves out
+
+- Release bits. The host never releases a link, so neither the release of a claim nor the end of a hold by a release is checked.
+- The saturating count of rows since a mark (4,095 in `rp_bank_ctl`). The streams are short, so every mark is within reach of a replay, and the 16-bit row number of a mark never wraps.
+- The settle counter's 2,047 cycles. A bank stays busy from a merge until the next block commit, which the bound in the specification's Banks section gives.
+- Cycle timing, the loader pipeline, same-cycle checks and collation writes, which the bank ownership model covers.
+- The result link's blocks, parity frames and bit errors, and the loss reports on it, which the link loss model covers. One event commits the merged results of every link.
+- More than one lane, so an in-flight count never exceeds one.
+- Two batch-starts in a row on a link, which the specification asks the host not to send.
+- More than two link losses and two core resets, or more than one of each with two links.
 
 ## Weaknesses
 
