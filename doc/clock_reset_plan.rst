@@ -356,7 +356,7 @@ Cause            ``tx_eclk_stop``,        ``tx_hard_rst``  ``tx_rst``           
 ===============  =======================  ===============  =====================  =========================
 RESET_N          at once                  at once          at once                at once, the chain is set
                                                                                   by ``tx_hard_rst``
-PLL 1 lock loss  ``tx_eclk_stop`` on the   no               on the fifth           on the second transmit
+PLL 1 lock loss  ``tx_eclk_stop`` on the  no               on the fifth           on the second transmit
                  fourth reference edge,                    reference edge         edge after the restart
                  the others on the fifth
 PLL 2 lock loss  no                       no               no                     no

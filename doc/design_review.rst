@@ -1038,3 +1038,274 @@ Findings of the release 1.4 work
      - The specification gives both figures; the buffer has 1,020 usable
        entries.
      - ``make sim-report-runs`` and ``long_b`` (``runs/sim/report_runs.md``).
+
+Review of the release 1.4 RTL at its pins
+-----------------------------------------
+
+The release 1.4 RTL (``1f06ab7``) was run at its pins in both variants
+against the specification and the interface, and the two documents were read
+for what a host needs to drive and check the design. Eight faults of the RTL,
+the constraints and the flow were found, three of them serious, and in the
+documents one false statement and six values left to be guessed. The faults
+of the RTL were seen in both variants. The fixes are in release 1.5
+(``aa96db3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 80
+     - Training frames carried a constant header (sync byte and type) with
+       no loss bits, although the header carries the state of each inbound
+       link in every frame. A bridge that keeps to rule 7 (specification,
+       Result link at the bridge) takes such training for RESET_N and drops
+       the rows that it holds. With every link sending on bank 0, RESET = 0x2
+       made such a bridge drop 350 rows (A) and 238 (B), and the three
+       reports that followed asked for all of them again. A PLL 1 lock loss
+       and a result buffer parity error (the 4-frame training) did the
+       same.
+     - high
+     - Every header, training frames included, carries the loss bits of the
+       reports pending and the links' other state (``rp_link_tx``).
+     - Kind ``train`` of ``make sim-reset-counts-A`` and ``-B`` (in CI),
+       which compares the loss bits of every good training header with the
+       reports pending after RESET[1], a PLL 1 lock loss, a result buffer
+       parity error and RESET[0]; ``make sim-link`` (``tb_link_tx``, the
+       loss bits of every training header and ``111`` in the last training
+       frame after a transmit reset or a lock loss). Both failed on release
+       1.4 and pass on the release 1.5 commit ``aa96db3``.
+   * - 81
+     - With the links up and idle and IRQ_ENABLE = 0x7, RESET = 0x1 (or
+       0x2) left IRQ_STATUS at 0x07 and IRQ_N low, while LOSSES_0..2 stayed
+       0. The interrupt events took the receivers' loss pulses, which a core
+       reset also makes, and only the hard reset cleared them.
+     - medium
+     - IRQ_STATUS[2:0] takes ``lost_q``, the loss events that LOSSES counts,
+       which the core reset holds clear (``rp_core_regs``).
+     - Kinds ``irq-core`` and ``irq-tx`` of ``make sim-reset-counts-A`` and
+       ``-B``: IRQ_STATUS 0, IRQ_N released and LOSSES unchanged 20 us after
+       the reset, then a clock stop of link 2 sets bit 2 and LOSSES_2 alone;
+       ``make sim-regs`` (``tb_regs``, losses during a core reset raise
+       nothing, a loss outside one does). Both failed on release 1.4 and pass
+       on ``aa96db3``.
+   * - 82
+     - Bank 0 puts every key in range 255 and bank 1 every key in range 511.
+       Link 0 sends rows on bank 1, then a batch-start for bank 0, and
+       RESET = 0x2 (or 0x1) lands after that batch-start is granted and
+       before the block with bank 1's last results is committed. The report
+       names, for example, first lost 141 and bank 1, but link 0 still
+       claimed bank 0 and bank 1 read free. A second loss before the replay
+       (CONTROL = 0x100) then named bank 0, so 22 to 48 replayed bank 1 rows
+       returned range 255 with no error flag. Without it the host could load
+       its next batch into bank 1, and 20 to 48 replayed rows were searched
+       in the new splitters.
+     - high
+     - At the restore each link's claim moves to the bank of its report. A
+       bank stays busy 2,047 core cycles after its last merge, and a bank
+       busy at the reset stays so until the restore. A link whose last
+       batch-start from the host lies at or after its restored number holds
+       both banks until it takes that batch-start again (``rp_bank_ctl``,
+       ``rp_dispatch``). The specification states the rules under Banks and
+       Link loss.
+     - Tests ``second-loss`` and ``early-load`` of ``make
+       sim-bank-resets-A`` and ``-B`` (B in CI), each with a core and a
+       transmit reset, which fail on a report of the wrong bank, a wrong
+       range or a load accepted before the replay; ``make sim-core``
+       (``tb_core``, claim, hold, second loss and settle time);
+       ``model/murphi/bank_reset.m`` in ``make model``, and
+       ``restore_keeps_claim``, ``no_replay_hold``, ``free_at_merge`` and
+       ``reset_rules_of_release_1_4`` in ``make model-negative``. The
+       top-level and unit tests failed on release 1.4 and pass on
+       ``aa96db3``.
+   * - 83
+     - Bank 1 is open with its schema and splitter 255 written, and link 0's
+       batch-start for bank 1 and 6 rows are held. RESET = 0x1 (or 0x2)
+       cleared the open flag, and the dispatcher's hold looked only at that
+       flag, not at the broken mark. All 6 rows were searched in the
+       half-written bank within 15 us, and bank 1, now claimed, refused the
+       reload that would repair it. A core PLL lock loss, a FIFO or result
+       buffer parity error, and a batch-start that first arrives after the
+       reset took the same path.
+     - high
+     - A batch-start for a bank that is open for loading or broken is held
+       until the bank is written again from schema word 0 and committed. A
+       broken bank takes loader writes whatever claims it.
+     - Tests ``held-start`` and ``late-start`` of ``make
+       sim-bank-resets-A`` and ``-B``, each with a core and a transmit
+       reset: no row answered while bank 1 is broken, then range 511 from
+       the reload for every row; ``make sim-core``; ``start_ignores_broken``
+       in ``make model-negative``. The top-level and unit tests failed on
+       release 1.4 and pass on ``aa96db3``.
+   * - 84
+     - Bank 0 has a schema and no splitters, and each link sends five rounds
+       of 60 rows, half of them error rows, with RESET = 0x1 0.2 to 1.7 us
+       after each round is queued. HISTOGRAM bank 0 range 511 read up to 10
+       (B) or 2 (A) below the good results that the bridge received, and
+       ERROR_ROWS up to 2 below the error results. The count travelled
+       behind its result through registers that the core reset clears,
+       while the result was already in the result buffer.
+     - medium
+     - The merge counts a result on the edge that writes it to the result
+       buffer, and the count travels to the histogram and the counters under
+       the hard reset only (``rp_merge``, ``rp_histogram``,
+       ``rp_core_regs``).
+     - Kind ``rounds`` of ``make sim-reset-counts-A`` and ``-B``, 16 rounds
+       with a core reset in each, every count equal to the results that
+       entered the result buffer; ``make sim-core`` (``tb_core``, every
+       result written matched by its count or error pulse through core
+       resets); ``make sim-regs`` (rows and error rows taken on the edge
+       before a core reset are counted). All failed on release 1.4 and pass
+       on ``aa96db3``.
+   * - 85
+     - A soft core reset was asserted at no fixed relation to core_clk,
+       because register, transmit and reference clock flops set the core
+       reset synchronizer asynchronously. ``core_rst`` then cleared flops
+       that steer state kept through it: ``write_open`` and ``res_full``,
+       which enable the result buffer's ``write_ptr``, the splitter RAM's
+       ``spl_we``, ``spl_bank`` and ``spl_node``, and the histogram's stage-4
+       write. A clear inside the setup window of a write edge can tear
+       ``write_ptr`` (for example 0x0FF to 0x1FF or 0x000), so stale words
+       are sent as new results, or write a valid codeword into the committed
+       bank, so wrong ranges return as good results. RESET = 0x1 while
+       results are written meets it, and B at its design rate writes in
+       about two core cycles of three.
+     - high
+     - ``core_hard_rst``, ``core_rst`` and ``reg_rst`` assert and release on
+       their own clock edges (``rp_edge_reset_sync``), and RESET_N sets them
+       two reference cycles later for a stopped clock. The flops that steer
+       the result buffer, splitter, collation and histogram writes clear
+       synchronously.
+     - ``make reset-steering-A`` and ``-B`` (``flow/check_reset_steering.py``
+       on the synthesized netlist, in CI and in every place-and-route run),
+       194 (A) and 234 (B) violations on release 1.4 and none on
+       ``aa96db3``, with six exception rows in
+       ``flow/reset_steering_exceptions.txt``; ``make sim-core`` and ``make
+       sim-regs`` (the writes change only on a core clock edge, with core
+       resets asserted between edges).
+   * - 86
+     - At a PLL 1 lock loss ``tx_ddr_rst`` stopped ``tx_clk`` at the divider
+       and, by a second route, set ``tx_stop_chain``, which clears
+       ``crc_sent`` and ``end_sent``. Their AND commits the kept numbers and
+       banks, and nothing bounded one route against the other. A lock loss
+       as the parity frame at position 7 ends could load some kept bits and
+       not others, and the restore would then report a first lost number
+       that belongs to neither block.
+     - medium
+     - ``tx_ddr_rst`` rises a reference cycle (40 ns) after ``tx_eclk_stop``
+       has stopped ``tx_clk``, so the clear lands with no transmit edge near.
+       RESET_N raises both at once, because its hard reset clears the kept
+       numbers. An exception row states this order for the reset steering
+       check.
+     - ``make reset-steering-A`` and ``-B`` (finding 85), which excuse this
+       path only through its exception row; ``make sim-ecp5``
+       (``tb_io_ring``, ``tx_ddr_rst`` a reference cycle after
+       ``tx_eclk_stop`` at a PLL 1 lock loss, with no transmit edge in the
+       30 ns before it), which failed on release 1.4 and passes on
+       ``aa96db3``.
+   * - 87
+     - The crossing table bounded the QSPI pins to the first register-domain
+       flop at 20.00 ns and the register domain to the IO pins at 6.00 ns.
+       The timing budget used 2.79 and 4.15 ns from run 6 and left 2.06 ns
+       in the late case, so the two paths together must stay below about
+       9 ns. A placement with an 8 ns input path on every pin passed every
+       check and missed the host's sampling edge by about 3 ns.
+     - medium
+     - The rows in ``flow/crossings.txt`` bound the input paths at 3.50 ns
+       (skew 2.00 ns) and the output paths at 4.50 ns. The timing budget's
+       register port tables use these bounds, with the assumed figures
+       marked, and leave 1.00 ns in the late case.
+     - Flow self-test cases "QSPI input path of 8 ns against the committed
+       bound" and "QSPI output path of 6 ns against the committed bound"
+       (``make flow-selftest``, in CI), each of which must fail with its
+       path over its bound. Both fail against the release 1.4 rows, where
+       the 6 ns output path met its bound and the one-pin 8 ns input path
+       failed only on skew, and pass on ``aa96db3``.
+   * - 88
+     - The interface said that CS_N must stay high for at least 40 ns
+       between transactions and that the port releases IO when CS_N rises.
+       The port drops its output enable on the third register edge after
+       CS_N reaches its synchronizer, about 70 ns after CS_N rises at the
+       pin or 90 ns when the first flop resolves late, so after a read a
+       host that keeps to 40 ns drives IO against the port. The documents
+       also left six values to be guessed: the SCHEMA read-back,
+       LINK_STATUS[5:3], a commit of a bank that is not open, INJECT bits
+       outside the codeword, the rows that ROWS_0..2 count, and the
+       loss-event count of a loss row.
+     - high
+     - The documents now state them. The port releases IO within 100 ns of
+       CS_N rising, and CS_N stays high at least 100 ns after a read and
+       40 ns after a write (interface, register port note and timing budget
+       alike).
+     - None (documents). The top-level testbench keeps CS_N high 80 ns after
+       a read, below the 100 ns rule. The simulation tolerates it because it
+       has no routing delay, and it is left as is.
+
+Findings of the release 1.5 work
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 89
+     - A bank stays busy 2,047 core cycles (22.7 us) after its last merge,
+       so that a reset cannot roll a replay back into a bank that the host
+       has loaded again. That is a timing bound on the commit of the block
+       that holds the last result (within 8 blocks, 15.4 us), not an exact
+       commit signal, and the bank reset model takes the settle as ending at
+       the commit.
+     - low
+     - None in the RTL. The bound keeps 7.3 us above the derived commit
+       time, and an exact signal would need the committed position crossed
+       back from the transmitter.
+     - Open (specification, Banks, where the bound is derived). ``make
+       sim-core`` frees the bank once the settle time has passed, and
+       ``free_at_merge`` of ``make model-negative`` shows the fault that the
+       settle count removes. Not run at the bound.
+   * - 90
+     - Link 0 sends a batch-start for bank 0, one for bank 1 and a row,
+       and is lost after both batch-starts are taken, so its report names
+       bank 1. The replayed batch-start for bank 0 moves the claim off
+       bank 1, the host can load bank 1 before the replayed batch-start for
+       it, and the row is then searched in the new splitters with no error
+       flag. Found by the bank reset model with its host rule removed. The
+       hazard predates release 1.5.
+     - medium
+     - None in the RTL. The specification (Banks) asks the host to send at
+       least one data row between two batch-starts of a link, which avoids
+       it.
+     - Open. The bank reset model sends a data row between batch-starts, and
+       no test sends two in a row.
+   * - 91
+     - ``core_rst`` now asserts on a core clock edge, but the flops that it
+       clears asynchronously still reach kept state (the claims, the
+       receivers' core side, the parity counters) through their
+       clear-to-output path. nextpnr does not time that path, so nothing
+       shows that the clear settles within the core cycle in which the
+       reset asserts.
+     - medium
+     - Synchronous clears on those flops would close it. Not made.
+     - Open. The reset steering check takes a reset asserted on its own
+       clock as safe, and no timing report covers the path.
+   * - 92
+     - A link reset, requested from the core clock, lands between receive
+       edges and can tear a receiver's PARITY_INJECT acknowledge in the one
+       cycle in which the flip and the reset meet. The injection is then
+       reported done without a flipped word, or flips the next unit as
+       well.
+     - low
+     - None needed. Only a test injection is affected, and no row, count,
+       claim or bank.
+     - ``make reset-steering-A`` and ``-B`` accept the path through a row of
+       ``flow/reset_steering_exceptions.txt`` with this reason, and fail if
+       the row excuses nothing.

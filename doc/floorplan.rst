@@ -129,8 +129,8 @@ cells that nextpnr adds to a chain take the region of that chain.
 Placement pictures
 ------------------
 
-The placements of the release runs on seed 1 are
-``runs/fullsize/A-release.png`` and ``runs/fullsize/B-release.png``, with
+The placements of the release 1.5 runs on the committed seeds (A 1, B 2)
+are ``runs/fullsize/A-1.5.png`` and ``runs/fullsize/B-1.5.png``, with
 every shell region and lane region outlined (block RAM rows in yellow) over
 the tiles, each coloured by the unit that holds most of its cells. You can
 draw the same picture of any routed run with ``make placement-png

@@ -720,7 +720,9 @@ Bits    Field         Value
 
 After a reset of the transmit domain the link sends 64 training frames
 before any other frame, or 4 after a reset that a result buffer parity error
-caused (see `Block RAM parity`_).
+caused (see `Block RAM parity`_). The transmitter takes the pending reports
+between frames, so the first two training frames after a reset carry no
+loss bits, and the reports of a core or transmit reset show from the third.
 
 The payload of a result frame holds result words, loss reports and pad
 words. An idle frame holds pad words only.
@@ -916,10 +918,10 @@ The bridge must follow these rules on the result link:
    bits of the bridge's own 32-bit count of the next result it expects on
    that link. B wraps the 20-bit field every 54 ms on each link, so a plain
    compare would fail.
-#. After training frames that carry no loss bits, the transmit domain was
-   reset by RESET_N, which clears the kept numbers and sends no reports. The
-   bridge then drops the rows that it holds and starts its counts again, as
-   after a power-up.
+#. After a training run in which no frame carries loss bits, the transmit
+   domain was reset by RESET_N, which clears the kept numbers and sends no
+   reports. The bridge then drops the rows that it holds and starts its
+   counts again, as after a power-up.
 
 The bridge holds the results of a block until its last frame has arrived or
 been rebuilt, so results reach the host up to one block (1.92 us) later than

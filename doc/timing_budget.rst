@@ -125,8 +125,9 @@ every place-and-route run (Clock crossings) bounds the path from a pin cell
 to the first register-domain flip-flop at 3.50 ns, the skew between those
 paths at 2.00 ns and the path from a register-domain flip-flop to an IO pin
 cell at 4.50 ns. The tables below use these bounds, so a run that passes the
-check meets them. The routed figures of the release runs are in
-``runs/release/README.md``. Figures marked assumed were not read from a data
+check meets them. In the seven placed runs of release 1.5 the longest paths
+were 2.31 ns in and 3.65 ns out (``runs/release/README.md``, Release 1.5),
+which would leave 3.04 ns in the late case below. Figures marked assumed were not read from a data
 sheet or measured.
 
 Host to port

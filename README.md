@@ -82,6 +82,9 @@ Other targets:
 | `make sim-bridge-plants`, `sim-bridge-plants-checks` | planted bridge faults, each of which must fail its check (in CI) |
 | `make sim-block-resets-A`, `sim-block-resets-B` | RESET[0], RESET[1] and both lock losses at each block position of the result link (in CI) |
 | `make sim-block-resets-plants` | two planted transmitters at the top level (outside CI) |
+| `make sim-reset-counts-A`, `-B` | loss bits in training frames, IRQ_STATUS at core and transmit resets, and the counts across 16 rounds of core resets (in CI) |
+| `make sim-bank-resets-A`, `-B` | claims and loads after a core or transmit reset, and batch-starts held for a broken bank (B in CI) |
+| `make reset-steering-A`, `-B` | no reset asserted from another clock clears a flop that steers state the reset keeps, on the synthesized netlist (in CI and in every place-and-route run) |
 | `make mutate-link`, `mutate-link-ci` | faults planted in the link units, all of them (outside CI) or three framer faults (in CI) |
 | `make ooc-key-asm` | the key assembler of both variants out of context at 120 MHz |
 | `make ooc-key-asm-seeds` | the same on seeds 1 to 3 at once; fails unless each variant meets the clock on two |
@@ -89,7 +92,7 @@ Other targets:
 | `make fullsize-seeds` | the committed seed and three others for each variant, all eight at once, with a table of every run |
 | `make coverage` | line and branch coverage of the RTL by the top-level and unit testbenches, judged against the exclusion lists (outside CI, about 45 minutes) |
 | `make netlist-smoke-A`, `netlist-smoke-B` | a short case on the synthesized netlist (outside CI) |
-| `make model` | the two Murphi models with rumur (outside CI) |
+| `make model`, `model-negative` | the three Murphi models with rumur, and the rules that must fail (outside CI) |
 | `make ioring` | the I/O ring and clocking placed alone |
 | `make ooc UNIT=<module> CLK=<MHz>` | one unit timed out of context |
 
@@ -98,6 +101,91 @@ is redone when the content of its inputs changes. The seed, router and lane
 regions of each variant are read from `flow/pnr_settings.txt`, and the
 environment does not change them. A full-size run takes 25 to 35 minutes on
 one core; `make fullsize-seeds` runs its eight at once.
+
+## Release 1.5
+
+Release 1.5 is commit `01cf1f7`. It mends the faults that a run of release
+1.4 at its pins found (`doc/design_review.rst`, Review of the release 1.4
+RTL at its pins):
+
+- Every header of the result link, training frames included, carries the
+  loss bits, so a bridge that keeps to the specification's rule 7 replays
+  rows instead of dropping them after a transmit reset, a PLL 1 lock loss or
+  a result buffer parity error.
+- The losses of a core or transmit reset raise neither IRQ_STATUS[2:0] nor
+  IRQ_N, which take the same events as LOSSES.
+- After a core or transmit reset each link's claim is the bank of its
+  restored first lost number, a link holds both banks while its replay can
+  reach a batch-start after that number, and a bank stays busy 2,047 core
+  cycles after its last merge, so every replayed row is searched in the bank
+  that governed it and a load of a bank that a replay needs is refused.
+- A batch-start for a bank whose load is broken is held until the bank is
+  written again from schema word 0 and committed, and the broken bank takes
+  that reload.
+- A result in the result buffer is always counted in the histogram and
+  ERROR_ROWS, also when a core reset follows at once.
+- The core and register resets assert and release on their own clock edges,
+  and the flops that write state a reset keeps take it synchronously, so no
+  reset asserted from another clock can tear the result buffer's write
+  pointer, a splitter, collation or histogram write, or a register. At a PLL
+  1 lock loss the transmitter's commit flags are cleared a reference cycle
+  after the transmit clock stops.
+- The crossing check bounds the QSPI pin paths at 3.50 ns in and 4.50 ns out,
+  the figures of the timing budget, whose late-case margin is 1.00 ns.
+
+The specification and the interface state the bank and claim rules that are
+built, and the CS_N high time after a read (100 ns), the SCHEMA read-back,
+LINK_STATUS[5:3], a commit of a bank that is not open, the INJECT bits that
+flip nothing, ROWS_0..2 and the loss-event count. The ID register reads
+version 5. The figures below come from the release run on a clean clone and
+a clean export of `aa96db3`, whose RTL, tests and flow are the release's,
+with `build/` empty and only PATH, PYENV_ROOT, an empty HOME and TMPDIR set
+(`runs/release/README.md`, Release 1.5). The release commit moves B's
+committed seed from 1 to 2, and `make fullsize` on it found the runs of
+that seed done.
+
+### Met
+
+- Both variants close on the device from the committed flow: every clock,
+  hold too, on the committed seed and on at least one of three others. A
+  meets them on seeds 1 to 4 (core_clk 104.91, 100.42, 104.89 and 105.09 MHz
+  against 90), B on seeds 2 (committed), 3 and 4 (105.50, 96.12 and 97.59
+  MHz). The shell clocks reach at least 140.51 MHz (reg_clk, against 50),
+  156.81 MHz (tx_clk, against 125) and 182.82 MHz (receive clocks, against
+  125). Every port is on its planned pin and I/O standard, the shell and
+  every lane stay in their regions, 66 crossings pass, the reset steering
+  check passes and every bitstream packs. A: 40,607 LUTs, 26,167 FFs, 91
+  EBRs; B: 51,140 LUTs, 30,167 FFs, 107 EBRs. Placements:
+  `runs/fullsize/A-1.5.png`, `B-1.5.png`.
+- Each mend has a test that failed on release 1.4 and passes on the release:
+  `make sim-reset-counts-A`, `-B` and `make sim-bank-resets-A`, `-B` at the
+  top level, unit tests in `tb_core`, `tb_regs`, `tb_link_tx` and
+  `tb_io_ring`, the reset steering check (194 and 234 violations on release
+  1.4, none on the release), the bank reset model with five rules that must
+  fail, and two flow self-test cases for the QSPI bounds.
+- `make test` (57 checks, 1,472 s beside the other runs), `make sim-cases`
+  (88 cases, the 15 rate cases with `+check_rate` or `+predict_rate`),
+  `make sim-wrap` (1,451,698 checks), the netlist smoke test (204 checks
+  in each variant), `make sim-host-reset`, `sim-block-resets-A`, `-B`,
+  `sim-tx-lock`, `sim-parity-place`, `make model` (12 of 12) and `make
+  model-negative` (32 of 32) pass on `aa96db3`.
+- Coverage 99.1 % of lines (2,639 of 2,662) against 90 % and 97.4 % of
+  branch points at the top level (97.7 % with the unit testbenches), every
+  point of the five judged units reached.
+- The transmitter meets 167 MHz out of context on seeds 1, 101 and 202
+  (179.18, 172.59, 171.88 MHz); the other changed units meet 120 MHz
+  (`runs/ooc/release-1.5.md`).
+
+### Open
+
+- B's seed 1 no longer places: on the release netlist the static placer's
+  spreading stays at about 23 % overlap (known issue 29). The committed seed
+  is now 2.
+- B's refinement stall (known issue 23) did not occur on this netlist, but
+  its cause, the pockets of the lane regions, is still there.
+- The bank settle time is a bound on the block commit, not the commit
+  itself (known issue 24), and the clear-to-output paths of the core reset
+  into kept state are not timed (known issue 26).
 
 ## Release 1.4
 
@@ -312,14 +400,14 @@ Each item is open, with its reason, or closed and kept for its figures and resid
 
 | # | Issue | Status and reason |
 |---|---|---|
-| 1 | External timing budgets | The data sheet's grade-8 External Switching Characteristics were searched for and not found; the link budgets use the high-speed I/O application note's examples, marked as assumed (margins 0.255 ns in, 0.240 ns out), and the QSPI port-to-host margin in the late case is 2.06 ns on assumed buffer delays (`doc/timing_budget.rst`). |
+| 1 | External timing budgets | The data sheet's grade-8 External Switching Characteristics were searched for and not found; the link budgets use the high-speed I/O application note's examples, marked as assumed (margins 0.255 ns in, 0.240 ns out), and the QSPI port-to-host margin in the late case is 1.00 ns on assumed buffer, board and host figures, with the routed paths at the crossing check's bounds of 3.50 ns in and 4.50 ns out (`doc/timing_budget.rst`). |
 | 2 | Rows outside the rate envelope | The walker takes one string column a cycle, so a row with more string columns than its budget of cycles cannot reach the link rate with any number of buffers, and flow control holds it. A keeps up with every row from 57 bytes, B with every row from 33 bytes; below that each variant keeps up within the limits that the specification's rate envelope gives (B at 24 bytes while s + o <= 12). Outside it, for example, B's 24-byte row of an INT8 key column and seven string columns with three string keys takes 13.0 cycles (55.38 M rows/s, 1.33 GB/s, `rate_review_b`), and sixteen string columns take 16 cycles (1.08 GB/s at 24 bytes in B, 0.90 GB/s at 40 bytes in A). The envelope is derived from the lane bound by `model/envelope.py` for rows of one shape; for one schema whose string lengths vary it is an estimate. A two-a-cycle walker placed at 53 MHz (release 1.0). |
 | 3 | 40-byte eight-INT32 rows in A | Release 1.1 took them at 27.692 M rows/s (1.108 GB/s) against 35.0 M offered, not the 30.03 M that its per-link windows reported (`runs/sim/rates.md`). With three buffers: 35.002 M rows/s, 1.400 GB/s, at the link rate (release 1.2 run); the issue is closed and kept here for the corrected figure. |
-| 4 | Sizes | A's key assembler is 4,984 LUTs out of context against 4,279 at release 1.1 (+16.5 %), most of it the walker's two-slot copy of the row (164 LUT RAMs against 68); the plan's shared three buffers (4,915 LUTs) missed 120 MHz. B's key assembler is 3,694 LUTs against the 2,600 of the estimate, and B is 48,150 LUTs in all against 45,000 (seed 1, release 1.3; 47,745 at release 1.2), of which the parity frames add about 200 LUT4 equivalents and 32 LUT RAMs to the transmitter. B's lanes fill 64.3 % to 87.6 % of their regions' LUT sites (release 1.2 count; the lanes did not change). The parity of release 1.4 brings A to 40,041 LUTs and B to 50,469 (seed 1 of `ba55ced`), and the register port to about 2,800 LUT4 equivalents against a 2,000 guide. |
-| 5 | Margins | Out of context B's key assembler meets 120 MHz on seed 3 by 0.02 ns (120.28 MHz), on release 1.1's step loop; A's worst of seeds 1 to 3 keeps 0.26 ns, and seeds 4 to 6 were each missed once by less than 0.05 ns in one variant (`runs/ooc/rp_key_asm_buffers.md`). At full size (release 1.3 run) the smallest core margin is 1.04 ns (A, seed 2, 99.28 MHz) and 0.66 ns (B, seed 3, 95.70 MHz); the committed seeds keep 1.52 ns (A) and 0.96 ns (B). At release 1.2 they were 0.52 and 0.54 ns, so timing in both depends on placement. On the release 1.4 netlists (`ba55ced`) the committed seeds keep 1.79 ns (A, 107.28 MHz) and 1.17 ns (B, 100.58 MHz). Out of context the transmitter keeps 0.06 ns on seed 1 (168.78 MHz against 167), and 171.64 MHz is its lowest transmit clock at full size. |
+| 4 | Sizes | A's key assembler is 4,984 LUTs out of context against 4,279 at release 1.1 (+16.5 %), most of it the walker's two-slot copy of the row (164 LUT RAMs against 68); the plan's shared three buffers (4,915 LUTs) missed 120 MHz. B's key assembler is 3,694 LUTs against the 2,600 of the estimate, and B is 48,150 LUTs in all against 45,000 (seed 1, release 1.3; 47,745 at release 1.2), of which the parity frames add about 200 LUT4 equivalents and 32 LUT RAMs to the transmitter. B's lanes fill 64.3 % to 87.6 % of their regions' LUT sites (release 1.2 count; the lanes did not change). The parity of release 1.4 brings A to 40,041 LUTs and B to 50,469 (seed 1 of `ba55ced`), and the register port to about 2,800 LUT4 equivalents against a 2,000 guide. Release 1.5 brings A to 40,607 LUTs and B to 51,140 (committed seeds), most of the growth in the bank control (452 LUT4 equivalents against 102 out of context). |
+| 5 | Margins | Out of context B's key assembler meets 120 MHz on seed 3 by 0.02 ns (120.28 MHz), on release 1.1's step loop; A's worst of seeds 1 to 3 keeps 0.26 ns, and seeds 4 to 6 were each missed once by less than 0.05 ns in one variant (`runs/ooc/rp_key_asm_buffers.md`). At full size (release 1.3 run) the smallest core margin is 1.04 ns (A, seed 2, 99.28 MHz) and 0.66 ns (B, seed 3, 95.70 MHz); the committed seeds keep 1.52 ns (A) and 0.96 ns (B). At release 1.2 they were 0.52 and 0.54 ns, so timing in both depends on placement. On the release 1.4 netlists (`ba55ced`) the committed seeds keep 1.79 ns (A, 107.28 MHz) and 1.17 ns (B, 100.58 MHz). Out of context the transmitter keeps 0.06 ns on seed 1 (168.78 MHz against 167), and 171.64 MHz is its lowest transmit clock at full size. On the release 1.5 netlists the committed seeds keep 1.58 ns (A, 104.91 MHz) and 1.63 ns (B, seed 2, 105.50 MHz), and the smallest core margin of the seven placed runs is 0.71 ns (B, seed 3, 96.12 MHz). |
 | 6 | Stale loss reports | A report that reaches the bridge after a newer loss costs extra retrains (found by the link loss model); nothing is lost or returned twice. The frame header has no spare bits to carry the event count back. |
 | 7 | Result frames lost to bit errors | Closed at release 1.3 with a residual. Each block of eight result frames carries two parity frames, and the bridge rebuilds one bad frame in each of the two interleaved groups, so one bad frame, two adjacent bad frames and a bad parity frame lose nothing (`make sim-bridge-A`, `sim-bridge-B`). Residual: two bad frames in one group (positions 0, 2, 4, 6 or 1, 3, 5, 7) cannot be rebuilt; the bridge declares the rows of the bad data frames lost and the host reruns them (case `groups`). With independent bit errors at a ratio of 1e-12 that is about once in 5,000 years of traffic (4.17 M frames/s, 1.04 M groups/s, 6 p^2 per group with p = 9.6e-10); a burst of up to 961 bits touches at most two adjacent frames and is rebuilt, a longer one may not be. |
-| 8 | Counters across a core reset | LOSSES_0..2 and the loss interrupt count link losses only; the losses of a core or transmit reset are seen in the loss reports. Histogram counts survive RESET_N. |
+| 8 | Counters across a core reset | LOSSES_0..2 and IRQ_STATUS[2:0] count link losses only and take the same events; the losses of a core or transmit reset are seen in the loss reports. Since release 1.5 a result that enters the result buffer is always counted in the histogram and ERROR_ROWS, also when a core reset follows at once (`make sim-reset-counts-A`, `-B`, kind `rounds`). Histogram counts survive RESET_N. |
 | 9 | First-cycle rows not run | Run since release 1.4's work (`make sim-first-cycle-probes-A`, `-B`, `runs/sim/wrap.md`): a data frame header on the first link edge out of a receiver's reset after a core reset in mid-traffic, and on the edge before; a PLL 1 lock loss whose stop of the transmit edge clock comes right after the framer's first edge out of RESET[1]; the link rows of the receiver's unit testbench in the B package (`make sim-link`). Still not run: a QSPI word in the core's first cycle after a soft core or transmit reset, which no word can reach (the core's first cycle comes about 0.4 us after the RESET word's last SCK edge, a new core-domain word 1.28 us after its CS_N falls at the earliest; `doc/verification.rst`, Accesses at the end of a reset), so the core rows drop the core PLL's lock instead; a PLL 1 stop on the framer's last edge in reset, which cannot be placed because the edge clock stops only 4 ns before a reference edge; and a PLL 1 lock loss at the first cycle of the register domain or of the core. The core and transmit placements at the top level hold or pause the bridges' clocks and retry until a row or result is in place. |
 | 10 | Review tests | All run and pass. To fill the ingest buffer to about 870 words behind a held batch-start, the test's bridge answers XOFF after 2.8 us instead of the 2 us that the specification assumes; a bridge that keeps to 2 us fills it to about 808 words, because a frame carries 28 payload words of 30. The budget's 0.36 us row-copy step is not reached in that test. `xoff_loss_a` sends strings of at most one character since A has three buffers, to keep its rows below the link rate (`runs/sim/review_tests.md`). |
 | 11 | Crossings not timed by the router | Crossings through RAM contents (ingest buffers, result buffer, loader queue) and from the PLL lock outputs have no timed path in nextpnr and are checked only for presence; the crossing table's patterns rely on Yosys's flip-flop names, and a rename fails the check. |
@@ -334,4 +422,10 @@ Each item is open, with its reason, or closed and kept for its figures and resid
 | 20 | Planted transmitters at the top level | `make sim-block-resets-plants` (the flush after the next commit, a commit after every frame, each failing a top-level report check) builds two extra testbenches and runs outside CI; the same two faults are planted in the transmitter's unit testbench in CI (`link-plants`). |
 | 21 | Variant B did not place on the release 1.4 RTL | Closed. nextpnr's static placer legalizes only once the overlap falls below 10 %, or below 20 % with no new lowest value for 50 iterations; B stayed at 21 to 27 %. The cause was the free cells, not the lanes' fill: the new parity registers (493 comb cells) joined the histogram outside every region. Both now share the register port's rectangle (12 % full before), no rectangle changed, and B leaves the spreading at 18.5 to 19.2 % on four seeds. Control reads now wait one cycle for `u_parity`'s registered word, because the round trip from `u_core_regs` failed core_clk on every A seed (84.81 to 89.21 MHz). `make fullsize-seeds` on `ba55ced`: A closes on seeds 1 to 4 (core_clk 107.28, 105.12, 106.63, 103.49 MHz), B on seeds 1 and 4 (100.58, 102.70 MHz), and B's seeds 2 and 3 stall (known issue 23). Trials and reports in `runs/fullsize/README.md`, Release 1.4: B placed again. |
 | 22 | Placed parity checks on bad inputs, rate cases rerun | The placed parity checks that no bad input had made fail are now each seen failing alone in `make sim-parity-place-bad` (11 runs, all caught), with `+parity_place_off` set to expect 5 training frames after a result buffer error, to run the scan of its block on into the training, to expect two training runs in `during-tx`, to expect another failed bit or the next address after a stuck bit, and to expect one more error in the end-of-run counts. Without the option every kind passes (`make sim-parity-place`, 11 runs of A and 12 of B). The check that no later frame of the block passes has a frame to judge only after an error in the last payload word, since the transmit reset cuts the bad frame of an earlier error, and after a stuck bit PARITY_STATUS must now hold the RAM's failed bit alone (`doc/verification.rst`, Placed parity errors). The rate cases of release 1.3 pass on the release 1.4 RTL (`make sim-rates` on `ba55ced`, 15 of 15, none moved by more than 0.04 %, `runs/sim/rates.md`); the item is closed. |
-| 23 | B's placement can stall in nextpnr's refinement | On two of four B seeds of the release 1.4 netlist (2 and 3, release run and the run on `ba55ced` alike) the annealing refinement after the static placer makes no progress after its tenth iteration until the 4,500 s time-out, so `make fullsize-seeds` takes 91 minutes and reports those two seeds as stalled. Cause, found with gdb on the release run's processes: each stalls on one lane 5 cell that the static placer left inside the bounding box of lane 5's region but outside its rectangles, the block RAM `g_lane[5].u_lane.u_search.splitter_ram.0.7` at X78 Y22 (lane 6's block RAM row) on seed 2 and the flip-flop `g_lane[5].u_lane.u_search.ram_word_TRELLIS_FF_Q_72` at X91 Y23 (the register port's rows) on seed 3. The refinement draws a new site from a window of one tile around the cell, clamped to the bounding box, and retries until the site is in the region; no site of the cell's kind in that window is, so it never ends. Every region of more than one rectangle has such pockets (B's lanes 5 and 6, A's lanes 2 and 3); any seed may stall where a cell is left in one. The committed seed of B (1) and seed 4 pass, which meets the target. Fix, not made: regions that are their own bounding box for each site kind, or a region repair between the static placer and the refinement (`runs/fullsize/README.md`, The stalled cells found). |
+| 23 | B's placement can stall in nextpnr's refinement | On two of four B seeds of the release 1.4 netlist (2 and 3, release run and the run on `ba55ced` alike) the annealing refinement after the static placer makes no progress after its tenth iteration until the 4,500 s time-out, so `make fullsize-seeds` takes 91 minutes and reports those two seeds as stalled. Cause, found with gdb on the release run's processes: each stalls on one lane 5 cell that the static placer left inside the bounding box of lane 5's region but outside its rectangles, the block RAM `g_lane[5].u_lane.u_search.splitter_ram.0.7` at X78 Y22 (lane 6's block RAM row) on seed 2 and the flip-flop `g_lane[5].u_lane.u_search.ram_word_TRELLIS_FF_Q_72` at X91 Y23 (the register port's rows) on seed 3. The refinement draws a new site from a window of one tile around the cell, clamped to the bounding box, and retries until the site is in the region; no site of the cell's kind in that window is, so it never ends. Every region of more than one rectangle has such pockets (B's lanes 5 and 6, A's lanes 2 and 3); any seed may stall where a cell is left in one. The committed seed of B (1) and seed 4 pass, which meets the target. Fix, not made: regions that are their own bounding box for each site kind, or a region repair between the static placer and the refinement (`runs/fullsize/README.md`, The stalled cells found). On the release 1.5 netlist no B seed stalled in the refinement (seeds 2, 3 and 4 placed; seed 1 did not leave the spreading, known issue 29). |
+| 24 | Bank settle time | A bank stays busy for 2,047 core cycles (22.7 us) after its last result is merged, so that a core or transmit reset cannot roll a replay back into rows of a bank that the host has reloaded. This is a bound on the block commit (at most 1,019 results behind, 22 results a frame with three reports pending, within 8 blocks or 15.4 us), not the commit itself, which would need the committed position crossed back from the transmitter (specification, Banks). The bank reset model treats the settle as ending at the commit. |
+| 25 | Two batch-starts in a row | The host must send a data row between two batch-starts of one link. Otherwise a replay after an ordinary loss can leave a bank that the replayed rows need unprotected, so that the host can reload it (found by the bank reset model; it predates release 1.5 and is stated in the specification, Banks). |
+| 26 | Clear-to-output paths of the core reset | The core reset now asserts on a core clock edge, and the flops that write kept state take it synchronously. Flops that it clears asynchronously still reach kept state (the claims through the dispatcher's batch-start, the receivers' core side, the parity counters) through their clear-to-output path, which nextpnr does not time; the path must settle within the core cycle in which the reset asserts. Synchronous clears on those flops would close it. |
+| 27 | Reset steering exceptions | `make reset-steering-A`, `-B` passes with six exception rows, each resting on a written argument that the netlist check cannot see: the receiver pointers and ingest buffer held by the synchronized stop before a link reset (four rows), the transmitter's commit flags cleared a reference cycle after the transmit edge clock stops at a PLL 1 lock loss (asserted in `tb_io_ring`), and a receiver's parity injection acknowledge, which a link reset can tear so that a test injection is lost or repeated (`flow/reset_steering_exceptions.txt`, `runs/netlist/reset_steering.md`). |
+| 28 | CS_N high time in the testbenches | The interface asks for CS_N high at least 100 ns after a read. The top-level testbench keeps it high 80 ns after every transaction, which the simulation tolerates because the port releases IO about 60 ns after CS_N rises there, with no routing delay. The register port's unit testbench keeps 100 ns and counts IO contention. |
+| 29 | B's seed 1 does not place on the release 1.5 netlist | nextpnr's static placer legalizes only once the logic cells' overlap is below 10 %, or below 20 % with no new lowest value for 50 iterations. On the release 1.5 netlist of B, seed 1 stayed at about 22 to 24 % for 3,154 s and was stopped by hand, while a netlist a few cells different had placed on the same seed in 1,481 s and seeds 2, 3 and 4 placed and closed. B's lanes fill most of their regions, so its spreading sits at the edge of what the placer accepts, and any seed may meet this. The committed seed of B is 2 (`runs/fullsize/README.md`, Release 1.5). |

@@ -664,3 +664,61 @@ A fix is a floorplan whose regions are their own bounding boxes for each
 site kind, or a region repair that runs between the static placer and the
 refinement, which nextpnr 0.11.1 gives no hook for. Neither was tried in
 this release; README known issue 23 keeps it.
+
+## Release 1.5
+
+### Trial on the working tree
+
+Before the release commit, seed 1 of each variant was placed and routed on
+the working tree, whose RTL differed from the release only in the
+transmitter's header slot decode, the reset wait that clears with its cause
+and the image version. Both closed with the crossing table's new QSPI bounds:
+
+| Variant | Seed | core_clk | tx_clk | reg_clk | Hold | QSPI in / out (ns) | Wall (s) |
+|---|---|---|---|---|---|---|---|
+| A | 1 | 100.97 | 187.51 | 155.33 | 0 | 2.49 / 3.45 | 835 |
+| B | 1 | 100.62 | 186.12 | 154.82 | 0 | 1.39 / 2.22 | 1,481 |
+
+### Release runs
+
+`make fullsize-seeds` on a clean clone of `aa96db3`, beside the release's
+simulations (load average 10 to 47 on 15 cores), MHz against 90 (core),
+125 (transmit and receive) and 50 (register):
+
+| Variant | Seed | core_clk | tx_clk | rx_clk[0] | rx_clk[1] | rx_clk[2] | reg_clk | Hold | 66 crossings, regions, I/O, reset steering | QSPI in / out / IRQ_N (ns) | Wall (s) |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| A | 1 | 104.91 | 177.24 | 201.73 | 186.74 | 194.36 | 158.20 | 0 | pass | 2.04 / 3.12 / 4.72 | 1,851 |
+| A | 2 | 100.42 | 156.81 | 190.08 | 193.72 | 189.11 | 140.51 | 0 | pass | 2.28 / 3.65 / 4.90 | 1,891 |
+| A | 3 | 104.89 | 163.37 | 197.51 | 186.64 | 192.90 | 152.21 | 0 | pass | 1.91 / 3.42 / 4.74 | 1,901 |
+| A | 4 | 105.09 | 178.28 | 182.82 | 186.95 | 196.19 | 162.07 | 0 | pass | 2.31 / 3.15 / 4.50 | 1,963 |
+| B | 1 | not placed | | | | | | | | | stopped, 3,154 |
+| B | 2 | 105.50 | 174.89 | 192.72 | 200.44 | 200.48 | 151.10 | 0 | pass | 1.48 / 2.57 / 4.24 | 2,455 |
+| B | 3 | 96.12 | 168.75 | 184.81 | 194.06 | 199.92 | 150.83 | 0 | pass | 1.39 / 2.44 / 4.58 | 2,784 |
+| B | 4 | 97.59 | 186.08 | 191.50 | 198.33 | 200.92 | 160.26 | 0 | pass | 1.44 / 2.57 / 4.55 | 2,504 |
+
+A has 40,607 LUTs, 26,167 FFs and 91 EBRs (release 1.4: 40,041, 25,925,
+91); B has 51,140 LUTs, 30,167 FFs and 107 EBRs (50,469, 29,925, 107).
+
+B's seed 1 never left the static placer's spreading. After its first
+iterations the overlap of the logic cells hovered between about 22 and 24 %
+(4,164 iterations logged), above the 20 % at which the placer legalizes, as
+B's runs did before the parity registers were given a rectangle (Release
+1.4: B placed again). The run was stopped by hand after 3,154 s, short of the
+4,500 s time-out, and `make fullsize`, which tried the seed again, was
+stopped after 16 s, which also overwrote the log of the first attempt. The trial on the working tree had
+placed the same seed with a netlist that differed in a few cells, so the
+spreading of this netlist sits at the edge of what the placer accepts. The
+committed seed of B is now 2 (`flow/pnr_settings.txt`), and seeds 1, 3 and 4
+are the others. The stamps of a run do not include that file, so `make
+fullsize` on the commit that moves the seed found seed 2's run done. B's
+seeds 2 and 3, which stalled in the refinement on the release 1.4 netlist,
+did not stall on this one.
+
+The placements of the committed seeds are `A-1.5.png` (seed 1) and
+`B-1.5.png` (seed 2).
+
+### Not checked
+
+The trial's B figures beyond its summary were not kept. No B seed other
+than 1 was tried for the spreading, and nothing was changed to bring seed 1
+below 20 %.

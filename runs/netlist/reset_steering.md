@@ -26,10 +26,11 @@ clock. One line is printed per reset and kept flop or RAM port, with the
 clearing flops and the clocks that assert the reset, and the run ends with a
 count line. An unknown cell type, a missing file, an unreadable exception row
 or an exception row that explains nothing fails the check.
-`flow/reset_steering_exceptions.txt` holds 15 rows, each with its reason:
-per-row tables of the key assembler, queues that the core reset empties, the
-dispatch-order FIFO pointers, the receiver pointers and ingest buffer, which
-the synchronized stop holds before a link reset, and the loader queue.
+`flow/reset_steering_exceptions.txt` holds six rows, each with its reason:
+the receiver pointers, publish flags and ingest buffer, which the
+synchronized stop holds before a link reset (four rows), the transmitter's
+commit flags, cleared a reference cycle after the transmit edge clock stops
+at a PLL 1 lock loss, and a receiver's parity injection acknowledge.
 
 ## Release 1.4
 
@@ -67,6 +68,27 @@ instance and RTL line, so `{rp_link_tx.sv:201}` is the block that holds
 histogram's stage-4 registers do not reach the RAM directly in this netlist,
 because synthesis adds a register stage in front of the write port, which the
 check passes through.
+
+## Release 1.5
+
+On the release RTL (`aa96db3`) the core and register resets assert on their
+own clock edges, so the check sees no reset from another clock on the core
+or register state. The nine rows written on the release 1.4 netlist for the
+core domain (key assembler tables, queues, FIFO pointers) and the two of the
+loader queue explain nothing there and were removed. Both variants pass in
+`make test` and in each of the seven placed runs of the release:
+
+```
+reset steering (variant A): PASS, 0 violations, 41 pairs excused, 0 unused exception rows, 0 errors, 9.7 s
+```
+
+The check does not see timing or protocol guards. Two of the six rows rest
+on such arguments: the order of the stop at a PLL 1 lock loss, which
+`tb_io_ring` asserts (`make sim-ecp5`), and the receiver's injection
+acknowledge, which a link reset can tear. It also passes a reset asserted
+from the flops' own clock, so the asynchronous clear of a flop that such a
+reset clears is not followed to the kept state it reaches (README known
+issue 26).
 
 ## Self-test
 

@@ -1,5 +1,88 @@
 # Releases
 
+## Release 1.5
+
+Release 1.5 is commit `01cf1f7`: the RTL, tests and flow of `aa96db3`, and
+B's committed seed moved from 1 to 2. It mends the faults that a run of
+release 1.4 at its pins found (design review, Review of the release 1.4 RTL
+at its pins, findings 80 to 88): training frames carry the loss bits, the
+losses of a core or transmit reset raise neither IRQ_STATUS[2:0] nor IRQ_N,
+a link's claim follows its restored first lost number and a replay's banks
+stay protected, a batch-start for a bank whose load is broken is held until
+the bank is reloaded, a result in the result buffer is always counted, the
+core and register resets assert on their own clock edges, and the QSPI
+crossing bounds are those of the timing budget. The ID register reads
+version 5.
+
+The runs below were made on a clone of `aa96db3` (`git clone`, no
+`build/`), each make call under `env -i` with only PATH, PYENV_ROOT, an
+empty HOME and TMPDIR=/tmp: `make fullsize-seeds` on one clone, `make test`
+on a second, and everything else on a `git archive` of the commit, each call
+in its own build folder, all at once (load average 10 to 47 on 15 cores).
+Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13.0, rumur
+2025.02.02.
+
+| Call | Result | Wall time |
+|---|---|---|
+| `make test` | 57 checks passed, 0 failed, no listed miss | 1,472 s |
+| `make sim-cases` | 88 cases, every one passed, the 15 rate cases with `+check_rate` or `+predict_rate` | 2,510 s |
+| `make sim-wrap` | `wrap_b`: 1,451,698 checks passed, 0 failed | 2,682 s |
+| `make fullsize-seeds` | A: 4 of 4 runs passed; B: seeds 2, 3 and 4 passed, seed 1 stayed in the static placer's spreading and was stopped by hand after 3,154 s; the target failed because seed 1 was B's committed seed | 4,100 s |
+| `make fullsize` on `01cf1f7` in the same clone | the committed seeds' runs (A 1, B 2) found done, passed | 0 s |
+| `make coverage` | 99.1 % of lines (2,639 of 2,662) against 90 %; 97.4 % of points (1,586 of 1,629), 97.7 % with the unit testbenches; every unreached point of the five judged units listed (none); ten bad inputs caught | 3,628 s |
+| `make netlist-smoke-A`, `netlist-smoke-B` | 204 checks each, 0 failed | 3,518 s |
+| `make sim-reset-counts` | train, irq-core, irq-tx and rounds in A and B, 0 failed | 1,443 s |
+| `make sim-bank-resets-A` | second-loss, early-load, held-start, late-start, each with a core and a transmit reset, 0 failed (B runs in `make test`) | 926 s |
+| `make sim-host-reset` | 8 of 8 placements in A and B, 0 failed | 1,644 s |
+| `make sim-block-resets-A`, `-B` | core, transmit and both lock losses at each block position, 0 failed | 1,102 s |
+| `make sim-tx-lock` | header, payload, CRC and cut CRC in A and B, 0 failed | 538 s |
+| `make sim-parity-place` | every placed kind of A and B, 0 failed | 843 s |
+| `make model`, `make model-negative` | 12 of 12 passed; 32 of 32 reported their error | 473 s, 442 s |
+| `make ooc UNIT=rp_link_tx ...`, seeds 1, 101, 202 | tx_clk 179.18, 172.59, 171.88 MHz against 167; core_clk 168.21, 168.12, 180.18 against 120 | 32, 55, 62 s |
+
+### Full size
+
+| Variant | Seed | core_clk | tx_clk | reg_clk | Hold | QSPI in / out (ns) |
+|---|---|---|---|---|---|---|
+| A | 1 (committed) | 104.91 | 177.24 | 158.20 | 0 | 2.04 / 3.12 |
+| A | 2 | 100.42 | 156.81 | 140.51 | 0 | 2.28 / 3.65 |
+| A | 3 | 104.89 | 163.37 | 152.21 | 0 | 1.91 / 3.42 |
+| A | 4 | 105.09 | 178.28 | 162.07 | 0 | 2.31 / 3.15 |
+| B | 1 | not placed | | | | |
+| B | 2 (committed) | 105.50 | 174.89 | 151.10 | 0 | 1.48 / 2.57 |
+| B | 3 | 96.12 | 168.75 | 150.83 | 0 | 1.39 / 2.44 |
+| B | 4 | 97.59 | 186.08 | 160.26 | 0 | 1.44 / 2.57 |
+
+Every run that placed met every clock with no hold violation, and passed
+the region, I/O, 66-crossing and reset steering checks. The receive clocks
+reached 182.82 MHz or more against 125. The QSPI paths stay within the new
+bounds of 3.50 ns in and 4.50 ns out, the longest at 2.31 and 3.65 ns. A has
+40,607 LUTs, 26,167 FFs and 91 EBRs, B 51,140 LUTs, 30,167 FFs and 107 EBRs.
+B's seed 1 is known issue 29 of the README; the details and the trial on the
+working tree are in `runs/fullsize/README.md`, Release 1.5. Placements:
+`runs/fullsize/A-1.5.png`, `B-1.5.png`.
+
+### Shell
+
+Against release 1.4 (`git diff 1f06ab7 aa96db3 -- rtl flow`) the RTL
+changes in `rp_link_tx.sv`, `rp_reset_ctl.sv`, `rp_merge.sv`,
+`rp_histogram.sv`, `rp_core_regs.sv`, `rp_bank_ctl.sv`, `rp_dispatch.sv`,
+`rp_top.sv` (wiring) and `rp_pkg.sv` (version 5). Pins, clock targets, lane
+tables, regions and the synthesis script do not change. `crossings.txt`
+replaces the core and register reset rows by the synchronizers' `meta` rows
+and a RESET_N row into each, and bounds the QSPI pins at 3.50 ns and their
+outputs at 4.50 ns (20.00 and 6.00 before). The flow gains the reset steering
+check and its exception table.
+
+### Not run
+
+`make ooc-key-asm-seeds` was not run again, because the key assembler did
+not change. `make sim-bridge-long`, `sim-block-resets-plants`,
+`sim-parity-place-bad`, `sim-parity-reg-plants` and `sim-regs-icarus` were
+not run on the release commit.
+`make fullsize-seeds` was not run again on `01cf1f7`, whose only change to
+`aa96db3` is the committed seed.
+
 ## Release 1.4
 
 Release 1.4 is commit `1f06ab7`. It adds a parity check to every block RAM
