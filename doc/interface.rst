@@ -261,7 +261,8 @@ HISTOGRAM   the count                    is ignored
 A refused write raises REFUSED, sets BANK_STATUS[16] and IRQ_STATUS[3], and
 writes nothing. A histogram clear of a bank that is not free is refused in the
 same way, once for each bank named, and so is a commit of a bank whose load is
-broken (BANK_STATUS[18:17]). A refused commit leaves the bank open.
+broken (BANK_STATUS[18:17]). A refused commit leaves the bank open or
+closed, as it was.
 
 Parity registers
 ~~~~~~~~~~~~~~~~

@@ -1155,7 +1155,8 @@ A core reset, or a loader word dropped, while a bank is open for loading
 marks the bank's load as broken. The reset can otherwise leave the bank with
 old or half-written splitters, and the next write would reopen it so that a
 commit accepted them. A commit of a bank whose load is broken is refused
-(REFUSED, BANK_STATUS[16], IRQ_STATUS[3]) and leaves the bank open. The mark
+(REFUSED, BANK_STATUS[16], IRQ_STATUS[3]) and leaves the bank as it was,
+open after a dropped word and closed after a core reset. The mark
 is cleared by an accepted write of the bank's schema word 0, which is the
 first word of a load, so the host must write the bank again from its first
 word. A core reset clears the open flag, so the mark holds every batch-start

@@ -99,7 +99,7 @@ Other targets:
 `build/` holds every output. It may be a link to a cache folder; each stage
 is redone when the content of its inputs changes. The seed, router and lane
 regions of each variant are read from `flow/pnr_settings.txt`, and the
-environment does not change them. A full-size run takes 25 to 35 minutes on
+environment does not change them. A full-size run takes 25 to 45 minutes on
 one core; `make fullsize-seeds` runs its eight at once.
 
 ## Release 1.5
@@ -175,6 +175,9 @@ that seed done.
 - The transmitter meets 167 MHz out of context on seeds 1, 101 and 202
   (179.18, 172.59, 171.88 MHz); the other changed units meet 120 MHz
   (`runs/ooc/release-1.5.md`).
+- CI (`.ci/run` with an empty HOME on a clean clone of `eb1c29e`, which
+  changes records and documents only against the release, machine otherwise
+  idle): 57 checks passed in 840 s (14.0 minutes).
 
 ### Open
 
