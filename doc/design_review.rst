@@ -1281,11 +1281,9 @@ Findings of the release 1.5 work
        flag. Found by the bank reset model with its host rule removed. The
        hazard predates release 1.5.
      - medium
-     - None in the RTL. The specification (Banks) asks the host to send at
-       least one data row between two batch-starts of a link, which avoids
-       it.
-     - Open. The bank reset model sends a data row between batch-starts, and
-       no test sends two in a row.
+     - None in release 1.5, whose specification asked the host to send a
+       data row between two batch-starts. Mended in release 1.6 (finding 93).
+     - Closed by finding 93.
    * - 91
      - ``core_rst`` now asserts on a core clock edge, but the flops that it
        clears asynchronously still reach kept state (the claims, the
@@ -1309,3 +1307,49 @@ Findings of the release 1.5 work
      - ``make reset-steering-A`` and ``-B`` accept the path through a row of
        ``flow/reset_steering_exceptions.txt`` with this reason, and fail if
        the row excuses nothing.
+
+Review of the release 1.5 RTL at its pins
+-----------------------------------------
+
+The release 1.5 RTL (``aa96db3``, released as ``01cf1f7``) was run at its
+pins in both variants. The mends of release 1.5 held in every case that was
+run. One case of the fault behind finding 90 remained, after a plain loss of
+a link rather than a reset. The fix is in release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 93
+     - One INT32 key column, bank 0 puts every key in range 255 and bank 1
+       in range 511. Link 0 sends rows 0 to 19 on bank 0, then batch-starts
+       for bank 0 and bank 1 with no row between, and CONTROL = 0x100 loses
+       it. The report names row 20 and bank 1. After the replayed
+       batch-start for bank 0, and before the replayed one for bank 1,
+       BANK_STATUS reads 0x00000422 and a load of bank 1 is accepted. The
+       next 10 rows return range 255 with no error flag instead of 511.
+       Only the claim protected the replay's banks after a plain loss, and
+       the replayed batch-start for bank 0 moved it off bank 1. The replay
+       hold was set only at the restore after a reset, and its places
+       stopped at 3, so after a reset a run of four or more batch-starts
+       ended the hold early.
+     - high
+     - A link holds both banks from a loss reported while the card runs if
+       no data row followed its last batch-start, as well as from the
+       restore. A loss or restore during a hold keeps it. Places count to
+       4,095, a place of 4,095 never ends a hold, and numbering the row
+       after the held batch-start or a later one ends it
+       (``rp_bank_ctl``). The host rule of release 1.5 is withdrawn, and the
+       specification (Banks) and the interface (Concurrent requests) state
+       the rule that is built.
+     - Tests ``pair-load``, ``pair-second-loss``, ``run-load`` and
+       ``long-run-load`` of ``make sim-bank-resets-A`` and ``-B`` (B in CI),
+       each with a plain loss, a core reset and a transmit reset; ``make
+       sim-core`` (``tb_core``) with its mutants; the bank reset model
+       without its host rule and its runs ``hold_at_restore_only`` and
+       ``top_place_passes`` of ``make model-negative``.

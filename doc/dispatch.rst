@@ -383,8 +383,12 @@ and its bank) is taken in the cycle of its grant, with the claim, from
 ``batch_seq``, which the dispatcher forms from its registered counters and
 the row being numbered in that cycle, so the grant adds only the enable. The
 first batch-start after a loss or restore whose report named a bank is the
-bridge's lead and is not marked. A hold ends in the cycle after the
-batch-start that passes it, from registers. A count of the rows since the
+bridge's lead and is not marked. The place is 12 bits wide and stops at 4,095.
+A hold is set at the restore, or at a loss while ``seq_ready`` is high, from
+the mark and the link's number at that moment (``batch_seq`` at the loss,
+which the drain before ``loss`` has left steady). It ends in the cycle after
+the batch-start that passes it, or after ``rows_dispatched`` names a row at or
+past the mark's number, from registers. A count of the rows since the
 mark, which saturates at 4,095, tells a mark older than any replay, because
 fewer than 2,000 rows of a link lie between its kept number and its next
 row (the dispatch-order FIFO, the result buffer and two blocks). Where two events meet

@@ -143,7 +143,7 @@ histogram counts (see `What each reset clears`_).
 ==========  ===============  ======  ==========  ==============================================
 Address     Name             Access  Reset       Fields
 ==========  ===============  ======  ==========  ==============================================
-0x000000    ID               RO      see fields  [31:16] ``0x5250``, [15:8] version 5
+0x000000    ID               RO      see fields  [31:16] ``0x5250``, [15:8] version 6
                                                  (1 release 1.0, 2 releases 1.1
                                                  and 1.2, 3 release 1.3), [7:0]
                                                  ``0x0A`` (A) or ``0x0B`` (B)
@@ -350,17 +350,17 @@ resets as follows.
        replay (next row). A write to any other bank is refused. A broken bank
        takes writes whatever claims it, because its contents are lost
        already, and stays broken until you write its schema word 0.
-   * - A loader write and the replay after a core or transmit reset
-     - The write is refused if the replay can reach its bank. From the reset
+   * - A loader write and a replay after a loss or a core or transmit reset
+     - The write is refused if the replay can reach its bank. From a reset
        to the restore of the sequence numbers, a bank that had rows in flight
        or results less than 2,047 core cycles old is not free. At the restore
        each link's claim moves to the bank of its report. A link whose last
-       batch-start from the host lies at or after its first lost number holds
-       both banks until it has taken that batch-start again, so neither bank
-       is free until then. Releasing the link ends its hold. The bridge's
-       leading batch-start after a report does not count, and a batch-start
-       directly after another one of the same link (no data row between)
-       gives the first one's bank no protection during a replay.
+       batch-start from the host lies at or after its restored first lost
+       number, or, at a loss, is followed by no data row, holds both banks
+       until it has taken that batch-start again or numbered a later row, so
+       neither bank is free until then. Releasing the link ends its hold. The
+       bridge's leading batch-start after a report does not count. Any number
+       of batch-starts may follow one another.
    * - A collation write during traffic
      - Accepted only in a cycle in which no link claims a bank, neither bank
        has rows in flight or recent results, no link holds the banks for a

@@ -607,17 +607,28 @@ within 8 blocks (15.4 us). The 2,047 cycles are 22.7 us at 90 MHz.
 A core or transmit reset empties the lanes and clears the in-flight and
 settle counters, while the replay that follows can reach rows of either bank.
 From the reset to the restore, a bank whose in-flight or settle counter was
-not zero when the reset came is not free. At the restore, a link holds both
-banks if its last batch-start from the host lies at or after its restored
-first lost number, because the bridge replays that batch-start and the rows
-around it. The batch-start is known by the number of the row after it and its
-place among the batch-starts with that number, counted from the last loss or
-restore. The leading batch-start that the bridge sends after a report does not
-count. The hold ends when the link takes that batch-start again, and the
-claim then covers its bank, or when the host releases the link. Send at least
-one data row between two batch-starts of a link. A batch-start directly after
-another one can leave the first one's bank unprotected while a replay repeats
-them.
+not zero when the reset came is not free.
+
+A replay sends again every batch-start that came between its first row and
+the row before it, and each one moves the claim, so only the last of them
+leaves the claim on the bank that governs the next row. A link therefore holds
+both banks while its replay can reach the last batch-start that it took from
+the host. The hold starts at the restore if that batch-start lies at or after
+the link's restored first lost number, and at a loss reported while the card
+runs if no data row followed it. A loss right after a single batch-start holds
+the banks too, so a load of the other bank is refused until the replay has
+taken that batch-start again.
+
+The batch-start is known by the number of the row after it and its place
+among the batch-starts with that number. Places count from 1 after each data
+row and again from each loss or restore, and stop at 4,095, which stands for
+the 4,095th batch-start and every later one. The leading batch-start that the
+bridge sends after a report does not count. The hold ends when the link takes
+that batch-start again at a place below 4,095, when it numbers the row after
+that batch-start or a later one, or when the host releases the link. A loss or
+restore during a hold keeps it. Any number of batch-starts may follow one
+another on a link. After a run of 4,095 or more with no data row behind it, a
+hold ends only at the next data row.
 
 Loading
 ~~~~~~~
@@ -1341,7 +1352,7 @@ Protocol models
 
 Three Murphi models in ``model/murphi/`` check the loss and resend rules and
 the bank ownership rules, the last in two parts. ``make model`` runs them with
-rumur, and ``make model-negative`` runs 32 copies that each break one rule and
+rumur, and ``make model-negative`` runs 34 copies that each break one rule and
 must report its error. The run record is ``runs/model/README.md``.
 
 The link loss model has the bridge, one or two inbound links, a two-entry
@@ -1382,8 +1393,9 @@ that every bank can be loaded again.
 
 The bank reset model (``bank_reset.m``) takes one event per rule. It has one
 link with a stream of up to five items (seven in a longer run) or two links of
-three, the bridge's replay with its leading batch-start, the claims, valid
-flags, marks and holds, one lane, merged and committed results, commits of
+three, in which the host sends data rows and batch-starts in any order, the
+bridge's replay with its leading batch-start, the claims, valid flags, marks
+with places up to a top of 3, holds, one lane, merged and committed results, commits of
 blocks, loads, broken marks, two losses and two core resets, each followed by
 a restore that the host's writes and commits can precede. A bank's contents
 change when a load opens it. The model checks that every row is searched in
@@ -1403,10 +1415,13 @@ The models settled these rules, which the design follows:
 - The loss report names the link's claim even while its valid flag is clear.
 - The restore sets each link's claim to its reported bank. Keeping the claim
   named the wrong bank in a second loss before the replay.
-- A link whose last batch-start lies at or after its restored number holds
-  both banks until it takes that batch-start again, and a bank busy at the
-  reset stays busy until the restore. Without the hold a load between the
-  restore and the replay changed a bank that replayed rows read.
+- A link whose last batch-start lies at or after its restored number, or
+  after its last row at a loss, holds both banks until it takes that
+  batch-start again or numbers a later row, and a bank busy at the reset
+  stays busy until the restore. Without the hold a load between the loss or
+  restore and the replay changed a bank that replayed rows read. With the hold
+  set only at the restore, two batch-starts in a row before a plain loss let
+  the first replayed one move the claim off the second one's bank.
 - A bank stays busy until its last result is committed. Freeing it at the
   merge let a load change it before a reset rolled back into its rows.
 - A batch-start for a broken bank is held, and the bank takes writes whatever
@@ -1414,9 +1429,10 @@ The models settled these rules, which the design follows:
   after a reset, and refusing the writes left a claimed broken bank unloadable.
 - The place of a batch-start among those with its row number counts from the
   last loss or restore, and the bridge's leading batch-start is not counted,
-  since the replay sends the others again. The model assumes a data row
-  between two batch-starts of a link; with two batch-starts in a row a replay
-  after a plain loss moved the claim off the first one's bank.
+  since the replay sends the others again. The model lets the host send
+  batch-starts in a row and counts places to a top of 3 (4,095 in the design).
+  A top place that still ended the hold at a batch-start let a later
+  replayed batch-start move the claim off the held bank.
 - A batch-start is held in a cycle in which a loader write to its bank, or
   any collation write, is checked. An earlier form of the rule, in which the
   batch-start won and the write was refused, made the check depend on the

@@ -1532,7 +1532,7 @@ RESET_N the test requires:
 ==================================================  =======================================
 Register                                            Value read after RESET_N
 ==================================================  =======================================
-ID                                                  ``0x5250``, version 5, the variant
+ID                                                  ``0x5250``, version 6, the variant
 PORT_STATUS[8] and [3:0]                            ``0x003``, both PLLs locked
 IRQ_ENABLE, IRQ_STATUS, SCRATCH                     0
 BANK_STATUS                                         ``0x00000003``
@@ -1856,7 +1856,7 @@ Case                        Content
                             ranges of the new splitters
 ==========================  =========================================================
 
-Every case reads the ID register first and expects version 5. The queue and
+Every case reads the ID register first and expects version 6. The queue and
 broken-load cases rely on the scoreboard and the bridge model, which are on
 in every run: every row must end in one result, in order, with its range
 and no error flag, or be replayed after a loss report.
@@ -2280,12 +2280,13 @@ variant took about 30 s (A) and 20 s (B) on a built testbench.
 Bank claims and held batch-starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make sim-bank-resets-A`` and ``sim-bank-resets-B`` run the four tests of
-``tb/top/tb_bank_resets.svh`` (``+bank_resets=<test>``), each once with a core
-reset (``+bank_reset=core``, RESET[0]) and once with a transmit reset
-(``+bank_reset=tx``, RESET[1]), so eight runs of one variant at once. The
-option needs the RTL testbench, and a run fails if its test has not finished
-when the run ends.
+``make sim-bank-resets-A`` and ``sim-bank-resets-B`` run the eight tests of
+``tb/top/tb_bank_resets.svh`` (``+bank_resets=<test>``), so 20 runs of one
+variant at once. The first four run once with a core reset
+(``+bank_reset=core``, RESET[0]) and once with a transmit reset
+(``+bank_reset=tx``, RESET[1]). The four replay tests also run with a plain
+loss of link 0 (``+bank_reset=link``, CONTROL[8]). The option needs the RTL
+testbench, and a run fails if its test has not finished when the run ends.
 
 In ``bank_claim_a`` and ``bank_claim_b`` bank 0 puts every key in range 255
 and bank 1 every key in range 511. Link 0 sends rows 0 to 119 on bank 1, then
@@ -2325,12 +2326,41 @@ answered and link 0 may not be valid on bank 1. The testbench then writes bank
 the case's own root splitter and commits. The rows must stay held until the
 commit, and the scoreboard then requires range 511 for each of them.
 
+The replay tests lose link 0 after a run of batch-starts with no data row
+between them, which ends on bank 1, and stop the bridge's replay in front of
+the run's last batch-start by sending idle frames there. The cases use the
+banks of ``bank_claim``. In ``bank_pair_a`` and ``bank_pair_b`` link 0 sends
+rows 0 to 19 on bank 0, then batch-starts for bank 0 and bank 1, and 80 us
+later rows 20 to 29. ``bank_run_a`` and ``bank_run_b`` put five alternating
+batch-starts (1, 0, 1, 0, 1) before row 20 and sixteen before row 30.
+
+=====================  ==============  ========================================================
+``+bank_resets``       Case            Test
+=====================  ==============  ========================================================
+``pair-load``          ``bank_pair``   The loss comes after the two batch-starts.
+``pair-second-loss``   ``bank_pair``   A plain loss comes after the two batch-starts, and the
+                                       test's loss comes while the replay is stopped.
+``run-load``           ``bank_run``    The loss comes after the run of five.
+``long-run-load``      ``bank_run``    The loss comes after the run of sixteen.
+=====================  ==============  ========================================================
+
+Each report must name the first row after the run, with the link's claim
+after a plain loss and the bank of the row before it after a reset. Right
+after each report a write of bank 1's schema must be refused. With the replay
+stopped, BANK_STATUS must show neither bank free and link 0 valid on bank 0,
+and a whole load of bank 1 (schema, a root splitter that would put every key
+in range 255, commit) must be refused. Within 20 us of letting the replay go
+on, bank 0 must read free with link 0 valid on bank 1, and a load of bank 0
+must be accepted. The ten rows after the run must be answered in range 511
+without error flag.
+
 ``make sim-bank-resets`` runs both variants. Every run must end with a pass
 count, no failure and its closing line within 20,000 us. ``sim-bank-resets-B``
 is a CI check (``bank-resets-B``), and ``sim-bank-resets-A`` runs outside CI.
 The bank control, the dispatcher and the register block have no code that
-depends on the variant, and A's runs take longer. With the eight runs at once
-a variant took about 30 to 55 s (B) and 65 to 90 s (A) on a built testbench.
+depends on the variant, and A's runs take longer. With the 20 runs at once on
+a loaded machine a variant took about 80 s (B) and 110 s (A) on a built
+testbench.
 
 Unit tests
 ~~~~~~~~~~
@@ -2414,8 +2444,10 @@ Bank reset model
 dispatcher across losses and core resets, with the bridge's replay, loads and
 broken marks (specification, "Protocol models"). ``make model`` runs it with
 one link and a stream of five items, with a stream of seven, and with two
-links of three items, one loss and one reset. ``make model-negative`` runs five copies with rules turned off, and
-each must report its error:
+links of three items, one loss and one reset. The host sends data rows and
+batch-starts in any order, and places stop at a top of 3 (4,095 in the
+design), which a run of four batch-starts reaches. ``make model-negative``
+runs seven copies with rules turned off, and each must report its error:
 
 ==============================  =======================================  ==============================================
 Run                             Rules off                                Error
@@ -2425,6 +2457,11 @@ Run                             Rules off                                Error
                                                                          governing it
 ``no_replay_hold``              the replay hold                          row searched in a bank reloaded after its
                                                                          batch-start
+``hold_at_restore_only``        the replay hold at a loss                row searched in a bank reloaded after its
+                                                                         batch-start
+``top_place_passes``            the top place's exception, and the end   row searched in a bank reloaded after its
+                                of a hold at a numbered row (stream of   batch-start
+                                six)
 ``free_at_merge``               the settle count (free once merged)      row searched in a bank reloaded after its
                                                                          batch-start
 ``start_ignores_broken``        the hold of a batch-start for a broken   row searched in a bank open for loading or

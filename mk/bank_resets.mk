@@ -1,13 +1,19 @@
-# Bank claims and held batch-starts across core and transmit resets, at the top level
+# Bank claims and held batch-starts across losses and core and transmit resets, at the top level
 
 BANK_RESET_TESTS      := second-loss early-load held-start late-start
 BANK_RESET_DOMAINS    := core tx
+BANK_REPLAY_TESTS     := pair-load pair-second-loss run-load long-run-load
+BANK_REPLAY_DOMAINS   := link core tx
 BANK_RESET_TIMEOUT_US := 20000
+
+# every run as test/domain
+BANK_RESET_RUNS := $(foreach test,$(BANK_RESET_TESTS),$(addprefix $(test)/,$(BANK_RESET_DOMAINS))) \
+                   $(foreach test,$(BANK_REPLAY_TESTS),$(addprefix $(test)/,$(BANK_REPLAY_DOMAINS)))
 
 .PHONY: sim-bank-resets sim-bank-resets-A sim-bank-resets-B bank-resets-vectors-A bank-resets-vectors-B
 
 bank-resets-vectors-A bank-resets-vectors-B: bank-resets-vectors-%:
-	@for case in bank_claim bank_hold; do \
+	@for case in bank_claim bank_hold bank_pair bank_run; do \
 	  $(MAKE) --no-print-directory vectors CASE=$${case}_$$(echo $* | tr AB ab) > /dev/null || exit 1; done
 
 # Run every test with each reset in one variant at once, each with its own
@@ -16,16 +22,17 @@ bank-resets-vectors-A bank-resets-vectors-B: bank-resets-vectors-%:
 # $(call bank_reset_runs,variant,summary file)
 define bank_reset_runs
 	@rm -f $(2)
-	@for test in $(BANK_RESET_TESTS); do for domain in $(BANK_RESET_DOMAINS); do \
-	  ( case $$test in second-loss|early-load) case_name=bank_claim;; *) case_name=bank_hold;; esac; \
+	@for item in $(BANK_RESET_RUNS); do test=$${item%/*}; domain=$${item#*/}; \
+	  ( case $$test in second-loss|early-load) case_name=bank_claim;; held-start|late-start) case_name=bank_hold;; \
+	      pair-*) case_name=bank_pair;; *) case_name=bank_run;; esac; \
 	    dir=$(BUILD)/cases/$${case_name}_$$(echo $(1) | tr AB ab); run=$(1)/$$test/$$domain; \
 	    log=$$dir/$$test-$$domain.log; start=$$(date +%s); \
 	    $(BUILD)/tb/$(1)/Vtb_top +case=$$dir +bank_resets=$$test +bank_reset=$$domain \
 	      +timeout_us=$(BANK_RESET_TIMEOUT_US) 2>&1 \
-	      | tee $$log | grep --line-buffered "bank resets: .*\(placed\|names\|refused\|accepted\|held\|answered\|done\)\|FAIL" \
+	      | tee $$log | grep --line-buffered "bank resets: .*\(placed\|names\|refused\|accepted\|held\|ended\|answered\|done\)\|FAIL" \
 	      | sed -u "s|^|$$run: |"; \
 	    echo "$$run: $$(grep '^tb:' $$log || echo 'tb: no result line'), $$(grep -c 'bank resets: .* done,' $$log) closing line, $$(( $$(date +%s) - start )) s" >> $(2) ) & \
-	done; done; wait
+	done; wait
 endef
 
 # every run must end with a pass count, no failure and its closing line

@@ -32,7 +32,7 @@ model:
 	$(MURPHI_CHECK) $(MURPHI)/bank_own.m bank_own_long_loader pass \
 	    WRITE_DELAY=4 COLLATION_RULE=2 COMMIT_DRAIN=1 LOSS_FAULTS=0
 	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m bank_reset pass
-	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m bank_reset_long_stream pass STREAM=7
+	MURPHI_TIME_LIMIT=900 $(MURPHI_CHECK) $(MURPHI)/bank_reset.m bank_reset_long_stream pass STREAM=7
 	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m bank_reset_two_links pass \
 	    LINK_COUNT=2 STREAM=3 LOSS_FAULTS=1 RESET_FAULTS=1
 	@cat $(BUILD)/murphi/summary.txt
@@ -117,6 +117,9 @@ model-negative:
 	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m restore_keeps_claim \
 	    "row searched in a bank other than the one governing it" RESTORE_CLAIM=0
 	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m no_replay_hold "$(MURPHI_STALE)" REPLAY_HOLD=0
+	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m hold_at_restore_only "$(MURPHI_STALE)" REPLAY_HOLD=1
+	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m top_place_passes "$(MURPHI_STALE)" \
+	    STREAM=6 $(MURPHI_EDITS)/top_place_passes.sed
 	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m free_at_merge "$(MURPHI_STALE)" SETTLE_RULE=0
 	$(MURPHI_CHECK) $(MURPHI)/bank_reset.m start_ignores_broken \
 	    'invariant "row searched in a bank open for loading or broken" failed' BROKEN_HOLD=0

@@ -80,7 +80,7 @@ COUNT_ORDER = 4
 COUNT_RESULT = 5
 COUNT_HISTOGRAM = 6
 
-VERSION = 5
+VERSION = 6
 
 
 def id_value(variant: str) -> int:

@@ -4,7 +4,8 @@ module rp_bank_ctl #(
   parameter int IN_FLIGHT_BITS = 10,
   parameter int SETTLE_BITS    = 11,
   parameter int MARK_BITS      = 16,
-  parameter int RECENT_BITS    = 12
+  parameter int RECENT_BITS    = 12,
+  parameter int PLACE_BITS     = 12
 ) (
   input  logic                         core_clk,
   input  logic                         core_hard_rst,
@@ -108,18 +109,22 @@ module rp_bank_ctl #(
   // the number of the row after it and its place among the batch-starts
   // with that number. The places count again from each loss and restore,
   // because the replay sends every batch-start after the last row again.
-  // A count of the rows since the mark tells a mark that a replay can still
-  // reach, and a release makes the mark unreachable.
+  // The count stops at its top, a place that no longer names one
+  // batch-start. A count of the rows since the mark tells a mark that a
+  // replay can still reach, and a release makes the mark unreachable.
+  typedef logic [PLACE_BITS-1:0] place_t;
+  localparam place_t PLACE_TOP = '1;
+
   mark_t [2:0]                 start_seq;
   logic [2:0]                  start_bank;
-  logic [2:0][1:0]             start_place;
-  logic [2:0][1:0]             count_place;
+  place_t [2:0]                start_place;
+  place_t [2:0]                count_place;
   logic [2:0][RECENT_BITS-1:0] rows_since;
-  logic [2:0][1:0]             place_now;
+  place_t [2:0]                place_now;
 
   for (genvar l = 0; l < 3; l++) begin : g_mark
-    assign place_now[l] = seq_q[l] != start_seq[l] ? 2'd1 :
-                          count_place[l] == 2'd3 ? 2'd3 : count_place[l] + 2'd1;
+    assign place_now[l] = seq_q[l] != start_seq[l] ? place_t'(1) :
+                          count_place[l] == PLACE_TOP ? PLACE_TOP : count_place[l] + 1'b1;
   end
 
   always_ff @(posedge core_clk or posedge core_hard_rst) begin
@@ -142,32 +147,48 @@ module rp_bank_ctl #(
         end else if (rows_dispatched[l] && rows_since[l] != '1) begin
           rows_since[l] <= rows_since[l] + 1'b1;
         end
-        if (restore || link_lost[l]) count_place[l] <= 2'd0;
+        if (restore || link_lost[l]) count_place[l] <= '0;
       end
     end
   end
 
-  // Hold both banks while a link replays the batch-starts that it had taken
-  // before a core reset. The hold starts at the restore when the link's last
-  // marked batch-start lies at or after its restored number, and ends when
-  // that batch-start is marked again, or when the host releases the link.
+  // Hold both banks while a link's replay can reach a batch-start that the
+  // link had taken before a loss or a core or transmit reset. The replay
+  // sends every row and control row after the row before the first one
+  // resent, so each of its batch-starts moves the claim, and only the last
+  // of them leaves it on the bank that governs the next row. The hold
+  // starts at a loss after the restore, or at the restore, when the link's
+  // last marked batch-start lies at or after the number of the first row
+  // resent (the link's next number at the loss, its restored number at the
+  // restore). The restore decides for a loss that comes before it. It
+  // ends when that batch-start is marked again, when the replay numbers a
+  // row at or after it, or when the host releases the link. A loss or a
+  // restore during a hold keeps it, because the replay has not yet passed
+  // the held batch-start.
   logic [2:0]      hold_q;
   logic [2:0]      hold_bank;
   mark_t [2:0]     hold_seq;
-  logic [2:0][1:0] hold_place;
+  place_t [2:0]    hold_place;
   logic [2:0]      replay_reaches;
+  logic [2:0]      loss_reaches;
   logic [2:0]      hold_passed;
 
   for (genvar l = 0; l < 3; l++) begin : g_hold
-    mark_t ahead, past;
+    mark_t ahead, ahead_loss, past;
 
-    assign ahead = start_seq[l] - MARK_BITS'(restore_seq[l]);
-    assign past  = seq_q[l] - hold_seq[l];
+    assign ahead      = start_seq[l] - MARK_BITS'(restore_seq[l]);
+    assign ahead_loss = start_seq[l] - seq_low[l];
+    assign past       = seq_q[l] - hold_seq[l];
 
     assign replay_reaches[l] = rows_since[l] != '1 && !ahead[MARK_BITS-1];
-    assign hold_passed[l]    = start_marked[l] && start_bank_q == hold_bank[l] &&
-                               !past[MARK_BITS-1] &&
-                               (past != '0 || place_now[l] >= hold_place[l]);
+    assign loss_reaches[l]   = rows_since[l] != '1 && !ahead_loss[MARK_BITS-1];
+
+    // A row numbered at or after the held number leaves seq_q past it in
+    // the cycle that rows_dispatched names the row
+    assign hold_passed[l] = (start_marked[l] && start_bank_q == hold_bank[l] &&
+                             past == '0 && hold_place[l] != PLACE_TOP &&
+                             place_now[l] >= hold_place[l]) ||
+                            (rows_dispatched[l] && past != '0 && !past[MARK_BITS-1]);
   end
 
   always_ff @(posedge core_clk or posedge core_hard_rst) begin
@@ -180,8 +201,8 @@ module rp_bank_ctl #(
       for (int l = 0; l < 3; l++) begin
         if (link_release[l] && !valid_q[l]) begin
           hold_q[l] <= 1'b0;
-        end else if (restore && !hold_q[l]) begin
-          hold_q[l]     <= replay_reaches[l];
+        end else if ((restore || (link_lost[l] && seq_ready)) && !hold_q[l]) begin
+          hold_q[l]     <= restore ? replay_reaches[l] : loss_reaches[l];
           hold_bank[l]  <= start_bank[l];
           hold_seq[l]   <= start_seq[l];
           hold_place[l] <= start_place[l];

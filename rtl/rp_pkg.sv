@@ -18,7 +18,7 @@ package rp_pkg;
 `endif
 
   // image version, ID register bits 15:8
-  localparam int IMAGE_VERSION = 5;
+  localparam int IMAGE_VERSION = 6;
 
   localparam int KEY_BITS        = KEY_BYTES * 8;
   localparam int CODEWORDS       = KEY_BITS / 64;

@@ -13,11 +13,17 @@ const
   -- number (1), or stays (0).
   RESTORE_CLAIM: 1;
 
-  -- From a core reset to the restore a bank that had rows or results in
-  -- flight stays busy, and a link whose last batch-start from the host lies
-  -- at or after its restored number holds both banks until it has taken
-  -- that batch-start again (1); no hold (0).
-  REPLAY_HOLD: 1;
+  -- A bank with rows or results in flight at a core reset stays busy until
+  -- the restore, and a link holds both banks while its replay can reach its
+  -- last batch-start from the host. The hold starts at a loss or a restore
+  -- (2), at a restore only (1), or never, with no bank kept busy (0).
+  REPLAY_HOLD: 2;
+
+  -- Places among batch-starts with one row number stop at PLACE_TOP, which
+  -- then stands for that place or a later one. The design stops at 4,095. The
+  -- rule treats every place below the top alike and the top apart, so a top
+  -- of 3 keeps its shape and saturates at the fourth batch-start in a row.
+  PLACE_TOP: 3;
 
   -- A bank stays busy after a merge until the result is committed (1), or
   -- is free once its results are merged (0).
@@ -31,7 +37,7 @@ type
   LinkId: 0..LINK_COUNT-1;
   BankId: 0..1;
   Pos: 0..STREAM;
-  Place: 0..3;
+  Place: 0..PLACE_TOP;
   ItemKind: enum { DATA_ROW, BATCH_START };
 
   Tag: record
@@ -194,11 +200,9 @@ end;
 
 -- Host
 
--- The host sends a data row between two batch-starts of a link
 ruleset l: LinkId; kind: ItemKind; b: BankId do
 rule "host sends an item"
   link[l].sent < STREAM & (kind = BATCH_START | b = 0)
-  & (kind = DATA_ROW | link[l].sent = 0 | link[l].stream[link[l].sent - 1].kind = DATA_ROW)
 ==>
 begin
   alias item: link[l].stream[link[l].sent] do
@@ -264,11 +268,11 @@ begin
     link[l].stream[link[l].next].taken := true;
     link[l].next := link[l].next + 1;
 
-    -- Mark it, and end a hold that it passes
+    -- Mark it
     if link[l].seq != link[l].mark.seq then
       place := 1;
-    elsif link[l].count_place = 3 then
-      place := 3;
+    elsif link[l].count_place = PLACE_TOP then
+      place := PLACE_TOP;
     else
       place := link[l].count_place + 1;
     end;
@@ -277,9 +281,11 @@ begin
     link[l].mark.bank := b;
     link[l].mark.seq := link[l].seq;
     link[l].mark.place := place;
-    if link[l].hold & b = link[l].hold_mark.bank
-       & (link[l].seq > link[l].hold_mark.seq
-          | (link[l].seq = link[l].hold_mark.seq & place >= link[l].hold_mark.place)) then
+
+    -- End a hold that it passes. A held place at the top names no single
+    -- batch-start, so only a row ends that hold.
+    if link[l].hold & b = link[l].hold_mark.bank & link[l].seq = link[l].hold_mark.seq
+       & link[l].hold_mark.place != PLACE_TOP & place >= link[l].hold_mark.place then
       link[l].hold := false;
       undefine link[l].hold_mark;
     end;
@@ -313,6 +319,13 @@ begin
   if link[l].valid then
     inflight[link[l].claim.bank] := 1;
   end;
+
+  -- End a hold that the row passes
+  if link[l].hold & link[l].seq >= link[l].hold_mark.seq then
+    link[l].hold := false;
+    undefine link[l].hold_mark;
+  end;
+
   link[l].seq := link[l].seq + 1;
   link[l].next := link[l].next + 1;
 end;
@@ -322,6 +335,13 @@ rule "link lost"
 ==>
 begin
   losses_left := losses_left - 1;
+
+  -- Hold both banks if no row followed the mark
+  if REPLAY_HOLD = 2 & !link[l].hold & link[l].mark.valid & link[l].mark.seq = link[l].seq then
+    link[l].hold := true;
+    link[l].hold_mark := link[l].mark;
+  end;
+
   link[l].valid := false;
   link[l].count_place := 0;
   link[l].lead_due := link[l].claim.valid;
@@ -392,7 +412,7 @@ rule "restore"
 ==>
 begin
   for l: LinkId do
-    if REPLAY_HOLD = 1 & !link[l].hold & link[l].mark.valid & link[l].mark.seq >= link[l].kept then
+    if REPLAY_HOLD != 0 & !link[l].hold & link[l].mark.valid & link[l].mark.seq >= link[l].kept then
       link[l].hold := true;
       link[l].hold_mark := link[l].mark;
     end;

@@ -420,19 +420,265 @@
     qspi_busy = 0;
   endtask
 
+  // Replays of batch-starts with no data row between them. In bank_pair
+  // and bank_run every key of bank 0 goes to range 255 and every key of
+  // bank 1 to range 511, and each run of batch-starts ends on bank 1.
+  localparam int          REPLAY_ROWS     = 10;
+  localparam logic [8:0]  BANK_ONE_RANGE  = 9'd511;
+  localparam realtime     REPLAY_LIMIT_NS = 150000.0;
+  localparam realtime     HOLD_END_NS     = 20000.0;
+
+  bit          bank_link_loss;
+  int          link_zero_starts;
+  int          replay_gate = -1;
+  int          replay_refusals;
+
+  always @(posedge dut.core_clk)
+    if (dut.batch_start && dut.batch_link == 2'd0) link_zero_starts++;
+
+  function automatic int row_record(input int seq);
+    for (int i = 0; i < u_bridge0.records.size(); i++)
+      if (u_bridge0.records[i].kind == BRIDGE_ROW && u_bridge0.records[i].seq == seq) return i;
+    return -1;
+  endfunction
+
+  function automatic int starts_between(input int first, input int last);
+    int count;
+    count = 0;
+    for (int i = first; i < last; i++)
+      if (u_bridge0.records[i].kind == BRIDGE_CONTROL) count++;
+    return count;
+  endfunction
+
+  // bank of a row, known by its expected range
+  function automatic logic row_bank(input int seq);
+    return expect_range[0][seq] == BANK_ONE_RANGE;
+  endfunction
+
+  // Lose link 0 by CONTROL[8] or by a reset of the core or transmit domain.
+  // A plain loss reports the link's claim, a reset the bank of the row
+  // before the first lost one.
+  task automatic replay_loss(input bit plain, input int first, input string what, output bit seen);
+    logic [31:0] status;
+    logic        bank_valid, bank;
+    int          reports_before;
+    bank_read(BANK_STATUS, status);
+    bank_valid = plain ? status[5] : 1'b1;
+    bank = plain ? status[4] : row_bank(first - 1);
+    reports_before = new_reports[0];
+    if (plain) begin
+      $display("[%0.3f us] bank resets: CONTROL[8] written, %s", $realtime / 1000.0, what);
+      bank_write(CONTROL, 32'h100);
+    end else begin
+      $display("[%0.3f us] bank resets: RESET[%0d] written, %s", $realtime / 1000.0, bank_domain, what);
+      bank_write(BANK_RESET_ADDRESS, 32'h1 << bank_domain);
+      #1000;
+      do begin
+        #1000;
+        bank_read(BANK_PORT_STATUS, status);
+      end while (status[3:2] != 2'b00);
+      $display("[%0.3f us] bank resets: %s reset over", $realtime / 1000.0, bank_domain_name);
+    end
+    wait_report(reports_before, $sformatf("the report of %s", what), seen);
+    if (!seen) return;
+    bank_check(loss_first[0] == first && loss_bank_valid[0] == bank_valid && (!bank_valid || loss_bank[0] == bank),
+               $sformatf("the report of %s names row %0d, the first after the run, and bank %s", what, first,
+                         bank_name(bank_valid, bank)),
+               $sformatf("the report of %s names row %0d and bank %s, expected row %0d and bank %s", what,
+                         loss_first[0], bank_name(loss_bank_valid[0], loss_bank[0]), first,
+                         bank_name(bank_valid, bank)));
+  endtask
+
+  // judge one step of a load of bank 1, which must be refused
+  task automatic refused_step(input string what, input string when);
+    logic [31:0] status;
+    bank_status(status);
+    bank_check(status[16] && !status[3] && !status[1],
+               $sformatf("%s refused %s, bank 1 not free", what, when),
+               $sformatf("%s %s left BANK_STATUS %08h, bank 1 governs the replayed rows", what, when, status));
+    if (status[16]) begin
+      replay_refusals++;
+      clear_refusal();
+    end
+  endtask
+
+  // wait until the replay stands in front of the run's last batch-start
+  // with every batch-start before it taken, the bridge's leading one included
+  task automatic wait_gate(input longint resends_before, input int starts_before, input int starts,
+                           output bit reached);
+    realtime give_up;
+    give_up = $realtime + REPLAY_LIMIT_NS;
+    while (!(u_bridge0.resends > resends_before && u_bridge0.cursor == replay_gate &&
+             link_zero_starts - starts_before >= starts) && $realtime < give_up)
+      #200;
+    reached = $realtime < give_up;
+    if (!reached)
+      fail($sformatf("bank resets: the replay did not reach the run's last batch-start with %0d batch-starts taken within %0.0f us (%0d taken, record %0d)",
+                     starts, REPLAY_LIMIT_NS / 1000.0, link_zero_starts - starts_before, u_bridge0.cursor));
+    else
+      $display("[%0.3f us] bank resets: replay stopped in front of the run's last batch-start, %0d batch-starts taken since the loss",
+               $realtime / 1000.0, link_zero_starts - starts_before);
+  endtask
+
+  // With the replay between its batch-starts link 0 is valid on bank 0,
+  // neither bank may be free, and every write of a load of bank 1 must be
+  // refused
+  task automatic gap_load();
+    logic [31:0] status;
+    bank_status(status);
+    bank_check(status[1:0] == 2'b00 && status[5:4] == 2'b10 && status[10],
+               "neither bank free between the replayed batch-starts, link 0 valid on bank 0",
+               $sformatf("BANK_STATUS %08h between the replayed batch-starts, bank 1 governs the rows after the last one",
+                         status));
+    write_schema(1);
+    refused_step("write of bank 1's schema", "between the replayed batch-starts");
+    finish_load(1, 8'hFF);
+    refused_step("write of bank 1's root splitter", "between the replayed batch-starts");
+    bank_write(CONTROL, 32'h2);
+    bank_status(status);
+    bank_check(!status[3] && !status[1], "bank 1 closed and not free after its commit bit",
+               $sformatf("BANK_STATUS %08h after the commit bit of bank 1", status));
+  endtask
+
+  // let the replay go on, hand back the port and close the test
+  task automatic replay_end(input string kind, input int run);
+    u_bridge0.stop_before = -1;
+    $display("[%0.3f us] bank resets: %s done, %0d batch-starts in a row, %0d writes to bank 1 refused",
+             $realtime / 1000.0, kind, run, replay_refusals);
+    bank_test_done = 1;
+    bank_port_kept = 0;
+    qspi_busy = 0;
+  endtask
+
+  // Lose link 0 after a run of batch-starts with no data row between them
+  // and stop its replay in front of the run's last batch-start. Bank 1,
+  // which the last one names, must not be free, nor take a write, until the
+  // replay has taken it again, and the rows after it must be searched in
+  // bank 1. Bank 0 must then be free again.
+  task automatic replay_run(input string kind);
+    logic [31:0] status;
+    realtime     give_up, let_go;
+    longint      resends_before;
+    int          first, row, after, run, starts, starts_before, count, good;
+    bit          seen, reached, second;
+
+    second = kind == "pair-second-loss";
+    first = kind == "long-run-load" ? 30 : 20;
+    wait (links_go);
+    row = row_record(first);
+    after = row_record(first - 1) + 1;
+    replay_gate = row - 1;
+    while (replay_gate > after && u_bridge0.records[replay_gate].kind != BRIDGE_CONTROL) replay_gate--;
+    run = row > 0 && after > 0 ? starts_between(after, row) : 0;
+    if (run < 2 || u_bridge0.records[replay_gate].kind != BRIDGE_CONTROL)
+      $fatal(1, "bank resets: link 0 has no run of batch-starts before row %0d, run bank_pair_a, _b, bank_run_a or _b",
+             first);
+    starts = starts_between(0, row);
+    read_schema(1);
+    kept_link = 0;
+    qspi_acquire();
+    bank_port_kept = 1;
+
+    // the run taken from the host's stream, the rows before it answered
+    give_up = $realtime + BANK_LIMIT_NS;
+    while ((link_zero_starts < starts || expect_next[0] < first) && $realtime < give_up) #500;
+    bank_status(status);
+    bank_check(link_zero_starts == starts && expect_next[0] == first && highest_sent[0] == first - 1 &&
+               valid_on_one(status),
+               $sformatf("%0d batch-starts in a row taken after row %0d, link 0 valid on bank 1", run, first - 1),
+               $sformatf("before the loss link 0 had %0d of %0d batch-starts taken, rows up to %0d sent and %0d answered (BANK_STATUS %08h)",
+                         link_zero_starts, starts, highest_sent[0], expect_next[0], status));
+
+    // first loss, plain in pair-second-loss
+    starts_before = link_zero_starts;
+    resends_before = u_bridge0.resends;
+    u_bridge0.stop_before = replay_gate;
+    replay_loss(bank_link_loss || second, first, "the loss after the run", seen);
+    if (!seen) begin
+      replay_end(kind, run);
+      return;
+    end
+    write_schema(1);
+    refused_step("write of bank 1's schema", "after the report");
+    wait_gate(resends_before, starts_before, run, reached);
+    if (reached) gap_load();
+
+    // second loss while the replay stands between its batch-starts
+    if (second && reached) begin
+      starts_before = link_zero_starts;
+      resends_before = u_bridge0.resends;
+      replay_loss(bank_link_loss, first, "a second loss between the replayed batch-starts", seen);
+      if (!seen) begin
+        replay_end(kind, run);
+        return;
+      end
+      write_schema(1);
+      refused_step("write of bank 1's schema", "after the second report");
+      wait_gate(resends_before, starts_before, run, reached);
+      if (reached) gap_load();
+    end
+
+    // The last batch-start, or the row after it, ends the hold, so bank 0
+    // must read free and take a load. Its own schema is written again,
+    // which changes nothing.
+    u_bridge0.stop_before = -1;
+    let_go = $realtime;
+    give_up = let_go + HOLD_END_NS;
+    do bank_read(BANK_STATUS, status);
+    while (!(status[0] && valid_on_one(status)) && $realtime < give_up);
+    bank_check(status[0] && valid_on_one(status),
+               $sformatf("hold ended: bank 0 free and link 0 valid on bank 1 %0.1f us after the replay was let go (BANK_STATUS %08h)",
+                         ($realtime - let_go) / 1000.0, status),
+               $sformatf("BANK_STATUS %08h %0.0f us after link 0's replay was let go past its last batch-start, bank 0 is not free or link 0 not valid on bank 1",
+                         status, HOLD_END_NS / 1000.0));
+    write_schema(0);
+    bank_status(status);
+    bank_check(status[2] && !status[16], "load of bank 0 accepted after the hold",
+               $sformatf("write of bank 0's schema after the hold left BANK_STATUS %08h", status));
+    if (status[16]) clear_refusal();
+    if (status[2]) commit_bank(0);
+
+    // the rows after the run, searched in bank 1
+    give_up = $realtime + REPLAY_LIMIT_NS;
+    while (expect_next[0] < first + REPLAY_ROWS && $realtime < give_up) #500;
+    count = 0;
+    good = 0;
+    foreach (kept_results[i]) begin
+      if (kept_results[i][19:0] < first || kept_results[i][19:0] >= first + REPLAY_ROWS) continue;
+      count++;
+      if (kept_results[i][28:20] == BANK_ONE_RANGE && !kept_results[i][29]) good++;
+      else fail($sformatf("bank resets: row %0d answered in range %0d with error flag %0d, bank 1 puts it in range %0d",
+                          kept_results[i][19:0], kept_results[i][28:20], kept_results[i][29], BANK_ONE_RANGE));
+    end
+    bank_check(count == REPLAY_ROWS && good == REPLAY_ROWS,
+               $sformatf("rows %0d to %0d answered in range %0d without error flag", first, first + REPLAY_ROWS - 1,
+                         BANK_ONE_RANGE),
+               $sformatf("%0d answers to rows %0d to %0d, %0d of them in range %0d without error flag", count, first,
+                         first + REPLAY_ROWS - 1, good, BANK_ONE_RANGE));
+    replay_end(kind, run);
+  endtask
+
   initial begin
     if ($value$plusargs("bank_resets=%s", bank_test)) begin
       if (!$value$plusargs("bank_reset=%s", bank_domain_name)) bank_domain_name = "core";
-      if (bank_domain_name != "core" && bank_domain_name != "tx")
-        $fatal(1, "+bank_reset=%s: give core or tx", bank_domain_name);
-      bank_domain = bank_domain_name == "core" ? 0 : 1;
-      $display("[%0.3f us] bank resets: %s with RESET[%0d]", $realtime / 1000.0, bank_test, bank_domain);
+      if (bank_domain_name != "core" && bank_domain_name != "tx" &&
+          !(bank_domain_name == "link" && bank_test inside {"pair-load", "pair-second-loss", "run-load", "long-run-load"}))
+        $fatal(1, "+bank_reset=%s: give core or tx, or link for a replay test", bank_domain_name);
+      bank_link_loss = bank_domain_name == "link";
+      bank_domain = bank_domain_name == "tx" ? 1 : 0;
+      if (bank_link_loss) $display("[%0.3f us] bank resets: %s with CONTROL[8]", $realtime / 1000.0, bank_test);
+      else $display("[%0.3f us] bank resets: %s with RESET[%0d]", $realtime / 1000.0, bank_test, bank_domain);
       case (bank_test)
-        "second-loss": second_loss();
-        "early-load":  early_load();
-        "held-start":  held_start(0);
-        "late-start":  held_start(1);
-        default: $fatal(1, "+bank_resets=%s: give second-loss, early-load, held-start or late-start", bank_test);
+        "second-loss":      second_loss();
+        "early-load":       early_load();
+        "held-start":       held_start(0);
+        "late-start":       held_start(1);
+        "pair-load":        replay_run(bank_test);
+        "pair-second-loss": replay_run(bank_test);
+        "run-load":         replay_run(bank_test);
+        "long-run-load":    replay_run(bank_test);
+        default: $fatal(1, "+bank_resets=%s: give second-loss, early-load, held-start, late-start, pair-load, pair-second-loss, run-load or long-run-load",
+                        bank_test);
       endcase
     end
   end

@@ -67,6 +67,10 @@ module tb_bridge #(
   bit          stop_recovering;
   bit          stop_under_hold;
 
+  // The testbench can stop the stream in front of one record, and idle
+  // frames go out until it sets this back to -1
+  int          stop_before = -1;
+
   // statistics
   longint      frames_sent;
   longint      data_frames_sent;
@@ -297,6 +301,7 @@ module tb_bridge #(
         continue;
       end
       if (cursor >= records.size()) break;
+      if (unit_index == 0 && cursor == stop_before) break;
       if (unit_index == 0 && records[cursor].kind == REC_FAULT) begin
         if (records[cursor].done) begin
           cursor++;
@@ -567,6 +572,10 @@ module tb_bridge #(
         continue;
       end
 
+      if (unit_index == 0 && cursor == stop_before && !inject_bank_valid) begin
+        send_idle();
+        continue;
+      end
       if (unit_index == 0 && cursor < records.size() && records[cursor].kind == REC_FAULT) begin
         if (!records[cursor].done) run_fault(cursor);
         cursor++;

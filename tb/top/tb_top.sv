@@ -98,6 +98,10 @@ module tb_top;
   int          rows_expected[3];
   int          highest_sent[3];
 
+  // result words of one link, kept for a test that judges them itself
+  int          kept_link = -1;
+  logic [31:0] kept_results[$];
+
   // reference clock
   initial begin
     clk_ref_25 = 0;
@@ -364,6 +368,7 @@ module tb_top;
     logic [8:0] want_range;
     link = word[31:30];
     index = expect_next[link];
+    if (link == kept_link) kept_results.push_back(word);
     host_reset_result(link, pin_time);
     check_result_once(link, word);
     if (index >= expect_seq[link].size()) begin

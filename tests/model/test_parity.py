@@ -219,11 +219,11 @@ def reference_results(folder):
     return results, failed, counters, (code, entry)
 
 
-def test_case_reads_version_5(parity_case):
+def test_case_reads_version_6(parity_case):
     name, _, folder = parity_case
     first = read_records(folder / "host.txt")[0].split()
     assert first[:2] == ["R", "000000"]
-    assert int(first[2], 16) >> 8 & 0xFF == 5, f"{name}: ID read expects {first[2]}"
+    assert int(first[2], 16) >> 8 & 0xFF == 6, f"{name}: ID read expects {first[2]}"
 
 
 def test_collation_rows_match_the_reference(parity_case):

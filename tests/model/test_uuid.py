@@ -343,10 +343,10 @@ def test_uuid_column_past_end(identity):
 
 
 @pytest.mark.parametrize("variant,code", [("A", 0x0A), ("B", 0x0B)])
-def test_id_reads_version_5(variant, code):
+def test_id_reads_version_6(variant, code):
     value = registers.id_value(variant)
-    assert value >> 8 & 0xFF == 5
-    assert value == 0x52500500 | code
+    assert value >> 8 & 0xFF == 6
+    assert value == 0x52500600 | code
 
 
 # Case files of the type

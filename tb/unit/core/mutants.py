@@ -11,8 +11,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 UNITS = ["rp_pkg", "rp_dispatch", "rp_merge", "rp_result_send", "rp_bank_ctl", "rp_histogram"]
 
-# name, file, original text, planted text. A mutant named in EQUIVALENT
-# cannot change what the testbench sees and is run only to show that.
+# name, file, original text, planted text. A mutant that needs several
+# edits gives tuples of original and planted texts. A mutant named in
+# EQUIVALENT cannot change what the testbench sees and is run only to show
+# that.
 EQUIVALENT = {
     # A unit with the first-unit flag never reaches the head inside a row,
     # because the receiver sends every unit of a row
@@ -57,14 +59,46 @@ MUTANTS = [
      "(ADDR_BITS+1)'(ORDER_DEPTH - 3);",
      "(ADDR_BITS+1)'(ORDER_DEPTH + 1);"),
     ("race_write_wins", "rp_dispatch",
-     "bank_loading[b] || collation_check ||\n                             (write_check && write_bank == b[0]);",
-     "bank_loading[b] || collation_check;"),
+     "bank_loading[b] || bank_broken[b] || collation_check ||\n                             (write_check && write_bank == b[0]);",
+     "bank_loading[b] || bank_broken[b] || collation_check;"),
     ("release_while_valid", "rp_bank_ctl",
-     "else if (link_release[l] && !valid_q[l])",
-     "else if (link_release[l])"),
+     "else if (link_release[l] && !valid_q[l])\n          claim_q[l] <= 2'b00;",
+     "else if (link_release[l])\n          claim_q[l] <= 2'b00;"),
+    ("no_hold_at_loss", "rp_bank_ctl",
+     "end else if ((restore || (link_lost[l] && seq_ready)) && !hold_q[l]) begin",
+     "end else if (restore && !hold_q[l]) begin"),
+    ("places_to_three", "rp_bank_ctl",
+     ("localparam place_t PLACE_TOP = '1;",
+      "past == '0 && hold_place[l] != PLACE_TOP &&"),
+     ("localparam place_t PLACE_TOP = 3;",
+      "past == '0 &&")),
+    ("places_to_fifteen", "rp_bank_ctl",
+     "parameter int PLACE_BITS     = 12",
+     "parameter int PLACE_BITS     = 4"),
+    ("top_place_passes", "rp_bank_ctl",
+     "past == '0 && hold_place[l] != PLACE_TOP &&",
+     "past == '0 &&"),
+    ("no_end_by_row", "rp_bank_ctl",
+     "(rows_dispatched[l] && past != '0 && !past[MARK_BITS-1])",
+     "1'b0"),
+    ("row_before_mark_ends_hold", "rp_bank_ctl",
+     "(rows_dispatched[l] && past != '0 && !past[MARK_BITS-1])",
+     "(rows_dispatched[l] && !past[MARK_BITS-1])"),
+    ("hold_restarted", "rp_bank_ctl",
+     "end else if ((restore || (link_lost[l] && seq_ready)) && !hold_q[l]) begin",
+     "end else if (restore || (link_lost[l] && seq_ready)) begin"),
+    ("hold_at_loss_before_restore", "rp_bank_ctl",
+     "end else if ((restore || (link_lost[l] && seq_ready)) && !hold_q[l]) begin",
+     "end else if ((restore || link_lost[l]) && !hold_q[l]) begin"),
+    ("hold_at_every_loss", "rp_bank_ctl",
+     "assign loss_reaches[l]   = rows_since[l] != '1 && !ahead_loss[MARK_BITS-1];",
+     "assign loss_reaches[l]   = rows_since[l] != '1;"),
+    ("places_kept_at_loss", "rp_bank_ctl",
+     "if (restore || link_lost[l]) count_place[l] <= '0;",
+     "if (restore) count_place[l] <= '0;"),
     ("claims_reset_by_core", "rp_bank_ctl",
-     "always_ff @(posedge core_clk or posedge core_hard_rst) begin\n    if (core_hard_rst) begin",
-     "always_ff @(posedge core_clk or posedge core_rst) begin\n    if (core_rst) begin"),
+     "always_ff @(posedge core_clk or posedge core_hard_rst) begin\n    if (core_hard_rst) begin\n      claim_q",
+     "always_ff @(posedge core_clk or posedge core_rst) begin\n    if (core_rst) begin\n      claim_q"),
     ("no_forward_next", "rp_histogram",
      "s3_hit4  <= (s3_count || write_back) && s3_bank == s2_bank && s3_addr == s2_addr;",
      "s3_hit4  <= 1'b0;"),
@@ -136,9 +170,13 @@ def run_mutant(build, name, unit, original, planted, seed):
         shutil.copy(ROOT / "rtl" / f"{u}.sv", work / "rtl" / f"{u}.sv")
     target = work / "rtl" / f"{unit}.sv"
     text = target.read_text()
-    if text.count(original) != 1:
-        return "does not apply"
-    target.write_text(text.replace(original, planted))
+    if isinstance(original, str):
+        original, planted = (original,), (planted,)
+    for before, after in zip(original, planted):
+        if text.count(before) != 1:
+            return "does not apply"
+        text = text.replace(before, after)
+    target.write_text(text)
 
     tb = ROOT / "tb" / "unit" / "core"
     build_cmd = ["verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps",

@@ -408,8 +408,10 @@ module tb_core;
   logic [1:0]      ref_loading;
   int              ref_in_flight [2];
 
-  // Settle time after a merge, the batch-start marks and the replay holds
+  // Settle time after a merge, the batch-start marks and the replay holds.
+  // Places stop at 4,095, which stands for that batch-start or a later one.
   localparam int SETTLE = 2047;
+  localparam int PLACE_TOP = 4095;
   int              ref_settle [2];
   int unsigned     ref_mark_seq [3];
   int              ref_mark_place [3];
@@ -425,7 +427,12 @@ module tb_core;
   bit              ref_busy_kept [2];
   int unsigned     ref_granted [3];
   int              holds_started = 0;
+  int              holds_at_loss = 0;
+  int              holds_at_top = 0;
+  int              holds_kept = 0;
   int              holds_passed = 0;
+  int              holds_numbered = 0;
+  int              holds_released = 0;
 
   // Dispatch order of every row, for the FIFO parity cases
   longint unsigned order_count = 0;
@@ -780,14 +787,16 @@ module tb_core;
       2: begin
         if (losing_first[l]) loss_mid_row[l] = copy_busy[l];
         losing_first[l] = 1'b0;
+        // Count a one-unit row granted just before the loss, whose order
+        // entry is still on its way, as dispatched
         if (!copy_busy[l]) begin
-          loss_expect_seq[l]   = disp_next[l];
+          loss_expect_seq[l]   = ref_granted[l];
           loss_expect_valid[l] = ref_claim[l][1];
           loss_expect_bank[l]  = ref_claim[l][0];
           loss_pending[l]      = 1'b1;
           loss_timer[l]        = 0;
           disp_valid[l]        = 1'b0;
-          drop_undispatched(l, disp_next[l]);
+          drop_undispatched(l, ref_granted[l]);
           loss_model[l] <= 1'b1;
           link_state[l] = 3;
         end
@@ -945,21 +954,38 @@ module tb_core;
     if (batch_start && bank_loading[batch_bank]) fail("batch-start for a bank open for loading");
     if (batch_start && bank_broken[batch_bank]) fail("batch-start for a bank whose load is broken");
 
-    // Start, end or keep each replay hold; a hold ends a cycle after the
-    // batch-start that passes its mark
+    // Start, keep or end each replay hold. A loss while running or a restore
+    // starts one when the replay can reach the link's mark, and a link that
+    // holds already keeps its mark. A hold ends a cycle after the batch-start
+    // that passes its mark, or at the first row numbered at or after it.
     restore = restore_req && restore_ack;
     for (int l = 0; l < 3; l++) begin
+      bit lost, reaches, numbered;
+      lost     = link_lost[l] && seq_ready;
+      reaches  = ref_rows_since[l] < 4095 &&
+                 (restore ? ref_mark_seq[l] >= restore_seq[l] : ref_mark_seq[l] == ref_granted[l]);
+      numbered = rows_dispatched[l] && disp_next[l] - 1 >= ref_hold_seq[l];
       if (link_release[l] && !ref_valid[l]) begin
+        if (ref_hold[l]) holds_released++;
         ref_hold[l] = 1'b0;
-      end else if (restore && !ref_hold[l]) begin
-        ref_hold[l]       = ref_rows_since[l] < 4095 && ref_mark_seq[l] >= restore_seq[l];
+      end else if ((restore || lost) && !ref_hold[l]) begin
+        ref_hold[l]       = reaches;
         ref_hold_bank[l]  = ref_mark_bank[l];
         ref_hold_seq[l]   = ref_mark_seq[l];
         ref_hold_place[l] = ref_mark_place[l];
-        if (ref_hold[l]) holds_started++;
-      end else if (ref_passed[l]) begin
-        if (ref_hold[l]) holds_passed++;
+        if (reaches) begin
+          holds_started++;
+          if (!restore) holds_at_loss++;
+          if (ref_mark_place[l] == PLACE_TOP) holds_at_top++;
+        end
+      end else if (ref_hold[l] && ref_passed[l]) begin
+        holds_passed++;
         ref_hold[l] = 1'b0;
+      end else if (ref_hold[l] && numbered) begin
+        holds_numbered++;
+        ref_hold[l] = 1'b0;
+      end else if (restore || lost) begin
+        holds_kept++;
       end
       ref_passed[l] = 1'b0;
       if (restore) ref_granted[l] = restore_seq[l];
@@ -977,14 +1003,14 @@ module tb_core;
       else if (batch_start && int'(batch_link) == l) ref_lead_due[l] = 1'b0;
       if (batch_start && int'(batch_link) == l && !lead) begin
         seq   = ref_granted[l];
-        place = seq != ref_mark_seq[l] ? 1 : ref_count_place[l] == 3 ? 3 : ref_count_place[l] + 1;
+        place = seq != ref_mark_seq[l] ? 1 : ref_count_place[l] == PLACE_TOP ? PLACE_TOP : ref_count_place[l] + 1;
         ref_mark_seq[l]    = seq;
         ref_mark_place[l]  = place;
         ref_mark_bank[l]   = batch_bank;
         ref_count_place[l] = place;
         ref_rows_since[l]  = 0;
-        ref_passed[l] = batch_bank == ref_hold_bank[l] &&
-                        (seq > ref_hold_seq[l] || (seq == ref_hold_seq[l] && place >= ref_hold_place[l]));
+        ref_passed[l] = batch_bank == ref_hold_bank[l] && seq == ref_hold_seq[l] &&
+                        ref_hold_place[l] != PLACE_TOP && place >= ref_hold_place[l];
       end else if (link_release[l] && !ref_valid[l]) begin
         ref_rows_since[l] = 4095;
       end else if (rows_dispatched[l] && ref_rows_since[l] < 4095) begin
@@ -1046,7 +1072,15 @@ module tb_core;
     ref_settle    = '{0, 0};
     restore_timer = -1;
     restore_ack   <= 1'b0;
-    for (int l = 0; l < 3; l++) ref_passed[l] = 1'b0;
+    // A batch-start taken in the last cycle before the reset still passes
+    // its mark, because the marks and holds take the hard reset alone
+    for (int l = 0; l < 3; l++) begin
+      if (ref_passed[l] && ref_hold[l] && !core_hard_rst) begin
+        holds_passed++;
+        ref_hold[l] = 1'b0;
+      end
+      ref_passed[l] = 1'b0;
+    end
     if (core_hard_rst) begin
       ref_claim = '0;
       for (int l = 0; l < 3; l++) begin
@@ -1297,6 +1331,146 @@ module tb_core;
       n++;
     end
     if (!seq_ready) fail("seq_ready did not rise");
+  endtask
+
+  // Host stream of each link for the replay cases, every row and control row
+  // in order, so that a loss or a restore can be replayed from any row
+  typedef struct {
+    bit          is_row;
+    bit          batch;
+    bit          bank;
+    int          length;
+    logic [8:0]  range;
+    int unsigned seq;
+  } item_t;
+
+  item_t       log_ring [3][RING];
+  int unsigned log_tail [3];
+  int unsigned log_base [3];
+  int unsigned log_next [3];
+  int unsigned row_item [3][RING];
+
+  function automatic void log_push(int l, item_t item);
+    log_ring[l][log_tail[l] % RING] = item;
+    log_tail[l]++;
+  endfunction
+
+  // Start a link's log at a row boundary, with nothing of the link in flight
+  function automatic void stream_start(int l);
+    log_tail[l] = 0;
+    log_base[l] = gen_next[l];
+    log_next[l] = gen_next[l];
+  endfunction
+
+  function automatic void stream_control(int l, bit batch, bit bank);
+    item_t item;
+    item.is_row = 1'b0;
+    item.batch  = batch;
+    item.bank   = bank;
+    item.length = 8;
+    item.range  = '0;
+    item.seq    = 0;
+    log_push(l, item);
+    gen_control(l, batch, bank);
+  endfunction
+
+  function automatic void stream_row(int l, int length, logic [8:0] range);
+    item_t item;
+    item.is_row = 1'b1;
+    item.batch  = 1'b0;
+    item.bank   = 1'b0;
+    item.length = length;
+    item.range  = range;
+    item.seq    = gen_next[l];
+    if (gen_next[l] != log_next[l])
+      fail($sformatf("link %0d row %0d logged after row %0d", l, gen_next[l], log_next[l] - 1));
+    row_item[l][gen_next[l] % RING] = log_tail[l];
+    log_next[l] = gen_next[l] + 1;
+    log_push(l, item);
+    gen_row(l, length, range);
+  endfunction
+
+  // Length of a run of batch-starts with no row between them, a few of
+  // them past the top place
+  function automatic int run_length();
+    int pick = int'($urandom_range(0, 999));
+    if (pick < 400) return 1;
+    if (pick < 600) return 2;
+    if (pick < 750) return int'($urandom_range(3, 5));
+    if (pick < 880) return int'($urandom_range(6, 14));
+    if (pick < 998) return int'($urandom_range(15, 20));
+    return int'($urandom_range(PLACE_TOP, PLACE_TOP + 5));
+  endfunction
+
+  // End most runs on bank 1, so that bank 0 is often free between them
+  function automatic void stream_run(int l, int length);
+    for (int k = length; k > 0; k--)
+      stream_control(l, 1'b1, k == 1 ? $urandom_range(0, 99) < 90 : 1'($urandom));
+  endfunction
+
+  function automatic void stream_mix(int l, int rows);
+    for (int i = 0; i < rows; i++) begin
+      if ($urandom_range(0, 99) < 20) stream_run(l, run_length());
+      if ($urandom_range(0, 99) < 3) stream_control(l, 1'b0, 1'b0);
+      stream_row(l, random_length(), 9'($urandom));
+    end
+  endfunction
+
+  // Replay as the bridge does: the batch-start of the reported bank, then
+  // every row and control row after row first-1
+  function automatic void replay(int l, int unsigned first, bit lead_valid, bit lead_bank);
+    int unsigned from;
+    item_t       item;
+
+    if (first < log_base[l] || first > log_next[l]) begin
+      fail($sformatf("link %0d replay from %0d, its log starts at %0d", l, first, log_base[l]));
+      return;
+    end
+    if (lead_valid) gen_control(l, 1'b1, lead_bank);
+    from = first == log_base[l] ? 0 : row_item[l][(first - 1) % RING] + 1;
+    for (int unsigned i = from; i != log_tail[l]; i++) begin
+      item = log_ring[l][i % RING];
+      if (!item.is_row) begin
+        gen_control(l, item.batch, item.bank);
+      end else begin
+        if (item.seq != gen_next[l])
+          fail($sformatf("link %0d replays row %0d as %0d", l, item.seq, gen_next[l]));
+        gen_row(l, item.length, item.range);
+      end
+    end
+  endfunction
+
+  // Wait until a link has taken every unit queued for it
+  task automatic wait_taken(int l);
+    int n = 0;
+    while ((pend_count(l) != 0 || vis_count(l) != 0 || link_state[l] != 1) && n < 20000) begin
+      cycles(1);
+      n++;
+    end
+    if (pend_count(l) != 0 || vis_count(l) != 0) fail($sformatf("link %0d did not take its queued rows", l));
+    cycles(8);
+  endtask
+
+  // Neither bank may read free or take a load while a replay holds them
+  task automatic expect_held(string what);
+    bit accepted;
+    if (bank_free != 2'b00) fail($sformatf("%s: banks free %b during a held replay", what, bank_free));
+    for (int b = 0; b < 2; b++) begin
+      loader_write(b[0], accepted);
+      if (accepted) begin
+        fail($sformatf("%s: write to bank %0d accepted during a held replay", what, b));
+        pulse_commit(b);
+      end
+    end
+  endtask
+
+  // A bank must turn free and take a load, which is then committed
+  task automatic expect_free(int b, int limit, string what);
+    bit accepted;
+    wait_free(b, limit, $sformatf("%s: bank %0d not free", what, b));
+    loader_write(b[0], accepted);
+    if (!accepted) fail($sformatf("%s: write to bank %0d refused", what, b));
+    else pulse_commit(b);
   endtask
 
   // Histogram alone: reference and driver
@@ -1964,6 +2138,434 @@ module tb_core;
       for (int l = 0; l < 3; l++) gen_control(l, 1'b1, 1'b1);
       wait_drained(5000);
       wait_free(0, SETTLE + 10, "bank 0 not free after every link moved to bank 1");
+    end
+    end_test();
+
+    // Links 1 and 2 are lost and released, so that only link 0 claims a bank
+    // in the replay cases below
+    begin_test("replay hold: loss after a batch-start, ended by a release");
+    begin
+      int released_before;
+      released_before = holds_released;
+      for (int l = 1; l < 3; l++) begin
+        lose(l);
+        expect_held($sformatf("link %0d lost with no row after its batch-start(1)", l));
+        pulse_release(l);
+        cycles(2);
+        if (claim[l] != 2'b00) fail($sformatf("link %0d claims %b after its release", l, claim[l]));
+        expect_free(0, 20, $sformatf("link %0d released", l));
+      end
+      if (holds_released != released_before + 2) fail("the releases did not end two holds");
+    end
+    end_test();
+
+    begin_test("replay hold: two batch-starts in a row, then a loss");
+    begin
+      int passed_before;
+      gen_control(0, 1'b1, 1'b0);
+      for (int i = 0; i < 20; i++) gen_row(0, 64, 9'd50);
+      gen_control(0, 1'b1, 1'b0);
+      gen_control(0, 1'b1, 1'b1);
+      wait_drained(5000);
+      if (claim[0] != 2'b11) fail("link 0 did not take batch-start(1)");
+      wait_free(0, SETTLE + 10, "bank 0 not free before the loss");
+      lose(0);
+      expect_held("lost after batch-start(0) and batch-start(1)");
+
+      // The replayed batch-start(0) moves the claim off bank 1, which the
+      // hold must keep until batch-start(1) comes again
+      passed_before = holds_passed;
+      gen_control(0, 1'b1, 1'b1);
+      gen_control(0, 1'b1, 1'b0);
+      bring_up(0);
+      wait_taken(0);
+      if (claim[0] != 2'b10) fail("link 0 did not take the replayed batch-start(0)");
+      cycles(300);
+      expect_held("between the replayed batch-starts");
+      gen_control(0, 1'b1, 1'b1);
+      for (int i = 0; i < 10; i++) gen_row(0, 64, 9'd51);
+      wait_drained(5000);
+      if (holds_passed != passed_before + 1) fail("the hold did not end at the replayed batch-start(1)");
+      expect_free(0, 20, "after the replayed batch-start(1)");
+    end
+    end_test();
+
+    begin_test("replay hold: five batch-starts in a row, replayed one at a time");
+    begin
+      int passed_before;
+      bit banks [5];
+      banks = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+      for (int k = 0; k < 5; k++) gen_control(0, 1'b1, banks[k]);
+      wait_drained(5000);
+      lose(0);
+      expect_held("lost after five batch-starts");
+      passed_before = holds_passed;
+      gen_control(0, 1'b1, 1'b1);
+      bring_up(0);
+      for (int k = 0; k < 5; k++) begin
+        gen_control(0, 1'b1, banks[k]);
+        wait_taken(0);
+        if (claim[0] != {1'b1, banks[k]})
+          fail($sformatf("link 0 claims %b after replayed batch-start %0d", claim[0], k + 1));
+        if (k < 4) expect_held($sformatf("after replayed batch-start %0d of 5", k + 1));
+      end
+      if (holds_passed != passed_before + 1) fail("the hold did not end at the fifth replayed batch-start");
+      expect_free(0, 20, "after the fifth replayed batch-start");
+      for (int i = 0; i < 3; i++) gen_row(0, 64, 9'd52);
+      wait_drained(5000);
+    end
+    end_test();
+
+    begin_test("replay hold: second loss between the replayed batch-starts");
+    begin
+      int passed_before, kept_before;
+      bit banks [4];
+      banks = '{1'b0, 1'b1, 1'b0, 1'b1};
+      for (int k = 0; k < 4; k++) gen_control(0, 1'b1, banks[k]);
+      wait_drained(5000);
+      lose(0);
+      expect_held("lost after four batch-starts");
+      passed_before = holds_passed;
+      kept_before   = holds_kept;
+      gen_control(0, 1'b1, 1'b1);
+      for (int k = 0; k < 2; k++) gen_control(0, 1'b1, banks[k]);
+      bring_up(0);
+      wait_taken(0);
+      expect_held("after two of four replayed batch-starts");
+
+      // Lose the link again, which keeps the hold on the fourth batch-start
+      lose(0);
+      if (holds_kept != kept_before + 1) fail("the second loss did not keep the hold");
+      expect_held("after the second loss");
+      gen_control(0, 1'b1, 1'b1);
+      bring_up(0);
+      for (int k = 0; k < 4; k++) begin
+        gen_control(0, 1'b1, banks[k]);
+        wait_taken(0);
+        if (k < 3) expect_held($sformatf("after batch-start %0d of 4 replayed again", k + 1));
+      end
+      if (holds_passed != passed_before + 1) fail("the hold did not end at the fourth replayed batch-start");
+      expect_free(0, 20, "after the fourth replayed batch-start");
+      for (int i = 0; i < 3; i++) gen_row(0, 64, 9'd53);
+      wait_drained(5000);
+    end
+    end_test();
+
+    begin_test("replay hold: 17 batch-starts in a row, replayed again");
+    begin
+      int passed_before;
+      for (int k = 0; k < 17; k++) gen_control(0, 1'b1, 1'(k + 1));
+      wait_drained(5000);
+      lose(0);
+      expect_held("lost after 17 batch-starts");
+      passed_before = holds_passed;
+      gen_control(0, 1'b1, 1'b1);
+      bring_up(0);
+      for (int k = 0; k < 17; k++) begin
+        gen_control(0, 1'b1, 1'(k + 1));
+        if (k == 7 || k == 8 || (k >= 13 && k < 16)) begin
+          wait_taken(0);
+          expect_held($sformatf("after replayed batch-start %0d of 17", k + 1));
+        end
+      end
+      wait_taken(0);
+      if (holds_passed != passed_before + 1) fail("the hold did not end at the 17th replayed batch-start");
+      expect_free(0, 20, "after the 17th replayed batch-start");
+      for (int i = 0; i < 2; i++) gen_row(0, 64, 9'd54);
+      wait_drained(5000);
+    end
+    end_test();
+
+    // From the top place on, a place names no single batch-start, so only a
+    // numbered row ends the hold
+    begin_test("replay hold: 4,100 batch-starts in a row, ended by the next row");
+    begin
+      int passed_before, numbered_before;
+      for (int k = 0; k < PLACE_TOP + 5; k++) gen_control(0, 1'b1, 1'(k));
+      wait_drained(50000);
+      lose(0);
+      expect_held("lost after 4,100 batch-starts");
+      passed_before   = holds_passed;
+      numbered_before = holds_numbered;
+      gen_control(0, 1'b1, 1'b1);
+      for (int k = 0; k < 2000; k++) gen_control(0, 1'b1, 1'(k));
+      bring_up(0);
+      wait_taken(0);
+      expect_held("after 2,000 replayed batch-starts");
+      for (int k = 2000; k < PLACE_TOP + 5; k++) gen_control(0, 1'b1, 1'(k));
+      wait_taken(0);
+      cycles(200);
+      expect_held("after the whole run, before a row");
+      gen_row(0, 64, 9'd54);
+      wait_drained(5000);
+      if (holds_numbered != numbered_before + 1 || holds_passed != passed_before)
+        fail("the hold did not end at the row after the run");
+      expect_free(0, 20, "after the row that follows the run");
+    end
+    end_test();
+
+    begin_test("replay hold: none at a loss with a row after the batch-starts");
+    begin
+      int started_before;
+      gen_control(0, 1'b1, 1'b0);
+      gen_control(0, 1'b1, 1'b1);
+      gen_row(0, 64, 9'd55);
+      wait_drained(5000);
+      started_before = holds_started;
+      lose(0);
+      if (holds_started != started_before) fail("a hold started although a row followed the batch-starts");
+      expect_free(0, 20, "lost after a row");
+      gen_control(0, 1'b1, 1'b1);
+      for (int i = 0; i < 3; i++) gen_row(0, 64, 9'd56);
+      bring_up(0);
+      wait_drained(5000);
+    end
+    end_test();
+
+    // A loss between a core reset and the restore changes nothing, because
+    // the restored number decides
+    begin_test("replay hold: loss before the restore, batch-starts at the restored number");
+    begin
+      int passed_before;
+      gen_control(0, 1'b1, 1'b0);
+      gen_control(0, 1'b1, 1'b1);
+      wait_drained(5000);
+      core_reset(1'b0);
+      cycles(10);
+      loss_force = 3'b001;
+      cycles(1);
+      loss_force = 3'b000;
+      wait_seq_ready(400);
+      cycles(3);
+      pulse_release(1);
+      pulse_release(2);
+      if (claim[0] != 2'b11) fail($sformatf("link 0 claims %b after the restore, expected bank 1", claim[0]));
+      expect_held("after the restore");
+      passed_before = holds_passed;
+      gen_control(0, 1'b1, 1'b1);
+      gen_control(0, 1'b1, 1'b0);
+      bring_up(0);
+      wait_taken(0);
+      expect_held("between the batch-starts replayed after the restore");
+      gen_control(0, 1'b1, 1'b1);
+      for (int i = 0; i < 3; i++) gen_row(0, 64, 9'd57);
+      wait_drained(5000);
+      if (holds_passed != passed_before + 1) fail("the hold did not end at the replayed batch-start(1)");
+      expect_free(0, 20, "after the replayed batch-start(1)");
+    end
+    end_test();
+
+    begin_test("replay hold: loss before the restore, rows after the batch-starts");
+    begin
+      int started_before;
+      gen_control(0, 1'b1, 1'b0);
+      gen_control(0, 1'b1, 1'b1);
+      for (int i = 0; i < 4; i++) gen_row(0, 64, 9'd58);
+      wait_drained(5000);
+      started_before = holds_started;
+      core_reset(1'b0);
+      cycles(10);
+      loss_force = 3'b001;
+      cycles(1);
+      loss_force = 3'b000;
+      wait_seq_ready(400);
+      cycles(3);
+      pulse_release(1);
+      pulse_release(2);
+      if (holds_started != started_before) fail("a hold started although rows followed the batch-starts");
+      expect_free(0, 20, "restored after the rows");
+      gen_control(0, 1'b1, 1'b1);
+      for (int i = 0; i < 2; i++) gen_row(0, 64, 9'd59);
+      bring_up(0);
+      wait_drained(5000);
+    end
+    end_test();
+
+    begin_test("replay hold: core reset, rows replayed before two batch-starts");
+    begin
+      int passed_before;
+      commit_hold = 1'b1;
+      for (int i = 0; i < 3; i++) gen_row(0, 64, 9'd63);
+      gen_control(0, 1'b1, 1'b0);
+      gen_control(0, 1'b1, 1'b1);
+      wait_drained(5000);
+      core_reset(1'b0);
+      wait_seq_ready(400);
+      commit_hold = 1'b0;
+      cycles(3);
+      pulse_release(1);
+      pulse_release(2);
+      if (claim[0] != 2'b11) fail($sformatf("link 0 claims %b after the restore, expected bank 1", claim[0]));
+      expect_held("after the restore");
+
+      // The row before the batch-starts must not end the hold
+      passed_before = holds_passed;
+      gen_control(0, 1'b1, 1'b1);
+      for (int i = 0; i < 3; i++) gen_row(0, 64, 9'd63);
+      bring_up(0);
+      wait_drained(5000);
+      expect_held("after the rows replayed before the batch-starts");
+      gen_control(0, 1'b1, 1'b0);
+      wait_taken(0);
+      expect_held("between the replayed batch-starts");
+      gen_control(0, 1'b1, 1'b1);
+      for (int i = 0; i < 2; i++) gen_row(0, 64, 9'd64);
+      wait_drained(5000);
+      if (holds_passed != passed_before + 1) fail("the hold did not end at the replayed batch-start(1)");
+      expect_free(0, 20, "after the replayed batch-start(1)");
+    end
+    end_test();
+
+    begin_test("replay hold: core reset between the batch-starts of a loss's replay");
+    begin
+      int passed_before, kept_before;
+      gen_control(0, 1'b1, 1'b0);
+      gen_control(0, 1'b1, 1'b1);
+      wait_drained(5000);
+      lose(0);
+      gen_control(0, 1'b1, 1'b1);
+      gen_control(0, 1'b1, 1'b0);
+      bring_up(0);
+      wait_taken(0);
+      expect_held("between the replayed batch-starts");
+      passed_before = holds_passed;
+      kept_before   = holds_kept;
+      core_reset(1'b0);
+      wait_seq_ready(400);
+      cycles(3);
+      pulse_release(1);
+      pulse_release(2);
+      if (holds_kept != kept_before + 1) fail("the restore did not keep the hold");
+      expect_held("after the restore");
+      gen_control(0, 1'b1, 1'b1);
+      gen_control(0, 1'b1, 1'b0);
+      bring_up(0);
+      wait_taken(0);
+      expect_held("between the batch-starts replayed after the restore");
+      gen_control(0, 1'b1, 1'b1);
+      for (int i = 0; i < 2; i++) gen_row(0, 64, 9'd60);
+      wait_drained(5000);
+      if (holds_passed != passed_before + 1) fail("the hold did not end at the replayed batch-start(1)");
+      expect_free(0, 20, "after the replayed batch-start(1)");
+
+      // Bring links 1 and 2 back on bank 1, the first batch-start maybe taken as the bridge's
+      for (int l = 1; l < 3; l++) begin
+        gen_control(l, 1'b1, 1'b1);
+        gen_control(l, 1'b1, 1'b1);
+        gen_row(l, 64, 9'd61);
+        bring_up(l);
+      end
+      wait_drained(5000);
+    end
+    end_test();
+
+    // Random traffic with runs of batch-starts, replayed as the bridge does
+    // after every loss and core reset, with loads tried in between
+    begin_test("random losses and core resets over runs of batch-starts");
+    begin
+      int started_before, at_loss_before, top_before, kept_before, passed_before, numbered_before;
+      int losses, resets, loads, refused, l, action;
+      bit accepted, bank;
+
+      started_before  = holds_started;
+      at_loss_before  = holds_at_loss;
+      top_before      = holds_at_top;
+      kept_before     = holds_kept;
+      passed_before   = holds_passed;
+      numbered_before = holds_numbered;
+      losses = 0;
+      resets = 0;
+      loads  = 0;
+      refused = 0;
+      full_percent = 10;
+      for (l = 0; l < 3; l++) begin
+        stream_start(l);
+        stream_control(l, 1'b1, 1'($urandom));
+        stream_mix(l, 20);
+      end
+      for (int round = 0; round < 600; round++) begin
+        for (l = 0; l < 3; l++) if (exp_count(l) < 30) stream_mix(l, 30);
+        l      = int'($urandom_range(0, 2));
+        action = int'($urandom_range(0, 99));
+        if (action < 30) begin
+          cycles(int'($urandom_range(20, 400)));
+        end else if (action < 40) begin
+          // Lose a link right after a run of batch-starts, in some cases one
+          // past the top place
+          wait_up(l, 3000);
+          stream_run(l, $urandom_range(0, 99) < 20 ? PLACE_TOP + int'($urandom_range(0, 3)) : run_length());
+          wait_taken(l);
+          lose(l);
+          losses++;
+          replay(l, loss_expect_seq[l], loss_expect_valid[l], loss_expect_bank[l]);
+          bring_up(l);
+        end else if (action < 70) begin
+          // Lose a link, and in some replays lose it again soon after it is up
+          wait_up(l, 3000);
+          lose(l);
+          losses++;
+          if ($urandom_range(0, 99) < 8) pulse_release(l);
+          cycles(int'($urandom_range(1, 100)));
+          replay(l, loss_expect_seq[l], loss_expect_valid[l], loss_expect_bank[l]);
+          bring_up(l);
+          if ($urandom_range(0, 99) < 35) begin
+            wait_up(l, 3000);
+            cycles(int'($urandom_range(0, 60)));
+            lose(l);
+            losses++;
+            replay(l, loss_expect_seq[l], loss_expect_valid[l], loss_expect_bank[l]);
+            bring_up(l);
+          end
+        end else if (action < 92) begin
+          // Wait for the bank to turn free in half of the loads
+          bank = 1'($urandom);
+          if ($urandom_range(0, 1) != 0)
+            for (int n = 0; n < 3000 && !bank_free[bank]; n++) cycles(1);
+          loader_write(bank, accepted);
+          if (accepted) begin
+            loads++;
+            cycles(int'($urandom_range(0, 30)));
+            pulse_commit(int'(drive_write_bank));
+          end else begin
+            refused++;
+          end
+        end else begin
+          core_reset(1'b0);
+          resets++;
+          if ($urandom_range(0, 1) != 0) begin
+            cycles(int'($urandom_range(1, 20)));
+            loss_force = 3'b001 << $urandom_range(0, 2);
+            cycles(1);
+            loss_force = 3'b000;
+          end
+          wait_seq_ready(400);
+          for (l = 0; l < 3; l++) begin
+            replay(l, kept_seq[l], kept_bank[l].valid, kept_bank[l].bank);
+            bring_up(l);
+          end
+        end
+      end
+
+      // End every hold with a row, and leave every link on bank 1
+      for (l = 0; l < 3; l++) begin
+        stream_control(l, 1'b1, 1'b1);
+        stream_row(l, 64, 9'd62);
+      end
+      wait_drained(200000);
+      full_percent = 0;
+      wait_free(0, SETTLE + 10, "bank 0 not free after the random replays");
+      check_counters();
+      $display("  %0d losses, %0d core resets, %0d loads accepted, %0d refused", losses, resets, loads, refused);
+      $display("  holds: %0d started (%0d at a loss, %0d at the top place), %0d kept, %0d ended by a batch-start, %0d by a row",
+               holds_started - started_before, holds_at_loss - at_loss_before, holds_at_top - top_before,
+               holds_kept - kept_before, holds_passed - passed_before, holds_numbered - numbered_before);
+      if (holds_at_loss - at_loss_before < 15) fail("fewer than 15 holds started at a loss");
+      if (holds_started - started_before == holds_at_loss - at_loss_before) fail("no hold started at a restore");
+      if (holds_kept - kept_before < 10) fail("fewer than 10 holds kept through a loss or restore");
+      if (holds_passed - passed_before < 30) fail("fewer than 30 holds ended by a replayed batch-start");
+      if (holds_at_top - top_before < 2) fail("fewer than 2 holds started at the top place");
+      if (holds_numbered - numbered_before < 2) fail("fewer than 2 holds ended by a numbered row");
+      if (loads == 0 || refused == 0) fail("no load accepted or none refused");
     end
     end_test();
 
