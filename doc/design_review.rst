@@ -1342,7 +1342,7 @@ a link rather than a reset. The fix is in release 1.6.
      - A link holds both banks from a loss reported while the card runs if
        no data row followed its last batch-start, as well as from the
        restore. A loss or restore during a hold keeps it. Places count to
-       4,095, a place of 4,095 never ends a hold, and numbering the row
+       15, a place of 15 never ends a hold, and numbering the row
        after the held batch-start or a later one ends it
        (``rp_bank_ctl``). The host rule of release 1.5 is withdrawn, and the
        specification (Banks) and the interface (Concurrent requests) state
@@ -1352,4 +1352,6 @@ a link rather than a reset. The fix is in release 1.6.
        each with a plain loss, a core reset and a transmit reset; ``make
        sim-core`` (``tb_core``) with its mutants; the bank reset model
        without its host rule and its runs ``hold_at_restore_only`` and
-       ``top_place_passes`` of ``make model-negative``.
+       ``top_place_passes`` of ``make model-negative``. Open residual: after
+       a run of 15 or more batch-starts with no data row behind it, a hold
+       lasts until the next data row (README, known issue 30).

@@ -383,7 +383,7 @@ and its bank) is taken in the cycle of its grant, with the claim, from
 ``batch_seq``, which the dispatcher forms from its registered counters and
 the row being numbered in that cycle, so the grant adds only the enable. The
 first batch-start after a loss or restore whose report named a bank is the
-bridge's lead and is not marked. The place is 12 bits wide and stops at 4,095.
+bridge's lead and is not marked. The place is 4 bits wide and stops at 15.
 A hold is set at the restore, or at a loss while ``seq_ready`` is high, from
 the mark and the link's number at that moment (``batch_seq`` at the loss,
 which the drain before ``loss`` has left steady). It ends in the cycle after

@@ -358,7 +358,8 @@ resets as follows.
        batch-start from the host lies at or after its restored first lost
        number, or, at a loss, is followed by no data row, holds both banks
        until it has taken that batch-start again or numbered a later row, so
-       neither bank is free until then. Releasing the link ends its hold. The
+       neither bank is free until then. Releasing the link ends its hold, so
+       release a lost link that does not come back. The
        bridge's leading batch-start after a report does not count. Any number
        of batch-starts may follow one another.
    * - A collation write during traffic

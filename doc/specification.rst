@@ -621,14 +621,15 @@ taken that batch-start again.
 
 The batch-start is known by the number of the row after it and its place
 among the batch-starts with that number. Places count from 1 after each data
-row and again from each loss or restore, and stop at 4,095, which stands for
-the 4,095th batch-start and every later one. The leading batch-start that the
+row and again from each loss or restore, and stop at 15, which stands for the
+15th batch-start and every later one. The leading batch-start that the
 bridge sends after a report does not count. The hold ends when the link takes
-that batch-start again at a place below 4,095, when it numbers the row after
+that batch-start again at a place below 15, when it numbers the row after
 that batch-start or a later one, or when the host releases the link. A loss or
 restore during a hold keeps it. Any number of batch-starts may follow one
-another on a link. After a run of 4,095 or more with no data row behind it, a
-hold ends only at the next data row.
+another on a link. After a run of 15 or more with no data row behind it, a
+hold ends only at the next data row, or when you release the link before its
+replay has taken a batch-start.
 
 Loading
 ~~~~~~~
@@ -1430,7 +1431,7 @@ The models settled these rules, which the design follows:
 - The place of a batch-start among those with its row number counts from the
   last loss or restore, and the bridge's leading batch-start is not counted,
   since the replay sends the others again. The model lets the host send
-  batch-starts in a row and counts places to a top of 3 (4,095 in the design).
+  batch-starts in a row and counts places to a top of 3 (15 in the design).
   A top place that still ended the hold at a batch-start let a later
   replayed batch-start move the claim off the held bank.
 - A batch-start is held in a cycle in which a loader write to its bank, or

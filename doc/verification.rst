@@ -2445,7 +2445,7 @@ dispatcher across losses and core resets, with the bridge's replay, loads and
 broken marks (specification, "Protocol models"). ``make model`` runs it with
 one link and a stream of five items, with a stream of seven, and with two
 links of three items, one loss and one reset. The host sends data rows and
-batch-starts in any order, and places stop at a top of 3 (4,095 in the
+batch-starts in any order, and places stop at a top of 3 (15 in the
 design), which a run of four batch-starts reaches. ``make model-negative``
 runs seven copies with rules turned off, and each must report its error:
 

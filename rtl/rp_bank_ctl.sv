@@ -5,7 +5,7 @@ module rp_bank_ctl #(
   parameter int SETTLE_BITS    = 11,
   parameter int MARK_BITS      = 16,
   parameter int RECENT_BITS    = 12,
-  parameter int PLACE_BITS     = 12
+  parameter int PLACE_BITS     = 4
 ) (
   input  logic                         core_clk,
   input  logic                         core_hard_rst,

@@ -20,7 +20,7 @@ const
   REPLAY_HOLD: 2;
 
   -- Places among batch-starts with one row number stop at PLACE_TOP, which
-  -- then stands for that place or a later one. The design stops at 4,095. The
+  -- then stands for that place or a later one. The design stops at 15. The
   -- rule treats every place below the top alike and the top apart, so a top
   -- of 3 keeps its shape and saturates at the fourth batch-start in a row.
   PLACE_TOP: 3;

@@ -409,9 +409,9 @@ module tb_core;
   int              ref_in_flight [2];
 
   // Settle time after a merge, the batch-start marks and the replay holds.
-  // Places stop at 4,095, which stands for that batch-start or a later one.
+  // Places stop at 15, which stands for that batch-start or a later one.
   localparam int SETTLE = 2047;
-  localparam int PLACE_TOP = 4095;
+  localparam int PLACE_TOP = 15;
   int              ref_settle [2];
   int unsigned     ref_mark_seq [3];
   int              ref_mark_place [3];
@@ -2251,26 +2251,26 @@ module tb_core;
     end
     end_test();
 
-    begin_test("replay hold: 17 batch-starts in a row, replayed again");
+    begin_test("replay hold: 13 batch-starts in a row, replayed again");
     begin
       int passed_before;
-      for (int k = 0; k < 17; k++) gen_control(0, 1'b1, 1'(k + 1));
+      for (int k = 0; k < 13; k++) gen_control(0, 1'b1, 1'(k + 1));
       wait_drained(5000);
       lose(0);
-      expect_held("lost after 17 batch-starts");
+      expect_held("lost after 13 batch-starts");
       passed_before = holds_passed;
       gen_control(0, 1'b1, 1'b1);
       bring_up(0);
-      for (int k = 0; k < 17; k++) begin
+      for (int k = 0; k < 13; k++) begin
         gen_control(0, 1'b1, 1'(k + 1));
-        if (k == 7 || k == 8 || (k >= 13 && k < 16)) begin
+        if (k == 7 || k == 8 || (k >= 10 && k < 12)) begin
           wait_taken(0);
-          expect_held($sformatf("after replayed batch-start %0d of 17", k + 1));
+          expect_held($sformatf("after replayed batch-start %0d of 13", k + 1));
         end
       end
       wait_taken(0);
-      if (holds_passed != passed_before + 1) fail("the hold did not end at the 17th replayed batch-start");
-      expect_free(0, 20, "after the 17th replayed batch-start");
+      if (holds_passed != passed_before + 1) fail("the hold did not end at the 13th replayed batch-start");
+      expect_free(0, 20, "after the 13th replayed batch-start");
       for (int i = 0; i < 2; i++) gen_row(0, 64, 9'd54);
       wait_drained(5000);
     end
@@ -2278,21 +2278,21 @@ module tb_core;
 
     // From the top place on, a place names no single batch-start, so only a
     // numbered row ends the hold
-    begin_test("replay hold: 4,100 batch-starts in a row, ended by the next row");
+    begin_test("replay hold: 20 batch-starts in a row, ended by the next row");
     begin
       int passed_before, numbered_before;
       for (int k = 0; k < PLACE_TOP + 5; k++) gen_control(0, 1'b1, 1'(k));
       wait_drained(50000);
       lose(0);
-      expect_held("lost after 4,100 batch-starts");
+      expect_held("lost after 20 batch-starts");
       passed_before   = holds_passed;
       numbered_before = holds_numbered;
       gen_control(0, 1'b1, 1'b1);
-      for (int k = 0; k < 2000; k++) gen_control(0, 1'b1, 1'(k));
+      for (int k = 0; k < 10; k++) gen_control(0, 1'b1, 1'(k));
       bring_up(0);
       wait_taken(0);
-      expect_held("after 2,000 replayed batch-starts");
-      for (int k = 2000; k < PLACE_TOP + 5; k++) gen_control(0, 1'b1, 1'(k));
+      expect_held("after 10 replayed batch-starts");
+      for (int k = 10; k < PLACE_TOP + 5; k++) gen_control(0, 1'b1, 1'(k));
       wait_taken(0);
       cycles(200);
       expect_held("after the whole run, before a row");

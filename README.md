@@ -427,8 +427,9 @@ Each item is open, with its reason, or closed and kept for its figures and resid
 | 22 | Placed parity checks on bad inputs, rate cases rerun | The placed parity checks that no bad input had made fail are now each seen failing alone in `make sim-parity-place-bad` (11 runs, all caught), with `+parity_place_off` set to expect 5 training frames after a result buffer error, to run the scan of its block on into the training, to expect two training runs in `during-tx`, to expect another failed bit or the next address after a stuck bit, and to expect one more error in the end-of-run counts. Without the option every kind passes (`make sim-parity-place`, 11 runs of A and 12 of B). The check that no later frame of the block passes has a frame to judge only after an error in the last payload word, since the transmit reset cuts the bad frame of an earlier error, and after a stuck bit PARITY_STATUS must now hold the RAM's failed bit alone (`doc/verification.rst`, Placed parity errors). The rate cases of release 1.3 pass on the release 1.4 RTL (`make sim-rates` on `ba55ced`, 15 of 15, none moved by more than 0.04 %, `runs/sim/rates.md`); the item is closed. |
 | 23 | B's placement can stall in nextpnr's refinement | On two of four B seeds of the release 1.4 netlist (2 and 3, release run and the run on `ba55ced` alike) the annealing refinement after the static placer makes no progress after its tenth iteration until the 4,500 s time-out, so `make fullsize-seeds` takes 91 minutes and reports those two seeds as stalled. Cause, found with gdb on the release run's processes: each stalls on one lane 5 cell that the static placer left inside the bounding box of lane 5's region but outside its rectangles, the block RAM `g_lane[5].u_lane.u_search.splitter_ram.0.7` at X78 Y22 (lane 6's block RAM row) on seed 2 and the flip-flop `g_lane[5].u_lane.u_search.ram_word_TRELLIS_FF_Q_72` at X91 Y23 (the register port's rows) on seed 3. The refinement draws a new site from a window of one tile around the cell, clamped to the bounding box, and retries until the site is in the region; no site of the cell's kind in that window is, so it never ends. Every region of more than one rectangle has such pockets (B's lanes 5 and 6, A's lanes 2 and 3); any seed may stall where a cell is left in one. The committed seed of B (1) and seed 4 pass, which meets the target. Fix, not made: regions that are their own bounding box for each site kind, or a region repair between the static placer and the refinement (`runs/fullsize/README.md`, The stalled cells found). On the release 1.5 netlist no B seed stalled in the refinement (seeds 2, 3 and 4 placed; seed 1 did not leave the spreading, known issue 29). |
 | 24 | Bank settle time | A bank stays busy for 2,047 core cycles (22.7 us) after its last result is merged, so that a core or transmit reset cannot roll a replay back into rows of a bank that the host has reloaded. This is a bound on the block commit (at most 1,019 results behind, 22 results a frame with three reports pending, within 8 blocks or 15.4 us), not the commit itself, which would need the committed position crossed back from the transmitter (specification, Banks). The bank reset model treats the settle as ending at the commit. |
-| 25 | Two batch-starts in a row | Closed at release 1.6. A link holds both banks from a loss after a batch-start with no data row behind it, as it does from a restore, so any number of batch-starts may follow one another (`make sim-bank-resets-A`, `-B`, kinds `pair-load`, `pair-second-loss`, `run-load` and `long-run-load`). Residual: a loss right after a batch-start also holds the other bank until the replay has taken that batch-start again, and after a run of 4,095 or more batch-starts with no data row behind it the hold ends only at the next data row (specification, Banks). |
+| 25 | Two batch-starts in a row | Closed at release 1.6. A link holds both banks from a loss after a batch-start with no data row behind it, as it does from a restore, so any number of batch-starts may follow one another (`make sim-bank-resets-A`, `-B`, kinds `pair-load`, `pair-second-loss`, `run-load` and `long-run-load`). Residual: a loss right after a batch-start also holds the other bank until the replay has taken that batch-start again, and after a run of 15 or more batch-starts with no data row behind it the hold ends only at the next data row (known issue 30). |
 | 26 | Clear-to-output paths of the core reset | The core reset now asserts on a core clock edge, and the flops that write kept state take it synchronously. Flops that it clears asynchronously still reach kept state (the claims through the dispatcher's batch-start, the receivers' core side, the parity counters) through their clear-to-output path, which nextpnr does not time; the path must settle within the core cycle in which the reset asserts. Synchronous clears on those flops would close it. |
 | 27 | Reset steering exceptions | `make reset-steering-A`, `-B` passes with six exception rows, each resting on a written argument that the netlist check cannot see: the receiver pointers and ingest buffer held by the synchronized stop before a link reset (four rows), the transmitter's commit flags cleared a reference cycle after the transmit edge clock stops at a PLL 1 lock loss (asserted in `tb_io_ring`), and a receiver's parity injection acknowledge, which a link reset can tear so that a test injection is lost or repeated (`flow/reset_steering_exceptions.txt`, `runs/netlist/reset_steering.md`). |
 | 28 | CS_N high time in the testbenches | The interface asks for CS_N high at least 100 ns after a read. The top-level testbench keeps it high 80 ns after every transaction, which the simulation tolerates because the port releases IO about 60 ns after CS_N rises there, with no routing delay. The register port's unit testbench keeps 100 ns and counts IO contention. |
 | 29 | B's seed 1 does not place on the release 1.5 netlist | nextpnr's static placer legalizes only once the logic cells' overlap is below 10 %, or below 20 % with no new lowest value for 50 iterations. On the release 1.5 netlist of B, seed 1 stayed at about 22 to 24 % for 3,154 s and was stopped by hand, while a netlist a few cells different had placed on the same seed in 1,481 s and seeds 2, 3 and 4 placed and closed. B's lanes fill most of their regions, so its spreading sits at the edge of what the placer accepts, and any seed may meet this. The committed seed of B is 2 (`runs/fullsize/README.md`, Release 1.5). |
+| 30 | Hold after 15 or more batch-starts in a row | Places among batch-starts with one row number stop at 15, and a hold whose batch-start has place 15 ends only when the link numbers the next data row (or at a release before the replay has taken a batch-start). After a loss that follows a run of 15 or more batch-starts with no data row behind it, both banks therefore stay not free until the host sends a row on that link. Rows are never searched in a wrong bank. A 12-bit count (top 4,095) was built and timed, but on its netlist none of B's four seeds left the static placer's spreading (overlap 19.4 % at best, 25.7 to 26.1 % when stopped after about 45 minutes), so the release keeps 4 bits (`runs/fullsize/README.md`, Release 1.6). |
