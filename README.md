@@ -102,6 +102,42 @@ regions of each variant are read from `flow/pnr_settings.txt`, and the
 environment does not change them. A full-size run takes 25 to 45 minutes on
 one core; `make fullsize-seeds` runs its eight at once.
 
+## Release 1.6
+
+Release 1.6 is commit `9440dac`. A link now holds both banks from a loss
+after a batch-start with no data row behind it, as it does from a restore,
+so any number of batch-starts may follow one another and a replay never
+frees the bank of its last one (`doc/design_review.rst`, finding 93). The
+ID register reads version 6. The figures below come from the release run on
+a clean clone and a clean export of `9440dac` (`runs/release/README.md`,
+Release 1.6).
+
+### Met
+
+- Both variants close on the device on all four seeds, every clock and hold
+  met: A core_clk 99.10, 100.18, 102.18 and 101.84 MHz (seed 1 committed),
+  B 95.31, 99.06 (seed 2 committed), 94.72 and 100.61 MHz, against 90; every
+  run passes the region, I/O, 66-crossing and reset steering checks and
+  packs. Placements: `runs/fullsize/A-1.6.png`, `B-1.6.png`.
+- `make test` 57 of 57, `make sim-cases` (every case and rate check),
+  coverage 99.1 % of lines, netlist smoke 204 checks in each variant,
+  `make sim-bank-resets-A`, `mutants-core` (none missed), `sim-reset-counts`,
+  `sim-host-reset`, `sim-block-resets-A`, `-B`, `make model` 12 of 12 and
+  `make model-negative` 34 of 34 pass on `9440dac`.
+- The new top-level tests (`pair-load`, `pair-second-loss`, `run-load`,
+  `long-run-load`, each with a plain loss, a core and a transmit reset) fail
+  on release 1.5 in 10 of 12 runs per variant and pass on the release.
+- The bank control meets 120 MHz out of context (162.36 MHz,
+  `runs/ooc/release-1.6.md`).
+
+### Open
+
+- After a run of 15 or more batch-starts with no data row behind it, a hold
+  lasts until the next data row (known issue 30); a 12-bit count no longer
+  let B place.
+- Known issues 23, 24, 26 and 29 stand as at release 1.5. `make sim-wrap`,
+  `sim-tx-lock` and `sim-parity-place` were not run on the release commit.
+
 ## Release 1.5
 
 Release 1.5 is commit `01cf1f7`. It mends the faults that a run of release

@@ -722,3 +722,47 @@ The placements of the committed seeds are `A-1.5.png` (seed 1) and
 The trial's B figures beyond its summary were not kept. No B seed other
 than 1 was tried for the spreading, and nothing was changed to bring seed 1
 below 20 %.
+
+## Release 1.6
+
+### First release run: 12-bit places, B not placed
+
+The first release candidate, `a20183b`, counted the places of the replay
+hold in 12 bits. `make fullsize-seeds` ran on a clean clone of it beside the
+other release checks (load average 25 to 45 on 15 cores). A met every clock
+on all four seeds. None of B's four seeds left the static placer's spreading:
+
+| Variant | Seed | core_clk | tx_clk | reg_clk | Hold | Wall (s) |
+|---|---|---|---|---|---|---|
+| A | 1 | 99.91 | 184.20 | 162.15 | 0 | 2,389 |
+| A | 2 | 100.87 | 176.96 | 154.82 | 0 | 2,414 |
+| A | 3 | 100.81 | 171.61 | 161.60 | 0 | 2,316 |
+| A | 4 | 103.73 | 172.56 | 139.78 | 0 | 2,478 |
+| B | 1 to 4 | not placed | | | | stopped after about 2,700 |
+
+    B seed 1: overlap: COMB=26.1%, FF=4.3%   (2,585 iterations, lowest 19.4 %)
+    B seed 2: overlap: COMB=25.9%            (2,817 iterations, lowest 19.8 %)
+    B seed 3: overlap: COMB=26.1%            (2,781 iterations, lowest 19.4 %)
+    B seed 4: overlap: COMB=25.7%            (2,777 iterations, lowest 19.7 %)
+
+Each seed touched 19.4 to 19.8 % once, early, and then climbed back to about
+25 %, so the placer never saw 50 iterations without a new lowest value below
+20 %. The bank control had grown from 452 to 701 LUT4 equivalents and from
+271 to 361 flip-flops out of context, all in the dispatcher's rectangle. B
+was 43,856 LUT4 equivalents and 30,257 flip-flops after synthesis. On the
+working tree an hour before, with 4-bit places (557 LUT4 equivalents, 289
+flip-flops in the unit), all four B seeds had placed and seed 1 had closed
+at 95.31 MHz before the runs were stopped for the wider count. B's spreading
+sits at the edge of what the placer accepts (known issues 21 and 29), and
+the 150 extra LUTs of the wider count moved every seed past it.
+
+The release keeps 4-bit places (`9440dac`). A hold whose batch-start has the
+top place, 15, ends only at the next numbered row, which is known issue 30
+of the README.
+
+### Release run
+
+On a clean clone of `9440dac` all eight runs passed (A core_clk 99.10 to
+102.18 MHz, B 94.72 to 100.61 MHz, hold 0, 66 crossings, reset steering
+pass), 2,136 to 2,853 s each. The placements of the committed seeds are
+`A-1.6.png` (seed 1) and `B-1.6.png` (seed 2).

@@ -1,5 +1,43 @@
 # Releases
 
+## Release 1.6
+
+Release 1.6 is commit `9440dac`. The runs were made on a clone of it (`git
+clone`, no `build/`), each make call under `env -i` with only PATH,
+PYENV_ROOT, an empty HOME and TMPDIR=/tmp: `make fullsize-seeds` on one
+clone, `make test` on a second, the rest on a `git archive`, all at once.
+
+| Call | Result | Wall time |
+|---|---|---|
+| `make test` | 57 checks passed, 0 failed | 1,660 s |
+| `make sim-cases` | every case passed with its rate checks | 2,940 s |
+| `make fullsize-seeds` | A and B: 4 of 4 seeds passed | 3,672 s |
+| `make fullsize` | committed seeds found done | 0 s |
+| `make coverage` | 99.1 % of lines against 90 %, every unreached point of the judged units listed (none) | 3,969 s |
+| `make netlist-smoke-A`, `-B` | 204 checks each, 0 failed | 3,558 s |
+| `make sim-bank-resets-A` | 20 runs, 0 failed | 1,306 s |
+| `make mutants-core` | 0 mutants missed or not applied | 3,419 s |
+| `make sim-reset-counts`, `sim-host-reset`, `sim-block-resets-A`, `-B` | 0 failed | 818, 2,151, 1,326 s |
+| `make model`, `model-negative` | 12 of 12 passed; 34 of 34 reported their error | 718, 390 s |
+| `make ooc UNIT=rp_bank_ctl CLK=120 VARIANT=A`, `B` | 557 LUT4 equivalents, 289 flip-flops, 162.36 MHz | 23, 20 s |
+
+| Variant | Seed | core_clk | tx_clk | reg_clk | Hold | Wall (s) |
+|---|---|---|---|---|---|---|
+| A | 1 (committed) | 99.10 | 186.29 | 146.76 | 0 | 2,242 |
+| A | 2 | 100.18 | 175.84 | 155.18 | 0 | 2,234 |
+| A | 3 | 102.18 | 182.35 | 156.57 | 0 | 2,224 |
+| A | 4 | 101.84 | 163.13 | 159.24 | 0 | 2,136 |
+| B | 1 | 95.31 | 167.03 | 158.08 | 0 | 2,763 |
+| B | 2 (committed) | 99.06 | 175.47 | 156.86 | 0 | 2,819 |
+| B | 3 | 94.72 | 187.16 | 154.73 | 0 | 2,853 |
+| B | 4 | 100.61 | 183.99 | 163.40 | 0 | 2,779 |
+
+A is 33,373 and B 43,703 LUT4 equivalents after synthesis (91 and 107 EBRs).
+The first candidate, `a20183b` with 12-bit places, left B unplaced on all
+four seeds (`runs/fullsize/README.md`, Release 1.6). Not run on the release
+commit: `make sim-wrap`, `sim-tx-lock`, `sim-parity-place`,
+`sim-bridge-long`, `ooc-key-asm-seeds`.
+
 ## Release 1.5
 
 Release 1.5 is commit `01cf1f7`: the RTL, tests and flow of `aa96db3`, and
